@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. R1 to R10
+are the findings of the first review, which were fixed in the plan before design work started.
+S1 to S6 are the cases of a second review of the plan, fixed in the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three credits, no contention. The credit for the first token reached the sender at edge 3
+       and was registered after the grant for edge 3 was decided, so the fourth token left at
+       edge 4. Every link ran three tokens in four cycles, 3 tokens per cycle into the array.
+     - misses a target
+     - The grant counts an arriving credit before it is registered (about 410 ps at SS), so the
+       loop closes in three cycles.
+     - RTL assertions (credit back within 3 cycles, one token per cycle with credits in hand),
+       the link Murphi model, and the testbench run that streams a feeder at one token per cycle
+       and checks the arrival rate
+   * - R2
+     - A feeder at one token per cycle into an FMA whose other operand loops back. The first
+       eight tokens filled the table, the returning operand found no entry, and the links backed
+       up. At depth 16 the tag of iteration 16 merged over iteration 0, and in a memory unit
+       iteration 16 overwrote an unissued load of iteration 0 while ARREADY was low.
+     - breaks function
+     - Iteration window in the top (k-loop bounding). Feeders issue only admitted iterations,
+       programs retire an iteration with a token to endpoint 3, and W x two-input slots of a PE
+       is at most ``MT_DEPTH`` - 1. A token never overwrites a present operand, and a request for
+       a busy reorder-buffer entry is flagged.
+     - Testbench runs with a feeder far ahead of a loop-carried operand, more than 16 iterations
+       (tag wrap) and ARREADY low for 20 cycles or more, and the matching and memory Murphi
+       models
+   * - R3
+     - Slot 2 takes A over the pod bypass and B through the switch. Both arrived in the same
+       cycle, neither found an entry, and each allocated its own. Neither entry became ready,
+       and the PE stopped after ``MT_DEPTH``/2 iterations.
+     - breaks function
+     - The table compares the two incoming tokens with each other and writes a matching pair into
+       one entry, ready at once. When two allocations meet one free entry, the switch port waits.
+     - RTL assertion (no two valid entries with the same slot and tag), and the matching-table
+       run with both halves in the same cycle and random arrival skew
+   * - R4
+     - A load of a[i] followed by a store to a[i] in the same iteration. AR and AW left one cycle
+       apart, and the controller was free to write first. Separately, a store under a STEER sent
+       nothing when steered away, and the unit waited on its sequence number forever.
+     - breaks function
+     - A store waits for the read data of every earlier load of its unit. A skip request kind
+       finishes a sequence number without a transfer.
+     - The memory Murphi model, and the memory run against an AXI slave that reorders reads
+       against writes, with store-after-load and load-after-store on one address and a loop whose
+       store is skipped in some iterations
+   * - R5
+     - ``rst_n`` fell while an AW was accepted and its W was still waiting for WREADY. After
+       reset the first store's data was taken for the old address, every later store paired with
+       the previous address, and a read beat from before reset was taken as new load data.
+     - breaks function
+     - ``rst_n`` is the AXI interface reset (ARESETn), and the memory controller's port is reset
+       with it. The integration notes state this.
+     - Testbench runs with each reset alone in mid-traffic, AXI transactions outstanding, and an
+       access in the first cycle after the reset ends (the AXI slave resets with ``rst_n``)
+   * - R6
+     - A host write of the low half of a word wrote all 64 bits with a zero upper half, and the
+       following high-half write cleared the low half. A collector with an odd count held its last
+       result forever.
+     - breaks function
+     - Host writes go through a staging register, and the high-half write commits the word.
+       Collectors flush held halves when the run stops.
+     - Register-port run writing and reading bank halves in both orders, and a collector run with
+       an odd result count
+   * - R7
+     - About 5,400 flops and 18,600 gates give 3,435 um\ :sup:`2` with DFFHQNx1, a 77 um side at
+       58%. The scan swap adds 394 um\ :sup:`2` and shift hold repair about 109 um\ :sup:`2`, so
+       the placed tile sat at 66%. A swap by cell name would also miss DFFHQx4 and leave the chains
+       empty.
+     - misses a target
+     - 58% is counted with scan flops at global placement (side about 82 um, pitch about 92 um).
+       Flops are swapped by Liberty function, and DFFHQx4 is kept out of synthesis.
+     - The CI floorplan and scan check (utilization after the swap, chain count and length), and
+       the scan shift simulation through every chain
+   * - R8
+     - With unrotated 42 um banks the strip was about 69 um tall, only a third of it used, and the
+       die came to about 360 x 245 um (1.47:1).
+     - misses a target
+     - Banks rotated by 90 degrees with pins facing north, strip about 30 um, die about
+       370 x 225 um (1.65:1). A pin-access trial on one rotated bank is part of the first
+       floorplan.
+     - The first top floorplan run with the trial bank routed, and the CI floorplan check (macro
+       orientation)
+   * - R9
+     - At SS, E3 is about 485 ps, while E5 with a serial leading-zero count, select buffering and
+       a 6-level shift is about 889 ps. The worst slacks differ by about 420 ps against a 160 ps
+       window.
+     - misses a target
+     - Leading-zero anticipation in E4 beside the adder, so E5 only shifts
+     - The stage-slack script on the placed tile and after routing
+   * - R10
+     - The four edge ports bring at most 4 tokens per cycle. An FMA with a TAGINC loop fires
+       twice per fed token, at most 8 fires per cycle.
+     - misses a target
+     - The specification names the workload and derives it. Chains of 14 one-input slots fire
+       14 times per fed token with W = 16.
+     - The workload run (``+test=workload``), which prints ``FIGURE fires_per_cycle``, held by
+       the sign-off goal of at least 10
+   * - S1
+     - Iteration ``i`` retired on its retire token while its store still waited for AWREADY.
+       Iteration ``i`` + 16 reused the tag, and its request took the entry of the pending store,
+       which was lost.
+     - breaks function
+     - An iteration retires only when its retire token has arrived, every enabled collector has
+       written its word and every enabled memory unit has finished all its sequence numbers.
+     - The memory run with AWREADY low for 200 cycles while iterations retire, and the memory
+       Murphi model
+   * - S2
+     - A loop that advances its tag with TAGINC makes new iterations without a feeder, so the
+       window never held it back. It ran more than 16 iterations ahead, its tags aliased and the
+       array hung.
+     - breaks function
+     - The tiles receive ``iter_oldest`` and ``iter_window``, and a TAGINC is picked only when its
+       new iteration is admitted.
+     - The run with a TAGINC loop against a long-latency load
+   * - S3
+     - The bound W x two-input slots <= ``MT_DEPTH`` left no room for tokens of one-input slots.
+       With the table full of half-pairs, the one-input token that would complete them found no
+       entry and the PE stopped.
+     - breaks function
+     - The last free entry is reserved for one-input tokens, and programs keep W x two-input
+       slots <= ``MT_DEPTH`` - 1.
+     - The run with a one-input chain and a delayed second feeder
+   * - S4
+     - Clock gates opened only on activity, and the activity terms were themselves in reset, so
+       flops behind a closed gate saw no edge during the synchronous reset and left it with old
+       values.
+     - breaks function
+     - Every functional gate is forced open while its domain's reset is active, and the core
+       reset is stretched to 32 ``clk`` cycles.
+     - The four-state reset simulation (no control output unknown after reset), and the reset
+       runs
+   * - S5
+     - With several iterations in flight, results reached a collector out of iteration order and
+       were written in arrival order, which swapped words between iterations.
+     - breaks function
+     - Collectors place a result by the iteration its tag selects, at (BASE + ``i``) mod 256, and
+       hold a half until every expected half of the iteration has arrived.
+     - The collector run with results arriving out of iteration order
+   * - S6
+     - ``rst_n`` fell after the core side had done a register write but before the acknowledge
+       crossed back. After reset the core side still saw the request level high and wrote again.
+     - breaks function
+     - A core reset ends the access with ``reg_ack`` and ``reg_rdata`` = 0. After its own reset
+       the core side ignores the request level until it has seen it low.
+     - The ``rst_n``-alone run with a register write in flight and an access in the first cycle
+       after reset
+
+Two further points were noted without being faults. Match and pick at ``MT_DEPTH`` 16 is about
+1.19 ns in RVT at SS, so depths above 8 need LVT on that loop. The reviewers also checked token
+and destination widths, reorder-buffer capacity, bank port load, XY routing with entry only at the
+bottom row, tile pin counts, channel setup timing, AXI bandwidth, port budgets, idle power and the
+IR split, and found them sound.

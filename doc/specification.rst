@@ -1,0 +1,591 @@
+Anvil-CGRA specification
+========================
+
+Anvil-CGRA is a tagged-token dataflow array of 16 processing elements (PEs) for the ML and
+analytics test chip, built on ASAP7 at 937.5 MHz. Eight identical tiles, each with two PEs and a
+five-port token switch, sit in a 4x2 array above a south strip. The strip holds four 256x64
+scratchpad banks with their feeders and collectors, two memory units with 64x64 reorder buffers,
+an AXI4 master and the register-port bridge. The tile is hardened once as ``anvil_tile`` and
+placed eight times in the top ``anvil``.
+
+What is seen at the ports and registers is given in the interface specification ("Anvil-CGRA
+interface"). This note describes how the design meets it and derives the sizes and margins. The
+PE pipeline and the pod bypass follow "The WaveScalar Architecture" (Sections 3.2 and 3.3.1), and
+memory ordering follows its wave-ordered memory (Sections 2.2.5 and 3.4). Where the reference
+rejects a token and retries, we use credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+   * - Tile partition
+     - ``anvil_tile``
+     - 8, hardened once
+     - 24,000
+   * - Top
+     - ``anvil``
+     - 1
+     - 15,000 own, 207,000 in all
+
+The matching-table depth ``MT_DEPTH`` moves the tile size most. It is 8 in the package and is
+set within 4 to 16 after trial synthesis, to come nearest 24,000 cells per tile. It is changed
+in the package only, because a hardened block is instantiated without parameter overrides.
+
+
+Tokens and links
+----------------
+
+A token has 44 bits: data[31:0], an iteration tag[3:0] and a destination dst[7:0]. Every one of
+the 256 dst codes names a PE operand, so each link also carries an ``ext`` bit. A token with
+``ext`` set leaves the array through the south strip to a collector, a memory unit or the
+iteration window.
+
+Every tile edge has one link in each direction. The sender drives ``vld``, ``ext`` and ``tok``
+from flops, and the receiver returns one ``crd`` pulse, also from a flop, each time an entry
+leaves its three-entry input buffer. A token launched at edge 0 is written into the receiver's
+buffer at edge 1. The switch moves it to an output register at edge 2 and launches the credit at
+the same edge. The credit crosses the channel in cycle 2, and the sender's grant for edge 3 counts
+it before it is registered. The loop therefore closes in three cycles, and three credits keep a
+link at one token per cycle. The credit path (credit flop, channel and grant) is about 410 ps at
+SS. A registered credit input would close the loop in four cycles and hold every link to 75%.
+
+Routing is dimension ordered, column first and then row. An ``ext`` token goes to its column and
+then south through the row-0 tile. Tokens enter the array only at the south links of row 0.
+
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Switch
+     - Ports N, E, S, W and L, three-entry input buffers on N, E, S and W, round-robin output
+       arbitration, one output register per port, credit counters. The L output ejects to PE 0
+       or PE 1, with a credit counter for each PE's input buffer.
+   * - PE (two)
+     - Eight instruction slots, a three-entry input buffer from the switch, the matching table
+       with its ready tracker, the execute pipeline and the output queue
+   * - Pod bypass
+     - A result for either PE of the same tile goes straight into that PE's matching table
+   * - Control
+     - Configuration decode, fire and stall counters, status, busy flag
+
+The switch is placed in the middle of the tile, PE 0 in the west half and PE 1 in the east half.
+Each matching table sits next to the switch and each execute pipeline outboard. Link flops sit
+at their pins.
+
+PE pipeline
+~~~~~~~~~~~
+
+The PE keeps the reference's INPUT, MATCH, DISPATCH, EXECUTE and OUTPUT stages, with MATCH and
+DISPATCH merged into one cycle.
+
+- INPUT. Tokens from the switch wait in a three-entry buffer. The PE returns a credit to the
+  switch for every entry that leaves it.
+- MATCH and pick. In one cycle the table compares slot and tag of the two incoming tokens (one
+  from the input buffer, one from the pod bypass) with every entry and with each other, merges
+  or allocates, updates the ready bits, picks the oldest ready entry, issues it and clears it.
+- EXECUTE. The operands are registered at issue and pass six stages, E1 to E6. A result is valid
+  seven cycles after its pick for every operation, so results never collide.
+- OUTPUT. The result and its slot's destinations enter the output queue, which sends one token
+  per cycle.
+
+The stage split keeps the worst slacks of the six stages within 160 ps (15% of the period) of
+each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - E1
+     - Unpack, 8x8 mantissa product
+   * - E2
+     - Product, exponent compare
+   * - E3
+     - Alignment shift
+   * - E4
+     - Add, with leading-zero anticipation beside the adder
+   * - E5
+     - Normalize shift
+   * - E6
+     - Round, pack, result select
+
+The leading-zero anticipator in E4 predicts the normalize distance from the adder's operands,
+so E5 only shifts. A serial leading-zero count followed by the normalize shift would take about
+890 ps at SS in one stage against about 490 ps for E3, far outside the 160 ps window. Integer
+operations are carried in the same stages. Mux-select and shift controls are registered in
+copies of at most 16 sinks each, because they fan out across the datapath.
+
+Floating point is IEEE 754 binary32 with round to nearest even, subnormal inputs read as zero and
+results below 2\ :sup:`-126` after rounding written as zero. The exact rules are in the interface
+specification, section "Operations". FMA rounds bf16 x bf16 + fp32 once. A bf16 product has at
+most 16 significant bits, so FMUL rounds only by overflow or flush. FMA keeps the product exact
+over its full exponent range, so a product below 2\ :sup:`-126` still counts in the sum.
+
+Matching table
+~~~~~~~~~~~~~~
+
+Each PE has ``MT_DEPTH`` entries. An entry holds the slot, the tag, operands A and B with their
+present bits, and a ready bit. The rules are:
+
+- Two halves of one pair arriving in the same cycle (one through the switch and one through the
+  bypass) go into one entry, which is ready at once.
+- When both incoming tokens need a new entry and only one is free, the switch token waits.
+- A token whose operand is already present in its entry waits. It never overwrites. The sticky
+  flag STATUS[3] and an assertion report it.
+- A token for a one-input slot (FMUL, TAGINC or ``use_imm``) still takes an entry and is ready
+  when written. A token for a NOP slot is dropped.
+- A cleared entry can be allocated in the next cycle.
+- The last free entry is reserved for tokens of one-input slots. A token of a two-input slot
+  that needs a new entry waits while fewer than two entries are free.
+- A TAGINC entry taken from tag ``t`` is picked only when ((``t`` - ``iter_oldest``) mod 16) + 1
+  < W, which means the new iteration is admitted. Until then it stays in the table and other
+  ready entries are picked around it.
+
+A token that cannot get an entry waits at the head of the input buffer, and its credit is held
+back. The reserved entry keeps one-input paths moving when half-pairs fill the rest of the table,
+because a loop often closes through a one-input slot. The TAGINC rule extends the iteration
+window to loops that make their own iterations, which would otherwise run ahead of the feeders
+and alias their 4-bit tags.
+
+A program must keep W times the two-input slots of every PE at most ``MT_DEPTH`` - 1. Each
+admitted iteration can then hold at most one half-pair per two-input slot, which never exceeds
+the unreserved entries. Each PE counts the cycles in which a token waited for an entry, and
+STATUS shows a table that stayed full for 1,024 cycles.
+
+Output queue and pod bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output queue has eight entries. A pick is allowed only while the occupied entries plus the
+operations in flight are fewer than eight, so the execute pipeline never stalls. Each entry sends
+dest0 and then dest1, one token per cycle (STEER sends only the selected one). A token for a PE
+of the same tile goes over the pod bypass (reference, Section 3.3.1) straight into that PE's
+table. Every other token, including every ``ext`` token, goes to the switch's L input. The
+bypass port of a table takes the PE's own results and the partner's in round-robin order.
+
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Register bridge
+     - ``reg_clk`` side of the four-phase port, synchronizers both ways, access in the core domain
+   * - Configuration bus
+     - Registered broadcast to the eight tiles and the strip units, with a register stage where it
+       crosses the die. Read data returns on OR-ed buses.
+   * - Edge ports (four)
+     - One under the south link of each row-0 tile. Input buffer and credits, and a merge of feeder
+       and load-data tokens into the array.
+   * - Feeders (four)
+     - Stream 64-bit words from their bank as two tokens, at most one token per cycle
+   * - Collectors (four)
+     - Place results into their bank by iteration
+   * - Memory units (two)
+     - Reorder buffer, ordered issue to AXI, load-data return. Placed near the middle of the strip,
+       next to the AXI pins.
+   * - AXI master
+     - 128-bit AXI4, one-beat narrow transfers, round-robin between the units (ID 0 and 1)
+   * - Iteration window
+     - Oldest unretired iteration, W, retire tokens, issue permission
+   * - Run control
+     - Run and stop, cycle counter, errors, counter enable to the tiles
+
+Iteration window
+~~~~~~~~~~~~~~~~
+
+The window bounds the iterations in flight, as the reference's k-loop bounding does
+("The WaveScalar Architecture", Section 3.6). It admits iterations RETIRED to RETIRED + W - 1, and
+a feeder issues the tokens of iteration ``i`` only when ``i`` is admitted. The bound does two jobs.
+It keeps free-running feeders from filling every table with half-pairs, which deadlocks the
+array, and it keeps the 16 tags unique among the iterations in flight.
+
+Iteration RETIRED retires in the cycle after all of these hold:
+
+- its retire token (endpoint 3) has arrived
+- every enabled collector has written its word for it
+- every enabled memory unit has finished every sequence number of it
+
+At most one iteration retires per cycle. The tiles receive the tag of the oldest unretired
+iteration (``iter_oldest``) and W (``iter_window``) for the TAGINC rule. Because retirement waits
+for the stores and the collector writes, a tag is never reused while work of its earlier
+iteration is still pending.
+
+Memory ordering
+~~~~~~~~~~~~~~~
+
+A request token carries its iteration tag, and its info field carries a kind and a sequence
+number. Every request has its own reorder-buffer entry {tag, sequence}, so 16 tags and 4 sequence
+numbers fill exactly the 64 entries. A unit therefore always sinks a request, which keeps the
+network free of request-response deadlock, and the window keeps a tag from coming back before its
+iteration has retired.
+
+A unit issues in program order, iteration by iteration and then by sequence number, as the
+reference's store buffer does (Sections 2.2.5 and 3.4). AXI does not order the read channel
+against the write channel, so the unit orders them itself:
+
+- A load starts only when every earlier store of the unit has its write response.
+- A store starts only when every earlier load of the unit has its read data.
+- A skip finishes at its turn without a transfer. It stands for a memory operation that a STEER
+  routed away, like the reference's MEMORY-NOP.
+
+A store needs both its address and its data, which can arrive in either order. Load data waits in
+its entry and then returns into the array as a token, in program order. The two units serve
+disjoint address ranges, so no order is kept between them. The credit protocol and this order
+are model-checked (Murphi) at the smallest size at which requests collide.
+
+Feeders, collectors and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A feeder sends word ``i`` of a run as two tokens, low half first, tagged ``i`` mod 16. A
+collector places a result by iteration, not by arrival. The result's tag selects the one admitted
+iteration ``i`` with that tag, info[0] selects the half, and the word goes to (BASE + ``i``) mod 256
+once every expected half of that iteration has arrived. Results of different iterations can
+therefore arrive in any order. When a run stops, held halves are written with zero in the other
+half.
+
+A bank has one 64-bit port and no write mask. Its arbiter serves the host first and then the
+collector and the feeder in turn. A host write of the low half goes to a 32-bit staging register
+shared by all banks, and the write of the high half commits {high, staging} to the word.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side captures the request and passes a request level through a two-flop
+synchronizer to the core side. The core side decodes the address, performs the access and returns
+an acknowledge level with the read data held stable, so the data crosses qualified by the
+synchronized level. The core's reset state is synchronized into the ``reg_clk`` domain as well.
+
+- A core reset alone ends an access in progress with ``reg_ack`` and ``reg_rdata`` = 0. No new
+  access is acknowledged until the core has left reset.
+- After its own reset the core side ignores a request level until it has seen it low, so a stale
+  request is never carried out twice.
+- A register-domain reset alone clears the ``reg_clk`` side. An access already in the core
+  completes, and its acknowledge is lost.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Notes
+   * - ``clk``
+     - 1066.6 ps (937.5 MHz, rounded down)
+     - 10 ns
+     - Every port except the register port
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - Asynchronous to ``clk``
+
+Uncertainty is 32 ps for setup and 10 ps for hold. In ``shift`` mode ``scan_en`` and
+``test_mode`` are 1, and in ``func`` mode both are 0. The crossings between the two clocks go only
+through the synchronizer wrapper and the bridge's held data, and are constrained by maximum delay,
+not cut.
+
+The clock root is at the south centre of the top. A balanced trunk in the channels drives the
+eight tile clock pins and the strip's flops, and the SRAM clock pins are balanced with them. The
+targets are measured flat across both levels:
+
+- insertion delay 595 ps mean at SS, within 30 ps, to match the memory controller
+- skew at most 100 ps at every corner
+
+The links set a tighter local limit. Hold across a channel is clean at FF for up to about 60 ps of
+skew between neighbouring tiles, so neighbour skew must stay well below the 100 ps ceiling, or
+the link inputs get delay cells.
+
+Clock gates are ICG cells behind the wrapper, with the test enable tied to ``test_mode``. There is
+a root gate per PE (opened by any token, table entry, operation in flight, queued result, or an
+arriving link or bypass token), per-stage gates in the execute pipeline, per-port gates in the
+switch, and gates on configuration registers, feeders, collectors and memory units. Link input
+flops stay ungated. Every gate is forced open while its domain's synchronous reset is active, so
+every flop sees clock edges in reset.
+
+
+Reset
+-----
+
+Each reset is asynchronous at its pin, synchronized by two flops in its own domain and synchronous
+inside, because the ASAP7 scan flops have no asynchronous reset. The core reset is stretched to
+32 ``clk`` cycles after the synchronized ``rst_n`` rises. The stretch makes sure that every flop
+sees clock edges with its reset asserted and its gate open, even where the reset reaches it a few
+cycles late. ``rst_n`` is also the AXI interface reset (ARESETn).
+
+The behaviour of each domain's reset alone is the contract of the interface specification,
+section "Clocks and resets". In short, no port accepts a transfer while the logic behind it is in
+reset:
+
+- During a core reset the AXI valids and readies are low, and the tiles and the strip are held
+  in reset together, so no link carries a token. The scratchpad keeps its contents, and the
+  register bridge ends or holds register accesses as described above. The memory controller's
+  port must be reset with ``rst_n``, because the transactions that were outstanding are
+  forgotten.
+- During a register-domain reset ``reg_ack`` stays low, the core keeps running and a core access
+  in flight completes.
+
+
+Sustained workload
+------------------
+
+The array must sustain 10 fires per cycle. Three limits apply:
+
+- The four edge ports bring at most 4 tokens per cycle into the array.
+- Each PE fires at most once per cycle, 16 fires per cycle in all.
+- The window holds at most W iterations in flight. With L cycles from admission to retirement,
+  iterations complete at no more than W / L per cycle (Little's law).
+
+A feed-forward FMA with a TAGINC loop fires only twice per fed token, so the feed limit alone
+would hold it to 8 fires per cycle. Any two-input slot also limits W to 7 with ``MT_DEPTH`` 8.
+We therefore use a workload of one-input slots only, which allows W = 16, and give every fed token
+a long chain.
+
+Each 32-bit half that a feeder sends holds a bf16 pair {x, w}. It runs through a chain of 14
+slots, a first layer ``y = x * w + b1`` and four further layers ``y = s * bf16(y) + b``, where
+``bf16()`` keeps the upper 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ops
+     - Operation
+     - Immediate
+   * - 1
+     - FMUL
+     -
+   * - 2
+     - FADD
+     - b1 = 0.5
+   * - 3, 6, 9, 12
+     - SHR
+     - 16
+   * - 4, 7, 10, 13
+     - OR
+     - s << 16, with s = 0.75, 1.25, -0.5, 1.5 (bf16)
+   * - 5, 8, 11, 14
+     - FMA
+     - b = -1, 0.25, 2, -0.125
+
+In column ``c`` the low half runs on PE 0 and the high half on PE 1. Ops 1 to 7 use slots 0 to 6
+of the row-0 tile and ops 8 to 14 the same slots of the row-1 tile. Op 14 sends its result to
+collector ``c``, with info[0] = 0 for the low half and 1 for the high half. The high chain of
+column 0 also sends its result to endpoint 3 as the retire token. Feeder ``c`` targets slot 0 of
+the two PEs of the row-0 tile, every collector expects both halves, and W = 16. The reference
+model builds this configuration and the expected words.
+
+The workload fires 14 times per fed token and 112 times per iteration (four words). The latency
+of one step, from a pick to the next pick in the chain through the PE's own bypass, is
+h = 7 (pick to result) + 2 (output queue and its output register) = 9 cycles, because a bypass
+token can be picked in the cycle it arrives. Waiting behind other picks of the same PE can add a
+cycle, which gives h = 10. The other contributions to L are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the iteration latency L
+     - Cycles
+   * - Admission, bank read, feeder, edge port, link and switch into the row-0 PE
+     - 9
+   * - High half one token behind the low half
+     - 1
+   * - 14 steps of h
+     - 126 to 140
+   * - Row 0 to row 1 through two switches and a link
+     - 5
+   * - Row 1 to the collector through two switches and the edge port
+     - 6
+   * - Collector write and retirement
+     - 3
+   * - Total
+     - 150 to 164
+
+The window limit is then 16 x 112 / L, which is 11.9 fires per cycle at h = 9 and 10.9 at h = 10.
+The target holds as long as h is 11 or less (L up to 179). The other limits are far away. Each PE
+fires 7 times per iteration, about 0.75 fires per cycle, and each feeder sends about 0.2 tokens
+per cycle. These figures are estimates until the testbench run measures them.
+
+The testbench reports ``FIGURE fires_per_cycle`` as the increase of the sixteen FIRES counters
+divided by the increase of CYCLES between two snapshots taken while the window is full, so fill
+and drain are left out. The same run gives the activity for the power figures.
+
+
+Sizes and margins
+-----------------
+
+The figures below are derived from cell areas and the plan's counts. They are estimates until the
+flow measures them.
+
+Tile size
+~~~~~~~~~
+
+The tile is square, and its side is set for 58% utilization at global placement with the scan
+flops counted, before timing repair and the clock tree. About 5,400 flops and 18,600 gates are
+expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - 5,400 flops as DFFHQNx1 (0.2916 each)
+     - 1,575
+   * - 18,600 gates (0.100 each on average, assumed)
+     - 1,860
+   * - Tile with plain flops
+     - 3,435
+   * - Scan swap to SDFHx1 (0.3645 each, 0.0729 more per flop)
+     - 394
+   * - Tile with scan flops
+     - 3,829
+
+At 58% the core needs 3,829 / 0.58 = 6,602 um\ :sup:`2`, a side of 81.3 um, which is rounded up on
+the row and track grid to about 82 um. Sizing on plain flops would give 77 um, and the swap and the
+shift hold repair (about 109 um\ :sup:`2`) would then leave the placed tile at about 66%. DFFHQx4
+has no scan twin and is kept out of synthesis.
+
+Pins are on the edge that faces their neighbour, east and west links on M4 and north and south
+links on M5. Each output sits at the same offset as the opposite edge's input, so neighbours
+connect with straight wires across the channel. Clock, reset, configuration, count, iteration and
+scan pins are on the south edge, with ``clk`` in the middle. The tile routes to M6, and its supply
+pins are M6 straps.
+
+Top outline
+~~~~~~~~~~~
+
+The tiles are placed at a pitch of side plus a 10 um channel, about 92 um, in two rows above the
+strip. The channels carry the links, the clock trunk and the configuration repeaters.
+
+The six SRAMs sit in one row along the south edge, rotated by 90 degrees with their pins facing
+north. A rotated bank (16.7 x 42.0 um as drawn) is 16.7 um tall, and with its halo and the strip's
+logic rows the strip is about 30 um tall. Banks 0 to 3 are placed under tile columns 0 to 3, and
+the two reorder buffers in the middle beside the memory units and the AXI pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Value (um)
+   * - Width
+     - 4 tiles x 82 + 3 channels x 10 + 2 edge margins x 6
+     - 370
+   * - Height
+     - 2 tiles x 82 + 2 channels x 10 + strip 30 + 2 edge margins x 6
+     - 226
+
+The die is then about 370 x 225 um (1.65:1). Unrotated banks are 42 um tall and would give
+1.47:1. The first floorplan includes a pin-access trial on one rotated bank. If it fails, the
+banks stay unrotated and the outline is recorded as a miss.
+
+Power
+~~~~~
+
+M1 and M2 carry the rails, M5 and M6 the tile straps, and M7, M8 and M9 the top grid. M8 and M9
+carry power only. The grid is fed at flip-chip bumps on M9, one per rail every 50 um. The 2% static
+drop per rail is shared between the levels, because their drops add: 0.5% inside the tile and 1.5%
+from the bumps to the tile pins. IR analysis uses 3.5 mW per bank and 2.5 mW per reorder buffer.
+The SRAMs have typical views only, so figures near them are estimates.
+
+Port and link budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Budget
+   * - Register port
+     - ``reg_*``
+     - West
+     - 5 ns input and output delay on ``reg_clk`` (half the period)
+   * - Memory
+     - ``m_axi_*``
+     - South
+     - 430 ps input and output delay on ``clk``
+   * - Every port in ``shift``
+     -
+     -
+     - 5 ns input and output delay on either clock
+
+The 430 ps AXI budget leaves about 600 ps of the cycle for the path between a pin and its flop,
+after uncertainty. Every AXI output is therefore driven from a flop, and every input reaches a
+flop through little logic. Between tiles, a token or credit gets one cycle to cross a channel.
+Link outputs are driven from flops and token inputs go straight into the input buffer. The only
+combinational path through a tile port is the credit input, which feeds the grant (about 410 ps
+at SS for credit flop, channel and grant).
+
+Scan
+~~~~
+
+The flow swaps each flop for SDFHx1 by its Liberty function, not by name, and stitches chains by
+location after global placement. SDFH has only QN, so the chains invert. A tile has 4 chains, and
+the top has 8, each through one tile's chains and a share of the top's own flops. The ``reg_clk``
+flops get their own segment with a lockup latch. ``scan_out`` is gated by ``scan_en``.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Setup
+     - Met at SS (0.63 V, 100 C) with 5% OCV and 32 ps uncertainty
+   * - Hold
+     - Met at SS and FF
+   * - Execute latency
+     - Fixed, at most 7 cycles for every operation
+   * - Stage balance
+     - Worst slacks of E1 to E6 within 160 ps of each other
+   * - Pipeline register fanout
+     - At most 16 sinks after routing
+   * - Match and pick
+     - One cycle
+   * - Credit return
+     - Within 3 cycles without contention
+   * - Throughput
+     - At least 10 fires per cycle on the sustained workload
+   * - Tile utilization
+     - 58% at global placement, scan flops counted
+   * - Outline
+     - About 370 x 225 um
+   * - Clock
+     - Insertion 595 ps mean at SS within 30 ps, skew at most 100 ps at every corner
+   * - SLVT
+     - At most 25% of cells in each level
+   * - Idle power
+     - At most 15% of the workload's standard-cell power (configured, no tokens)
+   * - Static IR drop
+     - 2% per rail, 0.5% in the tile and 1.5% at the top
+   * - Routing layers
+     - Tile to M6, top to M7
+
+
+Verification
+------------
+
+The reference model in ``model/`` is bit-exact for every operation and runs small token programs,
+including the sustained workload. The self-checking top testbench is written from this
+specification and the interface specification, independently of the RTL, and checks
+results at the ports and registers against values generated with the model. RTL assertions cover
+what the ports cannot show: credit return within 3 cycles, one token per cycle on a link with
+credits in hand, one-cycle match and pick, no two valid entries with the same slot and tag, fixed
+execute latency, no output-queue overflow and no request for a busy reorder-buffer entry.
