@@ -1,0 +1,450 @@
+// Matching table of one PE: operand pairs, ready tracking and the oldest-ready pick.
+module anvil_match_table
+  import anvil_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  slot_t       slots [SLOTS],
+
+  // switch port, from the input buffer head
+  input  logic        sw_vld,
+  input  token_t      sw_tok,
+  output logic        sw_accept,
+
+  // pod bypass, from the own queue and the partner queue
+  input  logic        self_vld,
+  input  token_t      self_tok,
+  output logic        self_accept,
+  input  logic        peer_vld,
+  input  token_t      peer_tok,
+  output logic        peer_accept,
+
+  input  logic [15:0] admit,          // TAGINC from this tag may fire
+  input  logic        issue_space,    // output queue has a free place
+
+  output logic        issue_vld,
+  output logic [4:0]  issue_opcode,
+  output logic [31:0] issue_a,
+  output logic [31:0] issue_b,
+  output logic [3:0]  issue_tag,
+  output logic [2:0]  issue_slot,
+
+  output logic        occupied,
+  output logic        full,
+  output logic        entry_wait,     // a token waited for a free entry
+  output logic        present_hit     // a token met its operand already present
+);
+
+  // ENTRIES
+  logic [MT_DEPTH-1:0] valid_q;
+  logic [MT_DEPTH-1:0] a_full_q;
+  logic [MT_DEPTH-1:0] b_full_q;
+  logic [2:0]          slot_q [MT_DEPTH];
+  logic [3:0]          tag_q [MT_DEPTH];
+  logic [4:0]          opcode_q [MT_DEPTH];
+  logic [31:0]         a_q [MT_DEPTH];
+  logic [31:0]         b_q [MT_DEPTH];
+
+  // FREE ENTRIES
+  // Taken from registered state only, so a cleared entry is reused one cycle later and the
+  // allocation targets stay off the compare path.
+  logic [MT_DEPTH-1:0] free;
+  logic [MT_DEPTH-1:0] free_rest;
+  logic [MT_DEPTH-1:0] free_rest2;
+  logic [MT_DEPTH-1:0] free_first;
+  logic [MT_DEPTH-1:0] free_second;
+  logic                free_one;
+  logic                free_two;
+  logic                free_three;
+
+  assign free = ~valid_q;
+  assign free_first = free & (~free + 1'b1);
+  assign free_rest = free & ~free_first;
+  assign free_second = free_rest & (~free_rest + 1'b1);
+  assign free_rest2 = free_rest & ~free_second;
+  assign free_one = |free;
+  assign free_two = |free_rest;
+  assign free_three = |free_rest2;
+
+  // SLOT DECODE
+  logic [SLOTS-1:0] slot_two;
+  logic [SLOTS-1:0] slot_nop;
+  logic [SLOTS-1:0] slot_taginc;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_two[s] = op_two_input(slots[s].opcode, slots[s].use_imm);
+      slot_nop[s] = slots[s].opcode == OP_NOP;
+      slot_taginc[s] = slots[s].opcode == OP_TAGINC;
+    end
+  end
+
+  // POD BYPASS ARBITER
+  // Priority turns over on every cycle with a bypass token, so a token that waits for an
+  // entry cannot hold off the other input.
+  logic   prefer_peer_q;
+  logic   take_peer;
+  logic   byp_vld;
+  token_t byp_tok;
+  logic   byp_accept;
+
+  assign take_peer = peer_vld && (!self_vld || prefer_peer_q);
+  assign byp_vld = self_vld || peer_vld;
+  assign byp_tok = take_peer ? peer_tok : self_tok;
+  assign self_accept = byp_accept && !take_peer;
+  assign peer_accept = byp_accept && take_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_peer_q <= 1'b0;
+    end else if (byp_vld) begin
+      prefer_peer_q <= !take_peer;
+    end
+  end
+
+  // INCOMING TOKENS
+  // Both bypass tokens are decoded and compared before the arbiter selects one, to keep the
+  // token mux off the compare path. A token for a one-input slot is stored as operand A
+  // whatever its operand bit says.
+  logic [2:0]  sw_slot;
+  logic [2:0]  self_slot;
+  logic [2:0]  peer_slot;
+  logic [2:0]  byp_slot;
+  logic        sw_nop;
+  logic        sw_two;
+  logic        sw_b;
+  logic        byp_nop;
+  logic        byp_two;
+  logic        byp_b;
+  logic [4:0]  sw_opcode;
+  logic [4:0]  byp_opcode;
+  logic [31:0] sw_imm;
+  logic [31:0] byp_imm;
+  logic        sw_admitted;
+  logic        byp_admitted;
+  logic        self_same;
+  logic        peer_same;
+  logic        same_key;
+
+  assign sw_slot = dst_slot(sw_tok.dst);
+  assign self_slot = dst_slot(self_tok.dst);
+  assign peer_slot = dst_slot(peer_tok.dst);
+  assign byp_slot = dst_slot(byp_tok.dst);
+
+  assign sw_nop = slot_nop[sw_slot];
+  assign sw_two = slot_two[sw_slot];
+  assign sw_b = sw_two && dst_operand(sw_tok.dst);
+  assign byp_nop = take_peer ? slot_nop[peer_slot] : slot_nop[self_slot];
+  assign byp_two = take_peer ? slot_two[peer_slot] : slot_two[self_slot];
+  assign byp_b = byp_two && dst_operand(byp_tok.dst);
+
+  assign sw_opcode = slots[sw_slot].opcode;
+  assign byp_opcode = slots[byp_slot].opcode;
+  assign sw_imm = slots[sw_slot].imm;
+  assign byp_imm = slots[byp_slot].imm;
+  assign sw_admitted = !slot_taginc[sw_slot] || admit[sw_tok.tag];
+  assign byp_admitted = !slot_taginc[byp_slot] || admit[byp_tok.tag];
+
+  assign self_same = self_slot == sw_slot && self_tok.tag == sw_tok.tag;
+  assign peer_same = peer_slot == sw_slot && peer_tok.tag == sw_tok.tag;
+  assign same_key = byp_vld && !byp_nop && (take_peer ? peer_same : self_same);
+
+  // COMPARE
+  logic [MT_DEPTH-1:0] self_hit;
+  logic [MT_DEPTH-1:0] peer_hit;
+  logic [MT_DEPTH-1:0] byp_hit;
+  logic [MT_DEPTH-1:0] sw_hit;
+  logic                byp_any_hit;
+  logic                sw_any_hit;
+  logic                byp_present;
+  logic                sw_present;
+
+  always_comb begin
+    for (int i = 0; i < MT_DEPTH; i++) begin
+      self_hit[i] = valid_q[i] && slot_q[i] == self_slot && tag_q[i] == self_tok.tag;
+      peer_hit[i] = valid_q[i] && slot_q[i] == peer_slot && tag_q[i] == peer_tok.tag;
+      sw_hit[i] = valid_q[i] && slot_q[i] == sw_slot && tag_q[i] == sw_tok.tag;
+    end
+  end
+
+  assign byp_hit = take_peer ? peer_hit : self_hit;
+  assign byp_any_hit = |byp_hit;
+  assign sw_any_hit = |sw_hit;
+  assign byp_present = |(byp_hit & (byp_b ? b_full_q : a_full_q));
+  assign sw_present = |(sw_hit & (sw_b ? b_full_q : a_full_q));
+
+  // BYPASS PORT DECISION
+  // The bypass port goes first. Its allocation always takes the lowest free entry.
+  logic byp_live;
+  logic byp_merge;
+  logic byp_conflict;
+  logic byp_alloc;
+  logic byp_alloc_wait;
+
+  assign byp_live = byp_vld && !byp_nop;
+  assign byp_merge = byp_live && byp_any_hit && !byp_present;
+  assign byp_conflict = byp_live && byp_any_hit && byp_present;
+  assign byp_alloc = byp_live && !byp_any_hit && (byp_two ? free_two : free_one);
+  assign byp_alloc_wait = byp_live && !byp_any_hit && !(byp_two ? free_two : free_one);
+  assign byp_accept = (byp_vld && byp_nop) || byp_merge || byp_alloc;
+
+  // SWITCH PORT DECISION
+  // The other half of a pair that the bypass port allocates in this cycle joins that entry.
+  // The same operand twice waits, and sees the entry as present in the next cycle.
+  logic sw_live;
+  logic sw_present_now;
+  logic sw_merge;
+  logic sw_conflict;
+  logic sw_join;
+  logic sw_alloc;
+  logic sw_alloc_wait;
+  logic sw_alloc_room;
+
+  assign sw_live = sw_vld && !sw_nop;
+  assign sw_present_now = sw_present || (same_key && byp_merge && sw_b == byp_b);
+  assign sw_merge = sw_live && sw_any_hit && !sw_present_now;
+  assign sw_conflict = sw_live && sw_any_hit && sw_present_now;
+  assign sw_join = sw_live && !sw_any_hit && same_key && byp_alloc && sw_two && sw_b != byp_b;
+  assign sw_alloc_room = byp_alloc ? (sw_two ? free_three : free_two) : (sw_two ? free_two : free_one);
+  assign sw_alloc = sw_live && !sw_any_hit && !same_key && sw_alloc_room;
+  assign sw_alloc_wait = sw_live && !sw_any_hit && ((!same_key && !sw_alloc_room) || (same_key && byp_alloc_wait));
+  assign sw_accept = (sw_vld && sw_nop) || sw_merge || sw_join || sw_alloc;
+
+  // ENTRY WRITES
+  // Present bits are set from the per-entry hit alone. A hit on an operand that is already
+  // there leaves the bit as it was, so the ready term needs none of the port decisions.
+  logic [MT_DEPTH-1:0] sw_target;
+  logic [MT_DEPTH-1:0] byp_fresh;
+  logic [MT_DEPTH-1:0] sw_fresh;
+  logic [MT_DEPTH-1:0] byp_on;
+  logic [MT_DEPTH-1:0] sw_on;
+  logic [MT_DEPTH-1:0] byp_write_a;
+  logic [MT_DEPTH-1:0] byp_write_b;
+  logic [MT_DEPTH-1:0] sw_write_a;
+  logic [MT_DEPTH-1:0] sw_write_b;
+  logic [MT_DEPTH-1:0] a_full_next;
+  logic [MT_DEPTH-1:0] b_full_next;
+  logic [MT_DEPTH-1:0] stored_eligible;
+  logic [2:0]          slot_next [MT_DEPTH];
+  logic [3:0]          tag_next [MT_DEPTH];
+  logic [4:0]          opcode_next [MT_DEPTH];
+  logic [31:0]         a_next [MT_DEPTH];
+  logic [31:0]         b_next [MT_DEPTH];
+
+  assign sw_target = byp_alloc ? free_second : free_first;
+  assign byp_fresh = byp_alloc ? free_first : '0;
+  assign sw_fresh = sw_alloc ? sw_target : '0;
+  assign byp_on = byp_live ? byp_hit : '0;
+  assign sw_on = sw_live ? sw_hit : '0;
+
+  always_comb begin
+    for (int i = 0; i < MT_DEPTH; i++) begin
+      byp_write_a[i] = (byp_on[i] && !byp_b && !a_full_q[i]) || (byp_fresh[i] && !byp_b);
+      byp_write_b[i] = (byp_on[i] && byp_b && !b_full_q[i]) || (byp_fresh[i] && byp_b);
+      sw_write_a[i] = (sw_on[i] && !sw_b && !a_full_q[i] && !byp_write_a[i]) ||
+                      ((sw_fresh[i] || (sw_join && free_first[i])) && !sw_b);
+      sw_write_b[i] = (sw_on[i] && sw_b && !b_full_q[i] && !byp_write_b[i]) ||
+                      ((sw_fresh[i] || (sw_join && free_first[i])) && sw_b);
+
+      a_full_next[i] = a_full_q[i] || byp_write_a[i] || sw_write_a[i];
+      b_full_next[i] = b_full_q[i] || byp_write_b[i] || sw_write_b[i] ||
+                       (byp_fresh[i] && !byp_two) || (sw_fresh[i] && !sw_two);
+
+      stored_eligible[i] = (a_full_q[i] || (byp_on[i] && !byp_b) || (sw_on[i] && !sw_b)) &&
+                           (b_full_q[i] || (byp_on[i] && byp_b) || (sw_on[i] && sw_b)) &&
+                           (opcode_q[i] != OP_TAGINC || admit[tag_q[i]]);
+
+      if (byp_fresh[i]) begin
+        slot_next[i] = byp_slot;
+        tag_next[i] = byp_tok.tag;
+        opcode_next[i] = byp_opcode;
+      end else if (sw_fresh[i]) begin
+        slot_next[i] = sw_slot;
+        tag_next[i] = sw_tok.tag;
+        opcode_next[i] = sw_opcode;
+      end else begin
+        slot_next[i] = slot_q[i];
+        tag_next[i] = tag_q[i];
+        opcode_next[i] = opcode_q[i];
+      end
+
+      if (byp_write_a[i]) begin
+        a_next[i] = byp_tok.data;
+      end else if (sw_write_a[i]) begin
+        a_next[i] = sw_tok.data;
+      end else begin
+        a_next[i] = a_q[i];
+      end
+
+      // one-input slots carry IMM as operand B from allocation on
+      if (byp_write_b[i]) begin
+        b_next[i] = byp_tok.data;
+      end else if (sw_write_b[i]) begin
+        b_next[i] = sw_tok.data;
+      end else if (byp_fresh[i]) begin
+        b_next[i] = byp_imm;
+      end else if (sw_fresh[i]) begin
+        b_next[i] = sw_imm;
+      end else begin
+        b_next[i] = b_q[i];
+      end
+    end
+  end
+
+  // FRESH ENTRIES
+  // An entry allocated in this cycle is younger than every stored one, so it is picked only
+  // when no stored entry is eligible. Of two fresh entries the bypass one goes first.
+  logic byp_fresh_eligible;
+  logic sw_fresh_eligible;
+  logic any_stored;
+
+  assign any_stored = |stored_eligible;
+
+  assign byp_fresh_eligible = byp_alloc && (!byp_two || sw_join) && byp_admitted;
+  assign sw_fresh_eligible = sw_alloc && !sw_two && sw_admitted;
+
+  // AGE ORDER
+  // older[i][j] is set when entry i ranks before entry j. An allocated entry goes behind every
+  // other entry, and a picked one keeps its place, which is harmless because free entries are
+  // never compared. The order among valid entries is therefore the order of allocation.
+  logic [MT_DEPTH-1:0] older [MT_DEPTH];
+  logic [MT_DEPTH-1:0] fresh;
+  logic [MT_DEPTH-1:0] pick;
+  logic [MT_DEPTH-1:0] pick_stored;
+  logic                pick_byp_fresh;
+  logic                pick_sw_fresh;
+
+  assign fresh = byp_fresh | sw_fresh;
+
+  for (genvar i = 0; i < MT_DEPTH; i++) begin : g_row
+    assign older[i][i] = 1'b0;
+
+    for (genvar j = i + 1; j < MT_DEPTH; j++) begin : g_pair
+      logic first_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          first_q <= 1'b1;
+        end else if (fresh[i] || fresh[j]) begin
+          first_q <= !fresh[i] || (fresh[j] && byp_fresh[i]);
+        end
+      end
+
+      assign older[i][j] = first_q;
+      assign older[j][i] = !first_q;
+    end
+  end
+
+  // PICK
+  always_comb begin
+    for (int i = 0; i < MT_DEPTH; i++) begin
+      pick_stored[i] = issue_space && stored_eligible[i];
+      for (int j = 0; j < MT_DEPTH; j++) begin
+        if (stored_eligible[j] && older[j][i]) begin
+          pick_stored[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign pick_byp_fresh = issue_space && !any_stored && byp_fresh_eligible;
+  assign pick_sw_fresh = issue_space && !any_stored && !byp_fresh_eligible && sw_fresh_eligible;
+  assign pick = pick_stored | (pick_byp_fresh ? free_first : '0) | (pick_sw_fresh ? sw_target : '0);
+
+  // ISSUE
+  // Fresh operands come straight from the ports. The final select uses the stored-entry term,
+  // which settles before the port decisions do.
+  logic [31:0] byp_fresh_a;
+  logic [31:0] byp_fresh_b;
+  logic [31:0] fresh_a;
+  logic [31:0] fresh_b;
+  logic [4:0]  stored_opcode;
+  logic [31:0] stored_a;
+  logic [31:0] stored_b;
+  logic [3:0]  stored_tag;
+  logic [2:0]  stored_slot;
+
+  assign byp_fresh_a = byp_b ? sw_tok.data : byp_tok.data;
+  assign byp_fresh_b = !byp_two ? byp_imm : (byp_b ? byp_tok.data : sw_tok.data);
+  assign fresh_a = byp_fresh_eligible ? byp_fresh_a : sw_tok.data;
+  assign fresh_b = byp_fresh_eligible ? byp_fresh_b : sw_imm;
+
+  always_comb begin
+    stored_opcode = '0;
+    stored_a = '0;
+    stored_b = '0;
+    stored_tag = '0;
+    stored_slot = '0;
+    for (int i = 0; i < MT_DEPTH; i++) begin
+      stored_opcode = stored_opcode | (pick_stored[i] ? opcode_q[i] : 5'd0);
+      stored_tag = stored_tag | (pick_stored[i] ? tag_q[i] : 4'd0);
+      stored_slot = stored_slot | (pick_stored[i] ? slot_q[i] : 3'd0);
+      stored_a = stored_a | (pick_stored[i] ? a_next[i] : 32'd0);
+      stored_b = stored_b | (pick_stored[i] ? b_next[i] : 32'd0);
+    end
+  end
+
+  assign issue_vld = issue_space && (any_stored || byp_fresh_eligible || sw_fresh_eligible);
+  assign issue_opcode = any_stored ? stored_opcode : (byp_fresh_eligible ? byp_opcode : sw_opcode);
+  assign issue_tag = any_stored ? stored_tag : (byp_fresh_eligible ? byp_tok.tag : sw_tok.tag);
+  assign issue_slot = any_stored ? stored_slot : (byp_fresh_eligible ? byp_slot : sw_slot);
+  assign issue_a = any_stored ? stored_a : fresh_a;
+  assign issue_b = any_stored ? stored_b : fresh_b;
+
+  // STATE UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      a_full_q <= '0;
+      b_full_q <= '0;
+    end else begin
+      valid_q <= (valid_q | fresh) & ~pick;
+      a_full_q <= a_full_next & ~pick;
+      b_full_q <= b_full_next & ~pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MT_DEPTH; i++) begin
+      slot_q[i] <= slot_next[i];
+      tag_q[i] <= tag_next[i];
+      opcode_q[i] <= opcode_next[i];
+      a_q[i] <= a_next[i];
+      b_q[i] <= b_next[i];
+    end
+  end
+
+  // STATUS
+  assign occupied = |valid_q;
+  assign full = &valid_q;
+  assign entry_wait = byp_alloc_wait || sw_alloc_wait;
+  assign present_hit = byp_conflict || sw_conflict;
+
+  // ASSERTIONS
+  logic key_clash;
+
+  always_comb begin
+    key_clash = 1'b0;
+    for (int i = 0; i < MT_DEPTH; i++) begin
+      for (int j = i + 1; j < MT_DEPTH; j++) begin
+        if (valid_q[i] && valid_q[j] && slot_q[i] == slot_q[j] && tag_q[i] == tag_q[j]) begin
+          key_clash = 1'b1;
+        end
+      end
+    end
+  end
+
+  unique_key: assert property (@(posedge clk) disable iff (!rst_n)
+    !key_clash);
+
+  one_pick: assert property (@(posedge clk) disable iff (!rst_n)
+    (pick & (pick - 1'b1)) == '0);
+
+  pick_same_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_vld == (pick != '0));
+
+  present_operand: assert property (@(posedge clk) disable iff (!rst_n)
+    !present_hit);
+
+endmodule

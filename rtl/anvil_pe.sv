@@ -1,0 +1,340 @@
+// Processing element: instruction slots, matching table, execute pipeline and output queue.
+module anvil_pe
+  import anvil_pkg::*;
+#(
+  parameter logic PE_INDEX = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [2:0]  tile_id,
+
+  // slot configuration, decoded by tile control
+  input  logic        cfg_slot_we,
+  input  logic [2:0]  cfg_slot,
+  input  logic [1:0]  cfg_word,
+  input  logic [31:0] cfg_wdata,
+  output logic [31:0] cfg_slot_rdata,
+
+  // switch L output
+  input  logic        in_vld,
+  input  token_t      in_tok,
+  output logic        in_crd,
+
+  // pod bypass inputs
+  input  logic        self_byp_vld,
+  input  token_t      self_byp_tok,
+  output logic        self_byp_rdy,
+  input  logic        peer_byp_vld,
+  input  token_t      peer_byp_tok,
+  output logic        peer_byp_rdy,
+
+  // output queue head
+  output logic        sw_out_vld,
+  output logic        sw_out_ext,
+  output token_t      sw_out_tok,
+  input  logic        sw_out_rdy,
+  output logic        byp_out_vld,
+  output logic        byp_out_pe,
+  output token_t      byp_out_tok,
+  input  logic        byp_out_rdy,
+
+  // iteration window
+  input  logic [3:0]  iter_oldest,
+  input  logic [4:0]  iter_window,
+
+  // counters and status
+  input  logic        count_en,
+  input  logic        clear_counters,
+  output logic [31:0] fires,
+  output logic [31:0] stalls,
+  output logic        full_flag,
+  output logic        present_flag,
+  output logic        busy
+);
+
+  // ROOT CLOCK GATE
+  // The enable sees link and bypass tokens one cycle before they are written. Both come
+  // from flops inside the tile, so the enable path stays short. The credit pulse is kept
+  // in the enable so that its flop can fall after the buffer has emptied.
+  logic gated_clk;
+  logic clock_enable;
+  logic buffer_vld;
+  logic table_occupied;
+  logic execute_busy;
+  logic queue_busy;
+
+  assign clock_enable = !rst_n || cfg_slot_we || clear_counters || in_vld || in_crd ||
+                        self_byp_vld || peer_byp_vld || buffer_vld || table_occupied ||
+                        execute_busy || queue_busy;
+
+  anvil_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // INSTRUCTION SLOTS
+  slot_t slot_q [SLOTS];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_q[s] <= '0;
+      end
+    end else if (cfg_slot_we) begin
+      case (cfg_word)
+        2'd0: begin
+          slot_q[cfg_slot].opcode <= cfg_wdata[4:0];
+          slot_q[cfg_slot].use_imm <= cfg_wdata[5];
+        end
+        2'd1: slot_q[cfg_slot].imm <= cfg_wdata;
+        2'd2: begin
+          slot_q[cfg_slot].dest0 <= '{en: cfg_wdata[9], ext: cfg_wdata[8], dst: cfg_wdata[7:0]};
+          slot_q[cfg_slot].dest1 <= '{en: cfg_wdata[25], ext: cfg_wdata[24], dst: cfg_wdata[23:16]};
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  slot_t read_slot;
+
+  assign read_slot = slot_q[cfg_slot];
+
+  always_comb begin
+    case (cfg_word)
+      2'd0: cfg_slot_rdata = {26'd0, read_slot.use_imm, read_slot.opcode};
+      2'd1: cfg_slot_rdata = read_slot.imm;
+      2'd2: cfg_slot_rdata = {6'd0, read_slot.dest1.en, read_slot.dest1.ext, read_slot.dest1.dst,
+                              6'd0, read_slot.dest0.en, read_slot.dest0.ext, read_slot.dest0.dst};
+      default: cfg_slot_rdata = '0;
+    endcase
+  end
+
+  // INPUT BUFFER
+  token_t buffer_tok;
+  logic   buffer_pop;
+
+  anvil_pe_input_buffer u_input_buffer (
+    .clk      (gated_clk),
+    .rst_n    (rst_n),
+    .in_vld   (in_vld),
+    .in_tok   (in_tok),
+    .in_crd   (in_crd),
+    .head_vld (buffer_vld),
+    .head_tok (buffer_tok),
+    .head_pop (buffer_pop)
+  );
+
+  // ITERATION ADMISSION
+  // Registered on the free-running clock, so it is current when the root gate opens.
+  logic [15:0] admit_q;
+  logic [15:0] admit_next;
+  logic [4:0]  window;
+
+  always_comb begin
+    if (iter_window == 5'd0) begin
+      window = 5'd1;
+    end else if (iter_window > 5'd16) begin
+      window = 5'd16;
+    end else begin
+      window = iter_window;
+    end
+
+    for (int t = 0; t < 16; t++) begin
+      admit_next[t] = {1'b0, 4'(4'(t) - iter_oldest)} + 5'd1 < window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_q <= '0;
+    end else begin
+      admit_q <= admit_next;
+    end
+  end
+
+  // MATCHING TABLE
+  logic        queue_space;
+  logic        issue_vld;
+  logic [4:0]  issue_opcode;
+  logic [31:0] issue_a;
+  logic [31:0] issue_b;
+  logic [3:0]  issue_tag;
+  logic [2:0]  issue_slot;
+  logic        table_full;
+  logic        entry_wait;
+  logic        present_hit;
+
+  anvil_match_table u_match_table (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .slots        (slot_q),
+    .sw_vld       (buffer_vld),
+    .sw_tok       (buffer_tok),
+    .sw_accept    (buffer_pop),
+    .self_vld     (self_byp_vld),
+    .self_tok     (self_byp_tok),
+    .self_accept  (self_byp_rdy),
+    .peer_vld     (peer_byp_vld),
+    .peer_tok     (peer_byp_tok),
+    .peer_accept  (peer_byp_rdy),
+    .admit        (admit_q),
+    .issue_space  (queue_space),
+    .issue_vld    (issue_vld),
+    .issue_opcode (issue_opcode),
+    .issue_a      (issue_a),
+    .issue_b      (issue_b),
+    .issue_tag    (issue_tag),
+    .issue_slot   (issue_slot),
+    .occupied     (table_occupied),
+    .full         (table_full),
+    .entry_wait   (entry_wait),
+    .present_hit  (present_hit)
+  );
+
+  // EXECUTE
+  logic        result_vld;
+  logic [31:0] result_data;
+  logic [3:0]  result_tag;
+  logic [2:0]  result_slot;
+  logic        result_pred;
+
+  anvil_pe_execute u_execute (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .issue_vld    (issue_vld),
+    .issue_opcode (issue_opcode),
+    .issue_a      (issue_a),
+    .issue_b      (issue_b),
+    .issue_tag    (issue_tag),
+    .issue_slot   (issue_slot),
+    .result_vld   (result_vld),
+    .result_data  (result_data),
+    .result_tag   (result_tag),
+    .result_slot  (result_slot),
+    .result_pred  (result_pred),
+    .busy         (execute_busy)
+  );
+
+  // OUTPUT QUEUE
+  // Destinations are read from the slot when the result returns. STEER keeps dest0 when its
+  // predicate is set and dest1 otherwise.
+  logic  result_steer;
+  dest_t result_dest0;
+  dest_t result_dest1;
+
+  assign result_steer = slot_q[result_slot].opcode == OP_STEER;
+
+  always_comb begin
+    result_dest0 = slot_q[result_slot].dest0;
+    result_dest1 = slot_q[result_slot].dest1;
+    if (result_steer) begin
+      result_dest0.en = slot_q[result_slot].dest0.en && result_pred;
+      result_dest1.en = slot_q[result_slot].dest1.en && !result_pred;
+    end
+  end
+
+  anvil_output_queue u_output_queue (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .tile_id      (tile_id),
+    .reserve      (issue_vld),
+    .space        (queue_space),
+    .result_vld   (result_vld),
+    .result_data  (result_data),
+    .result_tag   (result_tag),
+    .result_dest0 (result_dest0),
+    .result_dest1 (result_dest1),
+    .sw_out_vld   (sw_out_vld),
+    .sw_out_ext   (sw_out_ext),
+    .sw_out_tok   (sw_out_tok),
+    .sw_out_rdy   (sw_out_rdy),
+    .byp_out_vld  (byp_out_vld),
+    .byp_out_pe   (byp_out_pe),
+    .byp_out_tok  (byp_out_tok),
+    .byp_out_rdy  (byp_out_rdy),
+    .busy         (queue_busy)
+  );
+
+  // COUNTERS AND STATUS
+  // Fire and stall events are registered before they are counted, because the match decision
+  // settles late. Each counter byte keeps a registered all-ones flag, so the carry into a byte
+  // is a short AND of flags and the count stays exact.
+  localparam int BYTES = 4;
+
+  logic             fire_q;
+  logic             stall_q;
+  logic [BYTES-2:0] fires_ones_q;
+  logic [BYTES-2:0] stalls_ones_q;
+  logic [BYTES-1:0] fires_carry;
+  logic [BYTES-1:0] stalls_carry;
+  logic [31:0]      fires_next;
+  logic [31:0]      stalls_next;
+  logic [9:0]       full_cycles_q;
+
+  assign fires_carry[0] = fire_q;
+  assign stalls_carry[0] = stall_q;
+
+  for (genvar b = 0; b < BYTES; b++) begin : g_byte
+    if (b > 0) begin : g_carry
+      assign fires_carry[b] = fires_carry[b - 1] && fires_ones_q[b - 1];
+      assign stalls_carry[b] = stalls_carry[b - 1] && stalls_ones_q[b - 1];
+    end
+
+    assign fires_next[8 * b +: 8] = fires[8 * b +: 8] + {7'd0, fires_carry[b]};
+    assign stalls_next[8 * b +: 8] = stalls[8 * b +: 8] + {7'd0, stalls_carry[b]};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || clear_counters) begin
+      fire_q <= 1'b0;
+      stall_q <= 1'b0;
+      fires <= '0;
+      stalls <= '0;
+      fires_ones_q <= '0;
+      stalls_ones_q <= '0;
+      full_cycles_q <= '0;
+      full_flag <= 1'b0;
+      present_flag <= 1'b0;
+    end else begin
+      fire_q <= count_en && issue_vld;
+      stall_q <= count_en && entry_wait;
+      fires <= fires_next;
+      stalls <= stalls_next;
+      for (int b = 0; b < BYTES - 1; b++) begin
+        fires_ones_q[b] <= &fires_next[8 * b +: 8];
+        stalls_ones_q[b] <= &stalls_next[8 * b +: 8];
+      end
+
+      if (!table_full) begin
+        full_cycles_q <= '0;
+      end else if (full_cycles_q != 10'd1023) begin
+        full_cycles_q <= full_cycles_q + 1'b1;
+      end
+      if (table_full && full_cycles_q == 10'd1023) begin
+        full_flag <= 1'b1;
+      end
+
+      if (present_hit) begin
+        present_flag <= 1'b1;
+      end
+    end
+  end
+
+  assign busy = buffer_vld || table_occupied || execute_busy || queue_busy;
+
+  // ASSERTIONS
+  link_token_is_ours: assert property (@(posedge clk) disable iff (!rst_n)
+    !in_vld || (dst_pe(in_tok.dst) == PE_INDEX && in_tok.dst[7:5] == tile_id));
+
+  self_token_is_ours: assert property (@(posedge clk) disable iff (!rst_n)
+    !self_byp_vld || (dst_pe(self_byp_tok.dst) == PE_INDEX && self_byp_tok.dst[7:5] == tile_id));
+
+  peer_token_is_ours: assert property (@(posedge clk) disable iff (!rst_n)
+    !peer_byp_vld || (dst_pe(peer_byp_tok.dst) == PE_INDEX && peer_byp_tok.dst[7:5] == tile_id));
+
+endmodule

@@ -1,0 +1,736 @@
+// Execute pipeline of a PE: BF16 multiply with FP32 add, and 32-bit integer operations.
+module anvil_pe_execute
+  import anvil_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        issue_vld,
+  input  logic [4:0]  issue_opcode,
+  input  logic [31:0] issue_a,
+  input  logic [31:0] issue_b,
+  input  logic [3:0]  issue_tag,
+  input  logic [2:0]  issue_slot,
+  output logic        result_vld,
+  output logic [31:0] result_data,
+  output logic [3:0]  result_tag,
+  output logic [2:0]  result_slot,
+  output logic        result_pred,
+  output logic        busy
+);
+
+  localparam logic [9:0] ZERO_EXP = 10'h300;  // -256, below every nonzero operand
+
+  // integer result select
+  localparam int SEL_SUM = 0;
+  localparam int SEL_AND = 1;
+  localparam int SEL_OR = 2;
+  localparam int SEL_XOR = 3;
+  localparam int SEL_SHIFT = 4;
+  localparam int SEL_PASS = 5;
+
+  // Controls that fan out across the datapath are registered in copies of at most 16 sinks.
+
+  // VALID CHAIN
+  logic op_vld;
+  logic e1_vld;
+  logic e2_vld;
+  logic e3_vld;
+  logic e4_vld;
+  logic e5_vld;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_vld <= 1'b0;
+      e1_vld <= 1'b0;
+      e2_vld <= 1'b0;
+      e3_vld <= 1'b0;
+      e4_vld <= 1'b0;
+      e5_vld <= 1'b0;
+      result_vld <= 1'b0;
+    end else begin
+      op_vld <= issue_vld;
+      e1_vld <= op_vld;
+      e2_vld <= e1_vld;
+      e3_vld <= e2_vld;
+      e4_vld <= e3_vld;
+      e5_vld <= e4_vld;
+      result_vld <= e5_vld;
+    end
+  end
+
+  assign busy = op_vld | e1_vld | e2_vld | e3_vld | e4_vld | e5_vld | result_vld;
+
+  // STAGE CLOCK GATES
+  logic [6:0] stage_enable;
+  logic [6:0] stage_clk;
+
+  assign stage_enable = {e5_vld, e4_vld, e3_vld, e2_vld, e1_vld, op_vld, issue_vld} | {7{~rst_n}};
+
+  for (genvar stage = 0; stage < 7; stage++) begin : g_gate
+    anvil_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_enable[stage]),
+      .test_enable(test_mode),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
+  // OPERAND REGISTER
+  logic [4:0]  op_code;
+  logic [31:0] op_a;
+  logic [31:0] op_b;
+  logic [3:0]  op_tag;
+  logic [2:0]  op_slot;
+
+  always_ff @(posedge stage_clk[0]) begin
+    op_code <= issue_opcode;
+    op_a <= issue_a;
+    op_b <= issue_b;
+    op_tag <= issue_tag;
+    op_slot <= issue_slot;
+  end
+
+  // E1 DECODE
+  logic is_fmul;
+  logic is_fadd;
+  logic is_product;
+  logic is_float;
+  logic is_invert;
+
+  assign is_fmul = op_code == OP_FMUL;
+  assign is_fadd = op_code == OP_FADD;
+  assign is_product = (op_code == OP_FMA) | is_fmul;
+  assign is_float = is_product | is_fadd;
+  assign is_invert = (op_code == OP_SUB) | (op_code == OP_EQ) | (op_code == OP_LT) | (op_code == OP_LTU);
+
+  // E1 CLASSIFY
+  logic hi_zero;
+  logic hi_max;
+  logic lo_zero;
+  logic lo_max;
+  logic hi_nan;
+  logic hi_inf;
+  logic lo_nan;
+  logic lo_inf;
+  logic a_nan;
+  logic a_inf;
+  logic b_zero;
+  logic b_max;
+  logic b_nan;
+  logic b_inf;
+
+  assign hi_zero = op_a[30:23] == 8'h00;
+  assign hi_max = op_a[30:23] == 8'hff;
+  assign lo_zero = op_a[14:7] == 8'h00;
+  assign lo_max = op_a[14:7] == 8'hff;
+  assign hi_nan = hi_max & (op_a[22:16] != 7'h00);
+  assign hi_inf = hi_max & (op_a[22:16] == 7'h00);
+  assign lo_nan = lo_max & (op_a[6:0] != 7'h00);
+  assign lo_inf = lo_max & (op_a[6:0] == 7'h00);
+  assign a_nan = hi_max & (op_a[22:0] != 23'h0);
+  assign a_inf = hi_max & (op_a[22:0] == 23'h0);
+  assign b_zero = op_b[30:23] == 8'h00;
+  assign b_max = op_b[30:23] == 8'hff;
+  assign b_nan = b_max & (op_b[22:0] != 23'h0);
+  assign b_inf = b_max & (op_b[22:0] == 23'h0);
+
+  // E1 PARTIAL PRODUCTS
+  // The product leaves E1 in carry-save form, and E2 adds the two rows.
+  logic [7:0]       mult_x;
+  logic [7:0]       mult_y;
+  logic [7:0][15:0] partial;
+
+  assign mult_x = {1'b1, op_a[22:16]};
+  assign mult_y = {1'b1, op_a[6:0]};
+
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      partial[row] = {8'h00, mult_x & {8{mult_y[row]}}} << row;
+    end
+  end
+
+  // E1 CARRY-SAVE TREE
+  logic [15:0] level1_sum0;
+  logic [15:0] level1_carry0;
+  logic [15:0] level1_sum1;
+  logic [15:0] level1_carry1;
+  logic [15:0] level2_sum0;
+  logic [15:0] level2_carry0;
+  logic [15:0] level2_sum1;
+  logic [15:0] level2_carry1;
+  logic [15:0] level3_sum;
+  logic [15:0] level3_carry;
+  logic [15:0] tree_sum;
+  logic [15:0] tree_carry;
+
+  assign level1_sum0 = partial[0] ^ partial[1] ^ partial[2];
+  assign level1_carry0 = ((partial[0] & partial[1]) | (partial[0] & partial[2]) | (partial[1] & partial[2])) << 1;
+  assign level1_sum1 = partial[3] ^ partial[4] ^ partial[5];
+  assign level1_carry1 = ((partial[3] & partial[4]) | (partial[3] & partial[5]) | (partial[4] & partial[5])) << 1;
+
+  assign level2_sum0 = level1_sum0 ^ level1_carry0 ^ level1_sum1;
+  assign level2_carry0 = ((level1_sum0 & level1_carry0) | (level1_sum0 & level1_sum1) | (level1_carry0 & level1_sum1)) << 1;
+  assign level2_sum1 = level1_carry1 ^ partial[6] ^ partial[7];
+  assign level2_carry1 = ((level1_carry1 & partial[6]) | (level1_carry1 & partial[7]) | (partial[6] & partial[7])) << 1;
+
+  assign level3_sum = level2_sum0 ^ level2_carry0 ^ level2_sum1;
+  assign level3_carry = ((level2_sum0 & level2_carry0) | (level2_sum0 & level2_sum1) | (level2_carry0 & level2_sum1)) << 1;
+
+  assign tree_sum = level3_sum ^ level3_carry ^ level2_carry1;
+  assign tree_carry = ((level3_sum & level3_carry) | (level3_sum & level2_carry1) | (level3_carry & level2_carry1)) << 1;
+
+  // E1 OPERAND X
+  // FADD and the integer operations carry A in the sum row with a zero carry row, so
+  // the E2 adder passes it through and the integer ALU reads the sum row directly.
+  logic x_zero;
+  logic x_nan;
+  logic x_inf;
+  logic x_sign;
+  logic [9:0]  x_exp;
+  logic [15:0] x_sum;
+  logic [15:0] x_carry;
+  logic [7:0]  x_low;
+
+  assign x_zero = is_product ? (hi_zero | lo_zero) : (is_fadd & hi_zero);
+  assign x_nan = is_product ? (hi_nan | lo_nan | (hi_inf & lo_zero) | (lo_inf & hi_zero)) : a_nan;
+  assign x_inf = ~x_nan & (is_product ? (hi_inf | lo_inf) : a_inf);
+  assign x_sign = is_product ? (op_a[31] ^ op_a[15]) : op_a[31];
+
+  always_comb begin
+    if (x_zero) begin
+      x_exp = ZERO_EXP;
+      x_sum = 16'h0;
+      x_carry = 16'h0;
+      x_low = 8'h00;
+    end else if (is_product) begin
+      x_exp = {2'b00, op_a[30:23]} + {2'b00, op_a[14:7]} - 10'd126;
+      x_sum = tree_sum;
+      x_carry = tree_carry;
+      x_low = 8'h00;
+    end else begin
+      x_exp = {2'b00, op_a[30:23]};
+      x_sum = {is_fadd, op_a[22:8]};
+      x_carry = 16'h0;
+      x_low = op_a[7:0];
+    end
+  end
+
+  // E1 OPERAND Y
+  logic [31:0] b_int;
+  logic y_zero;
+  logic y_sign;
+  logic [9:0]  y_exp;
+  logic [23:0] y_mant;
+
+  // FMUL adds -0, which leaves every product unchanged, -0 included.
+  assign b_int = is_invert ? ~op_b : op_b;
+  assign y_zero = is_fmul | (is_float & b_zero);
+  assign y_sign = is_fmul | b_int[31];
+  assign y_exp = y_zero ? ZERO_EXP : {2'b00, b_int[30:23]};
+  assign y_mant = y_zero ? 24'h0 : {is_float, b_int[22:0]};
+
+  // E1 SPECIAL RESULTS
+  logic y_nan;
+  logic y_inf;
+  logic special_nan;
+  logic special_inf;
+  logic special_sign;
+
+  assign y_nan = ~is_fmul & b_nan;
+  assign y_inf = ~is_fmul & b_inf;
+  assign special_nan = is_float & (x_nan | y_nan | (x_inf & y_inf & (x_sign ^ y_sign)));
+  assign special_inf = is_float & ~special_nan & (x_inf | y_inf);
+  assign special_sign = x_inf ? x_sign : y_sign;
+
+  // E1 REGISTER
+  logic [5:0]  int_select;
+  logic        e1_x_sign;
+  logic [9:0]  e1_x_exp;
+  logic [15:0] e1_x_sum;
+  logic [15:0] e1_x_carry;
+  logic [7:0]  e1_x_low;
+  logic        e1_y_sign;
+  logic [9:0]  e1_y_exp;
+  logic [23:0] e1_y_mant;
+  logic        e1_int;
+  logic        e1_nan;
+  logic        e1_inf;
+  logic        e1_inf_sign;
+  logic        e1_invert;
+  logic        e1_eq;
+  logic        e1_lt;
+  logic        e1_ltu;
+  logic        e1_sra;
+  logic        e1_pred;
+  logic [3:0]  e1_tag;
+  logic [2:0]  e1_slot;
+  logic [2:0]      e1_int_q;                   // integer result into the X fields, 34 bits
+  logic [1:0][4:0] e1_amount_q;                // integer shift amount, 32 bits per level
+  logic [3:0]      e1_shl_q;                   // bit reversal before and after the shifter
+  logic [1:0][5:0] e1_select_q;                // integer result select, 32 bits
+
+  always_ff @(posedge stage_clk[1]) begin
+    e1_x_sign <= x_sign;
+    e1_x_exp <= x_exp;
+    e1_x_sum <= x_sum;
+    e1_x_carry <= x_carry;
+    e1_x_low <= x_low;
+    e1_y_sign <= y_sign;
+    e1_y_exp <= y_exp;
+    e1_y_mant <= y_mant;
+    e1_int <= ~is_float;
+    e1_nan <= special_nan;
+    e1_inf <= special_inf;
+    e1_inf_sign <= special_sign;
+    e1_invert <= is_invert;
+    e1_eq <= op_code == OP_EQ;
+    e1_lt <= op_code == OP_LT;
+    e1_ltu <= op_code == OP_LTU;
+    e1_sra <= op_code == OP_SRA;
+    e1_pred <= op_b != 32'h0;
+    e1_tag <= (op_code == OP_TAGINC) ? op_tag + 4'd1 : op_tag;
+    e1_slot <= op_slot;
+  end
+
+  assign int_select[SEL_SUM] = (op_code == OP_ADD) | (op_code == OP_SUB);
+  assign int_select[SEL_AND] = op_code == OP_AND;
+  assign int_select[SEL_OR] = op_code == OP_OR;
+  assign int_select[SEL_XOR] = op_code == OP_XOR;
+  assign int_select[SEL_SHIFT] = (op_code == OP_SHL) | (op_code == OP_SHR) | (op_code == OP_SRA);
+  assign int_select[SEL_PASS] = (op_code == OP_STEER) | (op_code == OP_TAGINC);
+
+  anvil_exec_copy #(.WIDTH(1), .COPIES(3)) e1_int_copy (.clk(stage_clk[1]), .d(~is_float), .q(e1_int_q));
+  anvil_exec_copy #(.WIDTH(5), .COPIES(2)) e1_amount_copy (.clk(stage_clk[1]), .d(op_b[4:0]), .q(e1_amount_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(4)) e1_shl_copy (.clk(stage_clk[1]), .d(op_code == OP_SHL), .q(e1_shl_q));
+  anvil_exec_copy #(.WIDTH(6), .COPIES(2)) e1_select_copy (.clk(stage_clk[1]), .d(int_select), .q(e1_select_q));
+
+  // E2 PRODUCT
+  logic [15:0] product;
+  logic        x_top;
+  logic [23:0] x_mant_top;
+  logic [23:0] x_mant_low;
+  logic [9:0]  x_exp_low;
+
+  assign product = e1_x_sum + e1_x_carry;
+  assign x_top = product[15];
+  assign x_mant_top = {product, e1_x_low};
+  assign x_mant_low = {product[14:0], e1_x_low, 1'b0};
+  assign x_exp_low = e1_x_exp - 10'd1;
+
+  // E2 MAGNITUDE COMPARE
+  // Both normalizations of X are compared with Y, and the product top bit picks one.
+  logic        larger_top;
+  logic        larger_low;
+  logic        x_larger;
+  logic [10:0] diff_xy_top;
+  logic [10:0] diff_xy_low;
+  logic [10:0] diff_yx_top;
+  logic [10:0] diff_yx_low;
+  logic [10:0] exp_diff;
+  logic [4:0]  align_amount;
+
+  assign larger_top = {~e1_x_exp[9], e1_x_exp[8:0], x_mant_top} >= {~e1_y_exp[9], e1_y_exp[8:0], e1_y_mant};
+  assign larger_low = {~x_exp_low[9], x_exp_low[8:0], x_mant_low} >= {~e1_y_exp[9], e1_y_exp[8:0], e1_y_mant};
+  assign x_larger = x_top ? larger_top : larger_low;
+
+  assign diff_xy_top = {e1_x_exp[9], e1_x_exp} - {e1_y_exp[9], e1_y_exp};
+  assign diff_xy_low = {x_exp_low[9], x_exp_low} - {e1_y_exp[9], e1_y_exp};
+  assign diff_yx_top = {e1_y_exp[9], e1_y_exp} - {e1_x_exp[9], e1_x_exp};
+  assign diff_yx_low = {e1_y_exp[9], e1_y_exp} - {x_exp_low[9], x_exp_low};
+
+  always_comb begin
+    case ({x_larger, x_top})
+      2'b11:   exp_diff = diff_xy_top;
+      2'b10:   exp_diff = diff_xy_low;
+      2'b01:   exp_diff = diff_yx_top;
+      default: exp_diff = diff_yx_low;
+    endcase
+  end
+
+  // A shift of 31 leaves only the sticky bit, as any larger one would. Integer operations
+  // shift S out this way and drop its sticky bit, so the adder passes the L fields through.
+  assign align_amount = (e1_int | (exp_diff[10:5] != 6'h0)) ? 5'd31 : exp_diff[4:0];
+
+  // E2 INTEGER ALU
+  logic [31:0] int_a;
+  logic [31:0] int_b;
+  logic [32:0] int_sum;
+  logic        int_eq;
+  logic        int_lt;
+  logic        int_ltu;
+  logic        int_compare;
+  logic [31:0] shift_in;
+  logic [5:0][31:0] shift_stage;
+  logic [31:0] shift_out;
+  logic        shift_fill;
+  logic [31:0] int_result;
+
+  assign int_a = {e1_x_sign, e1_x_exp[7:0], e1_x_sum[14:0], e1_x_low};
+  assign int_b = {e1_y_sign, e1_y_exp[7:0], e1_y_mant[22:0]};
+
+  // SUB and the compares arrive with B inverted, so the carry-in completes A - B.
+  assign int_sum = {1'b0, int_a} + {1'b0, int_b} + {32'h0, e1_invert};
+  assign int_eq = &(int_a ^ int_b);
+  assign int_ltu = ~int_sum[32];
+  assign int_lt = (int_a[31] == int_b[31]) ? int_a[31] : int_sum[31];
+  assign int_compare = (e1_eq & int_eq) | (e1_lt & int_lt) | (e1_ltu & int_ltu);
+
+  // SHL reverses A, shifts right and reverses back.
+  assign shift_fill = e1_sra & int_a[31];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      shift_in[i] = e1_shl_q[i / 16] ? int_a[31 - i] : int_a[i];
+    end
+  end
+
+  assign shift_stage[0] = shift_in;
+
+  for (genvar level = 0; level < 5; level++) begin : g_int_shift
+    for (genvar i = 0; i < 32; i++) begin : g_bit
+      if (i + (1 << level) < 32) begin : g_move
+        assign shift_stage[level + 1][i] = e1_amount_q[i / 16][level] ? shift_stage[level][i + (1 << level)] : shift_stage[level][i];
+      end else begin : g_fill
+        assign shift_stage[level + 1][i] = e1_amount_q[i / 16][level] ? shift_fill : shift_stage[level][i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      shift_out[i] = e1_shl_q[2 + i / 16] ? shift_stage[5][31 - i] : shift_stage[5][i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      int_result[i] = (e1_select_q[i / 16][SEL_SUM] & int_sum[i])
+                    | (e1_select_q[i / 16][SEL_AND] & int_a[i] & int_b[i])
+                    | (e1_select_q[i / 16][SEL_OR] & (int_a[i] | int_b[i]))
+                    | (e1_select_q[i / 16][SEL_XOR] & (int_a[i] ^ int_b[i]))
+                    | (e1_select_q[i / 16][SEL_SHIFT] & shift_out[i])
+                    | (e1_select_q[i / 16][SEL_PASS] & int_a[i]);
+    end
+    int_result[0] = int_result[0] | int_compare;
+  end
+
+  // E2 NORMALIZED X
+  // The integer result takes the X fields, and E3 then always picks X as L.
+  logic [33:0] x_fields;
+
+  always_comb begin
+    for (int i = 0; i < 34; i++) begin
+      if (i < 24) begin
+        x_fields[i] = e1_int_q[i / 12] ? int_result[i] : (x_top ? x_mant_top[i] : x_mant_low[i]);
+      end else if (i < 32) begin
+        x_fields[i] = e1_int_q[i / 12] ? int_result[i] : (x_top ? e1_x_exp[i - 24] : x_exp_low[i - 24]);
+      end else begin
+        x_fields[i] = ~e1_int_q[i / 12] & (x_top ? e1_x_exp[i - 24] : x_exp_low[i - 24]);
+      end
+    end
+  end
+
+  // E2 REGISTER
+  logic        e2_x_sign;
+  logic [9:0]  e2_x_exp;
+  logic [23:0] e2_x_mant;
+  logic        e2_y_sign;
+  logic [9:0]  e2_y_exp;
+  logic [23:0] e2_y_mant;
+  logic        e2_int;
+  logic        e2_nan;
+  logic        e2_inf;
+  logic        e2_inf_sign;
+  logic        e2_pred;
+  logic [3:0]  e2_tag;
+  logic [2:0]  e2_slot;
+  logic [3:0]      e2_larger_q;                // operand swap, 59 bits
+  logic [2:0][4:0] e2_align_q;                 // alignment shifter halves, sticky mask
+  logic [1:0]      e2_sub_q;                   // subtrahend inversion, 29 bits
+
+  always_ff @(posedge stage_clk[2]) begin
+    e2_x_sign <= e1_x_sign;
+    e2_x_exp <= x_fields[33:24];
+    e2_x_mant <= x_fields[23:0];
+    e2_y_sign <= e1_y_sign;
+    e2_y_exp <= e1_y_exp;
+    e2_y_mant <= e1_y_mant;
+    e2_int <= e1_int;
+    e2_nan <= e1_nan;
+    e2_inf <= e1_inf;
+    e2_inf_sign <= e1_inf_sign;
+    e2_pred <= e1_pred;
+    e2_tag <= e1_tag;
+    e2_slot <= e1_slot;
+  end
+
+  anvil_exec_copy #(.WIDTH(1), .COPIES(4)) e2_larger_copy (.clk(stage_clk[2]), .d(x_larger | e1_int), .q(e2_larger_q));
+  anvil_exec_copy #(.WIDTH(5), .COPIES(3)) e2_align_copy (.clk(stage_clk[2]), .d(align_amount), .q(e2_align_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(2)) e2_sub_copy (.clk(stage_clk[2]), .d(~e1_int & (e1_x_sign ^ e1_y_sign)), .q(e2_sub_q));
+
+  // E3 OPERAND SWAP
+  logic        l_sign;
+  logic [33:0] l_fields;
+  logic [23:0] s_mant;
+
+  assign l_sign = e2_larger_q[3] ? e2_x_sign : e2_y_sign;
+
+  always_comb begin
+    for (int i = 0; i < 34; i++) begin
+      if (i < 24) begin
+        l_fields[i] = e2_larger_q[i / 15] ? e2_x_mant[i] : e2_y_mant[i];
+      end else begin
+        l_fields[i] = e2_larger_q[i / 15] ? e2_x_exp[i - 24] : e2_y_exp[i - 24];
+      end
+    end
+    for (int i = 0; i < 24; i++) begin
+      s_mant[i] = e2_larger_q[(34 + i) / 15] ? e2_y_mant[i] : e2_x_mant[i];
+    end
+  end
+
+  // E3 ALIGNMENT SHIFT
+  // The window runs from 2^1 (bit 28) to 2^-26, and bit 0 is the sticky bit below it.
+  logic [5:0][26:0] align_stage;
+  logic        sticky;
+  logic [28:0] s_window;
+
+  assign align_stage[0] = {s_mant, 3'b000};
+
+  for (genvar level = 0; level < 5; level++) begin : g_align
+    for (genvar i = 0; i < 27; i++) begin : g_bit
+      if (i + (1 << level) < 27) begin : g_move
+        assign align_stage[level + 1][i] = e2_align_q[i / 14][level] ? align_stage[level][i + (1 << level)] : align_stage[level][i];
+      end else begin : g_fill
+        assign align_stage[level + 1][i] = ~e2_align_q[i / 14][level] & align_stage[level][i];
+      end
+    end
+  end
+
+  // Mantissa bit j drops below the window once the shift reaches j + 4.
+  always_comb begin
+    sticky = 1'b0;
+    for (int j = 0; j < 24; j++) begin
+      sticky = sticky | (s_mant[j] & (e2_align_q[2] >= 5'(j + 4)));
+    end
+    sticky = sticky & ~e2_int;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 29; i++) begin
+      if (i == 0) begin
+        s_window[i] = sticky ^ e2_sub_q[0];
+      end else if (i == 28) begin
+        s_window[i] = e2_sub_q[1];
+      end else begin
+        s_window[i] = align_stage[5][i - 1] ^ e2_sub_q[i / 15];
+      end
+    end
+  end
+
+  // E3 REGISTER
+  logic        e3_l_sign;
+  logic [9:0]  e3_l_exp;
+  logic [23:0] e3_l_mant;
+  logic [28:0] e3_s_window;
+  logic        e3_sub;
+  logic        e3_int;
+  logic        e3_nan;
+  logic        e3_inf;
+  logic        e3_inf_sign;
+  logic        e3_pred;
+  logic [3:0]  e3_tag;
+  logic [2:0]  e3_slot;
+
+  always_ff @(posedge stage_clk[3]) begin
+    e3_l_sign <= l_sign;
+    e3_l_exp <= l_fields[33:24];
+    e3_l_mant <= l_fields[23:0];
+    e3_s_window <= s_window;
+    e3_sub <= e2_sub_q[0];
+    e3_int <= e2_int;
+    e3_nan <= e2_nan;
+    e3_inf <= e2_inf;
+    e3_inf_sign <= e2_inf_sign;
+    e3_pred <= e2_pred;
+    e3_tag <= e2_tag;
+    e3_slot <= e2_slot;
+  end
+
+  // E4 ADD AND ANTICIPATE
+  logic [28:0] l_window;
+  logic [28:0] sum;
+  logic [4:0]  lza_count;
+  logic [4:0]  norm_count;
+
+  assign l_window = {1'b0, e3_l_mant, 4'h0};
+  assign sum = l_window + e3_s_window + {28'h0, e3_sub};
+
+  anvil_exec_lza u_lza (
+    .minuend(l_window),
+    .subtrahend_inv(e3_s_window),
+    .count(lza_count)
+  );
+
+  // An effective addition leaves the leading one at bit 28 or 27, which E5 sorts out.
+  assign norm_count = e3_sub ? lza_count : 5'd0;
+
+  // E4 REGISTER
+  logic        e4_l_sign;
+  logic [9:0]  e4_l_exp;
+  logic [28:0] e4_sum;
+  logic        e4_sub;
+  logic        e4_int;
+  logic        e4_nan;
+  logic        e4_inf;
+  logic        e4_inf_sign;
+  logic        e4_pred;
+  logic [3:0]  e4_tag;
+  logic [2:0]  e4_slot;
+  logic [2:0][4:0] e4_count_q;                 // normalize shifter halves, exponent
+
+  always_ff @(posedge stage_clk[4]) begin
+    e4_l_sign <= e3_l_sign;
+    e4_l_exp <= e3_l_exp;
+    e4_sum <= sum;
+    e4_sub <= e3_sub;
+    e4_int <= e3_int;
+    e4_nan <= e3_nan;
+    e4_inf <= e3_inf;
+    e4_inf_sign <= e3_inf_sign;
+    e4_pred <= e3_pred;
+    e4_tag <= e3_tag;
+    e4_slot <= e3_slot;
+  end
+
+  anvil_exec_copy #(.WIDTH(5), .COPIES(3)) e4_count_copy (.clk(stage_clk[4]), .d(norm_count), .q(e4_count_q));
+
+  // E5 NORMALIZE SHIFT
+  logic [5:0][28:0] norm_stage;
+  logic        norm_top;
+  logic [27:0] norm_mant;
+  logic [9:0]  norm_exp;
+  logic [9:0]  norm_exp_top;
+
+  assign norm_stage[0] = e4_sum;
+
+  for (genvar level = 0; level < 5; level++) begin : g_norm
+    for (genvar i = 0; i < 29; i++) begin : g_bit
+      if (i >= (1 << level)) begin : g_move
+        assign norm_stage[level + 1][i] = e4_count_q[i / 15][level] ? norm_stage[level][i - (1 << level)] : norm_stage[level][i];
+      end else begin : g_fill
+        assign norm_stage[level + 1][i] = ~e4_count_q[i / 15][level] & norm_stage[level][i];
+      end
+    end
+  end
+
+  // The anticipated count can be one short, so one more place is shifted here. The leading
+  // one itself is not kept. Integer results pass unshifted.
+  assign norm_top = norm_stage[5][28];
+  assign norm_mant = (norm_top | e4_int) ? norm_stage[5][27:0] : {norm_stage[5][26:0], 1'b0};
+
+  assign norm_exp = e4_l_exp - {5'h0, e4_count_q[2]};
+  assign norm_exp_top = norm_exp + 10'd1;
+
+  // E5 REGISTER
+  logic        e5_l_sign;
+  logic [9:0]  e5_exp;
+  logic [27:0] e5_mant;
+  logic        e5_zero;
+  logic        e5_sub;
+  logic        e5_nan;
+  logic        e5_inf;
+  logic        e5_inf_sign;
+  logic        e5_pred;
+  logic [3:0]  e5_tag;
+  logic [2:0]  e5_slot;
+  logic [2:0]      e5_int_q;                   // result select, 32 bits
+
+  always_ff @(posedge stage_clk[5]) begin
+    e5_l_sign <= e4_l_sign;
+    e5_exp <= (norm_top & ~e4_int) ? norm_exp_top : norm_exp;
+    e5_mant <= norm_mant;
+    e5_zero <= ~norm_top & ~norm_stage[5][27];
+    e5_sub <= e4_sub;
+    e5_nan <= e4_nan;
+    e5_inf <= e4_inf;
+    e5_inf_sign <= e4_inf_sign;
+    e5_pred <= e4_pred;
+    e5_tag <= e4_tag;
+    e5_slot <= e4_slot;
+  end
+
+  anvil_exec_copy #(.WIDTH(1), .COPIES(3)) e5_int_copy (.clk(stage_clk[5]), .d(e4_int), .q(e5_int_q));
+
+  // E6 ROUND
+  logic        guard;
+  logic        round_sticky;
+  logic        round_up;
+  logic        round_carry;
+  logic [22:0] round_frac;
+  logic [9:0]  round_exp;
+  logic        overflow;
+  logic        underflow;
+
+  assign guard = e5_mant[4];
+  assign round_sticky = e5_mant[3:0] != 4'h0;
+  assign round_up = guard & (round_sticky | e5_mant[5]);
+  assign {round_carry, round_frac} = {1'b0, e5_mant[27:5]} + {23'h0, round_up};
+  assign round_exp = e5_exp + {9'h0, round_carry};
+
+  // The flush test uses the exponent after rounding, as if the exponent were unbounded.
+  assign overflow = ~round_exp[9] & (round_exp[8:0] >= 9'd255);
+  assign underflow = round_exp[9] | (round_exp[8:0] == 9'd0);
+
+  // E6 PACK AND SELECT
+  logic [31:0] fp_result;
+  logic [31:0] next_result;
+
+  always_comb begin
+    if (e5_nan) begin
+      fp_result = FP32_QNAN;
+    end else if (e5_inf) begin
+      fp_result = {e5_inf_sign, 8'hff, 23'h0};
+    end else if (e5_zero) begin
+      fp_result = {e5_l_sign & ~e5_sub, 31'h0};
+    end else if (overflow) begin
+      fp_result = {e5_l_sign, 8'hff, 23'h0};
+    end else if (underflow) begin
+      fp_result = {e5_l_sign, 31'h0};
+    end else begin
+      fp_result = {e5_l_sign, round_exp[7:0], round_frac};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (i < 24) begin
+        next_result[i] = e5_int_q[i / 11] ? e5_mant[i + 4] : fp_result[i];
+      end else begin
+        next_result[i] = e5_int_q[i / 11] ? e5_exp[i - 24] : fp_result[i];
+      end
+    end
+  end
+
+  // E6 REGISTER
+  always_ff @(posedge stage_clk[6]) begin
+    result_data <= next_result;
+    result_tag <= e5_tag;
+    result_slot <= e5_slot;
+    result_pred <= e5_pred;
+  end
+
+  // ASSERTIONS
+  logic [6:0] issue_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_history <= 7'h0;
+    end else begin
+      issue_history <= {issue_history[5:0], issue_vld};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) result_vld == issue_history[6]);
+
+endmodule
