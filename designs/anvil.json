@@ -61,17 +61,27 @@
   "bench": {
     "top": "anvil_tb",
     "files": [
-      "tb/anvil_axi_slave.sv",
       "tb/anvil_reg_host.sv",
+      "tb/anvil_axi_slave.sv",
       "tb/anvil_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ops",
+      "+test=matching",
+      "+test=credits",
+      "+test=memory",
+      "+test=window",
+      "+test=collector",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_reg"
     ]
   },
   "spec": "doc/specification.rst",

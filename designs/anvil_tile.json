@@ -49,16 +49,27 @@
       "rtl/anvil_axi_master.sv",
       "rtl/anvil_iter_window.sv",
       "rtl/anvil.sv",
-      "tb/anvil_axi_slave.sv",
       "tb/anvil_reg_host.sv",
+      "tb/anvil_axi_slave.sv",
       "tb/anvil_tb.sv"
     ],
-    "instance": "dut.u_tile_0",
-    "plusargs": [
-      "+test=workload"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=ops",
+      "+test=matching",
+      "+test=credits",
+      "+test=memory",
+      "+test=window",
+      "+test=collector",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_reg"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,45 @@
+# CLOCKS
+create_clock -name clk -period 1066.6 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 32 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
+
+# CASE ANALYSIS
+# Functional mode holds both test pins low. The layout flow sets TEST_PINS_FREE
+# and leaves them free, so that it also repairs hold on the shift paths.
+if {![info exists ::env(TEST_PINS_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+source constraints/anvil.common.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set host [at_mean_arrival reg_clk]
+
+# AXI4 master to the memory controller
+set_input_delay {*}$core -max 430 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 430 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# Register port
+set_input_delay {*}$host -max 5000 $host_inputs
+set_input_delay {*}$host -min 0 $host_inputs
+set_output_delay {*}$host -max 5000 $host_outputs
+set_output_delay {*}$host -min 0 $host_outputs
+
+# Core reset
+# rst_n is asynchronous at the pin and only feeds its two-flop synchronizer,
+# so it is bounded like a crossing rather than timed against clk.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_max_delay 1066.6 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Test pins
+set_input_delay {*}$core -max 500 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 500 $test_outputs
+set_output_delay {*}$core -min 0 $test_outputs

@@ -1,0 +1,27 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 32 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
+
+# CASE ANALYSIS
+# Scan shift, with every clock gate opened by test_mode
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/anvil.common.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set host [at_mean_arrival reg_clk]
+
+# Every port gets half the shift period
+set_input_delay {*}$core -max 5000 [concat $axi_inputs $test_inputs [get_ports rst_n]]
+set_input_delay {*}$core -min 0 [concat $axi_inputs $test_inputs [get_ports rst_n]]
+set_output_delay {*}$core -max 5000 [concat $axi_outputs $test_outputs]
+set_output_delay {*}$core -min 0 [concat $axi_outputs $test_outputs]
+set_input_delay {*}$host -max 5000 $host_inputs
+set_input_delay {*}$host -min 0 $host_inputs
+set_output_delay {*}$host -max 5000 $host_outputs
+set_output_delay {*}$host -min 0 $host_outputs

@@ -1,0 +1,20 @@
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT GROUPS
+set link_outputs [get_ports {n_out_vld n_out_ext n_out_tok* e_out_vld e_out_ext e_out_tok* s_out_vld s_out_ext s_out_tok* w_out_vld w_out_ext w_out_tok*}]
+set link_credit_outputs [get_ports {n_out_crd e_out_crd s_out_crd w_out_crd}]
+set link_tokens [get_ports {n_in_vld n_in_ext n_in_tok* e_in_vld e_in_ext e_in_tok* s_in_vld s_in_ext s_in_tok* w_in_vld w_in_ext w_in_tok*}]
+set link_credits [get_ports {n_in_crd e_in_crd s_in_crd w_in_crd}]
+set straps [get_ports {tile_id*}]
+set top_inputs [get_ports {rst_n cfg_vld cfg_we cfg_addr* cfg_wdata* count_en iter_oldest* iter_window*}]
+set top_outputs [get_ports {cfg_rdata* cfg_rvld busy}]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports {scan_out*}]

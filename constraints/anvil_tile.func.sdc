@@ -1,0 +1,48 @@
+# CLOCK
+create_clock -name clk -period 1066.6 [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# CASE ANALYSIS
+# Functional mode holds both test pins low. The layout flow sets TEST_PINS_FREE
+# and leaves them free, so that it also repairs hold on the shift paths.
+if {![info exists ::env(TEST_PINS_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+source constraints/anvil_tile.common.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Links to the neighbours, one channel cycle
+set_output_delay {*}$core -max 766.6 $link_outputs
+set_output_delay {*}$core -min -20 $link_outputs
+set_input_delay {*}$core -max 360 $link_tokens
+set_input_delay {*}$core -min -30 $link_tokens
+
+# A credit leaves its flop straight for the pin and feeds the grant at the
+# far end, so it gets a tighter share at the sender and more at the receiver.
+set_output_delay {*}$core -max 866.6 $link_credit_outputs
+set_output_delay {*}$core -min -20 $link_credit_outputs
+set_input_delay {*}$core -max 220 $link_credits
+set_input_delay {*}$core -min -30 $link_credits
+
+# Configuration, counters and iteration window from the top
+set_input_delay {*}$core -max 500 $top_inputs
+set_input_delay {*}$core -min -30 $top_inputs
+set_output_delay {*}$core -max 500 $top_outputs
+set_output_delay {*}$core -min -20 $top_outputs
+
+# The tile_id straps are tied at the top and never change, so they arrive with
+# the reset rather than with a clock edge.
+set_input_delay {*}$core -max 0 $straps
+set_input_delay {*}$core -min -30 $straps
+
+# Test pins
+set_input_delay {*}$core -max 500 $test_inputs
+set_input_delay {*}$core -min -30 $test_inputs
+set_output_delay {*}$core -max 500 $test_outputs
+set_output_delay {*}$core -min -20 $test_outputs

@@ -1,0 +1,52 @@
+export DESIGN_NAME = anvil
+export DESIGN_NICKNAME = anvil
+export PLATFORM = asap7
+export WORK_HOME = build/flow/anvil
+export NUM_CORES = 8
+
+# SOURCES
+export VERILOG_FILES = rtl/anvil_pkg.sv $(filter-out rtl/anvil_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = constraints/anvil.func.sdc
+export TOP_SDC = constraints/anvil.func.sdc
+export TEST_PINS_FREE = 1
+
+# HARDENED TILE AND SRAMS
+# The tile comes in as the abstract of its own run. The SRAMs have a typical
+# view only, which both corners read.
+export TILE_RESULTS = build/flow/anvil_tile/results/asap7/anvil_tile/base
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(TILE_RESULTS)/anvil_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(TILE_RESULTS)/anvil_tile_slow.lib $(SRAM_LIBS)
+
+# SYNTHESIS
+# DONT_USE_CELLS goes on make's command line as for the tile.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_RESULTS)/anvil_tile_slow.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_RESULTS)/anvil_tile_fast.lib $(SRAM_LIBS)
+
+# FLOORPLAN
+export TILE_CHANNEL = 10.8
+export STRIP_HEIGHT = 47.52
+export PRE_FLOORPLAN_TCL = flow/anvil/size.tcl
+export MACRO_PLACEMENT_TCL = flow/anvil/macros.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export FOOTPRINT_TCL = flow/anvil/pins.tcl
+export PDN_TCL = flow/anvil/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# ROUTING
+export MAX_ROUTING_LAYER = M7

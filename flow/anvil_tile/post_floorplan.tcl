@@ -1,0 +1,1 @@
+source scripts/flow/scan_swap.tcl

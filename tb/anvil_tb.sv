@@ -1,0 +1,771 @@
+`timescale 1ns/1ps
+
+module anvil_tb;
+
+  // REGISTER MAP
+  localparam logic [15:0] CONTROL = 16'h1000;
+  localparam logic [15:0] STATUS = 16'h1001;
+  localparam logic [15:0] CYCLES = 16'h1002;
+  localparam logic [15:0] WINDOW = 16'h1003;
+  localparam logic [15:0] RETIRED = 16'h1004;
+  localparam logic [15:0] FEEDER0_ISSUED = 16'h1104;
+  localparam logic [15:0] FIRES0 = 16'h0100;
+  localparam logic [15:0] FIRES1 = 16'h0101;
+  localparam logic [15:0] STALLS0 = 16'h0102;
+
+  // SCRIPT COMMANDS
+  localparam int SCRIPT_LINES = 4096;
+  localparam logic [31:0] CMD_END = 0;
+  localparam logic [31:0] CMD_WRITE = 1;
+  localparam logic [31:0] CMD_EXPECT = 2;
+  localparam logic [31:0] CMD_POLL = 3;
+  localparam logic [31:0] CMD_MEM_POKE = 4;
+  localparam logic [31:0] CMD_MEM_EXPECT = 5;
+  localparam logic [31:0] CMD_WAIT = 6;
+  localparam logic [31:0] CMD_HEADER = 32'h414e_5649;
+  localparam int POLL_LIMIT = 400;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  real period_ns;
+  bit reg_clk_jitter;
+  realtime rst_rise_time;
+
+  initial begin
+    period_ns = 1.0666;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // The register clock starts at a random phase. With jitter on, a low phase
+  // is sometimes stretched, so accesses meet every phase of clk.
+  initial begin
+    reg_clk = 1'b0;
+    #($urandom_range(9999) / 1000.0);
+    forever begin
+      #5.0 reg_clk = 1'b1;
+      #5.0 reg_clk = 1'b0;
+      if (reg_clk_jitter && $urandom_range(3) == 0) begin
+        #($urandom_range(9000) / 1000.0);
+      end
+    end
+  end
+
+  initial begin
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    rst_rise_time = 0;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_time = $realtime;
+  end
+
+  // DESIGN
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [3:0]   m_axi_awid;
+  logic [31:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_arid;
+  logic [31:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [3:0]   m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = 8'h00;
+
+  anvil dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // HOST AND MEMORY
+  int axi_max_delay;
+  int axi_ready_percent;
+  logic axi_hold_aw;
+  logic axi_hold_ar;
+  int axi_outstanding;
+
+  initial begin
+    axi_max_delay = 8;
+    axi_ready_percent = 80;
+    axi_hold_aw = 1'b0;
+    axi_hold_ar = 1'b0;
+  end
+
+  anvil_reg_host u_host (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  anvil_axi_slave u_axi (
+    .clk(clk),
+    .rst_n(rst_n),
+    .awvalid(m_axi_awvalid),
+    .awready(m_axi_awready),
+    .awid(m_axi_awid),
+    .awaddr(m_axi_awaddr),
+    .awlen(m_axi_awlen),
+    .awsize(m_axi_awsize),
+    .awburst(m_axi_awburst),
+    .wvalid(m_axi_wvalid),
+    .wready(m_axi_wready),
+    .wdata(m_axi_wdata),
+    .wstrb(m_axi_wstrb),
+    .wlast(m_axi_wlast),
+    .bvalid(m_axi_bvalid),
+    .bready(m_axi_bready),
+    .bid(m_axi_bid),
+    .bresp(m_axi_bresp),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .arid(m_axi_arid),
+    .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen),
+    .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .rid(m_axi_rid),
+    .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast),
+    .max_delay(axi_max_delay),
+    .ready_percent(axi_ready_percent),
+    .hold_aw(axi_hold_aw),
+    .hold_ar(axi_hold_ar),
+    .outstanding(axi_outstanding)
+  );
+
+  // CHECKS
+  int errors;
+  bit started;
+
+  initial begin
+    errors = 0;
+    started = 1'b0;
+  end
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+    errors++;
+    if (errors + u_host.errors + u_axi.errors >= 20) begin
+      finish_bench();
+    end
+  endtask
+
+  task automatic finish_bench();
+    int total;
+
+    total = errors + u_host.errors + u_axi.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (started && scan_out != 8'h00) begin
+      fail($sformatf("scan_out 0x%02x with scan_en low", scan_out));
+    end
+  end
+
+  // REGISTER ACCESS
+  function automatic logic [15:0] tile_reg(input int tile, input logic [15:0] register);
+    return 16'(tile << 9) | register;
+  endfunction
+
+  function automatic logic [15:0] bank_reg(input int bank, input int word, input int half);
+    return 16'h4000 | 16'(bank << 10) | 16'((word & 255) << 1) | 16'(half);
+  endfunction
+
+  task automatic write(input logic [15:0] address, input logic [31:0] data);
+    u_host.write(address, data);
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [31:0] data);
+    u_host.read(address, data);
+  endtask
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+
+    read(address, data);
+    if (data != value) begin
+      fail($sformatf("%s: 0x%04x reads 0x%08x, expected 0x%08x", what, address, data, value));
+    end
+  endtask
+
+  task automatic wait_retired(input int count);
+    logic [31:0] data;
+
+    for (int poll = 0; poll < POLL_LIMIT; poll++) begin
+      read(RETIRED, data);
+      if (int'(data[15:0]) >= count) begin
+        return;
+      end
+    end
+    fail($sformatf("RETIRED stuck at %0d, waiting for %0d", data[15:0], count));
+  endtask
+
+  // SCRIPTS
+  logic [127:0] script [SCRIPT_LINES];
+
+  task automatic run_script(input string name);
+    string path;
+    logic [31:0] command;
+    logic [31:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] data;
+    int polls;
+
+    path = {"tests/cases/", name, ".hex"};
+    for (int line = 0; line < SCRIPT_LINES; line++) begin
+      script[line] = '0;
+    end
+    $readmemh(path, script);
+    if (script[0][127:96] != CMD_HEADER || script[0][63:32] >= SCRIPT_LINES - 1) begin
+      fail($sformatf("%s is missing or unreadable", path));
+      return;
+    end
+    if (script[script[0][63:32] + 1][127:96] != CMD_END) begin
+      fail($sformatf("%s is truncated", path));
+      return;
+    end
+
+    for (int line = 1; line <= script[0][63:32]; line++) begin
+      {command, address, value, mask} = script[line];
+      case (command)
+        CMD_WRITE: begin
+          write(address[15:0], value);
+        end
+        CMD_EXPECT: begin
+          read(address[15:0], data);
+          if ((data & mask) != value) begin
+            fail($sformatf("%s line %0d: 0x%04x reads 0x%08x, expected 0x%08x under mask 0x%08x",
+                           name, line, address[15:0], data, value, mask));
+          end
+        end
+        CMD_POLL: begin
+          polls = 0;
+          do begin
+            read(address[15:0], data);
+            polls++;
+          end while ((data & mask) != value && polls < POLL_LIMIT);
+          if ((data & mask) != value) begin
+            fail($sformatf("%s line %0d: 0x%04x stuck at 0x%08x, waiting for 0x%08x",
+                           name, line, address[15:0], data, value));
+          end
+        end
+        CMD_MEM_POKE: begin
+          u_axi.mem[address[13:2]] = value;
+        end
+        CMD_MEM_EXPECT: begin
+          if (u_axi.mem[address[13:2]] != value) begin
+            fail($sformatf("%s line %0d: memory 0x%08x holds 0x%08x, expected 0x%08x",
+                           name, line, address, u_axi.mem[address[13:2]], value));
+          end
+        end
+        CMD_WAIT: begin
+          repeat (address) @(posedge clk);
+        end
+        default: begin
+          fail($sformatf("%s line %0d: unknown command 0x%08x", name, line, command));
+        end
+      endcase
+    end
+  endtask
+
+  // POWER-ON
+  task automatic power_on();
+    #(20.0 + $urandom_range(20000) / 1000.0);
+    reg_rst_n = 1'b1;
+    #($urandom_range(20000) / 1000.0);
+    rst_n = 1'b1;
+    started = 1'b1;
+  endtask
+
+  // SUSTAINED WORKLOAD
+  // Every fed half runs a chain of 14 one-input slots (the specification's
+  // workload), so the program fires 14 times per fed token and 112 times per
+  // iteration of four words. The limits are:
+  //   feed    4 tokens per cycle x 14                       = 56 fires per cycle
+  //   PEs     16 PEs, each 7 fires per iteration            = 16 fires per cycle
+  //   window  W = 16 iterations in flight, latency L cycles = 16 x 112 / L
+  // One chain step costs 7 cycles from pick to result and 2 in the output
+  // queue, so h = 9 to 10 and L = 14 h + about 24 = 150 to 164 cycles. The
+  // window is the bound, at 10.9 to 11.9 fires per cycle, and the PEs run at
+  // about 0.75 of their peak. Both snapshots fall inside the full window, so
+  // fill and drain are left out.
+  task automatic snapshot(output longint fires, output longint cycles_first, output longint cycles_last);
+    logic [31:0] data;
+
+    fires = 0;
+    read(CYCLES, data);
+    cycles_first = longint'(data);
+    for (int tile = 0; tile < 8; tile++) begin
+      read(tile_reg(tile, FIRES0), data);
+      fires += longint'(data);
+      read(tile_reg(tile, FIRES1), data);
+      fires += longint'(data);
+    end
+    read(CYCLES, data);
+    cycles_last = longint'(data);
+  endtask
+
+  task automatic test_workload();
+    realtime idle_start;
+    realtime busy_start;
+    realtime busy_end;
+    longint fires_a;
+    longint fires_b;
+    longint first_a;
+    longint first_b;
+    longint last_a;
+    longint last_b;
+    real rate;
+    logic [31:0] data;
+
+    power_on();
+    run_script("workload_setup");
+
+    idle_start = $realtime;
+    #1500.0;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    write(CONTROL, 1);
+    wait_retired(32);
+    busy_start = $realtime;
+    snapshot(fires_a, first_a, last_a);
+    snapshot(fires_b, first_b, last_b);
+    busy_end = $realtime;
+    read(STATUS, data);
+    if (data[2]) begin
+      fail("the feeders finished before the second snapshot, so the window was not full throughout");
+    end
+
+    rate = real'(fires_b - fires_a) / (real'(first_b + last_b - first_a - last_a) / 2.0);
+    $display("FIGURE busy_start_ns %0.1f", busy_start);
+    $display("FIGURE busy_end_ns %0.1f", busy_end);
+    $display("FIGURE fires_per_cycle %0.3f", rate);
+    $display("workload: %0d fires in %0.1f cycles between snapshots",
+             fires_b - fires_a, real'(first_b + last_b - first_a - last_a) / 2.0);
+
+    run_script("workload_check");
+  endtask
+
+  // OPERATIONS
+  task automatic test_ops();
+    power_on();
+    for (int phase = 0; phase < 2; phase++) begin
+      run_script($sformatf("ops_setup%0d", phase));
+      write(CONTROL, 1);
+      run_script($sformatf("ops_check%0d", phase));
+    end
+  endtask
+
+  // MATCHING
+  // Host reads of unused bank words take the bank ahead of the feeders at
+  // random, which moves the arrival skew of the ring's pairs around.
+  task automatic test_matching();
+    logic [31:0] data;
+
+    power_on();
+    run_script("matching_setup");
+    write(CONTROL, 1);
+    for (int poll = 0; poll < 60; poll++) begin
+      read(RETIRED, data);
+      if (data[15:0] >= 32) begin
+        break;
+      end
+      read(bank_reg($urandom_range(3), 200 + $urandom_range(40), $urandom_range(1)), data);
+    end
+    run_script("matching_check");
+  endtask
+
+  // CREDITS AND BACK-PRESSURE
+  task automatic test_credits();
+    logic [31:0] data;
+    longint fires_a;
+    longint fires_b;
+    longint cycles_a;
+    longint cycles_b;
+    real rate;
+
+    power_on();
+    run_script("credits_stream");
+    write(CONTROL, 1);
+    wait_retired(24);
+
+    fires_a = 0;
+    fires_b = 0;
+    read(CYCLES, data);
+    cycles_a = longint'(data);
+    read(tile_reg(5, FIRES0), data);
+    fires_a += longint'(data);
+    read(tile_reg(5, FIRES1), data);
+    fires_a += longint'(data);
+    read(CYCLES, data);
+    cycles_a += longint'(data);
+
+    read(CYCLES, data);
+    cycles_b = longint'(data);
+    read(tile_reg(5, FIRES0), data);
+    fires_b += longint'(data);
+    read(tile_reg(5, FIRES1), data);
+    fires_b += longint'(data);
+    read(CYCLES, data);
+    cycles_b += longint'(data);
+
+    read(FEEDER0_ISSUED, data);
+    if (data[15:0] >= 500) begin
+      fail("feeder 0 finished before the second snapshot");
+    end
+    rate = real'(fires_b - fires_a) / (real'(cycles_b - cycles_a) / 2.0);
+    $display("FIGURE link_tokens_per_cycle %0.3f", rate);
+    if (rate < 0.9) begin
+      fail($sformatf("a feeder streaming every cycle delivers %0.3f tokens per cycle over three links", rate));
+    end
+    run_script("credits_stream_check");
+
+    run_script("credits_pressure");
+    write(CONTROL, 1);
+    run_script("credits_pressure_check");
+    read(tile_reg(2, STALLS0), data);
+    if (data == 0) begin
+      fail("tile 2 PE 0 counted no stall while its input was backed up");
+    end
+  endtask
+
+  // MEMORY ORDERING
+  task automatic test_memory();
+    axi_max_delay = 24;
+    axi_ready_percent = 70;
+    power_on();
+    run_script("memory_setup");
+    write(CONTROL, 1);
+
+    wait_retired(8);
+    axi_hold_ar = 1'b1;
+    repeat (30) @(posedge clk);
+    axi_hold_ar = 1'b0;
+
+    wait_retired(20);
+    axi_hold_aw = 1'b1;
+    repeat (200) @(posedge clk);
+    axi_hold_aw = 1'b0;
+
+    run_script("memory_check");
+  endtask
+
+  // ITERATION WINDOW
+  task automatic test_window();
+    axi_max_delay = 60;
+    axi_ready_percent = 50;
+    power_on();
+    run_script("window_setup");
+    write(CONTROL, 1);
+
+    wait_retired(10);
+    axi_hold_ar = 1'b1;
+    repeat (40) @(posedge clk);
+    axi_hold_ar = 1'b0;
+
+    run_script("window_check");
+  endtask
+
+  // COLLECTOR
+  task automatic test_collector();
+    power_on();
+    run_script("collector_setup");
+    write(CONTROL, 1);
+    run_script("collector_check");
+    run_script("collector_errors");
+  endtask
+
+  // REGISTER PORT
+  task automatic test_regport();
+    reg_clk_jitter = 1'b1;
+    power_on();
+    run_script("regport");
+  endtask
+
+  // RESETS
+  // The first access after rst_n rises must wait for the end of the core's
+  // 32-cycle reset stretch.
+  task automatic check_first_access();
+    realtime rise;
+    logic [31:0] value;
+
+    rise = rst_rise_time;
+    value = 5 + $urandom_range(10);
+    write(WINDOW, value);
+    if (u_host.last_ack_time - rise < 32.0 * period_ns) begin
+      fail($sformatf("register write acknowledged %0.1f ns after rst_n rose, inside the core reset",
+                     u_host.last_ack_time - rise));
+    end
+    expect_reg(WINDOW, value, "first access after the core reset");
+    expect_reg(RETIRED, 0, "RETIRED after the core reset");
+    expect_reg(CONTROL, 0, "CONTROL after the core reset");
+  endtask
+
+  task automatic core_reset_pulse(input real delay_ns);
+    #(delay_ns);
+    rst_n = 1'b0;
+    #(30.0 + $urandom_range(50000) / 1000.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] high0;
+    logic [31:0] high1;
+    logic [31:0] high2;
+    logic [31:0] low2;
+    logic [31:0] keep_low;
+    logic [31:0] keep_high;
+    logic [31:0] data;
+
+    axi_max_delay = 40;
+    axi_ready_percent = 60;
+    power_on();
+
+    keep_low = $urandom;
+    keep_high = $urandom;
+    high0 = $urandom;
+    high1 = $urandom;
+    high2 = $urandom;
+    low2 = $urandom;
+    write(bank_reg(3, 200, 0), keep_low);
+    write(bank_reg(3, 200, 1), keep_high);
+    write(bank_reg(3, 201, 0), 32'h1234_5678);
+    write(bank_reg(3, 201, 1), high0);
+
+    run_script("reset_core_setup");
+    write(CONTROL, 1);
+    wait_retired(2);
+    while (axi_outstanding == 0) begin
+      @(posedge clk);
+    end
+
+    // write in flight, AXI outstanding, with the staging register set again
+    // because the setup script left its own low half there
+    write(bank_reg(3, 201, 0), 32'h1234_5678);
+    fork
+      write(bank_reg(3, 201, 1), high1);
+      begin
+        @(posedge reg_req);
+        core_reset_pulse($urandom_range(30000) / 1000.0);
+      end
+    join
+    check_first_access();
+
+    read(bank_reg(3, 201, 1), data);
+    if (data != high0 && data != high1) begin
+      fail($sformatf("word cut by the core reset holds 0x%08x, neither 0x%08x nor 0x%08x", data, high0, high1));
+    end
+    expect_reg(bank_reg(3, 201, 0), 32'h1234_5678, "low half of the word cut by the core reset");
+    write(bank_reg(3, 201, 0), low2);
+    write(bank_reg(3, 201, 1), high2);
+    repeat (200) @(posedge clk);
+    expect_reg(bank_reg(3, 201, 1), high2, "write after the core reset, with a stale write before it");
+    expect_reg(bank_reg(3, 201, 0), low2, "write after the core reset");
+    expect_reg(bank_reg(3, 200, 0), keep_low, "scratchpad through a core reset");
+    expect_reg(bank_reg(3, 200, 1), keep_high, "scratchpad through a core reset");
+
+    // read in flight, cut before the request can reach the core
+    fork
+      begin
+        read(bank_reg(3, 200, 1), data);
+        if (data != 0) begin
+          fail($sformatf("read cut by the core reset returned 0x%08x, not 0", data));
+        end
+      end
+      begin
+        @(posedge reg_req);
+        core_reset_pulse(0.5);
+      end
+    join
+    check_first_access();
+
+    // the program again from the start, with no trace of the cut transactions
+    run_script("reset_core_setup");
+    write(CONTROL, 1);
+    run_script("reset_core_check");
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] high0;
+    logic [31:0] high1;
+    logic [31:0] high2;
+    logic [31:0] low2;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit acked;
+
+    power_on();
+    high0 = $urandom;
+    high1 = $urandom;
+    high2 = $urandom;
+    low2 = $urandom;
+    write(bank_reg(3, 210, 0), 32'h0bad_f00d);
+    write(bank_reg(3, 210, 1), high0);
+    run_script("reset_reg_setup");
+    write(CONTROL, 1);
+
+    write(bank_reg(3, 210, 0), 32'h0bad_f00d);
+    fork
+      u_host.access(1'b1, bank_reg(3, 210, 1), high1, unused, acked);
+      begin
+        @(posedge reg_req);
+        #($urandom_range(40000) / 1000.0);
+        reg_rst_n = 1'b0;
+        #(20.0 + $urandom_range(30000) / 1000.0);
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    // first access right after the reset
+    read(bank_reg(3, 210, 1), data);
+    if (data != high0 && data != high1) begin
+      fail($sformatf("word cut by the register reset holds 0x%08x, neither 0x%08x nor 0x%08x", data, high0, high1));
+    end
+    expect_reg(bank_reg(3, 210, 0), 32'h0bad_f00d, "low half of the word cut by the register reset");
+    write(bank_reg(3, 210, 0), low2);
+    write(bank_reg(3, 210, 1), high2);
+    repeat (200) @(posedge clk);
+    expect_reg(bank_reg(3, 210, 1), high2, "write after the register reset, with a stale write before it");
+    expect_reg(bank_reg(3, 210, 0), low2, "write after the register reset");
+
+    run_script("reset_reg_check");
+  endtask
+
+  // RUNS
+  initial begin
+    string test;
+    int seed;
+    int watchdog_us;
+
+    reg_clk_jitter = 1'b0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    watchdog_us = 250;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0d us", test, watchdog_us));
+        finish_bench();
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "ops": test_ops();
+      "matching": test_matching();
+      "credits": test_credits();
+      "memory": test_memory();
+      "window": test_window();
+      "collector": test_collector();
+      "regport": test_regport();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_bench();
+  end
+
+endmodule

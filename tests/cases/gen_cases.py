@@ -1,0 +1,930 @@
+#!/usr/bin/env python3
+import pathlib
+import random
+import struct
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1]))
+
+from model.anvil_model import (  # noqa: E402
+    EP_COLLECTOR, EP_MEM0, EP_MEM1, EP_WINDOW, OP_ADD, OP_AND, OP_EQ, OP_FADD, OP_FMA, OP_FMUL, OP_LT,
+    OP_LTU, OP_OR, OP_SHL, OP_SHR, OP_SRA, OP_STEER, OP_SUB, OP_TAGINC, OP_XOR, Dest, Slot,
+    ext_dst, fma, pe_dst, simulate, workload_feeder_dest, workload_slots, workload_word,
+)
+
+# REGISTER MAP
+CONTROL = 0x1000
+STATUS = 0x1001
+CYCLES = 0x1002
+WINDOW = 0x1003
+RETIRED = 0x1004
+ERRORS = 0x1005
+
+FIRES0, FIRES1, STALLS0, STALLS1, TILE_STATUS = range(0x100, 0x105)
+
+KIND_LOAD, KIND_STORE_ADDR, KIND_STORE_DATA, KIND_SKIP = range(4)
+ENABLE = 1 << 9
+MASK32 = 0xFFFF_FFFF
+
+WORKLOAD_WORDS = 448        # iterations of the workload run
+WORKLOAD_SEED_WORDS = 32    # feeder reads collector output from this many iterations back
+WORKLOAD_COLLECTOR_BASE = 32
+WORKLOAD_CHECKED = 32       # last iterations read back from every bank
+
+
+def feeder_reg(feeder, offset):
+    return 0x1100 + 16 * feeder + offset
+
+
+def collector_reg(collector, offset):
+    return 0x1180 + 16 * collector + offset
+
+
+def memunit_reg(unit, offset):
+    return 0x1200 + 16 * unit + offset
+
+
+def tile_reg(tile, register):
+    return (tile << 9) | register
+
+
+def bank_reg(bank, word, half):
+    return 0x4000 | (bank << 10) | ((word & 0xFF) << 1) | half
+
+
+def slot_reg(address, word):
+    row, column, pe, slot = (address >> 6) & 1, (address >> 4) & 3, (address >> 3) & 1, address & 7
+    return tile_reg(row * 4 + column, (pe << 7) | (slot << 4) | word)
+
+
+def op_slot(opcode, imm=None, dest0=None, dest1=None):
+    return Slot(opcode, imm is not None, 0 if imm is None else imm & MASK32, dest0, dest1)
+
+
+def to_pe(row, column, pe, slot, operand=0):
+    return Dest(pe_dst(row, column, pe, slot, operand))
+
+
+def to_ext(column, endpoint, info=0):
+    return Dest(ext_dst(column, endpoint, info), 1)
+
+
+def key(row, column, pe, slot):
+    return pe_dst(row, column, pe, slot, 0) >> 1
+
+
+def memory_info(kind, sequence):
+    return (kind << 2) | sequence
+
+
+# SCRIPTS
+# One line per command, 128 bits: {command, address, data, mask}.
+CMD_END, CMD_WRITE, CMD_EXPECT, CMD_POLL, CMD_MEM_POKE, CMD_MEM_EXPECT, CMD_WAIT = range(7)
+CMD_HEADER = 0x414E_5649
+
+
+class Script:
+
+    def __init__(self, name):
+        self.name = name
+        self.lines = []
+        self.staging = None
+
+    def add(self, command, address, data=0, mask=MASK32):
+        self.lines.append((command, address & MASK32, data & MASK32, mask & MASK32))
+
+    def write(self, address, data):
+        self.add(CMD_WRITE, address, data)
+
+    def expect(self, address, data, mask=MASK32):
+        self.add(CMD_EXPECT, address, data & mask, mask)
+
+    def poll(self, address, data, mask=MASK32):
+        self.add(CMD_POLL, address, data & mask, mask)
+
+    def wait(self, cycles):
+        self.add(CMD_WAIT, cycles)
+
+    def mem_poke(self, address, data):
+        self.add(CMD_MEM_POKE, address, data)
+
+    def mem_expect(self, address, data):
+        self.add(CMD_MEM_EXPECT, address, data)
+
+    # The low half only reaches the staging register, so a run of words that
+    # share a low half needs one low write.
+    def bank_write(self, bank, word, value):
+        low = value & MASK32
+        if self.staging != low:
+            self.write(bank_reg(bank, word, 0), low)
+            self.staging = low
+        self.write(bank_reg(bank, word, 1), value >> 32)
+
+    def bank_expect(self, bank, word, value):
+        self.expect(bank_reg(bank, word, 0), value & MASK32)
+        self.expect(bank_reg(bank, word, 1), value >> 32)
+
+    def program(self, slots):
+        for address, slot in sorted(slots.items()):
+            instr, imm, dest = slot.words()
+            self.write(slot_reg(address, 0), instr)
+            if slot.use_imm:
+                self.write(slot_reg(address, 1), imm)
+            self.write(slot_reg(address, 2), dest)
+
+    def feeder(self, feeder, base, count, dest_lo=None, dest_hi=None):
+        self.write(feeder_reg(feeder, 0), base)
+        self.write(feeder_reg(feeder, 1), count)
+        self.write(feeder_reg(feeder, 2), 0 if dest_lo is None else ENABLE | dest_lo.dst)
+        self.write(feeder_reg(feeder, 3), 0 if dest_hi is None else ENABLE | dest_hi.dst)
+
+    def collector(self, collector, base, halves):
+        self.write(collector_reg(collector, 0), base)
+        self.write(collector_reg(collector, 1), halves)
+
+    def memunit(self, unit, ops, load_dests):
+        self.write(memunit_reg(unit, 0), ops)
+        for sequence, dest in enumerate(load_dests):
+            if dest is not None:
+                self.write(memunit_reg(unit, 1 + sequence), dest.dst)
+
+    def save(self):
+        path = HERE / f"{self.name}.hex"
+        with open(path, "w") as out:
+            out.write("// Generated by tests/cases/gen_cases.py from model/anvil_model.py, do not edit\n")
+            out.write(f"{CMD_HEADER:08x}_00000000_{len(self.lines):08x}_00000000\n")
+            for command, address, data, mask in self.lines:
+                out.write(f"{command:08x}_{address:08x}_{data:08x}_{mask:08x}\n")
+            out.write(f"{CMD_END:08x}_00000000_00000000_00000000\n")
+
+
+def run_iterations(slots, feeds, iterations):
+    """Collector words of each iteration, one simulate() call per iteration.
+
+    feeds maps a feeder to (dest_lo, dest_hi, words). Returns {column: [word]}
+    for each collector that received a half, and the retire tokens seen.
+    """
+    words = {}
+    retires = 0
+    for iteration in range(iterations):
+        tokens = []
+        for dest_lo, dest_hi, data in feeds.values():
+            if dest_lo is not None:
+                tokens.append((data[iteration] & MASK32, iteration % 16, dest_lo.dst, 0))
+            if dest_hi is not None:
+                tokens.append((data[iteration] >> 32, iteration % 16, dest_hi.dst, 0))
+        outputs, _, waiting = simulate(slots, tokens)
+        assert not waiting, f"operands left without a partner: {waiting}"
+        for token in outputs:
+            column, endpoint, info = token.dst >> 6, (token.dst >> 4) & 3, token.dst & 15
+            if endpoint == EP_WINDOW:
+                retires += 1
+                continue
+            assert endpoint == EP_COLLECTOR
+            word = words.setdefault(column, [0] * iterations)
+            word[iteration] |= token.data << (32 * (info & 1))
+    assert retires == iterations
+    return words
+
+
+def fp32(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def bf16(value):
+    return fp32(value) >> 16
+
+
+def pair(high, low):
+    return ((high & 0xFFFF) << 16) | (low & 0xFFFF)
+
+
+def word64(high, low):
+    return ((high & MASK32) << 32) | (low & MASK32)
+
+
+# SUSTAINED WORKLOAD
+def gen_workload(rng):
+    setup = Script("workload_setup")
+    check = Script("workload_check")
+
+    setup.program(workload_slots())
+    for column in range(4):
+        dest_lo, dest_hi = workload_feeder_dest(column)
+        setup.feeder(column, 0, WORKLOAD_WORDS, Dest(dest_lo & 0xFF), Dest(dest_hi & 0xFF))
+        setup.collector(column, WORKLOAD_COLLECTOR_BASE, 3)
+    setup.write(WINDOW, 16)
+
+    # Words 32 and up are the collector's results from 32 iterations before,
+    # because the collector base is 32 words above the feeder base.
+    expected = []
+    for column in range(4):
+        bank = [None] * 256
+        for word in range(WORKLOAD_SEED_WORDS):
+            high = pair(bf16(rng.uniform(-2, 2)), bf16(rng.uniform(-2, 2)))
+            low = pair(bf16(rng.uniform(-2, 2)), bf16(rng.uniform(-2, 2)))
+            bank[word] = word64(high, low)
+            setup.bank_write(column, word, bank[word])
+        for iteration in range(WORKLOAD_WORDS):
+            result = workload_word(bank[iteration % 256])
+            bank[(WORKLOAD_COLLECTOR_BASE + iteration) % 256] = result
+            if iteration >= WORKLOAD_WORDS - WORKLOAD_CHECKED:
+                expected.append((column, WORKLOAD_COLLECTOR_BASE + iteration, result))
+
+    check.poll(RETIRED, WORKLOAD_WORDS, 0xFFFF)
+    check.expect(STATUS, 0b101, 0b1101)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    for column in range(4):
+        check.expect(feeder_reg(column, 4), WORKLOAD_WORDS, 0xFFFF)
+        check.expect(collector_reg(column, 2), WORKLOAD_WORDS, 0xFFFF)
+    for tile in range(8):
+        check.expect(tile_reg(tile, FIRES0), 7 * WORKLOAD_WORDS)
+        check.expect(tile_reg(tile, FIRES1), 7 * WORKLOAD_WORDS)
+    for column, word, value in expected:
+        check.bank_expect(column, word, value)
+    return setup, check
+
+
+# FP AND INTEGER OPERATIONS
+FP_MIN_NORMAL = 0x0080_0000
+FP_INF = 0x7F80_0000
+FP_NAN = 0x7FC0_0000
+
+
+def fp_vectors(rng, count):
+    one, two, half = bf16(1.0), bf16(2.0), bf16(0.5)
+    vectors = [
+        (pair(bf16(1.5), two), fp32(0.25)),                 # normal
+        (pair(bf16(-1.5), two), fp32(0.25)),
+        (pair(one, one), 0x3380_0000),                       # tie, stays at 1
+        (pair(one, one), 0x3400_0000),                       # 1 + 2^-23 exact
+        (pair(0x3F81, 0x3F81), 0x3380_0000),                 # product low bits decide the tie
+        (pair(0x3F81, 0x3F81), 0x3380_0001),
+        (pair(0x3F81, 0x3F7F), fp32(-1.0)),                  # cancellation keeps low bits
+        (pair(0x3FFF, 0x3FFF), 0x3F80_0000),                 # carry into the next binade
+        (pair(0x2000, 0x1F80), FP_MIN_NORMAL),               # tiny product still counts
+        (pair(0x2000, 0x2000), 0),                           # 2^-126 exactly, kept
+        (pair(0x2000, 0x1FFF), 0),                           # just below 2^-126, flushed
+        (pair(0xA000, 0x1FFF), 0),                           # the same with a negative sign
+        (pair(0x2000, 0x1FFF), 0x8000_0000),
+        (pair(0x0040, one), fp32(1.0)),                      # subnormal bf16 reads as zero
+        (pair(one, one), 0x0000_0001),                       # subnormal addend reads as zero
+        (pair(0x8000, one), 0x8000_0000),                    # -0 + -0 = -0
+        (pair(0x0000, one), 0x8000_0000),                    # +0 + -0 = +0
+        (pair(bf16(1.5), two), fp32(-3.0)),                  # exact zero sum is +0
+        (pair(bf16(-1.5), two), fp32(3.0)),
+        (pair(0x7F80, one), fp32(1.0)),                      # inf x 1
+        (pair(0x7F80, 0x0000), fp32(1.0)),                   # inf x 0 = NaN
+        (pair(0x7F80, one), 0xFF80_0000),                    # inf - inf = NaN
+        (pair(0xFF80, one), 0xFF80_0000),                    # -inf - inf = -inf
+        (pair(0x7FC1, one), fp32(1.0)),                      # NaN operand
+        (pair(one, one), 0x7F80_0001),                       # NaN addend
+        (pair(0x7F00, 0x4100), fp32(1.0)),                   # overflow to inf
+        (pair(0x7F7F, one), 0x7F7F_FFFF),                    # max finite + max finite
+        (pair(0x7F7F, 0xBF80), 0x7F7F_FFFF),                 # max finite minus itself in bf16
+        (pair(half, half), 0xBE80_0000),                     # 0.25 - 0.25 = +0
+        (pair(0x3F80, 0x3F80), 0xB3FF_FFFF),                 # 1 - (2^-23 - tiny), rounding down
+        (pair(0x4000, 0x3F80), 0xBFFF_FFFF),                 # massive cancellation
+        (pair(0x0080, 0x3F80), 0x8080_0000),                 # 2^-126 - 2^-126 = +0
+    ]
+    while len(vectors) < count:
+        high = pair(bf16(rng.uniform(-8, 8) * 2.0 ** rng.randint(-20, 20)),
+                    bf16(rng.uniform(-8, 8) * 2.0 ** rng.randint(-20, 20)))
+        addend = fp32(rng.uniform(-8, 8) * 2.0 ** rng.randint(-40, 40))
+        if rng.random() < 0.2:
+            high = rng.getrandbits(32)
+            addend = rng.getrandbits(32)
+        vectors.append((high, addend))
+    return vectors[:count]
+
+
+def fadd_vectors(rng, count):
+    vectors = [
+        (0x3F80_0000, 0x3380_0000),   # tie to even, down
+        (0x3F80_0001, 0x3380_0000),   # tie to even, up
+        (0x3F80_0000, 0x3380_0001),   # above the tie
+        (0xBF80_0000, 0xB380_0000),
+        (0x3F80_0000, 0xBF80_0000),   # exact zero is +0
+        (0x8000_0000, 0x8000_0000),   # -0 + -0
+        (0x0000_0000, 0x8000_0000),
+        (0x0080_0001, 0x8080_0000),   # difference below 2^-126, flushed
+        (0x0080_0000, 0x8080_0001),
+        (0x0100_0000, 0x8080_0000),   # difference is exactly 2^-126
+        (0x0000_0001, 0x3F80_0000),   # subnormal operand
+        (0x807F_FFFF, 0x0000_0000),   # negative subnormal reads as -0
+        (0x7F7F_FFFF, 0x7F7F_FFFF),   # overflow
+        (0x7F7F_FFFF, 0x7300_0000),   # half an ulp at the top, ties to even to inf
+        (0x7F80_0000, 0xFF80_0000),   # inf - inf
+        (0x7F80_0000, 0x3F80_0000),
+        (0xFFC0_0001, 0x3F80_0000),   # NaN with payload
+        (0x3F80_0000, 0xB3FF_FFFF),   # 1 - tiny, rounds up to 1
+        (0x4B7F_FFFF, 0x3F00_0000),   # carry out of the mantissa
+        (0x3FFF_FFFF, 0xBFFF_FFFE),   # cancellation to a single bit
+        (0x4000_0000, 0xBFFF_FFFF),
+        (0x5000_0000, 0x3000_0001),   # far apart, sticky only
+    ]
+    while len(vectors) < count:
+        a = fp32(rng.uniform(-4, 4) * 2.0 ** rng.randint(-30, 30))
+        b = fp32(rng.uniform(-4, 4) * 2.0 ** rng.randint(-30, 30))
+        if rng.random() < 0.3:
+            b = (a ^ 0x8000_0000) + rng.randint(-3, 3) & MASK32
+        vectors.append((a, b))
+    return vectors[:count]
+
+
+def int_vectors(rng, count, equal_every=0):
+    special = [0, 1, 0x7FFF_FFFF, 0x8000_0000, MASK32, 0xFFFF_FFFE, 0x0000_001F, 0x0000_0020]
+    vectors = [(a, b) for a, b in zip(special, reversed(special))]
+    vectors += [(0x8000_0000, 0x7FFF_FFFF), (MASK32, 1), (5, 5), (0x1234_5678, 0x25)]
+    while len(vectors) < count:
+        a = rng.getrandbits(32)
+        b = rng.getrandbits(32) if rng.random() < 0.6 else rng.randint(0, 40)
+        if equal_every and len(vectors) % equal_every == 0:
+            b = a
+        vectors.append((a, b))
+    return vectors[:count]
+
+
+OPS_PHASE_WORDS = (36, 20)
+OPS_PHASES = (
+    # per column: (X opcode, Y opcode, vectors)
+    ((OP_FMA, OP_FMUL, "fp"), (OP_FADD, OP_SUB, "fadd"), (OP_ADD, OP_LT, "int"), (OP_SHL, OP_SRA, "int")),
+    ((OP_AND, OP_OR, "int"), (OP_XOR, OP_EQ, "eq"), (OP_SHR, OP_LTU, "int"), (OP_FADD, OP_FMUL, "fp2")),
+)
+
+
+def ops_slots(phase):
+    slots = {}
+    for column, (x_op, y_op, _) in enumerate(phase):
+        x_dest1 = to_ext(0, EP_WINDOW) if column == 0 else None
+        slots[key(0, column, 0, 0)] = op_slot(x_op, None, to_ext(column, EP_COLLECTOR, 0), x_dest1)
+        slots[key(0, column, 1, 0)] = op_slot(y_op, None, to_ext(column, EP_COLLECTOR, 1))
+        y_two = y_op != OP_FMUL
+        slots[key(0, column, 0, 1)] = op_slot(OP_OR, 0, to_pe(0, column, 0, 0, 0), to_pe(0, column, 1, 0, 0))
+        slots[key(0, column, 1, 1)] = op_slot(OP_OR, 0, to_pe(0, column, 0, 0, 1),
+                                              to_pe(0, column, 1, 0, 1) if y_two else None)
+    return slots
+
+
+def gen_ops(rng):
+    scripts = []
+    for number, phase in enumerate(OPS_PHASES):
+        count = OPS_PHASE_WORDS[number]
+        generators = {
+            "fp": lambda: fp_vectors(rng, count),
+            "fp2": lambda: [(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(count)],
+            "fadd": lambda: fadd_vectors(rng, count),
+            "int": lambda: int_vectors(rng, count),
+            "eq": lambda: int_vectors(rng, count, equal_every=3),
+        }
+        setup = Script(f"ops_setup{number}")
+        check = Script(f"ops_check{number}")
+        slots = ops_slots(phase)
+        setup.program(slots)
+        feeds = {}
+        base = 64 * number
+        for column, (_, _, kind) in enumerate(phase):
+            vectors = generators[kind]()
+            data = [word64(b, a) for a, b in vectors]
+            for index, value in enumerate(data):
+                setup.bank_write(column, base + index, value)
+            feeds[column] = (to_pe(0, column, 0, 1), to_pe(0, column, 1, 1), data)
+            setup.feeder(column, base, count, *feeds[column][:2])
+            setup.collector(column, 128 + base, 3)
+        setup.write(WINDOW, 7)
+
+        words = run_iterations(slots, feeds, count)
+        check.poll(RETIRED, count, 0xFFFF)
+        check.expect(ERRORS, 0)
+        check.write(CONTROL, 0)
+        for column in range(4):
+            check.expect(collector_reg(column, 2), count, 0xFFFF)
+            for index, value in enumerate(words[column]):
+                check.bank_expect(column, 128 + base + index, value)
+        scripts += [setup, check]
+    return scripts
+
+
+# MATCHING
+# Row 1 runs a ring: each relay feeds operand A of its own tile's SUB over the
+# pod bypass and operand B of another tile's SUB through the switch, so the two
+# halves of a pair meet with a skew that differs between tiles. Tile (0,0) has
+# an ADD whose B comes through six hops in tile (0,1), so its A halves fill
+# PE 0's table while a one-input chain on the same PE needs the last entry.
+MATCHING_WORDS = 32
+RING_NEXT = {0: 3, 3: 1, 1: 2, 2: 0}
+
+
+def matching_slots(rng):
+    slots = {}
+    for column in range(4):
+        slots[key(1, column, 0, 0)] = op_slot(OP_XOR, rng.getrandbits(32), to_pe(1, column, 1, 0, 0),
+                                              to_pe(1, RING_NEXT[column], 1, 0, 1))
+        retire = to_ext(column, EP_WINDOW) if column == 0 else None
+        slots[key(1, column, 1, 0)] = op_slot(OP_SUB, None, to_ext(column, EP_COLLECTOR, 1), retire)
+
+    slots[key(0, 0, 0, 0)] = op_slot(OP_ADD, None, to_pe(0, 0, 0, 1))
+    chain = [(OP_XOR, rng.getrandbits(32)), (OP_ADD, rng.getrandbits(32)), (OP_SUB, rng.getrandbits(32)),
+             (OP_XOR, rng.getrandbits(32))]
+    for index, (opcode, imm) in enumerate(chain):
+        last = index == len(chain) - 1
+        slots[key(0, 0, 0, 1 + index)] = op_slot(opcode, imm, to_ext(0, EP_COLLECTOR, 0) if last
+                                                 else to_pe(0, 0, 0, 2 + index))
+    for index in range(6):
+        last = index == 5
+        opcode = (OP_ADD, OP_XOR)[index % 2]
+        slots[key(0, 1, 0, index)] = op_slot(opcode, rng.getrandbits(32), to_pe(0, 0, 0, 0, 1) if last
+                                             else to_pe(0, 1, 0, index + 1))
+    return slots
+
+
+def gen_matching(rng):
+    setup = Script("matching_setup")
+    check = Script("matching_check")
+    slots = matching_slots(rng)
+    setup.program(slots)
+
+    feeds = {}
+    lows = {0: to_pe(0, 0, 0, 0, 0), 1: to_pe(0, 1, 0, 0), 2: None, 3: None}
+    for column in range(4):
+        data = [word64(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(MATCHING_WORDS)]
+        if lows[column] is None:
+            shared = rng.getrandbits(32)
+            data = [value & ~MASK32 | shared for value in data]
+        for index, value in enumerate(data):
+            setup.bank_write(column, index, value)
+        feeds[column] = (lows[column], to_pe(1, column, 0, 0), data)
+        setup.feeder(column, 0, MATCHING_WORDS, *feeds[column][:2])
+        setup.collector(column, 64, 3 if column == 0 else 2)
+    setup.write(WINDOW, 7)
+
+    words = run_iterations(slots, feeds, MATCHING_WORDS)
+    check.poll(RETIRED, MATCHING_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    for column in range(4):
+        check.expect(collector_reg(column, 2), MATCHING_WORDS, 0xFFFF)
+        for index, value in enumerate(words[column]):
+            if column == 0:
+                check.bank_expect(column, 64 + index, value)
+            else:
+                check.expect(bank_reg(column, 64 + index, 1), value >> 32)
+    for column in range(1, 4):
+        check.expect(bank_reg(column, 64, 0), 0)
+    check.expect(tile_reg(0, FIRES0), 5 * MATCHING_WORDS)
+    check.expect(tile_reg(1, FIRES0), 6 * MATCHING_WORDS)
+    for column in range(4):
+        check.expect(tile_reg(4 + column, FIRES0), MATCHING_WORDS)
+        check.expect(tile_reg(4 + column, FIRES1), MATCHING_WORDS)
+    check.expect(tile_reg(0, TILE_STATUS), 0, 0b1110)
+    return setup, check
+
+
+# CREDITS AND BACK-PRESSURE
+CREDITS_STREAM_WORDS = 500
+CREDITS_PRESSURE_WORDS = 32
+
+
+def gen_credits(rng):
+    stream = Script("credits_stream")
+    stream_check = Script("credits_stream_check")
+    pressure = Script("credits_pressure")
+    pressure_check = Script("credits_pressure_check")
+
+    # Feeder 0 streams both halves over three links into tile (1,1), and the
+    # high half retires its iteration. No data is checked here, so the bank
+    # words need not be written.
+    slots = {
+        key(1, 1, 0, 0): op_slot(OP_ADD, 1),
+        key(1, 1, 1, 0): op_slot(OP_ADD, 2, to_ext(1, EP_WINDOW)),
+    }
+    stream.program(slots)
+    stream.feeder(0, 0, CREDITS_STREAM_WORDS, to_pe(1, 1, 0, 0), to_pe(1, 1, 1, 0))
+    stream.write(WINDOW, 16)
+
+    stream_check.poll(RETIRED, CREDITS_STREAM_WORDS, 0xFFFF)
+    stream_check.expect(ERRORS, 0)
+    stream_check.write(CONTROL, 0)
+    stream_check.expect(tile_reg(5, FIRES0), CREDITS_STREAM_WORDS)
+    stream_check.expect(tile_reg(5, FIRES1), CREDITS_STREAM_WORDS)
+    stream_check.expect(feeder_reg(0, 4), CREDITS_STREAM_WORDS, 0xFFFF)
+
+    # Every result of tile (0,2) PE 0 has two destinations, so the PE fires at
+    # most every other cycle while feeder 2 offers a token every cycle.
+    slots = {
+        key(0, 2, 0, 1): op_slot(OP_XOR, rng.getrandbits(32), to_ext(2, EP_COLLECTOR, 0), to_pe(0, 2, 1, 1)),
+        key(0, 2, 0, 2): op_slot(OP_SUB, rng.getrandbits(32), to_ext(2, EP_COLLECTOR, 1), to_pe(0, 2, 1, 2)),
+        key(0, 2, 1, 1): op_slot(OP_ADD, 7, to_ext(2, EP_WINDOW)),
+        key(0, 2, 1, 2): op_slot(OP_OR, 0),
+    }
+    pressure.write(feeder_reg(0, 1), 0)
+    pressure.program(slots)
+    data = [word64(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(CREDITS_PRESSURE_WORDS)]
+    for index, value in enumerate(data):
+        pressure.bank_write(2, index, value)
+    feeds = {2: (to_pe(0, 2, 0, 1), to_pe(0, 2, 0, 2), data)}
+    pressure.feeder(2, 0, CREDITS_PRESSURE_WORDS, *feeds[2][:2])
+    pressure.collector(2, 64, 3)
+
+    words = run_iterations(slots, feeds, CREDITS_PRESSURE_WORDS)
+    pressure_check.poll(RETIRED, CREDITS_PRESSURE_WORDS, 0xFFFF)
+    pressure_check.expect(ERRORS, 0)
+    pressure_check.write(CONTROL, 0)
+    pressure_check.expect(tile_reg(2, FIRES0), 2 * CREDITS_PRESSURE_WORDS)
+    pressure_check.expect(tile_reg(2, FIRES1), 2 * CREDITS_PRESSURE_WORDS)
+    for index, value in enumerate(words[2]):
+        pressure_check.bank_expect(2, 64 + index, value)
+    return stream, stream_check, pressure, pressure_check
+
+
+# MEMORY ORDERING
+# Unit 0, each iteration: load a, store c to a, load a again, then store
+# a + 4 to a + 4 or skip it, steered by bit 0 of c. Unit 1: store d to e,
+# load e, load e + 8. Both load results go to the collector of the column.
+MEMORY_WORDS = 40
+
+
+def memory_slots():
+    def mem(column, unit_endpoint, kind, sequence):
+        return to_ext(column, unit_endpoint, memory_info(kind, sequence))
+
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_OR, 0, mem(0, EP_MEM0, KIND_LOAD, 0), to_pe(0, 0, 0, 1)),
+        key(0, 0, 0, 1): op_slot(OP_OR, 0, mem(0, EP_MEM0, KIND_STORE_ADDR, 1), to_pe(0, 0, 0, 2)),
+        key(0, 0, 0, 2): op_slot(OP_OR, 0, mem(0, EP_MEM0, KIND_LOAD, 2), to_pe(0, 0, 0, 3)),
+        key(0, 0, 0, 3): op_slot(OP_ADD, 4, to_pe(0, 0, 1, 0, 0)),
+        key(0, 0, 1, 1): op_slot(OP_OR, 0, mem(0, EP_MEM0, KIND_STORE_DATA, 1), to_pe(0, 0, 1, 2)),
+        key(0, 0, 1, 2): op_slot(OP_AND, 1, to_pe(0, 0, 1, 0, 1)),
+        key(0, 0, 1, 0): op_slot(OP_STEER, None, to_pe(0, 0, 1, 3), mem(0, EP_MEM0, KIND_SKIP, 3)),
+        key(0, 0, 1, 3): op_slot(OP_OR, 0, mem(0, EP_MEM0, KIND_STORE_ADDR, 3),
+                                 mem(0, EP_MEM0, KIND_STORE_DATA, 3)),
+        key(1, 0, 0, 0): op_slot(OP_OR, 0, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW)),
+        key(1, 0, 1, 0): op_slot(OP_OR, 0, to_ext(0, EP_COLLECTOR, 1)),
+
+        key(0, 1, 0, 0): op_slot(OP_OR, 0, mem(1, EP_MEM1, KIND_STORE_ADDR, 0), to_pe(0, 1, 0, 1)),
+        key(0, 1, 0, 1): op_slot(OP_OR, 0, mem(1, EP_MEM1, KIND_LOAD, 1), to_pe(0, 1, 0, 2)),
+        key(0, 1, 0, 2): op_slot(OP_ADD, 8, mem(1, EP_MEM1, KIND_LOAD, 2)),
+        key(0, 1, 1, 0): op_slot(OP_OR, 0, mem(1, EP_MEM1, KIND_STORE_DATA, 0)),
+        key(1, 1, 0, 0): op_slot(OP_OR, 0, to_ext(1, EP_COLLECTOR, 0)),
+        key(1, 1, 1, 0): op_slot(OP_OR, 0, to_ext(1, EP_COLLECTOR, 1)),
+    }
+    return slots
+
+
+def gen_memory(rng, name, iterations):
+    setup = Script(f"{name}_setup")
+    check = Script(f"{name}_check")
+    setup.program(memory_slots())
+
+    memory = {}
+    for address in list(range(0x100, 0x140, 4)) + list(range(0x800, 0x840, 4)):
+        memory[address] = rng.getrandbits(32)
+        setup.mem_poke(address, memory[address])
+
+    unit0 = []
+    unit1 = []
+    words0 = []
+    words1 = []
+    stores0 = 0
+    for iteration in range(iterations):
+        a = 0x100 + 4 * ((iteration * 5) % 12)
+        c = rng.getrandbits(32)
+        e = 0x800 + 4 * ((iteration * 3) % 10)
+        d = rng.getrandbits(32)
+        unit0.append(word64(c, a))
+        unit1.append(word64(d, e))
+
+        first = memory[a]
+        memory[a] = c
+        second = memory[a]
+        if c & 1:
+            memory[a + 4] = a + 4
+            stores0 += 1
+        words0.append(word64(second, first))
+
+        memory[e] = d
+        words1.append(word64(memory[e + 8], memory[e]))
+
+    for index in range(iterations):
+        setup.bank_write(0, index, unit0[index])
+    for index in range(iterations):
+        setup.bank_write(1, index, unit1[index])
+    setup.feeder(0, 0, iterations, to_pe(0, 0, 0, 0), to_pe(0, 0, 1, 1))
+    setup.feeder(1, 0, iterations, to_pe(0, 1, 0, 0), to_pe(0, 1, 1, 0))
+    setup.collector(0, 128, 3)
+    setup.collector(1, 128, 3)
+    setup.memunit(0, 4, [to_pe(1, 0, 0, 0), None, to_pe(1, 0, 1, 0), None])
+    setup.memunit(1, 3, [None, to_pe(1, 1, 0, 0), to_pe(1, 1, 1, 0), None])
+    setup.write(WINDOW, 7)
+
+    check.poll(RETIRED, iterations, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    check.expect(memunit_reg(0, 5), 2 * iterations)
+    check.expect(memunit_reg(0, 6), iterations + stores0)
+    check.expect(memunit_reg(1, 5), 2 * iterations)
+    check.expect(memunit_reg(1, 6), iterations)
+    for index in range(iterations):
+        check.bank_expect(0, 128 + index, words0[index])
+        check.bank_expect(1, 128 + index, words1[index])
+    for address, value in sorted(memory.items()):
+        check.mem_expect(address, value)
+    return setup, check
+
+
+# ITERATION WINDOW
+# Column 0 accumulates x * y + acc through a TAGINC loop while feeder 0 runs
+# up to W - 1 iterations ahead. Column 1 counts k + 3 through another TAGINC
+# loop against a load through unit 0, which the bench makes slow.
+WINDOW_WORDS = 40
+
+
+def gen_window(rng):
+    setup = Script("window_setup")
+    check = Script("window_check")
+    slots = {
+        key(0, 0, 1, 0): op_slot(OP_FMA, None, to_pe(0, 0, 1, 1), to_ext(0, EP_COLLECTOR, 0)),
+        key(0, 0, 1, 1): op_slot(OP_TAGINC, None, to_pe(0, 0, 1, 0, 1)),
+        key(0, 0, 0, 0): op_slot(OP_OR, 0, to_ext(0, EP_WINDOW)),
+        key(0, 1, 0, 0): op_slot(OP_ADD, 3, to_pe(0, 1, 0, 1), to_pe(0, 1, 1, 0, 1)),
+        key(0, 1, 0, 1): op_slot(OP_TAGINC, None, to_pe(0, 1, 0, 0)),
+        key(0, 1, 1, 1): op_slot(OP_OR, 0, to_ext(1, EP_MEM0, memory_info(KIND_LOAD, 0))),
+        key(0, 1, 1, 0): op_slot(OP_ADD, None, to_ext(1, EP_COLLECTOR, 0)),
+    }
+    setup.program(slots)
+
+    memory = {}
+    for address in range(0x200, 0x280, 4):
+        memory[address] = rng.getrandbits(32)
+        setup.mem_poke(address, memory[address])
+
+    acc = fp32(rng.uniform(-1, 1))
+    k = rng.getrandbits(32)
+    setup.bank_write(2, 0, word64(k, acc))
+    factors = []
+    addresses = []
+    results0 = []
+    results1 = []
+    for iteration in range(WINDOW_WORDS):
+        factor = pair(bf16(rng.uniform(-1.5, 1.5)), bf16(rng.uniform(-1.5, 1.5)))
+        address = 0x200 + 4 * rng.randrange(32)
+        factors.append(factor)
+        addresses.append(address)
+        acc = fma(factor, acc)
+        results0.append(acc)
+        k = (k + 3) & MASK32
+        results1.append((memory[address] + k) & MASK32)
+    for index in range(WINDOW_WORDS):
+        setup.bank_write(0, index, word64(0, factors[index]))
+    for index in range(WINDOW_WORDS):
+        setup.bank_write(1, index, addresses[index])
+
+    setup.feeder(0, 0, WINDOW_WORDS, to_pe(0, 0, 1, 0, 0), to_pe(0, 0, 0, 0))
+    setup.feeder(1, 0, WINDOW_WORDS, to_pe(0, 1, 1, 1), None)
+    setup.feeder(2, 0, 1, to_pe(0, 0, 1, 0, 1), to_pe(0, 1, 0, 0))
+    setup.collector(0, 128, 1)
+    setup.collector(1, 128, 1)
+    setup.memunit(0, 1, [to_pe(0, 1, 1, 0, 0)])
+    setup.write(WINDOW, 7)
+
+    check.poll(RETIRED, WINDOW_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.expect(memunit_reg(0, 5), WINDOW_WORDS)
+    check.write(CONTROL, 0)
+    for index in range(WINDOW_WORDS):
+        check.bank_expect(0, 128 + index, results0[index])
+        check.bank_expect(1, 128 + index, results1[index])
+    return setup, check
+
+
+# COLLECTOR ORDER AND FLUSH
+# Odd values of v take five more hops than even ones, so results reach the
+# collector out of iteration order. The high half is steered away in the last
+# iteration, which leaves a lone low half for the flush at stop.
+COLLECTOR_WORDS = 24
+
+
+def gen_collector(rng):
+    setup = Script("collector_setup")
+    check = Script("collector_check")
+    errors = Script("collector_errors")
+    long_path = [(OP_ADD, 1), (OP_XOR, rng.getrandbits(32)), (OP_SUB, rng.getrandbits(32)),
+                 (OP_ADD, rng.getrandbits(32)), (OP_XOR, rng.getrandbits(32))]
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_OR, 0, to_pe(0, 0, 1, 0, 0), to_pe(0, 0, 0, 1)),
+        key(0, 0, 0, 1): op_slot(OP_AND, 1, to_pe(0, 0, 1, 0, 1)),
+        key(0, 0, 1, 0): op_slot(OP_STEER, None, to_pe(1, 0, 0, 0), to_pe(0, 0, 1, 2)),
+        key(0, 0, 1, 2): op_slot(OP_XOR, rng.getrandbits(32), to_ext(0, EP_COLLECTOR, 0)),
+        key(0, 0, 1, 1): op_slot(OP_OR, 0, to_pe(0, 0, 0, 3, 0), to_pe(0, 0, 1, 3)),
+        key(0, 0, 1, 3): op_slot(OP_AND, 1, to_pe(0, 0, 0, 3, 1), to_ext(0, EP_WINDOW)),
+        key(0, 0, 0, 3): op_slot(OP_STEER, None, to_ext(0, EP_COLLECTOR, 1)),
+        key(0, 1, 0, 0): op_slot(OP_SUB, rng.getrandbits(32), to_ext(1, EP_COLLECTOR, 1)),
+    }
+    for index, (opcode, imm) in enumerate(long_path):
+        last = index == len(long_path) - 1
+        slots[key(1, 0, 0, index)] = op_slot(opcode, imm, to_ext(0, EP_COLLECTOR, 0) if last
+                                             else to_pe(1, 0, 0, index + 1))
+    setup.program(slots)
+
+    data0 = []
+    for index in range(COLLECTOR_WORDS):
+        value = rng.getrandbits(32)
+        q = rng.getrandbits(32) | 1
+        if index == COLLECTOR_WORDS - 1:
+            q &= ~1
+        data0.append(word64(q, value))
+    data1 = [word64(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(COLLECTOR_WORDS)]
+    for index, value in enumerate(data0):
+        setup.bank_write(0, index, value)
+    for index, value in enumerate(data1):
+        setup.bank_write(1, index, value)
+    for index in range(COLLECTOR_WORDS):
+        setup.bank_write(1, 128 + index, word64(0x5A5A_5A5A, 0xA5A5_A5A5 ^ index))
+    setup.feeder(0, 0, COLLECTOR_WORDS, to_pe(0, 0, 0, 0), to_pe(0, 0, 1, 1))
+    setup.feeder(1, 0, COLLECTOR_WORDS, to_pe(0, 1, 0, 0), None)
+    setup.collector(0, 128, 3)
+    setup.collector(1, 128, 2)
+    setup.write(WINDOW, 7)
+
+    expected0 = []
+    expected1 = []
+    for index in range(COLLECTOR_WORDS):
+        tokens = [(data0[index] & MASK32, index % 16, pe_dst(0, 0, 0, 0, 0), 0),
+                  (data0[index] >> 32, index % 16, pe_dst(0, 0, 1, 1, 0), 0),
+                  (data1[index] & MASK32, index % 16, pe_dst(0, 1, 0, 0, 0), 0)]
+        outputs, _, waiting = simulate(slots, tokens)
+        assert not waiting
+        word0 = 0
+        word1 = 0
+        for token in outputs:
+            column, endpoint, info = token.dst >> 6, (token.dst >> 4) & 3, token.dst & 1
+            if endpoint == EP_COLLECTOR and column == 0:
+                word0 |= token.data << (32 * info)
+            elif endpoint == EP_COLLECTOR:
+                word1 |= token.data << (32 * info)
+        expected0.append(word0)
+        expected1.append(word1)
+
+    check.poll(RETIRED, COLLECTOR_WORDS - 1, 0xFFFF)
+    check.wait(300)
+    check.expect(collector_reg(0, 2), COLLECTOR_WORDS - 1, 0xFFFF)
+    check.expect(collector_reg(1, 2), COLLECTOR_WORDS, 0xFFFF)
+    check.write(CONTROL, 0)
+    check.poll(collector_reg(0, 2), COLLECTOR_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    for index in range(COLLECTOR_WORDS):
+        check.bank_expect(0, 128 + index, expected0[index])
+        check.bank_expect(1, 128 + index, expected1[index])
+
+    # A token for a disabled collector sets ERRORS[3], and a new run clears it.
+    errors.write(feeder_reg(0, 1), 0)
+    errors.collector(0, 0, 0)
+    errors.collector(1, 0, 0)
+    errors.program({key(0, 1, 0, 0): op_slot(OP_SUB, 1, to_ext(2, EP_COLLECTOR), to_ext(1, EP_WINDOW))})
+    errors.write(feeder_reg(1, 1), 1)
+    errors.write(CONTROL, 1)
+    errors.poll(RETIRED, 1, 0xFFFF)
+    errors.poll(ERRORS, 0b1000)
+    errors.expect(STATUS, 0b1000, 0b1000)
+    errors.write(CONTROL, 0)
+    errors.write(feeder_reg(1, 1), 0)
+    errors.write(CONTROL, 1)
+    errors.expect(ERRORS, 0)
+    errors.expect(STATUS, 0, 0b1000)
+    errors.write(CONTROL, 0)
+    return setup, check, errors
+
+
+# REGISTER PORT
+def gen_regport(rng):
+    script = Script("regport")
+
+    # tile slots, every tile
+    for tile in range(8):
+        pe, slot = rng.randrange(2), rng.randrange(8)
+        base = (pe << 7) | (slot << 4)
+        imm = rng.getrandbits(32)
+        script.write(tile_reg(tile, base | 0), MASK32)
+        script.write(tile_reg(tile, base | 1), imm)
+        script.write(tile_reg(tile, base | 2), MASK32)
+        script.expect(tile_reg(tile, base | 0), 0x3F)
+        script.expect(tile_reg(tile, base | 1), imm)
+        script.expect(tile_reg(tile, base | 2), 0x03FF_03FF)
+        script.expect(tile_reg(tile, base | 3), 0)
+        script.expect(tile_reg(tile, FIRES0), 0)
+        script.expect(tile_reg(tile, 0x106), 0)
+    for tile in range(8):
+        script.expect(tile_reg(tile, 0x7F), 0)
+
+    # top registers and their fields
+    fields = [(WINDOW, 0x1F)]
+    for unit in range(4):
+        fields += [(feeder_reg(unit, 0), 0xFF), (feeder_reg(unit, 1), 0xFFFF),
+                   (feeder_reg(unit, 2), 0x2FF), (feeder_reg(unit, 3), 0x2FF),
+                   (collector_reg(unit, 0), 0xFF), (collector_reg(unit, 1), 0x3)]
+    for unit in range(2):
+        fields += [(memunit_reg(unit, 0), 0x7)] + [(memunit_reg(unit, 1 + n), 0xFF) for n in range(4)]
+    for address, mask in fields:
+        value = rng.getrandbits(32)
+        script.write(address, value)
+        script.expect(address, value & mask)
+    for address, mask in fields:
+        script.write(address, MASK32)
+        script.expect(address, mask)
+        script.write(address, 0)
+    for address in (feeder_reg(0, 4), collector_reg(3, 2), memunit_reg(1, 5), memunit_reg(1, 6),
+                    RETIRED, CYCLES, ERRORS):
+        script.write(address, MASK32)
+        script.expect(address, 0)
+    for address in (0x1006, 0x10FF, feeder_reg(0, 5), collector_reg(0, 3), memunit_reg(0, 7),
+                    0x1140, 0x11C0, 0x1220, 0x2000, 0x3FFF, 0x5000, 0x8000, 0xFFFF):
+        script.write(address, MASK32)
+        script.expect(address, 0)
+    script.expect(CONTROL, 0)
+    script.expect(STATUS, 0, 0b1011)
+
+    # staging register: low then high, high before low, and across banks
+    script.write(bank_reg(0, 10, 0), 0x1111_0000)
+    script.write(bank_reg(0, 10, 1), 0x2222_0000)
+    script.write(bank_reg(1, 20, 1), 0x3333_0000)
+    script.write(bank_reg(2, 30, 0), 0x4444_0000)
+    script.write(bank_reg(3, 40, 0), 0x5555_0000)
+    script.write(bank_reg(3, 40, 1), 0x6666_0000)
+    script.write(bank_reg(2, 30, 1), 0x7777_0000)
+    script.write(bank_reg(2, 31, 0), 0x8888_0000)
+    script.write(bank_reg(1, 21, 0), 0x9999_0000)
+    script.write(bank_reg(1, 21, 1), 0xAAAA_0000)
+    script.write(bank_reg(2, 31, 1), 0xBBBB_0000)
+    script.bank_expect(0, 10, word64(0x2222_0000, 0x1111_0000))
+    script.bank_expect(1, 20, word64(0x3333_0000, 0x1111_0000))
+    script.bank_expect(3, 40, word64(0x6666_0000, 0x5555_0000))
+    script.bank_expect(2, 30, word64(0x7777_0000, 0x5555_0000))
+    script.bank_expect(1, 21, word64(0xAAAA_0000, 0x9999_0000))
+    script.bank_expect(2, 31, word64(0xBBBB_0000, 0x9999_0000))
+
+    # every bank, a spread of words
+    script.staging = None
+    values = {}
+    for bank in range(4):
+        for word in (0, 1, 127, 128, 254, 255):
+            values[(bank, word)] = rng.getrandbits(64)
+            script.bank_write(bank, word, values[(bank, word)])
+    for (bank, word), value in values.items():
+        script.bank_expect(bank, word, value)
+    return script
+
+
+# RESETS
+RESET_REG_WORDS = 48
+
+
+def gen_reset_reg(rng):
+    setup = Script("reset_reg_setup")
+    check = Script("reset_reg_check")
+    chain = [(OP_ADD, rng.getrandbits(32)), (OP_XOR, rng.getrandbits(32)), (OP_SUB, rng.getrandbits(32)),
+             (OP_XOR, rng.getrandbits(32))]
+    slots = {}
+    for index, (opcode, imm) in enumerate(chain):
+        last = index == len(chain) - 1
+        slots[key(0, 0, index % 2, index)] = op_slot(
+            opcode, imm, to_ext(0, EP_COLLECTOR, 0) if last else to_pe(0, 0, (index + 1) % 2, index + 1),
+            to_ext(0, EP_WINDOW) if last else None)
+    setup.program(slots)
+    data = [word64(0, rng.getrandbits(32)) for _ in range(RESET_REG_WORDS)]
+    for index, value in enumerate(data):
+        setup.bank_write(0, index, value)
+    feeds = {0: (to_pe(0, 0, 0, 0), None, data)}
+    setup.feeder(0, 0, RESET_REG_WORDS, to_pe(0, 0, 0, 0), None)
+    setup.collector(0, 128, 1)
+    setup.write(WINDOW, 2)
+
+    words = run_iterations(slots, feeds, RESET_REG_WORDS)
+    check.poll(RETIRED, RESET_REG_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    for index, value in enumerate(words[0]):
+        check.bank_expect(0, 128 + index, value)
+    return setup, check
+
+
+def main():
+    rng = random.Random(20240611)
+    scripts = []
+    scripts += gen_workload(rng)
+    scripts += gen_ops(rng)
+    scripts += gen_matching(rng)
+    scripts += gen_credits(rng)
+    scripts += gen_memory(rng, "memory", MEMORY_WORDS)
+    scripts += gen_memory(rng, "reset_core", 16)
+    scripts += gen_window(rng)
+    scripts += gen_collector(rng)
+    scripts.append(gen_regport(rng))
+    scripts += gen_reset_reg(rng)
+    for script in scripts:
+        script.save()
+
+
+if __name__ == "__main__":
+    main()
