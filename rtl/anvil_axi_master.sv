@@ -131,7 +131,8 @@ module anvil_axi_master (
     end
   end
 
-  assign m_axi_arvalid = ar_out_vld;
+  // Valids and readies fall with the synchronized reset itself, so no handshake completes in reset
+  assign m_axi_arvalid = ar_out_vld && rst_n;
   assign m_axi_arid = {3'b000, ar_out_id};
   assign m_axi_araddr = ar_out_addr;
   assign m_axi_arlen = AXI_LEN;
@@ -216,13 +217,13 @@ module anvil_axi_master (
     end
   end
 
-  assign m_axi_awvalid = aw_pending;
+  assign m_axi_awvalid = aw_pending && rst_n;
   assign m_axi_awid = {3'b000, aw_out_id};
   assign m_axi_awaddr = aw_out_addr;
   assign m_axi_awlen = AXI_LEN;
   assign m_axi_awsize = AXI_SIZE;
   assign m_axi_awburst = AXI_BURST;
-  assign m_axi_wvalid = w_pending;
+  assign m_axi_wvalid = w_pending && rst_n;
   assign m_axi_wdata = {4{aw_out_data}};
   assign m_axi_wstrb = 16'h000f << {aw_out_addr[3:2], 2'b00};
   assign m_axi_wlast = 1'b1;
@@ -252,20 +253,17 @@ module anvil_axi_master (
     end
   end
 
+  // payload flops load every cycle, which costs no enable mux on 128 bits
   always_ff @(posedge clk) begin
-    if (m_axi_bvalid) begin
-      b_id_q <= m_axi_bid;
-      b_resp_q <= m_axi_bresp;
-    end
-    if (m_axi_rvalid) begin
-      r_id_q <= m_axi_rid;
-      r_data_q <= m_axi_rdata;
-      r_resp_q <= m_axi_rlast ? m_axi_rresp : 2'b10;
-    end
+    b_id_q <= m_axi_bid;
+    b_resp_q <= m_axi_bresp;
+    r_id_q <= m_axi_rid;
+    r_data_q <= m_axi_rdata;
+    r_resp_q <= m_axi_rlast ? m_axi_rresp : 2'b10;
   end
 
-  assign m_axi_bready = ready_q;
-  assign m_axi_rready = ready_q;
+  assign m_axi_bready = ready_q && rst_n;
+  assign m_axi_rready = ready_q && rst_n;
 
   assign u0_b_vld = b_vld_q && b_id_q == 4'd0;
   assign u1_b_vld = b_vld_q && b_id_q == 4'd1;

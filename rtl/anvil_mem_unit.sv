@@ -144,17 +144,20 @@ module anvil_mem_unit #(
   end
 
   // ENTRY TABLE
-  // The request flops and the read FIFO sit behind one clock gate, which is open in reset
-  // and whenever a request, an issued operation or a read is in the unit.
+  // The entry flops and the read FIFO sit behind one clock gate. It is open in reset, on a
+  // run start, and while a request waits in its register, an operation is issued but not
+  // done, or a load is in the second issue cycle.
   logic        table_clk;
   logic        table_enable;
-  logic [63:0] has_load;
-  logic [63:0] has_store_addr;
-  logic [63:0] has_store_data;
-  logic [63:0] has_skip;
+  // Each entry holds one of: nothing, load, skip, store address, store data, or both
+  // halves of a store. Three bits code them: has_addr for a load or store address,
+  // has_data for store data, and single for a load or skip, which needs no other request.
+  logic [63:0] has_addr;
+  logic [63:0] has_data;
+  logic [63:0] single;
   logic [63:0] occupied;
 
-  assign occupied = has_load | has_store_addr | has_store_data | has_skip;
+  assign occupied = has_addr | has_data | single;
 
   anvil_clock_gate u_table_gate (
     .clk(clk),
@@ -173,8 +176,8 @@ module anvil_mem_unit #(
 
   always_comb begin
     case (in_kind)
-      KIND_STORE_ADDR: in_busy = has_load[in_entry] || has_store_addr[in_entry] || has_skip[in_entry];
-      KIND_STORE_DATA: in_busy = has_load[in_entry] || has_store_data[in_entry] || has_skip[in_entry];
+      KIND_STORE_ADDR: in_busy = has_addr[in_entry] || single[in_entry];
+      KIND_STORE_DATA: in_busy = has_data[in_entry] || single[in_entry];
       default: in_busy = occupied[in_entry];
     endcase
   end
@@ -204,12 +207,13 @@ module anvil_mem_unit #(
   logic        issue_complete;
   logic        issue_free;
   logic        done_other;
+  logic        done_skip;
   logic        done_load;
   logic        done_last;
   logic [6:0]  issued_count;            // operations between the done and issue pointers
   logic [3:0]  reads_out;               // loads issued without read data
   logic [6:0]  writes_out;              // stores issued without response
-  logic [3:0]  loads_ready;             // read data the done pointer has not yet used
+  logic [6:0]  loads_ready;             // read data the done pointer has not yet used
   logic [6:0]  responses;               // responses the done pointer has not yet used
   logic        s1_vld;
   logic        s1_load;
@@ -222,17 +226,16 @@ module anvil_mem_unit #(
 
   // The issue pointer can be a whole lap ahead, on an entry the done pointer still holds
   assign issue_free = issue_entry != done_entry || issued_count == '0;
-  assign issue_complete = has_skip[issue_entry] || has_load[issue_entry]
-                       || (has_store_addr[issue_entry] && has_store_data[issue_entry]);
+  assign issue_complete = single[issue_entry] || (has_addr[issue_entry] && has_data[issue_entry]);
 
   always_comb begin
     issue_skip = 1'b0;
     issue_load = 1'b0;
     issue_store = 1'b0;
     if (enabled && issue_complete && issue_free) begin
-      if (has_skip[issue_entry]) begin
+      if (single[issue_entry] && !has_addr[issue_entry]) begin
         issue_skip = 1'b1;
-      end else if (has_load[issue_entry]) begin
+      end else if (single[issue_entry]) begin
         issue_load = writes_out == '0 && reads_out != 4'(READ_LIMIT) && !s1_vld && (!ar_vld || ar_rdy);
       end else begin
         issue_store = reads_out == '0 && !s1_vld && (!aw_vld || aw_rdy);
@@ -247,13 +250,15 @@ module anvil_mem_unit #(
   assign done_last = done_entry[1:0] == last_seq;
   assign ret_take = ret_vld && ret_rdy;
 
+  assign done_skip = single[done_entry] && !has_addr[done_entry];
+
   always_comb begin
     done_other = 1'b0;
     done_load = 1'b0;
     if (enabled && issued_count != '0) begin
-      if (has_skip[done_entry] || (!has_load[done_entry] && responses != '0)) begin
+      if (done_skip || (!single[done_entry] && responses != '0)) begin
         done_other = !done_last || (!r1_vld && !ret_vld);
-      end else if (has_load[done_entry] && loads_ready != '0) begin
+      end else if (single[done_entry] && loads_ready != '0) begin
         done_load = !issue_read && !r1_vld && (!ret_vld || ret_rdy);
       end
     end
@@ -339,24 +344,25 @@ module anvil_mem_unit #(
 
   always_ff @(posedge table_clk) begin
     if (!rst_n || run_start) begin
-      has_load <= '0;
-      has_store_addr <= '0;
-      has_store_data <= '0;
-      has_skip <= '0;
+      has_addr <= '0;
+      has_data <= '0;
+      single <= '0;
     end else begin
       if (in_commit) begin
-        case (in_kind)
-          KIND_LOAD: has_load[in_entry] <= 1'b1;
-          KIND_STORE_ADDR: has_store_addr[in_entry] <= 1'b1;
-          KIND_STORE_DATA: has_store_data[in_entry] <= 1'b1;
-          default: has_skip[in_entry] <= 1'b1;
-        endcase
+        if (in_kind == KIND_LOAD || in_kind == KIND_STORE_ADDR) begin
+          has_addr[in_entry] <= 1'b1;
+        end
+        if (in_kind == KIND_STORE_DATA) begin
+          has_data[in_entry] <= 1'b1;
+        end
+        if (in_kind == KIND_LOAD || in_kind == KIND_SKIP) begin
+          single[in_entry] <= 1'b1;
+        end
       end
       if (done_other || done_load) begin
-        has_load[done_entry] <= 1'b0;
-        has_store_addr[done_entry] <= 1'b0;
-        has_store_data[done_entry] <= 1'b0;
-        has_skip[done_entry] <= 1'b0;
+        has_addr[done_entry] <= 1'b0;
+        has_data[done_entry] <= 1'b0;
+        single[done_entry] <= 1'b0;
       end
     end
   end
@@ -392,9 +398,9 @@ module anvil_mem_unit #(
       s1_load <= issue_load;
       issued_count <= issued_count + 7'(issue_skip || issue_read) - 7'(done_other || done_load);
       reads_out <= reads_out + 4'(issue_load) - 4'(r_write);
-      loads_ready <= loads_ready + 4'(r_write) - 4'(done_load);
+      loads_ready <= loads_ready + 7'(r_write) - 7'(done_load);
       writes_out <= writes_out + 7'(issue_store) - 7'(b_count);
-      responses <= responses + 7'(b_count) - 7'(done_other && !has_skip[done_entry]);
+      responses <= responses + 7'(b_count) - 7'(done_other && !done_skip);
       if (fifo_push) begin
         fifo_wr <= fifo_wr + 4'd1;
       end
@@ -522,20 +528,20 @@ module anvil_mem_unit #(
   // ASSERTIONS
   logic        ar_stalled;
   logic        aw_stalled;
-  logic [63:0] ar_last;
+  logic [31:0] ar_last;
   logic [63:0] aw_last;
 
   always_ff @(posedge clk) begin
     ar_stalled <= ar_vld && !ar_rdy;
     aw_stalled <= aw_vld && !aw_rdy;
-    ar_last <= {32'd0, ar_addr};
+    ar_last <= ar_addr;
     aw_last <= {aw_addr, w_data};
   end
 
   a_busy_entry: assert property (@(posedge clk) disable iff (!rst_n)
     !(in_vld && in_busy));
   a_ar_held: assert property (@(posedge clk) disable iff (!rst_n)
-    !ar_stalled || (ar_vld && {32'd0, ar_addr} == ar_last));
+    !ar_stalled || (ar_vld && ar_addr == ar_last));
   a_aw_held: assert property (@(posedge clk) disable iff (!rst_n)
     !aw_stalled || (aw_vld && {aw_addr, w_data} == aw_last));
   a_read_expected: assert property (@(posedge clk) disable iff (!rst_n)
