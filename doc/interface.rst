@@ -109,7 +109,8 @@ Address map
      - Memory units 0 and 1, sixteen words each
    * - ``0x4000``-``0x4fff``
      - Scratchpad banks. ``reg_addr[11:10]`` is the bank, ``reg_addr[8:1]`` the word and
-       ``reg_addr[0]`` the half (0 for bits 31:0).
+       ``reg_addr[0]`` the half (0 for bits 31:0). Addresses with ``reg_addr[9]`` set are
+       unmapped.
 
 Tile ``t`` sits at column ``t[1:0]`` and row ``t[2]``. Row 0 is next to the south strip.
 
@@ -126,7 +127,8 @@ Run control
    * - ``0x1000``
      - CONTROL
      - RW
-     - [0] run. Writing 1 starts a run, writing 0 stops it.
+     - [0] run. Writing 1 starts a run, writing 0 stops it. Writing 1 while running is
+       ignored.
    * - ``0x1001``
      - STATUS
      - RO
@@ -135,11 +137,12 @@ Run control
    * - ``0x1002``
      - CYCLES
      - RO
-     - Core cycles while running, wrapping at 2\ :sup:`32`
+     - Core cycles while running, wrapping at 2\ :sup:`32`. Cleared when a run starts.
    * - ``0x1003``
      - WINDOW
      - RW
      - [4:0] W, the iterations allowed in flight. 0 acts as 1, and above 16 acts as 16.
+       Reads return the value written.
    * - ``0x1004``
      - RETIRED
      - RO
@@ -147,9 +150,14 @@ Run control
    * - ``0x1005``
      - ERRORS
      - RO
-     - [0] a retire token for an iteration already marked, [1] a request for a busy
-       reorder-buffer entry, [2] an AXI response other than OKAY, [3] a token reached an
-       endpoint that is not enabled. Cleared when a run starts.
+     - [0] a retire token for an iteration already marked, or two with one tag in the same
+       cycle, [1] a request for a busy reorder-buffer entry or with a sequence number at or
+       above OPS, [2] an AXI response other than OKAY, or a read beat without RLAST, [3] a
+       token reached an endpoint that is not enabled, or left the array without ``ext``.
+       Cleared when a run starts.
+
+STATUS[1] covers the tiles, the edge ports and the memory units. The tiles and feeders see
+RETIRED, W and the counting enable one cycle after the window and run control change them.
 
 Starting a run clears the iteration window (RETIRED = 0), the feeders' and collectors'
 counts, the collectors' held halves and the memory units' pointers. Configuration registers
@@ -213,7 +221,8 @@ tile in column ``f``, row 0. Base address ``0x1100 + 16f``:
      - RO
      - [15:0] words issued in this run
 
-Word ``i`` of a run is read from address (BASE + ``i``) modulo 256. Its low half is sent
+Word ``i`` of a run is read from address (BASE + ``i``) modulo 256. A feeder reads at most
+three words ahead of the word it is sending, whether or not their iterations are admitted. Its low half is sent
 first, as a token with data = word[31:0], tag = ``i`` mod 16 and dst = DEST_LO, then its
 high half with DEST_HI. A disabled half is not sent. A feeder sends at most one token per
 cycle.
@@ -247,7 +256,8 @@ and writes bank ``c``. Base address ``0x1180 + 16c``:
 A result token's info[0] selects the half. Its tag gives its iteration ``i``: the one
 admitted iteration whose tag it is. The word goes to address (BASE + ``i``) modulo 256 once
 every expected half has arrived. A half that is not expected is written as zero. A second
-token for a half that is held is an error and is dropped.
+token for a half that is held, or a token for a half that is not expected, is dropped. WRITTEN
+counts the words written when a run stops too.
 
 Memory units
 ~~~~~~~~~~~~
@@ -265,7 +275,8 @@ Unit ``u`` receives the tokens with endpoint ``u`` + 1 from every column. Base a
    * - 0
      - OPS
      - RW
-     - [2:0] sequence numbers per iteration, 0 to 4. 0 disables the unit.
+     - [2:0] sequence numbers per iteration, 0 to 4. 0 disables the unit, and 5 to 7 act
+       as 4.
    * - 1-4
      - LOAD_DEST0-3
      - RW
@@ -282,8 +293,9 @@ Unit ``u`` receives the tokens with endpoint ``u`` + 1 from every column. Base a
 A request token's info is {kind[1:0], sequence[1:0]} and its data is an address or a
 value. Kinds are 0 load address, 1 store address, 2 store data and 3 skip. A store needs
 its address and its data, which may arrive in either order. Each request has its own
-reorder-buffer entry, {tag, sequence}. A request for an entry that already holds that
-kind sets ERRORS[1] and is dropped.
+reorder-buffer entry, {tag, sequence}. A request for an entry that already holds that kind,
+or a request of another operation, sets ERRORS[1] and is dropped. Only a store address and
+a store data combine in one entry.
 
 A unit takes the operations of iteration ``i`` in sequence order 0 to OPS - 1, and
 iteration ``i`` before ``i`` + 1. An operation starts when its entry is complete and:
@@ -294,7 +306,12 @@ iteration ``i`` before ``i`` + 1. An operation starts when its entry is complete
 
 A load finishes when its data has entered the array as a token with the load's tag and
 dst = LOAD_DEST of its sequence number. Load data tokens leave in program order. A store
-finishes with its write response. The two units serve disjoint address ranges, so no order
+finishes with its write response. A unit keeps at most eight loads in flight. An iteration
+counts as finished for the window only when every operation of it has finished, in order.
+
+When a run starts with transactions outstanding, an address already presented stays valid
+until it is accepted, as AXI requires. Responses to earlier requests are counted and
+discarded, and their writes may still reach memory after the run has started. The two units serve disjoint address ranges, so no order
 between them is kept.
 
 Scratchpad banks
@@ -336,7 +353,8 @@ address is the request's address with bits [1:0] cleared. Write data sits in lan
 address[3:2] with WSTRB = ``4'hf`` << (4 x address[3:2]). Load data is taken from lane
 address[3:2]. Unit ``u`` uses ID ``u``. The master sends a write's AW and W in the same
 cycle and holds each until it is accepted. Both units share the channels with round-robin
-arbitration. The master is always ready for B and R, except in reset. Lock, cache,
+arbitration. The master is always ready for B and R, except in reset. A response with an
+ID other than 0 or 1 is dropped. Lock, cache,
 protection and QoS are not driven; the controller ties them to their defaults.
 
 Test ports
@@ -427,7 +445,7 @@ and then south, through the row-0 tile into the south strip.
 Tile registers
 ~~~~~~~~~~~~~~
 
-Registers of PE ``p`` and slot ``s`` are at ``cfg_addr[8:0]`` = {0, ``p``, ``s``[2:0], 00,
+Registers of PE ``p`` and slot ``s`` are at ``cfg_addr[8:0]`` = {0, ``p``, ``s[2:0]``, 00,
 word[1:0]}.
 
 .. list-table::
