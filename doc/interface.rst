@@ -180,7 +180,7 @@ hold for it:
 
 At most one iteration retires per cycle. The tiles receive the tag of the oldest unretired
 iteration and W. A TAGINC picked from tag ``t`` fires only when its new iteration is
-admitted, that is when ((``t`` - oldest tag) mod 16) + 1 < W. Until then the entry stays in
+admitted, that is when ((``t`` + 1 - oldest tag) mod 16) < W. Until then the entry stays in
 the table and other entries may be picked.
 
 A program must keep W times the two-input slots of each PE at most ``MT_DEPTH`` - 1

@@ -145,9 +145,11 @@ present bits, and a ready bit. The rules are:
 - A cleared entry can be allocated in the next cycle.
 - The last free entry is reserved for tokens of one-input slots. A token of a two-input slot
   that needs a new entry waits while fewer than two entries are free.
-- A TAGINC entry taken from tag ``t`` is picked only when ((``t`` - ``iter_oldest``) mod 16) + 1
-  < W, which means the new iteration is admitted. Until then it stays in the table and other
-  ready entries are picked around it.
+- A TAGINC entry taken from tag ``t`` is picked only when its new iteration is admitted, that
+  is when ((``t`` + 1 - ``iter_oldest``) mod 16) < W. Until then it stays in the table and other
+  ready entries are picked around it. Note that the new iteration is measured, not the old
+  one: a loop whose retire token leaves before its TAGINC fires would otherwise wait forever
+  once its own iteration had retired.
 
 A token that cannot get an entry waits at the head of the input buffer, and its credit is held
 back. The reserved entry keeps one-input paths moving when half-pairs fill the rest of the table,

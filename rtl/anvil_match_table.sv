@@ -6,6 +6,9 @@ module anvil_match_table
   input  logic        rst_n,
 
   input  slot_t       slots [SLOTS],
+  input  logic [SLOTS-1:0] slot_two,  // decoded kind of each slot
+  input  logic [SLOTS-1:0] slot_nop,
+  input  logic [SLOTS-1:0] slot_taginc,
 
   // switch port, from the input buffer head
   input  logic        sw_vld,
@@ -50,8 +53,8 @@ module anvil_match_table
   // Taken from registered state only, so a cleared entry is reused one cycle later and the
   // allocation targets stay off the compare path.
   logic [MT_DEPTH-1:0] free;
-  logic [MT_DEPTH-1:0] free_rest;
-  logic [MT_DEPTH-1:0] free_rest2;
+  logic [MT_DEPTH-1:0] free_after_first;
+  logic [MT_DEPTH-1:0] free_after_second;
   logic [MT_DEPTH-1:0] free_first;
   logic [MT_DEPTH-1:0] free_second;
   logic                free_one;
@@ -60,25 +63,12 @@ module anvil_match_table
 
   assign free = ~valid_q;
   assign free_first = free & (~free + 1'b1);
-  assign free_rest = free & ~free_first;
-  assign free_second = free_rest & (~free_rest + 1'b1);
-  assign free_rest2 = free_rest & ~free_second;
+  assign free_after_first = free & ~free_first;
+  assign free_second = free_after_first & (~free_after_first + 1'b1);
+  assign free_after_second = free_after_first & ~free_second;
   assign free_one = |free;
-  assign free_two = |free_rest;
-  assign free_three = |free_rest2;
-
-  // SLOT DECODE
-  logic [SLOTS-1:0] slot_two;
-  logic [SLOTS-1:0] slot_nop;
-  logic [SLOTS-1:0] slot_taginc;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_two[s] = op_two_input(slots[s].opcode, slots[s].use_imm);
-      slot_nop[s] = slots[s].opcode == OP_NOP;
-      slot_taginc[s] = slots[s].opcode == OP_TAGINC;
-    end
-  end
+  assign free_two = |free_after_first;
+  assign free_three = |free_after_second;
 
   // POD BYPASS ARBITER
   // Priority turns over on every cycle with a bypass token, so a token that waits for an
@@ -353,44 +343,43 @@ module anvil_match_table
   assign pick = pick_stored | (pick_byp_fresh ? free_first : '0) | (pick_sw_fresh ? sw_target : '0);
 
   // ISSUE
-  // Fresh operands come straight from the ports. The final select uses the stored-entry term,
-  // which settles before the port decisions do.
-  logic [31:0] byp_fresh_a;
-  logic [31:0] byp_fresh_b;
-  logic [31:0] fresh_a;
-  logic [31:0] fresh_b;
-  logic [4:0]  stored_opcode;
-  logic [31:0] stored_a;
-  logic [31:0] stored_b;
-  logic [3:0]  stored_tag;
-  logic [2:0]  stored_slot;
+  // One flat AND-OR per operand. A picked stored entry gives its stored operand unless a port
+  // writes that operand in this cycle, in which case the port data is taken directly.
+  logic [MT_DEPTH-1:0] keep_a;
+  logic [MT_DEPTH-1:0] keep_b;
+  logic                take_byp_a;
+  logic                take_sw_a;
+  logic                take_byp_b;
+  logic                take_sw_b;
+  logic                take_byp_imm;
+  logic                take_sw_imm;
 
-  assign byp_fresh_a = byp_b ? sw_tok.data : byp_tok.data;
-  assign byp_fresh_b = !byp_two ? byp_imm : (byp_b ? byp_tok.data : sw_tok.data);
-  assign fresh_a = byp_fresh_eligible ? byp_fresh_a : sw_tok.data;
-  assign fresh_b = byp_fresh_eligible ? byp_fresh_b : sw_imm;
+  assign keep_a = pick_stored & ~byp_write_a & ~sw_write_a;
+  assign keep_b = pick_stored & ~byp_write_b & ~sw_write_b;
+  assign take_byp_a = |(pick_stored & byp_write_a) || (pick_byp_fresh && !byp_b);
+  assign take_sw_a = |(pick_stored & sw_write_a) || (pick_byp_fresh && byp_b) || pick_sw_fresh;
+  assign take_byp_b = |(pick_stored & byp_write_b) || (pick_byp_fresh && byp_b);
+  assign take_sw_b = |(pick_stored & sw_write_b) || (pick_byp_fresh && byp_two && !byp_b);
+  assign take_byp_imm = pick_byp_fresh && !byp_two;
+  assign take_sw_imm = pick_sw_fresh;
 
   always_comb begin
-    stored_opcode = '0;
-    stored_a = '0;
-    stored_b = '0;
-    stored_tag = '0;
-    stored_slot = '0;
+    issue_opcode = (pick_byp_fresh ? byp_opcode : 5'd0) | (pick_sw_fresh ? sw_opcode : 5'd0);
+    issue_tag = (pick_byp_fresh ? byp_tok.tag : 4'd0) | (pick_sw_fresh ? sw_tok.tag : 4'd0);
+    issue_slot = (pick_byp_fresh ? byp_slot : 3'd0) | (pick_sw_fresh ? sw_slot : 3'd0);
+    issue_a = (take_byp_a ? byp_tok.data : 32'd0) | (take_sw_a ? sw_tok.data : 32'd0);
+    issue_b = (take_byp_b ? byp_tok.data : 32'd0) | (take_sw_b ? sw_tok.data : 32'd0) |
+              (take_byp_imm ? byp_imm : 32'd0) | (take_sw_imm ? sw_imm : 32'd0);
     for (int i = 0; i < MT_DEPTH; i++) begin
-      stored_opcode = stored_opcode | (pick_stored[i] ? opcode_q[i] : 5'd0);
-      stored_tag = stored_tag | (pick_stored[i] ? tag_q[i] : 4'd0);
-      stored_slot = stored_slot | (pick_stored[i] ? slot_q[i] : 3'd0);
-      stored_a = stored_a | (pick_stored[i] ? a_next[i] : 32'd0);
-      stored_b = stored_b | (pick_stored[i] ? b_next[i] : 32'd0);
+      issue_opcode = issue_opcode | (pick_stored[i] ? opcode_q[i] : 5'd0);
+      issue_tag = issue_tag | (pick_stored[i] ? tag_q[i] : 4'd0);
+      issue_slot = issue_slot | (pick_stored[i] ? slot_q[i] : 3'd0);
+      issue_a = issue_a | (keep_a[i] ? a_q[i] : 32'd0);
+      issue_b = issue_b | (keep_b[i] ? b_q[i] : 32'd0);
     end
   end
 
   assign issue_vld = issue_space && (any_stored || byp_fresh_eligible || sw_fresh_eligible);
-  assign issue_opcode = any_stored ? stored_opcode : (byp_fresh_eligible ? byp_opcode : sw_opcode);
-  assign issue_tag = any_stored ? stored_tag : (byp_fresh_eligible ? byp_tok.tag : sw_tok.tag);
-  assign issue_slot = any_stored ? stored_slot : (byp_fresh_eligible ? byp_slot : sw_slot);
-  assign issue_a = any_stored ? stored_a : fresh_a;
-  assign issue_b = any_stored ? stored_b : fresh_b;
 
   // STATE UPDATE
   always_ff @(posedge clk) begin

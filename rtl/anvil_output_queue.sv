@@ -4,6 +4,7 @@ module anvil_output_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [2:0]  tile_id,
 
   // a pick holds a place until its result leaves the queue
@@ -72,12 +73,9 @@ module anvil_output_queue
   result_t    head;
   logic [7:0] head_dst;
   logic       head_ext;
-  logic    head_first;
-  logic    head_last;
-  logic    taken;
-  logic    load;
-  logic    pop;
-  logic    head_local;
+  logic       head_first;
+  logic       head_last;
+  logic       head_local;
 
   assign head = store_q[read_ptr_q];
   assign head_first = head.dest0.en && !head_sent0_q;
@@ -86,10 +84,26 @@ module anvil_output_queue
   assign head_last = !(head_first && head.dest1.en);
   assign head_local = !head_ext && head_dst[7:5] == tile_id;
 
-  assign taken = out_vld_q && (out_byp_q ? byp_out_rdy : sw_out_rdy);
-  assign load = stored_q != '0 && (!out_vld_q || taken);
-  assign pop = load && head_last;
+  // HANDSHAKE
+  // The bypass ready comes from the match decision of the target PE, late in the cycle. Every
+  // next state is prepared for both outcomes and the handshake only selects between them.
+  logic nonempty;
+  logic taken;
+  logic load_taken;
+  logic load_held;
+  logic pop_taken;
+  logic pop_held;
+  logic load;
 
+  assign nonempty = stored_q != '0;
+  assign taken = out_vld_q && (out_byp_q ? byp_out_rdy : sw_out_rdy);
+  assign load_taken = nonempty;
+  assign load_held = nonempty && !out_vld_q;
+  assign pop_taken = load_taken && head_last;
+  assign pop_held = load_held && head_last;
+  assign load = taken ? load_taken : load_held;
+
+  // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_vld_q <= 1'b0;
@@ -97,24 +111,41 @@ module anvil_output_queue
       out_byp_q <= 1'b0;
       out_pe_q <= 1'b0;
       head_sent0_q <= 1'b0;
-    end else if (load) begin
-      out_vld_q <= 1'b1;
-      out_ext_q <= head_ext;
-      out_byp_q <= head_local;
-      out_pe_q <= dst_pe(head_dst);
-      head_sent0_q <= !head_last;
-    end else if (taken) begin
-      out_vld_q <= 1'b0;
+    end else begin
+      out_vld_q <= taken ? nonempty : out_vld_q || nonempty;
+      if (load) begin
+        out_ext_q <= head_ext;
+        out_byp_q <= head_local;
+        out_pe_q <= dst_pe(head_dst);
+        head_sent0_q <= !head_last;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_tok_q <= '{data: head.data, tag: head.tag, dst: head_dst};
-    end
+  // The token bits sit behind their own gate, so the handshake drives one enable instead of
+  // the hold muxes of every token flop.
+  logic out_clk;
+
+  anvil_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tok_q <= '{data: head.data, tag: head.tag, dst: head_dst};
   end
 
   // POINTERS AND COUNTS
+  logic [PTR_W-1:0]   read_ptr_inc;
+  logic [COUNT_W-1:0] stored_taken;
+  logic [COUNT_W-1:0] stored_held;
+
+  assign read_ptr_inc = read_ptr_q == PTR_W'(OUTQ_DEPTH - 1) ? '0 : read_ptr_q + 1'b1;
+  assign stored_taken = stored_q + COUNT_W'(write) - COUNT_W'(pop_taken);
+  assign stored_held = stored_q + COUNT_W'(write) - COUNT_W'(pop_held);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
@@ -124,27 +155,34 @@ module anvil_output_queue
       if (write) begin
         write_ptr_q <= write_ptr_q == PTR_W'(OUTQ_DEPTH - 1) ? '0 : write_ptr_q + 1'b1;
       end
-      if (pop) begin
-        read_ptr_q <= read_ptr_q == PTR_W'(OUTQ_DEPTH - 1) ? '0 : read_ptr_q + 1'b1;
+      if (taken ? pop_taken : pop_held) begin
+        read_ptr_q <= read_ptr_inc;
       end
-      stored_q <= stored_q + COUNT_W'(write) - COUNT_W'(pop);
+      stored_q <= taken ? stored_taken : stored_held;
     end
   end
 
   // RESERVATIONS
-  // Kept as a thermometer so that the pick, which settles late, only selects between two
-  // shifted copies.
+  // Kept as a thermometer, so that the pick and the handshake, which both settle late, only
+  // select between shifted copies.
+  function automatic logic [OUTQ_DEPTH-1:0] release_held(input logic [OUTQ_DEPTH-1:0] held,
+                                                         input logic popped, input logic dropped);
+    case ({popped, dropped})
+      2'b00: return held;
+      2'b11: return held >> 2;
+      default: return held >> 1;
+    endcase
+  endfunction
+
+  logic [OUTQ_DEPTH-1:0] held_taken;
+  logic [OUTQ_DEPTH-1:0] held_kept;
   logic [OUTQ_DEPTH-1:0] held_released;
   logic [OUTQ_DEPTH-1:0] held_next;
 
-  always_comb begin
-    case ({pop, drop})
-      2'b00: held_released = held_q;
-      2'b11: held_released = held_q >> 2;
-      default: held_released = held_q >> 1;
-    endcase
-    held_next = reserve ? {held_released[OUTQ_DEPTH-2:0], 1'b1} : held_released;
-  end
+  assign held_taken = release_held(held_q, pop_taken, drop);
+  assign held_kept = release_held(held_q, pop_held, drop);
+  assign held_released = taken ? held_taken : held_kept;
+  assign held_next = reserve ? {held_released[OUTQ_DEPTH-2:0], 1'b1} : held_released;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -54,9 +54,9 @@ module anvil_pe
 );
 
   // ROOT CLOCK GATE
-  // The enable sees link and bypass tokens one cycle before they are written. Both come
-  // from flops inside the tile, so the enable path stays short. The credit pulse is kept
-  // in the enable so that its flop can fall after the buffer has emptied.
+  // Link and bypass valids open the gate for the edge that writes their token. Both come from
+  // flops inside the tile, so this enable path stays short. The credit flop is kept in the
+  // enable so that its pulse can end after the buffer has emptied.
   logic gated_clk;
   logic clock_enable;
   logic buffer_vld;
@@ -76,18 +76,28 @@ module anvil_pe
   );
 
   // INSTRUCTION SLOTS
-  slot_t slot_q [SLOTS];
+  // The kind of each slot is decoded when INSTR is written, so the match path reads it from flops.
+  slot_t            slot_q [SLOTS];
+  logic [SLOTS-1:0] slot_two_q;      // takes operand B from a token
+  logic [SLOTS-1:0] slot_nop_q;
+  logic [SLOTS-1:0] slot_taginc_q;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SLOTS; s++) begin
         slot_q[s] <= '0;
       end
+      slot_two_q <= '0;
+      slot_nop_q <= '1;
+      slot_taginc_q <= '0;
     end else if (cfg_slot_we) begin
       case (cfg_word)
         2'd0: begin
           slot_q[cfg_slot].opcode <= cfg_wdata[4:0];
           slot_q[cfg_slot].use_imm <= cfg_wdata[5];
+          slot_two_q[cfg_slot] <= op_two_input(cfg_wdata[4:0], cfg_wdata[5]);
+          slot_nop_q[cfg_slot] <= cfg_wdata[4:0] == OP_NOP;
+          slot_taginc_q[cfg_slot] <= cfg_wdata[4:0] == OP_TAGINC;
         end
         2'd1: slot_q[cfg_slot].imm <= cfg_wdata;
         2'd2: begin
@@ -129,7 +139,8 @@ module anvil_pe
   );
 
   // ITERATION ADMISSION
-  // Registered on the free-running clock, so it is current when the root gate opens.
+  // Registered on the free-running clock, so it is current when the root gate opens. The pick
+  // sees the window one cycle late.
   logic [15:0] admit_q;
   logic [15:0] admit_next;
   logic [4:0]  window;
@@ -143,8 +154,9 @@ module anvil_pe
       window = iter_window;
     end
 
+    // Measured from the new tag, so a TAGINC whose own iteration has already retired still fires
     for (int t = 0; t < 16; t++) begin
-      admit_next[t] = {1'b0, 4'(4'(t) - iter_oldest)} + 5'd1 < window;
+      admit_next[t] = {1'b0, 4'(4'(t) + 4'd1 - iter_oldest)} < window;
     end
   end
 
@@ -172,6 +184,9 @@ module anvil_pe
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .slots        (slot_q),
+    .slot_two     (slot_two_q),
+    .slot_nop     (slot_nop_q),
+    .slot_taginc  (slot_taginc_q),
     .sw_vld       (buffer_vld),
     .sw_tok       (buffer_tok),
     .sw_accept    (buffer_pop),
@@ -241,6 +256,7 @@ module anvil_pe
   anvil_output_queue u_output_queue (
     .clk          (gated_clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .tile_id      (tile_id),
     .reserve      (issue_vld),
     .space        (queue_space),

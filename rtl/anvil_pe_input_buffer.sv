@@ -12,55 +12,58 @@ module anvil_pe_input_buffer
   input  logic   head_pop
 );
 
-  // Entry 0 is always the head, so the table compares straight from flops.
+  // Entry 0 is always the head, so the table compares straight from flops. The next state is
+  // prepared both with and without a pop, because the pop settles late in the cycle.
   logic [LINK_DEPTH-1:0] filled_q;
   token_t                entry_q [LINK_DEPTH];
 
-  logic [LINK_DEPTH-1:0] kept;
-  logic [LINK_DEPTH-1:0] write_here;
+  logic [LINK_DEPTH-1:0] write_hold;
+  logic [LINK_DEPTH-1:0] write_pop;
+  logic [LINK_DEPTH-1:0] filled_hold;
+  logic [LINK_DEPTH-1:0] filled_pop;
 
-  // SHIFT AND WRITE
+  // WRITE POSITION
   always_comb begin
     for (int k = 0; k < LINK_DEPTH; k++) begin
-      if (k == LINK_DEPTH - 1) begin
-        kept[k] = filled_q[k] && !head_pop;
+      if (k == 0) begin
+        write_hold[k] = in_vld && !filled_q[k];
+        write_pop[k] = in_vld && !filled_q[k + 1];
+      end else if (k == LINK_DEPTH - 1) begin
+        write_hold[k] = in_vld && !filled_q[k] && filled_q[k - 1];
+        write_pop[k] = in_vld && filled_q[k];
       end else begin
-        kept[k] = head_pop ? filled_q[k + 1] : filled_q[k];
+        write_hold[k] = in_vld && !filled_q[k] && filled_q[k - 1];
+        write_pop[k] = in_vld && !filled_q[k + 1] && filled_q[k];
       end
     end
 
-    for (int k = 0; k < LINK_DEPTH; k++) begin
-      if (k == 0) begin
-        write_here[k] = in_vld && !kept[k];
-      end else begin
-        write_here[k] = in_vld && !kept[k] && kept[k - 1];
-      end
-    end
+    filled_hold = filled_q | write_hold;
+    filled_pop = (filled_q >> 1) | write_pop;
   end
 
+  // SHIFT AND WRITE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled_q <= '0;
     end else begin
-      filled_q <= kept | write_here;
+      filled_q <= head_pop ? filled_pop : filled_hold;
     end
   end
 
   for (genvar k = 0; k < LINK_DEPTH; k++) begin : g_entry
+    token_t entry_hold;
+    token_t entry_pop;
+
+    assign entry_hold = write_hold[k] ? in_tok : entry_q[k];
+
     if (k < LINK_DEPTH - 1) begin : g_shift
-      always_ff @(posedge clk) begin
-        if (write_here[k]) begin
-          entry_q[k] <= in_tok;
-        end else if (head_pop) begin
-          entry_q[k] <= entry_q[k + 1];
-        end
-      end
+      assign entry_pop = write_pop[k] ? in_tok : entry_q[k + 1];
     end else begin : g_last
-      always_ff @(posedge clk) begin
-        if (write_here[k]) begin
-          entry_q[k] <= in_tok;
-        end
-      end
+      assign entry_pop = write_pop[k] ? in_tok : entry_q[k];
+    end
+
+    always_ff @(posedge clk) begin
+      entry_q[k] <= head_pop ? entry_pop : entry_hold;
     end
   end
 

@@ -2,7 +2,7 @@
 package anvil_pkg;
 
   // SIZES
-  localparam int MT_DEPTH = 8;          // matching-table entries per PE
+  localparam int MT_DEPTH = 4;          // matching-table entries per PE
   localparam int SLOTS = 8;             // instruction slots per PE
   localparam int LINK_DEPTH = 3;        // link input buffer entries
   localparam int OUTQ_DEPTH = 8;        // PE output queue entries

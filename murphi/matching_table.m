@@ -1,0 +1,676 @@
+const
+  MT_DEPTH: 3;                          -- 4 to 16 in the design
+  IB_DEPTH: 3;                          -- input buffer from the switch
+  OQ_DEPTH: 3;                          -- 8 in the design, one more than the pick-to-result cycles
+  EX_LATENCY: 2;                        -- pick to output queue, 7 in the design
+  NSLOT: 2;
+  NTAG: 16;
+  WMAX: 6;
+  PAIR_WINDOW: 2;                       -- W x (two-input slots) = MT_DEPTH - 1
+  PEER_WINDOW: 3;                       -- one above the program rule, held by the reserved entry
+  CHAIN_WINDOW: 6;                      -- MT_DEPTH + OQ_DEPTH
+  LOOP_WINDOW: 1;                       -- TAGINC waits for its own iteration to retire
+
+type
+  slot_t: 0..NSLOT-1;
+  operand_t: 0..1;                      -- 0 is A
+  tag_t: 0..NTAG-1;                     -- counted from the oldest unretired iteration
+  window_t: 1..WMAX;
+  issue_t: 0..WMAX;
+  feeder_t: 0..1;
+  ib_count_t: 0..IB_DEPTH;
+  ib_index_t: 0..IB_DEPTH-1;
+  mt_count_t: 0..MT_DEPTH;
+  mt_index_t: 0..MT_DEPTH-1;
+  oq_count_t: 0..OQ_DEPTH;
+  oq_index_t: 0..OQ_DEPTH-1;
+  ex_index_t: 0..EX_LATENCY-1;
+  program_t: enum { PAIR, PAIR_PEER, CHAIN, LOOP, LOOP_RETIRE_FIRST };
+  kind_t: enum { ONE_INPUT, TWO_INPUT, TAGINC };
+  route_t: enum { NONE, LOCAL, RETIRE };
+  port_t: enum { SWITCH_PORT, PARTNER_PORT };
+
+  token_t: record
+    slot: slot_t;
+    operand: operand_t;
+    tag: tag_t;
+  end;
+
+  entry_t: record
+    slot: slot_t;
+    tag: tag_t;
+    a: boolean;                         -- present bits
+    b: boolean;
+  end;
+
+  result_t: record
+    slot: slot_t;                       -- producing slot, selects the destinations
+    tag: tag_t;                         -- TAGINC has already added one
+  end;
+
+  dest_t: record
+    route: route_t;
+    slot: slot_t;
+    operand: operand_t;
+  end;
+
+  feed_t: record
+    enabled: boolean;
+    once: boolean;                      -- issues iteration 0 only, a loop makes the rest
+    port: port_t;
+    slot: slot_t;
+    operand: operand_t;
+  end;
+
+var
+  -- PROGRAM
+  program: program_t;
+  window: window_t;
+  kind: array [slot_t] of kind_t;
+  dest: array [slot_t] of array [0..1] of dest_t;
+  feed: array [feeder_t] of feed_t;
+
+  -- FEEDERS AND ITERATION WINDOW
+  issued: array [feeder_t] of issue_t;  -- next iteration, counted from the oldest
+  marked: array [0..WMAX-1] of boolean; -- retire token has arrived
+  retired_last: boolean;                -- ghost for the liveness check
+
+  -- PARTNER PE QUEUE HEAD
+  peer_vld: boolean;
+  peer: token_t;
+  prefer_peer: boolean;
+
+  -- INPUT BUFFER
+  ib: array [ib_index_t] of token_t;
+  ib_count: ib_count_t;
+
+  -- MATCHING TABLE, in allocation order
+  mt: array [mt_index_t] of entry_t;
+  mt_count: mt_count_t;
+
+  -- EXECUTE
+  ex_vld: array [ex_index_t] of boolean;
+  ex: array [ex_index_t] of result_t;
+
+  -- OUTPUT QUEUE
+  oq: array [oq_index_t] of result_t;
+  oq_count: oq_count_t;
+  head_sent0: boolean;                  -- dest0 of the head has left
+
+-- HELPERS
+
+function one_input(s: slot_t): boolean;
+begin
+  return kind[s] != TWO_INPUT;
+end;
+
+-- The new iteration t + 1 must be admitted. Written as ((t - oldest) mod 16) + 1 < W the
+-- test is the same except for a TAGINC whose own iteration has already retired, which it
+-- would block for good.
+function admitted(t: tag_t): boolean;
+begin
+  return (t + 1) % NTAG < window;
+end;
+
+function in_flight(): 0..EX_LATENCY;
+var
+  n: 0..EX_LATENCY;
+begin
+  n := 0;
+  for i: ex_index_t do
+    if ex_vld[i] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function head_dest(): dest_t;
+begin
+  if dest[oq[0].slot][0].route != NONE & !head_sent0 then
+    return dest[oq[0].slot][0];
+  else
+    return dest[oq[0].slot][1];
+  end;
+end;
+
+function head_last(): boolean;
+begin
+  return head_sent0 | dest[oq[0].slot][0].route = NONE | dest[oq[0].slot][1].route = NONE;
+end;
+
+function find(s: slot_t; t: tag_t): 0..MT_DEPTH;
+begin
+  for i: mt_index_t do
+    if i < mt_count then
+      if mt[i].slot = s & mt[i].tag = t then
+        return i;
+      end;
+    end;
+  end;
+  return MT_DEPTH;
+end;
+
+function present(i: mt_index_t; o: operand_t): boolean;
+begin
+  if o = 0 then
+    return mt[i].a;
+  else
+    return mt[i].b;
+  end;
+end;
+
+function older_tag(t: tag_t): tag_t;
+begin
+  return (t + NTAG - 1) % NTAG;
+end;
+
+function idle(): boolean;
+begin
+  return ib_count = 0 & mt_count = 0 & !peer_vld & oq_count = 0
+         & forall i: ex_index_t do !ex_vld[i] endforall
+         & forall f: feeder_t do issued[f] = 0 endforall
+         & forall i: 0..WMAX-1 do !marked[i] endforall;
+end;
+
+-- PROGRAMS
+-- PAIR: slot 0 adds A from feeder 0 and B from slot 1, and retires the iteration. Slot 1 is
+-- one-input and takes its operand from feeder 1, which may lag feeder 0 by any amount.
+-- PAIR_PEER is the same with feeder 1 reaching slot 1 through the partner PE, so its tokens
+-- arrive on the bypass port and do not queue behind feeder 0 in the input buffer.
+-- CHAIN: feeder 0 feeds a chain of two one-input slots over the bypass, and the switch side
+-- of the output queue can be held back for any number of cycles.
+-- LOOP: slot 0 sends to TAGINC slot 1 and then retires its iteration, and slot 1 returns
+-- tag + 1 to slot 0. LOOP_RETIRE_FIRST swaps the two destinations of slot 0.
+-- Feeder 0 starts iteration 0 and the loop makes every later one.
+
+procedure set_dest(s: slot_t; d: 0..1; r: route_t; target: slot_t; o: operand_t);
+begin
+  dest[s][d].route := r;
+  if r = LOCAL then
+    dest[s][d].slot := target;
+    dest[s][d].operand := o;
+  end;
+end;
+
+procedure load_program(p: program_t);
+begin
+  program := p;
+  undefine dest;
+  undefine feed;
+  for s: slot_t do
+    for d: 0..1 do
+      dest[s][d].route := NONE;
+    end;
+  end;
+  for f: feeder_t do
+    feed[f].enabled := false;
+    feed[f].once := false;
+    feed[f].port := SWITCH_PORT;
+  end;
+
+  switch p
+  case PAIR, PAIR_PEER:
+    if p = PAIR then
+      window := PAIR_WINDOW;
+    else
+      window := PEER_WINDOW;
+    end;
+    kind[0] := TWO_INPUT;
+    kind[1] := ONE_INPUT;
+    set_dest(0, 0, RETIRE, 0, 0);
+    set_dest(1, 0, LOCAL, 0, 1);
+    feed[0].enabled := true;
+    feed[0].slot := 0;
+    feed[0].operand := 0;
+    feed[1].enabled := true;
+    feed[1].slot := 1;
+    feed[1].operand := 0;
+    if p = PAIR_PEER then
+      feed[1].port := PARTNER_PORT;
+    end;
+  case CHAIN:
+    window := CHAIN_WINDOW;
+    kind[0] := ONE_INPUT;
+    kind[1] := ONE_INPUT;
+    set_dest(0, 0, LOCAL, 1, 0);
+    set_dest(1, 0, RETIRE, 0, 0);
+    feed[0].enabled := true;
+    feed[0].slot := 0;
+    feed[0].operand := 0;
+  case LOOP, LOOP_RETIRE_FIRST:
+    window := LOOP_WINDOW;
+    kind[0] := ONE_INPUT;
+    kind[1] := TAGINC;
+    if p = LOOP then
+      set_dest(0, 0, LOCAL, 1, 0);
+      set_dest(0, 1, RETIRE, 0, 0);
+    else
+      set_dest(0, 0, RETIRE, 0, 0);
+      set_dest(0, 1, LOCAL, 1, 0);
+    end;
+    set_dest(1, 0, LOCAL, 0, 0);
+    feed[0].enabled := true;
+    feed[0].once := true;
+    feed[0].slot := 0;
+    feed[0].operand := 0;
+  end;
+
+  assert window <= WMAX "window above WMAX";
+end;
+
+ruleset p: program_t do
+startstate "reset"
+begin
+  load_program(p);
+  for f: feeder_t do
+    issued[f] := 0;
+  end;
+  for i: 0..WMAX-1 do
+    marked[i] := false;
+  end;
+  retired_last := false;
+  peer_vld := false;
+  undefine peer;
+  prefer_peer := false;
+  undefine ib;
+  ib_count := 0;
+  undefine mt;
+  mt_count := 0;
+  for i: ex_index_t do
+    ex_vld[i] := false;
+  end;
+  undefine ex;
+  undefine oq;
+  oq_count := 0;
+  head_sent0 := false;
+end;
+end;
+
+-- CLOCK
+-- One rule firing is one clock edge. push selects the feeder that delivers a token at this
+-- edge (2 for none), and sw_ready is the switch accepting the queue head.
+
+ruleset push: 0..2; sw_ready: boolean do
+rule "clock"
+  push = 2
+  | (feed[push].enabled
+     & (feed[push].once -> issued[push] = 0)
+     & issued[push] < window
+     & (feed[push].port = SWITCH_PORT -> ib_count < IB_DEPTH)
+     & (feed[push].port = PARTNER_PORT -> !peer_vld))
+==>
+var
+  free: mt_count_t;
+  retire_now: boolean;
+
+  self_vld: boolean;
+  self: token_t;
+  take_peer: boolean;
+  byp_vld: boolean;
+  byp: token_t;
+  byp_hit: 0..MT_DEPTH;
+  byp_merge: boolean;
+  byp_alloc: boolean;
+  byp_ready: boolean;
+
+  sw_vld: boolean;
+  sw: token_t;
+  sw_hit: 0..MT_DEPTH;
+  sw_same: boolean;
+  sw_merge: boolean;
+  sw_join: boolean;
+  sw_alloc: boolean;
+  sw_room: 0..3;
+
+  a_next: array [mt_index_t] of boolean;
+  b_next: array [mt_index_t] of boolean;
+  space: boolean;
+  pick: 0..MT_DEPTH + 2;                -- stored entry, MT_DEPTH fresh bypass, +1 fresh switch, +2 none
+  picked: result_t;
+  head_taken: boolean;
+  head: dest_t;
+  result_out: boolean;
+  result: result_t;
+  count: 0..MT_DEPTH + 2;
+  table: array [0..MT_DEPTH + 1] of entry_t;
+begin
+  free := MT_DEPTH - mt_count;
+  retire_now := marked[0];
+
+  -- BYPASS PORT
+  -- The own queue head and the partner's take turns. The turn passes on every cycle with a
+  -- bypass token, accepted or not, so a waiting token never holds off the other source.
+  self_vld := false;
+  undefine self;
+  if oq_count > 0 then
+    head := head_dest();
+    if head.route = LOCAL then
+      self_vld := true;
+      self.slot := head.slot;
+      self.tag := oq[0].tag;
+      self.operand := head.operand;
+    end;
+  end;
+  take_peer := peer_vld & (!self_vld | prefer_peer);
+  byp_vld := self_vld | peer_vld;
+  undefine byp;
+  if take_peer then
+    byp := peer;
+  elsif self_vld then
+    byp := self;
+  end;
+  if byp_vld then
+    if one_input(byp.slot) then
+      byp.operand := 0;
+    end;
+    prefer_peer := !take_peer;
+  end;
+
+  byp_hit := MT_DEPTH;
+  byp_merge := false;
+  byp_alloc := false;
+  if byp_vld then
+    byp_hit := find(byp.slot, byp.tag);
+    if byp_hit < MT_DEPTH then
+      byp_merge := !present(byp_hit, byp.operand);
+    elsif !one_input(byp.slot) then
+      byp_alloc := free >= 2;           -- last entry kept for one-input slots
+    else
+      byp_alloc := free >= 1;
+    end;
+  end;
+
+  -- SWITCH PORT
+  sw_vld := ib_count > 0;
+  undefine sw;
+  sw_hit := MT_DEPTH;
+  sw_same := false;
+  sw_merge := false;
+  sw_join := false;
+  sw_alloc := false;
+  if sw_vld then
+    sw := ib[0];
+    if one_input(sw.slot) then
+      sw.operand := 0;
+    end;
+    sw_hit := find(sw.slot, sw.tag);
+    sw_same := byp_vld & byp.slot = sw.slot & byp.tag = sw.tag;
+
+    if sw_hit < MT_DEPTH then
+      -- An operand that the bypass writes in this cycle counts as present.
+      sw_merge := !present(sw_hit, sw.operand)
+                  & !(byp_merge & byp_hit = sw_hit & byp.operand = sw.operand);
+    elsif sw_same then
+      sw_join := byp_alloc & !one_input(sw.slot) & sw.operand != byp.operand;
+    else
+      if one_input(sw.slot) then
+        sw_room := 1;
+      else
+        sw_room := 2;
+      end;
+      if byp_alloc then
+        sw_room := sw_room + 1;
+      end;
+      sw_alloc := free >= sw_room;
+    end;
+  end;
+
+  -- MERGES
+  for i: mt_index_t do
+    if i < mt_count then
+      a_next[i] := mt[i].a;
+      b_next[i] := mt[i].b;
+    else
+      undefine a_next[i];
+      undefine b_next[i];
+    end;
+  end;
+  if byp_merge then
+    if byp.operand = 0 then
+      assert !a_next[byp_hit] "operand A overwritten";
+      a_next[byp_hit] := true;
+    else
+      assert !b_next[byp_hit] "operand B overwritten";
+      b_next[byp_hit] := true;
+    end;
+  end;
+  if sw_merge then
+    if sw.operand = 0 then
+      assert !a_next[sw_hit] "operand A overwritten";
+      a_next[sw_hit] := true;
+    else
+      assert !b_next[sw_hit] "operand B overwritten";
+      b_next[sw_hit] := true;
+    end;
+  end;
+
+  -- PICK
+  -- Reserved at pick, so a place counts from the pick until its result leaves the queue.
+  -- Entries written in this cycle rank behind every stored one, the bypass entry first.
+  space := oq_count + in_flight() < OQ_DEPTH;
+  pick := MT_DEPTH + 2;
+  if space then
+    for i: mt_index_t do
+      if pick = MT_DEPTH + 2 & i < mt_count then
+        if a_next[i] & b_next[i] & (kind[mt[i].slot] != TAGINC | admitted(mt[i].tag)) then
+          pick := i;
+        end;
+      end;
+    end;
+    if pick = MT_DEPTH + 2 & byp_alloc & (one_input(byp.slot) | sw_join)
+       & (kind[byp.slot] != TAGINC | admitted(byp.tag)) then
+      pick := MT_DEPTH;
+    end;
+    if pick = MT_DEPTH + 2 & sw_alloc & one_input(sw.slot)
+       & (kind[sw.slot] != TAGINC | admitted(sw.tag)) then
+      pick := MT_DEPTH + 1;
+    end;
+  end;
+
+  undefine picked;
+  if pick < MT_DEPTH then
+    picked.slot := mt[pick].slot;
+    picked.tag := mt[pick].tag;
+  elsif pick = MT_DEPTH then
+    picked.slot := byp.slot;
+    picked.tag := byp.tag;
+  elsif pick = MT_DEPTH + 1 then
+    picked.slot := sw.slot;
+    picked.tag := sw.tag;
+  end;
+  if pick != MT_DEPTH + 2 & kind[picked.slot] = TAGINC then
+    picked.tag := (picked.tag + 1) % NTAG;
+  end;
+
+  -- QUEUE HEAD LEAVES
+  head_taken := false;
+  if oq_count > 0 then
+    head := head_dest();
+    if head.route = LOCAL then
+      head_taken := !take_peer & (byp_merge | byp_alloc);
+    else
+      head_taken := sw_ready;
+      if sw_ready then
+        assert oq[0].tag < window "retire token outside the window";
+        assert !marked[oq[0].tag] "second retire token for one iteration";
+        marked[oq[0].tag] := true;
+      end;
+    end;
+  end;
+
+  if head_taken then
+    if head_last() then
+      for i: oq_index_t do
+        if i + 1 < oq_count then
+          oq[i] := oq[i + 1];
+        end;
+      end;
+      undefine oq[oq_count - 1];
+      oq_count := oq_count - 1;
+      head_sent0 := false;
+    else
+      head_sent0 := true;
+    end;
+  end;
+
+  -- EXECUTE
+  result_out := ex_vld[EX_LATENCY - 1];
+  result := ex[EX_LATENCY - 1];
+  for i: ex_index_t do
+    if EX_LATENCY - 1 - i > 0 then
+      ex_vld[EX_LATENCY - 1 - i] := ex_vld[EX_LATENCY - 2 - i];
+      ex[EX_LATENCY - 1 - i] := ex[EX_LATENCY - 2 - i];
+    end;
+  end;
+  ex_vld[0] := pick != MT_DEPTH + 2;
+  ex[0] := picked;
+  for i: ex_index_t do
+    if !ex_vld[i] then
+      undefine ex[i];
+    end;
+  end;
+
+  if result_out then
+    assert oq_count < OQ_DEPTH "output queue overflow";
+    oq[oq_count] := result;
+    oq_count := oq_count + 1;
+  end;
+
+  -- TABLE WRITE
+  -- Survivors keep their order, then the bypass entry, then the switch entry.
+  count := 0;
+  undefine table;
+  for i: mt_index_t do
+    if i < mt_count & pick != i then
+      table[count].slot := mt[i].slot;
+      table[count].tag := mt[i].tag;
+      table[count].a := a_next[i];
+      table[count].b := b_next[i];
+      count := count + 1;
+    end;
+  end;
+  if byp_alloc & pick != MT_DEPTH then
+    table[count].slot := byp.slot;
+    table[count].tag := byp.tag;
+    table[count].a := byp.operand = 0 | (sw_join & sw.operand = 0);
+    table[count].b := byp.operand = 1 | (sw_join & sw.operand = 1) | one_input(byp.slot);
+    count := count + 1;
+  end;
+  if sw_alloc & pick != MT_DEPTH + 1 then
+    table[count].slot := sw.slot;
+    table[count].tag := sw.tag;
+    table[count].a := sw.operand = 0;
+    table[count].b := sw.operand = 1 | one_input(sw.slot);
+    count := count + 1;
+  end;
+  assert count <= MT_DEPTH "matching table overflow";
+  mt_count := count;
+  for i: mt_index_t do
+    if i < count then
+      mt[i] := table[i];
+    else
+      undefine mt[i];
+    end;
+  end;
+
+  -- PARTNER AND INPUT BUFFER
+  if take_peer & (byp_merge | byp_alloc) then
+    peer_vld := false;
+    undefine peer;
+  end;
+
+  if sw_merge | sw_join | sw_alloc then
+    for i: ib_index_t do
+      if i + 1 < ib_count then
+        ib[i] := ib[i + 1];
+      end;
+    end;
+    undefine ib[ib_count - 1];
+    ib_count := ib_count - 1;
+  end;
+
+  if push != 2 & feed[push].port = PARTNER_PORT then
+    peer_vld := true;
+    peer.slot := feed[push].slot;
+    peer.operand := feed[push].operand;
+    peer.tag := issued[push];
+    issued[push] := issued[push] + 1;
+  elsif push != 2 then
+    ib[ib_count].slot := feed[push].slot;
+    ib[ib_count].operand := feed[push].operand;
+    ib[ib_count].tag := issued[push];
+    ib_count := ib_count + 1;
+    issued[push] := issued[push] + 1;
+  end;
+
+  -- ITERATION WINDOW
+  -- Tags are kept relative to the oldest unretired iteration, so a retirement moves every
+  -- tag in the PE down by one. A TAGINC entry of the retired iteration wraps to NTAG - 1.
+  retired_last := retire_now;
+  if retire_now then
+    for i: 0..WMAX-1 do
+      if i + 1 < WMAX then
+        marked[i] := marked[i + 1];
+      else
+        marked[i] := false;
+      end;
+    end;
+    for f: feeder_t do
+      if issued[f] > 0 & !feed[f].once then
+        issued[f] := issued[f] - 1;
+      end;
+    end;
+    if peer_vld then
+      peer.tag := older_tag(peer.tag);
+    end;
+    for i: ib_index_t do
+      if i < ib_count then
+        ib[i].tag := older_tag(ib[i].tag);
+      end;
+    end;
+    for i: mt_index_t do
+      if i < mt_count then
+        mt[i].tag := older_tag(mt[i].tag);
+      end;
+    end;
+    for i: ex_index_t do
+      if ex_vld[i] then
+        ex[i].tag := older_tag(ex[i].tag);
+      end;
+    end;
+    for i: oq_index_t do
+      if i < oq_count then
+        oq[i].tag := older_tag(oq[i].tag);
+      end;
+    end;
+  end;
+end;
+end;
+
+-- PROPERTIES
+
+invariant "one entry per slot and tag"
+  forall i: mt_index_t do forall j: mt_index_t do
+    (i < j & j < mt_count) -> !(mt[i].slot = mt[j].slot & mt[i].tag = mt[j].tag)
+  endforall endforall;
+
+invariant "tokens stay inside the window"
+  forall i: mt_index_t do
+    i < mt_count -> (mt[i].tag < window | (kind[mt[i].slot] = TAGINC & mt[i].tag = NTAG - 1))
+  endforall
+  & forall i: ib_index_t do i < ib_count -> ib[i].tag < window endforall
+  & forall i: oq_index_t do i < oq_count -> oq[i].tag < window endforall
+  & (peer_vld -> peer.tag < window);
+
+invariant "idle fields undefined"
+  forall i: mt_index_t do i < mt_count | isundefined(mt[i].tag) endforall
+  & forall i: ib_index_t do i < ib_count | isundefined(ib[i].tag) endforall
+  & forall i: oq_index_t do i < oq_count | isundefined(oq[i].tag) endforall
+  & forall i: ex_index_t do ex_vld[i] | isundefined(ex[i].tag) endforall
+  & (peer_vld | isundefined(peer.tag));
+
+-- The oldest iteration can always retire once back-pressure lets go, so every admitted
+-- iteration retires in order.
+liveness "the oldest iteration retires"
+  retired_last | idle();
