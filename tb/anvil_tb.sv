@@ -12,6 +12,8 @@ module anvil_tb;
   localparam logic [15:0] FIRES0 = 16'h0100;
   localparam logic [15:0] FIRES1 = 16'h0101;
   localparam logic [15:0] STALLS0 = 16'h0102;
+  localparam logic [15:0] TILE_STATUS = 16'h0104;
+  localparam int WINDOW_LIMIT = 16;
 
   // SCRIPT COMMANDS
   localparam int SCRIPT_LINES = 4096;
@@ -257,9 +259,31 @@ module anvil_tb;
     end
   end
 
+  // write responses by ID, counted at the port
+  int write_responses [2];
+
+  initial begin
+    write_responses[0] = 0;
+    write_responses[1] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && m_axi_bvalid && m_axi_bready) begin
+      write_responses[m_axi_bid[0]]++;
+    end
+  end
+
   // REGISTER ACCESS
   function automatic logic [15:0] tile_reg(input int tile, input logic [15:0] register);
     return 16'(tile << 9) | register;
+  endfunction
+
+  function automatic logic [15:0] feeder_reg(input int feeder, input int offset);
+    return 16'h1100 + 16'(16 * feeder + offset);
+  endfunction
+
+  function automatic logic [15:0] collector_reg(input int collector, input int offset);
+    return 16'h1180 + 16'(16 * collector + offset);
   endfunction
 
   function automatic logic [15:0] bank_reg(input int bank, input int word, input int half);
@@ -524,6 +548,52 @@ module anvil_tb;
     if (data == 0) begin
       fail("tile 2 PE 0 counted no stall while its input was backed up");
     end
+
+    // two senders into an output held without credit
+    run_script("credits_merge");
+    write(CONTROL, 1);
+    run_script("credits_merge_check");
+
+    test_credits_blocked();
+
+    run_script("credits_fanout");
+    write(CONTROL, 1);
+    run_script("credits_fanout_check");
+  endtask
+
+  // PE 0 of tile (0,2) has its head at the local input waiting for credit
+  // north, and PE 1 sends west. PE 1 can run a window (16 iterations) ahead
+  // of PE 0, less its latency to the collector, and is seen 12 to 16 words
+  // ahead. Held behind PE 0 it stays within a few words, so the bound is 8.
+  // The mean of the two reads of collector 0 stands for its count at the
+  // time collector 1 is read.
+  task automatic test_credits_blocked();
+    logic [31:0] first_a;
+    logic [31:0] second;
+    logic [31:0] first_b;
+    logic [31:0] count;
+    real words;
+
+    run_script("credits_blocked");
+    write(CONTROL, 1);
+    wait_retired(32);
+    for (int sample = 0; sample < 3; sample++) begin
+      read(collector_reg(0, 2), first_a);
+      read(collector_reg(1, 2), second);
+      read(collector_reg(0, 2), first_b);
+      words = real'(second[15:0]) - real'(int'(first_a[15:0]) + int'(first_b[15:0])) / 2.0;
+      $display("credits: PE 1 of tile 2 %0.1f words ahead of PE 0", words);
+      if (words < 8.0) begin
+        fail($sformatf("PE 1 of tile 2 only %0.1f words ahead of a PE waiting for credit", words));
+      end
+      repeat (100) @(posedge clk);
+    end
+
+    read(feeder_reg(2, 1), count);
+    if (first_b[15:0] >= count[15:0]) begin
+      fail("the stream of feeder 2 ended before the last sample");
+    end
+    run_script("credits_blocked_check");
   endtask
 
   // MEMORY ORDERING
@@ -545,6 +615,74 @@ module anvil_tb;
     axi_hold_aw = 1'b0;
 
     run_script("memory_check");
+    test_memory_wrap();
+  endtask
+
+  // STORES ACROSS THE TAG WRAP
+  // Each iteration of memory_wrap has two stores in unit 0, and it retires
+  // only after both have their write responses.
+  localparam int WRAP_STORES = 2;
+
+  task automatic check_retired_stores(input int responses_before, output int retired);
+    logic [31:0] data;
+
+    read(RETIRED, data);
+    retired = int'(data[15:0]);
+    if (WRAP_STORES * retired > write_responses[0] - responses_before) begin
+      fail($sformatf("RETIRED is %0d after %0d write responses of unit 0", retired,
+                     write_responses[0] - responses_before));
+    end
+  endtask
+
+  task automatic test_memory_wrap();
+    int responses_before;
+    int retired;
+    int held;
+    int polls;
+    int admitted;
+    logic [31:0] count;
+    logic [31:0] issued0;
+    logic [31:0] issued1;
+
+    axi_max_delay = 2;
+    axi_ready_percent = 90;
+    run_script("memory_wrap_setup");
+    read(feeder_reg(0, 1), count);
+    responses_before = write_responses[0];
+    write(CONTROL, 1);
+
+    polls = 0;
+    do begin
+      check_retired_stores(responses_before, retired);
+      polls++;
+    end while (retired < 12 && polls < POLL_LIMIT);
+
+    // AWREADY low: RETIRED must stop and the feeders must fill the window
+    axi_hold_aw = 1'b1;
+    repeat (150) @(posedge clk);
+    check_retired_stores(responses_before, held);
+    read(feeder_reg(0, 4), issued0);
+    read(feeder_reg(1, 4), issued1);
+    repeat (100) @(posedge clk);
+    check_retired_stores(responses_before, retired);
+    axi_hold_aw = 1'b0;
+    $display("memory: RETIRED held at %0d with AWREADY low, feeders at %0d and %0d words", held,
+             issued0[15:0], issued1[15:0]);
+    if (retired != held) begin
+      fail($sformatf("RETIRED moved from %0d to %0d with AWREADY low", held, retired));
+    end
+    admitted = held + WINDOW_LIMIT < int'(count[15:0]) ? held + WINDOW_LIMIT : int'(count[15:0]);
+    if (int'(issued0[15:0]) != admitted || int'(issued1[15:0]) != admitted) begin
+      fail($sformatf("feeders issued %0d and %0d words with RETIRED %0d and WINDOW above 16, expected %0d",
+                     issued0[15:0], issued1[15:0], held, admitted));
+    end
+
+    polls = 0;
+    do begin
+      check_retired_stores(responses_before, retired);
+      polls++;
+    end while (retired < int'(count[15:0]) && polls < POLL_LIMIT);
+    run_script("memory_wrap_check");
   endtask
 
   // ITERATION WINDOW
@@ -561,6 +699,10 @@ module anvil_tb;
     axi_hold_ar = 1'b0;
 
     run_script("window_check");
+
+    run_script("window_late_setup");
+    write(CONTROL, 1);
+    run_script("window_late_check");
   endtask
 
   // COLLECTOR
@@ -577,6 +719,31 @@ module anvil_tb;
     reg_clk_jitter = 1'b1;
     power_on();
     run_script("regport");
+  endtask
+
+  // DRAIN
+  // Every run ends with no token in the array and no AXI transaction open.
+  task automatic check_drained();
+    logic [31:0] data;
+    int polls;
+
+    polls = 0;
+    do begin
+      read(STATUS, data);
+      polls++;
+    end while (data[1] && polls < POLL_LIMIT);
+    if (data[1]) begin
+      fail("the array is still busy at the end of the run");
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      read(tile_reg(tile, TILE_STATUS), data);
+      if (data[0]) begin
+        fail($sformatf("tile %0d is still busy at the end of the run", tile));
+      end
+    end
+    if (axi_outstanding != 0 || m_axi_awvalid || m_axi_wvalid || m_axi_arvalid) begin
+      fail($sformatf("%0d AXI transactions open at the end of the run", axi_outstanding));
+    end
   endtask
 
   // RESETS
@@ -765,6 +932,7 @@ module anvil_tb;
       "reset_reg": test_reset_reg();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    check_drained();
     finish_bench();
   end
 
