@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10
 are the findings of the first review, which were fixed in the plan before design work started.
 S1 to S6 are the cases of a second review of the plan, fixed in the specification and the RTL.
+S7 was found by the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +141,9 @@ S1 to S6 are the cases of a second review of the plan, fixed in the specificatio
      - breaks function
      - Every functional gate is forced open while its domain's reset is active, and the core
        reset is stretched to 32 ``clk`` cycles.
-     - The four-state reset simulation (no control output unknown after reset), and the reset
-       runs
+     - Gate-level runs of the testbench from random and all-ones starts (sign-off ``gatesim``),
+       and the reset runs. A four-state RTL simulation cannot show it, because a gated clock
+       going from 0 to X loads the reset value.
    * - S5
      - With several iterations in flight, results reached a collector out of iteration order and
        were written in arrival order, which swapped words between iterations.
@@ -157,6 +159,19 @@ S1 to S6 are the cases of a second review of the plan, fixed in the specificatio
        the core side ignores the request level until it has seen it low.
      - The ``rst_n``-alone run with a register write in flight and an access in the first cycle
        after reset
+   * - S7
+     - One slot sends both results into its own PE's table while its feeder floods the PE
+       (W = 16, one-input slots only). The table fills with fresh tokens, the output queue fills
+       with results that wait for a table entry, and no entry can be picked because the queue
+       is full. RETIRED stays at 0.
+     - breaks function
+     - Open. Results returning over the pod bypass get no reserved room in the table. Reserving
+       room at pick, as the switch does with credits on its links, removes the cycle but holds a
+       PE's returning results to its free entries, which costs the sustained rate at depth 4
+       (about 4 in-flight results against a step of about 9 cycles). The choice between that
+       scheme, a larger depth and a program bound needs its own review.
+     - Testbench run ``test=credits`` (phase ``credits_fanout``), which fails and is listed in
+       the pending list
 
 Two further points were noted without being faults. Match and pick at ``MT_DEPTH`` 16 is about
 1.19 ns in RVT at SS, so depths above 8 need LVT on that loop. The reviewers also checked token

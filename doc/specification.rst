@@ -162,6 +162,14 @@ admitted iteration can then hold at most one half-pair per two-input slot, which
 the unreserved entries. Each PE counts the cycles in which a token waited for an entry, and
 STATUS shows a table that stayed full for 1,024 cycles.
 
+Results that return to a PE over the pod bypass get no reserved room in its table. When a slot
+sends both results into its own PE while the switch keeps filling the table with new tokens, the
+output queue can fill with results that wait for an entry while no entry can be picked for want
+of a queue place, and the PE stops. The testbench shows it with a fan-out program. The
+sustained workload has not stopped in any run, but its chains also return every result to the
+same PE, so the same wait is possible in principle when a PE is flooded. This is an open fault
+(design review, S7).
+
 Output queue and pod bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -352,7 +360,7 @@ The array must sustain 10 fires per cycle. Three limits apply:
   iterations complete at no more than W / L per cycle (Little's law).
 
 A feed-forward FMA with a TAGINC loop fires only twice per fed token, so the feed limit alone
-would hold it to 8 fires per cycle. Any two-input slot also limits W to 7 with ``MT_DEPTH`` 8.
+would hold it to 8 fires per cycle. Any two-input slot also limits W to 3 with ``MT_DEPTH`` 4.
 We therefore use a workload of one-input slots only, which allows W = 16, and give every fed token
 a long chain.
 
