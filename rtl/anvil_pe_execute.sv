@@ -28,8 +28,10 @@ module anvil_pe_execute
   localparam int SEL_XOR = 3;
   localparam int SEL_SHIFT = 4;
   localparam int SEL_PASS = 5;
+  localparam int SEL_SHL = 6;
 
-  // Controls that fan out across the datapath are registered in copies of at most 16 sinks.
+  // Controls and operand bits that fan out across the datapath are registered in copies, each
+  // feeding a few mux bits, which keeps every flop at 16 sinks or fewer after synthesis.
 
   // VALID CHAIN
   logic op_vld;
@@ -83,6 +85,12 @@ module anvil_pe_execute
   logic [3:0]  op_tag;
   logic [2:0]  op_slot;
 
+  logic [7:0][4:0]  op_amount_q;                // integer shift amount, 4 bits per copy
+  logic [7:0]       op_reverse_q;               // SHL bit reversal, 4 bits per copy
+  logic [1:0][6:0]  op_mult_x_q;                // BF16 mantissas, four partial products per copy
+  logic [1:0][6:0]  op_mult_y_q;
+  logic [15:0]      op_exp_q;                   // BF16 exponents for the product exponent
+
   always_ff @(posedge stage_clk[0]) begin
     op_code <= issue_opcode;
     op_a <= issue_a;
@@ -91,18 +99,29 @@ module anvil_pe_execute
     op_slot <= issue_slot;
   end
 
+  anvil_exec_copy #(.WIDTH(5), .COPIES(8)) op_amount_copy (.clk(stage_clk[0]), .d(issue_b[4:0]), .q(op_amount_q));
+  anvil_exec_copy #(.WIDTH(7), .COPIES(2)) op_mult_x_copy (.clk(stage_clk[0]), .d(issue_a[22:16]), .q(op_mult_x_q));
+  anvil_exec_copy #(.WIDTH(7), .COPIES(2)) op_mult_y_copy (.clk(stage_clk[0]), .d(issue_a[6:0]), .q(op_mult_y_q));
+  anvil_exec_copy #(.WIDTH(16), .COPIES(1)) op_exp_copy (.clk(stage_clk[0]), .d({issue_a[30:23], issue_a[14:7]}), .q(op_exp_q));
+
+  // Opcode bit 1 is clear for SHL alone among the shifts. The reversal copies take the bit
+  // itself, because a decode here would lengthen the pick path in front of the register.
+  anvil_exec_copy #(.WIDTH(1), .COPIES(8)) op_reverse_copy (.clk(stage_clk[0]), .d(~issue_opcode[1]), .q(op_reverse_q));
+
   // E1 DECODE
   logic is_fmul;
   logic is_fadd;
   logic is_product;
   logic is_float;
   logic is_invert;
+  logic is_shift;
 
   assign is_fmul = op_code == OP_FMUL;
   assign is_fadd = op_code == OP_FADD;
   assign is_product = (op_code == OP_FMA) | is_fmul;
   assign is_float = is_product | is_fadd;
   assign is_invert = (op_code == OP_SUB) | (op_code == OP_EQ) | (op_code == OP_LT) | (op_code == OP_LTU);
+  assign is_shift = (op_code == OP_SHL) | (op_code == OP_SHR) | (op_code == OP_SRA);
 
   // E1 CLASSIFY
   logic hi_zero;
@@ -137,16 +156,23 @@ module anvil_pe_execute
 
   // E1 PARTIAL PRODUCTS
   // The product leaves E1 in carry-save form, and E2 adds the two rows.
-  logic [7:0]       mult_x;
-  logic [7:0]       mult_y;
+  // X copies split the rows and Y copies split the columns.
+  logic [1:0][7:0]  mult_x;
+  logic [1:0][7:0]  mult_y;
+  logic [7:0][7:0]  product_bits;
   logic [7:0][15:0] partial;
 
-  assign mult_x = {1'b1, op_a[22:16]};
-  assign mult_y = {1'b1, op_a[6:0]};
+  assign mult_x[0] = {1'b1, op_mult_x_q[0]};
+  assign mult_x[1] = {1'b1, op_mult_x_q[1]};
+  assign mult_y[0] = {1'b1, op_mult_y_q[0]};
+  assign mult_y[1] = {1'b1, op_mult_y_q[1]};
 
   always_comb begin
     for (int row = 0; row < 8; row++) begin
-      partial[row] = {8'h00, mult_x & {8{mult_y[row]}}} << row;
+      for (int column = 0; column < 8; column++) begin
+        product_bits[row][column] = mult_x[row / 4][column] & mult_y[column / 4][row];
+      end
+      partial[row] = {8'h00, product_bits[row]} << row;
     end
   end
 
@@ -188,6 +214,7 @@ module anvil_pe_execute
   logic x_inf;
   logic x_sign;
   logic [9:0]  x_exp;
+  logic [9:0]  x_exp_low;
   logic [15:0] x_sum;
   logic [15:0] x_carry;
   logic [7:0]  x_low;
@@ -200,35 +227,69 @@ module anvil_pe_execute
   always_comb begin
     if (x_zero) begin
       x_exp = ZERO_EXP;
+      x_exp_low = ZERO_EXP - 10'd1;
       x_sum = 16'h0;
       x_carry = 16'h0;
       x_low = 8'h00;
     end else if (is_product) begin
-      x_exp = {2'b00, op_a[30:23]} + {2'b00, op_a[14:7]} - 10'd126;
+      x_exp = {2'b00, op_exp_q[15:8]} + {2'b00, op_exp_q[7:0]} - 10'd126;
+      x_exp_low = {2'b00, op_exp_q[15:8]} + {2'b00, op_exp_q[7:0]} - 10'd127;
       x_sum = tree_sum;
       x_carry = tree_carry;
       x_low = 8'h00;
     end else begin
       x_exp = {2'b00, op_a[30:23]};
+      x_exp_low = {2'b00, op_a[30:23]} - 10'd1;
       x_sum = {is_fadd, op_a[22:8]};
       x_carry = 16'h0;
       x_low = op_a[7:0];
     end
   end
 
+  // E1 INTEGER SHIFT
+  // SHL reverses A and shifts right, and the E2 result select reverses it back. The shifted
+  // word replaces B in the Y fields.
+  logic [31:0]      shift_in;
+  logic [5:0][31:0] shift_stage;
+  logic             shift_fill;
+
+  assign shift_fill = (op_code == OP_SRA) & op_a[31];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      shift_in[i] = op_reverse_q[i / 4] ? op_a[31 - i] : op_a[i];
+    end
+  end
+
+  assign shift_stage[0] = shift_in;
+
+  for (genvar level = 0; level < 5; level++) begin : g_int_shift
+    for (genvar i = 0; i < 32; i++) begin : g_bit
+      if (i + (1 << level) < 32) begin : g_move
+        assign shift_stage[level + 1][i] = op_amount_q[i / 4][level] ? shift_stage[level][i + (1 << level)] : shift_stage[level][i];
+      end else begin : g_fill
+        assign shift_stage[level + 1][i] = op_amount_q[i / 4][level] ? shift_fill : shift_stage[level][i];
+      end
+    end
+  end
+
   // E1 OPERAND Y
   logic [31:0] b_int;
+  logic [31:0] y_word;
   logic y_zero;
   logic y_sign;
+  logic y_float_sign;
   logic [9:0]  y_exp;
   logic [23:0] y_mant;
 
   // FMUL adds -0, which leaves every product unchanged, -0 included.
   assign b_int = is_invert ? ~op_b : op_b;
+  assign y_word = is_shift ? shift_stage[5] : b_int;
   assign y_zero = is_fmul | (is_float & b_zero);
-  assign y_sign = is_fmul | b_int[31];
-  assign y_exp = y_zero ? ZERO_EXP : {2'b00, b_int[30:23]};
-  assign y_mant = y_zero ? 24'h0 : {is_float, b_int[22:0]};
+  assign y_sign = is_fmul | y_word[31];
+  assign y_float_sign = is_fmul | b_int[31];
+  assign y_exp = y_zero ? ZERO_EXP : {2'b00, y_word[30:23]};
+  assign y_mant = y_zero ? 24'h0 : {is_float, y_word[22:0]};
 
   // E1 SPECIAL RESULTS
   logic y_nan;
@@ -239,15 +300,16 @@ module anvil_pe_execute
 
   assign y_nan = ~is_fmul & b_nan;
   assign y_inf = ~is_fmul & b_inf;
-  assign special_nan = is_float & (x_nan | y_nan | (x_inf & y_inf & (x_sign ^ y_sign)));
+  assign special_nan = is_float & (x_nan | y_nan | (x_inf & y_inf & (x_sign ^ y_float_sign)));
   assign special_inf = is_float & ~special_nan & (x_inf | y_inf);
-  assign special_sign = x_inf ? x_sign : y_sign;
+  assign special_sign = x_inf ? x_sign : y_float_sign;
 
   // E1 REGISTER
-  logic [5:0]  int_select;
+  logic [6:0]  int_select;
   logic        e1_x_sign;
   logic [9:0]  e1_x_exp;
-  logic [15:0] e1_x_sum;
+  logic [9:0]  e1_x_exp_low;
+  logic [14:0] e1_x_sum;
   logic [15:0] e1_x_carry;
   logic [7:0]  e1_x_low;
   logic        e1_y_sign;
@@ -261,19 +323,23 @@ module anvil_pe_execute
   logic        e1_eq;
   logic        e1_lt;
   logic        e1_ltu;
-  logic        e1_sra;
   logic        e1_pred;
   logic [3:0]  e1_tag;
   logic [2:0]  e1_slot;
-  logic [2:0]      e1_int_q;                   // integer result into the X fields, 34 bits
-  logic [1:0][4:0] e1_amount_q;                // integer shift amount, 32 bits per level
-  logic [3:0]      e1_shl_q;                   // bit reversal before and after the shifter
-  logic [1:0][5:0] e1_select_q;                // integer result select, 32 bits
+  logic [5:0]      e1_int_q;                   // integer result into the X fields, 6 bits per copy
+  logic [3:0][6:0] e1_select_q;                // integer result select, 8 bits per copy
+  logic [9:0]      e1_x_exp_copy;              // X for the product and the compare
+  logic [15:0]     e1_x_sum_copy;
+  logic [9:0]      e1_y_exp_copy;              // Y for the compare
+  logic [23:0]     e1_y_mant_copy;
+  logic [1:0][9:0] e1_x_exp_diff;              // exponents for the two differences
+  logic [1:0][9:0] e1_y_exp_diff;
 
   always_ff @(posedge stage_clk[1]) begin
     e1_x_sign <= x_sign;
     e1_x_exp <= x_exp;
-    e1_x_sum <= x_sum;
+    e1_x_exp_low <= x_exp_low;
+    e1_x_sum <= x_sum[14:0];
     e1_x_carry <= x_carry;
     e1_x_low <= x_low;
     e1_y_sign <= y_sign;
@@ -287,7 +353,6 @@ module anvil_pe_execute
     e1_eq <= op_code == OP_EQ;
     e1_lt <= op_code == OP_LT;
     e1_ltu <= op_code == OP_LTU;
-    e1_sra <= op_code == OP_SRA;
     e1_pred <= op_b != 32'h0;
     e1_tag <= (op_code == OP_TAGINC) ? op_tag + 4'd1 : op_tag;
     e1_slot <= op_slot;
@@ -297,60 +362,63 @@ module anvil_pe_execute
   assign int_select[SEL_AND] = op_code == OP_AND;
   assign int_select[SEL_OR] = op_code == OP_OR;
   assign int_select[SEL_XOR] = op_code == OP_XOR;
-  assign int_select[SEL_SHIFT] = (op_code == OP_SHL) | (op_code == OP_SHR) | (op_code == OP_SRA);
+  assign int_select[SEL_SHIFT] = (op_code == OP_SHR) | (op_code == OP_SRA);
+  assign int_select[SEL_SHL] = op_code == OP_SHL;
   assign int_select[SEL_PASS] = (op_code == OP_STEER) | (op_code == OP_TAGINC);
 
-  anvil_exec_copy #(.WIDTH(1), .COPIES(3)) e1_int_copy (.clk(stage_clk[1]), .d(~is_float), .q(e1_int_q));
-  anvil_exec_copy #(.WIDTH(5), .COPIES(2)) e1_amount_copy (.clk(stage_clk[1]), .d(op_b[4:0]), .q(e1_amount_q));
-  anvil_exec_copy #(.WIDTH(1), .COPIES(4)) e1_shl_copy (.clk(stage_clk[1]), .d(op_code == OP_SHL), .q(e1_shl_q));
-  anvil_exec_copy #(.WIDTH(6), .COPIES(2)) e1_select_copy (.clk(stage_clk[1]), .d(int_select), .q(e1_select_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(6)) e1_int_copy (.clk(stage_clk[1]), .d(~is_float), .q(e1_int_q));
+  anvil_exec_copy #(.WIDTH(7), .COPIES(4)) e1_select_copy (.clk(stage_clk[1]), .d(int_select), .q(e1_select_q));
+  anvil_exec_copy #(.WIDTH(26), .COPIES(1)) e1_x_copy (.clk(stage_clk[1]), .d({x_exp, x_sum}), .q({e1_x_exp_copy, e1_x_sum_copy}));
+  anvil_exec_copy #(.WIDTH(34), .COPIES(1)) e1_y_copy (.clk(stage_clk[1]), .d({y_exp, y_mant}), .q({e1_y_exp_copy, e1_y_mant_copy}));
+  anvil_exec_copy #(.WIDTH(20), .COPIES(1)) e1_x_diff_copy (.clk(stage_clk[1]), .d({x_exp_low, x_exp}), .q(e1_x_exp_diff));
+  anvil_exec_copy #(.WIDTH(10), .COPIES(2)) e1_y_diff_copy (.clk(stage_clk[1]), .d(y_exp), .q(e1_y_exp_diff));
 
   // E2 PRODUCT
   logic [15:0] product;
   logic        x_top;
-  logic [23:0] x_mant_top;
-  logic [23:0] x_mant_low;
-  logic [9:0]  x_exp_low;
+  logic [9:0]  x_exp_norm;
+  logic [23:0] x_mant_norm;
 
-  assign product = e1_x_sum + e1_x_carry;
+  assign product = e1_x_sum_copy + e1_x_carry;
   assign x_top = product[15];
-  assign x_mant_top = {product, e1_x_low};
-  assign x_mant_low = {product[14:0], e1_x_low, 1'b0};
-  assign x_exp_low = e1_x_exp - 10'd1;
+  assign x_exp_norm = x_top ? e1_x_exp : e1_x_exp_low;
+  assign x_mant_norm = x_top ? {product, e1_x_low} : {product[14:0], e1_x_low, 1'b0};
 
   // E2 MAGNITUDE COMPARE
   // Both normalizations of X are compared with Y, and the product top bit picks one.
-  logic        larger_top;
-  logic        larger_low;
-  logic        x_larger;
-  logic [10:0] diff_xy_top;
-  logic [10:0] diff_xy_low;
-  logic [10:0] diff_yx_top;
-  logic [10:0] diff_yx_low;
-  logic [10:0] exp_diff;
-  logic [4:0]  align_amount;
+  logic larger_top;
+  logic larger_low;
+  logic x_larger;
 
-  assign larger_top = {~e1_x_exp[9], e1_x_exp[8:0], x_mant_top} >= {~e1_y_exp[9], e1_y_exp[8:0], e1_y_mant};
-  assign larger_low = {~x_exp_low[9], x_exp_low[8:0], x_mant_low} >= {~e1_y_exp[9], e1_y_exp[8:0], e1_y_mant};
+  assign larger_top = {~e1_x_exp_copy[9], e1_x_exp_copy[8:0], product, e1_x_low} >= {~e1_y_exp_copy[9], e1_y_exp_copy[8:0], e1_y_mant_copy};
+  assign larger_low = {~e1_x_exp_low[9], e1_x_exp_low[8:0], product[14:0], e1_x_low, 1'b0} >= {~e1_y_exp_copy[9], e1_y_exp_copy[8:0], e1_y_mant_copy};
   assign x_larger = x_top ? larger_top : larger_low;
 
-  assign diff_xy_top = {e1_x_exp[9], e1_x_exp} - {e1_y_exp[9], e1_y_exp};
-  assign diff_xy_low = {x_exp_low[9], x_exp_low} - {e1_y_exp[9], e1_y_exp};
-  assign diff_yx_top = {e1_y_exp[9], e1_y_exp} - {e1_x_exp[9], e1_x_exp};
-  assign diff_yx_low = {e1_y_exp[9], e1_y_exp} - {x_exp_low[9], x_exp_low};
+  // E2 EXPONENT DIFFERENCE
+  // The larger operand by magnitude also has the larger exponent, so the shift is the saturated
+  // absolute difference of the exponents. It is formed for both normalizations of X without
+  // waiting for the magnitude compare, and the product top bit picks one.
+  logic [10:0] diff_top;
+  logic [10:0] diff_low;
+  logic [4:0]  amount_top;
+  logic [4:0]  amount_low;
+  logic [4:0]  align_amount;
 
-  always_comb begin
-    case ({x_larger, x_top})
-      2'b11:   exp_diff = diff_xy_top;
-      2'b10:   exp_diff = diff_xy_low;
-      2'b01:   exp_diff = diff_yx_top;
-      default: exp_diff = diff_yx_low;
-    endcase
-  end
+  // A shift of 31 leaves only the sticky bit, as any larger one would.
+  function automatic logic [4:0] saturated_distance(input logic [10:0] diff);
+    if (!diff[10]) begin
+      return (diff[9:5] != 5'h00) ? 5'd31 : diff[4:0];
+    end
+    return ((diff[9:5] != 5'h1f) | (diff[4:0] == 5'h00)) ? 5'd31 : 5'(~diff[4:0] + 5'd1);
+  endfunction
 
-  // A shift of 31 leaves only the sticky bit, as any larger one would. Integer operations
-  // shift S out this way and drop its sticky bit, so the adder passes the L fields through.
-  assign align_amount = (e1_int | (exp_diff[10:5] != 6'h0)) ? 5'd31 : exp_diff[4:0];
+  assign diff_top = {e1_x_exp_diff[0][9], e1_x_exp_diff[0]} - {e1_y_exp_diff[0][9], e1_y_exp_diff[0]};
+  assign diff_low = {e1_x_exp_diff[1][9], e1_x_exp_diff[1]} - {e1_y_exp_diff[1][9], e1_y_exp_diff[1]};
+  assign amount_top = saturated_distance(diff_top);
+  assign amount_low = saturated_distance(diff_low);
+
+  // Integer operations shift S out and drop its sticky bit, so the adder passes the L fields through.
+  assign align_amount = e1_int ? 5'd31 : (x_top ? amount_top : amount_low);
 
   // E2 INTEGER ALU
   logic [31:0] int_a;
@@ -360,13 +428,10 @@ module anvil_pe_execute
   logic        int_lt;
   logic        int_ltu;
   logic        int_compare;
-  logic [31:0] shift_in;
-  logic [5:0][31:0] shift_stage;
-  logic [31:0] shift_out;
-  logic        shift_fill;
   logic [31:0] int_result;
 
-  assign int_a = {e1_x_sign, e1_x_exp[7:0], e1_x_sum[14:0], e1_x_low};
+  // Shifts arrive with the shifted word in place of B.
+  assign int_a = {e1_x_sign, e1_x_exp[7:0], e1_x_sum, e1_x_low};
   assign int_b = {e1_y_sign, e1_y_exp[7:0], e1_y_mant[22:0]};
 
   // SUB and the compares arrive with B inverted, so the carry-in completes A - B.
@@ -376,41 +441,15 @@ module anvil_pe_execute
   assign int_lt = (int_a[31] == int_b[31]) ? int_a[31] : int_sum[31];
   assign int_compare = (e1_eq & int_eq) | (e1_lt & int_lt) | (e1_ltu & int_ltu);
 
-  // SHL reverses A, shifts right and reverses back.
-  assign shift_fill = e1_sra & int_a[31];
-
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      shift_in[i] = e1_shl_q[i / 16] ? int_a[31 - i] : int_a[i];
-    end
-  end
-
-  assign shift_stage[0] = shift_in;
-
-  for (genvar level = 0; level < 5; level++) begin : g_int_shift
-    for (genvar i = 0; i < 32; i++) begin : g_bit
-      if (i + (1 << level) < 32) begin : g_move
-        assign shift_stage[level + 1][i] = e1_amount_q[i / 16][level] ? shift_stage[level][i + (1 << level)] : shift_stage[level][i];
-      end else begin : g_fill
-        assign shift_stage[level + 1][i] = e1_amount_q[i / 16][level] ? shift_fill : shift_stage[level][i];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      shift_out[i] = e1_shl_q[2 + i / 16] ? shift_stage[5][31 - i] : shift_stage[5][i];
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      int_result[i] = (e1_select_q[i / 16][SEL_SUM] & int_sum[i])
-                    | (e1_select_q[i / 16][SEL_AND] & int_a[i] & int_b[i])
-                    | (e1_select_q[i / 16][SEL_OR] & (int_a[i] | int_b[i]))
-                    | (e1_select_q[i / 16][SEL_XOR] & (int_a[i] ^ int_b[i]))
-                    | (e1_select_q[i / 16][SEL_SHIFT] & shift_out[i])
-                    | (e1_select_q[i / 16][SEL_PASS] & int_a[i]);
+      int_result[i] = (e1_select_q[i / 8][SEL_SUM] & int_sum[i])
+                    | (e1_select_q[i / 8][SEL_AND] & int_a[i] & int_b[i])
+                    | (e1_select_q[i / 8][SEL_OR] & (int_a[i] | int_b[i]))
+                    | (e1_select_q[i / 8][SEL_XOR] & (int_a[i] ^ int_b[i]))
+                    | (e1_select_q[i / 8][SEL_SHIFT] & int_b[i])
+                    | (e1_select_q[i / 8][SEL_PASS] & int_a[i])
+                    | (e1_select_q[i / 8][SEL_SHL] & int_b[31 - i]);
     end
     int_result[0] = int_result[0] | int_compare;
   end
@@ -422,11 +461,11 @@ module anvil_pe_execute
   always_comb begin
     for (int i = 0; i < 34; i++) begin
       if (i < 24) begin
-        x_fields[i] = e1_int_q[i / 12] ? int_result[i] : (x_top ? x_mant_top[i] : x_mant_low[i]);
+        x_fields[i] = e1_int_q[i / 6] ? int_result[i] : x_mant_norm[i];
       end else if (i < 32) begin
-        x_fields[i] = e1_int_q[i / 12] ? int_result[i] : (x_top ? e1_x_exp[i - 24] : x_exp_low[i - 24]);
+        x_fields[i] = e1_int_q[i / 6] ? int_result[i] : x_exp_norm[i - 24];
       end else begin
-        x_fields[i] = ~e1_int_q[i / 12] & (x_top ? e1_x_exp[i - 24] : x_exp_low[i - 24]);
+        x_fields[i] = ~e1_int_q[i / 6] & x_exp_norm[i - 24];
       end
     end
   end
@@ -445,9 +484,9 @@ module anvil_pe_execute
   logic        e2_pred;
   logic [3:0]  e2_tag;
   logic [2:0]  e2_slot;
-  logic [3:0]      e2_larger_q;                // operand swap, 59 bits
-  logic [2:0][4:0] e2_align_q;                 // alignment shifter halves, sticky mask
-  logic [1:0]      e2_sub_q;                   // subtrahend inversion, 29 bits
+  logic [14:0]     e2_larger_q;                // operand swap, 4 bits per copy
+  logic [8:0][4:0] e2_align_q;                 // alignment shift, 4 bits per copy, sticky mask
+  logic [2:0]      e2_sub_q;                   // subtrahend inversion, 10 bits per copy
 
   always_ff @(posedge stage_clk[2]) begin
     e2_x_sign <= e1_x_sign;
@@ -465,27 +504,27 @@ module anvil_pe_execute
     e2_slot <= e1_slot;
   end
 
-  anvil_exec_copy #(.WIDTH(1), .COPIES(4)) e2_larger_copy (.clk(stage_clk[2]), .d(x_larger | e1_int), .q(e2_larger_q));
-  anvil_exec_copy #(.WIDTH(5), .COPIES(3)) e2_align_copy (.clk(stage_clk[2]), .d(align_amount), .q(e2_align_q));
-  anvil_exec_copy #(.WIDTH(1), .COPIES(2)) e2_sub_copy (.clk(stage_clk[2]), .d(~e1_int & (e1_x_sign ^ e1_y_sign)), .q(e2_sub_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(15)) e2_larger_copy (.clk(stage_clk[2]), .d(x_larger | e1_int), .q(e2_larger_q));
+  anvil_exec_copy #(.WIDTH(5), .COPIES(9)) e2_align_copy (.clk(stage_clk[2]), .d(align_amount), .q(e2_align_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(3)) e2_sub_copy (.clk(stage_clk[2]), .d(~e1_int & (e1_x_sign ^ e1_y_sign)), .q(e2_sub_q));
 
   // E3 OPERAND SWAP
   logic        l_sign;
   logic [33:0] l_fields;
   logic [23:0] s_mant;
 
-  assign l_sign = e2_larger_q[3] ? e2_x_sign : e2_y_sign;
+  assign l_sign = e2_larger_q[14] ? e2_x_sign : e2_y_sign;
 
   always_comb begin
     for (int i = 0; i < 34; i++) begin
       if (i < 24) begin
-        l_fields[i] = e2_larger_q[i / 15] ? e2_x_mant[i] : e2_y_mant[i];
+        l_fields[i] = e2_larger_q[i / 4] ? e2_x_mant[i] : e2_y_mant[i];
       end else begin
-        l_fields[i] = e2_larger_q[i / 15] ? e2_x_exp[i - 24] : e2_y_exp[i - 24];
+        l_fields[i] = e2_larger_q[i / 4] ? e2_x_exp[i - 24] : e2_y_exp[i - 24];
       end
     end
     for (int i = 0; i < 24; i++) begin
-      s_mant[i] = e2_larger_q[(34 + i) / 15] ? e2_y_mant[i] : e2_x_mant[i];
+      s_mant[i] = e2_larger_q[(34 + i) / 4] ? e2_y_mant[i] : e2_x_mant[i];
     end
   end
 
@@ -500,9 +539,9 @@ module anvil_pe_execute
   for (genvar level = 0; level < 5; level++) begin : g_align
     for (genvar i = 0; i < 27; i++) begin : g_bit
       if (i + (1 << level) < 27) begin : g_move
-        assign align_stage[level + 1][i] = e2_align_q[i / 14][level] ? align_stage[level][i + (1 << level)] : align_stage[level][i];
+        assign align_stage[level + 1][i] = e2_align_q[i / 4][level] ? align_stage[level][i + (1 << level)] : align_stage[level][i];
       end else begin : g_fill
-        assign align_stage[level + 1][i] = ~e2_align_q[i / 14][level] & align_stage[level][i];
+        assign align_stage[level + 1][i] = ~e2_align_q[i / 4][level] & align_stage[level][i];
       end
     end
   end
@@ -511,7 +550,7 @@ module anvil_pe_execute
   always_comb begin
     sticky = 1'b0;
     for (int j = 0; j < 24; j++) begin
-      sticky = sticky | (s_mant[j] & (e2_align_q[2] >= 5'(j + 4)));
+      sticky = sticky | (s_mant[j] & (e2_align_q[7 + j / 12] >= 5'(j + 4)));
     end
     sticky = sticky & ~e2_int;
   end
@@ -521,9 +560,9 @@ module anvil_pe_execute
       if (i == 0) begin
         s_window[i] = sticky ^ e2_sub_q[0];
       end else if (i == 28) begin
-        s_window[i] = e2_sub_q[1];
+        s_window[i] = e2_sub_q[2];
       end else begin
-        s_window[i] = align_stage[5][i - 1] ^ e2_sub_q[i / 15];
+        s_window[i] = align_stage[5][i - 1] ^ e2_sub_q[i / 10];
       end
     end
   end
@@ -580,21 +619,20 @@ module anvil_pe_execute
   logic [9:0]  e4_l_exp;
   logic [28:0] e4_sum;
   logic        e4_sub;
-  logic        e4_int;
   logic        e4_nan;
   logic        e4_inf;
   logic        e4_inf_sign;
   logic        e4_pred;
   logic [3:0]  e4_tag;
   logic [2:0]  e4_slot;
-  logic [2:0][4:0] e4_count_q;                 // normalize shifter halves, exponent
+  logic [8:0][4:0] e4_count_q;                 // normalize shift, 4 bits per copy, exponent
+  logic [4:0]      e4_int_q;                   // unshifted integer, 7 bits per copy, exponent
 
   always_ff @(posedge stage_clk[4]) begin
     e4_l_sign <= e3_l_sign;
     e4_l_exp <= e3_l_exp;
     e4_sum <= sum;
     e4_sub <= e3_sub;
-    e4_int <= e3_int;
     e4_nan <= e3_nan;
     e4_inf <= e3_inf;
     e4_inf_sign <= e3_inf_sign;
@@ -603,23 +641,22 @@ module anvil_pe_execute
     e4_slot <= e3_slot;
   end
 
-  anvil_exec_copy #(.WIDTH(5), .COPIES(3)) e4_count_copy (.clk(stage_clk[4]), .d(norm_count), .q(e4_count_q));
+  anvil_exec_copy #(.WIDTH(5), .COPIES(9)) e4_count_copy (.clk(stage_clk[4]), .d(norm_count), .q(e4_count_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(5)) e4_int_copy (.clk(stage_clk[4]), .d(e3_int), .q(e4_int_q));
 
   // E5 NORMALIZE SHIFT
   logic [5:0][28:0] norm_stage;
   logic        norm_top;
   logic [27:0] norm_mant;
-  logic [9:0]  norm_exp;
-  logic [9:0]  norm_exp_top;
 
   assign norm_stage[0] = e4_sum;
 
   for (genvar level = 0; level < 5; level++) begin : g_norm
     for (genvar i = 0; i < 29; i++) begin : g_bit
       if (i >= (1 << level)) begin : g_move
-        assign norm_stage[level + 1][i] = e4_count_q[i / 15][level] ? norm_stage[level][i - (1 << level)] : norm_stage[level][i];
+        assign norm_stage[level + 1][i] = e4_count_q[i / 4][level] ? norm_stage[level][i - (1 << level)] : norm_stage[level][i];
       end else begin : g_fill
-        assign norm_stage[level + 1][i] = ~e4_count_q[i / 15][level] & norm_stage[level][i];
+        assign norm_stage[level + 1][i] = ~e4_count_q[i / 4][level] & norm_stage[level][i];
       end
     end
   end
@@ -627,14 +664,42 @@ module anvil_pe_execute
   // The anticipated count can be one short, so one more place is shifted here. The leading
   // one itself is not kept. Integer results pass unshifted.
   assign norm_top = norm_stage[5][28];
-  assign norm_mant = (norm_top | e4_int) ? norm_stage[5][27:0] : {norm_stage[5][26:0], 1'b0};
 
-  assign norm_exp = e4_l_exp - {5'h0, e4_count_q[2]};
-  assign norm_exp_top = norm_exp + 10'd1;
+  always_comb begin
+    for (int i = 0; i < 28; i++) begin
+      norm_mant[i] = (norm_top | e4_int_q[i / 7]) ? norm_stage[5][i] : ((i == 0) ? 1'b0 : norm_stage[5][i - 1]);
+    end
+  end
+
+  // E5 EXPONENT CANDIDATES
+  // The exponent after rounding is one of three values, and each is formed with its flush flags
+  // beside the shifter. The top bit and E6 then only select.
+  logic [9:0] norm_exp;
+  logic [9:0] norm_exp_one;
+  logic [9:0] norm_exp_two;
+  logic       norm_up;
+
+  function automatic logic overflows(input logic [9:0] exponent);
+    return ~exponent[9] & (exponent[8:0] >= 9'd255);
+  endfunction
+
+  function automatic logic underflows(input logic [9:0] exponent);
+    return exponent[9] | (exponent[8:0] == 9'd0);
+  endfunction
+
+  assign norm_exp = e4_l_exp - {5'h0, e4_count_q[8]};
+  assign norm_exp_one = norm_exp + 10'd1;
+  assign norm_exp_two = norm_exp + 10'd2;
+  assign norm_up = norm_top & ~e4_int_q[4];
 
   // E5 REGISTER
   logic        e5_l_sign;
-  logic [9:0]  e5_exp;
+  logic [7:0]  e5_exp;
+  logic [7:0]  e5_exp_up;
+  logic        e5_over;
+  logic        e5_over_up;
+  logic        e5_under;
+  logic        e5_under_up;
   logic [27:0] e5_mant;
   logic        e5_zero;
   logic        e5_sub;
@@ -644,11 +709,16 @@ module anvil_pe_execute
   logic        e5_pred;
   logic [3:0]  e5_tag;
   logic [2:0]  e5_slot;
-  logic [2:0]      e5_int_q;                   // result select, 32 bits
+  logic [5:0]      e5_int_q;                   // result select, 6 bits per copy
 
   always_ff @(posedge stage_clk[5]) begin
     e5_l_sign <= e4_l_sign;
-    e5_exp <= (norm_top & ~e4_int) ? norm_exp_top : norm_exp;
+    e5_exp <= norm_up ? norm_exp_one[7:0] : norm_exp[7:0];
+    e5_exp_up <= norm_up ? norm_exp_two[7:0] : norm_exp_one[7:0];
+    e5_over <= norm_up ? overflows(norm_exp_one) : overflows(norm_exp);
+    e5_over_up <= norm_up ? overflows(norm_exp_two) : overflows(norm_exp_one);
+    e5_under <= norm_up ? underflows(norm_exp_one) : underflows(norm_exp);
+    e5_under_up <= norm_up ? underflows(norm_exp_two) : underflows(norm_exp_one);
     e5_mant <= norm_mant;
     e5_zero <= ~norm_top & ~norm_stage[5][27];
     e5_sub <= e4_sub;
@@ -660,7 +730,7 @@ module anvil_pe_execute
     e5_slot <= e4_slot;
   end
 
-  anvil_exec_copy #(.WIDTH(1), .COPIES(3)) e5_int_copy (.clk(stage_clk[5]), .d(e4_int), .q(e5_int_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(6)) e5_int_copy (.clk(stage_clk[5]), .d(e4_int_q[4]), .q(e5_int_q));
 
   // E6 ROUND
   logic        guard;
@@ -668,7 +738,7 @@ module anvil_pe_execute
   logic        round_up;
   logic        round_carry;
   logic [22:0] round_frac;
-  logic [9:0]  round_exp;
+  logic [7:0]  round_exp;
   logic        overflow;
   logic        underflow;
 
@@ -676,11 +746,11 @@ module anvil_pe_execute
   assign round_sticky = e5_mant[3:0] != 4'h0;
   assign round_up = guard & (round_sticky | e5_mant[5]);
   assign {round_carry, round_frac} = {1'b0, e5_mant[27:5]} + {23'h0, round_up};
-  assign round_exp = e5_exp + {9'h0, round_carry};
 
   // The flush test uses the exponent after rounding, as if the exponent were unbounded.
-  assign overflow = ~round_exp[9] & (round_exp[8:0] >= 9'd255);
-  assign underflow = round_exp[9] | (round_exp[8:0] == 9'd0);
+  assign round_exp = round_carry ? e5_exp_up : e5_exp;
+  assign overflow = round_carry ? e5_over_up : e5_over;
+  assign underflow = round_carry ? e5_under_up : e5_under;
 
   // E6 PACK AND SELECT
   logic [31:0] fp_result;
@@ -698,16 +768,16 @@ module anvil_pe_execute
     end else if (underflow) begin
       fp_result = {e5_l_sign, 31'h0};
     end else begin
-      fp_result = {e5_l_sign, round_exp[7:0], round_frac};
+      fp_result = {e5_l_sign, round_exp, round_frac};
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       if (i < 24) begin
-        next_result[i] = e5_int_q[i / 11] ? e5_mant[i + 4] : fp_result[i];
+        next_result[i] = e5_int_q[i / 6] ? e5_mant[i + 4] : fp_result[i];
       end else begin
-        next_result[i] = e5_int_q[i / 11] ? e5_exp[i - 24] : fp_result[i];
+        next_result[i] = e5_int_q[i / 6] ? e5_exp[i - 24] : fp_result[i];
       end
     end
   end
@@ -732,5 +802,6 @@ module anvil_pe_execute
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) result_vld == issue_history[6]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(op_vld & is_shift) || (op_reverse_q[0] == (op_code == OP_SHL)));
 
 endmodule
