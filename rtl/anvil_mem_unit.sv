@@ -531,6 +531,8 @@ module anvil_mem_unit #(
   logic [31:0] ar_last;
   logic [63:0] aw_last;
 
+  logic        unarmed;             // high until the first reset
+
   always_ff @(posedge clk) begin
     ar_stalled <= ar_vld && !ar_rdy;
     aw_stalled <= aw_vld && !aw_rdy;
@@ -538,17 +540,25 @@ module anvil_mem_unit #(
     aw_last <= {aw_addr, w_data};
   end
 
-  a_busy_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for the first reset, because a start with every flop at one looks like a
+  // running unit with full tables. The flag is stored inverted so that such a start disarms it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unarmed <= 1'b0;
+    end
+  end
+
+  a_busy_entry: assert property (@(posedge clk) disable iff (!rst_n || unarmed)
     !(in_vld && in_busy));
-  a_ar_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ar_held: assert property (@(posedge clk) disable iff (!rst_n || unarmed)
     !ar_stalled || (ar_vld && ar_addr == ar_last));
-  a_aw_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_aw_held: assert property (@(posedge clk) disable iff (!rst_n || unarmed)
     !aw_stalled || (aw_vld && {aw_addr, w_data} == aw_last));
-  a_read_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_expected: assert property (@(posedge clk) disable iff (!rst_n || unarmed)
     !r_vld || r_stale || fifo_count != '0);
-  a_response_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_response_expected: assert property (@(posedge clk) disable iff (!rst_n || unarmed)
     !b_vld || b_stale || writes_out != '0);
-  a_own_endpoint: assert property (@(posedge clk) disable iff (!rst_n)
+  a_own_endpoint: assert property (@(posedge clk) disable iff (!rst_n || unarmed)
     !(|req_vld) || req_tok[column][5:4] == (UNIT ? EP_MEM1 : EP_MEM0));
 
 endmodule
