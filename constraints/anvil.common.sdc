@@ -24,7 +24,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # PORT GROUPS
 set axi_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid* m_axi_bresp* m_axi_arready m_axi_rvalid m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_awvalid m_axi_awid* m_axi_awaddr* m_axi_awlen* m_axi_awsize* m_axi_awburst* m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_bready m_axi_arvalid m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
-set host_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr* reg_wdata*}]
+set host_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set host_outputs [get_ports {reg_ack reg_rdata*}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set test_outputs [get_ports {scan_out*}]

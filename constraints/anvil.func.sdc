@@ -10,6 +10,12 @@ set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
 if {![info exists ::env(TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Both test pins are constant in either mode and change only at the 10 ns
+  # shift period, so the flow gives their trees four cycles rather than
+  # repairing them as functional paths.
+  set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
 }
 
 source constraints/anvil.common.sdc
@@ -37,6 +43,14 @@ set_output_delay {*}$host -min 0 $host_outputs
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay 1066.6 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# Register-port reset
+# reg_rst_n is asynchronous too. It feeds its synchronizer and gates reg_ack
+# directly, so it is bounded by one reg_clk period rather than by the 5 ns
+# budget of the register port, which an input-to-output path can never meet.
+set_input_delay {*}$host 0 [get_ports reg_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
 
 # Test pins
 set_input_delay {*}$core -max 500 $test_inputs

@@ -25,3 +25,8 @@ set_input_delay {*}$host -max 5000 $host_inputs
 set_input_delay {*}$host -min 0 $host_inputs
 set_output_delay {*}$host -max 5000 $host_outputs
 set_output_delay {*}$host -min 0 $host_outputs
+
+# Register-port reset, as in functional mode
+set_input_delay {*}$host 0 [get_ports reg_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]

@@ -9,6 +9,12 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 if {![info exists ::env(TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Both test pins are constant in either mode and change only at the 10 ns
+  # shift period, so the flow gives their trees four cycles rather than
+  # repairing them as functional paths.
+  set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
 }
 
 source constraints/anvil_tile.common.sdc
@@ -36,10 +42,12 @@ set_input_delay {*}$core -min -30 $top_inputs
 set_output_delay {*}$core -max 500 $top_outputs
 set_output_delay {*}$core -min -20 $top_outputs
 
-# The tile_id straps are tied at the top and never change, so they arrive with
-# the reset rather than with a clock edge.
-set_input_delay {*}$core -max 0 $straps
-set_input_delay {*}$core -min -30 $straps
+# The tile_id straps are tied at the top and never change. They feed the
+# route compute combinationally, so they are bounded like a static input, by
+# one period from the pin, and have no hold check.
+set_input_delay {*}$core 0 $straps
+set_max_delay 1066.6 -ignore_clock_latency -from $straps
+set_false_path -hold -from $straps
 
 # Test pins
 set_input_delay {*}$core -max 500 $test_inputs

@@ -1,6 +1,9 @@
 include = "signoff/anvil.limits.toml"
 design = "designs/anvil.json"
 
+[vars]
+tile = "build/flow/anvil_tile/results/asap7/anvil_tile/base"
+
 [files]
 synth = "build/flow/anvil/results/asap7/anvil/base/1_2_yosys.v"
 odb = "build/flow/anvil/results/asap7/anvil/base/6_final.odb"
@@ -27,3 +30,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after floorplan and global placement"
+
+[[macro]]
+name = "anvil_tile"
+lef = "$tile/anvil_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/anvil_tile_slow.lib", typical = "$tile/anvil_tile_typical.lib", fast = "$tile/anvil_tile_fast.lib" }
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "reset pins, synchronized in their own domains; reg_rst_n also holds reg_ack low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_host.request", "u_bridge.u_core.acknowledge", "u_bridge.u_core.ready"]
+reason = "four-phase request and acknowledge levels between reg_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_host.request_we", "u_bridge.u_host.request_addr", "u_bridge.u_host.request_wdata", "u_bridge.u_core.rdata"]
+reason = "held while the request or acknowledge level is high, and read only after its synchronized copy"

@@ -28,3 +28,64 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# PORT BUDGETS
+# One cycle per channel. A sender keeps 300 ps for flop, port buffer and wire (credits 200 ps),
+# the channel takes 60 ps (credits 20 ps), and a receiver's hold margin is the 60 ps of
+# neighbour skew that the clock plan allows.
+[[timing.port]]
+name = ["*_out_vld", "*_out_ext", "*_out_tok*"]
+modes = ["func"]
+output_ns = [-0.02, 0.7666]
+
+[[timing.port]]
+name = ["*_in_vld", "*_in_ext", "*_in_tok*"]
+modes = ["func"]
+input_ns = [-0.03, 0.36]
+
+[[timing.port]]
+name = ["*_out_crd"]
+modes = ["func"]
+output_ns = [-0.02, 0.8666]
+
+[[timing.port]]
+name = ["*_in_crd"]
+modes = ["func"]
+input_ns = [-0.03, 0.22]
+
+# Broadcast from the top's flops over up to 250 um of repeated wire
+[[timing.port]]
+name = ["rst_n", "cfg_vld", "cfg_we", "cfg_addr*", "cfg_wdata*", "count_en", "iter_oldest*", "iter_window*"]
+modes = ["func"]
+input_ns = [-0.03, 0.5]
+
+[[timing.port]]
+name = ["cfg_rdata*", "cfg_rvld", "busy"]
+modes = ["func"]
+output_ns = [-0.02, 0.5]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.03, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.02, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.03, 5.0]
+output_ns = [-0.02, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tied at the top to the tile's position and never changes while clk runs"

@@ -2,7 +2,7 @@ export DESIGN_NAME = anvil
 export DESIGN_NICKNAME = anvil
 export PLATFORM = asap7
 export WORK_HOME = build/flow/anvil
-export NUM_CORES = 8
+export NUM_CORES = 4
 
 # SOURCES
 export VERILOG_FILES = rtl/anvil_pkg.sv $(filter-out rtl/anvil_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -41,12 +41,20 @@ export MACRO_PLACEMENT_TCL = flow/anvil/macros.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
 export FOOTPRINT_TCL = flow/anvil/pins.tcl
 export PDN_TCL = flow/anvil/pdn.tcl
+export POST_FLOORPLAN_TCL = scripts/flow/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/anvil/post_global_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = scripts/flow/connect_supplies.tcl
+
+# Top chain k runs through the four chains of tile k first, then through the
+# top's own flops of strip k.
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_START = u_tile_%d/scan_out[3]
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

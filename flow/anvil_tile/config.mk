@@ -26,6 +26,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # FLOORPLAN
 export TILE_UTILIZATION = 58
@@ -42,7 +43,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.64
-export POST_GLOBAL_PLACE_TCL = scripts/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/anvil_tile/post_global_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = scripts/flow/connect_supplies.tcl
 
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1

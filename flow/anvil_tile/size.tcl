@@ -8,9 +8,19 @@ proc master_area {master} {
 }
 
 # CELL AREA WITH SCAN FLOPS
+# REMOVE_ABC_BUFFERS takes every synthesis buffer out right after this step,
+# so buffers count only when they stay.
+set drop_buffers [expr {[info exists ::env(REMOVE_ABC_BUFFERS)] && $::env(REMOVE_ABC_BUFFERS)}]
+set buffer_masters {}
+foreach cell [get_lib_cells */BUF*] {
+  if {[$cell is_buffer]} {
+    dict set buffer_masters [get_name $cell] 1
+  }
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {$drop_buffers && [dict exists $buffer_masters [$master getName]]} continue
   set twin [expr {[dict exists $twins [$master getName]] ? [dict get $twins [$master getName]] : ""}]
   if {$twin ne ""} {
     set master [$db findMaster $twin]

@@ -211,7 +211,11 @@ if {$level eq "anvil_tile"} {
   set target [setting $config TILE_UTILIZATION]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  if {$target eq "" || abs($utilization - $target) > 1.5} {
+  # The target holds at global placement. Repair adds cells after it, so a
+  # later database only reports the figure.
+  if {![string match *3_3_place_gp.odb $database]} {
+    pass [format "utilization: %.1f%% in [file tail $database], target %s%% at global placement" $utilization $target]
+  } elseif {$target eq "" || abs($utilization - $target) > 1.5} {
     fail [format "utilization: %.1f%% at global placement, target %s%% within 1.5" $utilization $target]
   } else {
     pass [format "utilization: %.1f%% at global placement, target %s%%" $utilization $target]
@@ -312,6 +316,12 @@ proc chain_next {net scan_masters} {
     set master [$inst getMaster]
     if {[[$iterm getMTerm] getName] eq "SI" && [$master getName] in $scan_masters} {
       lappend found [list flop $inst]
+    } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+      # A hardened block's chain k runs from its scan_in[k] to its scan_out[k]
+      set output [$inst findITerm "scan_out\[$index\]"]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[chain_next [$output getNet] $scan_masters]
+      }
     } elseif {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -81,11 +81,31 @@ proc chain_end_net {block name} {
   }
 }
 
+# Chain k starts at scan_in[k], or with SCAN_CHAIN_START (a format such as
+# u_tile_%d/scan_out[3]) at the last chain output of a hardened block, so
+# that the block's own chains run first.
+proc chain_start_net {block chain} {
+  if {![info exists ::env(SCAN_CHAIN_START)]} {
+    return [port_net $block "scan_in\[$chain\]"]
+  }
+  set pin_name [format $::env(SCAN_CHAIN_START) $chain]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 916 "scan stitch: no pin $pin_name"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_start_$chain"]
+    $iterm connect $net
+  }
+  return $net
+}
+
 # STITCH
 # SDFH has only QN, so every chain inverts at each flop.
 set chain 0
 foreach order $chains {
-  set net [port_net $block "scan_in\[$chain\]"]
+  set net [chain_start_net $block $chain]
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net

@@ -1,0 +1,2 @@
+source scripts/flow/scan_stitch.tcl
+source scripts/flow/connect_supplies.tcl
