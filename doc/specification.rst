@@ -599,3 +599,58 @@ results at the ports and registers against values generated with the model. RTL 
 what the ports cannot show: credit return within 3 cycles, one token per cycle on a link with
 credits in hand, one-cycle match and pick, no two valid entries with the same slot and tag, fixed
 execute latency, no output-queue overflow and no request for a busy reorder-buffer entry.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The credit protocol, the matching table and the memory ordering were model-checked in Murphi
+(``murphi/``, run by ``make model`` outside CI) before their RTL was written or, for the table,
+before it was frozen. Each model runs at the smallest size at which requests collide and fails
+on the mutants that remove one of its rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Left out
+   * - ``credit_link.m``
+     - Two senders into one output, three-entry buffer, eight sequence numbers
+     - 16,523
+     - Token contents, routing, the L-port eject and its two PE credits, five-way arbitration,
+       reset, clock gating
+   * - ``matching_table.m``
+     - One PE, three entries, queue of three, two cycles from pick to queue, five programs
+     - 1,769
+     - Data values, the switch and links, STEER, NOP, configuration writes, collectors and
+       memory units in retirement
+   * - ``memory_order.m``
+     - Messages of one unit, 2 tags, 2 sequence numbers, 2 addresses, window 2, 3 iterations
+     - 746,356
+     - A second unit, master arbitration, collectors, byte lanes, reset and run start, error
+       responses
+   * - ``memory_pipeline.m``
+     - The unit cycle by cycle at the same size, read limit 2
+     - 2,418,292
+     - The same, and requests are offered one per cycle instead of through four columns
+
+The models settled these points, which the RTL follows:
+
+- The credit flop is set by the pop, at the edge at which the token moves to the output
+  register. A push into a full buffer is an error even when an entry leaves at the same edge.
+  Back-pressure acts on the grant, and the round-robin pointer moves only on a grant. A head
+  never loses arbitration twice in a row.
+- TAGINC admission is measured from the new tag. Measured from the old one, a loop whose retire
+  token leaves before its TAGINC waits forever once its own iteration has retired.
+- The reserved entry helps only above the window bound. With W x two-input slots at most
+  ``MT_DEPTH`` - 1 the table never fills with half-pairs, and the bound is what prevents the
+  hang.
+- A one-input chain deadlocked in the model when the output queue had no more places than the
+  cycles from pick to queue. The design has eight places against seven cycles, and the queue
+  must keep at least one place more than that latency.
+- A memory unit finishes an iteration through a store or a skip only when no load token of it
+  is still on its way out, so ``finished`` counts iterations in order.
+
+Each counterexample became a testbench case (runs ``credits``, ``matching``, ``memory`` and
+``window``).
