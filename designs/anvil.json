@@ -87,6 +87,7 @@
   "spec": "doc/specification.rst",
   "model": "model/anvil_model.py",
   "macros": [
+    "anvil_tile",
     "fakeram_256x64",
     "fakeregfile_64x64"
   ],
