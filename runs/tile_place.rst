@@ -1,0 +1,103 @@
+Tile placement at 1066.6 ps (runs tile-p1 to tile-p4)
+=====================================================
+
+Each run takes ``anvil_tile`` through ORFS synthesis, the project's floorplan, scan swap and
+stitch, global and detailed placement and the flow's placement repair (``make tile-place``, 8
+threads). Figures are at SS with placement parasitics and ideal clocks, from both corners
+loaded, with scan flops, clock gates, 5% derates and 32 ps setup uncertainty in.
+
+Cause and fix
+-------------
+
+tile-p1 (``MT_DEPTH`` 8, commit 26c277d) was 279 ps short before repair. Its worst path ran
+from the partner PE's output-queue flop through the bypass handshake into the target PE's table
+compare, its pick and back into the partner's queue::
+
+    Startpoint: u_pe1/u_output_queue/out_byp_q
+    Endpoint:   u_pe0/u_output_queue/held_q[4]
+    ... u_pe0/u_match_table ... 1289.53 data arrival   -278.92 slack (VIOLATED)
+
+Repair reached -7.8 ps, but only by upsizing along that chain. The PE was reworked (the output
+register's token bits behind their own gate, so the bypass ready drives one enable instead of
+about 50 muxes, and the pick's issue valid computed without the age matrix), ``MT_DEPTH`` was
+set to 4 at trial synthesis, and the execute stages were rebalanced. The sizing script had
+counted synthesis buffers that the flow removes right after it, which left tile-p2 at 54.9% at
+global placement. It now leaves them out, and cells added by placement and repair are
+connected to the supplies after each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - WNS before / after repair (ps)
+     - TNS (ps)
+     - Side (um)
+     - Utilization at global placement
+     - Cells
+     - SLVT
+   * - tile-p1
+     - 26c277d, depth 8
+     - -279 / -7.8
+     - -12.8
+     - 101.52
+     - 57.8%
+     - 43,508
+     - 22.6%
+   * - tile-p2
+     - working tree at depth 4
+     - -9.2 / +6.1
+     - 0
+     - 97.20
+     - 54.9%
+     - 37,624
+     - 23.3%
+   * - tile-p3
+     - working tree, reworked PE and execute
+     - -1.4 / +8.1
+     - 0
+     - 97.20
+     - 57.5%
+     - 38,469
+     - 24.9%
+   * - tile-p4
+     - 0e6d743
+     - after repair -2.0
+     - -5.6
+     - 97.20
+     - 57.5%
+     - 38,468
+     - 24.9% (25.0% at global placement)
+
+tile-p4 is the placement that the top uses. Its global placement ended at an overflow of 0.17
+after 426 iterations. Hold after repair is -0.1 ps with ideal clocks, after 198 hold buffers.
+
+Checks on tile-p4
+-----------------
+
+``scripts/checks/stage_slack.tcl`` on the placed tile::
+
+    u_pe0/u_execute    E2   145   319.4  u_pe0/u_execute/e2_x_exp[6]$_DFF_P_/D
+    u_pe0/u_execute    E3    78   496.3  u_pe0/u_execute/e3_s_window[3]$_DFF_P_/D
+    u_pe0/u_execute    spread E1..E6 176.9 ps
+    u_pe1/u_execute    spread E1..E6 168.3 ps
+    FAIL stage_slack: worst spread 176.9 ps in u_pe0/u_execute, limit 160.0 ps
+
+``scripts/checks/register_sinks.tcl``::
+
+    FAIL register_sinks: 1690 registers, worst 168 sinks (u_pe0/u_execute/result_slot[0]$_DFF_P_), 7 above 16
+
+The unit alone had a spread of 79 ps (run exec-r5); in the tile E2 loses about 140 ps to the
+scan flops, the larger die and the operand register's load. ``result_slot`` selects the slot's
+destinations in the output queue. Both are listed in the pending list. The floorplan check
+(``scripts/flow/check_floorplan.tcl``) passes: pins on their edges and layers with every link
+aligned, clk in the middle of the south edge, four chains of 1,417 and 1,418 flops.
+
+Not as planned
+--------------
+
+- The side is 97.2 um against the plan's 82 um, because the tile has 38,468 cells against the
+  planned 24,000 (runs/trial_synthesis.rst).
+- PE 0 landed in the east half and PE 1 in the west, mirrored from the plan, and the switch's
+  input buffers sit near their edges rather than in one block. Placement is not guided yet.
+- No clock tree, so hold and the clock targets are not judged here.

@@ -1,0 +1,87 @@
+Top placement at 1066.6 ps (runs top-fp1, top-p1 and top-p2)
+============================================================
+
+The top is synthesized with the eight tiles as hardened blocks (the tile's abstract from its
+repaired placement, Liberty written one corner per session), floorplanned by
+``flow/anvil/macros.tcl`` and ``flow/anvil/pins.tcl``, and placed with the flow's placement
+repair (``make top-place``, 4 threads). Figures are at SS with placement parasitics and ideal
+clocks. They rest on the tile's abstract and on SRAM views that are typical only, so they are
+estimates.
+
+Floorplan
+---------
+
+The tiles stand at a pitch of the tile side plus 10.8 um, in two rows above the south strip.
+The channels carry their own tap cells. The six SRAMs stand upright along the south edge with
+their pins facing west, because a rotated bank failed pin access (runs/bank_pin_access.rst), so
+the strip is 47.52 um tall. The die was 448.85 x 278.64 um on the first tile (top-fp1) and is
+431.57 x 270.00 um on the tile at depth 4, against about 370 x 225 um in the plan.
+
+Cause and fix
+-------------
+
+The first placement on tile-p2's views missed by 352 ps, on constraints rather than logic::
+
+    scan_en (in) ... u_collector_1/g_entry[2].entry_data[29]$_DFF_P_/SE   -351.9 slack (VIOLATED)
+    reg_rst_n (in) ... reg_ack (out)                                     -130.3 slack (VIOLATED)
+
+``scan_en`` and ``test_mode`` were timed at the functional period in the flow, where they are
+left free so that shift paths get hold repair. Both are constant in each sign-off mode, so the
+flow now gives them four cycles. ``reg_rst_n`` was budgeted like a register-port input although
+it gates ``reg_ack`` directly. It is asynchronous and is now bounded by one ``reg_clk`` period
+with no hold check, like ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tile views
+     - WNS clk (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells, tiles and SRAMs aside
+     - Utilization
+     - SLVT
+   * - top-p1, first placement
+     - tile-p2
+     - -351.9
+     - -593,259
+     - -7.0
+     - 35,083
+     - 73.3%
+     - 17.4%
+   * - top-p1, final
+     - tile-p2
+     - +2.1
+     - 0
+     - 0.0
+     - 35,049
+     - 73.3%
+     - 17.5%
+   * - top-p2
+     - tile-p4
+     - -0.5
+     - -0.5
+     - 0.0
+     - 35,181
+     - 73.3%
+     - 17.4%
+
+top-p2 (commit 0e6d743) ended global placement at an overflow of 0.19, added 56 hold buffers
+in repair, and passes the floorplan check: macros upright on the south edge, tiles 4 by 2 with
+10.8 um channels, eight chains of 824 flops (the top's own flops, each chain then runs through
+one tile's four chains).
+
+Not checked or open
+-------------------
+
+- A trial global route of top-p1 outside the flow overflowed by 17,970, 14,620 of it on M3,
+  almost all over the lower tile row. The tile views block M1 to M6, the broadcast
+  configuration bus to the upper tiles (``cfg_wdata``, ``cfg_addr``) and ``clk`` have only the
+  10.8 um channels, and the router left M7 almost unused. The route to the upper tiles' south
+  pins must be planned before the top is routed.
+- The strip holds 35,181 cells against the plan's 15,000 for the top's own logic, at 73%
+  utilization with the macros.
+- The top's chains mix ``clk`` and ``reg_clk`` flops without a lockup latch, and scan out is not
+  gated by ``scan_en``.
+- No clock tree, so hold and the clock targets are not judged.
