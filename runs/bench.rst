@@ -1,0 +1,47 @@
+Testbench runs (bench-1 to bench-3) and gate-level runs of the tile (gatesim-1)
+=============================================================================
+
+The testbench runs under ``signoff run --only lock,design,bench`` on both configurations, which
+build the whole RTL with Verilator and run the ten plusargs entries of ``designs/anvil.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Passed
+     - Failed
+     - fires per cycle
+   * - bench-1
+     - a78be74
+     - 9 of 10
+     - ``reset_core``: AXI valids and readies high at the third edge of a low ``rst_n``
+     - 11.93
+   * - bench-2
+     - 223d7d4, ``MT_DEPTH`` 4
+     - 8 of 10
+     - ``matching`` and ``collector`` hang, because their programs used W = 7 with two-input
+       slots
+     - 11.96
+   * - bench-3
+     - 0e6d743
+     - 9 of 10
+     - ``credits``, phase ``credits_fanout``: RETIRED stays 0
+     - 11.96
+
+In bench-1 the AXI master's valid and ready flops reset one edge after the synchronized reset
+fell, so a handshake could complete while the unit was in reset. They are now gated by the
+synchronized reset itself. For bench-2 the case generator was changed to read ``MT_DEPTH`` and
+derive every W from the table bound. bench-3's failure is a design fault (design review, S7)::
+
+    BENCH FAIL 131767.0 ns: credits_fanout_check line 1: 0x1004 stuck at 0x00000000, waiting for 0x00000030
+
+One slot of PE 0 in tile 7 sends both results into its own table while feeder 3 floods it. The
+table fills with fed tokens, the output queue fills with results that wait for an entry, and no
+entry can be picked for want of a queue place. The run stays in and is listed as pending.
+
+gatesim-1 ran the bench on the tile's synthesis netlist (the rest as RTL) from three random
+starts and from all ones, on the netlist of tile-p3. Every run but ``credits`` passed from the
+random starts. From all ones the memory unit's busy-entry assertion fired in the first cycle,
+before the synchronized reset had acted; its checks now wait for the first reset (8deb3a3). The
+final-netlist half of the check did not run, because there is no routed tile yet.
