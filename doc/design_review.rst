@@ -23,8 +23,8 @@ S7 was found by the testbench.
      - The grant counts an arriving credit before it is registered (about 410 ps at SS), so the
        loop closes in three cycles.
      - RTL assertions (credit back within 3 cycles, one token per cycle with credits in hand),
-       the link Murphi model, and the testbench run that streams a feeder at one token per cycle
-       and checks the arrival rate
+       the credit-link Murphi model, and run ``test=credits``, which streams a feeder at one token
+       per cycle and checks the arrival rate
    * - R2
      - A feeder at one token per cycle into an FMA whose other operand loops back. The first
        eight tokens filled the table, the returning operand found no entry, and the links backed
@@ -35,7 +35,7 @@ S7 was found by the testbench.
        programs retire an iteration with a token to endpoint 3, and W x two-input slots of a PE
        is at most ``MT_DEPTH`` - 1. A token never overwrites a present operand, and a request for
        a busy reorder-buffer entry is flagged.
-     - Testbench runs with a feeder far ahead of a loop-carried operand, more than 16 iterations
+     - Runs ``test=window`` and ``test=memory``: a feeder far ahead of a loop-carried operand, more than 16 iterations
        (tag wrap) and ARREADY low for 20 cycles or more, and the matching and memory Murphi
        models
    * - R3
@@ -54,7 +54,7 @@ S7 was found by the testbench.
      - breaks function
      - A store waits for the read data of every earlier load of its unit. A skip request kind
        finishes a sequence number without a transfer.
-     - The memory Murphi model, and the memory run against an AXI slave that reorders reads
+     - The memory Murphi models, and run ``test=memory`` against an AXI slave that reorders reads
        against writes, with store-after-load and load-after-store on one address and a loop whose
        store is skipped in some iterations
    * - R5
@@ -64,7 +64,7 @@ S7 was found by the testbench.
      - breaks function
      - ``rst_n`` is the AXI interface reset (ARESETn), and the memory controller's port is reset
        with it. The integration notes state this.
-     - Testbench runs with each reset alone in mid-traffic, AXI transactions outstanding, and an
+     - Runs ``test=reset_core`` and ``test=reset_reg``: each reset alone in mid-traffic, AXI transactions outstanding, and an
        access in the first cycle after the reset ends (the AXI slave resets with ``rst_n``)
    * - R6
      - A host write of the low half of a word wrote all 64 bits with a zero upper half, and the
@@ -73,7 +73,7 @@ S7 was found by the testbench.
      - breaks function
      - Host writes go through a staging register, and the high-half write commits the word.
        Collectors flush held halves when the run stops.
-     - Register-port run writing and reading bank halves in both orders, and a collector run with
+     - Run ``test=regport`` writing and reading bank halves in both orders, and run ``test=collector`` with
        an odd result count
    * - R7
      - About 5,400 flops and 18,600 gates give 3,435 um\ :sup:`2` with DFFHQNx1, a 77 um side at
@@ -116,7 +116,7 @@ S7 was found by the testbench.
      - breaks function
      - An iteration retires only when its retire token has arrived, every enabled collector has
        written its word and every enabled memory unit has finished all its sequence numbers.
-     - The memory run with AWREADY low for 200 cycles while iterations retire, and the memory
+     - Run ``test=memory`` (phase ``memory_wrap``) with AWREADY low for 200 cycles while iterations retire, and the memory
        Murphi model
    * - S2
      - A loop that advances its tag with TAGINC makes new iterations without a feeder, so the
@@ -125,7 +125,8 @@ S7 was found by the testbench.
      - breaks function
      - The tiles receive ``iter_oldest`` and ``iter_window``, and a TAGINC is picked only when its
        new iteration is admitted.
-     - The run with a TAGINC loop against a long-latency load
+     - Run ``test=window``, a TAGINC loop against a long-latency load, and the matching-table
+       Murphi model
    * - S3
      - The bound W x two-input slots <= ``MT_DEPTH`` left no room for tokens of one-input slots.
        With the table full of half-pairs, the one-input token that would complete them found no
@@ -133,7 +134,8 @@ S7 was found by the testbench.
      - breaks function
      - The last free entry is reserved for one-input tokens, and programs keep W x two-input
        slots <= ``MT_DEPTH`` - 1.
-     - The run with a one-input chain and a delayed second feeder
+     - Run ``test=matching``, a one-input chain through the reserved entry, and the
+       matching-table Murphi model
    * - S4
      - Clock gates opened only on activity, and the activity terms were themselves in reset, so
        flops behind a closed gate saw no edge during the synchronous reset and left it with old
@@ -150,14 +152,14 @@ S7 was found by the testbench.
      - breaks function
      - Collectors place a result by the iteration its tag selects, at (BASE + ``i``) mod 256, and
        hold a half until every expected half of the iteration has arrived.
-     - The collector run with results arriving out of iteration order
+     - Run ``test=collector``, with results arriving out of iteration order
    * - S6
      - ``rst_n`` fell after the core side had done a register write but before the acknowledge
        crossed back. After reset the core side still saw the request level high and wrote again.
      - breaks function
      - A core reset ends the access with ``reg_ack`` and ``reg_rdata`` = 0. After its own reset
        the core side ignores the request level until it has seen it low.
-     - The ``rst_n``-alone run with a register write in flight and an access in the first cycle
+     - Run ``test=reset_core``, with a register write in flight and an access in the first cycle
        after reset
    * - S7
      - One slot sends both results into its own PE's table while its feeder floods the PE

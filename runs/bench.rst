@@ -18,7 +18,7 @@ build the whole RTL with Verilator and run the ten plusargs entries of ``designs
      - ``reset_core``: AXI valids and readies high at the third edge of a low ``rst_n``
      - 11.93
    * - bench-2
-     - 223d7d4, ``MT_DEPTH`` 4
+     - 223d7d4 with ``MT_DEPTH`` 4 in the working tree
      - 8 of 10
      - ``matching`` and ``collector`` hang, because their programs used W = 7 with two-input
        slots
