@@ -184,7 +184,7 @@ admitted, that is when ((``t`` + 1 - oldest tag) mod 16) < W. Until then the ent
 the table and other entries may be picked.
 
 A program must keep W times the two-input slots of each PE at most ``MT_DEPTH`` - 1
-(``MT_DEPTH`` is 8). The last free table entry of a PE is kept for tokens of one-input
+(``MT_DEPTH`` is 4). The last free table entry of a PE is kept for tokens of one-input
 slots.
 
 Feeders

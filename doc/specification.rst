@@ -30,9 +30,10 @@ rejects a token and retries, we use credits.
      - 1
      - 15,000 own, 207,000 in all
 
-The matching-table depth ``MT_DEPTH`` moves the tile size most. It is 8 in the package and is
-set within 4 to 16 after trial synthesis, to come nearest 24,000 cells per tile. It is changed
-in the package only, because a hardened block is instantiated without parameter overrides.
+The matching-table depth ``MT_DEPTH`` moves the tile size most. It was set within 4 to 16 after
+trial synthesis, to come nearest 24,000 cells per tile, and is 4: the tile synthesized to 28,840,
+34,383 and 54,126 generic cells at depths 4, 8 and 16. It is changed in the package only, because
+a hardened block is instantiated without parameter overrides.
 
 
 Tokens and links
@@ -467,6 +468,11 @@ the row and track grid to about 82 um. Sizing on plain flops would give 77 um, a
 shift hold repair (about 109 um\ :sup:`2`) would then leave the placed tile at about 66%. DFFHQx4
 has no scan twin and is kept out of synthesis.
 
+As built, the tile has 38,468 cells and 5,176 um\ :sup:`2` of cells at placement, so the flow
+sizes it from the synthesized cell area, with scan flops counted, to a side of 97.2 um, and it
+reaches 57.5% at global placement (run tile-p4). The output queue with both destinations per
+entry and the copies of the execute controls were not in the estimate above.
+
 Pins are on the edge that faces their neighbour, east and west links on M4 and north and south
 links on M5. Each output sits at the same offset as the opposite edge's input, so neighbours
 connect with straight wires across the channel. Clock, reset, configuration, count, iteration and
@@ -497,7 +503,9 @@ the two reorder buffers in the middle beside the memory units and the AXI pins.
      - 2 tiles x 82 + 2 channels x 10 + strip 30 + 2 edge margins x 6
      - 226
 
-The die is then about 370 x 225 um (1.65:1). Unrotated banks are 42 um tall and would give
+The die is then about 370 x 225 um (1.65:1) by plan. As built, a rotated bank had no pin access
+(its pins lie inside its own M4 obstruction), so the banks stand upright and the strip is 47.52 um
+tall, and with the 97.2 um tile and 10.8 um channels the die is 431.57 x 270.00 um (1.60:1). Unrotated banks are 42 um tall and would give
 1.47:1. The first floorplan includes a pin-access trial on one rotated bank. If it fails, the
 banks stay unrotated and the outline is recorded as a miss.
 
