@@ -215,6 +215,7 @@ module anvil_pe
   logic [31:0] result_data;
   logic [3:0]  result_tag;
   logic [2:0]  result_slot;
+  logic [1:0][SLOTS-1:0] result_slot_select;
   logic        result_pred;
 
   anvil_pe_execute u_execute (
@@ -231,13 +232,15 @@ module anvil_pe
     .result_data  (result_data),
     .result_tag   (result_tag),
     .result_slot  (result_slot),
+    .result_slot_select (result_slot_select),
     .result_pred  (result_pred),
     .busy         (execute_busy)
   );
 
   // OUTPUT QUEUE
   // Destinations are read from the slot when the result returns. STEER keeps dest0 when its
-  // predicate is set and dest1 otherwise.
+  // predicate is set and dest1 otherwise. Each destination is an AND-OR over the slots with its
+  // own one-hot copy of the slot, because a binary index fans out to every mux bit.
   logic  result_steer;
   dest_t result_dest0;
   dest_t result_dest1;
@@ -245,11 +248,15 @@ module anvil_pe
   assign result_steer = slot_q[result_slot].opcode == OP_STEER;
 
   always_comb begin
-    result_dest0 = slot_q[result_slot].dest0;
-    result_dest1 = slot_q[result_slot].dest1;
+    result_dest0 = '0;
+    result_dest1 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      result_dest0 = result_dest0 | ({$bits(dest_t){result_slot_select[0][s]}} & slot_q[s].dest0);
+      result_dest1 = result_dest1 | ({$bits(dest_t){result_slot_select[1][s]}} & slot_q[s].dest1);
+    end
     if (result_steer) begin
-      result_dest0.en = slot_q[result_slot].dest0.en && result_pred;
-      result_dest1.en = slot_q[result_slot].dest1.en && !result_pred;
+      result_dest0.en = result_dest0.en && result_pred;
+      result_dest1.en = result_dest1.en && !result_pred;
     end
   end
 

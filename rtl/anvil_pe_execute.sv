@@ -15,6 +15,7 @@ module anvil_pe_execute
   output logic [31:0] result_data,
   output logic [3:0]  result_tag,
   output logic [2:0]  result_slot,
+  output logic [1:0][SLOTS-1:0] result_slot_select,  // one-hot slot, two copies for the destination lookup
   output logic        result_pred,
   output logic        busy
 );
@@ -334,6 +335,7 @@ module anvil_pe_execute
   logic [23:0]     e1_y_mant_copy;
   logic [1:0][9:0] e1_x_exp_diff;              // exponents for the two differences
   logic [1:0][9:0] e1_y_exp_diff;
+  logic [7:0]      e1_x_low_compare;           // X low bits for the compares
 
   always_ff @(posedge stage_clk[1]) begin
     e1_x_sign <= x_sign;
@@ -372,27 +374,24 @@ module anvil_pe_execute
   anvil_exec_copy #(.WIDTH(34), .COPIES(1)) e1_y_copy (.clk(stage_clk[1]), .d({y_exp, y_mant}), .q({e1_y_exp_copy, e1_y_mant_copy}));
   anvil_exec_copy #(.WIDTH(20), .COPIES(1)) e1_x_diff_copy (.clk(stage_clk[1]), .d({x_exp_low, x_exp}), .q(e1_x_exp_diff));
   anvil_exec_copy #(.WIDTH(10), .COPIES(2)) e1_y_diff_copy (.clk(stage_clk[1]), .d(y_exp), .q(e1_y_exp_diff));
+  anvil_exec_copy #(.WIDTH(8), .COPIES(1)) e1_x_low_copy (.clk(stage_clk[1]), .d(x_low), .q(e1_x_low_compare));
 
   // E2 PRODUCT
+  // X leaves E2 unnormalized, with both exponents, and E3 applies the product top bit. The top
+  // bit settles last in E2 and would otherwise select all 34 X field muxes there.
   logic [15:0] product;
   logic        x_top;
-  logic [9:0]  x_exp_norm;
-  logic [23:0] x_mant_norm;
 
   assign product = e1_x_sum_copy + e1_x_carry;
   assign x_top = product[15];
-  assign x_exp_norm = x_top ? e1_x_exp : e1_x_exp_low;
-  assign x_mant_norm = x_top ? {product, e1_x_low} : {product[14:0], e1_x_low, 1'b0};
 
   // E2 MAGNITUDE COMPARE
-  // Both normalizations of X are compared with Y, and the product top bit picks one.
+  // Both normalizations of X are compared with Y, and E3 picks one by the product top bit.
   logic larger_top;
   logic larger_low;
-  logic x_larger;
 
-  assign larger_top = {~e1_x_exp_copy[9], e1_x_exp_copy[8:0], product, e1_x_low} >= {~e1_y_exp_copy[9], e1_y_exp_copy[8:0], e1_y_mant_copy};
-  assign larger_low = {~e1_x_exp_low[9], e1_x_exp_low[8:0], product[14:0], e1_x_low, 1'b0} >= {~e1_y_exp_copy[9], e1_y_exp_copy[8:0], e1_y_mant_copy};
-  assign x_larger = x_top ? larger_top : larger_low;
+  assign larger_top = {~e1_x_exp_copy[9], e1_x_exp_copy[8:0], product, e1_x_low_compare} >= {~e1_y_exp_copy[9], e1_y_exp_copy[8:0], e1_y_mant_copy};
+  assign larger_low = {~e1_x_exp_low[9], e1_x_exp_low[8:0], product[14:0], e1_x_low_compare, 1'b0} >= {~e1_y_exp_copy[9], e1_y_exp_copy[8:0], e1_y_mant_copy};
 
   // E2 EXPONENT DIFFERENCE
   // The larger operand by magnitude also has the larger exponent, so the shift is the saturated
@@ -454,18 +453,20 @@ module anvil_pe_execute
     int_result[0] = int_result[0] | int_compare;
   end
 
-  // E2 NORMALIZED X
-  // The integer result takes the X fields, and E3 then always picks X as L.
+  // E2 UNNORMALIZED X
+  // The integer result takes the X fields with the top bit forced, and E3 then always picks X as L.
   logic [33:0] x_fields;
 
   always_comb begin
     for (int i = 0; i < 34; i++) begin
-      if (i < 24) begin
-        x_fields[i] = e1_int_q[i / 6] ? int_result[i] : x_mant_norm[i];
+      if (i < 8) begin
+        x_fields[i] = e1_int_q[i / 6] ? int_result[i] : e1_x_low[i];
+      end else if (i < 24) begin
+        x_fields[i] = e1_int_q[i / 6] ? int_result[i] : product[i - 8];
       end else if (i < 32) begin
-        x_fields[i] = e1_int_q[i / 6] ? int_result[i] : x_exp_norm[i - 24];
+        x_fields[i] = e1_int_q[i / 6] ? int_result[i] : e1_x_exp[i - 24];
       end else begin
-        x_fields[i] = ~e1_int_q[i / 6] & x_exp_norm[i - 24];
+        x_fields[i] = ~e1_int_q[i / 6] & e1_x_exp[i - 24];
       end
     end
   end
@@ -473,6 +474,7 @@ module anvil_pe_execute
   // E2 REGISTER
   logic        e2_x_sign;
   logic [9:0]  e2_x_exp;
+  logic [9:0]  e2_x_exp_low;
   logic [23:0] e2_x_mant;
   logic        e2_y_sign;
   logic [9:0]  e2_y_exp;
@@ -484,13 +486,16 @@ module anvil_pe_execute
   logic        e2_pred;
   logic [3:0]  e2_tag;
   logic [2:0]  e2_slot;
-  logic [14:0]     e2_larger_q;                // operand swap, 4 bits per copy
+  logic [12:0]     e2_top_q;                   // X normalization, 4 bits per copy, then swap selects
+  logic [14:0]     e2_larger_top_q;            // operand swap, 4 bits per copy
+  logic [14:0]     e2_larger_low_q;
   logic [8:0][4:0] e2_align_q;                 // alignment shift, 4 bits per copy, sticky mask
   logic [2:0]      e2_sub_q;                   // subtrahend inversion, 10 bits per copy
 
   always_ff @(posedge stage_clk[2]) begin
     e2_x_sign <= e1_x_sign;
     e2_x_exp <= x_fields[33:24];
+    e2_x_exp_low <= e1_x_exp_low;
     e2_x_mant <= x_fields[23:0];
     e2_y_sign <= e1_y_sign;
     e2_y_exp <= e1_y_exp;
@@ -504,27 +509,48 @@ module anvil_pe_execute
     e2_slot <= e1_slot;
   end
 
-  anvil_exec_copy #(.WIDTH(1), .COPIES(15)) e2_larger_copy (.clk(stage_clk[2]), .d(x_larger | e1_int), .q(e2_larger_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(13)) e2_top_copy (.clk(stage_clk[2]), .d(x_top | e1_int), .q(e2_top_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(15)) e2_larger_top_copy (.clk(stage_clk[2]), .d(larger_top | e1_int), .q(e2_larger_top_q));
+  anvil_exec_copy #(.WIDTH(1), .COPIES(15)) e2_larger_low_copy (.clk(stage_clk[2]), .d(larger_low | e1_int), .q(e2_larger_low_q));
   anvil_exec_copy #(.WIDTH(5), .COPIES(9)) e2_align_copy (.clk(stage_clk[2]), .d(align_amount), .q(e2_align_q));
   anvil_exec_copy #(.WIDTH(1), .COPIES(3)) e2_sub_copy (.clk(stage_clk[2]), .d(~e1_int & (e1_x_sign ^ e1_y_sign)), .q(e2_sub_q));
+
+  // E3 X NORMALIZE
+  logic [33:0] x_norm;
+  logic [14:0] larger;
+
+  always_comb begin
+    for (int i = 0; i < 34; i++) begin
+      if (i == 0) begin
+        x_norm[i] = e2_top_q[0] & e2_x_mant[0];
+      end else if (i < 24) begin
+        x_norm[i] = e2_top_q[i / 4] ? e2_x_mant[i] : e2_x_mant[i - 1];
+      end else begin
+        x_norm[i] = e2_top_q[i / 4] ? e2_x_exp[i - 24] : e2_x_exp_low[i - 24];
+      end
+    end
+    for (int group = 0; group < 15; group++) begin
+      larger[group] = e2_top_q[9 + group / 4] ? e2_larger_top_q[group] : e2_larger_low_q[group];
+    end
+  end
 
   // E3 OPERAND SWAP
   logic        l_sign;
   logic [33:0] l_fields;
   logic [23:0] s_mant;
 
-  assign l_sign = e2_larger_q[14] ? e2_x_sign : e2_y_sign;
+  assign l_sign = larger[14] ? e2_x_sign : e2_y_sign;
 
   always_comb begin
     for (int i = 0; i < 34; i++) begin
       if (i < 24) begin
-        l_fields[i] = e2_larger_q[i / 4] ? e2_x_mant[i] : e2_y_mant[i];
+        l_fields[i] = larger[i / 4] ? x_norm[i] : e2_y_mant[i];
       end else begin
-        l_fields[i] = e2_larger_q[i / 4] ? e2_x_exp[i - 24] : e2_y_exp[i - 24];
+        l_fields[i] = larger[i / 4] ? x_norm[i] : e2_y_exp[i - 24];
       end
     end
     for (int i = 0; i < 24; i++) begin
-      s_mant[i] = e2_larger_q[(34 + i) / 4] ? e2_y_mant[i] : e2_x_mant[i];
+      s_mant[i] = larger[(34 + i) / 4] ? e2_y_mant[i] : x_norm[i];
     end
   end
 
@@ -790,6 +816,8 @@ module anvil_pe_execute
     result_pred <= e5_pred;
   end
 
+  anvil_exec_copy #(.WIDTH(SLOTS), .COPIES(2)) result_slot_copy (.clk(stage_clk[6]), .d(SLOTS'(1) << e5_slot), .q(result_slot_select));
+
   // ASSERTIONS
   logic [6:0] issue_history;
 
@@ -802,6 +830,7 @@ module anvil_pe_execute
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) result_vld == issue_history[6]);
+  assert property (@(posedge clk) disable iff (!rst_n) !result_vld || (result_slot_select[0] == SLOTS'(1) << result_slot && result_slot_select[1] == result_slot_select[0]));
   assert property (@(posedge clk) disable iff (!rst_n) !(op_vld & is_shift) || (op_reverse_q[0] == (op_code == OP_SHL)));
 
 endmodule
