@@ -87,6 +87,16 @@ run has reached the clock tree, routing or DRC yet.
      - not run
      - 5,176
      - tile_place.rst
+   * - tile-p5
+     - 8e73103
+     - detailed placement
+     - +6.8
+     - 0
+     - -41.9 (before hold repair)
+     - not recorded
+     - not run
+     - 5,196
+     - tile_place.rst
    * - top-p1
      - on tile-p2 views
      - placement repair

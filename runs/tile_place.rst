@@ -1,4 +1,4 @@
-Tile placement at 1066.6 ps (runs tile-p1 to tile-p4)
+Tile placement at 1066.6 ps (runs tile-p1 to tile-p5)
 =====================================================
 
 Each run takes ``anvil_tile`` through ORFS synthesis, the project's floorplan, scan swap and
@@ -92,6 +92,65 @@ scan flops, the larger die and the operand register's load. ``result_slot`` sele
 destinations in the output queue. Both are listed in the pending list. The floorplan check
 (``scripts/flow/check_floorplan.tcl``) passes: pins on their edges and layers with every link
 aligned, clk in the middle of the south edge, four chains of 1,417 and 1,418 flops.
+
+tile-p5 (8e73103)
+-----------------
+
+E2 lost its slack in the tile because the product's top bit, once settled, selected all 34 X
+field muxes through one buffer. E2 now registers X unnormalized, with 13 copies of the top bit
+and both magnitude compares registered in 15 copies each, and E3 normalizes X and picks the
+compare. ``result_slot`` fanned out in the PE's own destination lookup (``slot_q[result_slot]``),
+not in the output queue. The execute unit now hands the PE two registered one-hot copies of the
+slot, and the binary slot drives only the STEER test. tile-p5 ran the same configuration through
+detailed placement, in a separate work folder with 4 threads. Its picture is
+``anvil_tile_place.png``, drawn by ``scripts/flow/layout_dump.tcl`` and
+``scripts/flow/layout_picture.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage slack (ps)
+     - E1
+     - E2
+     - E3
+     - E4
+     - E5
+     - E6
+     - Spread
+   * - tile-p4, PE 0
+     - 431.8
+     - 319.4
+     - 496.3
+     - 474.8
+     - 456.1
+     - 434.5
+     - 176.9
+   * - tile-p5, PE 0
+     - 434.7
+     - 430.3
+     - 465.8
+     - 472.7
+     - 400.9
+     - 418.6
+     - 71.8
+   * - tile-p5, PE 1
+     - 429.1
+     - 424.2
+     - 476.4
+     - 527.5
+     - 457.6
+     - 451.6
+     - 103.3
+
+::
+
+    PASS stage_slack: worst spread 103.3 ps in u_pe1/u_execute, limit 160.0 ps
+    PASS register_sinks: 1814 registers, worst 16 sinks (u_pe0/u_execute/e4_count_copy/q[44]$_DFF_P_), 0 above 16
+
+tile-p5's worst setup slack is +6.8 ps at SS before placement repair, at 57.9% utilization and
+24.9% SLVT. Its hold (-41.9 ps) is before the repair step, which tile-p5 did not run. Earlier
+trials moved the spread by up to 100 ps between nearly identical netlists, so PE 1's 57 ps of
+margin is not a robust one. The top was placed on tile-p4's views, not on tile-p5's.
 
 Not as planned
 --------------

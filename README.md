@@ -10,7 +10,7 @@ one-cycle match-and-pick stage and fires them into a six-stage BF16/FP32 and int
 pipeline. The PE pipeline, the pod bypass and the memory ordering follow "The WaveScalar
 Architecture" (Swanson et al.), with credits in place of reject and retry.
 
-![Placed tile](runs/anvil_tile_place.png)
+![Placed tile, run tile-p5: PE 0 in reds and orange, PE 1 in blues, the switch in green](runs/anvil_tile_place.png)
 
 The design is not signed off. It has been taken through placement at both levels; clock trees,
 routing and the whole sign-off run are the next work.
@@ -24,13 +24,13 @@ and on SRAM models with typical views only, so they are estimates. The runs are 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | -2.0 ps tile, -0.5 ps top, after placement repair | tile-p4, top-p2 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +6.8 ps at detailed placement (tile-p5), -2.0 ps after placement repair (tile-p4); top -0.5 ps after placement repair | tile-p5, tile-p4, top-p2 |
 | Hold at SS and FF | slack >= 0 | not measured, no clock tree | |
 | Tile utilization at global placement | 58% with scan flops | 57.5% | tile-p4 |
 | SLVT share | at most 25% of cells | 24.9% tile, 17.4% top | tile-p4, top-p2 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
-| Stage slack spread | within 160 ps | 176.9 ps in the tile, 79.3 ps in the unit alone (miss) | tile-p4, exec-r5 |
-| Pipeline register sinks | at most 16 after routing | 168 at placement, `result_slot` (miss) | tile-p4 |
+| Stage slack spread | within 160 ps | 103.3 ps on the placed tile | tile-p5 |
+| Pipeline register sinks | at most 16 after routing | 16 at placement, not routed | tile-p5 |
 | Match, pick and clear | one cycle | one cycle (assertion), placed tile meets 1066.6 ps | bench, tile-p4 |
 | Credit return | within 3 cycles | 3 cycles (assertion), 0.998 tokens per cycle per link | bench `test=credits` |
 | Clock skew across the hierarchy | at most 100 ps | not built | |
@@ -89,8 +89,6 @@ What is open stands in `signoff/pending`:
 - Run `credits` fails on a deadlock of the pod bypass: a slot that sends both results into its
   own PE while its feeder floods the PE stops the PE (design review, S7). Coverage and mutants
   need every run to pass and are not yet in CI.
-- The execute stages spread 176.9 ps on the placed tile against 160 ps, and `result_slot` drives
-  168 sinks.
 - The die is 431.6 x 270.0 um: a rotated bank has no pin access, so the banks stand upright,
   and the tile is larger than planned.
 - A trial global route of the top overflowed over the lower tile row. The route of the upper
