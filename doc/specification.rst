@@ -660,5 +660,5 @@ The models settled these points, which the RTL follows:
 - A memory unit finishes an iteration through a store or a skip only when no load token of it
   is still on its way out, so ``finished`` counts iterations in order.
 
-Each counterexample became a testbench case (runs ``credits``, ``matching``, ``memory`` and
-``window``).
+Each counterexample became a testbench case (runs ``credits``, ``matching``, ``memory``,
+``window`` and ``workload``).

@@ -465,6 +465,11 @@ module anvil_tb;
              fires_b - fires_a, real'(first_b + last_b - first_a - last_a) / 2.0);
 
     run_script("workload_check");
+
+    // column 0 again, with feeder 1 taking the north link of tile (0,0)
+    run_script("workload_hold_setup");
+    write(CONTROL, 1);
+    run_script("workload_hold_check");
   endtask
 
   // OPERATIONS
@@ -494,6 +499,23 @@ module anvil_tb;
       read(bank_reg($urandom_range(3), 200 + $urandom_range(40), $urandom_range(1)), data);
     end
     run_script("matching_check");
+
+    // B over the pod bypass, behind A
+    run_script("matching_peer_setup");
+    write(CONTROL, 1);
+    for (int poll = 0; poll < 40; poll++) begin
+      read(RETIRED, data);
+      if (data[15:0] >= 40) begin
+        break;
+      end
+      read(bank_reg(1, 200 + $urandom_range(40), $urandom_range(1)), data);
+    end
+    run_script("matching_peer_check");
+    read(tile_reg(0, STALLS0), data);
+    $display("matching: tile 0 PE 0 waited %0d cycles for an entry", data);
+    if (data == 0) begin
+      fail("tile 0 PE 0 counted no stall with its A halves filling the table");
+    end
   endtask
 
   // CREDITS AND BACK-PRESSURE
@@ -703,6 +725,12 @@ module anvil_tb;
     run_script("window_late_setup");
     write(CONTROL, 1);
     run_script("window_late_check");
+
+    for (int window = 1; window <= 2; window++) begin
+      run_script($sformatf("window_loop%0d_setup", window));
+      write(CONTROL, 1);
+      run_script($sformatf("window_loop%0d_check", window));
+    end
   endtask
 
   // COLLECTOR

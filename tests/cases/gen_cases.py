@@ -11,7 +11,7 @@ sys.path.insert(0, str(HERE.parents[1]))
 
 from model.anvil_model import (  # noqa: E402
     EP_COLLECTOR, EP_MEM0, EP_MEM1, EP_WINDOW, OP_ADD, OP_AND, OP_EQ, OP_FADD, OP_FMA, OP_FMUL, OP_LT,
-    OP_LTU, OP_OR, OP_SHL, OP_SHR, OP_SRA, OP_STEER, OP_SUB, OP_TAGINC, OP_XOR, Dest, Slot,
+    OP_LTU, OP_NOP, OP_OR, OP_SHL, OP_SHR, OP_SRA, OP_STEER, OP_SUB, OP_TAGINC, OP_XOR, Dest, Slot,
     ext_dst, fma, pe_dst, simulate, workload_feeder_dest, workload_slots, workload_word,
 )
 
@@ -289,6 +289,60 @@ def gen_workload(rng):
     return setup, check
 
 
+# Column 0 runs its chains again while feeder 1 streams both halves into slot 7
+# of tile (1,0). Those tokens turn north in tile (0,0) and share that output
+# with the last row-0 step of both chains, which then waits for the link.
+WORKLOAD_HOLD_WORDS = 96
+WORKLOAD_HOLD_BASE = 128
+
+
+def gen_workload_hold(rng):
+    setup = Script("workload_hold_setup")
+    check = Script("workload_hold_check")
+    slots = {
+        key(1, 0, 0, 7): op_slot(OP_XOR, rng.getrandbits(32), to_ext(1, EP_COLLECTOR, 0)),
+        key(1, 0, 1, 7): op_slot(OP_SUB, rng.getrandbits(32), to_ext(1, EP_COLLECTOR, 1)),
+    }
+    setup.program(slots)
+    slots.update(workload_slots())
+    for feeder in (2, 3):
+        setup.write(feeder_reg(feeder, 1), 0)
+    for column in (2, 3):
+        setup.collector(column, 0, 0)
+
+    chain = []
+    for index in range(WORKLOAD_HOLD_WORDS):
+        high = pair(bf16(rng.uniform(-2, 2)), bf16(rng.uniform(-2, 2)))
+        low = pair(bf16(rng.uniform(-2, 2)), bf16(rng.uniform(-2, 2)))
+        chain.append(word64(high, low))
+    stream = [rng.getrandbits(64) for _ in range(WORKLOAD_HOLD_WORDS)]
+    for index in range(WORKLOAD_HOLD_WORDS):
+        setup.bank_write(0, index, chain[index])
+        setup.bank_write(1, index, stream[index])
+    dest_lo, dest_hi = workload_feeder_dest(0)
+    feeds = {
+        0: (Dest(dest_lo & 0xFF), Dest(dest_hi & 0xFF), chain),
+        1: (to_pe(1, 0, 0, 7), to_pe(1, 0, 1, 7), stream),
+    }
+    for feeder, (low_dest, high_dest, _) in feeds.items():
+        setup.feeder(feeder, 0, WORKLOAD_HOLD_WORDS, low_dest, high_dest)
+        setup.collector(feeder, WORKLOAD_HOLD_BASE, 3)
+    assert window_for(slots) == WINDOW_LIMIT
+    setup.write(WINDOW, WINDOW_LIMIT)
+
+    words = run_iterations(slots, feeds, WORKLOAD_HOLD_WORDS)
+    check.poll(RETIRED, WORKLOAD_HOLD_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    for column in (0, 1):
+        check.expect(collector_reg(column, 2), WORKLOAD_HOLD_WORDS, 0xFFFF)
+        for index, value in enumerate(words[column]):
+            if column == 0:
+                assert value == workload_word(chain[index])
+            check.bank_expect(column, WORKLOAD_HOLD_BASE + index, value)
+    return setup, check
+
+
 # FP AND INTEGER OPERATIONS
 FP_MIN_NORMAL = 0x0080_0000
 FP_INF = 0x7F80_0000
@@ -524,6 +578,65 @@ def gen_matching(rng):
         check.expect(tile_reg(4 + column, FIRES0), MATCHING_WORDS)
         check.expect(tile_reg(4 + column, FIRES1), MATCHING_WORDS)
     check.expect(tile_reg(0, TILE_STATUS), 0, 0b1110)
+    return setup, check
+
+
+# A two-input slot on PE 0 of tile (0,0) takes A from the high half of feeder 0
+# and B from a one-input slot on its partner PE, so B always arrives over the
+# pod bypass. Feeder 1 reaches that slot through four slots in tile (0,1), so B
+# lags A and the A halves fill every unreserved entry. W is at the bound. The
+# low half of feeder 0 goes to a TAGINC on the same PE just ahead of each A.
+# Its result is dropped, and its entry stays until the next iteration is
+# admitted, so it holds the reserved entry and the following A must wait.
+MATCHING_PEER_WORDS = 48
+
+
+def gen_matching_peer(rng):
+    setup = Script("matching_peer_setup")
+    check = Script("matching_peer_check")
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_ADD, None, to_pe(0, 0, 0, 1)),
+        key(0, 0, 0, 1): op_slot(OP_XOR, rng.getrandbits(32), to_pe(0, 0, 0, 2)),
+        key(0, 0, 0, 2): op_slot(OP_SUB, rng.getrandbits(32), to_ext(0, EP_COLLECTOR, 1), to_ext(0, EP_WINDOW)),
+        key(0, 0, 0, 3): op_slot(OP_TAGINC, None, to_pe(0, 0, 0, 7)),
+        key(0, 0, 0, 7): op_slot(OP_NOP),
+        key(0, 0, 1, 0): op_slot(OP_XOR, rng.getrandbits(32), to_pe(0, 0, 0, 0, 1)),
+    }
+    for index in range(4):
+        last = index == 3
+        opcode = (OP_ADD, OP_XOR)[index % 2]
+        slots[key(0, 1, 0, index)] = op_slot(opcode, rng.getrandbits(32), to_pe(0, 0, 1, 0) if last
+                                             else to_pe(0, 1, 0, index + 1))
+    for feeder in (2, 3):
+        setup.write(feeder_reg(feeder, 1), 0)
+    for column in (1, 2, 3):
+        setup.collector(column, 0, 0)
+    setup.program(slots)
+    setup.write(tile_reg(0, TILE_CONTROL), 1)
+
+    feeds = {
+        0: (to_pe(0, 0, 0, 3), to_pe(0, 0, 0, 0, 0), [rng.getrandbits(64) for _ in range(MATCHING_PEER_WORDS)]),
+        1: (to_pe(0, 1, 0, 0), None, [rng.getrandbits(32) for _ in range(MATCHING_PEER_WORDS)]),
+    }
+    for feeder, (dest_lo, dest_hi, data) in feeds.items():
+        for index, value in enumerate(data):
+            setup.bank_write(feeder, 128 + index, value)
+        setup.feeder(feeder, 128, MATCHING_PEER_WORDS, dest_lo, dest_hi)
+    setup.collector(0, 0, 2)
+    window = window_for(slots)
+    assert window * two_input_per_pe(slots) == MT_DEPTH - 1, "the window is not at the bound"
+    setup.write(WINDOW, window)
+
+    words = run_iterations(slots, feeds, MATCHING_PEER_WORDS)
+    check.poll(RETIRED, MATCHING_PEER_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    check.expect(collector_reg(0, 2), MATCHING_PEER_WORDS, 0xFFFF)
+    check.expect(tile_reg(0, FIRES0), 4 * MATCHING_PEER_WORDS)
+    check.expect(tile_reg(0, FIRES1), MATCHING_PEER_WORDS)
+    check.expect(tile_reg(0, TILE_STATUS), 0, 0b1110)
+    for index, value in enumerate(words[0]):
+        check.expect(bank_reg(0, index, 1), value >> 32)
     return setup, check
 
 
@@ -1015,6 +1128,67 @@ def gen_window_late(rng):
     return setup, check
 
 
+# The counting loop again at W = 1 and W = 2, with its TAGINC in tile (1,1), so
+# the loop crosses the north and south links of column 1. Every iteration also
+# starts a fan-out tree whose ten tokens take the same north link and end in
+# NOP slots. The retire token still leaves before the TAGINC token.
+WINDOW_LOOP_WORDS = 12
+
+
+def gen_window_loop(rng, window):
+    setup = Script(f"window_loop{window}_setup")
+    check = Script(f"window_loop{window}_check")
+    k = rng.getrandbits(31)
+    slots = {
+        key(0, 1, 0, 0): op_slot(OP_ADD, 3, to_pe(0, 1, 0, 1), to_pe(0, 1, 1, 0)),
+        key(0, 1, 0, 1): op_slot(OP_OR, 0, to_ext(1, EP_WINDOW), to_pe(0, 1, 0, 2)),
+        key(0, 1, 0, 2): op_slot(OP_OR, 0, to_ext(1, EP_COLLECTOR, 0), to_pe(0, 1, 0, 3)),
+        key(0, 1, 0, 3): op_slot(OP_OR, 0, to_pe(0, 1, 0, 5, 0), to_pe(0, 1, 0, 4)),
+        key(0, 1, 0, 4): op_slot(OP_LTU, k + 3 * WINDOW_LOOP_WORDS, to_pe(0, 1, 0, 5, 1)),
+        key(0, 1, 0, 5): op_slot(OP_STEER, None, to_pe(1, 1, 0, 0)),
+        key(1, 1, 0, 0): op_slot(OP_TAGINC, None, to_pe(0, 1, 0, 0)),
+
+        # fan-out tree
+        key(0, 1, 1, 0): op_slot(OP_OR, 0, to_pe(1, 1, 1, 0), to_pe(1, 1, 1, 1)),
+        key(1, 1, 1, 0): op_slot(OP_OR, 0, to_pe(0, 1, 1, 1), to_pe(0, 1, 1, 2)),
+        key(1, 1, 1, 1): op_slot(OP_OR, 0, to_pe(0, 1, 1, 3), to_pe(0, 1, 1, 4)),
+    }
+    for leaf in range(4):
+        slots[key(0, 1, 1, 1 + leaf)] = op_slot(OP_XOR, rng.getrandbits(32), to_pe(1, 1, 1, 4 + leaf),
+                                                to_pe(1, 1, 1, 7 - leaf))
+        slots[key(1, 1, 1, 4 + leaf)] = op_slot(OP_NOP)
+    assert window * two_input_per_pe(slots) <= MT_DEPTH - 1
+
+    for feeder in range(4):
+        setup.write(feeder_reg(feeder, 1), 0)
+    setup.collector(0, 0, 0)
+    setup.memunit(0, 0, [])
+    setup.program(slots)
+    setup.write(tile_reg(5, TILE_CONTROL), 1)
+    setup.bank_write(2, 110, word64(k, 0))
+    setup.feeder(2, 110, 1, None, to_pe(0, 1, 0, 0))
+    setup.collector(1, 224, 1)
+    setup.write(WINDOW, window)
+
+    outputs, _, waiting = simulate(slots, [(k, 0, pe_dst(0, 1, 0, 0, 0), 0)])
+    assert not waiting
+    results = {}
+    for token in outputs:
+        if (token.dst >> 4) & 3 == EP_COLLECTOR:
+            results[token.tag] = token.data
+    assert sum((token.dst >> 4) & 3 == EP_WINDOW for token in outputs) == WINDOW_LOOP_WORDS
+
+    check.poll(RETIRED, WINDOW_LOOP_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    check.expect(tile_reg(5, FIRES0), WINDOW_LOOP_WORDS - 1)
+    check.expect(tile_reg(5, FIRES1), 2 * WINDOW_LOOP_WORDS)
+    for index in range(WINDOW_LOOP_WORDS):
+        assert results[index % 16] == (k + 3 * (index + 1)) & MASK32
+        check.bank_expect(1, 224 + index, k + 3 * (index + 1))
+    return setup, check
+
+
 # COLLECTOR ORDER AND FLUSH
 # Odd values of v take five more hops than even ones, so results reach the
 # collector out of iteration order. The high half is steered away in the last
@@ -1243,6 +1417,10 @@ def main():
     scripts += gen_credits_fanout(rng)
     scripts += gen_memory_wrap(rng)
     scripts += gen_window_late(rng)
+    scripts += gen_matching_peer(rng)
+    scripts += gen_window_loop(rng, 1)
+    scripts += gen_window_loop(rng, 2)
+    scripts += gen_workload_hold(rng)
     for script in scripts:
         script.save()
 
