@@ -97,6 +97,16 @@ run has reached the clock tree, routing or DRC yet.
      - not run
      - 5,196
      - tile_place.rst
+   * - tile-p6
+     - 8e73103
+     - placement repair
+     - +5.2
+     - 0
+     - +0.7
+     - 0.19 (placement)
+     - not run
+     - 5,216
+     - tile_place.rst
    * - top-p1
      - on tile-p2 views
      - placement repair

@@ -1,4 +1,4 @@
-Tile placement at 1066.6 ps (runs tile-p1 to tile-p5)
+Tile placement at 1066.6 ps (runs tile-p1 to tile-p6)
 =====================================================
 
 Each run takes ``anvil_tile`` through ORFS synthesis, the project's floorplan, scan swap and
@@ -102,9 +102,7 @@ and both magnitude compares registered in 15 copies each, and E3 normalizes X an
 compare. ``result_slot`` fanned out in the PE's own destination lookup (``slot_q[result_slot]``),
 not in the output queue. The execute unit now hands the PE two registered one-hot copies of the
 slot, and the binary slot drives only the STEER test. tile-p5 ran the same configuration through
-detailed placement, in a separate work folder with 4 threads. Its picture is
-``anvil_tile_place.png``, drawn by ``scripts/flow/layout_dump.tcl`` and
-``scripts/flow/layout_picture.py``.
+detailed placement, in a separate work folder with 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +146,18 @@ detailed placement, in a separate work folder with 4 threads. Its picture is
     PASS register_sinks: 1814 registers, worst 16 sinks (u_pe0/u_execute/e4_count_copy/q[44]$_DFF_P_), 0 above 16
 
 tile-p5's worst setup slack is +6.8 ps at SS before placement repair, at 57.9% utilization and
-24.9% SLVT. Its hold (-41.9 ps) is before the repair step, which tile-p5 did not run. Earlier
-trials moved the spread by up to 100 ps between nearly identical netlists, so PE 1's 57 ps of
-margin is not a robust one. The top was placed on tile-p4's views, not on tile-p5's.
+24.9% SLVT. Its hold (-41.9 ps) is before the repair step, which tile-p5 did not run.
+
+tile-p6 is the same commit through the whole ``make tile-place``, with the placement repair:
++5.2 ps worst setup slack and +0.7 ps hold at SS (ideal clocks, 190 hold buffers), 57.9% at
+global placement, 24.8% SLVT, 38,597 cells and 5,216 um2. Its checks::
+
+    PASS stage_slack: worst spread 99.6 ps in u_pe1/u_execute, limit 160.0 ps
+    PASS register_sinks: 1814 registers, worst 16 sinks (u_pe0/u_execute/e4_count_copy/q[44]$_DFF_P_), 0 above 16
+
+Earlier trials moved the spread by up to 100 ps between nearly identical netlists, so PE 1's
+60 ps of margin is not a robust one. The picture ``anvil_tile_place.png`` is of tile-p6, drawn
+by ``scripts/flow/layout_dump.tcl`` and ``scripts/flow/layout_picture.py``.
 
 Not as planned
 --------------

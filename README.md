@@ -10,7 +10,7 @@ one-cycle match-and-pick stage and fires them into a six-stage BF16/FP32 and int
 pipeline. The PE pipeline, the pod bypass and the memory ordering follow "The WaveScalar
 Architecture" (Swanson et al.), with credits in place of reject and retry.
 
-![Placed tile, run tile-p5: PE 0 in reds and orange, PE 1 in blues, the switch in green](runs/anvil_tile_place.png)
+![Placed tile, run tile-p6: PE 0 in reds and orange, PE 1 in blues, the switch in green](runs/anvil_tile_place.png)
 
 The design is not signed off. It has been taken through placement at both levels; clock trees,
 routing and the whole sign-off run are the next work.
@@ -24,21 +24,21 @@ and on SRAM models with typical views only, so they are estimates. The runs are 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +6.8 ps at detailed placement (tile-p5), -2.0 ps after placement repair (tile-p4); top -0.5 ps after placement repair | tile-p5, tile-p4, top-p2 |
-| Hold at SS and FF | slack >= 0 | not measured, no clock tree | |
-| Tile utilization at global placement | 58% with scan flops | 57.5% | tile-p4 |
-| SLVT share | at most 25% of cells | 24.9% tile, 17.4% top | tile-p4, top-p2 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +5.2 ps, top -0.5 ps, after placement repair | tile-p6, top-p2 |
+| Hold at SS and FF | slack >= 0 | not measured, no clock tree (+0.7 ps at SS with ideal clocks) | tile-p6 |
+| Tile utilization at global placement | 58% with scan flops | 57.9% | tile-p6 |
+| SLVT share | at most 25% of cells | 24.8% tile, 17.4% top | tile-p6, top-p2 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
-| Stage slack spread | within 160 ps | 103.3 ps on the placed tile | tile-p5 |
-| Pipeline register sinks | at most 16 after routing | 16 at placement, not routed | tile-p5 |
-| Match, pick and clear | one cycle | one cycle (assertion), placed tile meets 1066.6 ps | bench, tile-p4 |
+| Stage slack spread | within 160 ps | 99.6 ps on the placed tile | tile-p6 |
+| Pipeline register sinks | at most 16 after routing | 16 at placement, not routed | tile-p6 |
+| Match, pick and clear | one cycle | one cycle (assertion), placed tile meets 1066.6 ps | bench, tile-p6 |
 | Credit return | within 3 cycles | 3 cycles (assertion), 0.998 tokens per cycle per link | bench `test=credits` |
 | Clock skew across the hierarchy | at most 100 ps | not built | |
 | Clock insertion delay | 595 ps | not built | |
 | Idle over full-load power | at most 15% | not measured | |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | not measured | |
 | Sustained workload | at least 10 fires per cycle | 11.96 | bench `test=workload`, commit 0e6d743 |
-| Tile size | about 24,000 cells | 38,468 cells, 97.2 um side | tile-p4 |
+| Tile size | about 24,000 cells | 38,597 cells, 97.2 um side | tile-p6 |
 | Top's own size | about 15,000 cells | 35,181 cells | top-p2 |
 | Die outline | about 370 x 225 um | 431.6 x 270.0 um (miss) | top-p2 |
 
