@@ -127,3 +127,13 @@ run has reached the clock tree, routing or DRC yet.
      - not run
      - 5,092 own
      - top_place.rst
+   * - top-p3
+     - 8e73103, on tile-p6 views
+     - placement repair
+     - -33.6
+     - -34.3
+     - 0.0
+     - 0.19 (placement)
+     - not run
+     - 5,097 own
+     - top_place.rst

@@ -1,5 +1,5 @@
-Top placement at 1066.6 ps (runs top-fp1, top-p1 and top-p2)
-============================================================
+Top placement at 1066.6 ps (runs top-fp1 and top-p1 to top-p3)
+==============================================================
 
 The top is synthesized with the eight tiles as hardened blocks (the tile's abstract from its
 repaired placement, Liberty written one corner per session), floorplanned by
@@ -66,11 +66,31 @@ with no hold check, like ``rst_n``.
      - 35,181
      - 73.3%
      - 17.4%
+   * - top-p3
+     - tile-p6
+     - -33.6
+     - -34.3
+     - 0.0
+     - 35,206
+     - 73.3%
+     - 17.4%
 
 top-p2 (commit 0e6d743) ended global placement at an overflow of 0.19, added 56 hold buffers
 in repair, and passes the floorplan check: macros upright on the south edge, tiles 4 by 2 with
 10.8 um channels, eight chains of 824 flops (the top's own flops, each chain then runs through
 one tile's four chains).
+
+top-p3 (commit 8e73103) is the top on the current tile. Its worst path is a test input, timed
+in the functional mode because the flow leaves the test pins free::
+
+    Startpoint: scan_in[7] (input port clocked by clk)
+    Endpoint: u_tile_7 (rising edge-triggered flip-flop clocked by clk)
+                          -33.6   slack (VIOLATED)
+
+The tile's abstract asks about 225 ps of setup at its first chain stage, and the port has a
+500 ps budget. Sign-off holds ``scan_en`` at 0 in the functional mode, where this path is a
+scan input into a stage that does not shift. It is within the 53 ps allowed at placement and is
+left for the clock tree, where the tile's chain input gets its real clock arrival.
 
 Not checked or open
 -------------------

@@ -24,10 +24,10 @@ and on SRAM models with typical views only, so they are estimates. The runs are 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +5.2 ps, top -0.5 ps, after placement repair | tile-p6, top-p2 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +5.2 ps, top -33.6 ps (a scan input), after placement repair | tile-p6, top-p3 |
 | Hold at SS and FF | slack >= 0 | not measured, no clock tree (+0.7 ps at SS with ideal clocks) | tile-p6 |
 | Tile utilization at global placement | 58% with scan flops | 57.9% | tile-p6 |
-| SLVT share | at most 25% of cells | 24.8% tile, 17.4% top | tile-p6, top-p2 |
+| SLVT share | at most 25% of cells | 24.8% tile, 17.4% top | tile-p6, top-p3 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
 | Stage slack spread | within 160 ps | 99.6 ps on the placed tile | tile-p6 |
 | Pipeline register sinks | at most 16 after routing | 16 at placement, not routed | tile-p6 |
@@ -39,8 +39,8 @@ and on SRAM models with typical views only, so they are estimates. The runs are 
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | not measured | |
 | Sustained workload | at least 10 fires per cycle | 11.96 | bench `test=workload`, commit 0e6d743 |
 | Tile size | about 24,000 cells | 38,597 cells, 97.2 um side | tile-p6 |
-| Top's own size | about 15,000 cells | 35,181 cells | top-p2 |
-| Die outline | about 370 x 225 um | 431.6 x 270.0 um (miss) | top-p2 |
+| Top's own size | about 15,000 cells | 35,206 cells | top-p3 |
+| Die outline | about 370 x 225 um | 431.6 x 270.0 um (miss) | top-p3 |
 
 ## Layout of the repository
 
