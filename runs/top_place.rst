@@ -89,8 +89,7 @@ in the functional mode because the flow leaves the test pins free::
 
 The tile's abstract asks about 225 ps of setup at its first chain stage, and the port has a
 500 ps budget. Sign-off holds ``scan_en`` at 0 in the functional mode, where this path is a
-scan input into a stage that does not shift. It is within the 53 ps allowed at placement and is
-left for the clock tree, where the tile's chain input gets its real clock arrival.
+scan input into a stage that does not shift. It is within the 53 ps allowed at placement.
 
 Not checked or open
 -------------------
