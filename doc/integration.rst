@@ -1,7 +1,7 @@
 Anvil-CGRA integration notes
 ============================
 
-Anvil-CGRA is a hard macro of about 370 x 225 um (an estimate until the top is placed) that sits
+Anvil-CGRA is a hard macro of 431.6 x 270.0 um (the placed top, run top-p3) that sits
 next to the LPDDR5 memory controller. It has an AXI4 master toward the controller, a slow
 register port toward the host and a scan interface. The ports and registers are specified in the
 interface specification ("Anvil-CGRA interface"). These notes cover what the chip has to provide
@@ -28,9 +28,10 @@ Clocks
 
 Because ``clk`` is the controller's own clock, the AXI port needs no clock crossing. The macro's
 clock tree has a mean insertion delay of 595 ps at SS, within 30 ps, to match the controller's
-tree. The chip's clock tree must deliver ``clk`` to the macro's pin and to the controller's clock
+tree. These are the targets of the macro's tree, which is not built yet. The chip's clock tree must deliver ``clk`` to the macro's pin and to the controller's clock
 pin with matched arrival times, so that the flops on both sides of the AXI interface see the same
-clock and the 430 ps budgets hold. Skew inside the macro is at most 100 ps at every corner.
+clock and the 430 ps budgets hold. Skew inside the macro is to be at most 100 ps at every
+corner.
 
 In scan shift both clocks run at 100 MHz.
 
