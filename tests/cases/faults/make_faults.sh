@@ -11,12 +11,12 @@ mkdir -p "$out"
 
 # STAGE SLACK
 ODB=$odb OUT=$out/stage_moved.odb PREFIX=${STAGE_PREFIX:-u_pe0/u_execute/e3_} \
-  openroad -exit -no_init tests/faults/move_stage.tcl
+  openroad -exit -no_init tests/cases/faults/move_stage.tcl
 
 # REGISTER SINKS
 copies=${COPIES:-'u_pe0/u_execute/e2_larger_copy/q\[0\]$_DFF_P_ u_pe0/u_execute/e2_larger_copy/q\[1\]$_DFF_P_ u_pe0/u_execute/e2_larger_copy/q\[2\]$_DFF_P_ u_pe0/u_execute/e2_larger_copy/q\[3\]$_DFF_P_'}
 ODB=$odb OUT=$out/copies_merged.odb COPIES=$copies \
-  openroad -exit -no_init tests/faults/merge_copies.tcl
+  openroad -exit -no_init tests/cases/faults/merge_copies.tcl
 
 # VT SHARE
 echo "read_db $odb
