@@ -12,7 +12,7 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 
 ![Placed tile, run tile-p6: PE 0 in reds and orange, PE 1 in blues, the switch in green](runs/anvil_tile_place.png)
 
-The design is not signed off. It has been taken through placement at both levels; clock trees,
+The design is not signed off. It has been taken through placement at both levels. Clock trees,
 routing and the whole sign-off run are the next work.
 
 ## Targets
@@ -32,12 +32,12 @@ and on SRAM models with typical views only, so they are estimates. The runs are 
 | Stage slack spread | within 160 ps | 99.6 ps on the placed tile | tile-p6 |
 | Pipeline register sinks | at most 16 after routing | 16 at placement, not routed | tile-p6 |
 | Match, pick and clear | one cycle | one cycle (assertion), placed tile meets 1066.6 ps | bench, tile-p6 |
-| Credit return | within 3 cycles | 3 cycles (assertion), 0.998 tokens per cycle per link | bench `test=credits` |
+| Credit return | within 3 cycles | 3 cycles (assertion), 0.998 tokens per cycle per link in the stream phase (the run fails later, design review S7) | bench `test=credits` |
 | Clock skew across the hierarchy | at most 100 ps | not built | |
 | Clock insertion delay | 595 ps | not built | |
 | Idle over full-load power | at most 15% | not measured | |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | not measured | |
-| Sustained workload | at least 10 fires per cycle | 11.96 | bench `test=workload`, commit 0e6d743 |
+| Sustained workload | at least 10 fires per cycle | 11.96 | bench `test=workload`, commit e8ff624 |
 | Tile size | about 24,000 cells | 38,597 cells, 97.2 um side | tile-p6 |
 | Top's own size | about 15,000 cells | 35,206 cells | top-p3 |
 | Die outline | about 370 x 225 um | 431.6 x 270.0 um (miss) | top-p3 |
