@@ -35,7 +35,7 @@ RTL := rtl/anvil_pkg.sv $(filter-out rtl/anvil_pkg.sv,$(sort $(wildcard rtl/*.sv
 SDC_HELPER := /opt/signoff/sdc.tcl
 TILE_SDC := constraints/anvil_tile.func.sdc constraints/anvil_tile.common.sdc $(SDC_HELPER)
 TOP_SDC := constraints/anvil.func.sdc constraints/anvil.common.sdc $(SDC_HELPER)
-SCAN := scripts/flow/scan_cells.tcl scripts/flow/scan_swap.tcl scripts/flow/scan_stitch.tcl
+SCAN := scripts/flow/scan_cells.tcl scripts/flow/scan_swap.tcl scripts/flow/scan_stitch.tcl scripts/flow/port_buffers.tcl
 
 TILE_SYNTH_INPUTS := $(RTL) $(TILE_SDC) flow/anvil_tile/config.mk
 TILE_FLOORPLAN_INPUTS := $(addprefix flow/anvil_tile/,size.tcl pins.tcl post_floorplan.tcl pdn.tcl post_global_place.tcl) scripts/flow/connect_supplies.tcl $(SCAN)

@@ -51,6 +51,11 @@ export PRE_CTS_TCL = flow/anvil_tile/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/anvil_tile/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# tile-r1 missed setup by 3.0 ps at SS on routed parasitics and the switch's
+# select nets reached 0.352 ns against the 0.32 ns slew limit; the repairs
+# aim short of both limits.
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MAX_ROUTING_LAYER = M6

@@ -1,2 +1,3 @@
 source scripts/flow/scan_stitch.tcl
+source scripts/flow/port_buffers.tcl
 source scripts/flow/connect_supplies.tcl
