@@ -66,6 +66,15 @@ module anvil_tb;
     rst_rise_time = 0;
   end
 
+  // The design's assertions are armed once both resets have been held low
+  // for the whole power-on time. Gate-level runs start from random or all-ones
+  // state, and the reset synchronizers pass nothing before then.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   always @(posedge rst_n) begin
     rst_rise_time = $realtime;
   end
