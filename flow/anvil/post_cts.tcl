@@ -1,12 +1,21 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each pin joins the nearest leaf of the register tree that grew from its
-# own clock net.
+# Each SRAM gets a clock buffer of its own beside its pins, fed from the net
+# that drives the nearest leaf buffer of the register tree. Its pins then see
+# the leaf level's arrival, and no leaf carries the long wire to a macro pin.
+set sram_pins [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
+  dict lappend sram_pins [list $inst_name $net_name] $pin_name
+}
+set sram_buffers 0
+dict for {key pin_names} $sram_pins {
+  lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
-  lassign [$inst getLocation] x y
+  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
   set best ""
   set best_distance 0
   foreach leaf [$block getInsts] {
@@ -19,56 +28,199 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    set net [$block findNet $net_name]
-  } else {
-    set net [[$best findITerm Y] getNet]
+    utl::error FLW 969 "cts: no leaf of $net_name for $inst_name"
   }
-  [$inst findITerm $pin_name] connect $net
-  utl::info FLW 961 "cts: $inst_name/$pin_name on [$net getName]"
+  set master [$best getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_buffers]
+  $buffer setLocation [expr {$x - [$master getWidth] - [ord::microns_to_dbu 2.16]}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  utl::info FLW 961 "cts: $inst_name ([join $pin_names {, }]) on [$buffer getName], beside [$best getName]"
+  incr sram_buffers
 }
 
+# TILE CLOCK TRUNK
+# The tile clock pins sit in the middle of the tiles' south edges, in the two
+# row channels. A buffered H-tree in the channels gives each pin the same wire:
+# from a source above the strip to a centre node in the middle column channel,
+# down and up to a node in each row channel, out to a node in the column
+# channel between each pair of tiles, and on to the two pins.
+set units [$block getDbUnitsPerMicron]
+set channel [expr {round($::env(TILE_CHANNEL) * $units)}]
+set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+proc trunk_node {name x y input_net} {
+  set block [ord::get_db_block]
+  set master $::trunk_master
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+set pins {}
+set clock_net ""
+foreach entry $::tile_clock_pins {
+  lassign $entry inst_name net_name
+  set iterm [[$block findInst $inst_name] findITerm clk]
+  set box [$iterm getBBox]
+  lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  set clock_net [$block findNet $net_name]
+}
+set rows [lsort -integer -unique [lmap pin $pins {lindex $pin 2}]]
+if {[llength $rows] != 2 || [llength $pins] != 8} {
+  utl::error FLW 966 "cts: expected eight tile pins in two rows, found [llength $pins] in [llength $rows]"
+}
+set middle_x [expr {round([::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / 8.0)}]
+set row_y [lmap y $rows {expr {$y - $channel / 2}}]
+set centre_y [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2}]
+
+set source_net [trunk_node clk_trunk_source $middle_x [lindex $row_y 0] $clock_net]
+set centre_net [trunk_node clk_trunk_centre $middle_x $centre_y $source_net]
+foreach y $rows channel_y $row_y row {0 1} {
+  set row_net [trunk_node clk_trunk_row$row $middle_x $channel_y $centre_net]
+  set row_pins [lsort -integer -index 1 [lsearch -all -inline -index 2 $pins $y]]
+  foreach half {0 1} {
+    set pair [lrange $row_pins [expr {2 * $half}] [expr {2 * $half + 1}]]
+    set pair_x [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
+    set pair_net [trunk_node clk_trunk_row${row}_pair$half $pair_x $channel_y $row_net]
+    foreach pin $pair {
+      [lindex $pin 0] connect $pair_net
+    }
+  }
+}
+source scripts/flow/connect_supplies.tcl
+utl::info FLW 967 "cts: trunk of 8 buffers to the tile clock pins"
+
 # INSERTION DELAY
-# The tree is measured as a whole: the top's registers, and each tile's
-# registers at the tile's clock pin plus the tile's own mean insertion. A chain
-# of buffers at the root brings the mean to the plan's 595 ps at SS.
+# The tree is measured as a whole: the strip's registers, and each tile's
+# registers at the tile's clock pin plus the tile's own mean insertion. Delay
+# buffers ahead of the strip's tree bring its registers level with the tiles'
+# registers, and a chain at the root then brings the mean to the plan's 595 ps
+# at SS.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-proc mean_insertion {} {
+proc clock_means {} {
   set handle [open $::env(TILE_VIEWS)/anvil_tile_clock.txt]
   lassign [split [string trim [read $handle]]] - tile_mean - tile_flops
   close $handle
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of [all_registers -edge_triggered] -filter "direction == input && is_clock"] {
-    set arrival [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + $arrival}]
-    incr count
+  set strip_sum 0.0
+  set strip_count 0
+  foreach pin [get_pins -of [all_registers -clock clk -edge_triggered] -filter "direction == input && is_clock"] {
+    if {[get_property [get_cells -of $pin] ref_name] eq "anvil_tile"} continue
+    set strip_sum [expr {$strip_sum + [get_property $pin arrival_max_rise]}]
+    incr strip_count
   }
+  set tile_sum 0.0
+  set tile_count 0
   foreach pin [get_pins u_tile_*/clk] {
-    set arrival [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + ($arrival + $tile_mean) * $tile_flops}]
-    incr count $tile_flops
+    set tile_sum [expr {$tile_sum + [get_property $pin arrival_max_rise] + $tile_mean}]
+    incr tile_count
   }
-  return [expr {$sum / $count}]
+  set strip [expr {$strip_sum / $strip_count}]
+  set tiles [expr {$tile_sum / $tile_count}]
+  set mean [expr {($strip_sum + $tile_sum * $tile_flops) / ($strip_count + $tile_count * $tile_flops)}]
+  return [list $strip $tiles $mean]
 }
 
-set target 595.0
-set mean [mean_insertion]
-utl::info FLW 962 "cts: mean insertion [format %.1f $mean] ps before the root chain"
+# LEAF BALANCE
+# The builder's branches across the wide, flat strip land up to about 110 ps
+# apart, the gated ones included, while a tile's own registers span about
+# 65 ps. Each leaf of registers or SRAMs that comes more than 40 ps before the
+# latest gets delay buffers ahead of its leaf buffer up to that bound. Leaves
+# that feed clock gates are left alone, since the leaves behind the gates are
+# balanced themselves. Two rounds, since a buffer's delay depends on its load.
+proc strip_leaves {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -of [all_registers -clock clk -edge_triggered] -filter "direction == input && is_clock"] {
+    if {[get_property [get_cells -of $pin] ref_name] eq "anvil_tile"} continue
+    set driver [get_cells -of [get_pins -of [get_nets -of $pin] -filter "direction == output"]]
+    if {![string match BUF* [get_property $driver ref_name]]} continue
+    dict lappend arrivals [get_full_name $driver] [get_property $pin arrival_max_rise]
+  }
+  set leaves {}
+  dict for {name values} $arrivals {
+    set sinks [get_pins -of [get_nets -of [get_pins $name/Y]] -filter "direction == input"]
+    if {[llength [get_cells -quiet -of $sinks -filter "ref_name =~ ICG*"]] > 0} continue
+    lappend leaves [list $name [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return $leaves
+}
+
+set balance_step 18.0
+set balance_window 40.0
+set balance_buffers 0
+foreach round {0 1} {
+  set leaves [strip_leaves]
+  set latest [::tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set earliest [::tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  utl::info FLW 971 [format "cts: %d strip leaves from %.1f to %.1f ps" [llength $leaves] $earliest $latest]
+  foreach leaf $leaves {
+    lassign $leaf name arrival
+    set count [expr {int(($latest - $balance_window - $arrival) / $balance_step + 0.5)}]
+    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of [get_pins $name/A]] -load_pins [get_pins $name/A] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name clk_balance -net_name clk_balance
+      incr balance_buffers
+    }
+  }
+  estimate_parasitics -placement
+}
+set leaves [strip_leaves]
+utl::info FLW 972 [format "cts: %d strip leaves from %.1f to %.1f ps after %d balance buffers" [llength $leaves] \
+  [::tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]] [::tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]] $balance_buffers]
+
 set port_box [[$block findBTerm clk] getBBox]
-set port_x [expr {[$port_box xMin] / double([$block getDbUnitsPerMicron])}]
-set port_y [expr {[$port_box yMin] / double([$block getDbUnitsPerMicron]) + 2.0}]
+set port_x [expr {[$port_box xMin] / double($units)}]
+set port_y [expr {[$port_box yMin] / double($units) + 2.0}]
+
+lassign [clock_means] strip tiles mean
+utl::info FLW 962 [format "cts: strip registers %.1f ps, tile registers %.1f ps, mean %.1f ps" $strip $tiles $mean]
+set strip_loads [get_pins -of [get_nets [$clock_net getName]] -filter "direction == input"]
+set strip_loads [lsearch -all -inline -not -exact [lmap pin $strip_loads {get_full_name $pin}] clk_trunk_source/A]
+set strip_net [$clock_net getName]
+set strip_buffers 0
+while {$strip < $tiles - 8.0 && $strip_buffers < 40} {
+  set location [list $port_x [expr {$port_y + 2.0}]]
+  if {$strip_buffers == 0} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $strip_net] -load_pins [get_pins $strip_loads] \
+      -location $location -buffer_name clk_strip_delay -net_name clk_strip
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $strip_net] \
+      -location $location -buffer_name clk_strip_delay -net_name clk_strip
+  }
+  # The resizer numbers the names it is given, so the chain's last net is
+  # found again from the strip's loads.
+  set strip_net [get_full_name [get_nets -of [get_pins [lindex $strip_loads 0]]]]
+  incr strip_buffers
+  estimate_parasitics -placement
+  lassign [clock_means] strip tiles mean
+}
+utl::info FLW 968 [format "cts: strip registers %.1f ps behind %d delay buffers" $strip $strip_buffers]
+
+set target 595.0
 set root_buffers 0
 while {$mean < $target - 12.0 && $root_buffers < 40} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net clk -location [list $port_x $port_y] \
-    -buffer_name clk_root_delay_$root_buffers -net_name clk_root_$root_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$clock_net getName]] -location [list $port_x $port_y] \
+    -buffer_name clk_root_delay -net_name clk_root
   incr root_buffers
   estimate_parasitics -placement
-  set mean [mean_insertion]
+  lassign [clock_means] strip tiles mean
 }
-utl::info FLW 963 "cts: mean insertion [format %.1f $mean] ps with $root_buffers root buffers"
+utl::info FLW 963 [format "cts: mean insertion %.1f ps with %d root buffers (strip %.1f, tiles %.1f)" $mean $root_buffers $strip $tiles]
 
 # REPAIR
 # Port budgets count from the built tree's mean arrival, so the SDC is read
@@ -78,9 +230,8 @@ utl::info FLW 963 "cts: mean insertion [format %.1f $mean] ps with $root_buffers
 # sign-off mode, so the flow drops those paths.
 read_sdc $::env(TOP_SDC)
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
-# Setup repair is bounded: the worst misses are scan inputs into the tiles,
-# which the tree's skew between the strip and the tiles sets and no resizing
-# can mend, and an unbounded repair spent its time on them.
+# Setup repair is bounded to 300 passes, because an unbounded repair on the
+# earlier tree spent hours on endpoints that no resizing could mend.
 estimate_parasitics -placement
 repair_timing_helper -max_passes 300
 detailed_placement

@@ -19,3 +19,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 960 "cts: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# TILE CLOCK PINS
+# The tile pins get their own trunk in the channels after the tree is built,
+# so the builder sees only the strip's registers and clock gates.
+set ::tile_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "anvil_tile"} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 964 "cts: [$inst getName]/clk has no net"
+  }
+  lappend ::tile_clock_pins [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 965 "cts: [llength $::tile_clock_pins] tile clock pins held off the tree"

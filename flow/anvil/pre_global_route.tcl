@@ -2,8 +2,7 @@
 # keeps the same estimate for the clock nets until it has its own.
 set_wire_rc -clock -layer M5
 
-# The repair after global routing is bounded as after the tree, because the
-# scan inputs into the tiles miss by the tree's skew and no resizing mends them.
+# The repair after global routing is bounded as after the tree.
 if {[info commands repair_timing_unbounded] eq ""} {
   rename repair_timing_helper repair_timing_unbounded
   proc repair_timing_helper {args} {
