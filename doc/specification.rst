@@ -331,9 +331,21 @@ Uncertainty is 32 ps for setup and 10 ps for hold. In ``shift`` mode ``scan_en``
 through the synchronizer wrapper and the bridge's held data, and are constrained by maximum delay,
 not cut.
 
-The clock root is at the south centre of the top. A balanced trunk in the channels drives the
-eight tile clock pins and the strip's flops, and the SRAM clock pins are balanced with them. The
-targets are measured flat across both levels:
+The clock root is at the south centre of the top. From there the clock splits into two branches:
+
+- The tile trunk is a buffered H-tree in the channels. A source buffer above the strip drives a
+  centre node in the middle column channel, which drives one node in each row channel. Each of
+  those drives a node in the column channel between two tiles, and that node drives the two
+  tiles' clock pins in the middle of their south edges. Every pin sees the same wire and five
+  buffers.
+- The strip's tree is built by the flow's tree builder, with the tile and SRAM clock pins held
+  off it. Each SRAM then gets a clock buffer of its own, fed beside the nearest register leaf.
+  Leaves that come more than 40 ps before the latest get delay buffers, and a delay chain ahead
+  of the strip's tree brings its registers level with the tiles' registers, which sit at the
+  tile pin plus the tile's own insertion.
+
+A chain of buffers at the root would then bring the mean to its target, if the two branches
+came in short of it. The targets are measured flat across both levels:
 
 - insertion delay 595 ps mean at SS, within 30 ps, to match the memory controller
 - skew at most 100 ps at every corner

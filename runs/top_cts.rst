@@ -55,10 +55,40 @@ the tiles into the strip and the SRAMs need hold buffers::
 A trial that gave the tile pins a net of their own behind one buffer at the root made things
 worse (787.0 ps), because the builder hung that buffer on the strip's tree.
 
-Next
-----
+Fix
+---
 
-The plan's trunk in the channels is needed: the eight tile pins on a tree of their own, built
-and buffered from the root so that they see about 250 ps, and the strip's registers balanced to
-the pins plus the tiles' mean insertion. The flow then adds root buffers up to 595 ps. Routing
-of the top waits for that tree.
+The plan's trunk in the channels replaced the builder's handling of the tile pins (commit
+56f48d6). The tile pins leave the clock net before the tree is built, together with the SRAM
+pins, so the builder sees only the strip. After the tree is built, the hook adds:
+
+- an H-tree of eight BUFx12f in the channels to the tile pins,
+- one clock buffer per SRAM, fed from the net that drives the nearest register leaf,
+- delay buffers ahead of every register leaf that comes more than 40 ps before the latest,
+- a delay chain ahead of the strip's tree, until the strip's registers are level with the tiles'.
+
+Trials on the placed top of top-c1 (placement parasitics, SS) showed two things that shaped the
+hook. With the SRAM pins hung straight on the nearest leaf, those leaves carried the long wire to
+the macro's west edge and came 50 ps late. A first leaf balance, which counted every buffer
+named as a leaf by the builder, missed the leaves behind the clock gates, whose names differ.
+The analysis sessions also have to set the M5 clock wires as the flow does, or the strip's
+spread reads 120 ps where the flow sees 55.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (trial on top-c1's placement, SS)
+     - Builder only, tile pins on the trunk
+     - With SRAM buffers, leaf balance and strip chain
+   * - Tile clock pins
+     - 238 to 239 ps
+     - 238 to 239 ps
+   * - Strip leaves (mean of each leaf's sinks, before the chain)
+     - 324 to 432 ps
+     - 382 to 431 ps, 877 balance buffers
+   * - Strip registers
+     - 375 ps mean
+     - 566 to 622 ps, behind 7 chain buffers
+   * - Mean insertion, tiles counted at pin plus 354.9 ps
+     - 577.6 ps
+     - 593.2 ps

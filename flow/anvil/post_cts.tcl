@@ -230,6 +230,11 @@ utl::info FLW 963 [format "cts: mean insertion %.1f ps with %d root buffers (str
 # sign-off mode, so the flow drops those paths.
 read_sdc $::env(TOP_SDC)
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
+# scan_in reaches only the scan inputs of flops and tiles, which take it only
+# in shift mode, at the 10 ns shift period. The flow gives it the same four
+# cycles as the test pins, rather than buffering 400 um of wire to 1066 ps.
+set_multicycle_path -setup 4 -from [get_ports scan_in*]
+set_multicycle_path -hold 3 -from [get_ports scan_in*]
 # Setup repair is bounded to 300 passes, because an unbounded repair on the
 # earlier tree spent hours on endpoints that no resizing could mend.
 estimate_parasitics -placement
