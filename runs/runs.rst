@@ -189,3 +189,23 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not run
      - not recorded
      - top_cts.rst
+   * - tile-r2
+     - 34ac7f6 (RTL of 0f4ba72)
+     - routed, GDS, whole sign-off
+     - -3.33 (flow, extracted); sign-off setup passes
+     - -3.33
+     - +0.14
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 6,887 (66.8%)
+     - tile_route_r2.rst
+   * - top-c2
+     - 12f8053, on tile-r2's tree views
+     - clock tree and repair
+     - +0.6
+     - 0
+     - -42.9 (shift paths, after 5,960 buffers)
+     - 0 (global route, 4b50a7f)
+     - not run
+     - not recorded
+     - top_cts.rst

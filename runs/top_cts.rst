@@ -92,3 +92,47 @@ spread reads 120 ps where the flow sees 55.
    * - Mean insertion, tiles counted at pin plus 354.9 ps
      - 577.6 ps
      - 593.2 ps
+
+Result (run top-c2)
+-------------------
+
+top-c2 places the top of commit 12f8053 on the views of tile-r2's tree (mean insertion 348.1 ps)
+and builds its tree with the hook above (``make top-cts``, 4 threads, 43 min). The die is now
+457.5 x 283.0 um, since the tile grew to 103.68 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, placement parasitics with M5 clock wires, estimate)
+     - top-c1
+     - top-c2
+   * - Tile clock pins
+     - 308 to 376 ps
+     - about 244 ps (tile registers at 592.0 ps with the tile's 348.1 ps)
+   * - Strip leaves before the chain
+     - not balanced
+     - 380 to 433 ps, 1,006 balance buffers
+   * - Strip registers
+     - 767 to 833 ps
+     - 589.8 ps mean, behind 7 chain buffers
+   * - Mean insertion
+     - 722.8 ps
+     - 591.8 ps, no root buffers needed
+   * - Setup after repair (300 passes)
+     - -217.6 ps
+     - +0.6 ps
+   * - Hold after repair, margin 15 ps
+     - -123.7 ps when stopped
+     - -42.9 ps after 5,960 buffers, on shift paths at FF
+
+The balance holds at SS, where it was measured. At FF the chains of BUFx4 in front of the leaves
+shrink less than the gated branches do, so a register behind a clock gate can be clocked 80 ps
+before its neighbour on a balanced leaf. The scan chains join such neighbours, and those shift
+paths are most of the hold repair::
+
+    Startpoint: u_mem_0/read_fifo[5]  (behind u_mem_0/u_table_gate, clock at 299.6 ps, FF)
+    Endpoint:   u_mem_0/fifo_wr[0]/SI (balanced leaf, clock at 380.9 ps, FF)  -42.6 slack (VIOLATED)
+
+The first global route on this placement kept 2,768 gcells over capacity between the reorder
+buffers and bank 2 (``runs/runs.rst``, commit 4b50a7f); the clock nets now route at normal
+spacing, and the flow's global route then finished with no overflow.
