@@ -66,7 +66,7 @@ The first whole run (43 min) ended SIGNOFF FAIL with 22 checks passed.
    * - lock, placement, size, grid, structure, design, equiv, lvs, parasitics, corners,
        crossings, exceptions, constrained, sdc, coverage, bench, power, routing, drc, rtl, ir,
        mutants
-     - pass; the tile's mutants are caught at 25 of 30 and 16 of 20
+     - pass; the tile's mutants are caught at 29 of 30 and 17 of 20, with the bench's newer cases
    * - slack
      - passes; the pending row for the old miss had to go
    * - electrical

@@ -20,10 +20,15 @@ utl::info FLW 985 "grt: non-default rule taken off $ndr_nets clock nets"
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
-# The repair after global routing is bounded as after the tree.
+# REPAIR
+# Setup repair is bounded as after the tree. Hold was repaired after the tree
+# (5,960 buffers on top-c2). Repeated here with global-route wires, it took
+# 1,770 passes and most of an hour to bring the shift paths from -21,601 ps
+# to -4,225 ps in all, and then stopped gaining while its worst endpoint stayed
+# at -76 ps, so the remaining hold misses are left to sign-off's report.
 if {[info commands repair_timing_unbounded] eq ""} {
   rename repair_timing_helper repair_timing_unbounded
   proc repair_timing_helper {args} {
-    repair_timing_unbounded -max_passes 300 {*}$args
+    repair_timing_unbounded -setup -max_passes 300 {*}$args
   }
 }

@@ -13,39 +13,38 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 ![Routed tile, run tile-r1: M2 to M6 over the placed cells, the switch's M5 crossing in the middle](runs/anvil_tile_route.png)
 
 The design is not signed off. The tile is routed, has its GDS and has been through a whole
-sign-off run (tile-r1, on the RTL of commit 3bf42ec). The top is placed and its clock tree was
-built once (top-c1), but the tree misses its insertion target and the top is not routed. The
-own-queue fix of the pod-bypass deadlock (design review S7) came after those runs, so the next
-pass rebuilds both levels from it.
+sign-off run on the RTL with the own queue (tile-r2). The top has its own clock trunk and tree
+(top-c2) and is routed globally with no overflow; its detailed routing, GDS and whole sign-off
+run come next.
 
 ## Targets
 
-Tile figures are from tile-r1, routed and extracted, at SS with 5% derates and the
-specification's uncertainty, unless the row says otherwise. Top figures come from placement
-and its first tree, with placement parasitics, the tile's views and SRAM models with typical
-views only, so they are estimates. The runs are recorded in `runs/`.
+Tile figures are from tile-r2, routed and extracted, at SS with 5% derates and the
+specification's uncertainty, unless the row says otherwise. Top figures come from its tree,
+with placement parasitics, the views of the tile's tree and SRAM models with typical views
+only, so they are estimates. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile -3.0 ps on 7 endpoints (miss); top -217.6 ps on scan inputs into the tiles after its tree (miss, estimate) | tile-r1, top-c1 |
-| Hold at SS and FF | slack >= 0 | tile +5.2 ps; top not closed (repair stopped at -123.7 ps) | tile-r1, top-c1 |
-| Tile utilization at global placement | 58% with scan flops | 57.9% | tile-r1 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile passes sign-off (the flow's own report reads -3.33 ps on one output); top +0.6 ps after its tree (estimate) | tile-r2, top-c2 |
+| Hold at SS and FF | slack >= 0 | tile passes sign-off; top -42.9 ps on shift paths at FF after its tree (miss, estimate) | tile-r2, top-c2 |
+| Tile utilization at global placement | 58% with scan flops | 58% | tile-r2 |
 | SLVT share | at most 25% of cells | 22.45% tile; top 17.4% at placement | tile-r1, top-p3 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
-| Stage slack spread | within 160 ps | 141.7 ps | tile-r1 |
-| Pipeline register sinks | at most 16 after routing | 16 | tile-r1 |
-| Match, pick and clear | one cycle | one cycle (assertion); the pick into stage 0 misses by 3.0 ps after routing | bench, tile-r1 |
+| Stage slack spread | within 160 ps | 74.7 ps | tile-r2 |
+| Pipeline register sinks | at most 16 after routing | 16 | tile-r2 |
+| Match, pick and clear | one cycle | one cycle (assertion) | bench |
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | bench-4 |
-| Clock skew across the hierarchy | at most 100 ps | not measured flat; the top's strip sits about 200 ps behind the tiles' registers (miss, estimate) | top-c1 |
-| Clock insertion delay | 595 ps within 30 at SS | tile 345.1 ps inside; 722.8 ps flat (miss, estimate) | tile-r1, top-c1 |
+| Clock skew across the hierarchy | at most 100 ps | not measured flat; the strip's registers span 566 to 622 ps at SS on the trial of the top's trunk (estimate) | top-c2 trial |
+| Clock insertion delay | 595 ps within 30 at SS | tile 337.0 ps inside; 591.8 ps flat (estimate) | tile-r2, top-c2 |
 | Idle over full-load power | at most 15% | 11.9% (placed netlists, estimate) | placed snapshots of tile-p6 and top-p3 |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top alone 1.47% VDD and 2.09% VSS at worst (placed, estimate) | tile-r1, top grid of aafcbdd |
-| Sustained workload | at least 10 fires per cycle | 12.24 with the own queue (commit 0f4ba72); 11.96 before it | bench-4, tile-r1 |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top alone 1.47% VDD and 2.09% VSS at worst (placed, estimate) | tile-r2, top grid of aafcbdd |
+| Sustained workload | at least 10 fires per cycle | 12.235 | bench-4, tile-r2 |
 | Coverage | 90% of lines and branches at both levels | 99.7% and 99.4% tile, 99.5% and 99.6% top | `signoff --only coverage`, commit cf0ae50 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 86.7% and 75%; top 80% (miss) and control passing | `signoff --only mutants`, commit cf0ae50 |
-| Tile size | about 24,000 cells | 41,034 cells synthesized, 46,029 routed, 97.2 um side | tile-r1 |
-| Top's own size | about 15,000 cells | 35,206 cells | top-p3 |
-| Die outline | about 370 x 225 um | 431.6 x 270.0 um (miss) | top-p3 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 80% (miss) and control passing | tile-r2, `signoff --only mutants` on cf0ae50 |
+| Tile size | about 24,000 cells | 47,546 cells synthesized, 54,645 routed, 103.68 um side | tile-r2 |
+| Top's own size | about 15,000 cells | 43,638 cells after its tree | top-c2 |
+| Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-c2 |
 
 ## Layout of the repository
 
