@@ -28,8 +28,8 @@ Clocks
 
 Because ``clk`` is the controller's own clock, the AXI port needs no clock crossing. The macro's
 clock tree has a mean insertion delay of 595 ps at SS, within 30 ps, to match the controller's
-tree. These are targets: the first tree of the top came to 722.8 ps (run top-c1, an estimate), and
-the next one is to meet them. The chip's clock tree must deliver ``clk`` to the macro's pin and to the controller's clock
+tree. The top's tree with its own trunk to the tiles came to 591.8 ps (run top-c2, placement
+parasitics, an estimate). The chip's clock tree must deliver ``clk`` to the macro's pin and to the controller's clock
 pin with matched arrival times, so that the flops on both sides of the AXI interface see the same
 clock and the 430 ps budgets hold. Skew inside the macro is to be at most 100 ps at every
 corner.
