@@ -56,7 +56,9 @@ The project's own checks
 Sign-off
 --------
 
-The first whole run (43 min) ended SIGNOFF FAIL with 22 checks passed.
+The first whole run (43 min) ended SIGNOFF FAIL with 22 checks passed. After the pending rows
+were brought up to date, a second whole run with ``--record`` (44 min, ``runs/signoff.csv``)
+ended SIGNOFF OPEN: 23 checks passed, and gatesim, clocks and electrical are open on their rows.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +78,11 @@ The first whole run (43 min) ended SIGNOFF FAIL with 22 checks passed.
      - port skew 56.0 ps (SS), 59.0 ps (TT), 61.1 ps (FF) against 53.3 ps, on registers of the
        ungated branch
    * - gatesim
-     - the all-ones start passes now. The final netlist fails ``test=matching`` from the second
-       random start: none of the 20 result words of the peer-matching phase is written. The
-       synthesized netlist and the other starts pass
+     - the all-ones start of every run passes on the synthesized netlist. The final netlist fails
+       one run in each whole run, a different one each time: ``test=matching`` from the second
+       random start in the first (none of the 20 result words of the peer-matching phase is
+       written), and ``test=memory`` from the all-ones start in the second (RETIRED held at 28
+       with AWREADY low). The bench had gained cases between the two runs
    * - record
      - figures differ from tile-r1's
 
