@@ -209,3 +209,13 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not run
      - not recorded
      - top_cts.rst
+   * - top-g1
+     - 3b726ff, on tile-r2's tree views
+     - global route and setup repair; detailed route started, stopped at the session's end
+     - -2.1
+     - -2.1
+     - -98.9 (shift paths at FF, TNS -21,810)
+     - 0
+     - not reached
+     - not recorded
+     - top_cts.rst

@@ -136,3 +136,14 @@ paths are most of the hold repair::
 The first global route on this placement kept 2,768 gcells over capacity between the reorder
 buffers and bank 2 (``runs/runs.rst``, commit 4b50a7f); the clock nets now route at normal
 spacing, and the flow's global route then finished with no overflow.
+
+Global route (run top-g1)
+-------------------------
+
+With the clock nets at normal spacing, global routing of top-c2 finished with no overflow (M2
+20%, M3 15%, M4 20%, M5 7%, M6 18%, M7 1% of capacity; 586 mm of wire). Its hold repair took
+1,770 passes over most of an hour, brought the shift paths from -21,601 ps to -4,225 ps in all,
+and then stopped gaining with its worst endpoint at -76 ps, so it was taken out (commit 3b726ff).
+The rerun repaired setup to +0.07 ps and ended at -2.1 ps setup and -98.9 ps hold (21,810 ps in
+all, shift paths at FF) on global-route wires. Detailed routing started and reached the middle
+of its first pass (14,788 violations at 80%) before the session's end stopped it.

@@ -13,9 +13,9 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 ![Routed tile, run tile-r1: M2 to M6 over the placed cells, the switch's M5 crossing in the middle](runs/anvil_tile_route.png)
 
 The design is not signed off. The tile is routed, has its GDS and has been through a whole
-sign-off run on the RTL with the own queue (tile-r2). The top has its own clock trunk and tree
-(top-c2) and is routed globally with no overflow; its detailed routing, GDS and whole sign-off
-run come next.
+sign-off run on the RTL with the own queue (tile-r2, SIGNOFF OPEN with 23 checks passed). The
+top has its own clock trunk and tree (top-c2) and is routed globally with no overflow; its
+detailed routing, GDS and whole sign-off run come next.
 
 ## Targets
 
@@ -91,25 +91,26 @@ both modes and the flow to GDS exist at full size, with `MT_DEPTH` = 4 (chosen a
 synthesis, `runs/trial_synthesis.rst`). All eleven testbench runs pass with the own queue
 (`runs/bypass_deadlock.rst`). RTL is not frozen. What is open stands in `signoff/pending`:
 
-- The top's clock tree puts the tile pins on the strip's macro tree, 308 to 376 ps from the
-  root, and pads the strip to them: 722.8 ps of insertion against 595, and the strip about
-  200 ps behind the tiles' registers (`runs/top_cts.rst`). The trunk in the channels is the next
-  step, and the top is routed after it.
-- The routed tile misses setup by 3.0 ps, has 48 pins over the slew limit and three scan outputs
-  without a port buffer. These are left for an ECO on the routed database.
-- Gate-level runs fail from the all-ones start, because the top's edge-port assertion fires
-  before the synchronized reset reaches it.
+- The top's tree (top-c2, `runs/top_cts.rst`) meets its insertion target at SS (591.8 ps,
+  estimate), but its leaf balance holds at SS only. At FF the balance chains shrink less than
+  the gated branches, and the scan chains join such neighbours, so shift paths miss hold:
+  -42.9 ps after the tree's repair, and -98.9 ps (21,810 ps in all) at the end of global
+  routing, whose own hold repair stalled and was taken out. Balancing at both corners or at the
+  gates' inputs, and ordering the chains by clock leaf, are the next steps.
+- The top is routed globally with no overflow; detailed routing, GDS and its whole sign-off run
+  have not been reached.
+- The routed tile has 48 pins at 0.343 ns against the 0.32 ns slew limit (the switch's arbiter
+  grants drive 47 selects each) and port registers up to 61.1 ps from the mean against 53.3 ps
+  (the tree builder's delay chain on the ungated branch). An ECO on the routed tile broke the
+  router and was dropped (`runs/tile_route_r2.rst`).
+- Gate-level runs of the tile's final netlist fail one run per whole sign-off run, a different
+  one each time, while the synthesized netlist passes every run. The cause is not found.
 - The top's placed drop reaches 2.09% on VSS at the reorder-buffer SRAMs.
-- The die is 431.6 x 270.0 um: a rotated bank has no pin access, so the banks stand upright,
-  and the tile is larger than planned.
-- The own queue adds about 2,600 generic cells to the tile and two gate levels beside the match
-  compare. The tile's floorplan then sizes it to 103.68 um (97.2 um before), and its first tree
-  repairs to +1.0 ps setup (CI run of commit 51b19b9); routing it is the next pass.
-- Mutants: the tile's draw is caught at 86.7% (control 75%), the top's at 80% against 85%
-  (commit cf0ae50). Survivors at the top sit in the LZA kill term, the full-cycle counter, a
-  link-buffer index, the bypass room count, an edge-port priority mask and a slot compare, and
-  at the tile in the STALLS carry (no run reads STALLS1 after PE 1 has stalled). Each needs a
-  better test.
+- The die is 457.5 x 283.0 um: a rotated bank has no pin access, so the banks stand upright,
+  and the tile is 103.68 um against 82 um planned.
+- Mutants: the top's draw is caught at 80% against 85% on commit cf0ae50. Survivors sit in the
+  LZA kill term, the full-cycle counter, a link-buffer index, the bypass room count, an
+  edge-port priority mask and a slot compare, and each needs a better test.
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator; the top's eight chains, with the lockup latch and gated outputs, pass
