@@ -13,6 +13,7 @@ module anvil_tb;
   localparam logic [15:0] FIRES1 = 16'h0101;
   localparam logic [15:0] STALLS0 = 16'h0102;
   localparam logic [15:0] TILE_STATUS = 16'h0104;
+  localparam logic [15:0] TILE_CONTROL = 16'h0105;
   localparam int WINDOW_LIMIT = 16;
 
   // SCRIPT COMMANDS
@@ -497,6 +498,123 @@ module anvil_tb;
       write(CONTROL, 1);
       run_script($sformatf("ops_check%0d", phase));
     end
+
+    // FADD in all 16 PEs in turn, one word in flight
+    run_script("ops_float_setup");
+    write(CONTROL, 1);
+    run_script("ops_float_check");
+  endtask
+
+  // FULL TABLES
+  // Every PE of one row holds four TAGINC entries that W = 1 keeps from firing,
+  // and a fifth token waits behind them, so its STALLS count equals the cycles its
+  // table was full. The run starts, and W = 2 is written a chosen number of reg_clk
+  // cycles later (9.4 clk cycles each). A first short hold measures where the
+  // tables fill, and the holds that follow step across the 1,024 cycles at which
+  // STATUS must show a full table.
+  localparam int FULL_PES = 8;
+  localparam real REG_PERIOD_NS = 10.0;
+  localparam int FULL_FIRST_GAP = 40;   // reg_clk cycles
+  localparam int FULL_LIMIT = 1024;
+  localparam int FULL_START = 20;       // first step, cycles below the limit
+  localparam int FULL_MARGIN = 2;       // fifth token behind the fourth, in cycles
+  localparam int FULL_JITTER = 3;       // both writes cross the synchronizer
+  localparam int FULL_STEPS = 8;
+
+  typedef int full_counts_t [FULL_PES];
+  typedef bit full_flags_t [FULL_PES];
+
+  task automatic hold_full(input int row, input int gap, output full_counts_t stalls, output full_flags_t flagged);
+    realtime start;
+    logic [31:0] data;
+    int polls;
+
+    fork
+      begin
+        @(posedge reg_req);
+        start = $realtime;
+      end
+      write(CONTROL, 1);
+    join
+    #(start + (gap - 0.5) * REG_PERIOD_NS - $realtime);
+    write(WINDOW, 2);
+
+    polls = 0;
+    do begin
+      read(STATUS, data);
+      polls++;
+    end while (data[1] && polls < POLL_LIMIT);
+    write(CONTROL, 0);
+
+    for (int pe = 0; pe < FULL_PES; pe++) begin
+      read(tile_reg(4 * row + pe / 2, STALLS0 + 16'(pe % 2)), data);
+      stalls[pe] = int'(data);
+    end
+    for (int column = 0; column < 4; column++) begin
+      read(tile_reg(4 * row + column, TILE_STATUS), data);
+      flagged[2 * column] = data[1];
+      flagged[2 * column + 1] = data[2];
+      write(tile_reg(4 * row + column, TILE_CONTROL), 1);
+    end
+    write(WINDOW, 1);
+  endtask
+
+  task automatic test_full_tables(input int row);
+    full_counts_t first;
+    full_counts_t stalls;
+    full_flags_t flagged;
+    real per_gap;
+    int gap;
+    int most;
+    int expected;
+    int step;
+    bit all_flagged;
+
+    run_script($sformatf("matching_full%0d", row));
+    per_gap = REG_PERIOD_NS / period_ns;
+    hold_full(row, FULL_FIRST_GAP, first, flagged);
+    most = 0;
+    for (int pe = 0; pe < FULL_PES; pe++) begin
+      if (first[pe] == 0 || first[pe] > int'(FULL_FIRST_GAP * per_gap) || flagged[pe]) begin
+        fail($sformatf("row %0d PE %0d: %0d cycles full and flag %0d after a hold of %0d reg_clk cycles", row, pe,
+                       first[pe], flagged[pe], FULL_FIRST_GAP));
+        return;
+      end
+      most = first[pe] > most ? first[pe] : most;
+    end
+
+    // From just below the limit, a reg_clk cycle at a time, until every table is flagged
+    gap = FULL_FIRST_GAP + int'($floor(real'(FULL_LIMIT - FULL_START - most) / per_gap));
+    step = 0;
+    do begin
+      hold_full(row, gap, stalls, flagged);
+      all_flagged = 1'b1;
+      for (int pe = 0; pe < FULL_PES; pe++) begin
+        expected = first[pe] + int'(real'(gap - FULL_FIRST_GAP) * per_gap);
+        if (stalls[pe] < expected - FULL_JITTER || stalls[pe] > expected + FULL_JITTER) begin
+          fail($sformatf("row %0d PE %0d: STALLS %0d after a hold of %0d reg_clk cycles, expected %0d", row, pe,
+                         stalls[pe], gap, expected));
+        end
+        if (flagged[pe] && stalls[pe] < FULL_LIMIT - FULL_MARGIN) begin
+          fail($sformatf("row %0d PE %0d: table flagged full after %0d cycles", row, pe, stalls[pe]));
+        end
+        if (!flagged[pe] && stalls[pe] >= FULL_LIMIT) begin
+          fail($sformatf("row %0d PE %0d: table not flagged after %0d cycles full", row, pe, stalls[pe]));
+        end
+        if (step == 0 && stalls[pe] >= FULL_LIMIT - FULL_START / 2 - FULL_MARGIN) begin
+          fail($sformatf("row %0d PE %0d: the first step starts at %0d cycles", row, pe, stalls[pe]));
+        end
+        all_flagged = all_flagged && flagged[pe];
+      end
+      gap++;
+      step++;
+    end while (!all_flagged && step < FULL_STEPS);
+    if (!all_flagged) begin
+      fail($sformatf("a row %0d table was never flagged full", row));
+    end
+    for (int tile = 4 * (1 - row); tile < 4 * (2 - row); tile++) begin
+      write(tile_reg(tile, TILE_CONTROL), 1);
+    end
   endtask
 
   // MATCHING
@@ -506,6 +624,8 @@ module anvil_tb;
     logic [31:0] data;
 
     power_on();
+    test_full_tables(1);
+    test_full_tables(0);
     run_script("matching_setup");
     write(CONTROL, 1);
     for (int poll = 0; poll < 60; poll++) begin
@@ -587,6 +707,10 @@ module anvil_tb;
     if (data == 0) begin
       fail("tile 2 PE 0 counted no stall while its input was backed up");
     end
+    read(tile_reg(1, STALLS0 + 16'd1), data);
+    if (data == 0) begin
+      fail("tile 1 PE 1 counted no stall while its input was backed up");
+    end
 
     // two senders into an output held without credit
     run_script("credits_merge");
@@ -594,6 +718,7 @@ module anvil_tb;
     run_script("credits_merge_check");
 
     test_credits_blocked();
+    test_credits_local();
 
     run_script("credits_fanout");
     write(CONTROL, 1);
@@ -635,14 +760,64 @@ module anvil_tb;
     run_script("credits_blocked_check");
   endtask
 
+  // Both PEs of tile (0,0) keep a token at the switch's local input, which takes one
+  // token per cycle, so they must take turns there. Taking turns, PE 1 is about one
+  // fire behind PE 0. Passed over, it falls behind until the window stops PE 0, by
+  // about four on average. The mean of the two reads of FIRES0 stands for its count
+  // at the time FIRES1 is read.
+  localparam int LOCAL_SAMPLES = 6;
+
+  task automatic test_credits_local();
+    logic [31:0] first_a;
+    logic [31:0] second;
+    logic [31:0] first_b;
+    logic [31:0] count;
+    logic [31:0] issued;
+    real behind;
+
+    run_script("credits_local");
+    write(CONTROL, 1);
+    wait_retired(32);
+    behind = 0.0;
+    for (int sample = 0; sample < LOCAL_SAMPLES; sample++) begin
+      read(tile_reg(0, FIRES0), first_a);
+      read(tile_reg(0, FIRES1), second);
+      read(tile_reg(0, FIRES0), first_b);
+      behind += real'(int'(first_a) + int'(first_b)) / 2.0 - real'(second);
+    end
+    behind /= LOCAL_SAMPLES;
+    $display("credits: PE 1 of tile 0 %0.1f fires behind PE 0 on average", behind);
+    if (behind > 2.0) begin
+      fail($sformatf("PE 1 of tile 0 %0.1f fires behind PE 0 at the local input", behind));
+    end
+
+    read(feeder_reg(1, 1), count);
+    read(feeder_reg(1, 4), issued);
+    if (issued[15:0] >= count[15:0]) begin
+      fail("the stream of feeder 1 ended before the last sample");
+    end
+    run_script("credits_local_check");
+  endtask
+
   // POD BYPASS
   // PE 0 of tile (1,2) passes a stream of one token per cycle to a chain of three
-  // slots in PE 1, each of which returns its result to PE 1's own table.
+  // slots in PE 1, each of which returns its result to PE 1's own table. Tile (0,0)
+  // does the same from PE 1 to PE 0.
   task automatic test_bypass();
     power_on();
     run_script("bypass_partner");
     write(CONTROL, 1);
     run_script("bypass_partner_check");
+
+    // a partner token with two table entries held by half-pairs
+    run_script("bypass_reserve");
+    write(CONTROL, 1);
+    run_script("bypass_reserve_check");
+
+    // partner tokens one per cycle into the last free entry
+    run_script("bypass_fresh");
+    write(CONTROL, 1);
+    run_script("bypass_fresh_check");
   endtask
 
   // MEMORY ORDERING
@@ -718,6 +893,15 @@ module anvil_tb;
     read(feeder_reg(1, 4), issued1);
     repeat (100) @(posedge clk);
     check_retired_stores(responses_before, retired);
+
+    // Short stalls while the held stores drain, so that the master keeps a second
+    // write waiting for one, two and three cycles in turn.
+    for (int stall = 0; stall < 48; stall++) begin
+      repeat (1 + stall % 3) @(posedge clk);
+      axi_hold_aw = 1'b0;
+      @(posedge clk);
+      axi_hold_aw = 1'b1;
+    end
     axi_hold_aw = 1'b0;
     $display("memory: RETIRED held at %0d with AWREADY low, feeders at %0d and %0d words", held,
              issued0[15:0], issued1[15:0]);
@@ -781,6 +965,19 @@ module anvil_tb;
     run_script("collector_flush_setup");
     write(CONTROL, 1);
     run_script("collector_flush_check");
+
+    // a high half that arrives after the stop, then a new run
+    run_script("collector_restart_setup");
+    axi_hold_ar = 1'b1;
+    write(CONTROL, 1);
+    repeat (300) @(posedge clk);     // the low half is held by then
+    write(CONTROL, 0);
+    run_script("collector_restart_check");
+    axi_hold_ar = 1'b0;
+    check_drained();
+    run_script("collector_restart2_setup");
+    write(CONTROL, 1);
+    run_script("collector_restart2_check");
   endtask
 
   // REGISTER PORT

@@ -171,13 +171,20 @@ class Script:
         self.expect(bank_reg(bank, word, 0), value & MASK32)
         self.expect(bank_reg(bank, word, 1), value >> 32)
 
-    def program(self, slots):
+    # With known given, a slot holds the words of its entry in known, or its reset words
+    # (NOP, IMM 0, no destination), and only the words that change are written.
+    def program(self, slots, known=None):
         for address, slot in sorted(slots.items()):
-            instr, imm, dest = slot.words()
-            self.write(slot_reg(address, 0), instr)
-            if slot.use_imm:
-                self.write(slot_reg(address, 1), imm)
-            self.write(slot_reg(address, 2), dest)
+            words = slot.words()
+            if known is None:
+                held = None
+            else:
+                held = known.get(address, Slot(OP_NOP)).words()
+            for word, value in enumerate(words):
+                if word == 1 and not slot.use_imm:
+                    continue
+                if held is None or held[word] != value:
+                    self.write(slot_reg(address, word), value)
 
     def feeder(self, feeder, base, count, dest_lo=None, dest_hi=None):
         self.write(feeder_reg(feeder, 0), base)
@@ -294,9 +301,11 @@ def gen_workload(rng):
     return setup, check
 
 
-# Column 0 runs its chains again while feeder 1 streams both halves into slot 7
-# of tile (1,0). Those tokens turn north in tile (0,0) and share that output
-# with the last row-0 step of both chains, which then waits for the link.
+# Column 0 runs its low chain again while feeder 1 streams both halves into slot
+# 7 of tile (1,0). Those tokens turn north in tile (0,0) and share that output
+# with the last row-0 step of the chain, which then waits for the link. The high
+# half of feeder 0 starts at op 8 in row 1, so the north output of tile (0,0)
+# serves its east, south and local inputs in turn.
 WORKLOAD_HOLD_WORDS = 96
 WORKLOAD_HOLD_BASE = 128
 
@@ -324,9 +333,9 @@ def gen_workload_hold(rng):
     for index in range(WORKLOAD_HOLD_WORDS):
         setup.bank_write(0, index, chain[index])
         setup.bank_write(1, index, stream[index])
-    dest_lo, dest_hi = workload_feeder_dest(0)
+    dest_lo, _ = workload_feeder_dest(0)
     feeds = {
-        0: (Dest(dest_lo & 0xFF), Dest(dest_hi & 0xFF), chain),
+        0: (Dest(dest_lo & 0xFF), to_pe(1, 0, 1, 0), chain),
         1: (to_pe(1, 0, 0, 7), to_pe(1, 0, 1, 7), stream),
     }
     for feeder, (low_dest, high_dest, _) in feeds.items():
@@ -343,7 +352,7 @@ def gen_workload_hold(rng):
         check.expect(collector_reg(column, 2), WORKLOAD_HOLD_WORDS, 0xFFFF)
         for index, value in enumerate(words[column]):
             if column == 0:
-                assert value == workload_word(chain[index])
+                assert value & MASK32 == workload_word(chain[index]) & MASK32
             check.bank_expect(column, WORKLOAD_HOLD_BASE + index, value)
     return setup, check
 
@@ -530,13 +539,108 @@ def gen_ops(rng):
     return scripts
 
 
+# FLOATING POINT IN EVERY PE
+# Each word {b, a} visits all 16 PEs in a line. Every PE passes a and b on, adds
+# them with FADD and XORs the sum into a running value from the PE before, so the
+# value that leaves the last PE is zero when all 16 sums agree. The first sum also
+# goes to the high half of the collector word. The line crosses every link kind:
+# the pod bypass inside each tile, and switch links east, west, north and south.
+FLOAT_ORDER = [(0, 1, 0), (0, 1, 1), (0, 0, 1), (0, 0, 0), (1, 0, 0), (1, 0, 1), (1, 1, 1), (1, 1, 0),
+               (1, 2, 0), (1, 2, 1), (0, 2, 1), (0, 2, 0), (0, 3, 0), (0, 3, 1), (1, 3, 1), (1, 3, 0)]
+FLOAT_PASS_A, FLOAT_PASS_B, FLOAT_SUM, FLOAT_FOLD = 4, 5, 6, 7
+FLOAT_BASE = 192
+FLOAT_COLLECTOR_BASE = 128
+
+
+# Cancellation to every leading place of the difference, with equal exponents and
+# with exponents one apart. With equal exponents the operands first differ at the
+# place, and no borrow comes from below it.
+def cancellation_vectors(rng):
+    vectors = []
+    for shift in (0, 1):
+        for place in range(24):
+            if shift == 0:
+                if place == 23:
+                    continue
+                larger = (1 << 23) | rng.getrandbits(23) | (1 << place)
+                smaller_low = rng.randint(0, larger & ((1 << place) - 1)) if place else 0
+                smaller = (larger & ~((1 << (place + 1)) - 1)) | smaller_low
+            elif place == 23:
+                larger = (3 << 22) | rng.getrandbits(22)
+                smaller = (1 << 23) | rng.getrandbits(22)
+            else:
+                difference = (1 << place) | rng.getrandbits(place)
+                larger = (1 << 23) + rng.randint(0, (difference - 1) // 2)
+                smaller = (larger << 1) - difference
+            exponent = rng.randint(100, 150)
+            a = (exponent << 23) | (larger & 0x7F_FFFF)
+            b = 0x8000_0000 | ((exponent - shift) << 23) | (smaller & 0x7F_FFFF)
+            if rng.random() < 0.5:
+                a, b = b ^ 0x8000_0000, a ^ 0x8000_0000
+            vectors.append((a, b))
+    return vectors
+
+
+def float_slots():
+    slots = {}
+    last = len(FLOAT_ORDER) - 1
+    for index, (row, column, pe) in enumerate(FLOAT_ORDER):
+        following = FLOAT_ORDER[index + 1] if index < last else None
+        pass_a = to_pe(*following, FLOAT_PASS_A) if following else None
+        pass_b = to_pe(*following, FLOAT_PASS_B) if following else None
+        slots[key(row, column, pe, FLOAT_PASS_A)] = op_slot(OP_OR, 0, to_pe(row, column, pe, FLOAT_SUM, 0), pass_a)
+        slots[key(row, column, pe, FLOAT_PASS_B)] = op_slot(OP_OR, 0, to_pe(row, column, pe, FLOAT_SUM, 1), pass_b)
+        if index == 0:
+            slots[key(row, column, pe, FLOAT_SUM)] = op_slot(OP_FADD, None, to_pe(*following, FLOAT_FOLD, 0),
+                                                             to_ext(3, EP_COLLECTOR, 1))
+            continue
+        slots[key(row, column, pe, FLOAT_SUM)] = op_slot(OP_FADD, None, to_pe(row, column, pe, FLOAT_FOLD, 1))
+        if following:
+            slots[key(row, column, pe, FLOAT_FOLD)] = op_slot(OP_XOR, None, to_pe(*following, FLOAT_FOLD, 0))
+        else:
+            slots[key(row, column, pe, FLOAT_FOLD)] = op_slot(OP_XOR, None, to_ext(3, EP_COLLECTOR, 0),
+                                                              to_ext(3, EP_WINDOW))
+    return slots
+
+
+def gen_float(rng):
+    setup = Script("ops_float_setup")
+    check = Script("ops_float_check")
+    slots = float_slots()
+    setup.program(slots)
+    for unit in (0, 2, 3):
+        setup.write(feeder_reg(unit, 1), 0)
+    for unit in range(3):
+        setup.collector(unit, 0, 0)
+
+    data = [word64(b, a) for a, b in cancellation_vectors(rng)]
+    for index, value in enumerate(data):
+        setup.bank_write(1, FLOAT_BASE + index, value)
+    first = FLOAT_ORDER[0]
+    feeds = {1: (to_pe(*first, FLOAT_PASS_A), to_pe(*first, FLOAT_PASS_B), data)}
+    setup.feeder(1, FLOAT_BASE, len(data), *feeds[1][:2])
+    setup.collector(3, FLOAT_COLLECTOR_BASE, 3)
+    setup.write(WINDOW, window_for(slots))
+
+    words = run_iterations(slots, feeds, len(data))
+    check.poll(RETIRED, len(data), 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    check.expect(collector_reg(3, 2), len(data), 0xFFFF)
+    for index, value in enumerate(words[3]):
+        assert value & MASK32 == 0
+        check.bank_expect(3, FLOAT_COLLECTOR_BASE + index, value)
+    return setup, check
+
+
 # MATCHING
 # Row 1 runs a ring: each relay feeds operand A of its own tile's SUB over the
 # pod bypass and operand B of another tile's SUB through the switch, so the two
 # halves of a pair meet with a skew that differs between tiles. Tile (0,0) has
 # an ADD whose B comes through six hops in tile (0,1). W is MT_DEPTH - 1, so its
 # A halves fill every unreserved entry of PE 0's table while a one-input chain
-# on the same PE needs the last entry.
+# on the same PE needs the last entry. Collectors 1 to 3 expect only the high
+# half and also get each result as a low half, which they must drop.
 MATCHING_WORDS = 32
 RING_NEXT = {0: 3, 3: 1, 1: 2, 2: 0}
 
@@ -546,8 +650,8 @@ def matching_slots(rng):
     for column in range(4):
         slots[key(1, column, 0, 0)] = op_slot(OP_XOR, rng.getrandbits(32), to_pe(1, column, 1, 0, 0),
                                               to_pe(1, RING_NEXT[column], 1, 0, 1))
-        retire = to_ext(column, EP_WINDOW) if column == 0 else None
-        slots[key(1, column, 1, 0)] = op_slot(OP_SUB, None, to_ext(column, EP_COLLECTOR, 1), retire)
+        second = to_ext(column, EP_WINDOW) if column == 0 else to_ext(column, EP_COLLECTOR, 0)
+        slots[key(1, column, 1, 0)] = op_slot(OP_SUB, None, to_ext(column, EP_COLLECTOR, 1), second)
 
     slots[key(0, 0, 0, 0)] = op_slot(OP_ADD, None, to_pe(0, 0, 0, 1))
     chain = [(OP_XOR, rng.getrandbits(32)), (OP_ADD, rng.getrandbits(32)), (OP_SUB, rng.getrandbits(32)),
@@ -608,13 +712,59 @@ def gen_matching(rng):
     return setup, check
 
 
+# FULL TABLES
+# Each PE of one row runs a chain of four slots, fed by its feeder, whose steps send
+# one token each to TAGINC slots 0 to 3 of the same PE in the other row, and a fifth
+# to slot 4 right behind the fourth. With W = 1 no TAGINC may fire, so the four
+# entries fill the table and the fifth token waits for as long as the table stays
+# full. STALLS of the target PE therefore counts the full cycles, and the testbench
+# sets W = 2 after a chosen time to let the TAGINCs fire. Row 1 is filled first,
+# from reset, and then row 0. Feeder words are not checked.
+FULL_CHAIN = (7, 6, 5, 4)
+FULL_TARGETS = 5
+
+
+def full_slots(target_row):
+    chain_row = 1 - target_row
+    slots = {}
+    for column in range(4):
+        for pe in range(2):
+            for step, slot in enumerate(FULL_CHAIN):
+                if step == len(FULL_CHAIN) - 1:
+                    following = to_pe(target_row, column, pe, step + 1)
+                else:
+                    following = to_pe(chain_row, column, pe, FULL_CHAIN[step + 1])
+                slots[key(chain_row, column, pe, slot)] = op_slot(OP_OR, 0, to_pe(target_row, column, pe, step), following)
+            for target in range(FULL_TARGETS):
+                slots[key(target_row, column, pe, target)] = op_slot(OP_TAGINC)
+    return slots
+
+
+def gen_matching_full():
+    scripts = []
+    known = {}
+    for target_row in (1, 0):
+        setup = Script(f"matching_full{target_row}")
+        slots = full_slots(target_row)
+        setup.program(slots, known)
+        known.update(slots)
+        chain_row = 1 - target_row
+        for column in range(4):
+            setup.feeder(column, 0, 1, to_pe(chain_row, column, 0, FULL_CHAIN[0]),
+                         to_pe(chain_row, column, 1, FULL_CHAIN[0]))
+        setup.write(WINDOW, 1)
+        scripts.append(setup)
+    return scripts
+
+
 # A two-input slot on PE 0 of tile (0,0) takes A from the high half of feeder 0
-# and B from a one-input slot on its partner PE, so B always arrives over the
-# pod bypass. Feeder 1 reaches that slot through four slots in tile (0,1), so B
-# lags A and the A halves fill every unreserved entry. W is at the bound. The
-# low half of feeder 0 goes to a TAGINC on the same PE just ahead of each A.
-# Its result is dropped, and its entry stays until the next iteration is
-# admitted, so it holds the reserved entry and the following A must wait.
+# and B from a two-input slot on its partner PE, so B always arrives over the pod
+# bypass. That slot takes A from feeder 2 and B from feeder 1 through four slots
+# in tile (0,1), both through the switch, so B lags A and the A halves fill every
+# unreserved entry of both PEs. W is at the bound. The low half of feeder 0 goes
+# to a TAGINC on PE 0 just ahead of each A. Its result is dropped, and its entry
+# stays until the next iteration is admitted, so it holds the reserved entry and
+# the following A must wait.
 MATCHING_PEER_WORDS = 48
 
 
@@ -627,15 +777,14 @@ def gen_matching_peer(rng):
         key(0, 0, 0, 2): op_slot(OP_SUB, rng.getrandbits(32), to_ext(0, EP_COLLECTOR, 1), to_ext(0, EP_WINDOW)),
         key(0, 0, 0, 3): op_slot(OP_TAGINC, None, to_pe(0, 0, 0, 7)),
         key(0, 0, 0, 7): op_slot(OP_NOP),
-        key(0, 0, 1, 0): op_slot(OP_XOR, rng.getrandbits(32), to_pe(0, 0, 0, 0, 1)),
+        key(0, 0, 1, 6): op_slot(OP_XOR, None, to_pe(0, 0, 0, 0, 1)),
     }
     for index in range(4):
         last = index == 3
         opcode = (OP_ADD, OP_XOR)[index % 2]
-        slots[key(0, 1, 0, index)] = op_slot(opcode, rng.getrandbits(32), to_pe(0, 0, 1, 0) if last
+        slots[key(0, 1, 0, index)] = op_slot(opcode, rng.getrandbits(32), to_pe(0, 0, 1, 6, 1) if last
                                              else to_pe(0, 1, 0, index + 1))
-    for feeder in (2, 3):
-        setup.write(feeder_reg(feeder, 1), 0)
+    setup.write(feeder_reg(3, 1), 0)
     for column in (1, 2, 3):
         setup.collector(column, 0, 0)
     setup.program(slots)
@@ -649,6 +798,8 @@ def gen_matching_peer(rng):
         for index, value in enumerate(data):
             setup.bank_write(feeder, 128 + index, value)
         setup.feeder(feeder, 128, MATCHING_PEER_WORDS, dest_lo, dest_hi)
+    feeds[2] = (None, to_pe(0, 0, 1, 6, 0), stream_words(rng, setup, 2, MATCHING_PEER_WORDS))
+    setup.feeder(2, 0, MATCHING_PEER_WORDS, *feeds[2][:2])
     setup.collector(0, 0, 2)
     window = window_for(slots)
     assert window * two_input_per_pe(slots) == MT_DEPTH - 1, "the window is not at the bound"
@@ -670,10 +821,10 @@ def gen_matching_peer(rng):
 # CREDITS AND BACK-PRESSURE
 CREDITS_STREAM_WORDS = 500
 CREDITS_PRESSURE_WORDS = 32
+PRESSURE_PES = ((2, 0), (1, 1))      # column, PE in row 0
 CREDITS_MERGE_WORDS = 400
 CREDITS_BLOCKED_WORDS = 300
 CREDITS_FANOUT_WORDS = 48
-BYPASS_PARTNER_WORDS = 48
 
 
 def gen_credits(rng):
@@ -701,31 +852,43 @@ def gen_credits(rng):
     stream_check.expect(feeder_reg(0, 4), CREDITS_STREAM_WORDS, 0xFFFF)
 
     # Every result of tile (0,2) PE 0 has two destinations, so the PE fires at
-    # most every other cycle while feeder 2 offers a token every cycle.
-    slots = {
-        key(0, 2, 0, 1): op_slot(OP_XOR, rng.getrandbits(32), to_ext(2, EP_COLLECTOR, 0), to_pe(0, 2, 1, 1)),
-        key(0, 2, 0, 2): op_slot(OP_SUB, rng.getrandbits(32), to_ext(2, EP_COLLECTOR, 1), to_pe(0, 2, 1, 2)),
-        key(0, 2, 1, 1): op_slot(OP_ADD, 7, to_ext(2, EP_WINDOW)),
-        key(0, 2, 1, 2): op_slot(OP_OR, 0),
-    }
+    # most every other cycle while feeder 2 offers a token every cycle. Feeder 1
+    # does the same to PE 1 of tile (0,1).
+    slots = {}
+    feeds = {}
+    for column, pe in PRESSURE_PES:
+        partner = 1 - pe
+        retire = to_ext(column, EP_WINDOW) if column == 2 else None
+        slots.update({
+            key(0, column, pe, 1): op_slot(OP_XOR, rng.getrandbits(32), to_ext(column, EP_COLLECTOR, 0),
+                                           to_pe(0, column, partner, 1)),
+            key(0, column, pe, 2): op_slot(OP_SUB, rng.getrandbits(32), to_ext(column, EP_COLLECTOR, 1),
+                                           to_pe(0, column, partner, 2)),
+            key(0, column, partner, 1): op_slot(OP_ADD, 7, retire),
+            key(0, column, partner, 2): op_slot(OP_OR, 0),
+        })
     pressure.write(feeder_reg(0, 1), 0)
     pressure.program(slots)
-    data = [word64(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(CREDITS_PRESSURE_WORDS)]
-    for index, value in enumerate(data):
-        pressure.bank_write(2, index, value)
-    feeds = {2: (to_pe(0, 2, 0, 1), to_pe(0, 2, 0, 2), data)}
-    pressure.feeder(2, 0, CREDITS_PRESSURE_WORDS, *feeds[2][:2])
-    pressure.collector(2, 64, 3)
+    for column, pe in PRESSURE_PES:
+        data = [word64(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(CREDITS_PRESSURE_WORDS)]
+        for index, value in enumerate(data):
+            pressure.bank_write(column, index, value)
+        feeds[column] = (to_pe(0, column, pe, 1), to_pe(0, column, pe, 2), data)
+        pressure.feeder(column, 0, CREDITS_PRESSURE_WORDS, *feeds[column][:2])
+        pressure.collector(column, 64, 3)
     pressure.write(WINDOW, window_for(slots))
 
     words = run_iterations(slots, feeds, CREDITS_PRESSURE_WORDS)
     pressure_check.poll(RETIRED, CREDITS_PRESSURE_WORDS, 0xFFFF)
     pressure_check.expect(ERRORS, 0)
     pressure_check.write(CONTROL, 0)
-    pressure_check.expect(tile_reg(2, FIRES0), 2 * CREDITS_PRESSURE_WORDS)
-    pressure_check.expect(tile_reg(2, FIRES1), 2 * CREDITS_PRESSURE_WORDS)
-    for index, value in enumerate(words[2]):
-        pressure_check.bank_expect(2, 64 + index, value)
+    for column, _ in PRESSURE_PES:
+        pressure_check.expect(tile_reg(column, FIRES0), 2 * CREDITS_PRESSURE_WORDS)
+        pressure_check.expect(tile_reg(column, FIRES1), 2 * CREDITS_PRESSURE_WORDS)
+        for index, value in enumerate(words[column]):
+            pressure_check.bank_expect(column, 64 + index, value)
+    pressure_check.write(feeder_reg(1, 1), 0)
+    pressure_check.collector(1, 0, 0)
     return stream, stream_check, pressure, pressure_check
 
 
@@ -779,6 +942,42 @@ def gen_credits_merge(rng):
     return setup, check
 
 
+# PE 0 of tile (0,0) takes feeder 0 from the south and sends north to both PEs of
+# tile (1,0), and PE 1 takes feeder 1 from the east and sends east to collector 1.
+# Each sends two tokens per word, so together they offer the switch's local input
+# twice the tokens that it can take. No data is checked here, so the bank words
+# need not be written.
+CREDITS_LOCAL_WORDS = 600
+
+
+def gen_credits_local():
+    setup = Script("credits_local")
+    check = Script("credits_local_check")
+    slots = {
+        key(0, 0, 0, 4): op_slot(OP_OR, 0, to_pe(1, 0, 0, 4), to_pe(1, 0, 1, 4)),
+        key(0, 0, 1, 4): op_slot(OP_OR, 0, to_ext(1, EP_COLLECTOR, 0), to_ext(1, EP_COLLECTOR, 1)),
+        key(1, 0, 0, 4): op_slot(OP_OR, 0, to_ext(0, EP_WINDOW)),
+        key(1, 0, 1, 4): op_slot(OP_OR, 0),
+    }
+    for unit in range(4):
+        setup.write(feeder_reg(unit, 1), 0)
+        setup.collector(unit, 0, 3 if unit == 1 else 0)
+    setup.program(slots)
+    setup.write(tile_reg(0, TILE_CONTROL), 1)
+    setup.feeder(0, 0, CREDITS_LOCAL_WORDS, to_pe(0, 0, 0, 4), None)
+    setup.feeder(1, 0, CREDITS_LOCAL_WORDS, to_pe(0, 0, 1, 4), None)
+    setup.write(WINDOW, window_for(slots))
+
+    check.poll(RETIRED, CREDITS_LOCAL_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    check.expect(tile_reg(0, FIRES0), CREDITS_LOCAL_WORDS)
+    check.expect(tile_reg(0, FIRES1), CREDITS_LOCAL_WORDS)
+    check.expect(collector_reg(1, 2), CREDITS_LOCAL_WORDS, 0xFFFF)
+    check.collector(1, 0, 0)
+    return setup, check
+
+
 # PE 0 of tile (0,2) sends every result north to tile (1,2), whose PE 0 fires
 # four times and sends eight tokens for each, so PE 0's head at the switch's
 # local input often has no credit. PE 1 of tile (0,2) takes feeder 3 from the
@@ -826,71 +1025,196 @@ def gen_credits_blocked(rng):
 
 # Slot 3 of PE 0 in tile (1,3) sends both results into its own table while
 # feeder 3 keeps the table supplied through the switch. Every pick of slot 3
-# frees one entry and later needs two.
+# frees one entry and later needs two. PE 1 of tile (0,0) does the same, fed by
+# feeder 0.
+CREDITS_FANOUT_PES = ((1, 3, 0), (0, 0, 1))      # row, column, PE
+
+
 def gen_credits_fanout(rng):
     setup = Script("credits_fanout")
     check = Script("credits_fanout_check")
-    slots = {
-        key(1, 3, 0, 3): op_slot(OP_OR, 0, to_pe(1, 3, 0, 4), to_pe(1, 3, 0, 5)),
-        key(1, 3, 0, 4): op_slot(OP_XOR, rng.getrandbits(32), to_ext(3, EP_COLLECTOR, 0)),
-        key(1, 3, 0, 5): op_slot(OP_ADD, rng.getrandbits(32), to_ext(3, EP_COLLECTOR, 1), to_ext(3, EP_WINDOW)),
-    }
-    for feeder in range(3):
+    slots = {}
+    feeds = {}
+    for row, column, pe in CREDITS_FANOUT_PES:
+        retire = to_ext(column, EP_WINDOW) if row == 1 else None
+        slots.update({
+            key(row, column, pe, 3): op_slot(OP_OR, 0, to_pe(row, column, pe, 4), to_pe(row, column, pe, 5)),
+            key(row, column, pe, 4): op_slot(OP_XOR, rng.getrandbits(32), to_ext(column, EP_COLLECTOR, 0)),
+            key(row, column, pe, 5): op_slot(OP_ADD, rng.getrandbits(32), to_ext(column, EP_COLLECTOR, 1), retire),
+        })
+    for feeder in (1, 2):
         setup.write(feeder_reg(feeder, 1), 0)
-    for column in range(3):
+    for column in (1, 2):
         setup.collector(column, 0, 0)
     setup.program(slots)
-    setup.write(tile_reg(7, TILE_CONTROL), 1)
-    data = stream_words(rng, setup, 3, CREDITS_FANOUT_WORDS)
-    feeds = {3: (None, to_pe(1, 3, 0, 3), data)}
-    setup.feeder(3, 0, CREDITS_FANOUT_WORDS, *feeds[3][:2])
-    setup.collector(3, 128, 3)
+    for row, column, pe in CREDITS_FANOUT_PES:
+        setup.write(tile_reg(4 * row + column, TILE_CONTROL), 1)
+        data = stream_words(rng, setup, column, CREDITS_FANOUT_WORDS)
+        feeds[column] = (None, to_pe(row, column, pe, 3), data)
+        setup.feeder(column, 0, CREDITS_FANOUT_WORDS, *feeds[column][:2])
+        setup.collector(column, 128, 3)
     setup.write(WINDOW, window_for(slots))
 
     words = run_iterations(slots, feeds, CREDITS_FANOUT_WORDS)
     check.poll(RETIRED, CREDITS_FANOUT_WORDS, 0xFFFF)
     check.expect(ERRORS, 0)
     check.write(CONTROL, 0)
-    check.expect(tile_reg(7, FIRES0), 3 * CREDITS_FANOUT_WORDS)
-    check.expect(tile_reg(7, TILE_STATUS), 0, 0b1110)
-    for index, value in enumerate(words[3]):
-        check.bank_expect(3, 128 + index, value)
+    for row, column, pe in CREDITS_FANOUT_PES:
+        tile = 4 * row + column
+        check.expect(tile_reg(tile, FIRES0 + pe), 3 * CREDITS_FANOUT_WORDS)
+        check.expect(tile_reg(tile, TILE_STATUS), 0, 0b1110)
+        for index, value in enumerate(words[column]):
+            check.bank_expect(column, 128 + index, value)
     return setup, check
 
 
 # Slot 0 of PE 0 in tile (1,2) passes every token of feeder 2 to PE 1 over the pod
 # bypass, where a chain of three slots sends each result back into its own table. The
-# chain's results meet a stream of partner tokens at the bypass port. One-input slots only.
+# chain's results meet a stream of partner tokens at the bypass port. Tile (0,0) runs
+# the same with the PEs swapped, fed by feeder 0. One-input slots only.
+BYPASS_PARTNER_WORDS = 48
+BYPASS_PARTNER_TILES = ((1, 2, 0), (0, 0, 1))    # row, column, PE that passes the stream
+
+
 def gen_bypass_partner(rng):
     setup = Script("bypass_partner")
     check = Script("bypass_partner_check")
-    slots = {
-        key(1, 2, 0, 0): op_slot(OP_OR, 0, to_pe(1, 2, 1, 0)),
-        key(1, 2, 1, 0): op_slot(OP_XOR, rng.getrandbits(32), to_pe(1, 2, 1, 1), to_ext(2, EP_COLLECTOR, 0)),
-        key(1, 2, 1, 1): op_slot(OP_ADD, rng.getrandbits(32), to_pe(1, 2, 1, 2)),
-        key(1, 2, 1, 2): op_slot(OP_SUB, rng.getrandbits(32), to_ext(2, EP_COLLECTOR, 1), to_ext(2, EP_WINDOW)),
-    }
-    for feeder in (0, 1, 3):
+    slots = {}
+    feeds = {}
+    for row, column, source in BYPASS_PARTNER_TILES:
+        chain = 1 - source
+        retire = to_ext(column, EP_WINDOW) if row == 1 else None
+        slots.update({
+            key(row, column, source, 0): op_slot(OP_OR, 0, to_pe(row, column, chain, 0)),
+            key(row, column, chain, 0): op_slot(OP_XOR, rng.getrandbits(32), to_pe(row, column, chain, 1),
+                                                to_ext(column, EP_COLLECTOR, 0)),
+            key(row, column, chain, 1): op_slot(OP_ADD, rng.getrandbits(32), to_pe(row, column, chain, 2)),
+            key(row, column, chain, 2): op_slot(OP_SUB, rng.getrandbits(32), to_ext(column, EP_COLLECTOR, 1), retire),
+        })
+        feeds[column] = (None, to_pe(row, column, source, 0), stream_words(rng, setup, column, BYPASS_PARTNER_WORDS))
+    for feeder in (1, 3):
         setup.write(feeder_reg(feeder, 1), 0)
-    for column in (0, 1, 3):
+    for column in (1, 3):
         setup.collector(column, 0, 0)
     setup.program(slots)
-    setup.write(tile_reg(6, TILE_CONTROL), 1)
-    data = stream_words(rng, setup, 2, BYPASS_PARTNER_WORDS)
-    feeds = {2: (None, to_pe(1, 2, 0, 0), data)}
-    setup.feeder(2, 0, BYPASS_PARTNER_WORDS, *feeds[2][:2])
-    setup.collector(2, 128, 3)
+    for row, column, _ in BYPASS_PARTNER_TILES:
+        setup.write(tile_reg(4 * row + column, TILE_CONTROL), 1)
+        setup.feeder(column, 0, BYPASS_PARTNER_WORDS, *feeds[column][:2])
+        setup.collector(column, 128, 3)
     setup.write(WINDOW, window_for(slots))
 
     words = run_iterations(slots, feeds, BYPASS_PARTNER_WORDS)
     check.poll(RETIRED, BYPASS_PARTNER_WORDS, 0xFFFF)
     check.expect(ERRORS, 0)
     check.write(CONTROL, 0)
-    check.expect(tile_reg(6, FIRES0), BYPASS_PARTNER_WORDS)
-    check.expect(tile_reg(6, FIRES1), 3 * BYPASS_PARTNER_WORDS)
-    check.expect(tile_reg(6, TILE_STATUS), 0, 0b1110)
-    for index, value in enumerate(words[2]):
-        check.bank_expect(2, 128 + index, value)
+    for row, column, source in BYPASS_PARTNER_TILES:
+        tile = 4 * row + column
+        check.expect(tile_reg(tile, FIRES0 + source), BYPASS_PARTNER_WORDS)
+        check.expect(tile_reg(tile, FIRES1 - source), 3 * BYPASS_PARTNER_WORDS)
+        check.expect(tile_reg(tile, TILE_STATUS), 0, 0b1110)
+        for index, value in enumerate(words[column]):
+            check.bank_expect(column, 128 + index, value)
+    return setup, check
+
+
+# PE 0 of tiles (0,0) and (0,2) holds two half-pairs, whose A operands come from its
+# feeder, when a one-input token from PE 1 arrives over the pod bypass. Two entries
+# are free and no own result is pending, so the token must be taken at once, and the
+# B operand of the second pair is queued behind it in PE 1. The one-input slot feeds a
+# STEER, which sends A to the collector directly when x is nonzero and through an
+# XOR otherwise. PE 1 takes x from the feeder one column to the east.
+BYPASS_RESERVE_WORDS = 8
+BYPASS_RESERVE_BASE = 200
+BYPASS_RESERVE_COLLECTOR_BASE = 64
+BYPASS_RESERVE_TILES = ((0, 1), (2, 3))    # column, feeder of PE 1
+
+
+def gen_bypass_reserve(rng):
+    setup = Script("bypass_reserve")
+    check = Script("bypass_reserve_check")
+    slots = {}
+    feeds = {}
+    for column, partner_feeder in BYPASS_RESERVE_TILES:
+        retire = to_ext(column, EP_WINDOW) if column == 2 else None
+        slots.update({
+            key(0, column, 1, 0): op_slot(OP_OR, 0, to_pe(0, column, 0, 3), to_pe(0, column, 0, 2, 1)),
+            key(0, column, 0, 3): op_slot(OP_OR, 0, to_pe(0, column, 0, 1, 1)),
+            key(0, column, 0, 1): op_slot(OP_STEER, None, to_ext(column, EP_COLLECTOR, 0), to_pe(0, column, 0, 4)),
+            key(0, column, 0, 4): op_slot(OP_XOR, rng.getrandbits(32), to_ext(column, EP_COLLECTOR, 0)),
+            key(0, column, 0, 2): op_slot(OP_XOR, None, to_ext(column, EP_COLLECTOR, 1), retire),
+        })
+        pairs = [rng.getrandbits(64) for _ in range(BYPASS_RESERVE_WORDS)]
+        steers = [0 if index % 3 == 1 else rng.getrandbits(32) | 1 for index in range(BYPASS_RESERVE_WORDS)]
+        for index in range(BYPASS_RESERVE_WORDS):
+            setup.bank_write(column, BYPASS_RESERVE_BASE + index, pairs[index])
+            setup.bank_write(partner_feeder, BYPASS_RESERVE_BASE + index, steers[index])
+        feeds[column] = (to_pe(0, column, 0, 1), to_pe(0, column, 0, 2), pairs)
+        feeds[partner_feeder] = (to_pe(0, column, 1, 0), None, steers)
+    setup.program(slots)
+    for column, _ in BYPASS_RESERVE_TILES:
+        setup.write(tile_reg(column, TILE_CONTROL), 1)
+    for feeder, (dest_lo, dest_hi, _) in feeds.items():
+        setup.feeder(feeder, BYPASS_RESERVE_BASE, BYPASS_RESERVE_WORDS, dest_lo, dest_hi)
+    for column in range(4):
+        setup.collector(column, BYPASS_RESERVE_COLLECTOR_BASE, 3 if column in (0, 2) else 0)
+    window = window_for(slots)
+    assert window == 1
+    setup.write(WINDOW, window)
+
+    words = run_iterations(slots, feeds, BYPASS_RESERVE_WORDS)
+    check.poll(RETIRED, BYPASS_RESERVE_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    for column, _ in BYPASS_RESERVE_TILES:
+        check.expect(tile_reg(column, STALLS0), 0)
+        for index, value in enumerate(words[column]):
+            check.bank_expect(column, BYPASS_RESERVE_COLLECTOR_BASE + index, value)
+    return setup, check
+
+
+# Three A halves hold three entries of PE 0 in tile (0,0), and PE 1 then sends it six
+# one-input tokens over the pod bypass, one per cycle. Each must take the last entry
+# and be picked in the cycle it arrives, which frees the entry for the next one, so
+# no token waits. The B operands come back from PE 1 after the stream.
+BYPASS_FRESH_WORDS = 3
+BYPASS_FRESH_BASE = 220
+BYPASS_FRESH_COLLECTOR_BASE = 96
+
+
+def gen_bypass_fresh(rng):
+    setup = Script("bypass_fresh")
+    check = Script("bypass_fresh_check")
+    slots = {
+        key(0, 0, 0, 5): op_slot(OP_ADD, None, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW)),
+        key(0, 0, 1, 5): op_slot(OP_OR, 0, to_pe(0, 0, 0, 6), to_pe(0, 0, 0, 7)),
+        key(0, 0, 0, 6): op_slot(OP_XOR, rng.getrandbits(32), to_pe(0, 0, 1, 6)),
+        key(0, 0, 0, 7): op_slot(OP_SUB, rng.getrandbits(32), to_ext(0, EP_COLLECTOR, 1)),
+        key(0, 0, 1, 6): op_slot(OP_OR, 0, to_pe(0, 0, 0, 5, 1)),
+    }
+    for unit in range(4):
+        setup.write(feeder_reg(unit, 1), 0)
+        setup.collector(unit, 0, 0)
+    setup.program(slots)
+    setup.write(tile_reg(0, TILE_CONTROL), 1)
+    data = [rng.getrandbits(64) for _ in range(BYPASS_FRESH_WORDS)]
+    for index, value in enumerate(data):
+        setup.bank_write(0, BYPASS_FRESH_BASE + index, value)
+    feeds = {0: (to_pe(0, 0, 0, 5), to_pe(0, 0, 1, 5), data)}
+    setup.feeder(0, BYPASS_FRESH_BASE, BYPASS_FRESH_WORDS, *feeds[0][:2])
+    setup.collector(0, BYPASS_FRESH_COLLECTOR_BASE, 3)
+    window = window_for(slots)
+    assert window == BYPASS_FRESH_WORDS == MT_DEPTH - 1
+    setup.write(WINDOW, window)
+
+    words = run_iterations(slots, feeds, BYPASS_FRESH_WORDS)
+    check.poll(RETIRED, BYPASS_FRESH_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    check.expect(tile_reg(0, STALLS0), 0)
+    check.expect(tile_reg(0, FIRES0), 3 * BYPASS_FRESH_WORDS)
+    check.expect(tile_reg(0, FIRES1), 2 * BYPASS_FRESH_WORDS)
+    for index, value in enumerate(words[0]):
+        check.bank_expect(0, BYPASS_FRESH_COLLECTOR_BASE + index, value)
     return setup, check
 
 
@@ -1256,7 +1580,9 @@ def gen_window_loop(rng, window):
 # COLLECTOR ORDER AND FLUSH
 # Odd values of v take five more hops than even ones, so results reach the
 # collector out of iteration order. The high half is steered away in the last
-# iteration, which leaves a lone low half for the flush at stop.
+# iteration, which leaves a lone low half for the flush at stop. Collector 1
+# expects only high halves and also gets every result as a low half, which it
+# must drop.
 COLLECTOR_WORDS = 24
 
 
@@ -1274,7 +1600,7 @@ def gen_collector(rng):
         key(0, 0, 1, 1): op_slot(OP_OR, 0, to_pe(0, 0, 0, 3, 0), to_pe(0, 0, 1, 3)),
         key(0, 0, 1, 3): op_slot(OP_AND, 1, to_pe(0, 0, 0, 3, 1), to_ext(0, EP_WINDOW)),
         key(0, 0, 0, 3): op_slot(OP_STEER, None, to_ext(0, EP_COLLECTOR, 1)),
-        key(0, 1, 0, 0): op_slot(OP_SUB, rng.getrandbits(32), to_ext(1, EP_COLLECTOR, 1)),
+        key(0, 1, 0, 0): op_slot(OP_SUB, rng.getrandbits(32), to_ext(1, EP_COLLECTOR, 1), to_ext(1, EP_COLLECTOR, 0)),
     }
     for index, (opcode, imm) in enumerate(long_path):
         last = index == len(long_path) - 1
@@ -1316,8 +1642,8 @@ def gen_collector(rng):
             column, endpoint, info = token.dst >> 6, (token.dst >> 4) & 3, token.dst & 1
             if endpoint == EP_COLLECTOR and column == 0:
                 word0 |= token.data << (32 * info)
-            elif endpoint == EP_COLLECTOR:
-                word1 |= token.data << (32 * info)
+            elif endpoint == EP_COLLECTOR and info == 1:
+                word1 |= token.data << 32
         expected0.append(word0)
         expected1.append(word1)
 
@@ -1349,6 +1675,54 @@ def gen_collector(rng):
     errors.expect(STATUS, 0, 0b1000)
     errors.write(CONTROL, 0)
     return setup, check, errors
+
+
+# COLLECTOR RESTART
+# Feeder 3 sends a value to collector 3 as a low half, and an address to memory unit
+# 0, whose load data goes on to the high half. The testbench holds the read address
+# channel until the run has stopped, so the high half arrives after the flush and
+# is held. The next run, from the following feeder word, must start without it.
+COLLECTOR_RESTART_BASE = 100
+COLLECTOR_RESTART_WORD = 240
+COLLECTOR_RESTART_ADDRESS = 0xE00
+
+
+def gen_collector_restart(rng):
+    first = Script("collector_restart_setup")
+    first_check = Script("collector_restart_check")
+    second = Script("collector_restart2_setup")
+    second_check = Script("collector_restart2_check")
+    slots = {
+        key(0, 3, 0, 0): op_slot(OP_OR, 0, to_ext(3, EP_COLLECTOR, 0)),
+        key(0, 3, 1, 0): op_slot(OP_OR, 0, to_ext(3, EP_MEM0, memory_info(KIND_LOAD, 0))),
+        key(0, 3, 1, 1): op_slot(OP_OR, 0, to_ext(3, EP_COLLECTOR, 1), to_ext(3, EP_WINDOW)),
+    }
+    for unit in range(4):
+        first.write(feeder_reg(unit, 1), 0)
+        first.collector(unit, 0, 0)
+    first.program(slots)
+    values = [rng.getrandbits(32) for _ in range(2)]
+    loaded = [rng.getrandbits(32) for _ in range(2)]
+    for index in range(2):
+        address = COLLECTOR_RESTART_ADDRESS + 4 * index
+        first.mem_poke(address, loaded[index])
+        first.bank_write(3, COLLECTOR_RESTART_BASE + index, word64(address, values[index]))
+    first.feeder(3, COLLECTOR_RESTART_BASE, 1, to_pe(0, 3, 0, 0), to_pe(0, 3, 1, 0))
+    first.collector(3, COLLECTOR_RESTART_WORD, 3)
+    first.memunit(0, 1, [to_pe(0, 3, 1, 1)])
+    first.write(WINDOW, 1)
+
+    first_check.poll(collector_reg(3, 2), 1, 0xFFFF)
+    first_check.bank_expect(3, COLLECTOR_RESTART_WORD, word64(0, values[0]))
+
+    second.write(feeder_reg(3, 0), COLLECTOR_RESTART_BASE + 1)
+    second_check.poll(RETIRED, 1, 0xFFFF)
+    second_check.expect(ERRORS, 0)
+    second_check.write(CONTROL, 0)
+    second_check.expect(collector_reg(3, 2), 1, 0xFFFF)
+    second_check.bank_expect(3, COLLECTOR_RESTART_WORD, word64(loaded[1], values[1]))
+    second_check.memunit(0, 0, [])
+    return first, first_check, second, second_check
 
 
 # REGISTER PORT
@@ -1663,6 +2037,12 @@ def main():
     scripts += gen_window_double(rng)
     scripts += gen_memory_errors(rng)
     scripts += gen_bypass_partner(rng)
+    scripts += gen_float(rng)
+    scripts += gen_matching_full()
+    scripts += gen_bypass_reserve(rng)
+    scripts += gen_collector_restart(rng)
+    scripts += gen_bypass_fresh(rng)
+    scripts += gen_credits_local()
     for script in scripts:
         script.save()
 
