@@ -145,5 +145,5 @@ With the clock nets at normal spacing, global routing of top-c2 finished with no
 1,770 passes over most of an hour, brought the shift paths from -21,601 ps to -4,225 ps in all,
 and then stopped gaining with its worst endpoint at -76 ps, so it was taken out (commit 3b726ff).
 The rerun repaired setup to +0.07 ps and ended at -2.1 ps setup and -98.9 ps hold (21,810 ps in
-all, shift paths at FF) on global-route wires. Detailed routing started and reached the middle
-of its first pass (14,788 violations at 80%) before the session's end stopped it.
+all, shift paths at FF) on global-route wires. Detailed routing started, finished its first pass with 18,179 violations, and was stopped in
+its second pass.
