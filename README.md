@@ -41,7 +41,7 @@ only, so they are estimates. The runs are recorded in `runs/`.
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top alone 1.47% VDD and 2.09% VSS at worst (placed, estimate) | tile-r2, top grid of aafcbdd |
 | Sustained workload | at least 10 fires per cycle | 12.235 | bench-4, tile-r2 |
 | Coverage | 90% of lines and branches at both levels | 99.7% and 99.4% tile, 99.5% and 99.6% top | `signoff --only coverage`, commit cf0ae50 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 93.3% (28 of 30) and 95% (19 of 20) | tile-r2; `signoff --only mutants` on the bench of ca4dc7f before its last added checks |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r2; `signoff --only mutants` at the top on the bench of ca4dc7f |
 | Tile size | about 24,000 cells | 47,546 cells synthesized, 54,645 routed, 103.68 um side | tile-r2 |
 | Top's own size | about 15,000 cells | 43,638 cells after its tree | top-c2 |
 | Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-c2 |
