@@ -332,6 +332,13 @@ module anvil_tb;
 
   // SCRIPTS
   logic [127:0] script [SCRIPT_LINES];
+  logic [31:0]  case_generation;
+  bit           case_generation_seen;
+
+  initial begin
+    case_generation = '0;
+    case_generation_seen = 1'b0;
+  end
 
   task automatic run_script(input string name);
     string path;
@@ -353,6 +360,17 @@ module anvil_tb;
     end
     if (script[script[0][63:32] + 1][127:96] != CMD_END) begin
       fail($sformatf("%s is truncated", path));
+      return;
+    end
+
+    // A run that straddles a regeneration of the case files would compare the results of one
+    // generation with the expectations of another, so every script of a run must match the first.
+    if (!case_generation_seen) begin
+      case_generation = script[0][95:64];
+      case_generation_seen = 1'b1;
+    end else if (script[0][95:64] != case_generation) begin
+      fail($sformatf("%s is of case generation %08x, the run began with %08x", path,
+                     script[0][95:64], case_generation));
       return;
     end
 
