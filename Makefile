@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(D
 ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/anvil_tile/config.mk NUM_CORES=$(TILE_CORES)
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/anvil/config.mk NUM_CORES=$(TOP_CORES)
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-views-cts tile-abstract
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views-cts tile-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final check-floorplan
 .PHONY: ci-flow ci-endpoints ci-names ci-macros ci-supply clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -39,8 +39,9 @@ SCAN := scripts/flow/scan_cells.tcl scripts/flow/scan_swap.tcl scripts/flow/scan
 
 TILE_SYNTH_INPUTS := $(RTL) $(TILE_SDC) flow/anvil_tile/config.mk
 TILE_FLOORPLAN_INPUTS := $(addprefix flow/anvil_tile/,size.tcl pins.tcl post_floorplan.tcl pdn.tcl post_global_place.tcl) scripts/flow/connect_supplies.tcl $(SCAN)
-TILE_CTS_INPUTS := flow/anvil_tile/pre_cts.tcl flow/anvil_tile/post_cts.tcl $(TILE_SDC)
+TILE_CTS_INPUTS := flow/anvil_tile/pre_cts.tcl flow/anvil_tile/post_cts.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
 TILE_ROUTE_INPUTS := flow/anvil_tile/pre_global_route.tcl
+TILE_ECO_INPUTS := flow/anvil_tile/eco.tcl scripts/flow/eco.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
 TILE_FINAL_INPUTS := flow/anvil_tile/pre_final_report.tcl
 TILE_ABSTRACT_INPUTS := $(TILE_SDC) flow/anvil_tile/abstract.tcl
 TOP_SYNTH_INPUTS := $(RTL) $(TOP_SDC) flow/anvil/config.mk
@@ -61,6 +62,7 @@ $(eval $(call hashed,tile-synth,$(TILE_SYNTH_INPUTS)))
 $(eval $(call hashed,tile-floorplan,$(TILE_FLOORPLAN_INPUTS)))
 $(eval $(call hashed,tile-cts,$(TILE_CTS_INPUTS)))
 $(eval $(call hashed,tile-route,$(TILE_ROUTE_INPUTS)))
+$(eval $(call hashed,tile-eco,$(TILE_ECO_INPUTS)))
 $(eval $(call hashed,tile-final,$(TILE_FINAL_INPUTS)))
 $(eval $(call hashed,tile-abstract,$(TILE_ABSTRACT_INPUTS)))
 $(eval $(call hashed,top-synth,$(TOP_SYNTH_INPUTS)))
@@ -107,13 +109,21 @@ $(STAMPS)/tile-grt: $(STAMPS)/tile-cts $(STAMPS)/tile-route.hash
 	$(ORFS_TILE) do-5_1_grt
 	touch $@
 
+# The router's result is kept apart, because the ECO reads it and writes the
+# database that the final stage takes.
 tile-route: $(STAMPS)/tile-route
 $(STAMPS)/tile-route: $(STAMPS)/tile-grt
 	$(ORFS_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_drt.odb
+	touch $@
+
+tile-eco: $(STAMPS)/tile-eco
+$(STAMPS)/tile-eco: $(STAMPS)/tile-route $(STAMPS)/tile-eco.hash
+	$(ORFS_TILE) RUN_SCRIPT=flow/anvil_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
 tile-final: $(STAMPS)/tile-final
-$(STAMPS)/tile-final: $(STAMPS)/tile-route $(STAMPS)/tile-final.hash
+$(STAMPS)/tile-final: $(STAMPS)/tile-eco $(STAMPS)/tile-final.hash
 	$(ORFS_TILE) do-finish
 	$(ORFS_TILE) do-gds
 	touch $@

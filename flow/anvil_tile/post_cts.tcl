@@ -1,3 +1,54 @@
+# The tree and its repair are judged with M5 clock wires, as in pre_cts.tcl.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# On tile-r2 the routed tree clocked registers at the bottom edge up to
+# 61.1 ps after the mean arrival, against sign-off's 53.3 ps, through leaf
+# buffers at the far end of their parent's wire. Those leaves move onto a copy
+# of their parent among them, before the repairs and global routing.
+source scripts/flow/clock_split.tcl
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set port_cells [port_registers]
+lassign [port_skew $clock_pins $port_cells] mean worst
+utl::info FLW 994 [format "split: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
+if {[split_late_leaves 30.0 split] > 0} {
+  estimate_parasitics -placement
+  lassign [port_skew $clock_pins $port_cells] mean worst
+  utl::info FLW 994 [format "split: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
+}
+
+# HIGH-FANOUT DRIVERS
+# On tile-r2 the arbiter grant driven by an AO32x1 (47 selects) reached
+# 0.343 ns on routed wires against the 0.32 ns slew limit, while global-route
+# estimates kept it inside the flow's 20% slew margin. A drive-1 logic cell on
+# more than 32 sinks takes its drive-2 twin; legalisation follows the repair.
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^([A-Z][A-Za-z0-9]*)x1_(ASAP7_75t_[A-Z]+)$} [$master getName] - stem flavor]} continue
+  if {[$master isSequential] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $stem]} continue
+  set twin [[ord::get_db] findMaster ${stem}x2_${flavor}]
+  if {$twin eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set sinks 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 32} {
+      utl::info FLW 996 "drive: [$inst getName] ([$master getName], $sinks sinks) to [$twin getName]"
+      $inst swapMaster $twin
+      incr upsized
+    }
+  }
+}
+utl::info FLW 997 "drive: $upsized drive-1 cells on more than 32 sinks upsized"
+
 # Port budgets count from the built tree's mean arrival, so the SDC is read
 # again once the tree exists, before the flow repairs setup and hold.
 set ::clock_tree_built 1
@@ -7,3 +58,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+# The tree and its repair were judged with M5 clock wires, and global routing
+# keeps the same estimate for the clock nets until it has its own.
+set_wire_rc -clock -layer M5

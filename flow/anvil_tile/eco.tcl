@@ -1,0 +1,47 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
+source scripts/flow/eco.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# The flow's repairs saw global-route estimates only. On extracted wires the
+# switch's arbiter grants (47 loads each) exceed the 0.32 ns slew limit, and
+# registers at the ports sit more than 53.3 ps after the mean clock arrival.
+eco_extract $::env(RESULTS_DIR)/5_eco_before.spef
+puts "ECO before"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# CLOCK SPLIT
+# The tree hook moves late leaves before routing (post_cts.tcl). Any that the
+# extracted wires still show late move here, with the same rule.
+source scripts/flow/clock_split.tcl
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set port_cells [port_registers]
+lassign [port_skew $clock_pins $port_cells] mean worst
+utl::info FLW 993 [format "eco: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
+
+eco_begin
+split_late_leaves 35.0 eco
+
+# SLEW
+repair_design -slew_margin 10 -cap_margin 10
+
+eco_finish $::env(REPORTS_DIR)/5_eco_drc.rpt
+
+# RESULT
+eco_extract $::env(RESULTS_DIR)/5_eco_after.spef
+puts "ECO after"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+lassign [port_skew $clock_pins $port_cells] mean worst
+utl::info FLW 993 [format "eco: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
