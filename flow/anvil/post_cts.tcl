@@ -235,6 +235,22 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
 # cycles as the test pins, rather than buffering 400 um of wire to 1066 ps.
 set_multicycle_path -setup 4 -from [get_ports scan_in*]
 set_multicycle_path -hold 3 -from [get_ports scan_in*]
+# The scan inputs of flops and tiles take data only with scan_en at 1, and
+# sign-off times them in shift mode at its 10 ns period. With the test pins
+# free, the flow also holds those paths to the functional period, so a hold
+# buffer on a shift path must meet a setup check that no functional data
+# makes. On top-c2 hold repair stopped at -42.9 ps on shift paths after 5,960
+# buffers. The flow gives these pins nine functional cycles (9.6 ns) for setup
+# and keeps their hold check at the same edge.
+set scan_data [concat \
+  [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"] \
+  [get_pins -quiet u_tile_*/scan_in*]]
+if {[llength $scan_data] == 0} {
+  utl::error FLW 974 "cts: no scan data pins found"
+}
+set_multicycle_path -setup 9 -to $scan_data
+set_multicycle_path -hold 8 -to $scan_data
+utl::info FLW 973 "cts: [llength $scan_data] scan data pins timed at the shift period"
 # Setup repair is bounded to 300 passes, because an unbounded repair on the
 # earlier tree spent hours on endpoints that no resizing could mend.
 estimate_parasitics -placement
