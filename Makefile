@@ -23,7 +23,7 @@ ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/anvil_tile/config.mk NUM_CORES=$(TILE_COR
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/anvil/config.mk NUM_CORES=$(TOP_CORES)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views-cts tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-names top-final check-floorplan
 .PHONY: ci-flow ci-endpoints ci-names ci-macros ci-supply clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -48,6 +48,7 @@ TOP_SYNTH_INPUTS := $(RTL) $(TOP_SDC) flow/anvil/config.mk
 TOP_FLOORPLAN_INPUTS := $(addprefix flow/anvil/,size.tcl macros.tcl pins.tcl pdn.tcl post_global_place.tcl) scripts/flow/connect_supplies.tcl scripts/flow/scan_segments.tcl $(SCAN)
 TOP_CTS_INPUTS := flow/anvil/pre_cts.tcl flow/anvil/post_cts.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := flow/anvil/pre_global_route.tcl
+TOP_NAMES_INPUTS := flow/anvil/names.tcl scripts/flow/unique_names.tcl
 TOP_FINAL_INPUTS := flow/anvil/pre_final_report.tcl
 
 define hashed
@@ -69,6 +70,7 @@ $(eval $(call hashed,top-synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call hashed,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call hashed,top-cts,$(TOP_CTS_INPUTS)))
 $(eval $(call hashed,top-route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call hashed,top-names,$(TOP_NAMES_INPUTS)))
 $(eval $(call hashed,top-final,$(TOP_FINAL_INPUTS)))
 
 # TILE
@@ -178,14 +180,22 @@ $(STAMPS)/top-grt: $(STAMPS)/top-cts $(STAMPS)/top-route.hash
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
 	touch $@
 
+# The router's result is kept apart, because the name stage reads it and
+# writes the database that the final stage takes.
 top-route: $(STAMPS)/top-route
 $(STAMPS)/top-route: $(STAMPS)/top-grt
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_drt.odb
+	touch $@
+
+top-names: $(STAMPS)/top-names
+$(STAMPS)/top-names: $(STAMPS)/top-route $(STAMPS)/top-names.hash
+	$(ORFS_TOP) RUN_SCRIPT=flow/anvil/names.tcl RUN_LOG_NAME_STEM=5_4_names run
 	touch $@
 
 # The top's GDS takes the routed tile's.
 top-final: $(STAMPS)/top-final
-$(STAMPS)/top-final: $(STAMPS)/top-route $(STAMPS)/top-final.hash $(STAMPS)/tile-final
+$(STAMPS)/top-final: $(STAMPS)/top-names $(STAMPS)/top-final.hash $(STAMPS)/tile-final
 	$(ORFS_TOP) do-finish
 	$(ORFS_TOP) do-gds
 	touch $@

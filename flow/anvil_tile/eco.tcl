@@ -18,8 +18,12 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # CLOCK SPLIT
-# The tree hook moves late leaves before routing (post_cts.tcl). Any that the
-# extracted wires still show late move here, with the same rule.
+# The tree hook moves late leaves before routing (post_cts.tcl). Only when the
+# extracted wires put a port register beyond sign-off's bar (5% of the
+# functional period, 53.3 ps) do late leaves move here, with the same rule.
+# On tile-r3 the routed tile read 43.9 ps; splitting four parents anyway
+# (margin 35 ps) left it at 69.0 ps after routing again, so the ECO acts on a
+# miss only.
 source scripts/flow/clock_split.tcl
 set clock_pins [all_registers -edge_triggered -clock_pins]
 set port_cells [port_registers]
@@ -27,7 +31,9 @@ lassign [port_skew $clock_pins $port_cells] mean worst
 utl::info FLW 993 [format "eco: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
 
 eco_begin
-split_late_leaves 35.0 eco
+if {$worst > 53.3} {
+  split_late_leaves 35.0 eco
+}
 
 # SLEW
 repair_design -slew_margin 10 -cap_margin 10

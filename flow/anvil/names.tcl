@@ -1,0 +1,5 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route.sdc
+source scripts/flow/unique_names.tcl
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
