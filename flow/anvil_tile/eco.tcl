@@ -38,7 +38,19 @@ if {$worst > 53.3} {
 # SLEW
 repair_design -slew_margin 10 -cap_margin 10
 
-eco_finish $::env(REPORTS_DIR)/5_eco_drc.rpt
+# WRITE
+# extract_parasitics takes the router's patches off the wires it reads, so a
+# database written after extraction has none (tile-r3's first final database
+# broke the minimum-area rule over 14,000 times). After a new route the
+# database is written before extracting again; when nothing changed, the
+# router's own database is copied, since this session's wires have lost their
+# patches to the extraction above.
+if {[eco_finish $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+  write_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route.odb
+}
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 # RESULT
 eco_extract $::env(RESULTS_DIR)/5_eco_after.spef
@@ -48,6 +60,3 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 lassign [port_skew $clock_pins $port_cells] mean worst
 utl::info FLW 993 [format "eco: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

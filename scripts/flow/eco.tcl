@@ -4,6 +4,7 @@
 # Every signal wire is therefore taken off and the router starts afresh on the
 # first global route's guides, with new guides for the changed nets only. When
 # nothing changed, the routed wires stand and only the fill is put back.
+# eco_finish returns 1 when it routed again.
 
 proc eco_extract {spef} {
   define_process_corner -ext_model_index 0 X
@@ -78,7 +79,7 @@ proc eco_finish {drc_report} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
-    return
+    return 0
   }
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -91,4 +92,5 @@ proc eco_finish {drc_report} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  return 1
 }
