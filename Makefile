@@ -48,7 +48,7 @@ TOP_SYNTH_INPUTS := $(RTL) $(TOP_SDC) flow/anvil/config.mk
 TOP_FLOORPLAN_INPUTS := $(addprefix flow/anvil/,size.tcl macros.tcl pins.tcl pdn.tcl post_global_place.tcl) scripts/flow/connect_supplies.tcl scripts/flow/scan_segments.tcl $(SCAN)
 TOP_CTS_INPUTS := flow/anvil/pre_cts.tcl flow/anvil/post_cts.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := flow/anvil/pre_global_route.tcl
-TOP_NAMES_INPUTS := flow/anvil/names.tcl scripts/flow/unique_names.tcl
+TOP_NAMES_INPUTS := flow/anvil/names.tcl scripts/flow/unique_names.tcl scripts/flow/supply_pins.tcl
 TOP_FINAL_INPUTS := flow/anvil/pre_final_report.tcl
 
 define hashed
@@ -181,7 +181,8 @@ $(STAMPS)/top-grt: $(STAMPS)/top-cts $(STAMPS)/top-route.hash
 	touch $@
 
 # The router's result is kept apart, because the name stage reads it and
-# writes the database that the final stage takes.
+# writes the database that the final stage takes: nets renamed apart from
+# instances and ports, and the M9 straps made the supply pins.
 top-route: $(STAMPS)/top-route
 $(STAMPS)/top-route: $(STAMPS)/top-grt
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

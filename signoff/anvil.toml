@@ -36,6 +36,13 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch on clk in front of the reg_clk segment at the end of top chain 0, open while clk is low"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]", "m_axi_arlen", "m_axi_arsize",
+         "m_axi_awburst", "m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awlen", "m_axi_awsize",
+         "m_axi_wlast"]
+reason = "every AXI transfer is one beat of four bytes (LEN 0, SIZE 2, BURST INCR, WLAST 1) and unit u uses ID u, so ID bits 3 to 1 are 0 (Anvil-CGRA interface, section AXI4 master)"
+
 [[macro]]
 name = "anvil_tile"
 lef = "$tile/anvil_tile.lef"
