@@ -219,3 +219,43 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not reached
      - not recorded
      - top_cts.rst
+   * - tile-r3
+     - 62ed393 (RTL of 0f4ba72), ECO stage of 446f6fc
+     - routed, GDS, whole sign-off
+     - +8.20 (flow, extracted)
+     - 0
+     - +3.61
+     - 0 (global route)
+     - 0 (router)
+     - 6,860 (66.6%)
+     - tile_route_r3.rst
+   * - top-c3
+     - 2842862, on tile-r3's tree views
+     - clock tree and repair
+     - +0.67
+     - 0
+     - -34.9 (after 6,034 buffers)
+     - not run
+     - not run
+     - not recorded
+     - top_route.rst
+   * - top-g2
+     - 2842862, on tile-r3's tree views
+     - global route and setup repair
+     - +0.58
+     - 0
+     - -58.0 (FF, TNS -10,015)
+     - 0
+     - not run
+     - not recorded
+     - top_route.rst
+   * - top-r1
+     - 2842862 with the name and pin stage of 6cb8e50, on tile-r3
+     - routed, GDS, whole sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0 (router)
+     - not recorded
+     - top_route.rst

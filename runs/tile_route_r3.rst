@@ -81,7 +81,7 @@ Project checks (tile-r3)
 Sign-off
 --------
 
-``signoff run signoff/anvil_tile.toml -j 8 --record`` (signoff 1.6d, 22 min) ended **SIGNOFF
+``signoff run signoff/anvil_tile.toml -j 8 --record`` (signoff 1.6d, 26 min) ended **SIGNOFF
 PASS** with 26 checks passed (``runs/signoff.csv``). Its figures: setup +12.6 ps and hold
 +6.7 ps over all modes and corners, 52,771 placed cells (6,816 um2, 66.6% of the core), 238,220
 um of wire, 2.96 mW at the workload, lines and branches 100% (with the listed exclusions),
@@ -95,7 +95,7 @@ The two whole runs before it on tile-r3 failed on the flow's own faults, both no
    * - Run
      - Result
    * - On the ECO's first database (commit 62ed393)
-     - routing: 14,421 M2 and 1,163 M3 minimum-area markers and 5,300 corner-spacing markers,
+     - routing: 14,421 M2 and 1,163 M3 minimum-area markers and 5,339 corner-spacing markers,
        because the ECO wrote the database after extraction, which takes off the router's patches;
        lvs: three M2 shapes of the database missing from the GDS. The slew, port-skew and
        gate-level pending rows had nothing left to cover, so they went

@@ -10,41 +10,42 @@ one-cycle match-and-pick stage and fires them into a six-stage BF16/FP32 and int
 pipeline. The PE pipeline, the pod bypass and the memory ordering follow "The WaveScalar
 Architecture" (Swanson et al.), with credits in place of reject and retry.
 
-![Routed tile, run tile-r1: M2 to M6 over the placed cells, the switch's M5 crossing in the middle](runs/anvil_tile_route.png)
+![Routed top, run top-r1: M2 to M7 of the eight tiles and the strip below them, drawn from the GDS](runs/anvil_route.png)
 
-The design is not signed off. The tile is routed, has its GDS and has been through a whole
-sign-off run on the RTL with the own queue (tile-r2, SIGNOFF OPEN with 23 checks passed). The
-top has its own clock trunk and tree (top-c2) and is routed globally with no overflow; its
-detailed routing, GDS and whole sign-off run come next.
+The tile is signed off: tile-r3 passed `signoff run` whole (SIGNOFF PASS, 26 checks, commit
+12dd725). The top is routed and has its GDS (top-r1, on tile-r3); its whole sign-off run ends
+SIGNOFF FAIL on setup and hold at the ports and on the shift paths, slew, clock slew and two
+unmatched exceptions, each listed in `signoff/pending`. RTL is frozen at commit 0f4ba72.
 
 ## Targets
 
-Tile figures are from tile-r2, routed and extracted, at SS with 5% derates and the
-specification's uncertainty, unless the row says otherwise. Top figures come from its tree,
-with placement parasitics, the views of the tile's tree and SRAM models with typical views
-only, so they are estimates. The runs are recorded in `runs/`.
+Tile figures are from tile-r3's sign-off run, routed and extracted, at SS with 5% derates and
+the specification's uncertainty, unless the row says otherwise. Top figures are from top-r1's
+sign-off run, which times the tiles by their views and the SRAM models by typical views only,
+so paths through the SRAMs are estimates; flat figures are from the project's own scripts on
+both final netlists and SPEF files. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile passes sign-off (the flow's own report reads -3.33 ps on one output); top +0.6 ps after its tree (estimate) | tile-r2, top-c2 |
-| Hold at SS and FF | slack >= 0 | tile passes sign-off; top -42.9 ps on shift paths at FF after its tree (miss, estimate) | tile-r2, top-c2 |
-| Tile utilization at global placement | 58% with scan flops | 58% | tile-r2 |
-| SLVT share | at most 25% of cells | 22.45% tile; top 17.4% at placement | tile-r1, top-p3 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top -81.1 ps on `scan_in[7]` into tile 7 in functional mode, 42 endpoints (miss) | tile-r3, top-r1 |
+| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top -49.7 ps at FF in shift mode, 896 endpoints, -33.4 ps at SS on AXI read data (miss) | tile-r3, top-r1 |
+| Tile utilization at global placement | 58% with scan flops | 58% | tile-r3 |
+| SLVT share | at most 25% of cells | 21.37% tile, 14.05% top | tile-r3, top-r1 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
-| Stage slack spread | within 160 ps | 74.7 ps | tile-r2 |
-| Pipeline register sinks | at most 16 after routing | 16 | tile-r2 |
+| Stage slack spread | within 160 ps | 78.3 ps | tile-r3 |
+| Pipeline register sinks | at most 16 after routing | 16 | tile-r3 |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
-| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | bench-4 |
-| Clock skew across the hierarchy | at most 100 ps | not measured flat; the strip's registers span 566 to 622 ps at SS on the trial of the top's trunk (estimate) | top-c2 trial |
-| Clock insertion delay | 595 ps within 30 at SS | tile 337.0 ps inside; 591.8 ps flat (estimate) | tile-r2, top-c2 |
-| Idle over full-load power | at most 15% | 11.9% (placed netlists, estimate) | placed snapshots of tile-p6 and top-p3 |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top alone 1.47% VDD and 2.09% VSS at worst (placed, estimate) | tile-r2, top grid of aafcbdd |
-| Sustained workload | at least 10 fires per cycle | 12.235 | bench-4, tile-r2 |
-| Coverage | 90% of lines and branches at both levels | 99.7% and 99.4% tile, 99.5% and 99.6% top | `signoff --only coverage`, commit cf0ae50 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r2; `signoff --only mutants` at the top on the bench of ca4dc7f |
-| Tile size | about 24,000 cells | 47,546 cells synthesized, 54,645 routed, 103.68 um side | tile-r2 |
-| Top's own size | about 15,000 cells | 43,638 cells after its tree | top-c2 |
-| Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-c2 |
+| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r3 sign-off bench |
+| Clock skew across the hierarchy | at most 100 ps | 645.5 ps flat at SS, from one strip register at 1,159.7 ps; the tiles span 514.3 to 631.2 ps, and neighbours across the tile rows reach 91.3 ps (miss) | top-r1 on tile-r3, `scripts/checks/clock_tree.tcl` |
+| Clock insertion delay | 595 ps within 30 at SS | 561.5 ps flat (miss by 3.5 ps); the routed tile's own mean is 336.5 ps (its view), against 347.6 ps in the tree's view that the top was built on | top-r1 on tile-r3 |
+| Idle over full-load power | at most 15% | 11.9% (placed netlists, estimate); not measured on the routed netlists, where the check stops on flop names | placed snapshots of tile-p6 and top-p3 |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile and top each pass sign-off's drop check; the summed drop is not measured on routed data (the last, 2.09% on VSS from the placed top alone, is an estimate) | tile-r3, top-r1 |
+| Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top see `runs/top_route.rst` (with the listed exclusions) | tile-r3, top-r1 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) | tile-r3 |
+| Tile size | about 24,000 cells | 47,546 cells synthesized, 52,771 placed, 103.68 um side | tile-r3 |
+| Top's own size | about 15,000 cells | 43,968 cells, routed | top-r1 |
+| Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-r1 |
 
 ## Layout of the repository
 
@@ -88,32 +89,48 @@ elsewhere.
 
 The RTL of every unit, the reference model, the Murphi models, the testbench, constraints for
 both modes and the flow to GDS exist at full size, with `MT_DEPTH` = 4 (chosen at trial
-synthesis, `runs/trial_synthesis.rst`). All eleven testbench runs pass with the own queue
-(`runs/bypass_deadlock.rst`). RTL is not frozen. What is open stands in `signoff/pending`:
+synthesis, `runs/trial_synthesis.rst`).
 
-- The top's tree (top-c2, `runs/top_cts.rst`) meets its insertion target at SS (591.8 ps,
-  estimate), but its leaf balance holds at SS only. At FF the balance chains shrink less than
-  the gated branches, and the scan chains join such neighbours, so shift paths miss hold:
-  -42.9 ps after the tree's repair, and -98.9 ps (21,810 ps in all) at the end of global
-  routing, whose own hold repair stalled and was taken out. Balancing at both corners or at the
-  gates' inputs, and ordering the chains by clock leaf, are the next steps.
-- The top is routed globally with no overflow; detailed routing, GDS and its whole sign-off run
-  have not been reached.
-- The routed tile has 48 pins at 0.343 ns against the 0.32 ns slew limit (the switch's arbiter
-  grants drive 47 selects each) and port registers up to 61.1 ps from the mean against 53.3 ps
-  (the tree builder's delay chain on the ungated branch). An ECO on the routed tile broke the
-  router and was dropped (`runs/tile_route_r2.rst`).
-- Gate-level runs of the tile's final netlist fail one run per whole sign-off run, a different
-  one each time, while the synthesized netlist passes every run. The cause is not found.
-- The top's placed drop reaches 2.09% on VSS at the reorder-buffer SRAMs.
+**RTL freeze.** The RTL is frozen at commit 0f4ba72 (the own-result queue, the last change to
+`rtl/`). Both levels were built from it to GDS, the tile signs off on it, and the top's misses
+are in its constraints, tree and repairs rather than its logic. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+**Tile.** tile-r3 (`runs/tile_route_r3.rst`) passes `signoff run` whole: SIGNOFF PASS, 26 checks,
+setup +12.6 ps and hold +6.7 ps. The clock leaves that left port registers late are split after
+the tree, and a drive-1 cell on more than 32 sinks is upsized, so the slew and port-skew misses
+of tile-r2 are gone. The gate-level failures of tile-r2 came from case files generated again
+during a run; the bench now rejects a run that mixes generations, and gatesim passes.
+
+**Top.** top-r1 (`runs/top_route.rst`) is routed with no violations and has its GDS with the
+tiles'. Its whole sign-off run ends SIGNOFF FAIL; every miss is in `signoff/pending`:
+
+- Hold: -49.7 ps at FF in shift mode and -47.6 ps in functional mode (about 900 endpoints at
+  FF), -33.4 ps at SS on AXI read data. The flow's hold repair at global route is off, inputs
+  with a zero minimum delay reach flops directly, and registers behind the strip's clock gates
+  are clocked about 100 ps before balanced leaves at FF. Repair on the routed top, as the tile's
+  ECO stage does, is the next step.
+- Setup: -81.1 ps on the scan inputs into the tiles in functional mode, where the tiles' views
+  still time `scan_in`.
+- Slew: 199 pins over 0.32 ns at SS, on broadcast nets of the strip that the repairs judged on
+  global-route wires; clock slew 124.5 ps on one strip leaf.
+- Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
+  setup -260.0 ps at SS on `admit_window` into tile 7 behind a slow broadcast buffer; mean
+  insertion 561.5 ps against 595 within 30; skew 645.5 ps, from one strip register at
+  1,159.7 ps; 91.3 ps between neighbouring registers of the two tile rows.
 - The die is 457.5 x 283.0 um: a rotated bank has no pin access, so the banks stand upright,
   and the tile is 103.68 um against 82 um planned.
+
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
-(both levels in Verilator; the top's eight chains, with the lockup latch and gated outputs, pass
-on a test database, not yet on a routed top), `scripts/checks/flat_timing.tcl` and
-`scripts/checks/clock_tree.tcl` (both levels flat), `scripts/checks/stage_slack.tcl`,
-`scripts/checks/register_sinks.tcl`, `scripts/checks/vt_share.py`,
-`scripts/checks/idle_power.sh`, `scripts/checks/ir_sum.sh`, `scripts/checks/four_state.sh`
-and `scripts/flow/check_floorplan.tcl`. Each was seen to fail on the bad inputs that
-`tests/cases/faults/` makes. Flat timing, the flat clock tree, idle power and the summed drop
-need the routed top and have not been run on routed data.
+(both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
+(both levels flat), `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
+`scripts/checks/vt_share.py`, `scripts/checks/idle_power.sh`, `scripts/checks/ir_sum.sh`,
+`scripts/checks/four_state.sh` and `scripts/flow/check_floorplan.tcl`. Each was seen to fail on
+the bad inputs that `tests/cases/faults/` makes. On tile-r3 and top-r1, scan shift passes on
+all four tile chains and all eight top chains, stage slack, register sinks, SLVT share and the
+four-state run pass, and flat timing and the flat clock tree fail as listed above.
+`scripts/checks/idle_power.sh` stops on the routed netlists: it finds only 83.6% of the tile's
+flops in the RTL's VCD by name, since the configuration slots (`slot_q`, an unpacked array of
+structures) are flattened to bit indices in the netlist; so idle power and the summed drop
+(`scripts/checks/ir_sum.sh`, which takes its activity) are not measured on routed data, and
+their last figures are the placed estimates.
