@@ -159,6 +159,9 @@ set spef_warnings [regexp -all -line {^Warning} $spef_log]
 
 # Only nets driven by a tie cell may go without parasitics. They are constant,
 # so no delay depends on them, and extraction may leave such a short net out.
+# An output on no net at all, such as the Y pin of the tree builder's dummy
+# loads (clkload*, 3,540 at the top of top-r1), drives nothing and has no
+# parasitics to read; it is counted apart.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -168,6 +171,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]
 }
 set unannotated {}
 set constant 0
+set dangling 0
 foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
@@ -175,12 +179,14 @@ foreach line [split $annotation \n] {
   set pin [get_pins -quiet $name]
   if {$pin ne "" && [string match TIE* [get_name [[$pin instance] cell]]]} {
     incr constant
+  } elseif {$pin ne "" && [$pin net] eq "NULL"} {
+    incr dangling
   } else {
     lappend unannotated $name
   }
 }
 set limit [setting FLAT_UNANNOTATED_MAX 0]
-puts "parasitics: [llength $unannotated] drivers without full parasitics, $constant more on tie cells, $spef_warnings SPEF warnings"
+puts "parasitics: [llength $unannotated] drivers without full parasitics, $constant more on tie cells, $dangling outputs on no net, $spef_warnings SPEF warnings"
 if {[llength $unannotated] > $limit} {
   fail "[llength $unannotated] drivers without full parasitics (limit $limit), first [lrange $unannotated 0 4]"
 }
