@@ -93,8 +93,15 @@ outputs were not listed. The whole run:
    * - Check
      - Result
    * - lock, placement, size, design, structure, crossings, grid, equiv, parasitics, corners,
-       constrained, sdc, lvs, power, coverage, bench, ir, macros, routing, gatesim, rtl, mutants
-     - pass
+       constrained, sdc, lvs, power, coverage, bench, ir, macros, routing, gatesim, rtl, mutants,
+       drc, goals
+     - pass (24 checks). Among their figures: 43,968 placed cells (6,109 um2, utilization 74.9% as sign-off counts
+       it), 495,072 um of wire, 46.2 mW at the workload, drop 0.70% on VDD and 0.74%
+       on VSS fed at the M9 pins (SRAM views typical only, estimate), lines 99.7% and
+       branches 99.9%, mutants 29 of 30 and 19 of 20 in control; drc took 74 minutes
+   * - levels
+     - the tile's passing run (tile-r3) ended after this run had started, so no run of the
+       tile's own had yet judged its GDS; a later ``--only levels`` run reads it (below)
    * - electrical
      - slew: 199 pins over 0.32 ns at SS (worst ``place7767/Y`` 0.4425 ns), 66 at TT, 96 at FF,
        in both modes
@@ -135,7 +142,7 @@ Run directly on the final databases, netlists and SPEF files of both levels.
      - fail: setup -260.0 ps at SS (9,292.9 ps in all), hold -36.8 ps at SS and -47.6 ps at FF
        (7,620.1 ps in all); setup at FF +128.7 ps
    * - Flat timing, shift mode
-     - fail: hold -48.7 ps at SS; setup at SS +794.3 ps
+     - fail: hold -48.7 ps at SS and -47.6 ps at FF; setup +794.3 ps at SS and +930.5 ps at FF
    * - Flat clock tree, SS
      - fail: mean insertion 561.5 ps (595 within 30), skew 645.5 ps (one strip register at
        1,159.7 ps; the tiles 514.3 to 631.2 ps), neighbour skew 91.3 ps (limit 60)
@@ -155,3 +162,10 @@ The project's own flat-timing script first stopped on 3,540 drivers without para
 pins of the tree builder's dummy loads (``clkload*``), which are on no net. It now counts outputs
 on no net apart (``scripts/checks/flat_design.tcl``) and still fails on any driven net without
 parasitics.
+
+After the pending rows were written, ``signoff run signoff/anvil.toml --only
+levels,structure,grid,electrical,slack,clocks,exceptions`` (a partial run, so no sign-off) read
+structure, grid and levels as passing (the tile's own passing run now stands for its GDS) and
+slack, clocks, electrical and exceptions as open on their rows. The exceptions row is the
+command's: with the two false paths, flat timing in shift mode at FF reads setup +930.5 ps;
+taken out on trial, it read ``scan_out[6]`` at -4,200.4 ps.

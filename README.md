@@ -15,7 +15,7 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 The tile is signed off: tile-r3 passed `signoff run` whole (SIGNOFF PASS, 26 checks, commit
 12dd725). The top is routed and has its GDS (top-r1, on tile-r3); its whole sign-off run ends
 SIGNOFF FAIL on setup and hold at the ports and on the shift paths, slew, clock slew and two
-unmatched exceptions, each listed in `signoff/pending`. RTL is frozen at commit 0f4ba72.
+exceptions that sign-off finds unmatched, each listed in `signoff/pending`. RTL is frozen at commit 0f4ba72.
 
 ## Targets
 
@@ -39,10 +39,10 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | Clock skew across the hierarchy | at most 100 ps | 645.5 ps flat at SS, from one strip register at 1,159.7 ps; the tiles span 514.3 to 631.2 ps, and neighbours across the tile rows reach 91.3 ps (miss) | top-r1 on tile-r3, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 561.5 ps flat (miss by 3.5 ps); the routed tile's own mean is 336.5 ps (its view), against 347.6 ps in the tree's view that the top was built on | top-r1 on tile-r3 |
 | Idle over full-load power | at most 15% | 11.9% (placed netlists, estimate); not measured on the routed netlists, where the check stops on flop names | placed snapshots of tile-p6 and top-p3 |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile and top each pass sign-off's drop check; the summed drop is not measured on routed data (the last, 2.09% on VSS from the placed top alone, is an estimate) | tile-r3, top-r1 |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); the summed drop is not measured on routed data (the last, 2.09% on VSS from the placed top alone, is an estimate) | tile-r3, top-r1 |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top see `runs/top_route.rst` (with the listed exclusions) | tile-r3, top-r1 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) | tile-r3 |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r3, top-r1 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r3, top-r1 |
 | Tile size | about 24,000 cells | 47,546 cells synthesized, 52,771 placed, 103.68 um side | tile-r3 |
 | Top's own size | about 15,000 cells | 43,968 cells, routed | top-r1 |
 | Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-r1 |
