@@ -144,8 +144,8 @@ Run directly on the final databases, netlists and SPEF files of both levels.
    * - Flat timing, shift mode
      - fail: hold -48.7 ps at SS and -47.6 ps at FF; setup +794.3 ps at SS and +930.5 ps at FF
    * - Flat clock tree, SS
-     - fail: mean insertion 561.5 ps (595 within 30), skew 645.5 ps (one strip register at
-       1,159.7 ps; the tiles 514.3 to 631.2 ps), neighbour skew 91.3 ps (limit 60)
+     - fail: mean insertion 561.5 ps (595 within 30), skew 116.9 ps (the tiles 514.3 to
+       631.2 ps, the strip 519.2 to 626.4 ps), neighbour skew 91.3 ps (limit 60)
    * - Flat clock tree, FF
      - fail: skew 590.7 ps, neighbour skew 88.0 ps
    * - Idle power, summed drop
@@ -169,3 +169,9 @@ structure, grid and levels as passing (the tile's own passing run now stands for
 slack, clocks, electrical and exceptions as open on their rows. The exceptions row is the
 command's: with the two false paths, flat timing in shift mode at FF reads setup +930.5 ps;
 taken out on trial, it read ``scan_out[6]`` at -4,200.4 ps.
+
+The flat clock check first read 645.5 ps of skew at SS, from one strip register at 1,159.7 ps.
+That register is the scan lockup latch (``scan_lockup``, DLLx1), whose active edge is the falling
+one, and the check took its arrival from the rising edge, half a period (533.3 ps) early. It now
+measures each register from its own edge at the source (``scripts/checks/clock_tree.tcl``), and
+reads 116.9 ps.

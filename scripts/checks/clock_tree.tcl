@@ -52,11 +52,20 @@ set status [catch {
   # Each register's arrival is the latency of its active edge, midway between
   # the early and the late path, as the port budgets take it. Arrivals pass
   # through the clock gates.
+  # A register on the falling edge (the scan lockup latch) is measured from
+  # that edge at the source, not from the rising one: on top-r1 its arrival
+  # of 1,159.7 ps held half a period (533.3 ps) and read as 645.5 ps of skew.
+  set waveform [[get_clocks clk] waveform]
+  set edge_time(rise) [sta::time_sta_ui [lindex $waveform 0]]
+  set edge_time(fall) [sta::time_sta_ui [lindex $waveform 1]]
+  if {![string is double -strict $edge_time(rise)] || ![string is double -strict $edge_time(fall)]} {
+    fail "clk has no waveform to measure from"
+  }
   set arrival {}
   set launches {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock clk -clock_pins] {
-      set time [arrival_of $pin $edge]
+      set time [expr {[arrival_of $pin $edge] - $edge_time($edge)}]
       dict set arrival [get_full_name $pin] $time
       dict set launches [get_full_name [$pin instance]] $time
     }

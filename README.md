@@ -36,7 +36,7 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | Pipeline register sinks | at most 16 after routing | 16 | tile-r3 |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r3 sign-off bench |
-| Clock skew across the hierarchy | at most 100 ps | 645.5 ps flat at SS, from one strip register at 1,159.7 ps; the tiles span 514.3 to 631.2 ps, and neighbours across the tile rows reach 91.3 ps (miss) | top-r1 on tile-r3, `scripts/checks/clock_tree.tcl` |
+| Clock skew across the hierarchy | at most 100 ps | 116.9 ps flat at SS (the tiles span 514.3 to 631.2 ps, the strip 519.2 to 626.4 ps), and neighbours across the tile rows reach 91.3 ps (miss) | top-r1 on tile-r3, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 561.5 ps flat (miss by 3.5 ps); the routed tile's own mean is 336.5 ps (its view), against 347.6 ps in the tree's view that the top was built on | top-r1 on tile-r3 |
 | Idle over full-load power | at most 15% | 11.9% (placed netlists, estimate); not measured on the routed netlists, where the check stops on flop names | placed snapshots of tile-p6 and top-p3 |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); the summed drop is not measured on routed data (the last, 2.09% on VSS from the placed top alone, is an estimate) | tile-r3, top-r1 |
@@ -116,8 +116,8 @@ tiles'. Its whole sign-off run ends SIGNOFF FAIL; every miss is in `signoff/pend
   global-route wires; clock slew 124.5 ps on one strip leaf.
 - Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
   setup -260.0 ps at SS on `admit_window` into tile 7 behind a slow broadcast buffer; mean
-  insertion 561.5 ps against 595 within 30; skew 645.5 ps, from one strip register at
-  1,159.7 ps; 91.3 ps between neighbouring registers of the two tile rows.
+  insertion 561.5 ps against 595 within 30; skew 116.9 ps, with tiles 0 to 3 clocked about
+  45 ps after tiles 4 to 7; 91.3 ps between neighbouring registers of the two tile rows.
 - The die is 457.5 x 283.0 um: a rotated bank has no pin access, so the banks stand upright,
   and the tile is 103.68 um against 82 um planned.
 
