@@ -251,7 +251,7 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - top_route.rst
    * - top-r1
      - 2842862 with the name and pin stage of 6cb8e50, on tile-r3
-     - routed, GDS, whole sign-off (SIGNOFF FAIL, misses listed)
+     - routed, GDS, whole sign-off (SIGNOFF OPEN, misses listed)
      - -81.1 (sign-off, scan inputs into the tiles); -260.0 flat
      - -777 (sign-off, setup)
      - -49.7 (sign-off, shift mode at FF)

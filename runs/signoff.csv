@@ -13,7 +13,7 @@ anvil,exceptions,16
 anvil,hold_slack_ns,-0.049715
 anvil,max_delays_ns,11.0666
 anvil,period_ns,1.0666
-anvil,power_mw,46.2358
+anvil,power_mw,69.8978
 anvil,setup_slack_ns,-0.081058
 anvil,synth_cells,35644
 anvil,timed_endpoints,31474

@@ -83,7 +83,7 @@ Sign-off (top-r1)
 -----------------
 
 ``signoff run signoff/anvil.toml -j 6 --record`` (signoff 1.6d) ran whole on top-r1 with tile-r3's
-views and GDS. Two earlier starts on top-r1 were stopped once a check had found a fault of the
+views and GDS and ended SIGNOFF FAIL, before the pending rows below were written. Two earlier starts on top-r1 were stopped once a check had found a fault of the
 flow: the netlist did not read back (names), and then the top had no supply pins and 33 constant
 outputs were not listed. The whole run:
 
@@ -175,3 +175,13 @@ That register is the scan lockup latch (``scan_lockup``, DLLx1), whose active ed
 one, and the check took its arrival from the rising edge, half a period (533.3 ps) early. It now
 measures each register from its own edge at the source (``scripts/checks/clock_tree.tcl``), and
 reads 116.9 ps.
+
+Second whole run
+----------------
+
+With the rows in place and the tile's passing run on record, ``signoff run signoff/anvil.toml
+-j 12 --record`` ran whole again on the same top-r1 (41 minutes, drc 37 of them) and ended
+**SIGNOFF OPEN**: 25 checks passed, levels among them (373,063 cells over both levels), and
+slack, clocks, electrical and exceptions open on their rows (``runs/signoff.csv``). With the
+tiles now counted at their own run's power, the top reads 69.9 mW at the workload; the drop
+stayed at 0.70% on VDD and 0.74% on VSS (estimate).
