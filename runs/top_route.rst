@@ -147,7 +147,7 @@ Run directly on the final databases, netlists and SPEF files of both levels.
      - fail: mean insertion 561.5 ps (595 within 30), skew 116.9 ps (the tiles 514.3 to
        631.2 ps, the strip 519.2 to 626.4 ps), neighbour skew 91.3 ps (limit 60)
    * - Flat clock tree, FF
-     - fail: skew 590.7 ps, neighbour skew 88.0 ps
+     - fail: skew 106.0 ps, neighbour skew 88.0 ps (mean insertion 349.0 ps, judged at SS only)
    * - Idle power, summed drop
      - not measured: the idle-power check finds only 83.6% of the tile's flops in the RTL's VCD
        by name (``slot_q`` is flattened to bit indices in the netlist) and stops, and the summed
@@ -174,7 +174,7 @@ The flat clock check first read 645.5 ps of skew at SS, from one strip register 
 That register is the scan lockup latch (``scan_lockup``, DLLx1), whose active edge is the falling
 one, and the check took its arrival from the rising edge, half a period (533.3 ps) early. It now
 measures each register from its own edge at the source (``scripts/checks/clock_tree.tcl``), and
-reads 116.9 ps.
+reads 116.9 ps at SS and 106.0 ps at FF (590.7 ps before).
 
 Second whole run
 ----------------
