@@ -102,3 +102,6 @@ The two whole runs before it on tile-r3 failed on the flow's own faults, both no
    * - On the ECO's copy of the router's database (commit 446f6fc)
      - every check passed; lvs failed only because its pending row, written for the run
        before, had nothing left to cover
+
+The picture ``runs/anvil_tile_route.png`` is tile-r3's GDS, routing metals M2 to M6, drawn by
+``scripts/flow/gds_picture.py``.

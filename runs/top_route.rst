@@ -185,3 +185,6 @@ With the rows in place and the tile's passing run on record, ``signoff run signo
 slack, clocks, electrical and exceptions open on their rows (``runs/signoff.csv``). With the
 tiles now counted at their own run's power, the top reads 69.9 mW at the workload; the drop
 stayed at 0.70% on VDD and 0.74% on VSS (estimate).
+
+The picture ``runs/anvil_route.png`` is top-r1's GDS with the tiles', routing metals M2 to M7, drawn
+by ``scripts/flow/gds_picture.py``.
