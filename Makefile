@@ -210,7 +210,7 @@ check-floorplan: $(STAMPS)/tile-place $(STAMPS)/top-place
 # GDS, LEF, Liberty at each corner (one per session), netlist, SPEF and SDC of
 # the top, with the views of the routed tile.
 HANDOFF := build/handoff
-handoff: $(STAMPS)/top-final $(STAMPS)/tile-abstract
+handoff: $(STAMPS)/top-final $(STAMPS)/tile-abstract | $(AFTER_SIGNOFF)
 	mkdir -p $(HANDOFF)
 	for corner in slow fast typical; do \
 	  $(ORFS_TOP) TILE_VIEWS=$(TILE_RESULTS) HANDOFF_DIR=$(abspath $(HANDOFF)) CORNERS=$$corner \
@@ -243,14 +243,23 @@ check-scan: $(CHECKS)/netlists | $(CHECKS)
 	OUT_DIR=$(CHECKS)/scan/anvil_tile scripts/checks/scan_shift.sh anvil_tile $</anvil_tile.v 2>&1 | tee $(CHECKS)/scan_tile.log
 	SCAN_OUT_GATED=1 OUT_DIR=$(CHECKS)/scan/anvil scripts/checks/scan_shift.sh anvil $</anvil.v $</anvil_tile.v 2>&1 | tee $(CHECKS)/scan_top.log
 
-check-flat: $(STAMPS)/tile-final $(STAMPS)/top-final | $(CHECKS)
-	for run in $(FLAT_RUNS); do \
-	  FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_OUT=$(CHECKS)/flat/$$run \
-	    sta -no_splash -threads 4 -exit scripts/checks/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat_$$run.log; \
+# The heavy checks read the whole die flat, about 7 GB a session. Under
+# make signoff they start once the top's sign-off run is done, so that the
+# two never share the memory. The flat runs go two at a time.
+AFTER_SIGNOFF := $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top)
+
+check-flat: $(STAMPS)/tile-final $(STAMPS)/top-final | $(CHECKS) $(AFTER_SIGNOFF)
+	for pair in "func.slow func.fast" "shift.slow shift.fast"; do \
+	  for run in $$pair; do \
+	    FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_OUT=$(CHECKS)/flat/$$run \
+	      sta -no_splash -threads 4 -exit scripts/checks/flat_timing.tcl > $(CHECKS)/flat_$$run.log 2>&1 & \
+	  done; \
+	  wait; \
 	done
+	tail -n 3 $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat_$(run).log)
 	! grep -L "^FLAT .* PASS" $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat_$(run).log) | grep .
 
-check-clock-tree: $(STAMPS)/tile-final $(STAMPS)/top-final | $(CHECKS)
+check-clock-tree: $(STAMPS)/tile-final $(STAMPS)/top-final | $(CHECKS) $(AFTER_SIGNOFF)
 	for corner in slow fast; do \
 	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(CHECKS)/clock_tree/$$corner \
 	    sta -no_splash -threads 4 -exit scripts/checks/clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree_$$corner.log; \
@@ -270,7 +279,7 @@ check-register-sinks: $(STAMPS)/tile-final | $(CHECKS)
 check-utilization: $(STAMPS)/tile-global-place | $(CHECKS)
 	CHECK_LEVEL=anvil_tile CHECK_DB=$(CI_DB) $(OPENROAD) -exit -threads 4 scripts/flow/check_floorplan.tcl 2>&1 | tee $(CHECKS)/utilization.log
 
-check-idle-power: $(STAMPS)/tile-abstract $(STAMPS)/top-final | $(CHECKS)
+check-idle-power: $(STAMPS)/tile-abstract $(STAMPS)/top-final | $(CHECKS) $(AFTER_SIGNOFF)
 	POWER_OUT=$(CHECKS)/power scripts/checks/idle_power.sh 2>&1 | tee $(CHECKS)/idle_power.log
 
 check-ir: check-idle-power | $(CHECKS)
@@ -292,9 +301,13 @@ SIGNOFF_JOBS := 8
 signoff-tile: $(STAMPS)/tile-abstract
 	signoff run signoff/anvil_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/anvil_tile
 
-signoff-top: $(STAMPS)/top-final $(STAMPS)/tile-abstract
+# The top's run judges the tile's own sign-off run, so under make signoff it
+# starts once that run is done.
+signoff-top: $(STAMPS)/top-final $(STAMPS)/tile-abstract | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-tile)
 	signoff run signoff/anvil.toml -j $(SIGNOFF_JOBS) --out build/signoff/anvil
 
+# Run it as make -j 4 -k signoff: the tile's routing and sign-off run beside
+# the top's flow, and -k lets every check report after a miss.
 signoff: signoff-tile signoff-top handoff checks
 
 # CI

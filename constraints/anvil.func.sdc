@@ -57,3 +57,15 @@ set_input_delay {*}$core -max 500 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 500 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
+# scan_in reaches only the scan inputs of flops and tiles, which take it only
+# with scan_en at 1. With scan_en held at 0 the SI arcs of the kit's scan flops
+# and of the tile's views stay in the timing graph, so the scan_in ports are
+# false paths in this mode. Proof: sign-off's check of the netlist against the
+# register-transfer level (group rtl) proves, at each level with scan_en = 0
+# and test_mode = 0, every register's next state and every output equal to the
+# register-transfer level's, in which no register or output reads scan_in (the
+# tile leaves its scan_in unread and ties scan_out low). Shift mode times these
+# paths at the shift period.
+if {![info exists ::env(TEST_PINS_FREE)]} {
+  set_false_path -from [get_ports scan_in*]
+}

@@ -35,6 +35,10 @@ set_output_delay {*}$host -min 0 -add_delay $test_outputs
 set_false_path -from [get_clocks clk] -through $test_outputs -to [get_clocks reg_clk]
 set_false_path -from [get_clocks reg_clk] -through $test_outputs -to [get_clocks clk]
 
+# Core reset, as in functional mode: rst_n is asynchronous at the pin and only
+# feeds its two-flop synchronizer, so its hold is not a real check.
+set_false_path -hold -from [get_ports rst_n]
+
 # Register-port reset, as in functional mode
 set_input_delay {*}$host 0 [get_ports reg_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -83,9 +83,50 @@ def high_at(bit, time):
     return bit.high + (time - bit.rise if bit.value else 0)
 
 
+# UNPACKED ARRAYS
+# The simulator dumps each element of an unpacked array NAME [N] apart, as
+# NAME[e] [W-1:0]. Synthesis keeps the elements apart as NAME[e][b], or
+# flattens the array in one of two ways, seen in Yosys's word-level netlists
+# of the register-transfer level:
+# - an array written at a variable index becomes one vector NAME[0 .. N*W-1]
+#   with element 0 in the most significant bits, as a packed [0:N-1][W-1:0]
+#   array (slot_q of anvil_pe: slot 7's dest0 is slot_q[9:0], slot 0's is
+#   slot_q[425:416]);
+# - an array inferred as a memory becomes NAME[0][0 .. N*W-1], word e at
+#   bits e*W (entry_q of anvil_pe_input_buffer: element 1 at [87:44]).
+# Every array of the register-transfer level is declared with the [N] form. A
+# flattened name stands in only where synthesis did not keep the elements
+# apart.
+ELEMENT = re.compile(r"^(.*)\[(\d+)\]$")
+
+
+def add_flattened(arrays, wanted, by_id):
+    for base, elements in arrays.items():
+        count = len(elements)
+        if sorted(elements) != list(range(count)):
+            continue
+        widths = {width for _, width in elements.values()}
+        if len(widths) != 1:
+            continue
+        width = widths.pop()
+        if any(normalize(f"{base}[{index}][{bit}]") in wanted
+               for index in range(1, count) for bit in range(width)):
+            continue
+        memory = any(normalize(f"{base}[0][{bit}]") in wanted for bit in range(width, count * width))
+        for index, (code, _) in elements.items():
+            if memory:
+                flat = [f"{base}[0][{index * width + bit}]" for bit in range(width - 1, -1, -1)]
+            else:
+                flat = [f"{base}[{(count - 1 - index) * width + bit}]" for bit in range(width - 1, -1, -1)]
+            keep = [wanted.get(normalize(name)) for name in flat]
+            if any(keep):
+                by_id.setdefault(code, []).append(([Bit() for _ in flat], keep))
+
+
 def read_vcd(path, wanted, edges):
     scope = []
     by_id = {}
+    arrays = {}
     timescale_ps = None
     snapshots = {}
     pending = sorted(set(edges))
@@ -130,6 +171,11 @@ def read_vcd(path, wanted, edges):
             if any(keep):
                 entry = by_id.setdefault(code, [])
                 entry.append(([Bit() for _ in names], keep))
+            element = ELEMENT.match(path_name)
+            if element and match and int(match.group(2)) == 0 and int(match.group(1)) == width - 1:
+                array = arrays.setdefault(element.group(1), {})
+                array[int(element.group(2))] = (code, width)
+    add_flattened(arrays, wanted, by_id)
     if timescale_ps is None:
         fail(f"{path} has no timescale")
     if not by_id:
