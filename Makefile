@@ -18,7 +18,10 @@ TILE_CORES := 8
 TOP_CORES := 4
 TOP_ROUTE_CORES := 8
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(DONT_USE_CELLS)'
+# Each call runs its targets in order (-j1), also under make -j, where the
+# stock Makefile would start synthesis before canonicalization had written its
+# input.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/anvil_tile/config.mk NUM_CORES=$(TILE_CORES)
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/anvil/config.mk NUM_CORES=$(TOP_CORES)
 
