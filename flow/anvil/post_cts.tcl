@@ -139,44 +139,12 @@ proc clock_means {} {
 # The builder's branches across the wide, flat strip land up to about 110 ps
 # apart, the gated ones included, while a tile's own registers span about
 # 65 ps. Each leaf of registers or SRAMs that comes more than 40 ps before the
-# latest gets delay buffers ahead of its leaf buffer up to that bound. Leaves
-# that feed clock gates are left alone, since the leaves behind the gates are
-# balanced themselves. Two rounds, since a buffer's delay depends on its load.
-proc strip_leaves {} {
-  set arrivals [dict create]
-  foreach pin [get_pins -of [all_registers -clock clk -edge_triggered] -filter "direction == input && is_clock"] {
-    if {[get_property [get_cells -of $pin] ref_name] eq "anvil_tile"} continue
-    set driver [get_cells -of [get_pins -of [get_nets -of $pin] -filter "direction == output"]]
-    if {![string match BUF* [get_property $driver ref_name]]} continue
-    dict lappend arrivals [get_full_name $driver] [get_property $pin arrival_max_rise]
-  }
-  set leaves {}
-  dict for {name values} $arrivals {
-    set sinks [get_pins -of [get_nets -of [get_pins $name/Y]] -filter "direction == input"]
-    if {[llength [get_cells -quiet -of $sinks -filter "ref_name =~ ICG*"]] > 0} continue
-    lappend leaves [list $name [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]]
-  }
-  return $leaves
-}
-
-set balance_step 18.0
-set balance_window 40.0
+# latest gets delay buffers (scripts/flow/strip_leaves.tcl). Two rounds, since
+# a buffer's delay depends on its load.
+source scripts/flow/strip_leaves.tcl
 set balance_buffers 0
 foreach round {0 1} {
-  set leaves [strip_leaves]
-  set latest [::tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
-  set earliest [::tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]]
-  utl::info FLW 971 [format "cts: %d strip leaves from %.1f to %.1f ps" [llength $leaves] $earliest $latest]
-  foreach leaf $leaves {
-    lassign $leaf name arrival
-    set count [expr {int(($latest - $balance_window - $arrival) / $balance_step + 0.5)}]
-    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of [get_pins $name/A]] -load_pins [get_pins $name/A] \
-        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name clk_balance -net_name clk_balance
-      incr balance_buffers
-    }
-  }
+  incr balance_buffers [balance_strip_leaves 40.0 18.0 cts]
   estimate_parasitics -placement
 }
 set leaves [strip_leaves]

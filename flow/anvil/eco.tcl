@@ -1,0 +1,119 @@
+# ECO on the routed top, ahead of the name stage. The session reads the views
+# of the routed tile (TILE_VIEWS points at them), as sign-off does, while the
+# top was placed and its tree built on the views of the tile's built tree.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
+source scripts/flow/eco.tcl
+# Nets that share a name with an instance (the leaf balance buffers) lose
+# their parasitics when the SPEF is read back (STA-1652 on clk_balance nets),
+# so names are made unique first, as the name stage does.
+source scripts/flow/unique_names.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+proc eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  set count [llength [find_timing_paths -path_delay min -slack_max 0.0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  utl::info FLW 986 "eco: $label: $count hold endpoints miss"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# PARASITICS
+# The flow's repairs saw global-route estimates only. On the extracted wires
+# of top-r1 sign-off read 199 pins over the slew limit at SS, a broadcast
+# buffer into u_tile_7 at a 246.7 ps slew, and hold misses on about 900
+# endpoints at FF, among them scan hops between strip registers whose leaves
+# run long wires.
+eco_extract $::env(RESULTS_DIR)/5_eco_before.spef
+eco_report before
+
+eco_begin
+
+# TILE ROWS
+# The trunk gives both rows of tiles the same buffers and the same planned
+# wire. Routed, the row-0 branch is slower: on top-r1 its tile clock pins
+# read 238.9 to 245.0 ps against 193.9 to 198.8 ps for row 1 (SS, extracted),
+# which put tiles 0 to 3 about 45 ps after tiles 4 to 7 across the hierarchy.
+# Delay buffers ahead of the early row's node bring its pins level with the
+# late row's. The first buffer's own delay sets how many go in; a chain of
+# like buffers beside one another has like delays, so the count is not
+# re-timed on wires that the session has not extracted.
+proc row_arrivals {} {
+  set rows [dict create]
+  foreach pin [get_pins u_tile_*/clk] {
+    set driver [get_full_name [get_cells -of [get_pins -of [get_nets -of $pin] -filter "direction == output"]]]
+    if {![regexp {^clk_trunk_row(\d)_pair\d$} $driver - row]} {
+      utl::error FLW 987 "eco: [get_full_name $pin] is driven by $driver, not by a trunk pair"
+    }
+    dict lappend rows $row [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  foreach row [lsort [dict keys $rows]] {
+    set values [dict get $rows $row]
+    lappend means [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+lassign [row_arrivals] row0 row1
+utl::info FLW 988 [format "eco: tile clock pins at %.1f ps in row 0 and %.1f ps in row 1" $row0 $row1]
+set late [expr {$row0 > $row1 ? 0 : 1}]
+set early [expr {1 - $late}]
+set gap [expr {abs($row0 - $row1)}]
+set row_buffers 0
+if {$gap > 10.0} {
+  set node [get_cells clk_trunk_row$early]
+  lassign [[sta::sta_to_db_inst $node] getLocation] x y
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  set net [get_nets -of [get_pins clk_trunk_row$early/A]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [get_pins clk_trunk_row$early/A] \
+    -location $location -buffer_name clk_row_delay -net_name clk_row_delay
+  set first [get_cells -of [get_pins -of [get_nets -of [get_pins clk_trunk_row$early/A]] -filter "direction == output"]]
+  set step [expr {[get_property [get_pins [get_full_name $first]/Y] arrival_max_rise] \
+    - [get_property [get_pins [get_full_name $first]/A] arrival_max_rise]}]
+  set count [expr {max(1, int($gap / $step + 0.5))}]
+  for {set i 1} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of [get_pins clk_trunk_row$early/A]] \
+      -load_pins [get_pins clk_trunk_row$early/A] -location $location -buffer_name clk_row_delay -net_name clk_row_delay
+  }
+  set row_buffers $count
+  utl::info FLW 989 [format "eco: %d delay buffers of %.1f ps ahead of clk_trunk_row%d for a %.1f ps gap" \
+    $count $step $early $gap]
+}
+
+# STRIP LEAVES
+# The tree hook balanced the strip's leaves to within 40 ps on placement
+# estimates; routed, top-r1's strip registers spread from 519.2 to 626.4 ps
+# (SS, flat). The same balance runs once more on the extracted wires, with
+# the hook's step of 18 ps a buffer. The arrivals are read before any buffer
+# goes in, since a net that a buffer splits loses its extracted parasitics.
+source scripts/flow/strip_leaves.tcl
+set leaf_buffers [balance_strip_leaves 40.0 18.0 eco]
+utl::info FLW 979 "eco: $leaf_buffers leaf balance buffers"
+
+# SLEW, THEN HOLD, THEN SETUP
+# The hold margin is the flow's (HOLD_SLACK_MARGIN). Setup repair stays
+# bounded to 300 passes, as after the tree.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing_helper -hold
+repair_timing_helper -setup -max_passes 300
+
+# WRITE
+# As at the tile: the database is written before extracting again, or the
+# router's own is copied when nothing changed (extract_parasitics takes the
+# router's patches off the wires it reads).
+if {[eco_finish $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+  write_db $::env(RESULTS_DIR)/5_route_eco.odb
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route_eco.odb
+}
+
+# RESULT
+eco_extract $::env(RESULTS_DIR)/5_eco_after.spef
+eco_report after
