@@ -1,0 +1,40 @@
+Whole builds from a clean checkout (runs clean-1, clean-2, tile-r4 and top-r2)
+==============================================================================
+
+``make -j 4 -k signoff`` in a fresh clone with an empty build folder: both levels from the RTL
+to GDS, ``signoff run`` whole at each level, the hand-off views and the project's own checks.
+
+clean-1 (commit 2f084ab): stopped at once
+-----------------------------------------
+
+The first call failed in its first minute: under ``make -j`` the stock flow Makefile, called
+with several targets at once, started synthesis before its canonicalization step had written
+the netlist that synthesis reads. Fix (commit 31a358c): every call into the stock flow runs with
+``-j1``, so the targets named in one call run in order, while the project's own stages still
+run side by side.
+
+clean-2 (commit 31a358c): ended by a machine stop
+-------------------------------------------------
+
+Started again in a fresh clone. The tile went from synthesis to its abstract in about 1.5 hours
+and its ``signoff run`` ended **SIGNOFF PASS** with 26 checks (setup +12.6 ps, hold +6.7 ps,
+52,771 cells), the same figures as tile-r3, which the flow's fixed thread counts make
+repeatable. The top had been routed, renamed and finished, and its sign-off run was under way,
+when the machine was stopped; the build folder did not survive, so neither the top's sign-off,
+the checks nor the hand-off views of this run are on record.
+
+clean-3 (commit dc4a6b0): tile-r4 and top-r2
+--------------------------------------------
+
+Started at 04:51 in a fresh clone with an empty build folder, with the top's ECO stage in the
+flow. The tile (tile-r4) was routed and had its abstract by 07:25; its tree views let the top
+start at synthesis at about 05:40. With the top's detailed route beside the tile's routing and
+sign-off (16 threads on 15 cores), the top's first routing iterations took about twice as long
+as top-r1's alone.
+
+tile-r4's ``signoff run`` ended **SIGNOFF PASS, 27 checks** (the lock compared this time):
+setup +12.6 ps, hold +6.7 ps, 27,550 timed endpoints, 2.958 mW at the workload, 12.235 fires a
+cycle, the same figures as tile-r3 and clean-2. The tile-level project checks under the same
+call: stage-slack spread 78.3 ps (limit 160), register sinks at most 16 (1,814 registers),
+tile utilization 57.9% at global placement (target 58%) with 4 chains of 1,688 and 1,689 flops, and the
+four-state run passes.

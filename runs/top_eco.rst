@@ -1,0 +1,95 @@
+Top ECO on the routed database (runs top-e1, top-r2)
+====================================================
+
+top-r1's misses (``runs/top_route.rst``) come from repairs that saw only global-route wires:
+199 pins over the slew limit, about 900 hold endpoints at FF, a broadcast buffer into tile 7 at
+a 246.7 ps slew, and a routed trunk that clocks tiles 0 to 3 about 45 ps after tiles 4 to 7.
+The stage ``make top-eco`` (``flow/anvil/eco.tcl`` with ``scripts/flow/eco.tcl``, the tile's ECO
+procedures) now stands between detailed routing and the name stage. It reads the router's
+database with the routed tile's views, as sign-off does, extracts, and then:
+
+1. levels the two tile rows: a chain of BUFx4 delay buffers ahead of the early row's trunk node
+   (``clk_trunk_row<r>``), as many as the row gap divided by the first buffer's delay;
+2. balances the strip's register leaves once more on the extracted wires, with the tree hook's
+   procedure (``scripts/flow/strip_leaves.tcl``: each leaf more than 40 ps before the latest
+   gets delay buffers of about 18 ps up to that bound);
+3. repairs slew and capacitance with a 10% margin, then hold with the flow's margin, then setup
+   (300 passes);
+4. legalises only the new and resized cells, destroys every signal wire and routes again, keeping
+   the global-route guides, then places fill.
+
+It extracts again and reports both states in the same terms (FLW 986 counts hold endpoints
+below zero). Nets that share a name with an instance lost their parasitics when the SPEF was read
+back (STA-1652 on the balance buffers' nets), so the stage makes names unique first, as the name
+stage does.
+
+First attempt (top-e1, commit 2f084ab's top-r1 database, working tree)
+----------------------------------------------------------------------
+
+Run by hand on top-r1's routed database, 6 threads, while a clean build of the whole flow ran
+beside it. Figures at SS and FF from the stage's own reports on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before
+     - setup -49.55 ps, hold -43.00 ps, 952 hold endpoints below zero, 166 slew violators
+   * - Slew and capacitance
+     - 95 buffers inserted, 40 cells resized
+   * - Tile rows
+     - row gap 45.8 ps; one BUFx4 of 32.2 ps ahead of ``clk_trunk_row1``
+   * - Strip leaves
+     - 614 leaves from 558.2 to 642.4 ps; 427 balance buffers
+   * - Hold
+     - 3,715 buffers in 133 s, to +15.0 ps (the margin)
+   * - Setup
+     - +0.8 ps
+   * - Detailed route
+     - 8,389 nets changed; the full reroute was down to 2 violations in its eighth iteration
+       when the kernel's out-of-memory killer ended it (17 GB, beside the clean build's own
+       17 GB top detailed route and a tile sign-off run)
+
+Diagnosis: two top-level detailed routes at once do not fit in the machine's 48 GB with a
+sign-off run beside them. The stage was started again alone and was then ended by a machine
+stop before it finished, so no routed ECO database came from this attempt. The next attempt is
+part of a whole ``make signoff`` run (below), where only one top detailed route runs at a time.
+
+Second attempt (top-r2, commit dc4a6b0, inside clean-3)
+-------------------------------------------------------
+
+The stage ran under ``make -j 4 -k signoff`` (``runs/clean_build.rst``) on top-r2's routed
+database, 8 threads, alone in memory (16.8 GB). Its steps repeated top-e1's figures exactly:
+setup -49.55 ps and hold -43.00 ps before, 952 hold endpoints, 166 slew violations (95 buffers,
+40 resized), a 45.8 ps row gap with one 32.2 ps buffer ahead of ``clk_trunk_row1``, 614 strip
+leaves from 558.2 to 642.4 ps with 427 balance buffers, 3,715 hold buffers to +15.0 ps, and setup
+repair to +0.8 ps. The full reroute of 8,389 changed nets went from 4,487 violations after its
+first pass to 0 in its tenth iteration.
+
+Extracted again at the end of the stage, the top reads worse on setup than before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage's own report, extracted)
+     - before the ECO
+     - after the ECO
+   * - Worst setup slack
+     - -49.55 ps
+     - -211.87 ps (TNS -2,565.2 ps)
+   * - Worst hold slack
+     - -43.00 ps
+     - -18.16 ps
+   * - Hold endpoints below zero
+     - 952
+     - 10
+   * - Slew and capacitance violator lines
+     - 166 slew violations
+     - 163 lines, among them the slew repair's own buffers in ``u_cfg`` (``wire17096`` to
+       ``wire17161``) up to 12.6 ps over their limit
+
+So hold and slew improved, and setup did not: the repairs were judged on the estimates of the
+new wires between their extraction points, and the full reroute then laid those wires anew. The
+setup paths after the ECO have not yet been read; that, and a second setup repair on the
+rerouted extraction, are the next step. Sign-off's view of top-r2 is in ``runs/clean_build.rst``.
