@@ -89,7 +89,7 @@ Extracted again at the end of the stage, the top reads worse on setup than befor
      - 163 lines, among them the slew repair's own buffers in ``u_cfg`` (``wire17096`` to
        ``wire17161``) up to 12.6 ps over their limit
 
-So hold and slew improved, and setup did not: the repairs were judged on the estimates of the
-new wires between their extraction points, and the full reroute then laid those wires anew. The
-setup paths after the ECO have not yet been read; that, and a second setup repair on the
-rerouted extraction, are the next step. Sign-off's view of top-r2 is in ``runs/clean_build.rst``.
+So hold and slew improved, and setup did not. A likely cause, not yet confirmed, is that the
+repairs judged the new cells' wires on estimates, and the full reroute then laid every wire
+anew. The setup paths after the ECO have not yet been read; reading them, and a second setup
+repair on the rerouted extraction, are the next step. Sign-off's view of top-r2 is in ``runs/clean_build.rst``.
