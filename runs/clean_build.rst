@@ -38,3 +38,46 @@ cycle, the same figures as tile-r3 and clean-2. The tile-level project checks un
 call: stage-slack spread 78.3 ps (limit 160), register sinks at most 16 (1,814 registers),
 tile utilization 57.9% at global placement (target 58%) with 4 chains of 1,688 and 1,689 flops, and the
 four-state run passes.
+
+top-r2's whole ``signoff run`` (started 10:29, 8 jobs, drc 87 minutes of it) ended **SIGNOFF
+FAIL, 23 passed**: drc, lvs, levels, routing, grid, ir, power, gatesim, bench, coverage,
+mutants and equiv among the passes; failed crossings, electrical, constrained and record; open
+on their rows slack, clocks and exceptions. Against top-r1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-r1
+     - top-r2
+   * - Setup, functional, SS
+     - -81.1 ps (scan inputs into the tiles)
+     - -211.9 ps, ``u_bridge/u_core/access_wdata[27]`` into u_bank_3's SRAM, 86 endpoints
+       (estimate: typical-only SRAM view)
+   * - Hold, worst
+     - -49.7 ps at FF in shift mode, 896 endpoints
+     - -16.6 ps at FF (7 endpoints), -4.0 ps at TT (1); SS passes
+   * - Slew, SS
+     - 199 pins, worst 0.4425 ns
+     - 141 pins, worst 0.9121 ns in ``u_cfg``
+   * - Capacitance
+     - passes
+     - 22 pins, worst ``u_cfg/wire17151/Y`` 36.82 fF against 23.04 fF
+   * - Clock slew, TT
+     - 124.5 ps, 7 pins
+     - 117.7 ps, 7 pins
+   * - Crossings
+     - passes
+     - 8 unlisted: the scan inputs into the tiles, now cut in the functional SDC
+   * - Constrained
+     - passes
+     - ``rst_n``: hold cut in both modes, with no set_max_delay
+   * - Record
+     - written by that run
+     - differs from top-r1's recorded figures (not run with ``--record``)
+
+The ECO stage mended hold (895 endpoints at FF down to 7) and lost setup and slew on the
+register-port bridge's broadcast nets, where its own slew-repair buffers ended over their load
+limit after the full reroute. The two new SDC misses come from last session's constraint
+changes, which this was the first whole run to judge. The project's checks on top-r2 were
+running when this record was written; their figures are not in it.

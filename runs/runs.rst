@@ -259,3 +259,33 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass
      - 6,109 (strip cells)
      - top_route.rst
+   * - top-e1
+     - working tree on 2f084ab, on top-r1's routed database
+     - ECO repairs done; detailed route killed out of memory
+     - +0.8 (stage's estimate before routing)
+     - not recorded
+     - +15.0 (stage's estimate before routing)
+     - not run
+     - 2 (router, eighth iteration, when killed)
+     - not recorded
+     - top_eco.rst
+   * - tile-r4
+     - dc4a6b0 (clean-3)
+     - routed, GDS, whole sign-off (SIGNOFF PASS, 27 checks)
+     - +12.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 6,816.3
+     - clean_build.rst
+   * - top-r2
+     - dc4a6b0 (clean-3), on tile-r4, with the ECO stage
+     - routed, ECO, GDS, whole sign-off (SIGNOFF FAIL, 23 passed, misses listed)
+     - -211.9 (sign-off, into a bank SRAM, estimate)
+     - -3,704 (sign-off, setup)
+     - -16.6 (sign-off, FF, 7 endpoints)
+     - 0
+     - 0 (router), sign-off DRC pass
+     - 6,540.2 (strip cells)
+     - clean_build.rst, top_eco.rst

@@ -12,10 +12,12 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 
 ![Routed top, run top-r1: M2 to M7 of the eight tiles and the strip below them, drawn from the GDS](runs/anvil_route.png)
 
-The tile is signed off: tile-r3 passed `signoff run` whole (SIGNOFF PASS, 26 checks, commit
-12dd725). The top is routed and has its GDS (top-r1, on tile-r3); its whole sign-off run ends
-SIGNOFF OPEN (25 checks passed) on setup and hold at the ports and on the shift paths, slew,
-clock slew and two exceptions that sign-off finds unmatched, each listed in `signoff/pending`.
+The tile is signed off: tile-r4, rebuilt from an empty build folder at commit dc4a6b0 by
+`make -j 4 -k signoff`, passed `signoff run` whole (SIGNOFF PASS, 27 checks), as tile-r3 did. The top
+of the same run (top-r2, with the new ECO stage) is routed clean and has its GDS; its whole
+sign-off run ends SIGNOFF FAIL (23 passed) on setup into the bank SRAMs (-211.9 ps, estimate),
+slew and load on the register-port bridge's nets, a few hold misses (-16.6 ps at FF), one clock
+slew miss, two SDC items and the unmatched scan-output exceptions, each listed in `signoff/pending`.
 RTL is frozen at commit 0f4ba72.
 
 ## Targets
@@ -28,10 +30,10 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top -81.1 ps on `scan_in[7]` into tile 7 in functional mode, 42 endpoints (miss) | tile-r3, top-r1 |
-| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top -49.7 ps at FF in shift mode, 896 endpoints, -33.4 ps at SS on AXI read data (miss) | tile-r3, top-r1 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top -211.9 ps into u_bank_3's SRAM, 86 endpoints (miss, estimate: typical-only SRAM view) | tile-r4, top-r2 |
+| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top -16.6 ps at FF, 7 endpoints, SS passes (miss) | tile-r4, top-r2 |
 | Tile utilization at global placement | 58% with scan flops | 58% | tile-r3 |
-| SLVT share | at most 25% of cells | 21.37% tile, 14.05% top | tile-r3, top-r1 |
+| SLVT share | at most 25% of cells | 21.37% tile, 12.86% top | tile-r4, top-r2 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
 | Stage slack spread | within 160 ps | 78.3 ps | tile-r3 |
 | Pipeline register sinks | at most 16 after routing | 16 | tile-r3 |
@@ -39,8 +41,8 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r3 sign-off bench |
 | Clock skew across the hierarchy | at most 100 ps | 116.9 ps flat at SS (the tiles span 514.3 to 631.2 ps, the strip 519.2 to 626.4 ps), and neighbours across the tile rows reach 91.3 ps (miss) | top-r1 on tile-r3, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 561.5 ps flat (miss by 3.5 ps); the routed tile's own mean is 336.5 ps (its view), against 347.6 ps in the tree's view that the top was built on | top-r1 on tile-r3 |
-| Idle over full-load power | at most 15% | 11.9% (placed netlists, estimate); not measured on the routed netlists, where the check stops on flop names | placed snapshots of tile-p6 and top-p3 |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); the summed drop is not measured on routed data (the last, 2.09% on VSS from the placed top alone, is an estimate) | tile-r3, top-r1 |
+| Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 66.1%; die 26.174 mW idle, 207.670 mW busy) | tile-r3, top-r1, `scripts/checks/idle_power.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power) | tile-r3, top-r1, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r3, top-r1 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r3, top-r1 |
@@ -103,6 +105,14 @@ the tree, and a drive-1 cell on more than 32 sinks is upsized, so the slew and p
 of tile-r2 are gone. The gate-level failures of tile-r2 came from case files generated again
 during a run; the bench now rejects a run that mixes generations, and gatesim passes.
 
+**Top, top-r2.** Built whole by `make -j 4 -k signoff` at dc4a6b0 (`runs/clean_build.rst`), with
+the ECO stage on the routed top (`runs/top_eco.rst`): hold at FF went from 895 endpoints to 7
+(-16.6 ps), and setup and slew got worse on the register-port bridge's broadcast nets, where the
+ECO's own slew buffers ended over their load limit after the full reroute (setup -211.9 ps into
+the bank SRAMs, 141 slew pins, 22 load pins). The functional SDC's scan-input false path and the
+shift SDC's cut of `rst_n`'s hold, new in this run, fail the crossings and constrained checks.
+These misses are in `signoff/pending`; the figures below are top-r1's, before the ECO.
+
 **Top.** top-r1 (`runs/top_route.rst`) is routed with no violations and has its GDS with the
 tiles'. Its whole sign-off run ends SIGNOFF OPEN with 25 checks passed; every miss is in
 `signoff/pending`:
@@ -131,8 +141,7 @@ The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/s
 the bad inputs that `tests/cases/faults/` makes. On tile-r3 and top-r1, scan shift passes on
 all four tile chains and all eight top chains, stage slack, register sinks, SLVT share and the
 four-state run pass, and flat timing and the flat clock tree fail as listed above.
-`scripts/checks/idle_power.sh` stops on the routed netlists: it finds only 83.6% of the tile's
-flops in the RTL's VCD by name, since the configuration slots (`slot_q`, an unpacked array of
-structures) are flattened to bit indices in the netlist; so idle power and the summed drop
-(`scripts/checks/ir_sum.sh`, which takes its activity) are not measured on routed data, and
-their last figures are the placed estimates.
+`scripts/checks/idle_power.sh` now reads the flattened arrays of the netlists and finds 99.7% of
+the flops by name: on tile-r3 and top-r1 idle power passes at 12.6%, and the summed drop
+(`scripts/checks/ir_sum.sh`) fails at 2.07% on VDD and 2.18% on VSS (estimate). The checks of
+top-r2 on tile-r4 ran after its sign-off run and are not yet on record.
