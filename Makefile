@@ -243,7 +243,7 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
 PROJECT_CHECKS := check-scan check-flat check-clock-tree check-vt-share check-stage-slack \
 	check-register-sinks check-utilization check-idle-power check-ir check-four-state
-.PHONY: handoff signoff signoff-tile signoff-top checks $(PROJECT_CHECKS)
+.PHONY: handoff signoff signoff-tile signoff-top signoff-tile-run signoff-top-run checks $(PROJECT_CHECKS)
 
 $(CHECKS)/netlists: $(STAMPS)/tile-final $(STAMPS)/top-final
 	mkdir -p $@
@@ -259,7 +259,7 @@ check-scan: $(CHECKS)/netlists | $(CHECKS)
 # The heavy checks read the whole die flat, about 7 GB a session. Under
 # make signoff they start once the top's sign-off run is done, so that the
 # two never share the memory. The flat runs go two at a time.
-AFTER_SIGNOFF := $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top)
+AFTER_SIGNOFF := $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top-run)
 
 check-flat: $(STAMPS)/tile-final $(STAMPS)/top-final | $(CHECKS) $(AFTER_SIGNOFF)
 	for pair in "func.slow func.fast" "shift.slow shift.fast"; do \
@@ -311,13 +311,24 @@ $(CHECKS):
 # hand-off views and the project's own checks.
 SIGNOFF_JOBS := 8
 
-signoff-tile: $(STAMPS)/tile-abstract
-	signoff run signoff/anvil_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/anvil_tile
+# Each run writes its exit status, and signoff-tile and signoff-top fail on
+# it afterwards. The checks wait only for the run itself, so that a top that
+# does not sign off still gets its checks and hand-off views under make -k.
+signoff-tile-run: $(STAMPS)/tile-abstract
+	rm -f build/signoff/anvil_tile.status
+	signoff run signoff/anvil_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/anvil_tile; echo $$? > build/signoff/anvil_tile.status
+
+signoff-tile: signoff-tile-run
+	test "$$(cat build/signoff/anvil_tile.status)" = 0
 
 # The top's run judges the tile's own sign-off run, so under make signoff it
 # starts once that run is done.
-signoff-top: $(STAMPS)/top-final $(STAMPS)/tile-abstract | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-tile)
-	signoff run signoff/anvil.toml -j $(SIGNOFF_JOBS) --out build/signoff/anvil
+signoff-top-run: $(STAMPS)/top-final $(STAMPS)/tile-abstract | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-tile-run)
+	rm -f build/signoff/anvil.status
+	signoff run signoff/anvil.toml -j $(SIGNOFF_JOBS) --out build/signoff/anvil; echo $$? > build/signoff/anvil.status
+
+signoff-top: signoff-top-run
+	test "$$(cat build/signoff/anvil.status)" = 0
 
 # Run it as make -j 4 -k signoff: the tile's routing and sign-off run beside
 # the top's flow, and -k lets every check report after a miss.
