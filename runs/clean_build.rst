@@ -79,5 +79,12 @@ on their rows slack, clocks and exceptions. Against top-r1:
 The ECO stage mended hold (895 endpoints at FF down to 7) and lost setup and slew on the
 register-port bridge's broadcast nets, where its own slew-repair buffers ended over their load
 limit after the full reroute. The two new SDC misses come from last session's constraint
-changes, which this was the first whole run to judge. The project's checks on top-r2 were
-running when this record was written; their figures are not in it.
+changes, which this was the first whole run to judge. The failed top sign-off then stopped the call: the checks that wait for
+the top's sign-off (flat timing, the flat clock tree, idle power and the summed drop) and the
+hand-off views had it as a prerequisite, so ``-k`` left them unmade, and the call ended with
+exit status 2 after 7 h 7 min. Fix (commit 19caf3f): each sign-off run writes its exit status,
+the checks wait for the run to end, and ``signoff-tile`` and ``signoff-top`` fail on the status
+afterwards. The heavy checks of top-r2 were then started by hand in the same clone
+(``make -k -j 3 check-flat check-clock-tree check-ir``); the hand-off views of top-r2 were not
+built. Scan shift (all four tile chains and all eight top chains) and the SLVT share (12.86% at
+the top) passed within the call.
