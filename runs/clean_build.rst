@@ -88,3 +88,8 @@ afterwards. The heavy checks of top-r2 were then started by hand in the same clo
 (``make -k -j 3 check-flat check-clock-tree check-ir``); the hand-off views of top-r2 were not
 built. Scan shift (all four tile chains and all eight top chains) and the SLVT share (12.86% at
 the top) passed within the call.
+
+Of those, idle power (``scripts/checks/idle_power.sh``) passed on tile-r4 and top-r2 at 12.6%
+(die 26.196 mW idle, 207.760 mW busy; tiles 10.0% each, top 65.7%). Flat timing, the flat clock
+tree and the summed drop had not ended when this record was last written, so none of their
+figures for top-r2 is on record.

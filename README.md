@@ -41,7 +41,7 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r3 sign-off bench |
 | Clock skew across the hierarchy | at most 100 ps | 116.9 ps flat at SS (the tiles span 514.3 to 631.2 ps, the strip 519.2 to 626.4 ps), and neighbours across the tile rows reach 91.3 ps (miss) | top-r1 on tile-r3, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 561.5 ps flat (miss by 3.5 ps); the routed tile's own mean is 336.5 ps (its view), against 347.6 ps in the tree's view that the top was built on | top-r1 on tile-r3 |
-| Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 66.1%; die 26.174 mW idle, 207.670 mW busy) | tile-r3, top-r1, `scripts/checks/idle_power.sh` |
+| Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 65.7%; die 26.196 mW idle, 207.760 mW busy) | tile-r4, top-r2, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power) | tile-r3, top-r1, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r3, top-r1 |
