@@ -17,8 +17,8 @@ set core [at_mean_arrival clk]
 set host [at_mean_arrival reg_clk]
 
 # Every port gets half the shift period
-set_input_delay {*}$core -max 5000 [concat $axi_inputs $test_inputs [get_ports rst_n]]
-set_input_delay {*}$core -min 0 [concat $axi_inputs $test_inputs [get_ports rst_n]]
+set_input_delay {*}$core -max 5000 [concat $axi_inputs $test_inputs]
+set_input_delay {*}$core -min 0 [concat $axi_inputs $test_inputs]
 set_output_delay {*}$core -max 5000 [concat $axi_outputs $test_outputs]
 set_output_delay {*}$core -min 0 [concat $axi_outputs $test_outputs]
 set_input_delay {*}$host -max 5000 $host_inputs
@@ -36,7 +36,10 @@ set_false_path -from [get_clocks clk] -through $test_outputs -to [get_clocks reg
 set_false_path -from [get_clocks reg_clk] -through $test_outputs -to [get_clocks clk]
 
 # Core reset, as in functional mode: rst_n is asynchronous at the pin and only
-# feeds its two-flop synchronizer, so its hold is not a real check.
+# feeds its two-flop synchronizer, so it is bounded by one clk period like a
+# crossing, and its hold is not a real check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Register-port reset, as in functional mode

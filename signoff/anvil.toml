@@ -65,6 +65,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "reset pins, synchronized in their own domains; reg_rst_n also holds reg_ack low"
 
+# scan_in is cut in functional mode (see the functional SDC for the proof); it
+# is read only by scan inputs, which take it only with scan_en at 1.
+[[crossing]]
+scheme = "static"
+from = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+modes = ["func"]
+reason = "scan data, read only by scan inputs while scan_en is held at 0 in functional mode; timed at the shift period in shift mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.u_host.request", "u_bridge.u_core.acknowledge", "u_bridge.u_core.ready"]
