@@ -89,7 +89,41 @@ Extracted again at the end of the stage, the top reads worse on setup than befor
      - 163 lines, among them the slew repair's own buffers in ``u_cfg`` (``wire17096`` to
        ``wire17161``) up to 12.6 ps over their limit
 
-So hold and slew improved, and setup did not. A likely cause, not yet confirmed, is that the
-repairs judged the new cells' wires on estimates, and the full reroute then laid every wire
-anew. The setup paths after the ECO have not yet been read; reading them, and a second setup
-repair on the rerouted extraction, are the next step. Sign-off's view of top-r2 is in ``runs/clean_build.rst``.
+So hold and slew improved, and setup did not. Sign-off's view of top-r2 is in
+``runs/clean_build.rst``.
+
+Cause of top-r2's setup and slew loss
+-------------------------------------
+
+The stage never set a parasitics source (``estimate_parasitics``) before its repairs. The
+resizer gives a net that it changes new wire parasitics only from such a source; with none, each
+net that a repair made or split was timed with its pins' load alone. A probe on tile-r5's routed
+database (by hand, 2 threads, two sessions side by side) put a BUFx4 on half the loads of a
+39-load net after reading the extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - wire capacitance of the buffer's new net
+     - worst setup and hold slack after reading the extraction
+   * - no source set (as in top-r2's stage)
+     - 0.0000 fF
+     - 8.20 ps, 3.61 ps
+   * - ``estimate_parasitics -placement``, then the extraction read over it
+     - 11.44 to 11.59 fF
+     - 8.20 ps, 3.61 ps (the extraction's, unchanged)
+
+So top-r2's slew buffers were sized for no wire (routed, they drove 36.8 fF against a 23.0 fF
+limit), the setup repair's moves on changed nets saw no wire either, and its hold buffers were
+judged on pins alone. The stage now makes placement estimates first and reads the extraction
+over them, so unchanged nets keep their extracted wires and changed nets get Steiner estimates.
+
+After its reroute the stage also repairs setup by threshold-voltage swaps alone on the new
+extraction. A swap keeps the cell's footprint, pins and wires, so nothing is routed again; the
+stage stops with an error (FLW 958) if the repair changed anything else. The swaps are made on
+the written database, read anew, since the extraction takes the router's patches off the wires
+in the session.
+
+The tile's ECO stage has the same gap (its slew repair sets no source); the tile signs off
+with it, and the tile's stage is left as it is. This is listed as a weakness, not yet tested.

@@ -23,6 +23,17 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# ESTIMATES FOR CHANGED NETS
+# The resizer gives a net that it changes new wire parasitics only from a
+# source set in the session (estimate_parasitics). top-r2's stage set none, so
+# each buffer it put in was judged on its pins alone: routed, the slew
+# repair's buffers in u_cfg drove up to 36.8 fF against a 23.0 fF limit, a pin
+# there read a 0.91 ns slew at SS, and setup went from -49.6 to -211.9 ps.
+# Placement estimates are made first and the extraction is read over them, so
+# that unchanged nets keep their extracted wires and each net that a repair
+# changes gets a Steiner-tree estimate on the platform's wire RC.
+estimate_parasitics -placement
+
 # PARASITICS
 # The flow's repairs saw global-route estimates only. On the extracted wires
 # of top-r1 sign-off read 199 pins over the slew limit at SS, a broadcast
@@ -117,3 +128,68 @@ if {[eco_finish $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
 # RESULT
 eco_extract $::env(RESULTS_DIR)/5_eco_after.spef
 eco_report after
+
+# SETUP BY THRESHOLD VOLTAGE
+# The rerouted wires are final. Setup paths that still miss on them are
+# repaired by threshold-voltage swaps alone, which keep each cell's footprint,
+# pins and wires, so nothing is routed again; any other change ends the stage
+# with an error. The resizer estimates the nets of a swapped cell afresh, so
+# the extraction is read back before the result is reported. The swaps are
+# made on the written database, read anew, because the extraction has taken
+# the router's patches off this session's wires.
+proc vt_swap_setup {odb_file spef_file} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 300
+  set swaps [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      utl::error FLW 958 "eco: the threshold-voltage repair put in $name"
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {[$old getName] eq [$new getName]} continue
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      utl::error FLW 958 "eco: $name went from [$old getName] to [$new getName], another footprint"
+    }
+    dict set swaps $name [$new getName]
+  }
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    utl::error FLW 958 "eco: the threshold-voltage repair took cells out"
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins $name]
+        || [dict get $pins $name] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
+      utl::error FLW 958 "eco: the threshold-voltage repair changed the pins of net $name"
+    }
+  }
+  utl::info FLW 957 "eco: [dict size $swaps] cells swapped to another threshold voltage"
+  read_spef $spef_file
+  if {[dict size $swaps] == 0} {
+    return
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $odb_file
+  set written [[$db getChip] getBlock]
+  dict for {name master} $swaps {
+    set inst [$written findInst $name]
+    set cell [$db findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL" || ![$inst swapMaster $cell]} {
+      utl::error FLW 958 "eco: $name could not take $master in the written database"
+    }
+  }
+  odb::write_db $db $odb_file
+}
+
+vt_swap_setup $::env(RESULTS_DIR)/5_route_eco.odb $::env(RESULTS_DIR)/5_eco_after.spef
+eco_report "after threshold-voltage swaps"
