@@ -26,7 +26,7 @@ ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/anvil_tile/config.mk NUM_CORES=$(TILE_COR
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/anvil/config.mk NUM_CORES=$(TOP_CORES)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views-cts tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-names top-final check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-fix top-names top-final check-floorplan
 .PHONY: ci-flow ci-endpoints ci-names ci-macros ci-supply clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -51,7 +51,8 @@ TOP_SYNTH_INPUTS := $(RTL) $(TOP_SDC) flow/anvil/config.mk
 TOP_FLOORPLAN_INPUTS := $(addprefix flow/anvil/,size.tcl macros.tcl pins.tcl pdn.tcl post_global_place.tcl) scripts/flow/connect_supplies.tcl scripts/flow/scan_segments.tcl $(SCAN)
 TOP_CTS_INPUTS := flow/anvil/pre_cts.tcl flow/anvil/post_cts.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := flow/anvil/pre_global_route.tcl
-TOP_ECO_INPUTS := flow/anvil/eco.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl scripts/flow/unique_names.tcl $(TOP_SDC)
+TOP_ECO_INPUTS := flow/anvil/eco.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl scripts/flow/unique_names.tcl $(TOP_SDC)
+TOP_ECO_FIX_INPUTS := flow/anvil/eco_fix_extract.tcl flow/anvil/eco_fix.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_NAMES_INPUTS := flow/anvil/names.tcl scripts/flow/unique_names.tcl scripts/flow/supply_pins.tcl
 TOP_FINAL_INPUTS := flow/anvil/pre_final_report.tcl
 
@@ -75,6 +76,7 @@ $(eval $(call hashed,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call hashed,top-cts,$(TOP_CTS_INPUTS)))
 $(eval $(call hashed,top-route,$(TOP_ROUTE_INPUTS)))
 $(eval $(call hashed,top-eco,$(TOP_ECO_INPUTS)))
+$(eval $(call hashed,top-eco-fix,$(TOP_ECO_FIX_INPUTS)))
 $(eval $(call hashed,top-names,$(TOP_NAMES_INPUTS)))
 $(eval $(call hashed,top-final,$(TOP_FINAL_INPUTS)))
 
@@ -186,7 +188,8 @@ $(STAMPS)/top-grt: $(STAMPS)/top-cts $(STAMPS)/top-route.hash
 	touch $@
 
 # The router's result is kept apart, because the ECO reads it and writes
-# 5_route_eco.odb, which the name stage reads before it writes the database
+# 5_route_eco.odb, its second round reads that and writes 5_route_eco_fix.odb,
+# and the name stage reads that before it writes the database
 # that the final stage takes: nets renamed apart from instances and ports, and
 # the M9 straps made the supply pins.
 top-route: $(STAMPS)/top-route
@@ -202,8 +205,15 @@ $(STAMPS)/top-eco: $(STAMPS)/top-route $(STAMPS)/tile-abstract $(STAMPS)/top-eco
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
+# The second round routes again only the nets that it changes.
+top-eco-fix: $(STAMPS)/top-eco-fix
+$(STAMPS)/top-eco-fix: $(STAMPS)/top-eco $(STAMPS)/top-eco-fix.hash
+	$(ORFS_TOP) RUN_SCRIPT=flow/anvil/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_extract run
+	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix run
+	touch $@
+
 top-names: $(STAMPS)/top-names
-$(STAMPS)/top-names: $(STAMPS)/top-eco $(STAMPS)/top-names.hash
+$(STAMPS)/top-names: $(STAMPS)/top-eco-fix $(STAMPS)/top-names.hash
 	$(ORFS_TOP) RUN_SCRIPT=flow/anvil/names.tcl RUN_LOG_NAME_STEM=5_4_names run
 	touch $@
 

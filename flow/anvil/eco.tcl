@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 source scripts/flow/eco.tcl
+source flow/anvil/eco_procs.tcl
 # Nets that share a name with an instance (the leaf balance buffers) lose
 # their parasitics when the SPEF is read back (STA-1652 on clk_balance nets),
 # so names are made unique first, as the name stage does.
@@ -12,16 +13,6 @@ source scripts/flow/unique_names.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-proc eco_report {label} {
-  puts "ECO $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  set count [llength [find_timing_paths -path_delay min -slack_max 0.0 \
-    -group_path_count 100000 -endpoint_path_count 1]]
-  utl::info FLW 986 "eco: $label: $count hold endpoints miss"
-  report_check_types -max_slew -max_capacitance -violators
-}
 
 # ESTIMATES FOR CHANGED NETS
 # The resizer gives a net that it changes new wire parasitics only from a
@@ -130,66 +121,6 @@ eco_extract $::env(RESULTS_DIR)/5_eco_after.spef
 eco_report after
 
 # SETUP BY THRESHOLD VOLTAGE
-# The rerouted wires are final. Setup paths that still miss on them are
-# repaired by threshold-voltage swaps alone, which keep each cell's footprint,
-# pins and wires, so nothing is routed again; any other change ends the stage
-# with an error. The resizer estimates the nets of a swapped cell afresh, so
-# the extraction is read back before the result is reported. The swaps are
-# made on the written database, read anew, because the extraction has taken
-# the router's patches off this session's wires.
-proc vt_swap_setup {odb_file spef_file} {
-  set block [ord::get_db_block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
-  set pins [dict create]
-  foreach net [$block getNets] {
-    dict set pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
-  }
-  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 300
-  set swaps [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      utl::error FLW 958 "eco: the threshold-voltage repair put in $name"
-    }
-    set old [dict get $masters $name]
-    set new [$inst getMaster]
-    if {[$old getName] eq [$new getName]} continue
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      utl::error FLW 958 "eco: $name went from [$old getName] to [$new getName], another footprint"
-    }
-    dict set swaps $name [$new getName]
-  }
-  if {[llength [$block getInsts]] != [dict size $masters]} {
-    utl::error FLW 958 "eco: the threshold-voltage repair took cells out"
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins $name]
-        || [dict get $pins $name] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
-      utl::error FLW 958 "eco: the threshold-voltage repair changed the pins of net $name"
-    }
-  }
-  utl::info FLW 957 "eco: [dict size $swaps] cells swapped to another threshold voltage"
-  read_spef $spef_file
-  if {[dict size $swaps] == 0} {
-    return
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $odb_file
-  set written [[$db getChip] getBlock]
-  dict for {name master} $swaps {
-    set inst [$written findInst $name]
-    set cell [$db findMaster $master]
-    if {$inst eq "NULL" || $cell eq "NULL" || ![$inst swapMaster $cell]} {
-      utl::error FLW 958 "eco: $name could not take $master in the written database"
-    }
-  }
-  odb::write_db $db $odb_file
-}
-
+# The rerouted wires are final for this round (flow/anvil/eco_procs.tcl).
 vt_swap_setup $::env(RESULTS_DIR)/5_route_eco.odb $::env(RESULTS_DIR)/5_eco_after.spef
 eco_report "after threshold-voltage swaps"

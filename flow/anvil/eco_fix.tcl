@@ -1,0 +1,50 @@
+# Second ECO round on the routed top, after the first (eco.tcl) and ahead of
+# the name stage. The first round's full reroute lays every wire anew, so the
+# slew and hold that it repaired on the old wires come out a little off on the
+# new ones. This round repairs slew, hold and setup once more on the new
+# extraction and routes again only the nets that it changed, keeping every
+# other wire.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_eco.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
+source scripts/flow/eco.tcl
+source flow/anvil/eco_procs.tcl
+source scripts/flow/strip_leaves.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# As in the first round: placement estimates for changed nets, the
+# extraction for the rest. The extraction was made in a session of its own
+# (flow/anvil/eco_fix_extract.tcl), since one made here would take the
+# router's patches off the wires that this round keeps. The snapshot comes
+# first, since taking the fill out leaves nets for the estimator to update,
+# and the repairs stop on that (EST-0104) unless the estimates are made
+# afterwards. The moved leaves' nets keep their old extracted wires until
+# they are routed again.
+eco_begin
+# Far leaves (flow/anvil/eco_procs.tcl): only the two clear cases of top-r3
+# stand more than 40 um from their sink pins (67.0 and 42.5 um); the next
+# stand at 20 um or less.
+set far_leaves [move_far_leaves 40.0]
+utl::info FLW 954 "eco: $far_leaves far leaves moved"
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_eco_fix_before.spef
+eco_report "second round, before"
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing_helper -hold
+repair_timing_helper -setup -max_passes 300
+
+# LEGALISE AND ROUTE THE CHANGED NETS (flow/anvil/eco_procs.tcl)
+if {[eco_finish_changed $::env(REPORTS_DIR)/5_eco_fix_drc.rpt]} {
+  write_db $::env(RESULTS_DIR)/5_route_eco_fix.odb
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_route_eco.odb $::env(RESULTS_DIR)/5_route_eco_fix.odb
+}
+
+eco_extract $::env(RESULTS_DIR)/5_eco_fix_after.spef
+eco_report "second round, after"
+
+# SETUP BY THRESHOLD VOLTAGE, as after the first round
+vt_swap_setup $::env(RESULTS_DIR)/5_route_eco_fix.odb $::env(RESULTS_DIR)/5_eco_fix_after.spef
+eco_report "second round, after threshold-voltage swaps"

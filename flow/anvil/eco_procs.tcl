@@ -1,0 +1,181 @@
+# Procedures of the top's two ECO rounds (flow/anvil/eco.tcl and
+# flow/anvil/eco_fix.tcl), beside the ones that both levels share
+# (scripts/flow/eco.tcl).
+
+# Timing, hold endpoints below zero, and slew and load violators, under one
+# label.
+proc eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  set count [llength [find_timing_paths -path_delay min -slack_max 0.0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  utl::info FLW 986 "eco: $label: $count hold endpoints miss"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# SETUP BY THRESHOLD VOLTAGE
+# Once the wires are routed, setup paths that still miss on them are
+# repaired by threshold-voltage swaps alone, which keep each cell's footprint,
+# pins and wires, so nothing is routed again; any other change ends the stage
+# with an error. The resizer estimates the nets of a swapped cell afresh, so
+# the extraction is read back before the result is reported. The swaps are
+# made on the written database, read anew, because the extraction has taken
+# the router's patches off this session's wires.
+proc vt_swap_setup {odb_file spef_file} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 300
+  set swaps [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      utl::error FLW 958 "eco: the threshold-voltage repair put in $name"
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {[$old getName] eq [$new getName]} continue
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      utl::error FLW 958 "eco: $name went from [$old getName] to [$new getName], another footprint"
+    }
+    dict set swaps $name [$new getName]
+  }
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    utl::error FLW 958 "eco: the threshold-voltage repair took cells out"
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins $name]
+        || [dict get $pins $name] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
+      utl::error FLW 958 "eco: the threshold-voltage repair changed the pins of net $name"
+    }
+  }
+  utl::info FLW 957 "eco: [dict size $swaps] cells swapped to another threshold voltage"
+  read_spef $spef_file
+  if {[dict size $swaps] == 0} {
+    return
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $odb_file
+  set written [[$db getChip] getBlock]
+  dict for {name master} $swaps {
+    set inst [$written findInst $name]
+    set cell [$db findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL" || ![$inst swapMaster $cell]} {
+      utl::error FLW 958 "eco: $name could not take $master in the written database"
+    }
+  }
+  odb::write_db $db $odb_file
+}
+
+# Legalises new and changed cells with every other cell locked, and returns
+# the nets to route again, by name.
+proc eco_legalise_changed {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [eco_changed $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne $pins} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![eco_changed $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# FAR LEAVES
+# A strip leaf placed far from its registers drives them through a long thin
+# wire: on top-r3, clkbuf_3_7__f_u_collector_0/data_clk (a BUFx24) stands
+# 65 um from its 7 registers, which read a 116.8 ps clock slew at TT against
+# the 60 ps limit. Each leaf more than max_um from the middle of its sink
+# pins moves there, and legalisation puts it on the nearest free site; its input
+# wire grows by as much as its output wire shrinks.
+proc move_far_leaves {max_um} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  foreach leaf [strip_leaves] {
+    set inst [sta::sta_to_db_inst [get_cells [lindex $leaf 0]]]
+    set sinks [get_pins -of [get_nets -of [get_pins [lindex $leaf 0]/Y]] -filter "direction == input"]
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign [[sta::sta_to_db_pin $sink] getAvgXY] found x y
+      if {!$found} {
+        utl::error FLW 958 "eco: [get_full_name $sink] has no location"
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$inst getBBox]
+    set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2.0}]
+    set distance [expr {(abs($dx) + abs($dy)) / $units}]
+    if {$distance <= $max_um} continue
+    $inst setLocation [expr {int([$box xMin] + $dx)}] [expr {int([$box yMin] + $dy)}]
+    utl::info FLW 955 [format "eco: %s moved %.1f um to the middle of its %d sinks" \
+      [$inst getName] $distance [llength $sinks]]
+    incr moved
+  }
+  return $moved
+}
+
+# LEGALISE AND ROUTE THE CHANGED NETS
+# Only new and changed cells move. The wires of nets that lost or gained a
+# pin, or touch a moved or resized cell, are taken off and routed again on
+# new guides; every other wire stays.
+proc eco_finish_changed {drc_report} {
+  set block [ord::get_db_block]
+  set touched [eco_legalise_changed]
+  utl::info FLW 956 "eco: [dict size $touched] nets changed"
+  global_route -end_incremental
+  if {[dict size $touched] == 0} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    return 0
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  return 1
+}
+
