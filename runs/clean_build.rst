@@ -1,5 +1,5 @@
-Whole builds from a clean checkout (runs clean-1, clean-2, tile-r4 and top-r2)
-==============================================================================
+Whole builds from a clean checkout (runs clean-1 to clean-4)
+=============================================================
 
 ``make -j 4 -k signoff`` in a fresh clone with an empty build folder: both levels from the RTL
 to GDS, ``signoff run`` whole at each level, the hand-off views and the project's own checks.
@@ -93,3 +93,27 @@ Of those, idle power (``scripts/checks/idle_power.sh``) passed on tile-r4 and to
 (die 26.196 mW idle, 207.760 mW busy; tiles 10.0% each, top 65.7%). Flat timing, the flat clock
 tree and the summed drop had not ended when this record was last written, so none of their
 figures for top-r2 is on record.
+
+clean-4 (commit acc1cc0): tile-r5 and top-r3
+--------------------------------------------
+
+``make -j 4 -k signoff`` in the working checkout (not a fresh clone) with an empty build folder,
+started at 13:39 on commit acc1cc0, which moves ``rst_n`` in the shift SDC to a maximum delay
+and lists the scan inputs as a functional-mode crossing. The top's ECO script of commit 62a6848
+was in place before that stage began (``runs/top_eco.rst``, third attempt). Times from the
+files' dates and the logs: the tile's abstract at about 14:50, the top routed at 15:05 (detailed
+route 40.9 minutes, 8 threads, 17.6 GB peak), the ECO stage until 16:05, the top's GDS at
+16:07 (2 h 28 min from the start), the top's sign-off ended at about 17:00. Memory over the
+whole call was not logged. clean-3 took 5 h 38 min to the top's GDS while a by-hand ECO run
+(top-e1) shared the machine with it.
+
+- tile-r5: **SIGNOFF PASS**, 27 checks, with every figure equal to tile-r4's (setup +12.6 ps,
+  hold +6.7 ps, cell area 6,816.3 um2, 2.958 mW); stage-slack spread 78.3 ps, register sinks at
+  most 16, four-state and scan shift (4 tile and 8 top chains) pass; SLVT 21.37% in the tile and
+  12.88% at the top.
+- top-r3: **SIGNOFF FAIL, 23 passed** (``runs/top_eco.rst``): setup -5.1 ps, hold -11.7 ps,
+  30 slew pins, clock slew 116.8 ps on 7 pins; the crossings and constrained misses of top-r2
+  are gone, and both checks now fail only on their stale pending rows.
+- Idle power 12.6% (pass); summed drop 2.07% on VDD and 2.18% on VSS (fail, the same figures as
+  on top-r1). Flat timing and the flat clock tree of top-r3 were still running when this record
+  was written.

@@ -289,3 +289,23 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass
      - 6,540.2 (strip cells)
      - clean_build.rst, top_eco.rst
+   * - tile-r5
+     - acc1cc0 (clean-4)
+     - routed, GDS, whole sign-off (SIGNOFF PASS, 27 checks); equal to tile-r4
+     - +12.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 6,816.3
+     - clean_build.rst
+   * - top-r3
+     - acc1cc0 (clean-4), on tile-r5, with the ECO stage of 62a6848
+     - routed, ECO, GDS, whole sign-off (SIGNOFF FAIL, 23 passed, misses listed)
+     - -5.1 (sign-off)
+     - -15.1 (sign-off, setup)
+     - -11.7 (sign-off, TT)
+     - 0
+     - 0 (router), sign-off DRC pass
+     - 6,545.8 (strip cells)
+     - clean_build.rst, top_eco.rst

@@ -127,3 +127,141 @@ in the session.
 
 The tile's ECO stage has the same gap (its slew repair sets no source); the tile signs off
 with it, and the tile's stage is left as it is. This is listed as a weakness, not yet tested.
+
+Third attempt (top-r3, commit acc1cc0's build with the stage of 62a6848)
+------------------------------------------------------------------------
+
+``make -j 4 -k signoff`` in the working checkout with an empty build folder, started at 13:39
+on commit acc1cc0; the stage's script of commit 62a6848 (placement estimates before the
+repairs, threshold-voltage swaps after the reroute) was in place before the stage began at
+15:05. tile-r5 is tile-r4 again (same inputs, same thread count, same sign-off figures). The
+stage ran for about an hour, 8 threads. Its own figures (extracted, slow and fast corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - top-r2
+     - top-r3
+   * - Before
+     - setup -49.55 ps, hold -43.00 ps, 952 hold endpoints, 166 slew violations
+     - the same
+   * - Tile rows
+     - one BUFx4 of 32.2 ps for a 45.8 ps gap
+     - one BUFx4 of 39.6 ps for the same gap
+   * - Strip leaves
+     - 427 balance buffers
+     - 427 balance buffers
+   * - Slew and capacitance
+     - 95 buffers, 40 resized
+     - 96 buffers, 40 resized
+   * - Hold
+     - 3,715 buffers to +15.0 ps
+     - 174 buffers to +15.0 ps (3,548 endpoints under the margin)
+   * - Setup
+     - +0.8 ps
+     - +0.12 ps (1 buffer taken out, 2 put in, 13 upsized, 22 swapped to a faster threshold)
+   * - Detailed route
+     - 8,389 nets changed; 0 violations in the tenth iteration
+     - 8,375 nets changed, legalisation moved a cell at most 37.6 um; 24,334 violations after
+       the first iteration, 0 in the tenth (21.9 minutes)
+   * - After the reroute
+     - setup -211.87 ps, hold -18.16 ps, 10 hold endpoints
+     - setup -97.10 ps (TNS -437.8 ps), hold -10.23 ps, 32 hold endpoints, 30 slew pins
+   * - After threshold-voltage swaps
+     - (no such step)
+     - 14 cells swapped: setup -5.12 ps (TNS -9.68 ps), hold unchanged
+
+With wire estimates on the changed nets, hold repair put in 174 buffers instead of 3,715, and
+setup after the reroute lost 47.6 ps instead of 162.3 ps. The reroute still lays every wire
+anew, so slew and hold that the repairs judged on the old wires come out a little off on the new
+ones.
+
+Sign-off on top-r3 (``signoff run signoff/anvil.toml -j 8`` inside the call, about 16:08 to 17:00,
+drc 45 minutes of it): **SIGNOFF FAIL, 23 passed**.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-r2
+     - top-r3
+   * - Setup, func, SS
+     - -211.9 ps, 86 endpoints
+     - -5.1 ps, 5 of 15,477 endpoints (15.1 ps in all), ``u_mem_1/ops[0]`` to
+       ``g_column[0].u_port/fill[1]``
+   * - Hold, both modes
+     - -16.6 ps at FF, 7 endpoints
+     - -10.2 ps SS (2 endpoints), -11.7 ps TT (6), -10.5 ps FF (47, 144.8 ps in all), from
+       ``u_bridge/u_core/acknowledge`` to the SI pin of ``u_bridge/u_core/rdata[3]``
+   * - Slew, both modes
+     - 141 pins at SS, worst 0.9121 ns
+     - 30 pins at SS (worst ``place7857/Y`` 0.4098 ns), 16 at TT, 22 at FF
+   * - Capacitance
+     - 22 pins, worst 36.82 fF
+     - passes
+   * - Clock slew, TT
+     - 117.7 ps, 7 pins
+     - 116.8 ps, the same 7 pins of ``u_collector_0``
+   * - Crossings, constrained
+     - fail (scan inputs unlisted; ``rst_n``'s hold cut with no maximum delay)
+     - pass; the two checks fail only on their pending rows, which nothing fails under any more
+   * - Exceptions
+     - tool: row
+     - unchanged
+   * - Record
+     - differs from top-r1's
+     - differs from top-r1's (not run with ``--record``)
+
+Power 69.92 mW, cell area 6,545.8 um2; drc, lvs, routing, grid, ir, gatesim, bench, coverage,
+mutants, equiv and corners pass. The 7 registers with the slow clock edge hang on
+``clkbuf_3_7__f_u_collector_0/data_clk``, a BUFx24 that the tree builder placed 65 um from them
+(25.6 fF of wire, read by hand on top-r3's final database).
+
+Second round (top-r4, commit 676564b)
+-------------------------------------
+
+The stage ``make top-eco-fix`` (``flow/anvil/eco_fix.tcl``) takes the first round's database,
+repairs once more on its extraction and routes again only the nets that it changes. Two things
+found on the way:
+
+- An extraction in the same session takes the router's patches off the wires that the round
+  keeps: the router then read over 1.6 million violations in its first pass (the try was
+  stopped). The extraction now runs in a session of its own (``flow/anvil/eco_fix_extract.tcl``)
+  and the round reads its SPEF.
+- Taking the fill out invalidates nets for the estimator, and the repairs then stop with
+  EST-0104 unless the estimates are made after the snapshot.
+
+It also moves each strip leaf that stands more than 40 um from the middle of its sink pins
+there. On top-r3 two do: ``clkbuf_3_7__f_u_collector_0/data_clk`` (67.0 um) and
+``clkbuf_3_5__f_u_collector_1/data_clk`` (42.5 um); the next stand at 20 um or less.
+
+Run by hand on top-r3's first-round database (own work folder, the committed scripts, extraction
+4 threads, the round 8 threads, 16:29 to 16:58), then taken into the build as the stage's
+output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before (top-r3 after the first round)
+     - setup -5.12 ps, hold -10.23 ps, 32 hold endpoints
+   * - Slew
+     - 57 violations found, 10 buffers, 6 resized
+   * - Hold
+     - 271 endpoints under the margin, 44 buffers to +15.0 ps
+   * - Setup
+     - 2 swapped to a faster threshold, 1 pin swap, to +0.77 ps on estimates
+   * - Detailed route
+     - 573 nets changed; 2,121 violations after the first iteration, 0 in the seventh
+       (21.9 minutes)
+   * - After
+     - setup -40.47 ps, hold +9.10 ps, 0 hold endpoints below zero
+   * - After threshold-voltage swaps
+     - 11 cells swapped: setup +0.98 ps, hold +9.10 ps; 23 slew pins still over 0.32 ns at SS
+       (worst ``wire9265/A`` 372.2 ps)
+
+The slew repair found these pins and reported none left, yet they stand unchanged after the
+round: its own judgement of a net differs from the extraction's here, which is not yet
+understood.
