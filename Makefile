@@ -237,6 +237,7 @@ handoff: $(STAMPS)/top-final $(STAMPS)/tile-abstract | $(AFTER_SIGNOFF)
 	mkdir -p $(HANDOFF)
 	for corner in slow fast typical; do \
 	  $(ORFS_TOP) TILE_VIEWS=$(TILE_RESULTS) HANDOFF_DIR=$(abspath $(HANDOFF)) CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_RESULTS)/anvil_tile_typical.lib $$(SRAM_LIBS)' \
 	    RUN_SCRIPT=flow/anvil/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
 	done
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/anvil.gds
