@@ -309,3 +309,13 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass
      - 6,545.8 (strip cells)
      - clean_build.rst, top_eco.rst
+   * - top-r4
+     - 676564b, top-r3's first round with the second round (by hand, then carried through make)
+     - routed, two ECO rounds, GDS, whole sign-off (SIGNOFF FAIL, 23 passed, misses listed)
+     - -20.4 (sign-off, AXI inputs)
+     - -120.9 (sign-off, setup)
+     - +8.9 (sign-off)
+     - 0
+     - 0 (router), sign-off DRC pass
+     - 6,574.6 (strip cells)
+     - top_eco.rst

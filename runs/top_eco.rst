@@ -263,5 +263,53 @@ output:
        (worst ``wire9265/A`` 372.2 ps)
 
 The slew repair found these pins and reported none left, yet they stand unchanged after the
-round: its own judgement of a net differs from the extraction's here, which is not yet
-understood.
+round. The worst, ``wire9265/A``, is the only load of a BUFx12f whose own output slew is 19.6 ps,
+at the end of 36.1 fF of routed wire (read by hand on top-r4's final database): the slope comes
+from the wire alone, and the repair's Steiner estimate of that net is shorter than the route.
+
+top-r4 is this database carried through ``make`` in a copy of clean-4's build folder (clone at
+676564b): the second round's outputs were put in as the stage's own (the same committed scripts
+and thread counts), and the name stage, the final stage and ``signoff run`` whole ran from
+there (17:13 to 18:19; the top's run from about 17:28, drc 43 minutes of it). Sign-off on top-r4:
+**SIGNOFF FAIL, 23 passed**; power 69.93 mW, cell area 6,574.6 um2, hold +8.9 ps, and drc, lvs,
+routing, grid, ir, gatesim, bench, coverage (99.7% of lines, 99.9% of branches), mutants (96.7%,
+95% in control), equiv and corners pass. The crossings, clocks and constrained checks and part
+of slack fail only on pending rows that nothing fails under any more (that run read the pending
+list of commit 676564b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-r3
+     - top-r4
+   * - Setup, func, SS
+     - -5.1 ps, 5 endpoints
+     - -20.4 ps, 11 of 15,477 endpoints (120.9 ps in all), from ``m_axi_awready`` to
+       ``u_axi/m_axi_awaddr[29]``
+   * - Hold, both modes
+     - -11.7 ps at TT, 47 endpoints at FF
+     - passes at SS, TT and FF (worst +8.9 ps)
+   * - Slew, both modes
+     - 30 pins at SS
+     - 23 pins at SS (worst ``wire9265/A`` 0.3722 ns), 18 at TT, 24 at FF
+   * - Clock slew, TT
+     - 116.8 ps, 7 pins
+     - passes (the moved leaf)
+   * - Exceptions
+     - tool: row
+     - unchanged
+
+The round's own report had setup at +0.98 ps. It times the ports by the SDC that the route stage
+wrote, whose input delays refer to the register the flow chose near the mean clock arrival
+before the ECO (``u_control/cycles[27]``); sign-off chooses that register again on the final
+tree, so the AXI input paths read later there. The second round now reads the source SDC again
+(commit after 676564b), as the tile's ECO does.
+
+A by-hand variant with repeaters on long wires (``repair_design -max_wire_length 150``; 135 long
+wires, 214 buffers, 906 nets routed again) ended at setup +2.65 ps and hold +2.07 ps in its own
+report and left the same 23 slew pins. It is in the second round's script from the commit after
+676564b, together with the SDC read; neither has yet been through sign-off.
+
+The picture ``runs/anvil_route.png`` is top-r4's GDS with the tiles', M2 to M7, drawn by
+``scripts/flow/gds_picture.py``.

@@ -10,39 +10,39 @@ one-cycle match-and-pick stage and fires them into a six-stage BF16/FP32 and int
 pipeline. The PE pipeline, the pod bypass and the memory ordering follow "The WaveScalar
 Architecture" (Swanson et al.), with credits in place of reject and retry.
 
-![Routed top, run top-r1: M2 to M7 of the eight tiles and the strip below them, drawn from the GDS](runs/anvil_route.png)
+![Routed top, run top-r4: M2 to M7 of the eight tiles and the strip below them, drawn from the GDS](runs/anvil_route.png)
 
-The tile is signed off: tile-r4, rebuilt from an empty build folder at commit dc4a6b0 by
-`make -j 4 -k signoff`, passed `signoff run` whole (SIGNOFF PASS, 27 checks), as tile-r3 did. The top
-of the same run (top-r2, with the new ECO stage) is routed clean and has its GDS; its whole
-sign-off run ends SIGNOFF FAIL (23 passed) on setup into the bank SRAMs (-211.9 ps, estimate),
-slew and load on the register-port bridge's nets, a few hold misses (-16.6 ps at FF), one clock
-slew miss, two SDC items and the unmatched scan-output exceptions, each listed in `signoff/pending`.
-RTL is frozen at commit 0f4ba72.
+The tile is signed off: tile-r5, rebuilt from an empty build folder at commit acc1cc0 by
+`make -j 4 -k signoff`, passed `signoff run` whole (SIGNOFF PASS, 27 checks), as tile-r3 and
+tile-r4 did. The top of the same build with both ECO rounds (top-r4) is routed clean and has its
+GDS; its whole sign-off run ends SIGNOFF FAIL on setup from the AXI inputs (-20.4 ps, 11
+endpoints), 23 slew pins, the unmatched scan-output exceptions, the unrecorded figures and pending
+rows that no longer fail, each listed in `signoff/pending`. Hold, clock slew, crossings, load
+and constrained ports pass. RTL is frozen at commit 0f4ba72.
 
 ## Targets
 
-Tile figures are from tile-r3's sign-off run, routed and extracted, at SS with 5% derates and
-the specification's uncertainty, unless the row says otherwise. Top figures are from top-r1's
-sign-off run, which times the tiles by their views and the SRAM models by typical views only,
+Tile figures are from the tile's sign-off runs (tile-r3 to tile-r5 read the same), routed and
+extracted, at SS with 5% derates and the specification's uncertainty, unless the row says
+otherwise. Top figures are from top-r4's sign-off run, which times the tiles by their views and the SRAM models by typical views only,
 so paths through the SRAMs are estimates; flat figures are from the project's own scripts on
 both final netlists and SPEF files. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top -211.9 ps into u_bank_3's SRAM, 86 endpoints (miss, estimate: typical-only SRAM view) | tile-r4, top-r2 |
-| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top -16.6 ps at FF, 7 endpoints, SS passes (miss) | tile-r4, top-r2 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top -20.4 ps on 11 AXI input paths (miss); flat -204.3 ps into tile 7 (miss, top-r3) | tile-r5, top-r4, `scripts/checks/flat_timing.tcl` |
+| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top passes at SS, TT and FF in both modes | tile-r5, top-r4 |
 | Tile utilization at global placement | 58% with scan flops | 58% | tile-r3 |
-| SLVT share | at most 25% of cells | 21.37% tile, 12.86% top | tile-r4, top-r2 |
+| SLVT share | at most 25% of cells | 21.37% tile, 12.83% top | tile-r5, top-r4 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
 | Stage slack spread | within 160 ps | 78.3 ps | tile-r3 |
 | Pipeline register sinks | at most 16 after routing | 16 | tile-r3 |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r3 sign-off bench |
-| Clock skew across the hierarchy | at most 100 ps | 116.9 ps flat at SS (the tiles span 514.3 to 631.2 ps, the strip 519.2 to 626.4 ps), and neighbours across the tile rows reach 91.3 ps (miss) | top-r1 on tile-r3, `scripts/checks/clock_tree.tcl` |
-| Clock insertion delay | 595 ps within 30 at SS | 561.5 ps flat (miss by 3.5 ps); the routed tile's own mean is 336.5 ps (its view), against 347.6 ps in the tree's view that the top was built on | top-r1 on tile-r3 |
-| Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 65.7%; die 26.196 mW idle, 207.760 mW busy) | tile-r4, top-r2, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power) | tile-r3, top-r1, `scripts/checks/ir_sum.sh` |
+| Clock skew across the hierarchy | at most 100 ps | 91.2 ps flat at SS and 91.5 ps at FF; neighbours reach 64.0 ps at SS and 74.4 ps at FF against 60 (miss) | top-r3 on tile-r5, `scripts/checks/clock_tree.tcl` |
+| Clock insertion delay | 595 ps within 30 at SS | 576.3 ps flat (the two tile rows at 585 and 569 ps mean, the strip at 573.5 ps) | top-r3 on tile-r5 |
+| Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 65.7%; die 26.196 mW idle, 207.770 mW busy) | tile-r5, top-r3, `scripts/checks/idle_power.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power) | tile-r5, top-r3, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r3, top-r1 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r3, top-r1 |
@@ -105,33 +105,29 @@ the tree, and a drive-1 cell on more than 32 sinks is upsized, so the slew and p
 of tile-r2 are gone. The gate-level failures of tile-r2 came from case files generated again
 during a run; the bench now rejects a run that mixes generations, and gatesim passes.
 
-**Top, top-r2.** Built whole by `make -j 4 -k signoff` at dc4a6b0 (`runs/clean_build.rst`), with
-the ECO stage on the routed top (`runs/top_eco.rst`): hold at FF went from 895 endpoints to 7
-(-16.6 ps), and setup and slew got worse on the register-port bridge's broadcast nets, where the
-ECO's own slew buffers ended over their load limit after the full reroute (setup -211.9 ps into
-the bank SRAMs, 141 slew pins, 22 load pins). The functional SDC's scan-input false path and the
-shift SDC's cut of `rst_n`'s hold, new in this run, fail the crossings and constrained checks.
-These misses are in `signoff/pending`; the figures below are top-r1's, before the ECO.
+**Top, top-r4.** The top of clean-4 (`runs/clean_build.rst`) with both ECO rounds on the routed
+top (`runs/top_eco.rst`): the first round repairs on the extraction with wire estimates for the
+nets it changes, routes every signal net again and swaps threshold voltages for setup; the
+second repairs once more on the new extraction, moves two far strip leaves to their registers
+and routes again only the 573 nets that it changed. Routed with no violations, GDS with the
+tiles'. Its whole sign-off run ends SIGNOFF FAIL; the misses, each in `signoff/pending`:
 
-**Top.** top-r1 (`runs/top_route.rst`) is routed with no violations and has its GDS with the
-tiles'. Its whole sign-off run ends SIGNOFF OPEN with 25 checks passed; every miss is in
-`signoff/pending`:
+- Setup -20.4 ps at SS on 11 endpoints from the AXI inputs (`m_axi_awready` into `u_axi`): the
+  ECO rounds time the ports against the reference register that the flow chose before the tree
+  changed, while sign-off chooses it again on the final tree.
+- Slew: 23 pins over 0.32 ns at SS (worst 0.372 ns at the end of a 36 fF wire), which the slew
+  repair judges within the limit on its own wire estimates.
+- Flat, across both levels (top-r3, `scripts/checks/flat_timing.tcl`): setup -204.3 ps at SS
+  into tile 7 behind a 613.1 ps wire that the tile's view hides from the top's sign-off;
+  neighbour skew 64.0 ps at SS and 74.4 ps at FF against 60. Mean insertion (576.3 ps) and skew
+  (91.2 ps) now meet their targets.
+- The summed drop, 2.07% on VDD and 2.18% on VSS against 2%; the die, 457.5 x 283.0 um against
+  about 370 x 225 um (a rotated bank has no pin access, and the tile is 103.68 um against 82 um
+  planned); and sign-off's report that the two scan-output false paths match no path (a 'tool:'
+  row, with the project's flat run standing in).
 
-- Hold: -49.7 ps at FF in shift mode and -47.6 ps in functional mode (about 900 endpoints at
-  FF), -33.4 ps at SS on AXI read data. The flow's hold repair at global route is off, inputs
-  with a zero minimum delay reach flops directly, and registers behind the strip's clock gates
-  are clocked about 100 ps before balanced leaves at FF. Repair on the routed top, as the tile's
-  ECO stage does, is the next step.
-- Setup: -81.1 ps on the scan inputs into the tiles in functional mode, where the tiles' views
-  still time `scan_in`.
-- Slew: 199 pins over 0.32 ns at SS, on broadcast nets of the strip that the repairs judged on
-  global-route wires; clock slew 124.5 ps on one strip leaf.
-- Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
-  setup -260.0 ps at SS on `admit_window` into tile 7 behind a slow broadcast buffer; mean
-  insertion 561.5 ps against 595 within 30; skew 116.9 ps, with tiles 0 to 3 clocked about
-  45 ps after tiles 4 to 7; 91.3 ps between neighbouring registers of the two tile rows.
-- The die is 457.5 x 283.0 um: a rotated bank has no pin access, so the banks stand upright,
-  and the tile is 103.68 um against 82 um planned.
+Hold now passes at every corner in both modes, as do clock slew, crossings, load and the
+constrained ports, which top-r2 and top-r3 missed.
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
