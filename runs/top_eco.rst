@@ -303,13 +303,29 @@ list of commit 676564b).
 The round's own report had setup at +0.98 ps. It times the ports by the SDC that the route stage
 wrote, whose input delays refer to the register the flow chose near the mean clock arrival
 before the ECO (``u_control/cycles[27]``); sign-off chooses that register again on the final
-tree, so the AXI input paths read later there. The second round now reads the source SDC again
-(commit after 676564b), as the tile's ECO does.
+tree, so the AXI input paths read later there. The second round now reads the source SDC again,
+as the tile's ECO does.
 
-A by-hand variant with repeaters on long wires (``repair_design -max_wire_length 150``; 135 long
-wires, 214 buffers, 906 nets routed again) ended at setup +2.65 ps and hold +2.07 ps in its own
-report and left the same 23 slew pins. It is in the second round's script from the commit after
-676564b, together with the SDC read; neither has yet been through sign-off.
+Two by-hand variants of the second round on the same first-round database (own work folders,
+8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Repairs
+     - Own report after the threshold-voltage swaps
+   * - repeaters on wires over 150 um (``repair_design -max_wire_length 150``)
+     - 135 long wires, 214 buffers; 44 hold buffers; 906 nets routed again, 0 violations in
+       the fifth iteration
+     - setup +2.65 ps, hold +2.07 ps (on the route stage's SDC); the same 23 slew pins
+   * - the same, and the source SDC read again
+     - 214 buffers; 47 hold buffers; 859 nets routed again, 0 violations in the fifth iteration
+     - setup +1.08 ps, hold +3.52 ps, 0 hold endpoints below zero (on port budgets chosen as
+       sign-off chooses them)
+
+The second is the stage's script as committed with this record; it has not yet been through
+sign-off.
 
 The picture ``runs/anvil_route.png`` is top-r4's GDS with the tiles', M2 to M7, drawn by
 ``scripts/flow/gds_picture.py``.

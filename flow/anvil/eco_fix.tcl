@@ -11,6 +11,12 @@ source scripts/flow/eco.tcl
 source flow/anvil/eco_procs.tcl
 source scripts/flow/strip_leaves.tcl
 set ::clock_tree_built 1
+# The port budgets are read again from the source SDC, so that they refer to
+# the register nearest the mean clock arrival of this tree, as sign-off's do.
+# On 5_route.sdc they keep the register that the flow chose before the first
+# round; top-r4's sign-off then read -20.4 ps on 11 AXI input paths that this
+# round's own report had passed.
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # As in the first round: placement estimates for changed nets, the
@@ -31,7 +37,12 @@ estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_eco_fix_before.spef
 eco_report "second round, before"
 
-repair_design -slew_margin 10 -cap_margin 10
+# Long wires get repeaters as well (-max_wire_length, um). On top-r3's
+# first-round database 135 nets had wires over 150 um. With repeaters on
+# them (214 buffers) and the port budgets read again, the round ended at
+# setup +1.08 ps and hold +3.52 ps in its own report, run by hand; the 23
+# slew pins over the limit stayed as they were.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 repair_timing_helper -hold
 repair_timing_helper -setup -max_passes 300
 
