@@ -30,8 +30,8 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top -20.4 ps on 11 AXI input paths (miss); flat -204.3 ps into tile 7 (miss, top-r3) | tile-r5, top-r4, `scripts/checks/flat_timing.tcl` |
-| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top passes at SS, TT and FF in both modes | tile-r5, top-r4 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top -20.4 ps on 11 AXI input paths (miss); flat -204.1 ps into tile 7 (miss) | tile-r5, top-r4, `scripts/checks/flat_timing.tcl` |
+| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top +8.9 ps, at SS, TT and FF in both modes; flat +18.6 ps at SS and +5.5 ps at FF | tile-r5, top-r4 |
 | Tile utilization at global placement | 58% with scan flops | 58% | tile-r3 |
 | SLVT share | at most 25% of cells | 21.37% tile, 12.83% top | tile-r5, top-r4 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
@@ -39,13 +39,13 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | Pipeline register sinks | at most 16 after routing | 16 | tile-r3 |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r3 sign-off bench |
-| Clock skew across the hierarchy | at most 100 ps | 91.2 ps flat at SS and 91.5 ps at FF; neighbours reach 64.0 ps at SS and 74.4 ps at FF against 60 (miss) | top-r3 on tile-r5, `scripts/checks/clock_tree.tcl` |
-| Clock insertion delay | 595 ps within 30 at SS | 576.3 ps flat (the two tile rows at 585 and 569 ps mean, the strip at 573.5 ps) | top-r3 on tile-r5 |
-| Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 65.7%; die 26.196 mW idle, 207.770 mW busy) | tile-r5, top-r3, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power) | tile-r5, top-r3, `scripts/checks/ir_sum.sh` |
+| Clock skew across the hierarchy | at most 100 ps | 91.2 ps flat at SS and 91.5 ps at FF; neighbours reach 64.0 ps at SS and 74.5 ps at FF against 60 (miss) | top-r4 on tile-r5, `scripts/checks/clock_tree.tcl` |
+| Clock insertion delay | 595 ps within 30 at SS | 576.5 ps flat (the two tile rows at 584.9 and 568.6 ps mean, the strip at 573.6 ps) | top-r4 on tile-r5 |
+| Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 65.7%; die 26.196 mW idle, 207.770 mW busy) | tile-r5, top-r3 and top-r4, `scripts/checks/idle_power.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power) | tile-r5, top-r3 and top-r4, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r3, top-r1 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r3, top-r1 |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r5, top-r4 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r5, top-r4 |
 | Tile size | about 24,000 cells | 47,546 cells synthesized, 52,771 placed, 103.68 um side | tile-r3 |
 | Top's own size | about 15,000 cells | 43,968 cells, routed | top-r1 |
 | Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-r1 |
@@ -117,10 +117,10 @@ tiles'. Its whole sign-off run ends SIGNOFF FAIL; the misses, each in `signoff/p
   changed, while sign-off chooses it again on the final tree.
 - Slew: 23 pins over 0.32 ns at SS (worst 0.372 ns at the end of a 36 fF wire), which the slew
   repair judges within the limit on its own wire estimates.
-- Flat, across both levels (top-r3, `scripts/checks/flat_timing.tcl`): setup -204.3 ps at SS
-  into tile 7 behind a 613.1 ps wire that the tile's view hides from the top's sign-off;
-  neighbour skew 64.0 ps at SS and 74.4 ps at FF against 60. Mean insertion (576.3 ps) and skew
-  (91.2 ps) now meet their targets.
+- Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
+  setup -204.1 ps at SS into tile 7 behind a 613.0 ps wire that the tile's view hides from the
+  top's sign-off; neighbour skew 64.0 ps at SS and 74.5 ps at FF against 60. Flat hold, mean
+  insertion (576.5 ps) and skew (91.2 ps) now meet their targets.
 - The summed drop, 2.07% on VDD and 2.18% on VSS against 2%; the die, 457.5 x 283.0 um against
   about 370 x 225 um (a rotated bank has no pin access, and the tile is 103.68 um against 82 um
   planned); and sign-off's report that the two scan-output false paths match no path (a 'tool:'
