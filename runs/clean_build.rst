@@ -115,5 +115,13 @@ whole call was not logged. clean-3 took 5 h 38 min to the top's GDS while a by-h
   30 slew pins, clock slew 116.8 ps on 7 pins; the crossings and constrained misses of top-r2
   are gone, and both checks now fail only on their stale pending rows.
 - Idle power 12.6% (pass); summed drop 2.07% on VDD and 2.18% on VSS (fail, the same figures as
-  on top-r1). Flat timing and the flat clock tree of top-r3 were still running when this record
-  was written.
+  on top-r1). Flat on top-r3: setup -204.3 ps at SS into tile 7, hold -10.2 ps at SS and
+  -10.5 ps at FF; mean insertion 576.3 ps and skew 91.2 ps (pass), neighbour skew 64.0 ps at SS
+  and 74.4 ps at FF (fail).
+- The hand-off views stopped at the typical corner (the top's configuration has no typical
+  Liberty list); fixed in commit 1218027, after which ``make handoff`` on top-r4 wrote the GDS,
+  LEF, Liberty at slow, fast and typical, netlist, SPEF and SDC.
+
+The call ended with exit status 2 at 17:15 (3 h 36 min), on the failing top sign-off, flat
+timing, clock tree and summed-drop checks and the hand-off views; every other target was made.
+top-r4 (``runs/top_eco.rst``) was then made in a copy of this build folder.
