@@ -325,7 +325,13 @@ Two by-hand variants of the second round on the same first-round database (own w
        sign-off chooses them)
 
 The second is the stage's script as committed with this record; it has not yet been through
-sign-off.
+sign-off. Its database was carried through the name and final stages in a further copy of the
+build folder and timed flat (``scripts/checks/flat_timing.tcl``, functional mode, SS, by hand):
+setup -41.9 ps (294.1 ps in all) against top-r4's -204.1 ps (7,449.1 ps in all), hold +18.6 ps.
+The worst path still runs from ``u_control/admit_window[4]`` into tile 7: a BUFx12f repeater
+on 39.0 fF reaches the tile's input hold buffer in 215.5 ps, where top-r4 had 613.0 ps behind a
+BUFx5 on 100.5 fF. The functional-mode flat run at FF, shift mode and sign-off were not run on
+it.
 
 The picture ``runs/anvil_route.png`` is top-r4's GDS with the tiles', M2 to M7, drawn by
 ``scripts/flow/gds_picture.py``.
