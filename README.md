@@ -80,7 +80,7 @@ Rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | The test command of CI: model self-test, `signoff run --only lock,design,bench,coverage` at both levels, the tile flow through global placement with its checks, the floorplan and scan check, and `signoff run --early` at both levels (the top's synthesis needs the tile's tree) |
 | `make model` | Runs the Murphi models (outside CI, about five minutes) |
-| `make tile-final`, `make top-final` | Each level through the tree, routing, the final report and GDS (`tile-place`, `tile-cts`, `tile-grt`, `tile-route` and the top's likewise stop earlier). After routing, `tile-eco` extracts the tile, repairs slew within a 10% margin and splits clock leaves only on a port-skew miss, routing again only if a net changed, `top-eco` extracts the routed top on the routed tile's views, levels the two tile rows' clock pins, balances the strip's leaves again, repairs slew, hold and setup, routes every signal net again and then repairs setup by threshold-voltage swaps alone, `top-eco-fix` repeats the repairs on the new extraction, moves strip leaves that stand more than 40 um from their registers, and routes again only the nets that changed, and `top-names` renames nets apart from instances and ports and makes the top's M9 straps its supply pins |
+| `make tile-final`, `make top-final` | Each level through the tree, routing, the final report and GDS (`tile-place`, `tile-cts`, `tile-grt`, `tile-route` and the top's likewise stop earlier). After routing, `tile-eco` extracts the tile, repairs slew within a 10% margin and splits clock leaves only on a port-skew miss, routing again only if a net changed, `top-eco` extracts the routed top on the routed tile's views, levels the two tile rows' clock pins, balances the strip's leaves again, repairs slew, hold and setup, routes every signal net again and then repairs setup by threshold-voltage swaps alone, `top-eco-fix` extracts in a session of its own, reads the source SDC again, repeats the repairs on the new extraction with repeaters on wires over 150 um, moves strip leaves that stand more than 40 um from their registers, and routes again only the nets that changed, and `top-names` renames nets apart from instances and ports and makes the top's M9 straps its supply pins |
 | `make tile-views-cts`, `make tile-abstract` | The tile's LEF and Liberty, one corner per session, from its tree (for the top's flow) and from the routed tile (for sign-off) |
 | `make -j 4 -k signoff` | Both levels to GDS, `signoff run` whole at each level, the hand-off views (`make handoff`) and the project's own checks (`make checks`, logs in `build/checks`). Under `-j 4` the top's synthesis starts once the tile's tree views exist, and at most one top-level detailed route runs at a time; `-k` lets the checks run after a miss. From an empty build folder, run clean-3 took 5 h 38 min to the top's final database (the top's ECO and its second detailed route among it) and peaked at 31.8 GB of memory in use; the top's sign-off run and the checks follow |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
