@@ -1,6 +1,6 @@
 # Procedures of the top's two ECO rounds (flow/anvil/eco.tcl and
 # flow/anvil/eco_fix.tcl), beside the ones that both levels share
-# (scripts/flow/eco.tcl).
+# (scripts/flow/eco.tcl, which eco_finish_changed's legalisation comes from).
 
 # Timing, hold endpoints below zero, and slew and load violators, under one
 # label.
@@ -75,42 +75,6 @@ proc vt_swap_setup {odb_file spef_file} {
     }
   }
   odb::write_db $db $odb_file
-}
-
-# Legalises new and changed cells with every other cell locked, and returns
-# the nets to route again, by name.
-proc eco_legalise_changed {} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [eco_changed $inst]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set touched [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set pins [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
-    if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne $pins} {
-      dict set touched $name $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![eco_changed $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  return $touched
 }
 
 # FAR LEAVES

@@ -37,10 +37,11 @@ proc eco_changed {inst} {
     || [dict get $::eco_locations $name] ne [$inst getLocation]}
 }
 
-# LEGALIZE AND ROUTE
+# LEGALIZE
 # Unchanged cells are locked through legalisation, so that only new and
-# resized cells move. The router's arguments are the flow's own.
-proc eco_finish {drc_report} {
+# resized cells move. Returns the nets to route again, by name: those that
+# lost or gained a pin and those on a new, moved or resized cell.
+proc eco_legalise_changed {} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -53,7 +54,6 @@ proc eco_finish {drc_report} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-
   set touched [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -72,6 +72,15 @@ proc eco_finish {drc_report} {
       }
     }
   }
+  return $touched
+}
+
+# ROUTE
+# Every signal wire goes and the router starts afresh (see the head of this
+# file). The router's arguments are the flow's own.
+proc eco_finish {drc_report} {
+  set block [ord::get_db_block]
+  set touched [eco_legalise_changed]
   utl::info FLW 990 "eco: [dict size $touched] nets changed"
   global_route -end_incremental
   if {[dict size $touched] == 0} {
