@@ -7,19 +7,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Rails and M5/M6 straps serve the strip and the channels. M7 runs over the
 # whole die and drops onto the tiles' M6 pins, and M8 and M9 carry power from
-# the bumps. The M8 and M9 pitch of 12.5 um puts a strap of each rail under
-# every bump of the 50 um plan; at 25 um the straps fell between the bumps.
-# With the denser M5 to M7 straps the top's worst drop, at the reorder-buffer
-# SRAMs, fell from 6.7% to 1.5% on VDD and from 6.2% to 2.1% on VSS (placed
-# estimate).
+# the bumps. The M8 and M9 pitch puts a strap of each rail under every bump of
+# the 50 um plan; at 25 um the straps fell between the bumps. With the denser
+# M5 to M7 straps the top's worst drop, at the reorder-buffer SRAMs, fell from
+# 6.7% to 1.5% on VDD and from 6.2% to 2.1% on VSS (placed estimate).
+# M8 and M9 carry no signals, so their straps are as wide as the layers allow
+# (2.0 um) at half the former 12.5 um pitch. With the grid made again this way
+# on top-r4's routed database, the top's own drop (scripts/checks/ir_sum.tcl,
+# busy activity, SRAMs at the specification's power, so an estimate) fell
+# from 11.28 to 6.32 mV on VDD at the tiles and from 15.23 to 9.40 mV on VSS
+# at the worst SRAM; the pitch alone gave 6.71 and 10.90 mV, the width alone
+# 10.01 and 13.54 mV.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
