@@ -37,12 +37,19 @@ estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_eco_fix_before.spef
 eco_report "second round, before"
 
-# Long wires get repeaters as well (-max_wire_length, um). On top-r3's
-# first-round database 135 nets had wires over 150 um. With repeaters on
-# them (214 buffers) and the port budgets read again, the round ended at
-# setup +1.08 ps and hold +3.52 ps in its own report, run by hand; the 23
-# slew pins over the limit stayed as they were.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
+# Long wires get repeaters as well (-max_wire_length, um). The slew pins
+# that sign-off found over the limit on top-r4 sit at the ends of routed
+# wires of 118 to 142 um (wire9265/A: 142 um behind a BUFx12f, 372 ps at SS)
+# or on a 74-load net of 30 um span (329 ps), which the repair's Steiner
+# estimates passed with a 10% margin; new nets are judged on those estimates,
+# and nets kept from the extraction are rebuilt on them. Run by hand on
+# top-r3's first-round database: with repeaters on wires over 150 um and a
+# 10% slew margin (214 buffers) the round ended at setup +1.08 ps and hold
+# +3.52 ps in its own report with 23 pins still over the slew limit; with
+# wires over 100 um and a 25% margin (1,172 buffers in 910 nets, 2,650 nets
+# routed again, 0 router violations) it ended at setup +2.24 ps, hold
+# +4.23 ps and no slew or load violation on its own extraction.
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
 repair_timing_helper -hold
 repair_timing_helper -setup -max_passes 300
 
