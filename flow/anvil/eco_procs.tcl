@@ -23,6 +23,10 @@ proc eco_report {label} {
 # the extraction is read back before the result is reported. The swaps are
 # made on the written database, read anew, because the extraction has taken
 # the router's patches off this session's wires.
+# The swaps aim 10 ps over zero, as the tile's repairs do (SETUP_SLACK_MARGIN):
+# a second round run by hand ended at +2.24 ps in its own report and read
+# -3.0 ps flat at SS, on five endpoints at the AXI ports, tile 7's admission
+# inputs and the configuration read data.
 proc vt_swap_setup {odb_file spef_file} {
   set block [ord::get_db_block]
   set masters [dict create]
@@ -33,7 +37,7 @@ proc vt_swap_setup {odb_file spef_file} {
   foreach net [$block getNets] {
     dict set pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
   }
-  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 300
   set swaps [dict create]
   foreach inst [$block getInsts] {
