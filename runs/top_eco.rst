@@ -333,5 +333,46 @@ on 39.0 fF reaches the tile's input hold buffer in 215.5 ps, where top-r4 had 61
 BUFx5 on 100.5 fF. The functional-mode flat run at FF, shift mode and sign-off were not run on
 it.
 
+Repeaters on wires over 100 um (by hand, on the same first-round database)
+-------------------------------------------------------------------------
+
+The 23 slew pins that sign-off read on top-r4 sit at the ends of routed wires of 118 to
+142 um (``wire9265/A``: 142 um behind a BUFx12f, 372 ps at SS; ``u_cfg/_1401_/A2``: 118 um
+behind a BUFx6f) and on a 74-load net of 30 um span in ``g_column[2].u_port`` behind a BUFx10
+(329 ps). The slew repair judges new nets, and rebuilds the nets it takes from the extraction,
+on Steiner estimates with the platform's wire values, which passed them with a 10% margin. The
+round was run again in its own work folder (8 threads) with ``repair_design -slew_margin 25
+-cap_margin 20 -max_wire_length 100``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Slew, load and long wires
+     - 253 slew violations and 852 long wires found; 71 cells resized, 1,172 buffers in 910 nets
+       (the resizer warns that under 173 um a repeater adds delay)
+   * - Hold
+     - 47 hold buffers
+   * - Setup (before routing)
+     - 2 endpoints, one threshold-voltage swap
+   * - Route
+     - 2,650 nets routed again; 16,718 violations in the first iteration, 0 in the tenth
+   * - After routing, own extraction
+     - setup -19.53 ps (17 endpoints, 88.5 ps in all), hold +4.23 ps, no slew or load violation
+   * - After 8 threshold-voltage swaps
+     - setup +2.24 ps, hold +4.23 ps
+
+Carried through the name and final stages in the same folder and timed flat on tile-r5
+(``scripts/checks/flat_timing.tcl``, functional mode, by hand): setup -3.0 ps at SS on five
+endpoints (9.0 ps in all; ``u_axi/m_axi_araddr[0]`` from ``m_axi_arready`` -3.0,
+``u_tile_7/u_pe0/admit_q[12]`` -2.3, ``u_cfg/access_rdata[23]`` -1.6), against -41.9 ps with
+repeaters over 150 um and -204.1 ps on top-r4; setup +280.9 ps at FF; hold +18.5 ps at SS and
++5.4 ps at FF. Shift mode and sign-off were not run on it.
+
+Both settings are now in the round's script (commit 5e34e5f), and the threshold-voltage swaps of
+both rounds aim 10 ps over zero (commit 41d3057), as the tile's repairs do, since this round's
+own +2.24 ps read -3.0 ps flat.
+
 The picture ``runs/anvil_route.png`` is top-r4's GDS with the tiles', M2 to M7, drawn by
 ``scripts/flow/gds_picture.py``.
