@@ -374,5 +374,26 @@ Both settings are now in the round's script (commit 5e34e5f), and the threshold-
 both rounds aim 10 ps over zero (commit 41d3057), as the tile's repairs do, since this round's
 own +2.24 ps read -3.0 ps flat.
 
+top-r5: the second round stopped at the router (failed run)
+-----------------------------------------------------------
+
+In ``make -j 4 -k signoff`` at commit 41d3057's stage scripts (top-r5, on tile-r6 of the same
+build), the first round ran as before: setup -49.00 ps and hold -42.92 ps before (954 hold
+endpoints below zero), 97 slew buffers, 175 hold buffers, 8,382 nets routed again with 0
+violations, then setup -89.50 ps and hold -10.26 ps (35 endpoints) on the new wires and +4.79 ps
+after 31 threshold-voltage swaps. The second round found 246 slew violations and 852 long wires,
+put in 1,170 buffers in 909 nets and 44 hold buffers, and routed 2,673 changed nets again; the
+router stopped five minutes in, at its first iteration::
+
+    [ERROR DRT-1231] Pin u_mem_1/load_dest\[11\]$_SDFFE_PN0P_/SE does not have access point
+
+The pin's net (scan enable) was not among the changed ones; its cell stands beside cells that the
+round put in or moved, and its kept wire left the pin no access. The round now also takes off
+and routes again the wires of every net on a cell within one row and 0.5 um of a changed cell
+(``eco_neighbour_nets`` in ``flow/anvil/eco_procs.tcl``, commit 7347d7f; on a test that marked
+1% of the top's cells changed it found 14,143 nets in 3 s). The make was started again from the
+second round; the first round's database was kept, since the change does not touch the
+procedures that the first round calls.
+
 The picture ``runs/anvil_route.png`` is top-r4's GDS with the tiles', M2 to M7, drawn by
 ``scripts/flow/gds_picture.py``.
