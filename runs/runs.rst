@@ -319,3 +319,43 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass
      - 6,574.6 (strip cells)
      - top_eco.rst
+   * - top-x5
+     - 5e34e5f's second round, by hand on top-r3's first-round database
+     - second ECO round, name and final stages, flat timing (no sign-off)
+     - +2.24 (own report); -3.0 flat at SS
+     - -9.0 (flat at SS)
+     - +4.23 (own report); +18.5 / +5.4 flat at SS / FF
+     - 0
+     - 0 (router)
+     - not read
+     - top_eco.rst
+   * - top-g1
+     - 54f08d6's grid, made again on top-r4's routed database
+     - drop only (``scripts/checks/ir_sum.tcl``, top session)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - top_grid.rst
+   * - tile-r6
+     - 41d3057 (make -j 4 -k signoff, top-r5's build)
+     - routed, GDS, whole sign-off (SIGNOFF PASS, 27 checks); equal to tile-r5
+     - +12.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 6,816.3
+     - top_eco.rst
+   * - top-r5
+     - 41d3057, then 7347d7f for the second ECO round; on tile-r6
+     - routed, first ECO round; second round stopped by the router (DRT-1231) twice; no GDS or sign-off
+     - +4.79 (first round, own report)
+     - 0 (own report)
+     - -10.26 (first round, own report, 35 endpoints)
+     - 0
+     - 0 after the first round; second round not finished
+     - not read
+     - top_eco.rst

@@ -395,5 +395,19 @@ and routes again the wires of every net on a cell within one row and 0.5 um of a
 second round; the first round's database was kept, since the change does not touch the
 procedures that the first round calls.
 
+With the neighbours' nets (7,210 more, 9,883 in all) the router passed its first iteration
+(32,453 violations after it, 3,622 after the second) and stopped in the third, again on a scan
+enable pin beside changed cells::
+
+    [ERROR DRT-1231] Pin g_column\[3\].u_port/read_ptr\[1\]$_SDFFE_PN0P_/SE does not have access point
+
+So taking the neighbours' wires off does not cure it; both stops are on the SE pin of an SDFHx1
+next to cells that the round put in or moved. The by-hand run of the same round on top-r3's
+first-round database (above) routed clean, so the stop depends on where the new cells land.
+top-r5 has no second round, final database or sign-off run; the grid of commit 54f08d6 and the
+round's repeaters of commit 5e34e5f are therefore not yet measured on a finished layout. Open:
+why the router loses the SE pin's access (pin access of the scan flop beside the new cells, seen
+in two places), to be looked at on this build's first-round database, which is kept.
+
 The picture ``runs/anvil_route.png`` is top-r4's GDS with the tiles', M2 to M7, drawn by
 ``scripts/flow/gds_picture.py``.
