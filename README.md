@@ -18,7 +18,9 @@ tile-r4 did. The top of the same build with both ECO rounds (top-r4) is routed c
 GDS; its whole sign-off run ends SIGNOFF FAIL on setup from the AXI inputs (-20.4 ps, 11
 endpoints), 23 slew pins, the unmatched scan-output exceptions, the unrecorded figures and pending
 rows that no longer fail, each listed in `signoff/pending`. Hold, clock slew, crossings, load
-and constrained ports pass. RTL is frozen at commit 0f4ba72.
+and constrained ports pass. A later build with a denser top grid and longer-wire repeaters
+(top-r5) stopped in its second ECO round's router and is not signed off (below). RTL is frozen
+at commit 0f4ba72.
 
 ## Targets
 
@@ -128,6 +130,17 @@ tiles'. Its whole sign-off run ends SIGNOFF FAIL; the misses, each in `signoff/p
 
 Hold now passes at every corner in both modes, as do clock slew, crossings, load and the
 constrained ports, which top-r2 and top-r3 missed.
+
+**Since top-r4, not yet signed off.** Three changes are committed and measured only in part
+(`runs/top_grid.rst`, `runs/top_eco.rst`): the top's M8 and M9 straps are 2.0 um wide at a
+6.25 um pitch (the top's own drop on top-r4's layout made again: 6.32 mV on VDD and 9.40 mV on
+VSS, from 11.28 and 15.23 mV; run top-g1); the second ECO round puts repeaters on wires over
+100 um with a 25% slew margin (by hand on top-r3's first-round database, run top-x5: no slew or
+load violation on its own extraction, flat setup -3.0 ps at SS from -204.1 ps); and the
+threshold-voltage swaps aim 10 ps over zero. The build that carries them, top-r5
+(`make -j 4 -k signoff`, on tile-r6, which signs off as tile-r5), stopped twice in the second
+round's router with DRT-1231 on the scan-enable pin of a flop beside new cells, so it has no
+final database, GDS or sign-off run. This is open.
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
