@@ -52,4 +52,12 @@ Fix
 
 C is the committed grid (``flow/anvil/pdn.tcl``, commit 54f08d6). On C's figures and tile-r5's
 3.19 mV, the summed drop would read about 1.36% on VDD and 1.34% on VSS at the worst SRAM;
-the measured figures on a layout built with the new grid are in ``runs/runs.rst`` (top-r5).
+top-r5 was built with this grid in the flow. Its final database does not exist (its second ECO
+round stopped in the router, ``runs/top_eco.rst``), so the top's drop session of
+``scripts/checks/ir_sum.tcl`` was run by hand on its first-round ECO database with that round's
+extraction, top-r4's activity and the same macro power: 6.316 mV on VDD at the tiles
+(``u_tile_7``) and 9.400 mV on VSS at ``u_mem_1``'s SRAM (5.148 mV at the tiles), as in
+variant C. With tile-r5's 3.19 and 3.13 mV (tile-r6 is the same layout) the sum would be 1.36% on
+VDD and 1.18% on VSS at the tiles, with the top's worst VSS instance at 1.34% (estimate). The
+whole check (``scripts/checks/ir_sum.sh``) has not been run on a finished layout with this grid,
+and sign-off's drop and DRC checks have not yet seen it.
