@@ -44,7 +44,7 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | Clock skew across the hierarchy | at most 100 ps | 91.2 ps flat at SS and 91.5 ps at FF; neighbours reach 64.0 ps at SS and 74.5 ps at FF against 60 (miss) | top-r4 on tile-r5, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 576.5 ps flat (the two tile rows at 584.9 and 568.6 ps mean, the strip at 573.6 ps) | top-r4 on tile-r5 |
 | Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 65.7%; die 26.196 mW idle, 207.770 mW busy) | tile-r5, top-r3 and top-r4, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power) | tile-r5, top-r3 and top-r4, `scripts/checks/ir_sum.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power); with the denser M8 and M9 grid, the top's part read by hand on top-r5's first-round ECO database gives about 1.36% and 1.34% (estimate, not a finished layout) | tile-r5, top-r3 and top-r4, `scripts/checks/ir_sum.sh`; top-r5 by hand (`runs/top_grid.rst`) |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r5, top-r4 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r5, top-r4 |
