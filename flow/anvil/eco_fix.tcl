@@ -53,16 +53,11 @@ repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
 repair_timing_helper -hold
 repair_timing_helper -setup -max_passes 300
 
-# LEGALISE AND ROUTE THE CHANGED NETS (flow/anvil/eco_procs.tcl)
-if {[eco_finish_changed $::env(REPORTS_DIR)/5_eco_fix_drc.rpt]} {
-  write_db $::env(RESULTS_DIR)/5_route_eco_fix.odb
-} else {
-  file copy -force $::env(RESULTS_DIR)/5_route_eco.odb $::env(RESULTS_DIR)/5_route_eco_fix.odb
-}
-
-eco_extract $::env(RESULTS_DIR)/5_eco_fix_after.spef
-eco_report "second round, after"
-
-# SETUP BY THRESHOLD VOLTAGE, as after the first round
-vt_swap_setup $::env(RESULTS_DIR)/5_route_eco_fix.odb $::env(RESULTS_DIR)/5_eco_fix_after.spef
-eco_report "second round, after threshold-voltage swaps"
+# LEGALISE THE CHANGED CELLS AND FREE THEIR NETS (flow/anvil/eco_procs.tcl)
+# The router runs in a session of its own (flow/anvil/eco_fix_route.tcl), so
+# that it can be started again on this database when it stops.
+set changed [eco_prepare_changed]
+write_db $::env(RESULTS_DIR)/5_eco_fix_unrouted.odb
+set out [open $::env(RESULTS_DIR)/5_eco_fix_changed.txt w]
+puts $out $changed
+close $out

@@ -119,96 +119,20 @@ proc move_far_leaves {max_um} {
   return $moved
 }
 
-# LEGALISE AND ROUTE THE CHANGED NETS
+# LEGALISE THE CHANGED CELLS AND FREE THEIR NETS
 # Only new and changed cells move. The wires of nets that lost or gained a
-# pin, or touch a moved or resized cell, are taken off and routed again on
-# new guides; every other wire stays.
-#
-# A kept wire can leave a pin beside a new or moved cell with no access point:
-# top-r5's second round stopped at the router's first iteration with DRT-1231
-# on u_mem_1/load_dest[11]$_SDFFE_PN0P_/SE, a pin of a net that the round had
-# not changed. So the wires of every net on a cell that touches a changed
-# cell, within a row above or below and 0.5 um to either side, go as well.
-proc eco_finish_changed {drc_report} {
-  set block [ord::get_db_block]
+# pin, or touch a moved or resized cell, are taken off, to be routed again on
+# new guides in a session of its own (flow/anvil/eco_fix_route.tcl); every
+# other wire stays. Returns the number of nets taken off.
+proc eco_prepare_changed {} {
   set touched [eco_legalise_changed]
   utl::info FLW 956 "eco: [dict size $touched] nets changed"
-  set neighbours [eco_neighbour_nets 0.5]
-  set added 0
-  dict for {name net} $neighbours {
-    if {![dict exists $touched $name]} {
-      dict set touched $name $net
-      incr added
-    }
-  }
-  utl::info FLW 953 "eco: $added more nets on cells beside changed cells routed again"
   global_route -end_incremental
-  if {[dict size $touched] == 0} {
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-    return 0
-  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  return 1
-}
-
-
-# NEIGHBOURS
-# Signal nets on placed cells whose boxes come within margin_um in x and one
-# row in y of a new, moved or resized cell. Cells are binned by location so
-# that each changed cell looks only at its own surroundings.
-proc eco_neighbour_nets {margin_um} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set margin [expr {int($margin_um * $units)}]
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
-  set bin_x [expr {2 * $units}]
-  set bins [dict create]
-  set changed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin_x}]} {$bx <= [$box xMax] / $bin_x} {incr bx} {
-      dict lappend bins "$bx,[expr {[$box yMin] / $row_height}]" $inst
-    }
-    if {[eco_changed $inst]} {
-      lappend changed $inst
-    }
-  }
-  set nets [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $row_height}]
-    set y1 [expr {[$box yMax] + $row_height}]
-    for {set by [expr {$y0 / $row_height}]} {$by <= ($y1 - 1) / $row_height} {incr by} {
-      for {set bx [expr {$x0 / $bin_x}]} {$bx <= $x1 / $bin_x} {incr bx} {
-        if {![dict exists $bins "$bx,$by"]} continue
-        foreach other [dict get $bins "$bx,$by"] {
-          set obox [$other getBBox]
-          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} continue
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return $nets
+  return [dict size $touched]
 }
