@@ -10,7 +10,6 @@ BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 TILE_RESULTS := $(BUILD)/anvil_tile/results/asap7/anvil_tile/base
 TOP_RESULTS := $(BUILD)/anvil/results/asap7/anvil/base
-TOP_LOGS := $(BUILD)/anvil/logs/asap7/anvil/base
 
 # The platform sets DONT_USE_CELLS in its own config.mk, so only a command-line
 # value reaches synthesis. DFFHQx4 is barred because it has no scan twin.
@@ -53,7 +52,7 @@ TOP_FLOORPLAN_INPUTS := $(addprefix flow/anvil/,size.tcl macros.tcl pins.tcl pdn
 TOP_CTS_INPUTS := flow/anvil/pre_cts.tcl flow/anvil/post_cts.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := flow/anvil/pre_global_route.tcl
 TOP_ECO_INPUTS := flow/anvil/eco.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl scripts/flow/unique_names.tcl $(TOP_SDC)
-TOP_ECO_FIX_INPUTS := flow/anvil/eco_fix_extract.tcl flow/anvil/eco_fix.tcl flow/anvil/eco_fix_route.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
+TOP_ECO_FIX_INPUTS := flow/anvil/eco_fix_extract.tcl flow/anvil/eco_fix.tcl flow/anvil/eco_fix_route.tcl flow/anvil/eco_fix_swap.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_NAMES_INPUTS := flow/anvil/names.tcl scripts/flow/unique_names.tcl scripts/flow/supply_pins.tcl
 TOP_FINAL_INPUTS := flow/anvil/pre_final_report.tcl
 
@@ -206,24 +205,15 @@ $(STAMPS)/top-eco: $(STAMPS)/top-route $(STAMPS)/tile-abstract $(STAMPS)/top-eco
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
-# The second round routes again only the nets that it changes, in a session
-# of its own (flow/anvil/eco_fix_route.tcl). When the router stops on a pin
-# without access point (DRT-1231), the pin goes on a list whose nets the next
-# attempt frees as well; the third attempt lays every signal wire anew.
+# The second round repairs on the first round's wires, then the router lays
+# every signal wire anew (flow/anvil/eco_fix_route.tcl) and the swaps follow
+# (flow/anvil/eco_fix_swap.tcl), each in a session of its own.
 top-eco-fix: $(STAMPS)/top-eco-fix
 $(STAMPS)/top-eco-fix: $(STAMPS)/top-eco $(STAMPS)/top-eco-fix.hash
 	$(ORFS_TOP) RUN_SCRIPT=flow/anvil/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_extract run
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix run
-	rm -f $(TOP_RESULTS)/5_eco_fix_no_access.txt
-	for attempt in 1 2 3; do \
-	  log=$(TOP_LOGS)/5_4_eco_fix_route_$$attempt.log; \
-	  if $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) ECO_FIX_ROUTE_ALL=$$([ $$attempt = 3 ] && echo 1 || echo 0) \
-	      RUN_SCRIPT=flow/anvil/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_route_$$attempt run; then break; fi; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
-	  if [ -z "$$pin" ] || [ $$attempt = 3 ]; then exit 1; fi; \
-	  echo "top-eco-fix: attempt $$attempt stopped on $$pin"; \
-	  echo "$$pin" >> $(TOP_RESULTS)/5_eco_fix_no_access.txt; \
-	done
+	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_route run
+	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_swap run
 	touch $@
 
 top-names: $(STAMPS)/top-names

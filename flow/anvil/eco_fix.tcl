@@ -2,8 +2,9 @@
 # the name stage. The first round's full reroute lays every wire anew, so the
 # slew and hold that it repaired on the old wires come out a little off on the
 # new ones. This round repairs slew, hold and setup once more on the new
-# extraction and routes again only the nets that it changed, keeping every
-# other wire.
+# extraction; the router then lays every signal wire anew in a session of its
+# own (flow/anvil/eco_fix_route.tcl), and threshold-voltage swaps repair setup
+# on the result (flow/anvil/eco_fix_swap.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_eco.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
@@ -54,8 +55,7 @@ repair_timing_helper -hold
 repair_timing_helper -setup -max_passes 300
 
 # LEGALISE THE CHANGED CELLS AND FREE THEIR NETS (flow/anvil/eco_procs.tcl)
-# The router runs in a session of its own (flow/anvil/eco_fix_route.tcl), so
-# that it can be started again on this database when it stops.
+# The router runs in a session of its own (flow/anvil/eco_fix_route.tcl).
 set changed [eco_prepare_changed]
 write_db $::env(RESULTS_DIR)/5_eco_fix_unrouted.odb
 set out [open $::env(RESULTS_DIR)/5_eco_fix_changed.txt w]

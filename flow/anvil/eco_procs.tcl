@@ -121,9 +121,9 @@ proc move_far_leaves {max_um} {
 
 # LEGALISE THE CHANGED CELLS AND FREE THEIR NETS
 # Only new and changed cells move. The wires of nets that lost or gained a
-# pin, or touch a moved or resized cell, are taken off, to be routed again on
-# new guides in a session of its own (flow/anvil/eco_fix_route.tcl); every
-# other wire stays. Returns the number of nets taken off.
+# pin, or touch a moved or resized cell, are taken off and the global route
+# gives them new guides; the router's session (flow/anvil/eco_fix_route.tcl)
+# then lays every signal wire anew. Returns the number of changed nets.
 proc eco_prepare_changed {} {
   set touched [eco_legalise_changed]
   utl::info FLW 956 "eco: [dict size $touched] nets changed"
