@@ -409,5 +409,86 @@ round's repeaters of commit 5e34e5f are therefore not yet measured on a finished
 why the router loses the SE pin's access (pin access of the scan flop beside the new cells, seen
 in two places), to be looked at on this build's first-round database, which is kept.
 
-The picture ``runs/anvil_route.png`` is top-r4's GDS with the tiles', M2 to M7, drawn by
+top-r6: the second round lays every wire anew, and the top nearly signs off
+-------------------------------------------------------------------------
+
+``make -j 4 -k signoff`` in top-r5's build folder, at commit 0c48758 and then f30c0bd, on
+tile-r6 (the tile's stages were unchanged and reused; its sign-off ran again and passed whole,
+27 checks, with the figures of tile-r6). The first round's database of top-r5 was kept, since
+the first round's procedures did not change.
+
+The second round's repairs were those of top-r5 (246 slew violations, 852 long wires, 1,170
+buffers in 909 nets, 44 hold buffers, 2,673 nets changed; before them setup +2.89 ps and hold
+-10.26 ps on 35 endpoints). The router now runs in a session of its own on the database that
+the repairs leave (``flow/anvil/eco_fix_route.tcl``). At commit 0c48758 it kept every other
+wire and was started again when it stopped on a pin without access point, with that pin's net
+freed as well:
+
+- attempt 1 stopped three minutes into its first iteration on
+  ``u_mem_1/load_dest\[11\]$_SDFFE_PN0P_/SE`` (as in top-r5);
+- attempt 2, with that net freed, passed its first two iterations (17,150 and 1,154 violations)
+  and stopped in the third on ``u_collector_1/written\[0\]$_SDFFE_PP0P_/SE``;
+- attempt 3 took every signal wire off and routed on the guides, as the first round does:
+  25,635 violations after the first iteration, 64 after the eighth, 0 after the twentieth, in
+  76 minutes.
+
+All three stops, and top-r5's two, are on scan-enable pins of SDFHx1 flops whose nets the round
+had kept; read on the round's database, none of the three flops has a new, moved or resized
+cell within 0.6 um in its row. So the router loses the access of pins on kept nets that it
+rips up, not of pins beside new cells; freeing them one at a time moves the stop on. The round
+now always lays every signal wire anew (commit f30c0bd), which ran exactly as attempt 3.
+
+In the router's session, the threshold-voltage swaps that follow crashed (signal 11 in
+``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``), and in a fresh session on the
+routed database as well; with ``global_route -start_incremental`` ahead of them, in a session
+of its own (``flow/anvil/eco_fix_swap.tcl``), they ran. That session was run by hand on the
+routed database of attempt 3 with the committed script, and the stage stamps were renewed,
+since the committed stage makes the same database.
+
+=====================================  ================  ================
+Own report, at SS and FF               setup (ps)        hold (ps)
+=====================================  ================  ================
+second round, before its repairs       +2.89             -10.26 (35)
+routed anew                            -22.92 (36)       +1.57
+after 17 threshold-voltage swaps       +10.42            +1.57
+final stage (``6_finish.rpt``)         +10.60            not read
+=====================================  ================  ================
+
+The top's whole sign-off run (``signoff run signoff/anvil.toml``, signoff 1.6d) ended SIGNOFF
+FAIL with 26 checks passed::
+
+    slack      setup +3.64 ps at SS, +201.6 ps at TT, +300.0 ps at FF; hold +18.8, +15.5 and
+               +4.75 ps; failed only on the pending setup row, under which nothing fails now
+    electrical 9 pins over the 0.32 ns slew limit at FF in both modes, worst
+               u_mem_0/_6196_/A 0.3219 ns; none at SS or TT (top-r4: 23 at SS)
+    exceptions the two shift-mode scan-output false paths match no path (the 'tool:' row)
+    record     figures of top-r1 in runs/signoff.csv (recorded afterwards, below)
+
+Clock latency 576.0 ps, skew 65.5 ps, port skew 27.7 ps and clock slew 59.0 ps pass; so do
+drc, lvs, ir (0.56%), power (69.93 mW), crossings and the constrained ports. The nine slew pins
+are all on one 86-load net of ``u_mem_0`` (``u_mem_0/net17015``) behind the repeater
+``wire17125``, a BUFx24 that the round put in; its wire sets the slope.
+
+``signoff run signoff/anvil.toml --record --only
+design,bench,size,placement,routing,power,slack,constrained,exceptions`` then wrote 19
+figures to ``runs/signoff.csv`` (setup +3.64 ps, hold +4.75 ps, cell area 6,713.4 um2, 19
+exceptions, 376 excepted endpoints, 31,466 timed endpoints).
+
+The project's checks on top-r6 and tile-r6 (same make):
+
+- flat timing (``scripts/checks/flat_timing.tcl``): functional setup -8.8 ps at SS on two
+  endpoints, 9.2 ps in all (``u_tile_7/u_pe1/admit_q[15]`` through the wire that the tile's
+  view hides, and ``u_axi/u0_r_resp[0]`` at -0.5 ps), +289.2 ps at FF; hold +18.8 ps at SS and
+  +4.8 ps at FF; shift setup +791.5 and +931.1 ps. Fails on the SS setup.
+- clock tree (``scripts/checks/clock_tree.tcl``): mean insertion 575.4 ps at SS, skew 91.1 ps
+  at SS and 91.2 ps at FF pass; neighbour skew 64.1 ps at SS and 72.3 ps at FF against 60
+  fail.
+- summed drop (``scripts/checks/ir_sum.sh``): 1.358% on VDD and 1.183% on VSS (tile 0.45% on
+  VSS), passes; first finished layout with the denser M8 and M9 grid (estimate: per-macro SRAM
+  power).
+- idle power 12.61%, SLVT share 12.57% at the top and 21.37% in the tile, register sinks 16,
+  stage slack 78.3 ps, scan shift on all eight top chains and four tile chains, four-state run:
+  pass.
+
+The picture ``runs/anvil_route.png`` is top-r6's GDS with the tiles', M2 to M7, drawn by
 ``scripts/flow/gds_picture.py``.

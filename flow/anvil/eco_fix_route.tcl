@@ -8,7 +8,7 @@
 # access point): on top-r5 on the scan-enable pins of u_mem_1/load_dest[11]
 # and g_column[3].u_port/read_ptr[1], and on top-r6, with those pins' nets
 # freed as well, on u_collector_1/written[0]'s, in the third iteration. Laid
-# anew, the round routed clean in 36 minutes (top-r6).
+# anew, the round routed clean in 20 iterations and 76 minutes (top-r6).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_fix_unrouted.odb 5_route.sdc
 source scripts/flow/eco.tcl

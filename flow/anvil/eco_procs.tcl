@@ -1,6 +1,6 @@
 # Procedures of the top's two ECO rounds (flow/anvil/eco.tcl and
 # flow/anvil/eco_fix.tcl), beside the ones that both levels share
-# (scripts/flow/eco.tcl, which eco_finish_changed's legalisation comes from).
+# (scripts/flow/eco.tcl, which eco_prepare_changed's legalisation comes from).
 
 # Timing, hold endpoints below zero, and slew and load violators, under one
 # label.

@@ -10,44 +10,44 @@ one-cycle match-and-pick stage and fires them into a six-stage BF16/FP32 and int
 pipeline. The PE pipeline, the pod bypass and the memory ordering follow "The WaveScalar
 Architecture" (Swanson et al.), with credits in place of reject and retry.
 
-![Routed top, run top-r4: M2 to M7 of the eight tiles and the strip below them, drawn from the GDS](runs/anvil_route.png)
+![Routed top, run top-r6: M2 to M7 of the eight tiles and the strip below them, drawn from the GDS](runs/anvil_route.png)
 
 The tile is signed off: tile-r5, rebuilt from an empty build folder at commit acc1cc0 by
-`make -j 4 -k signoff`, passed `signoff run` whole (SIGNOFF PASS, 27 checks), as tile-r3 and
-tile-r4 did. The top of the same build with both ECO rounds (top-r4) is routed clean and has its
-GDS; its whole sign-off run ends SIGNOFF FAIL on setup from the AXI inputs (-20.4 ps, 11
-endpoints), 23 slew pins, the unmatched scan-output exceptions, the unrecorded figures and pending
-rows that no longer fail, each listed in `signoff/pending`. Hold, clock slew, crossings, load
-and constrained ports pass. A later build with a denser top grid and longer-wire repeaters
-(top-r5) stopped in its second ECO round's router and is not signed off (below). RTL is frozen
-at commit 0f4ba72.
+`make -j 4 -k signoff`, passed `signoff run` whole (SIGNOFF PASS, 27 checks), as tile-r3,
+tile-r4 and tile-r6 did. The top (top-r6, commit f30c0bd, on tile-r6) is routed clean with both
+ECO rounds and has its GDS; its whole sign-off run ends SIGNOFF FAIL with 26 checks passed,
+setup +3.64 ps and hold +4.75 ps. What fails: 9 pins over the slew limit by up to 1.9 ps at FF
+on one net, the unmatched scan-output exceptions (a 'tool:' row), the record (renewed since by
+`--record`) and a pending row under which nothing fails any more; the project's flat timing
+(-8.8 ps at SS) and neighbour skew (64.1 and 72.3 ps against 60) miss too. Each open item is in
+`signoff/pending`. RTL is frozen at commit 0f4ba72.
 
 ## Targets
 
 Tile figures are from the tile's sign-off runs (tile-r3 to tile-r5 read the same), routed and
 extracted, at SS with 5% derates and the specification's uncertainty, unless the row says
-otherwise. Top figures are from top-r4's sign-off run, which times the tiles by their views and the SRAM models by typical views only,
+otherwise. Top figures are from top-r6's sign-off run, which times the tiles by their views and the SRAM models by typical views only,
 so paths through the SRAMs are estimates; flat figures are from the project's own scripts on
 both final netlists and SPEF files. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top -20.4 ps on 11 AXI input paths (miss); flat -204.1 ps into tile 7 (miss) | tile-r5, top-r4, `scripts/checks/flat_timing.tcl` |
-| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top +8.9 ps, at SS, TT and FF in both modes; flat +18.6 ps at SS and +5.5 ps at FF | tile-r5, top-r4 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top +3.64 ps; flat -8.8 ps at SS on two endpoints, into tile 7 and `u_axi` (miss) | tile-r6, top-r6, `scripts/checks/flat_timing.tcl` |
+| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top +4.75 ps (FF; +18.8 ps at SS, +15.5 ps at TT) in both modes; flat +18.8 ps at SS and +4.8 ps at FF | tile-r6, top-r6 |
 | Tile utilization at global placement | 58% with scan flops | 58% | tile-r3 |
-| SLVT share | at most 25% of cells | 21.37% tile, 12.83% top | tile-r5, top-r4 |
+| SLVT share | at most 25% of cells | 21.37% tile, 12.57% top | tile-r6, top-r6 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
 | Stage slack spread | within 160 ps | 78.3 ps | tile-r3 |
 | Pipeline register sinks | at most 16 after routing | 16 | tile-r3 |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r3 sign-off bench |
-| Clock skew across the hierarchy | at most 100 ps | 91.2 ps flat at SS and 91.5 ps at FF; neighbours reach 64.0 ps at SS and 74.5 ps at FF against 60 (miss) | top-r4 on tile-r5, `scripts/checks/clock_tree.tcl` |
-| Clock insertion delay | 595 ps within 30 at SS | 576.5 ps flat (the two tile rows at 584.9 and 568.6 ps mean, the strip at 573.6 ps) | top-r4 on tile-r5 |
-| Idle over full-load power | at most 15% | 12.6% (tiles 10.0% each, top 65.7%; die 26.196 mW idle, 207.770 mW busy) | tile-r5, top-r3 and top-r4, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile passes sign-off's drop check; top 0.70% on VDD and 0.74% on VSS, fed at its M9 pins (SRAM views typical only, estimate); summed over both levels 2.07% on VDD and 2.18% on VSS at u_mem_0's SRAM (miss, estimate: per-macro SRAM power); with the denser M8 and M9 grid, the top's part read by hand on top-r5's first-round ECO database gives about 1.36% and 1.34% (estimate, not a finished layout) | tile-r5, top-r3 and top-r4, `scripts/checks/ir_sum.sh`; top-r5 by hand (`runs/top_grid.rst`) |
+| Clock skew across the hierarchy | at most 100 ps | 91.1 ps flat at SS and 91.2 ps at FF; neighbours reach 64.1 ps at SS and 72.3 ps at FF against 60 (miss) | top-r6 on tile-r6, `scripts/checks/clock_tree.tcl` |
+| Clock insertion delay | 595 ps within 30 at SS | 575.4 ps flat at SS | top-r6 on tile-r6 |
+| Idle over full-load power | at most 15% | 12.61% | top-r6 on tile-r6, `scripts/checks/idle_power.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.30% in its sign-off; top 0.56% in its sign-off, fed at its M9 pins; summed over both levels 1.36% on VDD and 1.18% on VSS at the tiles, 1.34% at the worst SRAM (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r6, top-r6, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r5, top-r4 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r5, top-r4 |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r6, top-r6 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 96.7% (29 of 30) and 95% (19 of 20) | tile-r6, top-r6 |
 | Tile size | about 24,000 cells | 47,546 cells synthesized, 52,771 placed, 103.68 um side | tile-r3 |
 | Top's own size | about 15,000 cells | 43,968 cells, routed | top-r1 |
 | Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-r1 |
@@ -82,7 +82,7 @@ Rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | The test command of CI: model self-test, `signoff run --only lock,design,bench,coverage` at both levels, the tile flow through global placement with its checks, the floorplan and scan check, and `signoff run --early` at both levels (the top's synthesis needs the tile's tree) |
 | `make model` | Runs the Murphi models (outside CI, about five minutes) |
-| `make tile-final`, `make top-final` | Each level through the tree, routing, the final report and GDS (`tile-place`, `tile-cts`, `tile-grt`, `tile-route` and the top's likewise stop earlier). After routing, `tile-eco` extracts the tile, repairs slew within a 10% margin and splits clock leaves only on a port-skew miss, routing again only if a net changed, `top-eco` extracts the routed top on the routed tile's views, levels the two tile rows' clock pins, balances the strip's leaves again, repairs slew, hold and setup, routes every signal net again and then repairs setup by threshold-voltage swaps alone, `top-eco-fix` extracts in a session of its own, reads the source SDC again, repeats the repairs on the new extraction with repeaters on wires over 150 um, moves strip leaves that stand more than 40 um from their registers, and routes again only the nets that changed, and `top-names` renames nets apart from instances and ports and makes the top's M9 straps its supply pins |
+| `make tile-final`, `make top-final` | Each level through the tree, routing, the final report and GDS (`tile-place`, `tile-cts`, `tile-grt`, `tile-route` and the top's likewise stop earlier). After routing, `tile-eco` extracts the tile, repairs slew within a 10% margin and splits clock leaves only on a port-skew miss, routing again only if a net changed, `top-eco` extracts the routed top on the routed tile's views, levels the two tile rows' clock pins, balances the strip's leaves again, repairs slew, hold and setup, routes every signal net again and then repairs setup by threshold-voltage swaps alone, `top-eco-fix` extracts in a session of its own, reads the source SDC again, repeats the repairs on the new extraction with repeaters on wires over 100 um and a 25% slew margin, moves strip leaves that stand more than 40 um from their registers, lays every signal wire anew in a session of its own and repairs setup by threshold-voltage swaps in another, and `top-names` renames nets apart from instances and ports and makes the top's M9 straps its supply pins |
 | `make tile-views-cts`, `make tile-abstract` | The tile's LEF and Liberty, one corner per session, from its tree (for the top's flow) and from the routed tile (for sign-off) |
 | `make -j 4 -k signoff` | Both levels to GDS, `signoff run` whole at each level, the hand-off views (`make handoff`) and the project's own checks (`make checks`, logs in `build/checks`). Under `-j 4` the top's synthesis starts once the tile's tree views exist, and at most one top-level detailed route runs at a time; `-k` lets the checks run after a miss. From an empty build folder, run clean-3 took 5 h 38 min to the top's final database (the top's ECO and its second detailed route among it) and peaked at 31.8 GB of memory in use; the top's sign-off run and the checks follow |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
@@ -107,50 +107,41 @@ the tree, and a drive-1 cell on more than 32 sinks is upsized, so the slew and p
 of tile-r2 are gone. The gate-level failures of tile-r2 came from case files generated again
 during a run; the bench now rejects a run that mixes generations, and gatesim passes.
 
-**Top, top-r4.** The top of clean-4 (`runs/clean_build.rst`) with both ECO rounds on the routed
-top (`runs/top_eco.rst`): the first round repairs on the extraction with wire estimates for the
-nets it changes, routes every signal net again and swaps threshold voltages for setup; the
-second repairs once more on the new extraction, moves two far strip leaves to their registers
-and routes again only the 573 nets that it changed. Routed with no violations, GDS with the
-tiles'. Its whole sign-off run ends SIGNOFF FAIL; the misses, each in `signoff/pending`:
+**Top, top-r6.** The top of top-r5's build with both ECO rounds (`runs/top_eco.rst`): the
+first round repairs on the extraction with wire estimates for the nets it changes, routes every
+signal net again and swaps threshold voltages for setup; the second repairs once more on the
+new extraction (1,170 repeaters on wires over 100 um, 44 hold buffers), moves two far strip
+leaves to their registers, routes every signal net again (0 violations) and swaps threshold
+voltages again. The top's M8 and M9 straps are 2.0 um wide at a 6.25 um pitch. Routed clean,
+GDS with the tiles'. Its whole sign-off run ends SIGNOFF FAIL with 26 checks passed; the
+misses, each in `signoff/pending`:
 
-- Setup -20.4 ps at SS on 11 endpoints from the AXI inputs (`m_axi_awready` into `u_axi`): the
-  ECO rounds time the ports against the reference register that the flow chose before the tree
-  changed, while sign-off chooses it again on the final tree.
-- Slew: 23 pins over 0.32 ns at SS (worst 0.372 ns at the end of a 36 fF wire), which the slew
-  repair judges within the limit on its own wire estimates.
+- Slew: 9 pins over 0.32 ns at FF in both modes (worst 0.3219 ns), all on one 86-load net of
+  `u_mem_0` behind a BUFx24 repeater; none at SS or TT (top-r4 had 23 at SS).
+- Sign-off's report that the two scan-output false paths match no path (a 'tool:' row, with the
+  project's flat run standing in).
+- The record, which held top-r1's figures; `signoff run --record` has renewed it since, and a
+  pending setup row under which nothing failed, now removed.
 - Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
-  setup -204.1 ps at SS into tile 7 behind a 613.0 ps wire that the tile's view hides from the
-  top's sign-off; neighbour skew 64.0 ps at SS and 74.5 ps at FF against 60. Flat hold, mean
-  insertion (576.5 ps) and skew (91.2 ps) now meet their targets.
-- The summed drop, 2.07% on VDD and 2.18% on VSS against 2%; the die, 457.5 x 283.0 um against
-  about 370 x 225 um (a rotated bank has no pin access, and the tile is 103.68 um against 82 um
-  planned); and sign-off's report that the two scan-output false paths match no path (a 'tool:'
-  row, with the project's flat run standing in).
+  setup -8.8 ps at SS on two endpoints (into tile 7 behind wire that the tile's view hides from
+  the top's sign-off, and `u_axi/u0_r_resp[0]` at -0.5 ps); neighbour skew 64.1 ps at SS and
+  72.3 ps at FF against 60. Flat hold, mean insertion (575.4 ps) and skew (91.1 ps) meet their
+  targets.
+- The die, 457.5 x 283.0 um against about 370 x 225 um (a rotated bank has no pin access, and
+  the tile is 103.68 um against 82 um planned).
 
-Hold now passes at every corner in both modes, as do clock slew, crossings, load and the
-constrained ports, which top-r2 and top-r3 missed.
-
-**Since top-r4, not yet signed off.** Three changes are committed and measured only in part
-(`runs/top_grid.rst`, `runs/top_eco.rst`): the top's M8 and M9 straps are 2.0 um wide at a
-6.25 um pitch (the top's own drop on top-r4's layout made again: 6.32 mV on VDD and 9.40 mV on
-VSS, from 11.28 and 15.23 mV; run top-g1); the second ECO round puts repeaters on wires over
-100 um with a 25% slew margin (by hand on top-r3's first-round database, run top-x5: no slew or
-load violation on its own extraction, flat setup -3.0 ps at SS from -204.1 ps); and the
-threshold-voltage swaps aim 10 ps over zero. The build that carries them, top-r5
-(`make -j 4 -k signoff`, on tile-r6, which signs off as tile-r5), stopped twice in the second
-round's router with DRT-1231 on the scan-enable pin of a flop beside new cells, so it has no
-final database, GDS or sign-off run. This is open.
+Setup and hold at every corner in both modes, clock slew, crossings, load, DRC, LVS and the
+constrained ports pass, and the summed drop now passes (1.36% on VDD, 1.18% on VSS; estimate).
+The second round's router stopped with DRT-1231 on kept nets' scan-enable pins whenever it kept
+the other wires (top-r5, top-r6), so it now lays every wire anew.
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
 (both levels flat), `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
 `scripts/checks/vt_share.py`, `scripts/checks/idle_power.sh`, `scripts/checks/ir_sum.sh`,
 `scripts/checks/four_state.sh` and `scripts/flow/check_floorplan.tcl`. Each was seen to fail on
-the bad inputs that `tests/cases/faults/` makes. On tile-r3 and top-r1, scan shift passes on
-all four tile chains and all eight top chains, stage slack, register sinks, SLVT share and the
-four-state run pass, and flat timing and the flat clock tree fail as listed above.
-`scripts/checks/idle_power.sh` now reads the flattened arrays of the netlists and finds 99.7% of
-the flops by name: on tile-r3 and top-r1 idle power passes at 12.6%, and the summed drop
-(`scripts/checks/ir_sum.sh`) fails at 2.07% on VDD and 2.18% on VSS (estimate). The checks of
-top-r2 on tile-r4 ran after its sign-off run and are not yet on record.
+the bad inputs that `tests/cases/faults/` makes. On top-r6 and tile-r6 (`make -j 4 -k
+signoff`), scan shift passes on all four tile chains and all eight top chains; stage slack
+(78.3 ps), register sinks (16), SLVT share, idle power (12.61%), the summed drop (1.36% and
+1.18%, estimate) and the four-state run pass; flat timing and the flat clock tree fail as
+listed above.
