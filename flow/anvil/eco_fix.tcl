@@ -35,7 +35,7 @@ eco_begin
 set far_leaves [move_far_leaves 40.0]
 utl::info FLW 954 "eco: $far_leaves far leaves moved"
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_eco_fix_before.spef
+eco_read_spef $::env(RESULTS_DIR)/5_eco_fix_before.spef
 eco_report "second round, before"
 
 # Long wires get repeaters as well (-max_wire_length, um). The slew pins

@@ -3,12 +3,13 @@
 # and its extraction, as after the first round.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_eco_fix.odb 5_route.sdc
+source scripts/flow/eco.tcl
 source flow/anvil/eco_procs.tcl
 set ::clock_tree_built 1
 # The port budgets as in flow/anvil/eco_fix.tcl.
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/5_eco_fix_after.spef
+eco_read_spef $::env(RESULTS_DIR)/5_eco_fix_after.spef
 eco_report "second round, before threshold-voltage swaps"
 # A swap tells the global router of the nets it touches; on a database read
 # without an incremental global route begun, that crashed (signal 11 in

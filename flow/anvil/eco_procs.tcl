@@ -64,7 +64,7 @@ proc vt_swap_setup {odb_file spef_file} {
     }
   }
   utl::info FLW 957 "eco: [dict size $swaps] cells swapped to another threshold voltage"
-  read_spef $spef_file
+  eco_read_spef $spef_file
   if {[dict size $swaps] == 0} {
     return
   }

@@ -10,7 +10,22 @@ proc eco_extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  eco_read_spef $spef
+}
+
+# A SPEF read once, with the slow and the fast corner loaded, annotates the
+# slow corner only: on top-r6's final database, u_mem_0/_6196_/A read 279.4 ps
+# of slew at the fast corner so and 321.9 ps with the SPEF read for each
+# corner, which is sign-off's figure (0.32 ns limit). So it is read for each.
+# The corners are the flow's (CORNERS), as its load script defines them.
+proc eco_read_spef {spef} {
+  if {![info exists ::env(CORNERS)] || [llength $::env(CORNERS)] == 0} {
+    read_spef $spef
+    return
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 # SNAPSHOT

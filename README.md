@@ -135,6 +135,13 @@ constrained ports pass, and the summed drop now passes (1.36% on VDD, 1.18% on V
 The second round's router stopped with DRT-1231 on kept nets' scan-enable pins whenever it kept
 the other wires (top-r5, top-r6), so it now lays every wire anew.
 
+**Since top-r6, not yet run.** The ECO sessions of both levels load the slow and the fast
+corner, and read each extraction once, which annotates the slow corner only: on top-r6's final
+database the worst slew pin read 279.4 ps at FF so and 321.9 ps with the SPEF read for each
+corner, sign-off's figure. The ECO procedures now read it for each corner
+(`eco_read_spef` in `scripts/flow/eco.tcl`), so their fast-corner slew and hold repairs see the
+wires; the builds from the tile's ECO on with it have not been run yet.
+
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
 (both levels flat), `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
