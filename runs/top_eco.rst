@@ -490,5 +490,16 @@ The project's checks on top-r6 and tile-r6 (same make):
   stage slack 78.3 ps, scan shift on all eight top chains and four tile chains, four-state run:
   pass.
 
+Why the ECO rounds left the FF slew pins: their sessions load the slow and the fast corner and
+read each extraction once, which annotates the slow corner only. Read by hand on top-r6's final
+database and SPEF in the flow's own load (``report_slews`` on ``u_mem_0/_6196_/A``)::
+
+    SPEF read once               slow 226.47:293.85   fast 215.17:279.36 (rise, ps)
+    SPEF read for each corner    slow 226.47:293.85   fast 248.73:321.90
+
+The second line is sign-off's figure. The ECO procedures now read the extraction for each
+corner (commit 3e49108, ``eco_read_spef`` in ``scripts/flow/eco.tcl``); a build from the tile's
+ECO on with it was started and is not yet on record.
+
 The picture ``runs/anvil_route.png`` is top-r6's GDS with the tiles', M2 to M7, drawn by
 ``scripts/flow/gds_picture.py``.
