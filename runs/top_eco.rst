@@ -494,7 +494,7 @@ Why the ECO rounds left the FF slew pins: their sessions load the slow and the f
 read each extraction once, which annotates the slow corner only. Read by hand on top-r6's final
 database and SPEF in the flow's own load (``report_slews`` on ``u_mem_0/_6196_/A``)::
 
-    SPEF read once               slow 226.47:293.85   fast 215.17:279.36 (rise, ps)
+    SPEF read once               slow 226.47:293.85   fast 215.17:279.36 (rising, min:max, ps)
     SPEF read for each corner    slow 226.47:293.85   fast 248.73:321.90
 
 The second line is sign-off's figure. The ECO procedures now read the extraction for each
