@@ -498,8 +498,10 @@ database and SPEF in the flow's own load (``report_slews`` on ``u_mem_0/_6196_/A
     SPEF read for each corner    slow 226.47:293.85   fast 248.73:321.90
 
 The second line is sign-off's figure. The ECO procedures now read the extraction for each
-corner (commit 3e49108, ``eco_read_spef`` in ``scripts/flow/eco.tcl``); a build from the tile's
-ECO on with it was started and is not yet on record.
+corner (commit 3e49108, ``eco_read_spef`` in ``scripts/flow/eco.tcl``). In a build from the
+tile's ECO on with it (top-r7, started in a copy of this build folder), the tile's ECO read hold
++6.72 ps in its own report, sign-off's +6.7 ps (+3.61 ps with the SPEF read once), and changed
+no net, so the tile's layout stays tile-r6's; the top's rounds of top-r7 are not yet on record.
 
 The picture ``runs/anvil_route.png`` is top-r6's GDS with the tiles', M2 to M7, drawn by
 ``scripts/flow/gds_picture.py``.
