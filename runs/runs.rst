@@ -361,7 +361,7 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - top_eco.rst
    * - top-r6
      - 0c48758, then f30c0bd (make -j 4 -k signoff, top-r5's build, from the second ECO round); on tile-r6, whose sign-off passed again
-     - routed, both ECO rounds, GDS, whole sign-off (SIGNOFF FAIL, 26 checks passed: slew at FF, exceptions tool row, record, stale setup row), then --record
+     - routed, both ECO rounds, GDS, whole sign-off (SIGNOFF FAIL, 26 checks passed: slew at FF, exceptions tool row, record, stale setup row), then --record, then whole sign-off again: SIGNOFF OPEN, 28 passed, open: slew at FF, exceptions tool row
      - +3.64 (sign-off); -8.8 flat at SS
      - 0 (sign-off); -9.2 flat at SS
      - +4.75 (sign-off, FF); +18.8 / +4.8 flat at SS / FF

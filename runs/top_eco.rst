@@ -472,7 +472,12 @@ are all on one 86-load net of ``u_mem_0`` (``u_mem_0/net17015``) behind the repe
 ``signoff run signoff/anvil.toml --record --only
 design,bench,size,placement,routing,power,slack,constrained,exceptions`` then wrote 19
 figures to ``runs/signoff.csv`` (setup +3.64 ps, hold +4.75 ps, cell area 6,713.4 um2, 19
-exceptions, 376 excepted endpoints, 31,466 timed endpoints).
+exceptions, 376 excepted endpoints, 31,466 timed endpoints). With the pending rows brought up to date (the setup
+and record rows taken out, the slew and exceptions rows on top-r6), the whole run again on the
+same layout (``signoff run signoff/anvil.toml``) ended::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN anvil (not signed off): 28 passed; open: electrical, exceptions; not applicable: frozen, antenna, rebuilt, faults
 
 The project's checks on top-r6 and tile-r6 (same make):
 

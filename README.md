@@ -15,12 +15,11 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 The tile is signed off: tile-r5, rebuilt from an empty build folder at commit acc1cc0 by
 `make -j 4 -k signoff`, passed `signoff run` whole (SIGNOFF PASS, 27 checks), as tile-r3,
 tile-r4 and tile-r6 did. The top (top-r6, commit f30c0bd, on tile-r6) is routed clean with both
-ECO rounds and has its GDS; its whole sign-off run ends SIGNOFF FAIL with 26 checks passed,
-setup +3.64 ps and hold +4.75 ps. What fails: 9 pins over the slew limit by up to 1.9 ps at FF
-on one net, the unmatched scan-output exceptions (a 'tool:' row), the record (renewed since by
-`--record`) and a pending row under which nothing fails any more; the project's flat timing
-(-8.8 ps at SS) and neighbour skew (64.1 and 72.3 ps against 60) miss too. Each open item is in
-`signoff/pending`. RTL is frozen at commit 0f4ba72.
+ECO rounds and has its GDS; its whole sign-off run ends SIGNOFF OPEN (not signed off) with 28
+checks passed, setup +3.64 ps and hold +4.75 ps. Open, each in `signoff/pending`: 9 pins over
+the slew limit by up to 1.9 ps at FF on one net, and the unmatched scan-output exceptions (a
+'tool:' row); the project's flat timing (-8.8 ps at SS), neighbour skew (64.1 and 72.3 ps
+against 60) and die outline miss too. RTL is frozen at commit 0f4ba72.
 
 ## Targets
 
@@ -113,15 +112,14 @@ signal net again and swaps threshold voltages for setup; the second repairs once
 new extraction (1,170 repeaters on wires over 100 um, 44 hold buffers), moves two far strip
 leaves to their registers, routes every signal net again (0 violations) and swaps threshold
 voltages again. The top's M8 and M9 straps are 2.0 um wide at a 6.25 um pitch. Routed clean,
-GDS with the tiles'. Its whole sign-off run ends SIGNOFF FAIL with 26 checks passed; the
-misses, each in `signoff/pending`:
+GDS with the tiles'. Its first whole sign-off run ended SIGNOFF FAIL with 26 checks passed;
+after `--record` and with the pending rows on top-r6, the second ends SIGNOFF OPEN with 28
+passed. The misses, each in `signoff/pending`:
 
 - Slew: 9 pins over 0.32 ns at FF in both modes (worst 0.3219 ns), all on one 86-load net of
   `u_mem_0` behind a BUFx24 repeater; none at SS or TT (top-r4 had 23 at SS).
 - Sign-off's report that the two scan-output false paths match no path (a 'tool:' row, with the
   project's flat run standing in).
-- The record, which held top-r1's figures; `signoff run --record` has renewed it since, and a
-  pending setup row under which nothing failed, now removed.
 - Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
   setup -8.8 ps at SS on two endpoints (into tile 7 behind wire that the tile's view hides from
   the top's sign-off, and `u_axi/u0_r_resp[0]` at -0.5 ps); neighbour skew 64.1 ps at SS and
