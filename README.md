@@ -138,7 +138,9 @@ corner, and read each extraction once, which annotates the slow corner only: on 
 database the worst slew pin read 279.4 ps at FF so and 321.9 ps with the SPEF read for each
 corner, sign-off's figure. The ECO procedures now read it for each corner
 (`eco_read_spef` in `scripts/flow/eco.tcl`), so their fast-corner slew and hold repairs see the
-wires; the builds from the tile's ECO on with it have not been run yet.
+wires. In a build with it (top-r7, started from top-r6's folder), the tile's ECO read hold
++6.72 ps in its own report, sign-off's figure (+3.61 ps before), and changed nothing; the top's
+rounds with it are not yet on record.
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
