@@ -508,5 +508,6 @@ tile's ECO on with it (top-r7, started in a copy of this build folder), the tile
 +6.72 ps in its own report, sign-off's +6.7 ps (+3.61 ps with the SPEF read once), and changed
 no net, so the tile's layout stays tile-r6's; the top's rounds of top-r7 are not yet on record.
 
-The picture ``runs/anvil_route.png`` is top-r6's GDS with the tiles', M2 to M7, drawn by
+The picture ``runs/anvil_route.png`` is top-r6's GDS with the tiles', M2 to M7, and
+``runs/anvil_tile_route.png`` is tile-r6's GDS, M2 to M6, both drawn by
 ``scripts/flow/gds_picture.py``.
