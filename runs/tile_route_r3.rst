@@ -103,5 +103,5 @@ The two whole runs before it on tile-r3 failed on the flow's own faults, both no
      - every check passed; lvs failed only because its pending row, written for the run
        before, had nothing left to cover
 
-The picture ``runs/anvil_tile_route.png`` is tile-r3's GDS, routing metals M2 to M6, drawn by
-``scripts/flow/gds_picture.py``.
+The picture ``runs/anvil_tile_route.png`` was drawn from tile-r3's GDS, routing metals M2 to M6,
+by ``scripts/flow/gds_picture.py``; it now shows tile-r6's (``runs/top_eco.rst``).
