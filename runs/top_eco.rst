@@ -506,7 +506,12 @@ The second line is sign-off's figure. The ECO procedures now read the extraction
 corner (commit 3e49108, ``eco_read_spef`` in ``scripts/flow/eco.tcl``). In a build from the
 tile's ECO on with it (top-r7, started in a copy of this build folder), the tile's ECO read hold
 +6.72 ps in its own report, sign-off's +6.7 ps (+3.61 ps with the SPEF read once), and changed
-no net, so the tile's layout stays tile-r6's; the top's rounds of top-r7 are not yet on record.
+no net, so the tile's layout stays tile-r6's. The top's first round of top-r7, read for both
+corners, found 165 slew violations (98 buffers in 131 nets) and put in 418 hold buffers (175 in
+top-r5's, which read the fast corner without the extraction), routed 7,645 changed nets again
+with every signal wire laid anew, and ended at setup -66.18 ps and hold -8.25 ps on 29 endpoints
+on the new wires, then setup +7.82 ps after 36 threshold-voltage swaps (own report). Its second
+round, final stage and sign-off were still running when this record was written.
 
 The picture ``runs/anvil_route.png`` is top-r6's GDS with the tiles', M2 to M7, and
 ``runs/anvil_tile_route.png`` is tile-r6's GDS, M2 to M6, both drawn by

@@ -140,7 +140,8 @@ corner, sign-off's figure. The ECO procedures now read it for each corner
 (`eco_read_spef` in `scripts/flow/eco.tcl`), so their fast-corner slew and hold repairs see the
 wires. In a build with it (top-r7, started from top-r6's folder), the tile's ECO read hold
 +6.72 ps in its own report, sign-off's figure (+3.61 ps before), and changed nothing; the top's
-rounds with it are not yet on record.
+first round put in 418 hold buffers (175 before) and ended at setup +7.82 ps and hold -8.25 ps
+in its own report (`runs/top_eco.rst`); its second round and sign-off are not yet on record.
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
