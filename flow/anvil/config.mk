@@ -38,8 +38,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/anvil_tile_slow.lib $
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/anvil_tile_fast.lib $(SRAM_LIBS)
 
 # FLOORPLAN
-export TILE_CHANNEL = 10.8
-export STRIP_HEIGHT = 47.52
+# Channels of at most 10 um on the row and track grid: four rows (8.64 um)
+# above the strip and between the tile rows, 23 sites (9.936 um) between the
+# columns. The strip takes the height that this frees within the outline.
+export TILE_CHANNEL_X = 9.936
+export TILE_CHANNEL_Y = 8.64
+export STRIP_HEIGHT = 49.68
 export PRE_FLOORPLAN_TCL = flow/anvil/size.tcl
 export MACRO_PLACEMENT_TCL = flow/anvil/macros.tcl
 export MACRO_PLACE_HALO = 2.16 2.16

@@ -10,10 +10,10 @@ proc snap {microns step} {
 
 set width [ord::dbu_to_microns [$die xMax]]
 set side [ord::dbu_to_microns [[$db findMaster anvil_tile] getWidth]]
-set channel $::env(TILE_CHANNEL)
-set pitch [expr {$side + $channel}]
-set origin_x [snap [expr {($width - 4 * $side - 3 * $channel) / 2}] 0.432]
-set origin_y [expr {$::env(STRIP_HEIGHT) + $channel}]
+set pitch_x [expr {$side + $::env(TILE_CHANNEL_X)}]
+set pitch_y [expr {$side + $::env(TILE_CHANNEL_Y)}]
+set origin_x [snap [expr {($width - 4 * $side - 3 * $::env(TILE_CHANNEL_X)) / 2}] 0.432]
+set origin_y [expr {$::env(STRIP_HEIGHT) + $::env(TILE_CHANNEL_Y)}]
 
 # TILES
 # Tile t sits in column t[1:0] and row t[2], row 0 next to the strip. All
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   set column [expr {$index & 3}]
   set row [expr {$index >> 2}]
   $inst setOrient R0
-  $inst setLocation [dbu [expr {$origin_x + $column * $pitch}]] [dbu [expr {$origin_y + $row * $pitch}]]
+  $inst setLocation [dbu [expr {$origin_x + $column * $pitch_x}]] [dbu [expr {$origin_y + $row * $pitch_y}]]
   $inst setPlacementStatus FIRM
 }
 
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
     if {![regexp {u_bank_(\d+)/} $name -> bank]} {
       utl::error FLW 944 "top macros: cannot tell the bank of $name"
     }
-    set x [expr {$origin_x + $bank * $pitch + ($side - $sram_width) / 2}]
+    set x [expr {$origin_x + $bank * $pitch_x + ($side - $sram_width) / 2}]
   } elseif {[$master getName] eq "fakeregfile_64x64"} {
     if {![regexp {u_mem_(\d+)/} $name -> unit]} {
       utl::error FLW 945 "top macros: cannot tell the memory unit of $name"

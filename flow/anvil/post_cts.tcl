@@ -52,7 +52,7 @@ dict for {key pin_names} $sram_pins {
 # down and up to a node in each row channel, out to a node in the column
 # channel between each pair of tiles, and on to the two pins.
 set units [$block getDbUnitsPerMicron]
-set channel [expr {round($::env(TILE_CHANNEL) * $units)}]
+set channel [expr {round($::env(TILE_CHANNEL_Y) * $units)}]
 set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 proc trunk_node {name x y input_net} {

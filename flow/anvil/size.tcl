@@ -10,15 +10,16 @@ if {$tile eq "NULL"} {
   utl::error FLW 941 "top size: the anvil_tile abstract is not loaded"
 }
 set side [ord::dbu_to_microns [$tile getWidth]]
-set channel $::env(TILE_CHANNEL)
-set pitch [expr {$side + $channel}]
+set channel_x $::env(TILE_CHANNEL_X)
+set channel_y $::env(TILE_CHANNEL_Y)
 set west_margin 5.184
 set north_margin 6.48
 set strip $::env(STRIP_HEIGHT)
 
-set width [expr {2 * $west_margin + 4 * $side + 3 * $channel}]
-set height [expr {$strip + $channel + 2 * $side + $channel + $north_margin}]
+set width [expr {2 * $west_margin + 4 * $side + 3 * $channel_x}]
+set height [expr {$strip + $channel_y + 2 * $side + $channel_y + $north_margin}]
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list 1.08 1.08 [expr {$width - 1.08}] [expr {$height - 1.08}]]
 
-utl::info FLW 942 [format "top size: die %.2f x %.2f um, tile pitch %.2f um" $width $height $pitch]
+utl::info FLW 942 [format "top size: die %.3f x %.3f um, tile pitch %.3f x %.3f um" $width $height \
+  [expr {$side + $channel_x}] [expr {$side + $channel_y}]]

@@ -256,9 +256,10 @@ foreach inst [$block getInsts] {
 }
 
 # TILES
-# Eight tiles in R0, in two rows of four with one channel between neighbours.
+# Eight tiles in R0, in two rows of four, with channels of at most 10 um
+# (Top outline) between neighbours.
+set channel_limit 10.0
 if {$level eq "anvil"} {
-  set channel [setting $config TILE_CHANNEL]
   set columns {}
   set rows {}
   set turned 0
@@ -279,18 +280,20 @@ if {$level eq "anvil"} {
       lappend gaps [format %.3f [expr {[lindex $spans $i 0] - [lindex $spans [expr {$i - 1}] 1]}]]
     }
   }
+  set wide [lmap gap $gaps {expr {$gap > $channel_limit || $gap <= 0 ? $gap : [continue]}}]
   if {$turned || [llength $columns] != 4 || [llength $rows] != 2} {
     fail "tiles: [llength $columns] columns and [llength $rows] rows, $turned turned"
-  } elseif {[lsort -unique $gaps] ne [list [format %.3f $channel]]} {
-    fail "tiles: channels of $gaps um, $channel expected"
+  } elseif {[llength $wide]} {
+    fail "tiles: channels of [join $wide {, }] um, at most $channel_limit um allowed"
   } else {
-    pass "tiles: 4 by 2 in R0 with $channel um channels"
+    pass "tiles: 4 by 2 in R0, channels of [join [lsort -unique $gaps] { and }] um"
   }
 }
 
 # SCAN CHAINS
 # Each chain runs from scan_in[k] through SI and QN of its flops to scan_out[k],
-# possibly through buffers that the flow inserted on the way.
+# possibly through buffers that the flow inserted on the way and, at the top,
+# through the lockup latch and the output gate.
 set twins [scan_twins [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib]]
 set scan_masters [lsort -unique [dict values $twins]]
 set failures_before_scan $failures
@@ -322,7 +325,9 @@ proc chain_next {net scan_masters} {
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend found {*}[chain_next [$output getNet] $scan_masters]
       }
-    } elseif {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+    } elseif {[string match BUF* [$master getName]] || [string match HB* [$master getName]]
+              || [string match DLLx1* [$master getName]] || [string match scan_out_gate_* [$inst getName]]} {
+      # Buffers, the top's lockup latch and its scan_en gate at the chain end
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[chain_next [$output getNet] $scan_masters]
