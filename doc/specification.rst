@@ -502,10 +502,13 @@ the row and track grid to about 82 um. Sizing on plain flops would give 77 um, a
 shift hold repair (about 109 um\ :sup:`2`) would then leave the placed tile at about 66%. DFFHQx4
 has no scan twin and is kept out of synthesis.
 
-As built, the tile has 38,468 cells and 5,176 um\ :sup:`2` of cells at placement, so the flow
-sizes it from the synthesized cell area, with scan flops counted, to a side of 97.2 um, and it
-reaches 57.5% at global placement (run tile-p4). The output queue with both destinations per
-entry and the copies of the execute controls were not in the estimate above.
+As built at ``MT_DEPTH`` 4, the tile synthesizes to 47,546 cells with 5,885 um\ :sup:`2` of cells
+once the scan flops are counted (run tile-r6). The output queue with both destinations per entry,
+the copies of the execute controls and the deeper matching table were not in the estimate above.
+The 58% target then gives a side of 103.68 um, and the side is now fixed at that value, because
+it sets the array's pitch at the top. The size script reports the utilization that the fixed side
+gives (58.6% on tile-r6's netlist), and the floorplan check holds it to 58% within 1.5 points at
+global placement.
 
 Pins are on the edge that faces their neighbour, east and west links on M4 and north and south
 links on M5. Each output sits at the same offset as the opposite edge's input, so neighbours
@@ -516,13 +519,19 @@ pins are M6 straps.
 Top outline
 ~~~~~~~~~~~
 
-The tiles are placed at a pitch of side plus a 10 um channel, about 92 um, in two rows above the
-strip. The channels carry the links, the clock trunk and the configuration repeaters.
+The tiles are placed in two rows of four above the strip, with channels of at most 10 um between
+neighbours. The channels carry the links, the clock trunk and the configuration repeaters. Every
+offset stays on the grid that the tile's pins use, 2.16 um in y (rows and M4 tracks) and 0.432 um
+in x (sites and M5 tracks), so each link output meets its neighbour's input on one track. The
+widest channels on that grid are four rows (8.64 um) in y and 23 sites (9.936 um) in x. Each
+channel is one link cycle, and 10 um of wire costs a few picoseconds against the channel's 60 ps
+budget (Port and link budgets).
 
-The six SRAMs sit in one row along the south edge, rotated by 90 degrees with their pins facing
-north. A rotated bank (16.7 x 42.0 um as drawn) is 16.7 um tall, and with its halo and the strip's
-logic rows the strip is about 30 um tall. Banks 0 to 3 are placed under tile columns 0 to 3, and
-the two reorder buffers in the middle beside the memory units and the AXI pins.
+The six SRAMs stand upright along the south edge with their pins facing west, because a rotated
+bank had no pin access (its pins lie inside its own M4 obstruction). Banks 0 to 3 stand under tile
+columns 0 to 3, and the two reorder buffers in the middle beside the memory units and the AXI
+pins. An upright bank is 42 um tall, so the strip is 49.68 um (23 rows), which includes the
+height that the narrower channels free within the outline.
 
 .. list-table::
    :header-rows: 1
@@ -531,17 +540,16 @@ the two reorder buffers in the middle beside the memory units and the AXI pins.
      - Derivation
      - Value (um)
    * - Width
-     - 4 tiles x 82 + 3 channels x 10 + 2 edge margins x 6
-     - 370
+     - 4 tiles x 103.68 + 3 channels x 9.936 + 2 margins x 5.184
+     - 454.896
    * - Height
-     - 2 tiles x 82 + 2 channels x 10 + strip 30 + 2 edge margins x 6
-     - 226
+     - strip 49.68 + 2 tiles x 103.68 + 2 channels x 8.64 + north margin 6.48
+     - 280.8
 
-The die is then about 370 x 225 um (1.65:1) by plan. As built, a rotated bank had no pin access
-(its pins lie inside its own M4 obstruction), so the banks stand upright and the strip is 47.52 um
-tall, and with the 97.2 um tile and 10.8 um channels the die is 431.57 x 270.00 um (1.60:1). Unrotated banks are 42 um tall and would give
-1.47:1. The first floorplan includes a pin-access trial on one rotated bank. If it fails, the
-banks stay unrotated and the outline is recorded as a miss.
+The die is 454.896 x 280.8 um (127,735 um\ :sup:`2`, 1.62:1). The plan's estimate was about
+370 x 226 um with 82 um tiles, 10 um channels and rotated banks in a 30 um strip. With 10.8 um
+channels and a 47.52 um strip (top-r6) the die was 457.488 x 282.96 um (129,451 um\ :sup:`2`). The
+top synthesizes to 35,644 cells of its own besides the eight tiles and six SRAMs (top-r6).
 
 Power
 ~~~~~

@@ -42,21 +42,26 @@ foreach library [$db getLibs] {
 set target [expr {$::env(TILE_UTILIZATION) / 100.0}]
 
 # SIDE
-# The die side is a multiple of 2.16 um, so that the rows (0.27 um), the sites
-# (0.054 um) and the M4 and M5 tracks (0.048 um) all fit it exactly.
+# The side is a multiple of 2.16 um, so that the rows (0.27 um), the sites
+# (0.054 um) and the M4 and M5 tracks (0.048 um) all fit it exactly. The side
+# that the target gives is reported beside the fixed one.
 set grid 2.16
 set margin $::env(TILE_CORE_MARGIN)
-set core_side [expr {sqrt($cell_area / $target)}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set rows [expr {int($core_side / 0.27)}]
-  set taps [expr {$rows * (2 + int(ceil($core_side / 25.0)))}]
-  set used [expr {$cell_area + $ports * $buffer_area + $taps * $tap_area}]
-  set core_side [expr {sqrt($used / $target)}]
+set side $::env(TILE_SIDE)
+if {abs($side / $grid - round($side / $grid)) > 1e-6} {
+  utl::error FLW 932 "tile size: side $side um is not a multiple of $grid um"
 }
-set side [expr {$grid * round(($core_side + 2 * $margin) / $grid)}]
 set core_side [expr {$side - 2 * $margin}]
+set rows [expr {int($core_side / 0.27)}]
+set taps [expr {$rows * (2 + int(ceil($core_side / 25.0)))}]
+set used [expr {$cell_area + $ports * $buffer_area + $taps * $tap_area}]
+set utilization [expr {100.0 * $used / ($core_side * $core_side)}]
+set target_side [expr {$grid * round((sqrt($used / $target) + 2 * $margin) / $grid)}]
 
 set ::env(DIE_AREA) [list 0 0 $side $side]
 set ::env(CORE_AREA) [list $margin $margin [expr {$side - $margin}] [expr {$side - $margin}]]
-utl::info FLW 931 [format "tile size: %.1f um2 of cells with scan flops, %.1f um2 at global placement, side %.2f um, core utilization %.1f%%" \
-  $cell_area $used $side [expr {100.0 * $used / ($core_side * $core_side)}]]
+utl::info FLW 931 [format "tile size: %.1f um2 of cells with scan flops, %.1f um2 at global placement, side %.2f um, core utilization %.1f%% (target %s%% gives %.2f um)" \
+  $cell_area $used $side $utilization $::env(TILE_UTILIZATION) $target_side]
+if {abs($utilization - $::env(TILE_UTILIZATION)) > 1.5} {
+  utl::warn FLW 933 [format "tile size: utilization %.1f%% is more than 1.5 points from the target" $utilization]
+}
