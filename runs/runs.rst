@@ -369,3 +369,13 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass
      - 6,713.4 (strip cells)
      - top_eco.rst
+   * - top-g2
+     - 28d3e7e (make top-grt in a copy of top-r6's build); on tile-r6's views
+     - global route with channels of 9.936 um and 8.64 um
+     - -0.11 (flow's report)
+     - -0.14 (flow's report)
+     - not read
+     - 0
+     - not run
+     - 6,414.4 (strip cells)
+     - top_place.rst

@@ -104,3 +104,56 @@ Not checked or open
 - The top's chains mix ``clk`` and ``reg_clk`` flops without a lockup latch, and scan out is not
   gated by ``scan_en``.
 - No clock tree, so hold and the clock targets are not judged.
+
+top-g2: channels of at most 10 um
+---------------------------------
+
+The requirements ask for pins aligned across channels of at most 10 um, and top-r6 had 10.8 um
+channels. Commit 28d3e7e sets the channels to the widest that the tile's pin grid allows (23
+sites, 9.936 um, between columns and four rows, 8.64 um, between the rows and above the strip)
+and gives the strip the height that this frees (49.68 um). We judged the change at global route
+before any detailed route: the top of that commit was placed, given its tree and routed globally
+on tile-r6's views, in a copy of top-r6's build folder (``make top-grt``, 4 threads, 07:47 to
+08:24). The configuration bus and the clock to the upper row, which overflowed a 10.8 um channel
+in top-p1's trial, now route in the channels without overflow.
+
+::
+
+   [INFO FLW-0942] top size: die 454.896 x 280.800 um, tile pitch 113.616 x 112.320 um
+   [INFO FLW-0963] cts: mean insertion 590.1 ps with 0 root buffers (strip 593.9, tiles 589.6)
+   Total          6004360        844550           14.07%             0 /  0 /  0
+   wns max -0.11
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global route, SS, flow's own report)
+     - top-r6 (10.8 um)
+     - top-g2 (9.936 / 8.64 um)
+   * - Die (um)
+     - 457.488 x 282.96
+     - 454.896 x 280.8
+   * - Die area (um\ :sup:`2`)
+     - 129,451
+     - 127,735
+   * - Overflow, extra iterations
+     - 0, 14
+     - 0, 12
+   * - Wire length (um)
+     - 575,897
+     - 571,615
+   * - Strip balance buffers, leaf spread (ps)
+     - 949, 377.4 to 430.0
+     - 516, 359.3 to 413.1
+   * - Mean insertion (ps)
+     - 590.9
+     - 590.1
+   * - Setup WNS / TNS (ps)
+     - +0.58 / 0
+     - -0.11 / -0.14
+   * - Standard-cell area (um\ :sup:`2`)
+     - 6,454.6
+     - 6,414.4
+
+The trial was not routed in detail. Its tile views are tile-r6's, so the tile changes that follow
+it are not in these figures.
