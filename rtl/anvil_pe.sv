@@ -152,7 +152,8 @@ module anvil_pe
 
   // ITERATION ADMISSION
   // Registered on the free-running clock, so it is current when the root gate opens. The pick
-  // sees the window one cycle late.
+  // sees the window one cycle late. A TAGINC is admitted only while the new iteration is fewer
+  // than 15 ahead of the oldest, because at 16 the 4-bit distance wraps and admits every tag.
   logic [15:0] admit_q;
   logic [15:0] admit_next;
   logic [4:0]  window;
@@ -160,8 +161,8 @@ module anvil_pe
   always_comb begin
     if (iter_window == 5'd0) begin
       window = 5'd1;
-    end else if (iter_window > 5'd16) begin
-      window = 5'd16;
+    end else if (iter_window > 5'd15) begin
+      window = 5'd15;
     end else begin
       window = iter_window;
     end

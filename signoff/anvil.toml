@@ -101,11 +101,6 @@ text = "default: ;"
 reason = "slot word 3 is never written: the tile's decoder raises no slot write for it"
 
 [[coverage.exclude]]
-module = "anvil_pe"
-text = "end else if (iter_window > 5'd16) begin"
-reason = "the top clamps W to 1..16 before it reaches the tiles"
-
-[[coverage.exclude]]
 module = "anvil_pe_input_buffer"
 text = "assign entry_pop = write_pop[k] ? in_tok : entry_q[k];"
 reason = "the bypass arm needs a token arriving at a full buffer, which three credits never allow"
