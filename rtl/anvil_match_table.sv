@@ -9,7 +9,8 @@ module anvil_match_table
   input  logic [SLOTS-1:0] slot_two,  // decoded kind of each slot
   input  logic [SLOTS-1:0] slot_nop,
   input  logic [SLOTS-1:0] slot_taginc,
-  input  logic [SLOTS-1:0] slot_own,    // a result returns to this table
+  input  logic [SLOTS-1:0] slot_own0,   // dest0 returns to this table
+  input  logic [SLOTS-1:0] slot_own1,
   input  logic [SLOTS-1:0] slot_extra,  // both results return to this table
 
   // switch port, from the input buffer head
@@ -32,6 +33,7 @@ module anvil_match_table
 
   output logic        issue_vld,
   output logic        issue_own,      // the picked slot sends a result back here
+  output logic [1:0]  issue_own_dest, // dest1, dest0 of the picked slot return here
   output logic [4:0]  issue_opcode,
   output logic [31:0] issue_a,
   output logic [31:0] issue_b,
@@ -58,7 +60,7 @@ module anvil_match_table
   // Taken from registered state only, so a cleared entry is reused one cycle later and the
   // allocation targets stay off the compare path.
   localparam int COUNT_W = $clog2(MT_DEPTH + 1);
-  localparam int ROOM_MAX = 6;        // two-input, extra, kept entry and a bypass allocation of two
+  localparam int ROOM_MAX = 4;        // two-input, kept entry and a bypass allocation
 
   logic [MT_DEPTH-1:0] free;
   logic [MT_DEPTH-1:0] free_after_first;
@@ -132,8 +134,6 @@ module anvil_match_table
   logic [31:0] byp_imm;
   logic        sw_admitted;
   logic        byp_admitted;
-  logic        sw_extra;
-  logic        byp_extra;
   logic        byp_second;
   logic        self_same;
   logic        peer_same;
@@ -150,8 +150,6 @@ module anvil_match_table
   assign byp_nop = take_peer ? slot_nop[peer_slot] : slot_nop[self_slot];
   assign byp_two = take_peer ? slot_two[peer_slot] : slot_two[self_slot];
   assign byp_b = byp_two && dst_operand(byp_tok.dst);
-  assign sw_extra = slot_extra[sw_slot];
-  assign byp_extra = take_peer ? slot_extra[peer_slot] : slot_extra[self_slot];
   assign byp_second = self_second && !take_peer;
 
   assign sw_opcode = slots[sw_slot].opcode;
@@ -192,9 +190,8 @@ module anvil_match_table
   // ROOM RULES
   // While own results are pending, switch and partner tokens leave one entry free. Each own
   // token can then take an entry without waiting for a pick, and the pick that its queue place
-  // allows frees the entry for the next one. A token of a slot whose two results both return
-  // here takes a second entry, held until the second of those results arrives, because a pick
-  // of that slot frees one entry and needs two. Own tokens may take the last entry.
+  // allows frees the entry for the next one. Own tokens may take the last entry. The second
+  // own token of a two-own result takes the entry held for it at the pick.
   logic [2:0] keep;
   logic [2:0] byp_need;
   logic [2:0] byp_units;
@@ -205,16 +202,16 @@ module anvil_match_table
 
   always_comb begin
     if (byp_second) begin
-      byp_need = {2'b00, byp_extra};
-      byp_units = {2'b00, byp_extra};
+      byp_need = 3'd0;
+      byp_units = 3'd0;
     end else if (!take_peer) begin
-      byp_need = 3'd1 + {2'b00, byp_extra};
-      byp_units = byp_need;
+      byp_need = 3'd1;
+      byp_units = 3'd1;
     end else begin
-      byp_need = 3'd1 + {2'b00, byp_two} + {2'b00, byp_extra} + keep;
-      byp_units = 3'd1 + {2'b00, byp_extra};
+      byp_need = 3'd1 + {2'b00, byp_two} + keep;
+      byp_units = 3'd1;
     end
-    sw_need = 3'd1 + {2'b00, sw_two} + {2'b00, sw_extra} + keep;
+    sw_need = 3'd1 + {2'b00, sw_two} + keep;
   end
 
   assign byp_room = room[byp_need];
@@ -437,22 +434,36 @@ module anvil_match_table
   assign issue_vld = issue_space && (any_stored || byp_fresh_eligible || sw_fresh_eligible);
 
   // OWN PICK
-  logic [MT_DEPTH-1:0] stored_own;
+  // The own bits of DEST are read only here and travel with the operation, so that a DEST
+  // write while it is in flight cannot unbalance the queue places or the held entries. A
+  // stored entry takes STEER from its own opcode, which is the one that executes.
+  logic [MT_DEPTH-1:0] stored_own0;
+  logic [MT_DEPTH-1:0] stored_own1;
+  logic [MT_DEPTH-1:0] stored_extra;
+  logic                issue_extra;    // the pick holds its entry for a second own token
 
   always_comb begin
     for (int i = 0; i < MT_DEPTH; i++) begin
-      stored_own[i] = slot_own[slot_q[i]];
+      stored_own0[i] = slot_own0[slot_q[i]];
+      stored_own1[i] = slot_own1[slot_q[i]];
+      stored_extra[i] = stored_own0[i] && stored_own1[i] && opcode_q[i] != OP_STEER;
     end
   end
 
-  assign issue_own = |(pick_stored & stored_own) || (pick_byp_fresh && slot_own[byp_slot]) ||
-                     (pick_sw_fresh && slot_own[sw_slot]);
+  assign issue_own_dest[0] = |(pick_stored & stored_own0) || (pick_byp_fresh && slot_own0[byp_slot]) ||
+                             (pick_sw_fresh && slot_own0[sw_slot]);
+  assign issue_own_dest[1] = |(pick_stored & stored_own1) || (pick_byp_fresh && slot_own1[byp_slot]) ||
+                             (pick_sw_fresh && slot_own1[sw_slot]);
+  assign issue_own = |issue_own_dest;
+  assign issue_extra = |(pick_stored & stored_extra) || (pick_byp_fresh && slot_extra[byp_slot]) ||
+                       (pick_sw_fresh && slot_extra[sw_slot]);
 
   // STATE UPDATE
+  // A picked two-own entry is freed and held in the same edge, so the count of entries that
+  // others may take does not change at that pick.
   logic [COUNT_W-1:0] reserved_next;
 
-  assign reserved_next = reserved_q + COUNT_W'(byp_alloc && byp_extra) + COUNT_W'(sw_alloc && sw_extra) -
-                         COUNT_W'(byp_second && byp_accept);
+  assign reserved_next = reserved_q + COUNT_W'(issue_extra) - COUNT_W'(byp_second && byp_accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -515,5 +526,15 @@ module anvil_match_table
 
   second_has_held: assert property (@(posedge clk) disable iff (!rst_n)
     !(byp_second && self_vld) || reserved_q != '0);
+
+  logic [COUNT_W:0] reserved_sum;
+
+  assign reserved_sum = {1'b0, reserved_q} + (COUNT_W + 1)'(issue_extra) - (COUNT_W + 1)'(byp_second && byp_accept);
+
+  held_no_wrap: assert property (@(posedge clk) disable iff (!rst_n)
+    reserved_sum <= (COUNT_W + 1)'(MT_DEPTH));
+
+  held_from_own_pick: assert property (@(posedge clk) disable iff (!rst_n)
+    !issue_extra || (issue_vld && issue_own_dest == 2'b11));
 
 endmodule

@@ -178,6 +178,9 @@ module anvil_own_queue
   reserve_with_space: assert property (@(posedge clk) disable iff (!rst_n)
     !(reserve && !space));
 
+  result_has_place: assert property (@(posedge clk) disable iff (!rst_n)
+    !result_vld || (stored_q != COUNT_W'(OUTQ_DEPTH) && held_q[PTR_W'(stored_q)]));
+
   held_covers_stored: assert property (@(posedge clk) disable iff (!rst_n)
     stored_q == '0 || held_q[PTR_W'(stored_q - 1'b1)]);
 

@@ -81,7 +81,6 @@ module anvil_pe
   logic [SLOTS-1:0] slot_steer_q;
   logic [SLOTS-1:0] slot_own0_q;     // dest0 returns to this PE
   logic [SLOTS-1:0] slot_own1_q;
-  logic [SLOTS-1:0] slot_own;
   logic [SLOTS-1:0] slot_extra;
 
   always_ff @(posedge gated_clk) begin
@@ -118,7 +117,6 @@ module anvil_pe
   end
 
   // STEER sends one of its two results, so it never needs a second entry
-  assign slot_own = slot_own0_q | slot_own1_q;
   assign slot_extra = slot_own0_q & slot_own1_q & ~slot_steer_q;
 
   slot_t read_slot;
@@ -185,6 +183,7 @@ module anvil_pe
   logic        queue_space;
   logic        own_space;
   logic        issue_own;
+  logic [1:0]  issue_own_dest;
   logic        self_vld;
   token_t      self_tok;
   logic        self_second;
@@ -206,7 +205,8 @@ module anvil_pe
     .slot_two     (slot_two_q),
     .slot_nop     (slot_nop_q),
     .slot_taginc  (slot_taginc_q),
-    .slot_own     (slot_own),
+    .slot_own0    (slot_own0_q),
+    .slot_own1    (slot_own1_q),
     .slot_extra   (slot_extra),
     .sw_vld       (buffer_vld),
     .sw_tok       (buffer_tok),
@@ -223,6 +223,7 @@ module anvil_pe
     .issue_space  (queue_space && own_space),
     .issue_vld    (issue_vld),
     .issue_own    (issue_own),
+    .issue_own_dest (issue_own_dest),
     .issue_opcode (issue_opcode),
     .issue_a      (issue_a),
     .issue_b      (issue_b),
@@ -241,6 +242,8 @@ module anvil_pe
   logic [2:0]  result_slot;
   logic [1:0][SLOTS-1:0] result_slot_select;
   logic        result_pred;
+  logic [1:0]  result_own;
+  logic        result_steer;
 
   // The pick settles late in the cycle, so the operand register's clock gate opens whenever a
   // token waits anywhere that the pick reads, and the register takes a don't-care word when no
@@ -260,33 +263,36 @@ module anvil_pe
     .issue_b      (issue_b),
     .issue_tag    (issue_tag),
     .issue_slot   (issue_slot),
+    .issue_own    (issue_own_dest),
     .result_vld   (result_vld),
     .result_data  (result_data),
     .result_tag   (result_tag),
     .result_slot  (result_slot),
     .result_slot_select (result_slot_select),
     .result_pred  (result_pred),
+    .result_own   (result_own),
+    .result_steer (result_steer),
     .busy         (execute_busy)
   );
 
   // OUTPUT QUEUES
-  // Destinations are read from the slot when the result returns. STEER keeps dest0 when its
+  // Addresses are read from the slot when the result returns. STEER keeps dest0 when its
   // predicate is set and dest1 otherwise. Each destination is an AND-OR over the slots with its
   // own one-hot copy of the slot, because a binary index fans out to every mux bit.
   // Tokens for the own table go to a queue of their own, so that they never wait behind a
   // token for the switch or the partner. The room that the table keeps for them is then never
   // held up by the partner's table.
-  logic  result_steer;
-  logic  result_own0;
-  logic  result_own1;
+  // Which queue a destination takes follows the own bits read at the pick, whatever DEST holds
+  // now. An own token keeps this PE's address and takes slot and operand from DEST.
+  logic  result_keep0;
+  logic  result_keep1;
   dest_t result_dest0;
   dest_t result_dest1;
   dest_t away_dest0;
   dest_t away_dest1;
 
-  assign result_steer = slot_q[result_slot].opcode == OP_STEER;
-  assign result_own0 = |(result_slot_select[0] & slot_own0_q);
-  assign result_own1 = |(result_slot_select[1] & slot_own1_q);
+  assign result_keep0 = !result_steer || result_pred;
+  assign result_keep1 = !result_steer || !result_pred;
 
   always_comb begin
     result_dest0 = '0;
@@ -295,20 +301,18 @@ module anvil_pe
       result_dest0 = result_dest0 | ({$bits(dest_t){result_slot_select[0][s]}} & slot_q[s].dest0);
       result_dest1 = result_dest1 | ({$bits(dest_t){result_slot_select[1][s]}} & slot_q[s].dest1);
     end
-    if (result_steer) begin
-      result_dest0.en = result_dest0.en && result_pred;
-      result_dest1.en = result_dest1.en && !result_pred;
-    end
 
     away_dest0 = result_dest0;
     away_dest1 = result_dest1;
-    away_dest0.en = result_dest0.en && !result_own0;
-    away_dest1.en = result_dest1.en && !result_own1;
+    away_dest0.en = result_dest0.en && result_keep0 && !result_own[0];
+    away_dest1.en = result_dest1.en && result_keep1 && !result_own[1];
   end
 
   logic byp_out_pe;
 
-  anvil_output_queue u_output_queue (
+  anvil_output_queue #(
+    .PE_INDEX     (PE_INDEX)
+  ) u_output_queue (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -337,13 +341,13 @@ module anvil_pe
     .test_mode    (test_mode),
     .reserve      (issue_own),
     .space        (own_space),
-    .result_vld   (result_vld && (result_own0 || result_own1)),
+    .result_vld   (result_vld && result_own != 2'b00),
     .result_data  (result_data),
     .result_tag   (result_tag),
-    .result_send0 (result_dest0.en && result_own0),
-    .result_dst0  (result_dest0.dst),
-    .result_send1 (result_dest1.en && result_own1),
-    .result_dst1  (result_dest1.dst),
+    .result_send0 (result_own[0] && result_keep0),
+    .result_dst0  ({tile_id, PE_INDEX, result_dest0.dst[3:0]}),
+    .result_send1 (result_own[1] && result_keep1),
+    .result_dst1  ({tile_id, PE_INDEX, result_dest1.dst[3:0]}),
     .out_vld      (self_vld),
     .out_tok      (self_tok),
     .out_second   (self_second),

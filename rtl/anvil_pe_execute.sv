@@ -12,12 +12,15 @@ module anvil_pe_execute
   input  logic [31:0] issue_b,
   input  logic [3:0]  issue_tag,
   input  logic [2:0]  issue_slot,
+  input  logic [1:0]  issue_own,          // dest1, dest0 return to this PE, as read at the pick
   output logic        result_vld,
   output logic [31:0] result_data,
   output logic [3:0]  result_tag,
   output logic [2:0]  result_slot,
   output logic [1:0][SLOTS-1:0] result_slot_select,  // one-hot slot, two copies for the destination lookup
   output logic        result_pred,
+  output logic [1:0]  result_own,
+  output logic        result_steer,
   output logic        busy
 );
 
@@ -86,6 +89,7 @@ module anvil_pe_execute
   logic [31:0] op_b;
   logic [3:0]  op_tag;
   logic [2:0]  op_slot;
+  logic [1:0]  op_own;
 
   logic [7:0][4:0]  op_amount_q;                // integer shift amount, 4 bits per copy
   logic [7:0]       op_reverse_q;               // SHL bit reversal, 4 bits per copy
@@ -99,6 +103,7 @@ module anvil_pe_execute
     op_b <= issue_b;
     op_tag <= issue_tag;
     op_slot <= issue_slot;
+    op_own <= issue_own;
   end
 
   anvil_exec_copy #(.WIDTH(5), .COPIES(8)) op_amount_copy (.clk(stage_clk[0]), .d(issue_b[4:0]), .q(op_amount_q));
@@ -328,6 +333,8 @@ module anvil_pe_execute
   logic        e1_pred;
   logic [3:0]  e1_tag;
   logic [2:0]  e1_slot;
+  logic [1:0]  e1_own;
+  logic        e1_steer;
   logic [5:0]      e1_int_q;                   // integer result into the X fields, 6 bits per copy
   logic [3:0][6:0] e1_select_q;                // integer result select, 8 bits per copy
   logic [9:0]      e1_x_exp_copy;              // X for the product and the compare
@@ -359,6 +366,8 @@ module anvil_pe_execute
     e1_pred <= op_b != 32'h0;
     e1_tag <= (op_code == OP_TAGINC) ? op_tag + 4'd1 : op_tag;
     e1_slot <= op_slot;
+    e1_own <= op_own;
+    e1_steer <= op_code == OP_STEER;
   end
 
   assign int_select[SEL_SUM] = (op_code == OP_ADD) | (op_code == OP_SUB);
@@ -487,6 +496,8 @@ module anvil_pe_execute
   logic        e2_pred;
   logic [3:0]  e2_tag;
   logic [2:0]  e2_slot;
+  logic [1:0]  e2_own;
+  logic        e2_steer;
   logic [12:0]     e2_top_q;                   // X normalization, 4 bits per copy, then swap selects
   logic [14:0]     e2_larger_top_q;            // operand swap, 4 bits per copy
   logic [14:0]     e2_larger_low_q;
@@ -508,6 +519,8 @@ module anvil_pe_execute
     e2_pred <= e1_pred;
     e2_tag <= e1_tag;
     e2_slot <= e1_slot;
+    e2_own <= e1_own;
+    e2_steer <= e1_steer;
   end
 
   anvil_exec_copy #(.WIDTH(1), .COPIES(13)) e2_top_copy (.clk(stage_clk[2]), .d(x_top | e1_int), .q(e2_top_q));
@@ -607,6 +620,8 @@ module anvil_pe_execute
   logic        e3_pred;
   logic [3:0]  e3_tag;
   logic [2:0]  e3_slot;
+  logic [1:0]  e3_own;
+  logic        e3_steer;
 
   always_ff @(posedge stage_clk[3]) begin
     e3_l_sign <= l_sign;
@@ -621,6 +636,8 @@ module anvil_pe_execute
     e3_pred <= e2_pred;
     e3_tag <= e2_tag;
     e3_slot <= e2_slot;
+    e3_own <= e2_own;
+    e3_steer <= e2_steer;
   end
 
   // E4 ADD AND ANTICIPATE
@@ -652,6 +669,8 @@ module anvil_pe_execute
   logic        e4_pred;
   logic [3:0]  e4_tag;
   logic [2:0]  e4_slot;
+  logic [1:0]  e4_own;
+  logic        e4_steer;
   logic [8:0][4:0] e4_count_q;                 // normalize shift, 4 bits per copy, exponent
   logic [4:0]      e4_int_q;                   // unshifted integer, 7 bits per copy, exponent
 
@@ -666,6 +685,8 @@ module anvil_pe_execute
     e4_pred <= e3_pred;
     e4_tag <= e3_tag;
     e4_slot <= e3_slot;
+    e4_own <= e3_own;
+    e4_steer <= e3_steer;
   end
 
   anvil_exec_copy #(.WIDTH(5), .COPIES(9)) e4_count_copy (.clk(stage_clk[4]), .d(norm_count), .q(e4_count_q));
@@ -736,6 +757,8 @@ module anvil_pe_execute
   logic        e5_pred;
   logic [3:0]  e5_tag;
   logic [2:0]  e5_slot;
+  logic [1:0]  e5_own;
+  logic        e5_steer;
   logic [5:0]      e5_int_q;                   // result select, 6 bits per copy
 
   always_ff @(posedge stage_clk[5]) begin
@@ -755,6 +778,8 @@ module anvil_pe_execute
     e5_pred <= e4_pred;
     e5_tag <= e4_tag;
     e5_slot <= e4_slot;
+    e5_own <= e4_own;
+    e5_steer <= e4_steer;
   end
 
   anvil_exec_copy #(.WIDTH(1), .COPIES(6)) e5_int_copy (.clk(stage_clk[5]), .d(e4_int_q[4]), .q(e5_int_q));
@@ -815,6 +840,8 @@ module anvil_pe_execute
     result_tag <= e5_tag;
     result_slot <= e5_slot;
     result_pred <= e5_pred;
+    result_own <= e5_own;
+    result_steer <= e5_steer;
   end
 
   anvil_exec_copy #(.WIDTH(SLOTS), .COPIES(2)) result_slot_copy (.clk(stage_clk[6]), .d(SLOTS'(1) << e5_slot), .q(result_slot_select));
