@@ -65,14 +65,20 @@ def two_input_per_pe(slots):
     return max(counts.values(), default=0)
 
 
-# The largest W that keeps W x (two-input slots of a PE) <= MT_DEPTH - 1.
+# The largest W that keeps W x (two-input slots) + TAGINC slots <= MT_DEPTH - 1 on every PE.
+# A TAGINC entry waiting for its iteration is neither a half-pair nor pickable, so it takes
+# room from the one-input tokens just as a half-pair does.
 def window_for(slots):
-    two_input = two_input_per_pe(slots)
-    if two_input == 0:
-        return WINDOW_LIMIT
-    window = min(WINDOW_LIMIT, (MT_DEPTH - 1) // two_input)
-    if window < 1:
-        sys.exit(f"gen_cases.py: {two_input} two-input slots on one PE do not fit MT_DEPTH {MT_DEPTH}")
+    two_input = Counter(address >> 3 for address, slot in slots.items() if slot.two_input())
+    taginc = Counter(address >> 3 for address, slot in slots.items() if slot.opcode == OP_TAGINC)
+    window = WINDOW_LIMIT
+    for pe in set(two_input) | set(taginc):
+        room = MT_DEPTH - 1 - taginc[pe]
+        if room < two_input[pe]:
+            sys.exit(f"gen_cases.py: {two_input[pe]} two-input and {taginc[pe]} TAGINC slots on PE {pe:#x} "
+                     f"do not fit MT_DEPTH {MT_DEPTH}")
+        if two_input[pe]:
+            window = min(window, room // two_input[pe])
     return window
 
 
@@ -725,7 +731,8 @@ def gen_matching(rng):
 # entries fill the table and the fifth token waits for as long as the table stays
 # full. STALLS of the target PE therefore counts the full cycles, and the testbench
 # sets W = 2 after a chosen time to let the TAGINCs fire. Row 1 is filled first,
-# from reset, and then row 0. Feeder words are not checked.
+# from reset, and then row 0. Feeder words are not checked. Five TAGINC slots on
+# one PE break the program rule on purpose, and no iteration has to retire.
 FULL_CHAIN = (7, 6, 5, 4)
 FULL_TARGETS = 5
 
@@ -767,10 +774,11 @@ def gen_matching_full():
 # and B from a two-input slot on its partner PE, so B always arrives over the pod
 # bypass. That slot takes A from feeder 2 and B from feeder 1 through four slots
 # in tile (0,1), both through the switch, so B lags A and the A halves fill every
-# unreserved entry of both PEs. W is at the bound. The low half of feeder 0 goes
-# to a TAGINC on PE 0 just ahead of each A. Its result is dropped, and its entry
-# stays until the next iteration is admitted, so it holds the reserved entry and
-# the following A must wait.
+# unreserved entry of both PEs. The low half of feeder 0 goes to a TAGINC on PE 0
+# just ahead of each A. Its result is dropped, and its entry stays until the next
+# iteration is admitted, so it holds the reserved entry and the following A must
+# wait. W is one above the program rule on purpose. The case still completes
+# because every B of PE 0 comes over the bypass, past the waiting A.
 MATCHING_PEER_WORDS = 48
 
 
@@ -807,8 +815,8 @@ def gen_matching_peer(rng):
     feeds[2] = (None, to_pe(0, 0, 1, 6, 0), stream_words(rng, setup, 2, MATCHING_PEER_WORDS))
     setup.feeder(2, 0, MATCHING_PEER_WORDS, *feeds[2][:2])
     setup.collector(0, 0, 2)
-    window = window_for(slots)
-    assert window * two_input_per_pe(slots) == MT_DEPTH - 1, "the window is not at the bound"
+    window = window_for(slots) + 1
+    assert window * two_input_per_pe(slots) == MT_DEPTH - 1, "the A halves no longer fill the table"
     setup.write(WINDOW, window)
 
     words = run_iterations(slots, feeds, MATCHING_PEER_WORDS)
