@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. R1 to R10
 are the findings of the first review, which were fixed in the plan before design work started.
 S1 to S6 are the cases of a second review of the plan, fixed in the specification and the RTL.
-S7 was found by the testbench.
+S7 was found by the testbench. O1 to O4 come from a later review of the own-result queue of S7,
+made by reading the requirements and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +177,78 @@ S7 was found by the testbench.
      - Runs ``test=credits`` (phase ``credits_fanout``) and ``test=bypass``, the matching-table
        Murphi model (program ``FANOUT`` hangs without the held entry, ``CHAIN_PEER`` without
        the kept one)
+   * - O1
+     - An own token of a slot whose two results both return to its PE (two-own slot) needed an
+       entry for itself and one to hold, while the kept entry guarantees only one. At
+       ``MT_DEPTH`` 4 and W = 2 with one two-input slot: slot 0 (FMUL) takes x from feeder 0
+       and sends to own slot 1, slot 1 (shift by immediate) sends to own slot 2 B and own slot
+       3, slot 2 (FADD) takes A = y from feeder 1 and sends to the collector, and slot 3 sends
+       the retire token. The token of slot 1 for tag 1 found one entry and waited at the
+       own-queue head, with the results of tag 0 that would free entries behind it. RETIRED
+       stayed at 0 and STATUS[1] never set.
+     - breaks function
+     - Fixed in the RTL. The pick of a two-own slot frees its entry and holds it in the same
+       edge, until the second own token takes it, so an own token needs one entry whatever its
+       slot. A held entry still takes room from one-input tokens in a PE with two-input slots,
+       and the program rule does not count it. That case is still open and stated in the
+       specification (section Matching table).
+     - RTL assertions (the held count never wraps, a held entry comes only from a two-own pick,
+       a second own token always finds one). The directed run and the Murphi program for this
+       case are not yet in the testbench.
+   * - O2
+     - A TAGINC entry that waits for admission took the entry reserved for one-input tokens. At
+       W = 3 with one two-input slot: slot 0 (FADD) takes A = x from feeder 0 and B from a load,
+       slot 1 (TAGINC) sends to own slot 2, and slot 2 (add immediate) sends to own slot 1 and
+       to the load address of unit 0. With E3 and E4 waiting for loads, the TAGINC for tag 5
+       took the last entry and waited for iteration 6. x5 then found no room at the
+       input-buffer head, and load data 3 queued behind it. RETIRED stopped at 3.
+     - breaks function
+     - Fixed in the program rule, which now keeps W x two-input slots + TAGINC slots at
+       ``MT_DEPTH`` - 1 or below on every PE, in both specifications. The case generator
+       derives W from it and refuses a program that cannot meet it, so runs ``test=window``
+       and its late-retire case now use W = 2. The case ``matching_peer`` stays one above the
+       rule on purpose and completes because its B halves come over the bypass. The RTL was
+       not changed, because a TAGINC kept out of the table waits at its queue head instead and
+       blocks the own tokens behind it.
+     - The case generator's rule check, which refuses a PE with one two-input and three TAGINC
+       slots. The directed run for this case is not yet in the testbench.
+   * - O3
+     - DEST written while a firing was in flight. The held entry was decided at allocation,
+       the own-queue place at the pick, and the split and the second flag when the result
+       returned, each from DEST as it then was. Both results own at allocation and one at the
+       result left the held count at 1 until a core reset, and the one-input case of S3 hung
+       again. The reverse took the 3-bit held count from 0 to 7, and a token was then accepted
+       into a full table and written nowhere. ``ext`` at the pick and own at the result wrote
+       the own queue without a reserved place.
+     - breaks function
+     - Fixed in the RTL. The own bits of DEST are read once, at the pick, and travel through
+       execute with the operation, and STEER is taken from the opcode that executes. The
+       own-queue place, the held entry, the split and the second flag all follow these bits.
+       Addresses are still read when the result returns, so an own token keeps the PE's
+       address, and a destination that DEST turned to the PE after the pick goes through the
+       switch.
+     - RTL assertions (the held count never wraps, an own result always has its own-queue
+       place). The directed run for this case is not yet in the testbench.
+   * - O4
+     - At W = 16 the TAGINC rule admitted every new iteration, because ((``t`` + 1 - oldest)
+       mod 16) < 16 always holds. A TAGINC loop with a load, and ARREADY held low for 300
+       cycles, reached tag 15 before iteration 0 retired. Its TAGINC started iteration 16 on
+       tag 0, the load found reorder-buffer entry {0, 0} busy (ERRORS[1]) and RETIRED stopped
+       at 16.
+     - breaks function
+     - Fixed in the RTL. A TAGINC is admitted only while the distance is below min(W, 15), and
+       the feeders still admit 16 iterations. A TAGINC that takes a token of the sixteenth fed
+       iteration still aliases at W = 16, so such programs keep W at 15 or below (interface
+       specification, section Iteration window).
+     - Runs at W = 16 now reach the capped branch of the admission, whose coverage exclusion
+       was removed. The directed run for this case is not yet in the testbench.
 
 Two further points were noted without being faults. Match and pick at ``MT_DEPTH`` 16 is about
 1.19 ns in RVT at SS, so depths above 8 need LVT on that loop. The reviewers also checked token
 and destination widths, reorder-buffer capacity, bank port load, XY routing with entry only at the
 bottom row, tile pin counts, channel setup timing, AXI bandwidth, port budgets, idle power and the
-IR split, and found them sound.
+IR split, and found them sound. The review of the own-result queue found these sound too: the
+cycle in which the own-pending flag rises, a same-cycle join of an own half and a switch half,
+second tokens that merge or go to NOP slots, the STEER exception, the room arithmetic, the
+own-queue latency and the workload derivation. A two-PE wait over the pod bypass looked
+possible, but no short failing case was found, so it is not listed.

@@ -180,12 +180,15 @@ hold for it:
 
 At most one iteration retires per cycle. The tiles receive the tag of the oldest unretired
 iteration and W. A TAGINC picked from tag ``t`` fires only when its new iteration is
-admitted, that is when ((``t`` + 1 - oldest tag) mod 16) < W. Until then the entry stays in
-the table and other entries may be picked.
+admitted, that is when ((``t`` + 1 - oldest tag) mod 16) < min(W, 15). Until then the entry
+stays in the table and other entries may be picked. A TAGINC loop therefore keeps at most 15
+iterations in flight, while the feeders admit up to 16. A program whose TAGINC slots take
+tokens of iterations that a feeder started must keep W at 15 or below, because at W = 16 a
+TAGINC from the sixteenth of them starts a new iteration on the tag of the oldest.
 
-A program must keep W times the two-input slots of each PE at most ``MT_DEPTH`` - 1
-(``MT_DEPTH`` is 4). The last free table entry of a PE is kept for tokens of one-input
-slots and for results of the PE itself.
+A program must keep W times the two-input slots of each PE, plus the TAGINC slots of that PE,
+at most ``MT_DEPTH`` - 1 (``MT_DEPTH`` is 4). The last free table entry of a PE is kept for
+tokens of one-input slots and for results of the PE itself.
 
 Feeders
 ~~~~~~~
@@ -490,7 +493,11 @@ word[1:0]}.
      - Writing 1 to [0] clears the counters and the flags of STATUS
 
 Configuration written while tokens are in flight applies to firings picked after the write.
-Which firing of a slot is the first under new contents is not specified.
+Which firing of a slot is the first under new contents is not specified. For a firing picked
+before a DEST write, the destinations that return to the PE are those of DEST at the pick,
+while the addresses are those of DEST when the result leaves execute. A token that returns to
+the PE goes to the slot and operand that DEST then names, and a destination that the write
+turned to the PE reaches it through the switch.
 
 Operations
 ~~~~~~~~~~

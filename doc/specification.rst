@@ -148,10 +148,10 @@ present bits, and a ready bit. The rules are:
   that comes from the switch or the partner and needs a new entry waits while fewer than two
   entries are free.
 - A TAGINC entry taken from tag ``t`` is picked only when its new iteration is admitted, that
-  is when ((``t`` + 1 - ``iter_oldest``) mod 16) < W. Until then it stays in the table and other
-  ready entries are picked around it. Note that the new iteration is measured, not the old
-  one: a loop whose retire token leaves before its TAGINC fires would otherwise wait forever
-  once its own iteration had retired.
+  is when ((``t`` + 1 - ``iter_oldest``) mod 16) < min(W, 15). Until then it stays in the table
+  and other ready entries are picked around it. Note that the new iteration is measured, not
+  the old one: a loop whose retire token leaves before its TAGINC fires would otherwise wait
+  forever once its own iteration had retired.
 
 A token that cannot get an entry waits at the head of the input buffer, and its credit is held
 back. The reserved entry keeps one-input paths moving when half-pairs fill the rest of the table,
@@ -159,9 +159,21 @@ because a loop often closes through a one-input slot. The TAGINC rule extends th
 window to loops that make their own iterations, which would otherwise run ahead of the feeders
 and alias their 4-bit tags.
 
-A program must keep W times the two-input slots of every PE at most ``MT_DEPTH`` - 1. Each
-admitted iteration can then hold at most one half-pair per two-input slot, which never exceeds
-the unreserved entries. Each PE counts the cycles in which a token waited for an entry, and
+The TAGINC bound stops at 15 because the distance is taken mod 16. At W = 16 every distance
+would be below W, and a TAGINC loop would start iteration ``iter_oldest`` + 16 on the tag of the
+oldest one (design review, O4). A TAGINC loop therefore keeps at most 15 iterations in flight,
+while the feeders still admit 16. At W = 16 a TAGINC that takes a token of the sixteenth fed
+iteration still aliases, so a program whose TAGINC slots take tokens of fed iterations must keep
+W at 15 or below.
+
+A program must keep W times the two-input slots of every PE, plus the TAGINC slots of that PE,
+at most ``MT_DEPTH`` - 1. Each admitted iteration can then hold at most one half-pair per
+two-input slot, and each TAGINC slot at most one entry that waits for admission (the one from
+the newest admitted iteration), which together never exceed the unreserved entries. A waiting
+TAGINC entry is neither a half-pair nor pickable. Without its term in the rule it can take the
+reserved entry, and a half-pair of an admitted iteration then waits at the input-buffer head in
+front of the token that would let the oldest iteration retire (design review, O2). Each PE
+counts the cycles in which a token waited for an entry, and
 STATUS shows a table that stayed full for 1,024 cycles.
 
 Results that return to their own PE (own results) need rules of their own. A PE whose queue
@@ -174,20 +186,24 @@ review, S7). The rules are:
 - While an own result is in execute or in the own queue, a token from the switch or the
   partner that needs a new entry leaves one entry free. Own tokens may take the last entry,
   whatever their slot.
-- A token for a slot whose two results both return to its own PE (STEER excepted) takes a
-  second entry when it is allocated. The entry is held until the second of those results
-  reaches the table.
+- A pick of a slot whose two results both return to its own PE (a two-own slot, STEER
+  excepted) frees its entry and holds it in the same edge. The entry stays held until the
+  second of those results reaches the table, and that token takes it (design review, O1).
+- Which results of a firing return to the PE is read from DEST once, at the pick, and travels
+  with the operation. The own-queue place, the held entry, the split between the two queues
+  and the flag of the second own token all follow that one reading (design review, O3).
 
-Each own token therefore finds an entry without waiting for a pick. The token that takes the
-last free entry gives back its queue place, and the pick that this allows frees an entry for
-the next own token before any other token can take it. The held entry covers the pick that
-frees one entry and sends two tokens back.
+Each own token therefore needs one entry, whatever its slot, and finds it without waiting for a
+pick. The token that takes the last free entry gives back its queue place, and the pick that
+this allows frees an entry for the next own token before any other token can take it. The held
+entry covers the pick that sends two tokens back.
 
-Two cases are not covered by this argument, and the loop of run ``test=window`` has both. An own
-token for a slot whose two results both return to the PE needs two entries at once. In a PE
-that also has two-input slots, the held entries come out of the room that the W rule leaves for
-one-input tokens, so the argument needs W x (two-input slots plus slots whose two results
-return) to stay at ``MT_DEPTH`` - 1 or below.
+One case is not covered by this argument, and the loop of run ``test=window`` has it. A held
+entry stays in the table from the pick until the second token arrives, so in a PE that also
+has two-input slots it comes out of the room that the program rule leaves for one-input tokens,
+as a waiting TAGINC entry does. The argument then needs W x (two-input slots plus two-own
+slots) plus the TAGINC slots to stay at ``MT_DEPTH`` - 1 or below, which the program rule does
+not require.
 
 Output queue and pod bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,8 +216,13 @@ table. Every other token, including every ``ext`` token, goes to the switch's L 
 
 Tokens for the PE's own table go to the own queue instead, which has eight places and the same
 pick rule. A pick of a slot with an own destination needs a place in both queues, and its
-result is split between them by destination. The bypass port of a table takes the own queue
-and the partner's output queue in round-robin order.
+result is split between them by the own bits carried from the pick. The bypass port of a table
+takes the own queue and the partner's output queue in round-robin order.
+
+Addresses are read from DEST when the result returns, so a DEST write can reach a firing that
+was picked before it. An own token keeps the PE's address and takes its slot and operand from
+DEST. A destination that DEST turned to the PE after the pick goes to the output queue, which
+sends it through the switch's L ports, because the bypass reaches only the partner.
 
 
 Top
@@ -640,7 +661,8 @@ specification and the interface specification, independently of the RTL, and che
 results at the ports and registers against values generated with the model. RTL assertions cover
 what the ports cannot show: credit return within 3 cycles, one token per cycle on a link with
 credits in hand, one-cycle match and pick, no two valid entries with the same slot and tag, fixed
-execute latency, no output-queue overflow and no request for a busy reorder-buffer entry.
+execute latency, no output-queue overflow, no own result without its own-queue place, a held
+entry count that never wraps and no request for a busy reorder-buffer entry.
 
 Model checking
 ~~~~~~~~~~~~~~
