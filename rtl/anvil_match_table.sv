@@ -29,6 +29,7 @@ module anvil_match_table
 
   input  logic [15:0] admit,          // TAGINC from this tag may fire
   input  logic        own_pending,    // an own result is in execute or in the own queue
+  input  logic        held_release,   // a two-own result returns with fewer than two own tokens
   input  logic        issue_space,    // both output queues have a free place
 
   output logic        issue_vld,
@@ -463,7 +464,8 @@ module anvil_match_table
   // others may take does not change at that pick.
   logic [COUNT_W-1:0] reserved_next;
 
-  assign reserved_next = reserved_q + COUNT_W'(issue_extra) - COUNT_W'(byp_second && byp_accept);
+  assign reserved_next = reserved_q + COUNT_W'(issue_extra) - COUNT_W'(byp_second && byp_accept) -
+                         COUNT_W'(held_release);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -529,7 +531,8 @@ module anvil_match_table
 
   logic [COUNT_W:0] reserved_sum;
 
-  assign reserved_sum = {1'b0, reserved_q} + (COUNT_W + 1)'(issue_extra) - (COUNT_W + 1)'(byp_second && byp_accept);
+  assign reserved_sum = {1'b0, reserved_q} + (COUNT_W + 1)'(issue_extra) - (COUNT_W + 1)'(byp_second && byp_accept) -
+                        (COUNT_W + 1)'(held_release);
 
   held_no_wrap: assert property (@(posedge clk) disable iff (!rst_n)
     reserved_sum <= (COUNT_W + 1)'(MT_DEPTH));

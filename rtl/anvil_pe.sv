@@ -220,6 +220,7 @@ module anvil_pe
     .peer_accept  (peer_byp_rdy),
     .admit        (admit_q),
     .own_pending  (own_pending),
+    .held_release (held_release),
     .issue_space  (queue_space && own_space),
     .issue_vld    (issue_vld),
     .issue_own    (issue_own),
@@ -282,17 +283,28 @@ module anvil_pe
   // Tokens for the own table go to a queue of their own, so that they never wait behind a
   // token for the switch or the partner. The room that the table keeps for them is then never
   // held up by the partner's table.
-  // Which queue a destination takes follows the own bits read at the pick, whatever DEST holds
-  // now. An own token keeps this PE's address and takes slot and operand from DEST.
-  logic  result_keep0;
-  logic  result_keep1;
-  dest_t result_dest0;
-  dest_t result_dest1;
-  dest_t away_dest0;
-  dest_t away_dest1;
+  // A destination goes to the own queue only when DEST named this PE both at the pick and now,
+  // because the own-queue place and the held entry were taken at the pick. Any other one goes
+  // to the output queue, which always has a place for the result. A two-own result that then
+  // sends fewer than two own tokens gives its held entry back at once.
+  logic       result_keep0;
+  logic       result_keep1;
+  logic [1:0] result_own_now;
+  logic       result_send0;
+  logic       result_send1;
+  logic       held_release;
+  dest_t      result_dest0;
+  dest_t      result_dest1;
+  dest_t      away_dest0;
+  dest_t      away_dest1;
 
   assign result_keep0 = !result_steer || result_pred;
   assign result_keep1 = !result_steer || !result_pred;
+  assign result_own_now[0] = |(result_slot_select[0] & slot_own0_q);
+  assign result_own_now[1] = |(result_slot_select[1] & slot_own1_q);
+  assign result_send0 = result_own[0] && result_own_now[0] && result_keep0;
+  assign result_send1 = result_own[1] && result_own_now[1] && result_keep1;
+  assign held_release = result_vld && result_own == 2'b11 && !result_steer && result_own_now != 2'b11;
 
   always_comb begin
     result_dest0 = '0;
@@ -304,8 +316,8 @@ module anvil_pe
 
     away_dest0 = result_dest0;
     away_dest1 = result_dest1;
-    away_dest0.en = result_dest0.en && result_keep0 && !result_own[0];
-    away_dest1.en = result_dest1.en && result_keep1 && !result_own[1];
+    away_dest0.en = result_dest0.en && result_keep0 && !(result_own[0] && result_own_now[0]);
+    away_dest1.en = result_dest1.en && result_keep1 && !(result_own[1] && result_own_now[1]);
   end
 
   logic byp_out_pe;
@@ -344,10 +356,10 @@ module anvil_pe
     .result_vld   (result_vld && result_own != 2'b00),
     .result_data  (result_data),
     .result_tag   (result_tag),
-    .result_send0 (result_own[0] && result_keep0),
-    .result_dst0  ({tile_id, PE_INDEX, result_dest0.dst[3:0]}),
-    .result_send1 (result_own[1] && result_keep1),
-    .result_dst1  ({tile_id, PE_INDEX, result_dest1.dst[3:0]}),
+    .result_send0 (result_send0),
+    .result_dst0  (result_dest0.dst),
+    .result_send1 (result_send1),
+    .result_dst1  (result_dest1.dst),
     .out_vld      (self_vld),
     .out_tok      (self_tok),
     .out_second   (self_second),
