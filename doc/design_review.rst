@@ -187,11 +187,12 @@ made by reading the requirements and the specification.
        own-queue head, with the results of tag 0 that would free entries behind it. RETIRED
        stayed at 0 and STATUS[1] never set.
      - breaks function
-     - Fixed in the RTL. The pick of a two-own slot frees its entry and holds it in the same
-       edge, until the second own token takes it, so an own token needs one entry whatever its
-       slot. A held entry still takes room from one-input tokens in a PE with two-input slots,
-       and the program rule does not count it. That case is still open and stated in the
-       specification (section Matching table).
+     - Fixed in the RTL for this case. The pick of a two-own slot frees its entry and holds it
+       in the same edge, until the second own token takes it, so an own token needs one entry
+       whatever its slot. Still open: that pick frees no entry for the first result, which can
+       then wait when the held entry takes the room of one-input tokens in a PE with two-input
+       slots, or when switch tokens fill the table around an own chain into a two-own slot.
+       Both cases are stated in the specification (section Matching table).
      - RTL assertions (the held count never wraps, a held entry comes only from a two-own pick,
        a second own token always finds one). The directed run and the Murphi program for this
        case are not yet in the testbench.
@@ -224,9 +225,9 @@ made by reading the requirements and the specification.
      - Fixed in the RTL. The own bits of DEST are read once, at the pick, and travel through
        execute with the operation, and STEER is taken from the opcode that executes. The
        own-queue place, the held entry, the split and the second flag all follow these bits.
-       Addresses are still read when the result returns, so an own token keeps the PE's
-       address, and a destination that DEST turned to the PE after the pick goes through the
-       switch.
+       Addresses are still read when the result returns. A destination goes to the own queue
+       only when DEST names the PE at both times, any other goes through the output queue,
+       and a two-own result that sends fewer than two own tokens gives its held entry back.
      - RTL assertions (the held count never wraps, an own result always has its own-queue
        place). The directed run for this case is not yet in the testbench.
    * - O4

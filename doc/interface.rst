@@ -494,10 +494,9 @@ word[1:0]}.
 
 Configuration written while tokens are in flight applies to firings picked after the write.
 Which firing of a slot is the first under new contents is not specified. For a firing picked
-before a DEST write, the destinations that return to the PE are those of DEST at the pick,
-while the addresses are those of DEST when the result leaves execute. A token that returns to
-the PE goes to the slot and operand that DEST then names, and a destination that the write
-turned to the PE reaches it through the switch.
+before a DEST write, every token goes to the address that DEST holds when the result leaves
+execute. A token that DEST sent to another PE at the pick and to this one now reaches it
+through the switch.
 
 Operations
 ~~~~~~~~~~

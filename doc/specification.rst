@@ -198,12 +198,16 @@ pick. The token that takes the last free entry gives back its queue place, and t
 this allows frees an entry for the next own token before any other token can take it. The held
 entry covers the pick that sends two tokens back.
 
-One case is not covered by this argument, and the loop of run ``test=window`` has it. A held
-entry stays in the table from the pick until the second token arrives, so in a PE that also
-has two-input slots it comes out of the room that the program rule leaves for one-input tokens,
-as a waiting TAGINC entry does. The argument then needs W x (two-input slots plus two-own
-slots) plus the TAGINC slots to stay at ``MT_DEPTH`` - 1 or below, which the program rule does
-not require.
+Two cases are not covered by this argument. The pick of a two-own slot frees no entry, so when
+its token took the last free entry, its first result finds none and waits for another pick.
+
+- In a PE that also has two-input slots, the held entry comes out of the room that the program
+  rule leaves for one-input tokens, as a waiting TAGINC entry does. The argument then needs
+  W x (two-input slots plus two-own slots) plus the TAGINC slots to stay at ``MT_DEPTH`` - 1 or
+  below, which the program rule does not require. The loop of run ``test=window`` is such a PE.
+- When the token of a two-own slot is itself an own token and switch tokens fill every other
+  entry, the other picks need places in the own queue, whose head is the waiting first result.
+  A one-input chain fed at W = 16 into a two-own slot can stop this way.
 
 Output queue and pod bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,9 +224,12 @@ result is split between them by the own bits carried from the pick. The bypass p
 takes the own queue and the partner's output queue in round-robin order.
 
 Addresses are read from DEST when the result returns, so a DEST write can reach a firing that
-was picked before it. An own token keeps the PE's address and takes its slot and operand from
-DEST. A destination that DEST turned to the PE after the pick goes to the output queue, which
-sends it through the switch's L ports, because the bypass reaches only the partner.
+was picked before it. A destination goes to the own queue only when DEST named the PE both at
+the pick and when the result returns. Any other destination goes to the output queue, which
+always has a place for the result, at the address that DEST then holds. A destination that DEST
+turned to the PE after the pick therefore leaves through the switch's L ports, because the
+bypass reaches only the partner, and a two-own result that sends fewer than two own tokens
+gives its held entry back when it returns.
 
 
 Top
