@@ -184,6 +184,7 @@ module anvil_pe
   logic        own_space;
   logic        issue_own;
   logic [1:0]  issue_own_dest;
+  logic        held_release;
   logic        self_vld;
   token_t      self_tok;
   logic        self_second;
@@ -292,7 +293,6 @@ module anvil_pe
   logic [1:0] result_own_now;
   logic       result_send0;
   logic       result_send1;
-  logic       held_release;
   dest_t      result_dest0;
   dest_t      result_dest1;
   dest_t      away_dest0;
