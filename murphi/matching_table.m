@@ -45,6 +45,7 @@ type
     tag: tag_t;
     a: boolean;                         -- present bits
     b: boolean;
+    held: boolean;                      -- second entry held since allocation
   end;
 
   result_t: record
@@ -477,6 +478,7 @@ var
   keep: 0..1;                           -- entry kept free while own results are pending
   byp_free: 0..2;                       -- free entries the bypass allocation takes
   added: 0..3;
+  picked_held: boolean;                 -- the picked entry holds its second entry already
   released: 0..1;
 begin
   free := MT_DEPTH - mt_count - reserved;
@@ -515,7 +517,8 @@ begin
   end;
 
   -- The second own token of a two-own result takes the entry held for it. Other own tokens
-  -- may take the last free entry.
+  -- may take the last free entry, and an own token of a two-own slot holds its second entry
+  -- from the pick instead of from allocation.
   own := byp_vld & !take_peer;
   drawn := own & HOLD_ENTRY = 1 & lq_sent0 & own_count(lq[0].slot) = 2;
   byp_hit := MT_DEPTH;
@@ -528,11 +531,11 @@ begin
       byp_merge := !present(byp_hit, byp.operand);
     elsif drawn then
       assert reserved > 0 "own token without a reserved entry";
-      byp_alloc := free >= extra(byp.slot);
-      byp_free := extra(byp.slot);
+      byp_alloc := true;
+      byp_free := 0;
     elsif own then
-      byp_alloc := free >= 1 + extra(byp.slot);
-      byp_free := 1 + extra(byp.slot);
+      byp_alloc := free >= 1;
+      byp_free := 1;
     elsif !one_input(byp.slot) then
       byp_alloc := free >= 2 + extra(byp.slot) + keep;    -- last entry kept for one-input slots
       byp_free := 1 + extra(byp.slot);
@@ -630,15 +633,19 @@ begin
   end;
 
   undefine picked;
+  picked_held := false;
   if pick < MT_DEPTH then
     picked.slot := mt[pick].slot;
     picked.tag := mt[pick].tag;
+    picked_held := mt[pick].held;
   elsif pick = MT_DEPTH then
     picked.slot := byp.slot;
     picked.tag := byp.tag;
+    picked_held := !own;
   elsif pick = MT_DEPTH + 1 then
     picked.slot := sw.slot;
     picked.tag := sw.tag;
+    picked_held := true;
   end;
   if pick != MT_DEPTH + 2 & kind[picked.slot] = TAGINC then
     picked.tag := (picked.tag + 1) % NTAG;
@@ -733,6 +740,7 @@ begin
       table[count].tag := mt[i].tag;
       table[count].a := a_next[i];
       table[count].b := b_next[i];
+      table[count].held := mt[i].held;
       count := count + 1;
     end;
   end;
@@ -741,6 +749,7 @@ begin
     table[count].tag := byp.tag;
     table[count].a := byp.operand = 0 | (sw_join & sw.operand = 0);
     table[count].b := byp.operand = 1 | (sw_join & sw.operand = 1) | one_input(byp.slot);
+    table[count].held := !own & extra(byp.slot) = 1;
     count := count + 1;
   end;
   if sw_alloc & pick != MT_DEPTH + 1 then
@@ -748,16 +757,21 @@ begin
     table[count].tag := sw.tag;
     table[count].a := sw.operand = 0;
     table[count].b := sw.operand = 1 | one_input(sw.slot);
+    table[count].held := extra(sw.slot) = 1;
     count := count + 1;
   end;
   -- RESERVATIONS
-  -- A slot with two own destinations holds a second entry from allocation on.
+  -- A switch or partner token of a slot with two own destinations holds a second entry from
+  -- allocation on, and an own token of such a slot from its pick.
   added := 0;
-  if byp_alloc then
+  if byp_alloc & !own then
     added := added + extra(byp.slot);
   end;
   if sw_alloc then
     added := added + extra(sw.slot);
+  end;
+  if pick != MT_DEPTH + 2 & !picked_held then
+    added := added + extra(picked.slot);
   end;
   released := 0;
   if drawn & (byp_merge | byp_alloc) then

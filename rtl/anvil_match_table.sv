@@ -51,6 +51,7 @@ module anvil_match_table
   logic [MT_DEPTH-1:0] valid_q;
   logic [MT_DEPTH-1:0] a_full_q;
   logic [MT_DEPTH-1:0] b_full_q;
+  logic [MT_DEPTH-1:0] held_q;         // second entry held since allocation
   logic [2:0]          slot_q [MT_DEPTH];
   logic [3:0]          tag_q [MT_DEPTH];
   logic [4:0]          opcode_q [MT_DEPTH];
@@ -61,7 +62,7 @@ module anvil_match_table
   // Taken from registered state only, so a cleared entry is reused one cycle later and the
   // allocation targets stay off the compare path.
   localparam int COUNT_W = $clog2(MT_DEPTH + 1);
-  localparam int ROOM_MAX = 4;        // two-input, kept entry and a bypass allocation
+  localparam int ROOM_MAX = 6;        // two-input, extra, kept entry and a bypass allocation of two
 
   logic [MT_DEPTH-1:0] free;
   logic [MT_DEPTH-1:0] free_after_first;
@@ -135,6 +136,8 @@ module anvil_match_table
   logic [31:0] byp_imm;
   logic        sw_admitted;
   logic        byp_admitted;
+  logic        sw_extra;
+  logic        byp_extra;
   logic        byp_second;
   logic        self_same;
   logic        peer_same;
@@ -151,6 +154,8 @@ module anvil_match_table
   assign byp_nop = take_peer ? slot_nop[peer_slot] : slot_nop[self_slot];
   assign byp_two = take_peer ? slot_two[peer_slot] : slot_two[self_slot];
   assign byp_b = byp_two && dst_operand(byp_tok.dst);
+  assign sw_extra = slot_extra[sw_slot];
+  assign byp_extra = take_peer ? slot_extra[peer_slot] : slot_extra[self_slot];
   assign byp_second = self_second && !take_peer;
 
   assign sw_opcode = slots[sw_slot].opcode;
@@ -191,8 +196,11 @@ module anvil_match_table
   // ROOM RULES
   // While own results are pending, switch and partner tokens leave one entry free. Each own
   // token can then take an entry without waiting for a pick, and the pick that its queue place
-  // allows frees the entry for the next one. Own tokens may take the last entry. The second
-  // own token of a two-own result takes the entry held for it at the pick.
+  // allows frees the entry for the next one. Own tokens may take the last entry. A switch or
+  // partner token of a slot whose two results both return here takes a second entry, held
+  // until the second of those results arrives, because a pick of that slot frees one entry and
+  // needs two. An own token of such a slot needs one entry only, and its pick holds the entry
+  // it frees, because the kept entry is all that an own token can count on.
   logic [2:0] keep;
   logic [2:0] byp_need;
   logic [2:0] byp_units;
@@ -209,10 +217,10 @@ module anvil_match_table
       byp_need = 3'd1;
       byp_units = 3'd1;
     end else begin
-      byp_need = 3'd1 + {2'b00, byp_two} + keep;
-      byp_units = 3'd1;
+      byp_need = 3'd1 + {2'b00, byp_two} + {2'b00, byp_extra} + keep;
+      byp_units = 3'd1 + {2'b00, byp_extra};
     end
-    sw_need = 3'd1 + {2'b00, sw_two} + keep;
+    sw_need = 3'd1 + {2'b00, sw_two} + {2'b00, sw_extra} + keep;
   end
 
   assign byp_room = room[byp_need];
@@ -459,24 +467,41 @@ module anvil_match_table
   assign issue_extra = |(pick_stored & stored_extra) || (pick_byp_fresh && slot_extra[byp_slot]) ||
                        (pick_sw_fresh && slot_extra[sw_slot]);
 
-  // STATE UPDATE
-  // A picked two-own entry is freed and held in the same edge, so the count of entries that
-  // others may take does not change at that pick.
-  logic [COUNT_W-1:0] reserved_next;
+  // A held entry taken at allocation is kept only while the pick still sends two own tokens.
+  logic picked_held;
 
-  assign reserved_next = reserved_q + COUNT_W'(issue_extra) - COUNT_W'(byp_second && byp_accept) -
-                         COUNT_W'(held_release);
+  assign picked_held = |(pick_stored & held_q) || (pick_byp_fresh && take_peer && byp_extra) ||
+                       (pick_sw_fresh && sw_extra);
+
+  // STATE UPDATE
+  // An entry picked without a held entry is freed and held in the same edge, so the count of
+  // entries that others may take does not change at that pick.
+  logic [COUNT_W-1:0] reserved_next;
+  logic               hold_alloc_byp;
+  logic               hold_alloc_sw;
+  logic               hold_pick;
+  logic               drop_pick;
+
+  assign hold_alloc_byp = byp_alloc && take_peer && byp_extra;
+  assign hold_alloc_sw = sw_alloc && sw_extra;
+  assign hold_pick = issue_extra && !picked_held;
+  assign drop_pick = picked_held && !issue_extra;
+  assign reserved_next = reserved_q + COUNT_W'(hold_alloc_byp) + COUNT_W'(hold_alloc_sw) + COUNT_W'(hold_pick) -
+                         COUNT_W'(drop_pick) - COUNT_W'(byp_second && byp_accept) - COUNT_W'(held_release);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       a_full_q <= '0;
       b_full_q <= '0;
+      held_q <= '0;
       reserved_q <= '0;
     end else begin
       valid_q <= (valid_q | fresh) & ~pick;
       a_full_q <= a_full_next & ~pick;
       b_full_q <= b_full_next & ~pick;
+      held_q <= ((held_q & ~fresh) | (byp_fresh & {MT_DEPTH{hold_alloc_byp}}) |
+                 (sw_fresh & {MT_DEPTH{hold_alloc_sw}})) & ~pick;
       reserved_q <= reserved_next;
     end
   end
@@ -531,13 +556,17 @@ module anvil_match_table
 
   logic [COUNT_W:0] reserved_sum;
 
-  assign reserved_sum = {1'b0, reserved_q} + (COUNT_W + 1)'(issue_extra) - (COUNT_W + 1)'(byp_second && byp_accept) -
-                        (COUNT_W + 1)'(held_release);
+  assign reserved_sum = {1'b0, reserved_q} + (COUNT_W + 1)'(hold_alloc_byp) + (COUNT_W + 1)'(hold_alloc_sw) +
+                        (COUNT_W + 1)'(hold_pick) - (COUNT_W + 1)'(drop_pick) -
+                        (COUNT_W + 1)'(byp_second && byp_accept) - (COUNT_W + 1)'(held_release);
 
   held_no_wrap: assert property (@(posedge clk) disable iff (!rst_n)
     reserved_sum <= (COUNT_W + 1)'(MT_DEPTH));
 
   held_from_own_pick: assert property (@(posedge clk) disable iff (!rst_n)
     !issue_extra || (issue_vld && issue_own_dest == 2'b11));
+
+  held_on_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    (held_q & ~valid_q) == '0);
 
 endmodule
