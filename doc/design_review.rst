@@ -187,15 +187,18 @@ made by reading the requirements and the specification.
        own-queue head, with the results of tag 0 that would free entries behind it. RETIRED
        stayed at 0 and STATUS[1] never set.
      - breaks function
-     - Fixed in the RTL for this case. The pick of a two-own slot frees its entry and holds it
-       in the same edge, until the second own token takes it, so an own token needs one entry
-       whatever its slot. Still open: that pick frees no entry for the first result, which can
-       then wait when the held entry takes the room of one-input tokens in a PE with two-input
-       slots, or when switch tokens fill the table around an own chain into a two-own slot.
-       Both cases are stated in the specification (section Matching table).
-     - RTL assertions (the held count never wraps, a held entry comes only from a two-own pick,
-       a second own token always finds one). The directed run and the Murphi program for this
-       case are not yet in the testbench.
+     - Fixed in the RTL for this case. An own token of a two-own slot needs one entry, and
+       its pick frees that entry and holds it in the same edge until the second own token takes
+       it. Switch and partner tokens of such a slot still take the held entry when they are
+       allocated, because a table filled with them would otherwise hold every entry at their
+       picks (program ``FANOUT`` of the matching-table Murphi model). Still open: the first
+       result of such a pick can wait when the held entry takes the room of one-input tokens in
+       a PE with two-input slots, or when switch tokens fill the table around an own chain into
+       a two-own slot. Both cases are stated in the specification (section Matching table).
+     - RTL assertions (the held count never wraps, a held entry comes only from a two-own pick
+       or allocation, a second own token always finds one) and the matching-table Murphi model
+       with its programs as they stand. The directed run and the Murphi program for this case
+       are not yet in the testbench.
    * - O2
      - A TAGINC entry that waits for admission took the entry reserved for one-input tokens. At
        W = 3 with one two-input slot: slot 0 (FADD) takes A = x from feeder 0 and B from a load,

@@ -186,9 +186,11 @@ review, S7). The rules are:
 - While an own result is in execute or in the own queue, a token from the switch or the
   partner that needs a new entry leaves one entry free. Own tokens may take the last entry,
   whatever their slot.
-- A pick of a slot whose two results both return to its own PE (a two-own slot, STEER
-  excepted) frees its entry and holds it in the same edge. The entry stays held until the
-  second of those results reaches the table, and that token takes it (design review, O1).
+- A slot whose two results both return to its own PE (a two-own slot, STEER excepted) holds a
+  second entry until the second of those results reaches the table, and that token takes it.
+  A token from the switch or the partner takes the held entry when it is allocated, so it
+  needs two entries. An own token needs one, and its pick holds the entry that it frees,
+  because the kept entry is all that an own token can count on (design review, O1).
 - Which results of a firing return to the PE is read from DEST once, at the pick, and travels
   with the operation. The own-queue place, the held entry, the split between the two queues
   and the flag of the second own token all follow that one reading (design review, O3).
@@ -196,10 +198,13 @@ review, S7). The rules are:
 Each own token therefore needs one entry, whatever its slot, and finds it without waiting for a
 pick. The token that takes the last free entry gives back its queue place, and the pick that
 this allows frees an entry for the next own token before any other token can take it. The held
-entry covers the pick that sends two tokens back.
+entry covers the pick that sends two tokens back. A held entry taken at allocation is given back
+at the pick if DEST no longer sends both results to the PE, and one is taken at the pick if DEST
+has come to send both there.
 
-Two cases are not covered by this argument. The pick of a two-own slot frees no entry, so when
-its token took the last free entry, its first result finds none and waits for another pick.
+Two cases are not covered by this argument. The pick of an own token of a two-own slot frees no
+entry, so when that token took the last free entry, its first result finds none and waits for
+another pick. A held entry taken at allocation also stays out of the room of the other tokens.
 
 - In a PE that also has two-input slots, the held entry comes out of the room that the program
   rule leaves for one-input tokens, as a waiting TAGINC entry does. The argument then needs
