@@ -449,7 +449,7 @@ module anvil_match_table
   logic [MT_DEPTH-1:0] stored_own0;
   logic [MT_DEPTH-1:0] stored_own1;
   logic [MT_DEPTH-1:0] stored_extra;
-  logic                issue_extra;    // the pick holds its entry for a second own token
+  logic                issue_extra;    // the picked firing sends both results here
 
   always_comb begin
     for (int i = 0; i < MT_DEPTH; i++) begin
