@@ -83,7 +83,8 @@
       "+test=collector",
       "+test=regport",
       "+test=reset_core",
-      "+test=reset_reg"
+      "+test=reset_reg",
+      "+test=own"
     ]
   },
   "spec": "doc/specification.rst",

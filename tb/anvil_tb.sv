@@ -8,6 +8,7 @@ module anvil_tb;
   localparam logic [15:0] CYCLES = 16'h1002;
   localparam logic [15:0] WINDOW = 16'h1003;
   localparam logic [15:0] RETIRED = 16'h1004;
+  localparam logic [15:0] ERRORS = 16'h1005;
   localparam logic [15:0] FEEDER0_ISSUED = 16'h1104;
   localparam logic [15:0] FIRES0 = 16'h0100;
   localparam logic [15:0] FIRES1 = 16'h0101;
@@ -998,6 +999,192 @@ module anvil_tb;
     run_script("collector_restart2_check");
   endtask
 
+  // OWN-RESULT QUEUE
+  // Every case runs on PE 0 of tile 0 and is checked in two scripts. The _check
+  // script runs only when the polls of the _wait script pass, and a case that
+  // stops is reported with its counters. A core reset between groups clears what
+  // a stopped case leaves in the array.
+  localparam int OWN_TAGINC_DELAY = 120;     // cycles, read latency of the slave
+  localparam int OWN_HOLD = 100;             // cycles with ARREADY low before the DEST write
+  localparam int OWN_FULL_HOLD = 200;        // cycles with the table full at W = 1
+  localparam int OWN_CHAIN = 3;
+  localparam int OWN_LOOP_HOLD = 300;
+  localparam int OWN_LOOP_ITERATIONS = 40;
+
+  task automatic report_stop(input string name);
+    logic [31:0] cycles;
+    logic [31:0] retired;
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] tile_status;
+    logic [31:0] stalls;
+    logic [31:0] fires0;
+    logic [31:0] fires1;
+
+    read(CYCLES, cycles);
+    read(RETIRED, retired);
+    read(STATUS, status);
+    read(ERRORS, flags);
+    read(tile_reg(0, TILE_STATUS), tile_status);
+    read(tile_reg(0, STALLS0), stalls);
+    read(tile_reg(0, FIRES0), fires0);
+    read(tile_reg(0, FIRES1), fires1);
+    $display("own: %s stopped by cycle %0d: RETIRED %0d, STATUS 0x%0x, ERRORS 0x%0x, tile 0 STATUS 0x%0x, STALLS0 %0d, FIRES0 %0d, FIRES1 %0d",
+             name, cycles, retired[15:0], status, flags, tile_status, stalls, fires0, fires1);
+  endtask
+
+  task automatic finish_case(input string name, output bit passed);
+    int errors_at_start;
+
+    errors_at_start = errors;
+    run_script({name, "_wait"});
+    if (errors != errors_at_start) begin
+      report_stop(name);
+      write(CONTROL, 0);
+      passed = 1'b0;
+      return;
+    end
+    run_script({name, "_check"});
+    passed = errors == errors_at_start;
+    $display("own: %s %s", name, passed ? "passed" : "failed");
+  endtask
+
+  task automatic restart_core();
+    axi_hold_ar = 1'b0;
+    core_reset_pulse(0.0);
+  endtask
+
+  task automatic run_own_case(input string name);
+    bit passed;
+
+    run_script({name, "_setup"});
+    write(CONTROL, 1);
+    finish_case(name, passed);
+  endtask
+
+  // The fifth token must wait while the table is full.
+  task automatic run_own_full(input string name);
+    logic [31:0] stalls;
+    bit passed;
+
+    run_script({name, "_setup"});
+    write(CONTROL, 1);
+    repeat (OWN_FULL_HOLD) @(posedge clk);
+    write(WINDOW, 2);
+    finish_case(name, passed);
+    read(tile_reg(0, STALLS0), stalls);
+    if (passed && stalls == 0) begin
+      fail($sformatf("%s: the token behind a full table counted no stall", name));
+    end
+  endtask
+
+  // The only firing of slot 1 waits for its load while DEST is written.
+  task automatic run_own_dest(input string name);
+    bit passed;
+
+    run_script({name, "_setup"});
+    axi_hold_ar = 1'b1;
+    write(CONTROL, 1);
+    repeat (OWN_HOLD) @(posedge clk);
+    run_script({name, "_change"});
+    axi_hold_ar = 1'b0;
+    finish_case(name, passed);
+  endtask
+
+  task automatic run_own_stream();
+    logic [31:0] count;
+    logic [31:0] fires;
+    int chained;
+    bit passed;
+
+    run_script("own_dest_c_setup");
+    read(feeder_reg(0, 1), count);
+    write(CONTROL, 1);
+    run_script("own_dest_c_change");
+    finish_case("own_dest_c", passed);
+    if (!passed) begin
+      return;
+    end
+    read(tile_reg(0, FIRES0), fires);
+    chained = (int'(fires) - int'(count[15:0])) / OWN_CHAIN;
+    $display("own: own_dest_c sent %0d of %0d words through the own chain", chained, count[15:0]);
+    if ((int'(fires) - int'(count[15:0])) % OWN_CHAIN != 0 || chained <= 0 || chained >= int'(count[15:0])) begin
+      fail($sformatf("own_dest_c: FIRES0 %0d for %0d words does not fit one DEST write in the stream", fires,
+                     count[15:0]));
+    end
+  endtask
+
+  task automatic run_own_loop(input int window);
+    int errors_at_start;
+    string name;
+
+    name = $sformatf("own_loop%0d", window);
+    run_script({name, "_setup"});
+    axi_hold_ar = 1'b1;
+    write(CONTROL, 1);
+    repeat (OWN_LOOP_HOLD) @(posedge clk);
+    axi_hold_ar = 1'b0;
+    errors_at_start = errors;
+    wait_retired(OWN_LOOP_ITERATIONS);
+    if (errors != errors_at_start) begin
+      report_stop(name);
+    end
+    run_script({name, "_check"});
+    $display("own: %s %s", name, errors == errors_at_start ? "passed" : "failed");
+    restart_core();
+  endtask
+
+  // +own=NAME runs one group alone.
+  task automatic test_own();
+    string only;
+
+    only = "";
+    void'($value$plusargs("own=%s", only));
+    power_on();
+
+    // two own results of one firing
+    if (only == "" || only == "two") begin
+      run_own_case("own_two");
+      restart_core();
+    end
+
+    // a waiting TAGINC entry beside half-pairs
+    if (only == "" || only == "taginc") begin
+      axi_max_delay = OWN_TAGINC_DELAY;
+      axi_ready_percent = 100;
+      run_own_case("own_taginc");
+      restart_core();
+      axi_max_delay = 8;
+      axi_ready_percent = 80;
+    end
+
+    // DEST written between allocation and pick, then the table at its limit
+    if (only == "" || only == "dest_a") begin
+      run_own_case("own_reserve0");
+      run_own_dest("own_dest_a");
+      run_own_case("own_reserve1");
+      restart_core();
+    end
+    if (only == "" || only == "dest_b") begin
+      run_own_full("own_full0");
+      run_own_dest("own_dest_b");
+      run_own_full("own_full1");
+      restart_core();
+    end
+
+    // DEST written between picks and their results
+    if (only == "" || only == "dest_c") begin
+      run_own_stream();
+      restart_core();
+    end
+
+    // TAGINC loop at the top of the window
+    if (only == "" || only == "loop") begin
+      run_own_loop(WINDOW_LIMIT - 1);
+      run_own_loop(WINDOW_LIMIT);
+    end
+  endtask
+
   // REGISTER PORT
   task automatic test_regport();
     reg_clk_jitter = 1'b1;
@@ -1215,6 +1402,7 @@ module anvil_tb;
       "regport": test_regport();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
+      "own": test_own();
       default: fail($sformatf("unknown test %s", test));
     endcase
     check_drained();

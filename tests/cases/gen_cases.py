@@ -14,7 +14,7 @@ sys.path.insert(0, str(HERE.parents[1]))
 from model.anvil_model import (  # noqa: E402
     EP_COLLECTOR, EP_MEM0, EP_MEM1, EP_WINDOW, OP_ADD, OP_AND, OP_EQ, OP_FADD, OP_FMA, OP_FMUL, OP_LT,
     OP_LTU, OP_NOP, OP_OR, OP_SHL, OP_SHR, OP_SRA, OP_STEER, OP_SUB, OP_TAGINC, OP_XOR, Dest, Slot,
-    ext_dst, fma, pe_dst, simulate, workload_feeder_dest, workload_slots, workload_word,
+    ext_dst, fadd, fma, pe_dst, simulate, workload_feeder_dest, workload_slots, workload_word,
 )
 
 # REGISTER MAP
@@ -2017,6 +2017,301 @@ def gen_memory_errors(rng):
     return setup, check
 
 
+# OWN-RESULT QUEUE
+# Every case below runs on PE 0 of tile (0,0) from a core reset, so each setup
+# writes only what its program needs. The testbench splits each check in two:
+# the _wait script holds the bounded polls, and the _check script runs only
+# when they pass, so a case that stops costs one error.
+OWN_TILE = 0
+OWN_BASE = 64               # feeder words
+OWN_COLLECTOR_BASE = 160
+OWN_TWO_WORDS = 8
+OWN_TWO_WINDOW = 2
+OWN_TAGINC_WORDS = 12
+OWN_TAGINC_WINDOW = 3
+OWN_LOAD_BASE = 0x400
+OWN_RESERVE_WORDS = 8
+OWN_STREAM_WORDS = 64
+OWN_CHAIN = 3               # own slots behind slot 0 after the DEST write of own_dest_c
+
+
+def own_program(setup, slots, window, units=()):
+    for unit in range(4):
+        setup.write(feeder_reg(unit, 1), 0)
+        setup.collector(unit, 0, 0)
+    setup.program(slots)
+    setup.write(tile_reg(OWN_TILE, TILE_CONTROL), 1)
+    assert window * two_input_per_pe(slots) <= MT_DEPTH - 1, "the program breaks the window rule"
+    setup.write(WINDOW, window)
+
+
+def dest_word(dest0, dest1=None):
+    return Slot(OP_NOP, False, 0, dest0, dest1).words()[2]
+
+
+def own_results(wait, check, words, fires0, fires1=None):
+    wait.poll(RETIRED, words, 0xFFFF)
+    check.expect(RETIRED, words, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.expect(STATUS, 0, 0b1000)
+    check.write(CONTROL, 0)
+    check.expect(collector_reg(0, 2), words, 0xFFFF)
+    check.expect(tile_reg(OWN_TILE, TILE_STATUS), 0, 0b1110)
+    if fires0 is not None:
+        check.expect(tile_reg(OWN_TILE, FIRES0), fires0)
+    if fires1 is not None:
+        check.expect(tile_reg(OWN_TILE, FIRES1), fires1)
+
+
+# Slot 1 sends both of its results back to PE 0, to operand B of the two-input
+# slot 2 and to slot 3, which retires the iteration. Slot 2 takes A from feeder 1
+# through tile (0,1), and both A halves of the window are in the table before
+# the first result of slot 1 returns. W x two-input slots is 2, within the rule.
+def gen_own_two(rng):
+    setup = Script("own_two_setup")
+    wait = Script("own_two_wait")
+    check = Script("own_two_check")
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_FMUL, None, to_pe(0, 0, 0, 1)),
+        key(0, 0, 0, 1): op_slot(OP_AND, 0xFFFF_0000, to_pe(0, 0, 0, 2, 1), to_pe(0, 0, 0, 3)),
+        key(0, 0, 0, 2): op_slot(OP_FADD, None, to_ext(0, EP_COLLECTOR, 0)),
+        key(0, 0, 0, 3): op_slot(OP_OR, 0, to_ext(0, EP_WINDOW)),
+    }
+    own_program(setup, slots, OWN_TWO_WINDOW)
+    x = [pair(bf16(rng.uniform(-2, 2)), bf16(rng.uniform(-2, 2))) for _ in range(OWN_TWO_WORDS)]
+    y = [fp32(rng.uniform(-4, 4)) for _ in range(OWN_TWO_WORDS)]
+    for index in range(OWN_TWO_WORDS):
+        setup.bank_write(0, OWN_BASE + index, x[index])
+        setup.bank_write(1, OWN_BASE + index, y[index])
+    feeds = {0: (to_pe(0, 0, 0, 0), None, x), 1: (to_pe(0, 0, 0, 2, 0), None, y)}
+    for feeder, (dest_lo, dest_hi, _) in feeds.items():
+        setup.feeder(feeder, OWN_BASE, OWN_TWO_WORDS, dest_lo, dest_hi)
+    setup.collector(0, OWN_COLLECTOR_BASE, 1)
+
+    words = run_iterations(slots, feeds, OWN_TWO_WORDS)
+    own_results(wait, check, OWN_TWO_WORDS, 4 * OWN_TWO_WORDS)
+    for index, value in enumerate(words[0]):
+        check.bank_expect(0, OWN_COLLECTOR_BASE + index, value)
+    return setup, wait, check
+
+
+# A TAGINC loop makes the load addresses: slot 2 adds 4, sends the address to
+# unit 0 and its result to TAGINC slot 1, which returns it to slot 2 with the
+# next tag. The load data is operand B of FADD slot 0, whose A comes from
+# feeder 0. Feeder 1 seeds slot 2 once. The testbench makes loads slow, so A
+# halves, own results and a waiting TAGINC entry meet in the table. The loop
+# runs on past the last word and stops at the window, because no A comes.
+def gen_own_taginc(rng):
+    setup = Script("own_taginc_setup")
+    wait = Script("own_taginc_wait")
+    check = Script("own_taginc_check")
+    load = to_ext(0, EP_MEM0, memory_info(KIND_LOAD, 0))
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_FADD, None, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW)),
+        key(0, 0, 0, 1): op_slot(OP_TAGINC, None, to_pe(0, 0, 0, 2)),
+        key(0, 0, 0, 2): op_slot(OP_ADD, 4, to_pe(0, 0, 0, 1), load),
+    }
+    own_program(setup, slots, OWN_TAGINC_WINDOW)
+    memory = {}
+    for index in range(OWN_TAGINC_WORDS + OWN_TAGINC_WINDOW + 1):
+        address = OWN_LOAD_BASE + 4 * (index + 1)
+        memory[address] = fp32(rng.uniform(-4, 4))
+        setup.mem_poke(address, memory[address])
+    x = [fp32(rng.uniform(-4, 4)) for _ in range(OWN_TAGINC_WORDS)]
+    for index, value in enumerate(x):
+        setup.bank_write(0, OWN_BASE + index, value)
+    setup.bank_write(1, OWN_BASE, OWN_LOAD_BASE)
+    setup.feeder(0, OWN_BASE, OWN_TAGINC_WORDS, to_pe(0, 0, 0, 0, 0))
+    setup.feeder(1, OWN_BASE, 1, to_pe(0, 0, 0, 2))
+    setup.memunit(0, 1, [to_pe(0, 0, 0, 0, 1)])
+    setup.collector(0, OWN_COLLECTOR_BASE, 1)
+
+    own_results(wait, check, OWN_TAGINC_WORDS, None)
+    for index in range(OWN_TAGINC_WORDS):
+        value = fadd(x[index], memory[OWN_LOAD_BASE + 4 * (index + 1)])
+        check.bank_expect(0, OWN_COLLECTOR_BASE + index, value)
+    return setup, wait, check
+
+
+# The one-input case of design review S3. Slot 5 takes A from feeder 0 and B from
+# the one-input slot 6, whose token comes from feeder 1 through four slots in tile
+# (0,1). At W = MT_DEPTH - 1 the A halves hold every entry but one when that token
+# arrives, so it needs the last entry. The case runs before and after a DEST write
+# in flight (number 0 and 1), and needs every entry of the table.
+def gen_own_reserve(rng, number):
+    setup = Script(f"own_reserve{number}_setup")
+    wait = Script(f"own_reserve{number}_wait")
+    check = Script(f"own_reserve{number}_check")
+    slots = {
+        key(0, 0, 0, 5): op_slot(OP_ADD, None, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW)),
+        key(0, 0, 0, 6): op_slot(OP_XOR, rng.getrandbits(32), to_pe(0, 0, 0, 5, 1)),
+    }
+    for step in range(4):
+        following = to_pe(0, 0, 0, 6) if step == 3 else to_pe(0, 1, 0, step + 1)
+        slots[key(0, 1, 0, step)] = op_slot((OP_ADD, OP_XOR)[step % 2], rng.getrandbits(32), following)
+    own_program(setup, slots, MT_DEPTH - 1)
+    setup.memunit(0, 0, [])
+    base = OWN_BASE + 32 * number
+    feeds = {
+        0: (to_pe(0, 0, 0, 5, 0), None, [rng.getrandbits(32) for _ in range(OWN_RESERVE_WORDS)]),
+        1: (to_pe(0, 1, 0, 0), None, [rng.getrandbits(32) for _ in range(OWN_RESERVE_WORDS)]),
+    }
+    for feeder, (dest_lo, dest_hi, data) in feeds.items():
+        for index, value in enumerate(data):
+            setup.bank_write(feeder, base + index, value)
+        setup.feeder(feeder, base, OWN_RESERVE_WORDS, dest_lo, dest_hi)
+    collector_base = OWN_COLLECTOR_BASE + 32 * number
+    setup.collector(0, collector_base, 1)
+
+    words = run_iterations(slots, feeds, OWN_RESERVE_WORDS)
+    own_results(wait, check, OWN_RESERVE_WORDS, 2 * OWN_RESERVE_WORDS)
+    for index, value in enumerate(words[0]):
+        check.bank_expect(0, collector_base + index, value)
+    return setup, wait, check
+
+
+# Four TAGINC entries that W = 1 keeps from firing fill the table of PE 0, and a
+# fifth token for slot 4 arrives right behind the fourth. It must wait until the
+# testbench writes W = 2. Tile (0,1) sends the five tokens from a chain of four
+# slots fed once by feeder 1. Number 0 runs before a DEST write in flight and
+# number 1 after it.
+def gen_own_full(rng, number):
+    setup = Script(f"own_full{number}_setup")
+    wait = Script(f"own_full{number}_wait")
+    check = Script(f"own_full{number}_check")
+    k = rng.getrandbits(32)
+    slots = {key(0, 0, 0, 4): op_slot(OP_XOR, k, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW))}
+    for target in range(4):
+        slots[key(0, 0, 0, target)] = op_slot(OP_TAGINC, None, to_pe(0, 0, 0, 7))
+        following = to_pe(0, 0, 0, 4) if target == 3 else to_pe(0, 1, 0, target + 1)
+        slots[key(0, 1, 0, target)] = op_slot(OP_OR, 0, to_pe(0, 0, 0, target), following)
+    slots[key(0, 0, 0, 7)] = op_slot(OP_NOP)
+    own_program(setup, slots, 1)
+    setup.memunit(0, 0, [])
+    base = OWN_BASE + 40 + number
+    value = rng.getrandbits(32)
+    setup.bank_write(1, base, value)
+    setup.feeder(1, base, 1, to_pe(0, 1, 0, 0))
+    collector_base = OWN_COLLECTOR_BASE + 40 + number
+    setup.collector(0, collector_base, 1)
+
+    own_results(wait, check, 1, 5, 0)
+    check.bank_expect(0, collector_base, value ^ k)
+    return setup, wait, check
+
+
+# Slot 1 is an ADD with A from feeder 0 and B from a load, whose address PE 1
+# sends to unit 0 from the high half of the same word. The testbench holds the
+# read address channel while the A half waits in the table and rewrites the
+# DEST of slot 1 through the _change script, so the one firing is picked after
+# the write. Case a goes from two own destinations to one, case b from one to two.
+OWN_DEST_CASES = {
+    "a": ((to_pe(0, 0, 0, 3), to_pe(0, 0, 0, 4)), (to_pe(0, 0, 0, 3), to_ext(0, EP_COLLECTOR, 0))),
+    "b": ((to_pe(0, 0, 0, 3), to_ext(0, EP_COLLECTOR, 0)), (to_pe(0, 0, 0, 3), to_pe(0, 0, 0, 4))),
+}
+
+
+def gen_own_dest(rng, case):
+    setup = Script(f"own_dest_{case}_setup")
+    change = Script(f"own_dest_{case}_change")
+    wait = Script(f"own_dest_{case}_wait")
+    check = Script(f"own_dest_{case}_check")
+    before, after = OWN_DEST_CASES[case]
+    k = rng.getrandbits(32)
+    slots = {
+        key(0, 0, 0, 1): op_slot(OP_ADD, None, *before),
+        key(0, 0, 0, 3): op_slot(OP_OR, 0, to_ext(0, EP_WINDOW)),
+        key(0, 0, 0, 4): op_slot(OP_XOR, k, to_ext(0, EP_COLLECTOR, 0)),
+        key(0, 0, 1, 0): op_slot(OP_OR, 0, to_ext(0, EP_MEM0, memory_info(KIND_LOAD, 0))),
+    }
+    own_program(setup, slots, 1)
+    address = OWN_LOAD_BASE + 0x100 + (8 if case == "b" else 0)
+    loaded = rng.getrandbits(32)
+    setup.mem_poke(address, loaded)
+    x = rng.getrandbits(32)
+    base = OWN_BASE + 48 + (1 if case == "b" else 0)
+    setup.bank_write(0, base, word64(address, x))
+    setup.feeder(0, base, 1, to_pe(0, 0, 0, 1, 0), to_pe(0, 0, 1, 0))
+    setup.memunit(0, 1, [to_pe(0, 0, 0, 1, 1)])
+    collector_base = OWN_COLLECTOR_BASE + 48 + (1 if case == "b" else 0)
+    setup.collector(0, collector_base, 1)
+    change.write(slot_reg(key(0, 0, 0, 1), 2), dest_word(*after))
+
+    total = (x + loaded) & MASK32
+    own = sum(not dest.ext for dest in after)
+    own_results(wait, check, 1, 1 + own, 1)
+    check.bank_expect(0, collector_base, total ^ k if own == 2 else total)
+    return setup, change, wait, check
+
+
+# Slot 0 sends a stream to the collector until the _change script, written while
+# the stream runs, sends it through a chain of three own slots instead. Both
+# paths give the same word, so every word is checked, and the testbench counts
+# the words that took the chain from FIRES0.
+def gen_own_dest_stream(rng):
+    setup = Script("own_dest_c_setup")
+    change = Script("own_dest_c_change")
+    wait = Script("own_dest_c_wait")
+    check = Script("own_dest_c_check")
+    k = rng.getrandbits(32)
+    slots = {key(0, 0, 0, 0): op_slot(OP_XOR, k, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW))}
+    for step in range(OWN_CHAIN):
+        following = to_ext(0, EP_COLLECTOR, 0) if step == OWN_CHAIN - 1 else to_pe(0, 0, 0, step + 2)
+        slots[key(0, 0, 0, step + 1)] = op_slot(OP_OR, 0, following)
+    own_program(setup, slots, WINDOW_LIMIT)
+    setup.memunit(0, 0, [])
+    x = [rng.getrandbits(32) for _ in range(OWN_STREAM_WORDS)]
+    for index, value in enumerate(x):
+        setup.bank_write(0, OWN_BASE + index, value)
+    setup.feeder(0, OWN_BASE, OWN_STREAM_WORDS, to_pe(0, 0, 0, 0))
+    setup.collector(0, OWN_COLLECTOR_BASE, 1)
+    change.write(slot_reg(key(0, 0, 0, 0), 2), dest_word(to_pe(0, 0, 0, 1), to_ext(0, EP_WINDOW)))
+
+    own_results(wait, check, OWN_STREAM_WORDS, None, 0)
+    for index, value in enumerate(x):
+        check.expect(bank_reg(0, OWN_COLLECTOR_BASE + index, 0), value ^ k)
+    return setup, change, wait, check
+
+
+# A loop with one-input slots only: TAGINC slot 0 feeds slot 1, which adds 4,
+# returns the sum to slot 0 and sends it to unit 0 as a load address. The load
+# data goes to slot 2, which retires the iteration. Feeder 0 seeds slot 1 once.
+# The testbench holds the read address channel at the start, so the loop reaches
+# the end of the window before iteration 0 retires. The loop never ends, and the
+# testbench resets the core after the check.
+def gen_own_loop(window):
+    setup = Script(f"own_loop{window}_setup")
+    check = Script(f"own_loop{window}_check")
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_TAGINC, None, to_pe(0, 0, 0, 1)),
+        key(0, 0, 0, 1): op_slot(OP_ADD, 4, to_pe(0, 0, 0, 0), to_ext(0, EP_MEM0, memory_info(KIND_LOAD, 0))),
+        key(0, 0, 0, 2): op_slot(OP_OR, 0, to_ext(0, EP_WINDOW)),
+    }
+    own_program(setup, slots, window)
+    setup.bank_write(0, OWN_BASE + 56, OWN_LOAD_BASE)
+    setup.feeder(0, OWN_BASE + 56, 1, to_pe(0, 0, 0, 1))
+    setup.memunit(0, 1, [to_pe(0, 0, 0, 2)])
+
+    check.expect(ERRORS, 0)
+    check.expect(STATUS, 0, 0b1000)
+    return setup, check
+
+
+def gen_own(rng):
+    scripts = []
+    scripts += gen_own_two(rng)
+    scripts += gen_own_taginc(rng)
+    for number in (0, 1):
+        scripts += gen_own_reserve(rng, number)
+        scripts += gen_own_full(rng, number)
+    for case in OWN_DEST_CASES:
+        scripts += gen_own_dest(rng, case)
+    scripts += gen_own_dest_stream(rng)
+    for window in (WINDOW_LIMIT - 1, WINDOW_LIMIT):
+        scripts += gen_own_loop(window)
+    return scripts
+
+
 def main():
     rng = random.Random(20240611)
     scripts = []
@@ -2049,6 +2344,7 @@ def main():
     scripts += gen_collector_restart(rng)
     scripts += gen_bypass_fresh(rng)
     scripts += gen_credits_local()
+    scripts += gen_own(rng)
 
     # GENERATION
     # Taken over the content of every script, so a rerun that changes nothing keeps it.
