@@ -3,15 +3,18 @@ const
   IB_DEPTH: 3;                          -- input buffer from the switch
   OQ_DEPTH: 3;                          -- 8 in the design, one more than the pick-to-result cycles
   EX_LATENCY: 2;                        -- pick to output queue, 7 in the design
-  NSLOT: 3;
+  NSLOT: 4;
   NTAG: 16;
-  WMAX: 9;
+  WMAX: 16;
   PAIR_WINDOW: 2;                       -- W x (two-input slots) = MT_DEPTH - 1
   PEER_WINDOW: 3;                       -- one above the program rule, held by the reserved entry
   CHAIN_WINDOW: 9;                      -- MT_DEPTH + OQ_DEPTH + IB_DEPTH
   LOOP_WINDOW: 1;                       -- TAGINC waits for its own iteration to retire
   LOOP_FANOUT_WINDOW: 2;                -- W x (two-input slots) = MT_DEPTH - 1
   FANOUT_WINDOW: 9;                     -- MT_DEPTH + OQ_DEPTH + IB_DEPTH
+  TWO_OWN_WINDOW: 2;                    -- W x (two-input slots) = MT_DEPTH - 1
+  TAGINC_LOAD_WINDOW: 2;                -- W x (two-input slots) = MT_DEPTH - 1
+  WRAP_WINDOW: 16;                      -- one-input slots only
   KEEP_ENTRY: 1;                        -- 1: one entry kept free while own results are pending
   HOLD_ENTRY: 1;                        -- 1: a slot sending both results here holds a second entry
 
@@ -29,9 +32,10 @@ type
   oq_count_t: 0..OQ_DEPTH;
   oq_index_t: 0..OQ_DEPTH-1;
   ex_index_t: 0..EX_LATENCY-1;
-  program_t: enum { PAIR, PAIR_PEER, CHAIN, CHAIN_PEER, LOOP, LOOP_RETIRE_FIRST, LOOP_FANOUT, FANOUT, FANOUT_PEER, FANOUT_PAIR };
+  program_t: enum { PAIR, PAIR_PEER, CHAIN, CHAIN_PEER, LOOP, LOOP_RETIRE_FIRST, LOOP_FANOUT, FANOUT, FANOUT_PEER, FANOUT_PAIR,
+              TWO_OWN, TAGINC_LOAD, LOOP_WRAP };
   kind_t: enum { ONE_INPUT, TWO_INPUT, TAGINC };
-  route_t: enum { NONE, LOCAL, RETIRE, AWAY };
+  route_t: enum { NONE, LOCAL, RETIRE, AWAY, LOAD };
   port_t: enum { SWITCH_PORT, PARTNER_PORT };
 
   token_t: record
@@ -73,11 +77,16 @@ var
   kind: array [slot_t] of kind_t;
   dest: array [slot_t] of array [0..1] of dest_t;
   feed: array [feeder_t] of feed_t;
+  has_loads: boolean;
+  load_slot: slot_t;                    -- load data destination
+  load_operand: operand_t;
 
   -- FEEDERS AND ITERATION WINDOW
   issued: array [feeder_t] of issue_t;  -- next iteration, counted from the oldest
   marked: array [0..WMAX-1] of boolean; -- retire token has arrived
-  away: array [0..WMAX-1] of boolean;   -- switch result has left, FANOUT only
+  away: array [0..WMAX-1] of boolean;   -- switch result has left, FANOUT and TWO_OWN
+  requested: array [0..WMAX-1] of boolean;  -- load address has reached the memory unit
+  returned: array [0..WMAX-1] of boolean;   -- its data has entered the array
   retired_last: boolean;                -- ghost for the liveness check
 
   -- PARTNER PE QUEUE HEAD
@@ -138,7 +147,22 @@ end;
 
 function to_switch(r: route_t): boolean;
 begin
-  return r = RETIRE | r = AWAY;
+  return r = RETIRE | r = AWAY | r = LOAD;
+end;
+
+-- Load data returns in iteration order, so only the oldest load without data can return.
+function next_load(): 0..WMAX;
+begin
+  for i: 0..WMAX-1 do
+    if !returned[i] then
+      if requested[i] then
+        return i;
+      else
+        return WMAX;
+      end;
+    end;
+  end;
+  return WMAX;
 end;
 
 -- The output queue sends the switch destinations of a result, the own queue the others.
@@ -250,7 +274,7 @@ begin
   return ib_count = 0 & mt_count = 0 & !peer_vld & oq_count = 0 & lq_count = 0
          & forall i: ex_index_t do !ex_vld[i] endforall
          & forall f: feeder_t do issued[f] = 0 endforall
-         & forall i: 0..WMAX-1 do !marked[i] & !away[i] endforall;
+         & forall i: 0..WMAX-1 do !marked[i] & !away[i] & !requested[i] & !returned[i] endforall;
 end;
 
 -- PROGRAMS
@@ -271,6 +295,15 @@ end;
 -- the partner PE instead, so fed and returning tokens meet at the bypass port. FANOUT_PAIR
 -- sends the two results of slot 0 to operand A of two-input slot 1 and, through slot 2, to
 -- its operand B, so held entries and half-pairs share the table.
+-- TWO_OWN: slot 0 takes feeder 0 and feeds slot 1, which sends both results back, to
+-- operand B of two-input slot 2 and to slot 3. Slot 2 takes A from feeder 1 and sends to the
+-- switch, and slot 3 retires the iteration.
+-- TAGINC_LOAD: slot 2 sends a load address and its result to TAGINC slot 1, which returns it
+-- to slot 2 with the next tag. Slot 0 adds A from feeder 0 and the load data as B, and
+-- retires the iteration. Feeder 1 starts slot 2 once.
+-- LOOP_WRAP: TAGINC slot 0 feeds slot 1, which sends a load address and returns its result
+-- to slot 0. The load data goes to slot 2, which retires the iteration. Feeder 0 starts
+-- slot 1 once.
 
 procedure set_dest(s: slot_t; d: 0..1; r: route_t; target: slot_t; o: operand_t);
 begin
@@ -286,6 +319,9 @@ begin
   program := p;
   undefine dest;
   undefine feed;
+  has_loads := false;
+  undefine load_slot;
+  undefine load_operand;
   for s: slot_t do
     for d: 0..1 do
       dest[s][d].route := NONE;
@@ -370,6 +406,58 @@ begin
     if p = FANOUT_PEER then
       feed[0].port := PARTNER_PORT;
     end;
+  case TWO_OWN:
+    window := TWO_OWN_WINDOW;
+    kind[0] := ONE_INPUT;
+    kind[1] := ONE_INPUT;
+    kind[2] := TWO_INPUT;
+    kind[3] := ONE_INPUT;
+    set_dest(0, 0, LOCAL, 1, 0);
+    set_dest(1, 0, LOCAL, 2, 1);
+    set_dest(1, 1, LOCAL, 3, 0);
+    set_dest(2, 0, AWAY, 0, 0);
+    set_dest(3, 0, RETIRE, 0, 0);
+    feed[0].enabled := true;
+    feed[0].slot := 0;
+    feed[0].operand := 0;
+    feed[1].enabled := true;
+    feed[1].slot := 2;
+    feed[1].operand := 0;
+  case TAGINC_LOAD:
+    window := TAGINC_LOAD_WINDOW;
+    kind[0] := TWO_INPUT;
+    kind[1] := TAGINC;
+    kind[2] := ONE_INPUT;
+    set_dest(0, 0, RETIRE, 0, 0);
+    set_dest(1, 0, LOCAL, 2, 0);
+    set_dest(2, 0, LOCAL, 1, 0);
+    set_dest(2, 1, LOAD, 0, 0);
+    feed[0].enabled := true;
+    feed[0].slot := 0;
+    feed[0].operand := 0;
+    feed[1].enabled := true;
+    feed[1].once := true;
+    feed[1].slot := 2;
+    feed[1].operand := 0;
+    has_loads := true;
+    load_slot := 0;
+    load_operand := 1;
+  case LOOP_WRAP:
+    window := WRAP_WINDOW;
+    kind[0] := TAGINC;
+    kind[1] := ONE_INPUT;
+    kind[2] := ONE_INPUT;
+    set_dest(0, 0, LOCAL, 1, 0);
+    set_dest(1, 0, LOCAL, 0, 0);
+    set_dest(1, 1, LOAD, 0, 0);
+    set_dest(2, 0, RETIRE, 0, 0);
+    feed[0].enabled := true;
+    feed[0].once := true;
+    feed[0].slot := 1;
+    feed[0].operand := 0;
+    has_loads := true;
+    load_slot := 2;
+    load_operand := 0;
   case LOOP, LOOP_RETIRE_FIRST:
     window := LOOP_WINDOW;
     kind[0] := ONE_INPUT;
@@ -401,6 +489,8 @@ begin
   for i: 0..WMAX-1 do
     marked[i] := false;
     away[i] := false;
+    requested[i] := false;
+    returned[i] := false;
   end;
   retired_last := false;
   peer_vld := false;
@@ -424,18 +514,28 @@ begin
 end;
 end;
 
+function can_push(push: 0..3): boolean;
+begin
+  if push = 2 then
+    return true;
+  elsif push = 3 then
+    return has_loads & ib_count < IB_DEPTH & next_load() < WMAX;
+  end;
+  return feed[push].enabled
+         & (feed[push].once -> issued[push] = 0)
+         & issued[push] < window
+         & (feed[push].port = SWITCH_PORT -> ib_count < IB_DEPTH)
+         & (feed[push].port = PARTNER_PORT -> !peer_vld);
+end;
+
 -- CLOCK
 -- One rule firing is one clock edge. push selects the feeder that delivers a token at this
--- edge (2 for none), and sw_ready is the switch accepting the queue head.
+-- edge (2 for none, 3 for load data from the memory unit through the switch), and sw_ready
+-- is the switch accepting the queue head.
 
-ruleset push: 0..2; sw_ready: boolean do
+ruleset push: 0..3; sw_ready: boolean do
 rule "clock"
-  push = 2
-  | (feed[push].enabled
-     & (feed[push].once -> issued[push] = 0)
-     & issued[push] < window
-     & (feed[push].port = SWITCH_PORT -> ib_count < IB_DEPTH)
-     & (feed[push].port = PARTNER_PORT -> !peer_vld))
+  can_push(push)
 ==>
 var
   free: mt_count_t;
@@ -471,6 +571,7 @@ var
   result: result_t;
   count: 0..MT_DEPTH + 2;
   table: array [0..MT_DEPTH + 1] of entry_t;
+  load: 0..WMAX;
 
   own: boolean;                         -- bypass token is an own result
   drawn: boolean;                       -- it takes a reserved entry or returns one
@@ -484,8 +585,9 @@ begin
   if KEEP_ENTRY = 1 & own_pending() then
     keep := 1;
   end;
-  -- As a collector word would, the switch result of a FANOUT iteration holds its retirement.
-  retire_now := marked[0] & (away[0] | (program != FANOUT & program != FANOUT_PEER));
+  -- As a collector word would, the switch result of a FANOUT or TWO_OWN iteration holds its
+  -- retirement.
+  retire_now := marked[0] & (away[0] | (program != FANOUT & program != FANOUT_PEER & program != TWO_OWN));
 
   -- BYPASS PORT
   -- The own queue head and the partner's take turns. The turn passes on every cycle with a
@@ -663,7 +765,13 @@ begin
   head_taken := false;
   if oq_count > 0 then
     head := head_dest();
-    if head.route = AWAY then
+    if head.route = LOAD then
+      head_taken := sw_ready;
+      if sw_ready then
+        assert !requested[oq[0].tag] "load for a busy reorder-buffer entry";
+        requested[oq[0].tag] := true;
+      end;
+    elsif head.route = AWAY then
       head_taken := sw_ready;
       if sw_ready then
         assert oq[0].tag < window "switch result outside the window";
@@ -790,13 +898,20 @@ begin
     ib_count := ib_count - 1;
   end;
 
-  if push != 2 & feed[push].port = PARTNER_PORT then
+  if push = 3 then
+    load := next_load();
+    ib[ib_count].slot := load_slot;
+    ib[ib_count].operand := load_operand;
+    ib[ib_count].tag := load;
+    ib_count := ib_count + 1;
+    returned[load] := true;
+  elsif push != 2 & feed[push].port = PARTNER_PORT then
     peer_vld := true;
     peer.slot := feed[push].slot;
     peer.operand := feed[push].operand;
     peer.tag := issued[push];
     issued[push] := issued[push] + 1;
-  elsif push != 2 then
+  elsif push = 0 | push = 1 then
     ib[ib_count].slot := feed[push].slot;
     ib[ib_count].operand := feed[push].operand;
     ib[ib_count].tag := issued[push];
@@ -813,9 +928,13 @@ begin
       if i + 1 < WMAX then
         marked[i] := marked[i + 1];
         away[i] := away[i + 1];
+        requested[i] := requested[i + 1];
+        returned[i] := returned[i + 1];
       else
         marked[i] := false;
         away[i] := false;
+        requested[i] := false;
+        returned[i] := false;
       end;
     end;
     for f: feeder_t do
