@@ -383,7 +383,7 @@ model:
 	scripts/run_models.sh
 
 ci-model:
-	python3 -m unittest model.test_anvil_model
+	python3 -m unittest model.test_anvil_model tests.cases.test_gen_cases
 
 ci-bench:
 	signoff run signoff/anvil_tile.toml --only lock,design,bench,coverage --out build/ci/bench_tile

@@ -2028,20 +2028,21 @@ OWN_COLLECTOR_BASE = 160
 OWN_TWO_WORDS = 8
 OWN_TWO_WINDOW = 2
 OWN_TAGINC_WORDS = 12
-OWN_TAGINC_WINDOW = 3
 OWN_LOAD_BASE = 0x400
 OWN_RESERVE_WORDS = 8
 OWN_STREAM_WORDS = 64
 OWN_CHAIN = 3               # own slots behind slot 0 after the DEST write of own_dest_c
 
 
-def own_program(setup, slots, window, units=()):
+# A program past the rule is refused, unless the case says it breaks the rule on purpose.
+def own_program(setup, slots, window, past_rule=False):
     for unit in range(4):
         setup.write(feeder_reg(unit, 1), 0)
         setup.collector(unit, 0, 0)
     setup.program(slots)
     setup.write(tile_reg(OWN_TILE, TILE_CONTROL), 1)
-    assert window * two_input_per_pe(slots) <= MT_DEPTH - 1, "the program breaks the window rule"
+    if not past_rule and window > window_for(slots):
+        sys.exit(f"gen_cases.py: W = {window} breaks the program rule, which allows {window_for(slots)}")
     setup.write(WINDOW, window)
 
 
@@ -2101,19 +2102,25 @@ def gen_own_two(rng):
 # feeder 0. Feeder 1 seeds slot 2 once. The testbench makes loads slow, so A
 # halves, own results and a waiting TAGINC entry meet in the table. The loop
 # runs on past the last word and stops at the window, because no A comes.
+# W is the largest that the program rule allows, which is 3 while the rule
+# counts two-input slots alone.
+def own_taginc_slots():
+    return {
+        key(0, 0, 0, 0): op_slot(OP_FADD, None, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW)),
+        key(0, 0, 0, 1): op_slot(OP_TAGINC, None, to_pe(0, 0, 0, 2)),
+        key(0, 0, 0, 2): op_slot(OP_ADD, 4, to_pe(0, 0, 0, 1), to_ext(0, EP_MEM0, memory_info(KIND_LOAD, 0))),
+    }
+
+
 def gen_own_taginc(rng):
     setup = Script("own_taginc_setup")
     wait = Script("own_taginc_wait")
     check = Script("own_taginc_check")
-    load = to_ext(0, EP_MEM0, memory_info(KIND_LOAD, 0))
-    slots = {
-        key(0, 0, 0, 0): op_slot(OP_FADD, None, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW)),
-        key(0, 0, 0, 1): op_slot(OP_TAGINC, None, to_pe(0, 0, 0, 2)),
-        key(0, 0, 0, 2): op_slot(OP_ADD, 4, to_pe(0, 0, 0, 1), load),
-    }
-    own_program(setup, slots, OWN_TAGINC_WINDOW)
+    slots = own_taginc_slots()
+    window = window_for(slots)
+    own_program(setup, slots, window)
     memory = {}
-    for index in range(OWN_TAGINC_WORDS + OWN_TAGINC_WINDOW + 1):
+    for index in range(OWN_TAGINC_WORDS + window + 1):
         address = OWN_LOAD_BASE + 4 * (index + 1)
         memory[address] = fp32(rng.uniform(-4, 4))
         setup.mem_poke(address, memory[address])
@@ -2172,7 +2179,8 @@ def gen_own_reserve(rng, number):
 
 # Four TAGINC entries that W = 1 keeps from firing fill the table of PE 0, and a
 # fifth token for slot 4 arrives right behind the fourth. It must wait until the
-# testbench writes W = 2. Tile (0,1) sends the five tokens from a chain of four
+# testbench writes W = 2. Four TAGINC slots on one PE may break the program rule,
+# on purpose. Tile (0,1) sends the five tokens from a chain of four
 # slots fed once by feeder 1. Number 0 runs before a DEST write in flight and
 # number 1 after it.
 def gen_own_full(rng, number):
@@ -2186,7 +2194,7 @@ def gen_own_full(rng, number):
         following = to_pe(0, 0, 0, 4) if target == 3 else to_pe(0, 1, 0, target + 1)
         slots[key(0, 1, 0, target)] = op_slot(OP_OR, 0, to_pe(0, 0, 0, target), following)
     slots[key(0, 0, 0, 7)] = op_slot(OP_NOP)
-    own_program(setup, slots, 1)
+    own_program(setup, slots, 1, past_rule=True)
     setup.memunit(0, 0, [])
     base = OWN_BASE + 40 + number
     value = rng.getrandbits(32)
