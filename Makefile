@@ -377,13 +377,16 @@ clean-flow:
 	rm -rf $(STAMPS) $(BUILD)/anvil_tile $(BUILD)/anvil
 
 # VERIFICATION
-.PHONY: ci ci-model ci-bench ci-floorplan ci-early model
+.PHONY: ci ci-model ci-bench ci-cases ci-floorplan ci-early model
 
 model:
 	scripts/run_models.sh
 
 ci-model:
-	python3 -m unittest model.test_anvil_model tests.cases.test_gen_cases
+	python3 -m unittest model.test_anvil_model
+
+ci-cases:
+	python3 -m unittest tests.cases.test_gen_cases
 
 ci-bench:
 	signoff run signoff/anvil_tile.toml --only lock,design,bench,coverage --out build/ci/bench_tile
@@ -397,4 +400,4 @@ ci-early: $(STAMPS)/tile-global-place $(STAMPS)/top-synth
 	signoff run signoff/anvil_tile.toml --early $(CI_DB) --out build/ci/early_tile
 	signoff run signoff/anvil.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/early_top
 
-ci: ci-model ci-bench ci-flow ci-floorplan ci-early
+ci: ci-model ci-bench ci-cases ci-flow ci-floorplan ci-early
