@@ -128,9 +128,13 @@ end;
 -- The new iteration t + 1 must be admitted. Written as ((t - oldest) mod 16) + 1 < W the
 -- test is the same except for a TAGINC whose own iteration has already retired, which it
 -- would block for good.
+-- The bound stops at NTAG - 1, because at NTAG every distance would be below it
 function admitted(t: tag_t): boolean;
 begin
-  return (t + 1) % NTAG < window;
+  if window < NTAG - 1 then
+    return (t + 1) % NTAG < window;
+  end;
+  return (t + 1) % NTAG < NTAG - 1;
 end;
 
 function in_flight(): 0..EX_LATENCY;
