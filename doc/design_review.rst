@@ -196,9 +196,8 @@ made by reading the requirements and the specification.
        a PE with two-input slots, or when switch tokens fill the table around an own chain into
        a two-own slot. Both cases are stated in the specification (section Matching table).
      - RTL assertions (the held count never wraps, a held entry comes only from a two-own pick
-       or allocation, a second own token always finds one) and the matching-table Murphi model
-       with its programs as they stand. The directed run and the Murphi program for this case
-       are not yet in the testbench.
+       or allocation, a second own token always finds one), run ``test=own`` (case
+       ``own_two``) and program ``TWO_OWN`` of the matching-table Murphi model.
    * - O2
      - A TAGINC entry that waits for admission took the entry reserved for one-input tokens. At
        W = 3 with one two-input slot: slot 0 (FADD) takes A = x from feeder 0 and B from a load,
@@ -214,8 +213,9 @@ made by reading the requirements and the specification.
        rule on purpose and completes because its B halves come over the bypass. The RTL was
        not changed, because a TAGINC kept out of the table waits at its queue head instead and
        blocks the own tokens behind it.
-     - The case generator's rule check, which refuses a PE with one two-input and three TAGINC
-       slots. The directed run for this case is not yet in the testbench.
+     - The case generator's rule check and its unit test, run ``test=own`` (case
+       ``own_taginc`` at the W that the rule allows) and program ``TAGINC_LOAD`` of the
+       matching-table Murphi model at that W.
    * - O3
      - DEST written while a firing was in flight. The held entry was decided at allocation,
        the own-queue place at the pick, and the split and the second flag when the result
@@ -225,14 +225,15 @@ made by reading the requirements and the specification.
        into a full table and written nowhere. ``ext`` at the pick and own at the result wrote
        the own queue without a reserved place.
      - breaks function
-     - Fixed in the RTL. The own bits of DEST are read once, at the pick, and travel through
+     - Fixed in the RTL. DEST is read once for each firing, at the pick, and travels through
        execute with the operation, and STEER is taken from the opcode that executes. The
-       own-queue place, the held entry, the split and the second flag all follow these bits.
-       Addresses are still read when the result returns. A destination goes to the own queue
-       only when DEST names the PE at both times, any other goes through the output queue,
-       and a two-own result that sends fewer than two own tokens gives its held entry back.
+       own-queue place, the held entry, the split and the second flag all follow it. A DEST
+       write reaches the slot one cycle after the own bits, because the operand register reads
+       DEST one cycle after the pick. An entry that took a held entry at allocation gives it
+       back at the pick if DEST has changed since, or takes one there.
      - RTL assertions (the held count never wraps, an own result always has its own-queue
-       place). The directed run for this case is not yet in the testbench.
+       place, the own bits of a result match the DEST it carries) and run ``test=own``
+       (cases ``own_dest_a``, ``own_dest_b`` and ``own_dest_c``).
    * - O4
      - At W = 16 the TAGINC rule admitted every new iteration, because ((``t`` + 1 - oldest)
        mod 16) < 16 always holds. A TAGINC loop with a load, and ARREADY held low for 300
@@ -244,8 +245,9 @@ made by reading the requirements and the specification.
        the feeders still admit 16 iterations. A TAGINC that takes a token of the sixteenth fed
        iteration still aliases at W = 16, so such programs keep W at 15 or below (interface
        specification, section Iteration window).
-     - Runs at W = 16 now reach the capped branch of the admission, whose coverage exclusion
-       was removed. The directed run for this case is not yet in the testbench.
+     - Run ``test=own`` (cases ``own_loop15`` and ``own_loop16``) and program ``LOOP_WRAP`` of
+       the matching-table Murphi model. Runs at W = 16 now reach the capped branch of the
+       admission, whose coverage exclusion was removed.
 
 Two further points were noted without being faults. Match and pick at ``MT_DEPTH`` 16 is about
 1.19 ns in RVT at SS, so depths above 8 need LVT on that loop. The reviewers also checked token

@@ -494,9 +494,7 @@ word[1:0]}.
 
 Configuration written while tokens are in flight applies to firings picked after the write.
 Which firing of a slot is the first under new contents is not specified. For a firing picked
-before a DEST write, every token goes to the address that DEST holds when the result leaves
-execute. A token that DEST sent to another PE at the pick and to this one now reaches it
-through the switch.
+before a DEST write sends its results where DEST pointed at that pick.
 
 Operations
 ~~~~~~~~~~

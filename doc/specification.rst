@@ -191,9 +191,9 @@ review, S7). The rules are:
   A token from the switch or the partner takes the held entry when it is allocated, so it
   needs two entries. An own token needs one, and its pick holds the entry that it frees,
   because the kept entry is all that an own token can count on (design review, O1).
-- Which results of a firing return to the PE is read from DEST once, at the pick, and travels
-  with the operation. The own-queue place, the held entry, the split between the two queues
-  and the flag of the second own token all follow that one reading (design review, O3).
+- DEST is read once for each firing, at the pick, and travels with the operation. The
+  own-queue place, the held entry, the split between the two queues and the flag of the second
+  own token all follow that one reading (design review, O3).
 
 Each own token therefore needs one entry, whatever its slot, and finds it without waiting for a
 pick. The token that takes the last free entry gives back its queue place, and the pick that
@@ -228,13 +228,11 @@ pick rule. A pick of a slot with an own destination needs a place in both queues
 result is split between them by the own bits carried from the pick. The bypass port of a table
 takes the own queue and the partner's output queue in round-robin order.
 
-Addresses are read from DEST when the result returns, so a DEST write can reach a firing that
-was picked before it. A destination goes to the own queue only when DEST named the PE both at
-the pick and when the result returns. Any other destination goes to the output queue, which
-always has a place for the result, at the address that DEST then holds. A destination that DEST
-turned to the PE after the pick therefore leaves through the switch's L ports, because the
-bypass reaches only the partner, and a two-own result that sends fewer than two own tokens
-gives its held entry back when it returns.
+The operand register reads the picked slot's DEST one cycle after the pick and carries it
+through execute. A DEST write reaches the slot one cycle after the own bits that the pick
+reads, so both readings see the same DEST, and every result goes where DEST pointed at its
+pick. A result routed back through the switch would not do, because the switch feeds the input
+buffer, whose head may be waiting for the picks that the full output queue holds up.
 
 
 Top

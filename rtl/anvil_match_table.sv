@@ -29,7 +29,6 @@ module anvil_match_table
 
   input  logic [15:0] admit,          // TAGINC from this tag may fire
   input  logic        own_pending,    // an own result is in execute or in the own queue
-  input  logic        held_release,   // a two-own result returns with fewer than two own tokens
   input  logic        issue_space,    // both output queues have a free place
 
   output logic        issue_vld,
@@ -487,7 +486,7 @@ module anvil_match_table
   assign hold_pick = issue_extra && !picked_held;
   assign drop_pick = picked_held && !issue_extra;
   assign reserved_next = reserved_q + COUNT_W'(hold_alloc_byp) + COUNT_W'(hold_alloc_sw) + COUNT_W'(hold_pick) -
-                         COUNT_W'(drop_pick) - COUNT_W'(byp_second && byp_accept) - COUNT_W'(held_release);
+                         COUNT_W'(drop_pick) - COUNT_W'(byp_second && byp_accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -558,7 +557,7 @@ module anvil_match_table
 
   assign reserved_sum = {1'b0, reserved_q} + (COUNT_W + 1)'(hold_alloc_byp) + (COUNT_W + 1)'(hold_alloc_sw) +
                         (COUNT_W + 1)'(hold_pick) - (COUNT_W + 1)'(drop_pick) -
-                        (COUNT_W + 1)'(byp_second && byp_accept) - (COUNT_W + 1)'(held_release);
+                        (COUNT_W + 1)'(byp_second && byp_accept);
 
   held_no_wrap: assert property (@(posedge clk) disable iff (!rst_n)
     reserved_sum <= (COUNT_W + 1)'(MT_DEPTH));

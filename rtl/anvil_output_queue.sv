@@ -1,9 +1,7 @@
 // Result queue of one PE, sending each result to its destinations one token per cycle.
 module anvil_output_queue
   import anvil_pkg::*;
-#(
-  parameter logic PE_INDEX = 1'b0
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -84,9 +82,7 @@ module anvil_output_queue
   assign head_dst = head_first ? head.dest0.dst : head.dest1.dst;
   assign head_ext = head_first ? head.dest0.ext : head.dest1.ext;
   assign head_last = !(head_first && head.dest1.en);
-  // A DEST write can turn a destination to this PE after the pick sent it here. The switch
-  // returns such a token through the L ports, because the bypass reaches only the partner.
-  assign head_local = !head_ext && head_dst[7:4] == {tile_id, !PE_INDEX};
+  assign head_local = !head_ext && head_dst[7:5] == tile_id;
 
   // HANDSHAKE
   // The bypass ready comes from the match decision of the target PE, late in the cycle. Every

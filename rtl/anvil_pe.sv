@@ -60,8 +60,9 @@ module anvil_pe
   logic execute_busy;
   logic queue_busy;
   logic own_pending;
+  logic dest_we_q;
 
-  assign clock_enable = !rst_n || cfg_slot_we || clear_counters || in_vld || in_crd ||
+  assign clock_enable = !rst_n || cfg_slot_we || dest_we_q || clear_counters || in_vld || in_crd ||
                         peer_byp_vld || buffer_vld || table_occupied ||
                         execute_busy || queue_busy || own_pending;
 
@@ -83,6 +84,25 @@ module anvil_pe
   logic [SLOTS-1:0] slot_own1_q;
   logic [SLOTS-1:0] slot_extra;
 
+  // A DEST write reaches the slot one cycle after its own bits. The operand register reads DEST
+  // one cycle after the pick, so it sees the DEST whose own bits the pick used.
+  logic [2:0] dest_slot_q;
+  dest_t      dest_write0_q;
+  dest_t      dest_write1_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      dest_we_q <= 1'b0;
+    end else begin
+      dest_we_q <= cfg_slot_we && cfg_word == 2'd2;
+    end
+    if (cfg_slot_we) begin
+      dest_slot_q <= cfg_slot;
+      dest_write0_q <= '{en: cfg_wdata[9], ext: cfg_wdata[8], dst: cfg_wdata[7:0]};
+      dest_write1_q <= '{en: cfg_wdata[25], ext: cfg_wdata[24], dst: cfg_wdata[23:16]};
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -94,25 +114,29 @@ module anvil_pe
       slot_steer_q <= '0;
       slot_own0_q <= '0;
       slot_own1_q <= '0;
-    end else if (cfg_slot_we) begin
-      case (cfg_word)
-        2'd0: begin
-          slot_q[cfg_slot].opcode <= cfg_wdata[4:0];
-          slot_q[cfg_slot].use_imm <= cfg_wdata[5];
-          slot_two_q[cfg_slot] <= op_two_input(cfg_wdata[4:0], cfg_wdata[5]);
-          slot_nop_q[cfg_slot] <= cfg_wdata[4:0] == OP_NOP;
-          slot_taginc_q[cfg_slot] <= cfg_wdata[4:0] == OP_TAGINC;
-          slot_steer_q[cfg_slot] <= cfg_wdata[4:0] == OP_STEER;
-        end
-        2'd1: slot_q[cfg_slot].imm <= cfg_wdata;
-        2'd2: begin
-          slot_q[cfg_slot].dest0 <= '{en: cfg_wdata[9], ext: cfg_wdata[8], dst: cfg_wdata[7:0]};
-          slot_q[cfg_slot].dest1 <= '{en: cfg_wdata[25], ext: cfg_wdata[24], dst: cfg_wdata[23:16]};
-          slot_own0_q[cfg_slot] <= cfg_wdata[9] && !cfg_wdata[8] && cfg_wdata[7:4] == {tile_id, PE_INDEX};
-          slot_own1_q[cfg_slot] <= cfg_wdata[25] && !cfg_wdata[24] && cfg_wdata[23:20] == {tile_id, PE_INDEX};
-        end
-        default: ;
-      endcase
+    end else begin
+      if (dest_we_q) begin
+        slot_q[dest_slot_q].dest0 <= dest_write0_q;
+        slot_q[dest_slot_q].dest1 <= dest_write1_q;
+      end
+      if (cfg_slot_we) begin
+        case (cfg_word)
+          2'd0: begin
+            slot_q[cfg_slot].opcode <= cfg_wdata[4:0];
+            slot_q[cfg_slot].use_imm <= cfg_wdata[5];
+            slot_two_q[cfg_slot] <= op_two_input(cfg_wdata[4:0], cfg_wdata[5]);
+            slot_nop_q[cfg_slot] <= cfg_wdata[4:0] == OP_NOP;
+            slot_taginc_q[cfg_slot] <= cfg_wdata[4:0] == OP_TAGINC;
+            slot_steer_q[cfg_slot] <= cfg_wdata[4:0] == OP_STEER;
+          end
+          2'd1: slot_q[cfg_slot].imm <= cfg_wdata;
+          2'd2: begin
+            slot_own0_q[cfg_slot] <= cfg_wdata[9] && !cfg_wdata[8] && cfg_wdata[7:4] == {tile_id, PE_INDEX};
+            slot_own1_q[cfg_slot] <= cfg_wdata[25] && !cfg_wdata[24] && cfg_wdata[23:20] == {tile_id, PE_INDEX};
+          end
+          default: ;
+        endcase
+      end
     end
   end
 
@@ -184,7 +208,6 @@ module anvil_pe
   logic        own_space;
   logic        issue_own;
   logic [1:0]  issue_own_dest;
-  logic        held_release;
   logic        self_vld;
   token_t      self_tok;
   logic        self_second;
@@ -221,7 +244,6 @@ module anvil_pe
     .peer_accept  (peer_byp_rdy),
     .admit        (admit_q),
     .own_pending  (own_pending),
-    .held_release (held_release),
     .issue_space  (queue_space && own_space),
     .issue_vld    (issue_vld),
     .issue_own    (issue_own),
@@ -241,11 +263,12 @@ module anvil_pe
   logic        result_vld;
   logic [31:0] result_data;
   logic [3:0]  result_tag;
-  logic [2:0]  result_slot;
-  logic [1:0][SLOTS-1:0] result_slot_select;
   logic        result_pred;
   logic [1:0]  result_own;
   logic        result_steer;
+  dest_t       result_dest0;
+  dest_t       result_dest1;
+  logic [2:0]  op_slot;
 
   // The pick settles late in the cycle, so the operand register's clock gate opens whenever a
   // token waits anywhere that the pick reads, and the register takes a don't-care word when no
@@ -266,11 +289,14 @@ module anvil_pe
     .issue_tag    (issue_tag),
     .issue_slot   (issue_slot),
     .issue_own    (issue_own_dest),
+    .op_slot      (op_slot),
+    .op_dest0     (slot_q[op_slot].dest0),
+    .op_dest1     (slot_q[op_slot].dest1),
     .result_vld   (result_vld),
     .result_data  (result_data),
     .result_tag   (result_tag),
-    .result_slot  (result_slot),
-    .result_slot_select (result_slot_select),
+    .result_dest0 (result_dest0),
+    .result_dest1 (result_dest1),
     .result_pred  (result_pred),
     .result_own   (result_own),
     .result_steer (result_steer),
@@ -278,53 +304,33 @@ module anvil_pe
   );
 
   // OUTPUT QUEUES
-  // Addresses are read from the slot when the result returns. STEER keeps dest0 when its
-  // predicate is set and dest1 otherwise. Each destination is an AND-OR over the slots with its
-  // own one-hot copy of the slot, because a binary index fans out to every mux bit.
+  // DEST travels with the operation from the operand register, so a result goes where DEST
+  // pointed at its pick. STEER keeps dest0 when its predicate is set and dest1 otherwise.
   // Tokens for the own table go to a queue of their own, so that they never wait behind a
   // token for the switch or the partner. The room that the table keeps for them is then never
   // held up by the partner's table.
-  // A destination goes to the own queue only when DEST named this PE both at the pick and now,
-  // because the own-queue place and the held entry were taken at the pick. Any other one goes
-  // to the output queue, which always has a place for the result. A two-own result that then
-  // sends fewer than two own tokens gives its held entry back at once.
-  logic       result_keep0;
-  logic       result_keep1;
-  logic [1:0] result_own_now;
-  logic       result_send0;
-  logic       result_send1;
-  dest_t      result_dest0;
-  dest_t      result_dest1;
-  dest_t      away_dest0;
-  dest_t      away_dest1;
+  logic  result_keep0;
+  logic  result_keep1;
+  logic  result_send0;
+  logic  result_send1;
+  dest_t away_dest0;
+  dest_t away_dest1;
 
   assign result_keep0 = !result_steer || result_pred;
   assign result_keep1 = !result_steer || !result_pred;
-  assign result_own_now[0] = |(result_slot_select[0] & slot_own0_q);
-  assign result_own_now[1] = |(result_slot_select[1] & slot_own1_q);
-  assign result_send0 = result_own[0] && result_own_now[0] && result_keep0;
-  assign result_send1 = result_own[1] && result_own_now[1] && result_keep1;
-  assign held_release = result_vld && result_own == 2'b11 && !result_steer && result_own_now != 2'b11;
+  assign result_send0 = result_own[0] && result_keep0;
+  assign result_send1 = result_own[1] && result_keep1;
 
   always_comb begin
-    result_dest0 = '0;
-    result_dest1 = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      result_dest0 = result_dest0 | ({$bits(dest_t){result_slot_select[0][s]}} & slot_q[s].dest0);
-      result_dest1 = result_dest1 | ({$bits(dest_t){result_slot_select[1][s]}} & slot_q[s].dest1);
-    end
-
     away_dest0 = result_dest0;
     away_dest1 = result_dest1;
-    away_dest0.en = result_dest0.en && result_keep0 && !(result_own[0] && result_own_now[0]);
-    away_dest1.en = result_dest1.en && result_keep1 && !(result_own[1] && result_own_now[1]);
+    away_dest0.en = result_dest0.en && result_keep0 && !result_own[0];
+    away_dest1.en = result_dest1.en && result_keep1 && !result_own[1];
   end
 
   logic byp_out_pe;
 
-  anvil_output_queue #(
-    .PE_INDEX     (PE_INDEX)
-  ) u_output_queue (
+  anvil_output_queue u_output_queue (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -443,6 +449,11 @@ module anvil_pe
 
   bypass_out_to_partner: assert property (@(posedge clk) disable iff (!rst_n)
     !byp_out_vld || byp_out_pe != PE_INDEX);
+
+  own_bits_match_dest: assert property (@(posedge clk) disable iff (!rst_n)
+    !result_vld ||
+    (result_own[0] == (result_dest0.en && !result_dest0.ext && result_dest0.dst[7:4] == {tile_id, PE_INDEX}) &&
+     result_own[1] == (result_dest1.en && !result_dest1.ext && result_dest1.dst[7:4] == {tile_id, PE_INDEX})));
 
   peer_token_is_ours: assert property (@(posedge clk) disable iff (!rst_n)
     !peer_byp_vld || (dst_pe(peer_byp_tok.dst) == PE_INDEX && peer_byp_tok.dst[7:5] == tile_id));

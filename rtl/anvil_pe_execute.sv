@@ -13,11 +13,14 @@ module anvil_pe_execute
   input  logic [3:0]  issue_tag,
   input  logic [2:0]  issue_slot,
   input  logic [1:0]  issue_own,          // dest1, dest0 return to this PE, as read at the pick
+  output logic [2:0]  op_slot,            // slot in the operand register, for the DEST read
+  input  dest_t       op_dest0,           // DEST of op_slot as it was at the pick
+  input  dest_t       op_dest1,
   output logic        result_vld,
   output logic [31:0] result_data,
   output logic [3:0]  result_tag,
-  output logic [2:0]  result_slot,
-  output logic [1:0][SLOTS-1:0] result_slot_select,  // one-hot slot, two copies for the destination lookup
+  output dest_t       result_dest0,
+  output dest_t       result_dest1,
   output logic        result_pred,
   output logic [1:0]  result_own,
   output logic        result_steer,
@@ -88,7 +91,6 @@ module anvil_pe_execute
   logic [31:0] op_a;
   logic [31:0] op_b;
   logic [3:0]  op_tag;
-  logic [2:0]  op_slot;
   logic [1:0]  op_own;
 
   logic [7:0][4:0]  op_amount_q;                // integer shift amount, 4 bits per copy
@@ -332,7 +334,8 @@ module anvil_pe_execute
   logic        e1_ltu;
   logic        e1_pred;
   logic [3:0]  e1_tag;
-  logic [2:0]  e1_slot;
+  dest_t       e1_dest0;
+  dest_t       e1_dest1;
   logic [1:0]  e1_own;
   logic        e1_steer;
   logic [5:0]      e1_int_q;                   // integer result into the X fields, 6 bits per copy
@@ -365,7 +368,8 @@ module anvil_pe_execute
     e1_ltu <= op_code == OP_LTU;
     e1_pred <= op_b != 32'h0;
     e1_tag <= (op_code == OP_TAGINC) ? op_tag + 4'd1 : op_tag;
-    e1_slot <= op_slot;
+    e1_dest0 <= op_dest0;
+    e1_dest1 <= op_dest1;
     e1_own <= op_own;
     e1_steer <= op_code == OP_STEER;
   end
@@ -495,7 +499,8 @@ module anvil_pe_execute
   logic        e2_inf_sign;
   logic        e2_pred;
   logic [3:0]  e2_tag;
-  logic [2:0]  e2_slot;
+  dest_t       e2_dest0;
+  dest_t       e2_dest1;
   logic [1:0]  e2_own;
   logic        e2_steer;
   logic [12:0]     e2_top_q;                   // X normalization, 4 bits per copy, then swap selects
@@ -518,7 +523,8 @@ module anvil_pe_execute
     e2_inf_sign <= e1_inf_sign;
     e2_pred <= e1_pred;
     e2_tag <= e1_tag;
-    e2_slot <= e1_slot;
+    e2_dest0 <= e1_dest0;
+    e2_dest1 <= e1_dest1;
     e2_own <= e1_own;
     e2_steer <= e1_steer;
   end
@@ -619,7 +625,8 @@ module anvil_pe_execute
   logic        e3_inf_sign;
   logic        e3_pred;
   logic [3:0]  e3_tag;
-  logic [2:0]  e3_slot;
+  dest_t       e3_dest0;
+  dest_t       e3_dest1;
   logic [1:0]  e3_own;
   logic        e3_steer;
 
@@ -635,7 +642,8 @@ module anvil_pe_execute
     e3_inf_sign <= e2_inf_sign;
     e3_pred <= e2_pred;
     e3_tag <= e2_tag;
-    e3_slot <= e2_slot;
+    e3_dest0 <= e2_dest0;
+    e3_dest1 <= e2_dest1;
     e3_own <= e2_own;
     e3_steer <= e2_steer;
   end
@@ -668,7 +676,8 @@ module anvil_pe_execute
   logic        e4_inf_sign;
   logic        e4_pred;
   logic [3:0]  e4_tag;
-  logic [2:0]  e4_slot;
+  dest_t       e4_dest0;
+  dest_t       e4_dest1;
   logic [1:0]  e4_own;
   logic        e4_steer;
   logic [8:0][4:0] e4_count_q;                 // normalize shift, 4 bits per copy, exponent
@@ -684,7 +693,8 @@ module anvil_pe_execute
     e4_inf_sign <= e3_inf_sign;
     e4_pred <= e3_pred;
     e4_tag <= e3_tag;
-    e4_slot <= e3_slot;
+    e4_dest0 <= e3_dest0;
+    e4_dest1 <= e3_dest1;
     e4_own <= e3_own;
     e4_steer <= e3_steer;
   end
@@ -756,7 +766,8 @@ module anvil_pe_execute
   logic        e5_inf_sign;
   logic        e5_pred;
   logic [3:0]  e5_tag;
-  logic [2:0]  e5_slot;
+  dest_t       e5_dest0;
+  dest_t       e5_dest1;
   logic [1:0]  e5_own;
   logic        e5_steer;
   logic [5:0]      e5_int_q;                   // result select, 6 bits per copy
@@ -777,7 +788,8 @@ module anvil_pe_execute
     e5_inf_sign <= e4_inf_sign;
     e5_pred <= e4_pred;
     e5_tag <= e4_tag;
-    e5_slot <= e4_slot;
+    e5_dest0 <= e4_dest0;
+    e5_dest1 <= e4_dest1;
     e5_own <= e4_own;
     e5_steer <= e4_steer;
   end
@@ -838,13 +850,13 @@ module anvil_pe_execute
   always_ff @(posedge stage_clk[6]) begin
     result_data <= next_result;
     result_tag <= e5_tag;
-    result_slot <= e5_slot;
+    result_dest0 <= e5_dest0;
+    result_dest1 <= e5_dest1;
     result_pred <= e5_pred;
     result_own <= e5_own;
     result_steer <= e5_steer;
   end
 
-  anvil_exec_copy #(.WIDTH(SLOTS), .COPIES(2)) result_slot_copy (.clk(stage_clk[6]), .d(SLOTS'(1) << e5_slot), .q(result_slot_select));
 
   // ASSERTIONS
   logic [6:0] issue_history;
@@ -859,7 +871,6 @@ module anvil_pe_execute
 
   assert property (@(posedge clk) disable iff (!rst_n) result_vld == issue_history[6]);
   assert property (@(posedge clk) disable iff (!rst_n) !issue_vld || issue_possible);
-  assert property (@(posedge clk) disable iff (!rst_n) !result_vld || (result_slot_select[0] == SLOTS'(1) << result_slot && result_slot_select[1] == result_slot_select[0]));
   assert property (@(posedge clk) disable iff (!rst_n) !(op_vld & is_shift) || (op_reverse_q[0] == (op_code == OP_SHL)));
 
 endmodule
