@@ -493,7 +493,7 @@ word[1:0]}.
      - Writing 1 to [0] clears the counters and the flags of STATUS
 
 Configuration written while tokens are in flight applies to firings picked after the write.
-Which firing of a slot is the first under new contents is not specified. For a firing picked
+Which firing of a slot is the first under new contents is not specified. A firing picked
 before a DEST write sends its results where DEST pointed at that pick.
 
 Operations

@@ -173,8 +173,8 @@ the newest admitted iteration), which together never exceed the unreserved entri
 TAGINC entry is neither a half-pair nor pickable. Without its term in the rule it can take the
 reserved entry, and a half-pair of an admitted iteration then waits at the input-buffer head in
 front of the token that would let the oldest iteration retire (design review, O2). Each PE
-counts the cycles in which a token waited for an entry, and
-STATUS shows a table that stayed full for 1,024 cycles.
+counts the cycles in which a token waited for an entry, and STATUS shows a table that stayed
+full for 1,024 cycles.
 
 Results that return to their own PE (own results) need rules of their own. A PE whose queue
 waits for its own table cannot pick, so it cannot free the entry it waits for. The table and
@@ -231,8 +231,8 @@ takes the own queue and the partner's output queue in round-robin order.
 The operand register reads the picked slot's DEST one cycle after the pick and carries it
 through execute. A DEST write reaches the slot one cycle after the own bits that the pick
 reads, so both readings see the same DEST, and every result goes where DEST pointed at its
-pick. A result routed back through the switch would not do, because the switch feeds the input
-buffer, whose head may be waiting for the picks that the full output queue holds up.
+pick. A result is never sent back to its own PE through the switch, because the switch feeds
+the input buffer, whose head may be waiting for picks that a full output queue holds up.
 
 
 Top
