@@ -195,8 +195,8 @@ made by reading the requirements and the specification.
        result of such a pick can wait when the held entry takes the room of one-input tokens in
        a PE with two-input slots, or when switch tokens fill the table around an own chain into
        a two-own slot. Both cases are stated in the specification (section Matching table).
-     - RTL assertions (the held count never wraps, a held entry comes only from a two-own pick
-       or allocation, a second own token always finds one), run ``test=own`` (case
+     - RTL assertions (the held count never wraps, a held entry taken at a pick comes from a
+       two-own pick, a second own token always finds one), run ``test=own`` (case
        ``own_two``) and program ``TWO_OWN`` of the matching-table Murphi model.
    * - O2
      - A TAGINC entry that waits for admission took the entry reserved for one-input tokens. At
@@ -213,9 +213,10 @@ made by reading the requirements and the specification.
        rule on purpose and completes because its B halves come over the bypass. The RTL was
        not changed, because a TAGINC kept out of the table waits at its queue head instead and
        blocks the own tokens behind it.
-     - The case generator's rule check and its unit test, run ``test=own`` (case
-       ``own_taginc`` at the W that the rule allows) and program ``TAGINC_LOAD`` of the
-       matching-table Murphi model at that W.
+     - The case generator's rule check and its unit test, and run ``test=own`` (case
+       ``own_taginc`` at the W that the rule allows). Program ``TAGINC_LOAD`` of the
+       matching-table Murphi model passes at W = 1, the bound of the rule at its three entries,
+       but it is set to W = 2, past the rule, and deadlocks there. That miss is still open.
    * - O3
      - DEST written while a firing was in flight. The held entry was decided at allocation,
        the own-queue place at the pick, and the split and the second flag when the result
