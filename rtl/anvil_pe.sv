@@ -82,7 +82,14 @@ module anvil_pe
   logic [SLOTS-1:0] slot_steer_q;
   logic [SLOTS-1:0] slot_own0_q;     // dest0 returns to this PE
   logic [SLOTS-1:0] slot_own1_q;
-  logic [SLOTS-1:0] slot_extra;
+  logic [SLOTS-1:0] slot_extra_q;    // both results return to this PE (STEER sends only one)
+
+  // Own destinations of a DEST write
+  logic own0_write;
+  logic own1_write;
+
+  assign own0_write = cfg_wdata[9] && !cfg_wdata[8] && cfg_wdata[7:4] == {tile_id, PE_INDEX};
+  assign own1_write = cfg_wdata[25] && !cfg_wdata[24] && cfg_wdata[23:20] == {tile_id, PE_INDEX};
 
   // A DEST write reaches the slot one cycle after its own bits. The operand register reads DEST
   // one cycle after the pick, so it sees the DEST whose own bits the pick used.
@@ -114,6 +121,7 @@ module anvil_pe
       slot_steer_q <= '0;
       slot_own0_q <= '0;
       slot_own1_q <= '0;
+      slot_extra_q <= '0;
     end else begin
       if (dest_we_q) begin
         slot_q[dest_slot_q].dest0 <= dest_write0_q;
@@ -128,20 +136,19 @@ module anvil_pe
             slot_nop_q[cfg_slot] <= cfg_wdata[4:0] == OP_NOP;
             slot_taginc_q[cfg_slot] <= cfg_wdata[4:0] == OP_TAGINC;
             slot_steer_q[cfg_slot] <= cfg_wdata[4:0] == OP_STEER;
+            slot_extra_q[cfg_slot] <= slot_own0_q[cfg_slot] && slot_own1_q[cfg_slot] && cfg_wdata[4:0] != OP_STEER;
           end
           2'd1: slot_q[cfg_slot].imm <= cfg_wdata;
           2'd2: begin
-            slot_own0_q[cfg_slot] <= cfg_wdata[9] && !cfg_wdata[8] && cfg_wdata[7:4] == {tile_id, PE_INDEX};
-            slot_own1_q[cfg_slot] <= cfg_wdata[25] && !cfg_wdata[24] && cfg_wdata[23:20] == {tile_id, PE_INDEX};
+            slot_own0_q[cfg_slot] <= own0_write;
+            slot_own1_q[cfg_slot] <= own1_write;
+            slot_extra_q[cfg_slot] <= own0_write && own1_write && !slot_steer_q[cfg_slot];
           end
           default: ;
         endcase
       end
     end
   end
-
-  // STEER sends one of its two results, so it never needs a second entry
-  assign slot_extra = slot_own0_q & slot_own1_q & ~slot_steer_q;
 
   slot_t read_slot;
 
@@ -231,7 +238,7 @@ module anvil_pe
     .slot_taginc  (slot_taginc_q),
     .slot_own0    (slot_own0_q),
     .slot_own1    (slot_own1_q),
-    .slot_extra   (slot_extra),
+    .slot_extra   (slot_extra_q),
     .sw_vld       (buffer_vld),
     .sw_tok       (buffer_tok),
     .sw_accept    (buffer_pop),
