@@ -60,8 +60,9 @@ module anvil_pe
   logic execute_busy;
   logic queue_busy;
   logic own_pending;
+  logic dest_we_q;
 
-  assign clock_enable = !rst_n || cfg_slot_we || clear_counters || in_vld || in_crd ||
+  assign clock_enable = !rst_n || cfg_slot_we || dest_we_q || clear_counters || in_vld || in_crd ||
                         peer_byp_vld || buffer_vld || table_occupied ||
                         execute_busy || queue_busy || own_pending;
 
@@ -81,8 +82,33 @@ module anvil_pe
   logic [SLOTS-1:0] slot_steer_q;
   logic [SLOTS-1:0] slot_own0_q;     // dest0 returns to this PE
   logic [SLOTS-1:0] slot_own1_q;
-  logic [SLOTS-1:0] slot_own;
-  logic [SLOTS-1:0] slot_extra;
+  logic [SLOTS-1:0] slot_extra_q;    // both results return to this PE (STEER sends only one)
+
+  // Own destinations of a DEST write
+  logic own0_write;
+  logic own1_write;
+
+  assign own0_write = cfg_wdata[9] && !cfg_wdata[8] && cfg_wdata[7:4] == {tile_id, PE_INDEX};
+  assign own1_write = cfg_wdata[25] && !cfg_wdata[24] && cfg_wdata[23:20] == {tile_id, PE_INDEX};
+
+  // A DEST write reaches the slot one cycle after its own bits. The operand register reads DEST
+  // one cycle after the pick, so it sees the DEST whose own bits the pick used.
+  logic [2:0] dest_slot_q;
+  dest_t      dest_write0_q;
+  dest_t      dest_write1_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      dest_we_q <= 1'b0;
+    end else begin
+      dest_we_q <= cfg_slot_we && cfg_word == 2'd2;
+    end
+    if (cfg_slot_we) begin
+      dest_slot_q <= cfg_slot;
+      dest_write0_q <= '{en: cfg_wdata[9], ext: cfg_wdata[8], dst: cfg_wdata[7:0]};
+      dest_write1_q <= '{en: cfg_wdata[25], ext: cfg_wdata[24], dst: cfg_wdata[23:16]};
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -95,31 +121,34 @@ module anvil_pe
       slot_steer_q <= '0;
       slot_own0_q <= '0;
       slot_own1_q <= '0;
-    end else if (cfg_slot_we) begin
-      case (cfg_word)
-        2'd0: begin
-          slot_q[cfg_slot].opcode <= cfg_wdata[4:0];
-          slot_q[cfg_slot].use_imm <= cfg_wdata[5];
-          slot_two_q[cfg_slot] <= op_two_input(cfg_wdata[4:0], cfg_wdata[5]);
-          slot_nop_q[cfg_slot] <= cfg_wdata[4:0] == OP_NOP;
-          slot_taginc_q[cfg_slot] <= cfg_wdata[4:0] == OP_TAGINC;
-          slot_steer_q[cfg_slot] <= cfg_wdata[4:0] == OP_STEER;
-        end
-        2'd1: slot_q[cfg_slot].imm <= cfg_wdata;
-        2'd2: begin
-          slot_q[cfg_slot].dest0 <= '{en: cfg_wdata[9], ext: cfg_wdata[8], dst: cfg_wdata[7:0]};
-          slot_q[cfg_slot].dest1 <= '{en: cfg_wdata[25], ext: cfg_wdata[24], dst: cfg_wdata[23:16]};
-          slot_own0_q[cfg_slot] <= cfg_wdata[9] && !cfg_wdata[8] && cfg_wdata[7:4] == {tile_id, PE_INDEX};
-          slot_own1_q[cfg_slot] <= cfg_wdata[25] && !cfg_wdata[24] && cfg_wdata[23:20] == {tile_id, PE_INDEX};
-        end
-        default: ;
-      endcase
+      slot_extra_q <= '0;
+    end else begin
+      if (dest_we_q) begin
+        slot_q[dest_slot_q].dest0 <= dest_write0_q;
+        slot_q[dest_slot_q].dest1 <= dest_write1_q;
+      end
+      if (cfg_slot_we) begin
+        case (cfg_word)
+          2'd0: begin
+            slot_q[cfg_slot].opcode <= cfg_wdata[4:0];
+            slot_q[cfg_slot].use_imm <= cfg_wdata[5];
+            slot_two_q[cfg_slot] <= op_two_input(cfg_wdata[4:0], cfg_wdata[5]);
+            slot_nop_q[cfg_slot] <= cfg_wdata[4:0] == OP_NOP;
+            slot_taginc_q[cfg_slot] <= cfg_wdata[4:0] == OP_TAGINC;
+            slot_steer_q[cfg_slot] <= cfg_wdata[4:0] == OP_STEER;
+            slot_extra_q[cfg_slot] <= slot_own0_q[cfg_slot] && slot_own1_q[cfg_slot] && cfg_wdata[4:0] != OP_STEER;
+          end
+          2'd1: slot_q[cfg_slot].imm <= cfg_wdata;
+          2'd2: begin
+            slot_own0_q[cfg_slot] <= own0_write;
+            slot_own1_q[cfg_slot] <= own1_write;
+            slot_extra_q[cfg_slot] <= own0_write && own1_write && !slot_steer_q[cfg_slot];
+          end
+          default: ;
+        endcase
+      end
     end
   end
-
-  // STEER sends one of its two results, so it never needs a second entry
-  assign slot_own = slot_own0_q | slot_own1_q;
-  assign slot_extra = slot_own0_q & slot_own1_q & ~slot_steer_q;
 
   slot_t read_slot;
 
@@ -152,7 +181,8 @@ module anvil_pe
 
   // ITERATION ADMISSION
   // Registered on the free-running clock, so it is current when the root gate opens. The pick
-  // sees the window one cycle late.
+  // sees the window one cycle late. A TAGINC is admitted only while the new iteration is fewer
+  // than 15 ahead of the oldest, because at 16 the 4-bit distance wraps and admits every tag.
   logic [15:0] admit_q;
   logic [15:0] admit_next;
   logic [4:0]  window;
@@ -160,8 +190,8 @@ module anvil_pe
   always_comb begin
     if (iter_window == 5'd0) begin
       window = 5'd1;
-    end else if (iter_window > 5'd16) begin
-      window = 5'd16;
+    end else if (iter_window > 5'd15) begin
+      window = 5'd15;
     end else begin
       window = iter_window;
     end
@@ -184,6 +214,7 @@ module anvil_pe
   logic        queue_space;
   logic        own_space;
   logic        issue_own;
+  logic [1:0]  issue_own_dest;
   logic        self_vld;
   token_t      self_tok;
   logic        self_second;
@@ -205,8 +236,9 @@ module anvil_pe
     .slot_two     (slot_two_q),
     .slot_nop     (slot_nop_q),
     .slot_taginc  (slot_taginc_q),
-    .slot_own     (slot_own),
-    .slot_extra   (slot_extra),
+    .slot_own0    (slot_own0_q),
+    .slot_own1    (slot_own1_q),
+    .slot_extra   (slot_extra_q),
     .sw_vld       (buffer_vld),
     .sw_tok       (buffer_tok),
     .sw_accept    (buffer_pop),
@@ -222,6 +254,7 @@ module anvil_pe
     .issue_space  (queue_space && own_space),
     .issue_vld    (issue_vld),
     .issue_own    (issue_own),
+    .issue_own_dest (issue_own_dest),
     .issue_opcode (issue_opcode),
     .issue_a      (issue_a),
     .issue_b      (issue_b),
@@ -237,9 +270,12 @@ module anvil_pe
   logic        result_vld;
   logic [31:0] result_data;
   logic [3:0]  result_tag;
-  logic [2:0]  result_slot;
-  logic [1:0][SLOTS-1:0] result_slot_select;
   logic        result_pred;
+  logic [1:0]  result_own;
+  logic        result_steer;
+  dest_t       result_dest0;
+  dest_t       result_dest1;
+  logic [2:0]  op_slot;
 
   // The pick settles late in the cycle, so the operand register's clock gate opens whenever a
   // token waits anywhere that the pick reads, and the register takes a don't-care word when no
@@ -259,50 +295,44 @@ module anvil_pe
     .issue_b      (issue_b),
     .issue_tag    (issue_tag),
     .issue_slot   (issue_slot),
+    .issue_own    (issue_own_dest),
+    .op_slot      (op_slot),
+    .op_dest0     (slot_q[op_slot].dest0),
+    .op_dest1     (slot_q[op_slot].dest1),
     .result_vld   (result_vld),
     .result_data  (result_data),
     .result_tag   (result_tag),
-    .result_slot  (result_slot),
-    .result_slot_select (result_slot_select),
+    .result_dest0 (result_dest0),
+    .result_dest1 (result_dest1),
     .result_pred  (result_pred),
+    .result_own   (result_own),
+    .result_steer (result_steer),
     .busy         (execute_busy)
   );
 
   // OUTPUT QUEUES
-  // Destinations are read from the slot when the result returns. STEER keeps dest0 when its
-  // predicate is set and dest1 otherwise. Each destination is an AND-OR over the slots with its
-  // own one-hot copy of the slot, because a binary index fans out to every mux bit.
+  // DEST travels with the operation from the operand register, so a result goes where DEST
+  // pointed at its pick. STEER keeps dest0 when its predicate is set and dest1 otherwise.
   // Tokens for the own table go to a queue of their own, so that they never wait behind a
   // token for the switch or the partner. The room that the table keeps for them is then never
   // held up by the partner's table.
-  logic  result_steer;
-  logic  result_own0;
-  logic  result_own1;
-  dest_t result_dest0;
-  dest_t result_dest1;
+  logic  result_keep0;
+  logic  result_keep1;
+  logic  result_send0;
+  logic  result_send1;
   dest_t away_dest0;
   dest_t away_dest1;
 
-  assign result_steer = slot_q[result_slot].opcode == OP_STEER;
-  assign result_own0 = |(result_slot_select[0] & slot_own0_q);
-  assign result_own1 = |(result_slot_select[1] & slot_own1_q);
+  assign result_keep0 = !result_steer || result_pred;
+  assign result_keep1 = !result_steer || !result_pred;
+  assign result_send0 = result_own[0] && result_keep0;
+  assign result_send1 = result_own[1] && result_keep1;
 
   always_comb begin
-    result_dest0 = '0;
-    result_dest1 = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      result_dest0 = result_dest0 | ({$bits(dest_t){result_slot_select[0][s]}} & slot_q[s].dest0);
-      result_dest1 = result_dest1 | ({$bits(dest_t){result_slot_select[1][s]}} & slot_q[s].dest1);
-    end
-    if (result_steer) begin
-      result_dest0.en = result_dest0.en && result_pred;
-      result_dest1.en = result_dest1.en && !result_pred;
-    end
-
     away_dest0 = result_dest0;
     away_dest1 = result_dest1;
-    away_dest0.en = result_dest0.en && !result_own0;
-    away_dest1.en = result_dest1.en && !result_own1;
+    away_dest0.en = result_dest0.en && result_keep0 && !result_own[0];
+    away_dest1.en = result_dest1.en && result_keep1 && !result_own[1];
   end
 
   logic byp_out_pe;
@@ -336,12 +366,12 @@ module anvil_pe
     .test_mode    (test_mode),
     .reserve      (issue_own),
     .space        (own_space),
-    .result_vld   (result_vld && (result_own0 || result_own1)),
+    .result_vld   (result_vld && result_own != 2'b00),
     .result_data  (result_data),
     .result_tag   (result_tag),
-    .result_send0 (result_dest0.en && result_own0),
+    .result_send0 (result_send0),
     .result_dst0  (result_dest0.dst),
-    .result_send1 (result_dest1.en && result_own1),
+    .result_send1 (result_send1),
     .result_dst1  (result_dest1.dst),
     .out_vld      (self_vld),
     .out_tok      (self_tok),
@@ -426,6 +456,11 @@ module anvil_pe
 
   bypass_out_to_partner: assert property (@(posedge clk) disable iff (!rst_n)
     !byp_out_vld || byp_out_pe != PE_INDEX);
+
+  own_bits_match_dest: assert property (@(posedge clk) disable iff (!rst_n)
+    !result_vld ||
+    (result_own[0] == (result_dest0.en && !result_dest0.ext && result_dest0.dst[7:4] == {tile_id, PE_INDEX}) &&
+     result_own[1] == (result_dest1.en && !result_dest1.ext && result_dest1.dst[7:4] == {tile_id, PE_INDEX})));
 
   peer_token_is_ours: assert property (@(posedge clk) disable iff (!rst_n)
     !peer_byp_vld || (dst_pe(peer_byp_tok.dst) == PE_INDEX && peer_byp_tok.dst[7:5] == tile_id));
