@@ -15,6 +15,7 @@ const
   TWO_OWN_WINDOW: 2;                    -- W x (two-input slots) = MT_DEPTH - 1
   TAGINC_LOAD_WINDOW: 2;                -- W x (two-input slots) = MT_DEPTH - 1
   WRAP_WINDOW: 16;                      -- one-input slots only
+  DEST_WINDOW: 2;
   KEEP_ENTRY: 1;                        -- 1: one entry kept free while own results are pending
   HOLD_ENTRY: 1;                        -- 1: a slot sending both results here holds a second entry
 
@@ -33,7 +34,7 @@ type
   oq_index_t: 0..OQ_DEPTH-1;
   ex_index_t: 0..EX_LATENCY-1;
   program_t: enum { PAIR, PAIR_PEER, CHAIN, CHAIN_PEER, LOOP, LOOP_RETIRE_FIRST, LOOP_FANOUT, FANOUT, FANOUT_PEER, FANOUT_PAIR,
-              TWO_OWN, TAGINC_LOAD, LOOP_WRAP };
+              TWO_OWN, TAGINC_LOAD, LOOP_WRAP, DEST_ADD, DEST_DROP };
   kind_t: enum { ONE_INPUT, TWO_INPUT, TAGINC };
   route_t: enum { NONE, LOCAL, RETIRE, AWAY, LOAD };
   port_t: enum { SWITCH_PORT, PARTNER_PORT };
@@ -78,6 +79,7 @@ var
   dest: array [slot_t] of array [0..1] of dest_t;
   feed: array [feeder_t] of feed_t;
   has_loads: boolean;
+  rewritten: boolean;                   -- the one DEST write has been made
   load_slot: slot_t;                    -- load data destination
   load_operand: operand_t;
 
@@ -110,11 +112,13 @@ var
   -- OUTPUT QUEUE
   oq: array [oq_index_t] of result_t;
   oq_count: oq_count_t;
+  oq_dest: array [oq_index_t] of array [0..1] of dest_t;  -- DEST as the result entered
   head_sent0: boolean;                  -- dest0 of the head has left
 
   -- OWN QUEUE, results for this PE's own table
   lq: array [oq_index_t] of result_t;
   lq_count: oq_count_t;
+  lq_dest: array [oq_index_t] of array [0..1] of dest_t;
   lq_sent0: boolean;
 
 -- HELPERS
@@ -168,25 +172,25 @@ end;
 -- The output queue sends the switch destinations of a result, the own queue the others.
 function head_dest(): dest_t;
 begin
-  if to_switch(dest[oq[0].slot][0].route) & !head_sent0 then
-    return dest[oq[0].slot][0];
+  if to_switch(oq_dest[0][0].route) & !head_sent0 then
+    return oq_dest[0][0];
   else
-    return dest[oq[0].slot][1];
+    return oq_dest[0][1];
   end;
 end;
 
 function own_head_dest(): dest_t;
 begin
-  if dest[lq[0].slot][0].route = LOCAL & !lq_sent0 then
-    return dest[lq[0].slot][0];
+  if lq_dest[0][0].route = LOCAL & !lq_sent0 then
+    return lq_dest[0][0];
   else
-    return dest[lq[0].slot][1];
+    return lq_dest[0][1];
   end;
 end;
 
 function own_head_last(): boolean;
 begin
-  return lq_sent0 | dest[lq[0].slot][0].route != LOCAL | dest[lq[0].slot][1].route != LOCAL;
+  return lq_sent0 | lq_dest[0][0].route != LOCAL | lq_dest[0][1].route != LOCAL;
 end;
 
 function has_away(s: slot_t): boolean;
@@ -240,7 +244,7 @@ end;
 
 function head_last(): boolean;
 begin
-  return head_sent0 | !to_switch(dest[oq[0].slot][0].route) | !to_switch(dest[oq[0].slot][1].route);
+  return head_sent0 | !to_switch(oq_dest[0][0].route) | !to_switch(oq_dest[0][1].route);
 end;
 
 function find(s: slot_t; t: tag_t): 0..MT_DEPTH;
@@ -304,6 +308,9 @@ end;
 -- LOOP_WRAP: TAGINC slot 0 feeds slot 1, which sends a load address and returns its result
 -- to slot 0. The load data goes to slot 2, which retires the iteration. Feeder 0 starts
 -- slot 1 once.
+-- DEST_ADD: slot 0 takes feeder 0 and sends to slot 1, which retires the iteration, and to the
+-- switch. At any time one DEST write turns the switch destination to slot 2, which sends to
+-- the switch. DEST_DROP starts with both destinations here and writes the switch one back.
 
 procedure set_dest(s: slot_t; d: 0..1; r: route_t; target: slot_t; o: operand_t);
 begin
@@ -311,6 +318,9 @@ begin
   if r = LOCAL then
     dest[s][d].slot := target;
     dest[s][d].operand := o;
+  else
+    undefine dest[s][d].slot;
+    undefine dest[s][d].operand;
   end;
 end;
 
@@ -458,6 +468,22 @@ begin
     has_loads := true;
     load_slot := 2;
     load_operand := 0;
+  case DEST_ADD, DEST_DROP:
+    window := DEST_WINDOW;
+    kind[0] := ONE_INPUT;
+    kind[1] := ONE_INPUT;
+    kind[2] := ONE_INPUT;
+    set_dest(0, 0, LOCAL, 1, 0);
+    if p = DEST_ADD then
+      set_dest(0, 1, AWAY, 0, 0);
+    else
+      set_dest(0, 1, LOCAL, 2, 0);
+    end;
+    set_dest(1, 0, RETIRE, 0, 0);
+    set_dest(2, 0, AWAY, 0, 0);
+    feed[0].enabled := true;
+    feed[0].slot := 0;
+    feed[0].operand := 0;
   case LOOP, LOOP_RETIRE_FIRST:
     window := LOOP_WINDOW;
     kind[0] := ONE_INPUT;
@@ -493,6 +519,7 @@ begin
     returned[i] := false;
   end;
   retired_last := false;
+  rewritten := false;
   peer_vld := false;
   undefine peer;
   prefer_peer := false;
@@ -506,9 +533,11 @@ begin
   end;
   undefine ex;
   undefine oq;
+  undefine oq_dest;
   oq_count := 0;
   head_sent0 := false;
   undefine lq;
+  undefine lq_dest;
   lq_count := 0;
   lq_sent0 := false;
 end;
@@ -585,9 +614,10 @@ begin
   if KEEP_ENTRY = 1 & own_pending() then
     keep := 1;
   end;
-  -- As a collector word would, the switch result of a FANOUT or TWO_OWN iteration holds its
-  -- retirement.
-  retire_now := marked[0] & (away[0] | (program != FANOUT & program != FANOUT_PEER & program != TWO_OWN));
+  -- As a collector word would, the switch result of a FANOUT, TWO_OWN or DEST iteration holds
+  -- its retirement.
+  retire_now := marked[0] & (away[0] | (program != FANOUT & program != FANOUT_PEER & program != TWO_OWN
+                                         & program != DEST_ADD & program != DEST_DROP));
 
   -- BYPASS PORT
   -- The own queue head and the partner's take turns. The turn passes on every cycle with a
@@ -619,7 +649,7 @@ begin
   -- The second own token of a two-own result takes the entry held for it. Other own tokens
   -- may take the last free entry.
   own := byp_vld & !take_peer;
-  drawn := own & HOLD_ENTRY = 1 & lq_sent0 & own_count(lq[0].slot) = 2;
+  drawn := own & HOLD_ENTRY = 1 & lq_sent0 & lq_dest[0][0].route = LOCAL & lq_dest[0][1].route = LOCAL;
   byp_hit := MT_DEPTH;
   byp_merge := false;
   byp_alloc := false;
@@ -752,9 +782,11 @@ begin
       for i: oq_index_t do
         if i + 1 < lq_count then
           lq[i] := lq[i + 1];
+          lq_dest[i] := lq_dest[i + 1];
         end;
       end;
       undefine lq[lq_count - 1];
+      undefine lq_dest[lq_count - 1];
       lq_count := lq_count - 1;
       lq_sent0 := false;
     else
@@ -793,9 +825,11 @@ begin
       for i: oq_index_t do
         if i + 1 < oq_count then
           oq[i] := oq[i + 1];
+          oq_dest[i] := oq_dest[i + 1];
         end;
       end;
       undefine oq[oq_count - 1];
+      undefine oq_dest[oq_count - 1];
       oq_count := oq_count - 1;
       head_sent0 := false;
     else
@@ -823,11 +857,13 @@ begin
   if result_out & has_away(result.slot) then
     assert oq_count < OQ_DEPTH "output queue overflow";
     oq[oq_count] := result;
+    oq_dest[oq_count] := dest[result.slot];
     oq_count := oq_count + 1;
   end;
   if result_out & own_count(result.slot) > 0 then
     assert lq_count < OQ_DEPTH "own queue overflow";
     lq[lq_count] := result;
+    lq_dest[lq_count] := dest[result.slot];
     lq_count := lq_count + 1;
   end;
 
@@ -972,7 +1008,53 @@ begin
 end;
 end;
 
+-- CONFIGURATION
+-- A DEST write applies to firings picked after it, so it may fall between the allocation,
+-- the pick and the result of any firing in flight.
+
+rule "DEST write"
+  !rewritten & (program = DEST_ADD | program = DEST_DROP)
+==>
+begin
+  rewritten := true;
+  if program = DEST_ADD then
+    set_dest(0, 1, LOCAL, 2, 0);
+  else
+    set_dest(0, 1, AWAY, 0, 0);
+  end;
+end;
+
+-- Operations of slots with two own destinations, from allocation until their second token
+-- has reached the table
+function held_owed(): 0..MT_DEPTH + EX_LATENCY + OQ_DEPTH;
+var
+  n: 0..MT_DEPTH + EX_LATENCY + OQ_DEPTH;
+begin
+  n := 0;
+  for i: mt_index_t do
+    if i < mt_count then
+      n := n + extra(mt[i].slot);
+    end;
+  end;
+  for i: ex_index_t do
+    if ex_vld[i] then
+      n := n + extra(ex[i].slot);
+    end;
+  end;
+  for i: oq_index_t do
+    if i < lq_count & HOLD_ENTRY = 1 then
+      if lq_dest[i][0].route = LOCAL & lq_dest[i][1].route = LOCAL then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 -- PROPERTIES
+
+invariant "every held entry belongs to an operation"
+  reserved = held_owed();
 
 invariant "one entry per slot and tag"
   forall i: mt_index_t do forall j: mt_index_t do
