@@ -2018,10 +2018,12 @@ def gen_memory_errors(rng):
 
 
 # OWN-RESULT QUEUE
-# Every case below runs on PE 0 of tile (0,0) from a core reset, so each setup
-# writes only what its program needs. The testbench splits each check in two:
-# the _wait script holds the bounded polls, and the _check script runs only
-# when they pass, so a case that stops costs one error.
+# The cases run on PE 0 of tile (0,0), in groups that the testbench starts from a
+# core reset. Every setup stops the feeders and collectors that it does not use,
+# because later cases of a group follow a case without a reset between them.
+# Each check is split in two: the _wait script holds the bounded polls, and the
+# testbench runs the _check script only when they pass, so a case that stops
+# costs one error.
 OWN_TILE = 0
 OWN_BASE = 64               # feeder words
 OWN_COLLECTOR_BASE = 160
