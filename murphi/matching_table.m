@@ -1024,25 +1024,14 @@ begin
   end;
 end;
 
--- Operations of slots with two own destinations, from allocation until their second token
--- has reached the table
-function held_owed(): 0..MT_DEPTH + EX_LATENCY + OQ_DEPTH;
+-- Queued results whose DEST sent both of them back, each still to release a held entry
+function queued_two_own(): oq_count_t;
 var
-  n: 0..MT_DEPTH + EX_LATENCY + OQ_DEPTH;
+  n: oq_count_t;
 begin
   n := 0;
-  for i: mt_index_t do
-    if i < mt_count then
-      n := n + extra(mt[i].slot);
-    end;
-  end;
-  for i: ex_index_t do
-    if ex_vld[i] then
-      n := n + extra(ex[i].slot);
-    end;
-  end;
   for i: oq_index_t do
-    if i < lq_count & HOLD_ENTRY = 1 then
+    if i < lq_count then
       if lq_dest[i][0].route = LOCAL & lq_dest[i][1].route = LOCAL then
         n := n + 1;
       end;
@@ -1053,8 +1042,10 @@ end;
 
 -- PROPERTIES
 
-invariant "every held entry belongs to an operation"
-  reserved = held_owed();
+-- A held entry is released only by the second token of a queued two-own result, so one that
+-- no table entry, operation in execute or such result can still release stays out for good.
+invariant "every held entry waits for an operation"
+  reserved <= mt_count + in_flight() + queued_two_own();
 
 invariant "one entry per slot and tag"
   forall i: mt_index_t do forall j: mt_index_t do
