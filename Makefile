@@ -377,7 +377,7 @@ clean-flow:
 	rm -rf $(STAMPS) $(BUILD)/anvil_tile $(BUILD)/anvil
 
 # VERIFICATION
-.PHONY: ci ci-model ci-bench ci-floorplan ci-early model
+.PHONY: ci ci-model ci-bench ci-bench-tile ci-bench-top ci-floorplan ci-early model
 
 model:
 	scripts/run_models.sh
@@ -385,16 +385,28 @@ model:
 ci-model:
 	python3 -m unittest model.test_anvil_model
 
-ci-bench:
-	signoff run signoff/anvil_tile.toml --only lock,design,bench,coverage --out build/ci/bench_tile
-	signoff run signoff/anvil.toml --only lock,design,bench,coverage --out build/ci/bench_top
+# Each level's bench, coverage and mutants run in one sign-off call on four cores.
+# make ci runs the two levels side by side with the tile's flow beside them, because
+# the top's mutants alone take most of CI's time.
+CI_SIGNOFF_CORES := 4
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
+
+ci-bench: ci-bench-tile ci-bench-top
+
+ci-bench-tile:
+	signoff run signoff/anvil_tile.toml --only $(CI_BENCH_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/bench_tile
+
+ci-bench-top:
+	signoff run signoff/anvil.toml --only $(CI_BENCH_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/bench_top
 
 ci-floorplan: $(STAMPS)/tile-global-place
 	CHECK_LEVEL=anvil_tile CHECK_DB=$(CI_DB) $(OPENROAD) -exit -threads 4 scripts/flow/check_floorplan.tcl
 
 # The top is held to its constraints on its synthesized netlist, which needs the tile's views.
 ci-early: $(STAMPS)/tile-global-place $(STAMPS)/top-synth
-	signoff run signoff/anvil_tile.toml --early $(CI_DB) --out build/ci/early_tile
-	signoff run signoff/anvil.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/early_top
+	signoff run signoff/anvil_tile.toml --early $(CI_DB) -j $(CI_SIGNOFF_CORES) --out build/ci/early_tile
+	signoff run signoff/anvil.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_SIGNOFF_CORES) --out build/ci/early_top
 
-ci: ci-model ci-bench ci-flow ci-floorplan ci-early
+# Three jobs at a time: the two sign-off calls and the tile's flow with its checks.
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-model ci-bench-tile ci-bench-top ci-flow ci-floorplan ci-early
