@@ -309,6 +309,11 @@ dst = LOAD_DEST of its sequence number. Load data tokens leave in program order.
 finishes with its write response. A unit keeps at most eight loads in flight. An iteration
 counts as finished for the window only when every operation of it has finished, in order.
 
+Load data enters the array at the south input of the row-0 tile in the column of its
+destination, where it shares the link with that column's feeder. The edge port grants the
+feeder, unit 0 and unit 1 in turn, starting after the last source granted. A source whose
+token waits therefore loses at most two grants to the other sources before it is granted.
+
 When a run starts with transactions outstanding, an address already presented stays valid
 until it is accepted, as AXI requires. Responses to earlier requests are counted and
 discarded, and their writes may still reach memory after the run has started. The two units serve disjoint address ranges, so no order

@@ -858,6 +858,7 @@ module anvil_tb;
 
     run_script("memory_check");
     test_memory_wrap();
+    test_memory_merge();
 
     run_script("memory_errors_setup");
     write(CONTROL, 1);
@@ -938,6 +939,55 @@ module anvil_tb;
       polls++;
     end while (retired < int'(count[15:0]) && polls < POLL_LIMIT);
     run_script("memory_wrap_check");
+  endtask
+
+  // MERGE AT THE EDGE PORT
+  // Feeder 3 needs two of the ten tokens that each iteration puts on the link into
+  // tile (0,3), and the edge port owes it one grant in three while it waits, so it
+  // must keep up with feeders 0 and 1, which have their links to themselves. Each
+  // sample stops the run at another point, where the stop freezes every ISSUED.
+  localparam int MERGE_SAMPLES = 4;
+  localparam int MERGE_LAG = 1;         // words, a word that waits at the stop
+  localparam logic [15:0] UNIT0_LOADS = 16'h1205;
+  localparam logic [15:0] UNIT1_LOADS = 16'h1215;
+
+  task automatic test_memory_merge();
+    logic [31:0] issued [4];
+    logic [31:0] loads [2];
+    logic [31:0] data;
+    int front;
+
+    axi_max_delay = 2;
+    axi_ready_percent = 90;
+    run_script("memory_merge_setup");
+    for (int sample = 0; sample < MERGE_SAMPLES; sample++) begin
+      write(CONTROL, 1);
+      wait_retired(40 + 24 * sample);
+      write(CONTROL, 0);
+      check_drained();
+
+      read(feeder_reg(0, 4), issued[0]);
+      read(feeder_reg(1, 4), issued[1]);
+      read(feeder_reg(3, 4), issued[3]);
+      read(UNIT0_LOADS, loads[0]);
+      read(UNIT1_LOADS, loads[1]);
+      read(STATUS, data);
+      $display("memory: stopped with feeders at %0d, %0d and %0d words, %0d and %0d loads",
+               issued[0][15:0], issued[1][15:0], issued[3][15:0], loads[0], loads[1]);
+      if (data[3]) begin
+        fail("an error was flagged while feeder 3 shared its edge port with load data");
+      end
+      if (loads[0] != 4 * issued[0] || loads[1] != 4 * issued[1]) begin
+        fail($sformatf("units loaded %0d and %0d words for %0d and %0d words fed", loads[0], loads[1],
+                       issued[0][15:0], issued[1][15:0]));
+      end
+      front = int'(issued[0][15:0]) < int'(issued[1][15:0]) ? int'(issued[0][15:0]) : int'(issued[1][15:0]);
+      if (int'(issued[3][15:0]) + MERGE_LAG < front) begin
+        fail($sformatf("feeder 3 at %0d words behind feeders 0 and 1 at %0d, sharing its edge port with load data",
+                       issued[3][15:0], front));
+      end
+    end
+    run_script("memory_merge_check");
   endtask
 
   // ITERATION WINDOW

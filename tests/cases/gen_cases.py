@@ -1411,6 +1411,55 @@ def gen_memory_wrap(rng):
     return setup, check
 
 
+# MERGE AT THE EDGE PORT
+# Feeder 3 and the load data of both units share the link into tile (0,3), whose
+# edge port grants them in turn. Feeders 0 and 1 send each half to a slot with two
+# destinations, so every word makes four loads in its unit, and the load data goes
+# to PE 1 of tile (0,3), which drops it. The low half of feeder 3 retires the
+# iteration. An iteration then puts ten tokens on the link, two of them from feeder 3,
+# so a feeder that is granted in turn stays at the front of the window with feeders
+# 0 and 1. The bench stops the run at several points and compares ISSUED.
+MERGE_WORDS = 4000
+MERGE_ADDRESS_MASK = 0x3FFC    # whatever the banks hold, a word address in the bench's memory
+
+
+def gen_memory_merge():
+    setup = Script("memory_merge_setup")
+    check = Script("memory_merge_check")
+
+    def load(column, endpoint, sequence):
+        return to_ext(column, endpoint, memory_info(KIND_LOAD, sequence))
+
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_AND, MERGE_ADDRESS_MASK, load(0, EP_MEM0, 0), load(0, EP_MEM0, 1)),
+        key(0, 0, 0, 1): op_slot(OP_AND, MERGE_ADDRESS_MASK, load(0, EP_MEM0, 2), load(0, EP_MEM0, 3)),
+        key(0, 1, 0, 0): op_slot(OP_AND, MERGE_ADDRESS_MASK, load(1, EP_MEM1, 0), load(1, EP_MEM1, 1)),
+        key(0, 1, 0, 1): op_slot(OP_AND, MERGE_ADDRESS_MASK, load(1, EP_MEM1, 2), load(1, EP_MEM1, 3)),
+        key(0, 3, 0, 0): op_slot(OP_OR, 0, to_ext(3, EP_WINDOW)),
+        key(0, 3, 0, 1): op_slot(OP_OR, 0),
+        key(0, 3, 1, 0): op_slot(OP_OR, 0),
+        key(0, 3, 1, 1): op_slot(OP_OR, 0),
+    }
+    setup.program(slots)
+    setup.write(feeder_reg(2, 1), 0)
+    for column in range(4):
+        setup.collector(column, 0, 0)
+    setup.feeder(0, 0, MERGE_WORDS, to_pe(0, 0, 0, 0), to_pe(0, 0, 0, 1))
+    setup.feeder(1, 0, MERGE_WORDS, to_pe(0, 1, 0, 0), to_pe(0, 1, 0, 1))
+    setup.feeder(3, 0, MERGE_WORDS, to_pe(0, 3, 0, 0), to_pe(0, 3, 0, 1))
+    setup.memunit(0, 4, [to_pe(0, 3, 1, 0)] * 4)
+    setup.memunit(1, 4, [to_pe(0, 3, 1, 1)] * 4)
+    setup.write(WINDOW, window_for(slots))
+
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    for feeder in (0, 1, 3):
+        check.write(feeder_reg(feeder, 1), 0)
+    check.memunit(0, 0, [])
+    check.memunit(1, 0, [])
+    return setup, check
+
+
 # ITERATION WINDOW
 # Column 0 accumulates x * y + acc through a TAGINC loop while feeder 0 runs
 # up to W - 1 iterations ahead. Column 1 counts k + 3 through another TAGINC
@@ -2049,6 +2098,7 @@ def main():
     scripts += gen_collector_restart(rng)
     scripts += gen_bypass_fresh(rng)
     scripts += gen_credits_local()
+    scripts += gen_memory_merge()
 
     # GENERATION
     # Taken over the content of every script, so a rerun that changes nothing keeps it.
