@@ -257,7 +257,7 @@ TILE_FINAL := $(TILE_RESULTS)/6_final
 TOP_FINAL := $(TOP_RESULTS)/6_final
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
 PROJECT_CHECKS := check-scan check-flat check-clock-tree check-vt-share check-stage-slack \
-	check-register-sinks check-utilization check-idle-power check-ir check-four-state
+	check-register-sinks check-utilization check-idle-power check-ir check-four-state check-mutant-proof
 .PHONY: handoff signoff signoff-tile signoff-top signoff-tile-run signoff-top-run checks $(PROJECT_CHECKS)
 
 $(CHECKS)/netlists: $(STAMPS)/tile-final $(STAMPS)/top-final
@@ -315,6 +315,10 @@ check-ir: check-idle-power | $(CHECKS)
 
 check-four-state: | $(CHECKS)
 	OUT_DIR=$(CHECKS)/four_state scripts/checks/four_state.sh 2>&1 | tee $(CHECKS)/four_state.log
+
+# The collector's held_high mutant, which sign-off cannot decide, proved to change no output
+check-mutant-proof: | $(CHECKS)
+	OUT_DIR=$(CHECKS)/mutant_proof scripts/checks/mutant_proof.sh tests/formal/held_high_run_start.patch 2>&1 | tee $(CHECKS)/mutant_proof.log
 
 checks: $(PROJECT_CHECKS)
 
@@ -409,4 +413,4 @@ ci-early: $(STAMPS)/tile-global-place $(STAMPS)/top-synth
 
 # Three jobs at a time: the two sign-off calls and the tile's flow with its checks.
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-model ci-bench-tile ci-bench-top ci-flow ci-floorplan ci-early
+	$(MAKE) -j 3 --output-sync=target ci-model ci-bench-tile ci-bench-top ci-flow ci-floorplan ci-early check-mutant-proof
