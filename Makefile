@@ -391,7 +391,7 @@ ci-model:
 
 # Each level's bench, coverage and mutants run in one sign-off call on four cores.
 # make ci runs the two levels side by side with the tile's flow beside them, because
-# the top's mutants alone take most of CI's time.
+# the top's mutants alone take about 20 minutes.
 CI_SIGNOFF_CORES := 4
 CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 
@@ -411,6 +411,8 @@ ci-early: $(STAMPS)/tile-global-place $(STAMPS)/top-synth
 	signoff run signoff/anvil_tile.toml --early $(CI_DB) -j $(CI_SIGNOFF_CORES) --out build/ci/early_tile
 	signoff run signoff/anvil.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_SIGNOFF_CORES) --out build/ci/early_top
 
-# Three jobs at a time: the two sign-off calls and the tile's flow with its checks.
+# Four jobs at a time, the flow's chain named first: it runs through the tile's tree and the
+# top's synthesis for ci-early and is the longest part. With three jobs the proof took the
+# third slot and held the flow back by its whole run.
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-model ci-bench-tile ci-bench-top ci-flow ci-floorplan ci-early check-mutant-proof
+	$(MAKE) -j 4 --output-sync=target ci-flow ci-floorplan ci-early ci-bench-top ci-bench-tile ci-model check-mutant-proof

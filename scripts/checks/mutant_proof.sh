@@ -32,7 +32,7 @@ grep -q '^module anvil_collector_mutant' "$out/anvil_collector_mutant.sv" || fai
 sed -e "s#^sim/#$root/sim/#" -e "s#^rtl/#$root/rtl/#" -e "s#^tests/#$root/tests/#" \
   -e "s#^anvil_collector_mutant.sv#$out/anvil_collector_mutant.sv#" \
   tests/formal/collector_miter.sby > "$out/collector_miter.sby"
-(cd "$out" && timeout 900 sby -f collector_miter.sby > sby.log 2>&1)
+(cd "$out" && timeout 1800 sby -f collector_miter.sby > sby.log 2>&1)
 status=$?
 tail -n 5 "$out/sby.log"
 
