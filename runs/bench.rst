@@ -80,3 +80,86 @@ Survivors and weak points:
   (2.0 fires on average) is the bench's own number. Registers whose inverted Q toggles inside a
   hold mux are caught only on an odd hold count, so their detection depends on timing.
 - The feeder's flush branch is still not covered.
+
+Mutants in CI (ci-1, commit 7f3a1fc, and ci-2, commit b06fcf8)
+---------------------------------------------------------------
+
+``make ci`` now runs ``signoff run --only lock,design,bench,coverage,mutants -j 4`` at each
+level, the two levels side by side with the flow's chain beside them. Both runs were the whole
+of ``bash .ci/run`` from an empty build folder, on the shared machine with a load average of
+15 to 28 from other jobs. ci-1 ran three jobs at a time, and the mutant proof took the third
+slot, so the flow started 7 min late. ci-2 runs four jobs with the flow's chain first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Sign-off run of top-r6 (whole, ``-j 8``)
+     - ci-1
+     - ci-2
+   * - Tile mutants check
+     - 871 s
+     - 754 s
+     - 596 s
+   * - Top mutants check
+     - 2,404 s
+     - 1,276 s
+     - 1,170 s
+   * - Tile sign-off call (lock, design, bench, coverage, mutants)
+     - not in CI
+     - 12 min 33 s
+     - 9 min 57 s
+   * - Top sign-off call
+     - not in CI
+     - 21 min 15 s
+     - 19 min 31 s
+   * - Mutant proof
+     - none
+     - 7 min 1 s
+     - 6 min 5 s
+   * - Flow's chain (tile to its tree and views, top synthesis, early runs)
+     - not in CI
+     - 29 min 49 s
+     - 28 min 35 s
+   * - ``bash .ci/run`` all told
+     - not measured
+     - 36 min 56 s
+     - 28 min 35 s
+
+Both runs caught 29 of 30 and 17 of 20 at the tile, and 30 of 30 and 19 of 20 at the top (5
+and 1 others proved equivalent). Before the new tests, the two mutants checks
+took 393 s (tile) and 991 s (top) side by side with nothing else of CI.
+
+The bench part now fits in 20 minutes, but CI as a whole does not. The flow's chain is the
+long pole, because ``ci-early`` needs the top's synthesis and so the tile's tree and views
+(the tree alone took 617 s in ci-2). In ci-2 the chain started at once and ran for the
+whole of CI, so no other order of the jobs can bring CI below its time. Its time on a quiet
+machine was not measured. The chain was left as it is, because cutting it would drop a check.
+
+Both surviving top mutants of the last draw are answered:
+
+- Mutant 33, the column-3 edge port's priority mask (``grant[2]`` stuck at 0 in bit 0), lets
+  the two units' load data keep the link after a unit-1 grant, so the feeder can wait behind
+  any number of load tokens. The interface now states the round-robin bound (Memory units,
+  at most two grants lost by a waiting source), and the new phase of run ``test=memory``
+  (``memory_merge``) checks it. Feeders 0 and 1 each make four loads per word, whose data go
+  to tile (0,3) with feeder 3's tokens, and the run is stopped at four points. Fair grants
+  keep feeder 3 within one word of feeders 0 and 1, and on the RTL it is level with them at
+  every stop. ci-1 and ci-2 caught the mutant in that run::
+
+      BENCH FAIL 108597.0 ns: feeder 3 at 28 words behind feeders 0 and 1 at 45, sharing its edge port with load data
+
+- Mutant 106, ``run_start`` stuck at 0 in the clear of the collector's ``held_high``, changes
+  no output. ``held_high`` of a tag is written in the same cycle as ``held`` and read only
+  while ``held`` is set, so a value written at a run start is overwritten before it can be
+  read. ``scripts/checks/mutant_proof.sh`` proves this on two collectors in a miter
+  (``tests/formal/``), from an arbitrary start through two reset edges, with ABC's PDR. It
+  passed in both runs. Sign-off still lists the mutant as a survivor, because its own proof
+  on the whole top is undecided within a minute. The same proof fails in 15 s with a
+  counterexample on ``tests/cases/faults/held_kept_run_start.patch``, which keeps ``held``
+  over a run start.
+
+The new phase adds 15 us of simulated time to run ``test=memory`` (81 to 96 us), and every
+run passes. The tile's survivors (``status[3]``, the cfg read strobe, ``local_vld[1]`` and the
+own-queue ``result_own`` term) are unchanged and are not answered here. The gate-level runs
+of the new phase have not been run, because they need the final netlists.
