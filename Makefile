@@ -257,7 +257,7 @@ TILE_FINAL := $(TILE_RESULTS)/6_final
 TOP_FINAL := $(TOP_RESULTS)/6_final
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
 PROJECT_CHECKS := check-scan check-flat check-clock-tree check-vt-share check-stage-slack \
-	check-register-sinks check-utilization check-idle-power check-ir check-four-state
+	check-register-sinks check-utilization check-idle-power check-ir check-four-state check-mutant-proof
 .PHONY: handoff signoff signoff-tile signoff-top signoff-tile-run signoff-top-run checks $(PROJECT_CHECKS)
 
 $(CHECKS)/netlists: $(STAMPS)/tile-final $(STAMPS)/top-final
@@ -315,6 +315,10 @@ check-ir: check-idle-power | $(CHECKS)
 
 check-four-state: | $(CHECKS)
 	OUT_DIR=$(CHECKS)/four_state scripts/checks/four_state.sh 2>&1 | tee $(CHECKS)/four_state.log
+
+# The collector's held_high mutant, which sign-off cannot decide, proved to change no output
+check-mutant-proof: | $(CHECKS)
+	OUT_DIR=$(CHECKS)/mutant_proof scripts/checks/mutant_proof.sh tests/formal/held_high_run_start.patch 2>&1 | tee $(CHECKS)/mutant_proof.log
 
 checks: $(PROJECT_CHECKS)
 
@@ -377,7 +381,7 @@ clean-flow:
 	rm -rf $(STAMPS) $(BUILD)/anvil_tile $(BUILD)/anvil
 
 # VERIFICATION
-.PHONY: ci ci-model ci-bench ci-cases ci-floorplan ci-early model
+.PHONY: ci ci-model ci-bench ci-bench-tile ci-bench-top ci-cases ci-floorplan ci-early model
 
 model:
 	scripts/run_models.sh
@@ -388,16 +392,30 @@ ci-model:
 ci-cases:
 	python3 -m unittest tests.cases.test_gen_cases
 
-ci-bench:
-	signoff run signoff/anvil_tile.toml --only lock,design,bench,coverage --out build/ci/bench_tile
-	signoff run signoff/anvil.toml --only lock,design,bench,coverage --out build/ci/bench_top
+# Each level's bench, coverage and mutants run in one sign-off call on four cores.
+# make ci runs the two levels side by side with the tile's flow beside them, because
+# the top's mutants alone take about 20 minutes.
+CI_SIGNOFF_CORES := 4
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
+
+ci-bench: ci-bench-tile ci-bench-top
+
+ci-bench-tile:
+	signoff run signoff/anvil_tile.toml --only $(CI_BENCH_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/bench_tile
+
+ci-bench-top:
+	signoff run signoff/anvil.toml --only $(CI_BENCH_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/ci/bench_top
 
 ci-floorplan: $(STAMPS)/tile-global-place
 	CHECK_LEVEL=anvil_tile CHECK_DB=$(CI_DB) $(OPENROAD) -exit -threads 4 scripts/flow/check_floorplan.tcl
 
 # The top is held to its constraints on its synthesized netlist, which needs the tile's views.
 ci-early: $(STAMPS)/tile-global-place $(STAMPS)/top-synth
-	signoff run signoff/anvil_tile.toml --early $(CI_DB) --out build/ci/early_tile
-	signoff run signoff/anvil.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/early_top
+	signoff run signoff/anvil_tile.toml --early $(CI_DB) -j $(CI_SIGNOFF_CORES) --out build/ci/early_tile
+	signoff run signoff/anvil.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_SIGNOFF_CORES) --out build/ci/early_top
 
-ci: ci-model ci-bench ci-cases ci-flow ci-floorplan ci-early
+# Four jobs at a time, the flow's chain named first: it runs through the tile's tree and the
+# top's synthesis for ci-early and is the longest part. With three jobs the proof took the
+# third slot and held the flow back by its whole run.
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-flow ci-floorplan ci-early ci-bench-top ci-bench-tile ci-model check-mutant-proof ci-cases
