@@ -233,22 +233,6 @@ check-floorplan: $(STAMPS)/tile-place $(STAMPS)/top-place
 	CHECK_LEVEL=anvil_tile CHECK_DB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -exit -threads 4 scripts/flow/check_floorplan.tcl
 	CHECK_LEVEL=anvil CHECK_DB=$(TOP_RESULTS)/3_place.odb $(OPENROAD) -exit -threads 4 scripts/flow/check_floorplan.tcl
 
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty at each corner (one per session), netlist, SPEF and SDC of
-# the top, with the views of the routed tile.
-HANDOFF := build/handoff
-handoff: $(STAMPS)/top-final $(STAMPS)/tile-abstract | $(AFTER_SIGNOFF)
-	mkdir -p $(HANDOFF)
-	for corner in slow fast typical; do \
-	  $(ORFS_TOP) TILE_VIEWS=$(TILE_RESULTS) HANDOFF_DIR=$(abspath $(HANDOFF)) CORNERS=$$corner \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_RESULTS)/anvil_tile_typical.lib $$(SRAM_LIBS)' \
-	    RUN_SCRIPT=flow/anvil/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/anvil.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/anvil.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/anvil.spef
-	cp constraints/anvil.func.sdc constraints/anvil.shift.sdc constraints/anvil.common.sdc $(HANDOFF)/
-
 # PROJECT CHECKS
 # Each writes its log under build/checks and fails the target on a miss. Run
 # them with make -k to see every result.
@@ -258,7 +242,7 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
 PROJECT_CHECKS := check-scan check-flat check-clock-tree check-vt-share check-stage-slack \
 	check-register-sinks check-utilization check-idle-power check-ir check-four-state
-.PHONY: handoff signoff signoff-tile signoff-top signoff-tile-run signoff-top-run checks $(PROJECT_CHECKS)
+.PHONY: handoff handoff-views signoff signoff-tile signoff-top signoff-tile-run signoff-top-run checks $(PROJECT_CHECKS)
 
 $(CHECKS)/netlists: $(STAMPS)/tile-final $(STAMPS)/top-final
 	mkdir -p $@
@@ -320,6 +304,61 @@ checks: $(PROJECT_CHECKS)
 
 $(CHECKS):
 	mkdir -p $@
+
+# HAND-OFF VIEWS
+# The views of both levels, timing by level and flat on the final netlists and
+# SPEF, and the power reports of the idle-power check, all in build/handoff.
+# The tile's Liberty and LEF are the ones that sign-off reads. The views do not
+# wait for the power check, so that make -k still writes them after a miss there.
+# A flat timing session takes 7.2 GB and about 11 minutes, and two of them at
+# once were stopped by the kernel for memory, so the flat sessions run one at a
+# time and the level sessions (1 GB) run beside them.
+HANDOFF := build/handoff
+HANDOFF_TIMING := $(foreach level,flat anvil_tile anvil,$(foreach mode,func shift,$(level).$(mode).slow $(level).$(mode).fast))
+
+define handoff_timing
+IFS=. read -r level mode corner <<< $$run; \
+	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF)/$$level \
+	  HANDOFF_WORK=$(HANDOFF)/logs/$$run sta -no_splash -threads 4 -exit scripts/flow/handoff_timing.tcl \
+	  > $(HANDOFF)/logs/timing_$$run.log 2>&1
+endef
+
+handoff-views: $(STAMPS)/top-final $(STAMPS)/tile-abstract | $(AFTER_SIGNOFF)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/anvil_tile $(HANDOFF)/anvil $(HANDOFF)/logs
+	cp $(TILE_FINAL).gds $(HANDOFF)/anvil_tile/anvil_tile.gds
+	cp $(TILE_FINAL).odb $(HANDOFF)/anvil_tile/anvil_tile.odb
+	cp $(TILE_FINAL).v $(HANDOFF)/anvil_tile/anvil_tile.v
+	cp $(TILE_FINAL).spef $(HANDOFF)/anvil_tile/anvil_tile.spef
+	cp $(addprefix $(TILE_RESULTS)/anvil_tile,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/anvil_tile/
+	cp $(TOP_FINAL).gds $(HANDOFF)/anvil/anvil.gds
+	cp $(TOP_FINAL).odb $(HANDOFF)/anvil/anvil.odb
+	cp $(TOP_FINAL).v $(HANDOFF)/anvil/anvil.v
+	cp $(TOP_FINAL).spef $(HANDOFF)/anvil/anvil.spef
+	for corner in slow fast typical; do \
+	  $(ORFS_TOP) TILE_VIEWS=$(TILE_RESULTS) HANDOFF_DIR=$(abspath $(HANDOFF))/anvil CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TILE_RESULTS)/anvil_tile_typical.lib $$(SRAM_LIBS)' \
+	    RUN_SCRIPT=flow/anvil/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner run \
+	    > $(HANDOFF)/logs/views_anvil_$$corner.log 2>&1 || { tail -n 5 $(HANDOFF)/logs/views_anvil_$$corner.log; exit 1; }; \
+	done
+	for run in $(filter flat.%,$(HANDOFF_TIMING)); do $(handoff_timing); done & \
+	for run in $(filter-out flat.%,$(HANDOFF_TIMING)); do $(handoff_timing); done; \
+	wait
+	for run in $(HANDOFF_TIMING); do \
+	  grep -q '^TIMING ' $(HANDOFF)/logs/timing_$$run.log \
+	    || { grep -h '^FAIL' $(HANDOFF)/logs/timing_$$run.log; echo "no timing for $$run"; exit 1; }; \
+	done
+	rm -rf $(addprefix $(HANDOFF)/logs/,$(HANDOFF_TIMING))
+	grep -h '^TIMING ' $(foreach run,$(HANDOFF_TIMING),$(HANDOFF)/logs/timing_$(run).log) | tee $(HANDOFF)/timing.txt
+	grep -h '^GROUP ' $(foreach run,$(HANDOFF_TIMING),$(HANDOFF)/logs/timing_$(run).log) > $(HANDOFF)/timing_groups.txt
+
+handoff: handoff-views check-idle-power
+	mkdir -p $(HANDOFF)/anvil_tile/power $(HANDOFF)/anvil/power
+	cp $(foreach tile,0 1 2 3 4 5 6 7,$(CHECKS)/power/tile_$(tile)_busy.rpt $(CHECKS)/power/tile_$(tile)_idle.rpt) \
+	  $(HANDOFF)/anvil_tile/power/
+	cp $(CHECKS)/power/top_busy.rpt $(CHECKS)/power/top_idle.rpt $(HANDOFF)/anvil/power/
+	grep '^POWER ' $(CHECKS)/power/power.txt > $(HANDOFF)/power.txt
+	sed -n '/^level /,$$p' $(CHECKS)/idle_power.log | tee -a $(HANDOFF)/power.txt
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, sign-off whole at each level, the
