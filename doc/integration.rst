@@ -1,11 +1,61 @@
 Anvil-CGRA integration notes
 ============================
 
-Anvil-CGRA is a hard macro of 431.6 x 270.0 um (the placed top, run top-p3) that sits
-next to the LPDDR5 memory controller. It has an AXI4 master toward the controller, a slow
-register port toward the host and a scan interface. The ports and registers are specified in the
-interface specification ("Anvil-CGRA interface"). These notes cover what the chip has to provide
-around the macro.
+Anvil-CGRA is delivered as the hard macro ``anvil``. It holds eight copies of the tile
+partition ``anvil_tile`` in two rows of four, above a south strip with four scratchpad SRAMs,
+two reorder-buffer SRAMs, the memory units, the AXI4 master and the register-port bridge. In
+the test chip it sits next to the LPDDR5 memory controller. It has an AXI4 master toward the
+controller, a slow register port toward the host and a scan interface. What is seen at the ports
+and registers is specified in the interface specification ("Anvil-CGRA interface"). These notes
+cover what the chip has to provide around the macro.
+
+The views are made by ``make handoff`` from the last complete build. At this revision that is
+top-r6 on tile-r6 (run handoff-1), and every figure below names the run that gave it. The top
+is not signed off yet (see Known limits), so the views will be made again from the next build.
+
+
+Outline and pins
+----------------
+
+The macro is 457.488 x 282.96 um (top-r6), with its origin at the lower left corner. The
+committed floorplan narrows the channels between tiles to 9.936 and 8.64 um, which gives
+454.896 x 280.8 um from the next build on, as derived in the specification (section "Top
+outline"). Every pin is on the south or the west edge, and the supply pins are on M9 over the
+whole die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (top-r6)
+   * - South
+     - ``m_axi_*`` (394 pins), with ``clk`` at x = 228.636 um in their middle
+     - M5
+     - x = 209.724 to 247.548 um, 0.096 um pitch
+   * - West
+     - ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``reg_*``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]`` (104 pins)
+     - M4
+     - y = 1.98 to 26.70 um, 0.24 um pitch
+   * - North, east
+     - none
+     -
+     -
+   * - Top face
+     - ``VDD``, ``VSS``, 73 straps each
+     - M9
+     - 2.0 um wide at a 6.25 um pitch, y = 8.08 to 278.83 um
+
+Each signal pin is 0.024 x 0.192 um at the die edge. The AXI pins sit near the middle of the
+south edge because the memory units and their reorder buffers are placed there. The west pins
+are next to the register bridge at the west end of the strip, with ``reg_clk`` lowest.
+
+The LEF abstract blocks M1 to M9 over the macro. The macro routes signals on M1 to M7,
+and M8 and M9 carry only its power grid, so no routing layer is left to the chip over the macro.
+Chip wires reach the pins from outside the south and west edges, on M5 and M4.
+
 
 Clocks
 ------
@@ -14,153 +64,333 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - Source
+     - ``func``
+     - ``shift``
      - Pin
+     - Source
    * - ``clk``
-     - 937.5 MHz (1066.6 ps)
+     - 1066.6 ps (937.5 MHz)
+     - 10 ns
+     - South, x = 228.636 um
      - The memory controller's clock, the LPDDR5-7500 command clock
-     - South edge, centre
    * - ``reg_clk``
-     - 100 MHz
+     - 10 ns
+     - 10 ns
+     - West, lowest pin
      - The host's register-bus clock, asynchronous to ``clk``
-     - West edge
 
-Because ``clk`` is the controller's own clock, the AXI port needs no clock crossing. The macro's
-clock tree has a mean insertion delay of 595 ps at SS, within 30 ps, to match the controller's
-tree. The top's tree with its own trunk to the tiles came to 591.8 ps (run top-c2, placement
-parasitics, an estimate). The chip's clock tree must deliver ``clk`` to the macro's pin and to the controller's clock
-pin with matched arrival times, so that the flops on both sides of the AXI interface see the same
-clock and the 430 ps budgets hold. Skew inside the macro is to be at most 100 ps at every
-corner.
+Because ``clk`` is the controller's own clock, the AXI port needs no crossing. The macro's tree
+is built for a mean insertion delay of 595 ps at SS, within 30 ps, from the ``clk`` pin to its
+registers, so that it matches the controller's tree. Measured flat across both levels, the mean
+is 575.4 ps at SS and the skew is 91.1 ps at SS and 91.2 ps at FF (top-r6 on tile-r6,
+``scripts/checks/clock_tree.tcl``).
 
-In scan shift both clocks run at 100 MHz.
+Every port budget counts from the mean clock arrival at the macro's registers, not from the pin.
+The budgets therefore assume that the controller's AXI registers are clocked at that mean
+arrival, which is the ``clk`` pin's arrival plus the insertion delay. The constraints already
+allow 32 ps of setup and 10 ps of hold uncertainty. Any offset between the two sides beyond that
+comes out of the 430 ps budgets, so the chip's clock tree must be balanced to the mean.
+Inside the macro, the registers on port paths stand within 27.7 ps of the mean (top-r6
+sign-off, limit 30 ps).
+
+``reg_clk`` needs no balance with ``clk``. Every crossing between the two goes through the
+register bridge's synchronizers. In scan shift both clocks run at 100 MHz from one tester
+source, because the scan outputs are strobed against both.
+
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. The macro synchronizes each in its own
-domain, so they need no timing relation to either clock.
+.. list-table::
+   :header-rows: 1
 
-- ``rst_n`` is also ARESETn of the AXI interface. The memory controller's AXI port must be reset
-  by the same signal. A core reset forgets every outstanding transaction, and a controller that
-  stays out of reset would later pair old write data or read beats with new requests.
-- ``reg_rst_n`` resets only the register port's side of the bridge. The core keeps running.
+   * - Reset
+     - Domain
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - The core, the tiles, the strip and the AXI master. It is also ARESETn of the AXI
+       interface.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - The register-port side of the bridge only. The core keeps running.
 
-After ``rst_n`` rises, the core stays in reset for 32 more ``clk`` cycles (plus two for the
-synchronizer). A register access started in that time is acknowledged once the core is out of
-reset. The full behaviour of each reset alone is in the interface specification, section "Clocks
-and resets".
+Both resets are active low and asynchronous at the pins. Each is synchronized by two flops in
+its own domain and is synchronous inside, because the scan flops of the kit have no
+asynchronous reset. Both clocks must therefore run while their resets are low, and a low pulse
+must cover at least two rising edges of its clock. Every clock gate is open while its domain is
+in reset, so every flop sees those edges. The reset pins need no timing relation to either
+clock.
 
-Port timing
------------
+We expect this power-up sequence:
+
+1. Start both clocks with ``rst_n`` and ``reg_rst_n`` low, and hold the controller's AXI port
+   in reset with ``rst_n``.
+2. Release ``reg_rst_n``. ``reg_ack`` stays low during its reset and for one ``reg_clk`` cycle
+   after.
+3. Release ``rst_n`` and the controller's ARESETn together. The core leaves reset 34 ``clk``
+   cycles later (two for the synchronizer and 32 more that stretch the reset).
+4. Start register accesses. An access started while the core is still in reset is acknowledged
+   once the core is out of reset.
+
+The controller's AXI port must be reset by ``rst_n`` whenever the core is. A core reset forgets
+every outstanding transaction, and a controller that stays out of reset would later pair old
+write data or read beats with new requests. The behaviour of each reset alone is given in the
+interface specification, section "Clocks and resets".
+
+
+Port budgets
+------------
+
+The budgets are the share of the cycle taken outside the macro. An input must be stable within
+its input delay of the clock edge at the macro's mean arrival, and the receiver of an output
+keeps its output delay of the cycle. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
+output is loaded with 5 fF in the macro's constraints, so the chip's drivers must be at least
+that strong and its loads no larger.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Interface
+     - Ports
      - Clock
-     - Input delay
-     - Output delay
-   * - ``reg_*``
-     - ``reg_clk``
-     - 5 ns
-     - 5 ns
-   * - ``m_axi_*``
+     - ``func`` input, output (ps)
+     - ``shift`` input, output (ps)
+   * - AXI4 master
+     - ``m_axi_*``
      - ``clk``
-     - 430 ps
-     - 430 ps
-   * - Every port in shift
-     - ``clk`` or ``reg_clk`` at 100 MHz
-     - 5 ns
-     - 5 ns
+     - 430, 430
+     - 5000, 5000
+   * - Register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 5000, 5000
+     - 5000, 5000
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 500, 500
+     - 5000, 5000 (``scan_out`` on both clocks)
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``
+     - own domain
+     - asynchronous
+     - asynchronous
 
-The delays are the share of the cycle taken outside the macro. For example, a register-port
-input must be stable within 5 ns of the ``reg_clk`` edge, and the host must capture an output
-with no more than 5 ns of the cycle.
+Every minimum delay is 0 ps, so hold at the pins needs no help from the chip. In ``func``
+``scan_en`` and ``test_mode`` are held at 0 and ``scan_in`` is not timed, because only the scan
+inputs of flops read it. Inside the macro, ``rst_n`` must reach its synchronizer within one
+``clk`` period and ``reg_rst_n`` within one ``reg_clk`` period.
+
+The hand-off run reports the slack left inside the macro against each budget. We give the flat
+figures, across both levels on their final netlists and SPEF (run handoff-1 on top-r6 and
+tile-r6), because the top's own timing sees the tiles only through their views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, ``func`` at SS (ps)
+     - Hold, ``func`` at FF (ps)
+   * - AXI inputs
+     - -0.5
+     - +28.8
+   * - AXI outputs
+     - +255.8
+     - +43.6
+   * - Register-port inputs
+     - +4700.5
+     - +47.1
+   * - Register-port outputs
+     - +4729.3
+     - +50.3
+
+The AXI input miss is on ``m_axi_rresp[0]`` into ``u_axi``, whose path carries hold buffers
+from the flow's repair. Until it is closed, the AXI inputs meet setup at SS only if the chip
+takes at most 429.5 ps of the cycle.
+
 
 Register port
 -------------
 
-The register port is a four-phase request and acknowledge handshake on ``reg_clk``, with a 16-bit
-word address and 32-bit data. Every signal is sampled and driven on the rising edge of
+The register port is a four-phase request and acknowledge handshake on ``reg_clk``, with a
+16-bit word address and 32-bit data. Every signal is sampled and driven on the rising edge of
 ``reg_clk``.
 
-An access takes a few ``reg_clk`` cycles, because the request crosses into the core domain and the
-acknowledge crosses back through synchronizers.
+1. The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``.
+2. It holds all four until it samples ``reg_ack`` high. For a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is high.
+3. The host lowers ``reg_req``, and the bridge then lowers ``reg_ack``.
+4. A new request may start once ``reg_ack`` is low.
 
-AXI master
-----------
+An access takes a few ``reg_clk`` cycles, because the request crosses into the core domain and
+the acknowledge crosses back, each through a two-flop synchronizer. During a core reset an
+access in progress ends with ``reg_ack`` and ``reg_rdata`` = 0, and a new one waits for the core
+to leave reset.
 
-The master is a 128-bit AXI4 interface with 4-bit IDs and 32-bit addresses, on the south edge
-next to the controller.
 
-Every transfer is a single beat of four bytes (LEN 0, SIZE 2, BURST INCR). The two memory units
-use IDs 0 and 1. The master is always ready for B and R except in reset.
+AXI4 master
+-----------
 
-The master does not drive these AXI signals, and the controller must tie them to their defaults:
+The master is a 128-bit AXI4 interface with 4-bit IDs and 32-bit addresses. Every transfer is
+a single beat of four bytes, so these fields are fixed:
 
-- ``AWLOCK`` and ``ARLOCK``
-- ``AWCACHE`` and ``ARCACHE``
-- ``AWPROT`` and ``ARPROT``
-- ``AWQOS`` and ``ARQOS``
+.. list-table::
+   :header-rows: 1
 
-Programs must give the two memory units disjoint address ranges, because the macro keeps no
-order between them.
+   * - Field
+     - Value
+   * - ``AWLEN``, ``ARLEN``
+     - 0 (one beat)
+   * - ``AWSIZE``, ``ARSIZE``
+     - 2 (four bytes)
+   * - ``AWBURST``, ``ARBURST``
+     - 1 (INCR)
+   * - ``WLAST``
+     - 1
+   * - ``AWID``, ``ARID``
+     - memory unit ``u`` uses ID ``u``, so bits 3 to 1 are 0
+   * - ``AWADDR[1:0]``, ``ARADDR[1:0]``
+     - 0
+   * - ``WSTRB``
+     - ``4'hf`` << (4 x address[3:2]), with the data in lane address[3:2]
+
+The macro has no ports for lock, cache, protection, QoS, region or user signals, and the
+controller must tie them to their defaults. The master sends a write's AW and W in the same
+cycle and is always ready for B and R, except in reset. A response with an ID other than 0 or 1
+is dropped. Programs must give the two memory units disjoint address ranges, because the macro
+keeps no order between them.
+
 
 Scan
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Direction
-     - Use
-   * - ``scan_en``
-     - in
-     - Shift enable
-   * - ``test_mode``
-     - in
-     - Opens every clock gate through its test enable
-   * - ``scan_in[7:0]``
-     - in
-     - Chain inputs
-   * - ``scan_out[7:0]``
-     - out
-     - Chain outputs, low unless ``scan_en`` is high
-
-In functional mode ``scan_en`` and ``test_mode`` must be held low. In shift mode both are high and
-both clocks run at 100 MHz.
-
-There are eight chains. Chain ``k`` runs through the four chains of tile ``k`` and a share of the
-top's own flops. The scan flops have only an inverted output, so a chain may invert the data, and
-the pattern tool must take the inversion from the scan description rather than assume it. The
-``reg_clk`` flops sit in their own segment behind a lockup latch.
-
-Pins
-----
+There are eight chains, on ``scan_in[k]`` and ``scan_out[k]``. Chain ``k`` runs through the four
+chains of tile ``k`` and then through a share of the strip's flops. Chain 0 ends with the 96
+``reg_clk`` flops behind the lockup latch ``scan_lockup`` (a ``DLLx1`` on ``clk``, open while
+``clk`` is low). The scan flops have only an inverted output, so some chains invert, and a
+pattern must be shifted in with each chain's own polarity.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - South
-     - ``m_axi_*``, ``clk`` in the centre
-   * - West
-     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
+   * - Chains
+     - Length (flops)
+     - Inverting
+   * - 0, 1, 2, 4, 5, 6
+     - 7,578
+     - no
+   * - 3, 7
+     - 7,579
+     - yes
 
-The AXI pins sit near the middle of the south edge, next to the reorder buffers and memory units.
+The lengths and polarities are from the scan check on top-r6 on tile-r6
+(``scripts/checks/scan_shift.sh``), which shifted a pattern through every chain and saw it out
+after exactly its length. The 60,626 flops of the macro are all on chains.
+
+In functional mode ``scan_en`` and ``test_mode`` must be held low. To shift:
+
+1. Raise ``test_mode``, which opens every clock gate through its test enable.
+2. Raise ``scan_en``. ``scan_out`` is held low unless ``scan_en`` is high.
+3. Run both clocks at 100 MHz from one source and apply ``scan_in`` within the 5 ns budget.
+
+Only functional mode and scan shift are constrained. Capture with ``test_mode`` high and
+``scan_en`` low has no constraints of its own and is not timed.
+
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are the M9 straps of the macro's grid, each strap a pin. The grid runs from
+the M1 and M2 rails through M5 to M7 straps, which drop onto the tiles' M6 supply pins, and up
+to M8 and M9. The chip feeds it from flip-chip bumps on M9.
+
+The static drop budget is 2% per rail, of which 0.5% is allowed inside each tile and 1.5% from
+the bumps to the tile pins. Our analysis places one bump per rail every 50 um, with the VDD
+bumps at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um from the macro's
+origin, 16 um wide and taken as ideal sources. Every bump then lands on a strap of its own rail.
+The drop of the package and the bumps is left to the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Figure
+     - Run
+   * - Tile alone, sign-off
+     - 0.30%
+     - tile-r6
+   * - Top alone, sign-off, fed at its M9 pins
+     - 0.56%
+     - top-r6
+   * - Summed over both levels at the tiles, fed at the bumps
+     - 1.358% on VDD, 1.183% on VSS
+     - top-r6 on tile-r6, ``scripts/checks/ir_sum.sh``
+
+The summed figures are estimates, because the SRAMs are taken at the specification's 3.5 mW a
+bank and 2.5 mW a reorder buffer rather than from their views.
+
 
 Power
 -----
 
-The macro routes signals up to M7. M8 and M9 carry only power and are the supply connection. The
-grid is fed from flip-chip bumps on M9, one bump per rail every 50 um. The static drop budget is
-2% per rail, of which 1.5% is allowed from the bumps to the tile pins and 0.5% inside each tile.
-The analysis takes the bumps as ideal sources, so the package and bump feed are budgeted at chip
-level. It places the VDD bumps at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i,
-50 + 50j) um from the macro's origin. The M8 and M9 straps stand at a 12.5 um pitch, so each bump
-lands on a strap of its own rail.
+The hand-off run reports standard-cell and macro power at TT from the activity of the sustained
+workload (full load) and of the configured array with no tokens (idle). The SRAMs' power comes
+from their typical-only views, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Full load (mW)
+     - Idle (mW)
+   * - Eight tiles, standard cells
+     - 198.1
+     - 19.8
+   * - Strip, standard cells
+     - 9.7
+     - 6.4
+   * - SRAMs (estimate)
+     - 21.0
+     - 20.9
+
+Idle standard-cell power is 12.61% of full load, against the limit of 15% (run handoff-1 on
+top-r6 and tile-r6).
+
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Figure
+     - Run
+   * - Not signed off. Sign-off ends SIGNOFF OPEN with the two rows below it open.
+     - 28 checks passed
+     - top-r6
+   * - Slew at FF on one net of ``u_mem_0`` behind a repeater
+     - 9 pins over 0.32 ns, worst 0.3219 ns
+     - top-r6 sign-off
+   * - Sign-off finds no path through the two scan-output false paths of shift mode. The flat
+       run stands in for it.
+     - tool row
+     - top-r6 sign-off
+   * - Flat setup in ``func`` at SS, into ``u_tile_7`` on wire that the tile's view hides from
+       the top's own timing, and on the AXI input above
+     - -8.8 ps on two endpoints, 9.2 ps in all
+     - handoff-1 on top-r6 and tile-r6
+   * - Neighbour skew between tiles, against 60 ps
+     - 64.1 ps at SS, 72.3 ps at FF
+     - top-r6 on tile-r6, ``scripts/checks/clock_tree.tcl``
+   * - Outline, against about 370 x 225 um
+     - 457.488 x 282.96 um
+     - top-r6
+   * - The SRAMs are the kit's fakeram macros, with a LEF and a typical Liberty view only. Their
+       cells in the GDS are empty, and paths and power through them are estimates.
+     -
+     - every run
+   * - The kit's extraction rules hold one corner, so one SPEF serves SS, TT and FF.
+     -
+     - every run
