@@ -61,7 +61,7 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | `model/` | Bit-exact reference model of the PE operations, with its self-test |
 | `murphi/` | Murphi models of the credit link, the matching table and memory ordering |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/`, `scripts/flow/` | OpenROAD-flow-scripts configurations and the project's Tcl for floorplan, pins, power grid, scan and checks |
+| `flow/`, `scripts/flow/` | OpenROAD-flow-scripts configurations and the project's Tcl for floorplan, pins, power grid, scan, checks and hand-off timing |
 | `scripts/checks/` | The project's own checks (stage slack, register sinks, SLVT share, four-state simulation) |
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `designs/` | Design descriptions for the sign-off command |
@@ -85,9 +85,35 @@ Rumur (Debian package `rumur`).
 | `make tile-views-cts`, `make tile-abstract` | The tile's LEF and Liberty, one corner per session, from its tree (for the top's flow) and from the routed tile (for sign-off) |
 | `make -j 4 -k signoff` | Both levels to GDS, `signoff run` whole at each level, the hand-off views (`make handoff`) and the project's own checks (`make checks`, logs in `build/checks`). Under `-j 4` the top's synthesis starts once the tile's tree views exist, and at most one top-level detailed route runs at a time; `-k` lets the checks run after a miss. From an empty build folder, run clean-3 took 5 h 38 min to the top's final database (the top's ECO and its second detailed route among it) and peaked at 31.8 GB of memory in use; the top's sign-off run and the checks follow |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
+| `make handoff` | The hand-off views and reports of both levels in `build/handoff` (below). On a build folder copied from an earlier commit, whose stage inputs differ from the checkout's, `make -o build/flow/stamps/top-final -o build/flow/stamps/tile-abstract handoff` makes them without running any flow stage again |
 
 Stages run again when the content of their inputs changes. `build/` may be a link to a folder
 elsewhere.
+
+## Hand-off
+
+`make handoff` is the only way the hand-off views are made, and `make signoff` includes it. It
+writes into `build/handoff`, which is never committed:
+
+| Folder | Contents |
+|---|---|
+| `anvil_tile/`, `anvil/` | GDS (the top's with the tiles' merged), final database, LEF abstract, final netlist, SPEF, Liberty at slow, typical and fast (one corner per session, written without the driving cell), and the SDC of `func` and `shift` as the timer reads them, each port budget tied to the register nearest the mean clock arrival at SS |
+| `anvil_tile/timing/`, `anvil/timing/`, `flat/timing/` | Setup and hold in `func` and `shift` at SS and FF on the final netlists and SPEF, with the worst paths of each clock and interface group, by level and flat across both levels (`scripts/flow/handoff_timing.tcl`) |
+| `anvil_tile/power/`, `anvil/power/` | Power at TT of each tile and of the top, at full load from the sustained workload's activity and idle (configured, no tokens), from `scripts/checks/idle_power.sh` |
+| `timing.txt`, `timing_groups.txt`, `power.txt` | Worst and total slack of every timing session and of every group, and the power table with the idle ratio (at most 15%, or the target fails) |
+
+The kit's extraction rules hold a single corner, so each level has one SPEF, read at every timing
+corner. The SRAMs have a typical Liberty view only, which is read at every corner. These rest on
+it and are estimates: the top's Liberty views at slow and fast, every path into or out of an SRAM
+in the top's and the flat timing reports, and the SRAM power in the top's power reports. The
+tile's views and reports, the LEF, netlists, SPEF and the idle ratio, which counts standard cells
+only, do not depend on the SRAM views. The SRAM cells in the top's GDS are empty, because the
+kit's fakeram macros have no layout. What the chip must provide around the macro is in
+"Anvil-CGRA integration notes".
+
+Run handoff-1 (`runs/handoff.rst`) made every view and report on top-r6 and tile-r6 in 45 min
+22 s without running a flow stage again. Its flat timing reads setup -8.8 ps in `func` at SS and
+hold +4.8 ps at FF, the tile's own +12.6 ps and +6.7 ps, and idle power is 12.61% of full load.
 
 ## Status
 
