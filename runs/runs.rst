@@ -369,3 +369,13 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass
      - 6,713.4 (strip cells)
      - top_eco.rst
+   * - handoff-1
+     - ebba538, in a copy of top-r6's build folder, on top-r6 and tile-r6
+     - hand-off views and reports of both levels (``make -o ... handoff``, 45 min 22 s), no stage run again
+     - +4.4 (top's own, SS); -8.8 flat at SS
+     - -9.2 flat at SS
+     - +4.8 (top and flat, FF); +6.7 (tile, FF)
+     - not run
+     - not run
+     - not read
+     - handoff.rst
