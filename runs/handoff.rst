@@ -94,5 +94,8 @@ Power at TT, from ``build/handoff/power.txt``:
 Idle standard-cell power is 12.61% of full load (limit 15%), as in top-r6's own check. The SRAM
 figure hardly falls at idle, and we have not looked into why.
 
+The timing script was seen to fail, with no ``TIMING`` line, on a checkout without a build
+(``cannot read .../6_final.v`` for a level and for the flat run) and on an unknown corner.
+
 What was not checked: the views were not read back by a chip-level flow, and the written SDC
 files were not read by sign-off. The top's Liberty views were not compared with its own timing.
