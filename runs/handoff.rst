@@ -97,5 +97,9 @@ figure hardly falls at idle, and we have not looked into why.
 The timing script was seen to fail, with no ``TIMING`` line, on a checkout without a build
 (``cannot read .../6_final.v`` for a level and for the flat run) and on an unknown corner.
 
-What was not checked: the views were not read back by a chip-level flow, and the written SDC
-files were not read by sign-off. The top's Liberty views were not compared with its own timing.
+The tile's written ``func`` SDC, read alone on the tile's netlist and SPEF at SS, gives the same
+setup (+12.6 ps) and hold (+20.4 ps).
+
+What was not checked: the views were not read back by a chip-level flow, the top's written SDC
+files were not read back, and sign-off read none of them. The top's Liberty views were not
+compared with its own timing.
