@@ -257,16 +257,14 @@ check-scan: $(CHECKS)/netlists | $(CHECKS)
 
 # The heavy checks read the whole die flat, about 7 GB a session. Under
 # make signoff they start once the top's sign-off run is done, so that the
-# two never share the memory. The flat runs go two at a time.
+# two never share the memory. The flat runs go one at a time, because the
+# clock-tree check and the hand-off's flat timing may run beside them.
 AFTER_SIGNOFF := $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top-run)
 
 check-flat: $(STAMPS)/tile-final $(STAMPS)/top-final | $(CHECKS) $(AFTER_SIGNOFF)
-	for pair in "func.slow func.fast" "shift.slow shift.fast"; do \
-	  for run in $$pair; do \
-	    FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_OUT=$(CHECKS)/flat/$$run \
-	      sta -no_splash -threads 4 -exit scripts/checks/flat_timing.tcl > $(CHECKS)/flat_$$run.log 2>&1 & \
-	  done; \
-	  wait; \
+	for run in $(FLAT_RUNS); do \
+	  FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_OUT=$(CHECKS)/flat/$$run \
+	    sta -no_splash -threads 4 -exit scripts/checks/flat_timing.tcl > $(CHECKS)/flat_$$run.log 2>&1; \
 	done
 	tail -n 3 $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat_$(run).log)
 	! grep -L "^FLAT .* PASS" $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat_$(run).log) | grep .
