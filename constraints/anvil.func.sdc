@@ -20,6 +20,15 @@ if {![info exists ::env(TEST_PINS_FREE)]} {
 
 source constraints/anvil.common.sdc
 
+# CLOCK CROSSINGS
+# clk and reg_clk are asynchronous and meet only at the register bridge, whose
+# synchronizers take every crossing. Each data path is bounded to one clk period
+# from its launch, and hold across the crossing is not a real check.
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -11,6 +11,19 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/anvil.common.sdc
 
+# CLOCK CROSSINGS
+# The tester drives clk and reg_clk from one source at the shift period, so
+# here they are related clocks and every crossing is timed, not bounded. The
+# only crossing in the chains is the lockup latch into the reg_clk segment,
+# which changes at the falling clk edge and so keeps half a shift period of
+# hold against the reg_clk flop behind it.
+# No chain runs from reg_clk back into clk, because the segment ends its chain
+# at scan_out[0]. What crosses that way ends on D pins of the bridge's core
+# side (the request synchronizer and the access registers it qualifies), which
+# scan_en deselects, so hold is cut in that direction. On top-r6 these read
+# about -415 ps of hold, from the 420 ps between the two trees.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -19,21 +32,23 @@ set host [at_mean_arrival reg_clk]
 # Every port gets half the shift period
 set_input_delay {*}$core -max 5000 [concat $axi_inputs $test_inputs]
 set_input_delay {*}$core -min 0 [concat $axi_inputs $test_inputs]
-set_output_delay {*}$core -max 5000 [concat $axi_outputs $test_outputs]
-set_output_delay {*}$core -min 0 [concat $axi_outputs $test_outputs]
+set_output_delay {*}$core -max 5000 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
 set_input_delay {*}$host -max 5000 $host_inputs
 set_input_delay {*}$host -min 0 $host_inputs
 set_output_delay {*}$host -max 5000 $host_outputs
 set_output_delay {*}$host -min 0 $host_outputs
 
 # Scan outputs
-# The chain that holds the reg_clk segment is launched by reg_clk at its end,
-# so each scan output is strobed against both clocks and checked only against
-# the one that launches it. The tester drives both clocks from one source.
-set_output_delay {*}$host -max 5000 -add_delay $test_outputs
-set_output_delay {*}$host -min 0 -add_delay $test_outputs
-set_false_path -from [get_clocks clk] -through $test_outputs -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through $test_outputs -to [get_clocks clk]
+# Each scan output is strobed by the clock of its chain's last flop. The flow
+# puts the reg_clk segment at the end of chain 0 (SCAN_HOST_CHAIN), so
+# scan_out[0] leaves a reg_clk flop and every other chain ends on a clk flop.
+set host_scan_outputs [get_ports {scan_out[0]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$host -max 5000 $host_scan_outputs
+set_output_delay {*}$host -min 0 $host_scan_outputs
+set_output_delay {*}$core -max 5000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
 
 # Core reset, as in functional mode: rst_n is asynchronous at the pin and only
 # feeds its two-flop synchronizer, so it is bounded by one clk period like a

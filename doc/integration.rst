@@ -34,7 +34,8 @@ pin with matched arrival times, so that the flops on both sides of the AXI inter
 clock and the 430 ps budgets hold. Skew inside the macro is to be at most 100 ps at every
 corner.
 
-In scan shift both clocks run at 100 MHz.
+In scan shift both clocks run at 100 MHz from one tester source, with their rising edges aligned at
+the pins.
 
 Resets
 ------
@@ -136,7 +137,9 @@ both clocks run at 100 MHz.
 There are eight chains. Chain ``k`` runs through the four chains of tile ``k`` and a share of the
 top's own flops. The scan flops have only an inverted output, so a chain may invert the data, and
 the pattern tool must take the inversion from the scan description rather than assume it. The
-``reg_clk`` flops sit in their own segment behind a lockup latch.
+``reg_clk`` flops sit in their own segment behind a lockup latch at the end of chain 0, so
+``scan_out[0]`` changes after the ``reg_clk`` edge and the other scan outputs after the ``clk``
+edge.
 
 Pins
 ----

@@ -331,6 +331,13 @@ Uncertainty is 32 ps for setup and 10 ps for hold. In ``shift`` mode ``scan_en``
 through the synchronizer wrapper and the bridge's held data, and are constrained by maximum delay,
 not cut.
 
+In ``shift`` the tester drives both clocks from one source, so they are timed as related clocks
+at 10 ns. The scan chains cross only at the lockup latch in front of the ``reg_clk`` segment,
+which changes on the falling edge of ``clk`` and so leaves the ``reg_clk`` flop behind it half a
+shift period of hold. The segment ends chain 0, so ``scan_out[0]`` is timed against ``reg_clk``
+and the other scan outputs against ``clk``. Hold from ``reg_clk`` to ``clk`` is cut in this mode,
+because those paths end only on the data inputs of the bridge's core side, which scan deselects.
+
 The clock root is at the south centre of the top. From there the clock splits into two branches:
 
 - The tile trunk is a buffered H-tree in the channels. A source buffer above the strip drives a

@@ -60,6 +60,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = scripts/flow/connect_supplies.tcl
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_START = u_tile_%d/scan_out[3]
 
+# The reg_clk flops end chain 0, whose strip holds the register bridge at the
+# west edge. The shift constraints strobe scan_out[0] by reg_clk.
+export SCAN_HOST_CHAIN = 0
+
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = flow/anvil/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -155,13 +155,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # HOST SEGMENT
 # The reg_clk flops go to the end of the chain that holds most of them, that
-# is the strip of the register bridge. A plain flop comes first, then the
+# is the strip of the register bridge, or of chain SCAN_HOST_CHAIN where it is
+# set. The shift constraints strobe each scan output by the clock of its last
+# flop, so they name that chain too. A plain flop comes first, then the
 # nearest unit each time, a synchronizer's two stages counting as one.
 set counts [lrepeat $chain_count 0]
 foreach flop $host_flops {
   lset counts [dict get $chain_of $flop] [expr {[lindex $counts [dict get $chain_of $flop]] + 1}]
 }
-set segment_chain [lsearch -exact $counts [tcl::mathfunc::max {*}$counts]]
+if {[info exists ::env(SCAN_HOST_CHAIN)]} {
+  set segment_chain $::env(SCAN_HOST_CHAIN)
+  if {$segment_chain < 0 || $segment_chain >= $chain_count} {
+    utl::error FLW 917 "scan segments: SCAN_HOST_CHAIN $segment_chain is not one of $chain_count chains"
+  }
+} else {
+  set segment_chain [lsearch -exact $counts [tcl::mathfunc::max {*}$counts]]
+}
 
 set units {}
 foreach flop $host_flops {

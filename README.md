@@ -17,9 +17,10 @@ The tile is signed off: tile-r5, rebuilt from an empty build folder at commit ac
 tile-r4 and tile-r6 did. The top (top-r6, commit f30c0bd, on tile-r6) is routed clean with both
 ECO rounds and has its GDS; its whole sign-off run ends SIGNOFF OPEN (not signed off) with 28
 checks passed, setup +3.64 ps and hold +4.75 ps. Open, each in `signoff/pending`: 9 pins over
-the slew limit by up to 1.9 ps at FF on one net, and the unmatched scan-output exceptions (a
-'tool:' row); the project's flat timing (-8.8 ps at SS), neighbour skew (64.1 and 72.3 ps
-against 60) and die outline miss too. RTL is frozen at commit 0f4ba72.
+the slew limit by up to 1.9 ps at FF on one net; the project's flat timing (-8.8 ps at SS),
+neighbour skew (64.1 and 72.3 ps against 60) and die outline miss too. The unmatched
+scan-output exceptions of that run are gone with the shift constraints that followed. RTL is
+frozen at commit 0f4ba72.
 
 ## Targets
 
@@ -118,8 +119,11 @@ passed. The misses, each in `signoff/pending`:
 
 - Slew: 9 pins over 0.32 ns at FF in both modes (worst 0.3219 ns), all on one 86-load net of
   `u_mem_0` behind a BUFx24 repeater; none at SS or TT (top-r4 had 23 at SS).
-- Sign-off's report that the two scan-output false paths match no path (a 'tool:' row, with the
-  project's flat run standing in).
+- Sign-off's report that the two scan-output false paths match no path. The shift constraints
+  now strobe each scan output by the clock of its chain's last flop, with no false path, and time
+  the two clocks as related at 10 ns. A partial sign-off run of the timing group on top-r6 then
+  passes exceptions (18 exceptions, each matching paths), slack, constrained and sdc, and the row
+  is removed.
 - Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
   setup -8.8 ps at SS on two endpoints (into tile 7 behind wire that the tile's view hides from
   the top's sign-off, and `u_axi/u0_r_resp[0]` at -0.5 ps); neighbour skew 64.1 ps at SS and
