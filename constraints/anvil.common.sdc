@@ -6,6 +6,12 @@ if {![info exists ::env(BLOCK_VIEWS)]} {
 }
 set_load 5 [all_outputs]
 
+# DESIGN RULES
+# The placement and ECO repairs split every signal net to at most 32 loads.
+# Without a limit, a wide select such as u_mem_0/issue_entry[0] (177 mux
+# loads) was served by one large repeater whose net broke the slew limit at FF.
+set_max_fanout 32 [current_design]
+
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -49,6 +49,10 @@ lef = "$tile/anvil_tile.lef"
 gds = "$tile/6_final.gds"
 lib = { slow = "$tile/anvil_tile_slow.lib", typical = "$tile/anvil_tile_typical.lib", fast = "$tile/anvil_tile_fast.lib" }
 
+# The fanout limit that the SDC sets for the flow's repairs
+[timing]
+max_fanout = 32
+
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*"]
 modes = ["func"]

@@ -147,6 +147,14 @@ wires. In a build with it (top-r7, started from top-r6's folder), the tile's ECO
 first round put in 418 hold buffers (175 before) and ended at setup +7.82 ps and hold -8.25 ps
 in its own report (`runs/top_eco.rst`); its second round and sign-off are not yet on record.
 
+The net with the FF slew pins is one of two branches of `u_mem_0/issue_entry[0]`, the select of
+the reorder buffer's 64-entry lookups (177 loads in all). With no fanout limit, the placement
+repair left its branches at 91 and 65 loads, and the ECO served 86 of them from one BUFx24. The
+top's SDC now sets a fanout limit of 32, which sign-off holds as well (`max_fanout`). Run by hand
+on top-r6's global placement, `repair_design` with the limit put in 537 buffers in 364 nets
+(+0.1% area, 56 buffers without it) and split the select into branches of at most 32 loads.
+Until the top is built again, sign-off's fanout items fail on top-r6 (222 pins over 32).
+
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
 (both levels flat), `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
