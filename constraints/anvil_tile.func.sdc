@@ -37,8 +37,15 @@ set_input_delay {*}$core -max 220 $link_credits
 set_input_delay {*}$core -min -30 $link_credits
 
 # Configuration, counters and iteration window from the top
-set_input_delay {*}$core -max 500 $top_inputs
+# These come over up to 250 um of the top's repeated wire. The tile's timing
+# view takes an ideal edge at the pin and its own clock, so the top's sign-off
+# cannot see the slow edge and the earlier capture clock of a tile in the
+# array. The tile closes with margin for both, and for the far tile's late
+# arrival, at 620 ps for configuration and 580 ps for the window.
+set_input_delay {*}$core -max 620 $top_inputs
 set_input_delay {*}$core -min -30 $top_inputs
+set_input_delay {*}$core -max 580 $window_inputs
+set_input_delay {*}$core -min -30 $window_inputs
 set_output_delay {*}$core -max 500 $top_outputs
 set_output_delay {*}$core -min -20 $top_outputs
 

@@ -589,6 +589,62 @@ Link outputs are driven from flops and token inputs go straight into the input b
 combinational path through a tile port is the credit input, which feeds the grant (about 410 ps
 at SS for credit flop, channel and grant).
 
+Configuration, counter enable, reset and the iteration window (``iter_oldest``, ``iter_window``)
+reach the tiles from the strip's flops over up to 250 um of repeated wire. Each tile closes its
+side against an input delay counted from its own mean clock arrival, and the top is timed against
+the tile's Liberty view. The view takes an ideal edge at the pin and the tile's own clock tree, so
+the top's sign-off cannot see what the broadcast costs inside a tile in the array. We measured
+that cost on top-r6 and tile-r6 at SS as the slack that each input loses between the tile timed
+alone and both levels timed flat. It is largest at tile 7, the farthest from the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Tile alone (ps)
+     - Flat (ps)
+     - Lost (ps)
+     - Budget (ps)
+   * - ``iter_oldest[0]``
+     - +42.9
+     - -8.8
+     - 51.7
+     - 580
+   * - ``iter_window[4]``
+     - +22.1
+     - +20.7
+     - 1.4
+     - 580
+   * - ``cfg_wdata[7]``
+     - +134.6
+     - +31.7
+     - 102.9
+     - 620
+   * - ``rst_n``
+     - +158.5
+     - +92.0
+     - 66.5
+     - 620
+   * - ``count_en``
+     - +155.2
+     - +238.6
+     - -83.4
+     - 620
+
+On the ``iter_oldest[0]`` path to ``u_pe1/admit_q[15]`` the 55 ps that the flat run loses come
+from three places:
+
+- The broadcast reaches the tile's first buffer 24.7 ps later against the tile's mean clock than
+  a 500 ps budget assumes.
+- Its edge there is 66 ps against 16 ps in the tile alone, which costs 16.4 ps in that buffer.
+- In the array the capture flop is clocked 13.4 ps earlier against the tile's mean than in the
+  tile alone.
+
+The top's own sign-off reads +37.0 ps at that pin. Each budget is therefore 500 ps plus the
+largest loss of its group and at least 15 ps of margin, rounded up to 20 ps: 580 ps for the
+window and 620 ps for configuration, counter enable and reset. The hold budget stays at -30 ps,
+since flat hold passes at SS and FF.
+
 Scan
 ~~~~
 

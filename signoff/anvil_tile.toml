@@ -53,11 +53,17 @@ name = ["*_in_crd"]
 modes = ["func"]
 input_ns = [-0.03, 0.22]
 
-# Broadcast from the top's flops over up to 250 um of repeated wire
+# Broadcast from the top's flops over up to 250 um of repeated wire, with margin
+# for what the tile's timing view leaves out (Anvil-CGRA specification, section Port and link budgets)
 [[timing.port]]
-name = ["rst_n", "cfg_vld", "cfg_we", "cfg_addr*", "cfg_wdata*", "count_en", "iter_oldest*", "iter_window*"]
+name = ["rst_n", "cfg_vld", "cfg_we", "cfg_addr*", "cfg_wdata*", "count_en"]
 modes = ["func"]
-input_ns = [-0.03, 0.5]
+input_ns = [-0.03, 0.62]
+
+[[timing.port]]
+name = ["iter_oldest*", "iter_window*"]
+modes = ["func"]
+input_ns = [-0.03, 0.58]
 
 [[timing.port]]
 name = ["cfg_rdata*", "cfg_rvld", "busy"]

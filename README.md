@@ -155,6 +155,14 @@ on top-r6's global placement, `repair_design` with the limit put in 537 buffers 
 (+0.1% area, 56 buffers without it) and split the select into branches of at most 32 loads.
 Until the top is built again, sign-off's fanout items fail on top-r6 (222 pins over 32).
 
+The flat setup miss into tile 7 comes from what the tile's timing view leaves out: the slow edge
+of the top's broadcast at the pin and the earlier capture clock of a tile in the array. The tile
+now closes its inputs from the strip against 580 ps (window) and 620 ps (configuration, counter
+enable, reset) instead of 500 ps, as derived in the Anvil-CGRA specification, section "Port and
+link budgets". tile-r6 misses the new budgets by up to 57.9 ps. A setup repair by hand on its
+routed database reached +10.3 ps with 44 cells resized and no buffer, so the tile's flow is
+expected to close them when the tile is built again.
+
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
 (both levels flat), `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
