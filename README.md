@@ -161,7 +161,9 @@ now closes its inputs from the strip against 580 ps (window) and 620 ps (configu
 enable, reset) instead of 500 ps, as derived in the Anvil-CGRA specification, section "Port and
 link budgets". tile-r6 misses the new budgets by up to 57.9 ps. A setup repair by hand on its
 routed database reached +10.3 ps with 44 cells resized and no buffer, so the tile's flow is
-expected to close them when the tile is built again.
+expected to close them when the tile is built again. With that tile, flat setup at SS fails only
+at `u_axi/u0_r_resp[0]` (-0.5 ps), an AXI input path whose hold buffers from the second ECO round
+the final wires no longer need (`runs/top_constraints.rst`).
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/scan_shift.sh`
 (both levels in Verilator), `scripts/checks/flat_timing.tcl` and `scripts/checks/clock_tree.tcl`
