@@ -7,10 +7,12 @@ if {![info exists ::env(BLOCK_VIEWS)]} {
 set_load 5 [all_outputs]
 
 # DESIGN RULES
-# The placement and ECO repairs split every signal net to at most 32 loads.
+# The placement and ECO repairs split every signal net to at most 40 loads.
 # Without a limit, a wide select such as u_mem_0/issue_entry[0] (177 mux
 # loads) was served by one large repeater whose net broke the slew limit at FF.
-set_max_fanout 32 [current_design]
+# The limit stays above the clock tree's largest leaf (32 sinks on top-r6),
+# because no repair splits a clock net and sign-off holds clock nets to it too.
+set_max_fanout 40 [current_design]
 
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95

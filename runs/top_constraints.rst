@@ -61,8 +61,10 @@ The nine FF slew pins hang on ``u_mem_0/net17015``, 86 loads behind the repeater
 short and the slope comes from the load count on one driver. No fanout limit was set, and the
 placement repair left the branches at 91 and 65 loads.
 
-The top's SDC now sets ``set_max_fanout 32``, and sign-off holds the same limit. ``repair_design``
-run by hand on top-r6's global placement (``3_3_place_gp.odb``, slow corner):
+The top's SDC now sets ``set_max_fanout 40``, and sign-off holds the same limit. The limit
+stays above the clock tree's largest leaf (32 sinks on top-r6), since no repair splits a clock
+net. ``repair_design`` run by hand on top-r6's global placement (``3_3_place_gp.odb``, slow
+corner):
 
 .. list-table::
    :header-rows: 1
@@ -70,22 +72,27 @@ run by hand on top-r6's global placement (``3_3_place_gp.odb``, slow corner):
    * - Figure
      - No limit
      - Limit 32
+     - Limit 40
    * - Buffers added
      - 56 in 25 nets
      - 537 in 364 nets
-   * - Signal nets over 32 / 64 loads
-     - 340 / 29
-     - 1 / 0
+     - 382 in 255 nets
+   * - Signal nets over 32 / 40 / 64 loads
+     - 340 / 230 / 29
+     - 1 / 0 / 0
+     - 330 / 0 / 0
    * - Largest branch of ``issue_entry[0]``
      - 91
      - 32
+     - 40
    * - Cell area
      - +0.0%
      - +0.1%
+     - +0.1%
 
-The one net left at 33 loads counts a tile's ``rst_n`` pin. The largest clock net on top-r6 has
-32 sinks. On top-r6 itself sign-off's fanout items fail (222 pins over 32) until the top is built
-again. The slew at FF on the new branches was not measured, since that needs the routed build.
+At limit 32 one net was left at 33 loads, counting a tile's ``rst_n`` pin. On top-r6 itself
+sign-off's fanout items fail (147 pins over 40) until the top is built again. The slew at
+FF on the new branches was not measured, since that needs the routed build.
 
 Tile inputs from the strip
 --------------------------

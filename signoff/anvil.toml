@@ -51,7 +51,7 @@ lib = { slow = "$tile/anvil_tile_slow.lib", typical = "$tile/anvil_tile_typical.
 
 # The fanout limit that the SDC sets for the flow's repairs
 [timing]
-max_fanout = 32
+max_fanout = 40
 
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*"]

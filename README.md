@@ -150,10 +150,11 @@ in its own report (`runs/top_eco.rst`); its second round and sign-off are not ye
 The net with the FF slew pins is one of two branches of `u_mem_0/issue_entry[0]`, the select of
 the reorder buffer's 64-entry lookups (177 loads in all). With no fanout limit, the placement
 repair left its branches at 91 and 65 loads, and the ECO served 86 of them from one BUFx24. The
-top's SDC now sets a fanout limit of 32, which sign-off holds as well (`max_fanout`). Run by hand
-on top-r6's global placement, `repair_design` with the limit put in 537 buffers in 364 nets
-(+0.1% area, 56 buffers without it) and split the select into branches of at most 32 loads.
-Until the top is built again, sign-off's fanout items fail on top-r6 (222 pins over 32).
+top's SDC now sets a fanout limit of 40, above the clock tree's largest leaf (32 sinks), and
+sign-off holds the same limit (`max_fanout`). Run by hand on top-r6's global placement,
+`repair_design` with the limit put in 382 buffers in 255 nets (+0.1% area, 56 buffers without
+it) and split the select into branches of at most 40 loads. Until the top is built again,
+sign-off's fanout items fail on top-r6 (147 pins over 40).
 
 The flat setup miss into tile 7 comes from what the tile's timing view leaves out: the slow edge
 of the top's broadcast at the pin and the earlier capture clock of a tile in the array. The tile
