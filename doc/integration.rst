@@ -34,8 +34,8 @@ pin with matched arrival times, so that the flops on both sides of the AXI inter
 clock and the 430 ps budgets hold. Skew inside the macro is to be at most 100 ps at every
 corner.
 
-In scan shift both clocks run at 100 MHz from one tester source, with their rising edges aligned at
-the pins.
+In scan shift both clocks run at 100 MHz from one tester source, with their rising edges
+aligned at the pins.
 
 Resets
 ------

@@ -640,10 +640,10 @@ from three places:
 - In the array the capture flop is clocked 13.4 ps earlier against the tile's mean than in the
   tile alone.
 
-The top's own sign-off reads +37.0 ps at that pin. Each budget is therefore 500 ps plus the
-largest loss of its group and at least 15 ps of margin, rounded up to 20 ps: 580 ps for the
-window and 620 ps for configuration, counter enable and reset. The hold budget stays at -30 ps,
-since flat hold passes at SS and FF.
+The top's own sign-off reads +37.0 ps at that pin, so only the flat run shows the loss. Each
+budget is 500 ps plus the largest loss of its group and at least 15 ps of margin, rounded up to
+20 ps: 580 ps for the window and 620 ps for configuration, counter enable and reset. The hold
+budget stays at -30 ps, since flat hold passes at SS and FF.
 
 Scan
 ~~~~
