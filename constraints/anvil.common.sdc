@@ -6,6 +6,14 @@ if {![info exists ::env(BLOCK_VIEWS)]} {
 }
 set_load 5 [all_outputs]
 
+# DESIGN RULES
+# The placement and ECO repairs split every signal net to at most 40 loads.
+# Without a limit, a wide select such as u_mem_0/issue_entry[0] (177 mux
+# loads) was served by one large repeater whose net broke the slew limit at FF.
+# The limit stays above the clock tree's largest leaf (32 sinks on top-r6),
+# because no repair splits a clock net and sign-off holds clock nets to it too.
+set_max_fanout 40 [current_design]
+
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -15,15 +23,6 @@ set_timing_derate -late -net_delay 1.05
 # The SRAMs have a typical view only, so their own delays get 10%
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
-
-# CLOCK CROSSINGS
-# clk and reg_clk are asynchronous and meet only at the register bridge, whose
-# synchronizers take every crossing. Each data path is bounded to one clk period
-# from its launch, and hold across the crossing is not a real check.
-set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # PORT GROUPS
 set axi_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid* m_axi_bresp* m_axi_arready m_axi_rvalid m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast}]

@@ -95,8 +95,7 @@ sign-off, limit 30 ps).
 
 ``reg_clk`` needs no balance with ``clk``. Every crossing between the two goes through the
 register bridge's synchronizers. In scan shift both clocks run at 100 MHz from one tester
-source, because the scan outputs are strobed against both.
-
+source, with their rising edges aligned at the pins.
 
 Resets
 ------
@@ -269,7 +268,8 @@ There are eight chains, on ``scan_in[k]`` and ``scan_out[k]``. Chain ``k`` runs 
 chains of tile ``k`` and then through a share of the strip's flops. Chain 0 ends with the 96
 ``reg_clk`` flops behind the lockup latch ``scan_lockup`` (a ``DLLx1`` on ``clk``, open while
 ``clk`` is low). The scan flops have only an inverted output, so some chains invert, and a
-pattern must be shifted in with each chain's own polarity.
+pattern must be shifted in with each chain's own polarity. ``scan_out[0]`` therefore changes after the ``reg_clk`` edge and the other
+scan outputs after the ``clk`` edge.
 
 .. list-table::
    :header-rows: 1

@@ -17,9 +17,10 @@ The tile is signed off: tile-r5, rebuilt from an empty build folder at commit ac
 tile-r4 and tile-r6 did. The top (top-r6, commit f30c0bd, on tile-r6) is routed clean with both
 ECO rounds and has its GDS; its whole sign-off run ends SIGNOFF OPEN (not signed off) with 28
 checks passed, setup +3.64 ps and hold +4.75 ps. Open, each in `signoff/pending`: 9 pins over
-the slew limit by up to 1.9 ps at FF on one net, and the unmatched scan-output exceptions (a
-'tool:' row); the project's flat timing (-8.8 ps at SS), neighbour skew (64.1 and 72.3 ps
-against 60) and die outline miss too. RTL is frozen at commit 0f4ba72.
+the slew limit by up to 1.9 ps at FF on one net; the project's flat timing (-8.8 ps at SS),
+neighbour skew (64.1 and 72.3 ps against 60) and die outline miss too. The unmatched
+scan-output exceptions of that run are gone with the shift constraints that followed. RTL is
+frozen at commit 0f4ba72.
 
 ## Targets
 
@@ -152,8 +153,11 @@ passed. The misses, each in `signoff/pending`:
 
 - Slew: 9 pins over 0.32 ns at FF in both modes (worst 0.3219 ns), all on one 86-load net of
   `u_mem_0` behind a BUFx24 repeater; none at SS or TT (top-r4 had 23 at SS).
-- Sign-off's report that the two scan-output false paths match no path (a 'tool:' row, with the
-  project's flat run standing in).
+- Sign-off's report that the two scan-output false paths match no path. The shift constraints
+  now strobe each scan output by the clock of its chain's last flop, with no false path, and time
+  the two clocks as related at 10 ns. A partial sign-off run of the timing group on top-r6 then
+  passes exceptions (18 exceptions, each matching paths), slack, constrained and sdc, and the row
+  is removed.
 - Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
   setup -8.8 ps at SS on two endpoints (into tile 7 behind wire that the tile's view hides from
   the top's sign-off, and `u_axi/u0_r_resp[0]` at -0.5 ps); neighbour skew 64.1 ps at SS and
@@ -176,6 +180,25 @@ wires. In a build with it (top-r7, started from top-r6's folder), the tile's ECO
 +6.72 ps in its own report, sign-off's figure (+3.61 ps before), and changed nothing; the top's
 first round put in 418 hold buffers (175 before) and ended at setup +7.82 ps and hold -8.25 ps
 in its own report (`runs/top_eco.rst`); its second round and sign-off are not yet on record.
+
+The net with the FF slew pins is one of two branches of `u_mem_0/issue_entry[0]`, the select of
+the reorder buffer's 64-entry lookups (177 loads in all). With no fanout limit, the placement
+repair left its branches at 91 and 65 loads, and the ECO served 86 of them from one BUFx24. The
+top's SDC now sets a fanout limit of 40, above the clock tree's largest leaf (32 sinks), and
+sign-off holds the same limit (`max_fanout`). Run by hand on top-r6's global placement,
+`repair_design` with the limit put in 382 buffers in 255 nets (+0.1% area, 56 buffers without
+it) and split the select into branches of at most 40 loads. Until the top is built again,
+sign-off's fanout items fail on top-r6 (147 pins over 40).
+
+The flat setup miss into tile 7 comes from what the tile's timing view leaves out: the slow edge
+of the top's broadcast at the pin and the earlier capture clock of a tile in the array. The tile
+now closes its inputs from the strip against 580 ps (window) and 620 ps (configuration, counter
+enable, reset) instead of 500 ps, as derived in the Anvil-CGRA specification, section "Port and
+link budgets". tile-r6 misses the new budgets by up to 57.9 ps. A setup repair by hand on its
+routed database reached +10.3 ps with 44 cells resized and no buffer, so the tile's flow is
+expected to close them when the tile is built again. With that tile, flat setup at SS fails only
+at `u_axi/u0_r_resp[0]` (-0.5 ps), an AXI input path whose hold buffers from the second ECO round
+the final wires no longer need (`runs/top_constraints.rst`).
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/mutant_proof.sh`
 (SymbiYosys), `scripts/checks/scan_shift.sh` (both levels in Verilator),
