@@ -73,6 +73,10 @@ export PRE_CTS_TCL = flow/anvil/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/anvil/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# Flat timing reads an AXI input path about 4 ps worse than the top's own
+# sign-off (its reference register lies later), so the repairs aim 10 ps over
+# zero, as the tile's do.
+export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
