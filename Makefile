@@ -42,7 +42,7 @@ SCAN := scripts/flow/scan_cells.tcl scripts/flow/scan_swap.tcl scripts/flow/scan
 
 TILE_SYNTH_INPUTS := $(RTL) $(TILE_SDC) flow/anvil_tile/config.mk
 TILE_FLOORPLAN_INPUTS := $(addprefix flow/anvil_tile/,size.tcl pins.tcl post_floorplan.tcl pdn.tcl post_global_place.tcl) scripts/flow/connect_supplies.tcl $(SCAN)
-TILE_CTS_INPUTS := flow/anvil_tile/pre_cts.tcl flow/anvil_tile/post_cts.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
+TILE_CTS_INPUTS := flow/anvil_tile/pre_cts.tcl flow/anvil_tile/post_cts.tcl scripts/flow/clock_balance.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
 TILE_ROUTE_INPUTS := flow/anvil_tile/pre_global_route.tcl
 TILE_ECO_INPUTS := flow/anvil_tile/eco.tcl scripts/flow/eco.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
 TILE_FINAL_INPUTS := flow/anvil_tile/pre_final_report.tcl

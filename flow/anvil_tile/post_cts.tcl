@@ -2,17 +2,28 @@
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# DELAY CHAINS
+# On tile-r6 the link-input and credit registers, which are ungated, and the
+# switch and control gates came 22 to 27 ps after the PE registers at SS and
+# 25 to 32 ps after them at FF, which set the neighbour skew between tiles.
+source scripts/flow/clock_balance.tcl
+lassign [balance_delay_chains] cut swapped
+utl::info FLW 982 "balance: $cut delay buffers cut, $swapped swapped to RVT"
+estimate_parasitics -placement
+
 # PORT REGISTERS
 # On tile-r2 the routed tree clocked registers at the bottom edge up to
 # 61.1 ps after the mean arrival, against sign-off's 53.3 ps, through leaf
 # buffers at the far end of their parent's wire. Those leaves move onto a copy
-# of their parent among them, before the repairs and global routing.
+# of their parent among them, before the repairs and global routing. Once the
+# delay chains are trimmed the ungated branch sits at the mean, so the margin
+# is 10 ps, which takes its late tail at the far end of the wire.
 source scripts/flow/clock_split.tcl
 set clock_pins [all_registers -edge_triggered -clock_pins]
 set port_cells [port_registers]
 lassign [port_skew $clock_pins $port_cells] mean worst
 utl::info FLW 994 [format "split: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
-if {[split_late_leaves 30.0 split] > 0} {
+if {[split_late_leaves 10.0 split] > 0} {
   estimate_parasitics -placement
   lassign [port_skew $clock_pins $port_cells] mean worst
   utl::info FLW 994 [format "split: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]

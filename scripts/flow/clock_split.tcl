@@ -74,6 +74,15 @@ proc split_late_leaves {margin prefix} {
       }
     }
     if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+    # A copy beside a parent that hangs on a clock gate loads the gate's weak
+    # output and makes every register behind the gate late, so such leaves stay.
+    set feeds_gate 0
+    foreach iterm [[[$parent findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set feeds_gate 1
+      }
+    }
+    if {$feeds_gate} continue
     dict set late_leaves [$parent getName] [$leaf getName] $leaf
   }
   utl::info FLW 991 [format "split: mean clock arrival %.1f ps, %d port registers, %d parents with late leaves" \
