@@ -11,7 +11,8 @@ proc chain_next {inst} {
   return ""
 }
 
-# Runs of at least three builder delay buffers in series, from the root side.
+# Runs of at least three builder delay buffers in series, from the root side,
+# and shorter runs that hang on such a run. The shorter ones come first.
 proc delay_chains {} {
   set block [ord::get_db_block]
   set followers [dict create]
@@ -25,6 +26,7 @@ proc delay_chains {} {
     }
   }
   set chains {}
+  set nested {}
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] {
     if {[dict exists $followers [$inst getName]]} continue
     set chain [list $inst]
@@ -32,10 +34,21 @@ proc delay_chains {} {
       lappend chain $next
     }
     if {[llength $chain] >= 3} {
-      lappend chains $chain
+      lappend chains [list $chain 0]
+    } elseif {[string match *delaybuf_* [[chain_driver [lindex $chain 0]] getName]]} {
+      lappend nested [list $chain 1]
     }
   }
-  return $chains
+  return [concat $nested $chains]
+}
+
+proc chain_driver {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # Every instance on the clock path of a register clock pin, through the gates.
@@ -114,28 +127,28 @@ proc balance_delay_chains {} {
     return {0 0}
   }
   set heads [dict create]
-  foreach chain $chains {
-    dict set heads [[lindex $chain 0] getName] {}
+  foreach entry $chains {
+    dict set heads [[lindex $entry 0 0] getName] {}
   }
   set others {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    set owner ""
+    set owned 0
     foreach name [clock_path $pin] {
       if {[dict exists $heads $name]} {
-        set owner $name
+        dict lappend heads $name $pin
+        set owned 1
       }
     }
-    if {$owner eq ""} {
+    if {!$owned} {
       lappend others $pin
-    } else {
-      dict lappend heads $owner $pin
     }
   }
   lassign [pin_means $others] reference_late reference_early
 
   set removed 0
   set swapped 0
-  foreach chain $chains {
+  foreach entry $chains {
+    lassign $entry chain nested
     set head [[lindex $chain 0] getName]
     set pins [dict get $heads $head]
     if {[llength $pins] == 0} continue
@@ -144,26 +157,35 @@ proc balance_delay_chains {} {
     set fast_gap [expr {$early - $reference_early}]
 
     # STEP SIZES
-    # One buffer in the middle is read as it is and as its RVT twin. The twin
-    # is put back before anything is changed.
-    set probe [lindex $chain [expr {[llength $chain] / 2}]]
-    lassign [stage_delays $probe] lvt_slow lvt_fast
-    set lvt [$probe getMaster]
-    set rvt [rvt_twin $probe]
-    if {$rvt eq "NULL"} continue
-    $probe swapMaster $rvt
-    lassign [stage_delays $probe] rvt_slow rvt_fast
-    $probe swapMaster $lvt
-    set swap_slow [expr {$rvt_slow - $lvt_slow}]
-    set swap_fast [expr {$rvt_fast - $lvt_fast}]
+    # One LVT buffer of the chain is read as it is and as its RVT twin. The
+    # twin is put back before anything is changed.
+    set lvt_buffers [lmap inst $chain {expr {[string match *_L [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    set probe [lindex $chain end]
+    set swap_slow 0.0
+    set swap_fast 0.0
+    if {[llength $lvt_buffers] > 0} {
+      set probe [lindex $lvt_buffers end]
+    }
+    lassign [stage_delays $probe] cut_slow cut_fast
+    if {[llength $lvt_buffers] > 0} {
+      set lvt [$probe getMaster]
+      $probe swapMaster [rvt_twin $probe]
+      lassign [stage_delays $probe] rvt_slow rvt_fast
+      $probe swapMaster $lvt
+      set swap_slow [expr {$rvt_slow - $cut_slow}]
+      set swap_fast [expr {$rvt_fast - $cut_fast}]
+    }
 
-    # The first buffer stays, so that the branch keeps its driver.
+    # A chain of its own keeps its first buffer, so that the branch keeps its
+    # driver. Cuts take buffers from the load end, swaps take LVT buffers from
+    # the root end.
     set length [llength $chain]
     set best [list [expr {max(abs($slow_gap), abs($fast_gap))}] 0 0]
-    for {set cut 0} {$cut < $length} {incr cut} {
-      for {set swap 0} {$swap <= $length - $cut} {incr swap} {
-        set slow [expr {$slow_gap - $cut * $lvt_slow + $swap * $swap_slow}]
-        set fast [expr {$fast_gap - $cut * $lvt_fast + $swap * $swap_fast}]
+    for {set cut 0} {$cut < $length + $nested} {incr cut} {
+      set left [llength [lmap inst [lrange $chain 0 end-$cut] {expr {[lsearch -exact $lvt_buffers $inst] >= 0 ? 1 : [continue]}}]]
+      for {set swap 0} {$swap <= $left} {incr swap} {
+        set slow [expr {$slow_gap - $cut * $cut_slow + $swap * $swap_slow}]
+        set fast [expr {$fast_gap - $cut * $cut_fast + $swap * $swap_fast}]
         set cost [expr {max(abs($slow), abs($fast))}]
         if {$cost < [lindex $best 0] - 1.0} {
           set best [list $cost $cut $swap]
@@ -175,7 +197,7 @@ proc balance_delay_chains {} {
       bypass_buffer [lindex $chain end]
       set chain [lrange $chain 0 end-1]
     }
-    foreach inst [lrange $chain 0 [expr {$swap - 1}]] {
+    foreach inst [lrange [lmap inst $chain {expr {[lsearch -exact $lvt_buffers $inst] >= 0 ? $inst : [continue]}}] 0 [expr {$swap - 1}]] {
       $inst swapMaster [rvt_twin $inst]
     }
     incr removed $cut
