@@ -369,3 +369,23 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass
      - 6,713.4 (strip cells)
      - top_eco.rst
+   * - tile-c3
+     - ace0e36, on tile-r6's placement
+     - clock tree and repair, global route (no detailed route)
+     - +14.8 (tree), +10.4 (global route)
+     - 0
+     - +0.01 (tree, RSZ-0064), +15.0 (global route)
+     - 0
+     - not run
+     - 6,781 (global route)
+     - tile_cts_skew.rst
+   * - tile-c4
+     - 5640a49, on tile-r6's placement
+     - clock tree and repair, global route (no detailed route); flops span 42.9 ps at SS and 33.4 ps at FF at the tree stage (tile-r6: 57.9 and 62.4)
+     - +14.8 (tree), +10.5 (global route)
+     - 0
+     - +15.0 (tree), +15.0 (global route)
+     - 0
+     - not run
+     - 6,784 (global route)
+     - tile_cts_skew.rst
