@@ -12,7 +12,8 @@ proc chain_next {inst} {
 }
 
 # Runs of at least three builder delay buffers in series, from the root side,
-# and shorter runs that hang on such a run. The shorter ones come first.
+# and shorter runs that hang on another delay buffer. The shorter ones come
+# first.
 proc delay_chains {} {
   set block [ord::get_db_block]
   set followers [dict create]
@@ -35,8 +36,11 @@ proc delay_chains {} {
     }
     if {[llength $chain] >= 3} {
       lappend chains [list $chain 0]
-    } elseif {[string match *delaybuf_* [[chain_driver [lindex $chain 0]] getName]]} {
-      lappend nested [list $chain 1]
+    } else {
+      set driver [chain_driver [lindex $chain 0]]
+      if {$driver ne "" && [string match *delaybuf_* [$driver getName]]} {
+        lappend nested [list $chain 1]
+      }
     }
   }
   return [concat $nested $chains]
