@@ -79,7 +79,9 @@ later at SS.
 
 tile-c3 (commit ace0e36) had the chain trim without the nested run and without the LVT-only
 swap. Its read gate's registers came 14.9 ps after the PE root gate's at SS, and the switch
-port gates' spread over 28.5 ps. tile-c4 (commit 5640a49) is the version in the flow.
+port gates' spread over 28.5 ps. tile-c4 (commit 5640a49) is the version in the flow. Its tree
+stage ran again on commit 3c561e9, which only guards a run fed from a port, and gave the same
+cuts, swaps, split and repair figures.
 
 Result
 ------
@@ -165,18 +167,20 @@ which is inside 595 ps within 30. The tile's spread now sits inside the PE branc
 Not checked
 -----------
 
-- Nothing was routed or extracted, and no flat check ran on the new tree. Neighbour skew,
-  flat hold and the hierarchy skew are judged only after the rebuild of both levels. For the
-  worst flat pair of top-r6, the tile's share at the tree stage went from -33.9 to -9.6 ps at
-  SS and from -48.5 to -19.6 ps at FF.
-- The rest of the flat pair is the top's trunk. On top-r6, ``u_tile_0`` to ``u_tile_3`` had
-  mean arrivals 13 to 23 ps after ``u_tile_4`` to ``u_tile_7`` at SS and 12 to 22 ps at FF.
-  Between ``u_tile_0`` and ``u_tile_4`` that is 19.9 ps of the 64.1 ps. The tile's own share cannot remove it. If the rebuilt top still misses
-  60 ps, that offset between the trunk's rows is the next item.
-- The trim reads the slow corner from the late arrival and the fast corner from the early
-  one, since the flow's session holds both corners. For the ungated branch it read +9.5 ps at
-  FF, where the midway arrivals of a fast-corner session give +2.7 ps, so at FF it stops
-  slightly short.
+- Nothing was routed or extracted, and neither the ECO stage nor a flat check ran on the new
+  tree. The ECO's own leaf split (35 ps margin, only past the 53.3 ps bar) now also skips a
+  parent that hangs on a clock gate. Neighbour skew, flat hold and the hierarchy skew are judged
+  only after the rebuild of both levels. For the worst flat pair of top-r6, the tile's share at
+  the tree stage went from -33.9 to -9.6 ps at SS and from -48.5 to -19.6 ps at FF.
+- The rest of the flat pair is the top's trunk. On top-r6, ``u_tile_0`` to ``u_tile_3`` had mean
+  arrivals 13 to 23 ps after ``u_tile_4`` to ``u_tile_7`` at SS and 12 to 22 ps at FF. Between
+  ``u_tile_0`` and ``u_tile_4`` that is 19.9 ps of the 64.1 ps. The tile's own share cannot
+  remove it. If the rebuilt top still misses 60 ps, that offset between the trunk's rows is the
+  next item.
+- The trim reads the slow corner from the late arrival and the fast corner from the early one,
+  since the flow's session holds both corners. For the ungated branch it read +9.5 ps at FF,
+  where the midway arrivals of a fast-corner session give +2.7 ps, so at FF it stops slightly
+  short.
 - The PE branches keep their own 40.6 ps at SS, set by the execute stage gates' subtrees. That
   spread is now the tile's overall spread.
 - The lone ``u_switch/w_out_crd`` flop sits 12 ps after the other flops on its leaf at both
