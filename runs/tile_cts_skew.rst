@@ -181,7 +181,8 @@ Not checked
   since the flow's session holds both corners. For the ungated branch it read +9.5 ps at FF,
   where the midway arrivals of a fast-corner session give +2.7 ps, so at FF it stops slightly
   short.
-- The PE branches keep their own 40.6 ps at SS, set by the execute stage gates' subtrees. That
-  spread is now the tile's overall spread.
-- The lone ``u_switch/w_out_crd`` flop sits 12 ps after the other flops on its leaf at both
-  corners.
+- The PE branches keep their own 40.6 ps at SS, set by the execute stage gates' subtrees, which
+  is most of the tile's 42.9 ps.
+- The lone ``u_switch/w_out_crd`` flop sits about 10 ps after the other flops on its leaf at SS
+  (416.2 ps against at most 405.6 ps on tile-r6) and is the latest port register at both
+  corners on tile-c4.
