@@ -10,10 +10,10 @@ const
   PEER_WINDOW: 3;                       -- one above the program rule, held by the reserved entry
   CHAIN_WINDOW: 9;                      -- MT_DEPTH + OQ_DEPTH + IB_DEPTH
   LOOP_WINDOW: 1;                       -- TAGINC waits for its own iteration to retire
-  LOOP_FANOUT_WINDOW: 2;                -- W x (two-input slots) = MT_DEPTH - 1
+  LOOP_FANOUT_WINDOW: 2;                -- one above the program rule
   FANOUT_WINDOW: 9;                     -- MT_DEPTH + OQ_DEPTH + IB_DEPTH
   TWO_OWN_WINDOW: 2;                    -- W x (two-input slots) = MT_DEPTH - 1
-  TAGINC_LOAD_WINDOW: 2;                -- W x (two-input slots) = MT_DEPTH - 1
+  TAGINC_LOAD_WINDOW: 1;                -- W x (two-input slots) + TAGINC slots = MT_DEPTH - 1
   WRAP_WINDOW: 16;                      -- one-input slots only
   DEST_WINDOW: 2;
   KEEP_ENTRY: 1;                        -- 1: one entry kept free while own results are pending
@@ -71,6 +71,9 @@ type
     slot: slot_t;
     operand: operand_t;
   end;
+
+const
+  PROGRAM: PAIR;                        -- one program per run, set by scripts/run_models.sh
 
 var
   -- PROGRAM
@@ -510,10 +513,9 @@ begin
   assert window <= WMAX "window above WMAX";
 end;
 
-ruleset p: program_t do
 startstate "reset"
 begin
-  load_program(p);
+  load_program(PROGRAM);
   for f: feeder_t do
     issued[f] := 0;
   end;
@@ -545,7 +547,6 @@ begin
   undefine lq_dest;
   lq_count := 0;
   lq_sent0 := false;
-end;
 end;
 
 function can_push(push: 0..3): boolean;
