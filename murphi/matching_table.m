@@ -18,6 +18,7 @@ const
   DEST_WINDOW: 2;
   KEEP_ENTRY: 1;                        -- 1: one entry kept free while own results are pending
   HOLD_ENTRY: 1;                        -- 1: a slot sending both results here holds a second entry
+  DEST_AT_PICK: 1;                      -- 1: DEST read at the pick and carried, 0: read at the result
 
 type
   slot_t: 0..NSLOT-1;
@@ -63,6 +64,7 @@ type
     slot: slot_t;
     operand: operand_t;
   end;
+  dests_t: array [0..1] of dest_t;
 
   feed_t: record
     enabled: boolean;
@@ -80,7 +82,7 @@ var
   program: program_t;
   window: window_t;
   kind: array [slot_t] of kind_t;
-  dest: array [slot_t] of array [0..1] of dest_t;
+  dest: array [slot_t] of dests_t;
   feed: array [feeder_t] of feed_t;
   has_loads: boolean;
   rewritten: boolean;                   -- the one DEST write has been made
@@ -112,17 +114,18 @@ var
   -- EXECUTE
   ex_vld: array [ex_index_t] of boolean;
   ex: array [ex_index_t] of result_t;
+  ex_dest: array [ex_index_t] of dests_t;  -- DEST at the pick
 
   -- OUTPUT QUEUE
   oq: array [oq_index_t] of result_t;
   oq_count: oq_count_t;
-  oq_dest: array [oq_index_t] of array [0..1] of dest_t;  -- DEST as the result entered
+  oq_dest: array [oq_index_t] of dests_t;  -- DEST of the result
   head_sent0: boolean;                  -- dest0 of the head has left
 
   -- OWN QUEUE, results for this PE's own table
   lq: array [oq_index_t] of result_t;
   lq_count: oq_count_t;
-  lq_dest: array [oq_index_t] of array [0..1] of dest_t;
+  lq_dest: array [oq_index_t] of dests_t;
   lq_sent0: boolean;
 
 -- HELPERS
@@ -201,23 +204,32 @@ begin
   return lq_sent0 | lq_dest[0][0].route != LOCAL | lq_dest[0][1].route != LOCAL;
 end;
 
-function has_away(s: slot_t): boolean;
+function has_away(d: dests_t): boolean;
 begin
-  return to_switch(dest[s][0].route) | to_switch(dest[s][1].route);
+  return to_switch(d[0].route) | to_switch(d[1].route);
 end;
 
--- Destinations of slot s that return to this PE
-function own_count(s: slot_t): 0..2;
+-- Destinations that return to this PE
+function own_count(d: dests_t): 0..2;
 var
   n: 0..2;
 begin
   n := 0;
-  for d: 0..1 do
-    if dest[s][d].route = LOCAL then
+  for k: 0..1 do
+    if d[k].route = LOCAL then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+-- DEST that the result of an operation in execute will follow
+function ex_dests(i: ex_index_t): dests_t;
+begin
+  if DEST_AT_PICK = 1 then
+    return ex_dest[i];
+  end;
+  return dest[ex[i].slot];
 end;
 
 function own_in_flight(): 0..EX_LATENCY;
@@ -227,7 +239,7 @@ begin
   n := 0;
   for i: ex_index_t do
     if ex_vld[i] then
-      if own_count(ex[i].slot) > 0 then
+      if own_count(ex_dests(i)) > 0 then
         n := n + 1;
       end;
     end;
@@ -241,10 +253,10 @@ begin
   return lq_count > 0 | own_in_flight() > 0;
 end;
 
--- Second entry held for a slot with two own destinations
-function extra(s: slot_t): 0..1;
+-- Second entry held for two own destinations
+function extra(d: dests_t): 0..1;
 begin
-  if HOLD_ENTRY = 1 & own_count(s) = 2 then
+  if HOLD_ENTRY = 1 & own_count(d) = 2 then
     return 1;
   end;
   return 0;
@@ -539,6 +551,7 @@ begin
     ex_vld[i] := false;
   end;
   undefine ex;
+  undefine ex_dest;
   undefine oq;
   undefine oq_dest;
   oq_count := 0;
@@ -604,6 +617,7 @@ var
   head: dest_t;
   result_out: boolean;
   result: result_t;
+  result_dest: dests_t;
   count: 0..MT_DEPTH + 2;
   table: array [0..MT_DEPTH + 1] of entry_t;
   load: 0..WMAX;
@@ -614,7 +628,7 @@ var
   byp_free: 0..2;                       -- free entries the bypass allocation takes
   added: 0..3;
   picked_held: boolean;                 -- the picked entry holds its second entry already
-  released: 0..1;
+  released: 0..2;
 begin
   free := MT_DEPTH - mt_count - reserved;
   keep := 0;
@@ -674,11 +688,11 @@ begin
       byp_alloc := free >= 1;
       byp_free := 1;
     elsif !one_input(byp.slot) then
-      byp_alloc := free >= 2 + extra(byp.slot) + keep;    -- last entry kept for one-input slots
-      byp_free := 1 + extra(byp.slot);
+      byp_alloc := free >= 2 + extra(dest[byp.slot]) + keep;    -- last entry kept for one-input slots
+      byp_free := 1 + extra(dest[byp.slot]);
     else
-      byp_alloc := free >= 1 + extra(byp.slot) + keep;
-      byp_free := 1 + extra(byp.slot);
+      byp_alloc := free >= 1 + extra(dest[byp.slot]) + keep;
+      byp_free := 1 + extra(dest[byp.slot]);
     end;
   end;
   if !byp_alloc then
@@ -713,7 +727,7 @@ begin
       else
         sw_room := 2;
       end;
-      sw_alloc := free >= sw_room + extra(sw.slot) + byp_free + keep;
+      sw_alloc := free >= sw_room + extra(dest[sw.slot]) + byp_free + keep;
     end;
   end;
 
@@ -778,11 +792,11 @@ begin
   elsif pick = MT_DEPTH then
     picked.slot := byp.slot;
     picked.tag := byp.tag;
-    picked_held := !own;
+    picked_held := !own & extra(dest[byp.slot]) = 1;
   elsif pick = MT_DEPTH + 1 then
     picked.slot := sw.slot;
     picked.tag := sw.tag;
-    picked_held := true;
+    picked_held := extra(dest[sw.slot]) = 1;
   end;
   if pick != MT_DEPTH + 2 & kind[picked.slot] = TAGINC then
     picked.tag := (picked.tag + 1) % NTAG;
@@ -852,30 +866,40 @@ begin
   -- EXECUTE
   result_out := ex_vld[EX_LATENCY - 1];
   result := ex[EX_LATENCY - 1];
+  undefine result_dest;
+  if result_out then
+    result_dest := ex_dests(EX_LATENCY - 1);
+  end;
   for i: ex_index_t do
     if EX_LATENCY - 1 - i > 0 then
       ex_vld[EX_LATENCY - 1 - i] := ex_vld[EX_LATENCY - 2 - i];
       ex[EX_LATENCY - 1 - i] := ex[EX_LATENCY - 2 - i];
+      ex_dest[EX_LATENCY - 1 - i] := ex_dest[EX_LATENCY - 2 - i];
     end;
   end;
   ex_vld[0] := pick != MT_DEPTH + 2;
   ex[0] := picked;
+  undefine ex_dest[0];
+  if ex_vld[0] & DEST_AT_PICK = 1 then
+    ex_dest[0] := dest[picked.slot];
+  end;
   for i: ex_index_t do
     if !ex_vld[i] then
       undefine ex[i];
+      undefine ex_dest[i];
     end;
   end;
 
-  if result_out & has_away(result.slot) then
+  if result_out & has_away(result_dest) then
     assert oq_count < OQ_DEPTH "output queue overflow";
     oq[oq_count] := result;
-    oq_dest[oq_count] := dest[result.slot];
+    oq_dest[oq_count] := result_dest;
     oq_count := oq_count + 1;
   end;
-  if result_out & own_count(result.slot) > 0 then
+  if result_out & own_count(result_dest) > 0 then
     assert lq_count < OQ_DEPTH "own queue overflow";
     lq[lq_count] := result;
-    lq_dest[lq_count] := dest[result.slot];
+    lq_dest[lq_count] := result_dest;
     lq_count := lq_count + 1;
   end;
 
@@ -898,7 +922,7 @@ begin
     table[count].tag := byp.tag;
     table[count].a := byp.operand = 0 | (sw_join & sw.operand = 0);
     table[count].b := byp.operand = 1 | (sw_join & sw.operand = 1) | one_input(byp.slot);
-    table[count].held := !own & extra(byp.slot) = 1;
+    table[count].held := !own & extra(dest[byp.slot]) = 1;
     count := count + 1;
   end;
   if sw_alloc & pick != MT_DEPTH + 1 then
@@ -906,25 +930,30 @@ begin
     table[count].tag := sw.tag;
     table[count].a := sw.operand = 0;
     table[count].b := sw.operand = 1 | one_input(sw.slot);
-    table[count].held := extra(sw.slot) = 1;
+    table[count].held := extra(dest[sw.slot]) = 1;
     count := count + 1;
   end;
   -- RESERVATIONS
   -- A switch or partner token of a slot with two own destinations holds a second entry from
-  -- allocation on, and an own token of such a slot from its pick.
+  -- allocation on, and an own token of such a slot from its pick. With DEST read at the pick,
+  -- an entry whose DEST no longer sends both results here gives its held entry back there.
   added := 0;
   if byp_alloc & !own then
-    added := added + extra(byp.slot);
+    added := added + extra(dest[byp.slot]);
   end;
   if sw_alloc then
-    added := added + extra(sw.slot);
-  end;
-  if pick != MT_DEPTH + 2 & !picked_held then
-    added := added + extra(picked.slot);
+    added := added + extra(dest[sw.slot]);
   end;
   released := 0;
+  if pick != MT_DEPTH + 2 then
+    if !picked_held then
+      added := added + extra(dest[picked.slot]);
+    elsif DEST_AT_PICK = 1 & extra(dest[picked.slot]) = 0 then
+      released := released + 1;
+    end;
+  end;
   if drawn & (byp_merge | byp_alloc) then
-    released := 1;
+    released := released + 1;
   end;
   assert count + reserved + added - released <= MT_DEPTH "matching table overflow";
   reserved := reserved + added - released;
@@ -1086,6 +1115,7 @@ invariant "idle fields undefined"
   & forall i: oq_index_t do i < oq_count | isundefined(oq[i].tag) endforall
   & forall i: oq_index_t do i < lq_count | isundefined(lq[i].tag) endforall
   & forall i: ex_index_t do ex_vld[i] | isundefined(ex[i].tag) endforall
+  & forall i: ex_index_t do (ex_vld[i] & DEST_AT_PICK = 1) | isundefined(ex_dest[i][0].route) endforall
   & (peer_vld | isundefined(peer.tag));
 
 -- The oldest iteration can always retire once back-pressure lets go, so every admitted
