@@ -16,6 +16,7 @@ const
   TAGINC_LOAD_WINDOW: 1;                -- W x (two-input slots) + TAGINC slots = MT_DEPTH - 1
   WRAP_WINDOW: 16;                      -- one-input slots only
   DEST_WINDOW: 2;
+  DEST_PAIR_WINDOW: 1;                  -- W x (two-input plus two-own slots) = MT_DEPTH - 1
   KEEP_ENTRY: 1;                        -- 1: one entry kept free while own results are pending
   HOLD_ENTRY: 1;                        -- 1: a slot sending both results here holds a second entry
   DEST_AT_PICK: 1;                      -- 1: DEST read at the pick and carried, 0: read at the result
@@ -35,7 +36,7 @@ type
   oq_index_t: 0..OQ_DEPTH-1;
   ex_index_t: 0..EX_LATENCY-1;
   program_t: enum { PAIR, PAIR_PEER, CHAIN, CHAIN_PEER, LOOP, LOOP_RETIRE_FIRST, LOOP_FANOUT, FANOUT, FANOUT_PEER, FANOUT_PAIR,
-              TWO_OWN, TAGINC_LOAD, LOOP_WRAP, DEST_ADD, DEST_DROP };
+              TWO_OWN, TAGINC_LOAD, LOOP_WRAP, DEST_ADD, DEST_DROP, DEST_DROP_PAIR };
   kind_t: enum { ONE_INPUT, TWO_INPUT, TAGINC };
   route_t: enum { NONE, LOCAL, RETIRE, AWAY, LOAD };
   port_t: enum { SWITCH_PORT, PARTNER_PORT };
@@ -331,6 +332,8 @@ end;
 -- DEST_ADD: slot 0 takes feeder 0 and sends to slot 1, which retires the iteration, and to the
 -- switch. At any time one DEST write turns the switch destination to slot 2, which sends to
 -- the switch. DEST_DROP starts with both destinations here and writes the switch one back.
+-- DEST_DROP_PAIR is DEST_DROP with slot 0 two-input and its B from feeder 1, so an entry can
+-- hold its second entry while it waits for B, and the write can fall before its pick.
 
 procedure set_dest(s: slot_t; d: 0..1; r: route_t; target: slot_t; o: operand_t);
 begin
@@ -488,7 +491,7 @@ begin
     has_loads := true;
     load_slot := 2;
     load_operand := 0;
-  case DEST_ADD, DEST_DROP:
+  case DEST_ADD, DEST_DROP, DEST_DROP_PAIR:
     window := DEST_WINDOW;
     kind[0] := ONE_INPUT;
     kind[1] := ONE_INPUT;
@@ -504,6 +507,13 @@ begin
     feed[0].enabled := true;
     feed[0].slot := 0;
     feed[0].operand := 0;
+    if p = DEST_DROP_PAIR then
+      window := DEST_PAIR_WINDOW;
+      kind[0] := TWO_INPUT;
+      feed[1].enabled := true;
+      feed[1].slot := 0;
+      feed[1].operand := 1;
+    end;
   case LOOP, LOOP_RETIRE_FIRST:
     window := LOOP_WINDOW;
     kind[0] := ONE_INPUT;
@@ -638,7 +648,8 @@ begin
   -- As a collector word would, the switch result of a FANOUT, TWO_OWN or DEST iteration holds
   -- its retirement.
   retire_now := marked[0] & (away[0] | (program != FANOUT & program != FANOUT_PEER & program != TWO_OWN
-                                         & program != DEST_ADD & program != DEST_DROP));
+                                         & program != DEST_ADD & program != DEST_DROP
+                                         & program != DEST_DROP_PAIR));
 
   -- BYPASS PORT
   -- The own queue head and the partner's take turns. The turn passes on every cycle with a
@@ -1061,7 +1072,7 @@ end;
 -- the pick and the result of any firing in flight.
 
 rule "DEST write"
-  !rewritten & (program = DEST_ADD | program = DEST_DROP)
+  !rewritten & (program = DEST_ADD | program = DEST_DROP | program = DEST_DROP_PAIR)
 ==>
 begin
   rewritten := true;
