@@ -687,8 +687,10 @@ Model checking
 
 The credit protocol, the matching table and the memory ordering were model-checked in Murphi
 (``murphi/``, run by ``make model`` outside CI) before their RTL was written or, for the table,
-before it was frozen. Each model runs at the smallest size at which requests collide and fails
-on the mutants that remove one of its rules.
+before it was frozen. Each model runs at the smallest size at which requests collide. The runs
+are listed in ``murphi/runs`` with the constants that each one sets. A run that removes one of
+the rules, or sets W past the program rule, must end on the error named there, and any other
+outcome counts as a failure.
 
 .. list-table::
    :header-rows: 1
@@ -703,10 +705,12 @@ on the mutants that remove one of its rules.
      - Token contents, routing, the L-port eject and its two PE credits, five-way arbitration,
        reset, clock gating
    * - ``matching_table.m``
-     - One PE, three entries, queue of three, two cycles from pick to queue, five programs
-     - 1,769
-     - Data values, the switch and links, STEER, NOP, configuration writes, collectors and
-       memory units in retirement
+     - One PE, three entries, queues of three, two cycles from pick to queue, one program per
+       run
+     - 14 to 19,580 per program
+     - Data values, the switch and links, STEER, NOP, configuration writes other than one DEST
+       write, the cycle by which that write reaches the addresses after the own bits, collectors
+       and memory units in retirement
    * - ``memory_order.m``
      - Messages of one unit, 2 tags, 2 sequence numbers, 2 addresses, window 2, 3 iterations
      - 746,356
@@ -716,6 +720,139 @@ on the mutants that remove one of its rules.
      - The unit cycle by cycle at the same size, read limit 2
      - 2,418,292
      - The same, and requests are offered one per cycle instead of through four columns
+
+The matching-table model follows the own-result queue rules of the RTL. DEST is read at the pick
+and travels through execute with the operation. A held entry taken at allocation is given back
+at the pick when DEST no longer sends both results to the PE, and one is taken there when DEST
+has come to send both. Its programs are given below with the figures of ``make model`` at commit
+4e299ec (two verifier threads), which took 4 min 21 s for all four models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Shape
+     - W
+     - Result
+     - States
+   * - ``PAIR``
+     - Two-input slot with B from a one-input slot
+     - 2
+     - Pass
+     - 189
+   * - ``PAIR_PEER``
+     - ``PAIR`` with B fed through the partner, one above the program rule
+     - 3
+     - Pass
+     - 534
+   * - ``CHAIN``
+     - Two one-input slots over the bypass, switch side held back
+     - 9
+     - Pass
+     - 1,010
+   * - ``CHAIN_PEER``
+     - ``CHAIN`` fed through the partner
+     - 9
+     - Pass
+     - 731
+   * - ``LOOP``
+     - TAGINC loop started once
+     - 1
+     - Pass
+     - 14
+   * - ``LOOP_RETIRE_FIRST``
+     - ``LOOP`` with the retire token sent first
+     - 1
+     - Pass
+     - 14
+   * - ``LOOP_FANOUT``
+     - Two-own slot into a two-input slot, closed by a TAGINC, one above the program rule
+     - 2
+     - Pass
+     - 48
+   * - ``FANOUT``
+     - Two-own one-input slot fed from the switch
+     - 9
+     - Pass
+     - 190
+   * - ``FANOUT_PEER``
+     - ``FANOUT`` fed through the partner
+     - 9
+     - Pass
+     - 118
+   * - ``FANOUT_PAIR``
+     - Two-own slot into both halves of a two-input slot
+     - 2
+     - Pass
+     - 66
+   * - ``TWO_OWN``
+     - Own token into a two-own slot (design review, O1)
+     - 2
+     - Pass
+     - 682
+   * - ``TAGINC_LOAD``
+     - TAGINC loop with a load into a two-input slot (design review, O2)
+     - 1
+     - Pass
+     - 49
+   * - ``LOOP_WRAP``
+     - TAGINC loop with a load at the full tag range (design review, O4)
+     - 16
+     - Pass
+     - 19,580
+   * - ``DEST_ADD``
+     - One DEST write makes a slot two-own (design review, O3)
+     - 2
+     - Pass
+     - 266
+   * - ``DEST_DROP``
+     - One DEST write sends one result of a two-own slot to the switch
+     - 2
+     - Pass
+     - 243
+   * - ``DEST_DROP_PAIR``
+     - ``DEST_DROP`` with a two-input slot, so a held entry waits in the table across the write
+     - 1
+     - Pass
+     - 74
+
+Each of the following runs must fail, and each ended on the listed error in the same run. Their
+state counts depend on how the verifier threads race to the error, so they are not given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Change
+     - Error
+   * - ``TAGINC_LOAD``
+     - W = 2, past the program rule
+     - Deadlock
+   * - ``FANOUT``
+     - No held entry (``HOLD_ENTRY`` = 0)
+     - Deadlock
+   * - ``CHAIN_PEER``
+     - No kept entry (``KEEP_ENTRY`` = 0)
+     - Liveness, the oldest iteration retires
+   * - ``DEST_ADD``
+     - DEST read when the result returns (``DEST_AT_PICK`` = 0)
+     - Assertion, own token without a reserved entry
+   * - ``DEST_DROP``
+     - DEST read when the result returns
+     - Invariant, every held entry waits for an operation
+   * - ``DEST_DROP_PAIR``
+     - DEST read when the result returns
+     - Invariant, every held entry waits for an operation
+   * - ``DEST_DROP_PAIR``
+     - W = 2
+     - Deadlock
+
+``DEST_DROP_PAIR`` is the only program that reaches the give-back at the pick. Without it the
+program breaks the held-entry invariant. At W = 2 its two-input slot is also a two-own slot, which
+is the first case left open in section Matching table. The program rule allows that W, and the
+model stops there before any DEST write. The stored half-pair of iteration 0 and its held entry
+leave one entry free, and the A half of iteration 1 waits at the input-buffer head for three, in
+front of the B half that would complete the stored one.
 
 The models settled these points, which the RTL follows:
 
@@ -734,5 +871,6 @@ The models settled these points, which the RTL follows:
 - A memory unit finishes an iteration through a store or a skip only when no load token of it
   is still on its way out, so ``finished`` counts iterations in order.
 
-Each counterexample became a testbench case (runs ``credits``, ``matching``, ``memory``,
-``window`` and ``workload``).
+Each counterexample found before the RTL was written became a testbench case (runs
+``credits``, ``matching``, ``memory``, ``window`` and ``workload``). The deadlock of
+``DEST_DROP_PAIR`` at W = 2 has no testbench case yet.
