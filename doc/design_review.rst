@@ -216,7 +216,7 @@ made by reading the requirements and the specification.
      - The case generator's rule check and its unit test, and run ``test=own`` (case
        ``own_taginc`` at the W that the rule allows). Program ``TAGINC_LOAD`` of the
        matching-table Murphi model passes at W = 1, the bound of the rule at its three entries,
-       but it is set to W = 2, past the rule, and deadlocks there. That miss is still open.
+       and must deadlock at W = 2, past the rule.
    * - O3
      - DEST written while a firing was in flight. The held entry was decided at allocation,
        the own-queue place at the pick, and the split and the second flag when the result
@@ -233,8 +233,10 @@ made by reading the requirements and the specification.
        DEST one cycle after the pick. An entry that took a held entry at allocation gives it
        back at the pick if DEST has changed since, or takes one there.
      - RTL assertions (the held count never wraps, an own result always has its own-queue
-       place, the own bits of a result match the DEST it carries) and run ``test=own``
-       (cases ``own_dest_a``, ``own_dest_b`` and ``own_dest_c``).
+       place, the own bits of a result match the DEST it carries), run ``test=own``
+       (cases ``own_dest_a``, ``own_dest_b`` and ``own_dest_c``) and programs ``DEST_ADD``,
+       ``DEST_DROP`` and ``DEST_DROP_PAIR`` of the matching-table Murphi model, which fail
+       when DEST is read as the result returns.
    * - O4
      - At W = 16 the TAGINC rule admitted every new iteration, because ((``t`` + 1 - oldest)
        mod 16) < 16 always holds. A TAGINC loop with a load, and ARREADY held low for 300
