@@ -10,9 +10,10 @@ const
   PEER_WINDOW: 3;                       -- one above the program rule, held by the reserved entry
   CHAIN_WINDOW: 9;                      -- MT_DEPTH + OQ_DEPTH + IB_DEPTH
   LOOP_WINDOW: 1;                       -- TAGINC waits for its own iteration to retire
-  LOOP_FANOUT_WINDOW: 2;                -- one above the program rule
+  LOOP_FANOUT_WINDOW: 2;                -- past the program rule at every W, one token runs the loop
   FANOUT_WINDOW: 9;                     -- MT_DEPTH + OQ_DEPTH + IB_DEPTH
-  TWO_OWN_WINDOW: 2;                    -- W x (two-input slots) = MT_DEPTH - 1
+  TWO_OWN_WINDOW: 2;                    -- one above the program rule (design review, O1)
+  OWN_CHAIN_WINDOW: 2;                  -- W x (two-own slots) = MT_DEPTH - 1
   TAGINC_LOAD_WINDOW: 1;                -- W x (two-input slots) + TAGINC slots = MT_DEPTH - 1
   WRAP_WINDOW: 16;                      -- one-input slots only
   DEST_WINDOW: 2;
@@ -36,7 +37,7 @@ type
   oq_index_t: 0..OQ_DEPTH-1;
   ex_index_t: 0..EX_LATENCY-1;
   program_t: enum { PAIR, PAIR_PEER, CHAIN, CHAIN_PEER, LOOP, LOOP_RETIRE_FIRST, LOOP_FANOUT, FANOUT, FANOUT_PEER, FANOUT_PAIR,
-              TWO_OWN, TAGINC_LOAD, LOOP_WRAP, DEST_ADD, DEST_DROP, DEST_DROP_PAIR };
+              TWO_OWN, OWN_CHAIN, TAGINC_LOAD, LOOP_WRAP, DEST_ADD, DEST_DROP, DEST_DROP_PAIR };
   kind_t: enum { ONE_INPUT, TWO_INPUT, TAGINC };
   route_t: enum { NONE, LOCAL, RETIRE, AWAY, LOAD };
   port_t: enum { SWITCH_PORT, PARTNER_PORT };
@@ -93,7 +94,7 @@ var
   -- FEEDERS AND ITERATION WINDOW
   issued: array [feeder_t] of issue_t;  -- next iteration, counted from the oldest
   marked: array [0..WMAX-1] of boolean; -- retire token has arrived
-  away: array [0..WMAX-1] of boolean;   -- switch result has left, FANOUT and TWO_OWN
+  away: array [0..WMAX-1] of boolean;   -- switch result has left, FANOUT, TWO_OWN and OWN_CHAIN
   requested: array [0..WMAX-1] of boolean;  -- load address has reached the memory unit
   returned: array [0..WMAX-1] of boolean;   -- its data has entered the array
   retired_last: boolean;                -- ghost for the liveness check
@@ -322,7 +323,8 @@ end;
 -- its operand B, so held entries and half-pairs share the table.
 -- TWO_OWN: slot 0 takes feeder 0 and feeds slot 1, which sends both results back, to
 -- operand B of two-input slot 2 and to slot 3. Slot 2 takes A from feeder 1 and sends to the
--- switch, and slot 3 retires the iteration.
+-- switch, and slot 3 retires the iteration. OWN_CHAIN makes slot 2 one-input and leaves
+-- feeder 1 off, so the PE has no two-input slot and every token of slot 1 is an own token.
 -- TAGINC_LOAD: slot 2 sends a load address and its result to TAGINC slot 1, which returns it
 -- to slot 2 with the next tag. Slot 0 adds A from feeder 0 and the load data as B, and
 -- retires the iteration. Feeder 1 starts slot 2 once.
@@ -456,6 +458,20 @@ begin
     feed[1].enabled := true;
     feed[1].slot := 2;
     feed[1].operand := 0;
+  case OWN_CHAIN:
+    window := OWN_CHAIN_WINDOW;
+    kind[0] := ONE_INPUT;
+    kind[1] := ONE_INPUT;
+    kind[2] := ONE_INPUT;
+    kind[3] := ONE_INPUT;
+    set_dest(0, 0, LOCAL, 1, 0);
+    set_dest(1, 0, LOCAL, 2, 0);
+    set_dest(1, 1, LOCAL, 3, 0);
+    set_dest(2, 0, AWAY, 0, 0);
+    set_dest(3, 0, RETIRE, 0, 0);
+    feed[0].enabled := true;
+    feed[0].slot := 0;
+    feed[0].operand := 0;
   case TAGINC_LOAD:
     window := TAGINC_LOAD_WINDOW;
     kind[0] := TWO_INPUT;
@@ -645,9 +661,10 @@ begin
   if KEEP_ENTRY = 1 & own_pending() then
     keep := 1;
   end;
-  -- As a collector word would, the switch result of a FANOUT, TWO_OWN or DEST iteration holds
-  -- its retirement.
+  -- As a collector word would, the switch result of a FANOUT, TWO_OWN, OWN_CHAIN or DEST
+  -- iteration holds its retirement.
   retire_now := marked[0] & (away[0] | (program != FANOUT & program != FANOUT_PEER & program != TWO_OWN
+                                         & program != OWN_CHAIN
                                          & program != DEST_ADD & program != DEST_DROP
                                          & program != DEST_DROP_PAIR));
 
