@@ -65,20 +65,39 @@ def two_input_per_pe(slots):
     return max(counts.values(), default=0)
 
 
-# The largest W that keeps W x (two-input slots) + TAGINC slots <= MT_DEPTH - 1 on every PE.
-# A TAGINC entry waiting for its iteration is neither a half-pair nor pickable, so it takes
-# room from the one-input tokens just as a half-pair does.
+def two_own(address, slot):
+    if slot.opcode in (OP_NOP, OP_STEER) or slot.dest0 is None or slot.dest1 is None:
+        return False
+    return all(not dest.ext and dest.dst >> 4 == address >> 3 for dest in (slot.dest0, slot.dest1))
+
+
+def takes_own_tokens(slots, address):
+    return any(dest is not None and not dest.ext and dest.dst >> 1 == address
+               for source, slot in slots.items() if source >> 3 == address >> 3 and slot.opcode != OP_NOP
+               for dest in (slot.dest0, slot.dest1))
+
+
+# PROGRAM RULE
+# The largest W that keeps W x (two-input slots + two-own slots) + TAGINC slots <= MT_DEPTH - 1
+# on every PE with a two-input slot or with a two-own slot fed from the PE itself, and TAGINC
+# slots <= MT_DEPTH - 1 on the others. A TAGINC entry waiting for its iteration and the entry
+# held for the second result of a two-own slot are neither half-pairs nor free, so they take
+# room from the one-input tokens as a half-pair does.
 def window_for(slots):
     two_input = Counter(address >> 3 for address, slot in slots.items() if slot.two_input())
+    own = Counter(address >> 3 for address, slot in slots.items() if two_own(address, slot))
+    own_fed = {address >> 3 for address, slot in slots.items()
+               if two_own(address, slot) and takes_own_tokens(slots, address)}
     taginc = Counter(address >> 3 for address, slot in slots.items() if slot.opcode == OP_TAGINC)
     window = WINDOW_LIMIT
-    for pe in set(two_input) | set(taginc):
+    for pe in set(two_input) | set(taginc) | own_fed:
         room = MT_DEPTH - 1 - taginc[pe]
-        if room < two_input[pe]:
-            sys.exit(f"gen_cases.py: {two_input[pe]} two-input and {taginc[pe]} TAGINC slots on PE {pe:#x} "
-                     f"do not fit MT_DEPTH {MT_DEPTH}")
-        if two_input[pe]:
-            window = min(window, room // two_input[pe])
+        per_iteration = two_input[pe] + own[pe] if two_input[pe] or pe in own_fed else 0
+        if room < per_iteration or room < 0:
+            sys.exit(f"gen_cases.py: {two_input[pe]} two-input, {own[pe]} two-own and {taginc[pe]} TAGINC slots "
+                     f"on PE {pe:#x} do not fit MT_DEPTH {MT_DEPTH}")
+        if per_iteration:
+            window = min(window, room // per_iteration)
     return window
 
 
@@ -1533,7 +1552,13 @@ def gen_window(rng):
     setup.collector(0, 128, 1)
     setup.collector(1, 128, 1)
     setup.memunit(0, 1, [to_pe(0, 1, 1, 0, 0)])
-    setup.write(WINDOW, window_for(slots))
+
+    # The counting loop in tile (0,1) has two-own slot 2 beside STEER slot 4, so the rule
+    # allows W = 1 there. W = 2 is kept on purpose to let feeder 0 run ahead of the FMA loop.
+    # One token runs the counting loop, so its PE never holds more than three entries.
+    window = window_for(slots) + 1
+    assert window == 2
+    setup.write(WINDOW, window)
 
     check.poll(RETIRED, WINDOW_WORDS, 0xFFFF)
     check.expect(ERRORS, 0)
@@ -1608,7 +1633,11 @@ def gen_window_loop(rng, window):
         slots[key(0, 1, 1, 1 + leaf)] = op_slot(OP_XOR, rng.getrandbits(32), to_pe(1, 1, 1, 4 + leaf),
                                                 to_pe(1, 1, 1, 7 - leaf))
         slots[key(1, 1, 1, 4 + leaf)] = op_slot(OP_NOP)
-    assert window * two_input_per_pe(slots) <= MT_DEPTH - 1
+
+    # Slot 3 is two-own beside STEER slot 5, so the rule allows W = 1. At W = 2 the case is
+    # past the rule on purpose, because one token runs the loop and its PE never holds more
+    # than three entries.
+    assert window <= window_for(slots) + 1
 
     for feeder in range(4):
         setup.write(feeder_reg(feeder, 1), 0)
@@ -2126,7 +2155,8 @@ def own_results(wait, check, words, fires0, fires1=None):
 # Slot 1 sends both of its results back to PE 0, to operand B of the two-input
 # slot 2 and to slot 3, which retires the iteration. Slot 2 takes A from feeder 1
 # through tile (0,1), and both A halves of the window are in the table before
-# the first result of slot 1 returns. W x two-input slots is 2, within the rule.
+# the first result of slot 1 returns. W = 2 is one above the program rule, on
+# purpose, because it is the case of design review O1 that the RTL handles.
 def gen_own_two(rng):
     setup = Script("own_two_setup")
     wait = Script("own_two_wait")
@@ -2137,7 +2167,7 @@ def gen_own_two(rng):
         key(0, 0, 0, 2): op_slot(OP_FADD, None, to_ext(0, EP_COLLECTOR, 0)),
         key(0, 0, 0, 3): op_slot(OP_OR, 0, to_ext(0, EP_WINDOW)),
     }
-    own_program(setup, slots, OWN_TWO_WINDOW)
+    own_program(setup, slots, OWN_TWO_WINDOW, past_rule=True)
     x = [pair(bf16(rng.uniform(-2, 2)), bf16(rng.uniform(-2, 2))) for _ in range(OWN_TWO_WORDS)]
     y = [fp32(rng.uniform(-4, 4)) for _ in range(OWN_TWO_WORDS)]
     for index in range(OWN_TWO_WORDS):
