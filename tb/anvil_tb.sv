@@ -1198,6 +1198,14 @@ module anvil_tb;
       restart_core();
     end
 
+    // two-own slots at the bound of the program rule
+    if (only == "" || only == "rule") begin
+      run_own_case("own_pair");
+      restart_core();
+      run_own_case("own_chain");
+      restart_core();
+    end
+
     // a waiting TAGINC entry beside half-pairs
     if (only == "" || only == "taginc") begin
       axi_max_delay = OWN_TAGINC_DELAY;

@@ -2115,6 +2115,9 @@ OWN_BASE = 64               # feeder words
 OWN_COLLECTOR_BASE = 160
 OWN_TWO_WORDS = 8
 OWN_TWO_WINDOW = 2
+OWN_PAIR_WORDS = 8
+OWN_PAIR_BASE = OWN_BASE + 16
+OWN_CHAIN_WORDS = 16
 OWN_TAGINC_WORDS = 12
 OWN_LOAD_BASE = 0x400
 OWN_RESERVE_WORDS = 8
@@ -2182,6 +2185,72 @@ def gen_own_two(rng):
     own_results(wait, check, OWN_TWO_WORDS, 4 * OWN_TWO_WORDS)
     for index, value in enumerate(words[0]):
         check.bank_expect(0, OWN_COLLECTOR_BASE + index, value)
+    return setup, wait, check
+
+
+# Slot 0 is two-input and two-own. It adds A from feeder 0 and B from feeder 1
+# through tile (0,1), and sends the sum to slot 1, which retires the iteration,
+# and to slot 2, which sends it to the collector. An A half that the switch
+# brings holds a second entry until the second result returns, so W is the
+# one that the program rule gives.
+def own_pair_slots(k):
+    return {
+        key(0, 0, 0, 0): op_slot(OP_ADD, None, to_pe(0, 0, 0, 1), to_pe(0, 0, 0, 2)),
+        key(0, 0, 0, 1): op_slot(OP_OR, 0, to_ext(0, EP_WINDOW)),
+        key(0, 0, 0, 2): op_slot(OP_XOR, k, to_ext(0, EP_COLLECTOR, 0)),
+    }
+
+
+def gen_own_pair(rng):
+    setup = Script("own_pair_setup")
+    wait = Script("own_pair_wait")
+    check = Script("own_pair_check")
+    slots = own_pair_slots(rng.getrandbits(32))
+    own_program(setup, slots, window_for(slots))
+    feeds = {feeder: (to_pe(0, 0, 0, 0, feeder), None, [rng.getrandbits(32) for _ in range(OWN_PAIR_WORDS)])
+             for feeder in (0, 1)}
+    for feeder, (dest_lo, dest_hi, data) in feeds.items():
+        for index, value in enumerate(data):
+            setup.bank_write(feeder, OWN_PAIR_BASE + index, value)
+        setup.feeder(feeder, OWN_PAIR_BASE, OWN_PAIR_WORDS, dest_lo, dest_hi)
+    collector_base = OWN_COLLECTOR_BASE + 16
+    setup.collector(0, collector_base, 1)
+
+    words = run_iterations(slots, feeds, OWN_PAIR_WORDS)
+    own_results(wait, check, OWN_PAIR_WORDS, 3 * OWN_PAIR_WORDS, 0)
+    for index, value in enumerate(words[0]):
+        check.bank_expect(0, collector_base + index, value)
+    return setup, wait, check
+
+
+# An own chain into a two-own slot. Slot 0 takes the low half from feeder 0 and
+# feeds slot 1, which sends both results back, to slot 2 for the collector and to
+# slot 3, which retires the iteration. The high half floods the same table through
+# slot 4. Every pick of slot 1 holds an entry, so the rule gives W = MT_DEPTH - 1.
+# At W = MT_DEPTH those picks can hold every entry that the flood leaves.
+def gen_own_chain(rng):
+    setup = Script("own_chain_setup")
+    wait = Script("own_chain_wait")
+    check = Script("own_chain_check")
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_OR, 0, to_pe(0, 0, 0, 1)),
+        key(0, 0, 0, 1): op_slot(OP_XOR, rng.getrandbits(32), to_pe(0, 0, 0, 2), to_pe(0, 0, 0, 3)),
+        key(0, 0, 0, 2): op_slot(OP_OR, 0, to_ext(0, EP_COLLECTOR, 0)),
+        key(0, 0, 0, 3): op_slot(OP_OR, 0, to_ext(0, EP_WINDOW)),
+        key(0, 0, 0, 4): op_slot(OP_ADD, rng.getrandbits(32), to_ext(0, EP_COLLECTOR, 1)),
+    }
+    own_program(setup, slots, window_for(slots))
+    feeds = {0: (to_pe(0, 0, 0, 0), to_pe(0, 0, 0, 4), [rng.getrandbits(64) for _ in range(OWN_CHAIN_WORDS)])}
+    for index, value in enumerate(feeds[0][2]):
+        setup.bank_write(0, OWN_PAIR_BASE + index, value)
+    setup.feeder(0, OWN_PAIR_BASE, OWN_CHAIN_WORDS, *feeds[0][:2])
+    collector_base = OWN_COLLECTOR_BASE + 64
+    setup.collector(0, collector_base, 3)
+
+    words = run_iterations(slots, feeds, OWN_CHAIN_WORDS)
+    own_results(wait, check, OWN_CHAIN_WORDS, 5 * OWN_CHAIN_WORDS, 0)
+    for index, value in enumerate(words[0]):
+        check.bank_expect(0, collector_base + index, value)
     return setup, wait, check
 
 
@@ -2406,6 +2475,8 @@ def gen_own(rng):
     scripts += gen_own_dest_stream(rng)
     for window in (WINDOW_LIMIT - 1, WINDOW_LIMIT):
         scripts += gen_own_loop(window)
+    scripts += gen_own_pair(rng)
+    scripts += gen_own_chain(rng)
     return scripts
 
 
