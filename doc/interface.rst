@@ -186,9 +186,13 @@ iterations in flight, while the feeders admit up to 16. A program whose TAGINC s
 tokens of iterations that a feeder started must keep W at 15 or below, because at W = 16 a
 TAGINC from the sixteenth of them starts a new iteration on the tag of the oldest.
 
-A program must keep W times the two-input slots of each PE, plus the TAGINC slots of that PE,
-at most ``MT_DEPTH`` - 1 (``MT_DEPTH`` is 4). The last free table entry of a PE is kept for
-tokens of one-input slots and for results of the PE itself.
+A two-own slot is a slot other than STEER whose two destinations are both slots of its own PE.
+In each PE that has a two-input slot, or a two-own slot that a slot of the same PE sends to, a
+program must keep W x (two-input slots + two-own slots) + TAGINC slots at ``MT_DEPTH`` - 1 or
+below (``MT_DEPTH`` is 4). In every other PE the TAGINC slots must not exceed ``MT_DEPTH`` - 1.
+One two-input slot in a PE therefore allows W = 3, and a two-input slot that is also two-own
+allows W = 1. The last free table entry of a PE is kept for tokens of one-input slots and for
+results of the PE itself.
 
 Feeders
 ~~~~~~~

@@ -166,15 +166,21 @@ while the feeders still admit 16. At W = 16 a TAGINC that takes a token of the s
 iteration still aliases, so a program whose TAGINC slots take tokens of fed iterations must keep
 W at 15 or below.
 
-A program must keep W times the two-input slots of every PE, plus the TAGINC slots of that PE,
-at most ``MT_DEPTH`` - 1. Each admitted iteration can then hold at most one half-pair per
-two-input slot, and each TAGINC slot at most one entry that waits for admission (the one from
-the newest admitted iteration), which together never exceed the unreserved entries. A waiting
-TAGINC entry is neither a half-pair nor pickable. Without its term in the rule it can take the
-reserved entry, and a half-pair of an admitted iteration then waits at the input-buffer head in
-front of the token that would let the oldest iteration retire (design review, O2). Each PE
-counts the cycles in which a token waited for an entry, and STATUS shows a table that stayed
-full for 1,024 cycles.
+The program rule bounds W by what each PE holds per iteration. A PE counts if it has a
+two-input slot, or a two-own slot (defined below) that takes tokens from a slot of the same PE.
+In every such PE a program must keep W x (two-input slots + two-own slots) + TAGINC slots at
+``MT_DEPTH`` - 1 or below. In every other PE the TAGINC slots alone must stay at ``MT_DEPTH`` - 1
+or below.
+
+Each admitted iteration can then hold at most one half-pair per two-input slot and one held
+entry per two-own slot, and each TAGINC slot at most one entry that waits for admission (the one
+from the newest admitted iteration), which together never exceed the unreserved entries. A
+waiting TAGINC entry and a held entry are neither half-pairs nor pickable. Without the TAGINC
+term a waiting TAGINC entry can take the reserved entry, and a half-pair of an admitted
+iteration then waits at the input-buffer head in front of the token that would let the oldest
+iteration retire (design review, O2). A held entry left out of the rule does the same (design
+review, O1). Each PE counts the cycles in which a token waited for an entry, and STATUS shows a
+table that stayed full for 1,024 cycles.
 
 Results that return to their own PE (own results) need rules of their own. A PE whose queue
 waits for its own table cannot pick, so it cannot free the entry it waits for. The table and
@@ -202,17 +208,21 @@ entry covers the pick that sends two tokens back. A held entry taken at allocati
 at the pick if DEST no longer sends both results to the PE, and one is taken at the pick if DEST
 has come to send both there.
 
-Two cases are not covered by this argument. The pick of an own token of a two-own slot frees no
-entry, so when that token took the last free entry, its first result finds none and waits for
-another pick. A held entry taken at allocation also stays out of the room of the other tokens.
+The pick of an own token of a two-own slot frees no entry, so when that token took the last
+free entry, its first result finds none and waits for another pick. A held entry taken at
+allocation also stays out of the room of the other tokens. The two-own term of the program rule
+bounds both:
 
-- In a PE that also has two-input slots, the held entry comes out of the room that the program
-  rule leaves for one-input tokens, as a waiting TAGINC entry does. The argument then needs
-  W x (two-input slots plus two-own slots) plus the TAGINC slots to stay at ``MT_DEPTH`` - 1 or
-  below, which the program rule does not require. The loop of run ``test=window`` is such a PE.
-- When the token of a two-own slot is itself an own token and switch tokens fill every other
-  entry, the other picks need places in the own queue, whose head is the waiting first result.
-  A one-input chain fed at W = 16 into a two-own slot can stop this way.
+- In a PE with two-input slots, the held entries come out of the room that the rule leaves for
+  one-input tokens, as waiting TAGINC entries do, so the rule counts them with the half-pairs.
+- When the tokens of a two-own slot are own tokens, every pick of it holds an entry. Without the
+  bound, W such picks can hold every entry that switch tokens leave, while each first result
+  waits at the own-queue head. A one-input chain fed at W = 16 into a two-own slot stops this
+  way.
+
+A two-own slot fed only from the switch or the partner, in a PE of one-input slots, needs no
+term. Its tokens take the held entry at allocation, and they wait for two entries like any
+other switch token.
 
 Output queue and pod bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -788,7 +798,7 @@ The matching-table model follows the own-result queue rules of the RTL. DEST is 
 and travels through execute with the operation. A held entry taken at allocation is given back
 at the pick when DEST no longer sends both results to the PE, and one is taken there when DEST
 has come to send both. Its programs are given below with the figures of ``make model`` at commit
-4e299ec (two verifier threads), which took 4 min 21 s for all four models.
+7afb19a (two verifier threads).
 
 .. list-table::
    :header-rows: 1
@@ -829,7 +839,7 @@ has come to send both. Its programs are given below with the figures of ``make m
      - Pass
      - 14
    * - ``LOOP_FANOUT``
-     - Two-own slot into a two-input slot, closed by a TAGINC, one above the program rule
+     - Two-own slot into a two-input slot, closed by a TAGINC, past the program rule at every W
      - 2
      - Pass
      - 48
@@ -845,14 +855,29 @@ has come to send both. Its programs are given below with the figures of ``make m
      - 118
    * - ``FANOUT_PAIR``
      - Two-own slot into both halves of a two-input slot
+     - 1
+     - Pass
+     - 19
+   * - ``FANOUT_PAIR``
+     - The same, one above the program rule
      - 2
      - Pass
      - 66
    * - ``TWO_OWN``
      - Own token into a two-own slot (design review, O1)
+     - 1
+     - Pass
+     - 62
+   * - ``TWO_OWN``
+     - The same, one above the program rule
      - 2
      - Pass
      - 682
+   * - ``OWN_CHAIN``
+     - ``TWO_OWN`` with one-input slots only
+     - 2
+     - Pass
+     - 107
    * - ``TAGINC_LOAD``
      - TAGINC loop with a load into a two-input slot (design review, O2)
      - 1
@@ -907,15 +932,19 @@ state counts depend on how the verifier threads race to the error, so they are n
      - DEST read when the result returns
      - Invariant, every held entry waits for an operation
    * - ``DEST_DROP_PAIR``
-     - W = 2
+     - W = 2, past the program rule
+     - Deadlock
+   * - ``OWN_CHAIN``
+     - W = 3, past the program rule
      - Deadlock
 
 ``DEST_DROP_PAIR`` is the only program that reaches the give-back at the pick. Without it the
-program breaks the held-entry invariant. At W = 2 its two-input slot is also a two-own slot, which
-is the first case left open in section Matching table. The program rule allows that W, and the
-model stops there before any DEST write. The stored half-pair of iteration 0 and its held entry
-leave one entry free, and the A half of iteration 1 waits at the input-buffer head for three, in
-front of the B half that would complete the stored one.
+program breaks the held-entry invariant. Its two-input slot is also a two-own slot, so the
+program rule allows W = 1, and at W = 2 the model stops before any DEST write. The stored
+half-pair of iteration 0 and its held entry leave one entry free, and the A half of iteration 1
+waits at the input-buffer head for three, in front of the B half that would complete the stored
+one. ``OWN_CHAIN`` stops at W = 3 with all three entries held by picks of slot 1, while the first
+result of each waits at the own-queue head.
 
 The models settled these points, which the RTL follows:
 
@@ -935,5 +964,7 @@ The models settled these points, which the RTL follows:
   is still on its way out, so ``finished`` counts iterations in order.
 
 Each counterexample found before the RTL was written became a testbench case (runs
-``credits``, ``matching``, ``memory``, ``window`` and ``workload``). The deadlock of
-``DEST_DROP_PAIR`` at W = 2 has no testbench case yet.
+``credits``, ``matching``, ``memory``, ``window`` and ``workload``). Run ``own`` holds the two
+programs of the program rule's two-own term at the W that the rule gives. Case ``own_pair`` is
+``DEST_DROP_PAIR`` without the DEST write, at W = 1, and case ``own_chain`` is ``OWN_CHAIN``
+with switch tokens flooding the same table, at W = 3.
