@@ -191,13 +191,19 @@ made by reading the requirements and the specification.
        its pick frees that entry and holds it in the same edge until the second own token takes
        it. Switch and partner tokens of such a slot still take the held entry when they are
        allocated, because a table filled with them would otherwise hold every entry at their
-       picks (program ``FANOUT`` of the matching-table Murphi model). Still open: the first
-       result of such a pick can wait when the held entry takes the room of one-input tokens in
-       a PE with two-input slots, or when switch tokens fill the table around an own chain into
-       a two-own slot. Both cases are stated in the specification (section Matching table).
+       picks (program ``FANOUT`` of the matching-table Murphi model). The first result of such
+       a pick could still wait in two cases: when the held entry took the room of one-input
+       tokens in a PE with two-input slots, and when the picks of an own chain into a two-own
+       slot held every entry. The program rule now counts two-own slots with the two-input
+       slots in both kinds of PE (specification, section Matching table). Run by hand on the RTL of
+       commit 1be7054 for 32 iterations, the programs of cases ``own_pair`` and ``own_chain``
+       stop one above the rule (W = 2 and W = 4, RETIRED stays at 0) and complete at it. The case above is one above
+       the rule and still completes.
      - RTL assertions (the held count never wraps, a held entry taken at a pick comes from a
-       two-own pick, a second own token always finds one), run ``test=own`` (case
-       ``own_two``) and program ``TWO_OWN`` of the matching-table Murphi model.
+       two-own pick, a second own token always finds one), run ``test=own`` (cases
+       ``own_two``, ``own_pair`` and ``own_chain``), programs ``TWO_OWN``, ``DEST_DROP_PAIR`` and
+       ``OWN_CHAIN`` of the matching-table Murphi model, the last two as runs that must
+       deadlock one above the rule, and the generator's refusal of a W past it
    * - O2
      - A TAGINC entry that waits for admission took the entry reserved for one-input tokens. At
        W = 3 with one two-input slot: slot 0 (FADD) takes A = x from feeder 0 and B from a load,
