@@ -195,9 +195,9 @@ made by reading the requirements and the specification.
        a pick could still wait in two cases: when the held entry took the room of one-input
        tokens in a PE with two-input slots, and when the picks of an own chain into a two-own
        slot held every entry. The program rule now counts two-own slots with the two-input
-       slots in both kinds of PE (specification, section Matching table). Run by hand on the RTL of
-       commit 1be7054 for 32 iterations, the programs of cases ``own_pair`` and ``own_chain``
-       stop one above the rule (W = 2 and W = 4, RETIRED stays at 0) and complete at it. The case above is one above
+       slots in both kinds of PE (specification, section Matching table). With W set by hand one
+       above the rule, cases ``own_pair`` and ``own_chain`` stop with RETIRED at 0 (W = 2 and
+       W = 4 on the RTL of commit 1be7054), and at the rule they complete. The case above is one above
        the rule and still completes.
      - RTL assertions (the held count never wraps, a held entry taken at a pick comes from a
        two-own pick, a second own token always finds one), run ``test=own`` (cases
