@@ -418,7 +418,7 @@ clean-flow:
 	rm -rf $(STAMPS) $(BUILD)/anvil_tile $(BUILD)/anvil
 
 # VERIFICATION
-.PHONY: ci ci-model ci-bench ci-bench-tile ci-bench-top ci-cases ci-floorplan ci-early model
+.PHONY: ci ci-model ci-bench ci-bench-tile ci-bench-top ci-cases ci-floorplan ci-early ci-early-tile ci-early-top model
 
 model:
 	scripts/run_models.sh
@@ -446,13 +446,50 @@ ci-bench-top:
 ci-floorplan: $(STAMPS)/tile-global-place
 	CHECK_LEVEL=anvil_tile CHECK_DB=$(CI_DB) $(OPENROAD) -exit -threads 4 scripts/flow/check_floorplan.tcl
 
-# The top is held to its constraints on its synthesized netlist, which needs the tile's views.
-ci-early: $(STAMPS)/tile-global-place $(STAMPS)/top-synth
-	signoff run signoff/anvil_tile.toml --early $(CI_DB) -j $(CI_SIGNOFF_CORES) --out build/ci/early_tile
-	signoff run signoff/anvil.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_SIGNOFF_CORES) --out build/ci/early_top
+# CI VIEWS
+# The top's CI synthesis and early run take the tile's views from its global
+# placement, so that CI does not wait for the tile's tree. Both live under
+# build/ci in a work folder of their own, because a netlist synthesized on
+# these views must never stand in for the top-synth stage of make signoff.
+CI_VIEWS := build/ci/views/anvil_tile
+CI_TOP := build/ci/flow/anvil
+CI_TOP_SYNTH := $(CI_TOP)/results/asap7/anvil/base/1_2_yosys.v
+CI_VIEWS_INPUTS := $(TILE_SDC) scripts/flow/ci_views.tcl
+ORFS_CI_TOP = $(ORFS_TOP) WORK_HOME=$(CI_TOP) TILE_VIEWS=$(CI_VIEWS)
 
-# Four jobs at a time, the flow's chain named first: it runs through the tile's tree and the
-# top's synthesis for ci-early and is the longest part. With three jobs the proof took the
-# third slot and held the flow back by its whole run.
+$(eval $(call hashed,ci-views,$(CI_VIEWS_INPUTS)))
+
+# Sign-off takes a view that is missing as one not written yet and judges less,
+# so the folder is emptied first and every view must be there at the end.
+$(STAMPS)/ci-views: $(STAMPS)/tile-global-place $(STAMPS)/ci-views.hash
+	rm -rf $(CI_VIEWS)
+	for corner in slow fast typical; do \
+	  $(ORFS_TILE) CORNERS=$$corner CI_DB=$(CI_DB) CI_VIEWS=$(CI_VIEWS) \
+	    RUN_SCRIPT=scripts/flow/ci_views.tcl RUN_LOG_NAME_STEM=ci_views_$$corner run || exit 1; \
+	done
+	for view in anvil_tile.lef anvil_tile_slow.lib anvil_tile_fast.lib anvil_tile_typical.lib; do \
+	  test -s $(CI_VIEWS)/$$view || { echo "FAIL $(CI_VIEWS)/$$view was not written"; exit 1; }; \
+	done
+	touch $@
+
+$(STAMPS)/ci-top-synth: $(STAMPS)/ci-views $(STAMPS)/top-synth.hash
+	$(ORFS_CI_TOP) clean_synth
+	$(ORFS_CI_TOP) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# EARLY RUNS
+# The tile is judged on its global placement, the top on its synthesized
+# netlist with the tile's placed views, so that paths into the tiles are judged too.
+ci-early: ci-early-top ci-early-tile
+
+ci-early-tile: $(STAMPS)/tile-global-place
+	signoff run signoff/anvil_tile.toml --early $(CI_DB) -j $(CI_SIGNOFF_CORES) --out build/ci/early_tile
+
+ci-early-top: $(STAMPS)/ci-top-synth
+	signoff run signoff/anvil.toml --early $(CI_TOP_SYNTH) -D tile=$(CI_VIEWS) -j $(CI_SIGNOFF_CORES) --out build/ci/early_top
+
+# Four jobs at a time, the early runs named first, because their chain through the
+# tile's global placement, the views and the top's synthesis is the longest part of the
+# flow. The tile's flow runs on four threads here, as every other tool of CI does.
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-flow ci-floorplan ci-early ci-bench-top ci-bench-tile ci-model check-mutant-proof ci-cases
+	$(MAKE) -j 4 --output-sync=target TILE_CORES=$(CI_SIGNOFF_CORES) ci-early ci-flow ci-floorplan ci-bench-top ci-bench-tile ci-model check-mutant-proof ci-cases
