@@ -163,3 +163,72 @@ The new phase adds 15 us of simulated time to run ``test=memory`` (81 to 96 us),
 run passes. The tile's survivors (``status[3]``, the cfg read strobe, ``local_vld[1]`` and the
 own-queue ``result_own`` term) are unchanged and are not answered here. The gate-level runs
 of the new phase have not been run, because they need the final netlists.
+
+Tile views from global placement in CI (ci-3, commit 8642068)
+-------------------------------------------------------------
+
+In ci-2 the flow's chain set the time of CI, because the early top run read the top's
+synthesis, and that waited for the tile's placement repair, tree and tree views. The top's CI
+synthesis and its early run now take the tile's LEF and Liberty from the tile's global
+placement. ``scripts/flow/ci_views.tcl`` writes them one corner per session, with an ideal
+clock and without the driving cell, into ``build/ci/views/anvil_tile``, and the top is
+synthesized on them in ``build/ci/flow/anvil``. No stage of ``make signoff`` changes its inputs
+or recipe. The tile's flow in CI runs on four threads, as the other tools of CI do.
+
+ci-3 was the whole of ``.ci/run`` in a fresh clone with an empty build folder::
+
+    env -i PATH=$PATH FLOW_HOME=$FLOW_HOME PYTHON_EXE=$PYTHON_EXE HOME=$(mktemp -d) \
+        /usr/bin/time -v nice -n 19 .ci/run
+
+A full rebuild ran on the same machine throughout (load average 16 to 21), so the times are
+upper bounds. The parts of ci-3 are read from the dates of their reports and stamps, counted
+from the start of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ci-2
+     - ci-3
+   * - Tile mutants check
+     - 596 s
+     - 627 s
+   * - Top mutants check
+     - 1,170 s
+     - 1,174 s
+   * - Tile sign-off call
+     - 9 min 57 s
+     - 10 min 27 s
+   * - Top sign-off call
+     - 19 min 31 s
+     - 19 min 34 s
+   * - Mutant proof
+     - 6 min 5 s
+     - 3 min 56 s
+   * - Flow's chain
+     - 28 min 35 s
+     - 12 min 22 s
+   * - ``.ci/run`` all told
+     - 28 min 35 s
+     - 19 min 35 s
+
+In ci-3 the tile reached global placement after 8 min 36 s. The three views took 82 s, the
+top's synthesis 103 s and the early top run 41 s. The top's sign-off call is now the long pole,
+and CI cannot end before its mutants do.
+
+The early top run now has the tile's Liberty, so it judges the paths into the tiles as well::
+
+    PASS  exceptions   3 of 3 items passed, 39 s
+    PASS  constrained  19 of 19 items passed, 40 s
+    figures: timed_endpoints=18316 exceptions=18 excepted_endpoints=238 max_delays_ns=11.067
+
+On the same netlist without the views, the run passes 12 constrained items and 2 exceptions,
+times no endpoint and notes that the false path at line 79 of ``constraints/anvil.func.sdc``
+matches no path yet.
+
+Mutants were caught as in ci-2 at the tile (29 of 30, 17 of 20) and all at the top (30 of 30,
+20 of 20). In this draw the sign-off command set the collector's ``held_high`` mutant (106)
+aside by its rule and drew another, where ci-2 listed it as a survivor. The mutant proof
+passed again. Not measured are the time on a quiet machine, and whether the tile's global
+placement at four threads gives the same database as at eight. The stage hashes do not count
+threads, so a build folder shared by ``make ci`` and ``make signoff`` keeps whichever ran first.
