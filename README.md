@@ -81,7 +81,7 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys w
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with its checks, the floorplan and scan check, `signoff run --early` at both levels (the top's synthesis needs the tile's tree) and the mutant proof (`make check-mutant-proof`). It runs four jobs at a time, see below |
+| `make ci` | The test command of CI: model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with its checks, the floorplan and scan check, `signoff run --early` at both levels (the top's on a synthesis that reads the tile's views from global placement) and the mutant proof (`make check-mutant-proof`). It runs four jobs at a time, see below |
 | `make model` | Runs the Murphi models (outside CI, about five minutes) |
 | `make tile-final`, `make top-final` | Each level through the tree, routing, the final report and GDS (`tile-place`, `tile-cts`, `tile-grt`, `tile-route` and the top's likewise stop earlier). After routing, `tile-eco` extracts the tile, repairs slew within a 10% margin and splits clock leaves only on a port-skew miss, routing again only if a net changed, `top-eco` extracts the routed top on the routed tile's views, levels the two tile rows' clock pins, balances the strip's leaves again, repairs slew, hold and setup, routes every signal net again and then repairs setup by threshold-voltage swaps alone, `top-eco-fix` extracts in a session of its own, reads the source SDC again, repeats the repairs on the new extraction with repeaters on wires over 100 um and a 25% slew margin, moves strip leaves that stand more than 40 um from their registers, lays every signal wire anew in a session of its own and repairs setup by threshold-voltage swaps in another, and `top-names` renames nets apart from instances and ports and makes the top's M9 straps its supply pins |
 | `make tile-views-cts`, `make tile-abstract` | The tile's LEF and Liberty, one corner per session, from its tree (for the top's flow) and from the routed tile (for sign-off) |
@@ -94,10 +94,13 @@ elsewhere.
 
 CI runs `make ci` from an empty build folder, four jobs at a time: the flow's chain, each
 level's sign-off call on four cores, and the model self-test with the mutant proof. The flow's
-chain goes through the tile's tree and views and the top's synthesis, because the early top
-run needs them. In run ci-2 (`runs/bench.rst`), on the shared machine at a load average of
-about 20, the bench part took 19 min 31 s (the top's call, with 1,170 s of mutants) beside the
-tile's 9 min 57 s, and `bash .ci/run` took 28 min 35 s, set by the flow's chain.
+chain takes the tile through global placement, writes the tile's LEF and Liberty from there
+(`scripts/flow/ci_views.tcl`) and synthesizes the top on them. Both live in `build/ci`, apart
+from the stages of `make signoff`, and the early top run reads the same views, so the paths
+into the tiles are judged too. In run ci-3 (`runs/bench.rst`), from a fresh clone at commit
+8642068 with a full rebuild running on the same machine, `.ci/run` took 19 min 35 s. The top's
+sign-off call set that time (1,174 s of mutants), and the flow's chain was done after 12 min
+22 s. In ci-2 the chain still went through the tile's tree and set CI at 28 min 35 s.
 
 ## Hand-off
 
