@@ -216,6 +216,16 @@ In ci-3 the tile reached global placement after 8 min 36 s. The three views took
 top's synthesis 103 s and the early top run 41 s. The top's sign-off call is now the long pole,
 and CI cannot end before its mutants do.
 
+The views target was seen to fail on two bad inputs in ci-3's build folder. With ``CI_DB``
+pointing at a missing database, the first session stops and so does make::
+
+    [ERROR FLW-0948] ci_views: /nonexistent/3_3_place_gp.odb is missing
+
+With ``OPENROAD_EXE=/bin/true``, every session returns at once without a view, and the check
+after them stops make::
+
+    FAIL build/ci/views/anvil_tile/anvil_tile.lef was not written
+
 The early top run now has the tile's Liberty, so it judges the paths into the tiles as well::
 
     PASS  exceptions   3 of 3 items passed, 39 s
