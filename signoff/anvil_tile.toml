@@ -105,11 +105,6 @@ reason = "feeds only the unique_key assertion; reaching it fails the run"
 
 [[coverage.exclude]]
 module = "anvil_pe"
-text = "if (present_hit) begin"
-reason = "a token over a present operand also fails the present_operand assertion, so no passing run reaches it"
-
-[[coverage.exclude]]
-module = "anvil_pe"
 text = "default: ;"
 reason = "slot word 3 is never written: the tile's decoder raises no slot write for it"
 

@@ -832,6 +832,44 @@ def gen_matching_peer(rng):
     return setup, check
 
 
+# Feeder 0 sends both halves of one word to operand A of the ADD in slot 0 of PE 0
+# in tile (0,0), so the high half meets the low half present under the same tag.
+# It must wait at the head of the input buffer and set STATUS[3]. Both B operands
+# come from PE 1 over the pod bypass, past the waiting token, so each A is picked
+# with its own B and the table drains. The sums go to a NOP slot and are dropped.
+PRESENT_BASE = 250
+
+
+def gen_matching_present(rng):
+    setup = Script("matching_present_setup")
+    check = Script("matching_present_check")
+    slots = {
+        key(0, 0, 0, 0): op_slot(OP_ADD, None, to_pe(0, 0, 0, 7)),
+        key(0, 0, 0, 7): op_slot(OP_NOP),
+        key(0, 0, 1, 0): op_slot(OP_OR, 0, to_pe(0, 0, 0, 0, 1)),
+    }
+    for unit in range(4):
+        setup.write(feeder_reg(unit, 1), 0)
+        setup.collector(unit, 0, 0)
+    setup.program(slots)
+    setup.write(tile_reg(0, TILE_CONTROL), 1)
+    setup.bank_write(0, PRESENT_BASE, rng.getrandbits(64))
+    setup.bank_write(1, PRESENT_BASE, rng.getrandbits(64))
+    setup.feeder(0, PRESENT_BASE, 1, to_pe(0, 0, 0, 0, 0), to_pe(0, 0, 0, 0, 0))
+    setup.feeder(1, PRESENT_BASE, 1, to_pe(0, 0, 1, 0), to_pe(0, 0, 1, 0))
+    setup.write(WINDOW, 1)
+
+    check.poll(tile_reg(0, FIRES0), 2)
+    check.poll(tile_reg(0, TILE_STATUS), 0, 0b0001)
+    check.expect(tile_reg(0, TILE_STATUS), 0b1000)
+    check.expect(tile_reg(0, FIRES1), 2)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    check.write(tile_reg(0, TILE_CONTROL), 1)
+    check.expect(tile_reg(0, TILE_STATUS), 0)
+    return setup, check
+
+
 # CREDITS AND BACK-PRESSURE
 CREDITS_STREAM_WORDS = 500
 CREDITS_PRESSURE_WORDS = 32
@@ -2413,6 +2451,7 @@ def main():
     scripts += gen_credits_local()
     scripts += gen_own(rng)
     scripts += gen_memory_merge()
+    scripts += gen_matching_present(rng)
 
     # GENERATION
     # Taken over the content of every script, so a rerun that changes nothing keeps it.
