@@ -298,9 +298,16 @@ check-ir: check-idle-power | $(CHECKS)
 check-four-state: | $(CHECKS)
 	OUT_DIR=$(CHECKS)/four_state scripts/checks/four_state.sh 2>&1 | tee $(CHECKS)/four_state.log
 
-# The collector's held_high mutant, which sign-off cannot decide, proved to change no output
+# Mutants that sign-off leaves as survivors, proved to change no output that is read:
+# the collector's held_high clear and the tile's read valid held high
+MUTANT_PROOFS := held_high_run_start read_valid_held
+
 check-mutant-proof: | $(CHECKS)
-	OUT_DIR=$(CHECKS)/mutant_proof scripts/checks/mutant_proof.sh tests/formal/held_high_run_start.patch 2>&1 | tee $(CHECKS)/mutant_proof.log
+	{ status=0; \
+	  for patch in $(MUTANT_PROOFS); do \
+	    OUT_DIR=$(CHECKS)/mutant_proof/$$patch scripts/checks/mutant_proof.sh tests/formal/$$patch.patch || status=1; \
+	  done; \
+	  exit $$status; } 2>&1 | tee $(CHECKS)/mutant_proof.log
 
 checks: $(PROJECT_CHECKS)
 
