@@ -163,3 +163,78 @@ The new phase adds 15 us of simulated time to run ``test=memory`` (81 to 96 us),
 run passes. The tile's survivors (``status[3]``, the cfg read strobe, ``local_vld[1]`` and the
 own-queue ``result_own`` term) are unchanged and are not answered here. The gate-level runs
 of the new phase have not been run, because they need the final netlists.
+
+Tile survivors (tmut-0 on commit d702072, tmut-1 on commit 046692f)
+-------------------------------------------------------------------
+
+We ran the tile's mutants before and after the changes below, each time with
+``nice -n 19 signoff run signoff/anvil_tile.toml --only lock,design,bench,coverage,mutants -j 4``
+(tmut-0 left out ``lock``, because it ran in a copy of the tree without the locked limits
+beside it). The draw was the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tmut-0
+     - tmut-1
+   * - All modules
+     - 29 of 30
+     - 30 of 30
+   * - Control logic
+     - 18 of 20, 1 other proved equivalent
+     - 17 of 20
+   * - Survivors
+     - 7, 101, 103
+     - 99, 101, 103
+   * - Mutants check
+     - 440 s
+     - 478 s
+   * - Simulation of the twelve runs
+     - 16.4 s
+     - 18.4 s
+
+The survivors and how each is answered:
+
+- Mutant 7, ``status[3]`` stuck at 0 in the tile's read-back. The flag is set only by a token
+  that meets a present operand, and the ``present_operand`` assertion fires on the same
+  token, so no passing run had reached it. A new phase of run ``test=matching``
+  (``matching_present``) sends both halves of one word from feeder 0 to operand A of one ADD
+  in tile (0,0). The second half waits at the head of the input buffer, both B operands
+  come from PE 1 over the pod bypass, and the table drains after two fires. The bench turns
+  assertions off for this phase only, reads STATUS as 0x8 and then 0x0 after TILE_CONTROL
+  is written. The mutant fails the run::
+
+      BENCH FAIL 116347.0 ns: matching_present_check line 3: 0x0104 reads 0x00000000, expected 0x00000008 under mask 0xffffffff
+
+  tmut-1 caught it. The coverage exclusion of the ``present_hit`` branch was dropped at both
+  levels, since a passing run now reaches it, and coverage still passes at the tile.
+- Mutant 101, ``read`` stuck at 1 in the tile's ``cfg_rvld``. After the first read the tile's
+  ``cfg_rvld`` stays high, while ``cfg_rdata`` still returns to zero. The configuration bus
+  takes each tile's data as ``cfg_rvld`` AND ``cfg_rdata`` and reads ``cfg_rvld`` nowhere
+  else, so nothing that the top reads changes and no bench can see it. ``make
+  check-mutant-proof`` now proves this on two tile controls in a miter
+  (``tests/formal/tile_control_miter.sv``), which compares ``cfg_rdata``, the masked term and
+  every other output, from an arbitrary start through two reset edges. It passes in 1 s with
+  ABC's PDR, and fails with a counterexample at step 7 on
+  ``tests/cases/faults/read_data_held.patch``, which keeps the read data after a read. Sign-off
+  still lists the mutant, because the tile's own port changes.
+- Mutant 103, the root clock gate's enable of PE 0 stuck at 1, is open. Every term of the
+  enable covers a source of a register change, so the extra edges should find every
+  register holding. Sign-off's own proof finds a difference in frame 1 from a start of
+  zeros, which is not a reset state. A miter of two PEs from reset, with both copies
+  starting from zeros, was still undecided after 30 min of PDR (9,686 latches), and with the
+  clock-gate latches given a zero start as well it was stopped undecided at frame 25. The
+  miter is not in the tree.
+- Mutant 99, ``local_vld[1]`` stuck at 0 in the switch's pick when neither PE is eligible, is
+  open as well. Sign-off proved it equivalent in 8.1 s in tmut-0, but in tmut-1 its proof
+  reached ABC's conflict limit within its minute, on a machine loaded by other jobs. A switch
+  miter from reset and a common zero start was undecided after 30 min of PDR, so it is not in
+  the tree either. With no pick possible the chosen head reaches no output, which fits the
+  proof of tmut-0.
+
+The own-queue ``result_own`` mutant of earlier draws is not in this draw. The top's bench
+passed on tmut-1 (16 of 16 items in 78 s) with
+``nice -n 19 signoff run signoff/anvil.toml --only lock,design,bench -j 4``. The top's
+coverage and mutants were not run again. The gate-level runs of the new phase have not been
+run, because they need the final netlists.

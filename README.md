@@ -47,7 +47,7 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.30% in its sign-off; top 0.56% in its sign-off, fed at its M9 pins; summed over both levels 1.36% on VDD and 1.18% on VSS at the tiles, 1.34% at the worst SRAM (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r6, top-r6, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r6, top-r6 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20); top 100% (30 of 30) and 95% (19 of 20), the one survivor proved to change no output | ci-2 (`runs/bench.rst`), `scripts/checks/mutant_proof.sh` |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 85% (17 of 20), of the three survivors one proved to change nothing the top reads and two open; top 100% (30 of 30) and 95% (19 of 20), the one survivor proved to change no output | tmut-1 and ci-2 (`runs/bench.rst`), `scripts/checks/mutant_proof.sh` |
 | Tile size | about 24,000 cells | 47,546 cells synthesized, 52,771 placed, 103.68 um side | tile-r3 |
 | Top's own size | about 15,000 cells | 43,968 cells, routed | top-r1 |
 | Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-r1 |
