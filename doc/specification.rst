@@ -550,13 +550,14 @@ the row and track grid to about 82 um. Sizing on plain flops would give 77 um, a
 shift hold repair (about 109 um\ :sup:`2`) would then leave the placed tile at about 66%. DFFHQx4
 has no scan twin and is kept out of synthesis.
 
-As built at ``MT_DEPTH`` 4, the tile synthesizes to 47,546 cells with 5,885 um\ :sup:`2` of cells
-once the scan flops are counted (run tile-r6). The output queue with both destinations per entry,
-the copies of the execute controls and the deeper matching table were not in the estimate above.
-The 58% target then gives a side of 103.68 um, and the side is now fixed at that value, because
-it sets the array's pitch at the top. The size script reports the utilization that the fixed side
-gives (58.6% on tile-r6's netlist), and the floorplan check holds it to 58% within 1.5 points at
-global placement.
+As built at ``MT_DEPTH`` 4, the tile synthesizes to 48,125 cells with 5,988 um\ :sup:`2` of cells
+once the scan flops are counted (run tile-r8). The output queue with both destinations per entry,
+the copies of the execute controls, the deeper matching table and the own-result queue were not
+in the estimate above. The 58% target gives a side of 105.84 um on that netlist, but the side is
+fixed at 103.68 um, because it sets the array's pitch at the top. The size script reports the
+utilization that the fixed side gives (59.6% on tile-r8's netlist, with a warning), and the
+floorplan check holds the measured utilization to 58% within 1.5 points at global placement
+(58.9% on tile-r8).
 
 Pins are on the edge that faces their neighbour, east and west links on M4 and north and south
 links on M5. Each output sits at the same offset as the opposite edge's input, so neighbours
@@ -597,7 +598,7 @@ height that the narrower channels free within the outline.
 The die is 454.896 x 280.8 um (127,735 um\ :sup:`2`, 1.62:1). The plan's estimate was about
 370 x 226 um with 82 um tiles, 10 um channels and rotated banks in a 30 um strip. With 10.8 um
 channels and a 47.52 um strip (top-r6) the die was 457.488 x 282.96 um (129,451 um\ :sup:`2`). The
-top synthesizes to 35,644 cells of its own besides the eight tiles and six SRAMs (top-r6).
+top synthesizes to 35,658 cells of its own besides the eight tiles and six SRAMs (top-r9).
 
 Power
 ~~~~~
