@@ -1,4 +1,4 @@
-Whole builds from a clean checkout (runs clean-1 to clean-4)
+Whole builds from a clean checkout (runs clean-1 to clean-6)
 =============================================================
 
 ``make -j 4 -k signoff`` in a fresh clone with an empty build folder: both levels from the RTL
@@ -125,3 +125,46 @@ whole call was not logged. clean-3 took 5 h 38 min to the top's GDS while a by-h
 The call ended with exit status 2 at 17:15 (3 h 36 min), on the failing top sign-off, flat
 timing, clock tree and summed-drop checks and the hand-off views; every other target was made.
 top-r4 (``runs/top_eco.rst``) was then made in a copy of this build folder.
+
+
+clean-5 (commit d702072): ended by a machine stop
+-------------------------------------------------
+
+Started at 09:31 in a fresh clone with an empty build folder. The tile (tile-r7) had reached
+global route (setup +10.10 ps, hold +15.0 ps after 3,002 hold buffers) and the top (top-r8) its
+placement when the machine stopped at about 10:20. Its build folder did not survive.
+
+
+clean-6 (commit 62452d2): tile-r8 and top-r9
+--------------------------------------------
+
+``make -j 4 -k signoff`` in a fresh clone with an empty build folder, started at 11:41. The
+commits that followed 62452d2 change no input of a flow stage (only tests, records, CI targets
+and documents), so the build stands for them too. Times are from the logs and stamps.
+
+- tile-r8: synthesis 48,125 cells (5,854 um2, 5,988 um2 with scan flops by the size script,
+  which warns FLW-0933 at 59.6% on the fixed 103.68 um side); 58.9% at global placement; detailed
+  route 50 min (8 threads, 16.8 GB peak); the ECO changed 2 nets and read setup +14.31 ps and
+  hold +6.58 ps. The first whole sign-off run failed only ``record``, since the recorded figures
+  were tile-r6's (cell area 6,954.3 um2 against 6,816.3, timed endpoints 28,686 against 27,550,
+  power 2.847 mW against 2.958). The run with ``--record`` then ended **SIGNOFF PASS, 27 checks**,
+  and the release run (``signoff run --release``) **SIGNOFF PASS, 28 checks**: setup +15.4 ps,
+  hold +6.9 ps at FF, coverage 100% of lines and branches, mutants 29 of 30 and 17 of 20.
+- top-r9: synthesis 35,658 cells of its own; the tree at a mean insertion of 588.5 ps (strip
+  581.9 ps, tiles 589.3 ps); global route at 12:46 with no overflow, 577,893 um of wire and
+  setup -0.26 ps in the flow's report. After detailed routing the first ECO round found setup
+  -86.2 ps and hold -77.5 ps on 1,215 endpoints, and left setup -3.87 ps and hold -21.4 ps on 34
+  endpoints. The second round put in 1,157 repeaters in 898 nets and 7 hold buffers, and its
+  full detailed route converged slowly (55 violations at the ninth guide iteration, 49 at the
+  eleventh, at 16:25).
+- Own checks on tile-r8: the floorplan and scan check passes (4 chains of 1,759 and 1,760
+  flops), stage slack passes (144.2 ps against 160), the four-state run and the collector's
+  mutant proof pass. Register sinks fails::
+
+      160  u_pe0/u_execute/op_slot[0]$_DFF_P_
+      160  u_pe1/u_execute/op_slot[0]$_DFF_P_
+      FAIL register_sinks: 2026 registers, worst 160 sinks (u_pe0/u_execute/op_slot[0]$_DFF_P_), 6 above 16
+
+  The register became the select of the DEST read when DEST began to travel with the
+  operation (own-result queue finding O3); earlier builds read at most 16.
+

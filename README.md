@@ -12,45 +12,42 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 
 ![Routed top, run top-r6: M2 to M7 of the eight tiles and the strip below them, drawn from the GDS](runs/anvil_route.png)
 
-The tile is signed off: tile-r5, rebuilt from an empty build folder at commit acc1cc0 by
-`make -j 4 -k signoff`, passed `signoff run` whole (SIGNOFF PASS, 27 checks), as tile-r3,
-tile-r4 and tile-r6 did. The top (top-r6, commit f30c0bd, on tile-r6) is routed clean with both
-ECO rounds and has its GDS; its whole sign-off run ends SIGNOFF OPEN (not signed off) with 28
-checks passed, setup +3.64 ps and hold +4.75 ps. Open, each in `signoff/pending`: 9 pins over
-the slew limit by up to 1.9 ps at FF on one net; the project's flat timing (-8.8 ps at SS),
-neighbour skew (64.1 and 72.3 ps against 60) and die outline miss too. The unmatched
-scan-output exceptions of that run are gone with the shift constraints that followed. RTL is
-frozen at commit 0f4ba72.
+The last whole build is clean-6 (`runs/clean_build.rst`): `make -j 4 -k signoff` from an empty
+build folder at commit 62452d2, whose flow inputs are those of this commit. Its tile, tile-r8,
+is signed off: SIGNOFF PASS in a whole `signoff run` with `--record` (27 checks) and in a whole
+run with `--release` (28 checks). Its top, top-r9, was still in its second ECO round's detailed
+route when this was written, so the top figures below are from top-r6 (commit f30c0bd, on
+tile-r6) and say so. The project's register-sinks check fails on tile-r8 (below).
 
 ## Targets
 
-Tile figures are from the tile's sign-off runs (tile-r3 to tile-r5 read the same), routed and
-extracted, at SS with 5% derates and the specification's uncertainty, unless the row says
-otherwise. Top figures are from top-r6's sign-off run, which times the tiles by their views and the SRAM models by typical views only,
+Tile figures are from tile-r8's sign-off run, routed and extracted, at SS with 5% derates and
+the specification's uncertainty, unless the row says otherwise. Top figures are from top-r6's
+sign-off run, which times the tiles by their views and the SRAM models by typical views only,
 so paths through the SRAMs are estimates; flat figures are from the project's own scripts on
 both final netlists and SPEF files. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.6 ps; top +3.64 ps; flat -8.8 ps at SS on two endpoints, into tile 7 and `u_axi` (miss) | tile-r6, top-r6, `scripts/checks/flat_timing.tcl` |
-| Hold at SS and FF | slack >= 0 | tile +6.7 ps; top +4.75 ps (FF; +18.8 ps at SS, +15.5 ps at TT) in both modes; flat +18.8 ps at SS and +4.8 ps at FF | tile-r6, top-r6 |
-| Tile utilization at global placement | 58% with scan flops | 58% | tile-r3 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +15.4 ps; top +3.64 ps; flat -8.8 ps at SS on two endpoints (miss) | tile-r8; top-r6 and handoff-1 |
+| Hold at SS and FF | slack >= 0 | tile +6.9 ps (FF); top +4.75 ps (FF); flat +18.8 ps at SS and +4.8 ps at FF | tile-r8; top-r6 |
+| Tile utilization at global placement | 58% with scan flops | 58.9% | tile-r8, `scripts/flow/check_floorplan.tcl` |
 | SLVT share | at most 25% of cells | 21.37% tile, 12.57% top | tile-r6, top-r6 |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
-| Stage slack spread | within 160 ps | 78.3 ps | tile-r3 |
-| Pipeline register sinks | at most 16 after routing | 16 | tile-r3 |
+| Stage slack spread | within 160 ps | 144.2 ps in `u_pe1/u_execute` | tile-r8, `scripts/checks/stage_slack.tcl` |
+| Pipeline register sinks | at most 16 after routing | 160 on `op_slot[0]` of each execute unit, 6 registers over 16 (miss) | tile-r8, `scripts/checks/register_sinks.tcl` |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
-| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r3 sign-off bench |
-| Clock skew across the hierarchy | at most 100 ps | 91.1 ps flat at SS and 91.2 ps at FF; neighbours reach 64.1 ps at SS and 72.3 ps at FF against 60 (miss) | top-r6 on tile-r6, `scripts/checks/clock_tree.tcl` |
+| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r8 sign-off bench |
+| Clock skew across the hierarchy | at most 100 ps | 91.1 ps flat at SS and 91.2 ps at FF; neighbours 64.1 ps at SS and 72.3 ps at FF against 60 (miss) | top-r6 on tile-r6, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 575.4 ps flat at SS | top-r6 on tile-r6 |
 | Idle over full-load power | at most 15% | 12.61% | top-r6 on tile-r6, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.30% in its sign-off; top 0.56% in its sign-off, fed at its M9 pins; summed over both levels 1.36% on VDD and 1.18% on VSS at the tiles, 1.34% at the worst SRAM (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r6, top-r6, `scripts/checks/ir_sum.sh` |
-| Sustained workload | at least 10 fires per cycle | 12.235 | tile-r3 sign-off bench |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 100%, top 99.7% and 99.9% (with the listed exclusions) | tile-r6, top-r6 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 85% (17 of 20), of the three survivors one proved to change nothing the top reads and two open; top 100% (30 of 30) and 95% (19 of 20), the one survivor proved to change no output | tmut-1 and ci-2 (`runs/bench.rst`), `scripts/checks/mutant_proof.sh` |
-| Tile size | about 24,000 cells | 47,546 cells synthesized, 52,771 placed, 103.68 um side | tile-r3 |
-| Top's own size | about 15,000 cells | 43,968 cells, routed | top-r1 |
-| Die outline | about 370 x 225 um | 457.5 x 283.0 um (miss) | top-r1 |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.31% in its sign-off; top 0.56%; summed 1.36% on VDD and 1.18% on VSS (estimate: typical-only SRAM views) | tile-r8; top-r6, `scripts/checks/ir_sum.sh` |
+| Sustained workload | at least 10 fires per cycle | 12.235 | tile-r8 sign-off bench |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 99.7% and 99.9% (with the listed exclusions) | tile-r8; top-r6 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) in tile-r8's draw, 100% (30 of 30) in tmut-1's; top 100% (30 of 30) and 95% (19 of 20) | tile-r8, tmut-1 and ci-2 (`runs/bench.rst`), `scripts/checks/mutant_proof.sh` |
+| Tile size | about 24,000 cells | 48,125 cells synthesized, 53,559 placed, 103.68 um side | tile-r8 |
+| Top's own size | about 15,000 cells | 35,658 cells synthesized | top-r9 |
+| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r9's floorplan |
 
 ## Layout of the repository
 
@@ -131,77 +128,39 @@ hold +4.8 ps at FF, the tile's own +12.6 ps and +6.7 ps, and idle power is 12.61
 
 The RTL of every unit, the reference model, the Murphi models, the testbench, constraints for
 both modes and the flow to GDS exist at full size, with `MT_DEPTH` = 4 (chosen at trial
-synthesis, `runs/trial_synthesis.rst`).
+synthesis, `runs/trial_synthesis.rst`). The RTL was frozen at commit 0f4ba72 and changed after
+it only for the review of the own-result queue (`doc/design_review.rst`, finding O1 to O4),
+each change with its failing case as the reason.
 
-**RTL freeze.** The RTL is frozen at commit 0f4ba72 (the own-result queue, the last change to
-`rtl/`). Both levels were built from it to GDS, the tile signs off on it, and the top's misses
-are in its constraints, tree and repairs rather than its logic. A later RTL change needs a
-reason from a report, a review or a failing test.
+**Closed in clean-6.**
 
-**Tile.** tile-r3 (`runs/tile_route_r3.rst`) passes `signoff run` whole: SIGNOFF PASS, 26 checks,
-setup +12.6 ps and hold +6.7 ps. The clock leaves that left port registers late are split after
-the tree, and a drive-1 cell on more than 32 sinks is upsized, so the slew and port-skew misses
-of tile-r2 are gone. The gate-level failures of tile-r2 came from case files generated again
-during a run; the bench now rejects a run that mixes generations, and gatesim passes.
+- The tile signs off: tile-r8 ends SIGNOFF PASS in a whole run and in a release run
+  (`signoff run --release`, 28 checks), with setup +15.4 ps, hold +6.9 ps and the iteration-window
+  inputs closed against their 580 ps budget.
+- The top's channels are 9.936 um (x) and 8.64 um (y), within the specification's 10 um, and
+  the floorplan check holds them to it. The die is 127,735 um2 against the 128,100 um2 goal.
+  top-r9's global route had no overflow with setup at -0.26 ps in the flow's report.
+- The top's SDC sets a fanout limit of 40, which the placement repair now builds to.
+- The shift constraints time each scan output against the clock of its chain's last flop, with
+  no false path.
+- Mutants run in CI at both levels, and `.ci/run` took 19 min 35 s in run ci-3 under a full
+  rebuild's load. The collector's `held_high` survivor and the tile's read-strobe survivor are
+  proved to change nothing that is read (`make check-mutant-proof`); the `status[3]` survivor is
+  killed by case `matching_present`.
 
-**Top, top-r6.** The top of top-r5's build with both ECO rounds (`runs/top_eco.rst`): the
-first round repairs on the extraction with wire estimates for the nets it changes, routes every
-signal net again and swaps threshold voltages for setup; the second repairs once more on the
-new extraction (1,170 repeaters on wires over 100 um, 44 hold buffers), moves two far strip
-leaves to their registers, routes every signal net again (0 violations) and swaps threshold
-voltages again. The top's M8 and M9 straps are 2.0 um wide at a 6.25 um pitch. Routed clean,
-GDS with the tiles'. Its first whole sign-off run ended SIGNOFF FAIL with 26 checks passed;
-after `--record` and with the pending rows on top-r6, the second ends SIGNOFF OPEN with 28
-passed. The misses, each in `signoff/pending`:
+**Open.**
 
-- Slew: 9 pins over 0.32 ns at FF in both modes (worst 0.3219 ns), all on one 86-load net of
-  `u_mem_0` behind a BUFx24 repeater; none at SS or TT (top-r4 had 23 at SS).
-- Sign-off's report that the two scan-output false paths match no path. The shift constraints
-  now strobe each scan output by the clock of its chain's last flop, with no false path, and time
-  the two clocks as related at 10 ns. A partial sign-off run of the timing group on top-r6 then
-  passes exceptions (18 exceptions, each matching paths), slack, constrained and sdc, and the row
-  is removed.
-- Flat, across both levels (`scripts/checks/flat_timing.tcl`, `scripts/checks/clock_tree.tcl`):
-  setup -8.8 ps at SS on two endpoints (into tile 7 behind wire that the tile's view hides from
-  the top's sign-off, and `u_axi/u0_r_resp[0]` at -0.5 ps); neighbour skew 64.1 ps at SS and
-  72.3 ps at FF against 60. Flat hold, mean insertion (575.4 ps) and skew (91.1 ps) meet their
-  targets.
-- The die, 457.5 x 283.0 um against about 370 x 225 um (a rotated bank has no pin access, and
-  the tile is 103.68 um against 82 um planned).
-
-Setup and hold at every corner in both modes, clock slew, crossings, load, DRC, LVS and the
-constrained ports pass, and the summed drop now passes (1.36% on VDD, 1.18% on VSS; estimate).
-The second round's router stopped with DRT-1231 on kept nets' scan-enable pins whenever it kept
-the other wires (top-r5, top-r6), so it now lays every wire anew.
-
-**Since top-r6, not yet run.** The ECO sessions of both levels load the slow and the fast
-corner, and read each extraction once, which annotates the slow corner only: on top-r6's final
-database the worst slew pin read 279.4 ps at FF so and 321.9 ps with the SPEF read for each
-corner, sign-off's figure. The ECO procedures now read it for each corner
-(`eco_read_spef` in `scripts/flow/eco.tcl`), so their fast-corner slew and hold repairs see the
-wires. In a build with it (top-r7, started from top-r6's folder), the tile's ECO read hold
-+6.72 ps in its own report, sign-off's figure (+3.61 ps before), and changed nothing; the top's
-first round put in 418 hold buffers (175 before) and ended at setup +7.82 ps and hold -8.25 ps
-in its own report (`runs/top_eco.rst`); its second round and sign-off are not yet on record.
-
-The net with the FF slew pins is one of two branches of `u_mem_0/issue_entry[0]`, the select of
-the reorder buffer's 64-entry lookups (177 loads in all). With no fanout limit, the placement
-repair left its branches at 91 and 65 loads, and the ECO served 86 of them from one BUFx24. The
-top's SDC now sets a fanout limit of 40, above the clock tree's largest leaf (32 sinks), and
-sign-off holds the same limit (`max_fanout`). Run by hand on top-r6's global placement,
-`repair_design` with the limit put in 382 buffers in 255 nets (+0.1% area, 56 buffers without
-it) and split the select into branches of at most 40 loads. Until the top is built again,
-sign-off's fanout items fail on top-r6 (147 pins over 40).
-
-The flat setup miss into tile 7 comes from what the tile's timing view leaves out: the slow edge
-of the top's broadcast at the pin and the earlier capture clock of a tile in the array. The tile
-now closes its inputs from the strip against 580 ps (window) and 620 ps (configuration, counter
-enable, reset) instead of 500 ps, as derived in the Anvil-CGRA specification, section "Port and
-link budgets". tile-r6 misses the new budgets by up to 57.9 ps. A setup repair by hand on its
-routed database reached +10.3 ps with 44 cells resized and no buffer, so the tile's flow is
-expected to close them when the tile is built again. With that tile, flat setup at SS fails only
-at `u_axi/u0_r_resp[0]` (-0.5 ps), an AXI input path whose hold buffers from the second ECO round
-the final wires no longer need (`runs/top_constraints.rst`).
+- The top, top-r9, was not finished when this was written; its sign-off, the flat checks and
+  the hand-off views follow it. Until then the top's figures are top-r6's, which ended SIGNOFF
+  OPEN with slew at FF, flat timing and neighbour skew listed in `signoff/pending`.
+- Register sinks fail on tile-r8: each execute unit's `op_slot` register now selects the DEST
+  read that travels with the operation (own-result queue finding O3) and drives 160 sinks. The
+  fix (ten copies of the register, each driving 2 of the 20 DEST bits) gives 16 at global
+  placement with 614 more cells; it changes the tile's RTL and waits for the next build of both
+  levels.
+- Two tile mutants survive sign-off's draw undecided by the project's own proofs (the PE's root
+  gate enable held high, and `local_vld[1]` of the switch, which sign-off itself proves
+  equivalent only when the machine is not loaded).
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/mutant_proof.sh`
 (SymbiYosys), `scripts/checks/scan_shift.sh` (both levels in Verilator),
@@ -209,8 +168,6 @@ The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/m
 `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
 `scripts/checks/vt_share.py`, `scripts/checks/idle_power.sh`, `scripts/checks/ir_sum.sh`,
 `scripts/checks/four_state.sh` and `scripts/flow/check_floorplan.tcl`. Each was seen to fail on
-the bad inputs that `tests/cases/faults/` makes. On top-r6 and tile-r6 (`make -j 4 -k
-signoff`), scan shift passes on all four tile chains and all eight top chains; stage slack
-(78.3 ps), register sinks (16), SLVT share, idle power (12.61%), the summed drop (1.36% and
-1.18%, estimate) and the four-state run pass; flat timing and the flat clock tree fail as
-listed above.
+the bad inputs that `tests/cases/faults/` makes. On tile-r8, the floorplan and scan check, stage
+slack (144.2 ps), the four-state run and the collector's mutant proof pass, and register sinks
+fails.
