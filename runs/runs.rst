@@ -409,3 +409,23 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not run
      - 6,784 (global route)
      - tile_cts_skew.rst
+   * - tile-r8
+     - 62452d2 (clean-6, make -j 4 -k signoff from an empty build folder)
+     - routed, GDS, whole sign-off with --record (SIGNOFF PASS, 27 checks) and release run (SIGNOFF PASS, 28 checks)
+     - +15.4 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 6,954.3
+     - clean_build.rst
+   * - top-r9
+     - 62452d2 (clean-6), on tile-r8
+     - global route; second ECO round's detailed route running at the time of writing
+     - -0.26 (flow's report, global route); -3.87 after the first ECO round
+     - not read
+     - -21.4 after the first ECO round (34 endpoints)
+     - 0
+     - not run
+     - not recorded
+     - clean_build.rst
