@@ -598,7 +598,7 @@ height that the narrower channels free within the outline.
 The die is 454.896 x 280.8 um (127,735 um\ :sup:`2`, 1.62:1). The plan's estimate was about
 370 x 226 um with 82 um tiles, 10 um channels and rotated banks in a 30 um strip. With 10.8 um
 channels and a 47.52 um strip (top-r6) the die was 457.488 x 282.96 um (129,451 um\ :sup:`2`). The
-top synthesizes to 35,658 cells of its own besides the eight tiles and six SRAMs (top-r9).
+top synthesizes to 35,644 cells of its own besides the eight tiles and six SRAMs (top-r9, as sign-off counts them).
 
 Power
 ~~~~~

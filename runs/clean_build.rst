@@ -150,13 +150,37 @@ and documents), so the build stands for them too. Times are from the logs and st
   power 2.847 mW against 2.958). The run with ``--record`` then ended **SIGNOFF PASS, 27 checks**,
   and the release run (``signoff run --release``) **SIGNOFF PASS, 28 checks**: setup +15.4 ps,
   hold +6.9 ps at FF, coverage 100% of lines and branches, mutants 29 of 30 and 17 of 20.
-- top-r9: synthesis 35,658 cells of its own; the tree at a mean insertion of 588.5 ps (strip
-  581.9 ps, tiles 589.3 ps); global route at 12:46 with no overflow, 577,893 um of wire and
-  setup -0.26 ps in the flow's report. After detailed routing the first ECO round found setup
-  -86.2 ps and hold -77.5 ps on 1,215 endpoints, and left setup -3.87 ps and hold -21.4 ps on 34
-  endpoints. The second round put in 1,157 repeaters in 898 nets and 7 hold buffers, and its
-  full detailed route converged slowly (55 violations at the ninth guide iteration, 49 at the
-  eleventh, at 16:25).
+- top-r9: synthesis 35,644 cells of its own (as sign-off counts them); the tree at a mean
+  insertion of 588.5 ps (strip 581.9 ps, tiles 589.3 ps); global route at 12:46 with no
+  overflow, 577,893 um of wire and setup -0.26 ps in the flow's report. After detailed routing
+  the first ECO round found setup -86.2 ps and hold -77.5 ps on 1,215 endpoints, and left setup
+  -3.87 ps and hold -21.4 ps on 34 endpoints. The second round put in 1,157 repeaters in 898
+  nets and 7 hold buffers, moved two far collector leaves, and laid every signal wire anew: 0
+  violations after 20 guide iterations (about 90 minutes, 15:10 to 16:39). Its own report after
+  the route and the swaps read setup +10.04 ps and hold -18.17 ps on one endpoint. The top's GDS
+  was written at about 16:50 (5 h 9 min from the start).
+- The top's figures were recorded by a run of their own,
+  ``signoff run signoff/anvil.toml --record --only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,electrical,goals,corners,clocks``,
+  which passed lock, size, placement, design, corners, bench, power, exceptions, constrained,
+  clocks and goals, and failed three checks::
+
+      fail pending/slew/*: nothing fails under the pending row anvil:electrical:slew/*: remove the row
+      fail hold/func/FF: -0.01817 ns (at least 0), u_collector_1/halves[0]$_SDFFE_PN0P_/QN to u_collector_0/written[5]$_SDFFE_PP0P_/SI; 1 of 15424 endpoints miss
+      fail opens: 1 of 52196 signal nets open: net21883 (u_mem_0/_5885_/B on M1 at 206.685 23.895 um does not reach u_mem_0/_5688_/A)
+
+  Setup passes at every corner (+8.5 ps at SS), the die is 127,735 um2 within its goal, and no
+  pin is over the slew limit, so the fanout limit of 40 closed the FF slew miss of top-r6.
+  ``net21883`` is the output of hold buffer ``hold21993`` (HB4xp67), one of the second round's
+  seven, with three loads. It has no wire in the database that the round's router session
+  wrote (``5_route_eco_fix.odb``), although the router reported 0 violations, so the router
+  passed it by. The hold miss is on a scan path whose capture leaf the round moved; the round's
+  hold repair came before its full route. Both are listed in ``signoff/pending`` with their
+  fix, a scripted stage on the routed database.
+- The ``make`` call ended at about 17:00 without the flat checks and the hand-off views: the
+  top's sign-off recipe was stopped by hand to make room for the record run, and its shell went
+  with it, so the targets ordered after it were not made. They were run after it with
+  ``make -j 4 -k checks handoff`` in the same build folder, beside a whole sign-off run of the
+  top.
 - Own checks on tile-r8: the floorplan and scan check passes (4 chains of 1,759 and 1,760
   flops), stage slack passes (144.2 ps against 160), the four-state run and the collector's
   mutant proof pass. Register sinks fails::

@@ -46,7 +46,7 @@ both final netlists and SPEF files. The runs are recorded in `runs/`.
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 99.7% and 99.9% (with the listed exclusions) | tile-r8; top-r6 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) in tile-r8's draw, 100% (30 of 30) in tmut-1's; top 100% (30 of 30) and 95% (19 of 20) | tile-r8, tmut-1 and ci-2 (`runs/bench.rst`), `scripts/checks/mutant_proof.sh` |
 | Tile size | about 24,000 cells | 48,125 cells synthesized, 53,559 placed, 103.68 um side | tile-r8 |
-| Top's own size | about 15,000 cells | 35,658 cells synthesized | top-r9 |
+| Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r9 sign-off |
 | Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r9's floorplan |
 
 ## Layout of the repository
