@@ -10,7 +10,7 @@ one-cycle match-and-pick stage and fires them into a six-stage BF16/FP32 and int
 pipeline. The PE pipeline, the pod bypass and the memory ordering follow "The WaveScalar
 Architecture" (Swanson et al.), with credits in place of reject and retry.
 
-![Routed top, run top-r6: M2 to M7 of the eight tiles and the strip below them, drawn from the GDS](runs/anvil_route.png)
+![Routed top, run top-r9: M2 to M7 of the eight tiles and the strip below them, drawn from its GDS](runs/anvil_route.png)
 
 The last whole build is clean-6 (`runs/clean_build.rst`): `make -j 4 -k signoff` from an empty
 build folder at commit 62452d2, whose flow inputs are those of this commit. Its tile, tile-r8,
