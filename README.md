@@ -15,32 +15,36 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 The last whole build is clean-6 (`runs/clean_build.rst`): `make -j 4 -k signoff` from an empty
 build folder at commit 62452d2, whose flow inputs are those of this commit. Its tile, tile-r8,
 is signed off: SIGNOFF PASS in a whole `signoff run` with `--record` (27 checks) and in a whole
-run with `--release` (28 checks). Its top, top-r9, was still in its second ECO round's detailed
-route when this was written, so the top figures below are from top-r6 (commit f30c0bd, on
-tile-r6) and say so. The project's register-sinks check fails on tile-r8 (below).
+run with `--release` (28 checks). Its top, top-r9, is routed with its GDS and is **not signed
+off**: its record run passes setup at every corner, slew, the outline goal and 11 of its 14
+checks, and fails on one hold endpoint (-18.2 ps at FF) and one net without a wire, both left by
+the second ECO round. The project's register-sinks and flat checks fail too (below). No
+release has been made.
 
 ## Targets
 
 Tile figures are from tile-r8's sign-off run, routed and extracted, at SS with 5% derates and
-the specification's uncertainty, unless the row says otherwise. Top figures are from top-r6's
-sign-off run, which times the tiles by their views and the SRAM models by typical views only,
-so paths through the SRAMs are estimates; flat figures are from the project's own scripts on
-both final netlists and SPEF files. The runs are recorded in `runs/`.
+the specification's uncertainty, unless the row says otherwise. Top figures are from top-r9's
+record run, which times the tiles by their views and the SRAM models by typical views only, so
+paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
+final netlists and SPEF files; on top-r9 those scripts stop on the net without a wire, so its
+flat figures below were read by hand with that one net allowed (`FLAT_UNANNOTATED_MAX=1`) and
+are not passes of the check. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +15.4 ps; top +3.64 ps; flat -8.8 ps at SS on two endpoints (miss) | tile-r8; top-r6 and handoff-1 |
-| Hold at SS and FF | slack >= 0 | tile +6.9 ps (FF); top +4.75 ps (FF); flat +18.8 ps at SS and +4.8 ps at FF | tile-r8; top-r6 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +15.4 ps; top +8.5 ps; flat -24.3 ps at SS (TNS -1,312.4 ps), from a strip credit port into tile 0 (miss) | tile-r8; top-r9; flat by hand (above) |
+| Hold at SS and FF | slack >= 0 | tile +6.9 ps (FF); top -18.2 ps at FF and -2.3 ps at TT on one scan endpoint (miss); flat +15.3 ps at SS and -18.2 ps at FF on the same endpoint (miss) | tile-r8; top-r9 |
 | Tile utilization at global placement | 58% with scan flops | 58.9% | tile-r8, `scripts/flow/check_floorplan.tcl` |
-| SLVT share | at most 25% of cells | 21.37% tile, 12.57% top | tile-r6, top-r6 |
+| SLVT share | at most 25% of cells | 20.48% tile, 12.64% top | tile-r8, top-r9, `scripts/checks/vt_share.py` |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
 | Stage slack spread | within 160 ps | 144.2 ps in `u_pe1/u_execute` | tile-r8, `scripts/checks/stage_slack.tcl` |
 | Pipeline register sinks | at most 16 after routing | 160 on `op_slot[0]` of each execute unit, 6 registers over 16 (miss) | tile-r8, `scripts/checks/register_sinks.tcl` |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r8 sign-off bench |
-| Clock skew across the hierarchy | at most 100 ps | 91.1 ps flat at SS and 91.2 ps at FF; neighbours 64.1 ps at SS and 72.3 ps at FF against 60 (miss) | top-r6 on tile-r6, `scripts/checks/clock_tree.tcl` |
-| Clock insertion delay | 595 ps within 30 at SS | 575.4 ps flat at SS | top-r6 on tile-r6 |
-| Idle over full-load power | at most 15% | 12.61% | top-r6 on tile-r6, `scripts/checks/idle_power.sh` |
+| Clock skew across the hierarchy | at most 100 ps | 128.4 ps flat at SS (miss, one strip leaf at 667.1 ps) and 81.9 ps at FF; neighbours 49.8 ps at SS and 51.3 ps at FF against 60 | top-r9 on tile-r8, `scripts/checks/clock_tree.tcl` by hand (above) |
+| Clock insertion delay | 595 ps within 30 at SS | 570.1 ps flat at SS | top-r9 on tile-r8, by hand (above) |
+| Idle over full-load power | at most 15% | 11.6% | top-r9 on tile-r8, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.31% in its sign-off; top 0.56%; summed 1.36% on VDD and 1.18% on VSS (estimate: typical-only SRAM views) | tile-r8; top-r6, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r8 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 99.7% and 99.9% (with the listed exclusions) | tile-r8; top-r6 |
@@ -150,14 +154,18 @@ each change with its failing case as the reason.
 
 **Open.**
 
-- The top, top-r9, was not finished when this was written; its sign-off, the flat checks and
-  the hand-off views follow it. Until then the top's figures are top-r6's, which ended SIGNOFF
-  OPEN with slew at FF, flat timing and neighbour skew listed in `signoff/pending`.
+- The top, top-r9, is not signed off. Its record run fails on one hold endpoint (-18.2 ps at
+  FF on a collector scan path) and on one net that the second ECO round's router left without a
+  wire (`net21883`, behind one of the round's hold buffers). The round's leaf moves also left
+  one strip leaf late, which sets the flat skew across the hierarchy at 128.4 ps against 100 at
+  SS and part of the flat setup miss (-24.3 ps at SS). Each is in `signoff/pending` with its
+  cause and the scripted stage that is to mend it on the routed database. The flat checks as
+  made stop on the unwired net, and so do the hand-off views' flat timing reports.
 - Register sinks fail on tile-r8: each execute unit's `op_slot` register now selects the DEST
   read that travels with the operation (own-result queue finding O3) and drives 160 sinks. The
   fix (ten copies of the register, each driving 2 of the 20 DEST bits) gives 16 at global
-  placement with 614 more cells; it changes the tile's RTL and waits for the next build of both
-  levels.
+  placement with 614 more cells, and the bench passes on it at both levels; it changes the
+  tile's RTL and waits for the next build of both levels.
 - Two tile mutants survive sign-off's draw undecided by the project's own proofs (the PE's root
   gate enable held high, and `local_vld[1]` of the switch, which sign-off itself proves
   equivalent only when the machine is not loaded).
@@ -168,6 +176,8 @@ The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/m
 `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
 `scripts/checks/vt_share.py`, `scripts/checks/idle_power.sh`, `scripts/checks/ir_sum.sh`,
 `scripts/checks/four_state.sh` and `scripts/flow/check_floorplan.tcl`. Each was seen to fail on
-the bad inputs that `tests/cases/faults/` makes. On tile-r8, the floorplan and scan check, stage
-slack (144.2 ps), the four-state run and the collector's mutant proof pass, and register sinks
-fails.
+the bad inputs that `tests/cases/faults/` makes. On tile-r8 and top-r9 (`make -j 4 -k checks
+handoff` after clean-6), the floorplan and scan check, scan shift on all four tile chains and all
+eight top chains, stage slack (144.2 ps), SLVT share, idle power (11.6%), the four-state run and
+both mutant proofs pass; register sinks, flat timing and the flat clock tree fail as listed
+above.
