@@ -45,7 +45,7 @@ are not passes of the check. The runs are recorded in `runs/`.
 | Clock skew across the hierarchy | at most 100 ps | 128.4 ps flat at SS (miss, one strip leaf at 667.1 ps) and 81.9 ps at FF; neighbours 49.8 ps at SS and 51.3 ps at FF against 60 | top-r9 on tile-r8, `scripts/checks/clock_tree.tcl` by hand (above) |
 | Clock insertion delay | 595 ps within 30 at SS | 570.1 ps flat at SS | top-r9 on tile-r8, by hand (above) |
 | Idle over full-load power | at most 15% | 11.6% | top-r9 on tile-r8, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.31% in its sign-off; top 0.56%; summed 1.36% on VDD and 1.18% on VSS (estimate: typical-only SRAM views) | tile-r8; top-r6, `scripts/checks/ir_sum.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.31% in its sign-off; summed over both levels 1.34% on VDD and 1.08% on VSS at the tiles, top alone at most 0.92% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r8; top-r9 on tile-r8, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r8 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 99.7% and 99.9% (with the listed exclusions) | tile-r8; top-r6 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) in tile-r8's draw, 100% (30 of 30) in tmut-1's; top 100% (30 of 30) and 95% (19 of 20) | tile-r8, tmut-1 and ci-2 (`runs/bench.rst`), `scripts/checks/mutant_proof.sh` |
