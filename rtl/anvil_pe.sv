@@ -275,6 +275,7 @@ module anvil_pe
   logic        result_steer;
   dest_t       result_dest0;
   dest_t       result_dest1;
+  logic [2:0]  op_slot;
 
   // The pick settles late in the cycle, so the operand register's clock gate opens whenever a
   // token waits anywhere that the pick reads, and the register takes a don't-care word when no
@@ -282,23 +283,6 @@ module anvil_pe
   logic issue_possible;
 
   assign issue_possible = buffer_vld || table_occupied || self_vld || peer_byp_vld;
-
-  // DEST READ
-  // Each copy of the operand register's slot selects 2 DEST bits.
-  localparam int DEST_BITS = 2 * $bits(dest_t);
-
-  logic [DEST_BITS/2-1:0][2:0]     op_slot;
-  logic [SLOTS-1:0][DEST_BITS-1:0] slot_dest;
-  logic [DEST_BITS-1:0]            op_dest;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_dest[s] = {slot_q[s].dest1, slot_q[s].dest0};
-    end
-    for (int i = 0; i < DEST_BITS; i++) begin
-      op_dest[i] = slot_dest[op_slot[i / 2]][i];
-    end
-  end
 
   anvil_pe_execute u_execute (
     .clk          (gated_clk),
@@ -313,8 +297,8 @@ module anvil_pe
     .issue_slot   (issue_slot),
     .issue_own    (issue_own_dest),
     .op_slot      (op_slot),
-    .op_dest0     (op_dest[$bits(dest_t)-1:0]),
-    .op_dest1     (op_dest[DEST_BITS-1:$bits(dest_t)]),
+    .op_dest0     (slot_q[op_slot].dest0),
+    .op_dest1     (slot_q[op_slot].dest1),
     .result_vld   (result_vld),
     .result_data  (result_data),
     .result_tag   (result_tag),

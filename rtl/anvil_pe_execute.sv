@@ -13,8 +13,8 @@ module anvil_pe_execute
   input  logic [3:0]  issue_tag,
   input  logic [2:0]  issue_slot,
   input  logic [1:0]  issue_own,          // dest1, dest0 return to this PE, as read at the pick
-  output logic [9:0][2:0] op_slot,        // slot in the operand register, a copy per 2 DEST bits (16 sinks each)
-  input  dest_t       op_dest0,           // DEST of the slot as it was at the pick
+  output logic [2:0]  op_slot,            // slot in the operand register, for the DEST read
+  input  dest_t       op_dest0,           // DEST of op_slot as it was at the pick
   input  dest_t       op_dest1,
   output logic        result_vld,
   output logic [31:0] result_data,
@@ -104,6 +104,7 @@ module anvil_pe_execute
     op_a <= issue_a;
     op_b <= issue_b;
     op_tag <= issue_tag;
+    op_slot <= issue_slot;
     op_own <= issue_own;
   end
 
@@ -111,10 +112,6 @@ module anvil_pe_execute
   anvil_exec_copy #(.WIDTH(7), .COPIES(2)) op_mult_x_copy (.clk(stage_clk[0]), .d(issue_a[22:16]), .q(op_mult_x_q));
   anvil_exec_copy #(.WIDTH(7), .COPIES(2)) op_mult_y_copy (.clk(stage_clk[0]), .d(issue_a[6:0]), .q(op_mult_y_q));
   anvil_exec_copy #(.WIDTH(16), .COPIES(1)) op_exp_copy (.clk(stage_clk[0]), .d({issue_a[30:23], issue_a[14:7]}), .q(op_exp_q));
-
-  // Synthesis picks which slot bit selects at the leaves of each DEST bit's 8:1 mux, so every
-  // copy carries all three bits.
-  anvil_exec_copy #(.WIDTH(3), .COPIES(10)) op_slot_copy (.clk(stage_clk[0]), .d(issue_slot), .q(op_slot));
 
   // Opcode bit 1 is clear for SHL alone among the shifts. The reversal copies take the bit
   // itself, because a decode here would lengthen the pick path in front of the register.
