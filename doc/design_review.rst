@@ -238,8 +238,9 @@ made by reading the requirements and the specification.
        write reaches the slot one cycle after the own bits, because the operand register reads
        DEST one cycle after the pick. An entry that took a held entry at allocation gives it
        back at the pick if DEST has changed since, or takes one there. The slot register that
-       selects the DEST read drove 160 sinks on tile-r8 (register sinks check), so it is kept
-       in ten copies, each selecting 2 of the 20 DEST bits.
+       selects the DEST read drives 160 sinks on tile-r8, which fails the register sinks
+       check. Ten copies of it passed that check but took the tile over its utilization bound,
+       so the miss is open.
      - RTL assertions (the held count never wraps, an own result always has its own-queue
        place, the own bits of a result match the DEST it carries), run ``test=own``
        (cases ``own_dest_a``, ``own_dest_b`` and ``own_dest_c``) and programs ``DEST_ADD``,

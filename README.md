@@ -13,9 +13,7 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 ![Routed top, run top-r9: M2 to M7 of the eight tiles and the strip below them, drawn from its GDS](runs/anvil_route.png)
 
 The last whole build is clean-6 (`runs/clean_build.rst`): `make -j 4 -k signoff` from an empty
-build folder at commit 62452d2. Its flow inputs are those of this commit except the execute
-unit's slot register copies (commit 3239fed), which close the register-sinks miss below and
-have not been built past global placement. Its tile, tile-r8,
+build folder at commit 62452d2. Its flow inputs are those of this commit. Its tile, tile-r8,
 is signed off: SIGNOFF PASS in a whole `signoff run` with `--record` (27 checks) and in a whole
 run with `--release` (28 checks). Its top, top-r9, is routed with its GDS and is **not signed
 off**: its record run passes setup at every corner, slew, the outline goal and 11 of its 14
@@ -164,10 +162,11 @@ each change with its failing case as the reason.
   cause and the scripted stage that is to mend it on the routed database. The flat checks as
   made stop on the unwired net, and so do the hand-off views' flat timing reports.
 - Register sinks fail on tile-r8: each execute unit's `op_slot` register now selects the DEST
-  read that travels with the operation (own-result queue finding O3) and drives 160 sinks. The
-  fix (ten copies of the register, each driving 2 of the 20 DEST bits) gives 16 at global
-  placement with 614 more cells, and the bench passes on it at both levels. It is in the RTL of
-  this commit (3239fed) and waits for the next build of both levels.
+  read that travels with the operation (own-result queue finding O3) and drives 160 sinks. Ten
+  copies of the register, each selecting 2 of the 20 DEST bits (commit 3239fed, reverted), give
+  16 at global placement and pass the bench at both levels, but add 614 cells and take the tile
+  to 59.7% at global placement on its fixed side, over the floorplan check's 58% within 1.5
+  points. The side cannot grow within the die's goal, so the fix must cost fewer cells.
 - Two tile mutants survive sign-off's draw undecided by the project's own proofs (the PE's root
   gate enable held high, and `local_vld[1]` of the switch, which sign-off itself proves
   equivalent only when the machine is not loaded).
