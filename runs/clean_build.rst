@@ -181,6 +181,28 @@ and documents), so the build stands for them too. Times are from the logs and st
   with it, so the targets ordered after it were not made. They were run after it with
   ``make -j 4 -k checks handoff`` in the same build folder, beside a whole sign-off run of the
   top.
+- The whole sign-off run of top-r9 (``signoff run signoff/anvil.toml``, with the pending rows
+  of the hold miss and the open net) ended **SIGNOFF FAIL, 26 passed**: routing, LVS and
+  parasitics fail on ``net21883`` alone, and slack is open on the listed hold endpoint. Bench,
+  coverage, mutants (2 of 2 items), gatesim, equivalence, crossings, DRC, IR, macros and the
+  outline goal pass, and the record check passes against the record run's figures.
+- ``make -k checks handoff`` on tile-r8 and top-r9: scan shift passes on all four tile chains
+  (1,759 and 1,760 flops) and all eight top chains, SLVT share 20.48% (tile) and 12.64% (top),
+  idle power 11.6% of busy, summed drop 1.34% on VDD and 1.08% on VSS (estimate), four-state and
+  both mutant proofs pass. The flat timing and clock-tree checks, and the hand-off's flat timing
+  reports, stop at once on the unwired net::
+
+      FAIL flat_timing: 1 drivers without full parasitics (limit 0), first hold21993/Y
+
+  Read by hand with that net allowed (``FLAT_UNANNOTATED_MAX=1``, not a pass of the check):
+  functional setup -24.3 ps at SS (worst from the strip's ``g_column[0].u_port/from_tile_crd``
+  into tile 0) and hold -18.2 ps at FF on the endpoint above; mean insertion 570.1 ps at SS,
+  skew 128.4 ps at SS and 81.9 ps at FF (the strip's leaves span 565.7 to 667.1 ps), and
+  neighbour skew 49.8 ps at SS and 51.3 ps at FF, within 60.
+- The execute unit's slot register copies that answer the register-sinks miss were tried after
+  clean-6 (commit 3239fed): 16 sinks at global placement and the bench passing at both levels,
+  but 614 more cells and 59.7% at global placement on the tile's fixed side, which the floorplan
+  check fails (58% within 1.5 points). They were reverted.
 - Own checks on tile-r8: the floorplan and scan check passes (4 chains of 1,759 and 1,760
   flops), stage slack passes (144.2 ps against 160), the four-state run and the collector's
   mutant proof pass. Register sinks fails::

@@ -16,8 +16,9 @@ The last whole build is clean-6 (`runs/clean_build.rst`): `make -j 4 -k signoff`
 build folder at commit 62452d2. Its flow inputs are those of this commit. Its tile, tile-r8,
 is signed off: SIGNOFF PASS in a whole `signoff run` with `--record` (27 checks) and in a whole
 run with `--release` (28 checks). Its top, top-r9, is routed with its GDS and is **not signed
-off**: its record run passes setup at every corner, slew, the outline goal and 11 of its 14
-checks, and fails on one hold endpoint (-18.2 ps at FF) and one net without a wire, both left by
+off**: its whole sign-off run ends SIGNOFF FAIL with 26 checks passed, among them setup at every
+corner, slew, DRC, equivalence, the outline goal and the record. It fails on one net without a
+wire (routing, LVS, parasitics) and leaves one hold endpoint open (-18.2 ps at FF), both left by
 the second ECO round. The project's register-sinks and flat checks fail too (below). No
 release has been made.
 
@@ -47,8 +48,8 @@ are not passes of the check. The runs are recorded in `runs/`.
 | Idle over full-load power | at most 15% | 11.6% | top-r9 on tile-r8, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.31% in its sign-off; summed over both levels 1.34% on VDD and 1.08% on VSS at the tiles, top alone at most 0.92% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r8; top-r9 on tile-r8, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r8 sign-off bench |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 99.7% and 99.9% (with the listed exclusions) | tile-r8; top-r6 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) in tile-r8's draw, 100% (30 of 30) in tmut-1's; top 100% (30 of 30) and 95% (19 of 20) | tile-r8, tmut-1 and ci-2 (`runs/bench.rst`), `scripts/checks/mutant_proof.sh` |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 100% and 100% (with the listed exclusions) | tile-r8; top-r9 whole sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) in tile-r8's draw, 100% (30 of 30) in tmut-1's; top 100% (30 of 30) and 100% (20 of 20) | tile-r8, tmut-1 (`runs/bench.rst`); top-r9 whole sign-off run; `scripts/checks/mutant_proof.sh` |
 | Tile size | about 24,000 cells | 48,125 cells synthesized, 53,559 placed, 103.68 um side | tile-r8 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r9 sign-off |
 | Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r9's floorplan |
