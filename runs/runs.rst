@@ -421,11 +421,11 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - clean_build.rst
    * - top-r9
      - 62452d2 (clean-6), on tile-r8
-     - global route; second ECO round's detailed route running at the time of writing
-     - -0.26 (flow's report, global route); -3.87 after the first ECO round
-     - not read
-     - -21.4 after the first ECO round (34 endpoints)
-     - 0
-     - not run
-     - not recorded
+     - routed, GDS, whole sign-off (SIGNOFF FAIL, 26 passed: one unwired net, one hold endpoint open)
+     - +8.5 (sign-off); -24.3 flat at SS (by hand past the unwired net)
+     - 0 (sign-off)
+     - -18.2 (sign-off, FF, one endpoint)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass; one net left without a wire
+     - 6,758.9 (strip cells)
      - clean_build.rst
