@@ -102,7 +102,7 @@ from the stages of `make signoff`, and the early top run reads the same views, s
 into the tiles are judged too. In run ci-3 (`runs/bench.rst`), from a fresh clone at commit
 8642068 with a full rebuild running on the same machine, `.ci/run` took 19 min 35 s. The top's
 sign-off call set that time (1,174 s of mutants), and the flow's chain was done after 12 min
-22 s. In ci-2 the chain still went through the tile's tree and set CI at 28 min 35 s.
+22 s. In ci-2 the chain still went through the tile's tree and set CI at 28 min 35 s. Run ci-4, `.ci/run` from a fresh clone at commit 6714402 with an empty HOME and build folder, passed in 19 min 40 s with no other build running.
 
 ## Hand-off
 
