@@ -285,24 +285,28 @@ module anvil_pe
   assign issue_possible = buffer_vld || table_occupied || self_vld || peer_byp_vld;
 
   // DEST READ
-  // The operand register's slot is decoded behind the register, and each DEST bit is an
-  // AND-OR over the decoded slots. The decoded nets are kept, so the wide fanout of the read
-  // sits on the decode gates and each slot flop drives only the decoder, while the pick path
-  // in front of the register stays as it was.
+  // The operand register's slot is decoded behind the register and the DEST read is an AND-OR
+  // over the decoded slots in a module of its own (anvil_dest_read), so the wide fanout of the
+  // read sits on the decode gates and each slot flop drives only the decoder, while the pick
+  // path in front of the register stays as it was.
   localparam int DEST_BITS = 2 * $bits(dest_t);
 
-  (* keep *) logic [SLOTS-1:0] op_slot_sel;
+  logic [SLOTS-1:0]                op_slot_sel;
   logic [SLOTS-1:0][DEST_BITS-1:0] slot_dest;
   logic [DEST_BITS-1:0]            op_dest;
 
   always_comb begin
-    op_dest = '0;
     for (int s = 0; s < SLOTS; s++) begin
       op_slot_sel[s] = op_slot == s[2:0];
       slot_dest[s] = {slot_q[s].dest1, slot_q[s].dest0};
-      op_dest = op_dest | (slot_dest[s] & {DEST_BITS{op_slot_sel[s]}});
     end
   end
+
+  anvil_dest_read #(.SLOTS(SLOTS), .WIDTH(DEST_BITS)) u_dest_read (
+    .sel  (op_slot_sel),
+    .dest (slot_dest),
+    .q    (op_dest)
+  );
 
   anvil_pe_execute u_execute (
     .clk          (gated_clk),
