@@ -52,7 +52,7 @@ TOP_FLOORPLAN_INPUTS := $(addprefix flow/anvil/,size.tcl macros.tcl pins.tcl pdn
 TOP_CTS_INPUTS := flow/anvil/pre_cts.tcl flow/anvil/post_cts.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := flow/anvil/pre_global_route.tcl
 TOP_ECO_INPUTS := flow/anvil/eco.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl scripts/flow/unique_names.tcl $(TOP_SDC)
-TOP_ECO_FIX_INPUTS := flow/anvil/eco_fix_extract.tcl flow/anvil/eco_fix.tcl flow/anvil/eco_fix_route.tcl flow/anvil/eco_fix_swap.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
+TOP_ECO_FIX_INPUTS := flow/anvil/eco_fix_extract.tcl flow/anvil/eco_fix.tcl flow/anvil/eco_fix_route.tcl flow/anvil/eco_fix_swap.tcl flow/anvil/eco_fix_hold.tcl flow/anvil/eco_fix_procs.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_NAMES_INPUTS := flow/anvil/names.tcl scripts/flow/unique_names.tcl scripts/flow/supply_pins.tcl
 TOP_FINAL_INPUTS := flow/anvil/pre_final_report.tcl
 
@@ -206,14 +206,16 @@ $(STAMPS)/top-eco: $(STAMPS)/top-route $(STAMPS)/tile-abstract $(STAMPS)/top-eco
 	touch $@
 
 # The second round repairs on the first round's wires, then the router lays
-# every signal wire anew (flow/anvil/eco_fix_route.tcl) and the swaps follow
-# (flow/anvil/eco_fix_swap.tcl), each in a session of its own.
+# every signal wire anew on a fresh global route (flow/anvil/eco_fix_route.tcl),
+# the setup swaps follow (flow/anvil/eco_fix_swap.tcl) and the hold swaps last
+# (flow/anvil/eco_fix_hold.tcl), each in a session of its own.
 top-eco-fix: $(STAMPS)/top-eco-fix
 $(STAMPS)/top-eco-fix: $(STAMPS)/top-eco $(STAMPS)/top-eco-fix.hash
 	$(ORFS_TOP) RUN_SCRIPT=flow/anvil/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_extract run
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix run
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_route run
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_swap run
+	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_hold run
 	touch $@
 
 top-names: $(STAMPS)/top-names

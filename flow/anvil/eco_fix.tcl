@@ -10,6 +10,7 @@ load_design 5_route_eco.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 source scripts/flow/eco.tcl
 source flow/anvil/eco_procs.tcl
+source flow/anvil/eco_fix_procs.tcl
 source scripts/flow/strip_leaves.tcl
 set ::clock_tree_built 1
 # The port budgets are read again from the source SDC, so that they refer to
@@ -26,17 +27,45 @@ set_propagated_clock [all_clocks]
 # router's patches off the wires that this round keeps. The snapshot comes
 # first, since taking the fill out leaves nets for the estimator to update,
 # and the repairs stop on that (EST-0104) unless the estimates are made
-# afterwards. The moved leaves' nets keep their old extracted wires until
-# they are routed again.
+# afterwards.
 eco_begin
-# Far leaves (flow/anvil/eco_procs.tcl): only the two clear cases of top-r3
-# stand more than 40 um from their sink pins (67.0 and 42.5 um); the next
-# stand at 20 um or less.
-set far_leaves [move_far_leaves 40.0]
-utl::info FLW 954 "eco: $far_leaves far leaves moved"
 estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_eco_fix_before.spef
 eco_report "second round, before"
+
+# Far leaves (flow/anvil/eco_procs.tcl): only the two clear cases of top-r3
+# stand more than 40 um from their sink pins (67.0 and 42.5 um); the next
+# stand at 20 um or less. A move alone leaves the extracted wires on the
+# leaf's nets: on top-r9 the repairs timed clkbuf_3_5__f_u_collector_0/data_clk,
+# moved 60.7 um, on its old wires, and after the reroute its registers read
+# hold -18.2 ps at FF and a strip leaf 667.1 ps at SS, against +15 ps and a
+# 40 ps window in this round's own report. So the leaves move after the
+# extraction is read, and then every net is estimated again and the
+# extraction read back without the moved leaves' nets
+# (flow/anvil/eco_fix_procs.tcl), which keep their placement estimates; the
+# repairs below time the moved leaves on their new wires. (The estimator
+# takes no note of a move, and nets marked for it by hand stop the repairs
+# with EST-0104.)
+set far_leaves [move_far_leaves 40.0]
+utl::info FLW 954 "eco: $far_leaves far leaves moved"
+if {$far_leaves > 0} {
+  set moved_nets {}
+  foreach leaf [strip_leaves] {
+    set inst [sta::sta_to_db_inst [get_cells [lindex $leaf 0]]]
+    if {![eco_changed $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $moved_nets} {
+        lappend moved_nets [$net getName]
+      }
+    }
+  }
+  utl::info FLW 953 "eco: [llength $moved_nets] nets of moved leaves keep placement estimates: $moved_nets"
+  eco_spef_without $::env(RESULTS_DIR)/5_eco_fix_before.spef $::env(RESULTS_DIR)/5_eco_fix_moved.spef $moved_nets
+  estimate_parasitics -placement
+  eco_read_spef $::env(RESULTS_DIR)/5_eco_fix_moved.spef
+  eco_report "second round, leaves moved"
+}
 
 # Long wires get repeaters as well (-max_wire_length, um). The slew pins
 # that sign-off found over the limit on top-r4 sit at the ends of routed

@@ -13,6 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_fix_unrouted.odb 5_route.sdc
 source scripts/flow/eco.tcl
 source flow/anvil/eco_procs.tcl
+source flow/anvil/eco_fix_procs.tcl
 set ::clock_tree_built 1
 # The port budgets as in flow/anvil/eco_fix.tcl.
 read_sdc $::env(TOP_SDC)
@@ -32,8 +33,29 @@ if {$changed > 0} {
     }
   }
   utl::info FLW 959 "eco: every signal wire taken off"
+  # A fresh global route gives every signal net its guides. On top-r9 the
+  # incremental route of the repair session left net21883, behind a hold
+  # buffer of this round, without guides; the router then laid no wire on it
+  # and still reported 0 violations, and sign-off's routing, LVS and
+  # parasitics checks failed on that net alone. The routing resources are
+  # those of the first global route (flow/anvil/pre_global_route.tcl).
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.10
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_fix_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  set unguided [eco_signal_nets_without guides]
+  if {[llength $unguided] > 0} {
+    utl::error FLW 952 "eco: [llength $unguided] signal nets without guides after the global route: [lrange $unguided 0 9]"
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_fix_drc.rpt -droute_end_iter 64 -verbose 1
 }
+# The router's own count of violations says nothing of nets that it left
+# without a wire, so every signal net with pins to join must have one.
+set unrouted [eco_signal_nets_without wire]
+if {[llength $unrouted] > 0} {
+  utl::error FLW 951 "eco: [llength $unrouted] signal nets without a wire: [lrange $unrouted 0 9]"
+}
+utl::info FLW 950 "eco: every signal net with two or more pins has a wire"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
