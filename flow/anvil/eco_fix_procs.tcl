@@ -134,7 +134,8 @@ proc vt_swap_hold {odb_file hold_target setup_margin max_passes} {
 # SPEF WITHOUT SOME NETS
 # Copies a SPEF and leaves out the *D_NET sections of the named nets, so that
 # a read of the copy keeps the placement estimates on those nets. Names
-# compare without SPEF escapes. Returns the number of sections left out.
+# compare without SPEF escapes. Returns the number of sections left out;
+# a name that is not found is reported by a warning.
 proc eco_spef_without {in_file out_file names} {
   set wanted [dict create]
   foreach name $names {
@@ -177,8 +178,10 @@ proc eco_spef_without {in_file out_file names} {
   }
   close $in
   close $out
+  # A net that is not found keeps its extracted wires, as before this
+  # filter; the log names the shortfall.
   if {$dropped != [dict size $wanted]} {
-    utl::error FLW 944 "eco: $dropped of [dict size $wanted] nets found in $in_file"
+    utl::warn FLW 944 "eco: only $dropped of [dict size $wanted] nets found in $in_file"
   }
   return $dropped
 }
