@@ -4,6 +4,7 @@
     "rtl/anvil_pkg.sv",
     "rtl/anvil_clock_gate.sv",
     "rtl/anvil_exec_copy.sv",
+    "rtl/anvil_dest_read.sv",
     "rtl/anvil_exec_lza.sv",
     "rtl/anvil_pe_execute.sv",
     "rtl/anvil_pe_input_buffer.sv",
