@@ -122,7 +122,10 @@ The leading-zero anticipator in E4 predicts the normalize distance from the adde
 so E5 only shifts. A serial leading-zero count followed by the normalize shift would take about
 890 ps at SS in one stage against about 490 ps for E3, far outside the 160 ps window. Integer
 operations are carried in the same stages. Mux-select and shift controls are registered in
-copies of at most 16 sinks each, because they fan out across the datapath.
+copies of at most 16 sinks each, because they fan out across the datapath. The DEST read of the
+operand register's slot is an AND-OR over the eight slots, selected by the slot decoded behind the
+register, so the three slot flops drive only the decoder and the pick path in front of the
+register carries no decode.
 
 Floating point is IEEE 754 binary32 with round to nearest even, subnormal inputs read as zero and
 results below 2\ :sup:`-126` after rounding written as zero. The exact rules are in the interface
