@@ -214,3 +214,33 @@ and documents), so the build stands for them too. Times are from the logs and st
   The register became the select of the DEST read when DEST began to travel with the
   operation (own-result queue finding O3); earlier builds read at most 16.
 
+
+clean-7 (commit f2fc0f7 and on): tile-r9 and top-r10
+----------------------------------------------------
+
+The machine had been replaced again and the build folders were gone, so both levels were built
+from an empty build folder. The tile's flow inputs are those of cd5bddb (the DEST read behind
+the operand register, below); the top's first stages are those of cd5bddb too, and its second
+ECO round and hold stage are those of cfd7adb. The build ran as ``make -j 4 -k top-eco`` from
+19:41, and the stages after it as a second ``make`` call once the second ECO round's scripts had
+landed; the tile's sign-off runs were made by hand once its abstract was written. Times are from
+the logs and stamps.
+
+- Register sinks: the first fix of the session decoded the slot behind the operand register in
+  the PE itself (a178818). The tile's synthesis rebuilt the DEST read from the slot flops
+  nonetheless, and the check at global placement read ``op_slot[2]`` at 116 sinks. With the
+  read in a module of its own (``anvil_dest_read``, cd5bddb), kept as a level of hierarchy, it
+  passed at global placement with a worst of 16 sinks, and synthesis gave 48,096 cells and
+  5,861 um2 (tile-r8: 48,125 and 5,854).
+- tile-r9: 59.0% at global placement on the fixed 103.68 um side; detailed route 40 min (8
+  threads); the ECO changed no net and read setup +9.56 ps and hold +1.08 ps in its own report.
+  The record run (``signoff run signoff/anvil_tile.toml --record``) ended **SIGNOFF PASS, 27
+  checks**, and the release run (``signoff run --release``, into the build folder that the top's
+  ``levels`` check reads) **SIGNOFF PASS, 28 checks**: setup +12.0 ps at SS, hold +4.6 ps at FF,
+  cell area 6,966.9 um2, power 2.879 mW on the workload at TT, static drop 0.416% on VDD,
+  coverage 100% of 769 lines and 351 branches, mutants 100% (30 of 30) and 90% (18 of 20 in
+  control).
+- Own checks on tile-r9 (``make -k check-register-sinks check-stage-slack check-utilization``):
+  register sinks pass (worst 16 over 2,026 registers), stage slack passes (99.8 ps in
+  ``u_pe1/u_execute`` against 160), and the floorplan check passes (59.0%, four chains of 1,759
+  and 1,760 flops).

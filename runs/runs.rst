@@ -429,3 +429,13 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass; one net left without a wire
      - 6,758.9 (strip cells)
      - clean_build.rst
+   * - tile-r9
+     - f2fc0f7 (clean-7, the flow from an empty build folder; flow inputs of the tile as at cd5bddb)
+     - routed, GDS, whole sign-off with --record (SIGNOFF PASS, 27 checks) and release run (SIGNOFF PASS, 28 checks)
+     - +12.0 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 6,966.9
+     - clean_build.rst
