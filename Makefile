@@ -17,6 +17,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_CORES := 8
 TOP_CORES := 4
 TOP_ROUTE_CORES := 8
+# The second ECO round routes the whole top again with the rest of the build done.
+TOP_ECO_FIX_CORES := 12
 
 # Each call runs its targets in order (-j1), also under make -j, where the
 # stock Makefile would start synthesis before canonicalization had written its
@@ -212,10 +214,10 @@ $(STAMPS)/top-eco: $(STAMPS)/top-route $(STAMPS)/tile-abstract $(STAMPS)/top-eco
 top-eco-fix: $(STAMPS)/top-eco-fix
 $(STAMPS)/top-eco-fix: $(STAMPS)/top-eco $(STAMPS)/top-eco-fix.hash
 	$(ORFS_TOP) RUN_SCRIPT=flow/anvil/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_extract run
-	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix run
-	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_route run
-	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_swap run
-	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_hold run
+	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_FIX_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix run
+	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_FIX_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_route run
+	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_FIX_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_swap run
+	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_FIX_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_hold run
 	touch $@
 
 top-names: $(STAMPS)/top-names
