@@ -104,7 +104,13 @@ utl::info FLW 979 "eco: $leaf_buffers leaf balance buffers"
 # bounded to 300 passes, as after the tree.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing_helper -hold
-repair_timing_helper -setup -max_passes 300
+# The setup repair neither takes buffers out nor swaps pins: on top-r10 a
+# move of the repair broke the incremental global route of a net it changed
+# (GRT-0703, no segment reaches the pin position) and stopped the round after
+# its 30th iteration. The log does not name the move; taking a buffer out
+# merges two nets' global routes and a pin swap moves a net's pin, so those
+# two are left out.
+repair_timing_helper -setup -max_passes 300 -skip_buffer_removal -skip_pin_swap
 
 # WRITE
 # As at the tile: the database is written before extracting again, or the

@@ -81,7 +81,9 @@ if {$far_leaves > 0} {
 # +4.23 ps and no slew or load violation on its own extraction.
 repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
 repair_timing_helper -hold
-repair_timing_helper -setup -max_passes 300
+# As in the first round (flow/anvil/eco.tcl), without buffer removal and pin
+# swaps, which broke the incremental global route on top-r10 (GRT-0703).
+repair_timing_helper -setup -max_passes 300 -skip_buffer_removal -skip_pin_swap
 
 # LEGALISE THE CHANGED CELLS AND FREE THEIR NETS (flow/anvil/eco_procs.tcl)
 # The router runs in a session of its own (flow/anvil/eco_fix_route.tcl).
