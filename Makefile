@@ -17,8 +17,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_CORES := 8
 TOP_CORES := 4
 TOP_ROUTE_CORES := 8
-# The second ECO round routes the whole top again with the rest of the build done.
-TOP_ECO_FIX_CORES := 12
+# The ECO routes the whole top again, by when the tile's flow is done.
+TOP_ECO_CORES := 12
 
 # Each call runs its targets in order (-j1), also under make -j, where the
 # stock Makefile would start synthesis before canonicalization had written its
@@ -28,7 +28,7 @@ ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/anvil_tile/config.mk NUM_CORES=$(TILE_COR
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/anvil/config.mk NUM_CORES=$(TOP_CORES)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views-cts tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-fix top-names top-final check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-hold top-names top-final check-floorplan
 .PHONY: ci-flow ci-endpoints ci-names ci-macros ci-supply clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -54,7 +54,7 @@ TOP_FLOORPLAN_INPUTS := $(addprefix flow/anvil/,size.tcl macros.tcl pins.tcl pdn
 TOP_CTS_INPUTS := flow/anvil/pre_cts.tcl flow/anvil/post_cts.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := flow/anvil/pre_global_route.tcl
 TOP_ECO_INPUTS := flow/anvil/eco.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl scripts/flow/unique_names.tcl $(TOP_SDC)
-TOP_ECO_FIX_INPUTS := flow/anvil/eco_fix_extract.tcl flow/anvil/eco_fix.tcl flow/anvil/eco_fix_route.tcl flow/anvil/eco_fix_swap.tcl flow/anvil/eco_fix_hold.tcl flow/anvil/eco_fix_procs.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
+TOP_ECO_HOLD_INPUTS := flow/anvil/eco_hold.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl $(TOP_SDC)
 TOP_NAMES_INPUTS := flow/anvil/names.tcl scripts/flow/unique_names.tcl scripts/flow/supply_pins.tcl
 TOP_FINAL_INPUTS := flow/anvil/pre_final_report.tcl
 
@@ -78,7 +78,7 @@ $(eval $(call hashed,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call hashed,top-cts,$(TOP_CTS_INPUTS)))
 $(eval $(call hashed,top-route,$(TOP_ROUTE_INPUTS)))
 $(eval $(call hashed,top-eco,$(TOP_ECO_INPUTS)))
-$(eval $(call hashed,top-eco-fix,$(TOP_ECO_FIX_INPUTS)))
+$(eval $(call hashed,top-eco-hold,$(TOP_ECO_HOLD_INPUTS)))
 $(eval $(call hashed,top-names,$(TOP_NAMES_INPUTS)))
 $(eval $(call hashed,top-final,$(TOP_FINAL_INPUTS)))
 
@@ -190,10 +190,10 @@ $(STAMPS)/top-grt: $(STAMPS)/top-cts $(STAMPS)/top-route.hash
 	touch $@
 
 # The router's result is kept apart, because the ECO reads it and writes
-# 5_route_eco.odb, its second round reads that and writes 5_route_eco_fix.odb,
-# and the name stage reads that before it writes the database
-# that the final stage takes: nets renamed apart from instances and ports, and
-# the M9 straps made the supply pins.
+# 5_route_eco.odb, the hold stage reads that and writes 5_route_eco_hold.odb,
+# and the name stage reads that before it writes the database that the final
+# stage takes: nets renamed apart from instances and ports, and the M9 straps
+# made the supply pins.
 top-route: $(STAMPS)/top-route
 $(STAMPS)/top-route: $(STAMPS)/top-grt
 	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -201,27 +201,21 @@ $(STAMPS)/top-route: $(STAMPS)/top-grt
 	touch $@
 
 # The ECO times the routed top on the views of the routed tile, as sign-off
-# does.
+# does, and lays every signal wire anew (flow/anvil/eco.tcl).
 top-eco: $(STAMPS)/top-eco
 $(STAMPS)/top-eco: $(STAMPS)/top-route $(STAMPS)/tile-abstract $(STAMPS)/top-eco.hash
-	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
-# The second round repairs on the first round's wires, then the router lays
-# every signal wire anew on a fresh global route (flow/anvil/eco_fix_route.tcl),
-# the setup swaps follow (flow/anvil/eco_fix_swap.tcl) and the hold swaps last
-# (flow/anvil/eco_fix_hold.tcl), each in a session of its own.
-top-eco-fix: $(STAMPS)/top-eco-fix
-$(STAMPS)/top-eco-fix: $(STAMPS)/top-eco $(STAMPS)/top-eco-fix.hash
-	$(ORFS_TOP) RUN_SCRIPT=flow/anvil/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_extract run
-	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_FIX_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix run
-	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_FIX_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_route run
-	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_FIX_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_swap run
-	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_FIX_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_fix_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix_hold run
+# Hold by threshold-voltage swaps on the ECO's routed wires, in a session of
+# its own (flow/anvil/eco_hold.tcl).
+top-eco-hold: $(STAMPS)/top-eco-hold
+$(STAMPS)/top-eco-hold: $(STAMPS)/top-eco $(STAMPS)/top-eco-hold.hash
+	$(ORFS_TOP) NUM_CORES=$(TOP_ECO_CORES) TILE_VIEWS=$(TILE_RESULTS) RUN_SCRIPT=flow/anvil/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold run
 	touch $@
 
 top-names: $(STAMPS)/top-names
-$(STAMPS)/top-names: $(STAMPS)/top-eco-fix $(STAMPS)/top-names.hash
+$(STAMPS)/top-names: $(STAMPS)/top-eco-hold $(STAMPS)/top-names.hash
 	$(ORFS_TOP) RUN_SCRIPT=flow/anvil/names.tcl RUN_LOG_NAME_STEM=5_4_names run
 	touch $@
 

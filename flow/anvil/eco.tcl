@@ -11,6 +11,12 @@ source flow/anvil/eco_procs.tcl
 # so names are made unique first, as the name stage does.
 source scripts/flow/unique_names.tcl
 set ::clock_tree_built 1
+# The port budgets are read again from the source SDC, so that they refer to
+# the register nearest the mean clock arrival of this tree, as sign-off's do.
+# On 5_route.sdc they keep the register that the flow chose before the ECO;
+# top-r4's sign-off then read -20.4 ps on 11 AXI input paths that the ECO's
+# own report had passed.
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 
@@ -35,6 +41,42 @@ eco_extract $::env(RESULTS_DIR)/5_eco_before.spef
 eco_report before
 
 eco_begin
+
+source scripts/flow/strip_leaves.tcl
+
+# FAR LEAVES
+# A leaf that stands more than 40 um from the middle of its sink pins moves
+# there (move_far_leaves, flow/anvil/eco_procs.tcl): on top-r3 a BUFx24 65 um
+# from its 7 registers gave them a 116.8 ps clock slew at TT against the
+# 60 ps limit, and top-r9 moved two collector leaves 60.7 and 96.8 um. The
+# estimator takes no note of a move, so every net is estimated again and the
+# extraction read back without the moved leaves' nets (eco_spef_without),
+# which keep placement estimates: top-r9 timed its moved leaves on their old
+# wires and read hold +15 ps where the routed top read -18.2 ps at FF. The
+# leaves move before any buffer goes in, since the extraction read back would
+# put old wires on a net that a buffer has split; the strip's balance below
+# then sees the moved leaves' new arrivals.
+set far_leaves [move_far_leaves 40.0]
+utl::info FLW 954 "eco: $far_leaves far leaves moved"
+if {$far_leaves > 0} {
+  set moved_nets {}
+  foreach leaf [strip_leaves] {
+    set inst [sta::sta_to_db_inst [get_cells [lindex $leaf 0]]]
+    if {![eco_changed $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $moved_nets} {
+        lappend moved_nets [$net getName]
+      }
+    }
+  }
+  utl::info FLW 953 "eco: [llength $moved_nets] nets of moved leaves keep placement estimates: $moved_nets"
+  eco_spef_without $::env(RESULTS_DIR)/5_eco_before.spef $::env(RESULTS_DIR)/5_eco_moved.spef $moved_nets
+  estimate_parasitics -placement
+  eco_read_spef $::env(RESULTS_DIR)/5_eco_moved.spef
+  eco_report "leaves moved"
+}
+
 
 # TILE ROWS
 # The trunk gives both rows of tiles the same buffers and the same planned
@@ -95,14 +137,22 @@ if {$gap > 10.0} {
 # (SS, flat). The same balance runs once more on the extracted wires, with
 # the hook's step of 18 ps a buffer. The arrivals are read before any buffer
 # goes in, since a net that a buffer splits loses its extracted parasitics.
-source scripts/flow/strip_leaves.tcl
 set leaf_buffers [balance_strip_leaves 40.0 18.0 eco]
 utl::info FLW 979 "eco: $leaf_buffers leaf balance buffers"
 
 # SLEW, THEN HOLD, THEN SETUP
 # The hold margin is the flow's (HOLD_SLACK_MARGIN). Setup repair stays
 # bounded to 300 passes, as after the tree.
-repair_design -slew_margin 10 -cap_margin 10
+# Long wires get repeaters as well (-max_wire_length, um). The slew pins
+# that sign-off found over the limit on top-r4 sit at the ends of routed
+# wires of 118 to 142 um (wire9265/A: 142 um behind a BUFx12f, 372 ps at SS)
+# or on a 74-load net of 30 um span (329 ps), which the repair's Steiner
+# estimates passed with a 10% margin. On top-r3's first-round database, wires
+# over 100 um with a 25% margin (1,172 buffers in 910 nets) ended with no
+# slew or load violation on the next extraction; that repair was a second
+# round with a full route of its own up to top-r9 and is made here, before
+# the one full route.
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
 repair_timing_helper -hold
 # The setup repair neither takes buffers out nor swaps pins: on top-r10 a
 # move of the repair broke the incremental global route of a net it changed
@@ -116,7 +166,7 @@ repair_timing_helper -setup -max_passes 300 -skip_buffer_removal -skip_pin_swap
 # As at the tile: the database is written before extracting again, or the
 # router's own is copied when nothing changed (extract_parasitics takes the
 # router's patches off the wires it reads).
-if {[eco_finish $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+if {[top_eco_finish $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
   write_db $::env(RESULTS_DIR)/5_route_eco.odb
 } else {
   file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route_eco.odb
@@ -127,6 +177,7 @@ eco_extract $::env(RESULTS_DIR)/5_eco_after.spef
 eco_report after
 
 # SETUP BY THRESHOLD VOLTAGE
-# The rerouted wires are final for this round (flow/anvil/eco_procs.tcl).
+# The rerouted wires are final (flow/anvil/eco_procs.tcl). The global router
+# holds the session's fresh route, so the swaps' notes to it find their nets.
 vt_swap_setup $::env(RESULTS_DIR)/5_route_eco.odb $::env(RESULTS_DIR)/5_eco_after.spef
 eco_report "after threshold-voltage swaps"
