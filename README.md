@@ -36,21 +36,21 @@ are not passes of the check. The runs are recorded in `runs/`.
 |---|---|---|---|
 | Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +15.4 ps; top +8.5 ps; flat -24.3 ps at SS (TNS -1,312.4 ps), from a strip credit port into tile 0 (miss) | tile-r8; top-r9; flat by hand (above) |
 | Hold at SS and FF | slack >= 0 | tile +6.9 ps (FF); top -18.2 ps at FF and -2.3 ps at TT on one scan endpoint (miss); flat +15.3 ps at SS and -18.2 ps at FF on the same endpoint (miss) | tile-r8; top-r9 |
-| Tile utilization at global placement | 58% with scan flops | 58.9% | tile-r8, `scripts/flow/check_floorplan.tcl` |
+| Tile utilization at global placement | 58% with scan flops | 59.0% | tile-r9, `scripts/flow/check_floorplan.tcl` |
 | SLVT share | at most 25% of cells | 20.48% tile, 12.64% top | tile-r8, top-r9, `scripts/checks/vt_share.py` |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
-| Stage slack spread | within 160 ps | 144.2 ps in `u_pe1/u_execute` | tile-r8, `scripts/checks/stage_slack.tcl` |
-| Pipeline register sinks | at most 16 after routing | 160 on `op_slot[0]` of each execute unit, 6 registers over 16 (miss) | tile-r8, `scripts/checks/register_sinks.tcl` |
+| Stage slack spread | within 160 ps | 99.8 ps in `u_pe1/u_execute` | tile-r9, `scripts/checks/stage_slack.tcl` |
+| Pipeline register sinks | at most 16 after routing | worst 16 over 2,026 registers | tile-r9, `scripts/checks/register_sinks.tcl` |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
-| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r8 sign-off bench |
+| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r9 sign-off bench |
 | Clock skew across the hierarchy | at most 100 ps | 128.4 ps flat at SS (miss, one strip leaf at 667.1 ps) and 81.9 ps at FF; neighbours 49.8 ps at SS and 51.3 ps at FF against 60 | top-r9 on tile-r8, `scripts/checks/clock_tree.tcl` by hand (above) |
 | Clock insertion delay | 595 ps within 30 at SS | 570.1 ps flat at SS | top-r9 on tile-r8, by hand (above) |
 | Idle over full-load power | at most 15% | 11.6% | top-r9 on tile-r8, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.31% in its sign-off; summed over both levels 1.34% on VDD and 1.08% on VSS at the tiles, top alone at most 0.92% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r8; top-r9 on tile-r8, `scripts/checks/ir_sum.sh` |
-| Sustained workload | at least 10 fires per cycle | 12.235 | tile-r8 sign-off bench |
+| Sustained workload | at least 10 fires per cycle | 12.235 | tile-r9 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 100% and 100% (with the listed exclusions) | tile-r8; top-r9 whole sign-off run |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) in tile-r8's draw, 100% (30 of 30) in tmut-1's; top 100% (30 of 30) and 100% (20 of 20) | tile-r8, tmut-1 (`runs/bench.rst`); top-r9 whole sign-off run; `scripts/checks/mutant_proof.sh` |
-| Tile size | about 24,000 cells | 48,125 cells synthesized, 53,559 placed, 103.68 um side | tile-r8 |
+| Tile size | about 24,000 cells | 48,096 cells synthesized, 53,665 placed without tap and fill cells, 103.68 um side | tile-r9 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r9 sign-off |
 | Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r9's floorplan |
 
