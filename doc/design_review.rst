@@ -238,9 +238,11 @@ made by reading the requirements and the specification.
        write reaches the slot one cycle after the own bits, because the operand register reads
        DEST one cycle after the pick. An entry that took a held entry at allocation gives it
        back at the pick if DEST has changed since, or takes one there. The slot register that
-       selects the DEST read drives 160 sinks on tile-r8, which fails the register sinks
-       check. Ten copies of it passed that check but took the tile over its utilization bound,
-       so the miss is open.
+       selected the DEST read drove 160 sinks on tile-r8, which failed the register sinks
+       check; ten copies of it passed that check but took the tile over its utilization bound.
+       The read is now an AND-OR over the slot decoded behind the register, in a module of its
+       own (``anvil_dest_read``), and tile-r9 passes the check with a worst of 16 sinks at
+       59.0% utilization at global placement.
      - RTL assertions (the held count never wraps, an own result always has its own-queue
        place, the own bits of a result match the DEST it carries), run ``test=own``
        (cases ``own_dest_a``, ``own_dest_b`` and ``own_dest_c``) and programs ``DEST_ADD``,
