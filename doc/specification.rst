@@ -553,14 +553,14 @@ the row and track grid to about 82 um. Sizing on plain flops would give 77 um, a
 shift hold repair (about 109 um\ :sup:`2`) would then leave the placed tile at about 66%. DFFHQx4
 has no scan twin and is kept out of synthesis.
 
-As built at ``MT_DEPTH`` 4, the tile synthesizes to 48,125 cells with 5,988 um\ :sup:`2` of cells
-once the scan flops are counted (run tile-r8). The output queue with both destinations per entry,
+As built at ``MT_DEPTH`` 4, the tile synthesizes to 48,096 cells with 5,993 um\ :sup:`2` of cells
+once the scan flops are counted (run tile-r9). The output queue with both destinations per entry,
 the copies of the execute controls, the deeper matching table and the own-result queue were not
 in the estimate above. The 58% target gives a side of 105.84 um on that netlist, but the side is
 fixed at 103.68 um, because it sets the array's pitch at the top. The size script reports the
-utilization that the fixed side gives (59.6% on tile-r8's netlist, with a warning), and the
+utilization that the fixed side gives (59.6% on tile-r9's netlist, with a warning), and the
 floorplan check holds the measured utilization to 58% within 1.5 points at global placement
-(58.9% on tile-r8).
+(59.0% on tile-r9).
 
 Pins are on the edge that faces their neighbour, east and west links on M4 and north and south
 links on M5. Each output sits at the same offset as the opposite edge's input, so neighbours
