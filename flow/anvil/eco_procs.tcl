@@ -120,14 +120,16 @@ proc move_far_leaves {max_um} {
 }
 
 # ROUTE
-# Only new and changed cells move (eco_legalise_changed). Every signal wire
-# then goes, a fresh global route gives every signal net its guides, and the
-# router lays every wire anew. The incremental global route that the repairs
-# kept is only closed: on top-r9 the guides that it gave left net21883,
-# behind a new hold buffer, without guides, and the router then laid no wire
-# on it and still reported 0 violations. The routing resources are those of
-# the first global route (flow/anvil/pre_global_route.tcl). The session fails
-# on any signal net left without a wire. Returns 1 when it routed again.
+# Only new and changed cells move (eco_legalise_changed), and the global
+# route gives the changed nets new guides while every other net keeps its
+# first route's guides. Every signal wire then goes and the router lays every
+# wire anew on those guides. A fresh global route of every net was tried on
+# top-r10 instead: after the route the ECO read setup -76.5 ps, hold -65.8 ps
+# on 547 endpoints and slew up to 394 ps against +10 ps, +15 ps and no slew
+# violation before it, and the setup swaps then stopped with EST-0104, so the
+# guides of the unchanged nets stay. A net left without guides (net21883 on
+# top-r9) is named before the router, and the session fails on any signal
+# net left without a wire after it. Returns 1 when it routed again.
 proc top_eco_finish {drc_report} {
   set block [ord::get_db_block]
   set touched [eco_legalise_changed]
@@ -140,6 +142,10 @@ proc top_eco_finish {drc_report} {
     check_placement -verbose
     return 0
   }
+  set unguided [eco_signal_nets_without guides]
+  if {[llength $unguided] > 0} {
+    utl::warn FLW 952 "eco: [llength $unguided] signal nets without guides: [lrange $unguided 0 9]"
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -148,15 +154,6 @@ proc top_eco_finish {drc_report} {
     }
   }
   utl::info FLW 959 "eco: every signal wire taken off"
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-M7 0.10
-  global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  # Nets without guides are named here; the wire check after the router
-  # decides.
-  set unguided [eco_signal_nets_without guides]
-  if {[llength $unguided] > 0} {
-    utl::warn FLW 952 "eco: [llength $unguided] signal nets without guides after the global route: [lrange $unguided 0 9]"
-  }
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   eco_check_wires
   filler_placement $::env(FILL_CELLS)
