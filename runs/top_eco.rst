@@ -516,3 +516,28 @@ round, final stage and sign-off were still running when this record was written.
 The picture ``runs/anvil_route.png`` is top-r6's GDS with the tiles', M2 to M7, and
 ``runs/anvil_tile_route.png`` is tile-r6's GDS, M2 to M6, both drawn by
 ``scripts/flow/gds_picture.py``.
+
+One round with one route, then a hold stage (top-r10, clean-7)
+---------------------------------------------------------------
+
+On top-r9 the second round's own full route (about 90 minutes) left one net without a wire and
+one hold miss, because its hold repair came before that route and timed two moved collector
+leaves on their old wires. For top-r10 the second round's repairs moved into the first, ahead of
+its one full route, and a hold stage of its own follows. Three tries on top-r10's routed database
+(clean-7, 12 threads from the second on):
+
+- Round as in top-r9 (19:41 build, stage from about 21:21): the setup repair stopped after its
+  30th iteration with ``GRT-0703`` (no segment of the incremental global route reaches a pin
+  position). The log does not name the move; the setup repairs now leave out buffer removal and
+  pin swaps, the two moves that merge nets or move a net's pin. The next try's setup repair took
+  80 s where this one had run for more than 20 minutes.
+- One round on a fresh global route of every net (22:12 to 23:17, commit 7d8d6a0): far leaves
+  moved first (``clkbuf_3_5_0_u_collector_0/data_clk`` 74.0 um, ``clkbuf_3_3__f_u_collector_1/data_clk``
+  100.0 um, their four nets on placement estimates), 1,770 leaf balance buffers, 1,206 repeaters
+  in 939 nets, 873 hold buffers, setup +10.06 ps and hold +15.0 ps in the repairs' own
+  estimates; global route without overflow (596,940 um); the router reached 0 violations in its
+  seventh iteration and every signal net had a wire. Extracted, the top then read setup
+  -76.48 ps, hold -65.76 ps on 547 endpoints and slew up to 393.6 ps (``u_mem_0/_5226_/A2``),
+  and the setup swaps stopped with ``EST-0104``. The fresh route laid the unchanged nets, the
+  clock nets among them, on new guides, which the repairs had not seen; the route now keeps the
+  first route's guides for unchanged nets, as the rounds up to top-r9 did.
