@@ -529,8 +529,8 @@ its one full route, and a hold stage of its own follows. Three tries on top-r10'
 - Round as in top-r9 (19:41 build, stage from about 21:21): the setup repair stopped after its
   30th iteration with ``GRT-0703`` (no segment of the incremental global route reaches a pin
   position). The log does not name the move; the setup repairs now leave out buffer removal and
-  pin swaps, the two moves that merge nets or move a net's pin. The next try's setup repair took
-  80 s where this one had run for more than 20 minutes.
+  pin swaps, the two moves that merge nets or move a net's pin (the next try's setup repair took
+  80 s).
 - One round on a fresh global route of every net (22:12 to 23:17, commit 7d8d6a0): far leaves
   moved first (``clkbuf_3_5_0_u_collector_0/data_clk`` 74.0 um, ``clkbuf_3_3__f_u_collector_1/data_clk``
   100.0 um, their four nets on placement estimates), 1,770 leaf balance buffers, 1,206 repeaters
