@@ -12,19 +12,20 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 
 ![Routed top, run top-r9: M2 to M7 of the eight tiles and the strip below them, drawn from its GDS](runs/anvil_route.png)
 
-The last whole build is clean-6 (`runs/clean_build.rst`): `make -j 4 -k signoff` from an empty
-build folder at commit 62452d2. Its flow inputs are those of this commit. Its tile, tile-r8,
-is signed off: SIGNOFF PASS in a whole `signoff run` with `--record` (27 checks) and in a whole
-run with `--release` (28 checks). Its top, top-r9, is routed with its GDS and is **not signed
-off**: its whole sign-off run ends SIGNOFF FAIL with 26 checks passed, among them setup at every
-corner, slew, DRC, equivalence, the outline goal and the record. It fails on one net without a
-wire (routing, LVS, parasitics) and leaves one hold endpoint open (-18.2 ps at FF), both left by
-the second ECO round. The project's register-sinks and flat checks fail too (below). No
-release has been made.
+The current build is clean-7 (`runs/clean_build.rst`), from an empty build folder. Its tile,
+tile-r9 (flow inputs of commit cd5bddb), is signed off: SIGNOFF PASS in a whole `signoff run`
+with `--record` (27 checks) and in a whole run with `--release` (28 checks), with setup
++12.0 ps, hold +4.6 ps and register sinks passing. Its top, top-r10, runs the ECO in one round
+with one full route and a hold stage after it (`runs/top_eco.rst`); until its sign-off run is
+recorded, the top's figures below are those of top-r9 (clean-6, commit 62452d2), which is routed
+with its GDS and **not signed off**: its whole sign-off run ends SIGNOFF FAIL with 26 checks
+passed. It fails on one net without a wire (routing, LVS, parasitics) and leaves one hold
+endpoint open (-18.2 ps at FF), both left by its second ECO round. The flat checks fail too
+(below). No release has been made.
 
 ## Targets
 
-Tile figures are from tile-r8's sign-off run, routed and extracted, at SS with 5% derates and
+Tile figures are from tile-r9's sign-off run (tile-r8's where the row says so), routed and extracted, at SS with 5% derates and
 the specification's uncertainty, unless the row says otherwise. Top figures are from top-r9's
 record run, which times the tiles by their views and the SRAM models by typical views only, so
 paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
@@ -162,12 +163,10 @@ each change with its failing case as the reason.
   SS and part of the flat setup miss (-24.3 ps at SS). Each is in `signoff/pending` with its
   cause and the scripted stage that is to mend it on the routed database. The flat checks as
   made stop on the unwired net, and so do the hand-off views' flat timing reports.
-- Register sinks fail on tile-r8: each execute unit's `op_slot` register now selects the DEST
-  read that travels with the operation (own-result queue finding O3) and drives 160 sinks. Ten
-  copies of the register, each selecting 2 of the 20 DEST bits (commit 3239fed, reverted), give
-  16 at global placement and pass the bench at both levels, but add 614 cells and take the tile
-  to 59.7% at global placement on its fixed side, over the floorplan check's 58% within 1.5
-  points. The side cannot grow within the die's goal, so the fix must cost fewer cells.
+- Register sinks pass on tile-r9 (worst 16): the DEST read is an AND-OR over the operand
+  register's slot decoded behind the register, in a module of its own, at 59.0% utilization at
+  global placement. The earlier fix, ten copies of the register (commit 3239fed, reverted),
+  took the tile to 59.7%, over the floorplan check's bound.
 - Two tile mutants survive sign-off's draw undecided by the project's own proofs (the PE's root
   gate enable held high, and `local_vld[1]` of the switch, which sign-off itself proves
   equivalent only when the machine is not loaded).
