@@ -541,3 +541,17 @@ its one full route, and a hold stage of its own follows. Three tries on top-r10'
   and the setup swaps stopped with ``EST-0104``. The fresh route laid the unchanged nets, the
   clock nets among them, on new guides, which the repairs had not seen; the route now keeps the
   first route's guides for unchanged nets, as the rounds up to top-r9 did.
+- One round on the first route's guides for unchanged nets (23:17 to about 00:38): the same
+  moves and repairs as the try before, no net without guides, and the router at 0 violations in
+  its guide and stubborn-tile iterations (from 27,480 in the first pass); every signal net had
+  a wire. Extracted, the round read setup -33.27 ps and hold -19.30 ps on 20 endpoints; its
+  setup swaps (47 cells) left setup -3.26 ps (TNS -6.70 ps) in its own report.
+- Hold stage (``make top-eco-hold``, same build): with the port budgets read again on the
+  final tree it read setup -15.51 ps and hold -19.30 ps on 20 endpoints before its swaps;
+  23 data-path cells went to a slower threshold voltage (mostly SDFHx1 LVT to RVT launch flops)
+  in three passes, and it ended at hold -10.20 ps on 3 endpoints in its own report. The name
+  and final stages followed; the top's GDS was written at 00:50.
+
+The pictures ``runs/anvil_route.png`` (top-r10's GDS with the tiles', M2 to M7) and
+``runs/anvil_tile_route.png`` (tile-r9's GDS, M2 to M6) were drawn by
+``scripts/flow/gds_picture.py``.

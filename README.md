@@ -10,7 +10,7 @@ one-cycle match-and-pick stage and fires them into a six-stage BF16/FP32 and int
 pipeline. The PE pipeline, the pod bypass and the memory ordering follow "The WaveScalar
 Architecture" (Swanson et al.), with credits in place of reject and retry.
 
-![Routed top, run top-r9: M2 to M7 of the eight tiles and the strip below them, drawn from its GDS](runs/anvil_route.png)
+![Routed top, run top-r10: M2 to M7 of the eight tiles and the strip below them, drawn from its GDS](runs/anvil_route.png)
 
 The current build is clean-7 (`runs/clean_build.rst`), from an empty build folder. Its tile,
 tile-r9 (flow inputs of commit cd5bddb), is signed off: SIGNOFF PASS in a whole `signoff run`
