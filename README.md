@@ -25,18 +25,18 @@ endpoint open (-18.2 ps at FF), both left by its second ECO round. The flat chec
 
 ## Targets
 
-Tile figures are from tile-r9's sign-off run (tile-r8's where the row says so), routed and extracted, at SS with 5% derates and
-the specification's uncertainty, unless the row says otherwise. Top figures are from top-r9's
-record run, which times the tiles by their views and the SRAM models by typical views only, so
-paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
-final netlists and SPEF files; on top-r9 those scripts stop on the net without a wire, so its
-flat figures below were read by hand with that one net allowed (`FLAT_UNANNOTATED_MAX=1`) and
-are not passes of the check. The runs are recorded in `runs/`.
+Tile figures are from tile-r9's sign-off runs, routed and extracted, at SS with 5% derates and
+the specification's uncertainty, unless the row says otherwise. Top figures are from top-r10's
+record run (`signoff run signoff/anvil.toml --record`, clean-7), which times the tiles by their
+views and the SRAM models by typical views only, so paths through the SRAMs are estimates. Flat
+figures come from the project's own scripts on both final netlists and SPEF files; the rows
+that still name top-r9 were read by hand on top-r9 with its one unwired net allowed
+(`FLAT_UNANNOTATED_MAX=1`) and are not passes of the check. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +15.4 ps; top +8.5 ps; flat -24.3 ps at SS (TNS -1,312.4 ps), from a strip credit port into tile 0 (miss) | tile-r8; top-r9; flat by hand (above) |
-| Hold at SS and FF | slack >= 0 | tile +6.9 ps (FF); top -18.2 ps at FF and -2.3 ps at TT on one scan endpoint (miss); flat +15.3 ps at SS and -18.2 ps at FF on the same endpoint (miss) | tile-r8; top-r9 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.0 ps; top -12.0 ps on 15 endpoints from the AXI input `m_axi_awready` (miss); flat -24.3 ps at SS on top-r9 (miss) | tile-r9; top-r10; flat top-r9 by hand (above) |
+| Hold at SS and FF | slack >= 0 | tile +4.6 ps (FF); top -11.2 ps at FF and -3.5 ps at SS on 3 scan endpoints (miss); flat -18.2 ps at FF on top-r9 (miss) | tile-r9; top-r10; flat top-r9 by hand |
 | Tile utilization at global placement | 58% with scan flops | 59.0% | tile-r9, `scripts/flow/check_floorplan.tcl` |
 | SLVT share | at most 25% of cells | 20.48% tile, 12.64% top | tile-r8, top-r9, `scripts/checks/vt_share.py` |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
@@ -47,13 +47,13 @@ are not passes of the check. The runs are recorded in `runs/`.
 | Clock skew across the hierarchy | at most 100 ps | 128.4 ps flat at SS (miss, one strip leaf at 667.1 ps) and 81.9 ps at FF; neighbours 49.8 ps at SS and 51.3 ps at FF against 60 | top-r9 on tile-r8, `scripts/checks/clock_tree.tcl` by hand (above) |
 | Clock insertion delay | 595 ps within 30 at SS | 570.1 ps flat at SS | top-r9 on tile-r8, by hand (above) |
 | Idle over full-load power | at most 15% | 11.6% | top-r9 on tile-r8, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.31% in its sign-off; summed over both levels 1.34% on VDD and 1.08% on VSS at the tiles, top alone at most 0.92% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r8; top-r9 on tile-r8, `scripts/checks/ir_sum.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off (tile-r9); top alone 0.555% on VDD in top-r10's sign-off (estimate); summed over both levels 1.34% on VDD and 1.08% on VSS at the tiles, top alone at most 0.92% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r8; top-r9 on tile-r8, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r9 sign-off bench |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 100% and 100% (with the listed exclusions) | tile-r8; top-r9 whole sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% (29 of 30) and 85% (17 of 20) in tile-r8's draw, 100% (30 of 30) in tmut-1's; top 100% (30 of 30) and 100% (20 of 20) | tile-r8, tmut-1 (`runs/bench.rst`); top-r9 whole sign-off run; `scripts/checks/mutant_proof.sh` |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 100% and 100% (with the listed exclusions) | tile-r9; top-r10 record run |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 90% (18 of 20); top 100% (30 of 30) and 95% (19 of 20) | tile-r9 release run; top-r10 record run; `scripts/checks/mutant_proof.sh` |
 | Tile size | about 24,000 cells | 48,096 cells synthesized, 53,665 placed without tap and fill cells, 103.68 um side | tile-r9 |
-| Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r9 sign-off |
-| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r9's floorplan |
+| Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r10 sign-off |
+| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r10 record run |
 
 ## Layout of the repository
 
