@@ -15,13 +15,13 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 The current build is clean-7 (`runs/clean_build.rst`), from an empty build folder. Its tile,
 tile-r9 (flow inputs of commit cd5bddb), is signed off: SIGNOFF PASS in a whole `signoff run`
 with `--record` (27 checks) and in a whole run with `--release` (28 checks), with setup
-+12.0 ps, hold +4.6 ps and register sinks passing. Its top, top-r10, runs the ECO in one round
-with one full route and a hold stage after it (`runs/top_eco.rst`); until its sign-off run is
-recorded, the top's figures below are those of top-r9 (clean-6, commit 62452d2), which is routed
-with its GDS and **not signed off**: its whole sign-off run ends SIGNOFF FAIL with 26 checks
-passed. It fails on one net without a wire (routing, LVS, parasitics) and leaves one hold
-endpoint open (-18.2 ps at FF), both left by its second ECO round. The flat checks fail too
-(below). No release has been made.
++12.0 ps, hold +4.6 ps and register sinks passing. Its top, top-r10 (flow inputs of
+commit 53e0930), is routed with its GDS and is **not signed off**: its whole record run
+ends SIGNOFF FAIL with 27 checks passed, routing, LVS, parasitics, slew, DRC, IR and the outline
+goal among them. It fails on setup (-12.0 ps at SS on 15 AXI endpoints), hold (-11.2 ps at FF
+on 3 scan endpoints), port skew (61.5 ps against 53.3 on the AXI port registers) and clock
+slew (106.5 ps at TT on 2 collector pins), each listed in `signoff/pending`. No release has
+been made.
 
 ## Targets
 
@@ -154,19 +154,21 @@ each change with its failing case as the reason.
   proved to change nothing that is read (`make check-mutant-proof`); the `status[3]` survivor is
   killed by case `matching_present`.
 
-**Open.**
+**Closed in clean-7.**
 
-- The top, top-r9, is not signed off. Its record run fails on one hold endpoint (-18.2 ps at
-  FF on a collector scan path) and on one net that the second ECO round's router left without a
-  wire (`net21883`, behind one of the round's hold buffers). The round's leaf moves also left
-  one strip leaf late, which sets the flat skew across the hierarchy at 128.4 ps against 100 at
-  SS and part of the flat setup miss (-24.3 ps at SS). Each is in `signoff/pending` with its
-  cause and the scripted stage that is to mend it on the routed database. The flat checks as
-  made stop on the unwired net, and so do the hand-off views' flat timing reports.
 - Register sinks pass on tile-r9 (worst 16): the DEST read is an AND-OR over the operand
   register's slot decoded behind the register, in a module of its own, at 59.0% utilization at
   global placement. The earlier fix, ten copies of the register (commit 3239fed, reverted),
   took the tile to 59.7%, over the floorplan check's bound.
+- The top's ECO runs in one round with one full route, and fails on any signal net without a
+  wire; top-r10 has none, and routing, LVS and parasitics pass. Far strip leaves are moved and
+  timed on placement estimates, and a hold stage swaps threshold voltages on the routed wires.
+
+**Open.**
+
+- The top, top-r10, is not signed off (setup, hold, port skew and clock slew, above); each miss
+  is in `signoff/pending` with what was measured and what is to be done.
+- The flat timing and flat clock-tree checks were last read on top-r9, by hand (above).
 - Two tile mutants survive sign-off's draw undecided by the project's own proofs (the PE's root
   gate enable held high, and `local_vld[1]` of the switch, which sign-off itself proves
   equivalent only when the machine is not loaded).
