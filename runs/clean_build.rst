@@ -244,3 +244,25 @@ the logs and stamps.
   register sinks pass (worst 16 over 2,026 registers), stage slack passes (99.8 ps in
   ``u_pe1/u_execute`` against 160), and the floorplan check passes (59.0%, four chains of 1,759
   and 1,760 flops).
+- top-r10: synthesis 35,644 cells of its own; the tree at a mean insertion of 586.4 ps (strip
+  595.0 ps, tiles 585.4 ps); global route with no overflow, 573,104 um and setup +8.82 ps in the
+  flow's report; detailed route 0 violations in 50 min (8 threads). The ECO took three tries
+  (``runs/top_eco.rst``): the first stopped in its setup repair (GRT-0703), the second laid every
+  net on a fresh global route and came out far off its repairs' estimates, and the third, on the
+  first route's guides for unchanged nets, read setup -3.26 ps and hold -19.30 ps on 20
+  endpoints after its swaps. The hold stage left -10.20 ps on 3 endpoints in its own report, and
+  the GDS was written at 00:50.
+- The record run of top-r10 (``signoff run signoff/anvil.toml --record``, whole, 00:51 to about
+  01:44) ended **SIGNOFF FAIL, 27 passed**. Routing, LVS, parasitics, electrical (slew, load and
+  fanout), DRC, IR (0.555% on VDD, estimate), equivalence, gatesim, crossings, coverage (100% and
+  100%), mutants (30 of 30, 19 of 20), levels and the outline goal pass. It failed::
+
+      fail setup/func/SS: -0.012038 ns (at least 0), m_axi_awready to u_axi/aw_out_id$_DFFE_PP_/D; 15 of 15477 endpoints miss, by 0.04044 ns in all
+      fail hold/func/FF: -0.011193 ns (at least 0), u_reset/hold_count[3]$_SDFFE_PN0N_/QN to u_collector_0/g_entry[7].entry_data[15]$_DFF_P_/SI; 3 of 15424 endpoints miss, by 0.02203 ns in all
+      fail port_skew/func/SS/clk: 0.061487 ns (at most 0.05333), u_axi/m_axi_araddr[20]$_DFFE_PP_/CLK at 0.5942, mean 0.6557; 26 of 248 port registers over
+      fail slew/func/TT: 106.52 ps (at most 60), u_collector_1/written[8]$_SDFFE_PP0P_/CLK; 2 of 6595 pins over
+
+  The hold misses also show at SS (-3.5 ps) and in shift mode. Each miss has a row in
+  ``signoff/pending``. No release run was made.
+- ``make -k checks`` on tile-r9 and top-r10 was started beside the record run; scan shift
+  passed on all four tile chains and all eight top chains (7,862 and 7,863 flops).

@@ -439,3 +439,13 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC pass
      - 6,966.9
      - clean_build.rst
+   * - top-r10
+     - 53e0930 (clean-7), on tile-r9
+     - routed, GDS, whole sign-off with --record (SIGNOFF FAIL, 27 passed: setup, hold, port skew and clock slew open)
+     - -12.0 (sign-off, 15 AXI endpoints)
+     - -40.4 (sign-off)
+     - -11.2 (sign-off, FF, 3 endpoints)
+     - 0 (global route)
+     - 0 (router), sign-off DRC, routing and LVS pass
+     - 6,835 (strip cells)
+     - clean_build.rst, top_eco.rst
