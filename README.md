@@ -20,7 +20,8 @@ commit 53e0930), is routed with its GDS and is **not signed off**: its whole rec
 ends SIGNOFF FAIL with 27 checks passed, routing, LVS, parasitics, slew, DRC, IR and the outline
 goal among them. It fails on setup (-12.0 ps at SS on 15 AXI endpoints), hold (-11.2 ps at FF
 on 3 scan endpoints), port skew (61.5 ps against 53.3 on the AXI port registers) and clock
-slew (106.5 ps at TT on 2 collector pins), each listed in `signoff/pending`. No release has
+slew (106.5 ps at TT on 2 collector pins), each listed in `signoff/pending`; the project's flat
+timing and clock-tree checks fail too (below). No release has
 been made.
 
 ## Targets
@@ -29,14 +30,13 @@ Tile figures are from tile-r9's sign-off runs, routed and extracted, at SS with 
 the specification's uncertainty, unless the row says otherwise. Top figures are from top-r10's
 record run (`signoff run signoff/anvil.toml --record`, clean-7), which times the tiles by their
 views and the SRAM models by typical views only, so paths through the SRAMs are estimates. Flat
-figures come from the project's own scripts on both final netlists and SPEF files; the rows
-that still name top-r9 were read by hand on top-r9 with its one unwired net allowed
-(`FLAT_UNANNOTATED_MAX=1`) and are not passes of the check. The runs are recorded in `runs/`.
+figures come from the project's own scripts on both final netlists and SPEF files
+(`make -k checks` on tile-r9 and top-r10). The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.0 ps; top -12.0 ps on 15 endpoints from the AXI input `m_axi_awready` (miss); flat -24.3 ps at SS on top-r9 (miss) | tile-r9; top-r10; flat top-r9 by hand (above) |
-| Hold at SS and FF | slack >= 0 | tile +4.6 ps (FF); top -11.2 ps at FF and -3.5 ps at SS on 3 scan endpoints (miss); flat -18.2 ps at FF on top-r9 (miss) | tile-r9; top-r10; flat top-r9 by hand |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.0 ps; top -12.0 ps on 15 endpoints from the AXI input `m_axi_awready` (miss); flat -27.2 ps at SS, TNS -7,972.1 ps (miss) | tile-r9; top-r10; flat top-r10 on tile-r9, `scripts/checks/flat_timing.tcl` |
+| Hold at SS and FF | slack >= 0 | tile +4.6 ps (FF); top -11.2 ps at FF and -3.5 ps at SS on 3 scan endpoints (miss); flat -28.8 ps at FF and -9.4 ps at SS (miss) | tile-r9; top-r10; flat top-r10 on tile-r9 |
 | Tile utilization at global placement | 58% with scan flops | 59.0% | tile-r9, `scripts/flow/check_floorplan.tcl` |
 | SLVT share | at most 25% of cells | 20.48% tile, 12.64% top | tile-r8, top-r9, `scripts/checks/vt_share.py` |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
@@ -44,8 +44,8 @@ that still name top-r9 were read by hand on top-r9 with its one unwired net allo
 | Pipeline register sinks | at most 16 after routing | worst 16 over 2,026 registers | tile-r9, `scripts/checks/register_sinks.tcl` |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r9 sign-off bench |
-| Clock skew across the hierarchy | at most 100 ps | 128.4 ps flat at SS (miss, one strip leaf at 667.1 ps) and 81.9 ps at FF; neighbours 49.8 ps at SS and 51.3 ps at FF against 60 | top-r9 on tile-r8, `scripts/checks/clock_tree.tcl` by hand (above) |
-| Clock insertion delay | 595 ps within 30 at SS | 570.1 ps flat at SS | top-r9 on tile-r8, by hand (above) |
+| Clock skew across the hierarchy | at most 100 ps | 204.8 ps flat at SS (miss: the strip's flops at a mean of 655.7 ps against the tiles' 555.5 to 573.4 ps); neighbours 111.4 ps at SS against 60 (miss); each tile within 47 to 51 ps | top-r10 on tile-r9, `scripts/checks/clock_tree.tcl` |
+| Clock insertion delay | 595 ps within 30 at SS | 573.2 ps flat at SS | top-r10 on tile-r9, `scripts/checks/clock_tree.tcl` |
 | Idle over full-load power | at most 15% | 11.6% | top-r9 on tile-r8, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off (tile-r9); top alone 0.555% on VDD in top-r10's sign-off (estimate); summed over both levels 1.34% on VDD and 1.08% on VSS at the tiles, top alone at most 0.92% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r8; top-r9 on tile-r8, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r9 sign-off bench |
@@ -168,7 +168,10 @@ each change with its failing case as the reason.
 
 - The top, top-r10, is not signed off (setup, hold, port skew and clock slew, above); each miss
   is in `signoff/pending` with what was measured and what is to be done.
-- The flat timing and flat clock-tree checks were last read on top-r9, by hand (above).
+- The flat checks fail on top-r10: skew across the hierarchy 204.8 ps and neighbour skew
+  111.4 ps at SS, flat setup -27.2 ps at SS and hold -28.8 ps at FF. The ECO's strip balance
+  delays the early strip leaves toward the latest one and leaves the strip about 90 ps behind
+  the tiles; it is to balance them to the tiles' mean.
 - Two tile mutants survive sign-off's draw undecided by the project's own proofs (the PE's root
   gate enable held high, and `local_vld[1]` of the switch, which sign-off itself proves
   equivalent only when the machine is not loaded).
