@@ -38,7 +38,7 @@ figures come from the project's own scripts on both final netlists and SPEF file
 | Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.0 ps; top -12.0 ps on 15 endpoints from the AXI input `m_axi_awready` (miss); flat -27.2 ps at SS, TNS -7,972.1 ps (miss) | tile-r9; top-r10; flat top-r10 on tile-r9, `scripts/checks/flat_timing.tcl` |
 | Hold at SS and FF | slack >= 0 | tile +4.6 ps (FF); top -11.2 ps at FF and -3.5 ps at SS on 3 scan endpoints (miss); flat -28.8 ps at FF and -9.4 ps at SS (miss) | tile-r9; top-r10; flat top-r10 on tile-r9 |
 | Tile utilization at global placement | 58% with scan flops | 59.0% | tile-r9, `scripts/flow/check_floorplan.tcl` |
-| SLVT share | at most 25% of cells | 20.48% tile, 12.64% top | tile-r8, top-r9, `scripts/checks/vt_share.py` |
+| SLVT share | at most 25% of cells | 20.88% tile, 12.52% top | tile-r9, top-r10, `scripts/checks/vt_share.py` |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
 | Stage slack spread | within 160 ps | 99.8 ps in `u_pe1/u_execute` | tile-r9, `scripts/checks/stage_slack.tcl` |
 | Pipeline register sinks | at most 16 after routing | worst 16 over 2,026 registers | tile-r9, `scripts/checks/register_sinks.tcl` |
@@ -46,8 +46,8 @@ figures come from the project's own scripts on both final netlists and SPEF file
 | Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r9 sign-off bench |
 | Clock skew across the hierarchy | at most 100 ps | 204.8 ps flat at SS (miss: the strip's flops at a mean of 655.7 ps against the tiles' 555.5 to 573.4 ps); neighbours 111.4 ps at SS against 60 (miss); each tile within 47 to 51 ps | top-r10 on tile-r9, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 573.2 ps flat at SS | top-r10 on tile-r9, `scripts/checks/clock_tree.tcl` |
-| Idle over full-load power | at most 15% | 11.6% | top-r9 on tile-r8, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off (tile-r9); top alone 0.555% on VDD in top-r10's sign-off (estimate); summed over both levels 1.34% on VDD and 1.08% on VSS at the tiles, top alone at most 0.92% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r8; top-r9 on tile-r8, `scripts/checks/ir_sum.sh` |
+| Idle over full-load power | at most 15% | 11.9% | top-r10 on tile-r9, `scripts/checks/idle_power.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; summed over both levels 1.48% on VDD and 1.13% on VSS, but the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), top alone at most 1.36% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r9 sign-off; top-r10 on tile-r9, `scripts/checks/ir_sum.sh` |
 | Sustained workload | at least 10 fires per cycle | 12.235 | tile-r9 sign-off bench |
 | Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 100% and 100% (with the listed exclusions) | tile-r9; top-r10 record run |
 | Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 90% (18 of 20); top 100% (30 of 30) and 95% (19 of 20) | tile-r9 release run; top-r10 record run; `scripts/checks/mutant_proof.sh` |
@@ -172,6 +172,9 @@ each change with its failing case as the reason.
   111.4 ps at SS, flat setup -27.2 ps at SS and hold -28.8 ps at FF. The ECO's strip balance
   delays the early strip leaves toward the latest one and leaves the strip about 90 ps behind
   the tiles; it is to balance them to the tiles' mean.
+- The summed drop check reads the tile's VDD share at 0.55% against 0.5% under the workload's
+  power (sign-off's own tile IR, on its activity, reads 0.416%); the sum over both levels,
+  1.48% on VDD, is within 2%.
 - Two tile mutants survive sign-off's draw undecided by the project's own proofs (the PE's root
   gate enable held high, and `local_vld[1]` of the switch, which sign-off itself proves
   equivalent only when the machine is not loaded).
@@ -182,8 +185,9 @@ The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/m
 `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
 `scripts/checks/vt_share.py`, `scripts/checks/idle_power.sh`, `scripts/checks/ir_sum.sh`,
 `scripts/checks/four_state.sh` and `scripts/flow/check_floorplan.tcl`. Each was seen to fail on
-the bad inputs that `tests/cases/faults/` makes. On tile-r8 and top-r9 (`make -j 4 -k checks
-handoff` after clean-6), the floorplan and scan check, scan shift on all four tile chains and all
-eight top chains, stage slack (144.2 ps), SLVT share, idle power (11.6%), the four-state run and
-both mutant proofs pass; register sinks, flat timing and the flat clock tree fail as listed
-above.
+the bad inputs that `tests/cases/faults/` makes. On tile-r9 and top-r10 (`make -k checks` after
+clean-7), the floorplan and scan check, scan shift on all four tile chains and all eight top
+chains, register sinks (worst 16), stage slack (99.8 ps), SLVT share, idle power (11.9%), the
+four-state run and both mutant proofs pass; flat timing, the flat clock tree and the summed
+drop (the tile's VDD share 0.55% against 0.5%) fail as listed above. The hand-off views were
+not made on clean-7.
