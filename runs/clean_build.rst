@@ -264,5 +264,18 @@ the logs and stamps.
 
   The hold misses also show at SS (-3.5 ps) and in shift mode. Each miss has a row in
   ``signoff/pending``. No release run was made.
-- ``make -k checks`` on tile-r9 and top-r10 was started beside the record run; scan shift
-  passed on all four tile chains and all eight top chains (7,862 and 7,863 flops).
+- ``make -k checks`` on tile-r9 and top-r10, beside the record run (00:52 to about 02:24):
+  scan shift passes on all four tile chains and all eight top chains (7,862 and 7,863 flops),
+  register sinks (worst 16), stage slack (99.8 ps), SLVT share (20.88% tile, 12.52% top), idle
+  power (11.9%), the four-state run and both mutant proofs pass. Three fail:
+
+      FLAT func slow setup_wns_ps=-27.2 setup_tns_ps=-7972.1 hold_wns_ps=-9.4 hold_tns_ps=-47.0 FAIL
+      FLAT func fast setup_wns_ps=308.0 setup_tns_ps=0.0 hold_wns_ps=-28.8 hold_tns_ps=-1585.9 FAIL
+      CLOCK func slow skew_ps=204.8 limit=100 FAIL
+      CLOCK func slow neighbour_skew_ps=111.4 limit=60 FAIL
+      FAIL ir_sum: VDD drops 0.55% inside the tile, limit 0.5%
+
+  The clock-tree check's table puts the strip's 6,499 flops at a mean of 655.7 ps (594.2 to
+  736.5 ps) and each tile's at 555.5 to 573.4 ps within 47 to 51 ps, so the strip is about
+  90 ps late: the ECO's strip balance delays early leaves toward the latest leaf (717.2 ps
+  before it). Mean insertion is 573.2 ps, within 595 +- 30. The hand-off views were not made.
