@@ -54,7 +54,7 @@ TOP_FLOORPLAN_INPUTS := $(addprefix flow/anvil/,size.tcl macros.tcl pins.tcl pdn
 TOP_CTS_INPUTS := flow/anvil/pre_cts.tcl flow/anvil/post_cts.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS := flow/anvil/pre_global_route.tcl
 TOP_ECO_INPUTS := flow/anvil/eco.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl scripts/flow/unique_names.tcl $(TOP_SDC)
-TOP_ECO_HOLD_INPUTS := flow/anvil/eco_hold.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl $(TOP_SDC)
+TOP_ECO_HOLD_INPUTS := flow/anvil/eco_hold.tcl flow/anvil/eco_procs.tcl scripts/flow/eco.tcl scripts/flow/strip_leaves.tcl $(TOP_SDC)
 TOP_NAMES_INPUTS := flow/anvil/names.tcl scripts/flow/unique_names.tcl scripts/flow/supply_pins.tcl
 TOP_FINAL_INPUTS := flow/anvil/pre_final_report.tcl
 

@@ -58,23 +58,41 @@ source scripts/flow/strip_leaves.tcl
 # then sees the moved leaves' new arrivals.
 set far_leaves [move_far_leaves 40.0]
 utl::info FLW 954 "eco: $far_leaves far leaves moved"
-if {$far_leaves > 0} {
-  set moved_nets {}
-  foreach leaf [strip_leaves] {
-    set inst [sta::sta_to_db_inst [get_cells [lindex $leaf 0]]]
-    if {![eco_changed $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $moved_nets} {
-        lappend moved_nets [$net getName]
-      }
+set changed_nets {}
+foreach leaf [strip_leaves] {
+  set inst [sta::sta_to_db_inst [get_cells [lindex $leaf 0]]]
+  if {![eco_changed $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $changed_nets} {
+      lappend changed_nets [$net getName]
     }
   }
-  utl::info FLW 953 "eco: [llength $moved_nets] nets of moved leaves keep placement estimates: $moved_nets"
-  eco_spef_without $::env(RESULTS_DIR)/5_eco_before.spef $::env(RESULTS_DIR)/5_eco_moved.spef $moved_nets
+}
+
+# STRIP INSERTION
+# The tree hook set the strip's delay chain on placement estimates and the
+# views of the tile's built tree. On top-r10 the strip's registers then ended
+# at a mean of 655.7 ps, against 555.5 to 573.4 ps for the tiles' registers
+# (SS, flat), because the leaf balance below lifts every leaf to within 40 ps
+# of the latest one. Chain buffers come out here, from the port on, so that
+# the strip's registers meet the tiles' mean once the balance has run. Their
+# loads join the input net by hand, before the extraction is read back.
+lassign [strip_chain] chain chain_step
+lassign [eco_clock_means 40.0 $chain_step $changed_nets 1] strip tiles mean
+set chain_cut [expr {max(0, min([llength $chain] - 1, int(($strip - $tiles) * $::eco_late_derate / $chain_step + 0.5)))}]
+utl::info FLW 941 [format "eco: strip registers %.1f ps after the balance, tile registers %.1f ps; %d of %d chain buffers of %.1f ps go" \
+  $strip $tiles $chain_cut [llength $chain] $chain_step]
+if {$chain_cut > 0} {
+  lappend changed_nets {*}[shorten_strip_chain $chain_cut]
+}
+
+if {[llength $changed_nets] > 0} {
+  utl::info FLW 953 "eco: [llength $changed_nets] nets of moved leaves and the chain keep placement estimates: $changed_nets"
+  eco_spef_without $::env(RESULTS_DIR)/5_eco_before.spef $::env(RESULTS_DIR)/5_eco_moved.spef $changed_nets
   estimate_parasitics -placement
   eco_read_spef $::env(RESULTS_DIR)/5_eco_moved.spef
-  eco_report "leaves moved"
+  eco_report "leaves moved, chain cut"
 }
 
 
@@ -87,23 +105,6 @@ if {$far_leaves > 0} {
 # late row's. The first buffer's own delay sets how many go in; a chain of
 # like buffers beside one another has like delays, so the count is not
 # re-timed on wires that the session has not extracted.
-proc row_arrivals {} {
-  set rows [dict create]
-  foreach pin [get_pins u_tile_*/clk] {
-    set driver [get_full_name [get_cells -of [get_pins -of [get_nets -of $pin] -filter "direction == output"]]]
-    if {![regexp {^clk_trunk_row(\d)_pair\d$} $driver - row]} {
-      utl::error FLW 987 "eco: [get_full_name $pin] is driven by $driver, not by a trunk pair"
-    }
-    dict lappend rows $row [get_property $pin arrival_max_rise]
-  }
-  set means {}
-  foreach row [lsort [dict keys $rows]] {
-    set values [dict get $rows $row]
-    lappend means [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
-}
-
 lassign [row_arrivals] row0 row1
 utl::info FLW 988 [format "eco: tile clock pins at %.1f ps in row 0 and %.1f ps in row 1" $row0 $row1]
 set late [expr {$row0 > $row1 ? 0 : 1}]
@@ -134,11 +135,58 @@ if {$gap > 10.0} {
 # STRIP LEAVES
 # The tree hook balanced the strip's leaves to within 40 ps on placement
 # estimates; routed, top-r1's strip registers spread from 519.2 to 626.4 ps
-# (SS, flat). The same balance runs once more on the extracted wires, with
-# the hook's step of 18 ps a buffer. The arrivals are read before any buffer
-# goes in, since a net that a buffer splits loses its extracted parasitics.
-set leaf_buffers [balance_strip_leaves 40.0 18.0 eco]
+# (SS, flat). The balance runs once more here on the extracted wires.
+# On top-r10 this took 18 ps a buffer, the hook's estimate, while each
+# buffer routed gave about 26 ps, and the leaves that got none came earlier
+# as their balanced neighbours took load off the nets above them: the strip
+# ended from 594.2 to 736.5 ps. The step is now the chain buffer's delay on
+# the extracted wires, counts are rounded down, and a second round sees the
+# first one's buffers. Leaves whose nets keep placement estimates (the moved
+# leaves and their neighbours) are left out: on top-r10 they were judged
+# about 100 ps early, took six buffers each and ended about 40 ps after the
+# rest.
+set leaf_buffers 0
+foreach round {0 1} {
+  incr leaf_buffers [eco_balance_leaves 40.0 $chain_step $changed_nets]
+}
 utl::info FLW 979 "eco: $leaf_buffers leaf balance buffers"
+
+# FAR SINKS
+# A register far from its leaf reads the slew of the leaf's long wire: on
+# top-r10, u_collector_1/written[8] stood 95 um from its leaf, whose other
+# nine sinks lie within 15 um, and read a 106.5 ps clock slew at TT against
+# the 60 ps limit. The leaf stays with the many, and the far register gets a
+# buffer beside it.
+set far_buffers [buffer_far_sinks 40.0]
+utl::info FLW 940 "eco: $far_buffers buffers for far registers"
+
+# INSERTION DELAY
+# With the chain cut, the mean over every register falls below the plan's
+# 595 ps, so buffers at the root bring it back, as the tree hook does.
+lassign [eco_clock_means 0.0 0.0 {} 0] strip tiles mean
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set port [[ord::get_db_block] findBTerm clk]
+set port_box [$port getBBox]
+set port_location [list [expr {[$port_box xMin] / double($units)}] [expr {[$port_box yMin] / double($units) + 2.0}]]
+set root_buffers 0
+while {$mean < 595.0 - 12.0 && $root_buffers < 4} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$port getNet] getName]] -location $port_location \
+    -buffer_name clk_root_delay -net_name clk_root
+  incr root_buffers
+  lassign [eco_clock_means 0.0 0.0 {} 0] strip tiles mean
+}
+utl::info FLW 939 [format "eco: mean insertion %.1f ps with %d root buffers (strip %.1f, tiles %.1f)" \
+  $mean $root_buffers $strip $tiles]
+
+# BUDGETS
+# The port budgets count from the register nearest the mean arrival of the
+# tree as it now stands, so the SDC is read once more before the repairs. On
+# top-r10 they were read before the balance only, and the ECO's setup
+# repair ended at -3.3 ps where the hold stage, on the final tree, read
+# -15.5 ps.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+eco_report balanced
 
 # SLEW, THEN HOLD, THEN SETUP
 # The hold margin is the flow's (HOLD_SLACK_MARGIN). Setup repair stays

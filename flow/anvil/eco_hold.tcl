@@ -24,6 +24,16 @@ eco_report "hold stage, before"
 # without an incremental route begun (signal 11 in
 # grt::GlobalRouter::addDirtyNet, top-r6).
 global_route -start_incremental
+source scripts/flow/strip_leaves.tcl
+# The ECO balanced the strip's leaves on wires it had not routed yet. On the
+# routed wires, leaves more than 30 ps from the tiles' registers are trimmed
+# by threshold voltage (vt_trim_leaves), which routes nothing again.
+vt_trim_leaves $::env(RESULTS_DIR)/5_route_eco_hold.odb 30.0
+eco_report "hold stage, clock trim"
+# Setup paths that still miss get their swaps first, as in the ECO, since
+# the hold swaps below only keep a setup margin that is already there.
+vt_swap_setup $::env(RESULTS_DIR)/5_route_eco_hold.odb $::env(RESULTS_DIR)/5_eco_after.spef
+eco_report "hold stage, setup swaps"
 # Hold is aimed 1 ps over zero, and the setup margin is the flow's
 # (SETUP_SLACK_MARGIN, 10 ps).
 vt_swap_hold $::env(RESULTS_DIR)/5_route_eco_hold.odb 1.0 10.0 20

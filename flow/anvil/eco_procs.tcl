@@ -356,3 +356,265 @@ proc eco_spef_without {in_file out_file names} {
   }
   return $dropped
 }
+
+# TILE ROWS
+# Mean clock arrival of the tiles' clock pins in each row of tiles.
+proc row_arrivals {} {
+  set rows [dict create]
+  foreach pin [get_pins u_tile_*/clk] {
+    set driver [get_full_name [get_cells -of [get_pins -of [get_nets -of $pin] -filter "direction == output"]]]
+    if {![regexp {^clk_trunk_row(\d)_pair\d$} $driver - row]} {
+      utl::error FLW 987 "eco: [get_full_name $pin] is driven by $driver, not by a trunk pair"
+    }
+    dict lappend rows $row [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  foreach row [lsort [dict keys $rows]] {
+    set values [dict get $rows $row]
+    lappend means [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# STRIP LEAVES
+# The strip's leaves (strip_leaves) less those on nets that keep placement
+# estimates (skip_nets), whose arrivals the extraction does not give.
+proc eco_leaves {skip_nets} {
+  set skip [dict create]
+  foreach net $skip_nets {
+    dict set skip [string map {\\ {}} $net] 1
+  }
+  set leaves {}
+  foreach leaf [strip_leaves] {
+    set name [lindex $leaf 0]
+    set input [string map {\\ {}} [get_full_name [get_nets -of [get_pins $name/A]]]]
+    set output [string map {\\ {}} [get_full_name [get_nets -of [get_pins $name/Y]]]]
+    if {[dict exists $skip $input] || [dict exists $skip $output]} continue
+    lappend leaves $leaf
+  }
+  return $leaves
+}
+
+# Delay buffers for each leaf whose registers come more than window ps
+# before the latest leaf, as many as fit in the gap at step ps a buffer,
+# rounded down. Returns a dict of leaf and buffer count.
+proc eco_leaf_counts {window step skip_nets} {
+  set leaves [eco_leaves $skip_nets]
+  set latest [::tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set counts [dict create]
+  foreach leaf $leaves {
+    lassign $leaf name arrival
+    set count [expr {int(($latest - $window - $arrival) / $step)}]
+    if {$count > 0} {
+      dict set counts $name $count
+    }
+  }
+  return $counts
+}
+
+# Puts in the buffers of eco_leaf_counts beside each leaf. Returns the
+# number of buffers.
+proc eco_balance_leaves {window step skip_nets} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffers 0
+  dict for {name count} [eco_leaf_counts $window $step $skip_nets] {
+    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of [get_pins $name/A]] -load_pins [get_pins $name/A] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name clk_balance -net_name clk_balance
+      incr buffers
+    }
+  }
+  return $buffers
+}
+
+# STRIP INSERTION
+# Mean clock arrival of the strip's registers, of the tiles' registers (each
+# tile's clock pin plus the tile's own mean insertion from its views) and of
+# every register, weighted by flops, as the tree hook measures them
+# (flow/anvil/post_cts.tcl). With a step, each strip leaf is given the delay
+# that eco_balance_leaves would add, so that the strip's mean is known before
+# the buffers go in. The tiles' clock pins can be read as if every row stood
+# at the latest row's arrival (row_level 1).
+# Arrivals at the top are read without the SDC's late derate (1.05), as
+# the flat check takes the middle of early and late, while the tiles' own
+# mean comes from their views. With the slow and the fast corner loaded, the
+# early arrival would be the fast corner's.
+set ::eco_late_derate 1.05
+
+proc eco_clock_means {window step skip_nets row_level} {
+  set handle [open $::env(TILE_VIEWS)/anvil_tile_clock.txt]
+  lassign [split [string trim [read $handle]]] - tile_mean - tile_flops
+  close $handle
+  set added [dict create]
+  if {$step > 0} {
+    dict for {name count} [eco_leaf_counts $window $step $skip_nets] {
+      dict set added $name [expr {$count * $step}]
+    }
+  }
+  set strip_sum 0.0
+  set strip_count 0
+  foreach pin [get_pins -of [all_registers -clock clk -edge_triggered] -filter "direction == input && is_clock"] {
+    if {[get_property [get_cells -of $pin] ref_name] eq "anvil_tile"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set driver [get_full_name [get_cells -of [get_pins -of [get_nets -of $pin] -filter "direction == output"]]]
+    if {[dict exists $added $driver]} {
+      set arrival [expr {$arrival + [dict get $added $driver]}]
+    }
+    set arrival [expr {$arrival / $::eco_late_derate}]
+    set strip_sum [expr {$strip_sum + $arrival}]
+    incr strip_count
+  }
+  set pins [lmap pin [get_pins u_tile_*/clk] {get_property $pin arrival_max_rise}]
+  if {$row_level} {
+    set latest [lindex [lsort -real [row_arrivals]] end]
+    set pins [lmap pin $pins {set latest}]
+  }
+  set tile_sum [expr {[::tcl::mathop::+ {*}$pins] / $::eco_late_derate + [llength $pins] * $tile_mean}]
+  set strip [expr {$strip_sum / $strip_count}]
+  set tiles [expr {$tile_sum / [llength $pins]}]
+  set mean [expr {($strip_sum + $tile_sum * $tile_flops) / ($strip_count + [llength $pins] * $tile_flops)}]
+  return [list $strip $tiles $mean]
+}
+
+# The delay chain ahead of the strip's tree (clk_strip_delay*, from the tree
+# hook), from the clock port on, and the delay of its middle buffer.
+proc strip_chain {} {
+  set chain {}
+  foreach cell [get_cells -quiet clk_strip_delay*] {
+    set name [get_full_name $cell]
+    lappend chain [list $name [get_property [get_pins $name/Y] arrival_max_rise] \
+      [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]]
+  }
+  set chain [lsort -real -index 1 $chain]
+  if {[llength $chain] == 0} {
+    return [list {} 0.0]
+  }
+  return [list [lmap link $chain {lindex $link 0}] [lindex $chain [expr {[llength $chain] / 2}] 2]]
+}
+
+# Takes the first count buffers of the strip's chain out by hand: each
+# buffer's loads join its input net, and the buffer and its output net go.
+# Returns the names of the input nets, whose extracted wires no longer hold.
+proc shorten_strip_chain {count} {
+  set block [ord::get_db_block]
+  lassign [strip_chain] chain
+  if {$count >= [llength $chain]} {
+    utl::error FLW 943 "eco: the strip's chain has [llength $chain] buffers, $count cannot go"
+  }
+  set nets {}
+  foreach name [lrange $chain 0 [expr {$count - 1}]] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getName] ni $nets} {
+      lappend nets [$input getName]
+    }
+  }
+  return $nets
+}
+
+# FAR SINKS
+# A strip register more than max_um from its leaf buffer gets a buffer of its
+# own beside its clock pin. Returns the number of buffers put in.
+proc buffer_far_sinks {max_um} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set registers [dict create]
+  foreach pin [get_pins -of [all_registers -clock clk -edge_triggered] -filter "direction == input && is_clock"] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set buffers 0
+  foreach leaf [strip_leaves] {
+    set name [lindex $leaf 0]
+    set leaf_pin [sta::sta_to_db_pin [get_pins $name/Y]]
+    lassign [$leaf_pin getAvgXY] - leaf_x leaf_y
+    foreach sink [get_pins -of [get_nets -of [get_pins $name/Y]] -filter "direction == input"] {
+      if {![dict exists $registers [get_full_name $sink]]} continue
+      lassign [[sta::sta_to_db_pin $sink] getAvgXY] found x y
+      if {!$found} continue
+      set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units)}]
+      if {$distance <= $max_um} continue
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of $sink] -load_pins $sink \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name clk_far -net_name clk_far
+      utl::info FLW 942 [format "eco: %s, %.1f um from %s, on a buffer of its own" [get_full_name $sink] $distance $name]
+      incr buffers
+    }
+  }
+  return $buffers
+}
+
+# CLOCK TRIM BY THRESHOLD VOLTAGE
+# On the routed wires, each strip leaf whose registers stand more than
+# window ps from the tiles' registers (their mean, eco_clock_means) is
+# moved toward them by swapping the leaf buffer, then the balance buffers
+# ahead of it one at a time, to SLVT when it is late or to RVT when it is
+# early. Footprints, pins and wires stay, as in vt_swap_hold, and the swaps
+# are written to the stored database. Returns the number of cells swapped.
+proc eco_leaf_arrival {name} {
+  set arrivals [lmap pin [get_pins -of [get_nets -of [get_pins $name/Y]] -filter "direction == input"] \
+    {get_property $pin arrival_max_rise}]
+  expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals] / $::eco_late_derate}
+}
+
+proc vt_trim_leaves {odb_file window} {
+  lassign [eco_clock_means 0.0 0.0 {} 0] strip tiles mean
+  set swaps [dict create]
+  set trimmed 0
+  set left 0
+  foreach leaf [strip_leaves] {
+    set name [lindex $leaf 0]
+    set offset [expr {[eco_leaf_arrival $name] - $tiles}]
+    if {abs($offset) <= $window} continue
+    set flavor [expr {$offset > 0 ? "SL" : "R"}]
+    set cells [list $name]
+    set pin [get_pins $name/A]
+    while {1} {
+      set net [get_nets -of $pin]
+      if {[llength [get_pins -of $net -filter "direction == input"]] != 1} break
+      set driver [get_cells -quiet -of [get_pins -quiet -of $net -filter "direction == output"]]
+      if {[llength $driver] != 1 || ![string match BUF* [get_property $driver ref_name]]} break
+      lappend cells [get_full_name $driver]
+      set pin [get_pins [get_full_name $driver]/A]
+    }
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst [get_cells $cell]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_(L|R|SL)$} $master - stem]} continue
+      set twin [[ord::get_db] findMaster ${stem}_$flavor]
+      if {$twin eq "NULL" || [$twin getName] eq $master} continue
+      $inst swapMaster $twin
+      dict set swaps [$inst getName] [$twin getName]
+      set offset [expr {[eco_leaf_arrival $name] - $tiles}]
+      if {abs($offset) <= $window} break
+    }
+    if {abs($offset) <= $window} {
+      incr trimmed
+    } else {
+      incr left
+    }
+  }
+  utl::info FLW 938 [format "eco: tile registers at %.1f ps; %d leaves trimmed to within %.0f ps, %d left outside" \
+    $tiles $trimmed $window $left]
+  if {[dict size $swaps] == 0} {
+    return 0
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $odb_file
+  set written [[$db getChip] getBlock]
+  dict for {name master} $swaps {
+    set inst [$written findInst $name]
+    set cell [$db findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL" || ![$inst swapMaster $cell]} {
+      utl::error FLW 937 "eco: $name could not take $master in the written database"
+    }
+  }
+  odb::write_db $db $odb_file
+  return [dict size $swaps]
+}
