@@ -396,7 +396,15 @@ The clock root is at the south centre of the top. From there the clock splits in
   tile pin plus the tile's own insertion.
 
 A chain of buffers at the root would then bring the mean to its target, if the two branches
-came in short of it. The targets are measured flat across both levels:
+came in short of it.
+
+The tree is built on placement estimates, so the routed top's ECO measures it again on the
+extracted wires, with the late derate taken off. It cuts the strip's delay chain so that the
+strip's registers meet the tiles' mean once its leaves are balanced, balances the leaves at the
+chain buffer's extracted delay, gives every register that stands more than 40 um from its leaf a
+buffer of its own, and adds root buffers if the mean falls more than 12 ps short of 595 ps. After
+the route, strip leaves more than 30 ps from the tiles' mean are trimmed by swapping their buffers
+to SLVT or RVT, which changes no wire. The targets are measured flat across both levels:
 
 - insertion delay 595 ps mean at SS, within 30 ps, to match the memory controller
 - skew at most 100 ps at every corner
