@@ -46,8 +46,8 @@ eco_report "hold stage, data-path swaps"
 # on four such endpoints. Each is mended by its clocks instead: the buffers
 # of the capture register's leaf chain (the leaf and the balance buffers
 # that drive only it) go one step faster, or those of the launch register's
-# one step slower, a cell at a time. A swap stands only if the endpoint
-# gains and no pin of a register on that leaf falls below 1 ps of hold slack
+# one step slower, a cell at a time, for every endpoint below target ps.
+# A swap stands only if the endpoint gains and no pin of a register on that leaf falls below 1 ps of hold slack
 # or 10 ps of setup slack that it had before.
 proc leaf_chain {clock_pin} {
   set cells {}
@@ -85,11 +85,11 @@ proc leaf_register_slacks {leaf} {
   return $slacks
 }
 
-proc skew_swap_holds {} {
+proc skew_swap_holds {target} {
   set block [ord::get_db_block]
   set swaps [dict create]
   set tried [dict create]
-  foreach path [find_timing_paths -path_delay min -slack_max 1.0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_full_name [get_property $path endpoint]]
     set start [get_full_name [get_property $path startpoint]]
     if {[llength [get_pins -quiet $endpoint]] != 1 || [llength [get_pins -quiet $start]] != 1} continue
@@ -104,7 +104,7 @@ proc skew_swap_holds {} {
   }
   foreach plan $plans {
     lassign $plan endpoint clock_pin direction
-    if {$clock_pin eq "" || [eco_pin_slack [get_pins $endpoint] min] >= 1.0} continue
+    if {$clock_pin eq "" || [eco_pin_slack [get_pins $endpoint] min] >= $target} continue
     set chain [leaf_chain [get_pins $clock_pin]]
     if {[llength $chain] == 0} continue
     set leaf [lindex $chain 0]
@@ -136,7 +136,7 @@ proc skew_swap_holds {} {
       dict set swaps [$inst getName] [$twin getName]
       utl::info FLW 936 [format "eco: %s %s -> %s for %s (%s), hold %.2f ps" $cell [$old getName] [$twin getName] \
         $endpoint $direction [eco_pin_slack [get_pins $endpoint] min]]
-      if {[eco_pin_slack [get_pins $endpoint] min] >= 1.0} break
+      if {[eco_pin_slack [get_pins $endpoint] min] >= $target} break
     }
   }
   if {[dict size $swaps] == 0} {
@@ -156,6 +156,9 @@ proc skew_swap_holds {} {
   return [dict size $swaps]
 }
 
-utl::info FLW 934 "eco: [skew_swap_holds] clock cells swapped for hold"
+# The clock swaps aim 5 ps over zero: on top-r11 the stage's own timing
+# read three scan hops at SS above 1 ps that sign-off's extraction put at
+# -1.5 ps.
+utl::info FLW 934 "eco: [skew_swap_holds 5.0] clock cells swapped for hold"
 eco_read_spef $::env(RESULTS_DIR)/5_eco_after.spef
 eco_report "hold stage, after"
