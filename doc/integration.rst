@@ -10,18 +10,17 @@ and registers is specified in the interface specification ("Anvil-CGRA interface
 cover what the chip has to provide around the macro.
 
 The views are made by ``make handoff`` from the last complete build. At this revision that is
-top-r6 on tile-r6 (run handoff-1), and every figure below names the run that gave it. The top
-is not signed off yet (see Known limits), so the views will be made again from the next build.
+top-r11 on tile-r10 (build clean-8, run handoff-2), and every figure below names the run that
+gave it.
 
 
 Outline and pins
 ----------------
 
-The macro is 457.488 x 282.96 um (top-r6), with its origin at the lower left corner. The
-committed floorplan narrows the channels between tiles to 9.936 and 8.64 um, which gives
-454.896 x 280.8 um from the next build on, as derived in the specification (section "Top
-outline"). Every pin is on the south or the west edge, and the supply pins are on M9 over the
-whole die.
+The macro is 454.896 x 280.8 um (top-r11), with its origin at the lower left corner. The
+channels between tiles are 9.936 um wide across and 8.64 um up, as derived in the specification
+(section "Top outline"). Every pin is on the south or the west edge, and the supply pins are on
+M9 over the whole die.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +28,11 @@ whole die.
    * - Edge
      - Pins
      - Layer
-     - Span (top-r6)
+     - Span (top-r11)
    * - South
-     - ``m_axi_*`` (394 pins), with ``clk`` at x = 228.636 um in their middle
+     - ``m_axi_*`` (394 pins), with ``clk`` at x = 227.340 um in their middle
      - M5
-     - x = 209.724 to 247.548 um, 0.096 um pitch
+     - x = 208.428 to 246.252 um, 0.096 um pitch
    * - West
      - ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``reg_*``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]`` (104 pins)
@@ -44,9 +43,10 @@ whole die.
      -
      -
    * - Top face
-     - ``VDD``, ``VSS``, 73 straps each
+     - ``VDD``, ``VSS``, 72 straps each
      - M9
-     - 2.0 um wide at a 6.25 um pitch, y = 8.08 to 278.83 um
+     - 2.0 um wide, running north from y = 8.08 to 278.83 um, at a 6.25 um pitch from x = 9.08
+       (``VDD``) and 6.08 um (``VSS``)
 
 Each signal pin is 0.024 x 0.192 um at the die edge. The AXI pins sit near the middle of the
 south edge because the memory units and their reorder buffers are placed there. The west pins
@@ -71,7 +71,7 @@ Clocks
    * - ``clk``
      - 1066.6 ps (937.5 MHz)
      - 10 ns
-     - South, x = 228.636 um
+     - South, x = 227.340 um
      - The memory controller's clock, the LPDDR5-7500 command clock
    * - ``reg_clk``
      - 10 ns
@@ -82,16 +82,17 @@ Clocks
 Because ``clk`` is the controller's own clock, the AXI port needs no crossing. The macro's tree
 is built for a mean insertion delay of 595 ps at SS, within 30 ps, from the ``clk`` pin to its
 registers, so that it matches the controller's tree. Measured flat across both levels, the mean
-is 575.4 ps at SS and the skew is 91.1 ps at SS and 91.2 ps at FF (top-r6 on tile-r6,
-``scripts/checks/clock_tree.tcl``).
+is 584.2 ps at SS and the skew is 117.6 ps at SS and 79.3 ps at FF (top-r11 on tile-r10,
+``scripts/checks/clock_tree.tcl``). The SS skew is over the specification's 100 ps (see Known
+limits).
 
 Every port budget counts from the mean clock arrival at the macro's registers, not from the pin.
 The budgets therefore assume that the controller's AXI registers are clocked at that mean
 arrival, which is the ``clk`` pin's arrival plus the insertion delay. The constraints already
 allow 32 ps of setup and 10 ps of hold uncertainty. Any offset between the two sides beyond that
 comes out of the 430 ps budgets, so the chip's clock tree must be balanced to the mean.
-Inside the macro, the registers on port paths stand within 27.7 ps of the mean (top-r6
-sign-off, limit 30 ps).
+Inside the macro, the registers on port paths stand within sign-off's port-skew limit of
+53.3 ps of the mean (top-r11 sign-off).
 
 ``reg_clk`` needs no balance with ``clk``. Every crossing between the two goes through the
 register bridge's synchronizers. In scan shift both clocks run at 100 MHz from one tester
@@ -286,7 +287,8 @@ scan outputs after the ``clk`` edge.
 
 The lengths and polarities are from the scan check on top-r6 on tile-r6
 (``scripts/checks/scan_shift.sh``), which shifted a pattern through every chain and saw it out
-after exactly its length. The 60,626 flops of the macro are all on chains.
+after exactly its length. Chains were restitched since, and the check on top-r10 on tile-r9 saw
+7,862 and 7,863 flops (table to be brought up to date from the hand-off build). The 60,626 flops of the macro are all on chains.
 
 In functional mode ``scan_en`` and ``test_mode`` must be held low. To shift:
 
@@ -367,26 +369,18 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - Not signed off. Sign-off ends SIGNOFF OPEN with the two rows below it open.
-     - 28 checks passed
-     - top-r6
-   * - Slew at FF on one net of ``u_mem_0`` behind a repeater
-     - 9 pins over 0.32 ns, worst 0.3219 ns
-     - top-r6 sign-off
-   * - Sign-off finds no path through the two scan-output false paths of shift mode. The flat
-       run stands in for it.
-     - tool row
-     - top-r6 sign-off
-   * - Flat setup in ``func`` at SS, into ``u_tile_7`` on wire that the tile's view hides from
-       the top's own timing, and on the AXI input above
-     - -8.8 ps on two endpoints, 9.2 ps in all
-     - handoff-1 on top-r6 and tile-r6
-   * - Neighbour skew between tiles, against 60 ps
-     - 64.1 ps at SS, 72.3 ps at FF
-     - top-r6 on tile-r6, ``scripts/checks/clock_tree.tcl``
-   * - Outline, against about 370 x 225 um
-     - 457.488 x 282.96 um
-     - top-r6
+   * - Skew across the hierarchy, against 100 ps. The strip's own flops span it.
+     - 117.6 ps at SS (79.3 ps at FF)
+     - top-r11 on tile-r10, ``scripts/checks/clock_tree.tcl``
+   * - Flat hold in ``func`` at FF, on scan hops inside tiles 1 and 2 that the tile alone meets
+     - -2.9 ps on five endpoints, 13.1 ps in all
+     - top-r11 on tile-r10, ``scripts/checks/flat_timing.tcl``
+   * - The tile's drop under the workload's power, against its 0.5% share
+     - 0.55% on VDD (sum over both levels 1.48%)
+     - top-r10 on tile-r9, ``scripts/checks/ir_sum.sh``
+   * - Outline, against the plan's estimate of about 370 x 225 um (within the 128,100 um2 goal)
+     - 454.896 x 280.8 um
+     - top-r11
    * - The SRAMs are the kit's fakeram macros, with a LEF and a typical Liberty view only. Their
        cells in the GDS are empty, and paths and power through them are estimates.
      -

@@ -279,3 +279,47 @@ the logs and stamps.
   736.5 ps) and each tile's at 555.5 to 573.4 ps within 47 to 51 ps, so the strip is about
   90 ps late: the ECO's strip balance delays early leaves toward the latest leaf (717.2 ps
   before it). Mean insertion is 573.2 ps, within 595 +- 30. The hand-off views were not made.
+
+clean-8 (commit f9b464d and on): tile-r10 and top-r11
+-----------------------------------------------------
+
+Both levels were built again from an empty build folder, in a fresh clone. The build ran as
+``make -j 4 -k top-route signoff-tile`` at f9b464d from 02:50, and the stages from the top's ECO
+on as ``make -j 4 -k top-final`` at 1e95be7 from 04:47, once the ECO's strip balance had landed
+(``runs/top_eco.rst``). No input of the stages before the ECO changed between the two commits,
+and make ran none of them again.
+
+- tile-r10: the same netlist as tile-r9 (same checksum of ``6_final.v``), setup +9.56 ps in the
+  flow's final report. Its sign-off run (``make signoff-tile``) ended **SIGNOFF PASS, 28 checks**
+  at 04:43, and the release run (``signoff run signoff/anvil_tile.toml --release``, 04:48 to
+  about 05:30, beside the top's ECO) **SIGNOFF PASS, 28 checks** with tile-r9's figures: setup
+  +12.0 ps at SS, hold +4.6 ps at FF, cell area 6,966.9 um2, power 2.879 mW.
+- top-r11: the top's routed database before the ECO was byte for byte top-r10's.
+- top-r11: the ECO cut three of the eight strip chain buffers, put in 1,446 leaf balance
+  buffers, 19 buffers for far registers and one root buffer, and its router reached 0
+  violations in 57 min (``runs/top_eco.rst``). The hold stage was run three times on the ECO's
+  database, each in a ``make top-final`` call (commits 3f98f13, 5e1b560, 500bb23); the last one
+  trimmed 402 strip leaves by threshold voltage and swapped 45 data-path cells and 42 clock
+  cells for hold.
+- The record run of top-r11's last database (``signoff run signoff/anvil.toml --record``, 07:22
+  to 08:34) ended **SIGNOFF PASS, 29 checks**: setup +9.6 ps at SS, hold +3.2 ps at SS and
+  +0.3 ps at FF, port skew 35.8 ps, clock slew 53.3 ps, IR 0.555% (estimate), DRC with no
+  violation, coverage 100% and 100%, mutants 100% and 95% (19 of 20). A release run
+  (``--release``) beside it passed every check but the record comparison, since
+  ``runs/signoff.csv`` still held top-r10's setup figure; it was started again on the new
+  record. Records of the two earlier hold stages: the first database's record run read hold
+  -3.6 ps at FF on four scan hops, and a release run on the second read -1.5 ps at SS on three.
+- ``make -k checks`` on tile-r10 and top-r11::
+
+      FLAT func slow setup_wns_ps=8.3 setup_tns_ps=0.0 hold_wns_ps=3.2 hold_tns_ps=0.0 PASS
+      FLAT func fast setup_wns_ps=302.3 setup_tns_ps=0.0 hold_wns_ps=-2.9 hold_tns_ps=-13.1 FAIL
+      FLAT shift slow setup_wns_ps=4224.6 setup_tns_ps=0.0 hold_wns_ps=3.2 hold_tns_ps=0.0 PASS
+      CLOCK func slow insertion_mean_ps=584.2 target=595+-30 PASS
+      CLOCK func slow skew_ps=117.6 limit=100 FAIL
+      CLOCK func slow neighbour_skew_ps=48.3 limit=60 PASS
+      CLOCK func fast skew_ps=79.3 limit=100 PASS
+      FAIL ir_sum: VDD drops 0.55% inside the tile, limit 0.5%
+
+  Scan shift (eight top chains of 7,862 and 7,863 flops), register sinks, stage slack, SLVT
+  share (20.88% and 14.82%), idle power (11.9%), four-state and the mutant proofs pass. The
+  hand-off views were still being made when this record was written.

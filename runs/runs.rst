@@ -449,3 +449,23 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC, routing and LVS pass
      - 6,835 (strip cells)
      - clean_build.rst, top_eco.rst
+   * - tile-r10
+     - f9b464d (clean-8, same flow inputs as tile-r9)
+     - routed, GDS, whole sign-off (SIGNOFF PASS, 28 checks) and release run (SIGNOFF PASS, 28 checks)
+     - +12.0 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router), sign-off DRC pass
+     - 6,966.9
+     - clean_build.rst
+   * - top-r11
+     - 500bb23 (clean-8), on tile-r10
+     - routed, GDS, whole sign-off with --record (SIGNOFF PASS, 29 checks)
+     - +9.6 (sign-off)
+     - 0
+     - +0.3 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router), sign-off DRC, routing and LVS pass
+     - 6,804.3 (strip cells)
+     - clean_build.rst, top_eco.rst

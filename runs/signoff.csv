@@ -5,19 +5,19 @@ anvil,bench_fires_per_cycle,12.235
 anvil,bench_idle_end_ns,50327
 anvil,bench_idle_start_ns,48827
 anvil,bench_link_tokens_per_cycle,1.002
-anvil,cell_area_um2,6834.97
+anvil,cell_area_um2,6804.28
 anvil,core_area_um2,126150
 anvil,die_area_um2,127735
 anvil,excepted_endpoints,240
 anvil,exceptions,18
-anvil,hold_slack_ns,-0.011193
+anvil,hold_slack_ns,0.000314
 anvil,max_delays_ns,11.0666
 anvil,period_ns,1.0666
-anvil,power_mw,69.6253
-anvil,setup_slack_ns,-0.012038
+anvil,power_mw,69.7692
+anvil,setup_slack_ns,0.009554
 anvil,synth_cells,35644
 anvil,timed_endpoints,31466
-anvil,wire_length_um,507004
+anvil,wire_length_um,506420
 anvil_tile,bench_busy_end_ns,53767
 anvil_tile,bench_busy_start_ns,50887
 anvil_tile,bench_fires_per_cycle,12.235

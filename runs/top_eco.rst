@@ -555,3 +555,85 @@ its one full route, and a hold stage of its own follows. Three tries on top-r10'
 The pictures ``runs/anvil_route.png`` (top-r10's GDS with the tiles', M2 to M7) and
 ``runs/anvil_tile_route.png`` (tile-r9's GDS, M2 to M6) were drawn by
 ``scripts/flow/gds_picture.py``.
+
+Strip balance to the tiles' mean (clean-8)
+------------------------------------------
+
+top-r10's flat check put the strip's registers at a mean of 655.7 ps against 555.5 to 573.4 ps
+for the tiles' (SS), for a flat skew of 204.8 ps and a neighbour skew of 111.4 ps. Read on its
+final database and sign-off's SS extraction, the strip's balance had gone wrong in three ways:
+
+- Each leaf balance buffer was counted at 18 ps, the tree hook's estimate, while a routed BUFx4
+  in such a chain gave 25.6 to 26.9 ps, so a leaf that took six buffers came about 50 ps late.
+- The leaves that took no buffer came earlier than measured, since their balanced neighbours
+  presented a BUFx4 input in place of a BUFx24 to the net above them. ``clkbuf_leaf_60_clk_regs``
+  (24 AXI registers) was read at 671.0 ps before the balance and ended at 633.3 ps.
+- The two moved collector leaves were timed on placement estimates, judged about 100 ps early,
+  took six buffers each and ended at 775 to 786 ps, the latest registers of the strip.
+
+The ECO now cuts the strip's delay chain so that the strip meets the tiles' mean once balanced,
+balances at the chain buffer's extracted delay with counts rounded down in two rounds, leaves
+out the leaves whose nets are estimated, gives far registers a buffer of their own, adds root
+buffers toward the 595 ps mean and reads the SDC again on that tree (commit 3f98f13). The hold
+stage then trims leaves that stand more than 30 ps from the tiles' mean by threshold voltage.
+Tried on top-r10's final database (sign-off's SS extraction, no change written), the trim swapped
+leaves toward the tiles and moved setup from -5.01 to +8.86 ps and hold from -3.55 to +5.77 ps
+at SS; no leaf came within 30 ps there, since that strip stood 75 to 226 ps late.
+
+A first ECO on top-r10's routed database with these steps (before the late derate was taken off
+the measure) cut four of the eight chain buffers, put in 1,446 leaf balance buffers, 19 buffers
+for far registers and one root buffer (mean 607.8 ps estimated, strip 602.8 ps, tiles 608.4 ps),
+and reached setup +10.05 ps and hold +15.0 ps in its repairs' own estimates. Its detailed route
+was killed by the kernel for memory (22.8 GB) in the router's second pass, while the clean build's
+top route ran beside it. Two routes of the top do not fit in the machine's 48 GB together.
+
+The clean build's ECO (top-r11, commit 3f98f13, 12 threads, 04:47 to 06:05) ran on the same
+routed database, with the late derate taken off the measure::
+
+    [INFO FLW-0941] eco: strip registers 633.9 ps after the balance, tile registers 556.6 ps; 3 of 8 chain buffers of 25.6 ps go
+    [INFO FLW-0989] eco: 1 delay buffers of 38.3 ps ahead of clk_trunk_row1 for a 35.3 ps gap
+    [INFO FLW-0979] eco: 1446 leaf balance buffers
+    [INFO FLW-0940] eco: 19 buffers for far registers
+    [INFO FLW-0939] eco: mean insertion 595.7 ps with 1 root buffers (strip 599.0, tiles 595.3)
+
+The chain's input net (the ``clk`` port's) keeps placement estimates once a chain buffer is gone,
+and they put the tiles' clock pins about 25 ps earlier than the extraction did (206.5 ps against
+232.1 ps in row 0), so the tiles come out later than this balance assumed. The repairs put in
+1,206 repeaters in 939 nets and 958 hold buffers and ended at setup +10.05 ps and hold +15.0 ps
+in their own estimates. The router laid every signal wire anew on the first route's guides for
+unchanged nets and reached 0 violations in its tenth pass (57 min). Extracted, the ECO read
+setup -28.17 ps and hold -16.42 ps on 26 endpoints, and setup -1.31 ps after 38 swaps.
+
+The hold stage then read, in its own reports::
+
+    before                    setup  -1.31 ps   hold -23.11 ps, 61 endpoints
+    clock trim                setup  +3.38 ps   hold -15.32 ps, 34 endpoints   (402 leaves within 30 ps of the tiles' 570.2 ps, 23 left outside)
+    setup swaps (4 cells)     setup +10.01 ps   hold -15.32 ps, 34 endpoints
+    hold swaps (45 cells)     setup +10.01 ps   hold -13.28 ps, 16 endpoints
+
+The last hold misses are scan hops (launch flop straight into ``SI``) whose launch flops and
+buffers have no slower threshold voltage left.
+An OpenSTA session on the final database (``6_final.odb``, with the flow's ``6_final.spef`` read
+for each corner) gave setup +8.49 ps and hold -3.57 ps on 7 endpoints
+(``u_bridge/u_core/access_addr[11]`` SI worst).
+
+A record run on this database (``signoff run signoff/anvil.toml --record``, 06:15, stopped at
+06:51 once its verdict on timing and clocks was known) passed setup, port skew and clock slew,
+whose pending rows it asked to be removed, and every group it reached: placement, design,
+structure, crossings, grid, parasitics, equivalence, electrical, corners, bench, power,
+coverage, exceptions, clocks, constraints, LVS, macros, IR, gatesim, routing and RTL. Hold
+missed::
+
+    fail hold/func/SS: -0.001485 ns (at least 0), u_feeder_1/read_index[7]$_SDFFE_PP0P_/QN to u_feeder_0/count[2]$_SDFFE_PN0P_/SI; 3 of 15424 endpoints miss
+    fail hold/func/FF: -0.003566 ns (at least 0), u_bridge/u_core/armed$_SDFFE_PN0N_/QN to u_bridge/u_core/access_addr[11]$_DFF_P_/SI; 4 of 15424 endpoints miss
+
+In the FF path the capture register's leaf chain (``clkbuf_2_2__f_u_bridge/u_core/capture_clk``
+behind three balance buffers) delivers the clock 47.6 ps after the launch register's, and the
+data takes 46.2 ps through an RVT flop with nothing between it and ``SI``. The hold stage now
+mends such endpoints by their clocks (commit 5e1b560): one threshold-voltage step at a time,
+the capture leaf's chain goes faster or the launch leaf's slower, and a step stands only if no
+pin of a register on that leaf loses hold below 1 ps or setup below 10 ps. Its first version
+aimed at 1 ps and swapped 9 clock cells. The release run on that database passed FF hold and
+failed SS hold on the three endpoints above, at the same -1.5 ps: the stage's own timing had put
+them above 1 ps. Aimed at 5 ps (commit 500bb23), the stage swapped 42 clock cells and put those
+three at +5.8 to +6.2 ps in its own report.

@@ -10,50 +10,52 @@ one-cycle match-and-pick stage and fires them into a six-stage BF16/FP32 and int
 pipeline. The PE pipeline, the pod bypass and the memory ordering follow "The WaveScalar
 Architecture" (Swanson et al.), with credits in place of reject and retry.
 
-![Routed top, run top-r10: M2 to M7 of the eight tiles and the strip below them, drawn from its GDS](runs/anvil_route.png)
+![Routed top, run top-r11: M2 to M7 of the eight tiles and the strip below them, drawn from its GDS](runs/anvil_route.png)
 
-The current build is clean-7 (`runs/clean_build.rst`), from an empty build folder. Its tile,
-tile-r9 (flow inputs of commit cd5bddb), is signed off: SIGNOFF PASS in a whole `signoff run`
-with `--record` (27 checks) and in a whole run with `--release` (28 checks), with setup
-+12.0 ps, hold +4.6 ps and register sinks passing. Its top, top-r10 (flow inputs of
-commit 53e0930), is routed with its GDS and is **not signed off**: its whole record run
-ends SIGNOFF FAIL with 27 checks passed, routing, LVS, parasitics, slew, DRC, IR and the outline
-goal among them. It fails on setup (-12.0 ps at SS on 15 AXI endpoints), hold (-11.2 ps at FF
-on 3 scan endpoints), port skew (61.5 ps against 53.3 on the AXI port registers) and clock
-slew (106.5 ps at TT on 2 collector pins), each listed in `signoff/pending`; the project's flat
-timing and clock-tree checks fail too (below). No release has
-been made.
+The current build is clean-8 (`runs/clean_build.rst`), from an empty build folder in three
+`make` calls (the last two after the top's ECO and hold stage changed; no earlier stage ran
+again). Its tile, tile-r10, has the same netlist as tile-r9 and is signed off: SIGNOFF PASS in
+a whole `signoff run` and in a release run (`--release`), 28 checks each, with setup +12.0 ps and
+hold +4.6 ps. Its top, top-r11 (flow inputs of commit 500bb23), is **signed off**: its whole record run
+(`signoff run signoff/anvil.toml --record`) ends SIGNOFF PASS with 29 checks, setup +9.6 ps at SS
+and hold +0.3 ps at FF. A release run on the same database, made while the record still held
+top-r10's figures, passed every check but the record comparison; it is being run again. The project's flat
+checks still miss in three places: the skew across the hierarchy (117.6 ps against 100), flat
+hold at FF (-2.9 ps on scan hops inside tiles 1 and 2) and the tile's share of the summed drop
+(below). No release has been made and no tag set: the release needs one uninterrupted
+`make -j 4 -k signoff` from an empty build folder at the release commit.
 
 ## Targets
 
-Tile figures are from tile-r9's sign-off runs, routed and extracted, at SS with 5% derates and
-the specification's uncertainty, unless the row says otherwise. Top figures are from top-r10's
-record run (`signoff run signoff/anvil.toml --record`, clean-7), which times the tiles by their
-views and the SRAM models by typical views only, so paths through the SRAMs are estimates. Flat
-figures come from the project's own scripts on both final netlists and SPEF files
-(`make -k checks` on tile-r9 and top-r10). The runs are recorded in `runs/`.
+Tile figures are from tile-r10's sign-off runs (the same layout as tile-r9), routed and
+extracted, at SS with 5% derates and the specification's uncertainty, unless the row says
+otherwise. Top figures are from top-r11's record run (`signoff run signoff/anvil.toml --record`,
+clean-8), which times the tiles by their views and the SRAM models by typical views only, so
+paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
+final netlists and SPEF files (`make -k checks` on tile-r10 and top-r11). The runs are recorded
+in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.0 ps; top -12.0 ps on 15 endpoints from the AXI input `m_axi_awready` (miss); flat -27.2 ps at SS, TNS -7,972.1 ps (miss) | tile-r9; top-r10; flat top-r10 on tile-r9, `scripts/checks/flat_timing.tcl` |
-| Hold at SS and FF | slack >= 0 | tile +4.6 ps (FF); top -11.2 ps at FF and -3.5 ps at SS on 3 scan endpoints (miss); flat -28.8 ps at FF and -9.4 ps at SS (miss) | tile-r9; top-r10; flat top-r10 on tile-r9 |
-| Tile utilization at global placement | 58% with scan flops | 59.0% | tile-r9, `scripts/flow/check_floorplan.tcl` |
-| SLVT share | at most 25% of cells | 20.88% tile, 12.52% top | tile-r9, top-r10, `scripts/checks/vt_share.py` |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.0 ps; top +9.6 ps; flat +8.3 ps at SS | tile-r10; top-r11; flat top-r11 on tile-r10, `scripts/checks/flat_timing.tcl` |
+| Hold at SS and FF | slack >= 0 | tile +4.6 ps (FF); top +0.3 ps (FF), +3.2 ps (SS); flat +3.2 ps at SS, -2.9 ps at FF on 5 scan hops inside tiles 1 and 2 (miss, 13.1 ps in all) | tile-r10; top-r11; flat top-r11 on tile-r10 |
+| Tile utilization at global placement | 58% with scan flops | 59.0% | tile-r10, `scripts/flow/check_floorplan.tcl` |
+| SLVT share | at most 25% of cells | 20.88% tile, 14.82% top | tile-r10, top-r11, `scripts/checks/vt_share.py` |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
-| Stage slack spread | within 160 ps | 99.8 ps in `u_pe1/u_execute` | tile-r9, `scripts/checks/stage_slack.tcl` |
-| Pipeline register sinks | at most 16 after routing | worst 16 over 2,026 registers | tile-r9, `scripts/checks/register_sinks.tcl` |
+| Stage slack spread | within 160 ps | 99.8 ps in `u_pe1/u_execute` | tile-r10, `scripts/checks/stage_slack.tcl` |
+| Pipeline register sinks | at most 16 after routing | worst 16 over 2,026 registers | tile-r10, `scripts/checks/register_sinks.tcl` |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
-| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r9 sign-off bench |
-| Clock skew across the hierarchy | at most 100 ps | 204.8 ps flat at SS (miss: the strip's flops at a mean of 655.7 ps against the tiles' 555.5 to 573.4 ps); neighbours 111.4 ps at SS against 60 (miss); each tile within 47 to 51 ps | top-r10 on tile-r9, `scripts/checks/clock_tree.tcl` |
-| Clock insertion delay | 595 ps within 30 at SS | 573.2 ps flat at SS | top-r10 on tile-r9, `scripts/checks/clock_tree.tcl` |
-| Idle over full-load power | at most 15% | 11.9% | top-r10 on tile-r9, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; summed over both levels 1.48% on VDD and 1.13% on VSS, but the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), top alone at most 1.36% (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r9 sign-off; top-r10 on tile-r9, `scripts/checks/ir_sum.sh` |
-| Sustained workload | at least 10 fires per cycle | 12.235 | tile-r9 sign-off bench |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 100% and 100% (with the listed exclusions) | tile-r9; top-r10 record run |
-| Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 90% (18 of 20); top 100% (30 of 30) and 95% (19 of 20) | tile-r9 release run; top-r10 record run; `scripts/checks/mutant_proof.sh` |
-| Tile size | about 24,000 cells | 48,096 cells synthesized, 53,665 placed without tap and fill cells, 103.68 um side | tile-r9 |
-| Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r10 sign-off |
-| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r10 record run |
+| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r10 sign-off bench |
+| Clock skew across the hierarchy | at most 100 ps | 117.6 ps flat at SS (miss: the strip's flops span 527.2 to 644.8 ps, the tiles' 553.2 to 619.6 ps); neighbours 48.3 ps at SS against 60; each tile within 47 to 51 ps | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
+| Clock insertion delay | 595 ps within 30 at SS | 584.2 ps flat at SS (strip 585.2 ps, tiles 576.9 to 592.8 ps) | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
+| Idle over full-load power | at most 15% | 11.9% | top-r11 on tile-r10, `scripts/checks/idle_power.sh` |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
+| Sustained workload | at least 10 fires per cycle | 12.235 | tile-r10 sign-off bench |
+| Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 100% and 100% (with the listed exclusions) | tile-r10; top-r11 record run |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 90% (18 of 20); top 100% (30 of 30) and 95% (19 of 20) | tile-r10 release run; top-r11 record run; `scripts/checks/mutant_proof.sh` |
+| Tile size | about 24,000 cells | 48,096 cells synthesized, 53,665 placed without tap and fill cells, 103.68 um side | tile-r10 |
+| Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
+| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r11 record run |
 
 ## Layout of the repository
 
@@ -164,17 +166,30 @@ each change with its failing case as the reason.
   wire; top-r10 has none, and routing, LVS and parasitics pass. Far strip leaves are moved and
   timed on placement estimates, and a hold stage swaps threshold voltages on the routed wires.
 
+**Closed in clean-8.**
+
+- The top's ECO balances the strip to the tiles: it cuts the strip's delay chain, balances
+  leaves at the extracted buffer delay and buffers far registers, and the hold stage trims
+  leaves by threshold voltage. Flat across both levels the strip's mean went from 655.7 to
+  585.2 ps against the tiles' 576.9 to 592.8 ps, neighbour skew from 111.4 to 48.3 ps, and flat
+  setup at SS from -27.2 to +8.3 ps.
+- top-r11's sign-off passes setup, port skew and clock slew, which failed on top-r10. Scan hops
+  that data-path swaps cannot reach are mended in the hold stage by their clock leaves' threshold
+  voltages, and hold passes at SS and FF in both modes.
+
 **Open.**
 
-- The top, top-r10, is not signed off (setup, hold, port skew and clock slew, above); each miss
-  is in `signoff/pending` with what was measured and what is to be done.
-- The flat checks fail on top-r10: skew across the hierarchy 204.8 ps and neighbour skew
-  111.4 ps at SS, flat setup -27.2 ps at SS and hold -28.8 ps at FF. The ECO's strip balance
-  delays the early strip leaves toward the latest one and leaves the strip about 90 ps behind
-  the tiles; it is to balance them to the tiles' mean.
+- The release run of top-r11 against its own record, and the hand-off views of clean-8.
+- Skew across the hierarchy is 117.6 ps at SS against 100 (79.3 ps at FF passes). The strip's
+  own flops span 117.6 ps: the hold stage sped up capture leaves, which took the earliest to
+  527.2 ps, and 23 leaves stayed outside the trim's 30 ps window once their buffers had no
+  faster threshold voltage left (the latest at 644.8 ps).
+- Flat hold at FF reads -2.9 ps on five scan hops inside tiles 1 and 2 (`u_switch` input
+  buffers), where the tile alone keeps +4.6 ps; the tile's hold margin does not cover what the
+  top's tree adds at its clock pin.
 - The summed drop check reads the tile's VDD share at 0.55% against 0.5% under the workload's
-  power (sign-off's own tile IR, on its activity, reads 0.416%); the sum over both levels,
-  1.48% on VDD, is within 2%.
+  power (sign-off's own tile IR, on its activity, reads 0.416%). The tile's grid is to change,
+  which needs a rebuild of both levels.
 - Two tile mutants survive sign-off's draw undecided by the project's own proofs (the PE's root
   gate enable held high, and `local_vld[1]` of the switch, which sign-off itself proves
   equivalent only when the machine is not loaded).
@@ -185,9 +200,10 @@ The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/m
 `scripts/checks/stage_slack.tcl`, `scripts/checks/register_sinks.tcl`,
 `scripts/checks/vt_share.py`, `scripts/checks/idle_power.sh`, `scripts/checks/ir_sum.sh`,
 `scripts/checks/four_state.sh` and `scripts/flow/check_floorplan.tcl`. Each was seen to fail on
-the bad inputs that `tests/cases/faults/` makes. On tile-r9 and top-r10 (`make -k checks` after
-clean-7), the floorplan and scan check, scan shift on all four tile chains and all eight top
-chains, register sinks (worst 16), stage slack (99.8 ps), SLVT share, idle power (11.9%), the
-four-state run and both mutant proofs pass; flat timing, the flat clock tree and the summed
-drop (the tile's VDD share 0.55% against 0.5%) fail as listed above. The hand-off views were
-not made on clean-7.
+the bad inputs that `tests/cases/faults/` makes. On tile-r10 and top-r11 (`make -k checks` after
+clean-8), scan shift on all eight top chains (7,862 and 7,863 flops), register sinks (worst
+16), stage slack (99.8 ps), SLVT share (20.88% and 14.82%), idle power (11.9%), the four-state
+run, both mutant proofs, flat timing at SS in both modes and neighbour skew pass; the skew
+across the hierarchy (117.6 ps), flat hold at FF (-2.9 ps) and the summed drop (the tile's VDD
+share 0.55%) fail as listed above. The hand-off views of clean-8 were still being made when this
+was written.
