@@ -10,8 +10,9 @@ and registers is specified in the interface specification ("Anvil-CGRA interface
 cover what the chip has to provide around the macro.
 
 The views are made by ``make handoff`` from the last complete build. At this revision that is
-top-r11 on tile-r10 (build clean-8, run handoff-2), and every figure below names the run that
-gave it.
+top-r11 on tile-r10 (build clean-8), and every figure below names the run that gave it. The
+port-budget and power tables are still those of run handoff-1 on top-r6 and tile-r6, since the
+hand-off run of clean-8 had not finished when these notes were written.
 
 
 Outline and pins
