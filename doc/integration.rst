@@ -10,9 +10,8 @@ and registers is specified in the interface specification ("Anvil-CGRA interface
 cover what the chip has to provide around the macro.
 
 The views are made by ``make handoff`` from the last complete build. At this revision that is
-top-r11 on tile-r10 (build clean-8), and every figure below names the run that gave it. The
-port-budget and power tables are still those of run handoff-1 on top-r6 and tile-r6, since the
-hand-off run of clean-8 had not finished when these notes were written.
+top-r11 on tile-r10 (build clean-8, run handoff-2), and every figure below names the run that
+gave it.
 
 
 Outline and pins
@@ -184,8 +183,8 @@ inputs of flops read it. Inside the macro, ``rst_n`` must reach its synchronizer
 ``clk`` period and ``reg_rst_n`` within one ``reg_clk`` period.
 
 The hand-off run reports the slack left inside the macro against each budget. We give the flat
-figures, across both levels on their final netlists and SPEF (run handoff-1 on top-r6 and
-tile-r6), because the top's own timing sees the tiles only through their views.
+figures, across both levels on their final netlists and SPEF (run handoff-2 on top-r11 and
+tile-r10), because the top's own timing sees the tiles only through their views.
 
 .. list-table::
    :header-rows: 1
@@ -194,21 +193,20 @@ tile-r6), because the top's own timing sees the tiles only through their views.
      - Setup, ``func`` at SS (ps)
      - Hold, ``func`` at FF (ps)
    * - AXI inputs
-     - -0.5
-     - +28.8
+     - +8.3
+     - +1.4
    * - AXI outputs
-     - +255.8
-     - +43.6
+     - +176.9
+     - +41.4
    * - Register-port inputs
-     - +4700.5
-     - +47.1
+     - +4697.2
+     - +16.7
    * - Register-port outputs
-     - +4729.3
-     - +50.3
+     - +4716.2
+     - +49.5
 
-The AXI input miss is on ``m_axi_rresp[0]`` into ``u_axi``, whose path carries hold buffers
-from the flow's repair. Until it is closed, the AXI inputs meet setup at SS only if the chip
-takes at most 429.5 ps of the cycle.
+Every interface meets its budget flat. The AXI inputs keep only 8.3 ps of setup at SS and
+1.4 ps of hold at FF, so the chip's side of those paths has no room beyond the budget.
 
 
 Register port
@@ -348,17 +346,17 @@ from their typical-only views, so it is an estimate.
      - Full load (mW)
      - Idle (mW)
    * - Eight tiles, standard cells
-     - 198.1
-     - 19.8
+     - 204.5
+     - 18.8
    * - Strip, standard cells
-     - 9.7
-     - 6.4
+     - 10.5
+     - 6.8
    * - SRAMs (estimate)
      - 21.0
      - 20.9
 
-Idle standard-cell power is 12.61% of full load, against the limit of 15% (run handoff-1 on
-top-r6 and tile-r6).
+Idle standard-cell power is 11.9% of full load, against the limit of 15% (run handoff-2 on
+top-r11 and tile-r10).
 
 
 Known limits

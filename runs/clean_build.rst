@@ -321,5 +321,11 @@ and make ran none of them again.
       FAIL ir_sum: VDD drops 0.55% inside the tile, limit 0.5%
 
   Scan shift (eight top chains of 7,862 and 7,863 flops), register sinks, stage slack, SLVT
-  share (20.88% and 14.82%), idle power (11.9%), four-state and the mutant proofs pass. The
-  hand-off views were still being made when this record was written.
+  share (20.88% and 14.82%), idle power (11.9%), four-state and the mutant proofs pass.
+- Run handoff-2 (``make -j 2 -k checks handoff``, from 07:22 beside the two sign-off runs, done
+  by 09:05) made every view and report. Its timing summary::
+
+      TIMING flat func slow setup_wns_ps=8.3 setup_tns_ps=0.0 hold_wns_ps=3.2 hold_tns_ps=0.0
+      TIMING flat func fast setup_wns_ps=302.3 setup_tns_ps=0.0 hold_wns_ps=-2.9 hold_tns_ps=-13.1
+      TIMING anvil_tile func fast setup_wns_ps=81.0 setup_tns_ps=0.0 hold_wns_ps=4.6 hold_tns_ps=0.0
+      TIMING anvil func fast setup_wns_ps=302.2 setup_tns_ps=0.0 hold_wns_ps=0.3 hold_tns_ps=0.0

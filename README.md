@@ -128,7 +128,7 @@ only, do not depend on the SRAM views. The SRAM cells in the top's GDS are empty
 kit's fakeram macros have no layout. What the chip must provide around the macro is in
 "Anvil-CGRA integration notes".
 
-Run handoff-1 (`runs/handoff.rst`) made every view and report on top-r6 and tile-r6 in 45 min
+Run handoff-2 (`make -j 2 -k checks handoff` on clean-8, beside the top's sign-off runs) made every view and report on top-r11 and tile-r10. Its flat timing reads setup +8.3 ps in `func` at SS and hold -2.9 ps at FF (five scan hops inside tiles 1 and 2), the tile's own +12.0 ps and +4.6 ps, the top's +9.6 ps and +0.3 ps, and idle power is 11.9% of full load. Run handoff-1 (`runs/handoff.rst`) made every view and report on top-r6 and tile-r6 in 45 min
 22 s without running a flow stage again. Its flat timing reads setup -8.8 ps in `func` at SS and
 hold +4.8 ps at FF, the tile's own +12.6 ps and +6.7 ps, and idle power is 12.61% of full load.
 
@@ -179,7 +179,7 @@ each change with its failing case as the reason.
 
 **Open.**
 
-- The release run of top-r11 against its own record, and the hand-off views of clean-8.
+- The release run of top-r11 against its own record.
 - Skew across the hierarchy is 117.6 ps at SS against 100 (79.3 ps at FF passes). The strip's
   own flops span 117.6 ps: the hold stage sped up capture leaves, which took the earliest to
   527.2 ps, and 23 leaves stayed outside the trim's 30 ps window once their buffers had no
@@ -205,5 +205,4 @@ clean-8), scan shift on all eight top chains (7,862 and 7,863 flops), register s
 16), stage slack (99.8 ps), SLVT share (20.88% and 14.82%), idle power (11.9%), the four-state
 run, both mutant proofs, flat timing at SS in both modes and neighbour skew pass; the skew
 across the hierarchy (117.6 ps), flat hold at FF (-2.9 ps) and the summed drop (the tile's VDD
-share 0.55%) fail as listed above. The hand-off views of clean-8 were still being made when this
-was written.
+share 0.55%) fail as listed above. The hand-off views of clean-8 were made (run handoff-2).
