@@ -306,8 +306,8 @@ and make ran none of them again.
   +0.3 ps at FF, port skew 35.8 ps, clock slew 53.3 ps, IR 0.555% (estimate), DRC with no
   violation, coverage 100% and 100%, mutants 100% and 95% (19 of 20). A release run
   (``--release``) beside it passed every check but the record comparison, since
-  ``runs/signoff.csv`` still held top-r10's setup figure; it was started again on the new
-  record. Records of the two earlier hold stages: the first database's record run read hold
+  ``runs/signoff.csv`` still held top-r10's setup figure. Run again on the new record (08:37 to
+  09:37), the release run ended **SIGNOFF PASS, 30 checks**. Records of the two earlier hold stages: the first database's record run read hold
   -3.6 ps at FF on four scan hops, and a release run on the second read -1.5 ps at SS on three.
 - ``make -k checks`` on tile-r10 and top-r11::
 

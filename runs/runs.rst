@@ -461,7 +461,7 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - clean_build.rst
    * - top-r11
      - 500bb23 (clean-8), on tile-r10
-     - routed, GDS, whole sign-off with --record (SIGNOFF PASS, 29 checks)
+     - routed, GDS, whole sign-off with --record (SIGNOFF PASS, 29 checks) and release run (SIGNOFF PASS, 30 checks)
      - +9.6 (sign-off)
      - 0
      - +0.3 (sign-off, FF)

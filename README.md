@@ -18,8 +18,8 @@ again). Its tile, tile-r10, has the same netlist as tile-r9 and is signed off: S
 a whole `signoff run` and in a release run (`--release`), 28 checks each, with setup +12.0 ps and
 hold +4.6 ps. Its top, top-r11 (flow inputs of commit 500bb23), is **signed off**: its whole record run
 (`signoff run signoff/anvil.toml --record`) ends SIGNOFF PASS with 29 checks, setup +9.6 ps at SS
-and hold +0.3 ps at FF. A release run on the same database, made while the record still held
-top-r10's figures, passed every check but the record comparison; it is being run again. The project's flat
+and hold +0.3 ps at FF. The release run on the same database (`signoff run --release`) ends SIGNOFF PASS
+with 30 checks. The project's flat
 checks still miss in three places: the skew across the hierarchy (117.6 ps against 100), flat
 hold at FF (-2.9 ps on scan hops inside tiles 1 and 2) and the tile's share of the summed drop
 (below). No release has been made and no tag set: the release needs one uninterrupted
@@ -179,7 +179,6 @@ each change with its failing case as the reason.
 
 **Open.**
 
-- The release run of top-r11 against its own record.
 - Skew across the hierarchy is 117.6 ps at SS against 100 (79.3 ps at FF passes). The strip's
   own flops span 117.6 ps: the hold stage sped up capture leaves, which took the earliest to
   527.2 ps, and 23 leaves stayed outside the trim's 30 ps window once their buffers had no
