@@ -126,10 +126,12 @@ We expect this power-up sequence:
 
 1. Start both clocks with ``rst_n`` and ``reg_rst_n`` low, and hold the controller's AXI port
    in reset with ``rst_n``.
-2. Release ``reg_rst_n``. ``reg_ack`` stays low during its reset and for one ``reg_clk`` cycle
-   after.
-3. Release ``rst_n`` and the controller's ARESETn together. The core leaves reset 34 ``clk``
-   cycles later (two for the synchronizer and 32 more that stretch the reset).
+2. Release ``reg_rst_n``. ``reg_ack`` is held low during its reset and until the synchronized
+   reset has released, at the second rising ``reg_clk`` edge at which ``reg_rst_n`` is high.
+3. Release ``rst_n`` and the controller's ARESETn together. Counted from the first rising
+   ``clk`` edge at which ``rst_n`` is high, the core leaves reset at edge 34 (two edges for the
+   synchronizer and 32 that stretch the reset), and ``m_axi_bready`` and ``m_axi_rready`` rise
+   at edge 35.
 4. Start register accesses. An access started while the core is still in reset is acknowledged
    once the core is out of reset.
 
@@ -224,8 +226,8 @@ The register port is a four-phase request and acknowledge handshake on ``reg_clk
 
 An access takes a few ``reg_clk`` cycles, because the request crosses into the core domain and
 the acknowledge crosses back, each through a two-flop synchronizer. During a core reset an
-access in progress ends with ``reg_ack`` and ``reg_rdata`` = 0, and a new one waits for the core
-to leave reset.
+access in progress ends with ``reg_ack``, and ``reg_rdata`` is 0, or the data read if the core
+had finished the read before its reset. A new access waits for the core to leave reset.
 
 
 AXI4 master
@@ -257,8 +259,8 @@ a single beat of four bytes, so these fields are fixed:
 The macro has no ports for lock, cache, protection, QoS, region or user signals, and the
 controller must tie them to their defaults. The master sends a write's AW and W in the same
 cycle and is always ready for B and R, except in reset. A response with an ID other than 0 or 1
-is dropped. Programs must give the two memory units disjoint address ranges, because the macro
-keeps no order between them.
+is dropped and sets no error. Programs must give the two memory units disjoint address ranges,
+because the macro keeps no order between them.
 
 
 Scan
@@ -267,27 +269,31 @@ Scan
 There are eight chains, on ``scan_in[k]`` and ``scan_out[k]``. Chain ``k`` runs through the four
 chains of tile ``k`` and then through a share of the strip's flops. Chain 0 ends with the 96
 ``reg_clk`` flops behind the lockup latch ``scan_lockup`` (a ``DLLx1`` on ``clk``, open while
-``clk`` is low). The scan flops have only an inverted output, so some chains invert, and a
-pattern must be shifted in with each chain's own polarity. ``scan_out[0]`` therefore changes after the ``reg_clk`` edge and the other
-scan outputs after the ``clk`` edge.
+``clk`` is low), so ``scan_out[0]`` changes after the ``reg_clk`` edge and the other scan outputs
+after the ``clk`` edge. The scan flops have only an inverted output, so some chains invert, and
+a pattern must be shifted in with each chain's own polarity.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chains (top-r6)
      - Length (flops)
-     - Inverting
+     - Inverting (top-r6)
    * - 0, 1, 2, 4, 5, 6
-     - 7,578
+     - 7,862
      - no
    * - 3, 7
-     - 7,579
+     - 7,863
      - yes
 
-The lengths and polarities are from the scan check on top-r6 on tile-r6
-(``scripts/checks/scan_shift.sh``), which shifted a pattern through every chain and saw it out
-after exactly its length. Chains were restitched since, and the check on top-r10 on tile-r9 saw
-7,862 and 7,863 flops (table to be brought up to date from the hand-off build). The 60,626 flops of the macro are all on chains.
+The lengths are from the scan check (``scripts/checks/scan_shift.sh`` in ``make -k checks``) on
+top-r11 on tile-r10 in run clean-8, which shifted a pattern through every chain and saw it out
+after exactly its length. The check saw the same lengths on top-r10 on tile-r9. These runs
+record the two lengths only, so which chains have which length, and the polarity column, are
+from the same check on top-r6 on tile-r6, when the chains held 7,578 and 7,579 flops. The
+check's log (``build/checks/scan_top.log``) lists each chain's length and polarity on the netlist
+it was run on. The check fails on any flop left off the chains, so every flop
+of the macro is on one.
 
 In functional mode ``scan_en`` and ``test_mode`` must be held low. To shift:
 
@@ -318,17 +324,24 @@ The drop of the package and the bumps is left to the chip's budget.
    * - Drop
      - Figure
      - Run
-   * - Tile alone, sign-off
-     - 0.30%
-     - tile-r6
+   * - Tile alone, sign-off, on its own activity
+     - 0.416% on VDD
+     - tile-r10 sign-off
    * - Top alone, sign-off, fed at its M9 pins
-     - 0.56%
-     - top-r6
+     - 0.555% on VDD (estimate)
+     - top-r11 record run
+   * - Inside the tile, under the workload's power, against its 0.5% share
+     - 0.55% on VDD, which misses, and 0.44% on VSS (estimate)
+     - top-r11 on tile-r10, ``scripts/checks/ir_sum.sh`` in ``make -k checks`` (clean-8)
+   * - Added by the top at the tiles, fed at the bumps
+     - 0.92% on VDD (estimate)
+     - the same
    * - Summed over both levels at the tiles, fed at the bumps
-     - 1.358% on VDD, 1.183% on VSS
-     - top-r6 on tile-r6, ``scripts/checks/ir_sum.sh``
+     - 1.48% on VDD, within 2% (estimate)
+     - the same
 
-The summed figures are estimates, because the SRAMs are taken at the specification's 3.5 mW a
+The top's sign-off figure is an estimate because the SRAMs have typical views only. The figures
+of ``ir_sum`` are estimates, because the SRAMs are taken at the specification's 3.5 mW a
 bank and 2.5 mW a reorder buffer rather than from their views.
 
 
@@ -375,8 +388,8 @@ Known limits
      - -2.9 ps on five endpoints, 13.1 ps in all
      - top-r11 on tile-r10, ``scripts/checks/flat_timing.tcl``
    * - The tile's drop under the workload's power, against its 0.5% share
-     - 0.55% on VDD (sum over both levels 1.48%)
-     - top-r10 on tile-r9, ``scripts/checks/ir_sum.sh``
+     - 0.55% on VDD (sum over both levels 1.48%, estimate)
+     - top-r11 on tile-r10, ``scripts/checks/ir_sum.sh``
    * - Outline, against the plan's estimate of about 370 x 225 um (within the 128,100 um2 goal)
      - 454.896 x 280.8 um
      - top-r11

@@ -4,7 +4,8 @@ Anvil-CGRA interface
 This note gives what is seen at the ports and registers of the top level ``anvil`` and of the
 tile partition ``anvil_tile``. Every register is 32 bits wide and is addressed by word.
 Unused register bits read as zero, writes to unmapped addresses are ignored, and reads of
-unmapped addresses return zero.
+unmapped addresses return zero. Every register resets to zero, so every slot starts as a NOP.
+The one exception is STATUS[2] of run control, which reads 1 while no feeder is enabled.
 
 Clocks and resets
 -----------------
@@ -31,25 +32,30 @@ Clocks and resets
 
 Each reset is synchronized in its own domain by two flops and is synchronous inside. The
 core domain is held in reset for 32 ``clk`` cycles after the synchronized ``rst_n`` rises.
-Every clock gate of a domain is open while that domain's reset is active, so every flop sees
-clock edges during reset.
+Counted from the first rising ``clk`` edge at which ``rst_n`` is high, the core leaves reset at
+edge 34, and ``m_axi_bready`` and ``m_axi_rready`` rise at edge 35. Every clock gate of a
+domain is open while that domain's reset is active, so every flop sees clock edges during
+reset.
 
 Reset of the core domain alone (``rst_n`` low, ``reg_rst_n`` high):
 
 - All core registers, including configuration, take their reset values. Scratchpad
   contents are kept.
-- ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid`` are low, and ``m_axi_bready``
-  and ``m_axi_rready`` are low, from the second ``clk`` edge after ``rst_n`` falls until
-  reset ends. The memory controller's port must be reset by ``rst_n`` as well, because
-  transactions that were outstanding are forgotten.
-- A register access that is in progress ends with ``reg_ack`` and ``reg_rdata`` = 0. A write
-  may or may not have taken effect, and it is never carried out twice.
+- ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and
+  ``m_axi_rready`` are low from the second ``clk`` edge after ``rst_n`` falls until the core
+  has left reset, and the two ready signals one edge longer. The memory controller's port
+  must be reset by ``rst_n`` as well, because transactions that were outstanding are
+  forgotten.
+- A register access that is in progress ends with ``reg_ack``. ``reg_rdata`` is 0, or the data
+  read if the core had finished the read before its reset. A write may or may not have taken
+  effect, and it is never carried out twice.
 - A new register access is not acknowledged until the core has left reset. It is then
   carried out normally.
 
 Reset of the register domain alone (``reg_rst_n`` low, ``rst_n`` high):
 
-- ``reg_ack`` is low while ``reg_rst_n`` is low and in the first ``reg_clk`` cycle after.
+- ``reg_ack`` is held low while ``reg_rst_n`` is low and until the synchronized reset has
+  released, at the second rising ``reg_clk`` edge at which ``reg_rst_n`` is high.
 - An access that was in progress may or may not take effect, and never takes effect twice.
   Its acknowledge is lost.
 - The core keeps running. The first access after the reset is served once the core side
@@ -86,8 +92,9 @@ Register port
 All register-port signals are sampled and driven on the rising edge of ``reg_clk``. The host
 raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them
 until ``reg_ack`` is high. It then lowers ``reg_req``, and the bridge lowers ``reg_ack``.
-A new request may start once ``reg_ack`` is low. An access takes a few ``reg_clk`` cycles,
-because it crosses to the core domain and back through synchronizers.
+A new request may start once ``reg_ack`` is low. ``reg_clk`` may stop while no access is in
+progress. An access takes a few ``reg_clk`` cycles, because it crosses to the core domain and
+back through synchronizers.
 
 Address map
 ~~~~~~~~~~~
@@ -156,14 +163,23 @@ Run control
        token reached an endpoint that is not enabled, or left the array without ``ext``.
        Cleared when a run starts.
 
-STATUS[1] covers the tiles, the edge ports and the memory units. The tiles and feeders see
-RETIRED, W and the counting enable one cycle after the window and run control change them.
+STATUS[1] covers the tiles, the edge ports and the memory units. A memory unit is busy while
+it holds a request or has a transfer outstanding. The tiles and feeders see RETIRED, W and
+the counting enable one cycle after the window and run control change them.
 
 Starting a run clears the iteration window (RETIRED = 0), the feeders' and collectors'
 counts, the collectors' held halves and the memory units' pointers. Configuration registers
-keep their values. Stopping a run stops the feeders at the next word. Each collector then
-writes every held half, with zero in the other half, and counting stops. Tokens already in
-the array go on to their destinations.
+keep their values. WINDOW may be raised during a run. It is lowered, and feeders, collectors
+and memory units are configured, only while no run is active.
+
+Stopping a run stops the feeders at the next word. Each collector then writes every held
+half, with zero in the other half. Tokens already in the array go on to their destinations.
+FIRES and STALLS stop counting. RETIRED, WRITTEN, LOADS and STORES go on while the array
+drains.
+
+A start clears no token in the array. Tokens of a stopped run, and the load data that its
+memory units send into the array after the stop, take part in the next run, so a clean start
+waits for STATUS[1] = 0.
 
 Iteration window
 ~~~~~~~~~~~~~~~~
@@ -262,9 +278,10 @@ and writes bank ``c``. Base address ``0x1180 + 16c``:
 
 A result token's info[0] selects the half. Its tag gives its iteration ``i``: the one
 admitted iteration whose tag it is. The word goes to address (BASE + ``i``) modulo 256 once
-every expected half has arrived. A half that is not expected is written as zero. A second
-token for a half that is held, or a token for a half that is not expected, is dropped. WRITTEN
-counts the words written when a run stops too.
+every expected half has arrived. A half that is not expected is written as zero. A program
+sends at most one token for each expected half of an iteration, and a token for a half that
+is not expected is dropped. A token that reaches a collector after the stop's flush is placed
+as during the run, and a half still held at the next start is dropped.
 
 Memory units
 ~~~~~~~~~~~~
@@ -313,7 +330,9 @@ iteration ``i`` before ``i`` + 1. An operation starts when its entry is complete
 
 A load finishes when its data has entered the array as a token with the load's tag and
 dst = LOAD_DEST of its sequence number. Load data tokens leave in program order. A store
-finishes with its write response. A unit keeps at most eight loads in flight. An iteration
+finishes with its write response. An operation whose response is not OKAY, or whose read
+beat lacks RLAST, still finishes with the data given. A unit keeps at most eight loads in
+flight, counting loads of an earlier run whose responses will be discarded. An iteration
 counts as finished for the window only when every operation of it has finished, in order.
 
 Load data enters the array at the south input of the row-0 tile in the column of its
@@ -366,8 +385,8 @@ address[3:2] with WSTRB = ``4'hf`` << (4 x address[3:2]). Load data is taken fro
 address[3:2]. Unit ``u`` uses ID ``u``. The master sends a write's AW and W in the same
 cycle and holds each until it is accepted. Both units share the channels with round-robin
 arbitration. The master is always ready for B and R, except in reset. A response with an
-ID other than 0 or 1 is dropped. Lock, cache,
-protection and QoS are not driven; the controller ties them to their defaults.
+ID other than 0 or 1 is dropped and sets no error. Lock, cache, protection and QoS are not
+driven, and the controller ties them to their defaults.
 
 Test ports
 ----------
@@ -499,7 +518,7 @@ word[1:0]}.
    * - ``0x105``
      - CONTROL
      - W
-     - Writing 1 to [0] clears the counters and the flags of STATUS
+     - Writing 1 to [0] clears the counters and the flags of STATUS. Reads return zero.
 
 Configuration written while tokens are in flight applies to firings picked after the write.
 Which firing of a slot is the first under new contents is not specified. A firing picked
@@ -556,9 +575,10 @@ Operations
      - A
      - A, with tag + 1 (mod 16)
 
-With use_imm set, B is IMM and the slot has one input. Each enabled destination gets a
-token with the result. The result's tag is the operands' tag, except for TAGINC. Every
-operation spends exactly six cycles in the execute pipeline, so results never collide.
+With use_imm set, B is IMM and the slot has one input. Opcodes 17 to 31 are reserved. No
+token goes to operand B of a one-input slot. Each enabled destination gets a token with the
+result. The result's tag is the operands' tag, except for TAGINC. Every operation spends
+exactly six cycles in the execute pipeline, so results never collide.
 
 Floating point follows IEEE 754 binary32 with round to nearest even, except that subnormal
 inputs are read as zero of their sign and a result whose magnitude, rounded to 24 bits with
