@@ -272,7 +272,7 @@ check-clock-tree: $(STAMPS)/tile-final $(STAMPS)/top-final | $(CHECKS) $(AFTER_S
 	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(CHECKS)/clock_tree/$$corner \
 	    sta -no_splash -threads 4 -exit scripts/checks/clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree_$$corner.log; \
 	done
-	! grep -L "^CLOCK func .* PASS$$" $(CHECKS)/clock_tree_slow.log $(CHECKS)/clock_tree_fast.log | grep .
+	! grep -L "^CLOCK func [a-z]* PASS$$" $(CHECKS)/clock_tree_slow.log $(CHECKS)/clock_tree_fast.log | grep .
 
 check-vt-share: $(CHECKS)/netlists | $(CHECKS)
 	python3 scripts/checks/vt_share.py $</anvil_tile.v anvil_tile 2>&1 | tee $(CHECKS)/vt_share_tile.log

@@ -24,17 +24,21 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Links to the neighbours, one channel cycle
-set_output_delay {*}$core -max 766.6 $link_outputs
+# A sender's latest output and its receiver's closing time are 80 ps apart,
+# which covers 60 ps of neighbour skew and 10 ps of channel wire. Receivers
+# close hold 45 ps ahead of their clock, so with the sender's 20 ps of hold a
+# receiver may be clocked up to 65 ps after its neighbour.
+set_output_delay {*}$core -max 786.6 $link_outputs
 set_output_delay {*}$core -min -20 $link_outputs
 set_input_delay {*}$core -max 360 $link_tokens
-set_input_delay {*}$core -min -30 $link_tokens
+set_input_delay {*}$core -min -45 $link_tokens
 
 # A credit leaves its flop straight for the pin and feeds the grant at the
 # far end, so it gets a tighter share at the sender and more at the receiver.
-set_output_delay {*}$core -max 866.6 $link_credit_outputs
+set_output_delay {*}$core -max 916.6 $link_credit_outputs
 set_output_delay {*}$core -min -20 $link_credit_outputs
-set_input_delay {*}$core -max 220 $link_credits
-set_input_delay {*}$core -min -30 $link_credits
+set_input_delay {*}$core -max 230 $link_credits
+set_input_delay {*}$core -min -45 $link_credits
 
 # Configuration, counters and iteration window from the top
 # These come over up to 250 um of the top's repeated wire. The tile's timing

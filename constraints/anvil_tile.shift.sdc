@@ -17,7 +17,8 @@ set core [at_mean_arrival clk]
 # Every port gets half the shift period. The hold budgets stay as in
 # functional mode because the neighbour clock skew is the same.
 set_input_delay {*}$core -max 5000 [concat $link_tokens $link_credits $top_inputs $window_inputs $test_inputs]
-set_input_delay {*}$core -min -30 [concat $link_tokens $link_credits $top_inputs $window_inputs $test_inputs]
+set_input_delay {*}$core -min -45 [concat $link_tokens $link_credits]
+set_input_delay {*}$core -min -30 [concat $top_inputs $window_inputs $test_inputs]
 set_output_delay {*}$core -max 5000 [concat $link_outputs $link_credit_outputs $top_outputs $test_outputs]
 set_output_delay {*}$core -min -20 [concat $link_outputs $link_credit_outputs $top_outputs $test_outputs]
 

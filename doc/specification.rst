@@ -343,12 +343,16 @@ synchronizer to the core side. The core side decodes the address, performs the a
 an acknowledge level with the read data held stable, so the data crosses qualified by the
 synchronized level. The core's reset state is synchronized into the ``reg_clk`` domain as well.
 
-- A core reset alone ends an access in progress with ``reg_ack`` and ``reg_rdata`` = 0. No new
-  access is acknowledged until the core has left reset.
+- A core reset alone ends an access in progress with ``reg_ack``. ``reg_rdata`` is 0, or the
+  data read if the core had finished the read before its reset, because an acknowledge already
+  crossing reaches the ``reg_clk`` side before the reset state does. No new access is
+  acknowledged until the core has left reset.
 - After its own reset the core side ignores a request level until it has seen it low, so a stale
   request is never carried out twice.
 - A register-domain reset alone clears the ``reg_clk`` side. An access already in the core
-  completes, and its acknowledge is lost.
+  completes, and its acknowledge is lost. ``reg_ack`` is gated by the ``reg_rst_n`` pin and by
+  the synchronized reset, so it falls with the pin and stays low until the synchronized reset
+  has released, even if an acknowledge crossed while the pin was low.
 
 
 Clocking
@@ -409,9 +413,8 @@ to SLVT or RVT, which changes no wire. The targets are measured flat across both
 - insertion delay 595 ps mean at SS, within 30 ps, to match the memory controller
 - skew at most 100 ps at every corner
 
-The links set a tighter local limit. Hold across a channel is clean at FF for up to about 60 ps of
-skew between neighbouring tiles, so neighbour skew must stay well below the 100 ps ceiling, or
-the link inputs get delay cells.
+The links set a tighter local limit: skew between neighbouring tiles must stay within 60 ps at
+every corner, which the link budgets cover (Port and link budgets).
 
 Clock gates are ICG cells behind the wrapper, with the test enable tied to ``test_mode``. There is
 a root gate per PE (opened by any token, table entry, operation in flight, queued result, or an
@@ -584,8 +587,8 @@ neighbours. The channels carry the links, the clock trunk and the configuration 
 offset stays on the grid that the tile's pins use, 2.16 um in y (rows and M4 tracks) and 0.432 um
 in x (sites and M5 tracks), so each link output meets its neighbour's input on one track. The
 widest channels on that grid are four rows (8.64 um) in y and 23 sites (9.936 um) in x. Each
-channel is one link cycle, and 10 um of wire costs a few picoseconds against the channel's 60 ps
-budget (Port and link budgets).
+channel is one link cycle, and 10 um of wire costs a few picoseconds against the 10 ps that the
+link budgets allow for it (Port and link budgets).
 
 The six SRAMs stand upright along the south edge with their pins facing west, because a rotated
 bank had no pin access (its pins lie inside its own M4 obstruction). Banks 0 to 3 stand under tile
@@ -649,6 +652,52 @@ flop through little logic. Between tiles, a token or credit gets one cycle to cr
 Link outputs are driven from flops and token inputs go straight into the input buffer. The only
 combinational path through a tile port is the credit input, which feeds the grant (about 410 ps
 at SS for credit flop, channel and grant).
+
+Each tile counts its link budgets from its own mean clock
+arrival, so a token or credit that crosses a channel sees the skew between the two tiles as well
+as the wire. Setup is at risk when the sender is clocked later than the receiver, and hold when
+the receiver is the later one. The channels are at most 10 um across and the link pins face each
+other, so we allow 10 ps for the wire. The wire only delays the data, so hold takes no credit for
+it.
+
+The budgets are given below in ps from each tile's own mean arrival. For setup, the sender's
+figure is the latest time at which its output is stable, and the receiver's the latest arrival
+that it is closed for. For hold, they are the earliest time at which the output may change and
+the earliest change that the receiver is closed for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sender (ps)
+     - Receiver (ps)
+     - Skew and wire (ps)
+     - Skew covered (ps)
+   * - Token setup
+     - 280
+     - 360
+     - 80
+     - 70
+   * - Credit setup
+     - 150
+     - 230
+     - 80
+     - 70
+   * - Hold, tokens and credits
+     - 20
+     - -45
+     - 65
+     - 65
+
+The credit has the smallest sender share because it feeds the grant at the far end. In the
+tile's SDC the link outputs have output delays of 786.6 ps (credits 916.6 ps) and -20 ps, and the
+link inputs have input delays of 360 ps (credits 230 ps) and -45 ps. The hold figures are the
+same in ``shift``, where setup gets half the shift period.
+
+Neighbour skew must stay within 60 ps at every corner, which leaves 10 ps of margin for setup and
+5 ps for hold. The table leaves out the uncertainty that each tile subtracts at its own pins
+(32 ps for setup, 10 ps for hold). A path across a channel needs it only once, so the sender's
+share is further margin.
 
 Configuration, counter enable, reset and the iteration window (``iter_oldest``, ``iter_window``)
 reach the tiles from the strip's flops over up to 250 um of repeated wire. Each tile closes its

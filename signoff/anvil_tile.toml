@@ -30,28 +30,29 @@ name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
-# One cycle per channel. A sender keeps 300 ps for flop, port buffer and wire (credits 200 ps),
-# the channel takes 60 ps (credits 20 ps), and a receiver's hold margin is the 60 ps of
-# neighbour skew that the clock plan allows.
+# One cycle per channel. A token leaves by 280 ps and a credit by 150 ps, and each is closed
+# for arrival 80 ps later, which covers 60 ps of neighbour skew and 10 ps of channel wire.
+# Receivers close hold 45 ps early in both modes, which with the sender's 20 ps covers 65 ps
+# (Anvil-CGRA specification, section Clocking).
 [[timing.port]]
 name = ["*_out_vld", "*_out_ext", "*_out_tok*"]
 modes = ["func"]
-output_ns = [-0.02, 0.7666]
+output_ns = [-0.02, 0.7866]
 
 [[timing.port]]
 name = ["*_in_vld", "*_in_ext", "*_in_tok*"]
 modes = ["func"]
-input_ns = [-0.03, 0.36]
+input_ns = [-0.045, 0.36]
 
 [[timing.port]]
 name = ["*_out_crd"]
 modes = ["func"]
-output_ns = [-0.02, 0.8666]
+output_ns = [-0.02, 0.9166]
 
 [[timing.port]]
 name = ["*_in_crd"]
 modes = ["func"]
-input_ns = [-0.03, 0.22]
+input_ns = [-0.045, 0.23]
 
 # Broadcast from the top's flops over up to 250 um of repeated wire, with margin
 # for what the tile's timing view leaves out (Anvil-CGRA specification, section Port and link budgets)
@@ -79,6 +80,11 @@ input_ns = [-0.03, 0.5]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [-0.02, 0.5]
+
+[[timing.port]]
+name = ["*_in_vld", "*_in_ext", "*_in_tok*", "*_in_crd"]
+modes = ["shift"]
+input_ns = [-0.045, 5.0]
 
 [[timing.port]]
 name = ["*"]

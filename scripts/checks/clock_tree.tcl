@@ -38,6 +38,9 @@ proc spread {values} {
 set insertion_target 595.0
 set insertion_margin 30.0
 set skew_limit 100.0
+
+# The tile's link budgets cover 70 ps of neighbour skew for setup, after 10 ps
+# of channel wire, and 65 ps for hold.
 set neighbour_limit 60.0
 
 set script_dir [file normalize [file dirname [info script]]]
