@@ -207,6 +207,14 @@ module anvil_edge_port
 
   // CHECKS
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(from_tile_vld && (fill == 2'(LINK_DEPTH)) && !pop));
+  logic arrived;
+
+  always_ff @(posedge clk) begin
+    arrived <= from_tile_vld && fill == 2'd0;
+  end
+
+  credit_return: assert property (@(posedge clk) disable iff (!rst_n)
+    arrived && pop |=> from_tile_crd);
   credit_bound: assert property (@(posedge clk) disable iff (!rst_n) !(to_tile_crd && (credits == 2'd3)));
 
 endmodule

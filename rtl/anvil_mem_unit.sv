@@ -212,6 +212,8 @@ module anvil_mem_unit #(
   logic        done_last;
   logic [6:0]  issued_count;            // operations between the done and issue pointers
   logic [3:0]  reads_out;               // loads issued without read data
+  logic [6:0]  stale_reads;             // read beats still due from before the run start
+  logic [6:0]  reads_in_flight;
   logic [6:0]  writes_out;              // stores issued without response
   logic [6:0]  loads_ready;             // read data the done pointer has not yet used
   logic [6:0]  responses;               // responses the done pointer has not yet used
@@ -228,6 +230,9 @@ module anvil_mem_unit #(
   assign issue_free = issue_entry != done_entry || issued_count == '0;
   assign issue_complete = single[issue_entry] || (has_addr[issue_entry] && has_data[issue_entry]);
 
+  // Loads of an earlier run whose data is still due count against the limit
+  assign reads_in_flight = 7'(reads_out) + stale_reads;
+
   always_comb begin
     issue_skip = 1'b0;
     issue_load = 1'b0;
@@ -236,7 +241,7 @@ module anvil_mem_unit #(
       if (single[issue_entry] && !has_addr[issue_entry]) begin
         issue_skip = 1'b1;
       end else if (single[issue_entry]) begin
-        issue_load = writes_out == '0 && reads_out != 4'(READ_LIMIT) && !s1_vld && (!ar_vld || ar_rdy);
+        issue_load = writes_out == '0 && reads_in_flight < 7'(READ_LIMIT) && !s1_vld && (!ar_vld || ar_rdy);
       end else begin
         issue_store = reads_out == '0 && !s1_vld && (!aw_vld || aw_rdy);
       end
@@ -274,7 +279,6 @@ module anvil_mem_unit #(
   logic [3:0]       fifo_count;
   logic [7:0]       fifo_head;
   logic             fifo_push;
-  logic [6:0]       stale_reads;        // read beats still due from before the run start
   logic [7:0]       stale_writes;
   logic             r_stale;
   logic             b_stale;

@@ -83,6 +83,17 @@ module anvil_pe_input_buffer
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(in_vld && filled_q[LINK_DEPTH - 1] && !head_pop));
 
+  // A token written into an empty buffer and taken by the table at once has its credit on
+  // the wire one cycle later, three cycles after the switch granted it.
+  logic arrived;
+
+  always_ff @(posedge clk) begin
+    arrived <= in_vld && !filled_q[0];
+  end
+
+  credit_return: assert property (@(posedge clk) disable iff (!rst_n)
+    arrived && head_pop |=> in_crd);
+
   pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n)
     !(head_pop && !filled_q[0]));
 

@@ -105,8 +105,10 @@ module anvil_reg_bridge_host (
   end
 
   // The pin gates the acknowledge, so it falls with reg_rst_n at once rather than two
-  // edges later through the synchronizer.
-  assign reg_ack = acked && reg_rst_pin_n;
+  // edges later through the synchronizer. The synchronized reset gates it as well, because
+  // an acknowledge that crosses while the pin is low can set acked before the reset reaches
+  // the handshake, and only the synchronized reset clears it.
+  assign reg_ack = acked && reg_rst_pin_n && reg_rst_n;
 
   // REQUEST HOLD
   // Held while request is high, so the core side samples them as qualified data.

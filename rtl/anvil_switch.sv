@@ -390,6 +390,31 @@ module anvil_switch
     one_grant : assert property (@(posedge clk) disable iff (!rst_n) (grant[o] & (grant[o] - 5'd1)) == '0);
   end
 
+  // A token sent in cycle c into an empty buffer that meets no contention is forwarded in
+  // cycle c + 1, and its credit is on the wire in cycle c + 2, where the sender's grant counts
+  // it (full_rate), so the loop closes in three cycles.
+  for (genvar i = 0; i < LINKS; i++) begin : g_credit_return
+    logic alone;
+
+    always_comb begin
+      alone = 1'b0;
+      for (int o = 0; o < PORTS; o++) begin
+        if (request[o][i] && (request[o] & ~(PORTS'(1) << i)) == '0) begin
+          alone = 1'b1;
+        end
+      end
+    end
+
+    logic arrived;    // a token entered the empty buffer at the last edge
+
+    always_ff @(posedge clk) begin
+      arrived <= in_vld[i] && !head_vld[i];
+    end
+
+    credit_return : assert property (@(posedge clk) disable iff (!rst_n)
+      arrived && alone |=> crd_out[i]);
+  end
+
   pe0_credit_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(pe0_in_crd && pe_credit[0] == 2'(LINK_DEPTH)));
   pe1_credit_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(pe1_in_crd && pe_credit[1] == 2'(LINK_DEPTH)));
 
