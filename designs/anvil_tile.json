@@ -66,14 +66,14 @@
       "+test=ops",
       "+test=matching",
       "+test=credits",
-      "+test=bypass",
       "+test=memory",
       "+test=window",
       "+test=collector",
       "+test=regport",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=own"
+      "+test=own",
+      "+test=exchange"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 are the findings of the first review, which were fixed in the plan before design work started.
 S1 to S6 are the cases of a second review of the plan, fixed in the specification and the RTL.
 S7 was found by the testbench. O1 to O4 come from a later review of the own-result queue of S7,
-made by reading the requirements and the specification.
+made by reading the requirements and the specification. D1 was found at the ports, and its fix
+was reviewed by working cases through a cycle model of one tile.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +263,27 @@ made by reading the requirements and the specification.
      - Run ``test=own`` (cases ``own_loop15`` and ``own_loop16``) and program ``LOOP_WRAP`` of
        the matching-table Murphi model. Runs at W = 16 now reach the capped branch of the
        admission, whose coverage exclusion was removed.
+   * - D1
+     - Programs inside the program rule hang when PEs wait on each other's tables, at W = 16 with
+       one-input slots only. Two tiles exchanging four chains through the switch stop with
+       RETIRED at 0 of 100 (they complete at W = 9), partner PEs exchanging over the bypass stop
+       at 6 of 120 (complete at W = 5), and two PEs of tile 5 fed through one south input buffer,
+       with no cycle between PEs, stop at 0 of 120. A pick needs a place in the output queue, the
+       queue drains into another PE's table, and a token that finds no entry holds the input
+       buffers behind it, so when these waits close a loop every table in it is full of ready
+       entries. Random programs without a cycle between PEs hang in 16 of 120 cases at W = 12 and
+       14.
+     - breaks function
+     - Open. A first fix (tokens of the oldest iteration keep priority, one reserved place in each
+       buffer) was broken by the review: tokens that outlive their iteration pile up in the
+       reserved places, a loop deadlocks with one priority token in each element, and holding
+       back a credit cuts ordinary links to two thirds of their rate. The chosen fix gives the
+       oldest iteration storage that always accepts: an iteration retires only once the array
+       holds none of its tokens, each PE keeps one place for each operand of each slot for the
+       oldest iteration, and links, input buffers and queues get a place and a credit of their
+       own for it, with its tokens presented first. It is not yet in the RTL.
+     - Run ``test=exchange`` (cases A, B and C, and six random programs, three of which hang
+       today), listed as a miss until the fix is in
 
 Two further points were noted without being faults. Match and pick at ``MT_DEPTH`` 16 is about
 1.19 ns in RVT at SS, so depths above 8 need LVT on that loop. The reviewers also checked token

@@ -208,13 +208,14 @@ module anvil_edge_port
   // CHECKS
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(from_tile_vld && (fill == 2'(LINK_DEPTH)) && !pop));
   logic arrived;
+  logic credit_due;
 
   always_ff @(posedge clk) begin
     arrived <= from_tile_vld && fill == 2'd0;
+    credit_due <= arrived && pop;
   end
 
-  credit_return: assert property (@(posedge clk) disable iff (!rst_n)
-    arrived && pop |=> from_tile_crd);
+  credit_return: assert property (@(posedge clk) disable iff (!rst_n) !credit_due || from_tile_crd);
   credit_bound: assert property (@(posedge clk) disable iff (!rst_n) !(to_tile_crd && (credits == 2'd3)));
 
 endmodule

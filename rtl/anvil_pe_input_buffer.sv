@@ -86,13 +86,14 @@ module anvil_pe_input_buffer
   // A token written into an empty buffer and taken by the table at once has its credit on
   // the wire one cycle later, three cycles after the switch granted it.
   logic arrived;
+  logic credit_due;
 
   always_ff @(posedge clk) begin
     arrived <= in_vld && !filled_q[0];
+    credit_due <= arrived && head_pop;
   end
 
-  credit_return: assert property (@(posedge clk) disable iff (!rst_n)
-    arrived && head_pop |=> in_crd);
+  credit_return: assert property (@(posedge clk) disable iff (!rst_n) !credit_due || in_crd);
 
   pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n)
     !(head_pop && !filled_q[0]));

@@ -405,14 +405,15 @@ module anvil_switch
       end
     end
 
-    logic arrived;    // a token entered the empty buffer at the last edge
+    logic arrived;        // a token entered the empty buffer at the last edge
+    logic credit_due;
 
     always_ff @(posedge clk) begin
       arrived <= in_vld[i] && !head_vld[i];
+      credit_due <= arrived && alone;
     end
 
-    credit_return : assert property (@(posedge clk) disable iff (!rst_n)
-      arrived && alone |=> crd_out[i]);
+    credit_return : assert property (@(posedge clk) disable iff (!rst_n) !credit_due || crd_out[i]);
   end
 
   pe0_credit_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(pe0_in_crd && pe_credit[0] == 2'(LINK_DEPTH)));

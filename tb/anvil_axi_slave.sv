@@ -35,6 +35,7 @@ module anvil_axi_slave (
   output logic         rlast,
 
   input  int           max_delay,     // cycles from accept to memory access
+  input  int           read_latency,  // cycles from accept to read access, 0 for a random delay
   input  int           ready_percent, // chance of each ready in a cycle
   input  logic         hold_aw,
   input  logic         hold_ar,
@@ -240,7 +241,8 @@ module anvil_axi_slave (
       end
       if (arvalid && arready) begin
         check_request("AR", arid, araddr, arlen, arsize, arburst);
-        read_queue[arid[0]].push_back('{id: arid, addr: araddr, due: now + delay()});
+        read_queue[arid[0]].push_back('{id: arid, addr: araddr,
+                                        due: now + (read_latency > 0 ? longint'(read_latency) : delay())});
       end
 
       // Address and data pair up in order, each write then waits its own delay.

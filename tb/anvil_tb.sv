@@ -13,6 +13,7 @@ module anvil_tb;
   localparam logic [15:0] FIRES0 = 16'h0100;
   localparam logic [15:0] FIRES1 = 16'h0101;
   localparam logic [15:0] STALLS0 = 16'h0102;
+  localparam logic [15:0] STALLS1 = 16'h0103;
   localparam logic [15:0] TILE_STATUS = 16'h0104;
   localparam logic [15:0] TILE_CONTROL = 16'h0105;
   localparam int WINDOW_LIMIT = 16;
@@ -174,6 +175,7 @@ module anvil_tb;
 
   // HOST AND MEMORY
   int axi_max_delay;
+  int axi_read_latency;
   int axi_ready_percent;
   logic axi_hold_aw;
   logic axi_hold_ar;
@@ -181,6 +183,7 @@ module anvil_tb;
 
   initial begin
     axi_max_delay = 8;
+    axi_read_latency = 0;
     axi_ready_percent = 80;
     axi_hold_aw = 1'b0;
     axi_hold_ar = 1'b0;
@@ -230,6 +233,7 @@ module anvil_tb;
     .rresp(m_axi_rresp),
     .rlast(m_axi_rlast),
     .max_delay(axi_max_delay),
+    .read_latency(axi_read_latency),
     .ready_percent(axi_ready_percent),
     .hold_aw(axi_hold_aw),
     .hold_ar(axi_hold_ar),
@@ -282,6 +286,45 @@ module anvil_tb;
   always @(posedge clk) begin
     if (rst_n && m_axi_bvalid && m_axi_bready) begin
       write_responses[m_axi_bid[0]]++;
+    end
+  end
+
+  // LOADS IN FLIGHT
+  // AR handshakes less last R beats, for each ID. The slave forgets every transaction in
+  // a core reset, and the count starts again with it.
+  localparam int READ_LIMIT = 8;
+
+  int reads_accepted [2];
+  int reads_open [2];
+
+  initial begin
+    for (int id = 0; id < 2; id++) begin
+      reads_accepted[id] = 0;
+      reads_open[id] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int id = 0; id < 2; id++) begin
+      int open;
+
+      open = reads_open[id];
+      if (!rst_n) begin
+        open = 0;
+      end else begin
+        if (m_axi_arvalid && m_axi_arready && m_axi_arid == 4'(id)) begin
+          open++;
+          reads_accepted[id]++;
+        end
+        if (m_axi_rvalid && m_axi_rready && m_axi_rlast && m_axi_rid == 4'(id)) begin
+          open--;
+        end
+      end
+      if (open > READ_LIMIT && reads_open[id] <= READ_LIMIT) begin
+        fail($sformatf("unit %0d has %0d reads open at the AXI port, above its limit of %0d loads in flight", id,
+                       open, READ_LIMIT));
+      end
+      reads_open[id] = open;
     end
   end
 
@@ -680,6 +723,8 @@ module anvil_tb;
     write(CONTROL, 1);
     run_script("matching_present_check");
     $asserton;
+
+    run_bypass();
   endtask
 
   // CREDITS AND BACK-PRESSURE
@@ -829,9 +874,8 @@ module anvil_tb;
   // POD BYPASS
   // PE 0 of tile (1,2) passes a stream of one token per cycle to a chain of three
   // slots in PE 1, each of which returns its result to PE 1's own table. Tile (0,0)
-  // does the same from PE 1 to PE 0.
-  task automatic test_bypass();
-    power_on();
+  // does the same from PE 1 to PE 0. These cases close the matching run.
+  task automatic run_bypass();
     run_script("bypass_partner");
     write(CONTROL, 1);
     run_script("bypass_partner_check");
@@ -872,6 +916,46 @@ module anvil_tb;
     run_script("memory_errors_setup");
     write(CONTROL, 1);
     run_script("memory_errors_check");
+    test_memory_restart();
+  endtask
+
+  // LOADS ACROSS A RESTART
+  // Every read waits RESTART_READ_LATENCY cycles. Once the eight loads of the first run
+  // are accepted, the run is stopped and started again at once, and the loads of the new
+  // run must wait for the old ones, which the read monitor checks at the port.
+  localparam int RESTART_READ_LATENCY = 6000;
+  localparam int RESTART_LOADS = 8;
+  localparam int RESTART_ACCEPT_LIMIT = 4000;   // cycles
+
+  task automatic test_memory_restart();
+    int accepted;
+    int waited;
+
+    axi_read_latency = RESTART_READ_LATENCY;
+    axi_ready_percent = 100;
+    run_script("memory_restart_setup");
+    accepted = reads_accepted[0];
+    write(CONTROL, 1);
+    waited = 0;
+    while (reads_accepted[0] - accepted < RESTART_LOADS && waited < RESTART_ACCEPT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (reads_accepted[0] - accepted < RESTART_LOADS) begin
+      fail($sformatf("memory: %0d of %0d loads accepted before the restart", reads_accepted[0] - accepted,
+                     RESTART_LOADS));
+    end
+
+    run_script("memory_restart_change");
+    write(CONTROL, 0);
+    write(CONTROL, 1);
+    run_script("memory_restart_check");
+    $display("memory: %0d reads of unit 0 accepted across the restart", reads_accepted[0] - accepted);
+    if (reads_accepted[0] - accepted != 2 * RESTART_LOADS) begin
+      fail($sformatf("memory: %0d reads of unit 0 for %0d loads in each of two runs", reads_accepted[0] - accepted,
+                     RESTART_LOADS));
+    end
+    axi_read_latency = 0;
   endtask
 
   // STORES ACROSS THE TAG WRAP
@@ -1251,6 +1335,119 @@ module anvil_tb;
     end
   endtask
 
+  // EXCHANGE BETWEEN TILES
+  // Every case starts from a core reset and must retire the COUNT of its feeders. A case
+  // whose RETIRED stands still for EXCHANGE_STALL cycles has stopped: its counters are
+  // read back into the failure, and the next case follows a core reset.
+  localparam int EXCHANGE_STALL = 3000;         // cycles
+  localparam int EXCHANGE_RANDOM_CASES = 6;
+
+  task automatic report_exchange_stop(input string name, input int count);
+    logic [31:0] data;
+    string counters;
+
+    read(RETIRED, data);
+    counters = $sformatf("RETIRED %0d of %0d, ISSUED", data[15:0], count);
+    for (int feeder = 0; feeder < 4; feeder++) begin
+      read(feeder_reg(feeder, 4), data);
+      counters = {counters, $sformatf(" %0d", data[15:0])};
+    end
+    read(STATUS, data);
+    counters = {counters, $sformatf(", STATUS 0x%0x", data)};
+    read(ERRORS, data);
+    counters = {counters, $sformatf(", ERRORS 0x%0x, tile STATUS/STALLS0/STALLS1", data)};
+    for (int tile = 0; tile < 8; tile++) begin
+      read(tile_reg(tile, TILE_STATUS), data);
+      counters = {counters, $sformatf(" %0d:0x%0x", tile, data)};
+      read(tile_reg(tile, STALLS0), data);
+      counters = {counters, $sformatf("/%0d", data)};
+      read(tile_reg(tile, STALLS1), data);
+      counters = {counters, $sformatf("/%0d", data)};
+    end
+    fail($sformatf("exchange: %s stopped: %s", name, counters));
+  endtask
+
+  task automatic wait_exchange(input string name, output bit finished);
+    logic [31:0] data;
+    realtime moved;
+    int count;
+    int retired;
+
+    count = 0;
+    for (int feeder = 0; feeder < 4; feeder++) begin
+      read(feeder_reg(feeder, 1), data);
+      count = int'(data[15:0]) > count ? int'(data[15:0]) : count;
+    end
+    retired = -1;
+    moved = $realtime;
+    forever begin
+      read(RETIRED, data);
+      if (int'(data[15:0]) >= count) begin
+        finished = 1'b1;
+        return;
+      end
+      if (int'(data[15:0]) != retired) begin
+        retired = int'(data[15:0]);
+        moved = $realtime;
+      end else if ($realtime - moved > EXCHANGE_STALL * period_ns) begin
+        report_exchange_stop(name, count);
+        finished = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_exchange_case(input string name);
+    realtime start;
+    int errors_at_start;
+    bit finished;
+
+    start = $realtime;
+    errors_at_start = errors;
+    run_script({name, "_setup"});
+    write(CONTROL, 1);
+    wait_exchange(name, finished);
+    if (finished) begin
+      run_script({name, "_check"});
+    end
+    $display("exchange: %s %s after %0.1f us", name, errors == errors_at_start ? "passed" : "failed",
+             ($realtime - start) / 1000.0);
+    restart_core();
+  endtask
+
+  // +exchange=GROUP runs one group alone.
+  task automatic test_exchange();
+    string only;
+
+    only = "";
+    void'($value$plusargs("exchange=%s", only));
+    power_on();
+    run_script("exchange_data");
+
+    // two tiles passing tokens both ways, side by side and one above the other
+    if (only == "" || only == "pair") begin
+      run_exchange_case("exchange_pair01");
+      run_exchange_case("exchange_pair26");
+    end
+
+    // partner PEs over the pod bypass
+    if (only == "" || only == "partner") begin
+      run_exchange_case("exchange_partner");
+    end
+
+    // a chain of PEs over a ring of links
+    if (only == "" || only == "ring") begin
+      run_exchange_case("exchange_ring");
+    end
+
+    // random programs with no cycle between PEs
+    if (only == "" || only == "random") begin
+      for (int number = 0; number < EXCHANGE_RANDOM_CASES; number++) begin
+        run_exchange_case($sformatf("exchange_random%0d", number));
+      end
+    end
+  endtask
+
   // REGISTER PORT
   task automatic test_regport();
     reg_clk_jitter = 1'b1;
@@ -1430,6 +1627,107 @@ module anvil_tb;
     expect_reg(bank_reg(3, 210, 0), low2, "write after the register reset");
 
     run_script("reset_reg_check");
+    sweep_reset_reg();
+  endtask
+
+  // RESET ACROSS AN ACKNOWLEDGE
+  // A read is cut by a reg_rst_n pulse that is low at exactly two reg_clk edges. The
+  // sweep moves the pulse across the access in 1 ns steps, so that in some phases the
+  // acknowledge comes back from the core while the pin is low. reg_ack must stay low from
+  // the fall of reg_rst_n until the synchronized reset releases, at the second edge with
+  // reg_rst_n high, and the next read must return its own data.
+  localparam int SWEEP_PHASES = 80;
+  localparam real SWEEP_STEP_NS = 1.0;
+  localparam real SWEEP_OFFSET_NS = 0.5;        // keeps both reset edges off the clock edges
+  localparam real SWEEP_SETTLE_NS = 0.05;
+
+  bit ack_watch;
+  realtime ack_seen;
+
+  initial begin
+    ack_watch = 1'b0;
+    ack_seen = -1.0;
+  end
+
+  always @(posedge reg_ack) begin
+    if (ack_watch && ack_seen < 0.0) begin
+      ack_seen = $realtime;
+    end
+  end
+
+  task automatic sweep_phase(input int phase, input logic [15:0] address, input logic [31:0] value, output bit high);
+    realtime fall;
+    realtime rise;
+    realtime last_low_edge;
+    realtime first_edge;
+    logic [31:0] data;
+    bit acked;
+    string when;
+
+    fork
+      u_host.access(1'b0, address, '0, data, acked);
+      begin
+        @(posedge reg_req);
+        #(phase * SWEEP_STEP_NS + SWEEP_OFFSET_NS);
+        reg_rst_n = 1'b0;
+        fall = $realtime;
+        #(SWEEP_SETTLE_NS);
+        ack_seen = reg_ack ? $realtime : -1.0;
+        ack_watch = 1'b1;
+        repeat (2) @(posedge reg_clk);
+        last_low_edge = $realtime;
+        #(fall + 2.0 * REG_PERIOD_NS - $realtime);
+        reg_rst_n = 1'b1;
+        rise = $realtime;
+        @(posedge reg_clk);
+        first_edge = $realtime;
+        #(REG_PERIOD_NS - SWEEP_OFFSET_NS);
+        ack_watch = 1'b0;
+      end
+    join
+
+    high = ack_seen >= 0.0;
+    if (acked && data != value) begin
+      fail($sformatf("reset_reg: phase %0d, read of 0x%04x acknowledged before the reset returned 0x%08x, not 0x%08x",
+                     phase, address, data, value));
+    end
+    if (first_edge - last_low_edge > REG_PERIOD_NS + 0.01) begin
+      fail($sformatf("reset_reg: phase %0d, reg_rst_n pulse from %0.1f to %0.1f ns is not low at exactly two edges",
+                     phase, fall, rise));
+    end else if (high) begin
+      if (ack_seen < rise) begin
+        when = "while low";
+      end else if (ack_seen < first_edge) begin
+        when = "before the first edge with the pin high";
+      end else begin
+        when = "before the second edge with the pin high";
+      end
+      fail($sformatf("reset_reg: phase %0d, reg_ack high at %0.1f ns with reg_rst_n low from %0.1f to %0.1f ns, %s",
+                     phase, ack_seen, fall, rise, when));
+    end
+  endtask
+
+  task automatic sweep_reset_reg();
+    logic [15:0] address [2];
+    logic [31:0] value [2];
+    bit high;
+    int failed;
+
+    // IMM of two NOP slots in tile 7
+    for (int index = 0; index < 2; index++) begin
+      address[index] = tile_reg(7, 16'((1 << 7) | ((6 + index) << 4) | 1));
+      value[index] = $urandom;
+      write(address[index], value[index]);
+    end
+
+    failed = 0;
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      sweep_phase(phase, address[phase % 2], value[phase % 2], high);
+      failed += int'(high);
+      expect_reg(address[1 - phase % 2], value[1 - phase % 2], $sformatf("first read after reset phase %0d", phase));
+    end
+    $display("reset_reg: reg_ack rose before the synchronized reset released in %0d of %0d phases", failed,
+             SWEEP_PHASES);
   endtask
 
   // RUNS
@@ -1445,7 +1743,7 @@ module anvil_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    watchdog_us = 250;
+    watchdog_us = test == "exchange" ? 800 : 250;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
 
     fork
@@ -1460,8 +1758,11 @@ module anvil_tb;
       "workload": test_workload();
       "ops": test_ops();
       "matching": test_matching();
+      "bypass": begin
+        power_on();
+        run_bypass();
+      end
       "credits": test_credits();
-      "bypass": test_bypass();
       "memory": test_memory();
       "window": test_window();
       "collector": test_collector();
@@ -1469,6 +1770,7 @@ module anvil_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "own": test_own();
+      "exchange": test_exchange();
       default: fail($sformatf("unknown test %s", test));
     endcase
     check_drained();

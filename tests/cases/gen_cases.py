@@ -6,7 +6,7 @@ import re
 import struct
 import sys
 import zlib
-from collections import Counter
+from collections import Counter, deque
 
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1]))
@@ -2141,6 +2141,66 @@ def gen_memory_errors(rng):
     return setup, check
 
 
+# LOADS ACROSS A RESTART
+# Feeder 2 sends one load address per iteration to unit 0, and the load data goes on
+# to collector 2 and retires the iteration. The testbench makes every read wait 6,000
+# cycles, and once all eight reads are accepted the _change script writes other
+# addresses into the feeder words. The testbench then
+# stops the run and starts it again at once, with the eight reads still open. Their data
+# must be discarded, and the loads of the new run must wait for them at the limit of
+# eight loads in flight.
+RESTART_WORDS = 8
+RESTART_FEEDER_BASE = 0
+RESTART_COLLECTOR_BASE = 128
+RESTART_ADDRESSES = (0x1000, 0x1100)      # first run, second run
+
+
+def gen_memory_restart(rng):
+    setup = Script("memory_restart_setup")
+    change = Script("memory_restart_change")
+    check = Script("memory_restart_check")
+    slots = {
+        key(0, 2, 0, 0): op_slot(OP_OR, 0, to_ext(2, EP_MEM0, memory_info(KIND_LOAD, 0))),
+        key(0, 2, 1, 0): op_slot(OP_OR, 0, to_ext(2, EP_COLLECTOR, 0), to_ext(2, EP_WINDOW)),
+    }
+    for unit in (0, 1, 3):
+        setup.write(feeder_reg(unit, 1), 0)
+        setup.collector(unit, 0, 0)
+    setup.memunit(1, 0, [])
+    setup.program(slots)
+
+    addresses = []
+    memory = {}
+    for base in RESTART_ADDRESSES:
+        run = [base + 4 * rng.randrange(64) for _ in range(RESTART_WORDS)]
+        for address in run:
+            memory[address] = rng.getrandbits(32)
+            setup.mem_poke(address, memory[address])
+        addresses.append(run)
+    assert not set(memory[address] for address in addresses[0]) & set(memory[address] for address in addresses[1])
+    for index, address in enumerate(addresses[0]):
+        setup.bank_write(2, RESTART_FEEDER_BASE + index, address)
+    setup.feeder(2, RESTART_FEEDER_BASE, RESTART_WORDS, to_pe(0, 2, 0, 0))
+    setup.collector(2, RESTART_COLLECTOR_BASE, 1)
+    setup.memunit(0, 1, [to_pe(0, 2, 1, 0)])
+    assert window_for(slots) >= RESTART_WORDS
+    setup.write(WINDOW, window_for(slots))
+
+    for index, address in enumerate(addresses[1]):
+        change.bank_write(2, RESTART_FEEDER_BASE + index, address)
+
+    check.poll(RETIRED, RESTART_WORDS, 0xFFFF)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    check.expect(memunit_reg(0, 5), RESTART_WORDS)
+    check.expect(collector_reg(2, 2), RESTART_WORDS, 0xFFFF)
+    for index, address in enumerate(addresses[1]):
+        check.bank_expect(2, RESTART_COLLECTOR_BASE + index, memory[address])
+    check.memunit(0, 0, [])
+    check.write(feeder_reg(2, 1), 0)
+    return setup, change, check
+
+
 # OWN-RESULT QUEUE
 # The cases run on PE 0 of tile (0,0), in groups that the testbench starts from a
 # core reset. Every setup stops the feeders and collectors that it does not use,
@@ -2518,6 +2578,304 @@ def gen_own(rng):
     return scripts
 
 
+# EXCHANGE BETWEEN TILES
+# Programs of one-input slots whose tokens cross between PEs both ways, at windows that
+# the program rule allows. Each must run to completion. The testbench resets the core
+# before every case, so a setup writes only what its case uses, and the bank words come
+# from the exchange_data script, which the testbench runs once. Every word of banks 0 and
+# 1, and the first EXCHANGE_RANDOM_WORDS of banks 2 and 3, share a low half across the
+# banks, which then takes one staging write.
+EXCHANGE_WORDS = 120
+EXCHANGE_RANDOM_WORDS = 40
+EXCHANGE_COLLECTOR_BASE = 128
+EXCHANGE_PAIR_WORDS = 100
+EXCHANGE_PAIRS = ((0, 1), (2, 6))            # tile with PE 1 in the chains, tile with PE 0
+EXCHANGE_PARTNER_WORDS = 120
+EXCHANGE_RING_WORDS = 120
+EXCHANGE_RING_SAMPLE = 8                     # every eighth collector word is read back
+EXCHANGE_OPCODES = (OP_ADD, OP_XOR)
+
+
+def tile_key(tile, pe, slot):
+    return key(tile >> 2, tile & 3, pe, slot)
+
+
+def to_tile(tile, pe, slot):
+    return to_pe(tile >> 2, tile & 3, pe, slot)
+
+
+def gen_exchange_data(rng):
+    script = Script("exchange_data")
+    banks = [[] for _ in range(4)]
+    for index in range(EXCHANGE_WORDS):
+        low = rng.getrandbits(32)
+        for bank in range(4 if index < EXCHANGE_RANDOM_WORDS else 2):
+            banks[bank].append(word64(rng.getrandbits(32), low))
+            script.bank_write(bank, index, banks[bank][index])
+    return script, banks
+
+
+# Firings of each PE in one iteration, for programs of one-input slots fed once per half.
+def fires_per_iteration(slots, feeds):
+    fires = Counter()
+    pending = deque(dest.dst >> 1 for dest_lo, dest_hi, _ in feeds.values() for dest in (dest_lo, dest_hi)
+                    if dest is not None)
+    while pending:
+        address = pending.popleft()
+        slot = slots.get(address)
+        if slot is None or slot.opcode == OP_NOP:
+            continue
+        assert not slot.two_input()
+        fires[address >> 3] += 1
+        targets = (slot.dest0, slot.dest1)
+        if slot.opcode == OP_STEER:
+            targets = (slot.dest0,) if slot.imm else (slot.dest1,)
+        pending.extend(dest.dst >> 1 for dest in targets if dest is not None and not dest.ext)
+    return fires
+
+
+# Slots whose results the window does not wait for may still fire after the last
+# retirement, and FIRES stops at the stop, so the check waits for the array to drain.
+# Collector words are read back in full, or for every sample-th iteration, and the high
+# half only where high is true.
+def exchange_results(check, slots, feeds, iterations, sample=1, high=True):
+    words = run_iterations(slots, feeds, iterations)
+    check.expect(RETIRED, iterations, 0xFFFF)
+    check.poll(STATUS, 0, 0b10)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    for feeder in feeds:
+        check.expect(feeder_reg(feeder, 4), iterations, 0xFFFF)
+    for pe, count in sorted(fires_per_iteration(slots, feeds).items()):
+        check.expect(tile_reg(pe >> 1, FIRES0 + (pe & 1)), count * iterations)
+    for column, values in sorted(words.items()):
+        check.expect(collector_reg(column, 2), iterations, 0xFFFF)
+        for index in range(0, iterations, sample):
+            check.expect(bank_reg(column, EXCHANGE_COLLECTOR_BASE + index, 0), values[index] & MASK32)
+            if high or index in (0, iterations - 1):
+                check.expect(bank_reg(column, EXCHANGE_COLLECTOR_BASE + index, 1), values[index] >> 32)
+    return words
+
+
+def exchange_slot(rng, *dests):
+    return op_slot(rng.choice(EXCHANGE_OPCODES), rng.getrandbits(32), *dests)
+
+
+# Four chains cross from PE 1 of the first tile to PE 0 of the second and back, twice,
+# so both links between the tiles carry every chain. Feeder 0 starts chains 0 and 1 and
+# feeder 1 chains 2 and 3, and chain c ends at collector c. Chain 0 retires the iteration
+# at the column of the second tile. Only the first pair reads back every high half.
+def gen_exchange_pair(rng, banks, first, second, high):
+    setup = Script(f"exchange_pair{first}{second}_setup")
+    check = Script(f"exchange_pair{first}{second}_check")
+    slots = {}
+    for chain in range(4):
+        path = [(first, 1, 2 * chain), (second, 0, 2 * chain), (first, 1, 2 * chain + 1), (second, 0, 2 * chain + 1)]
+        for step, place in enumerate(path[:-1]):
+            slots[tile_key(*place)] = exchange_slot(rng, to_tile(*path[step + 1]))
+        retire = to_ext(second & 3, EP_WINDOW) if chain == 0 else None
+        slots[tile_key(*path[-1])] = exchange_slot(rng, to_ext(chain, EP_COLLECTOR, 0), retire)
+    setup.program(slots)
+    feeds = {feeder: (to_tile(first, 1, 4 * feeder), to_tile(first, 1, 4 * feeder + 2), banks[feeder])
+             for feeder in (0, 1)}
+    for feeder, (dest_lo, dest_hi, _) in feeds.items():
+        setup.feeder(feeder, 0, EXCHANGE_PAIR_WORDS, dest_lo, dest_hi)
+    for column in range(4):
+        setup.collector(column, EXCHANGE_COLLECTOR_BASE, 1)
+    assert window_for(slots) == WINDOW_LIMIT
+    setup.write(WINDOW, WINDOW_LIMIT)
+
+    exchange_results(check, slots, feeds, EXCHANGE_PAIR_WORDS, high=high)
+    return setup, check
+
+
+# Each PE of tile (0,0) adds to its half and passes the sum to slot 2 of its partner over
+# the pod bypass. Slot 2 sends north to a NOP slot in tile (1,0) and back to its own slot 3,
+# which sends east to a NOP slot in tile (0,1). Feeder 1 sends the retire tokens through
+# tile (1,1), so the bypass traffic holds back retirement only through collector 0.
+def gen_exchange_partner(banks):
+    setup = Script("exchange_partner_setup")
+    check = Script("exchange_partner_check")
+    slots = {key(1, 1, 0, 0): op_slot(OP_OR, 0, to_ext(1, EP_WINDOW))}
+    for pe in (0, 1):
+        slots[key(0, 0, pe, 0)] = op_slot(OP_ADD, 1 + pe, to_ext(0, EP_COLLECTOR, pe), to_pe(0, 0, 1 - pe, 2))
+        slots[key(0, 0, pe, 2)] = op_slot(OP_SUB, 7, to_pe(1, 0, pe, 6), to_pe(0, 0, pe, 3))
+        slots[key(0, 0, pe, 3)] = op_slot(OP_OR, 1, to_pe(0, 1, pe, 7))
+        slots[key(1, 0, pe, 6)] = op_slot(OP_NOP)
+        slots[key(0, 1, pe, 7)] = op_slot(OP_NOP)
+    setup.program(slots)
+    feeds = {0: (to_pe(0, 0, 0, 0), to_pe(0, 0, 1, 0), banks[0]), 1: (to_pe(1, 1, 0, 0), None, banks[1])}
+    for feeder, (dest_lo, dest_hi, _) in feeds.items():
+        setup.feeder(feeder, 0, EXCHANGE_PARTNER_WORDS, dest_lo, dest_hi)
+    setup.collector(0, EXCHANGE_COLLECTOR_BASE, 3)
+    assert window_for(slots) == WINDOW_LIMIT
+    setup.write(WINDOW, WINDOW_LIMIT)
+
+    words = exchange_results(check, slots, feeds, EXCHANGE_PARTNER_WORDS)
+    for index, value in enumerate(words[0]):
+        word = banks[0][index]
+        assert value == word64((word >> 32) + 2, word + 1)
+    return setup, check
+
+
+# PE 0 of tile (1,1) sends both halves to tile (0,3), east along row 1 and south, and
+# tile (0,3) returns every token west along row 0 and north to PE 1 of tile (1,1). The
+# PEs form a chain, but the links form a ring, and the returning tokens share the north
+# link into tile (1,1) with the feeder's. Half of them end in NOP slots.
+def gen_exchange_ring(rng, banks):
+    setup = Script("exchange_ring_setup")
+    check = Script("exchange_ring_check")
+    slots = {}
+    for half in (0, 1):
+        slots[key(1, 1, 0, half)] = exchange_slot(rng, to_pe(0, 3, 0, half), to_pe(0, 3, 0, 2 + half))
+    for slot in range(4):
+        slots[key(0, 3, 0, slot)] = exchange_slot(rng, to_pe(1, 1, 1, slot), to_pe(1, 1, 1, 4 + slot))
+        slots[key(1, 1, 1, 4 + slot)] = op_slot(OP_NOP)
+    slots[key(1, 1, 1, 0)] = exchange_slot(rng, to_ext(1, EP_COLLECTOR, 0), to_ext(1, EP_WINDOW))
+    slots[key(1, 1, 1, 1)] = exchange_slot(rng, to_ext(1, EP_COLLECTOR, 1))
+    slots[key(1, 1, 1, 2)] = exchange_slot(rng)
+    slots[key(1, 1, 1, 3)] = exchange_slot(rng)
+    setup.program(slots)
+    feeds = {1: (to_pe(1, 1, 0, 0), to_pe(1, 1, 0, 1), banks[1])}
+    setup.feeder(1, 0, EXCHANGE_RING_WORDS, *feeds[1][:2])
+    setup.collector(1, EXCHANGE_COLLECTOR_BASE, 3)
+    assert window_for(slots) == WINDOW_LIMIT
+    setup.write(WINDOW, WINDOW_LIMIT)
+
+    exchange_results(check, slots, feeds, EXCHANGE_RING_WORDS, sample=EXCHANGE_RING_SAMPLE)
+    return setup, check
+
+
+# RANDOM FEED-FORWARD PROGRAMS
+# Each fed half starts a tree of one-input slots over the PEs taken in a random order. A
+# slot sends only to PEs later in that order, so the PEs form no cycle (partners included),
+# and every slot fires once per iteration. A leaf retires the iteration, fills a half of
+# the program's collector, ends in a NOP slot of a later PE, or sends nothing. STEER slots
+# take their condition from IMM and send their other destination to a NOP slot.
+RANDOM_SLOTS = 32
+RANDOM_BRANCH = 0.45                         # chance of a second destination
+RANDOM_OPCODES = (OP_ADD, OP_SUB, OP_AND, OP_OR, OP_XOR, OP_SHL, OP_SHR, OP_SRA, OP_EQ, OP_LT, OP_LTU,
+                  OP_FADD, OP_FMA, OP_FMUL, OP_STEER)
+
+# (seed, W). On the RTL of top-r11, seeds 41, 35 and 36 stop the array at W = 12 and at
+# W = 14, and the others complete.
+EXCHANGE_RANDOM_CASES = ((41, 12), (35, 14), (36, 12), (58, 12), (51, 14), (4, 14))
+
+
+class RandomProgram:
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.order = [(tile, pe) for tile in range(8) for pe in range(2)]
+        self.rng.shuffle(self.order)
+        self.free = {node: self.rng.sample(range(8), 8) for node in self.order}
+        self.slots = {}
+        self.outputs = {}
+        self.feeds = {}
+        self.grow()
+        self.assign()
+
+    # A free slot in a PE at or after rank, as (rank, tile, pe, slot).
+    def take(self, rank):
+        later = [node for node in self.order[rank:] if self.free[node]]
+        if not later or len(self.slots) >= RANDOM_SLOTS:
+            return None
+        node = self.rng.choice(later)
+        place = (self.order.index(node), *node, self.free[node].pop())
+        self.slots[tile_key(*place[1:])] = op_slot(OP_NOP)
+        return place
+
+    def nop_after(self, rank):
+        place = self.take(rank + 1)
+        return None if place is None else to_tile(*place[1:])
+
+    def grow(self):
+        pending = deque()
+        for feeder in sorted(self.rng.sample(range(4), self.rng.randint(2, 4))):
+            dests = []
+            for half in (0, 1):
+                place = self.take(0) if half == 0 or self.rng.random() < 0.7 else None
+                if place is not None:
+                    pending.append(place)
+                dests.append(None if place is None else to_tile(*place[1:]))
+            self.feeds[feeder] = tuple(dests)
+        while pending:
+            place = pending.popleft()
+            outputs = []
+            for _ in range(2 if self.rng.random() < RANDOM_BRANCH else 1):
+                child = self.take(place[0] + 1) if self.rng.random() < 0.8 else None
+                if child is not None:
+                    pending.append(child)
+                outputs.append(None if child is None else to_tile(*child[1:]))
+            self.outputs[place] = outputs
+
+    # One leaf retires, two fill the collector halves, and the rest end in NOP slots or
+    # send nothing.
+    def assign(self):
+        leaves = [(place, output) for place, outputs in self.outputs.items()
+                  for output, dest in enumerate(outputs) if dest is None]
+        assert leaves, "a program needs a leaf for its retire token"
+        self.rng.shuffle(leaves)
+        self.column = self.rng.randrange(4)
+        self.halves = 0
+        for index, (place, output) in enumerate(leaves):
+            if index == 0:
+                dest = to_ext(self.rng.randrange(4), EP_WINDOW)
+            elif index <= 2:
+                dest = to_ext(self.column, EP_COLLECTOR, index - 1)
+                self.halves |= 1 << (index - 1)
+            elif self.rng.random() < 0.5:
+                dest = self.nop_after(place[0])
+            else:
+                dest = None
+            self.outputs[place][output] = dest
+
+        for place, outputs in self.outputs.items():
+            opcode = self.rng.choice(RANDOM_OPCODES)
+            if opcode == OP_STEER and len(outputs) == 1:
+                taken = self.rng.randrange(2)
+                dests = [None, None]
+                dests[taken] = outputs[0]
+                dests[1 - taken] = self.nop_after(place[0])
+                imm = self.rng.getrandbits(32) | 1 if taken == 0 else 0
+            else:
+                if opcode == OP_STEER:
+                    opcode = OP_XOR
+                dests = outputs + [None] * (2 - len(outputs))
+                imm = None if opcode == OP_FMUL else self.rng.getrandbits(32)
+            self.slots[tile_key(*place[1:])] = op_slot(opcode, imm, *dests)
+
+
+def gen_exchange_random(banks, number, seed, window):
+    setup = Script(f"exchange_random{number}_setup")
+    check = Script(f"exchange_random{number}_check")
+    program = RandomProgram(seed)
+    slots = program.slots
+    setup.program(slots)
+    feeds = {feeder: (*dests, banks[feeder]) for feeder, dests in program.feeds.items()}
+    for feeder, (dest_lo, dest_hi, _) in feeds.items():
+        setup.feeder(feeder, 0, EXCHANGE_RANDOM_WORDS, dest_lo, dest_hi)
+    if program.halves:
+        setup.collector(program.column, EXCHANGE_COLLECTOR_BASE, program.halves)
+    assert window <= window_for(slots)
+    setup.write(WINDOW, window)
+
+    exchange_results(check, slots, feeds, EXCHANGE_RANDOM_WORDS)
+    return setup, check
+
+
+def gen_exchange(rng):
+    data, banks = gen_exchange_data(rng)
+    scripts = [data]
+    for number, (first, second) in enumerate(EXCHANGE_PAIRS):
+        scripts += gen_exchange_pair(rng, banks, first, second, high=number == 0)
+    scripts += gen_exchange_partner(banks)
+    scripts += gen_exchange_ring(rng, banks)
+    for number, (seed, window) in enumerate(EXCHANGE_RANDOM_CASES):
+        scripts += gen_exchange_random(banks, number, seed, window)
+    return scripts
+
+
 def main():
     rng = random.Random(20240611)
     scripts = []
@@ -2553,6 +2911,8 @@ def main():
     scripts += gen_own(rng)
     scripts += gen_memory_merge()
     scripts += gen_matching_present(rng)
+    scripts += gen_memory_restart(rng)
+    scripts += gen_exchange(rng)
 
     # GENERATION
     # Taken over the content of every script, so a rerun that changes nothing keeps it.

@@ -1,4 +1,7 @@
+import pathlib
+import re
 import unittest
+from collections import Counter
 
 from tests.cases import gen_cases
 
@@ -57,6 +60,61 @@ class ProgramRule(unittest.TestCase):
         if fed_from_own_slot:
             slots[gen_cases.key(0, 0, 0, 0)] = gen_cases.op_slot(gen_cases.OP_OR, 0, to_pe(0, 0, 0, 1))
         return slots
+
+
+class RandomPrograms(unittest.TestCase):
+
+    def programs(self):
+        for seed, window in gen_cases.EXCHANGE_RANDOM_CASES:
+            yield gen_cases.RandomProgram(seed), window
+
+    # Every destination in the array lies in a PE later in the program's order.
+    def test_no_cycle_between_pes(self):
+        for program, _ in self.programs():
+            rank = {node: index for index, node in enumerate(program.order)}
+            for address, slot in program.slots.items():
+                source = (address >> 4, (address >> 3) & 1)
+                for dest in (slot.dest0, slot.dest1):
+                    if dest is not None and not dest.ext:
+                        self.assertGreater(rank[(dest.dst >> 5, (dest.dst >> 4) & 1)], rank[source])
+
+    def test_inside_the_program_rule(self):
+        for program, window in self.programs():
+            self.assertLessEqual(window, gen_cases.window_for(program.slots))
+            for slot in program.slots.values():
+                self.assertFalse(slot.two_input())
+                self.assertNotEqual(slot.opcode, gen_cases.OP_TAGINC)
+
+    # One retire token and at most one token for each collector half in every iteration.
+    def test_one_token_per_half(self):
+        for program, _ in self.programs():
+            tokens = [(index + 1, 0, dest.dst, 0) for dests in program.feeds.values()
+                      for index, dest in enumerate(dests) if dest is not None]
+            outputs, _, waiting = gen_cases.simulate(program.slots, tokens)
+            self.assertEqual(waiting, [])
+            endpoints = Counter(((token.dst >> 4) & 3, token.dst >> 6, token.dst & 1) for token in outputs)
+            self.assertEqual(sum(count for (endpoint, _, _), count in endpoints.items()
+                                 if endpoint == gen_cases.EP_WINDOW), 1)
+            for (endpoint, column, half), count in endpoints.items():
+                if endpoint == gen_cases.EP_COLLECTOR:
+                    self.assertEqual(count, 1)
+                    self.assertEqual(column, program.column)
+                    self.assertTrue(program.halves >> half & 1)
+                else:
+                    self.assertEqual(endpoint, gen_cases.EP_WINDOW)
+
+    def test_fires_follow_the_tree(self):
+        for program, _ in self.programs():
+            feeds = {feeder: (*dests, None) for feeder, dests in program.feeds.items()}
+            tokens = [(0, 0, dest.dst, 0) for dests in program.feeds.values() for dest in dests if dest is not None]
+            _, fires, _ = gen_cases.simulate(program.slots, tokens)
+            self.assertEqual(sum(gen_cases.fires_per_iteration(program.slots, feeds).values()), fires)
+
+    # The testbench runs cases exchange_random0 to N - 1, with N set in its own source.
+    def test_bench_runs_every_case(self):
+        bench = pathlib.Path(gen_cases.HERE).parents[1] / "tb" / "anvil_tb.sv"
+        found = re.findall(r"localparam int EXCHANGE_RANDOM_CASES = (\d+);", bench.read_text())
+        self.assertEqual([int(count) for count in found], [len(gen_cases.EXCHANGE_RANDOM_CASES)])
 
 
 if __name__ == "__main__":
