@@ -8,6 +8,7 @@
     "rtl/anvil_exec_lza.sv",
     "rtl/anvil_pe_execute.sv",
     "rtl/anvil_pe_input_buffer.sv",
+    "rtl/anvil_oldest_store.sv",
     "rtl/anvil_match_table.sv",
     "rtl/anvil_output_queue.sv",
     "rtl/anvil_own_queue.sv",

@@ -156,10 +156,15 @@ module anvil
   logic [3:0]  retire_tag;
   logic        err_double_retire;
   logic [7:0]  tile_busy;
+  logic [7:0][15:0] tile_holds;
+  logic [15:0] array_holds;
   logic [3:0]  port_busy;
   logic [1:0]  mem_busy;
   logic [3:0]  feeder_enabled;
   logic [3:0]  feeder_finished;
+  logic [3:0][15:0] feeder_issued;
+  logic [3:0][15:0] port_holds;
+  logic [15:0] ports_holds_q;
   logic [1:0]  err_busy_entry;
   logic [1:0]  err_resp;
   logic [3:0]  err_endpoint;
@@ -209,6 +214,11 @@ module anvil
     .coll_done(coll_done),
     .mem_enabled(mem_enabled),
     .mem_finished(mem_finished),
+    .holds(array_holds),
+    .running(running),
+    .feeder_enabled(feeder_enabled),
+    .feeder_finished(feeder_finished),
+    .feeder_issued(feeder_issued),
     .oldest(retired),
     .window_eff(window_eff),
     .retire_pulse(retire_pulse),
@@ -216,41 +226,71 @@ module anvil
     .err_double_retire(err_double_retire)
   );
 
+  // TOKENS IN THE ARRAY
+  // Each tile registers the tags that it holds, and this register ORs them with the edge ports'
+  // registered tags, so the window sees the array as it was two cycles before.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ports_holds_q <= '0;
+      array_holds <= '0;
+    end else begin
+      ports_holds_q <= port_holds[0] | port_holds[1] | port_holds[2] | port_holds[3];
+      array_holds <= tile_holds[0] | tile_holds[1] | tile_holds[2] | tile_holds[3] |
+                     tile_holds[4] | tile_holds[5] | tile_holds[6] | tile_holds[7] | ports_holds_q;
+    end
+  end
+
   // TILE ARRAY
   // Tile t sits at column t[1:0] and row t[2]. Link signals are indexed by tile.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]       n_out_vld;
   logic [7:0]       n_out_ext;
   logic [7:0][43:0] n_out_tok;
+  logic [7:0]       n_out_old;
   logic [7:0]       n_out_crd;
+  logic [7:0]       n_out_old_crd;
   logic [7:0]       n_in_vld;
   logic [7:0]       n_in_ext;
   logic [7:0][43:0] n_in_tok;
+  logic [7:0]       n_in_old;
   logic [7:0]       n_in_crd;
+  logic [7:0]       n_in_old_crd;
   logic [7:0]       e_out_vld;
   logic [7:0]       e_out_ext;
   logic [7:0][43:0] e_out_tok;
+  logic [7:0]       e_out_old;
   logic [7:0]       e_out_crd;
+  logic [7:0]       e_out_old_crd;
   logic [7:0]       e_in_vld;
   logic [7:0]       e_in_ext;
   logic [7:0][43:0] e_in_tok;
+  logic [7:0]       e_in_old;
   logic [7:0]       e_in_crd;
+  logic [7:0]       e_in_old_crd;
   logic [7:0]       s_out_vld;
   logic [7:0]       s_out_ext;
   logic [7:0][43:0] s_out_tok;
+  logic [7:0]       s_out_old;
   logic [7:0]       s_out_crd;
+  logic [7:0]       s_out_old_crd;
   logic [7:0]       s_in_vld;
   logic [7:0]       s_in_ext;
   logic [7:0][43:0] s_in_tok;
+  logic [7:0]       s_in_old;
   logic [7:0]       s_in_crd;
+  logic [7:0]       s_in_old_crd;
   logic [7:0]       w_out_vld;
   logic [7:0]       w_out_ext;
   logic [7:0][43:0] w_out_tok;
+  logic [7:0]       w_out_old;
   logic [7:0]       w_out_crd;
+  logic [7:0]       w_out_old_crd;
   logic [7:0]       w_in_vld;
   logic [7:0]       w_in_ext;
   logic [7:0][43:0] w_in_tok;
+  logic [7:0]       w_in_old;
   logic [7:0]       w_in_crd;
+  logic [7:0]       w_in_old_crd;
   logic [7:0][3:0]  tile_scan_in;
   logic [7:0][3:0]  tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -265,36 +305,48 @@ module anvil
       assign e_in_vld[tile] = w_out_vld[tile + 1];
       assign e_in_ext[tile] = w_out_ext[tile + 1];
       assign e_in_tok[tile] = w_out_tok[tile + 1];
+      assign e_in_old[tile] = w_out_old[tile + 1];
       assign e_in_crd[tile] = w_out_crd[tile + 1];
+      assign e_in_old_crd[tile] = w_out_old_crd[tile + 1];
     end else begin : g_east_edge
       assign e_in_vld[tile] = 1'b0;
       assign e_in_ext[tile] = 1'b0;
       assign e_in_tok[tile] = '0;
+      assign e_in_old[tile] = 1'b0;
       assign e_in_crd[tile] = 1'b0;
+      assign e_in_old_crd[tile] = 1'b0;
     end
 
     if (COLUMN > 0) begin : g_west
       assign w_in_vld[tile] = e_out_vld[tile - 1];
       assign w_in_ext[tile] = e_out_ext[tile - 1];
       assign w_in_tok[tile] = e_out_tok[tile - 1];
+      assign w_in_old[tile] = e_out_old[tile - 1];
       assign w_in_crd[tile] = e_out_crd[tile - 1];
+      assign w_in_old_crd[tile] = e_out_old_crd[tile - 1];
     end else begin : g_west_edge
       assign w_in_vld[tile] = 1'b0;
       assign w_in_ext[tile] = 1'b0;
       assign w_in_tok[tile] = '0;
+      assign w_in_old[tile] = 1'b0;
       assign w_in_crd[tile] = 1'b0;
+      assign w_in_old_crd[tile] = 1'b0;
     end
 
     if (ROW == 0) begin : g_north
       assign n_in_vld[tile] = s_out_vld[tile + 4];
       assign n_in_ext[tile] = s_out_ext[tile + 4];
       assign n_in_tok[tile] = s_out_tok[tile + 4];
+      assign n_in_old[tile] = s_out_old[tile + 4];
       assign n_in_crd[tile] = s_out_crd[tile + 4];
+      assign n_in_old_crd[tile] = s_out_old_crd[tile + 4];
     end else begin : g_north_edge
       assign n_in_vld[tile] = 1'b0;
       assign n_in_ext[tile] = 1'b0;
       assign n_in_tok[tile] = '0;
+      assign n_in_old[tile] = 1'b0;
       assign n_in_crd[tile] = 1'b0;
+      assign n_in_old_crd[tile] = 1'b0;
     end
 
     // Row 0 faces the edge ports, whose side is driven below
@@ -302,7 +354,9 @@ module anvil
       assign s_in_vld[tile] = n_out_vld[tile - 4];
       assign s_in_ext[tile] = n_out_ext[tile - 4];
       assign s_in_tok[tile] = n_out_tok[tile - 4];
+      assign s_in_old[tile] = n_out_old[tile - 4];
       assign s_in_crd[tile] = n_out_crd[tile - 4];
+      assign s_in_old_crd[tile] = n_out_old_crd[tile - 4];
     end
 
     // Scan chains run through the four chains of each tile in turn
@@ -320,35 +374,51 @@ module anvil
     .n_out_vld(n_out_vld[0]),
     .n_out_ext(n_out_ext[0]),
     .n_out_tok(n_out_tok[0]),
+    .n_out_old(n_out_old[0]),
     .n_out_crd(n_out_crd[0]),
+    .n_out_old_crd(n_out_old_crd[0]),
     .n_in_vld(n_in_vld[0]),
     .n_in_ext(n_in_ext[0]),
     .n_in_tok(n_in_tok[0]),
+    .n_in_old(n_in_old[0]),
     .n_in_crd(n_in_crd[0]),
+    .n_in_old_crd(n_in_old_crd[0]),
     .e_out_vld(e_out_vld[0]),
     .e_out_ext(e_out_ext[0]),
     .e_out_tok(e_out_tok[0]),
+    .e_out_old(e_out_old[0]),
     .e_out_crd(e_out_crd[0]),
+    .e_out_old_crd(e_out_old_crd[0]),
     .e_in_vld(e_in_vld[0]),
     .e_in_ext(e_in_ext[0]),
     .e_in_tok(e_in_tok[0]),
+    .e_in_old(e_in_old[0]),
     .e_in_crd(e_in_crd[0]),
+    .e_in_old_crd(e_in_old_crd[0]),
     .s_out_vld(s_out_vld[0]),
     .s_out_ext(s_out_ext[0]),
     .s_out_tok(s_out_tok[0]),
+    .s_out_old(s_out_old[0]),
     .s_out_crd(s_out_crd[0]),
+    .s_out_old_crd(s_out_old_crd[0]),
     .s_in_vld(s_in_vld[0]),
     .s_in_ext(s_in_ext[0]),
     .s_in_tok(s_in_tok[0]),
+    .s_in_old(s_in_old[0]),
     .s_in_crd(s_in_crd[0]),
+    .s_in_old_crd(s_in_old_crd[0]),
     .w_out_vld(w_out_vld[0]),
     .w_out_ext(w_out_ext[0]),
     .w_out_tok(w_out_tok[0]),
+    .w_out_old(w_out_old[0]),
     .w_out_crd(w_out_crd[0]),
+    .w_out_old_crd(w_out_old_crd[0]),
     .w_in_vld(w_in_vld[0]),
     .w_in_ext(w_in_ext[0]),
     .w_in_tok(w_in_tok[0]),
+    .w_in_old(w_in_old[0]),
     .w_in_crd(w_in_crd[0]),
+    .w_in_old_crd(w_in_old_crd[0]),
     .cfg_vld(tile_cfg_vld),
     .cfg_we(tile_cfg_we),
     .cfg_addr(tile_cfg_addr),
@@ -359,6 +429,7 @@ module anvil
     .iter_oldest(admit_oldest[3:0]),
     .iter_window(admit_window),
     .busy(tile_busy[0]),
+    .holds(tile_holds[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[0]),
@@ -372,35 +443,51 @@ module anvil
     .n_out_vld(n_out_vld[1]),
     .n_out_ext(n_out_ext[1]),
     .n_out_tok(n_out_tok[1]),
+    .n_out_old(n_out_old[1]),
     .n_out_crd(n_out_crd[1]),
+    .n_out_old_crd(n_out_old_crd[1]),
     .n_in_vld(n_in_vld[1]),
     .n_in_ext(n_in_ext[1]),
     .n_in_tok(n_in_tok[1]),
+    .n_in_old(n_in_old[1]),
     .n_in_crd(n_in_crd[1]),
+    .n_in_old_crd(n_in_old_crd[1]),
     .e_out_vld(e_out_vld[1]),
     .e_out_ext(e_out_ext[1]),
     .e_out_tok(e_out_tok[1]),
+    .e_out_old(e_out_old[1]),
     .e_out_crd(e_out_crd[1]),
+    .e_out_old_crd(e_out_old_crd[1]),
     .e_in_vld(e_in_vld[1]),
     .e_in_ext(e_in_ext[1]),
     .e_in_tok(e_in_tok[1]),
+    .e_in_old(e_in_old[1]),
     .e_in_crd(e_in_crd[1]),
+    .e_in_old_crd(e_in_old_crd[1]),
     .s_out_vld(s_out_vld[1]),
     .s_out_ext(s_out_ext[1]),
     .s_out_tok(s_out_tok[1]),
+    .s_out_old(s_out_old[1]),
     .s_out_crd(s_out_crd[1]),
+    .s_out_old_crd(s_out_old_crd[1]),
     .s_in_vld(s_in_vld[1]),
     .s_in_ext(s_in_ext[1]),
     .s_in_tok(s_in_tok[1]),
+    .s_in_old(s_in_old[1]),
     .s_in_crd(s_in_crd[1]),
+    .s_in_old_crd(s_in_old_crd[1]),
     .w_out_vld(w_out_vld[1]),
     .w_out_ext(w_out_ext[1]),
     .w_out_tok(w_out_tok[1]),
+    .w_out_old(w_out_old[1]),
     .w_out_crd(w_out_crd[1]),
+    .w_out_old_crd(w_out_old_crd[1]),
     .w_in_vld(w_in_vld[1]),
     .w_in_ext(w_in_ext[1]),
     .w_in_tok(w_in_tok[1]),
+    .w_in_old(w_in_old[1]),
     .w_in_crd(w_in_crd[1]),
+    .w_in_old_crd(w_in_old_crd[1]),
     .cfg_vld(tile_cfg_vld),
     .cfg_we(tile_cfg_we),
     .cfg_addr(tile_cfg_addr),
@@ -411,6 +498,7 @@ module anvil
     .iter_oldest(admit_oldest[3:0]),
     .iter_window(admit_window),
     .busy(tile_busy[1]),
+    .holds(tile_holds[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[1]),
@@ -424,35 +512,51 @@ module anvil
     .n_out_vld(n_out_vld[2]),
     .n_out_ext(n_out_ext[2]),
     .n_out_tok(n_out_tok[2]),
+    .n_out_old(n_out_old[2]),
     .n_out_crd(n_out_crd[2]),
+    .n_out_old_crd(n_out_old_crd[2]),
     .n_in_vld(n_in_vld[2]),
     .n_in_ext(n_in_ext[2]),
     .n_in_tok(n_in_tok[2]),
+    .n_in_old(n_in_old[2]),
     .n_in_crd(n_in_crd[2]),
+    .n_in_old_crd(n_in_old_crd[2]),
     .e_out_vld(e_out_vld[2]),
     .e_out_ext(e_out_ext[2]),
     .e_out_tok(e_out_tok[2]),
+    .e_out_old(e_out_old[2]),
     .e_out_crd(e_out_crd[2]),
+    .e_out_old_crd(e_out_old_crd[2]),
     .e_in_vld(e_in_vld[2]),
     .e_in_ext(e_in_ext[2]),
     .e_in_tok(e_in_tok[2]),
+    .e_in_old(e_in_old[2]),
     .e_in_crd(e_in_crd[2]),
+    .e_in_old_crd(e_in_old_crd[2]),
     .s_out_vld(s_out_vld[2]),
     .s_out_ext(s_out_ext[2]),
     .s_out_tok(s_out_tok[2]),
+    .s_out_old(s_out_old[2]),
     .s_out_crd(s_out_crd[2]),
+    .s_out_old_crd(s_out_old_crd[2]),
     .s_in_vld(s_in_vld[2]),
     .s_in_ext(s_in_ext[2]),
     .s_in_tok(s_in_tok[2]),
+    .s_in_old(s_in_old[2]),
     .s_in_crd(s_in_crd[2]),
+    .s_in_old_crd(s_in_old_crd[2]),
     .w_out_vld(w_out_vld[2]),
     .w_out_ext(w_out_ext[2]),
     .w_out_tok(w_out_tok[2]),
+    .w_out_old(w_out_old[2]),
     .w_out_crd(w_out_crd[2]),
+    .w_out_old_crd(w_out_old_crd[2]),
     .w_in_vld(w_in_vld[2]),
     .w_in_ext(w_in_ext[2]),
     .w_in_tok(w_in_tok[2]),
+    .w_in_old(w_in_old[2]),
     .w_in_crd(w_in_crd[2]),
+    .w_in_old_crd(w_in_old_crd[2]),
     .cfg_vld(tile_cfg_vld),
     .cfg_we(tile_cfg_we),
     .cfg_addr(tile_cfg_addr),
@@ -463,6 +567,7 @@ module anvil
     .iter_oldest(admit_oldest[3:0]),
     .iter_window(admit_window),
     .busy(tile_busy[2]),
+    .holds(tile_holds[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[2]),
@@ -476,35 +581,51 @@ module anvil
     .n_out_vld(n_out_vld[3]),
     .n_out_ext(n_out_ext[3]),
     .n_out_tok(n_out_tok[3]),
+    .n_out_old(n_out_old[3]),
     .n_out_crd(n_out_crd[3]),
+    .n_out_old_crd(n_out_old_crd[3]),
     .n_in_vld(n_in_vld[3]),
     .n_in_ext(n_in_ext[3]),
     .n_in_tok(n_in_tok[3]),
+    .n_in_old(n_in_old[3]),
     .n_in_crd(n_in_crd[3]),
+    .n_in_old_crd(n_in_old_crd[3]),
     .e_out_vld(e_out_vld[3]),
     .e_out_ext(e_out_ext[3]),
     .e_out_tok(e_out_tok[3]),
+    .e_out_old(e_out_old[3]),
     .e_out_crd(e_out_crd[3]),
+    .e_out_old_crd(e_out_old_crd[3]),
     .e_in_vld(e_in_vld[3]),
     .e_in_ext(e_in_ext[3]),
     .e_in_tok(e_in_tok[3]),
+    .e_in_old(e_in_old[3]),
     .e_in_crd(e_in_crd[3]),
+    .e_in_old_crd(e_in_old_crd[3]),
     .s_out_vld(s_out_vld[3]),
     .s_out_ext(s_out_ext[3]),
     .s_out_tok(s_out_tok[3]),
+    .s_out_old(s_out_old[3]),
     .s_out_crd(s_out_crd[3]),
+    .s_out_old_crd(s_out_old_crd[3]),
     .s_in_vld(s_in_vld[3]),
     .s_in_ext(s_in_ext[3]),
     .s_in_tok(s_in_tok[3]),
+    .s_in_old(s_in_old[3]),
     .s_in_crd(s_in_crd[3]),
+    .s_in_old_crd(s_in_old_crd[3]),
     .w_out_vld(w_out_vld[3]),
     .w_out_ext(w_out_ext[3]),
     .w_out_tok(w_out_tok[3]),
+    .w_out_old(w_out_old[3]),
     .w_out_crd(w_out_crd[3]),
+    .w_out_old_crd(w_out_old_crd[3]),
     .w_in_vld(w_in_vld[3]),
     .w_in_ext(w_in_ext[3]),
     .w_in_tok(w_in_tok[3]),
+    .w_in_old(w_in_old[3]),
     .w_in_crd(w_in_crd[3]),
+    .w_in_old_crd(w_in_old_crd[3]),
     .cfg_vld(tile_cfg_vld),
     .cfg_we(tile_cfg_we),
     .cfg_addr(tile_cfg_addr),
@@ -515,6 +636,7 @@ module anvil
     .iter_oldest(admit_oldest[3:0]),
     .iter_window(admit_window),
     .busy(tile_busy[3]),
+    .holds(tile_holds[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[3]),
@@ -528,35 +650,51 @@ module anvil
     .n_out_vld(n_out_vld[4]),
     .n_out_ext(n_out_ext[4]),
     .n_out_tok(n_out_tok[4]),
+    .n_out_old(n_out_old[4]),
     .n_out_crd(n_out_crd[4]),
+    .n_out_old_crd(n_out_old_crd[4]),
     .n_in_vld(n_in_vld[4]),
     .n_in_ext(n_in_ext[4]),
     .n_in_tok(n_in_tok[4]),
+    .n_in_old(n_in_old[4]),
     .n_in_crd(n_in_crd[4]),
+    .n_in_old_crd(n_in_old_crd[4]),
     .e_out_vld(e_out_vld[4]),
     .e_out_ext(e_out_ext[4]),
     .e_out_tok(e_out_tok[4]),
+    .e_out_old(e_out_old[4]),
     .e_out_crd(e_out_crd[4]),
+    .e_out_old_crd(e_out_old_crd[4]),
     .e_in_vld(e_in_vld[4]),
     .e_in_ext(e_in_ext[4]),
     .e_in_tok(e_in_tok[4]),
+    .e_in_old(e_in_old[4]),
     .e_in_crd(e_in_crd[4]),
+    .e_in_old_crd(e_in_old_crd[4]),
     .s_out_vld(s_out_vld[4]),
     .s_out_ext(s_out_ext[4]),
     .s_out_tok(s_out_tok[4]),
+    .s_out_old(s_out_old[4]),
     .s_out_crd(s_out_crd[4]),
+    .s_out_old_crd(s_out_old_crd[4]),
     .s_in_vld(s_in_vld[4]),
     .s_in_ext(s_in_ext[4]),
     .s_in_tok(s_in_tok[4]),
+    .s_in_old(s_in_old[4]),
     .s_in_crd(s_in_crd[4]),
+    .s_in_old_crd(s_in_old_crd[4]),
     .w_out_vld(w_out_vld[4]),
     .w_out_ext(w_out_ext[4]),
     .w_out_tok(w_out_tok[4]),
+    .w_out_old(w_out_old[4]),
     .w_out_crd(w_out_crd[4]),
+    .w_out_old_crd(w_out_old_crd[4]),
     .w_in_vld(w_in_vld[4]),
     .w_in_ext(w_in_ext[4]),
     .w_in_tok(w_in_tok[4]),
+    .w_in_old(w_in_old[4]),
     .w_in_crd(w_in_crd[4]),
+    .w_in_old_crd(w_in_old_crd[4]),
     .cfg_vld(tile_cfg_vld),
     .cfg_we(tile_cfg_we),
     .cfg_addr(tile_cfg_addr),
@@ -567,6 +705,7 @@ module anvil
     .iter_oldest(admit_oldest[3:0]),
     .iter_window(admit_window),
     .busy(tile_busy[4]),
+    .holds(tile_holds[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[4]),
@@ -580,35 +719,51 @@ module anvil
     .n_out_vld(n_out_vld[5]),
     .n_out_ext(n_out_ext[5]),
     .n_out_tok(n_out_tok[5]),
+    .n_out_old(n_out_old[5]),
     .n_out_crd(n_out_crd[5]),
+    .n_out_old_crd(n_out_old_crd[5]),
     .n_in_vld(n_in_vld[5]),
     .n_in_ext(n_in_ext[5]),
     .n_in_tok(n_in_tok[5]),
+    .n_in_old(n_in_old[5]),
     .n_in_crd(n_in_crd[5]),
+    .n_in_old_crd(n_in_old_crd[5]),
     .e_out_vld(e_out_vld[5]),
     .e_out_ext(e_out_ext[5]),
     .e_out_tok(e_out_tok[5]),
+    .e_out_old(e_out_old[5]),
     .e_out_crd(e_out_crd[5]),
+    .e_out_old_crd(e_out_old_crd[5]),
     .e_in_vld(e_in_vld[5]),
     .e_in_ext(e_in_ext[5]),
     .e_in_tok(e_in_tok[5]),
+    .e_in_old(e_in_old[5]),
     .e_in_crd(e_in_crd[5]),
+    .e_in_old_crd(e_in_old_crd[5]),
     .s_out_vld(s_out_vld[5]),
     .s_out_ext(s_out_ext[5]),
     .s_out_tok(s_out_tok[5]),
+    .s_out_old(s_out_old[5]),
     .s_out_crd(s_out_crd[5]),
+    .s_out_old_crd(s_out_old_crd[5]),
     .s_in_vld(s_in_vld[5]),
     .s_in_ext(s_in_ext[5]),
     .s_in_tok(s_in_tok[5]),
+    .s_in_old(s_in_old[5]),
     .s_in_crd(s_in_crd[5]),
+    .s_in_old_crd(s_in_old_crd[5]),
     .w_out_vld(w_out_vld[5]),
     .w_out_ext(w_out_ext[5]),
     .w_out_tok(w_out_tok[5]),
+    .w_out_old(w_out_old[5]),
     .w_out_crd(w_out_crd[5]),
+    .w_out_old_crd(w_out_old_crd[5]),
     .w_in_vld(w_in_vld[5]),
     .w_in_ext(w_in_ext[5]),
     .w_in_tok(w_in_tok[5]),
+    .w_in_old(w_in_old[5]),
     .w_in_crd(w_in_crd[5]),
+    .w_in_old_crd(w_in_old_crd[5]),
     .cfg_vld(tile_cfg_vld),
     .cfg_we(tile_cfg_we),
     .cfg_addr(tile_cfg_addr),
@@ -619,6 +774,7 @@ module anvil
     .iter_oldest(admit_oldest[3:0]),
     .iter_window(admit_window),
     .busy(tile_busy[5]),
+    .holds(tile_holds[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[5]),
@@ -632,35 +788,51 @@ module anvil
     .n_out_vld(n_out_vld[6]),
     .n_out_ext(n_out_ext[6]),
     .n_out_tok(n_out_tok[6]),
+    .n_out_old(n_out_old[6]),
     .n_out_crd(n_out_crd[6]),
+    .n_out_old_crd(n_out_old_crd[6]),
     .n_in_vld(n_in_vld[6]),
     .n_in_ext(n_in_ext[6]),
     .n_in_tok(n_in_tok[6]),
+    .n_in_old(n_in_old[6]),
     .n_in_crd(n_in_crd[6]),
+    .n_in_old_crd(n_in_old_crd[6]),
     .e_out_vld(e_out_vld[6]),
     .e_out_ext(e_out_ext[6]),
     .e_out_tok(e_out_tok[6]),
+    .e_out_old(e_out_old[6]),
     .e_out_crd(e_out_crd[6]),
+    .e_out_old_crd(e_out_old_crd[6]),
     .e_in_vld(e_in_vld[6]),
     .e_in_ext(e_in_ext[6]),
     .e_in_tok(e_in_tok[6]),
+    .e_in_old(e_in_old[6]),
     .e_in_crd(e_in_crd[6]),
+    .e_in_old_crd(e_in_old_crd[6]),
     .s_out_vld(s_out_vld[6]),
     .s_out_ext(s_out_ext[6]),
     .s_out_tok(s_out_tok[6]),
+    .s_out_old(s_out_old[6]),
     .s_out_crd(s_out_crd[6]),
+    .s_out_old_crd(s_out_old_crd[6]),
     .s_in_vld(s_in_vld[6]),
     .s_in_ext(s_in_ext[6]),
     .s_in_tok(s_in_tok[6]),
+    .s_in_old(s_in_old[6]),
     .s_in_crd(s_in_crd[6]),
+    .s_in_old_crd(s_in_old_crd[6]),
     .w_out_vld(w_out_vld[6]),
     .w_out_ext(w_out_ext[6]),
     .w_out_tok(w_out_tok[6]),
+    .w_out_old(w_out_old[6]),
     .w_out_crd(w_out_crd[6]),
+    .w_out_old_crd(w_out_old_crd[6]),
     .w_in_vld(w_in_vld[6]),
     .w_in_ext(w_in_ext[6]),
     .w_in_tok(w_in_tok[6]),
+    .w_in_old(w_in_old[6]),
     .w_in_crd(w_in_crd[6]),
+    .w_in_old_crd(w_in_old_crd[6]),
     .cfg_vld(tile_cfg_vld),
     .cfg_we(tile_cfg_we),
     .cfg_addr(tile_cfg_addr),
@@ -671,6 +843,7 @@ module anvil
     .iter_oldest(admit_oldest[3:0]),
     .iter_window(admit_window),
     .busy(tile_busy[6]),
+    .holds(tile_holds[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[6]),
@@ -684,35 +857,51 @@ module anvil
     .n_out_vld(n_out_vld[7]),
     .n_out_ext(n_out_ext[7]),
     .n_out_tok(n_out_tok[7]),
+    .n_out_old(n_out_old[7]),
     .n_out_crd(n_out_crd[7]),
+    .n_out_old_crd(n_out_old_crd[7]),
     .n_in_vld(n_in_vld[7]),
     .n_in_ext(n_in_ext[7]),
     .n_in_tok(n_in_tok[7]),
+    .n_in_old(n_in_old[7]),
     .n_in_crd(n_in_crd[7]),
+    .n_in_old_crd(n_in_old_crd[7]),
     .e_out_vld(e_out_vld[7]),
     .e_out_ext(e_out_ext[7]),
     .e_out_tok(e_out_tok[7]),
+    .e_out_old(e_out_old[7]),
     .e_out_crd(e_out_crd[7]),
+    .e_out_old_crd(e_out_old_crd[7]),
     .e_in_vld(e_in_vld[7]),
     .e_in_ext(e_in_ext[7]),
     .e_in_tok(e_in_tok[7]),
+    .e_in_old(e_in_old[7]),
     .e_in_crd(e_in_crd[7]),
+    .e_in_old_crd(e_in_old_crd[7]),
     .s_out_vld(s_out_vld[7]),
     .s_out_ext(s_out_ext[7]),
     .s_out_tok(s_out_tok[7]),
+    .s_out_old(s_out_old[7]),
     .s_out_crd(s_out_crd[7]),
+    .s_out_old_crd(s_out_old_crd[7]),
     .s_in_vld(s_in_vld[7]),
     .s_in_ext(s_in_ext[7]),
     .s_in_tok(s_in_tok[7]),
+    .s_in_old(s_in_old[7]),
     .s_in_crd(s_in_crd[7]),
+    .s_in_old_crd(s_in_old_crd[7]),
     .w_out_vld(w_out_vld[7]),
     .w_out_ext(w_out_ext[7]),
     .w_out_tok(w_out_tok[7]),
+    .w_out_old(w_out_old[7]),
     .w_out_crd(w_out_crd[7]),
+    .w_out_old_crd(w_out_old_crd[7]),
     .w_in_vld(w_in_vld[7]),
     .w_in_ext(w_in_ext[7]),
     .w_in_tok(w_in_tok[7]),
+    .w_in_old(w_in_old[7]),
     .w_in_crd(w_in_crd[7]),
+    .w_in_old_crd(w_in_old_crd[7]),
     .cfg_vld(tile_cfg_vld),
     .cfg_we(tile_cfg_we),
     .cfg_addr(tile_cfg_addr),
@@ -723,6 +912,7 @@ module anvil
     .iter_oldest(admit_oldest[3:0]),
     .iter_window(admit_window),
     .busy(tile_busy[7]),
+    .holds(tile_holds[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[7]),
@@ -763,8 +953,10 @@ module anvil
       .rst_n(core_rst_n),
       .test_mode(test_mode),
       .to_tile_vld(s_in_vld[column]),
+      .to_tile_old(s_in_old[column]),
       .to_tile_tok(s_in_tok[column]),
       .to_tile_crd(s_out_crd[column]),
+      .to_tile_old_crd(s_out_old_crd[column]),
       .feeder_vld(feeder_vld[column]),
       .feeder_tok(feeder_tok[column]),
       .feeder_rdy(feeder_rdy[column]),
@@ -772,9 +964,11 @@ module anvil
       .load_tok(ret_tok),
       .load_rdy(load_rdy[column]),
       .from_tile_vld(s_out_vld[column]),
+      .from_tile_old(s_out_old[column]),
       .from_tile_ext(s_out_ext[column]),
       .from_tile_tok(s_out_tok[column]),
       .from_tile_crd(s_in_crd[column]),
+      .from_tile_old_crd(s_in_old_crd[column]),
       .coll_vld(coll_vld[column]),
       .coll_data(coll_data[column]),
       .coll_tag(coll_tag[column]),
@@ -788,7 +982,9 @@ module anvil
       .retire_vld(retire_vld[column]),
       .retire_tag(retire_tags[column]),
       .err_endpoint(err_endpoint[column]),
-      .busy(port_busy[column])
+      .busy(port_busy[column]),
+      .oldest(admit_oldest[3:0]),
+      .holds(port_holds[column])
     );
 
     // Feeder and load tokens are operand tokens
@@ -841,7 +1037,8 @@ module anvil
     .tok(feeder_tok[0]),
     .tok_rdy(feeder_rdy[0]),
     .enabled(feeder_enabled[0]),
-    .finished(feeder_finished[0])
+    .finished(feeder_finished[0]),
+    .issued_words(feeder_issued[0])
   );
 
   anvil_collector u_collector_0 (
@@ -909,7 +1106,8 @@ module anvil
     .tok(feeder_tok[1]),
     .tok_rdy(feeder_rdy[1]),
     .enabled(feeder_enabled[1]),
-    .finished(feeder_finished[1])
+    .finished(feeder_finished[1]),
+    .issued_words(feeder_issued[1])
   );
 
   anvil_collector u_collector_1 (
@@ -977,7 +1175,8 @@ module anvil
     .tok(feeder_tok[2]),
     .tok_rdy(feeder_rdy[2]),
     .enabled(feeder_enabled[2]),
-    .finished(feeder_finished[2])
+    .finished(feeder_finished[2]),
+    .issued_words(feeder_issued[2])
   );
 
   anvil_collector u_collector_2 (
@@ -1045,7 +1244,8 @@ module anvil
     .tok(feeder_tok[3]),
     .tok_rdy(feeder_rdy[3]),
     .enabled(feeder_enabled[3]),
-    .finished(feeder_finished[3])
+    .finished(feeder_finished[3]),
+    .issued_words(feeder_issued[3])
   );
 
   anvil_collector u_collector_3 (

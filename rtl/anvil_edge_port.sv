@@ -10,8 +10,10 @@ module anvil_edge_port
 
   // INTO THE ARRAY
   output logic        to_tile_vld,
+  output logic        to_tile_old,   // the token takes the tile's oldest-iteration entry
   output token_t      to_tile_tok,
   input  logic        to_tile_crd,
+  input  logic        to_tile_old_crd,
 
   input  logic        feeder_vld,
   input  token_t      feeder_tok,
@@ -22,9 +24,11 @@ module anvil_edge_port
 
   // OUT OF THE ARRAY
   input  logic        from_tile_vld,
+  input  logic        from_tile_old,
   input  logic        from_tile_ext,
   input  token_t      from_tile_tok,
   output logic        from_tile_crd,
+  output logic        from_tile_old_crd,
 
   output logic        coll_vld,
   output logic [31:0] coll_data,
@@ -42,13 +46,23 @@ module anvil_edge_port
   output logic [3:0]  retire_tag,
 
   output logic        err_endpoint,  // token dropped
-  output logic        busy
+  output logic        busy,
+
+  // OLDEST ITERATION
+  input  logic [3:0]  oldest,
+  output logic [15:0] holds          // tags of the tokens held
 );
 
   // SEND SIDE
   logic [1:0] credits;
+  logic       old_credit;
   logic [1:0] load_here;
-  logic       can_send;
+  logic [2:0] source_oldest;
+  logic [2:0] oldest_vld;
+  logic [2:0] oldest_first;
+  logic       ordinary_ready;
+  logic       old_ready;
+  logic       use_old;
   logic [2:0] source_vld;
   logic [2:0] grant;
   logic [2:0] priority_mask;
@@ -57,10 +71,22 @@ module anvil_edge_port
   token_t     send_tok;
   logic       token_clk;
 
-  assign can_send = (credits != 2'd0) || to_tile_crd;
+  assign ordinary_ready = (credits != 2'd0) || to_tile_crd;
+  assign old_ready = old_credit || to_tile_old_crd;
   assign load_here[0] = load_vld[0] && (dst_tile_x(load_tok[0].dst) == COLUMN);
   assign load_here[1] = load_vld[1] && (dst_tile_x(load_tok[1].dst) == COLUMN);
   assign source_vld = {load_here, feeder_vld};
+
+  // Tokens of the oldest iteration take the oldest-iteration credit when it is in hand. They go
+  // ahead of the others only when no ordinary credit is in hand, so that the turns between the
+  // feeder and the load data stay as the interface states them. The compare uses the oldest tag
+  // of this cycle, not a registered copy, because the feeders may start the iteration sixteen
+  // ahead as soon as the oldest moves, and its tokens must not be taken for the oldest.
+  assign source_oldest[0] = feeder_tok.tag == oldest;
+  assign source_oldest[1] = load_tok[0].tag == oldest;
+  assign source_oldest[2] = load_tok[1].tag == oldest;
+  assign oldest_vld = source_vld & source_oldest;
+  assign oldest_first = oldest_vld & (~oldest_vld + 3'd1);
 
   // The source after the last winner has the highest priority
   assign masked = source_vld & priority_mask;
@@ -81,12 +107,13 @@ module anvil_edge_port
       grant = 3'b100;
     end
 
-    if (!can_send) begin
-      grant = 3'b000;
+    if (!ordinary_ready) begin
+      grant = old_ready ? oldest_first : 3'b000;
     end
   end
 
   assign send = |grant;
+  assign use_old = ((grant & source_oldest) != 3'b000) && old_ready;
   assign feeder_rdy = grant[0];
   assign load_rdy = grant[2:1];
   assign send_tok = grant[0] ? feeder_tok : (grant[1] ? load_tok[0] : load_tok[1]);
@@ -94,11 +121,15 @@ module anvil_edge_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 2'd3;
+      old_credit <= 1'b1;
       priority_mask <= 3'b111;
       to_tile_vld <= 1'b0;
+      to_tile_old <= 1'b0;
     end else begin
-      credits <= credits - {1'b0, send} + {1'b0, to_tile_crd};
+      credits <= credits - {1'b0, send && !use_old} + {1'b0, to_tile_crd};
+      old_credit <= (old_credit || to_tile_old_crd) && !use_old;
       to_tile_vld <= send;
+      to_tile_old <= use_old;
 
       if (send) begin
         priority_mask <= {grant[1] | grant[0], grant[0], 1'b0} | {3{grant[2]}};
@@ -118,26 +149,34 @@ module anvil_edge_port
   end
 
   // RECEIVE BUFFER
-  logic [44:0] entries [LINK_DEPTH];
-  logic [1:0]  fill;
-  logic [1:0]  write_ptr;
-  logic [1:0]  read_ptr;
+  logic        head_vld;
+  logic        head_old;
   logic        head_ext;
   token_t      head_tok;
+  logic [15:0] receive_holds;
   logic [1:0]  endpoint;
-  logic        head_vld;
   logic        deliverable;
   logic        taken;
   logic        pop;
 
-  always_ff @(posedge clk) begin
-    if (from_tile_vld) begin
-      entries[write_ptr] <= {from_tile_ext, from_tile_tok};
-    end
-  end
+  // The strip has the oldest tag early in the cycle, so the presentation reads the current one.
+  anvil_link_buffer u_receive (
+    .clk(clk),
+    .rst_n(rst_n),
+    .oldest_last(oldest),
+    .push(from_tile_vld),
+    .push_old(from_tile_old),
+    .push_ext(from_tile_ext),
+    .push_tok(from_tile_tok),
+    .pop(pop),
+    .head_vld(head_vld),
+    .head_old(head_old),
+    .head_oldest(),
+    .head_ext(head_ext),
+    .head_tok(head_tok),
+    .holds(receive_holds)
+  );
 
-  assign head_vld = (fill != 2'd0);
-  assign {head_ext, head_tok} = entries[read_ptr];
   assign endpoint = head_tok.dst[5:4];
 
   // ROUTING BY ENDPOINT
@@ -185,37 +224,34 @@ module anvil_edge_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= '0;
-      write_ptr <= '0;
-      read_ptr <= '0;
       from_tile_crd <= 1'b0;
+      from_tile_old_crd <= 1'b0;
     end else begin
-      fill <= fill + {1'b0, from_tile_vld} - {1'b0, pop};
-      from_tile_crd <= pop;
-
-      if (from_tile_vld) begin
-        write_ptr <= (write_ptr == 2'(LINK_DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
-      end
-
-      if (pop) begin
-        read_ptr <= (read_ptr == 2'(LINK_DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
-      end
+      from_tile_crd <= pop && !head_old;
+      from_tile_old_crd <= pop && head_old;
     end
   end
 
   assign busy = head_vld || to_tile_vld;
 
+  assign holds = receive_holds | tag_bit(to_tile_vld, to_tile_tok.tag);
+
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(from_tile_vld && (fill == 2'(LINK_DEPTH)) && !pop));
   logic arrived;
+  logic arrived_old;
   logic credit_due;
+  logic old_credit_due;
 
   always_ff @(posedge clk) begin
-    arrived <= from_tile_vld && fill == 2'd0;
-    credit_due <= arrived && pop;
+    arrived <= from_tile_vld && !head_vld;
+    arrived_old <= from_tile_old;
+    credit_due <= arrived && !arrived_old && pop;
+    old_credit_due <= arrived && arrived_old && pop;
   end
 
   credit_return: assert property (@(posedge clk) disable iff (!rst_n) !credit_due || from_tile_crd);
+  old_credit_return: assert property (@(posedge clk) disable iff (!rst_n) !old_credit_due || from_tile_old_crd);
   credit_bound: assert property (@(posedge clk) disable iff (!rst_n) !(to_tile_crd && (credits == 2'd3)));
+  old_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) !(to_tile_old_crd && old_credit));
 
 endmodule

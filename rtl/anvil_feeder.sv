@@ -29,7 +29,8 @@ module anvil_feeder
   input  logic        tok_rdy,
 
   output logic        enabled,
-  output logic        finished
+  output logic        finished,
+  output logic [15:0] issued_words
 );
 
   localparam int DEPTH = 3;
@@ -106,6 +107,7 @@ module anvil_feeder
 
   assign enabled = (count != 16'd0);
   assign finished = (issued == count);
+  assign issued_words = issued;
 
   // CLOCK GATE
   assign active = (running && (read_index != count)) || (fill != 2'd0) || read_pending || run_start;

@@ -22,16 +22,20 @@ module anvil_match_table
   input  logic        self_vld,
   input  token_t      self_tok,
   input  logic        self_second,    // second own token of a two-own result
+  input  logic        self_held,      // its firing holds a table entry for the second own token
   output logic        self_accept,
   input  logic        peer_vld,
   input  token_t      peer_tok,
   output logic        peer_accept,
 
   input  logic [15:0] admit,          // TAGINC from this tag may fire
+  input  logic [3:0]  oldest,         // tag of the oldest unretired iteration
   input  logic        own_pending,    // an own result is in execute or in the own queue
   input  logic        issue_space,    // both output queues have a free place
+  input  logic        issue_space_old, // both have a place for the oldest iteration
 
   output logic        issue_vld,
+  output logic        issue_held,     // the picked firing holds an entry for its second own token
   output logic        issue_own,      // the picked slot sends a result back here
   output logic [1:0]  issue_own_dest, // dest1, dest0 of the picked slot return here
   output logic [4:0]  issue_opcode,
@@ -43,7 +47,8 @@ module anvil_match_table
   output logic        occupied,
   output logic        full,
   output logic        entry_wait,     // a token waited for a free entry
-  output logic        present_hit     // a token met its operand already present
+  output logic        present_hit,    // a token met its operand already present
+  output logic [15:0] holds           // tags held, TAGINC under its result's tag
 );
 
   // ENTRIES
@@ -155,7 +160,7 @@ module anvil_match_table
   assign byp_b = byp_two && dst_operand(byp_tok.dst);
   assign sw_extra = slot_extra[sw_slot];
   assign byp_extra = take_peer ? slot_extra[peer_slot] : slot_extra[self_slot];
-  assign byp_second = self_second && !take_peer;
+  assign byp_second = self_second && self_held && !take_peer;
 
   assign sw_opcode = slots[sw_slot].opcode;
   assign byp_opcode = slots[byp_slot].opcode;
@@ -163,6 +168,13 @@ module anvil_match_table
   assign byp_imm = slots[byp_slot].imm;
   assign sw_admitted = !slot_taginc[sw_slot] || admit[sw_tok.tag];
   assign byp_admitted = !slot_taginc[byp_slot] || admit[byp_tok.tag];
+
+  // A token of the oldest iteration that finds no entry of its own goes to the operand store
+  logic sw_old;
+  logic byp_old;
+
+  assign sw_old = sw_tok.tag == oldest;
+  assign byp_old = byp_tok.tag == oldest;
 
   assign self_same = self_slot == sw_slot && self_tok.tag == sw_tok.tag;
   assign peer_same = peer_slot == sw_slot && peer_tok.tag == sw_tok.tag;
@@ -231,13 +243,18 @@ module anvil_match_table
   logic byp_conflict;
   logic byp_alloc;
   logic byp_alloc_wait;
+  logic byp_to_store;
+  logic byp_store;
+  logic store_byp_room;
 
   assign byp_live = byp_vld && !byp_nop;
   assign byp_merge = byp_live && byp_any_hit && !byp_present;
   assign byp_conflict = byp_live && byp_any_hit && byp_present;
-  assign byp_alloc = byp_live && !byp_any_hit && byp_room;
-  assign byp_alloc_wait = byp_live && !byp_any_hit && !byp_room;
-  assign byp_accept = (byp_vld && byp_nop) || byp_merge || byp_alloc;
+  assign byp_to_store = byp_live && !byp_any_hit && byp_old;
+  assign byp_store = byp_to_store && store_byp_room;
+  assign byp_alloc = byp_live && !byp_any_hit && !byp_old && byp_room;
+  assign byp_alloc_wait = byp_live && !byp_any_hit && !byp_old && !byp_room;
+  assign byp_accept = (byp_vld && byp_nop) || byp_merge || byp_alloc || byp_store;
 
   // SWITCH PORT DECISION
   // The other half of a pair that the bypass port allocates in this cycle joins that entry.
@@ -250,6 +267,9 @@ module anvil_match_table
   logic sw_alloc;
   logic sw_alloc_wait;
   logic sw_alloc_room;
+  logic sw_to_store;
+  logic sw_store;
+  logic store_sw_room;
 
   assign sw_live = sw_vld && !sw_nop;
   assign sw_present_now = sw_present || (same_key && byp_merge && sw_b == byp_b);
@@ -257,9 +277,12 @@ module anvil_match_table
   assign sw_conflict = sw_live && sw_any_hit && sw_present_now;
   assign sw_join = sw_live && !sw_any_hit && same_key && byp_alloc && sw_two && sw_b != byp_b;
   assign sw_alloc_room = byp_alloc ? room[sw_need + byp_units] : room[sw_need];
-  assign sw_alloc = sw_live && !sw_any_hit && !same_key && sw_alloc_room;
-  assign sw_alloc_wait = sw_live && !sw_any_hit && ((!same_key && !sw_alloc_room) || (same_key && byp_alloc_wait));
-  assign sw_accept = (sw_vld && sw_nop) || sw_merge || sw_join || sw_alloc;
+  assign sw_to_store = sw_live && !sw_any_hit && sw_old;
+  assign sw_store = sw_to_store && store_sw_room;
+  assign sw_alloc = sw_live && !sw_any_hit && !sw_old && !same_key && sw_alloc_room;
+  assign sw_alloc_wait = sw_live && !sw_any_hit && !sw_old &&
+                         ((!same_key && !sw_alloc_room) || (same_key && byp_alloc_wait));
+  assign sw_accept = (sw_vld && sw_nop) || sw_merge || sw_join || sw_alloc || sw_store;
 
   // ENTRY WRITES
   // Present bits are set from the per-entry hit alone. A hit on an operand that is already
@@ -342,14 +365,75 @@ module anvil_match_table
     end
   end
 
+  // OPERAND STORE
+  logic        store_ready;
+  logic        store_old;
+  logic [2:0]  store_slot;
+  logic        store_pick;
+  logic [3:0]  store_tag;
+  logic [31:0] store_a;
+  logic [31:0] store_b;
+  logic        store_occupied;
+  logic        store_conflict;
+  logic [15:0] store_holds;
+
+  anvil_oldest_store u_store (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot_two    (slot_two),
+    .slot_taginc (slot_taginc),
+    .slot_extra  (slot_extra),
+    .admit       (admit),
+    .oldest      (oldest),
+    .space       (issue_space),
+    .space_old   (issue_space_old),
+    .sw_write    (sw_to_store),
+    .sw_slot     (sw_slot),
+    .sw_b        (sw_b),
+    .sw_tag      (sw_tok.tag),
+    .sw_data     (sw_tok.data),
+    .sw_room     (store_sw_room),
+    .byp_write   (byp_to_store),
+    .byp_slot    (byp_slot),
+    .byp_b       (byp_b),
+    .byp_tag     (byp_tok.tag),
+    .byp_data    (byp_tok.data),
+    .byp_room    (store_byp_room),
+    .ready       (store_ready),
+    .ready_slot  (store_slot),
+    .ready_old   (store_old),
+    .pick        (store_pick),
+    .pick_tag    (store_tag),
+    .pick_a      (store_a),
+    .pick_b      (store_b),
+    .occupied    (store_occupied),
+    .conflict    (store_conflict),
+    .holds       (store_holds)
+  );
+
+  // A ready slot of the store goes ahead of every table entry
+  assign store_pick = store_ready;
+
   // FRESH ENTRIES
   // An entry allocated in this cycle is younger than every stored one, so it is picked only
   // when no stored entry is eligible. Of two fresh entries the bypass one goes first.
   logic byp_fresh_eligible;
   logic sw_fresh_eligible;
-  logic any_stored;
+  // An entry of the oldest iteration may take one of the queue places kept for it
+  logic [MT_DEPTH-1:0] entry_old;
+  logic [MT_DEPTH-1:0] may_issue;
+  logic [MT_DEPTH-1:0] issuable;
+  logic                any_stored;
 
-  assign any_stored = |stored_eligible;
+  always_comb begin
+    for (int i = 0; i < MT_DEPTH; i++) begin
+      entry_old[i] = (opcode_q[i] == OP_TAGINC ? tag_q[i] + 4'd1 : tag_q[i]) == oldest;
+      may_issue[i] = !store_pick && (issue_space || (entry_old[i] && issue_space_old));
+    end
+  end
+
+  assign issuable = stored_eligible & may_issue;
+  assign any_stored = |issuable;
 
   assign byp_fresh_eligible = byp_alloc && (!byp_two || sw_join) && byp_admitted;
   assign sw_fresh_eligible = sw_alloc && !sw_two && sw_admitted;
@@ -389,17 +473,17 @@ module anvil_match_table
   // PICK
   always_comb begin
     for (int i = 0; i < MT_DEPTH; i++) begin
-      pick_stored[i] = issue_space && stored_eligible[i];
+      pick_stored[i] = issuable[i];
       for (int j = 0; j < MT_DEPTH; j++) begin
-        if (stored_eligible[j] && older[j][i]) begin
+        if (issuable[j] && older[j][i]) begin
           pick_stored[i] = 1'b0;
         end
       end
     end
   end
 
-  assign pick_byp_fresh = issue_space && !any_stored && byp_fresh_eligible;
-  assign pick_sw_fresh = issue_space && !any_stored && !byp_fresh_eligible && sw_fresh_eligible;
+  assign pick_byp_fresh = issue_space && !store_pick && !any_stored && byp_fresh_eligible;
+  assign pick_sw_fresh = issue_space && !store_pick && !any_stored && !byp_fresh_eligible && sw_fresh_eligible;
   assign pick = pick_stored | (pick_byp_fresh ? free_first : '0) | (pick_sw_fresh ? sw_target : '0);
 
   // ISSUE
@@ -423,13 +507,23 @@ module anvil_match_table
   assign take_byp_imm = pick_byp_fresh && !byp_two;
   assign take_sw_imm = pick_sw_fresh;
 
+  logic store_two;
+
+  assign store_two = slot_two[store_slot];
+
   always_comb begin
-    issue_opcode = (pick_byp_fresh ? byp_opcode : 5'd0) | (pick_sw_fresh ? sw_opcode : 5'd0);
-    issue_tag = (pick_byp_fresh ? byp_tok.tag : 4'd0) | (pick_sw_fresh ? sw_tok.tag : 4'd0);
-    issue_slot = (pick_byp_fresh ? byp_slot : 3'd0) | (pick_sw_fresh ? sw_slot : 3'd0);
-    issue_a = (take_byp_a ? byp_tok.data : 32'd0) | (take_sw_a ? sw_tok.data : 32'd0);
+    issue_opcode = (pick_byp_fresh ? byp_opcode : 5'd0) | (pick_sw_fresh ? sw_opcode : 5'd0) |
+                   (store_pick ? slots[store_slot].opcode : 5'd0);
+    issue_tag = (pick_byp_fresh ? byp_tok.tag : 4'd0) | (pick_sw_fresh ? sw_tok.tag : 4'd0) |
+                (store_pick ? store_tag : 4'd0);
+    issue_slot = (pick_byp_fresh ? byp_slot : 3'd0) | (pick_sw_fresh ? sw_slot : 3'd0) |
+                 (store_pick ? store_slot : 3'd0);
+    issue_a = (take_byp_a ? byp_tok.data : 32'd0) | (take_sw_a ? sw_tok.data : 32'd0) |
+              (store_pick ? store_a : 32'd0);
     issue_b = (take_byp_b ? byp_tok.data : 32'd0) | (take_sw_b ? sw_tok.data : 32'd0) |
-              (take_byp_imm ? byp_imm : 32'd0) | (take_sw_imm ? sw_imm : 32'd0);
+              (take_byp_imm ? byp_imm : 32'd0) | (take_sw_imm ? sw_imm : 32'd0) |
+              (store_pick && store_two ? store_b : 32'd0) |
+              (store_pick && !store_two ? slots[store_slot].imm : 32'd0);
     for (int i = 0; i < MT_DEPTH; i++) begin
       issue_opcode = issue_opcode | (pick_stored[i] ? opcode_q[i] : 5'd0);
       issue_tag = issue_tag | (pick_stored[i] ? tag_q[i] : 4'd0);
@@ -439,7 +533,10 @@ module anvil_match_table
     end
   end
 
-  assign issue_vld = issue_space && (any_stored || byp_fresh_eligible || sw_fresh_eligible);
+  assign issue_vld = store_pick || any_stored || (issue_space && (byp_fresh_eligible || sw_fresh_eligible));
+  logic issue_old;
+
+  assign issue_old = (store_pick && store_old) || |(pick_stored & entry_old);
 
   // OWN PICK
   // The own bits of DEST are read only here and travel with the operation, so that a DEST
@@ -459,12 +556,12 @@ module anvil_match_table
   end
 
   assign issue_own_dest[0] = |(pick_stored & stored_own0) || (pick_byp_fresh && slot_own0[byp_slot]) ||
-                             (pick_sw_fresh && slot_own0[sw_slot]);
+                             (pick_sw_fresh && slot_own0[sw_slot]) || (store_pick && slot_own0[store_slot]);
   assign issue_own_dest[1] = |(pick_stored & stored_own1) || (pick_byp_fresh && slot_own1[byp_slot]) ||
-                             (pick_sw_fresh && slot_own1[sw_slot]);
+                             (pick_sw_fresh && slot_own1[sw_slot]) || (store_pick && slot_own1[store_slot]);
   assign issue_own = |issue_own_dest;
   assign issue_extra = |(pick_stored & stored_extra) || (pick_byp_fresh && slot_extra[byp_slot]) ||
-                       (pick_sw_fresh && slot_extra[sw_slot]);
+                       (pick_sw_fresh && slot_extra[sw_slot]) || (store_pick && slot_extra[store_slot]);
 
   // A held entry taken at allocation is kept only while the pick still sends two own tokens.
   logic picked_held;
@@ -483,10 +580,17 @@ module anvil_match_table
 
   assign hold_alloc_byp = byp_alloc && take_peer && byp_extra;
   assign hold_alloc_sw = sw_alloc && sw_extra;
-  assign hold_pick = issue_extra && !picked_held;
-  assign drop_pick = picked_held && !issue_extra;
+  // Own tokens of the oldest iteration go to the store, so its picks hold no entry, and the
+  // store starts no other firing with two own results. A second own token gives back the
+  // entry that its firing held, wherever it goes.
+  logic release_second;
+
+  assign issue_held = issue_extra && !issue_old && !store_pick;
+  assign hold_pick = issue_held && !picked_held;
+  assign drop_pick = picked_held && !issue_held;
+  assign release_second = byp_second && byp_accept;
   assign reserved_next = reserved_q + COUNT_W'(hold_alloc_byp) + COUNT_W'(hold_alloc_sw) + COUNT_W'(hold_pick) -
-                         COUNT_W'(drop_pick) - COUNT_W'(byp_second && byp_accept);
+                         COUNT_W'(drop_pick) - COUNT_W'(release_second);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -516,10 +620,19 @@ module anvil_match_table
   end
 
   // STATUS
-  assign occupied = |valid_q;
+  assign occupied = (|valid_q) || store_occupied;
   assign full = &valid_q;
   assign entry_wait = byp_alloc_wait || sw_alloc_wait;
-  assign present_hit = byp_conflict || sw_conflict;
+  assign present_hit = byp_conflict || sw_conflict || store_conflict;
+
+  always_comb begin
+    holds = store_holds;
+    for (int i = 0; i < MT_DEPTH; i++) begin
+      if (valid_q[i]) begin
+        holds[opcode_q[i] == OP_TAGINC ? tag_q[i] + 4'd1 : tag_q[i]] = 1'b1;
+      end
+    end
+  end
 
   // ASSERTIONS
   logic key_clash;
@@ -542,7 +655,13 @@ module anvil_match_table
     (pick & (pick - 1'b1)) == '0);
 
   pick_same_cycle: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_vld == (pick != '0));
+    issue_vld == (pick != '0 || store_pick));
+
+  store_pick_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    !(store_pick && pick != '0));
+
+  oldest_in_store: assert property (@(posedge clk) disable iff (!rst_n)
+    !((sw_store && sw_tok.tag != oldest) || (byp_store && byp_tok.tag != oldest)));
 
   present_operand: assert property (@(posedge clk) disable iff (!rst_n)
     !present_hit);
@@ -557,7 +676,7 @@ module anvil_match_table
 
   assign reserved_sum = {1'b0, reserved_q} + (COUNT_W + 1)'(hold_alloc_byp) + (COUNT_W + 1)'(hold_alloc_sw) +
                         (COUNT_W + 1)'(hold_pick) - (COUNT_W + 1)'(drop_pick) -
-                        (COUNT_W + 1)'(byp_second && byp_accept);
+                        (COUNT_W + 1)'(release_second);
 
   held_no_wrap: assert property (@(posedge clk) disable iff (!rst_n)
     reserved_sum <= (COUNT_W + 1)'(MT_DEPTH));

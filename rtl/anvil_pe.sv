@@ -18,8 +18,10 @@ module anvil_pe
 
   // switch L output
   input  logic        in_vld,
+  input  logic        in_old,
   input  token_t      in_tok,
   output logic        in_crd,
+  output logic        in_old_crd,
 
   // pod bypass input from the partner
   input  logic        peer_byp_vld,
@@ -46,7 +48,8 @@ module anvil_pe
   output logic [31:0] stalls,
   output logic        full_flag,
   output logic        present_flag,
-  output logic        busy
+  output logic        busy,
+  output logic [15:0] holds           // tags of the tokens and operations held
 );
 
   // ROOT CLOCK GATE
@@ -62,7 +65,7 @@ module anvil_pe
   logic own_pending;
   logic dest_we_q;
 
-  assign clock_enable = !rst_n || cfg_slot_we || dest_we_q || clear_counters || in_vld || in_crd ||
+  assign clock_enable = !rst_n || cfg_slot_we || dest_we_q || clear_counters || in_vld || in_crd || in_old_crd ||
                         peer_byp_vld || buffer_vld || table_occupied ||
                         execute_busy || queue_busy || own_pending;
 
@@ -165,18 +168,26 @@ module anvil_pe
   end
 
   // INPUT BUFFER
+  logic [15:0] buffer_holds;
+  logic [15:0] execute_holds;
+  logic [15:0] queue_holds;
+  logic [15:0] own_holds;
   token_t buffer_tok;
   logic   buffer_pop;
 
   anvil_pe_input_buffer u_input_buffer (
-    .clk      (gated_clk),
-    .rst_n    (rst_n),
-    .in_vld   (in_vld),
-    .in_tok   (in_tok),
-    .in_crd   (in_crd),
-    .head_vld (buffer_vld),
-    .head_tok (buffer_tok),
-    .head_pop (buffer_pop)
+    .clk        (gated_clk),
+    .rst_n      (rst_n),
+    .oldest     (iter_oldest),
+    .in_vld     (in_vld),
+    .in_old     (in_old),
+    .in_tok     (in_tok),
+    .in_crd     (in_crd),
+    .in_old_crd (in_old_crd),
+    .head_vld   (buffer_vld),
+    .head_tok   (buffer_tok),
+    .head_pop   (buffer_pop),
+    .holds      (buffer_holds)
   );
 
   // ITERATION ADMISSION
@@ -202,11 +213,16 @@ module anvil_pe
     end
   end
 
+  // The oldest tag is registered beside the admission, so both change in the same cycle
+  logic [3:0] oldest_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       admit_q <= '0;
+      oldest_q <= '0;
     end else begin
       admit_q <= admit_next;
+      oldest_q <= iter_oldest;
     end
   end
 
@@ -218,7 +234,12 @@ module anvil_pe
   logic        self_vld;
   token_t      self_tok;
   logic        self_second;
+  logic        self_held;
   logic        self_rdy;
+  logic        queue_space_old;
+  logic        own_space_old;
+  logic        issue_held;
+  logic [15:0] table_holds;
   logic        issue_vld;
   logic [4:0]  issue_opcode;
   logic [31:0] issue_a;
@@ -245,14 +266,18 @@ module anvil_pe
     .self_vld     (self_vld),
     .self_tok     (self_tok),
     .self_second  (self_second),
+    .self_held    (self_held),
     .self_accept  (self_rdy),
     .peer_vld     (peer_byp_vld),
     .peer_tok     (peer_byp_tok),
     .peer_accept  (peer_byp_rdy),
     .admit        (admit_q),
+    .oldest       (oldest_q),
     .own_pending  (own_pending),
     .issue_space  (queue_space && own_space),
+    .issue_space_old (queue_space_old && own_space_old),
     .issue_vld    (issue_vld),
+    .issue_held   (issue_held),
     .issue_own    (issue_own),
     .issue_own_dest (issue_own_dest),
     .issue_opcode (issue_opcode),
@@ -263,7 +288,8 @@ module anvil_pe
     .occupied     (table_occupied),
     .full         (table_full),
     .entry_wait   (entry_wait),
-    .present_hit  (present_hit)
+    .present_hit  (present_hit),
+    .holds        (table_holds)
   );
 
   // EXECUTE
@@ -272,6 +298,7 @@ module anvil_pe
   logic [3:0]  result_tag;
   logic        result_pred;
   logic [1:0]  result_own;
+  logic        result_held;
   logic        result_steer;
   dest_t       result_dest0;
   dest_t       result_dest1;
@@ -320,6 +347,7 @@ module anvil_pe
     .issue_tag    (issue_tag),
     .issue_slot   (issue_slot),
     .issue_own    (issue_own_dest),
+    .issue_held   (issue_held),
     .op_slot      (op_slot),
     .op_dest0     (op_dest[$bits(dest_t)-1:0]),
     .op_dest1     (op_dest[DEST_BITS-1:$bits(dest_t)]),
@@ -330,8 +358,10 @@ module anvil_pe
     .result_dest1 (result_dest1),
     .result_pred  (result_pred),
     .result_own   (result_own),
+    .result_held  (result_held),
     .result_steer (result_steer),
-    .busy         (execute_busy)
+    .busy         (execute_busy),
+    .holds        (execute_holds)
   );
 
   // OUTPUT QUEUES
@@ -366,8 +396,10 @@ module anvil_pe
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .tile_id      (tile_id),
+    .oldest       (iter_oldest),
     .reserve      (issue_vld),
     .space        (queue_space),
+    .space_old    (queue_space_old),
     .result_vld   (result_vld),
     .result_data  (result_data),
     .result_tag   (result_tag),
@@ -381,15 +413,18 @@ module anvil_pe
     .byp_out_pe   (byp_out_pe),
     .byp_out_tok  (byp_out_tok),
     .byp_out_rdy  (byp_out_rdy),
-    .busy         (queue_busy)
+    .busy         (queue_busy),
+    .holds        (queue_holds)
   );
 
   anvil_own_queue u_own_queue (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
+    .oldest       (iter_oldest),
     .reserve      (issue_own),
     .space        (own_space),
+    .space_old    (own_space_old),
     .result_vld   (result_vld && result_own != 2'b00),
     .result_data  (result_data),
     .result_tag   (result_tag),
@@ -397,12 +432,18 @@ module anvil_pe
     .result_dst0  (result_dest0.dst),
     .result_send1 (result_send1),
     .result_dst1  (result_dest1.dst),
+    .result_held  (result_held),
     .out_vld      (self_vld),
     .out_tok      (self_tok),
     .out_second   (self_second),
+    .out_held     (self_held),
     .out_rdy      (self_rdy),
-    .pending      (own_pending)
+    .pending      (own_pending),
+    .holds        (own_holds)
   );
+
+  // TAGS HELD
+  assign holds = table_holds | buffer_holds | execute_holds | queue_holds | own_holds;
 
   // COUNTERS AND STATUS
   // Fire and stall events are registered before they are counted, because the match decision

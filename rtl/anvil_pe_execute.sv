@@ -13,6 +13,7 @@ module anvil_pe_execute
   input  logic [3:0]  issue_tag,
   input  logic [2:0]  issue_slot,
   input  logic [1:0]  issue_own,          // dest1, dest0 return to this PE, as read at the pick
+  input  logic        issue_held,         // the second own result has a held table entry
   output logic [2:0]  op_slot,            // slot in the operand register, for the DEST read
   input  dest_t       op_dest0,           // DEST of op_slot as it was at the pick
   input  dest_t       op_dest1,
@@ -23,8 +24,10 @@ module anvil_pe_execute
   output dest_t       result_dest1,
   output logic        result_pred,
   output logic [1:0]  result_own,
+  output logic        result_held,
   output logic        result_steer,
-  output logic        busy
+  output logic        busy,
+  output logic [15:0] holds               // tags of the operations in flight
 );
 
   localparam logic [9:0] ZERO_EXP = 10'h300;  // -256, below every nonzero operand
@@ -92,6 +95,7 @@ module anvil_pe_execute
   logic [31:0] op_b;
   logic [3:0]  op_tag;
   logic [1:0]  op_own;
+  logic        op_held;
 
   logic [7:0][4:0]  op_amount_q;                // integer shift amount, 4 bits per copy
   logic [7:0]       op_reverse_q;               // SHL bit reversal, 4 bits per copy
@@ -106,6 +110,7 @@ module anvil_pe_execute
     op_tag <= issue_tag;
     op_slot <= issue_slot;
     op_own <= issue_own;
+    op_held <= issue_held;
   end
 
   anvil_exec_copy #(.WIDTH(5), .COPIES(8)) op_amount_copy (.clk(stage_clk[0]), .d(issue_b[4:0]), .q(op_amount_q));
@@ -314,6 +319,7 @@ module anvil_pe_execute
   assign special_sign = x_inf ? x_sign : y_float_sign;
 
   // E1 REGISTER
+  logic [3:0]  op_result_tag;
   logic [6:0]  int_select;
   logic        e1_x_sign;
   logic [9:0]  e1_x_exp;
@@ -337,6 +343,7 @@ module anvil_pe_execute
   dest_t       e1_dest0;
   dest_t       e1_dest1;
   logic [1:0]  e1_own;
+  logic        e1_held;
   logic        e1_steer;
   logic [5:0]      e1_int_q;                   // integer result into the X fields, 6 bits per copy
   logic [3:0][6:0] e1_select_q;                // integer result select, 8 bits per copy
@@ -367,12 +374,15 @@ module anvil_pe_execute
     e1_lt <= op_code == OP_LT;
     e1_ltu <= op_code == OP_LTU;
     e1_pred <= op_b != 32'h0;
-    e1_tag <= (op_code == OP_TAGINC) ? op_tag + 4'd1 : op_tag;
+    e1_tag <= op_result_tag;
     e1_dest0 <= op_dest0;
     e1_dest1 <= op_dest1;
     e1_own <= op_own;
+    e1_held <= op_held;
     e1_steer <= op_code == OP_STEER;
   end
+
+  assign op_result_tag = (op_code == OP_TAGINC) ? op_tag + 4'd1 : op_tag;
 
   assign int_select[SEL_SUM] = (op_code == OP_ADD) | (op_code == OP_SUB);
   assign int_select[SEL_AND] = op_code == OP_AND;
@@ -502,6 +512,7 @@ module anvil_pe_execute
   dest_t       e2_dest0;
   dest_t       e2_dest1;
   logic [1:0]  e2_own;
+  logic        e2_held;
   logic        e2_steer;
   logic [12:0]     e2_top_q;                   // X normalization, 4 bits per copy, then swap selects
   logic [14:0]     e2_larger_top_q;            // operand swap, 4 bits per copy
@@ -526,6 +537,7 @@ module anvil_pe_execute
     e2_dest0 <= e1_dest0;
     e2_dest1 <= e1_dest1;
     e2_own <= e1_own;
+    e2_held <= e1_held;
     e2_steer <= e1_steer;
   end
 
@@ -628,6 +640,7 @@ module anvil_pe_execute
   dest_t       e3_dest0;
   dest_t       e3_dest1;
   logic [1:0]  e3_own;
+  logic        e3_held;
   logic        e3_steer;
 
   always_ff @(posedge stage_clk[3]) begin
@@ -645,6 +658,7 @@ module anvil_pe_execute
     e3_dest0 <= e2_dest0;
     e3_dest1 <= e2_dest1;
     e3_own <= e2_own;
+    e3_held <= e2_held;
     e3_steer <= e2_steer;
   end
 
@@ -679,6 +693,7 @@ module anvil_pe_execute
   dest_t       e4_dest0;
   dest_t       e4_dest1;
   logic [1:0]  e4_own;
+  logic        e4_held;
   logic        e4_steer;
   logic [8:0][4:0] e4_count_q;                 // normalize shift, 4 bits per copy, exponent
   logic [4:0]      e4_int_q;                   // unshifted integer, 7 bits per copy, exponent
@@ -696,6 +711,7 @@ module anvil_pe_execute
     e4_dest0 <= e3_dest0;
     e4_dest1 <= e3_dest1;
     e4_own <= e3_own;
+    e4_held <= e3_held;
     e4_steer <= e3_steer;
   end
 
@@ -769,6 +785,7 @@ module anvil_pe_execute
   dest_t       e5_dest0;
   dest_t       e5_dest1;
   logic [1:0]  e5_own;
+  logic        e5_held;
   logic        e5_steer;
   logic [5:0]      e5_int_q;                   // result select, 6 bits per copy
 
@@ -791,6 +808,7 @@ module anvil_pe_execute
     e5_dest0 <= e4_dest0;
     e5_dest1 <= e4_dest1;
     e5_own <= e4_own;
+    e5_held <= e4_held;
     e5_steer <= e4_steer;
   end
 
@@ -854,9 +872,16 @@ module anvil_pe_execute
     result_dest1 <= e5_dest1;
     result_pred <= e5_pred;
     result_own <= e5_own;
+    result_held <= e5_held;
     result_steer <= e5_steer;
   end
 
+  // TAGS IN FLIGHT
+  // The operand register is counted by the tag of its result, so a TAGINC counts for the
+  // iteration that it starts.
+  assign holds = tag_bit(op_vld, op_result_tag) | tag_bit(e1_vld, e1_tag) | tag_bit(e2_vld, e2_tag) |
+                 tag_bit(e3_vld, e3_tag) | tag_bit(e4_vld, e4_tag) | tag_bit(e5_vld, e5_tag) |
+                 tag_bit(result_vld, result_tag);
 
   // ASSERTIONS
   logic [6:0] issue_history;

@@ -5,7 +5,8 @@ package anvil_pkg;
   localparam int MT_DEPTH = 4;          // matching-table entries per PE
   localparam int SLOTS = 8;             // instruction slots per PE
   localparam int LINK_DEPTH = 3;        // link input buffer entries
-  localparam int OUTQ_DEPTH = 8;        // PE output queue entries
+  localparam int OUTQ_DEPTH = 8;        // PE output queue places for any pick
+  localparam int OUTQ_PLACES = 10;      // the same with the two places of the oldest iteration
   localparam int EXEC_STAGES = 6;       // E1 to E6
   localparam int TOKEN_W = 44;
   localparam int TAG_W = 4;
@@ -18,6 +19,11 @@ package anvil_pkg;
     logic [3:0]  tag;
     logic [7:0]  dst;
   } token_t;
+
+  // One-hot tag of a held token, for the drain of the oldest iteration
+  function automatic logic [15:0] tag_bit(input logic held, input logic [3:0] tag);
+    return held ? 16'd1 << tag : 16'd0;
+  endfunction
 
   // PE operand destination (ext = 0): {tile_y, tile_x[1:0], pe, slot[2:0], operand}
   function automatic logic dst_tile_y(input logic [7:0] dst);

@@ -10,38 +10,54 @@ module anvil_tile
   output logic        n_out_vld,
   output logic        n_out_ext,
   output logic [43:0] n_out_tok,
+  output logic        n_out_old,
   output logic        n_out_crd,
+  output logic        n_out_old_crd,
   input  logic        n_in_vld,
   input  logic        n_in_ext,
   input  logic [43:0] n_in_tok,
+  input  logic        n_in_old,
   input  logic        n_in_crd,
+  input  logic        n_in_old_crd,
 
   output logic        e_out_vld,
   output logic        e_out_ext,
   output logic [43:0] e_out_tok,
+  output logic        e_out_old,
   output logic        e_out_crd,
+  output logic        e_out_old_crd,
   input  logic        e_in_vld,
   input  logic        e_in_ext,
   input  logic [43:0] e_in_tok,
+  input  logic        e_in_old,
   input  logic        e_in_crd,
+  input  logic        e_in_old_crd,
 
   output logic        s_out_vld,
   output logic        s_out_ext,
   output logic [43:0] s_out_tok,
+  output logic        s_out_old,
   output logic        s_out_crd,
+  output logic        s_out_old_crd,
   input  logic        s_in_vld,
   input  logic        s_in_ext,
   input  logic [43:0] s_in_tok,
+  input  logic        s_in_old,
   input  logic        s_in_crd,
+  input  logic        s_in_old_crd,
 
   output logic        w_out_vld,
   output logic        w_out_ext,
   output logic [43:0] w_out_tok,
+  output logic        w_out_old,
   output logic        w_out_crd,
+  output logic        w_out_old_crd,
   input  logic        w_in_vld,
   input  logic        w_in_ext,
   input  logic [43:0] w_in_tok,
+  input  logic        w_in_old,
   input  logic        w_in_crd,
+  input  logic        w_in_old_crd,
 
   // CONFIGURATION
   input  logic        cfg_vld,
@@ -56,6 +72,7 @@ module anvil_tile
   input  logic [3:0]  iter_oldest,
   input  logic [4:0]  iter_window,
   output logic        busy,
+  output logic [15:0] holds,          // tags of the tokens in the tile, registered
 
   // SCAN
   // verilator lint_off UNUSEDSIGNAL
@@ -86,10 +103,14 @@ module anvil_tile
   logic        pe1_sw_rdy;
   logic        pe0_in_vld;
   logic        pe1_in_vld;
+  logic        pe_in_old;
   token_t      pe_in_tok;
   logic        pe0_in_crd;
   logic        pe1_in_crd;
+  logic        pe0_in_old_crd;
+  logic        pe1_in_old_crd;
   logic        switch_busy;
+  logic [15:0] switch_holds;
 
   anvil_switch u_switch (
     .clk(clk),
@@ -99,35 +120,51 @@ module anvil_tile
     .n_out_vld(n_out_vld),
     .n_out_ext(n_out_ext),
     .n_out_tok(n_out_tok),
+    .n_out_old(n_out_old),
     .n_out_crd(n_out_crd),
+    .n_out_old_crd(n_out_old_crd),
     .n_in_vld(n_in_vld),
     .n_in_ext(n_in_ext),
     .n_in_tok(n_in_tok),
+    .n_in_old(n_in_old),
     .n_in_crd(n_in_crd),
+    .n_in_old_crd(n_in_old_crd),
     .e_out_vld(e_out_vld),
     .e_out_ext(e_out_ext),
     .e_out_tok(e_out_tok),
+    .e_out_old(e_out_old),
     .e_out_crd(e_out_crd),
+    .e_out_old_crd(e_out_old_crd),
     .e_in_vld(e_in_vld),
     .e_in_ext(e_in_ext),
     .e_in_tok(e_in_tok),
+    .e_in_old(e_in_old),
     .e_in_crd(e_in_crd),
+    .e_in_old_crd(e_in_old_crd),
     .s_out_vld(s_out_vld),
     .s_out_ext(s_out_ext),
     .s_out_tok(s_out_tok),
+    .s_out_old(s_out_old),
     .s_out_crd(s_out_crd),
+    .s_out_old_crd(s_out_old_crd),
     .s_in_vld(s_in_vld),
     .s_in_ext(s_in_ext),
     .s_in_tok(s_in_tok),
+    .s_in_old(s_in_old),
     .s_in_crd(s_in_crd),
+    .s_in_old_crd(s_in_old_crd),
     .w_out_vld(w_out_vld),
     .w_out_ext(w_out_ext),
     .w_out_tok(w_out_tok),
+    .w_out_old(w_out_old),
     .w_out_crd(w_out_crd),
+    .w_out_old_crd(w_out_old_crd),
     .w_in_vld(w_in_vld),
     .w_in_ext(w_in_ext),
     .w_in_tok(w_in_tok),
+    .w_in_old(w_in_old),
     .w_in_crd(w_in_crd),
+    .w_in_old_crd(w_in_old_crd),
     .pe0_sw_vld(pe0_sw_vld),
     .pe0_sw_ext(pe0_sw_ext),
     .pe0_sw_tok(pe0_sw_tok),
@@ -138,9 +175,14 @@ module anvil_tile
     .pe1_sw_rdy(pe1_sw_rdy),
     .pe0_in_vld(pe0_in_vld),
     .pe1_in_vld(pe1_in_vld),
+    .pe_in_old(pe_in_old),
     .pe_in_tok(pe_in_tok),
     .pe0_in_crd(pe0_in_crd),
     .pe1_in_crd(pe1_in_crd),
+    .pe0_in_old_crd(pe0_in_old_crd),
+    .pe1_in_old_crd(pe1_in_old_crd),
+    .oldest(iter_oldest),
+    .holds(switch_holds),
     .busy(switch_busy)
   );
 
@@ -160,6 +202,7 @@ module anvil_tile
   logic [1:0]  pe_full_flag;
   logic [1:0]  pe_present_flag;
   logic [1:0]  pe_busy;
+  logic [1:0][15:0] pe_holds;
 
   anvil_tile_control u_control (
     .clk(clk),
@@ -216,8 +259,10 @@ module anvil_tile
     .cfg_wdata(slot_wdata),
     .cfg_slot_rdata(pe0_slot_rdata),
     .in_vld(pe0_in_vld),
+    .in_old(pe_in_old),
     .in_tok(pe_in_tok),
     .in_crd(pe0_in_crd),
+    .in_old_crd(pe0_in_old_crd),
     .peer_byp_vld(pe1_byp_vld),
     .peer_byp_tok(pe1_byp_tok),
     .peer_byp_rdy(pe1_byp_rdy),
@@ -236,7 +281,8 @@ module anvil_tile
     .stalls(pe0_stalls),
     .full_flag(pe_full_flag[0]),
     .present_flag(pe_present_flag[0]),
-    .busy(pe_busy[0])
+    .busy(pe_busy[0]),
+    .holds(pe_holds[0])
   );
 
   anvil_pe #(
@@ -252,8 +298,10 @@ module anvil_tile
     .cfg_wdata(slot_wdata),
     .cfg_slot_rdata(pe1_slot_rdata),
     .in_vld(pe1_in_vld),
+    .in_old(pe_in_old),
     .in_tok(pe_in_tok),
     .in_crd(pe1_in_crd),
+    .in_old_crd(pe1_in_old_crd),
     .peer_byp_vld(pe0_byp_vld),
     .peer_byp_tok(pe0_byp_tok),
     .peer_byp_rdy(pe0_byp_rdy),
@@ -272,11 +320,22 @@ module anvil_tile
     .stalls(pe1_stalls),
     .full_flag(pe_full_flag[1]),
     .present_flag(pe_present_flag[1]),
-    .busy(pe_busy[1])
+    .busy(pe_busy[1]),
+    .holds(pe_holds[1])
   );
 
   // SCAN
   // Chains are stitched in the netlist, so the RTL only ties the outputs low.
   assign scan_out = 4'd0;
+
+  // TOKENS HELD
+  // Registered here so that the OR across the array starts from the tile's pins.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      holds <= '0;
+    end else begin
+      holds <= pe_holds[0] | pe_holds[1] | switch_holds;
+    end
+  end
 
 endmodule

@@ -99,11 +99,6 @@ module = "anvil_pe"
 text = "default: ;"
 reason = "slot word 3 is never written: the tile's decoder raises no slot write for it"
 
-[[coverage.exclude]]
-module = "anvil_pe_input_buffer"
-text = "assign entry_pop = write_pop[k] ? in_tok : entry_q[k];"
-reason = "the bypass arm needs a token arriving at a full buffer, which three credits never allow"
-
 # Verilator 5.046 counts no if-arm or case item of a function that ends in return,
 # although the arms run (the conditional operator inside the same arm is counted both ways).
 [[coverage.exclude]]

@@ -35,22 +35,22 @@ model = ["sim/fakeregfile_64x64.v"]
 # Receivers close hold 45 ps early in both modes, which with the sender's 20 ps covers 65 ps
 # (Anvil-CGRA specification, section Clocking).
 [[timing.port]]
-name = ["*_out_vld", "*_out_ext", "*_out_tok*"]
+name = ["*_out_vld", "*_out_ext", "*_out_tok*", "*_out_old"]
 modes = ["func"]
 output_ns = [-0.02, 0.7866]
 
 [[timing.port]]
-name = ["*_in_vld", "*_in_ext", "*_in_tok*"]
+name = ["*_in_vld", "*_in_ext", "*_in_tok*", "*_in_old"]
 modes = ["func"]
 input_ns = [-0.045, 0.36]
 
 [[timing.port]]
-name = ["*_out_crd"]
+name = ["*_out_crd", "*_out_old_crd"]
 modes = ["func"]
 output_ns = [-0.02, 0.9166]
 
 [[timing.port]]
-name = ["*_in_crd"]
+name = ["*_in_crd", "*_in_old_crd"]
 modes = ["func"]
 input_ns = [-0.045, 0.23]
 
@@ -67,7 +67,7 @@ modes = ["func"]
 input_ns = [-0.03, 0.58]
 
 [[timing.port]]
-name = ["cfg_rdata*", "cfg_rvld", "busy"]
+name = ["cfg_rdata*", "cfg_rvld", "busy", "holds*"]
 modes = ["func"]
 output_ns = [-0.02, 0.5]
 
@@ -82,7 +82,7 @@ modes = ["func"]
 output_ns = [-0.02, 0.5]
 
 [[timing.port]]
-name = ["*_in_vld", "*_in_ext", "*_in_tok*", "*_in_crd"]
+name = ["*_in_vld", "*_in_ext", "*_in_tok*", "*_in_old", "*_in_crd", "*_in_old_crd"]
 modes = ["shift"]
 input_ns = [-0.045, 5.0]
 
@@ -113,11 +113,6 @@ reason = "feeds only the unique_key assertion; reaching it fails the run"
 module = "anvil_pe"
 text = "default: ;"
 reason = "slot word 3 is never written: the tile's decoder raises no slot write for it"
-
-[[coverage.exclude]]
-module = "anvil_pe_input_buffer"
-text = "assign entry_pop = write_pop[k] ? in_tok : entry_q[k];"
-reason = "the bypass arm needs a token arriving at a full buffer, which three credits never allow"
 
 # Verilator 5.046 counts no if-arm or case item of a function that ends in return,
 # although the arms run (the conditional operator inside the same arm is counted both ways).

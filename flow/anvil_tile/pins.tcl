@@ -30,7 +30,9 @@ proc link {block edge direction} {
     [ports $block ${edge}_${direction}_vld] \
     [ports $block ${edge}_${direction}_ext] \
     [ports $block ${edge}_${direction}_tok] \
-    [ports $block ${edge}_${direction}_crd]]
+    [ports $block ${edge}_${direction}_crd] \
+    [ports $block ${edge}_${direction}_old] \
+    [ports $block ${edge}_${direction}_old_crd]]
 }
 
 # Indices of count tracks, step apart, centred on the middle of the edge
@@ -100,7 +102,7 @@ set west_group [concat \
   scan_in\[1\] scan_out\[1\]]
 set east_group [concat \
   scan_in\[2\] scan_out\[2\] \
-  [ports $block cfg_rdata] [ports $block cfg_rvld] [ports $block busy] [ports $block count_en] \
+  [ports $block cfg_rdata] [ports $block cfg_rvld] [ports $block busy] [ports $block holds] [ports $block count_en] \
   [ports $block iter_oldest] [ports $block iter_window] [ports $block scan_en] [ports $block test_mode] \
   scan_in\[3\] scan_out\[3\]]
 
