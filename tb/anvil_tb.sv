@@ -568,13 +568,16 @@ module anvil_tb;
   endtask
 
   // FULL TABLES
-  // Every PE of one row holds four TAGINC entries that W = 1 keeps from firing,
-  // and a fifth token waits behind them, so its STALLS count equals the cycles its
-  // table was full. The run starts, and W = 2 is written a chosen number of reg_clk
-  // cycles later (9.4 clk cycles each). A first short hold measures where the
-  // tables fill, and the holds that follow step across the 1,024 cycles at which
-  // STATUS must show a full table.
+  // Every PE of one row holds four TAGINC entries of iteration 1, which start
+  // iteration 2 and so cannot fire at W = 2 while iteration 0 never retires. A
+  // fifth token of iteration 1 waits behind them, so its STALLS count equals the
+  // cycles its table was full. The tokens of iteration 0 go to the operand store
+  // and count no stall. The run starts, and W = 3 is written a chosen number of
+  // reg_clk cycles later (9.4 clk cycles each). A first short hold measures where
+  // the tables fill, and the holds that follow step across the 1,024 cycles at
+  // which STATUS must show a full table.
   localparam int FULL_PES = 8;
+  localparam logic [31:0] FULL_WINDOW = 2;  // as in the matching_full scripts
   localparam real REG_PERIOD_NS = 10.0;
   localparam int FULL_FIRST_GAP = 40;   // reg_clk cycles
   localparam int FULL_LIMIT = 1024;
@@ -599,7 +602,7 @@ module anvil_tb;
       write(CONTROL, 1);
     join
     #(start + (gap - 0.5) * REG_PERIOD_NS - $realtime);
-    write(WINDOW, 2);
+    write(WINDOW, FULL_WINDOW + 1);
 
     polls = 0;
     do begin
@@ -618,7 +621,7 @@ module anvil_tb;
       flagged[2 * column + 1] = data[2];
       write(tile_reg(4 * row + column, TILE_CONTROL), 1);
     end
-    write(WINDOW, 1);
+    write(WINDOW, FULL_WINDOW);
   endtask
 
   task automatic test_full_tables(input int row);
@@ -798,35 +801,73 @@ module anvil_tb;
   endtask
 
   // PE 0 of tile (0,2) has its head at the local input waiting for credit
-  // north, and PE 1 sends west. PE 1 can run a window (16 iterations) ahead
-  // of PE 0, less its latency to the collector, and is seen 12 to 16 words
-  // ahead. Held behind PE 0 it stays within a few words, so the bound is 8.
-  // The mean of the two reads of collector 0 stands for its count at the
-  // time collector 1 is read.
+  // north, and PE 1 sends west. Held only by the window, PE 1 completes word
+  // i as soon as iteration i is admitted and its token has run its path, so
+  // collector 1 stands at RETIRED + W less the words on that path. The path
+  // from admission through feeder 3, tiles (0,3) and (0,2), PE 1 and tile
+  // (0,1) to collector 1 is about 9 + 2 + 9 + 2 + 3 + 2 = 27 cycles, which
+  // BLOCKED_PATH rounds up for the cycle in which the tiles see RETIRED. At
+  // one word per T cycles (T is measured, about 5, because the partner of PE
+  // 0 in tile (1,2) sends five tokens per word from its output queue), the
+  // path holds BLOCKED_PATH / T words. Held behind PE 0, PE 1 also lags by
+  // the words that wait in front of PE 0's head.
+  //
+  // Collector 0 no longer measures PE 0 exactly. An iteration retires only
+  // once its last token has left the array, and the chain in tile (1,2) runs
+  // three more steps after it sends the word for collector 0, so collector 0
+  // runs about 30 / T words ahead of RETIRED. PE 1 is then about
+  // W - 30 / T - BLOCKED_PATH / T = 16 - 6 - 6 = 4 to 6 words ahead of
+  // collector 0, where the old rule gave 12 to 16, so the check is made
+  // against RETIRED. The mean of the two reads of RETIRED stands for its count
+  // at the time collector 1 is read, and T is taken over the samples.
+  localparam real BLOCKED_PATH = 30.0;      // cycles
+  localparam real BLOCKED_MARGIN = 1.5;     // words, sampling and the late view of RETIRED
+
   task automatic test_credits_blocked();
-    logic [31:0] first_a;
-    logic [31:0] second;
-    logic [31:0] first_b;
+    logic [31:0] retired_a;
+    logic [31:0] retired_b;
+    logic [31:0] written1;
+    logic [31:0] written0;
+    logic [31:0] cycles_first;
+    logic [31:0] cycles_last;
+    logic [31:0] retired_first;
     logic [31:0] count;
-    real words;
+    real behind [3];
+    real period;
+    real limit;
 
     run_script("credits_blocked");
     write(CONTROL, 1);
     wait_retired(32);
+    read(CYCLES, cycles_first);
     for (int sample = 0; sample < 3; sample++) begin
-      read(collector_reg(0, 2), first_a);
-      read(collector_reg(1, 2), second);
-      read(collector_reg(0, 2), first_b);
-      words = real'(second[15:0]) - real'(int'(first_a[15:0]) + int'(first_b[15:0])) / 2.0;
-      $display("credits: PE 1 of tile 2 %0.1f words ahead of PE 0", words);
-      if (words < 8.0) begin
-        fail($sformatf("PE 1 of tile 2 only %0.1f words ahead of a PE waiting for credit", words));
+      read(RETIRED, retired_a);
+      read(collector_reg(1, 2), written1);
+      read(RETIRED, retired_b);
+      if (sample == 0) begin
+        retired_first = retired_a;
       end
+      behind[sample] = real'(int'(retired_a[15:0]) + int'(retired_b[15:0])) / 2.0 + WINDOW_LIMIT -
+                       real'(written1[15:0]);
       repeat (100) @(posedge clk);
+    end
+    read(CYCLES, cycles_last);
+    read(RETIRED, retired_b);
+    read(collector_reg(0, 2), written0);
+
+    period = real'(cycles_last - cycles_first) / real'(int'(retired_b[15:0]) - int'(retired_first[15:0]));
+    limit = BLOCKED_PATH / period + BLOCKED_MARGIN;
+    for (int sample = 0; sample < 3; sample++) begin
+      $display("credits: PE 1 of tile 2 %0.1f words behind the window, %0.1f allowed at %0.2f cycles per word",
+               behind[sample], limit, period);
+      if (behind[sample] > limit) begin
+        fail($sformatf("PE 1 of tile 2 %0.1f words behind the window beside a PE waiting for credit",
+                       behind[sample]));
+      end
     end
 
     read(feeder_reg(2, 1), count);
-    if (first_b[15:0] >= count[15:0]) begin
+    if (written0[15:0] >= count[15:0]) begin
       fail("the stream of feeder 2 ended before the last sample");
     end
     run_script("credits_blocked_check");
@@ -1148,7 +1189,7 @@ module anvil_tb;
   // a stopped case leaves in the array.
   localparam int OWN_TAGINC_DELAY = 120;     // cycles, read latency of the slave
   localparam int OWN_HOLD = 100;             // cycles with ARREADY low before the DEST write
-  localparam int OWN_FULL_HOLD = 200;        // cycles with the table full at W = 1
+  localparam int OWN_FULL_HOLD = 200;        // cycles with ARREADY low and the table full
   localparam int OWN_CHAIN = 3;
   localparam int OWN_LOOP_HOLD = 300;
   localparam int OWN_LOOP_ITERATIONS = 40;
@@ -1210,11 +1251,13 @@ module anvil_tb;
     bit passed;
 
     run_script({name, "_setup"});
+    axi_hold_ar = 1'b1;
     write(CONTROL, 1);
     repeat (OWN_FULL_HOLD) @(posedge clk);
-    write(WINDOW, 2);
+    axi_hold_ar = 1'b0;
     finish_case(name, passed);
     read(tile_reg(0, STALLS0), stalls);
+    $display("own: %s waited %0d cycles for an entry", name, stalls);
     if (passed && stalls == 0) begin
       fail($sformatf("%s: the token behind a full table counted no stall", name));
     end

@@ -746,14 +746,19 @@ def gen_matching(rng):
 # FULL TABLES
 # Each PE of one row runs a chain of four slots, fed by its feeder, whose steps send
 # one token each to TAGINC slots 0 to 3 of the same PE in the other row, and a fifth
-# to slot 4 right behind the fourth. With W = 1 no TAGINC may fire, so the four
-# entries fill the table and the fifth token waits for as long as the table stays
-# full. STALLS of the target PE therefore counts the full cycles, and the testbench
-# sets W = 2 after a chosen time to let the TAGINCs fire. Row 1 is filled first,
-# from reset, and then row 0. Feeder words are not checked. Five TAGINC slots on
-# one PE break the program rule on purpose, and no iteration has to retire.
+# to slot 4 right behind the fourth. The feeders send two words at W = 2. Nothing
+# sends a retire token, so iteration 0 stays the oldest. Its tokens go to the operand
+# store and its TAGINCs fire, because they start iteration 1. The TAGINCs of iteration 1
+# start iteration 2, which W = 2 does not admit, so their four entries fill the table
+# and the fifth token of iteration 1 waits for as long as the table stays full. STALLS
+# of the target PE therefore counts the full cycles, and the testbench sets W = 3 after
+# a chosen time to let the TAGINCs fire. Row 1 is filled first, from reset, and then
+# row 0. Feeder words are not checked. Five TAGINC slots on one PE break the program
+# rule on purpose.
 FULL_CHAIN = (7, 6, 5, 4)
 FULL_TARGETS = 5
+FULL_WORDS = 2
+FULL_WINDOW = 2
 
 
 def full_slots(target_row):
@@ -782,9 +787,9 @@ def gen_matching_full():
         known.update(slots)
         chain_row = 1 - target_row
         for column in range(4):
-            setup.feeder(column, 0, 1, to_pe(chain_row, column, 0, FULL_CHAIN[0]),
+            setup.feeder(column, 0, FULL_WORDS, to_pe(chain_row, column, 0, FULL_CHAIN[0]),
                          to_pe(chain_row, column, 1, FULL_CHAIN[0]))
-        setup.write(WINDOW, 1)
+        setup.write(WINDOW, FULL_WINDOW)
         scripts.append(setup)
     return scripts
 
@@ -2433,34 +2438,49 @@ def gen_own_reserve(rng, number):
     return setup, wait, check
 
 
-# Four TAGINC entries that W = 1 keeps from firing fill the table of PE 0, and a
-# fifth token for slot 4 arrives right behind the fourth. It must wait until the
-# testbench writes W = 2. Four TAGINC slots on one PE may break the program rule,
-# on purpose. Tile (0,1) sends the five tokens from a chain of four
-# slots fed once by feeder 1. Number 0 runs before a DEST write in flight and
-# number 1 after it.
+# Four TAGINC entries fill the table of PE 0, and a fifth token for slot 4 arrives
+# right behind the fourth. It must wait until they fire. Tile (0,1) sends the five
+# tokens from a chain of four slots fed by feeder 1, two words at W = 2, and PE 1
+# sends the high half of each word to unit 0 as a load address. The testbench holds
+# the read address channel, so iteration 0 cannot retire. Its own tokens go to the
+# operand store, and its TAGINCs fire, because they start iteration 1. The TAGINCs of
+# iteration 1 start iteration 2, which is not admitted while iteration 0 is the
+# oldest, so their entries fill the table and the fifth token of iteration 1 waits
+# until the loads are let through. Four TAGINC slots on one PE break the program
+# rule, on purpose. Number 0 runs before a DEST write in flight and number 1 after it.
+OWN_FULL_WORDS = 2
+OWN_FULL_WINDOW = 2
+
+
 def gen_own_full(rng, number):
     setup = Script(f"own_full{number}_setup")
     wait = Script(f"own_full{number}_wait")
     check = Script(f"own_full{number}_check")
+    # two draws, as before the second word, so the cases generated after these keep their data
     k = rng.getrandbits(32)
+    words = random.Random(rng.getrandbits(32))
     slots = {key(0, 0, 0, 4): op_slot(OP_XOR, k, to_ext(0, EP_COLLECTOR, 0), to_ext(0, EP_WINDOW))}
     for target in range(4):
         slots[key(0, 0, 0, target)] = op_slot(OP_TAGINC, None, to_pe(0, 0, 0, 7))
         following = to_pe(0, 0, 0, 4) if target == 3 else to_pe(0, 1, 0, target + 1)
         slots[key(0, 1, 0, target)] = op_slot(OP_OR, 0, to_pe(0, 0, 0, target), following)
     slots[key(0, 0, 0, 7)] = op_slot(OP_NOP)
-    own_program(setup, slots, 1, past_rule=True)
-    setup.memunit(0, 0, [])
-    base = OWN_BASE + 40 + number
-    value = rng.getrandbits(32)
-    setup.bank_write(1, base, value)
-    setup.feeder(1, base, 1, to_pe(0, 1, 0, 0))
-    collector_base = OWN_COLLECTOR_BASE + 40 + number
+    slots[key(0, 0, 1, 0)] = op_slot(OP_OR, 0, to_ext(0, EP_MEM0, memory_info(KIND_LOAD, 0)))
+    own_program(setup, slots, OWN_FULL_WINDOW, past_rule=True)
+    setup.memunit(0, 1, [to_pe(0, 0, 0, 7)])
+    base = OWN_BASE + 40 + OWN_FULL_WORDS * number
+    values = [words.getrandbits(32) for _ in range(OWN_FULL_WORDS)]
+    for index, value in enumerate(values):
+        address = OWN_LOAD_BASE + 0x180 + 4 * (OWN_FULL_WORDS * number + index)
+        setup.mem_poke(address, words.getrandbits(32))
+        setup.bank_write(1, base + index, word64(address, value))
+    setup.feeder(1, base, OWN_FULL_WORDS, to_pe(0, 1, 0, 0), to_pe(0, 0, 1, 0))
+    collector_base = OWN_COLLECTOR_BASE + 40 + OWN_FULL_WORDS * number
     setup.collector(0, collector_base, 1)
 
-    own_results(wait, check, 1, 5, 0)
-    check.bank_expect(0, collector_base, value ^ k)
+    own_results(wait, check, OWN_FULL_WORDS, 5 * OWN_FULL_WORDS, OWN_FULL_WORDS)
+    for index, value in enumerate(values):
+        check.bank_expect(0, collector_base + index, value ^ k)
     return setup, wait, check
 
 
