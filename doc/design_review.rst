@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases through
 are the findings of the first review, which were fixed in the plan before design work started.
 S1 to S6 are the cases of a second review of the plan, fixed in the specification and the RTL.
 S7 was found by the testbench. O1 to O4 come from a later review of the own-result queue of S7,
-made by reading the requirements and the specification. D1 was found at the ports, and its fix
-was reviewed by working cases through a cycle model of one tile.
+made by reading the requirements and the specification. D1 was found at the ports. A first fix
+for it was reviewed by working cases through a cycle model of one tile, and the fix that
+replaced it was reviewed again as built.
 
 .. list-table::
    :header-rows: 1
@@ -274,16 +275,43 @@ was reviewed by working cases through a cycle model of one tile.
        entries. Random programs without a cycle between PEs hang in 16 of 120 cases at W = 12 and
        14.
      - breaks function
-     - Open. A first fix (tokens of the oldest iteration keep priority, one reserved place in each
-       buffer) was broken by the review: tokens that outlive their iteration pile up in the
-       reserved places, a loop deadlocks with one priority token in each element, and holding
-       back a credit cuts ordinary links to two thirds of their rate. The chosen fix gives the
-       oldest iteration storage that always accepts: an iteration retires only once the array
-       holds none of its tokens, each PE keeps one place for each operand of each slot for the
-       oldest iteration, and links, input buffers and queues get a place and a credit of their
-       own for it, with its tokens presented first. It is not yet in the RTL.
-     - Run ``test=exchange`` (cases A, B and C, and six random programs, three of which hang
-       today), listed as a miss until the fix is in
+     - Fixed in the RTL (Oldest iteration in the specification). A first fix (tokens of the
+       oldest iteration keep priority, one reserved place in each buffer) was broken by its
+       review: tokens that outlive their iteration pile up in the reserved places, a loop
+       deadlocks with one priority token in each element, a two-input token of the oldest
+       iteration needs two entries, and holding back a credit cuts ordinary links to two thirds
+       of their rate. The fix as built gives the oldest iteration storage that always accepts:
+       an iteration retires only once the array holds none of its tokens, each PE keeps one place
+       for each operand of each slot for it, the queues keep two places for its results, and
+       links, input buffers and edge ports get an entry and a credit of their own for it, with
+       its tokens presented first.
+     - Run ``test=exchange`` (cases A, B and C, and six random programs, three of which hung
+       before the fix), which completes every case
+   * - D2
+     - Worked by hand on the fix of D1, not reached in simulation. Three TAGINC slots in one PE
+       take tokens of iteration R - 1 into the operand store while every ordinary queue place is
+       held, so none fires before R - 1 retires. Two of them then fire into the two places kept
+       for R, and the own queue's first token of R is for the third TAGINC's slot, which still
+       holds the retired iteration's tag. The store refuses it, the queue keeps R's tokens in
+       order, and the third TAGINC never gets a place.
+     - breaks function
+     - Fixed in the RTL. A TAGINC whose iteration has retired moves out of its store place into a
+       pending register of its slot, its operand kept in the slot's unused operand B, and fires
+       from there ahead of the places. A token of the new oldest iteration then waits for at most
+       the cycle of the move.
+     - Run ``test=exchange`` passes with the reviewer's program (three TAGINC slots, W = 2 to 15)
+       in place of case B, before and after the fix, so no run shows the failure
+   * - D3
+     - A run started while tokens of a stopped run are still in the array: feeder 0 one word
+       ahead of feeder 1 leaves operand A of tag 4 in a two-input slot's entry. The new run's A(4)
+       waits behind it, its B(4) pairs with the stale A, and its own A(4) then waits in the store
+       for a B that was used, so RETIRED stops at 4 where it used to reach the count with one
+       wrong sum.
+     - documented
+     - No RTL change, because a token carries no run. The interface specification (Run control)
+       states that leftover tokens count for their iteration and can stop the window, and that a
+       clean start waits for STATUS[1] = 0 or follows a core reset.
+     - Not covered by a run
 
 Two further points were noted without being faults. Match and pick at ``MT_DEPTH`` 16 is about
 1.19 ns in RVT at SS, so depths above 8 need LVT on that loop. The reviewers also checked token

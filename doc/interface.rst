@@ -179,7 +179,9 @@ drains.
 
 A start clears no token in the array. Tokens of a stopped run, and the load data that its
 memory units send into the array after the stop, take part in the next run, so a clean start
-waits for STATUS[1] = 0.
+waits for STATUS[1] = 0. A token left over in this way counts for the iteration of its tag, so it
+can keep the window from retiring that iteration (for example a half-pair whose other half the
+new run sends again). STATUS[1] then stays set, and only a core reset clears the array.
 
 Iteration window
 ~~~~~~~~~~~~~~~~
@@ -192,9 +194,20 @@ hold for it:
 
 - a retire token (endpoint 3, any column, any info) with its tag has arrived;
 - every enabled collector has written its word for the iteration;
-- every enabled memory unit has finished every sequence number of the iteration.
+- every enabled memory unit has finished every sequence number of the iteration;
+- every enabled feeder has issued its word of the iteration, unless it has issued its count or
+  no run is active;
+- no token of the iteration is left in the array. A TAGINC counts for the iteration that it
+  starts, not for the one whose token it takes.
 
-At most one iteration retires per cycle. The tiles receive the tag of the oldest unretired
+The conditions are taken two cycles before the retirement, so an iteration retires at the
+earliest three cycles after its last token has left the array. At most one iteration retires
+per cycle.
+
+Every program inside the program rule below completes, whatever the waits between PEs, links
+and shared input buffers. The tokens of the oldest unretired iteration have places of their own
+in every buffer, queue and PE and go first, so that iteration always finishes. An iteration
+sends at most one token to each operand of each slot. The tiles receive the tag of the oldest unretired
 iteration and W. A TAGINC picked from tag ``t`` fires only when its new iteration is
 admitted, that is when ((``t`` + 1 - oldest tag) mod 16) < min(W, 15). Until then the entry
 stays in the table and other entries may be picked. A TAGINC loop therefore keeps at most 15
@@ -430,10 +443,15 @@ Tile partition
    * - ``{n,e,s,w}_out_vld``, ``_out_ext``, ``_out_tok[43:0]``
      - out
      - Token link toward each neighbour, driven from flops
-   * - ``{n,e,s,w}_out_crd``
+   * - ``{n,e,s,w}_out_old``
      - out
-     - One credit back to that neighbour, driven from a flop
-   * - ``{n,e,s,w}_in_vld``, ``_in_ext``, ``_in_tok[43:0]``, ``_in_crd``
+     - With ``_out_vld``: the token takes the receiver's entry for the oldest iteration
+   * - ``{n,e,s,w}_out_crd``, ``_out_old_crd``
+     - out
+     - One credit back to that neighbour, for an ordinary entry or the oldest iteration's entry,
+       driven from flops
+   * - ``{n,e,s,w}_in_vld``, ``_in_ext``, ``_in_tok[43:0]``, ``_in_old``, ``_in_crd``,
+       ``_in_old_crd``
      - in
      - The same from the neighbour
    * - ``cfg_vld``, ``cfg_we``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
@@ -451,6 +469,10 @@ Tile partition
    * - ``busy``
      - out
      - Any token in the tile
+   * - ``holds[15:0]``
+     - out
+     - Bit ``t`` set while the tile holds a token, operation or result of tag ``t`` (a TAGINC
+       under the tag that it starts), registered
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, in, out
      - Scan
@@ -463,10 +485,14 @@ A token ``tok`` is {data[31:0], tag[3:0], dst[7:0]}. With ``ext`` = 0, dst is
 {column[1:0], endpoint[1:0], info[3:0]}, and the token leaves the array at that column.
 Endpoints are 0 collector, 1 memory unit 0, 2 memory unit 1 and 3 iteration window.
 
-Each receiver has a three-entry input buffer, and each sender starts from reset with three
-credits. A sender may send while it holds a credit or one arrives in that cycle. The
-receiver raises ``crd`` for one cycle each time an entry leaves its buffer. Without
-contention a credit is back at the sender three cycles after its token was sent. Links at
+Each receiver has a three-entry input buffer and one more entry for a token of the oldest
+unretired iteration, and each sender starts from reset with three credits and one credit for
+that entry. A sender may send while it holds a credit or one arrives in that cycle. A token of
+the oldest iteration takes the oldest-iteration credit when it has it, with ``old`` high, and
+an ordinary credit otherwise. Any other token takes an ordinary credit. The receiver raises
+``crd`` or ``old_crd`` for one cycle each time an entry of that kind leaves its buffer, and it
+presents a token of the oldest iteration before the others. Without contention a credit is
+back at the sender three cycles after its token was sent. Links at
 the array's edges that face no tile are tied off: no token arrives, and no token may be
 routed there.
 

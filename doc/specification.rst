@@ -66,12 +66,14 @@ Tile
    * - Unit
      - Contents
    * - Switch
-     - Ports N, E, S, W and L, three-entry input buffers on N, E, S and W, round-robin output
-       arbitration, one output register per port, credit counters. The L output ejects to PE 0
-       or PE 1, with a credit counter for each PE's input buffer.
+     - Ports N, E, S, W and L, three-entry input buffers on N, E, S and W with one more entry
+       for the oldest iteration, round-robin output arbitration, one output register per port,
+       credit counters. The L output ejects to PE 0 or PE 1, with a credit counter for each PE's
+       input buffer.
    * - PE (two)
-     - Eight instruction slots, a three-entry input buffer from the switch, the matching table
-       with its ready tracker, the execute pipeline and the output queue
+     - Eight instruction slots, an input buffer from the switch, the matching table with its
+       ready tracker, the operand store of the oldest iteration, the execute pipeline, the output
+       queue and the own queue
    * - Pod bypass
      - A result for either PE of the same tile goes straight into that PE's matching table
    * - Control
@@ -87,8 +89,9 @@ PE pipeline
 The PE keeps the reference's INPUT, MATCH, DISPATCH, EXECUTE and OUTPUT stages, with MATCH and
 DISPATCH merged into one cycle.
 
-- INPUT. Tokens from the switch wait in a three-entry buffer. The PE returns a credit to the
-  switch for every entry that leaves it.
+- INPUT. Tokens from the switch wait in a three-entry buffer, with one more entry for the oldest
+  iteration. The PE returns a credit of the entry's kind to the switch for every entry that
+  leaves it.
 - MATCH and pick. In one cycle the table compares slot and tag of the two incoming tokens (one
   from the input buffer, one from the pod bypass) with every entry and with each other, merges
   or allocates, updates the ready bits, picks the oldest ready entry, issues it and clears it.
@@ -230,14 +233,16 @@ other switch token.
 Output queue and pod bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output queue has eight entries. A pick is allowed only while the occupied entries plus the
-operations in flight are fewer than eight, so the execute pipeline never stalls. Each entry sends
+The output queue holds ten results. A pick is allowed only while the held places (stored
+results plus operations in flight) are fewer than eight, or fewer than ten for a result of the
+oldest iteration, so the execute pipeline never stalls. The output register is a copy of a
+stored result's next token, and a result leaves the queue when its last token is taken. Each entry sends
 dest0 and then dest1, one token per cycle (STEER sends only the selected one). A token for the
 partner PE goes over the pod bypass (reference, Section 3.3.1) straight into the partner's
 table. Every other token, including every ``ext`` token, goes to the switch's L input.
 
-Tokens for the PE's own table go to the own queue instead, which has eight places and the same
-pick rule. A pick of a slot with an own destination needs a place in both queues, and its
+Tokens for the PE's own table go to the own queue instead, which has the same places and pick
+rule. A pick of a slot with an own destination needs a place in both queues, and its
 result is split between them by the own bits carried from the pick. The bypass port of a table
 takes the own queue and the partner's output queue in round-robin order.
 
@@ -247,6 +252,58 @@ reads, so both readings see the same DEST, and every result goes where DEST poin
 pick. A result is never sent back to its own PE through the switch, because the switch feeds
 the input buffer, whose head may be waiting for picks that a full output queue holds up.
 
+
+Oldest iteration
+~~~~~~~~~~~~~~~~
+
+The window and the program rule bound what each table must hold, but not the tokens in flight
+between PEs. A pick needs a queue place, the queue drains into the switch or the partner's
+table, and a token that finds no entry waits at the head of its input buffer and holds the
+buffers behind it. When these waits close a loop, every table in it is full of ready entries
+that cannot be picked, with one-input slots only: two tiles passing four chains to each other
+stopped at W = 10, partner PEs at W = 6, and two PEs fed through one switch input buffer, with
+no cycle between PEs, at W = 16 (design review, D1). Larger buffers only move the W at which
+this happens, so we give the oldest unretired iteration R a way through that never waits on a
+younger one:
+
+- No token outlives its iteration. Every buffer, table, store, execute stage and queue reports
+  the tags that it holds (a TAGINC under the tag that it starts), each tile registers the OR on
+  ``holds[15:0]``, and the top ORs the tiles and the edge ports once more. The window takes its
+  other conditions two cycles late as well and retires R only when the array held none of its
+  tokens then. Once R's retire token, collector words, memory operations and feeder words are
+  in, a token of R can only come from another token of R, which the OR would have seen. Tags are
+  therefore never shared between a live token and a newer iteration, and "of R" is a compare of
+  the tag with ``iter_oldest``, carried by no extra bit.
+- R always has a place at its PE. Each PE has an operand store with one place for each operand
+  of each slot (8 x 2 x 32 bits and a tag per slot). A token of R that completes a pair already
+  allocated in the table merges there, and any other token of R goes into the store, because an
+  iteration sends at most one token to each operand. A ready slot of the store is picked ahead
+  of the table. A TAGINC there starts R + 1, so it takes an ordinary queue place, and one with
+  two own results waits until R + 1 is the oldest, because the store holds no table entry for
+  its second token.
+- R never waits behind a younger iteration. The output and own queues keep two of their ten
+  places for results of R and send them first, and an untaken ordinary token in the output
+  register is replaced by one of R. Every link input, the PE input buffers and the edge ports
+  have a fourth entry for R with a credit and a lane bit of their own (tile ports ``*_old`` and
+  ``*_old_crd``), and their token of R is presented first. Ordinary streams keep their three
+  credits, so links stay at one token per cycle.
+
+With these, a token of R is accepted by its PE without condition, its pick needs only a place
+of R, those places drain over R's entries, which only tokens of R take, along dimension-ordered
+routes into PEs or strip sinks that always accept. So every token of R arrives in bounded time,
+R retires, and R + 1 becomes the oldest. The tiles classify tokens against ``iter_oldest``
+registered once more, to keep the broadcast off the grant path. A feeder creates a token of
+R + 16 only once it sees R + 1, and the tiles see R + 1 before that token reaches them, so no
+token is taken for R that is not.
+
+The second own token of a firing that held a table entry carries a flag through execute and the
+own queue, so the held count is given back exactly once, whether the token goes to the table or,
+once its tag is the oldest, to the store.
+
+The cost is about 1,200 flops per tile for the stores, 360 for the two queues' extra places and
+order, and the fourth entries with their credit counters. The sustained workload reads 11.919
+fires per cycle against 12.235 before (bench runs bench-e1 and bench-e0), because a queue place
+is now held until the result's last token is taken.
 
 Top
 ---
@@ -292,6 +349,8 @@ Iteration RETIRED retires in the cycle after all of these hold:
 - its retire token (endpoint 3) has arrived
 - every enabled collector has written its word for it
 - every enabled memory unit has finished every sequence number of it
+- every enabled feeder that is still running has issued its word of it
+- no token of it is left in the array (Oldest iteration, below)
 
 At most one iteration retires per cycle. The tiles receive the tag of the oldest unretired
 iteration (``iter_oldest``) and W (``iter_window``) for the TAGINC rule. Because retirement waits
@@ -567,11 +626,18 @@ has no scan twin and is kept out of synthesis.
 As built at ``MT_DEPTH`` 4, the tile synthesizes to 48,096 cells with 5,993 um\ :sup:`2` of cells
 once the scan flops are counted (run tile-r9). The output queue with both destinations per entry,
 the copies of the execute controls, the deeper matching table and the own-result queue were not
-in the estimate above. The 58% target gives a side of 105.84 um on that netlist, but the side is
-fixed at 103.68 um, because it sets the array's pitch at the top. The size script reports the
-utilization that the fixed side gives (59.6% on tile-r9's netlist, with a warning), and the
+in the estimate above. The 58% target gives a side of 105.84 um on that netlist, but the side was
+kept at 103.68 um, because it sets the array's pitch at the top. The size script reports the
+utilization that the configured side gives (59.6% on tile-r9's netlist, with a warning), and the
 floorplan check holds the measured utilization to 58% within 1.5 points at global placement
 (59.0% on tile-r9).
+
+The oldest iteration's storage (Oldest iteration) takes the tile to 9,177 flops and 8,518.6
+um\ :sup:`2` of cells with scan flops (run size-e1, synthesis and global placement of this RTL).
+At 103.68 um that is 84.1% of the core, so the side is now 125.28 um, which the 58% target gives
+on that netlist. The operand stores are 1,078 um\ :sup:`2` of it (synthesis, before the scan
+swap), and the queues' extra places and order about 700 um\ :sup:`2`. The larger side breaks the
+outline that the array's pitch set at RTL freeze (below).
 
 Pins are on the edge that faces their neighbour, east and west links on M4 and north and south
 links on M5. Each output sits at the same offset as the opposite edge's input, so neighbours
@@ -603,13 +669,16 @@ height that the narrower channels free within the outline.
      - Derivation
      - Value (um)
    * - Width
-     - 4 tiles x 103.68 + 3 channels x 9.936 + 2 margins x 5.184
-     - 454.896
+     - 4 tiles x 125.28 + 3 channels x 9.936 + 2 margins x 5.184
+     - 541.296
    * - Height
-     - strip 49.68 + 2 tiles x 103.68 + 2 channels x 8.64 + north margin 6.48
-     - 280.8
+     - strip 49.68 + 2 tiles x 125.28 + 2 channels x 8.64 + north margin 6.48
+     - 324.0
 
-The die is 454.896 x 280.8 um (127,735 um\ :sup:`2`, 1.62:1). The plan's estimate was about
+With 125.28 um tiles the die is 541.296 x 324.0 um (175,380 um\ :sup:`2`, 1.67:1), against the
+128,100 um\ :sup:`2` goal at RTL freeze, which it misses. This outline is derived, not yet laid
+out. With the 103.68 um tiles of the previous RTL the die was 454.896 x 280.8 um (127,735
+um\ :sup:`2`, 1.62:1, top-r11). The plan's estimate was about
 370 x 226 um with 82 um tiles, 10 um channels and rotated banks in a 30 um strip. With 10.8 um
 channels and a 47.52 um strip (top-r6) the die was 457.488 x 282.96 um (129,451 um\ :sup:`2`). The
 top synthesizes to 35,644 cells of its own besides the eight tiles and six SRAMs (top-r9, as sign-off counts them).
@@ -1019,8 +1088,10 @@ The models settled these points, which the RTL follows:
   ``MT_DEPTH`` - 1 the table never fills with half-pairs, and the bound is what prevents the
   hang.
 - A one-input chain deadlocked in the model when the output queue had no more places than the
-  cycles from pick to queue. The design has eight places against seven cycles, and the queue
-  must keep at least one place more than that latency.
+  cycles from pick to queue. The design has eight ordinary places against seven cycles, and the
+  queue must keep at least one place more than that latency. A place is held from the pick until
+  the result's last token is taken, so a PE whose tokens all leave at once picks at most eight
+  times in ten cycles.
 - A memory unit finishes an iteration through a store or a skip only when no load token of it
   is still on its way out, so ``finished`` counts iterations in order.
 

@@ -54,8 +54,9 @@ module anvil_oldest_store
   assign taken = a_full_q | b_full_q;
 
   // ROOM
-  // A slot takes one tag at a time. A TAGINC of the retired iteration that still waits for its
-  // next iteration keeps its slot, and a token of the new oldest iteration waits behind it.
+  // A place takes one tag at a time. A TAGINC whose iteration has retired moves out of its place
+  // into the slot's pending register (below), so a token of the new oldest iteration waits for
+  // at most the cycle of that move.
   function automatic logic place_free(input logic [2:0] slot, input logic b, input logic [3:0] tag);
     return !taken[slot] || (tag_q[slot] == tag && !(b ? b_full_q[slot] : a_full_q[slot]));
   endfunction
@@ -68,26 +69,55 @@ module anvil_oldest_store
   assign conflict = (byp_write && !byp_room && taken[byp_slot] && tag_q[byp_slot] == byp_tag) ||
                     (sw_write && !place_free(sw_slot, sw_b, sw_tag) && taken[sw_slot] && tag_q[sw_slot] == sw_tag);
 
-  // READY SLOTS
-  // Taken from registered state only, so a token written in this cycle is picked from the next.
-  // A TAGINC starts a younger iteration, so its result takes an ordinary queue place, and one
-  // with two own results waits until that iteration is the oldest, because the store holds no
-  // table entry for its second token.
-  logic [SLOTS-1:0] slot_ready;
-  logic [SLOTS-1:0] slot_old;
-  logic [SLOTS-1:0] first_ready;
+  // PENDING TAGINC
+  // A TAGINC taken while its iteration was the oldest may still wait for a queue place when that
+  // iteration retires. It then starts the oldest iteration, and a token of that iteration for the
+  // same slot must not wait behind it, or the queues fill with results that it holds up. It moves
+  // to a register of its own, which the retirement keeps free until it fires, because its result
+  // counts for the oldest iteration. A TAGINC has one input, so its operand waits in the place's
+  // unused operand B.
+  logic [SLOTS-1:0] pending_q;
+  logic [3:0]       pending_tag_q [SLOTS];
+  logic [SLOTS-1:0] move;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_old[s] = (slot_taginc[s] ? tag_q[s] + 4'd1 : tag_q[s]) == oldest;
-      slot_ready[s] = a_full_q[s] && (b_full_q[s] || !slot_two[s]) && (!slot_taginc[s] || admit[tag_q[s]]) &&
-                      (slot_old[s] ? space || space_old : space && !slot_extra[s]);
+      move[s] = a_full_q[s] && slot_taginc[s] && tag_q[s] != oldest && !pending_q[s];
     end
   end
 
-  assign first_ready = slot_ready & (~slot_ready + 1'b1);
-  assign ready = slot_ready != '0;
-  assign ready_old = |(first_ready & slot_old);
+  // READY
+  // Taken from registered state only, so a token written in this cycle is picked from the next.
+  // A TAGINC starts a younger iteration, so its result takes an ordinary queue place, and one
+  // with two own results waits until that iteration is the oldest, because the store holds no
+  // table entry for its second token. Pending TAGINCs go first.
+  logic [SLOTS-1:0]   place_ready;
+  logic [SLOTS-1:0]   place_old;
+  logic [SLOTS-1:0]   pending_ready;
+  logic [SLOTS-1:0]   pending_old;
+  logic [2*SLOTS-1:0] candidate;
+  logic [2*SLOTS-1:0] first_ready;
+  logic [SLOTS-1:0]   place_pick;
+  logic [SLOTS-1:0]   pending_pick;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      place_old[s] = (slot_taginc[s] ? tag_q[s] + 4'd1 : tag_q[s]) == oldest;
+      place_ready[s] = a_full_q[s] && (b_full_q[s] || !slot_two[s]) && !move[s] &&
+                       (!slot_taginc[s] || admit[tag_q[s]]) &&
+                       (place_old[s] ? space || space_old : space && !slot_extra[s]);
+      pending_old[s] = pending_tag_q[s] + 4'd1 == oldest;
+      pending_ready[s] = pending_q[s] && admit[pending_tag_q[s]] &&
+                         (pending_old[s] ? space || space_old : space && !slot_extra[s]);
+    end
+  end
+
+  assign candidate = {place_ready, pending_ready};
+  assign first_ready = candidate & (~candidate + 1'b1);
+  assign pending_pick = first_ready[SLOTS-1:0];
+  assign place_pick = first_ready[2*SLOTS-1:SLOTS];
+  assign ready = candidate != '0;
+  assign ready_old = |(place_pick & place_old) || |(pending_pick & pending_old);
 
   always_comb begin
     ready_slot = '0;
@@ -95,11 +125,16 @@ module anvil_oldest_store
     pick_a = '0;
     pick_b = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (first_ready[s]) begin
+      if (place_pick[s]) begin
         ready_slot = ready_slot | 3'(s);
         pick_tag = pick_tag | tag_q[s];
         pick_a = pick_a | a_q[s];
         pick_b = pick_b | b_q[s];
+      end
+      if (pending_pick[s]) begin
+        ready_slot = ready_slot | 3'(s);
+        pick_tag = pick_tag | pending_tag_q[s];
+        pick_a = pick_a | b_q[s];
       end
     end
   end
@@ -118,7 +153,7 @@ module anvil_oldest_store
       byp_b_on[s] = byp_write && byp_room && byp_slot == 3'(s) && byp_b && slot_two[s];
       sw_a_on[s] = sw_write && sw_room && sw_slot == 3'(s) && !(sw_b && slot_two[s]);
       sw_b_on[s] = sw_write && sw_room && sw_slot == 3'(s) && sw_b && slot_two[s];
-      cleared[s] = pick && first_ready[s];
+      cleared[s] = (pick && place_pick[s]) || move[s];
     end
   end
 
@@ -129,6 +164,22 @@ module anvil_oldest_store
     end else begin
       a_full_q <= (a_full_q | byp_a_on | sw_a_on) & ~cleared;
       b_full_q <= (b_full_q | byp_b_on | sw_b_on) & ~cleared;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+    end else begin
+      pending_q <= (pending_q | move) & ~(pick ? pending_pick : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (move[s]) begin
+        pending_tag_q[s] <= tag_q[s];
+      end
     end
   end
 
@@ -144,7 +195,9 @@ module anvil_oldest_store
       end else if (sw_a_on[s]) begin
         a_q[s] <= sw_data;
       end
-      if (byp_b_on[s]) begin
+      if (move[s]) begin
+        b_q[s] <= a_q[s];
+      end else if (byp_b_on[s]) begin
         b_q[s] <= byp_data;
       end else if (sw_b_on[s]) begin
         b_q[s] <= sw_data;
@@ -153,19 +206,21 @@ module anvil_oldest_store
   end
 
   // STATUS
-  assign occupied = taken != '0;
+  assign occupied = taken != '0 || pending_q != '0;
 
   always_comb begin
     holds = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (taken[s]) begin
-        holds[slot_taginc[s] ? tag_q[s] + 4'd1 : tag_q[s]] = 1'b1;
-      end
+      holds = holds | tag_bit(taken[s], slot_taginc[s] ? tag_q[s] + 4'd1 : tag_q[s]) |
+              tag_bit(pending_q[s], pending_tag_q[s] + 4'd1);
     end
   end
 
   // ASSERTIONS
   no_write_on_pick: assert property (@(posedge clk) disable iff (!rst_n)
     (cleared & (byp_a_on | byp_b_on | sw_a_on | sw_b_on)) == '0);
+
+  pending_is_taginc: assert property (@(posedge clk) disable iff (!rst_n)
+    (pending_q & ~slot_taginc) == '0);
 
 endmodule
