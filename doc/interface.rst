@@ -351,7 +351,9 @@ counts as finished for the window only when every operation of it has finished, 
 Load data enters the array at the south input of the row-0 tile in the column of its
 destination, where it shares the link with that column's feeder. The edge port grants the
 feeder, unit 0 and unit 1 in turn, starting after the last source granted. A source whose
-token waits therefore loses at most two grants to the other sources before it is granted.
+token waits therefore loses at most two grants to the other sources before it is granted. When
+only the credit of the oldest iteration's entry is in hand, a token of that iteration is sent
+first.
 
 When a run starts with transactions outstanding, an address already presented stays valid
 until it is accepted, as AXI requires. Responses to earlier requests are counted and
