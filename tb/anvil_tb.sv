@@ -800,75 +800,45 @@ module anvil_tb;
     run_script("credits_fanout_check");
   endtask
 
-  // PE 0 of tile (0,2) has its head at the local input waiting for credit
-  // north, and PE 1 sends west. Held only by the window, PE 1 completes word
-  // i as soon as iteration i is admitted and its token has run its path, so
-  // collector 1 stands at RETIRED + W less the words on that path. The path
-  // from admission through feeder 3, tiles (0,3) and (0,2), PE 1 and tile
-  // (0,1) to collector 1 is about 9 + 2 + 9 + 2 + 3 + 2 = 27 cycles, which
-  // BLOCKED_PATH rounds up for the cycle in which the tiles see RETIRED. At
-  // one word per T cycles (T is measured, about 5, because the partner of PE
-  // 0 in tile (1,2) sends five tokens per word from its output queue), the
-  // path holds BLOCKED_PATH / T words. Held behind PE 0, PE 1 also lags by
-  // the words that wait in front of PE 0's head.
+  // PE 0 of tile (0,2) sends north to a two-input slot of tile (1,2) whose other operand
+  // is a load, and PE 1 sends west to collector 1. ARREADY is held low from the start, so
+  // iteration 0 cannot retire and W = 16 admits iterations 0 to 15 only. The token of
+  // iteration 0 goes to the operand store, and of the others 3 fill the table, 3 the PE's
+  // input buffer and 3 the link buffer of tile (1,2). PE 0 therefore sends 10 tokens and
+  // then waits at the local input without credit until the hold ends. The table is full
+  // within a few tens of cycles, so tile (1,2) must count a stall of at least the hold.
   //
-  // Collector 0 no longer measures PE 0 exactly. An iteration retires only
-  // once its last token has left the array, and the chain in tile (1,2) runs
-  // three more steps after it sends the word for collector 0, so collector 0
-  // runs about 30 / T words ahead of RETIRED. PE 1 is then about
-  // W - 30 / T - BLOCKED_PATH / T = 16 - 6 - 6 = 4 to 6 words ahead of
-  // collector 0, where the old rule gave 12 to 16, so the check is made
-  // against RETIRED. The mean of the two reads of RETIRED stands for its count
-  // at the time collector 1 is read, and T is taken over the samples.
-  localparam real BLOCKED_PATH = 30.0;      // cycles
-  localparam real BLOCKED_MARGIN = 1.5;     // words, sampling and the late view of RETIRED
+  // PE 1 depends on nothing held. Feeder 3 issues its 16 words in 32 cycles and the path
+  // to collector 1 takes about 30 more, so all 16 words are written well inside the hold.
+  // A switch that kept PE 0's turn would let PE 1 pass at most one token for each of PE
+  // 0's 10, at two tokens per word, so PE 1 would stop at about 5 words. All 16 are
+  // required, which leaves about 11 words against that fault.
+  localparam int BLOCKED_HOLD = 300;   // cycles with ARREADY low
 
   task automatic test_credits_blocked();
-    logic [31:0] retired_a;
-    logic [31:0] retired_b;
-    logic [31:0] written1;
-    logic [31:0] written0;
-    logic [31:0] cycles_first;
-    logic [31:0] cycles_last;
-    logic [31:0] retired_first;
-    logic [31:0] count;
-    real behind [3];
-    real period;
-    real limit;
+    logic [31:0] written;
+    logic [31:0] cycles;
+    logic [31:0] waited;
+    logic [31:0] retired;
 
     run_script("credits_blocked");
+    axi_hold_ar = 1'b1;
     write(CONTROL, 1);
-    wait_retired(32);
-    read(CYCLES, cycles_first);
-    for (int sample = 0; sample < 3; sample++) begin
-      read(RETIRED, retired_a);
-      read(collector_reg(1, 2), written1);
-      read(RETIRED, retired_b);
-      if (sample == 0) begin
-        retired_first = retired_a;
-      end
-      behind[sample] = real'(int'(retired_a[15:0]) + int'(retired_b[15:0])) / 2.0 + WINDOW_LIMIT -
-                       real'(written1[15:0]);
-      repeat (100) @(posedge clk);
-    end
-    read(CYCLES, cycles_last);
-    read(RETIRED, retired_b);
-    read(collector_reg(0, 2), written0);
+    repeat (BLOCKED_HOLD) @(posedge clk);
+    read(collector_reg(1, 2), written);
+    read(CYCLES, cycles);
+    read(tile_reg(6, STALLS0), waited);
+    read(RETIRED, retired);
+    axi_hold_ar = 1'b0;
 
-    period = real'(cycles_last - cycles_first) / real'(int'(retired_b[15:0]) - int'(retired_first[15:0]));
-    limit = BLOCKED_PATH / period + BLOCKED_MARGIN;
-    for (int sample = 0; sample < 3; sample++) begin
-      $display("credits: PE 1 of tile 2 %0.1f words behind the window, %0.1f allowed at %0.2f cycles per word",
-               behind[sample], limit, period);
-      if (behind[sample] > limit) begin
-        fail($sformatf("PE 1 of tile 2 %0.1f words behind the window beside a PE waiting for credit",
-                       behind[sample]));
-      end
+    $display("credits: PE 1 of tile 2 wrote %0d of %0d words in %0d cycles, tile 6 PE 0 waited %0d cycles for an entry",
+             written[15:0], WINDOW_LIMIT, cycles, waited);
+    if (retired[15:0] != 0 || waited < BLOCKED_HOLD) begin
+      fail("the loads did not hold the north path of tile 2 PE 0");
     end
-
-    read(feeder_reg(2, 1), count);
-    if (written0[15:0] >= count[15:0]) begin
-      fail("the stream of feeder 2 ended before the last sample");
+    if (written[15:0] < WINDOW_LIMIT) begin
+      fail($sformatf("PE 1 of tile 2 wrote %0d of %0d words beside a PE waiting for credit",
+                     written[15:0], WINDOW_LIMIT));
     end
     run_script("credits_blocked_check");
   endtask

@@ -899,7 +899,7 @@ CREDITS_STREAM_WORDS = 500
 CREDITS_PRESSURE_WORDS = 32
 PRESSURE_PES = ((2, 0), (1, 1))      # column, PE in row 0
 CREDITS_MERGE_WORDS = 400
-CREDITS_BLOCKED_WORDS = 300
+CREDITS_BLOCKED_WORDS = 128     # every word of the stream is known
 CREDITS_FANOUT_WORDS = 48
 
 
@@ -1054,48 +1054,72 @@ def gen_credits_local():
     return setup, check
 
 
-# PE 0 of tile (0,2) sends every result north to tile (1,2), whose PE 0 fires
-# four times and sends eight tokens for each, so PE 0's head at the switch's
-# local input often has no credit. PE 1 of tile (0,2) takes feeder 3 from the
-# east and sends west to collector 1, which is free. Collectors 0 and 1 each
-# take one stream, so their WRITTEN counts show how far PE 1 gets ahead.
+# PE 0 of tile (0,2) sends every result north to slot 3 of PE 0 in tile (1,2), whose
+# operand B is a load through unit 0 that PE 1 of tile (1,2) passes over the pod bypass.
+# The load address is the low half of feeder 3, sent by PE 1 of tile (0,3), and the data
+# reaches tile (1,2) from tile (1,3), so neither path shares the north link of tile (0,2).
+# While the testbench holds the read address channel, iteration 0 cannot retire and the
+# A halves of iterations 1 to 15 back up from the table of tile (1,2) into PE 0 of tile
+# (0,2). PE 1 of tile (0,2) takes the high half of feeder 3 and sends west to collector 1,
+# so it depends on nothing held. W = 16 breaks the program rule for the two-input slot on
+# purpose, and the oldest-iteration entries keep the case moving once the loads return.
+CREDITS_BLOCKED_LOAD_BASE = 0xE00
+
+
 def gen_credits_blocked(rng):
     setup = Script("credits_blocked")
     check = Script("credits_blocked_check")
     slots = {
         key(0, 2, 0, 3): op_slot(OP_XOR, rng.getrandbits(32), to_pe(1, 2, 0, 3)),
-        key(1, 2, 0, 3): op_slot(OP_ADD, rng.getrandbits(32), to_pe(1, 2, 0, 4), to_ext(0, EP_COLLECTOR, 0)),
-        key(1, 2, 0, 4): op_slot(OP_OR, 0, to_pe(1, 2, 0, 5), to_pe(1, 2, 1, 7)),
-        key(1, 2, 0, 5): op_slot(OP_OR, 0, to_pe(1, 2, 0, 6), to_pe(1, 2, 1, 7)),
-        key(1, 2, 0, 6): op_slot(OP_XOR, rng.getrandbits(32), to_pe(1, 2, 1, 6), to_pe(1, 2, 1, 7)),
         key(0, 2, 1, 3): op_slot(OP_SUB, rng.getrandbits(32), to_ext(1, EP_COLLECTOR, 0), to_ext(1, EP_WINDOW)),
+        key(0, 3, 1, 3): op_slot(OP_OR, 0, to_ext(3, EP_MEM0, memory_info(KIND_LOAD, 0))),
+        key(1, 3, 0, 3): op_slot(OP_OR, 0, to_pe(1, 2, 1, 3)),
+        key(1, 2, 1, 3): op_slot(OP_XOR, rng.getrandbits(32), to_pe(1, 2, 0, 3, 1)),
+        key(1, 2, 0, 3): op_slot(OP_ADD, None, to_ext(0, EP_COLLECTOR, 0)),
     }
+
+    # The load data come from a generator of their own, seeded by one draw, so the case
+    # takes as many draws as before and the cases after it keep their data.
+    loaded = random.Random(rng.getrandbits(32))
+    north = stream_words(rng, setup, 2, CREDITS_BLOCKED_WORDS)
+    addresses = [CREDITS_BLOCKED_LOAD_BASE + 4 * index for index in range(CREDITS_BLOCKED_WORDS)]
+    west = [word64(rng.getrandbits(32), address) for address in addresses]
+    memory = [loaded.getrandbits(32) for _ in addresses]
+    for index, value in enumerate(west):
+        setup.bank_write(3, index, value)
+    for address, value in zip(addresses, memory):
+        setup.mem_poke(address, value)
+
     setup.write(feeder_reg(0, 1), 0)
     setup.write(feeder_reg(1, 1), 0)
     setup.program(slots)
-    setup.write(tile_reg(2, TILE_CONTROL), 1)
-    setup.write(tile_reg(6, TILE_CONTROL), 1)
-    feeds = {}
-    for feeder in (2, 3):
-        data = stream_words(rng, setup, feeder, CREDITS_BLOCKED_WORDS)
-        feeds[feeder] = (None, to_pe(0, 2, feeder - 2, 3), data)
-        setup.feeder(feeder, 0, CREDITS_BLOCKED_WORDS, *feeds[feeder][:2])
+    for tile in (2, 3, 6, 7):
+        setup.write(tile_reg(tile, TILE_CONTROL), 1)
+    setup.feeder(2, 0, CREDITS_BLOCKED_WORDS, None, to_pe(0, 2, 0, 3))
+    setup.feeder(3, 0, CREDITS_BLOCKED_WORDS, to_pe(0, 3, 1, 3), to_pe(0, 2, 1, 3))
+    setup.memunit(0, 1, [to_pe(1, 3, 0, 3)])
     for column in range(4):
         setup.collector(column, 0, 1 if column < 2 else 0)
-    setup.write(WINDOW, window_for(slots))
+    setup.write(WINDOW, WINDOW_LIMIT)
 
+    # The model takes each load as a token from the memory unit.
+    feeds = {
+        2: (None, to_pe(0, 2, 0, 3), north),
+        3: (None, to_pe(0, 2, 1, 3), west),
+        "load": (to_pe(1, 3, 0, 3), None, memory),
+    }
     words = run_iterations(slots, feeds, CREDITS_BLOCKED_WORDS)
     check.poll(RETIRED, CREDITS_BLOCKED_WORDS, 0xFFFF)
     check.expect(ERRORS, 0)
     check.write(CONTROL, 0)
-    check.expect(tile_reg(2, FIRES0), CREDITS_BLOCKED_WORDS)
-    check.expect(tile_reg(2, FIRES1), CREDITS_BLOCKED_WORDS)
-    check.expect(tile_reg(6, FIRES0), 4 * CREDITS_BLOCKED_WORDS)
+    for tile, register in ((2, FIRES0), (2, FIRES1), (3, FIRES1), (6, FIRES0), (6, FIRES1), (7, FIRES0)):
+        check.expect(tile_reg(tile, register), CREDITS_BLOCKED_WORDS)
+    check.expect(memunit_reg(0, 5), CREDITS_BLOCKED_WORDS)
     for column in (0, 1):
         check.expect(collector_reg(column, 2), CREDITS_BLOCKED_WORDS, 0xFFFF)
-        for iteration in range(CREDITS_BLOCKED_WORDS - 256, CREDITS_BLOCKED_WORDS, 2):
-            if iteration % 256 < STREAM_WORDS:
-                check.bank_expect(column, iteration % 256, words[column][iteration])
+        for iteration in range(0, CREDITS_BLOCKED_WORDS, 2):
+            check.bank_expect(column, iteration, words[column][iteration])
+    check.memunit(0, 0, [])
     return setup, check
 
 
