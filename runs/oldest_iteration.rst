@@ -1,0 +1,86 @@
+Hangs between PEs and the oldest-iteration escape (bench-e0 to bench-e2, size-e1)
+=================================================================================
+
+Programs inside the program rule hung when PEs waited on each other's tables (design review,
+D1). We added run ``test=exchange`` with the failing programs first, then changed the RTL so that
+the oldest unretired iteration always has a way through (specification, section Oldest
+iteration). Every bench run is ``signoff run signoff/anvil.toml --only design,bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Passed
+     - Failed
+     - fires per cycle
+   * - bench-e0
+     - a189f69
+     - 11 of 12 runs
+     - ``exchange``: seven of its cases stop (below)
+     - 12.235
+   * - bench-e1
+     - 9ffc724
+     - 9 of 12 runs
+     - ``matching``, ``own`` and ``credits``, whose cases assumed that the oldest iteration
+       fills a table or holds a PE far behind its partner
+     - 11.919
+   * - bench-e2
+     - 8f0123e
+     - 12 of 12 runs, coverage 1,847 of 1,847 lines and 799 of 799 branches
+     - none
+     - 11.919
+
+bench-e0 shows the hangs. Each case reads its counters back when RETIRED has stood still for
+3,000 cycles::
+
+    exchange_pair01 stopped: RETIRED 0 of 100, ISSUED 11 10 0 0, STATUS 0x3, ERRORS 0x0,
+      tile STATUS/STALLS0/STALLS1 0:0x5/0/4085 1:0x3/4240/0 ...
+
+Tiles 0 and 1 both show a table held full and a stall in every cycle. The partner case stopped at
+6 of 120, the shared-buffer case at 0 of 120, and three of the six random programs at 0, 2 and
+22 of 40. With W = 2 forced in copies of the case files every case completed and checked, which
+confirms the expected data.
+
+A first fix (tokens of the oldest iteration keep priority, one reserved place per buffer) was
+reviewed on a cycle model of one tile before any RTL was written and broken in five ways, chiefly
+that tokens outliving their iteration pile up in the reserved places and that a loop deadlocks
+with one priority token in each element. The fix as built drains each iteration before it
+retires, gives every PE an operand store for the oldest iteration, two queue places for its
+results and a fourth buffer entry with its own credit on every link. Built alone, the drain and
+the store did not help: bench runs on the way still stopped ``exchange_pair01`` at RETIRED 0,
+because the oldest iteration's tokens still waited behind others in the FIFOs and queues. Only
+with the lanes and the queue places did every case complete (bench-e1).
+
+bench-e1's three failures were checks of the old behaviour. They were derived again from the new
+rules (the full table is now filled with waiting TAGINC entries of a younger iteration, and the
+blocked-input bound is taken against RETIRED + W), and every run passed. The re-derived
+blocked-input check then passed on a bad switch whose local input ignores credit (PE 1 sends the
+retire tokens, so it can never run more than W ahead of PE 0 on any switch). The case was
+rebuilt: PE 0's results now feed a two-input slot whose other operand is a load held back 300
+cycles, so PE 0 waits without credit for the whole hold, and PE 1 must write all 16 words of the
+window meanwhile. bench-e2 has that case::
+
+    real switch:  PE 1 of tile 2 wrote 16 of 16 words, tile 6 STALLS0 498 (at least 300)
+    bad switch:   BENCH FAIL 93307.0 ns: PE 1 of tile 2 wrote 4 of 16 words beside a PE waiting for credit
+
+A second review, of the fix as built, found two more cases. D2 (a TAGINC of a retired iteration
+waiting in the store while the queues fill with tokens it holds up) was worked by hand. The
+reviewer's program, three TAGINC slots in one PE at W = 2, 8 and 15, in two variants, completes
+on 9ffc724 and on the fix alike, so no run shows the failure. The fix moves such a TAGINC into a
+pending register of its slot. D3 (tokens left from a stopped run stop the next run's window) is
+documented in the interface specification and not changed.
+
+size-e1 is CI's tile flow to global placement on 9ffc724 with the side of the next line::
+
+    [INFO FLW-0931] tile size: 8518.6 um2 of cells with scan flops, 8671.0 um2 at global placement,
+      side 103.68 um, core utilization 84.1% (target 58% gives 125.28 um)
+    FAIL utilization: 84.8% at global placement, target 58% within 1.5
+    ...
+    [INFO FLW-0931] tile size: 8518.6 um2 of cells with scan flops, 8695.5 um2 at global placement,
+      side 125.28 um, core utilization 57.4% (target 58% gives 125.28 um)
+    ok   utilization: 58.1% at global placement, target 58%
+
+Synthesis puts 540 um\ :sup:`2` in each PE's operand store, 500 in each output queue and 456 in
+each own queue. The tile has 9,177 flops. Not run: the layout of either level, timing of any
+kind on this RTL, mutants and gate-level simulation (CI runs the mutants).

@@ -12,18 +12,15 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 
 ![Routed top, run top-r11: M2 to M7 of the eight tiles and the strip below them, drawn from its GDS](runs/anvil_route.png)
 
-The current build is clean-8 (`runs/clean_build.rst`), from an empty build folder in three
-`make` calls (the last two after the top's ECO and hold stage changed; no earlier stage ran
-again). Its tile, tile-r10, has the same netlist as tile-r9 and is signed off: SIGNOFF PASS in
-a whole `signoff run` and in a release run (`--release`), 28 checks each, with setup +12.0 ps and
-hold +4.6 ps. Its top, top-r11 (flow inputs of commit 500bb23), is **signed off**: its whole record run
-(`signoff run signoff/anvil.toml --record`) ends SIGNOFF PASS with 29 checks, setup +9.6 ps at SS
-and hold +0.3 ps at FF. The release run on the same database (`signoff run --release`) ends SIGNOFF PASS
-with 30 checks. The project's flat
-checks still miss in three places: the skew across the hierarchy (117.6 ps against 100), flat
-hold at FF (-2.9 ps on scan hops inside tiles 1 and 2) and the tile's share of the summed drop
-(below). No release has been made and no tag set: the release needs one uninterrupted
-`make -j 4 -k signoff` from an empty build folder at the release commit.
+The RTL of this revision removes a hang between PEs (design review, D1): the oldest unretired
+iteration has storage and buffer places of its own and retires only once the array holds none of
+its tokens (specification, section Oldest iteration). Its testbench passes at both levels,
+including run `test=exchange` with the programs that hung before, but **it has not been laid
+out**. The tile's lane ports and holds output, the stores and the queue places change both
+levels, so every layout and sign-off figure below belongs to the previous RTL (commit 364ff34):
+build clean-8, tile-r10 and top-r11, both of which ended SIGNOFF PASS in whole and release runs.
+Those figures stay as the record of that layout until the next build replaces them. No release
+has been made and no tag set.
 
 ## Targets
 
@@ -32,8 +29,9 @@ extracted, at SS with 5% derates and the specification's uncertainty, unless the
 otherwise. Top figures are from top-r11's record run (`signoff run signoff/anvil.toml --record`,
 clean-8), which times the tiles by their views and the SRAM models by typical views only, so
 paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
-final netlists and SPEF files (`make -k checks` on tile-r10 and top-r11). The runs are recorded
-in `runs/`.
+final netlists and SPEF files (`make -k checks` on tile-r10 and top-r11). These layout figures
+belong to the previous RTL. Bench, coverage and size rows name the run of this revision where it
+differs (bench-e2, size-e1). The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,17 +43,17 @@ in `runs/`.
 | Stage slack spread | within 160 ps | 99.8 ps in `u_pe1/u_execute` | tile-r10, `scripts/checks/stage_slack.tcl` |
 | Pipeline register sinks | at most 16 after routing | worst 16 over 2,026 registers | tile-r10, `scripts/checks/register_sinks.tcl` |
 | Match, pick and clear | one cycle | one cycle (assertion) | bench |
-| Credit return | within 3 cycles | 3 cycles (assertion), 1.002 tokens per cycle per link in the stream phase | tile-r10 sign-off bench |
+| Credit return | within 3 cycles | 3 cycles: assertion `credit_return` on every switch link input, every edge-port input and every PE input buffer (a token that reaches an empty buffer and meets no contention has its credit on the wire two cycles after it was sent; ordinary and oldest-iteration credits), and `full_rate` at every sender (an arriving credit serves the same cycle's grant); 1.002 tokens per cycle on the stream into tile 5 | every bench run of bench-e2; `test=credits` for the stream |
 | Clock skew across the hierarchy | at most 100 ps | 117.6 ps flat at SS (miss: the strip's flops span 527.2 to 644.8 ps, the tiles' 553.2 to 619.6 ps); neighbours 48.3 ps at SS against 60; each tile within 47 to 51 ps | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 584.2 ps flat at SS (strip 585.2 ps, tiles 576.9 to 592.8 ps) | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Idle over full-load power | at most 15% | 11.9% | top-r11 on tile-r10, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
-| Sustained workload | at least 10 fires per cycle | 12.235 | tile-r10 sign-off bench |
-| Coverage | 90% of lines and branches at both levels | tile 100% and 100%; top 100% and 100% (with the listed exclusions) | tile-r10; top-r11 record run |
+| Sustained workload | at least 10 fires per cycle | 11.919 (12.235 before the oldest-iteration change) | bench-e2 |
+| Coverage | 90% of lines and branches at both levels | top 100% and 100% (1,847 lines, 799 branches, with the listed exclusions); tile 100% and 100% on the previous RTL | bench-e2; tile-r10 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 90% (18 of 20); top 100% (30 of 30) and 95% (19 of 20) | tile-r10 release run; top-r11 record run; `scripts/checks/mutant_proof.sh` |
-| Tile size | about 24,000 cells | 48,096 cells synthesized, 53,665 placed without tap and fill cells, 103.68 um side | tile-r10 |
+| Tile size | about 24,000 cells | this RTL: 9,177 flops, 8,518.6 um2 of cells with scan flops, 125.28 um side at 58.1% (global placement); previous RTL: 48,096 cells synthesized, 103.68 um side | size-e1; tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
-| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | 454.896 x 280.8 um, 127,735 um2 (goal met, the plan's estimate missed) | top-r11 record run |
+| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 541.296 x 324.0 um, 175,380 um2, derived from the 125.28 um tile and not yet laid out (miss); previous RTL: 454.896 x 280.8 um, 127,735 um2 | size-e1; top-r11 record run |
 
 ## Layout of the repository
 
@@ -177,7 +175,35 @@ each change with its failing case as the reason.
   that data-path swaps cannot reach are mended in the hold stage by their clock leaves' threshold
   voltages, and hold passes at SS and FF in both modes.
 
+**Closed in this revision (RTL and testbench, not laid out).**
+
+- Programs inside the program rule no longer hang on waits between PEs (design review D1): run
+  `test=exchange` completes two tiles exchanging four chains at W = 16, partner PEs over the
+  bypass, two PEs behind one shared input buffer and six random programs, all of which stopped
+  before. The sustained workload reads 11.919 fires per cycle (bench-e2).
+- `reg_ack` stays low after a register reset that covers two edges (80 phases in
+  `test=reset_reg`), and a memory unit keeps eight loads in flight across a restart, counting
+  those of the earlier run (`test=memory`).
+- Credit return is checked by an assertion on every link input, edge-port input and PE input
+  buffer, seen to fail on a delayed credit at a switch input and at a PE input buffer.
+- The tile's link budgets cover the 60 ps neighbour-skew limit (70 ps for setup after 10 ps of
+  wire, 65 ps for hold), derived in the specification under Port and link budgets.
+
 **Open.**
+
+- This RTL has not been laid out. The oldest iteration's storage takes the tile from 103.68 to
+  125.28 um at 58% (size-e1), so the die grows to about 541.3 x 324.0 um, and both outline
+  goals of the specification (the tile's 10,750 um2 and the top's 128,100 um2) will miss. The
+  widened link budgets (credits out by 150 ps, link inputs closed for hold 45 ps early) are not
+  yet met on a layout. Sign-off at both levels, the flat checks and the hand-off views must all
+  be made again on the next build.
+- Two findings of the review of the fix are answered without a failing run: D2 (a TAGINC of a
+  retired iteration in the operand store) is fixed in the RTL but the reviewer's program
+  completes before and after the fix, and D3 (tokens left from a stopped run can stop the next
+  run's window) is documented, not changed.
+- The Murphi models check the credit link, the matching table and memory order. The
+  oldest-iteration mechanism has no model of its own yet, so its deadlock freedom rests on the
+  argument in the specification, two reviews and run `test=exchange`.
 
 - Skew across the hierarchy is 117.6 ps at SS against 100 (79.3 ps at FF passes). The strip's
   own flops span 117.6 ps: the hold stage sped up capture leaves, which took the earliest to
