@@ -19,7 +19,7 @@ Outline and pins
 
 The macro is 454.896 x 280.8 um (top-r11), with its origin at the lower left corner. That is the
 layout of the previous RTL. The RTL of this revision gives the oldest iteration storage of its
-own in every tile, which takes the tile to 125.28 um and the macro to about 541.3 x 324.0 um
+own in every tile, which takes the tile to 127.44 um and the macro to about 549.9 x 328.3 um
 (derived, not yet laid out), and every top-r11 figure in these notes will be replaced by its
 build. The ports, their edges and their budgets do not change. The
 channels between tiles are 9.936 um wide across and 8.64 um up, as derived in the specification

@@ -632,10 +632,10 @@ utilization that the configured side gives (59.6% on tile-r9's netlist, with a w
 floorplan check holds the measured utilization to 58% within 1.5 points at global placement
 (59.0% on tile-r9).
 
-The oldest iteration's storage (Oldest iteration) takes the tile to 9,177 flops and 8,518.6
-um\ :sup:`2` of cells with scan flops (run size-e1, synthesis and global placement of this RTL).
-At 103.68 um that is 84.1% of the core, so the side is now 125.28 um, which the 58% target gives
-on that netlist. The operand stores are 1,078 um\ :sup:`2` of it (synthesis, before the scan
+The oldest iteration's storage (Oldest iteration) takes the tile to 9,257 flops and 8,843.8
+um\ :sup:`2` of cells with scan flops (run size-e2, synthesis and global placement of this RTL).
+At 103.68 um that would be 87% of the core, so the side is now 127.44 um, which the 58% target
+gives on that netlist. The operand stores are 1,078 um\ :sup:`2` of it (synthesis, before the scan
 swap), and the queues' extra places and order about 700 um\ :sup:`2`. The larger side breaks the
 outline that the array's pitch set at RTL freeze (below).
 
@@ -669,13 +669,13 @@ height that the narrower channels free within the outline.
      - Derivation
      - Value (um)
    * - Width
-     - 4 tiles x 125.28 + 3 channels x 9.936 + 2 margins x 5.184
-     - 541.296
+     - 4 tiles x 127.44 + 3 channels x 9.936 + 2 margins x 5.184
+     - 549.936
    * - Height
-     - strip 49.68 + 2 tiles x 125.28 + 2 channels x 8.64 + north margin 6.48
-     - 324.0
+     - strip 49.68 + 2 tiles x 127.44 + 2 channels x 8.64 + north margin 6.48
+     - 328.32
 
-With 125.28 um tiles the die is 541.296 x 324.0 um (175,380 um\ :sup:`2`, 1.67:1), against the
+With 127.44 um tiles the die is 549.936 x 328.32 um (180,555 um\ :sup:`2`, 1.67:1), against the
 128,100 um\ :sup:`2` goal at RTL freeze, which it misses. This outline is derived, not yet laid
 out. With the 103.68 um tiles of the previous RTL the die was 454.896 x 280.8 um (127,735
 um\ :sup:`2`, 1.62:1, top-r11). The plan's estimate was about

@@ -1,5 +1,5 @@
-Hangs between PEs and the oldest-iteration escape (bench-e0 to bench-e2, size-e1)
-=================================================================================
+Hangs between PEs and the oldest-iteration escape (bench-e0 to bench-e2, size-e1 and size-e2)
+=============================================================================================
 
 Programs inside the program rule hung when PEs waited on each other's tables (design review,
 D1). We added run ``test=exchange`` with the failing programs first, then changed the RTL so that
@@ -81,6 +81,13 @@ size-e1 is CI's tile flow to global placement on 9ffc724 with the side of the ne
       side 125.28 um, core utilization 57.4% (target 58% gives 125.28 um)
     ok   utilization: 58.1% at global placement, target 58%
 
-Synthesis puts 540 um\ :sup:`2` in each PE's operand store, 500 in each output queue and 456 in
-each own queue. The tile has 9,177 flops. Not run: the layout of either level, timing of any
+size-e2 is the same on 8f0123e, whose store also keeps a pending TAGINC per slot (design review,
+D2). It has 9,257 flops, and CI's floorplan check failed again at the 125.28 um side::
+
+    [INFO FLW-0931] tile size: 8843.8 um2 of cells with scan flops, 9020.7 um2 at global placement,
+      side 125.28 um, core utilization 59.5% (target 58% gives 127.44 um)
+    FAIL utilization: 60.8% at global placement, target 58% within 1.5
+
+The side is now 127.44 um. Synthesis puts 540 um\ :sup:`2` in each PE's operand store, 500 in each output queue and 456 in
+each own queue (size-e1). Not run: the layout of either level, timing of any
 kind on this RTL, mutants and gate-level simulation (CI runs the mutants).

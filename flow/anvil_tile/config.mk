@@ -31,7 +31,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # FLOORPLAN
 # The side is fixed, because it sets the array's pitch at the top. The size
 # script reports the utilization that it gives against the target.
-export TILE_SIDE = 125.28
+export TILE_SIDE = 127.44
 export TILE_UTILIZATION = 58
 export TILE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = flow/anvil_tile/size.tcl

@@ -31,7 +31,7 @@ clean-8), which times the tiles by their views and the SRAM models by typical vi
 paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
 final netlists and SPEF files (`make -k checks` on tile-r10 and top-r11). These layout figures
 belong to the previous RTL. Bench, coverage and size rows name the run of this revision where it
-differs (bench-e2, size-e1). The runs are recorded in `runs/`.
+differs (bench-e2, size-e2). The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,9 +51,9 @@ differs (bench-e2, size-e1). The runs are recorded in `runs/`.
 | Sustained workload | at least 10 fires per cycle | 11.919 (12.235 before the oldest-iteration change) | bench-e2 |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (1,847 lines, 799 branches, with the listed exclusions); tile 100% and 100% on the previous RTL | bench-e2; tile-r10 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 90% (18 of 20); top 100% (30 of 30) and 95% (19 of 20) | tile-r10 release run; top-r11 record run; `scripts/checks/mutant_proof.sh` |
-| Tile size | about 24,000 cells | this RTL: 9,177 flops, 8,518.6 um2 of cells with scan flops, 125.28 um side at 58.1% (global placement); previous RTL: 48,096 cells synthesized, 103.68 um side | size-e1; tile-r10 |
+| Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,843.8 um2 of cells with scan flops, 127.44 um side for 58%; previous RTL: 48,096 cells synthesized, 103.68 um side | size-e2; tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
-| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 541.296 x 324.0 um, 175,380 um2, derived from the 125.28 um tile and not yet laid out (miss); previous RTL: 454.896 x 280.8 um, 127,735 um2 | size-e1; top-r11 record run |
+| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile and not yet laid out (miss); previous RTL: 454.896 x 280.8 um, 127,735 um2 | size-e2; top-r11 record run |
 
 ## Layout of the repository
 
@@ -192,7 +192,7 @@ each change with its failing case as the reason.
 **Open.**
 
 - This RTL has not been laid out. The oldest iteration's storage takes the tile from 103.68 to
-  125.28 um at 58% (size-e1), so the die grows to about 541.3 x 324.0 um, and both outline
+  127.44 um at 58% (size-e2), so the die grows to about 549.9 x 328.3 um, and both outline
   goals of the specification (the tile's 10,750 um2 and the top's 128,100 um2) will miss. The
   widened link budgets (credits out by 150 ps, link inputs closed for hold 45 ps early) are not
   yet met on a layout. Sign-off at both levels, the flat checks and the hand-off views must all
