@@ -88,6 +88,15 @@ D2). It has 9,257 flops, and CI's floorplan check failed again at the 125.28 um 
       side 125.28 um, core utilization 59.5% (target 58% gives 127.44 um)
     FAIL utilization: 60.8% at global placement, target 58% within 1.5
 
-The side is now 127.44 um. Synthesis puts 540 um\ :sup:`2` in each PE's operand store, 500 in each output queue and 456 in
+The side is now 127.44 um.
+
+ci-e1 is ``.ci/run`` on 8f0123e in a fresh clone with an empty ``HOME``. Bench and coverage
+pass at both levels, and so do the tile's mutants, the early runs, the views and the model and
+case tests. It failed on the floorplan check above and on the top's mutants, 22 of 30 caught
+against 26 (73.3%). Six of the eight survivors sit in the new logic: bits of the tags that a
+table or operand store reports for the drain, a link buffer's shift with its oldest entry full
+and the oldest credit of one link input. The bench reaches them but checks neither the drain
+nor every link's oldest lane, so they are listed in ``signoff/pending`` until runs that do are
+written. Synthesis puts 540 um\ :sup:`2` in each PE's operand store, 500 in each output queue and 456 in
 each own queue (size-e1). Not run: the layout of either level, timing of any
 kind on this RTL, mutants and gate-level simulation (CI runs the mutants).
