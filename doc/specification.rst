@@ -923,6 +923,23 @@ outcome counts as a failure.
      - The unit cycle by cycle at the same size, read limit 2
      - 2,418,292
      - The same, and requests are offered one per cycle instead of through four columns
+   * - ``array_escape.m``
+     - Chains of one-input slots between two tiles, between partner PEs and through a shared
+       input buffer, places of 2 (some runs 3 or 4), up to 11 tokens of one iteration
+     - up to about 17 million
+     - Data, two-input and two-own slots, TAGINC, STEER, loads and the edge-port input,
+       collectors, cycle timing and arbitration order, and the operand store, drain and lanes
+       of the RTL
+
+``array_escape.m`` models the waits between PEs of design review D1, not the fix as built. With
+``ESCAPE`` = 0 it deadlocks on all three loops at W = 16 (two tiles, partner PEs, a shared input
+buffer) and passes at the W at which the bench completes. With ``ESCAPE`` = 1 it models the first
+fix that was proposed, a priority class for the oldest iteration with one reserved place per
+element. That passes at small widths but deadlocks once one iteration has as many tokens on a
+cycle as the cycle has reserved places (four between partner PEs), and whenever tokens that the
+retirement does not wait for keep their priority. These are the reasons why the RTL gives the
+oldest iteration an operand store that always accepts and drains each iteration before it
+retires. The operand store, the drain and the lanes have no model of their own.
 
 The matching-table model follows the own-result queue rules of the RTL. DEST is read at the pick
 and travels through execute with the operation. A held entry taken at allocation is given back
