@@ -286,7 +286,8 @@ replaced it was reviewed again as built.
        links, input buffers and edge ports get an entry and a credit of their own for it, with
        its tokens presented first.
      - Run ``test=exchange`` (cases A, B and C, and six random programs, three of which hung
-       before the fix), which completes every case
+       before the fix), which completes every case, and Murphi model ``array_escape``, which
+       deadlocks on the three loops without the fix and on the first proposed fix
    * - D2
      - Worked by hand on the fix of D1, not reached in simulation. Three TAGINC slots in one PE
        take tokens of iteration R - 1 into the operand store while every ordinary queue place is

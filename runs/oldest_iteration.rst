@@ -97,6 +97,11 @@ against 26 (73.3%). Six of the eight survivors sit in the new logic: bits of the
 table or operand store reports for the drain, a link buffer's shift with its oldest entry full
 and the oldest credit of one link input. The bench reaches them but checks neither the drain
 nor every link's oldest lane, so they are listed in ``signoff/pending`` until runs that do are
-written. Synthesis puts 540 um\ :sup:`2` in each PE's operand store, 500 in each output queue and 456 in
+written.
+
+After ci-e1 the side went to 127.44 um and the top's mutants were listed. On 8961f8e,
+``make ci-floorplan`` passes (58.7% at global placement, four chains of 2,314 and 2,315 flops)
+and ``make ci-bench-top`` ends SIGNOFF PARTIAL with bench and coverage passing and the mutants
+open under their row (run ci-e2). Synthesis puts 540 um\ :sup:`2` in each PE's operand store, 500 in each output queue and 456 in
 each own queue (size-e1). Not run: the layout of either level, timing of any
 kind on this RTL, mutants and gate-level simulation (CI runs the mutants).
