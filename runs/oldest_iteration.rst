@@ -27,7 +27,7 @@ iteration). Every bench run is ``signoff run signoff/anvil.toml --only design,be
      - 11.919
    * - bench-e2
      - 8f0123e
-     - 12 of 12 runs, coverage 1,847 of 1,847 lines and 799 of 799 branches
+     - 12 of 12 runs, coverage 100% of lines and branches (run ci-e2)
      - none
      - 11.919
 
