@@ -167,6 +167,11 @@ module anvil_pe
     endcase
   end
 
+  // OLDEST ITERATION
+  // Every unit of the PE classifies against this copy, registered beside the admission so that
+  // both change in the same cycle, and the broadcast stays off the buffer and queue grant paths.
+  logic [3:0] oldest_q;
+
   // INPUT BUFFER
   logic [15:0] buffer_holds;
   logic [15:0] execute_holds;
@@ -178,7 +183,7 @@ module anvil_pe
   anvil_pe_input_buffer u_input_buffer (
     .clk        (gated_clk),
     .rst_n      (rst_n),
-    .oldest     (iter_oldest),
+    .oldest     (oldest_q),
     .in_vld     (in_vld),
     .in_old     (in_old),
     .in_tok     (in_tok),
@@ -212,9 +217,6 @@ module anvil_pe
       admit_next[t] = {1'b0, 4'(4'(t) + 4'd1 - iter_oldest)} < window;
     end
   end
-
-  // The oldest tag is registered beside the admission, so both change in the same cycle
-  logic [3:0] oldest_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,7 +398,7 @@ module anvil_pe
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .tile_id      (tile_id),
-    .oldest       (iter_oldest),
+    .oldest       (oldest_q),
     .reserve      (issue_vld),
     .space        (queue_space),
     .space_old    (queue_space_old),
@@ -421,7 +423,7 @@ module anvil_pe
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
-    .oldest       (iter_oldest),
+    .oldest       (oldest_q),
     .reserve      (issue_own),
     .space        (own_space),
     .space_old    (own_space_old),

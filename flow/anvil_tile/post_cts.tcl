@@ -60,6 +60,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 997 "drive: $upsized drive-1 cells on more than 32 sinks upsized"
 
+# CREDIT REGISTERS
+# Credits must leave the tile by 150 ps. At placement the LVT scan flop's
+# clock-to-QN alone took 77 ps at SS, and e_out_crd left at 139 ps against the
+# 118 ps that remain after uncertainty, so the credit registers take SLVT.
+set faster 0
+foreach pin [get_fanin -to [get_ports {*_out_crd *_out_old_crd}] -flat -startpoints_only] {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {_ASAP7_75t_SL} name]} continue
+  set twin [[ord::get_db] findMaster $name]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
+    incr faster
+  }
+}
+utl::info FLW 998 "credit registers: $faster to SLVT"
+
 # Port budgets count from the built tree's mean arrival, so the SDC is read
 # again once the tree exists, before the flow repairs setup and hold.
 set ::clock_tree_built 1
