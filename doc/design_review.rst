@@ -286,8 +286,12 @@ replaced it was reviewed again as built.
        links, input buffers and edge ports get an entry and a credit of their own for it, with
        its tokens presented first.
      - Run ``test=exchange`` (cases A, B and C, and six random programs, three of which hung
-       before the fix), which completes every case, and Murphi model ``array_escape``, which
-       deadlocks on the three loops without the fix and on the first proposed fix
+       before the fix), which completes every case, Murphi model ``array_escape``, which
+       deadlocks on the three loops without the fix and on the first proposed fix, and Murphi
+       model ``array_oldest`` of the fix as built, which passes on the same loops where they
+       deadlock without it and fails a check with any one part removed. It runs at W of 2 to 4
+       with buffers of 1 or 2 entries and leaves out data, two-input slots, loads and cycle
+       timing.
    * - D2
      - Worked by hand on the fix of D1, not reached in simulation. Three TAGINC slots in one PE
        take tokens of iteration R - 1 into the operand store while every ordinary queue place is
@@ -301,7 +305,11 @@ replaced it was reviewed again as built.
        from there ahead of the places. A token of the new oldest iteration then waits for at most
        the cycle of the move.
      - Run ``test=exchange`` passes with the reviewer's program (three TAGINC slots, W = 2 to 15)
-       in place of case B, before and after the fix, so no run shows the failure
+       in place of case B, before and after the fix, so no bench run shows the failure. Program
+       ``THREE_TAGINC`` of Murphi model ``array_oldest`` adds a second feeder whose own results
+       hold the ordinary own-queue places. Without the pending register a token of R is refused
+       by its store place, and with that check left out the model hangs as described at W = 2.
+       With the register it passes at W = 2.
    * - D3
      - A run started while tokens of a stopped run are still in the array: feeder 0 one word
        ahead of feeder 1 leaves operand A of tag 4 in a two-input slot's entry. The new run's A(4)

@@ -930,6 +930,14 @@ outcome counts as a failure.
      - Data, two-input and two-own slots, TAGINC, STEER, loads and the edge-port input,
        collectors, cycle timing and arbitration order, and the operand store, drain and lanes
        of the RTL
+   * - ``array_oldest.m``
+     - The same loops and a PE with three TAGINC slots, buffers of 1 or 2 entries and the
+       fourth, tables of 2 (4 with TAGINC), queues of 3 or 4 places with 2 kept for R, W of 2
+       to 4
+     - up to about 3.9 million
+     - Data, two-input and two-own slots, STEER, loads, collectors other than as sinks, the
+       switch output registers and arbitration order, execute latency, the cycles by which the
+       tiles see a new oldest tag and the window sees the held tags, W above 4
 
 ``array_escape.m`` models the waits between PEs of design review D1, not the fix as built. With
 ``ESCAPE`` = 0 it deadlocks on all three loops at W = 16 (two tiles, partner PEs, a shared input
@@ -939,7 +947,36 @@ element. That passes at small widths but deadlocks once one iteration has as man
 cycle as the cycle has reserved places (four between partner PEs), and whenever tokens that the
 retirement does not wait for keep their priority. These are the reasons why the RTL gives the
 oldest iteration an operand store that always accepts and drains each iteration before it
-retires. The operand store, the drain and the lanes have no model of their own.
+retires.
+
+``array_oldest.m`` models the fix as built: the drain, the operand store with the pending
+TAGINC registers of design review D2, the queue places kept for R and the fourth entries with
+their credits, with R offered first everywhere. Retirement is a move of its own, so any move may
+come between the drain and the retirement. We check for deadlock and for two invariants: a token
+of R offered to a PE always finds its store place, and some token of R can always move. An
+assertion checks that no iteration retires while a token of it is held. Each run that removes
+one part must fail:
+
+- Without any of it (``OLDEST`` = 0) the two-tile, partner, shared-input and partner-own loops
+  deadlock at the size at which they pass with it. The own loop passes without it, as in
+  ``array_escape.m``.
+- Without the store, a token of R finds no table entry.
+- Without the fourth entries, or with the kept queue places made ordinary, R waits on a younger
+  iteration.
+- Without the drain, an iteration with a token in a chain that retirement does not count
+  retires under that token.
+- Without the pending register, a token of R of program ``THREE_TAGINC`` is refused by a store
+  place that a TAGINC of the retired iteration still holds.
+
+With the invariants switched off (``INVARIANTS`` = 0) three of these runs go on to deadlock: the
+two-tile loop without the fourth entries, the partner loop without the store, and
+``THREE_TAGINC`` without the pending register at W = 2. The last ends as design review D2
+describes, with the own queue full, its first token of R waiting for the place of the retired
+TAGINC, and that TAGINC waiting for a queue place.
+
+The passes hold only at the sizes run. W = 16 and the design's depths are far out of reach, and
+runs over the five minutes of ``make model`` are left out, so deadlock freedom at the design's
+size still rests on the argument under Oldest iteration.
 
 The matching-table model follows the own-result queue rules of the RTL. DEST is read at the pick
 and travels through execute with the operation. A held entry taken at allocation is given back

@@ -197,14 +197,18 @@ each change with its failing case as the reason.
   widened link budgets (credits out by 150 ps, link inputs closed for hold 45 ps early) are not
   yet met on a layout. Sign-off at both levels, the flat checks and the hand-off views must all
   be made again on the next build.
-- Two findings of the review of the fix are answered without a failing run: D2 (a TAGINC of a
-  retired iteration in the operand store) is fixed in the RTL but the reviewer's program
-  completes before and after the fix, and D3 (tokens left from a stopped run can stop the next
-  run's window) is documented, not changed.
-- The oldest-iteration mechanism as built has no Murphi model of its own. `array_escape.m`
-  reproduces the deadlocks before the fix and shows why the first proposed fix fails, so the
-  deadlock freedom of the built fix rests on the argument in the specification, two reviews
-  and run `test=exchange`.
+- D2 of the review of the fix (a TAGINC of a retired iteration in the operand store) is fixed
+  in the RTL, but no bench run shows the failure: the reviewer's program completes before and
+  after the fix. Only Murphi program `THREE_TAGINC` of `array_oldest.m` reproduces it, with the
+  pending register removed. D3 (tokens left from a stopped run can stop the next run's window)
+  is documented, not changed.
+- `array_oldest.m`, the Murphi model of the oldest-iteration mechanism as built, finds no
+  deadlock, but only at W of 2 to 4 with buffers of 1 or 2 entries (`make model`, 32 runs);
+  W = 16 and the design's depths are too large for it. Three larger runs that passed by hand
+  (TILE_LOOP at W = 6, PARTNER_LOOP and THREE_TAGINC at W = 3) exceed the runner's 300 s limit
+  and are not in `murphi/runs`. The model leaves out data, two-input slots, loads and cycle
+  timing, so deadlock freedom at full size rests on the argument in the specification, two
+  reviews and run `test=exchange`.
 
 - Skew across the hierarchy is 117.6 ps at SS against 100 (79.3 ps at FF passes). The strip's
   own flops span 117.6 ps: the hold stage sped up capture leaves, which took the earliest to
