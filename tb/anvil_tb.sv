@@ -1095,34 +1095,268 @@ module anvil_tb;
   endtask
 
   // ITERATION WINDOW
+  // +window=GROUP runs one group alone.
   task automatic test_window();
+    string only;
+
+    only = "";
+    void'($value$plusargs("window=%s", only));
     axi_max_delay = 60;
     axi_ready_percent = 50;
     power_on();
-    run_script("window_setup");
-    write(CONTROL, 1);
 
-    wait_retired(10);
-    axi_hold_ar = 1'b1;
-    repeat (40) @(posedge clk);
-    axi_hold_ar = 1'b0;
-
-    run_script("window_check");
-
-    run_script("window_late_setup");
-    write(CONTROL, 1);
-    run_script("window_late_check");
-
-    for (int window = 1; window <= 2; window++) begin
-      run_script($sformatf("window_loop%0d_setup", window));
+    if (only == "" || only == "loops") begin
+      run_script("window_setup");
       write(CONTROL, 1);
-      run_script($sformatf("window_loop%0d_check", window));
+
+      wait_retired(10);
+      axi_hold_ar = 1'b1;
+      repeat (40) @(posedge clk);
+      axi_hold_ar = 1'b0;
+
+      run_script("window_check");
+
+      run_script("window_late_setup");
+      write(CONTROL, 1);
+      run_script("window_late_check");
+
+      for (int window = 1; window <= 2; window++) begin
+        run_script($sformatf("window_loop%0d_setup", window));
+        write(CONTROL, 1);
+        run_script($sformatf("window_loop%0d_check", window));
+      end
+
+      // two retire tokens for every iteration
+      run_script("window_double_setup");
+      write(CONTROL, 1);
+      run_script("window_double_check");
     end
 
-    // two retire tokens for every iteration
-    run_script("window_double_setup");
+    if (only == "" || only == "held") begin
+      test_held();
+    end
+  endtask
+
+  // RETIREMENT BEHIND HELD TOKENS
+  // An iteration retires only when the array holds none of its tokens, a TAGINC counting for
+  // the iteration that it starts (Anvil-CGRA interface, section "Iteration window"). Every
+  // probe below leaves a token in one PE that must keep its iteration, or a later one, from
+  // retiring, and reads RETIRED once the rest of the program has long finished. Each PE is
+  // probed alone, after a core reset, because any other PE holding the same tag would cover a
+  // report that is missing.
+  localparam int HELD_SETTLE = 100;             // cycles, beyond the path of a retire token
+  localparam logic [31:0] OPCODE_ADD = 4;
+  localparam logic [31:0] OPCODE_OR = 7;
+  localparam logic [31:0] OPCODE_TAGINC = 16;
+  localparam logic [31:0] USE_IMM = 32'h20;
+  localparam logic [31:0] DEST_ON = 32'h200;
+  localparam logic [31:0] DEST_EXT_ON = 32'h300;
+  localparam logic [31:0] DEST1_ON = 32'h200_0000;
+  localparam logic [31:0] FEEDER_ON = 32'h200;
+  localparam int ENDPOINT_WINDOW = 3;
+
+  function automatic logic [7:0] operand_dst(input int pe, input int slot, input int operand);
+    return 8'(16 * pe + 2 * slot + operand);
+  endfunction
+
+  function automatic logic [15:0] slot_reg(input int pe, input int slot, input int word);
+    return tile_reg(pe / 2, 16'(((pe % 2) << 7) | (slot << 4) | word));
+  endfunction
+
+  // retire tokens leave two columns away, so row 1 links carry them too
+  task automatic program_retire(input int pe, input int slot);
+    write(slot_reg(pe, slot, 0), OPCODE_OR | USE_IMM);
+    write(slot_reg(pe, slot, 2), DEST_EXT_ON | 32'((((pe / 2) % 4 + 2) % 4) << 6) | 32'(ENDPOINT_WINDOW << 4));
+  endtask
+
+  task automatic expect_held(input string what, input int retired_expected, input bit busy_expected);
+    logic [31:0] retired;
+    logic [31:0] status;
+    logic [31:0] flags;
+
+    wait_retired(retired_expected);
+    repeat (HELD_SETTLE) @(posedge clk);
+    read(RETIRED, retired);
+    read(STATUS, status);
+    read(ERRORS, flags);
+    if (retired[15:0] != 16'(retired_expected) || status[1] != busy_expected || flags != 0) begin
+      fail($sformatf("held tokens: %s, but RETIRED is %0d, STATUS 0x%0x, ERRORS 0x%0x (expected RETIRED %0d, array %s)",
+                     what, retired[15:0], status, flags, retired_expected, busy_expected ? "busy" : "idle"));
+    end
+  endtask
+
+  // LONE HALVES
+  // Feeder f (the PE's column) sends operand A of a two-input slot (ADD, no destination) and a
+  // retire token through slot 1 for iterations 0 to n. Feeder g, two columns away, sends
+  // operand B for iterations 0 to n - 1 only, so RETIRED must stop at n. The run is then
+  // stopped, and the next probe of the same start takes a smaller n, so the halves left over
+  // keep waiting and only hold later iterations.
+  //
+  // At W = 1 every token of iteration n arrives while n is the oldest, and the lone half waits
+  // in the operand store. Those probes use slot 0, and the second of them starts afresh,
+  // because a store place takes one tag at a time. At W = 3 the iterations are admitted in
+  // threes, and n is never the first of its three, so its half arrives while the iteration
+  // before it is in flight and waits in the matching table. The two tags of each place differ
+  // in every bit.
+  localparam int LONE_PROBES = 4;
+  localparam int LONE_TAGS [LONE_PROBES] = '{13, 10, 2, 5};
+  localparam int LONE_SLOTS [LONE_PROBES] = '{2, 0, 4, 0};
+  localparam bit LONE_IN_TABLE [LONE_PROBES] = '{1'b1, 1'b0, 1'b1, 1'b0};
+  localparam bit LONE_FRESH [LONE_PROBES] = '{1'b1, 1'b0, 1'b0, 1'b1};
+  localparam logic [31:0] LONE_TABLE_WINDOW = 3;
+
+  task automatic lone_probes(input int pe);
+    int column;
+    int far;
+    int slot;
+    int last;
+    string place;
+
+    column = (pe / 2) % 4;
+    far = (column + 2) % 4;
+    for (int probe = 0; probe < LONE_PROBES; probe++) begin
+      slot = LONE_SLOTS[probe];
+      last = LONE_TAGS[probe];
+      if (LONE_FRESH[probe]) begin
+        restart_core();
+        program_retire(pe, 1);
+        write(feeder_reg(column, 3), FEEDER_ON | 32'(operand_dst(pe, 1, 0)));
+      end
+      write(slot_reg(pe, slot, 0), OPCODE_ADD);
+      write(feeder_reg(column, 1), 32'(last + 1));
+      write(feeder_reg(column, 2), FEEDER_ON | 32'(operand_dst(pe, slot, 0)));
+      write(feeder_reg(far, 1), 32'(last));
+      write(feeder_reg(far, 2), FEEDER_ON | 32'(operand_dst(pe, slot, 1)));
+      write(WINDOW, LONE_IN_TABLE[probe] ? LONE_TABLE_WINDOW : 1);
+      write(CONTROL, 1);
+      if (LONE_IN_TABLE[probe]) begin
+        place = "matching table";
+      end else begin
+        place = "operand store";
+      end
+      expect_held($sformatf("PE %0d holds operand A of slot %0d, iteration %0d, in its %s", pe, slot, last, place),
+                  last, 1'b1);
+      write(CONTROL, 0);
+    end
+  endtask
+
+  // PENDING TAGINC
+  // A TAGINC whose two results both return to its PE waits in the operand store until its
+  // iteration has retired, and then moves to the slot's pending register for the cycle before
+  // its pick. Iteration 0 sends one token to such a TAGINC and runs a chain of three slots in
+  // the same PE, which keeps it from retiring until the retire token of iteration 1 is in.
+  // Iteration 1 then has nothing left in the array but the pending TAGINC, whose first result
+  // takes operand A of a two-input slot in the partner PE (the second goes to a NOP slot).
+  // That half never completes, so RETIRED must stop at 1. The TAGINC takes slot PE + 1 (mod 8),
+  // so every slot index is used in two PEs.
+  localparam logic [31:0] PENDING_WINDOW = 2;
+
+  task automatic pending_probe(input int pe);
+    int column;
+    int far;
+    int taginc;
+    int others [7];
+    int count;
+    int relay;
+    int chain [3];
+    int sink;
+
+    column = (pe / 2) % 4;
+    far = (column + 2) % 4;
+    taginc = (pe + 1) % 8;
+    count = 0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (slot != taginc) begin
+        others[count] = slot;
+        count++;
+      end
+    end
+    relay = others[0];
+    chain = '{others[1], others[2], others[3]};
+    sink = others[5];
+
+    restart_core();
+    write(slot_reg(pe, taginc, 0), OPCODE_TAGINC);
+    write(slot_reg(pe, taginc, 2), DEST_ON | DEST1_ON | 32'(operand_dst(pe, relay, 0)) |
+                                   32'(operand_dst(pe, sink, 0)) << 16);
+    write(slot_reg(pe, relay, 0), OPCODE_OR | USE_IMM);
+    write(slot_reg(pe, relay, 2), DEST_ON | 32'(operand_dst(pe ^ 1, 0, 0)));
+    write(slot_reg(pe ^ 1, 0, 0), OPCODE_ADD);
+    for (int step = 0; step < 3; step++) begin
+      write(slot_reg(pe, chain[step], 0), OPCODE_OR | USE_IMM);
+      if (step < 2) begin
+        write(slot_reg(pe, chain[step], 2), DEST_ON | 32'(operand_dst(pe, chain[step + 1], 0)));
+      end
+    end
+    program_retire(pe, others[4]);
+    write(feeder_reg(column, 1), 1);
+    write(feeder_reg(column, 2), FEEDER_ON | 32'(operand_dst(pe, taginc, 0)));
+    write(feeder_reg(column, 3), FEEDER_ON | 32'(operand_dst(pe, chain[0], 0)));
+    write(feeder_reg(far, 1), 2);
+    write(feeder_reg(far, 2), FEEDER_ON | 32'(operand_dst(pe, others[4], 0)));
+    write(WINDOW, PENDING_WINDOW);
     write(CONTROL, 1);
-    run_script("window_double_check");
+    expect_held($sformatf("the TAGINC in slot %0d of PE %0d starts iteration 1 and leaves a lone half", taginc, pe),
+                1, 1'b1);
+  endtask
+
+  // LEFTOVER TAGINC ENTRIES
+  // A token left over from a stopped run counts for the iteration of its tag in the next run
+  // (Anvil-CGRA interface, section "Run control"). Four TAGINC slots of one PE (no
+  // destinations) take a token of every iteration at W = 2, and only iterations 0 to n - 2 get
+  // a retire token. Iteration n - 1 then stays the oldest, and the four TAGINCs taken from
+  // iteration n wait in the matching table for iteration n + 1 to be admitted. The run is
+  // stopped with the table full, and the next run sends retire tokens alone at W = 1. The
+  // waiting entries count for iteration n + 1 only, so iterations 0 to n must retire around
+  // them, after which they fire, and the array drains with RETIRED at n + 2. An entry counted
+  // under a tag at or below n would stop the window for good.
+  localparam int LEFTOVER_TAG = 14;
+  localparam logic [31:0] LEFTOVER_WINDOW = 2;
+
+  task automatic leftover_probe(input int pe);
+    int column;
+    int far;
+    int third;
+
+    column = (pe / 2) % 4;
+    far = (column + 2) % 4;
+    third = (column + 1) % 4;
+
+    restart_core();
+    for (int slot = 0; slot < 4; slot++) begin
+      write(slot_reg(pe, slot, 0), OPCODE_TAGINC);
+    end
+    program_retire(pe ^ 1, 0);
+    write(feeder_reg(column, 1), LEFTOVER_TAG + 1);
+    write(feeder_reg(column, 2), FEEDER_ON | 32'(operand_dst(pe, 0, 0)));
+    write(feeder_reg(column, 3), FEEDER_ON | 32'(operand_dst(pe, 1, 0)));
+    write(feeder_reg(far, 1), LEFTOVER_TAG + 1);
+    write(feeder_reg(far, 2), FEEDER_ON | 32'(operand_dst(pe, 2, 0)));
+    write(feeder_reg(far, 3), FEEDER_ON | 32'(operand_dst(pe, 3, 0)));
+    write(feeder_reg(third, 1), LEFTOVER_TAG - 1);
+    write(feeder_reg(third, 2), FEEDER_ON | 32'(operand_dst(pe ^ 1, 0, 0)));
+    write(WINDOW, LEFTOVER_WINDOW);
+    write(CONTROL, 1);
+    expect_held($sformatf("PE %0d holds TAGINCs of iteration %0d, and iteration %0d has no retire token", pe,
+                          LEFTOVER_TAG, LEFTOVER_TAG - 1), LEFTOVER_TAG - 1, 1'b1);
+    write(CONTROL, 0);
+
+    write(feeder_reg(column, 1), 0);
+    write(feeder_reg(far, 1), 0);
+    write(feeder_reg(third, 1), LEFTOVER_TAG + 2);
+    write(WINDOW, 1);
+    write(CONTROL, 1);
+    expect_held($sformatf("PE %0d starts with TAGINC entries of tag %0d left in its table by a stopped run", pe,
+                          LEFTOVER_TAG), LEFTOVER_TAG + 2, 1'b0);
+  endtask
+
+  task automatic test_held();
+    for (int pe = 0; pe < 16; pe++) begin
+      lone_probes(pe);
+      pending_probe(pe);
+      leftover_probe(pe);
+    end
+    restart_core();
   endtask
 
   // COLLECTOR
@@ -1756,7 +1990,7 @@ module anvil_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    watchdog_us = test == "exchange" ? 800 : 250;
+    watchdog_us = test == "exchange" ? 800 : test == "window" ? 500 : 250;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
 
     fork
