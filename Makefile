@@ -299,6 +299,10 @@ check-four-state: | $(CHECKS)
 # Mutants that sign-off leaves as survivors, proved to change no output that is read:
 # the collector's held_high clear and the tile's read valid held high
 MUTANT_PROOFS := held_high_run_start read_valid_held
+# the bridge's acked cleared again in IDLE
+MUTANT_PROOFS += acked_cleared_idle
+# east-edge buffer and column-3 east arbiter, under the top's ties
+MUTANT_PROOFS += shift_past_old_entry arbiter_masked_bit_set
 
 check-mutant-proof: | $(CHECKS)
 	{ status=0; \
