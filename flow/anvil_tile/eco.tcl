@@ -8,6 +8,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
+# Placement estimates go in first and the extraction over them, so that each
+# net that a repair changes gets a Steiner-tree estimate, as at the top.
+estimate_parasitics -placement
+
 # The flow's repairs saw global-route estimates only. On extracted wires the
 # switch's arbiter grants (47 loads each) exceed the 0.32 ns slew limit, and
 # registers at the ports sit more than 53.3 ps after the mean clock arrival.
@@ -37,6 +41,16 @@ if {$worst > 53.3} {
 
 # SLEW
 repair_design -slew_margin 10 -cap_margin 10
+
+# SETUP AND HOLD
+# The tree's repair ended at -31.8 ps on 708 endpoints, worst from s_in_crd
+# through the switch's grants into u_pe1/u_output_queue/out_byp_q, whose gated
+# clock comes early against the mean that the port budgets count from. The
+# repair takes neither buffers out nor pin swaps, which broke the top's
+# incremental global route (GRT-0703). Hold follows, so that setup repairs
+# cannot leave a hold miss.
+repair_timing_helper -setup -max_passes 300 -skip_buffer_removal -skip_pin_swap
+repair_timing_helper -hold
 
 # WRITE
 # extract_parasitics takes the router's patches off the wires it reads, so a
