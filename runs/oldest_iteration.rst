@@ -105,3 +105,37 @@ and ``make ci-bench-top`` ends SIGNOFF PARTIAL with bench and coverage passing a
 open under their row (run ci-e2). Synthesis puts 540 um\ :sup:`2` in each PE's operand store, 500 in each output queue and 456 in
 each own queue (size-e1). Not run: the layout of either level, timing of any
 kind on this RTL, mutants and gate-level simulation (CI runs the mutants).
+
+Mutants after the held-token probes
+-----------------------------------
+
+The survivors of ci-e1 in the drain were answered with probes in run ``test=window``: each of
+the 16 PEs in turn keeps one token (a lone operand in its table or operand store, a TAGINC
+through its pending register, leftover TAGINC entries of a stopped run), and RETIRED, STATUS[1]
+and ERRORS are read once the rest has finished. Run mut-main is
+``signoff run signoff/anvil.toml --only design,bench,coverage,mutants`` on f6ab189, and mut-tile
+the same for the tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before (ci-e1)
+     - After
+     - Control
+   * - Top
+     - 22 of 30
+     - 25 of 30 (mut-main)
+     - 15 of 20
+   * - Tile
+     - 26 of 30
+     - 26 of 30 (mut-tile)
+     - 15 of 20
+
+The top stays short of 26. Its five survivors were taken to ``make check-mutant-proof``: the
+register bridge's idle test, tile 3's east link input buffer and tile 7's east output arbiter
+change no compared output (the last two under the top's ties: no push, no request). A memory
+unit's table clock-gate enable held open did not finish in 30 minutes, because the miter holds
+both reorder-buffer copies, and a tile's read-gate enable held open fails the tile-control miter,
+since the raw ``cfg_rdata`` keeps its power-up value through reset while ``cfg_rvld`` is low.
+The window run now simulates 237 us (65 before), all top runs 1,484 us.
