@@ -139,3 +139,65 @@ unit's table clock-gate enable held open did not finish in 30 minutes, because t
 both reorder-buffer copies, and a tile's read-gate enable held open fails the tile-control miter,
 since the raw ``cfg_rdata`` keeps its power-up value through reset while ``cfg_rvld`` is low.
 The window run now simulates 237 us (65 before), all top runs 1,484 us.
+
+First layout of the new RTL
+---------------------------
+
+Build clean-9 started ``make -j 4 -k signoff`` from an empty build folder on cbfbf53. The tile's
+tree repair stalled at -87 ps after 1,400 passes. A session on its placement (3_place.odb, SS,
+ideal clocks) showed 311 endpoints failing from the ``iter_oldest`` port (580 ps budget) through
+the PE input buffer's tag compare into its entries, worst -37.2 ps. The PE handed the port
+straight to its input buffer and both queues, while the match table and the switch used the
+registered copy that the specification describes. From 89f4f41 every unit of the PE uses that
+copy, and the five LVT credit registers take SLVT (``e_out_crd`` left at 138.7 ps against
+118 ps). The bench passes at both levels with 11.919 fires per cycle. The build was started
+again from an empty folder.
+
+With that change the tile's placement met timing (+0.49 ps after repair). After the tree the
+repair stopped at -31.8 ps on 708 endpoints. A session on 4_cts.odb with the source SDC and
+propagated clocks reads -20.2 ps::
+
+    s_in_crd (in)                              input external delay 230.00, from the mean 429.46
+    u_switch/g_output[4].u_arbiter/_56_/Y      1043.70
+    u_pe1/u_output_queue/out_byp_q/D           1406.68
+    u_pe1/u_output_queue/out_byp_q/CLK         1443.05 (376 ps, 53 ps before the mean)
+    slack                                      -20.23
+
+The input credit goes through the switch's grants into the output queue, whose gated clock
+arrives 53 ps before the register that the budgets count from. The flow's global-route repair
+then ran 2,200 passes in 40 minutes at -34 ps on 1,485 endpoints and was stopped. The tile now
+skips that repair, and its ECO repairs setup and hold on the extracted routed wires.
+
+The top's placement was timed the same way on the tree views of this tile (SS, ideal clocks):
+worst -101.3 ps, and every other failing path starts at the window's ``u_control/oldest``
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Endpoints
+     - Worst (ps)
+   * - ``u_control/oldest``
+     - edge-port receive buffers (``entry_tok``, ``entry_ext``, ``filled``)
+     - 262
+     - -55.2
+   * - ``u_control/oldest``
+     - memory units (``has_addr``, ``has_data``, ``single``, ``loads_done`` and others)
+     - 250
+     - -56.9
+   * - ``scan_in``
+     - ``u_tile_7`` (false path in the mode, not set in that session)
+     - 1
+     - -101.3
+
+The oldest tag crosses the strip (about 170 ps of buffers to column 3), is compared with the
+head of each edge port's receive buffer and the feeder and load sources, decides what a memory
+unit accepts and comes back into the port's buffer. The edge port compares with the current tag
+on purpose, because a feeder may send a token of R + 16 in the cycle after R retires. The top's
+tree repair stalled at -84 ps on ``g_column[3].u_port/u_receive/entry_tok[0][79]`` and the run
+was stopped there. Open: a copy of the oldest tag in each edge port that is loaded with the
+window's next value, so that it equals the window's tag in every cycle and the compare starts
+at a local register. That is an RTL change of the top, with a bench run and an assertion that
+the copies equal the tag.
