@@ -984,6 +984,7 @@ module anvil
       .err_endpoint(err_endpoint[column]),
       .busy(port_busy[column]),
       .oldest(admit_oldest[3:0]),
+      .retired(retired[3:0]),
       .holds(port_holds[column])
     );
 

@@ -49,9 +49,24 @@ module anvil_edge_port
   output logic        busy,
 
   // OLDEST ITERATION
-  input  logic [3:0]  oldest,
+  input  logic [3:0]  oldest,        // the run control's copy, for the assertion only
+  input  logic [3:0]  retired,       // the window's tag, which that copy takes one cycle late
   output logic [15:0] holds          // tags of the tokens held
 );
+
+  // OLDEST TAG
+  // The port keeps its own copy, loaded exactly like the run control's, so that it equals that
+  // copy in every cycle while the compares below start from a register beside them rather than
+  // from the far end of the strip.
+  logic [3:0] oldest_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_copy <= '0;
+    end else begin
+      oldest_copy <= retired;
+    end
+  end
 
   // SEND SIDE
   logic [1:0] credits;
@@ -79,12 +94,13 @@ module anvil_edge_port
 
   // Tokens of the oldest iteration take the oldest-iteration credit when it is in hand. They go
   // ahead of the others only when no ordinary credit is in hand, so that the turns between the
-  // feeder and the load data stay as the interface states them. The compare uses the oldest tag
-  // of this cycle, not a registered copy, because the feeders may start the iteration sixteen
-  // ahead as soon as the oldest moves, and its tokens must not be taken for the oldest.
-  assign source_oldest[0] = feeder_tok.tag == oldest;
-  assign source_oldest[1] = load_tok[0].tag == oldest;
-  assign source_oldest[2] = load_tok[1].tag == oldest;
+  // feeder and the load data stay as the interface states them. The compare uses the tag that
+  // the feeders see in this cycle, never an older one, because the feeders may start the
+  // iteration sixteen ahead as soon as the oldest moves, and its tokens must not be taken for
+  // the oldest.
+  assign source_oldest[0] = feeder_tok.tag == oldest_copy;
+  assign source_oldest[1] = load_tok[0].tag == oldest_copy;
+  assign source_oldest[2] = load_tok[1].tag == oldest_copy;
   assign oldest_vld = source_vld & source_oldest;
   assign oldest_first = oldest_vld & (~oldest_vld + 3'd1);
 
@@ -159,11 +175,11 @@ module anvil_edge_port
   logic        taken;
   logic        pop;
 
-  // The strip has the oldest tag early in the cycle, so the presentation reads the current one.
+  // The port's copy is the current tag, so the presentation reads it as it stands.
   anvil_link_buffer u_receive (
     .clk(clk),
     .rst_n(rst_n),
-    .oldest_last(oldest),
+    .oldest_last(oldest_copy),
     .push(from_tile_vld),
     .push_old(from_tile_old),
     .push_ext(from_tile_ext),
@@ -249,6 +265,7 @@ module anvil_edge_port
     old_credit_due <= arrived && arrived_old && pop;
   end
 
+  oldest_copy_equal: assert property (@(posedge clk) disable iff (!rst_n) oldest_copy == oldest);
   credit_return: assert property (@(posedge clk) disable iff (!rst_n) !credit_due || from_tile_crd);
   old_credit_return: assert property (@(posedge clk) disable iff (!rst_n) !old_credit_due || from_tile_old_crd);
   credit_bound: assert property (@(posedge clk) disable iff (!rst_n) !(to_tile_crd && (credits == 2'd3)));
