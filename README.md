@@ -50,7 +50,7 @@ differs (bench-e2, size-e2). The runs are recorded in `runs/`.
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
 | Sustained workload | at least 10 fires per cycle | 11.919 (12.235 before the oldest-iteration change) | bench-e2 |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (with the listed exclusions); tile 100% and 100% on the previous RTL | ci-e2; tile-r10 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 100% (30 of 30) and 90% (18 of 20); top 100% (30 of 30) and 95% (19 of 20) | tile-r10 release run; top-r11 record run; `scripts/checks/mutant_proof.sh` |
+| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 86.7% (26 of 30) and 75% (15 of 20); top 83.3% (25 of 30, miss) and 75% (15 of 20). Three of the top's survivors are proved to change no compared output (`make check-mutant-proof`), two are unproved | mut-tile, mut-main (`runs/oldest_iteration.rst`) |
 | Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,843.8 um2 of cells with scan flops, 127.44 um side for 58%; previous RTL: 48,096 cells synthesized, 103.68 um side | size-e2; tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
 | Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile and not yet laid out (miss); previous RTL: 454.896 x 280.8 um, 127,735 um2 | size-e2; top-r11 record run |
@@ -188,6 +188,13 @@ each change with its failing case as the reason.
   buffer, seen to fail on a delayed credit at a switch input and at a PE input buffer.
 - The tile's link budgets cover the 60 ps neighbour-skew limit (70 ps for setup after 10 ps of
   wire, 65 ps for hold), derived in the specification under Port and link budgets.
+- Every unit of a PE classifies tokens against the tile's registered copy of the oldest tag,
+  and each edge port against a copy of its own that equals the run control's in every cycle
+  (assertion `oldest_copy_equal`). Both broadcasts had set the worst paths of the first layout
+  attempt (run clean-9 in `runs/oldest_iteration.rst`).
+- The held-token probes of run `test=window` check the drain in every PE's table and operand
+  store and through the pending TAGINC registers, and Murphi model `array_oldest.m` checks the
+  mechanism as built at small sizes.
 
 **Open.**
 
