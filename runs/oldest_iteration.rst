@@ -201,3 +201,13 @@ was stopped there. Open: a copy of the oldest tag in each edge port that is load
 window's next value, so that it equals the window's tag in every cycle and the compare starts
 at a local register. That is an RTL change of the top, with a bench run and an assertion that
 the copies equal the tag.
+
+With the edge ports' own copy (47feeab) the top was placed again on the same tile views. Its
+placement repair started at -321.1 ps on 1,183 endpoints (u_mem_0 ``in_data``) and ended with
+three endpoints open, all on the scan inputs of tiles, which the flow leaves timed so that shift
+paths get repaired and which the functional mode holds false::
+
+    final |  17 |  474 |  43 |  13 |  40 | +0.0% | -117.324 | -181.2 | -181.2 | 3 | u_tile_7/scan_in[0]
+
+No path from the oldest tag fails there any more. The tree, routing and sign-off of the top were
+not reached in this build.
