@@ -209,5 +209,13 @@ paths get repaired and which the functional mode holds false::
 
     final |  17 |  474 |  43 |  13 |  40 | +0.0% | -117.324 | -181.2 | -181.2 | 3 | u_tile_7/scan_in[0]
 
-No path from the oldest tag fails there any more. The tree, routing and sign-off of the top were
-not reached in this build.
+No path from the oldest tag fails there any more. The top's tree repair then stood at -32.0 ps
+after 810 passes on ``u_tile_7/iter_oldest[2]``, the broadcast into the farthest tile against the
+tile's 580 ps budget, and was stopped to give the tile's routing the machine. The window inputs'
+budget dates from a tile whose admission and classification read the port directly; every unit
+now registers it first, so the budget can be derived again. The top was not routed in this
+build.
+
+The tile's detailed route (8 threads, beside CI and the top's tree) went from 30,646 violations
+after its first pass to 5,185 and 4,357, most of them end-of-line keep-outs on M2, at about
+30 minutes a pass.
