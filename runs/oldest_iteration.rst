@@ -219,3 +219,13 @@ build.
 The tile's detailed route (8 threads, beside CI and the top's tree) went from 30,646 violations
 after its first pass to 5,185 and 4,357, most of them end-of-line keep-outs on M2, at about
 30 minutes a pass.
+
+.. image:: anvil_tile_cts_clean9.png
+
+The tile after its tree in clean-9 (``scripts/flow/layout_dump.tcl`` on 4_cts.odb and
+``scripts/flow/layout_picture.py``): PE 0 in red and pink on the left, PE 1 in blue, the switch
+in green, the execute stages in orange (PE 0) and light blue (PE 1), flops darker. PE 0's
+execute stage sits in the bottom right corner, away from its matching table in the bottom left,
+and the switch is drawn out to the west and east edges. Paths from PE 0's table into its
+execute operands (``u_pe0/u_execute/op_b``) are among those that the tree left failing; the
+floorplan was not changed for it in this build.
