@@ -229,3 +229,14 @@ execute stage sits in the bottom right corner, away from its matching table in t
 and the switch is drawn out to the west and east edges. Paths from PE 0's table into its
 execute operands (``u_pe0/u_execute/op_b``) are among those that the tree left failing; the
 floorplan was not changed for it in this build.
+
+The tile's detailed route ended with no violations after its fifth pass (190 after the fourth).
+Extracted, the routed tile read setup -85.67 ps and hold -4.77 ps at the start of its ECO
+(``ECO before`` in 5_4_eco.log), with slew misses on output-queue pins up to 338.6 ps against
+320 ps. The ECO's setup repair had reached -22.5 ps after 100 passes when this record was
+written, worst at ``u_pe0/u_execute/op_b[24]``.
+
+ci-e3 is ``.ci/run`` on 3cb15f1 in a fresh clone with an empty ``HOME``, beside the tile's
+detailed route. It passed in 34 min 32 s: bench and coverage at both levels, the tile's mutants
+(26 of 30, 15 of 20), the top's mutants open under their row, all five mutant proofs, the
+floorplan check (57.6% at the size script, 127.44 um), the early runs and the views.
