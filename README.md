@@ -19,7 +19,8 @@ including run `test=exchange` with the programs that hung before, but **it is no
 or signed off**. Build clean-9 (`runs/oldest_iteration.rst`) found the first timing faults of
 this RTL at placement and mended them in the RTL (both copies of the oldest tag) and the flow
 (the tile's credit registers, its ECO repair); with them the tile met timing at placement and
-reached detailed routing, and the top's placement left only three scan-input endpoints open.
+was routed with no violations (setup -85.7 ps extracted, before its ECO), and the top's
+placement left only three scan-input endpoints open.
 Neither level has been routed to GDS on this RTL. Every layout and sign-off figure below
 therefore belongs to the previous RTL (commit 364ff34): build clean-8, tile-r10 and top-r11,
 both of which ended SIGNOFF PASS in whole and release runs. Those figures stay as the record of
@@ -205,8 +206,8 @@ each change with its failing case as the reason.
   103.68 to 127.44 um at 58% (size-e2), so the die grows to about 549.9 x 328.3 um, and both
   outline goals of the specification (the tile's 10,750 um2 and the top's 128,100 um2) will
   miss. In clean-9 the tile's tree left -20.2 ps (input credits through the switch's grants
-  into the output queues, whose gated clock comes 53 ps before the mean), which its ECO is now
-  set to repair on the routed wires (not yet run), and the top's tree repair stood at -34 ps on tile 7's
+  into the output queues, whose gated clock comes 53 ps before the mean), and the routed and
+  extracted tile read -85.7 ps before its ECO, whose repair had not finished when this was written, and the top's tree repair stood at -34 ps on tile 7's
   `iter_oldest` pins. The widened link budgets (credits out by 150 ps, link inputs closed for
   hold 45 ps early) are not yet met on a routed layout. Sign-off at both levels, the flat
   checks, the scan and drop figures of the integration notes and the hand-off views must all be
