@@ -233,8 +233,11 @@ floorplan was not changed for it in this build.
 The tile's detailed route ended with no violations after its fifth pass (190 after the fourth).
 Extracted, the routed tile read setup -85.67 ps and hold -4.77 ps at the start of its ECO
 (``ECO before`` in 5_4_eco.log), with slew misses on output-queue pins up to 338.6 ps against
-320 ps. The ECO's setup repair had reached -22.5 ps after 100 passes when this record was
-written, worst at ``u_pe0/u_execute/op_b[24]``.
+320 ps. The ECO's setup repair (977 s) ended at -11.1 ps on four endpoints (total -16.8 ps), worst at
+``u_pe1/u_output_queue/out_byp_q`` again, and its hold repair at +10.7 ps with two buffers,
+short of the 15 ps margin (RSZ-0064). Both figures are on extracted wires with estimates for the
+1,788 changed nets, which the ECO then routed again; the routed result was not in when this
+record was written.
 
 ci-e3 is ``.ci/run`` on 3cb15f1 in a fresh clone with an empty ``HOME``, beside the tile's
 detailed route. It passed in 34 min 32 s: bench and coverage at both levels, the tile's mutants
