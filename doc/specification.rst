@@ -277,8 +277,10 @@ younger one:
 - R always has a place at its PE. Each PE has an operand store with one place for each operand
   of each slot (8 x 2 x 32 bits and a tag per slot). A token of R that completes a pair already
   allocated in the table merges there, and any other token of R goes into the store, because an
-  iteration sends at most one token to each operand. A ready slot of the store is picked ahead
-  of the table. A TAGINC there starts R + 1, so it takes an ordinary queue place, and one with
+  iteration sends at most one token to each operand. A ready slot held in the store is picked
+  ahead of the table. A token of R that completes its slot can be picked in the cycle in which it
+  arrives, as a token allocated in the table can, and ranks with the fresh entries of its port.
+  A TAGINC there starts R + 1, so it takes an ordinary queue place, and one with
   two own results waits until R + 1 is the oldest, because the store holds no table entry for
   its second token.
 - R never waits behind a younger iteration. The output and own queues keep two of their ten

@@ -367,6 +367,10 @@ module anvil_match_table
 
   // OPERAND STORE
   logic        store_ready;
+  logic        store_byp_ready;
+  logic        store_sw_ready;
+  logic        pick_byp_store;
+  logic        pick_sw_store;
   logic        store_old;
   logic [2:0]  store_slot;
   logic        store_pick;
@@ -400,9 +404,13 @@ module anvil_match_table
     .byp_data    (byp_tok.data),
     .byp_room    (store_byp_room),
     .ready       (store_ready),
+    .byp_ready   (store_byp_ready),
+    .sw_ready    (store_sw_ready),
     .ready_slot  (store_slot),
     .ready_old   (store_old),
     .pick        (store_pick),
+    .byp_pick    (pick_byp_store),
+    .sw_pick     (pick_sw_store),
     .pick_tag    (store_tag),
     .pick_a      (store_a),
     .pick_b      (store_b),
@@ -411,12 +419,13 @@ module anvil_match_table
     .holds       (store_holds)
   );
 
-  // A ready slot of the store goes ahead of every table entry
+  // A held slot of the store goes ahead of every table entry
   assign store_pick = store_ready;
 
   // FRESH ENTRIES
   // An entry allocated in this cycle is younger than every stored one, so it is picked only
-  // when no stored entry is eligible. Of two fresh entries the bypass one goes first.
+  // when no stored entry is eligible. Of two fresh entries the bypass one goes first. A token
+  // that completes its slot in the operand store ranks with the fresh entries of its port.
   logic byp_fresh_eligible;
   logic sw_fresh_eligible;
   // An entry of the oldest iteration may take one of the queue places kept for it
@@ -483,8 +492,15 @@ module anvil_match_table
   end
 
   assign pick_byp_fresh = issue_space && !store_pick && !any_stored && byp_fresh_eligible;
-  assign pick_sw_fresh = issue_space && !store_pick && !any_stored && !byp_fresh_eligible && sw_fresh_eligible;
+  assign pick_sw_fresh = issue_space && !store_pick && !any_stored && !byp_fresh_eligible && !store_byp_ready &&
+                         sw_fresh_eligible;
+  assign pick_byp_store = !store_pick && !any_stored && store_byp_ready;
+  assign pick_sw_store = !store_pick && !any_stored && !pick_byp_fresh && !store_byp_ready && store_sw_ready;
   assign pick = pick_stored | (pick_byp_fresh ? free_first : '0) | (pick_sw_fresh ? sw_target : '0);
+
+  logic store_issue;
+
+  assign store_issue = store_pick || pick_byp_store || pick_sw_store;
 
   // ISSUE
   // One flat AND-OR per operand. A picked stored entry gives its stored operand unless a port
@@ -513,17 +529,17 @@ module anvil_match_table
 
   always_comb begin
     issue_opcode = (pick_byp_fresh ? byp_opcode : 5'd0) | (pick_sw_fresh ? sw_opcode : 5'd0) |
-                   (store_pick ? slots[store_slot].opcode : 5'd0);
+                   (store_issue ? slots[store_slot].opcode : 5'd0);
     issue_tag = (pick_byp_fresh ? byp_tok.tag : 4'd0) | (pick_sw_fresh ? sw_tok.tag : 4'd0) |
-                (store_pick ? store_tag : 4'd0);
+                (store_issue ? store_tag : 4'd0);
     issue_slot = (pick_byp_fresh ? byp_slot : 3'd0) | (pick_sw_fresh ? sw_slot : 3'd0) |
-                 (store_pick ? store_slot : 3'd0);
+                 (store_issue ? store_slot : 3'd0);
     issue_a = (take_byp_a ? byp_tok.data : 32'd0) | (take_sw_a ? sw_tok.data : 32'd0) |
-              (store_pick ? store_a : 32'd0);
+              (store_issue ? store_a : 32'd0);
     issue_b = (take_byp_b ? byp_tok.data : 32'd0) | (take_sw_b ? sw_tok.data : 32'd0) |
               (take_byp_imm ? byp_imm : 32'd0) | (take_sw_imm ? sw_imm : 32'd0) |
-              (store_pick && store_two ? store_b : 32'd0) |
-              (store_pick && !store_two ? slots[store_slot].imm : 32'd0);
+              (store_issue && store_two ? store_b : 32'd0) |
+              (store_issue && !store_two ? slots[store_slot].imm : 32'd0);
     for (int i = 0; i < MT_DEPTH; i++) begin
       issue_opcode = issue_opcode | (pick_stored[i] ? opcode_q[i] : 5'd0);
       issue_tag = issue_tag | (pick_stored[i] ? tag_q[i] : 4'd0);
@@ -533,10 +549,11 @@ module anvil_match_table
     end
   end
 
-  assign issue_vld = store_pick || any_stored || (issue_space && (byp_fresh_eligible || sw_fresh_eligible));
+  assign issue_vld = store_pick || any_stored || (issue_space && (byp_fresh_eligible || sw_fresh_eligible)) ||
+                     store_byp_ready || store_sw_ready;
   logic issue_old;
 
-  assign issue_old = (store_pick && store_old) || |(pick_stored & entry_old);
+  assign issue_old = (store_issue && store_old) || |(pick_stored & entry_old);
 
   // OWN PICK
   // The own bits of DEST are read only here and travel with the operation, so that a DEST
@@ -556,12 +573,12 @@ module anvil_match_table
   end
 
   assign issue_own_dest[0] = |(pick_stored & stored_own0) || (pick_byp_fresh && slot_own0[byp_slot]) ||
-                             (pick_sw_fresh && slot_own0[sw_slot]) || (store_pick && slot_own0[store_slot]);
+                             (pick_sw_fresh && slot_own0[sw_slot]) || (store_issue && slot_own0[store_slot]);
   assign issue_own_dest[1] = |(pick_stored & stored_own1) || (pick_byp_fresh && slot_own1[byp_slot]) ||
-                             (pick_sw_fresh && slot_own1[sw_slot]) || (store_pick && slot_own1[store_slot]);
+                             (pick_sw_fresh && slot_own1[sw_slot]) || (store_issue && slot_own1[store_slot]);
   assign issue_own = |issue_own_dest;
   assign issue_extra = |(pick_stored & stored_extra) || (pick_byp_fresh && slot_extra[byp_slot]) ||
-                       (pick_sw_fresh && slot_extra[sw_slot]) || (store_pick && slot_extra[store_slot]);
+                       (pick_sw_fresh && slot_extra[sw_slot]) || (store_issue && slot_extra[store_slot]);
 
   // A held entry taken at allocation is kept only while the pick still sends two own tokens.
   logic picked_held;
@@ -585,7 +602,7 @@ module anvil_match_table
   // entry that its firing held, wherever it goes.
   logic release_second;
 
-  assign issue_held = issue_extra && !issue_old && !store_pick;
+  assign issue_held = issue_extra && !issue_old && !store_issue;
   assign hold_pick = issue_held && !picked_held;
   assign drop_pick = picked_held && !issue_held;
   assign release_second = byp_second && byp_accept;
@@ -655,10 +672,10 @@ module anvil_match_table
     (pick & (pick - 1'b1)) == '0);
 
   pick_same_cycle: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_vld == (pick != '0 || store_pick));
+    issue_vld == (pick != '0 || store_issue));
 
   store_pick_alone: assert property (@(posedge clk) disable iff (!rst_n)
-    !(store_pick && pick != '0));
+    !(store_issue && pick != '0));
 
   oldest_in_store: assert property (@(posedge clk) disable iff (!rst_n)
     !((sw_store && sw_tok.tag != oldest) || (byp_store && byp_tok.tag != oldest)));

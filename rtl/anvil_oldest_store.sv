@@ -30,10 +30,14 @@ module anvil_oldest_store
   output logic             byp_room,
 
   // pick
-  output logic             ready,       // a slot can go in this cycle
+  output logic             ready,       // a held slot can go in this cycle
+  output logic             byp_ready,   // the bypass token completes its slot and can go at once
+  output logic             sw_ready,    // the same for the switch token
   output logic [2:0]       ready_slot,
   output logic             ready_old,   // and its result belongs to the oldest iteration
   input  logic             pick,
+  input  logic             byp_pick,
+  input  logic             sw_pick,
   output logic [3:0]       pick_tag,
   output logic [31:0]      pick_a,
   output logic [31:0]      pick_b,      // operand B of a two-input slot
@@ -87,8 +91,7 @@ module anvil_oldest_store
   end
 
   // READY
-  // Taken from registered state only, so a token written in this cycle is picked from the next.
-  // A TAGINC starts a younger iteration, so its result takes an ordinary queue place, and one
+  // A held slot is ready from registered state. A TAGINC starts a younger iteration, so its result takes an ordinary queue place, and one
   // with two own results waits until that iteration is the oldest, because the store holds no
   // table entry for its second token. Pending TAGINCs go first.
   logic [SLOTS-1:0]   place_ready;
@@ -117,18 +120,85 @@ module anvil_oldest_store
   assign pending_pick = first_ready[SLOTS-1:0];
   assign place_pick = first_ready[2*SLOTS-1:SLOTS];
   assign ready = candidate != '0;
-  assign ready_old = |(place_pick & place_old) || |(pending_pick & pending_old);
+
+  // WRITE ENABLES
+  // A token for a one-input slot is kept as operand A whatever its operand bit says.
+  logic [SLOTS-1:0] sw_a_on;
+  logic [SLOTS-1:0] sw_b_on;
+  logic [SLOTS-1:0] byp_a_on;
+  logic [SLOTS-1:0] byp_b_on;
 
   always_comb begin
-    ready_slot = '0;
-    pick_tag = '0;
-    pick_a = '0;
-    pick_b = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      byp_a_on[s] = byp_write && byp_room && byp_slot == 3'(s) && !(byp_b && slot_two[s]);
+      byp_b_on[s] = byp_write && byp_room && byp_slot == 3'(s) && byp_b && slot_two[s];
+      sw_a_on[s] = sw_write && sw_room && sw_slot == 3'(s) && !(sw_b && slot_two[s]);
+      sw_b_on[s] = sw_write && sw_room && sw_slot == 3'(s) && sw_b && slot_two[s];
+    end
+  end
+
+  // SAME-CYCLE READY
+  // A token that completes its slot can be picked in the cycle in which it arrives, as a token
+  // allocated in the table can. Both tokens of the store carry the oldest tag, so the switch
+  // token also completes a slot whose other operand the bypass token writes in this cycle.
+  // The PE takes these only while no held slot is ready, and a token that is not picked stays.
+  logic byp_complete;
+  logic sw_complete;
+  logic byp_old;
+  logic sw_old;
+
+  assign byp_complete = !slot_two[byp_slot] || (byp_b ? a_full_q[byp_slot] : b_full_q[byp_slot]);
+  assign sw_complete = !slot_two[sw_slot] ||
+                       (sw_b ? a_full_q[sw_slot] || byp_a_on[sw_slot] : b_full_q[sw_slot] || byp_b_on[sw_slot]);
+  assign byp_old = (slot_taginc[byp_slot] ? byp_tag + 4'd1 : byp_tag) == oldest;
+  assign sw_old = (slot_taginc[sw_slot] ? sw_tag + 4'd1 : sw_tag) == oldest;
+  assign byp_ready = byp_write && byp_room && byp_complete && (!slot_taginc[byp_slot] || admit[byp_tag]) &&
+                     (byp_old ? space || space_old : space && !slot_extra[byp_slot]);
+  assign sw_ready = sw_write && sw_room && sw_complete && (!slot_taginc[sw_slot] || admit[sw_tag]) &&
+                    (sw_old ? space || space_old : space && !slot_extra[sw_slot]);
+
+  // PICKED OPERANDS
+  // One flat AND-OR per operand over the held places and both ports. A port operand is taken
+  // directly when the token that it brings goes at once.
+  logic [SLOTS-1:0] byp_sel;
+  logic [SLOTS-1:0] sw_sel;
+  logic [SLOTS-1:0] keep_a;
+  logic [SLOTS-1:0] keep_b;
+  logic             take_byp_a;
+  logic             take_byp_b;
+  logic             take_sw_a;
+  logic             take_sw_b;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      byp_sel[s] = byp_pick && byp_slot == 3'(s);
+      sw_sel[s] = sw_pick && sw_slot == 3'(s);
+      keep_a[s] = place_pick[s] || (byp_sel[s] && byp_b) || (sw_sel[s] && sw_b && !byp_a_on[s]);
+      keep_b[s] = place_pick[s] || (byp_sel[s] && !byp_b) || (sw_sel[s] && !sw_b && !byp_b_on[s]);
+    end
+  end
+
+  assign take_byp_a = (byp_pick && !byp_b) || |(sw_sel & byp_a_on);
+  assign take_byp_b = (byp_pick && byp_b) || |(sw_sel & byp_b_on);
+  assign take_sw_a = sw_pick && !sw_b;
+  assign take_sw_b = sw_pick && sw_b;
+  assign ready_old = |(place_pick & place_old) || |(pending_pick & pending_old) ||
+                     (byp_pick && byp_old) || (sw_pick && sw_old);
+
+  always_comb begin
+    ready_slot = (byp_pick ? byp_slot : 3'd0) | (sw_pick ? sw_slot : 3'd0);
+    pick_tag = (byp_pick ? byp_tag : 4'd0) | (sw_pick ? sw_tag : 4'd0);
+    pick_a = (take_byp_a ? byp_data : 32'd0) | (take_sw_a ? sw_data : 32'd0);
+    pick_b = (take_byp_b ? byp_data : 32'd0) | (take_sw_b ? sw_data : 32'd0);
     for (int s = 0; s < SLOTS; s++) begin
       if (place_pick[s]) begin
         ready_slot = ready_slot | 3'(s);
         pick_tag = pick_tag | tag_q[s];
+      end
+      if (keep_a[s]) begin
         pick_a = pick_a | a_q[s];
+      end
+      if (keep_b[s]) begin
         pick_b = pick_b | b_q[s];
       end
       if (pending_pick[s]) begin
@@ -140,20 +210,13 @@ module anvil_oldest_store
   end
 
   // WRITES
-  // A token for a one-input slot is kept as operand A whatever its operand bit says.
-  logic [SLOTS-1:0] sw_a_on;
-  logic [SLOTS-1:0] sw_b_on;
-  logic [SLOTS-1:0] byp_a_on;
-  logic [SLOTS-1:0] byp_b_on;
   logic [SLOTS-1:0] cleared;
+  logic [SLOTS-1:0] fired;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      byp_a_on[s] = byp_write && byp_room && byp_slot == 3'(s) && !(byp_b && slot_two[s]);
-      byp_b_on[s] = byp_write && byp_room && byp_slot == 3'(s) && byp_b && slot_two[s];
-      sw_a_on[s] = sw_write && sw_room && sw_slot == 3'(s) && !(sw_b && slot_two[s]);
-      sw_b_on[s] = sw_write && sw_room && sw_slot == 3'(s) && sw_b && slot_two[s];
       cleared[s] = (pick && place_pick[s]) || move[s];
+      fired[s] = byp_sel[s] || sw_sel[s];
     end
   end
 
@@ -162,8 +225,8 @@ module anvil_oldest_store
       a_full_q <= '0;
       b_full_q <= '0;
     end else begin
-      a_full_q <= (a_full_q | byp_a_on | sw_a_on) & ~cleared;
-      b_full_q <= (b_full_q | byp_b_on | sw_b_on) & ~cleared;
+      a_full_q <= (a_full_q | byp_a_on | sw_a_on) & ~cleared & ~fired;
+      b_full_q <= (b_full_q | byp_b_on | sw_b_on) & ~cleared & ~fired;
     end
   end
 
@@ -219,6 +282,12 @@ module anvil_oldest_store
   // ASSERTIONS
   no_write_on_pick: assert property (@(posedge clk) disable iff (!rst_n)
     (cleared & (byp_a_on | byp_b_on | sw_a_on | sw_b_on)) == '0);
+
+  fired_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    !(byp_pick && !byp_ready) && !(sw_pick && !sw_ready));
+
+  fired_after_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !((byp_pick || sw_pick) && (ready || pick)) && !(byp_pick && sw_pick));
 
   pending_is_taginc: assert property (@(posedge clk) disable iff (!rst_n)
     (pending_q & ~slot_taginc) == '0);
