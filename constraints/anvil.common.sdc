@@ -14,6 +14,13 @@ set_load 5 [all_outputs]
 # because no repair splits a clock net and sign-off holds clock nets to it too.
 set_max_fanout 40 [current_design]
 
+# The tile's timing views give its input pins no slew limit, so without one
+# here a placed top drove 150 tile inputs over 320 ps (iter_oldest[2] of tile 7
+# through a 260 um unbuffered row-channel wire: 808 ps, 268 ps of wire delay).
+# The limit is the cells' own Liberty default, which the tile's input port
+# buffers hold the wire to when the layout is read flat.
+set_max_transition 320 [current_design]
+
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
