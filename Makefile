@@ -306,6 +306,8 @@ MUTANT_PROOFS := held_high_run_start read_valid_held
 MUTANT_PROOFS += acked_cleared_idle
 # east-edge buffer and column-3 east arbiter, under the top's ties
 MUTANT_PROOFS += shift_past_old_entry arbiter_masked_bit_set
+# the tile's read gate without its reset term
+MUTANT_PROOFS += read_gate_reset
 
 check-mutant-proof: | $(CHECKS)
 	{ status=0; \

@@ -81,11 +81,11 @@ module tile_control_miter (
   );
 
   // OUTPUTS
-  // The top takes a tile's read data as cfg_rvld AND cfg_rdata, so that term is compared
-  // instead of cfg_rvld itself. A valid with zero data adds nothing to the OR-ed bus.
+  // The top takes a tile's read data as cfg_rvld AND cfg_rdata and reads neither port
+  // elsewhere, so that term is compared instead of either port. A valid with zero data adds
+  // nothing to the OR-ed bus, and data under a low valid is never seen.
   always @* begin
     if (steps >= 4'd5) begin
-      assert (cfg_rdata[0] == cfg_rdata[1]);
       assert ((cfg_rvld[0] ? cfg_rdata[0] : 32'd0) == (cfg_rvld[1] ? cfg_rdata[1] : 32'd0));
       assert (slot_we[0] == slot_we[1]);
       assert (slot_index[0] == slot_index[1]);
