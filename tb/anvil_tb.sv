@@ -289,6 +289,27 @@ module anvil_tb;
     end
   end
 
+  // write addresses by ID, with the clk cycle of the last one
+  longint clk_cycle;
+  int write_addresses [2];
+  longint write_address_cycle [2];
+
+  initial begin
+    clk_cycle = 0;
+    for (int id = 0; id < 2; id++) begin
+      write_addresses[id] = 0;
+      write_address_cycle[id] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    if (rst_n && m_axi_awvalid && m_axi_awready) begin
+      write_addresses[m_axi_awid[0]]++;
+      write_address_cycle[m_axi_awid[0]] = clk_cycle;
+    end
+  end
+
   // LOADS IN FLIGHT
   // AR handshakes less last R beats, for each ID. The slave forgets every transaction in
   // a core reset, and the count starts again with it.
@@ -1387,8 +1408,8 @@ module anvil_tb;
   endtask
 
   // OWN-RESULT QUEUE
-  // Every case runs on PE 0 of tile 0 and is checked in two scripts. The _check
-  // script runs only when the polls of the _wait script pass, and a case that
+  // Every scripted case runs on PE 0 of tile 0 and is checked in two scripts. The
+  // _check script runs only when the polls of the _wait script pass, and a case that
   // stops is reported with its counters. A core reset between groups clears what
   // a stopped case leaves in the array.
   localparam int OWN_TAGINC_DELAY = 120;     // cycles, read latency of the slave
@@ -1523,6 +1544,182 @@ module anvil_tb;
     restart_core();
   endtask
 
+  // OWN-PE STEPS
+  // Both PEs of tile 0 run a chain of ADD slots with an immediate, each sending its sum to
+  // the next slot of the same PE. The last slot sends the sum to the PE's unit as store
+  // address and data. A chain holds one token at a time, so no pick waits behind another and
+  // a step takes h = 9 cycles: seven from pick to result, two through the own queue, and the
+  // next pick in the cycle the token arrives (Anvil-CGRA specification, section "Sustained
+  // workload"). PE 0 keeps seven slots while PE 1 has seven and then one, so unit 1's AW moves
+  // six steps against unit 0's. Unit 0's AW is taken as the reference because the start of a
+  // run crosses from reg_clk. No retire token is sent, so iteration 0 stays the oldest and its
+  // tokens take the operand store. A STEER in front of each chain, fed by a feeder of its own
+  // with the condition in the high half, then runs the chains on iteration 1 (matching table)
+  // and on iteration 0, and sends the other word to a skip.
+  localparam int STEP_SLOTS = 7;
+  localparam int STEP_CYCLES = 9;
+  localparam int STEP_LIMIT = 2000;             // cycles for both stores
+  localparam int STEP_WORD = 240;               // bank 0, the STEER words follow in banks 0 and 1
+  localparam logic [31:0] STEP_ADDRESS [2] = '{32'h2000, 32'h3000};
+  localparam logic [31:0] STEP_IMM = 4;
+  localparam int STEER_SLOT = 7;
+  localparam logic [31:0] STEER_WINDOW = 3;
+  localparam logic [31:0] OPCODE_STEER = 15;
+  localparam int KIND_STORE_ADDRESS = 1;
+  localparam int KIND_STORE_DATA = 2;
+  localparam int KIND_SKIP = 3;
+
+  function automatic logic [15:0] unit_reg(input int unit, input int offset);
+    return 16'h1200 + 16'(16 * unit + offset);
+  endfunction
+
+  // sequence 0 of the unit, leaving the array at column 0
+  function automatic logic [31:0] unit_dest(input int unit, input int kind);
+    return DEST_EXT_ON | 32'(((unit + 1) << 4) | (kind << 2));
+  endfunction
+
+  function automatic logic [31:0] store_dest(input int unit);
+    return unit_dest(unit, KIND_STORE_ADDRESS) | unit_dest(unit, KIND_STORE_DATA) << 16;
+  endfunction
+
+  function automatic logic [31:0] step_sum(input int pe, input int slots);
+    return STEP_ADDRESS[pe] + 32'(slots) * STEP_IMM;
+  endfunction
+
+  task automatic step_chain(input int pe);
+    for (int slot = 0; slot < STEP_SLOTS; slot++) begin
+      write(slot_reg(pe, slot, 0), OPCODE_ADD | USE_IMM);
+      write(slot_reg(pe, slot, 1), STEP_IMM);
+      write(slot_reg(pe, slot, 2), slot == STEP_SLOTS - 1 ? store_dest(pe)
+                                                          : DEST_ON | 32'(operand_dst(pe, slot + 1, 0)));
+    end
+    write(unit_reg(pe, 0), 1);
+  endtask
+
+  task automatic step_steer(input int pe);
+    write(slot_reg(pe, STEER_SLOT, 0), OPCODE_STEER);
+    write(slot_reg(pe, STEER_SLOT, 2), DEST_ON | 32'(operand_dst(pe, 0, 0)) | unit_dest(pe, KIND_SKIP) << 16);
+    write(feeder_reg(pe, 0), STEP_WORD + 1);
+    write(feeder_reg(pe, 1), 2);
+    write(feeder_reg(pe, 2), FEEDER_ON | 32'(operand_dst(pe, STEER_SLOT, 0)));
+    write(feeder_reg(pe, 3), FEEDER_ON | 32'(operand_dst(pe, STEER_SLOT, 1)));
+  endtask
+
+  // One run with the given length of PE 1's chain, giving unit 0's AW cycle less unit 1's
+  task automatic step_run(input string what, input int slots, output longint apart, output bit done);
+    int earlier [2];
+    int waited;
+    int polls;
+    logic [31:0] data;
+    logic [31:0] sum;
+
+    apart = 0;
+    done = 1'b0;
+    write(slot_reg(1, 0, 2), slots == 1 ? store_dest(1) : DEST_ON | 32'(operand_dst(1, 1, 0)));
+    for (int pe = 0; pe < 2; pe++) begin
+      earlier[pe] = write_addresses[pe];
+      u_axi.mem[step_sum(pe, pe == 0 ? STEP_SLOTS : slots) >> 2] = '0;
+    end
+    write(CONTROL, 1);
+
+    waited = 0;
+    while ((write_addresses[0] == earlier[0] || write_addresses[1] == earlier[1]) && waited < STEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // A start clears no token, so the next run needs the array drained.
+    polls = 0;
+    do begin
+      read(STATUS, data);
+      polls++;
+    end while (data[1] && polls < POLL_LIMIT);
+    if (data[1]) begin
+      fail($sformatf("own steps, %s, %0d slots in PE 1: the array is still busy after the stores", what, slots));
+      return;
+    end
+    read(ERRORS, data);
+    write(CONTROL, 0);
+    for (int pe = 0; pe < 2; pe++) begin
+      if (write_addresses[pe] - earlier[pe] != 1) begin
+        fail($sformatf("own steps, %s, %0d slots in PE 1: %0d stores from unit %0d, expected 1", what, slots,
+                       write_addresses[pe] - earlier[pe], pe));
+        return;
+      end
+      sum = step_sum(pe, pe == 0 ? STEP_SLOTS : slots);
+      if (u_axi.mem[sum >> 2] != sum) begin
+        fail($sformatf("own steps, %s, %0d slots in PE 1: memory 0x%08x holds 0x%08x, expected 0x%08x", what, slots,
+                       sum, u_axi.mem[sum >> 2], sum));
+        return;
+      end
+    end
+    if (data != 0) begin
+      fail($sformatf("own steps, %s, %0d slots in PE 1: ERRORS 0x%0x", what, slots, data));
+      return;
+    end
+    apart = write_address_cycle[0] - write_address_cycle[1];
+    done = 1'b1;
+  endtask
+
+  task automatic step_pair(input string what);
+    longint long_apart;
+    longint short_apart;
+    longint took;
+    bit long_done;
+    bit short_done;
+    string figures;
+
+    step_run(what, STEP_SLOTS, long_apart, long_done);
+    step_run(what, 1, short_apart, short_done);
+    if (!long_done || !short_done) begin
+      return;
+    end
+    took = short_apart - long_apart;
+    figures = $sformatf("unit 0's AW less unit 1's is %0d cycles with %0d slots in PE 1 and %0d with 1", long_apart,
+                        STEP_SLOTS, short_apart);
+    $display("own: steps, %s: %s", what, figures);
+    if (took != (STEP_SLOTS - 1) * STEP_CYCLES) begin
+      fail($sformatf("own steps, %s: %s, so %0d steps took %0d cycles, expected %0d", what, figures, STEP_SLOTS - 1,
+                     took, (STEP_SLOTS - 1) * STEP_CYCLES));
+    end
+  endtask
+
+  task automatic run_own_steps();
+    axi_max_delay = 0;
+    axi_ready_percent = 100;
+    for (int pe = 0; pe < 2; pe++) begin
+      step_chain(pe);
+    end
+
+    // one word, its halves into the two chains
+    write(bank_reg(0, STEP_WORD, 0), STEP_ADDRESS[0]);
+    write(bank_reg(0, STEP_WORD, 1), STEP_ADDRESS[1]);
+    write(feeder_reg(0, 0), STEP_WORD);
+    write(feeder_reg(0, 1), 1);
+    write(feeder_reg(0, 2), FEEDER_ON | 32'(operand_dst(0, 0, 0)));
+    write(feeder_reg(0, 3), FEEDER_ON | 32'(operand_dst(1, 0, 0)));
+    write(WINDOW, WINDOW_LIMIT);
+    step_pair("iteration 0 alone");
+
+    // two words through a STEER, one of them steered to a skip
+    for (int pe = 0; pe < 2; pe++) begin
+      step_steer(pe);
+    end
+    write(WINDOW, STEER_WINDOW);
+    for (int running = 1; running >= 0; running--) begin
+      for (int pe = 0; pe < 2; pe++) begin
+        for (int iteration = 0; iteration < 2; iteration++) begin
+          write(bank_reg(pe, STEP_WORD + 1 + iteration, 0), STEP_ADDRESS[pe]);
+          write(bank_reg(pe, STEP_WORD + 1 + iteration, 1), 32'(iteration == running));
+        end
+      end
+      step_pair($sformatf("iteration %0d of 2", running));
+    end
+
+    axi_max_delay = 8;
+    axi_ready_percent = 80;
+  endtask
+
   // +own=NAME runs one group alone.
   task automatic test_own();
     string only;
@@ -1579,6 +1776,11 @@ module anvil_tb;
     if (only == "" || only == "loop") begin
       run_own_loop(WINDOW_LIMIT - 1);
       run_own_loop(WINDOW_LIMIT);
+    end
+
+    // one-token chains, each step picked in the cycle it returns
+    if (only == "" || only == "steps") begin
+      run_own_steps();
     end
   endtask
 
