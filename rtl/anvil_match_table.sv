@@ -367,8 +367,11 @@ module anvil_match_table
 
   // OPERAND STORE
   logic        store_ready;
-  logic        store_byp_ready;
-  logic        store_sw_ready;
+  logic        store_byp_fires;
+  logic        store_sw_fires;
+  logic        store_sw_fires_with_byp;
+  logic [31:0] store_byp_other;
+  logic [31:0] store_sw_other;
   logic        pick_byp_store;
   logic        pick_sw_store;
   logic        store_old;
@@ -404,16 +407,19 @@ module anvil_match_table
     .byp_data    (byp_tok.data),
     .byp_room    (store_byp_room),
     .ready       (store_ready),
-    .byp_ready   (store_byp_ready),
-    .sw_ready    (store_sw_ready),
     .ready_slot  (store_slot),
     .ready_old   (store_old),
     .pick        (store_pick),
-    .byp_pick    (pick_byp_store),
-    .sw_pick     (pick_sw_store),
     .pick_tag    (store_tag),
     .pick_a      (store_a),
     .pick_b      (store_b),
+    .byp_fires   (store_byp_fires),
+    .sw_fires    (store_sw_fires),
+    .sw_fires_with_byp (store_sw_fires_with_byp),
+    .byp_other   (store_byp_other),
+    .sw_other    (store_sw_other),
+    .byp_pick    (pick_byp_store),
+    .sw_pick     (pick_sw_store),
     .occupied    (store_occupied),
     .conflict    (store_conflict),
     .holds       (store_holds)
@@ -425,9 +431,13 @@ module anvil_match_table
   // FRESH ENTRIES
   // An entry allocated in this cycle is younger than every stored one, so it is picked only
   // when no stored entry is eligible. Of two fresh entries the bypass one goes first. A token
-  // that completes its slot in the operand store ranks with the fresh entries of its port.
+  // that completes its slot in the operand store as it is written ranks with the fresh entries
+  // of its port.
   logic byp_fresh_eligible;
   logic sw_fresh_eligible;
+  logic byp_store_fires;
+  logic sw_store_fires;
+  logic sw_with_byp;
   // An entry of the oldest iteration may take one of the queue places kept for it
   logic [MT_DEPTH-1:0] entry_old;
   logic [MT_DEPTH-1:0] may_issue;
@@ -446,6 +456,9 @@ module anvil_match_table
 
   assign byp_fresh_eligible = byp_alloc && (!byp_two || sw_join) && byp_admitted;
   assign sw_fresh_eligible = sw_alloc && !sw_two && sw_admitted;
+  assign byp_store_fires = byp_store && store_byp_fires;
+  assign sw_with_byp = !store_sw_fires && byp_store;
+  assign sw_store_fires = sw_store && (store_sw_fires || (store_sw_fires_with_byp && byp_store));
 
   // AGE ORDER
   // older[i][j] is set when entry i ranks before entry j. An allocated entry goes behind every
@@ -492,10 +505,10 @@ module anvil_match_table
   end
 
   assign pick_byp_fresh = issue_space && !store_pick && !any_stored && byp_fresh_eligible;
-  assign pick_sw_fresh = issue_space && !store_pick && !any_stored && !byp_fresh_eligible && !store_byp_ready &&
+  assign pick_sw_fresh = issue_space && !store_pick && !any_stored && !byp_fresh_eligible && !byp_store_fires &&
                          sw_fresh_eligible;
-  assign pick_byp_store = !store_pick && !any_stored && store_byp_ready;
-  assign pick_sw_store = !store_pick && !any_stored && !pick_byp_fresh && !store_byp_ready && store_sw_ready;
+  assign pick_byp_store = !store_pick && !any_stored && byp_store_fires;
+  assign pick_sw_store = !store_pick && !any_stored && !pick_byp_fresh && !byp_store_fires && sw_store_fires;
   assign pick = pick_stored | (pick_byp_fresh ? free_first : '0) | (pick_sw_fresh ? sw_target : '0);
 
   logic store_issue;
@@ -504,7 +517,9 @@ module anvil_match_table
 
   // ISSUE
   // One flat AND-OR per operand. A picked stored entry gives its stored operand unless a port
-  // writes that operand in this cycle, in which case the port data is taken directly.
+  // writes that operand in this cycle, in which case the port data is taken directly. A token
+  // that goes from the store as it is written takes the other operand held there, or the
+  // bypass token's.
   logic [MT_DEPTH-1:0] keep_a;
   logic [MT_DEPTH-1:0] keep_b;
   logic                take_byp_a;
@@ -513,33 +528,53 @@ module anvil_match_table
   logic                take_sw_b;
   logic                take_byp_imm;
   logic                take_sw_imm;
+  logic                take_byp_other_a;
+  logic                take_byp_other_b;
+  logic                take_sw_other_a;
+  logic                take_sw_other_b;
 
   assign keep_a = pick_stored & ~byp_write_a & ~sw_write_a;
   assign keep_b = pick_stored & ~byp_write_b & ~sw_write_b;
-  assign take_byp_a = |(pick_stored & byp_write_a) || (pick_byp_fresh && !byp_b);
-  assign take_sw_a = |(pick_stored & sw_write_a) || (pick_byp_fresh && byp_b) || pick_sw_fresh;
-  assign take_byp_b = |(pick_stored & byp_write_b) || (pick_byp_fresh && byp_b);
-  assign take_sw_b = |(pick_stored & sw_write_b) || (pick_byp_fresh && byp_two && !byp_b);
-  assign take_byp_imm = pick_byp_fresh && !byp_two;
-  assign take_sw_imm = pick_sw_fresh;
+  assign take_byp_a = |(pick_stored & byp_write_a) || (pick_byp_fresh && !byp_b) || (pick_byp_store && !byp_b) ||
+                      (pick_sw_store && sw_b && sw_with_byp);
+  assign take_sw_a = |(pick_stored & sw_write_a) || (pick_byp_fresh && byp_b) || pick_sw_fresh ||
+                     (pick_sw_store && !sw_b);
+  assign take_byp_b = |(pick_stored & byp_write_b) || (pick_byp_fresh && byp_b) || (pick_byp_store && byp_b) ||
+                      (pick_sw_store && !sw_b && sw_with_byp);
+  assign take_sw_b = |(pick_stored & sw_write_b) || (pick_byp_fresh && byp_two && !byp_b) ||
+                     (pick_sw_store && sw_b);
+  assign take_byp_imm = (pick_byp_fresh || pick_byp_store) && !byp_two;
+  assign take_sw_imm = pick_sw_fresh || (pick_sw_store && !sw_two);
+  assign take_byp_other_a = pick_byp_store && byp_b;
+  assign take_byp_other_b = pick_byp_store && byp_two && !byp_b;
+  assign take_sw_other_a = pick_sw_store && sw_b && !sw_with_byp;
+  assign take_sw_other_b = pick_sw_store && sw_two && !sw_b && !sw_with_byp;
 
   logic store_two;
 
   assign store_two = slot_two[store_slot];
 
+  logic byp_goes;
+  logic sw_goes;
+
+  assign byp_goes = pick_byp_fresh || pick_byp_store;
+  assign sw_goes = pick_sw_fresh || pick_sw_store;
+
   always_comb begin
-    issue_opcode = (pick_byp_fresh ? byp_opcode : 5'd0) | (pick_sw_fresh ? sw_opcode : 5'd0) |
-                   (store_issue ? slots[store_slot].opcode : 5'd0);
-    issue_tag = (pick_byp_fresh ? byp_tok.tag : 4'd0) | (pick_sw_fresh ? sw_tok.tag : 4'd0) |
-                (store_issue ? store_tag : 4'd0);
-    issue_slot = (pick_byp_fresh ? byp_slot : 3'd0) | (pick_sw_fresh ? sw_slot : 3'd0) |
-                 (store_issue ? store_slot : 3'd0);
+    issue_opcode = (byp_goes ? byp_opcode : 5'd0) | (sw_goes ? sw_opcode : 5'd0) |
+                   (store_pick ? slots[store_slot].opcode : 5'd0);
+    issue_tag = (byp_goes ? byp_tok.tag : 4'd0) | (sw_goes ? sw_tok.tag : 4'd0) |
+                (store_pick ? store_tag : 4'd0);
+    issue_slot = (byp_goes ? byp_slot : 3'd0) | (sw_goes ? sw_slot : 3'd0) |
+                 (store_pick ? store_slot : 3'd0);
     issue_a = (take_byp_a ? byp_tok.data : 32'd0) | (take_sw_a ? sw_tok.data : 32'd0) |
-              (store_issue ? store_a : 32'd0);
+              (take_byp_other_a ? store_byp_other : 32'd0) | (take_sw_other_a ? store_sw_other : 32'd0) |
+              (store_pick ? store_a : 32'd0);
     issue_b = (take_byp_b ? byp_tok.data : 32'd0) | (take_sw_b ? sw_tok.data : 32'd0) |
               (take_byp_imm ? byp_imm : 32'd0) | (take_sw_imm ? sw_imm : 32'd0) |
-              (store_issue && store_two ? store_b : 32'd0) |
-              (store_issue && !store_two ? slots[store_slot].imm : 32'd0);
+              (take_byp_other_b ? store_byp_other : 32'd0) | (take_sw_other_b ? store_sw_other : 32'd0) |
+              (store_pick && store_two ? store_b : 32'd0) |
+              (store_pick && !store_two ? slots[store_slot].imm : 32'd0);
     for (int i = 0; i < MT_DEPTH; i++) begin
       issue_opcode = issue_opcode | (pick_stored[i] ? opcode_q[i] : 5'd0);
       issue_tag = issue_tag | (pick_stored[i] ? tag_q[i] : 4'd0);
@@ -550,10 +585,13 @@ module anvil_match_table
   end
 
   assign issue_vld = store_pick || any_stored || (issue_space && (byp_fresh_eligible || sw_fresh_eligible)) ||
-                     store_byp_ready || store_sw_ready;
+                     byp_store_fires || sw_store_fires;
   logic issue_old;
 
-  assign issue_old = (store_issue && store_old) || |(pick_stored & entry_old);
+  // A token of the store carries the oldest tag, so its result is of the oldest iteration
+  // unless its slot is a TAGINC.
+  assign issue_old = (store_pick && store_old) || |(pick_stored & entry_old) ||
+                     (pick_byp_store && !slot_taginc[byp_slot]) || (pick_sw_store && !slot_taginc[sw_slot]);
 
   // OWN PICK
   // The own bits of DEST are read only here and travel with the operation, so that a DEST
@@ -572,13 +610,13 @@ module anvil_match_table
     end
   end
 
-  assign issue_own_dest[0] = |(pick_stored & stored_own0) || (pick_byp_fresh && slot_own0[byp_slot]) ||
-                             (pick_sw_fresh && slot_own0[sw_slot]) || (store_issue && slot_own0[store_slot]);
-  assign issue_own_dest[1] = |(pick_stored & stored_own1) || (pick_byp_fresh && slot_own1[byp_slot]) ||
-                             (pick_sw_fresh && slot_own1[sw_slot]) || (store_issue && slot_own1[store_slot]);
+  assign issue_own_dest[0] = |(pick_stored & stored_own0) || (byp_goes && slot_own0[byp_slot]) ||
+                             (sw_goes && slot_own0[sw_slot]) || (store_pick && slot_own0[store_slot]);
+  assign issue_own_dest[1] = |(pick_stored & stored_own1) || (byp_goes && slot_own1[byp_slot]) ||
+                             (sw_goes && slot_own1[sw_slot]) || (store_pick && slot_own1[store_slot]);
   assign issue_own = |issue_own_dest;
-  assign issue_extra = |(pick_stored & stored_extra) || (pick_byp_fresh && slot_extra[byp_slot]) ||
-                       (pick_sw_fresh && slot_extra[sw_slot]) || (store_issue && slot_extra[store_slot]);
+  assign issue_extra = |(pick_stored & stored_extra) || (byp_goes && slot_extra[byp_slot]) ||
+                       (sw_goes && slot_extra[sw_slot]) || (store_pick && slot_extra[store_slot]);
 
   // A held entry taken at allocation is kept only while the pick still sends two own tokens.
   logic picked_held;

@@ -29,18 +29,23 @@ module anvil_oldest_store
   input  logic [31:0]      byp_data,
   output logic             byp_room,
 
-  // pick
-  output logic             ready,       // a held slot can go in this cycle
-  output logic             byp_ready,   // the bypass token completes its slot and can go at once
-  output logic             sw_ready,    // the same for the switch token
+  // pick of a held slot
+  output logic             ready,       // a slot can go in this cycle
   output logic [2:0]       ready_slot,
   output logic             ready_old,   // and its result belongs to the oldest iteration
   input  logic             pick,
-  input  logic             byp_pick,
-  input  logic             sw_pick,
   output logic [3:0]       pick_tag,
   output logic [31:0]      pick_a,
   output logic [31:0]      pick_b,      // operand B of a two-input slot
+
+  // pick of a token as it is written
+  output logic             byp_fires,   // the bypass token completes its slot and can go
+  output logic             sw_fires,    // the switch token does so with a held operand
+  output logic             sw_fires_with_byp, // or with the bypass token's operand
+  output logic [31:0]      byp_other,   // the held operand that completes each token's slot
+  output logic [31:0]      sw_other,
+  input  logic             byp_pick,
+  input  logic             sw_pick,
 
   output logic             occupied,
   output logic             conflict,    // a token met its operand already present
@@ -120,85 +125,18 @@ module anvil_oldest_store
   assign pending_pick = first_ready[SLOTS-1:0];
   assign place_pick = first_ready[2*SLOTS-1:SLOTS];
   assign ready = candidate != '0;
-
-  // WRITE ENABLES
-  // A token for a one-input slot is kept as operand A whatever its operand bit says.
-  logic [SLOTS-1:0] sw_a_on;
-  logic [SLOTS-1:0] sw_b_on;
-  logic [SLOTS-1:0] byp_a_on;
-  logic [SLOTS-1:0] byp_b_on;
+  assign ready_old = |(place_pick & place_old) || |(pending_pick & pending_old);
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      byp_a_on[s] = byp_write && byp_room && byp_slot == 3'(s) && !(byp_b && slot_two[s]);
-      byp_b_on[s] = byp_write && byp_room && byp_slot == 3'(s) && byp_b && slot_two[s];
-      sw_a_on[s] = sw_write && sw_room && sw_slot == 3'(s) && !(sw_b && slot_two[s]);
-      sw_b_on[s] = sw_write && sw_room && sw_slot == 3'(s) && sw_b && slot_two[s];
-    end
-  end
-
-  // SAME-CYCLE READY
-  // A token that completes its slot can be picked in the cycle in which it arrives, as a token
-  // allocated in the table can. Both tokens of the store carry the oldest tag, so the switch
-  // token also completes a slot whose other operand the bypass token writes in this cycle.
-  // The PE takes these only while no held slot is ready, and a token that is not picked stays.
-  logic byp_complete;
-  logic sw_complete;
-  logic byp_old;
-  logic sw_old;
-
-  assign byp_complete = !slot_two[byp_slot] || (byp_b ? a_full_q[byp_slot] : b_full_q[byp_slot]);
-  assign sw_complete = !slot_two[sw_slot] ||
-                       (sw_b ? a_full_q[sw_slot] || byp_a_on[sw_slot] : b_full_q[sw_slot] || byp_b_on[sw_slot]);
-  assign byp_old = (slot_taginc[byp_slot] ? byp_tag + 4'd1 : byp_tag) == oldest;
-  assign sw_old = (slot_taginc[sw_slot] ? sw_tag + 4'd1 : sw_tag) == oldest;
-  assign byp_ready = byp_write && byp_room && byp_complete && (!slot_taginc[byp_slot] || admit[byp_tag]) &&
-                     (byp_old ? space || space_old : space && !slot_extra[byp_slot]);
-  assign sw_ready = sw_write && sw_room && sw_complete && (!slot_taginc[sw_slot] || admit[sw_tag]) &&
-                    (sw_old ? space || space_old : space && !slot_extra[sw_slot]);
-
-  // PICKED OPERANDS
-  // One flat AND-OR per operand over the held places and both ports. A port operand is taken
-  // directly when the token that it brings goes at once.
-  logic [SLOTS-1:0] byp_sel;
-  logic [SLOTS-1:0] sw_sel;
-  logic [SLOTS-1:0] keep_a;
-  logic [SLOTS-1:0] keep_b;
-  logic             take_byp_a;
-  logic             take_byp_b;
-  logic             take_sw_a;
-  logic             take_sw_b;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      byp_sel[s] = byp_pick && byp_slot == 3'(s);
-      sw_sel[s] = sw_pick && sw_slot == 3'(s);
-      keep_a[s] = place_pick[s] || (byp_sel[s] && byp_b) || (sw_sel[s] && sw_b && !byp_a_on[s]);
-      keep_b[s] = place_pick[s] || (byp_sel[s] && !byp_b) || (sw_sel[s] && !sw_b && !byp_b_on[s]);
-    end
-  end
-
-  assign take_byp_a = (byp_pick && !byp_b) || |(sw_sel & byp_a_on);
-  assign take_byp_b = (byp_pick && byp_b) || |(sw_sel & byp_b_on);
-  assign take_sw_a = sw_pick && !sw_b;
-  assign take_sw_b = sw_pick && sw_b;
-  assign ready_old = |(place_pick & place_old) || |(pending_pick & pending_old) ||
-                     (byp_pick && byp_old) || (sw_pick && sw_old);
-
-  always_comb begin
-    ready_slot = (byp_pick ? byp_slot : 3'd0) | (sw_pick ? sw_slot : 3'd0);
-    pick_tag = (byp_pick ? byp_tag : 4'd0) | (sw_pick ? sw_tag : 4'd0);
-    pick_a = (take_byp_a ? byp_data : 32'd0) | (take_sw_a ? sw_data : 32'd0);
-    pick_b = (take_byp_b ? byp_data : 32'd0) | (take_sw_b ? sw_data : 32'd0);
+    ready_slot = '0;
+    pick_tag = '0;
+    pick_a = '0;
+    pick_b = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (place_pick[s]) begin
         ready_slot = ready_slot | 3'(s);
         pick_tag = pick_tag | tag_q[s];
-      end
-      if (keep_a[s]) begin
         pick_a = pick_a | a_q[s];
-      end
-      if (keep_b[s]) begin
         pick_b = pick_b | b_q[s];
       end
       if (pending_pick[s]) begin
@@ -209,14 +147,54 @@ module anvil_oldest_store
     end
   end
 
+  // SAME-CYCLE PICK
+  // A token that completes its slot can go in the cycle in which it arrives, as a token that
+  // allocates a table entry can. Whether it completes its slot and may go is decided here
+  // before the PE knows where the token goes, to keep this off the compare path, and the
+  // held operand that it needs is read by its slot. Both tokens of the store carry the oldest
+  // tag, so the switch token also completes a slot whose other operand the bypass token brings
+  // in the same cycle. A token that is not picked is written, and its slot is ready from the
+  // next cycle.
+  logic byp_other_full;
+  logic sw_other_full;
+  logic byp_old;
+  logic sw_old;
+  logic sw_may_go;
+
+  assign byp_other_full = byp_b ? a_full_q[byp_slot] : b_full_q[byp_slot];
+  assign sw_other_full = sw_b ? a_full_q[sw_slot] : b_full_q[sw_slot];
+  assign byp_old = (slot_taginc[byp_slot] ? byp_tag + 4'd1 : byp_tag) == oldest;
+  assign sw_old = (slot_taginc[sw_slot] ? sw_tag + 4'd1 : sw_tag) == oldest;
+  assign byp_fires = byp_room && (!slot_two[byp_slot] || byp_other_full) &&
+                     (!slot_taginc[byp_slot] || admit[byp_tag]) &&
+                     (byp_old ? space || space_old : space && !slot_extra[byp_slot]);
+  assign sw_may_go = (!slot_taginc[sw_slot] || admit[sw_tag]) &&
+                     (sw_old ? space || space_old : space && !slot_extra[sw_slot]);
+  assign sw_fires = place_free(sw_slot, sw_b, sw_tag) && (!slot_two[sw_slot] || sw_other_full) && sw_may_go;
+  assign sw_fires_with_byp = place_free(sw_slot, sw_b, sw_tag) && slot_two[sw_slot] && !sw_other_full &&
+                             byp_room && byp_slot == sw_slot && byp_b != sw_b && sw_may_go;
+  assign byp_other = byp_b ? a_q[byp_slot] : b_q[byp_slot];
+  assign sw_other = sw_b ? a_q[sw_slot] : b_q[sw_slot];
+
   // WRITES
+  // A token for a one-input slot is kept as operand A whatever its operand bit says. A token
+  // that goes at once clears its slot, and so does the switch token for the bypass token's
+  // operand that it takes.
+  logic [SLOTS-1:0] sw_a_on;
+  logic [SLOTS-1:0] sw_b_on;
+  logic [SLOTS-1:0] byp_a_on;
+  logic [SLOTS-1:0] byp_b_on;
   logic [SLOTS-1:0] cleared;
   logic [SLOTS-1:0] fired;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
+      byp_a_on[s] = byp_write && byp_room && byp_slot == 3'(s) && !(byp_b && slot_two[s]);
+      byp_b_on[s] = byp_write && byp_room && byp_slot == 3'(s) && byp_b && slot_two[s];
+      sw_a_on[s] = sw_write && sw_room && sw_slot == 3'(s) && !(sw_b && slot_two[s]);
+      sw_b_on[s] = sw_write && sw_room && sw_slot == 3'(s) && sw_b && slot_two[s];
       cleared[s] = (pick && place_pick[s]) || move[s];
-      fired[s] = byp_sel[s] || sw_sel[s];
+      fired[s] = (byp_pick && byp_slot == 3'(s)) || (sw_pick && sw_slot == 3'(s));
     end
   end
 
@@ -283,8 +261,9 @@ module anvil_oldest_store
   no_write_on_pick: assert property (@(posedge clk) disable iff (!rst_n)
     (cleared & (byp_a_on | byp_b_on | sw_a_on | sw_b_on)) == '0);
 
-  fired_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    !(byp_pick && !byp_ready) && !(sw_pick && !sw_ready));
+  fired_when_written: assert property (@(posedge clk) disable iff (!rst_n)
+    !(byp_pick && !(byp_write && byp_room && byp_fires)) &&
+    !(sw_pick && !(sw_write && sw_room && (sw_fires || (sw_fires_with_byp && byp_write)))));
 
   fired_after_held: assert property (@(posedge clk) disable iff (!rst_n)
     !((byp_pick || sw_pick) && (ready || pick)) && !(byp_pick && sw_pick));
