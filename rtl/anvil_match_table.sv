@@ -370,8 +370,6 @@ module anvil_match_table
   logic        store_byp_fires;
   logic        store_sw_fires;
   logic        store_sw_fires_with_byp;
-  logic [31:0] store_byp_other;
-  logic [31:0] store_sw_other;
   logic        pick_byp_store;
   logic        pick_sw_store;
   logic        store_old;
@@ -416,8 +414,6 @@ module anvil_match_table
     .byp_fires   (store_byp_fires),
     .sw_fires    (store_sw_fires),
     .sw_fires_with_byp (store_sw_fires_with_byp),
-    .byp_other   (store_byp_other),
-    .sw_other    (store_sw_other),
     .byp_pick    (pick_byp_store),
     .sw_pick     (pick_sw_store),
     .occupied    (store_occupied),
@@ -518,8 +514,8 @@ module anvil_match_table
   // ISSUE
   // One flat AND-OR per operand. A picked stored entry gives its stored operand unless a port
   // writes that operand in this cycle, in which case the port data is taken directly. A token
-  // that goes from the store as it is written takes the other operand held there, or the
-  // bypass token's.
+  // that goes from the store as it is written takes the other operand that the store reads
+  // for it, or the bypass token's.
   logic [MT_DEPTH-1:0] keep_a;
   logic [MT_DEPTH-1:0] keep_b;
   logic                take_byp_a;
@@ -568,11 +564,10 @@ module anvil_match_table
     issue_slot = (byp_goes ? byp_slot : 3'd0) | (sw_goes ? sw_slot : 3'd0) |
                  (store_pick ? store_slot : 3'd0);
     issue_a = (take_byp_a ? byp_tok.data : 32'd0) | (take_sw_a ? sw_tok.data : 32'd0) |
-              (take_byp_other_a ? store_byp_other : 32'd0) | (take_sw_other_a ? store_sw_other : 32'd0) |
-              (store_pick ? store_a : 32'd0);
+              (store_pick || take_byp_other_a || take_sw_other_a ? store_a : 32'd0);
     issue_b = (take_byp_b ? byp_tok.data : 32'd0) | (take_sw_b ? sw_tok.data : 32'd0) |
               (take_byp_imm ? byp_imm : 32'd0) | (take_sw_imm ? sw_imm : 32'd0) |
-              (take_byp_other_b ? store_byp_other : 32'd0) | (take_sw_other_b ? store_sw_other : 32'd0) |
+              (take_byp_other_b || take_sw_other_b ? store_b : 32'd0) |
               (store_pick && store_two ? store_b : 32'd0) |
               (store_pick && !store_two ? slots[store_slot].imm : 32'd0);
     for (int i = 0; i < MT_DEPTH; i++) begin

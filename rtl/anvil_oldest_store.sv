@@ -35,15 +35,13 @@ module anvil_oldest_store
   output logic             ready_old,   // and its result belongs to the oldest iteration
   input  logic             pick,
   output logic [3:0]       pick_tag,
-  output logic [31:0]      pick_a,
+  output logic [31:0]      pick_a,      // or the held operands of the slot that a token completes
   output logic [31:0]      pick_b,      // operand B of a two-input slot
 
   // pick of a token as it is written
   output logic             byp_fires,   // the bypass token completes its slot and can go
   output logic             sw_fires,    // the switch token does so with a held operand
   output logic             sw_fires_with_byp, // or with the bypass token's operand
-  output logic [31:0]      byp_other,   // the held operand that completes each token's slot
-  output logic [31:0]      sw_other,
   input  logic             byp_pick,
   input  logic             sw_pick,
 
@@ -127,6 +125,18 @@ module anvil_oldest_store
   assign ready = candidate != '0;
   assign ready_old = |(place_pick & place_old) || |(pending_pick & pending_old);
 
+  // The operands of a held slot, or else those of the slot that a token completes, which the
+  // bypass token claims first. The claim is made before the PE knows where the token goes.
+  logic             byp_claim;
+  logic             sw_claim;
+  logic [SLOTS-1:0] place_read;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      place_read[s] = ready ? place_pick[s] : byp_claim ? byp_slot == 3'(s) : sw_claim && sw_slot == 3'(s);
+    end
+  end
+
   always_comb begin
     ready_slot = '0;
     pick_tag = '0;
@@ -136,6 +146,8 @@ module anvil_oldest_store
       if (place_pick[s]) begin
         ready_slot = ready_slot | 3'(s);
         pick_tag = pick_tag | tag_q[s];
+      end
+      if (place_read[s]) begin
         pick_a = pick_a | a_q[s];
         pick_b = pick_b | b_q[s];
       end
@@ -150,11 +162,11 @@ module anvil_oldest_store
   // SAME-CYCLE PICK
   // A token that completes its slot can go in the cycle in which it arrives, as a token that
   // allocates a table entry can. Whether it completes its slot and may go is decided here
-  // before the PE knows where the token goes, to keep this off the compare path, and the
-  // held operand that it needs is read by its slot. Both tokens of the store carry the oldest
-  // tag, so the switch token also completes a slot whose other operand the bypass token brings
-  // in the same cycle. A token that is not picked is written, and its slot is ready from the
-  // next cycle.
+  // before the PE knows where the token goes, to keep this off the compare path. Both tokens
+  // of the store carry the oldest tag, so the switch token also completes a slot whose other
+  // operand the bypass token brings in the same cycle. The switch token completes a slot with
+  // a held operand only while the bypass token does not claim the operand read. A token that
+  // is not picked is written, and its slot is ready from the next cycle.
   logic byp_other_full;
   logic sw_other_full;
   logic byp_old;
@@ -170,11 +182,11 @@ module anvil_oldest_store
                      (byp_old ? space || space_old : space && !slot_extra[byp_slot]);
   assign sw_may_go = (!slot_taginc[sw_slot] || admit[sw_tag]) &&
                      (sw_old ? space || space_old : space && !slot_extra[sw_slot]);
-  assign sw_fires = place_free(sw_slot, sw_b, sw_tag) && (!slot_two[sw_slot] || sw_other_full) && sw_may_go;
+  assign byp_claim = byp_room && slot_two[byp_slot] && byp_other_full;
+  assign sw_claim = !byp_claim && slot_two[sw_slot] && sw_other_full;
+  assign sw_fires = place_free(sw_slot, sw_b, sw_tag) && (!slot_two[sw_slot] || sw_claim) && sw_may_go;
   assign sw_fires_with_byp = place_free(sw_slot, sw_b, sw_tag) && slot_two[sw_slot] && !sw_other_full &&
                              byp_room && byp_slot == sw_slot && byp_b != sw_b && sw_may_go;
-  assign byp_other = byp_b ? a_q[byp_slot] : b_q[byp_slot];
-  assign sw_other = sw_b ? a_q[sw_slot] : b_q[sw_slot];
 
   // WRITES
   // A token for a one-input slot is kept as operand A whatever its operand bit says. A token
