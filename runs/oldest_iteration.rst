@@ -243,3 +243,117 @@ ci-e3 is ``.ci/run`` on 3cb15f1 in a fresh clone with an empty ``HOME``, beside 
 detailed route. It passed in 34 min 32 s: bench and coverage at both levels, the tile's mutants
 (26 of 30, 15 of 20), the top's mutants open under their row, all five mutant proofs, the
 floorplan check (57.6% at the size script, 127.44 um), the early runs and the views.
+
+The tile's ECO in clean-9 was run once more from the routed database (5_route_drt.odb) and
+repaired to the same figures (-11.128 ps on four endpoints, hold +10.715 ps, 1,788 nets). Its
+route was stopped after 20 minutes of the first pass (17,749 violations at 80%), because the
+RTL below changes the tile and the machine went to its new build. clean-9 has no routed ECO.
+
+Same-cycle pick from the operand store
+--------------------------------------
+
+A token of the oldest iteration that finds no table entry goes to its PE's operand store. The
+store took its ready slots from registered state only, so such a token was picked in the cycle
+after it was written, while a token allocated in the table is picked in the cycle it arrives.
+Every step of the oldest iteration through the store therefore took h = 10 cycles instead of 9.
+The new group ``steps`` of run ``test=own`` shows it: two chains of one-input ADD slots in the
+PEs of tile 0 end in a store to each PE's memory unit, PE 1's chain is cut from seven slots to
+one, and the AW of unit 1 must move six steps of 9 cycles against that of unit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Before (bf2db37 with the new group)
+     - After (2101fa6, bench-e3)
+   * - one word, W = 16, iteration 0 runs the chains
+     - 60 cycles, BENCH FAIL
+     - 54
+   * - STEER at W = 3, iteration 1 runs the chains (table)
+     - 54
+     - 54
+   * - STEER at W = 3, iteration 0 runs the chains (store)
+     - 60 cycles, BENCH FAIL
+     - 54
+
+From 29a378e a token on the bypass or switch port that completes its slot in the store is
+offered at once and ranks with the fresh table entries of its port. A slot held in the store
+still goes ahead of every table entry, so the oldest iteration keeps its drain, and a token that
+is not picked stays in its place and is ready from the next cycle. The switch token may complete
+a slot whose other operand the bypass token writes in the same cycle, since both carry the
+oldest tag. Bench-e3 is ``signoff run signoff/anvil.toml --only design,bench`` on 2101fa6: all
+twelve runs pass, with 11.921 fires per cycle (11.919 before).
+
+That first form chose the store's pick after the table's compare and read the operands through
+the store's own pick AND-OR behind that choice. Its synthesis grew the tile from 8,773.1 to
+8,923.8 um2, and a session on its detailed placement (3_5_place_dp.odb, SS, ideal clocks) read
+-396.3 ps where the earlier RTL's placement repair had started at -206.7 ps::
+
+    u_pe1/u_output_queue/out_byp_q/QN                       74.9
+    u_pe0/u_match_table/_11256_/Y (partner compare done)   477.9
+    u_pe0/u_match_table/u_store/_12511_/Y (store room)     711.0
+    u_pe0/u_match_table/u_store/place9294/Y (fanout 19)    862.9
+    u_pe0/u_match_table/u_store/_12577_/Y (pick AND-OR)    963.6
+    u_pe0/u_execute/op_b[8]/D                             1407.0   slack -396.3
+
+In cc7d2b7 the store decides, before the PE knows where a token goes, whether the token would
+complete its slot and may go (``byp_fires``, ``sw_fires``, ``sw_fires_with_byp``). The PE ANDs
+that with the token's own store decision and takes the operands in its issue AND-OR, as for a
+fresh table entry, and held slots keep their registered pick path. That form read the held
+operand of each port's slot through a mux of its own, and the tile's synthesis came to
+9,172.0 um2, which would have taken the tile past its utilization bound. In 4d5643a the store's
+held-pick AND-OR reads, while no held slot is ready, the slot that the bypass token completes
+or else the one that the switch token completes, with the select decided as early as the fire
+decision. The switch token completes a slot with a held operand only while the bypass token
+does not claim that read, and otherwise it is picked from the next cycle. Two assertions
+(``fired_when_written``, ``fired_after_held``) hold the new picks to the token's write and
+behind a held slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Tile synthesis (um2)
+     - Operand stores (um2)
+     - Bench
+   * - 89f4f41 (clean-9)
+     - 8,773.1
+     - 725.1, 736.7
+     - bench-e2; steps 60 cycles on bf2db37
+   * - 29a378e (pick AND-OR behind the choice)
+     - 8,923.8
+     - not read
+     - bench-e3, steps 54
+   * - cc7d2b7 (own operand muxes)
+     - 9,172.0
+     - 913.2, 906.8
+     - pass, steps 54
+   * - 4d5643a (shared AND-OR, early select)
+     - 8,828.3
+     - 730.9, 780.7
+     - bench-e4, steps 54, 11.921 fires per cycle
+
+Bench-e4 is ``signoff run signoff/anvil.toml --only design,bench`` on 4d5643a. The synthesis
+figures are the flow's own reports (synth_stat.txt) of clean-10's tile.
+
+Slew at the tile pins
+---------------------
+
+The tile's timing views give its input pins no slew limit, and the top's SDC set none, so the
+top's placement repair left long wires into tile pins. A session on the placement of clean-9
+(SS, placement parasitics) found 150 tile input pins over 320 ps, the worst ``test_mode`` of
+tile 7 at 2,128 ps. The path that held the top's tree repair at -32 ps was one of them::
+
+    place13971/Y (BUFx5_ASAP7_75t_L)            177.4   378.7
+    u_tile_7/iter_oldest[2] (anvil_tile)  808.4   268.4   647.1
+
+The buffer stood in the row channel at x = 261.6 um and drove tile 6's pin and tile 7's pin at
+x = 522.1 um through 260 um of unbuffered wire. From c618577 the top's SDC sets a slew limit of
+320 ps on the design, the cells' own Liberty default. On the next placement no tile pin was
+over 285.4 ps. That top run's tree repair (still on the views of clean-9's tile) started at
+-127.5 ps on a collector's entry gate, against -177.3 ps before, and then stood at -35.9 ps on
+the edge ports' receive buffers (``g_column[3].u_port/u_receive/entry_tok``) and later at
+-35.1 ps on ``u_cfg/access_rdata[25]`` after 1,540 passes, 1,168 endpoints failing. It was
+stopped there, since the top is to be placed again on the views of the new tile. The repair
+log's worst endpoint moved among the edge ports' receive buffers, the memory units'
+``loads_done`` and the configuration bus's read data; the paths themselves were not read.
