@@ -2026,6 +2026,16 @@ module anvil_tb;
     join
     check_first_access();
 
+    // half store through a core reset
+    run_script("reset_core_store_setup");
+    write(CONTROL, 1);
+    run_script("reset_core_store_hold");
+    while (axi_outstanding != 0 || m_axi_awvalid || m_axi_wvalid || m_axi_arvalid) begin
+      @(posedge clk);
+    end
+    core_reset_pulse(0.0);
+    run_script("reset_core_store_check");
+
     // the program again from the start, with no trace of the cut transactions
     run_script("reset_core_setup");
     write(CONTROL, 1);

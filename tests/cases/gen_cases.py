@@ -1998,6 +1998,36 @@ def gen_reset_reg(rng):
     return setup, check
 
 
+# Unit 1 receives the store address of sequence 0 in iteration 0 and never its data, and
+# holds half a store with no transfer outstanding. The testbench stops the run there and
+# resets the core, after which the unit must read idle. The setup follows a core reset and
+# writes only the slot words that differ from their reset values.
+RESET_STORE_WORD = 64
+RESET_STORE_ADDRESS = 0x840
+
+
+def gen_reset_core_store():
+    setup = Script("reset_core_store_setup")
+    hold = Script("reset_core_store_hold")
+    check = Script("reset_core_store_check")
+    slots = {key(0, 1, 0, 0): op_slot(OP_OR, 0, to_ext(1, EP_MEM1, memory_info(KIND_STORE_ADDR, 0)))}
+    setup.program(slots, known={})
+    setup.bank_write(1, RESET_STORE_WORD, RESET_STORE_ADDRESS)
+    setup.feeder(1, RESET_STORE_WORD, 1, to_pe(0, 1, 0, 0))
+    setup.memunit(1, 1, [])
+
+    # stopped with the address in the unit
+    hold.poll(feeder_reg(1, 4), 1, 0xFFFF)
+    hold.write(CONTROL, 0)
+    hold.expect(tile_reg(1, TILE_STATUS), 0, 0b1)
+    hold.expect(STATUS, 0b0110)
+
+    # STATUS[2] stays set because no feeder is enabled after the reset
+    check.expect(STATUS, 0b0100)
+    check.expect(ERRORS, 0)
+    return setup, hold, check
+
+
 # A lone high half in every iteration. Collector 1 expects both halves, so it
 # holds each one, nothing retires, and every held half is written with a zero
 # low half when the run stops.
@@ -2929,6 +2959,7 @@ def main():
     scripts += gen_credits(rng)
     scripts += gen_memory(rng, "memory", MEMORY_WORDS)
     scripts += gen_memory(rng, "reset_core", 16)
+    scripts += gen_reset_core_store()
     scripts += gen_window(rng)
     scripts += gen_collector(rng)
     scripts.append(gen_regport(rng))
