@@ -1185,9 +1185,13 @@ module anvil_tb;
   endfunction
 
   // retire tokens leave two columns away, so row 1 links carry them too
+  function automatic logic [31:0] retire_dest(input int pe);
+    return DEST_EXT_ON | 32'((((pe / 2) % 4 + 2) % 4) << 6) | 32'(ENDPOINT_WINDOW << 4);
+  endfunction
+
   task automatic program_retire(input int pe, input int slot);
     write(slot_reg(pe, slot, 0), OPCODE_OR | USE_IMM);
-    write(slot_reg(pe, slot, 2), DEST_EXT_ON | 32'((((pe / 2) % 4 + 2) % 4) << 6) | 32'(ENDPOINT_WINDOW << 4));
+    write(slot_reg(pe, slot, 2), retire_dest(pe));
   endtask
 
   task automatic expect_held(input string what, input int retired_expected, input bit busy_expected);
@@ -1218,9 +1222,12 @@ module anvil_tb;
   // because a store place takes one tag at a time. At W = 3 the iterations are admitted in
   // threes, and n is never the first of its three, so its half arrives while the iteration
   // before it is in flight and waits in the matching table. The two tags of each place differ
-  // in every bit.
+  // in every bit. The tags change from tile to tile, the two PEs of a tile taking the same
+  // four. Over the eight tiles, each PE position then holds tags 2 to 13 in its store and eight
+  // tags in its table.
   localparam int LONE_PROBES = 4;
-  localparam int LONE_TAGS [LONE_PROBES] = '{13, 10, 2, 5};
+  localparam int LONE_TAGS [8][LONE_PROBES] = '{'{13, 10, 2, 5}, '{13, 12, 2, 3}, '{14, 13, 1, 2}, '{14, 9, 1, 6},
+                                               '{11, 8, 4, 7}, '{11, 10, 4, 5}, '{10, 9, 5, 6}, '{10, 8, 5, 7}};
   localparam int LONE_SLOTS [LONE_PROBES] = '{2, 0, 4, 0};
   localparam bit LONE_IN_TABLE [LONE_PROBES] = '{1'b1, 1'b0, 1'b1, 1'b0};
   localparam bit LONE_FRESH [LONE_PROBES] = '{1'b1, 1'b0, 1'b0, 1'b1};
@@ -1237,7 +1244,7 @@ module anvil_tb;
     far = (column + 2) % 4;
     for (int probe = 0; probe < LONE_PROBES; probe++) begin
       slot = LONE_SLOTS[probe];
-      last = LONE_TAGS[probe];
+      last = LONE_TAGS[pe / 2][probe];
       if (LONE_FRESH[probe]) begin
         restart_core();
         program_retire(pe, 1);
@@ -1371,11 +1378,62 @@ module anvil_tb;
                           LEFTOVER_TAG), LEFTOVER_TAG + 2, 1'b0);
   endtask
 
+  // TAGINC HELD IN THE OPERAND STORE
+  // The partner PE fires two slots of iteration 0, and each sends its result to two slots of
+  // the PE, the last one to a TAGINC. Two other feeders send iterations 0 and 1 straight to
+  // four more slots, so tokens reach the PE through the switch and the bypass in the same
+  // cycles, and some of them wait a cycle for their pick. The TAGINC then waits in the operand
+  // store. It starts iteration 1, which W = 2 admits, so it must go while iteration 0 is still
+  // the oldest. No retire token is sent, and the array must drain with RETIRED at 0. The
+  // TAGINC takes the slot of the tile's number, so each PE position tries every slot.
+  localparam logic [31:0] BURST_WINDOW = 2;
+
+  task automatic burst_probe(input int pe);
+    int column;
+    int taginc;
+    int others [7];
+    int count;
+
+    column = (pe / 2) % 4;
+    taginc = pe / 2;
+    count = 0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (slot != taginc) begin
+        others[count] = slot;
+        count++;
+      end
+    end
+
+    restart_core();
+    for (int slot = 0; slot < 7; slot++) begin
+      write(slot_reg(pe, others[slot], 0), OPCODE_OR | USE_IMM);
+    end
+    write(slot_reg(pe, taginc, 0), OPCODE_TAGINC);
+    for (int slot = 0; slot < 2; slot++) begin
+      write(slot_reg(pe ^ 1, slot, 0), OPCODE_OR | USE_IMM);
+      write(slot_reg(pe ^ 1, slot, 2), DEST_ON | DEST1_ON | 32'(operand_dst(pe, others[2 * slot], 0)) |
+                                       32'(operand_dst(pe, slot == 0 ? others[1] : taginc, 0)) << 16);
+    end
+    write(feeder_reg(column, 1), 1);
+    write(feeder_reg(column, 2), FEEDER_ON | 32'(operand_dst(pe ^ 1, 0, 0)));
+    write(feeder_reg(column, 3), FEEDER_ON | 32'(operand_dst(pe ^ 1, 1, 0)));
+    for (int feeder = 1; feeder < 3; feeder++) begin
+      write(feeder_reg((column + feeder) % 4, 1), 2);
+      write(feeder_reg((column + feeder) % 4, 2), FEEDER_ON | 32'(operand_dst(pe, others[2 * feeder + 1], 0)));
+      write(feeder_reg((column + feeder) % 4, 3), FEEDER_ON | 32'(operand_dst(pe, others[2 * feeder + 2], 0)));
+    end
+    write(WINDOW, BURST_WINDOW);
+    write(CONTROL, 1);
+    expect_held($sformatf("PE %0d takes a TAGINC of iteration 0 into slot %0d in a burst from the switch and its partner",
+                          pe, taginc), 0, 1'b0);
+  endtask
+
   task automatic test_held();
     for (int pe = 0; pe < 16; pe++) begin
       lone_probes(pe);
       pending_probe(pe);
       leftover_probe(pe);
+      burst_probe(pe);
     end
     restart_core();
   endtask
