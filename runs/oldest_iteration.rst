@@ -357,3 +357,22 @@ the edge ports' receive buffers (``g_column[3].u_port/u_receive/entry_tok``) and
 stopped there, since the top is to be placed again on the views of the new tile. The repair
 log's worst endpoint moved among the edge ports' receive buffers, the memory units'
 ``loads_done`` and the configuration bus's read data; the paths themselves were not read.
+
+Build clean-10
+--------------
+
+Build clean-10 is the tile's flow on 4d5643a in the same build folder (``make tile-views-cts
+tile-abstract``, 8 threads). The size step reported 8,890.9 um2 of cells with scan flops,
+9,090.6 um2 at global placement and 57.9% on the 127.44 um side. The placement repair started
+at -261.4 ps on ``u_pe0/u_output_queue/byp_out_tok`` (1,636 endpoints) and ended at +0.118 ps
+with none failing. The tree's repair started at -90.3 ps on the gating check of the switch's
+L-port clock gate (``u_switch/g_output[4].u_gate/u_icg/ENA``, 1,802 endpoints) and ended after
+2,500 passes at -38.2 ps on 772 endpoints (total -319.7 ps), worst again at
+``u_pe1/u_output_queue/out_byp_q``, with hold at +15.0 ps. clean-9's tile had ended its tree at
+-31.8 ps on 708 endpoints. Global routing had no overflow (550,552 um of wire). The detailed
+route was running when this was written.
+
+.. image:: anvil_tile_place_clean10.png
+
+The tile's placement in clean-10 (3_place.odb, colours as above): PE 0's execute stage (orange)
+now lies between PE 0's table and the switch, and PE 1's (light blue) along the east edge.

@@ -469,3 +469,33 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - 0 (router), sign-off DRC, routing and LVS pass
      - 6,804.3 (strip cells)
      - clean_build.rst, top_eco.rst
+   * - tile, clean-9
+     - 89f4f41 (flow inputs as at e5e83d6, 127.44 um)
+     - routed (no violations), ECO repaired on extracted wires; the ECO's route stopped
+     - -85.7 (routed, extracted); -11.1 after the ECO's repair (changed nets estimated)
+     - -16.8 after the ECO's repair
+     - -4.77 before the ECO, +10.7 after its repair
+     - 0 (global route)
+     - 0 (router)
+     - 8,843.8 (cells with scan flops, size-e2)
+     - oldest_iteration.rst
+   * - top, clean-9 (second run)
+     - c618577, on clean-9's tile views after the tree
+     - tree built, repair stopped after 1,540 passes
+     - -35.1 (tree repair)
+     - -513.5 (tree repair)
+     - not read
+     - not run
+     - not run
+     - not read
+     - oldest_iteration.rst
+   * - tile, clean-10
+     - 4d5643a (127.44 um)
+     - tree built, global route, detailed route started
+     - +0.1 (placement repair); -38.2 (tree repair, 772 endpoints)
+     - -319.7 (tree repair)
+     - +15.0 (tree repair)
+     - 0 (global route)
+     - not run
+     - 8,890.9 (cells with scan flops, size step)
+     - oldest_iteration.rst

@@ -35,7 +35,7 @@ clean-8), which times the tiles by their views and the SRAM models by typical vi
 paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
 final netlists and SPEF files (`make -k checks` on tile-r10 and top-r11). These layout figures
 belong to the previous RTL. Bench, coverage and size rows name the run of this revision where it
-differs (bench-e2, size-e2). The runs are recorded in `runs/`.
+differs (bench-e4, size-e2). The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,13 +46,13 @@ differs (bench-e2, size-e2). The runs are recorded in `runs/`.
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
 | Stage slack spread | within 160 ps | 99.8 ps in `u_pe1/u_execute` | tile-r10, `scripts/checks/stage_slack.tcl` |
 | Pipeline register sinks | at most 16 after routing | worst 16 over 2,026 registers | tile-r10, `scripts/checks/register_sinks.tcl` |
-| Match, pick and clear | one cycle | one cycle (assertion) | bench |
+| Match, pick and clear | one cycle | one cycle (assertion), also for a token of the oldest iteration that completes its slot in the operand store: six own-PE steps take 54 cycles (h = 9) whichever iteration runs them | bench; `test=own` group steps (bench-e4) |
 | Credit return | within 3 cycles | 3 cycles: assertion `credit_return` on every switch link input, every edge-port input and every PE input buffer (a token that reaches an empty buffer and meets no contention has its credit on the wire two cycles after it was sent; ordinary and oldest-iteration credits), and `full_rate` at every sender (an arriving credit serves the same cycle's grant); 1.002 tokens per cycle on the stream into tile 5 | every bench run of bench-e2; `test=credits` for the stream |
 | Clock skew across the hierarchy | at most 100 ps | 117.6 ps flat at SS (miss: the strip's flops span 527.2 to 644.8 ps, the tiles' 553.2 to 619.6 ps); neighbours 48.3 ps at SS against 60; each tile within 47 to 51 ps | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 584.2 ps flat at SS (strip 585.2 ps, tiles 576.9 to 592.8 ps) | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Idle over full-load power | at most 15% | 11.9% | top-r11 on tile-r10, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
-| Sustained workload | at least 10 fires per cycle | 11.919 (12.235 before the oldest-iteration change) | bench-e2 |
+| Sustained workload | at least 10 fires per cycle | 11.921 (12.235 before the oldest-iteration change) | bench-e4 |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (with the listed exclusions); tile 100% and 100% on the previous RTL | ci-e2; tile-r10 |
 | Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 86.7% (26 of 30) and 75% (15 of 20); top 83.3% (25 of 30, miss) and 75% (15 of 20). Three of the top's survivors are proved to change no compared output (`make check-mutant-proof`), two are unproved | mut-tile, mut-main (`runs/oldest_iteration.rst`) |
 | Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,843.8 um2 of cells with scan flops, 127.44 um side for 58%; previous RTL: 48,096 cells synthesized, 103.68 um side | size-e2; tile-r10 |
@@ -199,19 +199,30 @@ each change with its failing case as the reason.
 - The held-token probes of run `test=window` check the drain in every PE's table and operand
   store and through the pending TAGINC registers, and Murphi model `array_oldest.m` checks the
   mechanism as built at small sizes.
+- A token of the oldest iteration that completes its slot in the operand store is picked in the
+  cycle it arrives, on the bypass and the switch port, as a token allocated in the table is.
+  Group `steps` of run `test=own` times six own-PE steps at 54 cycles whichever iteration runs
+  them (60 before). The store decides this before the PE knows where the token goes and reads
+  the held operand through its own pick AND-OR, so the tile's synthesis grew by 55 um2 only
+  (8,828.3 um2, `runs/oldest_iteration.rst`).
+- The top's SDC sets a 320 ps slew limit, because the tile's views give its inputs none. The
+  top's placement had driven 150 tile inputs over it (up to 2,128 ps), none after.
 
 **Open.**
 
 - This RTL has not been laid out to GDS. The oldest iteration's storage takes the tile from
-  103.68 to 127.44 um at 58% (size-e2), so the die grows to about 549.9 x 328.3 um, and both
-  outline goals of the specification (the tile's 10,750 um2 and the top's 128,100 um2) will
-  miss. In clean-9 the tile's tree left -20.2 ps (input credits through the switch's grants
-  into the output queues, whose gated clock comes 53 ps before the mean), and the routed and
-  extracted tile read -85.7 ps before its ECO, whose repair had not finished when this was written, and the top's tree repair stood at -34 ps on tile 7's
-  `iter_oldest` pins. The widened link budgets (credits out by 150 ps, link inputs closed for
-  hold 45 ps early) are not yet met on a routed layout. Sign-off at both levels, the flat
-  checks, the scan and drop figures of the integration notes and the hand-off views must all be
-  made again on the next build.
+  103.68 to 127.44 um at 58% (57.9% at clean-10's size step on 4d5643a), so the die grows to
+  about 549.9 x 328.3 um, and both outline goals of the specification (the tile's 10,750 um2
+  and the top's 128,100 um2) miss. No change of the mechanism that would fit the outline has
+  been tried. In clean-10 the tile's placement met timing (+0.1 ps after repair), its tree
+  repair ended at -38.2 ps on 772 endpoints (worst `u_pe1/u_output_queue/out_byp_q`, whose
+  gated clock comes early) with hold at +15.0 ps, and global routing had no overflow. Its
+  detailed route and ECO had not finished when this was written. The top has not been placed
+  on this tile's views. On clean-9's tile views, with the slew limit, the top's tree repair
+  stood at -35.1 ps after 1,540 passes. The widened link budgets (credits out by 150 ps, link
+  inputs closed for hold 45 ps early) are not yet met on a routed layout. Sign-off at both
+  levels, the flat checks, the scan and drop figures of the integration notes and the hand-off
+  views must all be made again on the next build.
 - D2 of the review of the fix (a TAGINC of a retired iteration in the operand store) is fixed
   in the RTL, but no bench run shows the failure: the reviewer's program completes before and
   after the fix. Only Murphi program `THREE_TAGINC` of `array_oldest.m` reproduces it, with the
