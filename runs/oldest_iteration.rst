@@ -376,3 +376,41 @@ route was running when this was written.
 
 The tile's placement in clean-10 (3_place.odb, colours as above): PE 0's execute stage (orange)
 now lies between PE 0's table and the switch, and PE 1's (light blue) along the east edge.
+
+Mutants of this RTL
+-------------------
+
+Runs mut-tile-s29b and mut-main-s29b are ``signoff run signoff/<level>.toml --only
+design,bench,coverage,mutants -j 4`` on 94d2fc9. The RTL changes of the same-cycle pick moved
+the tile's draw, and on 4d5643a with the earlier testbench the tile read 25 of 30 (mut-tile-s29).
+Two of its survivors were answered in run ``test=window``: the lone-half probes took the same
+four tags in every PE, so no probe held tag 3, and no probe left a TAGINC waiting in the operand
+store while its iteration was the oldest. The probes' tags now change from tile to tile, and a
+burst probe leaves such a TAGINC in the slot of the tile's number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before (mut-tile-s29, mut-main-s29)
+     - After (mut-tile-s29b, mut-main-s29b)
+     - Control
+   * - Tile
+     - 25 of 30
+     - 27 of 30
+     - 16 of 20
+   * - Top
+     - 25 of 30
+     - 25 of 30
+     - 15 of 20
+
+The top's survivors are the same five as in mut-main. The read-gate survivor is now proved: the
+tile-control miter compares what the configuration bus reads (``cfg_rvld`` AND ``cfg_rdata``)
+instead of the raw data, and passes from an arbitrary start. The memory unit's survivor is its
+table clock gate held open. A miter of two units whose reorder-buffer reads are tied to one open
+value, with every store port compared, ran ABC's PDR to frame 30 in 30 minutes without an
+answer, and was not added. A testbench probe written for it (a core reset while the unit holds
+half a store) catches a different weakness instead, the gate without its reset term, which
+left STATUS at 0x6 against 0x4 on a patched copy; it stays in run ``test=reset_core``. Trying
+the command's own proofs with ``patience = 10`` changed nothing: it does not try survivors on a
+design of this size.

@@ -54,7 +54,7 @@ differs (bench-e4, size-e2). The runs are recorded in `runs/`.
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
 | Sustained workload | at least 10 fires per cycle | 11.921 (12.235 before the oldest-iteration change) | bench-e4 |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (with the listed exclusions); tile 100% and 100% on the previous RTL | ci-e2; tile-r10 |
-| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 86.7% (26 of 30) and 75% (15 of 20); top 83.3% (25 of 30, miss) and 75% (15 of 20). Three of the top's survivors are proved to change no compared output (`make check-mutant-proof`), two are unproved | mut-tile, mut-main (`runs/oldest_iteration.rst`) |
+| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 90% (27 of 30) and 80% (16 of 20); top 83.3% (25 of 30, miss) and 75% (15 of 20). Four of the top's five survivors are proved to change nothing that the top reads (`make check-mutant-proof`); a memory unit's table clock-gate enable held open is unproved | mut-tile-s29b, mut-main-s29b (`runs/oldest_iteration.rst`) |
 | Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,843.8 um2 of cells with scan flops, 127.44 um side for 58%; previous RTL: 48,096 cells synthesized, 103.68 um side | size-e2; tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
 | Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile and not yet laid out (miss); previous RTL: 454.896 x 280.8 um, 127,735 um2 | size-e2; top-r11 record run |
@@ -205,6 +205,11 @@ each change with its failing case as the reason.
   them (60 before). The store decides this before the PE knows where the token goes and reads
   the held operand through its own pick AND-OR, so the tile's synthesis grew by 55 um2 only
   (8,828.3 um2, `runs/oldest_iteration.rst`).
+- The tile's mutants read 27 of 30 and 16 of 20 (mut-tile-s29b). The held-token probes of run
+  `test=window` vary their tags from tile to tile and hold a TAGINC in the operand store, and
+  run `test=reset_core` checks that a core reset clears a memory unit that holds half a store.
+  `make check-mutant-proof` proves a sixth survivor, the tile's read gate without its reset term,
+  against what the top reads.
 - The top's SDC sets a 320 ps slew limit, because the tile's views give its inputs none. The
   top's placement had driven 150 tile inputs over it (up to 2,128 ps), none after.
 
@@ -246,11 +251,11 @@ each change with its failing case as the reason.
 - The summed drop check reads the tile's VDD share at 0.55% against 0.5% under the workload's
   power (sign-off's own tile IR, on its activity, reads 0.416%). The tile's grid is to change,
   which needs a rebuild of both levels.
-- The top's mutants read 25 of 30 (83.3%) against 26 (mut-main). The five survivors change
-  nothing at a port as far as the RTL reads, and `make check-mutant-proof` proves it for three of
-  them. A memory unit's table clock-gate enable held open (the proof did not finish in 30
-  minutes) and a tile's read-gate enable held open (the raw `cfg_rdata` keeps its power-up value
-  while `cfg_rvld` is low) stay unproved.
+- The top's mutants read 25 of 30 (83.3%) against 26 (mut-main-s29b). `make
+  check-mutant-proof` proves for four of the five survivors that nothing the top reads changes.
+  The fifth is memory unit 1's table clock-gate enable held open. By our reading of the RTL
+  every register behind that gate keeps its value while the gate is closed, but that is not
+  proved: a miter of two units that share one reorder-buffer read did not finish in 30 minutes.
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/mutant_proof.sh`
 (SymbiYosys), `scripts/checks/scan_shift.sh` (both levels in Verilator),
