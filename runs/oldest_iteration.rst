@@ -377,6 +377,13 @@ route was running when this was written.
 The tile's placement in clean-10 (3_place.odb, colours as above): PE 0's execute stage (orange)
 now lies between PE 0's table and the switch, and PE 1's (light blue) along the east edge.
 
+The top was then synthesized and placed on the views of clean-10's tile after its tree
+(``make top-place``, 4 threads, with the slew limit). Its placement repair started at -228.9 ps
+on ``u_mem_1/in_data`` (1,174 endpoints) and ended with the same three scan-input endpoints open
+as before (worst ``u_tile_7/scan_in[0]`` at -120.8 ps, which the flow times for shift and the
+functional mode holds false), and its hold repair at +0.002 ps. The top's tree was not built in
+this session.
+
 Mutants of this RTL
 -------------------
 

@@ -222,9 +222,10 @@ each change with its failing case as the reason.
   been tried. In clean-10 the tile's placement met timing (+0.1 ps after repair), its tree
   repair ended at -38.2 ps on 772 endpoints (worst `u_pe1/u_output_queue/out_byp_q`, whose
   gated clock comes early) with hold at +15.0 ps, and global routing had no overflow. Its
-  detailed route and ECO had not finished when this was written. The top has not been placed
-  on this tile's views. On clean-9's tile views, with the slew limit, the top's tree repair
-  stood at -35.1 ps after 1,540 passes. The widened link budgets (credits out by 150 ps, link
+  detailed route and ECO had not finished when this was written. On this tile's views the
+  top's placement left only the three scan-input endpoints that the functional mode holds
+  false; its tree was not built. On clean-9's tile views, with the slew limit, the top's tree
+  repair stood at -35.1 ps after 1,540 passes. The widened link budgets (credits out by 150 ps, link
   inputs closed for hold 45 ps early) are not yet met on a routed layout. Sign-off at both
   levels, the flat checks, the scan and drop figures of the integration notes and the hand-off
   views must all be made again on the next build.
