@@ -499,3 +499,13 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not run
      - 8,890.9 (cells with scan flops, size step)
      - oldest_iteration.rst
+   * - top, clean-10
+     - 9206258 (SDC as at c618577), on clean-10's tile views after the tree
+     - placed
+     - -120.8 (placement repair; three scan-input endpoints, held false in the functional mode)
+     - -203.7 (placement repair, the same three)
+     - +0.002 (placement repair)
+     - not run
+     - not run
+     - not read
+     - oldest_iteration.rst
