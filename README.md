@@ -270,6 +270,6 @@ clean-8), scan shift on all eight top chains (7,862 and 7,863 flops), register s
 run, both mutant proofs, flat timing at SS in both modes and neighbour skew pass; the skew
 across the hierarchy (117.6 ps), flat hold at FF (-2.9 ps) and the summed drop (the tile's VDD
 share 0.55%) fail as listed above. The hand-off views of clean-8 were made (run handoff-2). The
-three mutant proofs added for this RTL (`make check-mutant-proof` now runs five) were each seen
-to fail on a hand-made patch that does change an output, run by hand and not kept in
-`tests/cases/faults/`.
+four mutant proofs added for this RTL (`make check-mutant-proof` now runs six) were each seen
+to fail on a patch that does change an output: three hand-made patches run by hand and not kept,
+and `tests/cases/faults/read_data_set.patch` for the tile-control miter.
