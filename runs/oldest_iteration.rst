@@ -421,3 +421,9 @@ half a store) catches a different weakness instead, the gate without its reset t
 left STATUS at 0x6 against 0x4 on a patched copy; it stays in run ``test=reset_core``. Trying
 the command's own proofs with ``patience = 10`` changed nothing: it does not try survivors on a
 design of this size.
+
+ci-e5 is ``.ci/run`` on 9206258 in a fresh clone with an empty ``HOME``, beside the tile's
+detailed route and the top's placement. It passed in 35 min 7 s: bench and coverage at both
+levels, the tile's mutants (27 of 30, 16 of 20), the top's mutants open under their row, all six
+mutant proofs, the floorplan check (59.0% at global placement, 127.44 um, four chains of 2,314
+and 2,315 flops), the early runs and the views.
