@@ -49,6 +49,7 @@ differs (bench-e4, size-e2). The runs are recorded in `runs/`.
 | Match, pick and clear | one cycle | one cycle (assertion), also for a token of the oldest iteration that completes its slot in the operand store: six own-PE steps take 54 cycles (h = 9) whichever iteration runs them | bench; `test=own` group steps (bench-e4) |
 | Credit return | within 3 cycles | 3 cycles: assertion `credit_return` on every switch link input, every edge-port input and every PE input buffer (a token that reaches an empty buffer and meets no contention has its credit on the wire two cycles after it was sent; ordinary and oldest-iteration credits), and `full_rate` at every sender (an arriving credit serves the same cycle's grant); 1.002 tokens per cycle on the stream into tile 5 | every bench run of bench-e2; `test=credits` for the stream |
 | Clock skew across the hierarchy | at most 100 ps | 117.6 ps flat at SS (miss: the strip's flops span 527.2 to 644.8 ps, the tiles' 553.2 to 619.6 ps); neighbours 48.3 ps at SS against 60; each tile within 47 to 51 ps | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
+| Link budgets | cover 60 ps of neighbour skew (70 ps for setup after 10 ps of wire, 65 ps for hold) | delivered layout: signed off against the earlier budgets, which cover 50 ps of skew for hold (outputs held 20 ps, inputs closed 30 ps early) and leave 20 ps for wire and skew together on credits (out by 200 ps, receiver closed for 220 ps) (miss); its neighbour skew is 48.3 ps at SS; this RTL's SDC holds the widened budgets, not yet met on a routed layout | tile-r10; top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 584.2 ps flat at SS (strip 585.2 ps, tiles 576.9 to 592.8 ps) | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Idle over full-load power | at most 15% | 11.9% | top-r11 on tile-r10, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
@@ -190,8 +191,10 @@ each change with its failing case as the reason.
   those of the earlier run (`test=memory`).
 - Credit return is checked by an assertion on every link input, edge-port input and PE input
   buffer, seen to fail on a delayed credit at a switch input and at a PE input buffer.
-- The tile's link budgets cover the 60 ps neighbour-skew limit (70 ps for setup after 10 ps of
-  wire, 65 ps for hold), derived in the specification under Port and link budgets.
+- The tile's SDC holds the widened link budgets (credits out by 150 ps, link inputs closed for
+  hold 45 ps early), which cover the 60 ps neighbour-skew limit with 70 ps for setup after 10 ps
+  of wire and 65 ps for hold, as derived in the specification under Port and link budgets. No
+  routed layout meets them yet (Link budgets in the targets above).
 - Every unit of a PE classifies tokens against the tile's registered copy of the oldest tag,
   and each edge port against a copy of its own that equals the run control's in every cycle
   (assertion `oldest_copy_equal`). Both broadcasts had set the worst paths of the first layout
