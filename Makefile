@@ -308,6 +308,8 @@ MUTANT_PROOFS += acked_cleared_idle
 MUTANT_PROOFS += shift_past_old_entry arbiter_masked_bit_set
 # the tile's read gate without its reset term
 MUTANT_PROOFS += read_gate_reset
+# memory unit's entry-table gate held open
+MUTANT_PROOFS += table_enable_held
 
 check-mutant-proof: | $(CHECKS)
 	{ status=0; \

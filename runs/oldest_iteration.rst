@@ -427,3 +427,40 @@ detailed route and the top's placement. It passed in 35 min 7 s: bench and cover
 levels, the tile's mutants (27 of 30, 16 of 20), the top's mutants open under their row, all six
 mutant proofs, the floorplan check (59.0% at global placement, 127.44 um, four chains of 2,314
 and 2,315 flops), the early runs and the views.
+
+Proof of the memory unit's table gate
+-------------------------------------
+
+The last unproved survivor of mut-main-s29b holds the enable of memory unit 1's table clock
+gate open, so the entry flags and the read FIFO see every clock edge. The earlier miter kept
+both units and their reorder-buffer store and did not finish in 30 minutes. The new miter
+(``tests/formal/mem_unit_miter.sv``) holds one unit and its mutant on the same free inputs,
+replaces the store by one free read word shared by both copies, and compares the store's ports
+as well as every register and output. Equal ports keep two stores that start equal equal, so
+the cut only widens what the proof covers.
+
+The proof needs no reachable-state fact. With the enable low, the reset is high and no request,
+run start, issue or outstanding read is present, so every register behind the gate has its input
+equal to its output. k-induction at depth 3 closes the proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Result
+     - Time
+   * - ``table_enable_held`` (enable held high)
+     - pass, successful proof by k-induction
+     - 32 s
+   * - enable held low (by hand, not kept)
+     - fail at step 1: in reset the original clears ``has_addr`` and ``busy`` falls, the
+       mutant keeps its table
+     - 1.4 s
+   * - ``in_vld`` dropped from the enable (by hand, not kept)
+     - fail at step 1
+     - 3.3 s
+
+The miter starts both copies from one arbitrary state rather than from reset, so a mutant that is
+harmless only from reset would fail it, but it cannot pass one that changes an output. The unit's
+own assertions hold only from reset and are removed in the proof script. ``make
+check-mutant-proof`` now runs seven proofs, which covers all five survivors of the top.

@@ -55,7 +55,7 @@ differs (bench-e4, size-e2). The runs are recorded in `runs/`.
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
 | Sustained workload | at least 10 fires per cycle | 11.921 (12.235 before the oldest-iteration change) | bench-e4 |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (with the listed exclusions); tile 100% and 100% on the previous RTL | ci-e2; tile-r10 |
-| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 90% (27 of 30) and 80% (16 of 20); top 83.3% (25 of 30, miss) and 75% (15 of 20). Four of the top's five survivors are proved to change nothing that the top reads (`make check-mutant-proof`); a memory unit's table clock-gate enable held open is unproved | mut-tile-s29b, mut-main-s29b (`runs/oldest_iteration.rst`) |
+| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 90% (27 of 30) and 80% (16 of 20); top 83.3% (25 of 30, miss) and 75% (15 of 20). All five of the top's survivors are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | mut-tile-s29b, mut-main-s29b (`runs/oldest_iteration.rst`) |
 | Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,843.8 um2 of cells with scan flops, 127.44 um side for 58%; previous RTL: 48,096 cells synthesized, 103.68 um side | size-e2; tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
 | Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile and not yet laid out (miss); previous RTL: 454.896 x 280.8 um, 127,735 um2 | size-e2; top-r11 record run |
@@ -255,11 +255,13 @@ each change with its failing case as the reason.
 - The summed drop check reads the tile's VDD share at 0.55% against 0.5% under the workload's
   power (sign-off's own tile IR, on its activity, reads 0.416%). The tile's grid is to change,
   which needs a rebuild of both levels.
-- The top's mutants read 25 of 30 (83.3%) against 26 (mut-main-s29b). `make
-  check-mutant-proof` proves for four of the five survivors that nothing the top reads changes.
-  The fifth is memory unit 1's table clock-gate enable held open. By our reading of the RTL
-  every register behind that gate keeps its value while the gate is closed, but that is not
-  proved: a miter of two units that share one reorder-buffer read did not finish in 30 minutes.
+- The top's mutants read 25 of 30 (83.3%) against 26 (mut-main-s29b). The command replaces a
+  mutant that its own proof shows to change no output, but that proof leaves all five survivors
+  undecided at the top's size, so the row in `signoff/pending` starts with `tool:`. `make
+  check-mutant-proof` stands in and proves for each of the five that nothing the top reads
+  changes. The last of them, memory unit 1's table clock-gate enable held open, is proved by
+  k-induction at depth 3 on one unit with the reorder-buffer store cut to a free read word
+  (32 s), and the same miter fails at step 1 with the enable held low.
 
 The project's own checks are `scripts/run_models.sh` (Murphi), `scripts/checks/mutant_proof.sh`
 (SymbiYosys), `scripts/checks/scan_shift.sh` (both levels in Verilator),
@@ -273,6 +275,6 @@ clean-8), scan shift on all eight top chains (7,862 and 7,863 flops), register s
 run, both mutant proofs, flat timing at SS in both modes and neighbour skew pass; the skew
 across the hierarchy (117.6 ps), flat hold at FF (-2.9 ps) and the summed drop (the tile's VDD
 share 0.55%) fail as listed above. The hand-off views of clean-8 were made (run handoff-2). The
-four mutant proofs added for this RTL (`make check-mutant-proof` now runs six) were each seen
-to fail on a patch that does change an output: three hand-made patches run by hand and not kept,
+five mutant proofs added for this RTL (`make check-mutant-proof` now runs seven) were each seen
+to fail on a patch that does change an output: four hand-made patches run by hand and not kept,
 and `tests/cases/faults/read_data_set.patch` for the tile-control miter.
