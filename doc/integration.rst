@@ -270,7 +270,8 @@ because the macro keeps no order between them.
 Scan
 ----
 
-There are eight chains, on ``scan_in[k]`` and ``scan_out[k]``. Chain ``k`` runs through the four
+The delivered macro, top-r11 on tile-r10 (commit 364ff34), has eight chains, on ``scan_in[k]``
+and ``scan_out[k]``. Chain ``k`` runs through the four
 chains of tile ``k`` and then through a share of the strip's flops. Chain 0 ends with the 96
 ``reg_clk`` flops behind the lockup latch ``scan_lockup`` (a ``DLLx1`` on ``clk``, open while
 ``clk`` is low), so ``scan_out[0]`` changes after the ``reg_clk`` edge and the other scan outputs
@@ -280,9 +281,9 @@ a pattern must be shifted in with each chain's own polarity.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (top-r6)
+   * - Chains
      - Length (flops)
-     - Inverting (top-r6)
+     - Inverting
    * - 0, 1, 2, 4, 5, 6
      - 7,862
      - no
@@ -290,14 +291,13 @@ a pattern must be shifted in with each chain's own polarity.
      - 7,863
      - yes
 
-The lengths are from the scan check (``scripts/checks/scan_shift.sh`` in ``make -k checks``) on
-top-r11 on tile-r10 in run clean-8, which shifted a pattern through every chain and saw it out
-after exactly its length. The check saw the same lengths on top-r10 on tile-r9. These runs
-record the two lengths only, so which chains have which length, and the polarity column, are
-from the same check on top-r6 on tile-r6, when the chains held 7,578 and 7,579 flops. The
-check's log (``build/checks/scan_top.log``) lists each chain's length and polarity on the netlist
-it was run on. The check fails on any flop left off the chains, so every flop
-of the macro is on one.
+The scan check (``scripts/checks/scan_shift.sh``) shifted a pattern through every chain and saw
+it out after exactly the chain's length, with the polarity above, on the netlists of commit
+364ff34 rebuilt through the top's placement (run scan-r11). The chains are stitched at placement,
+and the later stages of top-r11 only add, resize or remove buffers and swap threshold voltages, so they are the
+chains of the delivered macro. On top-r11's final netlist (run clean-8) the check saw the same two
+lengths. The check fails on any flop left off the chains, and all 62,898 flops of the macro are
+on one.
 
 In functional mode ``scan_en`` and ``test_mode`` must be held low. To shift:
 

@@ -103,3 +103,24 @@ setup (+12.6 ps) and hold (+20.4 ps).
 What was not checked: the views were not read back by a chip-level flow, the top's written SDC
 files were not read back, and sign-off read none of them. The top's Liberty views were not
 compared with its own timing.
+
+Scan chains of the delivered macro (run scan-r11)
+-------------------------------------------------
+
+The integration notes gave each chain's length and polarity from top-r6, because the runs since
+had recorded only the two lengths. Run scan-r11 rebuilt commit 364ff34 from an empty build
+folder through the top's placement (``make top-place``, the stage hashes and thread counts of
+that commit) and ran the scan check on the placed netlists of both levels::
+
+    trace: chain 0 has 7862 flops, does not invert, clocked from clk then reg_clk through lockup scan_lockup, gated by scan_en
+    trace: chain 3 has 7863 flops, inverts, clocked from clk, gated by scan_en
+    trace: chain 7 has 7863 flops, inverts, clocked from clk, gated by scan_en
+    trace: 62898 of 62898 flops on chains
+    PASS scan_shift anvil chain 3: length 7863, inverting, 65 bits out after exactly 7863 cycles
+
+Chains 0, 1, 2, 4, 5 and 6 hold 7,862 flops and do not invert, and chains 3 and 7 hold 7,863
+and invert. The tile's four chains hold 1,759 (0 and 2, inverting) and 1,760 flops (1 and 3).
+The chains are stitched at placement, and the later stages of tile-r10 and top-r11 only add,
+resize or remove buffers and swap threshold voltages. The check was not run on the rebuilt final
+netlist, since the rebuild stopped at placement. The two lengths equal those that the check saw
+on top-r11's final netlist in clean-8.

@@ -509,3 +509,13 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not run
      - not read
      - oldest_iteration.rst
+   * - scan-r11
+     - 364ff34, rebuilt through the top's placement
+     - placed; scan check on the placed netlists of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - handoff.rst
