@@ -48,6 +48,7 @@
       "rtl/anvil_collector.sv",
       "rtl/anvil_edge_port.sv",
       "rtl/anvil_rob_ram.sv",
+      "rtl/anvil_late_select.sv",
       "rtl/anvil_mem_unit.sv",
       "rtl/anvil_axi_master.sv",
       "rtl/anvil_iter_window.sv",

@@ -49,6 +49,7 @@ module anvil_cfg_bus (
   logic [3:0]  stage_valid;
   logic [31:0] staging;
   logic [31:0] strip_rdata;
+  logic [31:0] control_held;
   logic [63:0] bank_word;
   logic [31:0] bank_half;
   logic [31:0] tile_rdata;
@@ -151,8 +152,11 @@ module anvil_cfg_bus (
   end
 
   // READ RETURN
+  // The run control's read data is registered once before it joins the result, because its
+  // status word ORs the busy flags of the whole array. The result is taken only at
+  // access_done, so the extra cycle changes no read.
   always_comb begin
-    strip_rdata = control_sel ? control_rdata : '0;
+    strip_rdata = control_held;
     for (int unit = 0; unit < 4; unit++) begin
       strip_rdata |= feeder_sel[unit] ? feeder_rdata[unit] : '0;
       strip_rdata |= collector_sel[unit] ? collector_rdata[unit] : '0;
@@ -194,11 +198,15 @@ module anvil_cfg_bus (
 
   always_ff @(posedge data_clk) begin
     if (!rst_n) begin
-      access_rdata <= '0;
-    end else if (access_vld) begin
+      control_held <= '0;
       access_rdata <= '0;
     end else begin
-      access_rdata <= access_rdata | strip_rdata | bank_half | (tile_return ? tile_rdata : '0);
+      control_held <= control_sel ? control_rdata : '0;
+      if (access_vld) begin
+        access_rdata <= '0;
+      end else begin
+        access_rdata <= access_rdata | strip_rdata | bank_half | (tile_return ? tile_rdata : '0);
+      end
     end
   end
 

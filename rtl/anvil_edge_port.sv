@@ -172,7 +172,7 @@ module anvil_edge_port
   logic [15:0] receive_holds;
   logic [1:0]  endpoint;
   logic        deliverable;
-  logic        taken;
+  logic        pop_now;
   logic        pop;
 
   // The port's copy is the current tag, so the presentation reads it as it stands.
@@ -201,36 +201,34 @@ module anvil_edge_port
     req_vld = 2'b00;
     retire_vld = 1'b0;
     deliverable = 1'b0;
-    taken = 1'b0;
 
     if (head_vld && head_ext) begin
       case (endpoint)
         EP_COLLECTOR: begin
           deliverable = coll_enabled;
           coll_vld = coll_enabled;
-          taken = coll_rdy;
         end
         EP_MEM0: begin
           deliverable = mem_enabled[0];
           req_vld[0] = mem_enabled[0];
-          taken = req_rdy[0];
         end
         EP_MEM1: begin
           deliverable = mem_enabled[1];
           req_vld[1] = mem_enabled[1];
-          taken = req_rdy[1];
         end
         default: begin
           deliverable = 1'b1;
           retire_vld = 1'b1;
-          taken = 1'b1;
         end
       endcase
     end
   end
 
+  // The readies come late from the collector and the memory units, so each one is gated by
+  // its own valid at the last level of the pop.
   assign err_endpoint = head_vld && !deliverable;
-  assign pop = head_vld && (taken || !deliverable);
+  assign pop_now = retire_vld || err_endpoint;
+  assign pop = pop_now || (coll_vld && coll_rdy) || (req_vld[0] && req_rdy[0]) || (req_vld[1] && req_rdy[1]);
 
   assign coll_data = head_tok.data;
   assign coll_tag = head_tok.tag;

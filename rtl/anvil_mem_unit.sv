@@ -89,24 +89,27 @@ module anvil_mem_unit #(
   // REQUEST ARBITER
   logic [1:0]  column_next;             // round-robin start
   logic [1:0]  column;
-  logic        column_found;
   logic        in_free;
 
   always_comb begin
     column = column_next;
-    column_found = 1'b0;
     for (int k = 3; k >= 0; k--) begin
       if (req_vld[2'(column_next + 2'(k))]) begin
         column = 2'(column_next + 2'(k));
-        column_found = 1'b1;
       end
     end
   end
 
+  // The requests arrive late from the edge ports. Each column's ready is therefore built from
+  // the columns ahead of it, decoded from the registered start, and the requests enter last.
+  logic [3:0][3:0] ahead;               // [c][j]: column j goes before column c
+
   always_comb begin
-    req_rdy = '0;
-    if (column_found && in_free) begin
-      req_rdy[column] = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 0; j < 4; j++) begin
+        ahead[c][j] = 2'(2'(j) - column_next) < 2'(2'(c) - column_next);
+      end
+      req_rdy[c] = in_free && req_vld[c] && ((req_vld & ahead[c]) == 4'b0000);
     end
   end
 
@@ -119,7 +122,7 @@ module anvil_mem_unit #(
   logic        take_request;
 
   assign picked = req_tok[column];
-  assign take_request = column_found && in_free;
+  assign take_request = in_free && (req_vld != 4'b0000);
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_start) begin
@@ -208,7 +211,9 @@ module anvil_mem_unit #(
   logic        issue_free;
   logic        done_other;
   logic        done_skip;
+  logic        done_load_ready;         // a load may step once the return register is free
   logic        done_load;
+  logic        done_step;
   logic        done_last;
   logic [6:0]  issued_count;            // operations between the done and issue pointers
   logic [3:0]  reads_out;               // loads issued without read data
@@ -224,7 +229,6 @@ module anvil_mem_unit #(
   logic [5:0]  r1_entry;
   logic        r1_last;
   logic        ret_last;
-  logic        ret_take;
 
   // The issue pointer can be a whole lap ahead, on an entry the done pointer still holds
   assign issue_free = issue_entry != done_entry || issued_count == '0;
@@ -253,21 +257,73 @@ module anvil_mem_unit #(
   // The done pointer finishes an iteration with a store or skip only when no load data
   // token is still on its way out, because finished must count iterations in order.
   assign done_last = done_entry[1:0] == last_seq;
-  assign ret_take = ret_vld && ret_rdy;
 
   assign done_skip = single[done_entry] && !has_addr[done_entry];
 
   always_comb begin
     done_other = 1'b0;
-    done_load = 1'b0;
+    done_load_ready = 1'b0;
     if (enabled && issued_count != '0) begin
       if (done_skip || (!single[done_entry] && responses != '0)) begin
         done_other = !done_last || (!r1_vld && !ret_vld);
       end else if (single[done_entry] && loads_ready != '0) begin
-        done_load = !issue_read && !r1_vld && (!ret_vld || ret_rdy);
+        done_load_ready = !issue_read && !r1_vld;
       end
     end
   end
+
+  // RETURN HANDSHAKE
+  // ret_rdy settles late, because it comes from the edge ports' merge of feeder and load
+  // tokens. Every next state that depends on it is computed for both of its values, and
+  // ret_rdy selects between them in a level of hierarchy of its own, so that synthesis cannot
+  // fold it back into the counters' carry chains.
+  typedef struct packed {
+    logic        read;                  // RAM read enable
+    logic        load;
+    logic        step;
+    logic [5:0]  done_entry;
+    logic [6:0]  issued_count;
+    logic [6:0]  loads_ready;
+    logic [15:0] finished;
+    logic [31:0] loads_done;
+  } ret_outcome_t;
+
+  logic [5:0]         done_next;
+  logic [1:0]         take_if;          // [1]: ret_rdy high
+  logic [1:0]         load_if;
+  logic [1:0]         step_if;
+  ret_outcome_t [1:0] outcome_if;
+  ret_outcome_t       outcome;
+
+  assign done_next = next_entry(done_entry, last_seq);
+  assign take_if = {ret_vld, 1'b0};
+  assign load_if = {done_load_ready, done_load_ready && !ret_vld};
+  assign step_if = {2{done_other}} | load_if;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      outcome_if[r].read = issue_read || load_if[r];
+      outcome_if[r].load = load_if[r];
+      outcome_if[r].step = step_if[r];
+      outcome_if[r].done_entry = step_if[r] ? done_next : done_entry;
+      outcome_if[r].issued_count = issued_count + 7'(issue_skip || issue_read) - 7'(step_if[r]);
+      outcome_if[r].loads_ready = loads_ready + 7'(r_write) - 7'(load_if[r]);
+      outcome_if[r].finished = finished + 16'((done_other && done_last) || (take_if[r] && ret_last));
+      outcome_if[r].loads_done = loads_done + 32'(take_if[r]);
+    end
+  end
+
+  anvil_late_select #(
+    .WIDTH($bits(ret_outcome_t))
+  ) u_ret_select (
+    .sel(ret_rdy),
+    .when_set(outcome_if[1]),
+    .when_clear(outcome_if[0]),
+    .q(outcome)
+  );
+
+  assign done_load = outcome.load;
+  assign done_step = outcome.step;
 
   // READ ORDER FIFO
   // AXI returns read data of one ID in request order, so each beat belongs to the oldest
@@ -329,7 +385,7 @@ module anvil_mem_unit #(
     end
   end
 
-  assign ram_re = issue_read || done_load;
+  assign ram_re = outcome.read;
   assign ram_raddr = issue_read ? issue_entry : done_entry;
 
   anvil_rob_ram u_ram (
@@ -363,7 +419,7 @@ module anvil_mem_unit #(
           single[in_entry] <= 1'b1;
         end
       end
-      if (done_other || done_load) begin
+      if (done_step) begin
         has_addr[done_entry] <= 1'b0;
         has_data[done_entry] <= 1'b0;
         single[done_entry] <= 1'b0;
@@ -400,9 +456,9 @@ module anvil_mem_unit #(
       end
       s1_vld <= issue_read;
       s1_load <= issue_load;
-      issued_count <= issued_count + 7'(issue_skip || issue_read) - 7'(done_other || done_load);
+      issued_count <= outcome.issued_count;
       reads_out <= reads_out + 4'(issue_load) - 4'(r_write);
-      loads_ready <= loads_ready + 7'(r_write) - 7'(done_load);
+      loads_ready <= outcome.loads_ready;
       writes_out <= writes_out + 7'(issue_store) - 7'(b_count);
       responses <= responses + 7'(b_count) - 7'(done_other && !done_skip);
       if (fifo_push) begin
@@ -411,14 +467,10 @@ module anvil_mem_unit #(
       if (r_write) begin
         fifo_rd <= fifo_rd + 4'd1;
       end
-      if (done_other || done_load) begin
-        done_entry <= next_entry(done_entry, last_seq);
-      end
+      done_entry <= outcome.done_entry;
       r1_vld <= done_load;
       r1_last <= done_last;
-      if ((done_other && done_last) || (ret_take && ret_last)) begin
-        finished <= finished + 16'd1;
-      end
+      finished <= outcome.finished;
     end
   end
 
@@ -510,9 +562,7 @@ module anvil_mem_unit #(
       err_busy_entry <= 1'b0;
       err_resp <= 1'b0;
     end else begin
-      if (ret_take) begin
-        loads_done <= loads_done + 32'd1;
-      end
+      loads_done <= outcome.loads_done;
       if (b_count) begin
         stores_done <= stores_done + 32'd1;
       end
