@@ -44,7 +44,7 @@ SCAN := scripts/flow/scan_cells.tcl scripts/flow/scan_swap.tcl scripts/flow/scan
 
 # Synthesis of the tile reads every RTL file but elaborates only its own hierarchy, so its
 # stage hashes those files alone and a change in the strip does not rebuild the tile.
-TILE_RTL := rtl/anvil_pkg.sv $(addprefix rtl/anvil_,$(addsuffix .sv,clock_gate dest_read exec_copy exec_lza link_buffer match_table oldest_store output_queue own_queue pe pe_execute pe_input_buffer switch switch_arbiter tile tile_control))
+TILE_RTL := rtl/anvil_pkg.sv $(addprefix rtl/anvil_,$(addsuffix .sv,clock_gate dest_read exec_copy exec_lza late_select link_buffer match_table oldest_store output_queue own_queue pe pe_execute pe_input_buffer switch switch_arbiter tile tile_control))
 TILE_SYNTH_INPUTS := $(TILE_RTL) $(TILE_SDC) flow/anvil_tile/config.mk
 TILE_FLOORPLAN_INPUTS := $(addprefix flow/anvil_tile/,size.tcl pins.tcl post_floorplan.tcl pdn.tcl post_global_place.tcl) scripts/flow/connect_supplies.tcl $(SCAN)
 TILE_CTS_INPUTS := flow/anvil_tile/pre_cts.tcl flow/anvil_tile/post_cts.tcl scripts/flow/clock_balance.tcl scripts/flow/clock_split.tcl $(TILE_SDC)

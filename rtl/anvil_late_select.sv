@@ -1,4 +1,5 @@
 // Two-way select whose control settles late in the cycle.
+(* keep_hierarchy *)
 module anvil_late_select #(
   parameter int WIDTH = 1
 ) (

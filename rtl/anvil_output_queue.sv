@@ -174,40 +174,110 @@ module anvil_output_queue
   assign head_local = !head_ext && head_dst[7:5] == tile_id;
 
   // HANDSHAKE
-  // The bypass ready comes from the match decision of the target PE, late in the cycle. Every
-  // next state is prepared for both outcomes and the handshake only selects between them. An
-  // untaken token is replaced when a result of the oldest iteration waits behind it.
+  // The switch ready follows the grant and the bypass ready follows the match decision of the
+  // target PE, both late in the cycle. Every next state is prepared for both outcomes from
+  // flops and early signals, and the ready only selects between the two just ahead of the
+  // flops. An untaken token is replaced when a result of the oldest iteration waits behind it.
   logic nonempty;
   logic out_old;
   logic replace;
+  logic ready;
   logic taken;
-  logic load_taken;
   logic load_held;
-  logic load;
 
   assign nonempty = avail != '0;
   assign out_old = (out_entry_q & old_q) != '0;
   assign replace = out_vld_q && !out_old && any_old;
-  assign taken = out_vld_q && (out_byp_q ? byp_out_rdy : sw_out_rdy);
-  assign load_taken = nonempty;
+  assign ready = out_byp_q ? byp_out_rdy : sw_out_rdy;
+  assign taken = out_vld_q && ready;
   assign load_held = out_vld_q ? replace : nonempty;
-  assign load = taken ? load_taken : load_held;
+
+  // ENTRY RELEASE
+  // A taken token frees its entry when it was the last of its result, else it marks dest0 sent.
+  logic [OUTQ_PLACES-1:0] taken_last;
+  logic [OUTQ_PLACES-1:0] taken_first;
+
+  assign taken_last = out_last_q ? out_entry_q : '0;
+  assign taken_first = out_last_q ? '0 : out_entry_q;
+
+  // RESERVATIONS
+  // Kept as a thermometer, so that the pick and the handshake, which both settle late, only
+  // select between shifted copies. The handshake selects first and the pick last.
+  function automatic logic [OUTQ_PLACES-1:0] release_held(input logic [OUTQ_PLACES-1:0] held,
+                                                          input logic popped, input logic dropped);
+    case ({popped, dropped})
+      2'b00: return held;
+      2'b11: return held >> 2;
+      default: return held >> 1;
+    endcase
+  endfunction
+
+  // NEXT STATE
+  // Both outcomes are worked out from the state alone, and the ready picks one of them. With
+  // the register empty the two are equal. Reset clears both, so the select stays last.
+  typedef struct packed {
+    logic                   vld;
+    logic                   ext;
+    logic                   byp;
+    logic                   pe;
+    token_t                 tok;
+    logic [OUTQ_PLACES-1:0] entry;
+    logic                   last;
+    logic [OUTQ_PLACES-1:0] valid;
+    logic [OUTQ_PLACES-1:0] sent0;
+    logic [OUTQ_PLACES-1:0] released;
+  } state_t;
+
+  state_t current;
+  state_t loaded;
+  state_t outcome [2];   // the waiting token stays (0) or is taken (1)
+  state_t next;
+
+  always_comb begin
+    current = '{vld: out_vld_q, ext: out_ext_q, byp: out_byp_q, pe: out_pe_q, tok: out_tok_q,
+                entry: out_entry_q, last: out_last_q, valid: valid_q, sent0: sent0_q,
+                released: held_q};
+    loaded = current;
+    loaded.ext = head_ext;
+    loaded.byp = head_local;
+    loaded.pe = dst_pe(head_dst);
+    loaded.tok = '{data: head.data, tag: head.tag, dst: head_dst};
+    loaded.entry = head_sel;
+    loaded.last = head_last;
+
+    for (int took = 0; took < 2; took++) begin
+      logic popped;
+
+      popped = out_vld_q && took == 1;
+      outcome[took] = (popped ? nonempty : load_held) ? loaded : current;
+      outcome[took].vld = popped ? nonempty : out_vld_q || nonempty;
+      outcome[took].valid = (popped ? valid_q & ~taken_last : valid_q) | write_entry;
+      outcome[took].sent0 = (popped ? sent0_q | taken_first : sent0_q) & ~write_entry;
+      outcome[took].released = release_held(held_q, popped && out_last_q, drop);
+
+      if (!rst_n) begin
+        {outcome[took].vld, outcome[took].ext, outcome[took].byp, outcome[took].pe} = 4'b0000;
+        outcome[took].valid = '0;
+        outcome[took].released = '0;
+      end
+    end
+  end
+
+  anvil_late_select #(
+    .WIDTH($bits(state_t))
+  ) u_next (
+    .sel        (ready),
+    .when_set   (outcome[1]),
+    .when_clear (outcome[0]),
+    .q          (next)
+  );
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_vld_q <= 1'b0;
-      out_ext_q <= 1'b0;
-      out_byp_q <= 1'b0;
-      out_pe_q <= 1'b0;
-    end else begin
-      out_vld_q <= taken ? nonempty : out_vld_q || nonempty;
-      if (load) begin
-        out_ext_q <= head_ext;
-        out_byp_q <= head_local;
-        out_pe_q <= dst_pe(head_dst);
-      end
-    end
+    out_vld_q <= next.vld;
+    out_ext_q <= next.ext;
+    out_byp_q <= next.byp;
+    out_pe_q <= next.pe;
   end
 
   // The token bits sit behind their own gate, which opens while a token waits to be loaded.
@@ -223,61 +293,28 @@ module anvil_output_queue
   );
 
   always_ff @(posedge out_clk) begin
-    if (load) begin
-      out_tok_q <= '{data: head.data, tag: head.tag, dst: head_dst};
-      out_entry_q <= head_sel;
-      out_last_q <= head_last;
-    end
+    out_tok_q <= next.tok;
+    out_entry_q <= next.entry;
+    out_last_q <= next.last;
   end
 
   // ENTRY STATE
-  // A taken token frees its entry when it was the last of its result, else it marks dest0 sent.
-  logic [OUTQ_PLACES-1:0] taken_last;
-  logic [OUTQ_PLACES-1:0] taken_first;
-
-  assign taken_last = out_last_q ? out_entry_q : '0;
-  assign taken_first = out_last_q ? '0 : out_entry_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= (taken ? valid_q & ~taken_last : valid_q) | write_entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sent0_q <= (taken ? sent0_q | taken_first : sent0_q) & ~write_entry;
-  end
-
-  // RESERVATIONS
-  // Kept as a thermometer, so that the pick and the handshake, which both settle late, only
-  // select between shifted copies.
-  function automatic logic [OUTQ_PLACES-1:0] release_held(input logic [OUTQ_PLACES-1:0] held,
-                                                          input logic popped, input logic dropped);
-    case ({popped, dropped})
-      2'b00: return held;
-      2'b11: return held >> 2;
-      default: return held >> 1;
-    endcase
-  endfunction
-
-  logic [OUTQ_PLACES-1:0] held_taken;
-  logic [OUTQ_PLACES-1:0] held_kept;
-  logic [OUTQ_PLACES-1:0] held_released;
   logic [OUTQ_PLACES-1:0] held_next;
 
-  assign held_taken = release_held(held_q, out_last_q, drop);
-  assign held_kept = release_held(held_q, 1'b0, drop);
-  assign held_released = taken ? held_taken : held_kept;
-  assign held_next = reserve ? {held_released[OUTQ_PLACES-2:0], 1'b1} : held_released;
+  // A reservation fills the lowest place, except during reset.
+  anvil_late_select #(
+    .WIDTH(OUTQ_PLACES)
+  ) u_reserve (
+    .sel        (reserve),
+    .when_set   ({next.released[OUTQ_PLACES-2:0], rst_n}),
+    .when_clear (next.released),
+    .q          (held_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_q <= '0;
-    end else begin
-      held_q <= held_next;
-    end
+    valid_q <= next.valid;
+    sent0_q <= next.sent0;
+    held_q <= held_next;
   end
 
   // An ordinary pick leaves the last two places to the oldest iteration.
@@ -294,6 +331,10 @@ module anvil_output_queue
   assign byp_out_tok = out_tok_q;
 
   // ASSERTIONS
+  logic load;
+
+  assign load = taken ? nonempty : load_held;
+
   load_when_stored: assert property (@(posedge clk) disable iff (!rst_n) !load || nonempty);
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write && free == '0));

@@ -167,41 +167,98 @@ module anvil_own_queue
 
   // HANDSHAKE
   // The ready comes from the match decision late in the cycle, so every next state is
-  // prepared for both outcomes. An untaken token other than a second one is replaced when a
-  // result of the oldest iteration waits behind it.
+  // prepared for both outcomes and the ready only selects between the two. An untaken token
+  // other than a second one is replaced when a result of the oldest iteration waits behind it.
   logic   nonempty;
   logic   out_old;
   logic   replace;
   logic   taken;
-  logic   load_taken;
   logic   load_held;
-  logic   load;
   token_t next_tok;
 
   assign nonempty = avail != '0;
   assign out_old = (out_entry_q & old_q) != '0;
   assign replace = out_vld && !out_second && !out_old && any_old;
   assign taken = out_vld && out_rdy;
-  assign load_taken = !out_last_q || nonempty;
   assign load_held = out_vld ? replace : nonempty;
-  assign load = taken ? load_taken : load_held;
   assign next_tok = out_last_q ? head_tok : second_tok;
+
+  // RESERVATIONS
+  // The handshake selects first and the pick last.
+  function automatic logic [OUTQ_PLACES-1:0] release_held(input logic [OUTQ_PLACES-1:0] held,
+                                                          input logic popped, input logic dropped);
+    case ({popped, dropped})
+      2'b00: return held;
+      2'b11: return held >> 2;
+      default: return held >> 1;
+    endcase
+  endfunction
+
+  // NEXT STATE
+  // Both outcomes are worked out from the state alone, and the ready picks one of them. With
+  // the register empty the two are equal. Reset clears both, so the select stays last. The
+  // token bits take only their load controls from this select, to avoid a second copy of the
+  // token.
+  typedef struct packed {
+    logic                   vld;
+    logic                   second;
+    logic                   held;
+    logic                   load;
+    logic                   popped;
+    logic [OUTQ_PLACES-1:0] entry;
+    logic                   last;
+    logic [OUTQ_PLACES-1:0] valid;
+    logic [OUTQ_PLACES-1:0] released;
+  } state_t;
+
+  state_t outcome [2];   // the waiting token stays (0) or is taken (1)
+  state_t next;
+
+  always_comb begin
+    for (int took = 0; took < 2; took++) begin
+      logic popped;
+      logic load;
+
+      popped = out_vld && took == 1;
+      load = popped ? !out_last_q || nonempty : load_held;
+      outcome[took] = '{vld: popped ? !out_last_q || nonempty : out_vld || nonempty,
+                        second: out_second, held: out_held, load: load, popped: popped,
+                        entry: out_entry_q, last: out_last_q,
+                        valid: (popped && out_last_q ? valid_q & ~out_entry_q : valid_q) | write_entry,
+                        released: release_held(held_q, popped && out_last_q, drop)};
+      if (load) begin
+        outcome[took].second = popped && !out_last_q;
+        if (out_last_q) begin
+          outcome[took].held = head.held;
+        end
+        if (!popped || out_last_q) begin
+          outcome[took].entry = head_sel;
+        end
+        outcome[took].last = (popped && !out_last_q) || head_last;
+      end
+
+      if (!rst_n) begin
+        {outcome[took].vld, outcome[took].second, outcome[took].held} = 3'b000;
+        outcome[took].valid = '0;
+        outcome[took].released = '0;
+      end
+    end
+  end
+
+  anvil_late_select #(
+    .WIDTH($bits(state_t))
+  ) u_next (
+    .sel        (out_rdy),
+    .when_set   (outcome[1]),
+    .when_clear (outcome[0]),
+    .q          (next)
+  );
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_vld <= 1'b0;
-      out_second <= 1'b0;
-      out_held <= 1'b0;
-    end else begin
-      out_vld <= taken ? load_taken : out_vld || nonempty;
-      if (load) begin
-        out_second <= taken && !out_last_q;
-        if (out_last_q) begin
-          out_held <= head.held;
-        end
-      end
-    end
+    out_vld <= next.vld;
+    out_second <= next.second;
+    out_held <= next.held;
   end
 
   logic out_clk;
@@ -214,46 +271,29 @@ module anvil_own_queue
   );
 
   always_ff @(posedge out_clk) begin
-    if (load) begin
-      out_tok <= taken ? next_tok : head_tok;
-      if (!taken || out_last_q) begin
-        out_entry_q <= head_sel;
-      end
-      out_last_q <= (taken && !out_last_q) || head_last;
+    if (next.load) begin
+      out_tok <= next.popped ? next_tok : head_tok;
     end
+    out_entry_q <= next.entry;
+    out_last_q <= next.last;
   end
 
   // ENTRY STATE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= (taken && out_last_q ? valid_q & ~out_entry_q : valid_q) | write_entry;
-    end
-  end
-
-  // RESERVATIONS
-  function automatic logic [OUTQ_PLACES-1:0] release_held(input logic [OUTQ_PLACES-1:0] held,
-                                                          input logic popped, input logic dropped);
-    case ({popped, dropped})
-      2'b00: return held;
-      2'b11: return held >> 2;
-      default: return held >> 1;
-    endcase
-  endfunction
-
-  logic [OUTQ_PLACES-1:0] held_released;
   logic [OUTQ_PLACES-1:0] held_next;
 
-  assign held_released = taken ? release_held(held_q, out_last_q, drop) : release_held(held_q, 1'b0, drop);
-  assign held_next = reserve ? {held_released[OUTQ_PLACES-2:0], 1'b1} : held_released;
+  // A reservation fills the lowest place, except during reset.
+  anvil_late_select #(
+    .WIDTH(OUTQ_PLACES)
+  ) u_reserve (
+    .sel        (reserve),
+    .when_set   ({next.released[OUTQ_PLACES-2:0], rst_n}),
+    .when_clear (next.released),
+    .q          (held_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_q <= '0;
-    end else begin
-      held_q <= held_next;
-    end
+    valid_q <= next.valid;
+    held_q <= held_next;
   end
 
   assign space = !held_q[OUTQ_DEPTH-1];
