@@ -464,3 +464,63 @@ The miter starts both copies from one arbitrary state rather than from reset, so
 harmless only from reset would fail it, but it cannot pass one that changes an output. The unit's
 own assertions hold only from reset and are removed in the proof script. ``make
 check-mutant-proof`` now runs seven proofs, which covers all five survivors of the top.
+
+Build clean-11
+--------------
+
+Clean-11 started from an empty build folder on 4ec0bfc (the RTL, constraints and flow of
+4d5643a). The tile repeated clean-10 stage for stage: size step 8,890.9 um2 (57.9%), placement
+repair from -261.4 to +0.118 ps, tree repair from -90.3 to -38.2 ps on 772 endpoints with hold
+at +15.0 ps, and global route without overflow (550,552 um). Detailed routing then ended with no
+violation in 55 minutes at 8 threads. On the extracted wires the ECO started at -65.1 ps, its
+repair reached -28.8 ps on its estimates, and after its own route the tile read -43.9 ps with hold
+at +9.4 ps. The tile's sign-off run on the final views (``signoff run
+signoff/anvil_tile.toml``) fails three items::
+
+    fail setup/func/SS: -0.037417 ns (at least 0), u_pe0/u_output_queue/byp_out_tok[9]$_DFFE_PP_/QN to u_pe1/u_match_table/a_q[1][26]$_DFFE_PP_/D; 385 of 18555 endpoints miss
+    fail output_setup/func/SS: -0.00888 ns (at least 0), u_switch/w_out_old_crd$_SDFF_PN0_/QN to w_out_old_crd; 5 of 250 endpoints miss
+    fail slew/func/SS: 105 pins over; worst u_switch/_4315_/B1 0.3498 ns (at most 0.32)
+
+The second is the widened credit budget (credits out by 150 ps), which the oldest-iteration
+credits miss by 8.9 ps. The link inputs' hold budgets pass. The routed tile is in
+``runs/anvil_tile_route_clean11.png``.
+
+The top was placed on the tile's views after the tree as in clean-10, with the same result.
+Its tree repair ended at -33.6 ps on 526 endpoints and its hold repair at -59.8 ps at FF (the
+register bridge's ``access_vld`` scan input, and the AXI read-data inputs near -36 ps), and global
+routing stopped with 15 overflows (GRT-0116) in seven cells of the strip at x = 338.6 to 351.7
+um, y = 4.0 to 53.6 um, beside bank 2 (``runs/anvil_cts_clean11.png``). A session on the top's
+tree showed the setup paths as chains across the strip::
+
+    u_control/oldest[2]/QN             721.6   run control's oldest tag
+    u_feeder_3/_2167_/Y               1064.5   feeder 3's admission
+    g_column[3].u_port/_432_/Y        1191.1   edge port 3's merge
+    u_mem_0/_9037_/Y ... _9048_/Y     1589.5   eight OR gates of the counter's carry
+    u_mem_0/loads_done[31]/D          1640.6   slack -35.3
+
+    g_column[3].u_port/oldest_copy[1] 696.3    port 3's oldest-tag copy
+    g_column[3].u_port/_706_/Y        1008.4   port 3's request (AND5, long wire)
+    u_mem_1/_6073_/Y                  1213.3   memory unit 1's request arbiter
+    g_column[0].u_port/u_receive/...  1618.1   port 0's receive buffer, slack -33 ps
+
+Synthesis had folded the late return ready (``ret_rdy``) into the memory unit's counters and
+done pointer, and another column's request into the arbiter's ready. In b5917c9 the memory unit
+computes every next state that depends on ``ret_rdy`` for both of its values and selects them in
+a level of hierarchy of its own (``anvil_late_select``), the arbiter's ready takes the requests
+last, the edge port's pop gates each late ready by its own valid, and the run control's read
+data is registered once (it is read only at ``access_done``). All bench runs give the same log as
+before apart from run times (bench-e5), the memory unit and the edge port proved equivalent to
+the earlier RTL by Yosys (``equiv_simple``, registers matched by name), and the configuration bus
+by induction under one access at a time. The top's tree repair on the same tile views then ended
+at +10.0 ps with no failing endpoint (clean-11b, against -33.6 ps).
+
+The tile's worst paths run from a link credit input through the switch's grant into the output
+queue, as in clean-9 and clean-10. After the grant the queue spent about 360 ps in 8 to 13 cells.
+In the next commit both queues compute the next state of every register that the handshake
+loads for the token taken and not taken, and the late ready selects between them at the last
+level. On a tile placement at 4 threads (``make tile-place TILE_CORES=4``) the placement repair
+started at -111.4 ps on 1,283 endpoints instead of -261.4 ps on 1,636, and ended at +0.107 ps;
+the tile's synthesis grew from 8,828.3 to 8,901.9 um2 (8,952.4 um2 with scan flops, 58.3%). The
+window inputs into ``admit_q`` (-34 ps after the tree) are unchanged, since two restructurings of
+the admission decode made them worse. Neither repair has been through a tree or a route at the
+tile, so the tile's -37.4 ps and the top's routing are open.

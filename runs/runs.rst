@@ -519,3 +519,23 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not run
      - not read
      - handoff.rst
+   * - top, clean-11
+     - 4ec0bfc (RTL as at 4d5643a), on clean-11's tile views after the tree
+     - tree built; global route stopped on overflow (GRT-0116)
+     - -120.8 (placement repair, the three scan inputs); -33.6 (tree repair, 526 endpoints)
+     - -458.3 (tree repair)
+     - -59.8 (tree repair, FF)
+     - 15 (M4 12, M2 2, M6 1)
+     - not run
+     - not read
+     - oldest_iteration.rst
+   * - outline attempts
+     - 4d5643a with runs/outline patches
+     - tile synthesis; area mapping also placed
+     - -13.0 (area mapping, placement repair)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 7,931.1, 8,044.3 and 8,229.2 (synthesis)
+     - tile_outline.rst

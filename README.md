@@ -218,20 +218,23 @@ each change with its failing case as the reason.
 
 **Open.**
 
-- This RTL has not been laid out to GDS. The oldest iteration's storage takes the tile from
-  103.68 to 127.44 um at 58% (57.9% at clean-10's size step on 4d5643a), so the die grows to
-  about 549.9 x 328.3 um, and both outline goals of the specification (the tile's 10,750 um2
-  and the top's 128,100 um2) miss. No change of the mechanism that would fit the outline has
-  been tried. In clean-10 the tile's placement met timing (+0.1 ps after repair), its tree
-  repair ended at -38.2 ps on 772 endpoints (worst `u_pe1/u_output_queue/out_byp_q`, whose
-  gated clock comes early) with hold at +15.0 ps, and global routing had no overflow. Its
-  detailed route and ECO had not finished when this was written. On this tile's views the
-  top's placement left only the three scan-input endpoints that the functional mode holds
-  false; its tree was not built. On clean-9's tile views, with the slew limit, the top's tree
-  repair stood at -35.1 ps after 1,540 passes. The widened link budgets (credits out by 150 ps, link
-  inputs closed for hold 45 ps early) are not yet met on a routed layout. Sign-off at both
-  levels, the flat checks, the scan and drop figures of the integration notes and the hand-off
-  views must all be made again on the next build.
+- This RTL is not signed off, and the last finished layout is still that of commit 364ff34
+  (tile-r10 and top-r11). The oldest iteration's storage takes the tile from 103.68 to 127.44 um
+  at 58%, so the die grows to about 549.9 x 328.3 um, and both outline goals of the
+  specification (the tile's 10,750 um2 and the top's 128,100 um2) miss. Three attempts to fit
+  the outline missed by 1,760 um2 or more (storage words behind clock gates, a smaller operand
+  store, mapping for area; `runs/tile_outline.rst`), so the goals stay listed with their figures
+  and the layout goes on at 127.44 um.
+- Build clean-11 (on 4d5643a's RTL) routed the tile with no violation. Its sign-off fails setup
+  at SS (-37.4 ps from an output queue's bypass token into the partner's table, 385 endpoints),
+  the widened credit budget on the oldest-iteration credits (-8.9 ps), and the slew limit on 105
+  pins of the switch (0.3498 ns). The top's tree repair ended at -33.6 ps and its global route
+  had 15 overflows beside bank 2. The timing repairs of b5917c9 (strip) and the commit after it
+  (output and own queues) are cycle-exact and took the top's tree repair to +10.0 ps (clean-11b)
+  and the tile's placement repair start from -261.4 to -111.4 ps, but neither has been routed.
+  The widened link budgets (credits out by 150 ps, link inputs closed for hold 45 ps early) are
+  met by no routed layout. Sign-off at both levels, the flat checks, the scan and drop figures of
+  the integration notes and the hand-off views must all be made again on the next build.
 - D2 of the review of the fix (a TAGINC of a retired iteration in the operand store) is fixed
   in the RTL, but no bench run shows the failure: the reviewer's program completes before and
   after the fix. Only Murphi program `THREE_TAGINC` of `array_oldest.m` reproduces it, with the
