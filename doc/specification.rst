@@ -634,10 +634,10 @@ utilization that the configured side gives (59.6% on tile-r9's netlist, with a w
 floorplan check holds the measured utilization to 58% within 1.5 points at global placement
 (59.0% on tile-r9).
 
-The oldest iteration's storage (Oldest iteration) takes the tile to 9,257 flops and 8,843.8
-um\ :sup:`2` of cells with scan flops (run size-e2, synthesis and global placement of this RTL).
+The oldest iteration's storage (Oldest iteration) takes the tile to 9,257 flops and 8,952.4
+um\ :sup:`2` of cells with scan flops (run place-t1, the size step of this RTL).
 At 103.68 um that would be 87% of the core, so the side is now 127.44 um, which the 58% target
-gives on that netlist. The operand stores are 1,078 um\ :sup:`2` of it (synthesis, before the scan
+gives on that netlist. The operand stores are 1,511.6 um\ :sup:`2` of it (synthesis, before the scan
 swap), and the queues' extra places and order about 700 um\ :sup:`2`. The larger side breaks the
 outline that the array's pitch set at RTL freeze (below).
 

@@ -512,13 +512,15 @@ data is registered once (it is read only at ``access_done``). All bench runs giv
 before apart from run times (bench-e5), the memory unit and the edge port proved equivalent to
 the earlier RTL by Yosys (``equiv_simple``, registers matched by name), and the configuration bus
 by induction under one access at a time. The top's tree repair on the same tile views then ended
-at +10.0 ps with no failing endpoint (clean-11b, against -33.6 ps).
+at +10.0 ps with no failing endpoint (clean-11b, against -33.6 ps). Its hold repair still ended
+at -40.1 ps at FF on the AXI read-data inputs (``u_axi/u0_r_data``), which clean-11 had left at
+about -36 ps; the paths were not read further, and clean-11b was not routed.
 
 The tile's worst paths run from a link credit input through the switch's grant into the output
 queue, as in clean-9 and clean-10. After the grant the queue spent about 360 ps in 8 to 13 cells.
 In the next commit both queues compute the next state of every register that the handshake
 loads for the token taken and not taken, and the late ready selects between them at the last
-level. On a tile placement at 4 threads (``make tile-place TILE_CORES=4``) the placement repair
+level. On a tile placement at 4 threads (run place-t1, ``make tile-place TILE_CORES=4``) the placement repair
 started at -111.4 ps on 1,283 endpoints instead of -261.4 ps on 1,636, and ended at +0.107 ps;
 the tile's synthesis grew from 8,828.3 to 8,901.9 um2 (8,952.4 um2 with scan flops, 58.3%). The
 window inputs into ``admit_q`` (-34 ps after the tree) are unchanged, since two restructurings of

@@ -539,3 +539,23 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not run
      - 7,931.1, 8,044.3 and 8,229.2 (synthesis)
      - tile_outline.rst
+   * - place-t1
+     - fb9fea4's output and own queues (4 threads)
+     - placed (make tile-place TILE_CORES=4)
+     - -111.4 at the start of placement repair, +0.107 after
+     - -1,725 (start of repair)
+     - not read
+     - not run
+     - not run
+     - 8,952.4 (cells with scan flops, size step)
+     - oldest_iteration.rst
+   * - top, clean-11b
+     - b5917c9 (strip timing repairs), on clean-11's tile views after the tree
+     - tree built
+     - +10.0 (tree repair, no failing endpoint)
+     - 0 (tree repair)
+     - -40.1 (tree repair, FF, AXI read-data inputs)
+     - not run
+     - not run
+     - not read
+     - oldest_iteration.rst

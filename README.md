@@ -35,7 +35,7 @@ clean-8), which times the tiles by their views and the SRAM models by typical vi
 paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
 final netlists and SPEF files (`make -k checks` on tile-r10 and top-r11). These layout figures
 belong to the previous RTL. Bench, coverage and size rows name the run of this revision where it
-differs (bench-e4, size-e2). The runs are recorded in `runs/`.
+differs (bench-e6, place-t1). The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,19 +46,19 @@ differs (bench-e4, size-e2). The runs are recorded in `runs/`.
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
 | Stage slack spread | within 160 ps | 99.8 ps in `u_pe1/u_execute` | tile-r10, `scripts/checks/stage_slack.tcl` |
 | Pipeline register sinks | at most 16 after routing | worst 16 over 2,026 registers | tile-r10, `scripts/checks/register_sinks.tcl` |
-| Match, pick and clear | one cycle | one cycle (assertion), also for a token of the oldest iteration that completes its slot in the operand store: six own-PE steps take 54 cycles (h = 9) whichever iteration runs them | bench; `test=own` group steps (bench-e4) |
+| Match, pick and clear | one cycle | one cycle (assertion), also for a token of the oldest iteration that completes its slot in the operand store: six own-PE steps take 54 cycles (h = 9) whichever iteration runs them | bench; `test=own` group steps (bench-e6) |
 | Credit return | within 3 cycles | 3 cycles: assertion `credit_return` on every switch link input, every edge-port input and every PE input buffer (a token that reaches an empty buffer and meets no contention has its credit on the wire two cycles after it was sent; ordinary and oldest-iteration credits), and `full_rate` at every sender (an arriving credit serves the same cycle's grant); 1.002 tokens per cycle on the stream into tile 5 | every bench run of bench-e2; `test=credits` for the stream |
 | Clock skew across the hierarchy | at most 100 ps | 117.6 ps flat at SS (miss: the strip's flops span 527.2 to 644.8 ps, the tiles' 553.2 to 619.6 ps); neighbours 48.3 ps at SS against 60; each tile within 47 to 51 ps | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Link budgets | cover 60 ps of neighbour skew (70 ps for setup after 10 ps of wire, 65 ps for hold) | delivered layout: signed off against the earlier budgets, which cover 50 ps of skew for hold (outputs held 20 ps, inputs closed 30 ps early) and leave 20 ps for wire and skew together on credits (out by 200 ps, receiver closed for 220 ps) (miss); its neighbour skew is 48.3 ps at SS; this RTL's SDC holds the widened budgets, not yet met on a routed layout | tile-r10; top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Clock insertion delay | 595 ps within 30 at SS | 584.2 ps flat at SS (strip 585.2 ps, tiles 576.9 to 592.8 ps) | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Idle over full-load power | at most 15% | 11.9% | top-r11 on tile-r10, `scripts/checks/idle_power.sh` |
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
-| Sustained workload | at least 10 fires per cycle | 11.921 (12.235 before the oldest-iteration change) | bench-e4 |
+| Sustained workload | at least 10 fires per cycle | 11.921 (12.235 before the oldest-iteration change) | bench-e6 |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (with the listed exclusions); tile 100% and 100% on the previous RTL | ci-e2; tile-r10 |
 | Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 90% (27 of 30) and 80% (16 of 20); top 83.3% (25 of 30, miss) and 75% (15 of 20). All five of the top's survivors are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | mut-tile-s29b, mut-main-s29b (`runs/oldest_iteration.rst`) |
-| Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,843.8 um2 of cells with scan flops, 127.44 um side for 58%; previous RTL: 48,096 cells synthesized, 103.68 um side | size-e2; tile-r10 |
+| Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,952.4 um2 of cells with scan flops, 127.44 um side for 58% (58.3%); previous RTL: 48,096 cells synthesized, 103.68 um side | place-t1 (size step); tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
-| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile and not yet laid out (miss); previous RTL: 454.896 x 280.8 um, 127,735 um2 | size-e2; top-r11 record run |
+| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile, placed but not routed in clean-11 (miss, three attempts to fit the tile in `runs/tile_outline.rst`); previous RTL: 454.896 x 280.8 um, 127,735 um2 | clean-11; top-r11 record run |
 
 ## Layout of the repository
 
