@@ -3,6 +3,7 @@
   "files": [
     "rtl/anvil_pkg.sv",
     "rtl/anvil_clock_gate.sv",
+    "rtl/anvil_late_select.sv",
     "rtl/anvil_exec_copy.sv",
     "rtl/anvil_dest_read.sv",
     "rtl/anvil_exec_lza.sv",
