@@ -40,7 +40,12 @@ if {$worst > 53.3} {
 }
 
 # SLEW
-repair_design -slew_margin 10 -cap_margin 10
+# Every signal wire is laid anew after the repairs, so slew is repaired with
+# twice the margin that the extracted wires alone would need: with 10% here,
+# clean-11's sign-off read 105 switch pins over the 0.32 ns limit (worst
+# 0.3498 ns) on the new wires. It is repaired again after hold, whose buffers
+# load the same nets.
+repair_design -slew_margin 20 -cap_margin 10
 
 # SETUP AND HOLD
 # The tree's repair ended at -31.8 ps on 708 endpoints, worst from s_in_crd
@@ -51,6 +56,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # cannot leave a hold miss.
 repair_timing_helper -setup -max_passes 300 -skip_buffer_removal -skip_pin_swap
 repair_timing_helper -hold
+repair_design -slew_margin 20 -cap_margin 10
 
 # WRITE
 # extract_parasitics takes the router's patches off the wires it reads, so a

@@ -55,7 +55,7 @@ differs (bench-e6, place-t1). The runs are recorded in `runs/`.
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
 | Sustained workload | at least 10 fires per cycle | 11.921 (12.235 before the oldest-iteration change) | bench-e6 |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (with the listed exclusions); tile 100% and 100% on the previous RTL | ci-e2; tile-r10 |
-| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 90% (27 of 30) and 80% (16 of 20); top 83.3% (25 of 30, miss) and 75% (15 of 20). All five of the top's survivors are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | mut-tile-s29b, mut-main-s29b (`runs/oldest_iteration.rst`) |
+| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 90% (27 of 30) and 80% (16 of 20); top 83.3% (25 of 30, miss) and 70% (14 of 20). All five of the top's survivors are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | ci-e8 (`.ci/run` on 986a634); the top's five survivors are those of mut-main-s29b (`runs/oldest_iteration.rst`) |
 | Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,952.4 um2 of cells with scan flops, 127.44 um side for 58% (58.3%); previous RTL: 48,096 cells synthesized, 103.68 um side | place-t1 (size step); tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
 | Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile, placed but not routed in clean-11 (miss, three attempts to fit the tile in `runs/tile_outline.rst`); previous RTL: 454.896 x 280.8 um, 127,735 um2 | clean-11; top-r11 record run |
@@ -258,7 +258,7 @@ each change with its failing case as the reason.
 - The summed drop check reads the tile's VDD share at 0.55% against 0.5% under the workload's
   power (sign-off's own tile IR, on its activity, reads 0.416%). The tile's grid is to change,
   which needs a rebuild of both levels.
-- The top's mutants read 25 of 30 (83.3%) against 26 (mut-main-s29b). The command replaces a
+- The top's mutants read 25 of 30 (83.3%) against 26 (ci-e8, and mut-main-s29b before it). The command replaces a
   mutant that its own proof shows to change no output, but that proof leaves all five survivors
   undecided at the top's size, so the row in `signoff/pending` starts with `tool:`. `make
   check-mutant-proof` stands in and proves for each of the five that nothing the top reads
