@@ -310,6 +310,10 @@ MUTANT_PROOFS += shift_past_old_entry arbiter_masked_bit_set
 MUTANT_PROOFS += read_gate_reset
 # memory unit's entry-table gate held open
 MUTANT_PROOFS += table_enable_held
+# feeder's read pointer without its high bit in the increment
+MUTANT_PROOFS += read_ptr_high_bit
+# switch's local pick when neither PE can send
+MUTANT_PROOFS += local_pick_passed_over
 
 check-mutant-proof: | $(CHECKS)
 	{ status=0; \

@@ -526,3 +526,84 @@ the tile's synthesis grew from 8,828.3 to 8,901.9 um2 (8,952.4 um2 with scan flo
 window inputs into ``admit_q`` (-34 ps after the tree) are unchanged, since two restructurings of
 the admission decode made them worse. Neither repair has been through a tree or a route at the
 tile, so the tile's -37.4 ps and the top's routing are open.
+
+Survivors of ci-e8
+------------------
+
+CI run ci-e8 (``.ci/run`` on 986a634 in a fresh clone with an empty ``HOME``) passed in 42 min
+beside the tile's placement. Its mutant items left 13 survivors: three of the tile's full draw
+and four of its control draw (27 of 30, 16 of 20), and six of the top's control draw (14 of 20;
+the top's five survivors of the full draw are those of mut-main-s29b, each proved harmless).
+Each was switched on by hand in a copy of the RTL with a run-time plus-argument, in all eight
+tiles and in tile 0 alone, and each passed the earlier bench. The mutant runs compile the RTL's
+own assertions out, so mutant 7 (below) passed although it fires the switch's
+``pe0_old_credit_overflow`` assertion in every run with assertions on. Every new check therefore
+fails through the testbench's own comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutation
+     - Answer
+     - Message on the mutant
+   * - tile 6
+     - PE 0's own queue ``holds`` bit 0 stuck at 0
+     - probe in ``test=window``: a token of iteration 0 takes seven own steps into a lone half while the retire token is already in
+     - RETIRED is 1, expected 0 with the array busy
+   * - tile 7
+     - PE 0's input buffer ``in_old_crd`` stuck at 1
+     - case ``matching_present``: four more tokens of iteration 0 queue behind the waiting one, and PE 0 must fire six times
+     - fire count stuck at 5, waiting for 6
+   * - tile 31
+     - ``admit[1]`` stuck at 1 in the pending TAGINC's ready
+     - probe in ``test=window``: eight TAGINCs of iteration 1 stay in the operand store across a stop, and the next run must not fire them
+     - the PE fired 8 times, expected 0
+   * - tile 99
+     - ``byp_fresh_eligible`` stuck at 0
+     - group ``steps`` of ``test=own`` also times PE 0's chain
+     - six steps in PE 0 took 60 cycles, expected 54
+   * - tile 102
+     - PE 1's stored ``b_q`` loaded from the bypass in every cycle
+     - case ``matching_store`` in ``test=matching``: operand B waits in the store and A comes later over the bypass
+     - wrong sum in the collector
+   * - tile 104
+     - the switch's ``local_vld[1]`` stuck at 0 when neither PE may send
+     - proof ``local_pick_passed_over`` (``tests/formal/switch_miter.sby``): with no PE allowed to send there is no request, pop or gate change
+     - proof passes by k-induction in about 4.5 min, and fails on a patch to the eligible branch
+   * - tile 107
+     - ``cfg_rvld`` set during reset
+     - the existing proof ``read_valid_held`` covers the same change
+     - proof passes
+   * - top 90
+     - ``sw_slot == s`` stuck at 1 in tile 0 PE 1's ``sw_b_on``
+     - case ``matching_store``
+     - the iteration never retires (RETIRED stuck at 0, expected 3)
+   * - top 95
+     - tile 6's south input ``pop`` inverted in ``crd_old_out``
+     - case ``credits_old`` in ``test=credits``: both operands cross tile 2's north link while ARREADY is held low until the stream fills every buffer, so operand B must take the oldest iteration's places
+     - RETIRED stuck at 0, expected 24
+   * - top 98
+     - tile 6's south input ``old_late_match`` stuck at 0
+     - case ``credits_old``
+     - as for 95
+   * - top 104
+     - collector 3's ``held_high`` cleared at a run start
+     - the existing proof ``held_high_run_start``
+     - proof passes
+   * - top 105
+     - feeder 3's ``read_ptr[1]`` stuck at 0 in the increment
+     - proof ``read_ptr_high_bit`` (``tests/formal/feeder_miter.sby``, from reset): the pointer wraps at 2, so the increment never sees bit 1 set
+     - proof passes in about 4 min, and fails on a patch to the low bit
+   * - top 109
+     - tile 3 PE 1's ``sw_b_on[1]`` inverted in the ``tag_q`` update
+     - case ``matching_store`` in tile 3
+     - RETIRED stuck at 2, expected 3
+
+Two answers are narrower than their mutation could be. The ``matching_store`` case reads a stored
+operand B only in slots 1 and 2, so mutant 102 applied to another single slot is not caught (slot
+5 was tried). The own-chain probe keeps one result in the own queue at a time, so mutant 6 on a
+place other than place 0 alone would pass it. Both benches pass on the RTL with the new checks, at
+11.921 fires per cycle, and the simulated time of all runs grew from 1,529 to 1,553 us. ``make
+check-mutant-proof`` runs nine proofs (18 min 12 s on the loaded machine). The command's own
+mutant items were not run again on this testbench here; the tile's sign-off run and CI run them.

@@ -749,6 +749,11 @@ module anvil_tb;
     $asserton;
 
     run_bypass();
+
+    // operand B waiting in the operand store for A over the pod bypass
+    run_script("matching_store_setup");
+    write(CONTROL, 1);
+    run_script("matching_store_check");
   endtask
 
   // CREDITS AND BACK-PRESSURE
@@ -814,6 +819,7 @@ module anvil_tb;
     run_script("credits_merge_check");
 
     test_credits_blocked();
+    test_credits_old();
     test_credits_local();
 
     run_script("credits_fanout");
@@ -862,6 +868,21 @@ module anvil_tb;
                      written[15:0], WINDOW_LIMIT));
     end
     run_script("credits_blocked_check");
+  endtask
+
+  // Both operands of an ADD in tile (1,2) cross the north link of tile (0,2), operand A
+  // from a stream and operand B from a load. ARREADY is held low until the stream has
+  // filled every buffer on the way, so operand B of each oldest iteration must pass on
+  // the oldest-iteration entries of the link and of the PE's input buffer.
+  localparam int OLD_HOLD = 150;       // cycles with ARREADY low
+
+  task automatic test_credits_old();
+    run_script("credits_old");
+    axi_hold_ar = 1'b1;
+    write(CONTROL, 1);
+    repeat (OLD_HOLD) @(posedge clk);
+    axi_hold_ar = 1'b0;
+    run_script("credits_old_check");
   endtask
 
   // Both PEs of tile (0,0) keep a token at the switch's local input, which takes one
@@ -1428,6 +1449,92 @@ module anvil_tb;
                           pe, taginc), 0, 1'b0);
   endtask
 
+  // OWN CHAIN INTO A LONE HALF
+  // A token of iteration 0 passes seven slots of the PE, each sending its result back to the
+  // next, and ends as operand A of an ADD whose B never comes. The partner sends the retire
+  // token at once, so it is in while the chain still runs, and between two picks the chain's
+  // token is held only by the own queue. RETIRED must stay at 0.
+  localparam int OWN_CHAIN_SLOTS = 7;
+
+  task automatic own_chain_probe(input int pe);
+    int column;
+
+    column = (pe / 2) % 4;
+    restart_core();
+    for (int slot = 0; slot < OWN_CHAIN_SLOTS; slot++) begin
+      write(slot_reg(pe, slot, 0), OPCODE_OR | USE_IMM);
+      write(slot_reg(pe, slot, 2), DEST_ON | 32'(operand_dst(pe, slot + 1, 0)));
+    end
+    write(slot_reg(pe, OWN_CHAIN_SLOTS, 0), OPCODE_ADD);
+    program_retire(pe ^ 1, 0);
+    write(feeder_reg(column, 1), 1);
+    write(feeder_reg(column, 2), FEEDER_ON | 32'(operand_dst(pe, 0, 0)));
+    write(feeder_reg(column, 3), FEEDER_ON | 32'(operand_dst(pe ^ 1, 0, 0)));
+    write(WINDOW, 1);
+    write(CONTROL, 1);
+    expect_held($sformatf("PE %0d passes a token of iteration 0 through %0d own steps into a lone half", pe,
+                          OWN_CHAIN_SLOTS), 0, 1'b1);
+    write(CONTROL, 0);
+  endtask
+
+  // PENDING TAGINC AFTER A STOP
+  // Every slot of the PE is a TAGINC, fed by four slots of the partner, each with two
+  // destinations. At W = 1 iteration 0 retires and the TAGINCs of iteration 1 wait in the
+  // operand store, because iteration 2 is not admitted and iteration 1 has no retire token.
+  // The run is stopped there, and the next run starts at iteration 0 with no feeder. Each
+  // TAGINC moves to its pending register and must stay there, since iteration 2 is still not
+  // admitted, so the PE must not fire. W stays at 1 between the runs, because a wider window
+  // would admit iteration 2 while iteration 1 is still the oldest.
+  task automatic restart_pending_probe(input int pe);
+    int column;
+    int far;
+    int third;
+    logic [31:0] retired;
+    logic [31:0] status;
+    logic [31:0] fires;
+
+    column = (pe / 2) % 4;
+    far = (column + 2) % 4;
+    third = (column + 1) % 4;
+    restart_core();
+    for (int slot = 0; slot < 8; slot++) begin
+      write(slot_reg(pe, slot, 0), OPCODE_TAGINC);
+    end
+    program_retire(pe ^ 1, 0);
+    for (int relay = 1; relay <= 4; relay++) begin
+      write(slot_reg(pe ^ 1, relay, 0), OPCODE_OR | USE_IMM);
+      write(slot_reg(pe ^ 1, relay, 2), DEST_ON | DEST1_ON | 32'(operand_dst(pe, 2 * relay - 2, 0)) |
+                                        32'(operand_dst(pe, 2 * relay - 1, 0)) << 16);
+    end
+    write(feeder_reg(far, 1), 1);
+    write(feeder_reg(far, 2), FEEDER_ON | 32'(operand_dst(pe ^ 1, 0, 0)));
+    write(feeder_reg(column, 1), 2);
+    write(feeder_reg(column, 2), FEEDER_ON | 32'(operand_dst(pe ^ 1, 1, 0)));
+    write(feeder_reg(column, 3), FEEDER_ON | 32'(operand_dst(pe ^ 1, 2, 0)));
+    write(feeder_reg(third, 1), 2);
+    write(feeder_reg(third, 2), FEEDER_ON | 32'(operand_dst(pe ^ 1, 3, 0)));
+    write(feeder_reg(third, 3), FEEDER_ON | 32'(operand_dst(pe ^ 1, 4, 0)));
+    write(WINDOW, 1);
+    write(CONTROL, 1);
+    expect_held($sformatf("PE %0d holds eight TAGINCs of iteration 1 in its operand store", pe), 1, 1'b1);
+    write(CONTROL, 0);
+
+    write(tile_reg(pe / 2, TILE_CONTROL), 1);
+    write(feeder_reg(far, 1), 0);
+    write(feeder_reg(column, 1), 0);
+    write(feeder_reg(third, 1), 0);
+    write(CONTROL, 1);
+    repeat (HELD_SETTLE) @(posedge clk);
+    read(RETIRED, retired);
+    read(STATUS, status);
+    read(tile_reg(pe / 2, FIRES0 + 16'(pe % 2)), fires);
+    if (retired[15:0] != 0 || !status[1] || fires != 0) begin
+      fail($sformatf("held tokens: PE %0d starts with TAGINCs of iteration 1 left in its operand store, but RETIRED is %0d, STATUS 0x%0x and the PE fired %0d times (expected 0, busy, 0)",
+                     pe, retired[15:0], status, fires));
+    end
+    write(CONTROL, 0);
+  endtask
+
   task automatic test_held();
     for (int pe = 0; pe < 16; pe++) begin
       lone_probes(pe);
@@ -1435,6 +1542,8 @@ module anvil_tb;
       leftover_probe(pe);
       burst_probe(pe);
     end
+    own_chain_probe(0);
+    restart_pending_probe(0);
     restart_core();
   endtask
 
@@ -1608,12 +1717,12 @@ module anvil_tb;
   // address and data. A chain holds one token at a time, so no pick waits behind another and
   // a step takes h = 9 cycles: seven from pick to result, two through the own queue, and the
   // next pick in the cycle the token arrives (Anvil-CGRA specification, section "Sustained
-  // workload"). PE 0 keeps seven slots while PE 1 has seven and then one, so unit 1's AW moves
-  // six steps against unit 0's. Unit 0's AW is taken as the reference because the start of a
-  // run crosses from reg_clk. No retire token is sent, so iteration 0 stays the oldest and its
-  // tokens take the operand store. A STEER in front of each chain, fed by a feeder of its own
-  // with the condition in the high half, then runs the chains on iteration 1 (matching table)
-  // and on iteration 0, and sends the other word to a skip.
+  // workload"). Both PEs run seven slots, then PE 1 runs one and then PE 0 runs one, so each
+  // unit's AW moves six steps against the other's. The two AWs are compared with each other
+  // because the start of a run crosses from reg_clk. No retire token is sent, so iteration 0
+  // stays the oldest and its tokens take the operand store. A STEER in front of each chain,
+  // fed by a feeder of its own with the condition in the high half, then runs the chains on
+  // iteration 1 (matching table) and on iteration 0, and sends the other word to a skip.
   localparam int STEP_SLOTS = 7;
   localparam int STEP_CYCLES = 9;
   localparam int STEP_LIMIT = 2000;             // cycles for both stores
@@ -1663,8 +1772,8 @@ module anvil_tb;
     write(feeder_reg(pe, 3), FEEDER_ON | 32'(operand_dst(pe, STEER_SLOT, 1)));
   endtask
 
-  // One run with the given length of PE 1's chain, giving unit 0's AW cycle less unit 1's
-  task automatic step_run(input string what, input int slots, output longint apart, output bit done);
+  // One run with the given lengths of the two chains, giving unit 0's AW cycle less unit 1's
+  task automatic step_run(input string what, input int slots [2], output longint apart, output bit done);
     int earlier [2];
     int waited;
     int polls;
@@ -1673,10 +1782,10 @@ module anvil_tb;
 
     apart = 0;
     done = 1'b0;
-    write(slot_reg(1, 0, 2), slots == 1 ? store_dest(1) : DEST_ON | 32'(operand_dst(1, 1, 0)));
     for (int pe = 0; pe < 2; pe++) begin
+      write(slot_reg(pe, 0, 2), slots[pe] == 1 ? store_dest(pe) : DEST_ON | 32'(operand_dst(pe, 1, 0)));
       earlier[pe] = write_addresses[pe];
-      u_axi.mem[step_sum(pe, pe == 0 ? STEP_SLOTS : slots) >> 2] = '0;
+      u_axi.mem[step_sum(pe, slots[pe]) >> 2] = '0;
     end
     write(CONTROL, 1);
 
@@ -1693,26 +1802,27 @@ module anvil_tb;
       polls++;
     end while (data[1] && polls < POLL_LIMIT);
     if (data[1]) begin
-      fail($sformatf("own steps, %s, %0d slots in PE 1: the array is still busy after the stores", what, slots));
+      fail($sformatf("own steps, %s, %0d and %0d slots: the array is still busy after the stores", what, slots[0],
+                     slots[1]));
       return;
     end
     read(ERRORS, data);
     write(CONTROL, 0);
     for (int pe = 0; pe < 2; pe++) begin
       if (write_addresses[pe] - earlier[pe] != 1) begin
-        fail($sformatf("own steps, %s, %0d slots in PE 1: %0d stores from unit %0d, expected 1", what, slots,
-                       write_addresses[pe] - earlier[pe], pe));
+        fail($sformatf("own steps, %s, %0d and %0d slots: %0d stores from unit %0d, expected 1", what, slots[0],
+                       slots[1], write_addresses[pe] - earlier[pe], pe));
         return;
       end
-      sum = step_sum(pe, pe == 0 ? STEP_SLOTS : slots);
+      sum = step_sum(pe, slots[pe]);
       if (u_axi.mem[sum >> 2] != sum) begin
-        fail($sformatf("own steps, %s, %0d slots in PE 1: memory 0x%08x holds 0x%08x, expected 0x%08x", what, slots,
-                       sum, u_axi.mem[sum >> 2], sum));
+        fail($sformatf("own steps, %s, %0d and %0d slots: memory 0x%08x holds 0x%08x, expected 0x%08x", what,
+                       slots[0], slots[1], sum, u_axi.mem[sum >> 2], sum));
         return;
       end
     end
     if (data != 0) begin
-      fail($sformatf("own steps, %s, %0d slots in PE 1: ERRORS 0x%0x", what, slots, data));
+      fail($sformatf("own steps, %s, %0d and %0d slots: ERRORS 0x%0x", what, slots[0], slots[1], data));
       return;
     end
     apart = write_address_cycle[0] - write_address_cycle[1];
@@ -1720,25 +1830,27 @@ module anvil_tb;
   endtask
 
   task automatic step_pair(input string what);
-    longint long_apart;
-    longint short_apart;
-    longint took;
-    bit long_done;
-    bit short_done;
+    longint apart [3];
+    longint took [2];
+    bit done [3];
     string figures;
 
-    step_run(what, STEP_SLOTS, long_apart, long_done);
-    step_run(what, 1, short_apart, short_done);
-    if (!long_done || !short_done) begin
+    step_run(what, '{STEP_SLOTS, STEP_SLOTS}, apart[0], done[0]);
+    step_run(what, '{STEP_SLOTS, 1}, apart[1], done[1]);
+    step_run(what, '{1, STEP_SLOTS}, apart[2], done[2]);
+    if (!done[0] || !done[1] || !done[2]) begin
       return;
     end
-    took = short_apart - long_apart;
-    figures = $sformatf("unit 0's AW less unit 1's is %0d cycles with %0d slots in PE 1 and %0d with 1", long_apart,
-                        STEP_SLOTS, short_apart);
+    took[0] = apart[0] - apart[2];
+    took[1] = apart[1] - apart[0];
+    figures = $sformatf("unit 0's AW less unit 1's is %0d cycles with %0d slots in each PE, %0d with 1 in PE 1 and %0d with 1 in PE 0",
+                        apart[0], STEP_SLOTS, apart[1], apart[2]);
     $display("own: steps, %s: %s", what, figures);
-    if (took != (STEP_SLOTS - 1) * STEP_CYCLES) begin
-      fail($sformatf("own steps, %s: %s, so %0d steps took %0d cycles, expected %0d", what, figures, STEP_SLOTS - 1,
-                     took, (STEP_SLOTS - 1) * STEP_CYCLES));
+    for (int pe = 0; pe < 2; pe++) begin
+      if (took[pe] != (STEP_SLOTS - 1) * STEP_CYCLES) begin
+        fail($sformatf("own steps, %s: %s, so %0d steps in PE %0d took %0d cycles, expected %0d", what, figures,
+                       STEP_SLOTS - 1, pe, took[pe], (STEP_SLOTS - 1) * STEP_CYCLES));
+      end
     end
   endtask
 

@@ -861,7 +861,14 @@ def gen_matching_peer(rng):
 # It must wait at the head of the input buffer and set STATUS[3]. Both B operands
 # come from PE 1 over the pod bypass, past the waiting token, so each A is picked
 # with its own B and the table drains. The sums go to a NOP slot and are dropped.
+#
+# The waiting half holds the oldest-iteration entry of the input buffer. The B operands
+# pass three slots of PE 1 first, and meanwhile feeders 2 and 3 send four more tokens of
+# the iteration to one-input slots of PE 0. Three of them fill the ordinary entries and
+# the fourth must wait at the switch for an ordinary credit, so PE 0 fires six times.
 PRESENT_BASE = 250
+PRESENT_CHAIN = 3
+PRESENT_EXTRA = 0x0000_0003_0000_0002      # bank word of feeders 2 and 3
 
 
 def gen_matching_present(rng):
@@ -870,8 +877,12 @@ def gen_matching_present(rng):
     slots = {
         key(0, 0, 0, 0): op_slot(OP_ADD, None, to_pe(0, 0, 0, 7)),
         key(0, 0, 0, 7): op_slot(OP_NOP),
-        key(0, 0, 1, 0): op_slot(OP_OR, 0, to_pe(0, 0, 0, 0, 1)),
     }
+    for step in range(PRESENT_CHAIN):
+        last = step == PRESENT_CHAIN - 1
+        slots[key(0, 0, 1, step)] = op_slot(OP_OR, 0, to_pe(0, 0, 0, 0, 1) if last else to_pe(0, 0, 1, step + 1))
+    for slot in range(1, 5):
+        slots[key(0, 0, 0, slot)] = op_slot(OP_OR, 0)
     for unit in range(4):
         setup.write(feeder_reg(unit, 1), 0)
         setup.collector(unit, 0, 0)
@@ -881,16 +892,71 @@ def gen_matching_present(rng):
     setup.bank_write(1, PRESENT_BASE, rng.getrandbits(64))
     setup.feeder(0, PRESENT_BASE, 1, to_pe(0, 0, 0, 0, 0), to_pe(0, 0, 0, 0, 0))
     setup.feeder(1, PRESENT_BASE, 1, to_pe(0, 0, 1, 0), to_pe(0, 0, 1, 0))
+    for unit in (2, 3):
+        setup.bank_write(unit, PRESENT_BASE, PRESENT_EXTRA)
+        setup.feeder(unit, PRESENT_BASE, 1, to_pe(0, 0, 0, 2 * unit - 3), to_pe(0, 0, 0, 2 * unit - 2))
     setup.write(WINDOW, 1)
 
-    check.poll(tile_reg(0, FIRES0), 2)
+    check.poll(tile_reg(0, FIRES0), 6)
     check.poll(tile_reg(0, TILE_STATUS), 0, 0b0001)
     check.expect(tile_reg(0, TILE_STATUS), 0b1000)
-    check.expect(tile_reg(0, FIRES1), 2)
+    check.expect(tile_reg(0, FIRES1), 2 * PRESENT_CHAIN)
     check.expect(ERRORS, 0)
     check.write(CONTROL, 0)
     check.write(tile_reg(0, TILE_CONTROL), 1)
     check.expect(tile_reg(0, TILE_STATUS), 0)
+    return setup, check
+
+
+# OPERAND STORE, SECOND OPERAND LATER
+# In tiles (0,0) and (0,3) every slot of PE 1 is an ADD. Slots 1 and 2 take operand B from the
+# switch, and operand A from PE 0 over the pod bypass two own steps later, so B of the oldest
+# iteration waits in the operand store until A completes the slot. At W = 2 the B operands of
+# the next iteration pass the input buffer in between, on their way to the table. The sums go
+# to the collector of the tile's column. The other six slots never take a token, so they must
+# hold nothing, and PE 0 of tile (0,0) retires each iteration.
+STORE_WORDS = 3
+STORE_BASE = 176               # feeder words, and the collector's base 8 words above
+STORE_TILES = ((0, 1), (3, 2))   # tile in row 0, feeder of its B operands
+
+
+def gen_matching_store():
+    setup = Script("matching_store_setup")
+    check = Script("matching_store_check")
+    data = random.Random(STORE_BASE)
+    slots = {}
+    feeds = {}
+    for tile, other in STORE_TILES:
+        for slot in range(8):
+            slots[key(0, tile, 1, slot)] = op_slot(OP_ADD)
+        for slot in (1, 2):
+            slots[key(0, tile, 1, slot)] = op_slot(OP_ADD, None, to_ext(tile, EP_COLLECTOR, slot - 1))
+        slots[key(0, tile, 0, 0)] = op_slot(OP_OR, data.getrandbits(32), to_pe(0, tile, 0, 1))
+        slots[key(0, tile, 0, 1)] = op_slot(OP_XOR, data.getrandbits(32), to_pe(0, tile, 1, 1), to_pe(0, tile, 1, 2))
+        retire = None
+        if tile == 0:
+            slots[key(0, tile, 0, 2)] = op_slot(OP_OR, 0, to_ext(tile, EP_WINDOW))
+            retire = to_pe(0, tile, 0, 2)
+        feeds[tile] = (to_pe(0, tile, 0, 0), retire, [data.getrandbits(64) for _ in range(STORE_WORDS)])
+        feeds[other] = (to_pe(0, tile, 1, 1, 1), to_pe(0, tile, 1, 2, 1),
+                        [data.getrandbits(64) for _ in range(STORE_WORDS)])
+    setup.program(slots)
+    for feeder, (dest_lo, dest_hi, words) in feeds.items():
+        for index, value in enumerate(words):
+            setup.bank_write(feeder, STORE_BASE + index, value)
+        setup.feeder(feeder, STORE_BASE, STORE_WORDS, dest_lo, dest_hi)
+    for column in range(4):
+        setup.collector(column, STORE_BASE + 8, 3 if column in (0, 3) else 0)
+    setup.write(WINDOW, 2)
+
+    words = run_iterations(slots, feeds, STORE_WORDS)
+    check.poll(RETIRED, STORE_WORDS, 0xFFFF)
+    check.poll(STATUS, 0, 0b10)
+    check.expect(ERRORS, 0)
+    check.write(CONTROL, 0)
+    for column, values in sorted(words.items()):
+        for index, value in enumerate(values):
+            check.bank_expect(column, STORE_BASE + 8 + index, value)
     return setup, check
 
 
@@ -1064,6 +1130,8 @@ def gen_credits_local():
 # so it depends on nothing held. W = 16 breaks the program rule for the two-input slot on
 # purpose, and the oldest-iteration entries keep the case moving once the loads return.
 CREDITS_BLOCKED_LOAD_BASE = 0xE00
+CREDITS_OLD_WORDS = 24
+CREDITS_OLD_BASE = 160          # collector 2
 
 
 def gen_credits_blocked(rng):
@@ -1120,7 +1188,45 @@ def gen_credits_blocked(rng):
         for iteration in range(0, CREDITS_BLOCKED_WORDS, 2):
             check.bank_expect(column, iteration, words[column][iteration])
     check.memunit(0, 0, [])
-    return setup, check
+
+    # OLDEST-ITERATION LANE
+    # The same stream into tile (1,2), but the loads return through the edge port of column 3
+    # and tile (0,2), so both operands of the ADD share the north link of tile (0,2). With
+    # ARREADY held, operand A of the first 16 iterations fills the operand store, the table,
+    # the PE's input buffer and the link buffer. Operand B of the oldest iteration then has
+    # only the oldest-iteration entry of the link and of the PE's input buffer, and each
+    # iteration after it needs that link's oldest-iteration credit back.
+    old_setup = Script("credits_old")
+    old_check = Script("credits_old_check")
+    old_slots = {
+        key(0, 2, 0, 3): slots[key(0, 2, 0, 3)],
+        key(0, 3, 1, 3): slots[key(0, 3, 1, 3)],
+        key(1, 2, 0, 3): op_slot(OP_ADD, None, to_ext(2, EP_COLLECTOR, 0), to_ext(2, EP_WINDOW)),
+    }
+    old_setup.program(old_slots)
+    for tile in (2, 3, 6):
+        old_setup.write(tile_reg(tile, TILE_CONTROL), 1)
+    old_setup.feeder(2, 0, CREDITS_OLD_WORDS, None, to_pe(0, 2, 0, 3))
+    old_setup.feeder(3, 0, CREDITS_OLD_WORDS, to_pe(0, 3, 1, 3), None)
+    old_setup.memunit(0, 1, [to_pe(1, 2, 0, 3, 1)])
+    for column in range(4):
+        old_setup.collector(column, CREDITS_OLD_BASE, 1 if column == 2 else 0)
+    old_setup.write(WINDOW, WINDOW_LIMIT)
+
+    old_feeds = {
+        2: (None, to_pe(0, 2, 0, 3), north),
+        "load": (to_pe(1, 2, 0, 3, 1), None, memory),
+    }
+    old_words = run_iterations(old_slots, old_feeds, CREDITS_OLD_WORDS)
+    old_check.poll(RETIRED, CREDITS_OLD_WORDS, 0xFFFF)
+    old_check.expect(ERRORS, 0)
+    old_check.write(CONTROL, 0)
+    old_check.expect(tile_reg(6, FIRES0), CREDITS_OLD_WORDS)
+    old_check.expect(collector_reg(2, 2), CREDITS_OLD_WORDS, 0xFFFF)
+    for iteration in range(0, CREDITS_OLD_WORDS, 4):
+        old_check.expect(bank_reg(2, CREDITS_OLD_BASE + iteration, 0), old_words[2][iteration] & MASK32)
+    old_check.memunit(0, 0, [])
+    return setup, check, old_setup, old_check
 
 
 # Slot 3 of PE 0 in tile (1,3) sends both results into its own table while
@@ -2988,6 +3094,7 @@ def main():
     scripts += gen_matching_present(rng)
     scripts += gen_memory_restart(rng)
     scripts += gen_exchange(rng)
+    scripts += gen_matching_store()
 
     # GENERATION
     # Taken over the content of every script, so a rerun that changes nothing keeps it.
