@@ -607,3 +607,83 @@ place other than place 0 alone would pass it. Both benches pass on the RTL with 
 11.921 fires per cycle, and the simulated time of all runs grew from 1,529 to 1,553 us. ``make
 check-mutant-proof`` runs nine proofs (18 min 12 s on the loaded machine). The command's own
 mutant items were not run again on this testbench here; the tile's sign-off run and CI run them.
+
+Build clean-12
+--------------
+
+Clean-12 started from an empty build folder on 986a634 (RTL of fb9fea4 and b5917c9); the tile's
+ECO script is that of 4b606d8 (slew repaired with a 20% margin, and again after hold). The tile
+repeated place-t1's placement exactly at 8 threads: size step 8,952.4 um2 (58.3% of the 127.44
+um side), placement repair from -111.4 to +0.107 ps. The output and own queues' repair held
+after the tree as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile stage
+     - clean-11 (4d5643a)
+     - clean-12 (fb9fea4)
+   * - Tree repair, setup
+     - -90.3 to -38.2 ps, 772 endpoints
+     - -84.9 to -10.4 ps, 106 endpoints
+   * - Tree repair, hold
+     - +15.0 ps
+     - -61.5 ps on 6,089 endpoints (15 ps margin) to -12.8 ps on one, 621 buffers, +5.7% area
+   * - Global route
+     - no overflow, 550,552 um
+     - no overflow, 546,024 um
+   * - Detailed route
+     - no violation, 55 min
+     - no violation, 1 h 53 min (32,212, 5,324, 4,100 and 162 violations after the first four passes)
+   * - Extracted, before the ECO
+     - -65.1 ps
+     - -87.8 ps, hold -18.8 ps, slew up to 341 ps in ``u_pe1/u_input_buffer``
+
+A session on the tree's database with the committed SDC and placement estimates read setup
+-23.9 ps and one hold miss, the scan hop ``u_pe0/slot_q[434]`` to ``reset_n/SI`` at -12.9 ps at
+FF, whose capture flop hangs 14 ps of wire from its leaf. The credit outputs had 15.2 ps
+(``w_out_old_crd``) to 27.7 ps against the 150 ps budget, and the port registers were at most
+35.9 ps from the mean arrival of 418.3 ps. The tile's tree is in
+``runs/anvil_tile_cts_clean12.png``.
+
+On the extracted wires the worst path runs from PE 0's bypass token through PE 1's table into
+its input buffer, where one buffer (``place7964``, BUFx24) drives 120 loads and its routed wire
+takes 219 ps to the farthest::
+
+    u_pe0/u_output_queue/byp_out_tok[1]   459.3
+    u_pe1/u_match_table/place9432/Y       685.5   21 loads, 132 ps slew
+    u_pe1/u_input_buffer/place7964/Y     1186.2   120 loads
+    u_pe1/u_input_buffer/_3177_/Y        1405.2
+    u_pe1/u_input_buffer/entry_q[1][35]  1438.1   slack -87.8
+
+The ECO's slew repair buffered five nets, and its setup repair took the 952 failing endpoints
+from -87.8 ps to -20.4 ps in 30 passes and to -17.5 ps by pass 135 on its estimates (worst
+``u_switch/g_input[1].u_buffer/entry_tok[0][51]``).
+
+The top was synthesized and placed on the views of this tile's tree. Placement repair left the
+two scan inputs of tile 7 open (-112.0 ps, held false in the functional mode) with hold at +0.022
+ps. A global route of the placed top alone (no tree; 30 rounds allowed, the flow's layer
+adjustments) ended without overflow after 18 extra rounds, 690,276 um, so the strip beside bank 2
+(``runs/anvil_place_clean12.png``) is tight but was not over capacity before the tree. The tree
+changed against clean-11b on the same strip RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top tree
+     - clean-11b (clean-11's tile views)
+     - clean-12 (clean-12's tile views)
+   * - Setup repair
+     - +10.0 ps
+     - -273.6 to -16.5 ps, 5 endpoints (``g_column[3].u_port/u_token_gate`` enable)
+   * - Hold repair
+     - -40.1 ps at FF (AXI read data)
+     - -93.5 ps on 6,062 endpoints to -80.3 ps (``u_bridge/u_core/access_vld`` scan input)
+   * - Mean insertion (flow's estimate)
+     - not read
+     - 627.9 ps (strip 625.0 ps behind two delay buffers, tiles 628.2 ps), against 595 +- 30 ps
+
+The tile's own mean arrival at its registers is 418.3 ps at SS on this tree. The top's first
+estimate put the tiles' registers at 664.0 ps and the strip's at 558.7 ps, and after balancing
+the strip sat at 625.0 ps and the tiles at 628.2 ps, just over the 625 ps that the
+specification's insertion target allows. The flat clock check was not run on this layout.

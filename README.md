@@ -16,11 +16,9 @@ The RTL of this revision removes a hang between PEs (design review, D1): the old
 iteration has storage and buffer places of its own and retires only once the array holds none of
 its tokens (specification, section Oldest iteration). Its testbench passes at both levels,
 including run `test=exchange` with the programs that hung before, but **it is not yet laid out
-or signed off**. Build clean-9 (`runs/oldest_iteration.rst`) found the first timing faults of
-this RTL at placement and mended them in the RTL (both copies of the oldest tag) and the flow
-(the tile's credit registers, its ECO repair); with them the tile met timing at placement and
-was routed with no violations (setup -85.7 ps extracted, before its ECO), and the top's
-placement left only three scan-input endpoints open.
+or signed off**. The latest build of this RTL, clean-12 (`runs/oldest_iteration.rst`), routed
+the tile with no violation and had its ECO under way, and placed the top and built its tree on
+the views of that tile's tree.
 Neither level has been routed to GDS on this RTL. Every layout and sign-off figure below
 therefore belongs to the previous RTL (commit 364ff34): build clean-8, tile-r10 and top-r11,
 both of which ended SIGNOFF PASS in whole and release runs. Those figures stay as the record of
@@ -213,6 +211,13 @@ each change with its failing case as the reason.
   run `test=reset_core` checks that a core reset clears a memory unit that holds half a store.
   `make check-mutant-proof` proves a sixth survivor, the tile's read gate without its reset term,
   against what the top reads.
+- The 13 survivors of CI run ci-e8 (tile 27 of 30 and 16 of 20, top 25 of 30 and 14 of 20) each
+  have an answer. Nine fail new checks on a copy of the RTL with the mutation switched on: probes
+  in `test=window` (an own chain into a lone half, TAGINCs pending across a stop), cases
+  `matching_present`, `matching_store` and `credits_old`, and PE 0's own steps in `test=own`.
+  Two are proved harmless by new miters (the switch's local pick, the feeder's read pointer) and
+  two by existing proofs. The command's own mutant items have not yet been run on this
+  testbench, and two answers are narrower than their mutation could be (`runs/oldest_iteration.rst`).
 - The top's SDC sets a 320 ps slew limit, because the tile's views give its inputs none. The
   top's placement had driven 150 tile inputs over it (up to 2,128 ps), none after.
 
@@ -225,16 +230,17 @@ each change with its failing case as the reason.
   the outline missed by 1,760 um2 or more (storage words behind clock gates, a smaller operand
   store, mapping for area; `runs/tile_outline.rst`), so the goals stay listed with their figures
   and the layout goes on at 127.44 um.
-- Build clean-11 (on 4d5643a's RTL) routed the tile with no violation. Its sign-off fails setup
-  at SS (-37.4 ps from an output queue's bypass token into the partner's table, 385 endpoints),
-  the widened credit budget on the oldest-iteration credits (-8.9 ps), and the slew limit on 105
-  pins of the switch (0.3498 ns). The top's tree repair ended at -33.6 ps and its global route
-  had 15 overflows beside bank 2. The timing repairs of b5917c9 (strip) and the commit after it
-  (output and own queues) are cycle-exact and took the top's tree repair to +10.0 ps (clean-11b)
-  and the tile's placement repair start from -261.4 to -111.4 ps, but neither has been routed.
-  The widened link budgets (credits out by 150 ps, link inputs closed for hold 45 ps early) are
-  met by no routed layout. Sign-off at both levels, the flat checks, the scan and drop figures of
-  the integration notes and the hand-off views must all be made again on the next build.
+- Build clean-12 (this RTL) routed the tile with no violation in 1 h 53 min. Its tree repair
+  ended at -10.4 ps on 106 endpoints (clean-11 on the earlier queues: -38.2 ps on 772), but the
+  extracted wires read -87.8 ps before the ECO, through a buffer on 120 loads in PE 1's input
+  buffer, and the ECO's repair had reached -17.5 ps on its estimates when the build stopped. The
+  ECO's route, the tile's final database, its views and its sign-off were not reached. The top's
+  tree on the views of that tile's tree ended at -16.5 ps (5 endpoints at edge port 3's token
+  gate) with hold at -80.3 ps on the register bridge's scan input, and the flow's estimate of the
+  mean insertion was 627.9 ps against 595 +- 30 ps. The widened link budgets (credits out by 150
+  ps, link inputs closed for hold 45 ps early) are met by no routed layout. Sign-off at both
+  levels, the flat checks, the scan and drop figures of the integration notes and the hand-off
+  views must all be made on the next build.
 - D2 of the review of the fix (a TAGINC of a retired iteration in the operand store) is fixed
   in the RTL, but no bench run shows the failure: the reviewer's program completes before and
   after the fix. Only Murphi program `THREE_TAGINC` of `array_oldest.m` reproduces it, with the
@@ -278,6 +284,6 @@ clean-8), scan shift on all eight top chains (7,862 and 7,863 flops), register s
 run, both mutant proofs, flat timing at SS in both modes and neighbour skew pass; the skew
 across the hierarchy (117.6 ps), flat hold at FF (-2.9 ps) and the summed drop (the tile's VDD
 share 0.55%) fail as listed above. The hand-off views of clean-8 were made (run handoff-2). The
-five mutant proofs added for this RTL (`make check-mutant-proof` now runs seven) were each seen
-to fail on a patch that does change an output: four hand-made patches run by hand and not kept,
+seven mutant proofs added for this RTL (`make check-mutant-proof` now runs nine) were each seen
+to fail on a patch that does change an output: six hand-made patches run by hand and not kept,
 and `tests/cases/faults/read_data_set.patch` for the tile-control miter.
