@@ -657,8 +657,10 @@ takes 219 ps to the farthest::
     u_pe1/u_input_buffer/entry_q[1][35]  1438.1   slack -87.8
 
 The ECO's slew repair buffered five nets, and its setup repair took the 952 failing endpoints
-from -87.8 ps to -20.4 ps in 30 passes and to -17.5 ps by pass 135 on its estimates (worst
-``u_switch/g_input[1].u_buffer/entry_tok[0][51]``).
+from -87.8 ps to -20.4 ps in 30 passes and ended at -10.9 ps on 81 endpoints after 300 (worst
+``u_switch/g_input[1].u_buffer/entry_tok[0][51]``), on its estimates. Hold repair took
+``reset_n/SI`` from -18.8 ps to the 15 ps margin with 243 buffers, and the second slew repair
+buffered one more net. The ECO then started its detailed route of every signal wire.
 
 The top was synthesized and placed on the views of this tile's tree. Placement repair left the
 two scan inputs of tile 7 open (-112.0 ps, held false in the functional mode) with hold at +0.022
@@ -687,3 +689,22 @@ The tile's own mean arrival at its registers is 418.3 ps at SS on this tree. The
 estimate put the tiles' registers at 664.0 ps and the strip's at 558.7 ps, and after balancing
 the strip sat at 625.0 ps and the tiles at 628.2 ps, just over the 625 ps that the
 specification's insertion target allows. The flat clock check was not run on this layout.
+
+A session on the top's tree (placement estimates, both corners) read setup -17.6 ps and hold
+-77.3 ps. Both misses follow from the later tile clock. The strip's register leaves are delayed
+by balance buffers to meet the tiles, so the run control's ``oldest[2]`` launches at 620.8 ps,
+while edge port 3's token gate, whose clock is taken ahead of those buffers, closes early; the
+path through feeder 3's admission compare (about 450 ps of logic) then misses by 17.6 ps. The
+hold misses are the register bridge's ``access_vld`` scan input, whose flop hangs 40.7 ps of
+wire (123 ps slew) from its leaf and is clocked at 432.7 ps at FF against 325.5 ps for the
+collector entry that shifts into it, and the AXI read-data inputs at about -52 ps, which the
+tree's hold repair did not buffer (the routed top's ECO repairs hold on these inputs, as on
+top-r11). The next build should shorten the tile's tree, whose ungated branch carries six
+BUFx24 delay buffers (about 220 ps at SS) to match the gated branches, before the top is
+balanced to it.
+
+The top's global route after the tree ended without overflow after 26 extra rounds (754,491
+um). On its wires the flow's bounded setup repair started at -189.5 ps on 1,062 endpoints, worst
+the configuration bus's registered read data (``u_cfg/access_rdata[4]``), and stood at -120.5
+ps after 220 of its 300 passes; those paths were not read further. Detailed routing of the top
+was not started.

@@ -561,21 +561,21 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - oldest_iteration.rst
    * - tile, clean-12
      - 986a634 (RTL as at fb9fea4), ECO script of 4b606d8
-     - routed; ECO started
-     - +0.107 (placement repair); -10.4 (tree repair, 106 endpoints); -87.8 (extracted, before the ECO); -17.5 (ECO's repair on its estimates, still running)
+     - routed; ECO repaired, its route started
+     - +0.107 (placement repair); -10.4 (tree repair, 106 endpoints); -87.8 (extracted, before the ECO); -10.9 (ECO's repair on its estimates, 81 endpoints)
      - -1,727.9 (extracted, before the ECO)
-     - -12.8 (tree repair, one scan hop); -18.8 (extracted, before the ECO)
+     - -12.8 (tree repair, one scan hop); -18.8 (extracted, before the ECO); +15.0 (ECO's repair on its estimates)
      - 0 (global route)
      - 0 (detailed route)
      - 8,952.4 (cells with scan flops, size step)
      - oldest_iteration.rst
    * - top, clean-12
      - 986a634, on clean-12's tile views after the tree
-     - tree built; global route started
-     - -112.0 (placement repair, the two scan inputs of tile 7); -16.5 (tree repair, 5 endpoints)
+     - global route
+     - -112.0 (placement repair, the two scan inputs of tile 7); -16.5 (tree repair, 5 endpoints); -189.5 (global route, before its repair)
      - -164.0 (tree repair)
      - -80.3 (tree repair, the register bridge's scan input)
-     - 0 (global route of the placed top without a tree)
+     - 0 (global route)
      - not run
      - not read
      - oldest_iteration.rst

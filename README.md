@@ -17,8 +17,8 @@ iteration has storage and buffer places of its own and retires only once the arr
 its tokens (specification, section Oldest iteration). Its testbench passes at both levels,
 including run `test=exchange` with the programs that hung before, but **it is not yet laid out
 or signed off**. The latest build of this RTL, clean-12 (`runs/oldest_iteration.rst`), routed
-the tile with no violation and had its ECO under way, and placed the top and built its tree on
-the views of that tile's tree.
+the tile with no violation and had its ECO under way, and placed the top, built its tree and
+routed it globally on the views of that tile's tree.
 Neither level has been routed to GDS on this RTL. Every layout and sign-off figure below
 therefore belongs to the previous RTL (commit 364ff34): build clean-8, tile-r10 and top-r11,
 both of which ended SIGNOFF PASS in whole and release runs. Those figures stay as the record of
@@ -56,7 +56,7 @@ differs (bench-e6, place-t1). The runs are recorded in `runs/`.
 | Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 90% (27 of 30) and 80% (16 of 20); top 83.3% (25 of 30, miss) and 70% (14 of 20). All five of the top's survivors are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | ci-e8 (`.ci/run` on 986a634); the top's five survivors are those of mut-main-s29b (`runs/oldest_iteration.rst`) |
 | Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,952.4 um2 of cells with scan flops, 127.44 um side for 58% (58.3%); previous RTL: 48,096 cells synthesized, 103.68 um side | place-t1 (size step); tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
-| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile, placed but not routed in clean-11 (miss, three attempts to fit the tile in `runs/tile_outline.rst`); previous RTL: 454.896 x 280.8 um, 127,735 um2 | clean-11; top-r11 record run |
+| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile, globally routed but not detail-routed in clean-12 (miss, three attempts to fit the tile in `runs/tile_outline.rst`); previous RTL: 454.896 x 280.8 um, 127,735 um2 | clean-12; top-r11 record run |
 
 ## Layout of the repository
 
@@ -233,11 +233,13 @@ each change with its failing case as the reason.
 - Build clean-12 (this RTL) routed the tile with no violation in 1 h 53 min. Its tree repair
   ended at -10.4 ps on 106 endpoints (clean-11 on the earlier queues: -38.2 ps on 772), but the
   extracted wires read -87.8 ps before the ECO, through a buffer on 120 loads in PE 1's input
-  buffer, and the ECO's repair had reached -17.5 ps on its estimates when the build stopped. The
-  ECO's route, the tile's final database, its views and its sign-off were not reached. The top's
+  buffer. The ECO's repair ended at -10.9 ps on 81 endpoints with hold met on its estimates, and
+  its route of every signal wire was running when the build stopped, so the tile's final
+  database, its views and its sign-off were not reached. The top's
   tree on the views of that tile's tree ended at -16.5 ps (5 endpoints at edge port 3's token
   gate) with hold at -80.3 ps on the register bridge's scan input, and the flow's estimate of the
-  mean insertion was 627.9 ps against 595 +- 30 ps. The widened link budgets (credits out by 150
+  mean insertion was 627.9 ps against 595 +- 30 ps. Its global route had no overflow, and on
+  its wires setup read -189.5 ps at the configuration bus's read data. The widened link budgets (credits out by 150
   ps, link inputs closed for hold 45 ps early) are met by no routed layout. Sign-off at both
   levels, the flat checks, the scan and drop figures of the integration notes and the hand-off
   views must all be made on the next build.
