@@ -535,10 +535,11 @@ beside the tile's placement. Its mutant items left 13 survivors: three of the ti
 and four of its control draw (27 of 30, 16 of 20), and six of the top's control draw (14 of 20;
 the top's five survivors of the full draw are those of mut-main-s29b, each proved harmless).
 Each was switched on by hand in a copy of the RTL with a run-time plus-argument, in all eight
-tiles and in tile 0 alone, and each passed the earlier bench. The mutant runs compile the RTL's
-own assertions out, so mutant 7 (below) passed although it fires the switch's
-``pe0_old_credit_overflow`` assertion in every run with assertions on. Every new check therefore
-fails through the testbench's own comparison.
+tiles and in tile 0 alone, and each passed the earlier bench. The command simulates mutants
+without the RTL's assertions, so mutant 7 (below) survived although it fires the switch's
+``pe0_old_credit_overflow`` assertion in every run with assertions compiled in. The copies were
+therefore run without assertions too, and every new check fails through the testbench's own
+comparison.
 
 .. list-table::
    :header-rows: 1

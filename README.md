@@ -235,14 +235,19 @@ each change with its failing case as the reason.
   extracted wires read -87.8 ps before the ECO, through a buffer on 120 loads in PE 1's input
   buffer. The ECO's repair ended at -10.9 ps on 81 endpoints with hold met on its estimates, and
   its route of every signal wire was running when the build stopped, so the tile's final
-  database, its views and its sign-off were not reached. The top's
-  tree on the views of that tile's tree ended at -16.5 ps (5 endpoints at edge port 3's token
-  gate) with hold at -80.3 ps on the register bridge's scan input, and the flow's estimate of the
-  mean insertion was 627.9 ps against 595 +- 30 ps. Its global route had no overflow, and on
-  its wires setup read -189.5 ps at the configuration bus's read data. The widened link budgets (credits out by 150
-  ps, link inputs closed for hold 45 ps early) are met by no routed layout. Sign-off at both
-  levels, the flat checks, the scan and drop figures of the integration notes and the hand-off
-  views must all be made on the next build.
+  database, its views and its sign-off were not reached. The top's tree on the views of that
+  tile's tree ended at -16.5 ps (5 endpoints at edge port 3's token gate) with hold at -80.3 ps
+  on the register bridge's scan input, and the flow's estimate of the mean insertion was 627.9
+  ps against 595 +- 30 ps. Its global route had no overflow, and on its wires setup read -189.5
+  ps at the configuration bus's read data. The widened link budgets (credits out by 150 ps, link
+  inputs closed for hold 45 ps early) are met by no routed layout. Sign-off at both levels, the
+  flat checks, the scan and drop figures of the integration notes and the hand-off views must
+  all be made on the next build.
+- The command simulates each mutant in the RTL as Yosys reads it, without the RTL's assertions,
+  so a mutant that only an assertion catches survives: mutant 7 of ci-e8 fires the switch's
+  `pe0_old_credit_overflow` assertion in every run with assertions compiled in. The mutant
+  scores therefore measure the testbench's own comparisons, and the new checks fail through
+  them.
 - D2 of the review of the fix (a TAGINC of a retired iteration in the operand store) is fixed
   in the RTL, but no bench run shows the failure: the reviewer's program completes before and
   after the fix. Only Murphi program `THREE_TAGINC` of `array_oldest.m` reproduces it, with the
