@@ -658,7 +658,7 @@ takes 219 ps to the farthest::
     u_pe1/u_input_buffer/entry_q[1][35]  1438.1   slack -87.8
 
 The ECO's slew repair buffered five nets, and its setup repair took the 952 failing endpoints
-from -87.8 ps to -20.4 ps in 30 passes and ended at -10.9 ps on 81 endpoints after 300 (worst
+from -87.8 ps to -20.4 ps in its first 30 moves and ended at -10.9 ps on 81 endpoints (worst
 ``u_switch/g_input[1].u_buffer/entry_tok[0][51]``), on its estimates. Hold repair took
 ``reset_n/SI`` from -18.8 ps to the 15 ps margin with 243 buffers, and the second slew repair
 buffered one more net. The ECO then started its detailed route of every signal wire.
@@ -706,6 +706,6 @@ balanced to it.
 
 The top's global route after the tree ended without overflow after 26 extra rounds (754,491
 um). On its wires the flow's bounded setup repair started at -189.5 ps on 1,062 endpoints, worst
-the configuration bus's registered read data (``u_cfg/access_rdata[4]``), and stood at -120.5
-ps after 220 of its 300 passes; those paths were not read further. Detailed routing of the top
-was not started.
+the configuration bus's registered read data (``u_cfg/access_rdata[4]``), and still stood at
+-120.5 ps after 280 moves, when the build stopped; those paths were not read further. Detailed
+routing of the top was not started.
