@@ -606,8 +606,38 @@ operand B only in slots 1 and 2, so mutant 102 applied to another single slot is
 5 was tried). The own-chain probe keeps one result in the own queue at a time, so mutant 6 on a
 place other than place 0 alone would pass it. Both benches pass on the RTL with the new checks, at
 11.921 fires per cycle, and the simulated time of all runs grew from 1,529 to 1,553 us. ``make
-check-mutant-proof`` runs nine proofs (18 min 12 s on the loaded machine). The command's own
-mutant items were not run again on this testbench here; the tile's sign-off run and CI run them.
+check-mutant-proof`` runs nine proofs (18 min 12 s on the loaded machine).
+
+CI run ci-e9 (``.ci/run`` on 2a81b00, fresh clone, empty ``HOME``) passed in 50 min 49 s with
+the command's own mutant items on the new testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ci-e8
+     - ci-e9
+     - Survivors in ci-e9
+   * - Tile, full draw
+     - 27 of 30
+     - 29 of 30
+     - 6 (own queue ``holds`` bit 0)
+   * - Tile, control
+     - 16 of 20
+     - 17 of 20
+     - 102 (``b_q``), 104 and 107 (both proved)
+   * - Top, full draw
+     - 25 of 30
+     - 25 of 30
+     - the five proved survivors
+   * - Top, control
+     - 14 of 20
+     - 18 of 20
+     - 104 and 105 (both proved)
+
+Mutants 6 and 102 survive the command as the two narrow answers above predicted, so their
+checks still need widening: a probe that holds results in every own-queue place, and a stored
+operand B read in every slot.
 
 Build clean-12
 --------------

@@ -53,7 +53,7 @@ differs (bench-e6, place-t1). The runs are recorded in `runs/`.
 | Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
 | Sustained workload | at least 10 fires per cycle | 11.921 (12.235 before the oldest-iteration change) | bench-e6 |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (with the listed exclusions); tile 100% and 100% on the previous RTL | ci-e2; tile-r10 |
-| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 90% (27 of 30) and 80% (16 of 20); top 83.3% (25 of 30, miss) and 70% (14 of 20). All five of the top's survivors are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | ci-e8 (`.ci/run` on 986a634); the top's five survivors are those of mut-main-s29b (`runs/oldest_iteration.rst`) |
+| Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 96.7% (29 of 30) and 85% (17 of 20); top 83.3% (25 of 30, miss) and 90% (18 of 20). All five of the top's survivors of the full draw are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | ci-e9 (`.ci/run` on 2a81b00); the top's five survivors are those of mut-main-s29b (`runs/oldest_iteration.rst`) |
 | Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,952.4 um2 of cells with scan flops, 127.44 um side for 58% (58.3%); previous RTL: 48,096 cells synthesized, 103.68 um side | place-t1 (size step); tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
 | Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile, globally routed but not detail-routed in clean-12 (miss, three attempts to fit the tile in `runs/tile_outline.rst`); previous RTL: 454.896 x 280.8 um, 127,735 um2 | clean-12; top-r11 record run |
@@ -212,12 +212,15 @@ each change with its failing case as the reason.
   `make check-mutant-proof` proves a sixth survivor, the tile's read gate without its reset term,
   against what the top reads.
 - The 13 survivors of CI run ci-e8 (tile 27 of 30 and 16 of 20, top 25 of 30 and 14 of 20) each
-  have an answer. Nine fail new checks on a copy of the RTL with the mutation switched on: probes
-  in `test=window` (an own chain into a lone half, TAGINCs pending across a stop), cases
+  have an answer. Nine fail new checks on a copy of the RTL with the mutation switched on:
+  probes in `test=window` (an own chain into a lone half, TAGINCs pending across a stop), cases
   `matching_present`, `matching_store` and `credits_old`, and PE 0's own steps in `test=own`.
   Two are proved harmless by new miters (the switch's local pick, the feeder's read pointer) and
-  two by existing proofs. The command's own mutant items have not yet been run on this
-  testbench, and two answers are narrower than their mutation could be (`runs/oldest_iteration.rst`).
+  two by existing proofs. In the command's own mutant items (ci-e9) the tile reads 29 of 30 and
+  17 of 20 and the top's control draw 18 of 20. Two of the answers fall short there: the tile's
+  own-queue `holds` bit and the stored operand B (`b_q`) still survive, because the new checks
+  hold a result only in the own queue's first place and read a stored operand only in slots 1
+  and 2 (`runs/oldest_iteration.rst`). Both stay listed as survivors that need a better test.
 - The top's SDC sets a 320 ps slew limit, because the tile's views give its inputs none. The
   top's placement had driven 150 tile inputs over it (up to 2,128 ps), none after.
 
@@ -271,7 +274,7 @@ each change with its failing case as the reason.
 - The summed drop check reads the tile's VDD share at 0.55% against 0.5% under the workload's
   power (sign-off's own tile IR, on its activity, reads 0.416%). The tile's grid is to change,
   which needs a rebuild of both levels.
-- The top's mutants read 25 of 30 (83.3%) against 26 (ci-e8, and mut-main-s29b before it). The command replaces a
+- The top's mutants read 25 of 30 (83.3%) against 26 (ci-e9, ci-e8 and mut-main-s29b). The command replaces a
   mutant that its own proof shows to change no output, but that proof leaves all five survivors
   undecided at the top's size, so the row in `signoff/pending` starts with `tool:`. `make
   check-mutant-proof` stands in and proves for each of the five that nothing the top reads
