@@ -3,8 +3,9 @@ Runs
 
 Figures at SS with placement parasitics and ideal clocks unless the record says otherwise. Runs
 from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is routed and extracted.
-``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record``.
+``runs/signoff.csv`` holds the figures written by ``signoff run --record``: the bench figures
+of this RTL from the record runs rec-bench-t and rec-bench-a (``--only bench --record``), and
+the rest from the last whole sign-off runs, until a whole run on this RTL's layout replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -579,3 +580,23 @@ from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is route
      - not run
      - not read
      - oldest_iteration.rst
+   * - rec-bench-t
+     - d0ef596's RTL and testbench
+     - bench of the tile's configuration (``signoff run signoff/anvil_tile.toml --only bench --record -j 4``, 3 min)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - runs/signoff.csv: 11.921 fires per cycle, 0.998 link tokens per cycle
+   * - rec-bench-a
+     - d0ef596's RTL and testbench
+     - bench of the top's configuration (``signoff run signoff/anvil.toml --only bench --record -j 4``, 3 min)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - runs/signoff.csv: 11.921 fires per cycle, 0.998 link tokens per cycle

@@ -1,10 +1,10 @@
 name,figure,value
 anvil,bench_busy_end_ns,53767
 anvil,bench_busy_start_ns,50887
-anvil,bench_fires_per_cycle,12.235
+anvil,bench_fires_per_cycle,11.921
 anvil,bench_idle_end_ns,50327
 anvil,bench_idle_start_ns,48827
-anvil,bench_link_tokens_per_cycle,1.002
+anvil,bench_link_tokens_per_cycle,0.998
 anvil,cell_area_um2,6804.28
 anvil,core_area_um2,126150
 anvil,die_area_um2,127735
@@ -20,10 +20,10 @@ anvil,timed_endpoints,31466
 anvil,wire_length_um,506420
 anvil_tile,bench_busy_end_ns,53767
 anvil_tile,bench_busy_start_ns,50887
-anvil_tile,bench_fires_per_cycle,12.235
+anvil_tile,bench_fires_per_cycle,11.921
 anvil_tile,bench_idle_end_ns,50327
 anvil_tile,bench_idle_start_ns,48827
-anvil_tile,bench_link_tokens_per_cycle,1.002
+anvil_tile,bench_link_tokens_per_cycle,0.998
 anvil_tile,cell_area_um2,6966.86
 anvil_tile,core_area_um2,10306.3
 anvil_tile,die_area_um2,10749.5
