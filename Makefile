@@ -15,6 +15,9 @@ TOP_RESULTS := $(BUILD)/anvil/results/asap7/anvil/base
 # value reaches synthesis. DFFHQx4 is barred because it has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_CORES := 8
+# Detailed routing is most of the tile's time; its route and the ECO's full
+# route run on 14 threads, pinned like the rest so that they repeat.
+TILE_ROUTE_CORES := 14
 TOP_CORES := 4
 TOP_ROUTE_CORES := 8
 # The ECO routes the whole top again, by when the tile's flow is done.
@@ -47,9 +50,9 @@ SCAN := scripts/flow/scan_cells.tcl scripts/flow/scan_swap.tcl scripts/flow/scan
 TILE_RTL := rtl/anvil_pkg.sv $(addprefix rtl/anvil_,$(addsuffix .sv,clock_gate dest_read exec_copy exec_lza late_select link_buffer match_table oldest_store output_queue own_queue pe pe_execute pe_input_buffer switch switch_arbiter tile tile_control))
 TILE_SYNTH_INPUTS := $(TILE_RTL) $(TILE_SDC) flow/anvil_tile/config.mk
 TILE_FLOORPLAN_INPUTS := $(addprefix flow/anvil_tile/,size.tcl pins.tcl post_floorplan.tcl pdn.tcl post_global_place.tcl) scripts/flow/connect_supplies.tcl $(SCAN)
-TILE_CTS_INPUTS := flow/anvil_tile/pre_cts.tcl flow/anvil_tile/post_cts.tcl scripts/flow/clock_balance.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
+TILE_CTS_INPUTS := flow/anvil_tile/pre_cts.tcl flow/anvil_tile/post_cts.tcl scripts/flow/clock_balance.tcl scripts/flow/clock_split.tcl scripts/flow/load_split.tcl $(TILE_SDC)
 TILE_ROUTE_INPUTS := flow/anvil_tile/pre_global_route.tcl
-TILE_ECO_INPUTS := flow/anvil_tile/eco.tcl scripts/flow/eco.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
+TILE_ECO_INPUTS := flow/anvil_tile/eco.tcl scripts/flow/eco.tcl scripts/flow/load_split.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
 TILE_FINAL_INPUTS := flow/anvil_tile/pre_final_report.tcl
 TILE_ABSTRACT_INPUTS := $(TILE_SDC) flow/anvil_tile/abstract.tcl
 TOP_SYNTH_INPUTS := $(RTL) $(TOP_SDC) flow/anvil/config.mk
@@ -127,13 +130,13 @@ $(STAMPS)/tile-grt: $(STAMPS)/tile-cts $(STAMPS)/tile-route.hash
 # database that the final stage takes.
 tile-route: $(STAMPS)/tile-route
 $(STAMPS)/tile-route: $(STAMPS)/tile-grt
-	$(ORFS_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TILE) NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_drt.odb
 	touch $@
 
 tile-eco: $(STAMPS)/tile-eco
 $(STAMPS)/tile-eco: $(STAMPS)/tile-route $(STAMPS)/tile-eco.hash
-	$(ORFS_TILE) RUN_SCRIPT=flow/anvil_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_TILE) NUM_CORES=$(TILE_ROUTE_CORES) RUN_SCRIPT=flow/anvil_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
 tile-final: $(STAMPS)/tile-final

@@ -15,72 +15,6 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# SETUP BY THRESHOLD VOLTAGE
-# Once the wires are routed, setup paths that still miss on them are
-# repaired by threshold-voltage swaps alone, which keep each cell's footprint,
-# pins and wires, so nothing is routed again; any other change ends the stage
-# with an error. The resizer estimates the nets of a swapped cell afresh, so
-# the extraction is read back before the result is reported. The swaps are
-# made on the written database, read anew, because the extraction has taken
-# the router's patches off this session's wires.
-# The swaps aim 10 ps over zero, as the tile's repairs do (SETUP_SLACK_MARGIN):
-# a second round run by hand ended at +2.24 ps in its own report and read
-# -3.0 ps flat at SS, on five endpoints at the AXI ports, tile 7's admission
-# inputs and the configuration read data.
-proc vt_swap_setup {odb_file spef_file} {
-  set block [ord::get_db_block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
-  set pins [dict create]
-  foreach net [$block getNets] {
-    dict set pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
-  }
-  repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 300
-  set swaps [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      utl::error FLW 958 "eco: the threshold-voltage repair put in $name"
-    }
-    set old [dict get $masters $name]
-    set new [$inst getMaster]
-    if {[$old getName] eq [$new getName]} continue
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      utl::error FLW 958 "eco: $name went from [$old getName] to [$new getName], another footprint"
-    }
-    dict set swaps $name [$new getName]
-  }
-  if {[llength [$block getInsts]] != [dict size $masters]} {
-    utl::error FLW 958 "eco: the threshold-voltage repair took cells out"
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins $name]
-        || [dict get $pins $name] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
-      utl::error FLW 958 "eco: the threshold-voltage repair changed the pins of net $name"
-    }
-  }
-  utl::info FLW 957 "eco: [dict size $swaps] cells swapped to another threshold voltage"
-  eco_read_spef $spef_file
-  if {[dict size $swaps] == 0} {
-    return
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $odb_file
-  set written [[$db getChip] getBlock]
-  dict for {name master} $swaps {
-    set inst [$written findInst $name]
-    set cell [$db findMaster $master]
-    if {$inst eq "NULL" || $cell eq "NULL" || ![$inst swapMaster $cell]} {
-      utl::error FLW 958 "eco: $name could not take $master in the written database"
-    }
-  }
-  odb::write_db $db $odb_file
-}
-
 # FAR LEAVES
 # A strip leaf placed far from its registers drives them through a long thin
 # wire: on top-r3, clkbuf_3_7__f_u_collector_0/data_clk (a BUFx24) stands
@@ -217,14 +151,6 @@ proc eco_slower_twin {master_name} {
     }
   }
   return ""
-}
-
-proc eco_pin_slack {pin minmax} {
-  set slack [get_property $pin slack_$minmax]
-  if {$slack eq "" || $slack eq "INF" || $slack eq "inf"} {
-    return 1e30
-  }
-  return $slack
 }
 
 proc vt_swap_hold {odb_file hold_target setup_margin max_passes} {

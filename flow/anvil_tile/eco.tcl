@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 source scripts/flow/eco.tcl
+source scripts/flow/load_split.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
@@ -35,17 +36,25 @@ lassign [port_skew $clock_pins $port_cells] mean worst
 utl::info FLW 993 [format "eco: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
 
 eco_begin
+# Taking the fill out leaves the estimator's state stale for the timing
+# queries of the load split (EST-0104), so the estimates are made again and
+# the extraction read over them, before any net changes.
+estimate_parasitics -placement
+eco_read_spef $::env(RESULTS_DIR)/5_eco_before.spef
 if {$worst > 53.3} {
   split_late_leaves 35.0 eco
 }
 
 # SLEW
-# Every signal wire is laid anew after the repairs, so slew is repaired with
-# twice the margin that the extracted wires alone would need: with 10% here,
-# clean-11's sign-off read 105 switch pins over the 0.32 ns limit (worst
-# 0.3498 ns) on the new wires. It is repaired again after hold, whose buffers
-# load the same nets.
-repair_design -slew_margin 20 -cap_margin 10
+# Every signal wire is laid anew after the repairs, so slew and load are
+# repaired with margins beyond what the extracted wires need. Wide nets whose
+# far loads repair_design passes (scripts/flow/load_split.tcl) are split
+# first: a net of more than 8 loads with a load over 240 ps (25% under the
+# 0.32 ns limit) at either corner, into groups of at most 12 loads behind a
+# BUFx6f each. The rest is left to repair_design at 25% and 20%. Slew is
+# repaired again after hold, whose buffers load the same nets.
+split_slow_loads 240.0 8 12 BUFx6f_ASAP7_75t_R eco_load_split
+repair_design -slew_margin 25 -cap_margin 20
 
 # SETUP AND HOLD
 # The tree's repair ended at -31.8 ps on 708 endpoints, worst from s_in_crd
@@ -56,7 +65,7 @@ repair_design -slew_margin 20 -cap_margin 10
 # cannot leave a hold miss.
 repair_timing_helper -setup -max_passes 300 -skip_buffer_removal -skip_pin_swap
 repair_timing_helper -hold
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 20
 
 # WRITE
 # extract_parasitics takes the router's patches off the wires it reads, so a
@@ -80,3 +89,15 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 lassign [port_skew $clock_pins $port_cells] mean worst
 utl::info FLW 993 [format "eco: port registers at most %.1f ps from the mean %.1f ps" $worst $mean]
+
+# THRESHOLD-VOLTAGE SWAPS
+# The new wires are final. What still misses on them is repaired by swaps
+# that keep every footprint and wire (scripts/flow/eco.tcl), on the written
+# database: setup paths first, then the drivers of pins over the slew limit,
+# each kept only while hold through it keeps 5 ps.
+vt_swap_setup $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco_after.spef
+vt_swap_slew $::env(RESULTS_DIR)/5_route.odb 5.0 10
+puts "ECO after threshold-voltage swaps"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators

@@ -60,6 +60,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 997 "drive: $upsized drive-1 cells on more than 32 sinks upsized"
 
+# SLOW LOADS
+# Upsizing can leave wide nets whose far loads are still slow, which the
+# flow's repair_design passes (scripts/flow/load_split.tcl). A net of more than 8
+# loads with a load over 240 ps (25% under the 0.32 ns limit, for the routed
+# wires to come) at either corner is split into groups of at most 12 loads,
+# each behind a BUFx6f at its middle; legalisation follows the repair.
+# The estimates are made again first: the swaps above leave the estimator's
+# state stale for timing queries (EST-0104).
+source scripts/flow/load_split.tcl
+estimate_parasitics -placement
+if {[split_slow_loads 240.0 8 12 BUFx6f_ASAP7_75t_R load_split] > 0} {
+  estimate_parasitics -placement
+}
+
 # CREDIT REGISTERS
 # Credits must leave the tile by 150 ps. At placement the LVT scan flop's
 # clock-to-QN alone took 77 ps at SS, and e_out_crd left at 139 ps against the

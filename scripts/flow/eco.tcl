@@ -28,6 +28,183 @@ proc eco_read_spef {spef} {
   }
 }
 
+proc eco_pin_slack {pin minmax} {
+  set slack [get_property $pin slack_$minmax]
+  if {$slack eq "" || $slack eq "INF" || $slack eq "inf"} {
+    return 1e30
+  }
+  return $slack
+}
+
+# SETUP BY THRESHOLD VOLTAGE
+# Once the wires are routed, setup paths that still miss on them are
+# repaired by threshold-voltage swaps alone, which keep each cell's footprint,
+# pins and wires, so nothing is routed again; any other change ends the stage
+# with an error. The resizer estimates the nets of a swapped cell afresh, so
+# the extraction is read back before the result is reported. The swaps are
+# made on the written database, read anew, because the extraction has taken
+# the router's patches off this session's wires.
+# The swaps aim 10 ps over zero, as the tile's repairs do (SETUP_SLACK_MARGIN):
+# a second round run by hand ended at +2.24 ps in its own report and read
+# -3.0 ps flat at SS, on five endpoints at the AXI ports, tile 7's admission
+# inputs and the configuration read data.
+proc vt_swap_setup {odb_file spef_file} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 300
+  set swaps [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      utl::error FLW 958 "eco: the threshold-voltage repair put in $name"
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {[$old getName] eq [$new getName]} continue
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      utl::error FLW 958 "eco: $name went from [$old getName] to [$new getName], another footprint"
+    }
+    dict set swaps $name [$new getName]
+  }
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    utl::error FLW 958 "eco: the threshold-voltage repair took cells out"
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins $name]
+        || [dict get $pins $name] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
+      utl::error FLW 958 "eco: the threshold-voltage repair changed the pins of net $name"
+    }
+  }
+  utl::info FLW 957 "eco: [dict size $swaps] cells swapped to another threshold voltage"
+  eco_read_spef $spef_file
+  if {[dict size $swaps] == 0} {
+    return
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $odb_file
+  set written [[$db getChip] getBlock]
+  dict for {name master} $swaps {
+    set inst [$written findInst $name]
+    set cell [$db findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL" || ![$inst swapMaster $cell]} {
+      utl::error FLW 958 "eco: $name could not take $master in the written database"
+    }
+  }
+  odb::write_db $db $odb_file
+}
+
+# SLEW BY THRESHOLD VOLTAGE
+# Pins that are still over the slew limit on the routed wires get a faster
+# driver: the net's driving cell is swapped to its twin of lower threshold
+# voltage (RVT to LVT, LVT to SLVT), which keeps the footprint, pins and
+# wires, so nothing is routed again. A swap stands only while hold through the
+# driver's output keeps hold_margin ps. The swaps keep the extraction on every
+# wire, as vt_swap_hold does, and are written to the stored database, read
+# anew. Returns the number of cells swapped.
+proc eco_faster_twin {master_name} {
+  foreach {from to} {_R _L _L _SL} {
+    if {[regexp "^(.*)${from}\$" $master_name - stem]} {
+      set twin [[ord::get_db] findMaster $stem$to]
+      set old [[ord::get_db] findMaster $master_name]
+      if {$twin eq "NULL" || [$twin getWidth] != [$old getWidth] || [$twin getHeight] != [$old getHeight]} {
+        return ""
+      }
+      return $twin
+    }
+  }
+  return ""
+}
+
+# The pins that report_check_types lists as over their slew limit, at any
+# loaded corner.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line - pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc vt_swap_slew {odb_file hold_margin max_passes} {
+  set block [ord::get_db_block]
+  set swaps [dict create]
+  set tried [dict create]
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set pins [eco_slew_violators]
+    if {[llength $pins] == 0} break
+    set swapped 0
+    set seen [dict create]
+    foreach pin_name $pins {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        utl::error FLW 943 "eco: slew violator $pin_name is no pin"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set driver ""
+      foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set driver $candidate
+      }
+      if {$driver eq ""} continue
+      set inst [sta::sta_to_db_inst [get_cells -of $driver]]
+      set name [$inst getName]
+      if {[dict exists $tried $name] || [dict exists $seen $name]} continue
+      dict set tried $name 1
+      dict set seen $name 1
+      set old [$inst getMaster]
+      set twin [eco_faster_twin [$old getName]]
+      if {$twin eq ""} continue
+      if {![$inst swapMaster $twin]} continue
+      if {[eco_pin_slack $driver min] < $hold_margin} {
+        $inst swapMaster $old
+        continue
+      }
+      if {![dict exists $swaps $name]} {
+        dict set swaps $name [list [$old getName] [$twin getName]]
+      } else {
+        dict set swaps $name [list [lindex [dict get $swaps $name] 0] [$twin getName]]
+      }
+      # A swapped driver may go one step further in a later pass, once the
+      # pins that it drives have been timed again.
+      dict unset tried $name
+      incr swapped
+    }
+    utl::info FLW 942 "eco: slew pass $pass: [llength $pins] pins over the limit, $swapped drivers swapped"
+    if {$swapped == 0} break
+  }
+  utl::info FLW 941 "eco: [dict size $swaps] drivers swapped to a faster threshold voltage for slew"
+  if {[dict size $swaps] == 0} {
+    return 0
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $odb_file
+  set written [[$db getChip] getBlock]
+  dict for {name pair} $swaps {
+    lassign $pair from to
+    set inst [$written findInst $name]
+    set cell [$db findMaster $to]
+    if {$inst eq "NULL" || $cell eq "NULL" || ![$inst swapMaster $cell]} {
+      utl::error FLW 943 "eco: $name could not take $to in the written database"
+    }
+    utl::info FLW 940 "eco: slew swap $name $from -> $to"
+  }
+  odb::write_db $db $odb_file
+  return [dict size $swaps]
+}
+
 # SNAPSHOT
 proc eco_begin {} {
   set block [ord::get_db_block]
