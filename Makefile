@@ -30,7 +30,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS=
 ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/anvil_tile/config.mk NUM_CORES=$(TILE_CORES)
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/anvil/config.mk NUM_CORES=$(TOP_CORES)
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views-cts tile-abstract
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-eco tile-eco-hold tile-final tile-views-cts tile-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-hold top-names top-final check-floorplan
 .PHONY: ci-flow ci-endpoints ci-names ci-macros ci-supply clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -53,6 +53,7 @@ TILE_FLOORPLAN_INPUTS := $(addprefix flow/anvil_tile/,size.tcl pins.tcl post_flo
 TILE_CTS_INPUTS := flow/anvil_tile/pre_cts.tcl flow/anvil_tile/post_cts.tcl scripts/flow/clock_balance.tcl scripts/flow/clock_split.tcl scripts/flow/load_split.tcl $(TILE_SDC)
 TILE_ROUTE_INPUTS := flow/anvil_tile/pre_global_route.tcl
 TILE_ECO_INPUTS := flow/anvil_tile/eco.tcl scripts/flow/eco.tcl scripts/flow/load_split.tcl scripts/flow/clock_split.tcl $(TILE_SDC)
+TILE_ECO_HOLD_INPUTS := flow/anvil_tile/eco_hold.tcl scripts/flow/eco.tcl $(TILE_SDC)
 TILE_FINAL_INPUTS := flow/anvil_tile/pre_final_report.tcl
 TILE_ABSTRACT_INPUTS := $(TILE_SDC) flow/anvil_tile/abstract.tcl
 TOP_SYNTH_INPUTS := $(RTL) $(TOP_SDC) flow/anvil/config.mk
@@ -77,6 +78,7 @@ $(eval $(call hashed,tile-floorplan,$(TILE_FLOORPLAN_INPUTS)))
 $(eval $(call hashed,tile-cts,$(TILE_CTS_INPUTS)))
 $(eval $(call hashed,tile-route,$(TILE_ROUTE_INPUTS)))
 $(eval $(call hashed,tile-eco,$(TILE_ECO_INPUTS)))
+$(eval $(call hashed,tile-eco-hold,$(TILE_ECO_HOLD_INPUTS)))
 $(eval $(call hashed,tile-final,$(TILE_FINAL_INPUTS)))
 $(eval $(call hashed,tile-abstract,$(TILE_ABSTRACT_INPUTS)))
 $(eval $(call hashed,top-synth,$(TOP_SYNTH_INPUTS)))
@@ -134,13 +136,21 @@ $(STAMPS)/tile-route: $(STAMPS)/tile-grt
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_drt.odb
 	touch $@
 
+# The ECO's database is kept apart as 5_route_eco.odb, which the hold stage
+# reads before it writes the database that the final stage takes.
 tile-eco: $(STAMPS)/tile-eco
 $(STAMPS)/tile-eco: $(STAMPS)/tile-route $(STAMPS)/tile-eco.hash
 	$(ORFS_TILE) NUM_CORES=$(TILE_ROUTE_CORES) RUN_SCRIPT=flow/anvil_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_eco.odb
+	touch $@
+
+tile-eco-hold: $(STAMPS)/tile-eco-hold
+$(STAMPS)/tile-eco-hold: $(STAMPS)/tile-eco $(STAMPS)/tile-eco-hold.hash
+	$(ORFS_TILE) NUM_CORES=$(TILE_ROUTE_CORES) RUN_SCRIPT=flow/anvil_tile/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold run
 	touch $@
 
 tile-final: $(STAMPS)/tile-final
-$(STAMPS)/tile-final: $(STAMPS)/tile-eco $(STAMPS)/tile-final.hash
+$(STAMPS)/tile-final: $(STAMPS)/tile-eco-hold $(STAMPS)/tile-final.hash
 	$(ORFS_TILE) do-finish
 	$(ORFS_TILE) do-gds
 	touch $@
