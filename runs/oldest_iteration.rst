@@ -739,3 +739,115 @@ um). On its wires the flow's bounded setup repair started at -189.5 ps on 1,062 
 the configuration bus's registered read data (``u_cfg/access_rdata[4]``), and still stood at
 -120.5 ps after 280 moves, when the build stopped; those paths were not read further. Detailed
 routing of the top was not started.
+
+Build clean-13: the tile's sign-off misses of d0ef596
+------------------------------------------------------
+
+``make signoff`` on d0ef596 failed the tile on items that the pending list does not cover: slew
+over the 0.32 ns limit (47 pins at SS, worst ``u_switch/_2694_/D`` at 0.3349 ns on the switch's
+grant ``grant[15]``; 24 at FF, worst ``u_pe1/u_input_buffer/_3705_/A`` at 0.3438 ns on a 120-load
+select), setup -16.5 ps at SS (``u_pe1/admit_q[8]`` to ``u_pe1/u_execute/op_b[15]``), the
+credit output ``w_out_old_crd`` at -2.3 ps, and the record's bench, cell-area and core-area
+figures, which were still those of the previous RTL.
+
+Clean-13 started from an empty build folder on b56b4ce's RTL and constraints (those of
+d0ef596) with the flow of bfbcc90 and 77671e7. Synthesis and placement repeat clean-12 exactly
+(placement repair from -111.4 to +0.107 ps).
+
+Slew
+~~~~
+
+On this placement the flow's ``repair_design`` (``3_4_place_resized``) reported no net to repair,
+while the report written right after it listed 49 pins over the limit, all on the switch's grant
+``grant[12]`` (48 loads behind an AO32x1, 383 ps at SS on the flow's own estimates). The resizer
+judges a net by its driver's slew on the lumped load and passes such nets, and the ECO's
+``repair_design`` left the same kind on the routed wires. ``scripts/flow/load_split.tcl`` now
+splits every net of more than 8 loads with a load over 240 ps into location groups of at most 12
+loads, each behind a BUFx6f: after the tree (5 nets, 22 buffers; the tree's own upsizing had
+taken ``grant[12]`` under the target) and in the ECO on the extracted wires (17 nets, 128
+buffers; 58 pins had been over the limit, worst 354.8 ps on PE 1's 120-load select).
+
+The tile stages
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clean-13
+   * - Tree repair, setup
+     - -84.9 to -0.21 ps, 3 endpoints (``w_out_old_crd``)
+   * - Tree repair, hold
+     - -61.5 ps on 5,972 endpoints, ended 24.7 ps short of the 15 ps margin on one credit counter;
+       +5.7% area
+   * - Global route
+     - no overflow, 546,135 um; the flow's report read setup -38.4 ps and hold -25.1 ps
+   * - Detailed route (14 threads)
+     - no violation in 35 minutes (31,651 violations after the first pass)
+   * - ECO, extracted before
+     - setup -76.5 ps, hold -23.8 ps, 58 pins over the slew limit
+   * - ECO, repairs on its estimates
+     - setup +10.0 ps on every endpoint, hold 3 buffers, 1,195 nets changed
+   * - ECO, after its full route
+     - no violation (31,711, 5,328, 4,275, 155, 9, 0); setup -33.6 ps, hold -3.5 ps, no pin over
+       the slew limit; port registers at most 44.9 ps from the mean of 398.0 ps
+   * - ECO, threshold-voltage swaps
+     - 158 cells, setup +8.2 ps; no driver left to swap for slew
+
+The ECO's final database read, in a sign-off run of three checks (run sq-13a: ``signoff run
+signoff/anvil_tile.toml --only slack,electrical,clocks``), electrical 13 of 13 and clocks 10 of 10,
+and setup +0.45 ps, but hold -11.0 ps at FF in both modes on one endpoint: ``n_in_crd`` into
+``u_switch/g_link_out[0].credit[1]``, a credit counter clocked behind its port's gate 33.7 ps
+after sign-off's mean arrival of 199.1 ps. The ECO itself had read -3.5 ps there. The port
+budgets count from a reference register that the SDC picks when it is read; the ECO reads it
+before its extraction, and on the routed wires that register was clocked 7.5 ps after
+sign-off's mean at FF (206.6 ps).
+
+The hold stage
+~~~~~~~~~~~~~~
+
+The stage ``tile-eco-hold`` (``flow/anvil_tile/eco_hold.tcl``) reads the ECO's database and
+SPEF, reads the SDC again over the extraction, and then read setup -1.16 ps (``e_out_old_crd``)
+and hold -9.91 ps, within about 1 ps of sign-off. It repairs setup under 5 ps by swaps and
+upsizing (two cells upsized), puts delay buffers on the input pin of the hold path with the
+most setup slack (three BUFx2 on the branch from ``n_in_crd``, -9.9 to +6.6 ps on its
+estimates), and routes the 10 changed nets again around the kept wires (251, 218, 218, 3, 3 and
+0 violations; 14 minutes at 14 threads). Extracted after it: setup +4.85 ps, hold +7.11 ps.
+
+Two earlier versions of the stage were run on the same ECO database. The first chose the pin
+once and put four buffers before it, which moved the endpoint only from -3.5 to -1.1 ps, since
+the port's other branch then set the path (stopped before its route ended). The second found
+the path again after each buffer, but still timed the ports from the ECO's reference: a sign-off
+run of the same three checks on its final database (run sq-13b) passed hold and electrical and
+read -0.15 ps at ``e_out_old_crd``, whose launch register is clocked 21 ps after the mean
+behind the ungated branch's delay buffers.
+
+Sign-off of the tile (run tile-s13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/anvil_tile.toml --record -j 10`` on clean-13's final database (signoff
+1.6d, 41 minutes) ended **SIGNOFF OPEN** with 26 checks passed and only ``goals`` open, on its
+pending row (the die area of 16,241 um2 against the outline's 10,750 um2). Its figures, now in
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-s13
+   * - Setup, hold (all modes and corners)
+     - +5.9 ps, +5.6 ps; slack 30 of 30 items, port budgets included
+   * - Slew, capacitance, fanout
+     - electrical 13 of 13 items
+   * - Port registers from the mean arrival
+     - at most 47.7 ps at SS (limit 53.3 ps); clock-pin slew 56.5 ps at TT (limit 60)
+   * - Cells
+     - 72,431 synthesized; 10,250 um2 placed; 415,120 um of signal wire
+   * - Power at the workload, static drop
+     - 3.846 mW; 0.289% on VSS, 0.212% on VDD (limit 0.5%)
+   * - Bench, coverage, mutants
+     - 11.921 fires per cycle; lines 100% (1,080 of 1,080); 29 of 30 and 17 of 20
+
+The routed tile is in ``runs/anvil_tile_route_clean13.png`` (M2 to M7 of its GDS, drawn by
+``scripts/flow/gds_picture.py``). The tile's timing views of this layout were not written in
+this build, and the top was not placed, routed or signed off on it.

@@ -3,9 +3,10 @@ Runs
 
 Figures at SS with placement parasitics and ideal clocks unless the record says otherwise. Runs
 from tile-c1 on have built clock trees (propagated clocks), and tile-r1 is routed and extracted.
-``runs/signoff.csv`` holds the figures written by ``signoff run --record``: the bench figures
-of this RTL from the record runs rec-bench-t and rec-bench-a (``--only bench --record``), and
-the rest from the last whole sign-off runs, until a whole run on this RTL's layout replaces them.
+``runs/signoff.csv`` holds the figures written by ``signoff run --record``: the tile's from
+tile-s13, the whole run on this RTL's routed tile (clean-13); the top's bench figures from the
+record run rec-bench-a (``--only bench --record``) of this RTL, and its other figures from
+top-r11's record run on the previous RTL, until a whole run on this RTL's top replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +601,43 @@ the rest from the last whole sign-off runs, until a whole run on this RTL's layo
      - not run
      - not read
      - runs/signoff.csv: 11.921 fires per cycle, 0.998 link tokens per cycle
+   * - tile, clean-13
+     - b56b4ce's RTL and constraints (as d0ef596), flow of bfbcc90 and 77671e7
+     - final database and GDS (tree, route, ECO, hold stage)
+     - -0.21 (tree repair, 3 endpoints); -76.5 (extracted, before the ECO); -33.6 (after the ECO's route); +8.2 (after its swaps); +4.85 (after the hold stage)
+     - not read
+     - -23.8 (extracted, before the ECO); -3.5 (after the ECO); +7.11 (after the hold stage)
+     - 0 (global route)
+     - 0 (detailed route, the ECO's route and the hold stage's route)
+     - 10,311 (the flow's final report, 66% of the core)
+     - oldest_iteration.rst, runs/anvil_tile_route_clean13.png
+   * - sq-13a
+     - clean-13's ECO database (before the hold stage)
+     - sign-off, slack, electrical and clocks only (10 min)
+     - +0.45
+     - not read
+     - -11.0 at FF (``n_in_crd`` to a credit counter, both modes)
+     - not run
+     - not run
+     - not read
+     - oldest_iteration.rst
+   * - sq-13b
+     - clean-13 with the second version of the hold stage
+     - sign-off, slack, electrical and clocks only (12 min)
+     - -0.15 (output ``e_out_old_crd``)
+     - not read
+     - +5.8
+     - not run
+     - not run
+     - not read
+     - oldest_iteration.rst
+   * - tile-s13
+     - clean-13's final database (flow of 77671e7)
+     - whole sign-off with record (``signoff run signoff/anvil_tile.toml --record -j 10``, 41 min): SIGNOFF OPEN, goals only (die area, pending)
+     - +5.9
+     - not read
+     - +5.6
+     - not run
+     - 0 (drc and routing pass)
+     - 10,250 (sign-off's cell area)
+     - runs/signoff.csv, oldest_iteration.rst

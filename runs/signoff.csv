@@ -24,16 +24,16 @@ anvil_tile,bench_fires_per_cycle,11.921
 anvil_tile,bench_idle_end_ns,50327
 anvil_tile,bench_idle_start_ns,48827
 anvil_tile,bench_link_tokens_per_cycle,0.998
-anvil_tile,cell_area_um2,6966.86
-anvil_tile,core_area_um2,10306.3
-anvil_tile,die_area_um2,10749.5
-anvil_tile,excepted_endpoints,1972
+anvil_tile,cell_area_um2,10250.2
+anvil_tile,core_area_um2,15695.1
+anvil_tile,die_area_um2,16241
+anvil_tile,excepted_endpoints,4336
 anvil_tile,exceptions,8
-anvil_tile,hold_slack_ns,0.004617
+anvil_tile,hold_slack_ns,0.005608
 anvil_tile,max_delays_ns,1.0666
 anvil_tile,period_ns,1.0666
-anvil_tile,power_mw,2.8793
-anvil_tile,setup_slack_ns,0.012044
-anvil_tile,synth_cells,48096
-anvil_tile,timed_endpoints,28686
-anvil_tile,wire_length_um,240669
+anvil_tile,power_mw,3.84617
+anvil_tile,setup_slack_ns,0.005896
+anvil_tile,synth_cells,72431
+anvil_tile,timed_endpoints,37610
+anvil_tile,wire_length_um,415121

@@ -15,20 +15,22 @@ Architecture" (Swanson et al.), with credits in place of reject and retry.
 The RTL of this revision removes a hang between PEs (design review, D1): the oldest unretired
 iteration has storage and buffer places of its own and retires only once the array holds none of
 its tokens (specification, section Oldest iteration). Its testbench passes at both levels,
-including run `test=exchange` with the programs that hung before, but **it is not yet laid out
-or signed off**. The latest build of this RTL, clean-12 (`runs/oldest_iteration.rst`), routed
-the tile with no violation and had its ECO under way, and placed the top, built its tree and
-routed it globally on the views of that tile's tree.
-Neither level has been routed to GDS on this RTL. Every layout and sign-off figure below
-therefore belongs to the previous RTL (commit 364ff34): build clean-8, tile-r10 and top-r11,
-both of which ended SIGNOFF PASS in whole and release runs. Those figures stay as the record of
-that layout until the next build replaces them. No release has been made and no tag set.
+including run `test=exchange` with the programs that hung before. **The tile of this RTL is
+laid out and nearly signed off**: build clean-13 (`runs/oldest_iteration.rst`) routed it to GDS,
+and its whole sign-off run, tile-s13, ended SIGNOFF OPEN with 26 checks passed and only its
+die-area goal open (listed in `signoff/pending`). **The top of this RTL is not routed or signed
+off**: clean-12 placed it, built its tree and routed it globally on the views of that build's
+tile tree. Top and flat figures below therefore belong to the previous RTL (commit 364ff34):
+build clean-8, tile-r10 and top-r11, both of which ended SIGNOFF PASS in whole and release
+runs. No release has been made and no tag set.
+
+![Routed tile of this RTL, build clean-13: M2 to M7 of its GDS](runs/anvil_tile_route_clean13.png)
 
 ## Targets
 
-Tile figures are from tile-r10's sign-off runs (the same layout as tile-r9), routed and
-extracted, at SS with 5% derates and the specification's uncertainty, unless the row says
-otherwise. Top figures are from top-r11's record run (`signoff run signoff/anvil.toml --record`,
+Tile figures of this RTL are from tile-s13, the whole sign-off run on clean-13, routed and
+extracted, with 5% derates and the specification's uncertainty; where a row gives tile-r10, the
+figure belongs to the previous RTL's tile. Top figures are from top-r11's record run (`signoff run signoff/anvil.toml --record`,
 clean-8), which times the tiles by their views and the SRAM models by typical views only, so
 paths through the SRAMs are estimates. Flat figures come from the project's own scripts on both
 final netlists and SPEF files (`make -k checks` on tile-r10 and top-r11). These layout figures
@@ -37,8 +39,8 @@ differs (bench-e6, place-t1). The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | tile +12.0 ps; top +9.6 ps; flat +8.3 ps at SS | tile-r10; top-r11; flat top-r11 on tile-r10, `scripts/checks/flat_timing.tcl` |
-| Hold at SS and FF | slack >= 0 | tile +4.6 ps (FF); top +0.3 ps (FF), +3.2 ps (SS); flat +3.2 ps at SS, -2.9 ps at FF on 5 scan hops inside tiles 1 and 2 (miss, 13.1 ps in all) | tile-r10; top-r11; flat top-r11 on tile-r10 |
+| Setup at 1066.6 ps, SS with OCV | slack >= 0 after routing | this RTL's tile +5.9 ps over all modes and corners; previous RTL: tile +12.0 ps, top +9.6 ps, flat +8.3 ps at SS | tile-s13; tile-r10; top-r11; flat top-r11 on tile-r10, `scripts/checks/flat_timing.tcl` |
+| Hold at SS and FF | slack >= 0 | this RTL's tile +5.6 ps over all modes and corners; previous RTL: tile +4.6 ps (FF), top +0.3 ps (FF), +3.2 ps (SS); flat +3.2 ps at SS, -2.9 ps at FF on 5 scan hops inside tiles 1 and 2 (miss, 13.1 ps in all) | tile-s13; tile-r10; top-r11; flat top-r11 on tile-r10 |
 | Tile utilization at global placement | 58% with scan flops | 59.0% | tile-r10, `scripts/flow/check_floorplan.tcl` |
 | SLVT share | at most 25% of cells | 20.88% tile, 14.82% top | tile-r10, top-r11, `scripts/checks/vt_share.py` |
 | Execute latency | fixed, at most 7 cycles | 7 cycles from pick to result, every operation (assertion) | bench `test=ops` |
@@ -47,10 +49,10 @@ differs (bench-e6, place-t1). The runs are recorded in `runs/`.
 | Match, pick and clear | one cycle | one cycle (assertion), also for a token of the oldest iteration that completes its slot in the operand store: six own-PE steps take 54 cycles (h = 9) whichever iteration runs them | bench; `test=own` group steps (bench-e6) |
 | Credit return | within 3 cycles | 3 cycles: assertion `credit_return` on every switch link input, every edge-port input and every PE input buffer (a token that reaches an empty buffer and meets no contention has its credit on the wire two cycles after it was sent; ordinary and oldest-iteration credits), and `full_rate` at every sender (an arriving credit serves the same cycle's grant); 0.998 tokens per cycle on the stream into tile 5 (1.002 on the previous RTL) | every bench run of bench-e2; `test=credits` for the stream, in the bench record runs rec-bench-t and rec-bench-a |
 | Clock skew across the hierarchy | at most 100 ps | 117.6 ps flat at SS (miss: the strip's flops span 527.2 to 644.8 ps, the tiles' 553.2 to 619.6 ps); neighbours 48.3 ps at SS against 60; each tile within 47 to 51 ps | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
-| Link budgets | cover 60 ps of neighbour skew (70 ps for setup after 10 ps of wire, 65 ps for hold) | delivered layout: signed off against the earlier budgets, which cover 50 ps of skew for hold (outputs held 20 ps, inputs closed 30 ps early) and leave 20 ps for wire and skew together on credits (out by 200 ps, receiver closed for 220 ps) (miss); its neighbour skew is 48.3 ps at SS; this RTL's SDC holds the widened budgets, not yet met on a routed layout | tile-r10; top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
+| Link budgets | cover 60 ps of neighbour skew (70 ps for setup after 10 ps of wire, 65 ps for hold) | delivered layout: signed off against the earlier budgets, which cover 50 ps of skew for hold (outputs held 20 ps, inputs closed 30 ps early) and leave 20 ps for wire and skew together on credits (out by 200 ps, receiver closed for 220 ps) (miss); its neighbour skew is 48.3 ps at SS; this RTL's tile meets the widened budgets in its sign-off (credits out by 150 ps, link inputs closed for hold 45 ps early; port registers at most 47.7 ps from the mean), and its channels are not yet timed flat, since the top is not routed on it | tile-r10; top-r11 on tile-r10, `scripts/checks/clock_tree.tcl`; tile-s13 |
 | Clock insertion delay | 595 ps within 30 at SS | 584.2 ps flat at SS (strip 585.2 ps, tiles 576.9 to 592.8 ps) | top-r11 on tile-r10, `scripts/checks/clock_tree.tcl` |
 | Idle over full-load power | at most 15% | 11.9% | top-r11 on tile-r10, `scripts/checks/idle_power.sh` |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
+| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | this RTL's tile 0.289% (VSS) in its sign-off; previous RTL: tile 0.416% in its sign-off; top 0.555% in its sign-off; the tile's own share under the workload's power reads 0.55% on VDD against 0.5% (miss), summed over both levels 1.48% on VDD (estimate: typical-only SRAM views, per-macro SRAM power) | tile-s13; tile-r10 and top-r11 sign-off; `scripts/checks/ir_sum.sh` (top-r11 on tile-r10) |
 | Sustained workload | at least 10 fires per cycle | 11.921 (12.235 before the oldest-iteration change) | bench-e6; bench record runs rec-bench-t and rec-bench-a |
 | Coverage | 90% of lines and branches at both levels | top 100% and 100% (with the listed exclusions); tile 100% and 100% on the previous RTL | ci-e2; tile-r10 |
 | Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 96.7% (29 of 30) and 85% (17 of 20); top 83.3% (25 of 30, miss) and 90% (18 of 20). All five of the top's survivors of the full draw are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | ci-e9 (`.ci/run` on 2a81b00); the top's five survivors are those of mut-main-s29b (`runs/oldest_iteration.rst`) |
@@ -191,8 +193,9 @@ each change with its failing case as the reason.
   buffer, seen to fail on a delayed credit at a switch input and at a PE input buffer.
 - The tile's SDC holds the widened link budgets (credits out by 150 ps, link inputs closed for
   hold 45 ps early), which cover the 60 ps neighbour-skew limit with 70 ps for setup after 10 ps
-  of wire and 65 ps for hold, as derived in the specification under Port and link budgets. No
-  routed layout meets them yet (Link budgets in the targets above).
+  of wire and 65 ps for hold, as derived in the specification under Port and link budgets. This
+  RTL's routed tile meets them in its sign-off (tile-s13); the channels between tiles are not yet
+  timed flat (Link budgets in the targets above).
 - Every unit of a PE classifies tokens against the tile's registered copy of the oldest tag,
   and each edge port against a copy of its own that equals the run control's in every cycle
   (assertion `oldest_copy_equal`). Both broadcasts had set the worst paths of the first layout
@@ -226,26 +229,23 @@ each change with its failing case as the reason.
 
 **Open.**
 
-- This RTL is not signed off, and the last finished layout is still that of commit 364ff34
-  (tile-r10 and top-r11). The oldest iteration's storage takes the tile from 103.68 to 127.44 um
-  at 58%, so the die grows to about 549.9 x 328.3 um, and both outline goals of the
+- This RTL is not signed off at the top, and the last finished top is still that of commit
+  364ff34 (top-r11 on tile-r10). The tile of this RTL (clean-13) ends SIGNOFF OPEN on its
+  die-area goal alone (tile-s13); its timing views were not written in that build. The oldest
+  iteration's storage takes the tile from 103.68 to 127.44 um at 58%, so the die grows to about 549.9 x 328.3 um, and both outline goals of the
   specification (the tile's 10,750 um2 and the top's 128,100 um2) miss. Three attempts to fit
   the outline missed by 1,760 um2 or more (storage words behind clock gates, a smaller operand
   store, mapping for area; `runs/tile_outline.rst`), so the goals stay listed with their figures
   and the layout goes on at 127.44 um.
-- Build clean-12 (this RTL) routed the tile with no violation in 1 h 53 min. Its tree repair
-  ended at -10.4 ps on 106 endpoints (clean-11 on the earlier queues: -38.2 ps on 772), but the
-  extracted wires read -87.8 ps before the ECO, through a buffer on 120 loads in PE 1's input
-  buffer. The ECO's repair ended at -10.9 ps on 81 endpoints with hold met on its estimates, and
-  its route of every signal wire was running when the build stopped, so the tile's final
-  database, its views and its sign-off were not reached. The top's tree on the views of that
-  tile's tree ended at -16.5 ps (5 endpoints at edge port 3's token gate) with hold at -80.3 ps
-  on the register bridge's scan input, and the flow's estimate of the mean insertion was 627.9
-  ps against 595 +- 30 ps. Its global route had no overflow, and on its wires setup read -189.5
-  ps at the configuration bus's read data. The widened link budgets (credits out by 150 ps, link
-  inputs closed for hold 45 ps early) are met by no routed layout. Sign-off at both levels, the
-  flat checks, the scan and drop figures of the integration notes and the hand-off views must
-  all be made on the next build.
+- The top of this RTL was last built in clean-12, on the views of that build's tile tree (not
+  on clean-13's tile). Its tree ended at -16.5 ps (5 endpoints at edge port 3's token gate) with
+  hold at -80.3 ps on the register bridge's scan input, and the flow's estimate of the mean
+  insertion was 627.9 ps against 595 +- 30 ps. Its global route had no overflow, and on its
+  wires setup read -189.5 ps at the configuration bus's read data. The tile's ungated branch
+  still carries six BUFx24 delay buffers ahead of the switch's registers, which the top is
+  balanced to. The top's routing and sign-off, the flat checks (the channels at SS and FF
+  among them), the scan and drop figures of the integration notes and the hand-off views must
+  all be made on clean-13's tile.
 - The command simulates each mutant in the RTL as Yosys reads it, without the RTL's assertions,
   so a mutant that only an assertion catches survives: mutant 7 of ci-e8 fires the switch's
   `pe0_old_credit_overflow` assertion in every run with assertions compiled in. The mutant
