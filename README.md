@@ -16,7 +16,7 @@ The RTL of this revision removes a hang between PEs (design review, D1): the old
 iteration has storage and buffer places of its own and retires only once the array holds none of
 its tokens (specification, section Oldest iteration). Its testbench passes at both levels,
 including run `test=exchange` with the programs that hung before. **The tile of this RTL is
-laid out and nearly signed off**: build clean-13 (`runs/oldest_iteration.rst`) routed it to GDS,
+laid out, but not signed off**: build clean-13 (`runs/oldest_iteration.rst`) routed it to GDS,
 and its whole sign-off run, tile-s13, ended SIGNOFF OPEN with 26 checks passed and only its
 die-area goal open (listed in `signoff/pending`). **The top of this RTL is not routed or signed
 off**: clean-12 placed it, built its tree and routed it globally on the views of that build's
