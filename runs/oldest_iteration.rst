@@ -849,5 +849,6 @@ pending row (the die area of 16,241 um2 against the outline's 10,750 um2). Its f
      - 11.921 fires per cycle; lines 100% (1,080 of 1,080); 29 of 30 and 17 of 20
 
 The routed tile is in ``runs/anvil_tile_route_clean13.png`` (M2 to M7 of its GDS, drawn by
-``scripts/flow/gds_picture.py``). The tile's timing views of this layout were not written in
-this build, and the top was not placed, routed or signed off on it.
+``scripts/flow/gds_picture.py``). The tile's timing views of this layout were written after the
+sign-off run (``make tile-abstract``, 4 minutes); the top was not placed, routed or signed off on
+them.

@@ -229,14 +229,14 @@ each change with its failing case as the reason.
 
 **Open.**
 
-- This RTL is not signed off at the top, and the last finished top is still that of commit
-  364ff34 (top-r11 on tile-r10). The tile of this RTL (clean-13) ends SIGNOFF OPEN on its
-  die-area goal alone (tile-s13); its timing views were not written in that build. The oldest
-  iteration's storage takes the tile from 103.68 to 127.44 um at 58%, so the die grows to about 549.9 x 328.3 um, and both outline goals of the
-  specification (the tile's 10,750 um2 and the top's 128,100 um2) miss. Three attempts to fit
-  the outline missed by 1,760 um2 or more (storage words behind clock gates, a smaller operand
-  store, mapping for area; `runs/tile_outline.rst`), so the goals stay listed with their figures
-  and the layout goes on at 127.44 um.
+- This RTL is not signed off at the top, and the last finished top is still that of commit 364ff34
+  (top-r11 on tile-r10). The tile of this RTL (clean-13) ends SIGNOFF OPEN on its die-area goal
+  alone (tile-s13); its timing views for the top were written after that run. The oldest
+  iteration's storage takes the tile from 103.68 to 127.44 um at 58%, so the die grows to about
+  549.9 x 328.3 um, and both outline goals of the specification (the tile's 10,750 um2 and the
+  top's 128,100 um2) miss. Three attempts to fit the outline missed by 1,760 um2 or more (storage
+  words behind clock gates, a smaller operand store, mapping for area; `runs/tile_outline.rst`),
+  so the goals stay listed with their figures and the layout goes on at 127.44 um.
 - The top of this RTL was last built in clean-12, on the views of that build's tile tree (not
   on clean-13's tile). Its tree ended at -16.5 ps (5 endpoints at edge port 3's token gate) with
   hold at -80.3 ps on the register bridge's scan input, and the flow's estimate of the mean
