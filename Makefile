@@ -18,10 +18,10 @@ TILE_CORES := 8
 # Detailed routing is most of the tile's time; its route and the ECO's full
 # route run on 14 threads, pinned like the rest so that they repeat.
 TILE_ROUTE_CORES := 14
-TOP_CORES := 4
-TOP_ROUTE_CORES := 8
-# The ECO routes the whole top again, by when the tile's flow is done.
-TOP_ECO_CORES := 12
+TOP_CORES := 8
+TOP_ROUTE_CORES := 14
+# The ECO routes the whole top again.
+TOP_ECO_CORES := 14
 
 # Each call runs its targets in order (-j1), also under make -j, where the
 # stock Makefile would start synthesis before canonicalization had written its
@@ -157,9 +157,10 @@ $(STAMPS)/tile-final: $(STAMPS)/tile-eco-hold $(STAMPS)/tile-final.hash
 
 # One corner per session, because a session with several writes the slow
 # clock-to-output into every view. Sign-off reads the typical view as well.
-# The top is placed and its tree built on views of the tile's built tree, so
-# that it need not wait for the tile's routing. Sign-off and the top's final
-# timing read the views of the routed tile.
+# The top's flow and sign-off read the views of the routed tile. Views of the
+# tile's built tree (tile-views-cts, in views_cts) let a trial of the top start
+# before the tile is routed, with TILE_VIEWS pointing at them; their clock
+# arrivals come from placement estimates.
 define tile_views
 	$(ORFS_TILE) ABSTRACT_STAGE=$(1) CORNERS=slow RUN_SCRIPT=flow/anvil_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1)_slow run
 	$(ORFS_TILE) ABSTRACT_STAGE=$(1) CORNERS=fast RUN_SCRIPT=flow/anvil_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1)_fast run
@@ -178,7 +179,7 @@ $(STAMPS)/tile-abstract: $(STAMPS)/tile-final $(STAMPS)/tile-abstract.hash
 
 # TOP
 top-synth: $(STAMPS)/top-synth
-$(STAMPS)/top-synth: $(STAMPS)/tile-views-cts $(STAMPS)/top-synth.hash
+$(STAMPS)/top-synth: $(STAMPS)/tile-abstract $(STAMPS)/top-synth.hash
 	$(ORFS_TOP) clean_synth
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@

@@ -11,11 +11,11 @@ export TOP_SDC = constraints/anvil.func.sdc
 export TEST_PINS_FREE = 1
 
 # HARDENED TILE AND SRAMS
-# The tile comes in as the abstract of its built tree, so that the top need not
-# wait for the tile's routing, and its GDS is merged at the end. The SRAMs have
+# The tile comes in as the abstract and timing views of the routed tile, the
+# views that sign-off reads, and its GDS is merged at the end. The SRAMs have
 # a typical view only, which both corners read, and no layout.
 export TILE_RESULTS = build/flow/anvil_tile/results/asap7/anvil_tile/base
-export TILE_VIEWS = $(TILE_RESULTS)/views_cts
+export TILE_VIEWS = $(TILE_RESULTS)
 export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/anvil_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/anvil_tile_slow.lib $(SRAM_LIBS)

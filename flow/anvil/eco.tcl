@@ -1,6 +1,5 @@
 # ECO on the routed top, ahead of the name stage. The session reads the views
-# of the routed tile (TILE_VIEWS points at them), as sign-off does, while the
-# top was placed and its tree built on the views of the tile's built tree.
+# of the routed tile (TILE_VIEWS points at them), as sign-off does.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
@@ -71,8 +70,7 @@ foreach leaf [strip_leaves] {
 }
 
 # STRIP INSERTION
-# The tree hook set the strip's delay chain on placement estimates and the
-# views of the tile's built tree. On top-r10 the strip's registers then ended
+# The tree hook set the strip's delay chain on placement estimates. On top-r10 the strip's registers then ended
 # at a mean of 655.7 ps, against 555.5 to 573.4 ps for the tiles' registers
 # (SS, flat), because the leaf balance below lifts every leaf to within 40 ps
 # of the latest one. Chain buffers come out here, from the port on, so that

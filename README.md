@@ -92,8 +92,8 @@ sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys w
 | `make ci` | The test command of CI: model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement with its checks, the floorplan and scan check, `signoff run --early` at both levels (the top's on a synthesis that reads the tile's views from global placement) and the mutant proof (`make check-mutant-proof`). It runs four jobs at a time, see below |
 | `make model` | Runs the Murphi models (outside CI, about five minutes) |
 | `make tile-final`, `make top-final` | Each level through the tree, routing, the final report and GDS (`tile-place`, `tile-cts`, `tile-grt`, `tile-route` and the top's likewise stop earlier). After routing, `tile-eco` extracts the tile, repairs slew within a 10% margin and splits clock leaves only on a port-skew miss, routing again only if a net changed, `top-eco` extracts the routed top on the routed tile's views, reads the source SDC again, moves strip leaves that stand more than 40 um from their registers (timed on placement estimates), cuts the strip's delay chain so that its registers meet the tiles' mean once balanced, levels the two tile rows' clock pins, balances the strip's leaves again at the chain buffer's extracted delay, gives each register over 40 um from its leaf a buffer of its own, adds root buffers toward the 595 ps mean insertion, reads the SDC again on that tree, repairs slew with repeaters on wires over 100 um and a 25% slew margin, then hold and setup, lays every signal wire anew on a fresh global route (failing on any signal net left without a wire) and then repairs setup by threshold-voltage swaps alone, `top-eco-hold` trims strip leaves to within 30 ps of the tiles' registers and then repairs setup and hold, all by threshold-voltage swaps on the routed wires, in a session of its own, and `top-names` renames nets apart from instances and ports and makes the top's M9 straps its supply pins |
-| `make tile-views-cts`, `make tile-abstract` | The tile's LEF and Liberty, one corner per session, from its tree (for the top's flow) and from the routed tile (for sign-off) |
-| `make -j 4 -k signoff` | Both levels to GDS, `signoff run` whole at each level, the hand-off views (`make handoff`) and the project's own checks (`make checks`, logs in `build/checks`). Under `-j 4` the top's synthesis starts once the tile's tree views exist, and at most one top-level detailed route runs at a time; `-k` lets the checks run after a miss. From an empty build folder, run clean-3 took 5 h 38 min to the top's final database (the top's ECO and its second detailed route among it) and peaked at 31.8 GB of memory in use; the top's sign-off run and the checks follow |
+| `make tile-abstract`, `make tile-views-cts` | The tile's LEF and Liberty, one corner per session: from the routed tile (for the top's flow and sign-off), and from its tree (for a trial of the top before the tile is routed, with `TILE_VIEWS` pointing at `views_cts`) |
+| `make -j 4 -k signoff` | Both levels to GDS, `signoff run` whole at each level, the hand-off views (`make handoff`) and the project's own checks (`make checks`, logs in `build/checks`). The top's synthesis starts once the routed tile's views exist; `-k` lets the checks run after a miss. From an empty build folder, run clean-3 took 5 h 38 min to the top's final database (the top's ECO and its second detailed route among it) and peaked at 31.8 GB of memory in use; the top's sign-off run and the checks follow |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
 | `make handoff` | The hand-off views and reports of both levels in `build/handoff` (below). On a build folder copied from an earlier commit, whose stage inputs differ from the checkout's, `make -o build/flow/stamps/top-final -o build/flow/stamps/tile-abstract handoff` makes them without running any flow stage again |
 
