@@ -420,8 +420,8 @@ signoff-top-run: $(STAMPS)/top-final $(STAMPS)/tile-abstract | $(if $(filter sig
 signoff-top: signoff-top-run
 	test "$$(cat build/signoff/anvil.status)" = 0
 
-# Run it as make -j 4 -k signoff: the tile's routing and sign-off run beside
-# the top's flow, and -k lets every check report after a miss.
+# Run it as make -j 4 -k signoff: the tile's sign-off runs beside the top's
+# flow, and -k lets every check report after a miss.
 signoff: signoff-tile signoff-top handoff checks
 
 # CI
