@@ -19,9 +19,9 @@ Outline and pins
 
 The macro is 454.896 x 280.8 um (top-r11), with its origin at the lower left corner. That is the
 layout of the previous RTL. The RTL of this revision gives the oldest iteration storage of its
-own in every tile, which takes the tile to 127.44 um and the macro to about 549.9 x 328.3 um
-(derived, not yet laid out), and every top-r11 figure in these notes will be replaced by its
-build. The ports, their edges and their budgets do not change. The
+own in every tile, which takes the tile to 127.44 um and the macro to 549.936 x 328.32 um
+(placed and routed at that size in build clean-14, not finished), and every top-r11 figure in
+these notes will be replaced by its build. The ports, their edges and their budgets do not change. The
 channels between tiles are 9.936 um wide across and 8.64 um up, as derived in the specification
 (section "Top outline"). Every pin is on the south or the west edge, and the supply pins are on
 M9 over the whole die.

@@ -678,8 +678,8 @@ height that the narrower channels free within the outline.
      - 328.32
 
 With 127.44 um tiles the die is 549.936 x 328.32 um (180,555 um\ :sup:`2`, 1.67:1), against the
-128,100 um\ :sup:`2` goal at RTL freeze, which it misses. This outline is derived, not yet laid
-out. With the 103.68 um tiles of the previous RTL the die was 454.896 x 280.8 um (127,735
+128,100 um\ :sup:`2` goal at RTL freeze, which it misses. The top was placed and routed at this
+size (build clean-14), but is not finished. With the 103.68 um tiles of the previous RTL the die was 454.896 x 280.8 um (127,735
 um\ :sup:`2`, 1.62:1, top-r11). The plan's estimate was about
 370 x 226 um with 82 um tiles, 10 um channels and rotated banks in a 30 um strip. With 10.8 um
 channels and a 47.52 um strip (top-r6) the die was 457.488 x 282.96 um (129,451 um\ :sup:`2`). The

@@ -641,3 +641,33 @@ top-r11's record run on the previous RTL, until a whole run on this RTL's top re
      - 0 (drc and routing pass)
      - 10,250 (sign-off's cell area)
      - runs/signoff.csv, oldest_iteration.rst
+   * - ci-e14
+     - e91a252
+     - ``.ci/run`` in a fresh clone with an empty ``HOME``, beside the top's ECO: passed in 38 min 28 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - oldest_iteration.rst
+   * - top, clean-14
+     - 7aaef81 (RTL and constraints as d0ef596), on clean-13's routed tile views
+     - routed; the ECO's full route stopped before it converged
+     - -197.8 to +10.2 (tree repair); -113.4 to +10.0 (global route); -48.4 (extracted, before the ECO); +7.6 (ECO's repair on its estimates)
+     - not read
+     - -37.5 (tree repair, FF, AXI read data); -59.9 (extracted, before the ECO); 15 ps margin (ECO's repair on its estimates)
+     - 0 (global route)
+     - 4 (detailed route); 88 after 15 passes of the ECO's route, when it was stopped
+     - not read
+     - oldest_iteration.rst, runs/anvil_route_clean14_cells.png
+   * - flat-p14
+     - clean-14's routed top before the ECO (``5_route_drt.odb``, ``5_eco_before.spef``) on clean-13's tile
+     - flat timing at SS in ``func`` (``scripts/checks/flat_timing.tcl``); the FF session was stopped
+     - -70.4 (tile 7's configuration registers)
+     - -8,508.5
+     - -50.8 at SS (strip scan inputs)
+     - not run
+     - not run
+     - not read
+     - oldest_iteration.rst

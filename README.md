@@ -18,10 +18,12 @@ its tokens (specification, section Oldest iteration). Its testbench passes at bo
 including run `test=exchange` with the programs that hung before. **The tile of this RTL is
 laid out, but not signed off**: build clean-13 (`runs/oldest_iteration.rst`) routed it to GDS,
 and its whole sign-off run, tile-s13, ended SIGNOFF OPEN with 26 checks passed and only its
-die-area goal open (listed in `signoff/pending`). **The top of this RTL is not routed or signed
-off**: clean-12 placed it, built its tree and routed it globally on the views of that build's
-tile tree. Top and flat figures below therefore belong to the previous RTL (commit 364ff34):
-build clean-8, tile-r10 and top-r11, both of which ended SIGNOFF PASS in whole and release
+die-area goal open (listed in `signoff/pending`). **The top of this RTL is not finished or signed off**:
+build clean-14 placed it on the routed tile's views, built its tree and routed it (4 router
+violations left), but its ECO's full route had not converged when the build stopped, so it has
+no final database, GDS or sign-off run. The current RTL is therefore not signed off, and the
+last finished top is that of commit 364ff34. Top and flat figures below belong to that previous
+RTL: build clean-8, tile-r10 and top-r11, both of which ended SIGNOFF PASS in whole and release
 runs. No release has been made and no tag set.
 
 ![Routed tile of this RTL, build clean-13: M2 to M7 of its GDS](runs/anvil_tile_route_clean13.png)
@@ -58,7 +60,7 @@ differs (bench-e6, place-t1). The runs are recorded in `runs/`.
 | Mutants | 85% of 30, 70% of 20 in control | this RTL: tile 96.7% (29 of 30) and 85% (17 of 20); top 83.3% (25 of 30, miss) and 90% (18 of 20). All five of the top's survivors of the full draw are proved to change nothing that the top reads (`make check-mutant-proof`); the command's own proof leaves them undecided at this size | ci-e9 (`.ci/run` on 2a81b00); the top's five survivors are those of mut-main-s29b (`runs/oldest_iteration.rst`) |
 | Tile size | about 24,000 cells | this RTL: 9,257 flops, 8,952.4 um2 of cells with scan flops, 127.44 um side for 58% (58.3%); previous RTL: 48,096 cells synthesized, 103.68 um side | place-t1 (size step); tile-r10 |
 | Top's own size | about 15,000 cells | 35,644 cells synthesized | top-r11 sign-off |
-| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile, globally routed but not detail-routed in clean-12 (miss, three attempts to fit the tile in `runs/tile_outline.rst`); previous RTL: 454.896 x 280.8 um, 127,735 um2 | clean-12; top-r11 record run |
+| Die outline | about 370 x 225 um; at most 128,100 um2 (goal at RTL freeze) | this RTL: 549.936 x 328.32 um, 180,555 um2, derived from the 127.44 um tile, placed and routed at that size in clean-14 (4 router violations left, no final database) (miss, three attempts to fit the tile in `runs/tile_outline.rst`); previous RTL: 454.896 x 280.8 um, 127,735 um2 | clean-14; top-r11 record run |
 
 ## Layout of the repository
 
@@ -180,7 +182,7 @@ each change with its failing case as the reason.
   that data-path swaps cannot reach are mended in the hold stage by their clock leaves' threshold
   voltages, and hold passes at SS and FF in both modes.
 
-**Closed in this revision (RTL and testbench, not laid out).**
+**Closed in this revision (RTL and testbench; the tile is laid out, the top is not finished).**
 
 - Programs inside the program rule no longer hang on waits between PEs (design review D1): run
   `test=exchange` completes two tiles exchanging four chains at W = 16, partner PEs over the
@@ -237,15 +239,22 @@ each change with its failing case as the reason.
   top's 128,100 um2) miss. Three attempts to fit the outline missed by 1,760 um2 or more (storage
   words behind clock gates, a smaller operand store, mapping for area; `runs/tile_outline.rst`),
   so the goals stay listed with their figures and the layout goes on at 127.44 um.
-- The top of this RTL was last built in clean-12, on the views of that build's tile tree (not
-  on clean-13's tile). Its tree ended at -16.5 ps (5 endpoints at edge port 3's token gate) with
-  hold at -80.3 ps on the register bridge's scan input, and the flow's estimate of the mean
-  insertion was 627.9 ps against 595 +- 30 ps. Its global route had no overflow, and on its
-  wires setup read -189.5 ps at the configuration bus's read data. The tile's ungated branch
-  still carries six BUFx24 delay buffers ahead of the switch's registers, which the top is
-  balanced to. The top's routing and sign-off, the flat checks (the channels at SS and FF
-  among them), the scan and drop figures of the integration notes and the hand-off views must
-  all be made on clean-13's tile.
+- The top of this RTL was built in clean-14 on clean-13's routed tile, whose views put the
+  tile's registers at 338.0 ps (the views of its built tree had said 418.3 ps). Its tree repair
+  ended at +10.2 ps for setup and -37.5 ps for hold (AXI read data, left to the ECO), with a
+  mean insertion of 610.5 ps on the flow's estimate (595 +- 30 ps). Global route had no
+  overflow and its repair reached +10.0 ps; detailed routing left 4 violations in 71 minutes.
+  Extracted, the routed top read setup -48.4 ps, hold -59.9 ps and slew up to 545.1 ps on the
+  configuration broadcast into the tiles. The ECO balanced the tree (mean 607.4 ps), repaired
+  slew, hold and setup on its estimates (12,846 nets changed, setup +7.6 ps), and then laid
+  every signal wire anew; that route still had 88 violations after 15 passes and about
+  2 h 20 min, the last passes gaining little, and the build was stopped there. Before the ECO the
+  strip's logic was already crowded between the reorder buffers and bank 2
+  (`runs/anvil_route_clean14_cells.png`); where the route's last violations lay was not read. The ECO's full route, which an extraction in the
+  same session forces, needs to give way to a route of the changed nets only before the top
+  can finish. The top's sign-off, the flat checks (the channels at SS and FF among them), the
+  scan and drop figures of the integration notes and the hand-off views are not made on this
+  RTL.
 - The command simulates each mutant in the RTL as Yosys reads it, without the RTL's assertions,
   so a mutant that only an assertion catches survives: mutant 7 of ci-e8 fires the switch's
   `pe0_old_credit_overflow` assertion in every run with assertions compiled in. The mutant
